@@ -1,0 +1,39 @@
+# quartzsite-cpe lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+# Clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "rx_fwd_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "tx_fwd_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+macro_mw = { fakeregfile_64x64 = 1.2, fakeregfile_128x64 = 1.2 }
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
