@@ -1,0 +1,36 @@
+# quartzsite-cpe: top-level make targets
+SHELL := /bin/bash
+THREADS ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+.PHONY: ci bench bench-lane bench-top early designs cases model model-fault signoff clean-signoff
+
+# What CI runs on every landing
+ci: designs
+	$(MAKE) bench
+	$(MAKE) -f flow/flow.mk LEVEL=cpe_lane THREADS=$(THREADS) place
+	$(MAKE) -f flow/flow.mk LEVEL=cpe_lane check-floorplan
+	$(MAKE) early
+
+designs:
+	$(PYTHON) scripts/design_json.py
+
+# Function checks at both levels
+bench: bench-lane bench-top
+
+bench-lane bench-top: bench-%:
+	$(SIGNOFF) run signoff/cpe_$*.toml --only lock,design,bench --out build/signoff/cpe_$*.bench
+
+# Constraints and taps before routing
+early:
+	$(SIGNOFF) run signoff/cpe_lane.toml --early build/flow/cpe_lane/3_place.odb --out build/signoff/cpe_lane.early
+	$(SIGNOFF) run signoff/cpe_top.toml --early build/flow/cpe_top/1_synth.v --out build/signoff/cpe_top.early
+
+# Reference vectors
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Model checking of the page-operation ordering (outside CI)
+model model-fault:
+	$(MAKE) -C model/murphi $@
