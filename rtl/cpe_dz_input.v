@@ -1,0 +1,59 @@
+// Decompressor input buffer: 16 stored-segment words with their flags
+module cpe_dz_input (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        dz_valid,
+    input  wire [63:0] dz_data,
+    input  wire        dz_first,
+    input  wire        dz_last,
+    input  wire        dz_raw,
+    input  wire [10:0] dz_len,
+    input  wire        dz_error,
+    output reg         dz_credit,
+
+    input  wire        pop,
+    output wire        head_valid,
+    output wire [78:0] head_word,
+    output wire        empty
+);
+
+    // entry layout: len, raw, error, last, first, data
+    reg  [78:0] entry [0:15];
+    reg  [3:0]  write_pointer;
+    reg  [3:0]  read_pointer;
+    reg  [4:0]  count;
+
+    // The top sends only against a credit, and pop comes only with head_valid.
+    wire push = dz_valid;
+    wire take = pop;
+
+    assign head_valid = (count != 5'd0);
+    assign head_word = entry[read_pointer];
+    assign empty = (count == 5'd0);
+
+    always @(posedge clk) begin
+        if (push)
+            entry[write_pointer] <= {dz_len, dz_raw, dz_error, dz_last, dz_first, dz_data};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 4'd0;
+            read_pointer <= 4'd0;
+            count <= 5'd0;
+            dz_credit <= 1'b0;
+        end else begin
+            if (push)
+                write_pointer <= write_pointer + 4'd1;
+            if (take)
+                read_pointer <= read_pointer + 4'd1;
+            if (push && !take)
+                count <= count + 5'd1;
+            else if (take && !push)
+                count <= count - 5'd1;
+            dz_credit <= take;
+        end
+    end
+
+endmodule

@@ -1,0 +1,526 @@
+#!/usr/bin/env python3
+"""Unit test of cpe_decompressor: writes page vectors, runs the testbench and reads its verdict."""
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+BUILD = os.path.join(ROOT, "build", "decompressor")
+SOURCES = [
+    "rtl/cpe_decompressor.v",
+    "rtl/cpe_dz_input.v",
+    "rtl/cpe_dz_token.v",
+    "rtl/cpe_dz_window.v",
+    "rtl/cpe_dz_sender.v",
+    "rtl/cpe_regfile_64x64.v",
+    "rtl/macros/fakeregfile_64x64.v",
+    "tb/unit/cpe_decompressor_tb.v",
+]
+
+OK, READ_ERROR, CORRUPT = 0, 5, 7
+
+
+# segment format
+
+def literal_tokens(data):
+    out = bytearray()
+    for start in range(0, len(data), 128):
+        chunk = data[start:start + 128]
+        out.append(len(chunk) - 1)
+        out += chunk
+    return out
+
+
+def match_token(length, distance):
+    assert 4 <= length <= 35 and 1 <= distance <= 1023
+    return bytes([0x80 | ((length - 4) << 2) | (distance >> 8), distance & 0xFF])
+
+
+def compress(segment, depth=16):
+    """Greedy matcher; any valid token stream will do for the decompressor."""
+    tokens = bytearray()
+    pending = bytearray()
+    chains = {}
+    position = 0
+    while position < 1024:
+        best_length, best_distance = 0, 0
+        key = bytes(segment[position:position + 4])
+        if len(key) == 4:
+            for candidate in reversed(chains.get(key, [])[-depth:]):
+                distance = position - candidate
+                if distance > 1023:
+                    break
+                length = 0
+                while (length < 35 and position + length < 1024
+                       and segment[candidate + length] == segment[position + length]):
+                    length += 1
+                if length > best_length:
+                    best_length, best_distance = length, distance
+        if best_length >= 4:
+            tokens += literal_tokens(pending)
+            pending = bytearray()
+            tokens += match_token(best_length, best_distance)
+            step = best_length
+        else:
+            pending.append(segment[position])
+            step = 1
+        for index in range(position, position + step):
+            chains.setdefault(bytes(segment[index:index + 4]), []).append(index)
+        position += step
+    tokens += literal_tokens(pending)
+    return bytes(tokens)
+
+
+def decode(stored, length, raw, error_words=()):
+    """Decodes one segment step by step as the token decoder does.
+
+    Returns the window bytes, the position at which decoding stopped and the stop status (None when
+    the segment decoded to exactly 1,024 bytes).
+    """
+    words = (length + 7) // 8
+    stored = bytes(stored) + bytes(8)
+    out = bytearray(1024)
+    errors = set(error_words)
+
+    def beyond(end):
+        return (end - 1) // 8 >= words
+
+    def failed(start, end):
+        return any(word in errors for word in range(start // 8, (end - 1) // 8 + 1))
+
+    if 0 in errors:
+        return out, 0, READ_ERROR
+    if raw and length != 1024:
+        return out, 0, CORRUPT
+    position, offset = 0, 0
+    if raw:
+        while position < 1024:
+            if beyond(offset + 4):
+                return out, position, CORRUPT
+            if failed(offset, offset + 4):
+                return out, position, READ_ERROR
+            out[position:position + 4] = stored[offset:offset + 4]
+            position += 4
+            offset += 4
+        return out, position, None
+    while True:
+        left = length - offset
+        if position == 1024 or left == 0:
+            if position == 1024 and left == 0:
+                return out, position, None
+            return out, position, CORRUPT
+        if beyond(offset + 1):
+            return out, position, CORRUPT
+        if failed(offset, offset + 1):
+            return out, position, READ_ERROR
+        header = stored[offset]
+        if header < 0x80:
+            run = header + 1
+            if run >= left:
+                return out, position, CORRUPT
+            need = 1 + min(run, 4)
+        else:
+            if left < 2:
+                return out, position, CORRUPT
+            need = 2
+        if beyond(offset + need):
+            return out, position, CORRUPT
+        if failed(offset, offset + need):
+            return out, position, READ_ERROR
+        if header < 0x80:
+            if position + run > 1024:
+                return out, position, CORRUPT
+            count = min(run, 4)
+            out[position:position + count] = stored[offset + 1:offset + 1 + count]
+            position += count
+            offset += 1 + count
+            run -= count
+            while run:
+                count = min(run, 4)
+                if beyond(offset + count):
+                    return out, position, CORRUPT
+                if failed(offset, offset + count):
+                    return out, position, READ_ERROR
+                out[position:position + count] = stored[offset:offset + count]
+                position += count
+                offset += count
+                run -= count
+        else:
+            match_length = ((header >> 2) & 31) + 4
+            distance = ((header & 3) << 8) | stored[offset + 1]
+            if position + match_length > 1024 or distance == 0 or distance > position:
+                return out, position, CORRUPT
+            for index in range(match_length):
+                out[position + index] = out[position + index - distance]
+            position += match_length
+            offset += 2
+
+
+def response_order(fault_line):
+    segment, line = fault_line // 16, fault_line % 16
+    lines = [fault_line] + [16 * segment + other for other in range(16) if other != line]
+    for other in range(4):
+        if other != segment:
+            lines += [16 * other + index for index in range(16)]
+    return lines
+
+
+class Segment:
+    def __init__(self, stored, length, raw, error_words=()):
+        self.stored = bytes(stored)
+        self.length = length
+        self.raw = raw
+        self.error_words = tuple(error_words)
+
+
+def store(data):
+    tokens = compress(data)
+    if len(tokens) > 960:
+        return Segment(data, 1024, True)
+    return Segment(tokens, len(tokens), False)
+
+
+class Page:
+    def __init__(self, fault_line, segments, note):
+        self.fault_line = fault_line
+        self.segments = segments
+        self.note = note
+
+    def delivery(self):
+        first = self.fault_line // 16
+        return [first] + [index for index in range(4) if index != first]
+
+    def expected(self):
+        decoded = {}
+        stop_at, stop_position, status = None, 0, OK
+        for order, index in enumerate(self.delivery()):
+            segment = self.segments[index]
+            out, position, stop = decode(segment.stored, segment.length, segment.raw, segment.error_words)
+            decoded[index] = out
+            if stop is not None:
+                stop_at, stop_position, status = index, position, stop
+                break
+        flits = []
+        zero = False
+        for line in response_order(self.fault_line):
+            index = line // 16
+            if not zero and (index not in decoded or (index == stop_at and 64 * (line % 16) + 64 > stop_position)):
+                zero = True
+            data = bytes(64) if zero else bytes(decoded[index][64 * (line % 16):64 * (line % 16) + 64])
+            flits += [data[k] | (data[k + 1] << 8) for k in range(0, 64, 2)]
+        return flits, status
+
+    def words(self):
+        out = []
+        for index in self.delivery():
+            segment = self.segments[index]
+            count = (segment.length + 7) // 8
+            stored = segment.stored + bytes(8 * count - len(segment.stored))
+            for word in range(count):
+                value = int.from_bytes(stored[8 * word:8 * word + 8], "little")
+                first = 1 if word == 0 else 0
+                last = 1 if word == count - 1 else 0
+                error = 1 if word in segment.error_words else 0
+                length = segment.length if first else 0
+                raw = segment.raw if first else 0
+                flags = (error << 14) | (raw << 13) | (last << 12) | (first << 11) | length
+                out.append((flags << 64) | value)
+        return out
+
+
+# page contents
+
+def text_segment(rng):
+    words = [b"page", b"fault", b"segment", b"line", b"window", b"the ", b"of ", b"token",
+             b"match", b"\x00\x00\x00\x00", b"0123456789", b"quartzsite", b"  "]
+    out = bytearray()
+    while len(out) < 1024:
+        out += rng.choice(words)
+        if rng.random() < 0.2:
+            out.append(rng.randrange(256))
+    return bytearray(out[:1024])
+
+
+def random_segment(rng):
+    return bytearray(rng.randrange(256) for _ in range(1024))
+
+
+def period_segment(rng, period):
+    pattern = bytes(rng.randrange(256) for _ in range(period))
+    out = bytearray()
+    while len(out) < 1024:
+        out += pattern
+        if rng.random() < 0.05:
+            out.append(rng.randrange(256))
+    return bytearray(out[:1024])
+
+
+def mixed_segment(rng):
+    out = bytearray()
+    while len(out) < 1024:
+        kind = rng.randrange(4)
+        if kind == 0:
+            out += bytes(rng.randrange(256) for _ in range(rng.randrange(1, 200)))
+        elif kind == 1 and len(out) > 40:
+            start = rng.randrange(max(0, len(out) - 1023), len(out) - 4)
+            for _ in range(rng.randrange(4, 120)):
+                out.append(out[start])
+                start += 1
+        elif kind == 2:
+            out += bytes([rng.randrange(256)]) * rng.randrange(1, 90)
+        else:
+            out += period_segment(rng, rng.randrange(1, 24))[:rng.randrange(8, 100)]
+    return bytearray(out[:1024])
+
+
+def far_segment(rng):
+    # a block repeated near the far end of the window
+    block = bytes(rng.randrange(256) for _ in range(60))
+    out = bytearray(block) + bytearray(rng.randrange(256) for _ in range(1023 - 60 + 1 - 60))
+    out += block
+    out += bytes(1024 - len(out))
+    return out[:1024]
+
+
+CONTENT = [text_segment, random_segment, mixed_segment, far_segment,
+           lambda rng: period_segment(rng, 1), lambda rng: period_segment(rng, 2),
+           lambda rng: period_segment(rng, 3), lambda rng: period_segment(rng, 16),
+           lambda rng: period_segment(rng, 17), lambda rng: bytearray(1024)]
+
+
+def content_page(rng, fault_line, note):
+    return Page(fault_line, [store(rng.choice(CONTENT)(rng)) for _ in range(4)], note)
+
+
+def tokens_segment(parts):
+    """Builds a stored segment from (kind, value) parts: ("lit", bytes) or ("match", (length, distance))."""
+    tokens = bytearray()
+    for kind, value in parts:
+        if kind == "lit":
+            tokens += literal_tokens(value)
+        else:
+            tokens += match_token(*value)
+    return Segment(tokens, len(tokens), False)
+
+
+def covering(rng, prefix_parts, prefix_length, end=1024):
+    """Pads a token list with literal and match tokens to exactly `end` bytes."""
+    parts = list(prefix_parts)
+    position = prefix_length
+    while position < end:
+        room = end - position
+        if room >= 8 and position >= 1 and rng.random() < 0.6:
+            length = rng.randrange(4, min(35, room - 4 if room > 8 else room) + 1)
+            distance = rng.randrange(1, min(position, 1023) + 1)
+            parts.append(("match", (length, distance)))
+            position += length
+        else:
+            count = rng.randrange(1, min(128, room) + 1)
+            parts.append(("lit", bytes(rng.randrange(256) for _ in range(count))))
+            position += count
+    return parts
+
+
+def distance_segment(rng, distances):
+    parts, position = [], 0
+    for distance in distances:
+        if position < distance:
+            fill = bytes(rng.randrange(256) for _ in range(distance - position))
+            parts.append(("lit", fill))
+            position += len(fill)
+        for length in (4, 5, 7, 35):
+            if position + length <= 1024:
+                parts.append(("match", (length, distance)))
+                position += length
+        if position < 1020:
+            gap = bytes(rng.randrange(256) for _ in range(rng.randrange(1, 5)))
+            parts.append(("lit", gap))
+            position += len(gap)
+    return tokens_segment(covering(rng, parts, position))
+
+
+# test sets
+
+def set_classes(rng):
+    pages = []
+    for segment in range(4):
+        for line in (0, 7, 15):
+            pages.append(content_page(rng, 16 * segment + line, "class %d/%d" % (segment, line)))
+    return pages
+
+
+def set_special(rng):
+    pages = []
+    near = [1, 2, 3, 4, 5, 8, 13, 14, 15, 16, 17, 18, 19, 20, 21]
+    far = [31, 64, 100, 255, 256, 511, 512, 1000, 1020]
+    pages.append(Page(5, [distance_segment(rng, near), distance_segment(rng, far),
+                          distance_segment(rng, near[::-1]), distance_segment(rng, far[::-1])], "distances"))
+    long_literals = tokens_segment(covering(rng, [("lit", bytes(rng.randrange(256) for _ in range(700)))], 700))
+    maximum = tokens_segment([("lit", b"\x55")] + [("match", (35, 1))] * 29 + [("match", (8, 1))])
+    pages.append(Page(63, [long_literals, maximum, store(random_segment(rng)), store(bytearray(1024))], "long runs"))
+    pages.append(Page(32, [store(random_segment(rng)) for _ in range(4)], "raw"))
+    for index in range(5):
+        pages.append(Page(rng.randrange(64), [tokens_segment(covering(rng, [], 0)) for _ in range(4)],
+                          "random tokens %d" % index))
+    return pages
+
+
+def corrupt_variants(rng):
+    base = [("lit", bytes(rng.randrange(256) for _ in range(10)))]
+    segments = []
+    # match reaching before the segment start
+    segments.append(("before start", tokens_segment(covering(rng, base + [("match", (6, 11))], 16))))
+    # tokens short of 1,024 bytes
+    short = tokens_segment(covering(rng, base, 10))
+    segments.append(("short", Segment(short.stored[:-2], short.length - 2, False)))
+    # an extra token after 1,024 bytes
+    full = tokens_segment(covering(rng, base, 10))
+    extra = full.stored + bytes([0x00, 0x41])
+    segments.append(("extra", Segment(extra, len(extra), False)))
+    # literal run past the stored length
+    cut = full.stored + bytes([0x10, 1, 2, 3])
+    segments.append(("run past length", Segment(cut, len(cut), False)))
+    # match past the segment end: the last tokens cover 1,024 bytes, then the last match grows
+    parts = covering(rng, base, 10, 1000) + [("match", (28, 300))]
+    segments.append(("match past end", tokens_segment(parts)))
+    # raw with a short length
+    segments.append(("raw length", Segment(bytes(rng.randrange(256) for _ in range(1000)), 1000, True)))
+    # distance zero
+    zero = tokens_segment(covering(rng, base + [("match", (4, 1))], 14))
+    stored = bytearray(zero.stored)
+    stored[11] = 0x80
+    stored[12] = 0x00
+    segments.append(("distance zero", Segment(stored, len(stored), False)))
+    return segments
+
+
+def set_stops(rng):
+    pages = []
+    variants = corrupt_variants(rng)
+    for index, (note, bad) in enumerate(variants):
+        segments = [store(CONTENT[(index + k) % len(CONTENT)](rng)) for k in range(4)]
+        fault = rng.randrange(64)
+        order = [fault // 16] + [k for k in range(4) if k != fault // 16]
+        segments[order[index % 4]] = bad
+        pages.append(Page(fault, segments, "corrupt: " + note))
+        pages.append(content_page(rng, rng.randrange(64), "after corrupt"))
+    # read errors: middle of the faulting segment, a later segment, a first word, a last word
+    for note, order_index, where in (("middle", 0, "middle"), ("third segment", 2, "middle"),
+                                     ("first word", 1, "first"), ("last word", 3, "last")):
+        fault = rng.randrange(64)
+        segments = [store(text_segment(rng)) for _ in range(4)]
+        order = [fault // 16] + [k for k in range(4) if k != fault // 16]
+        target = segments[order[order_index]]
+        count = (target.length + 7) // 8
+        word = {"middle": count // 2, "first": 0, "last": count - 1}[where]
+        segments[order[order_index]] = Segment(target.stored, target.length, target.raw, [word])
+        pages.append(Page(fault, segments, "read error: " + note))
+        pages.append(content_page(rng, rng.randrange(64), "after error"))
+    # a raw segment with a read error
+    segments = [store(random_segment(rng)) for _ in range(4)]
+    segments[1] = Segment(segments[1].stored, 1024, True, [40])
+    pages.append(Page(20, segments, "read error: raw"))
+    return pages
+
+
+RUNS = [
+    # name, page set, seed, ready percent, gap percent, start delay
+    ("classes_full", set_classes, 11, 100, 0, 0),
+    ("classes_pressure", set_classes, 12, 55, 30, 0),
+    ("classes_slow", set_classes, 13, 15, 60, 3),
+    ("special_full", set_special, 21, 100, 0, 0),
+    ("special_pressure", set_special, 22, 40, 20, 0),
+    ("stops_full", set_stops, 31, 100, 0, 0),
+    ("stops_pressure", set_stops, 32, 50, 40, 5),
+]
+
+
+def write_run(directory, pages):
+    os.makedirs(directory, exist_ok=True)
+    words, page_lines, flits = [], [], []
+    for page in pages:
+        words += page.words()
+        expected, status = page.expected()
+        flits += expected
+        page_lines.append((status << 8) | page.fault_line)
+    with open(os.path.join(directory, "counts.txt"), "w") as handle:
+        handle.write("%d %d\n" % (len(pages), len(words)))
+    with open(os.path.join(directory, "dz.hex"), "w") as handle:
+        handle.writelines("%020x\n" % word for word in words)
+    with open(os.path.join(directory, "pages.hex"), "w") as handle:
+        handle.writelines("%03x\n" % line for line in page_lines)
+    with open(os.path.join(directory, "expect.hex"), "w") as handle:
+        handle.writelines("%04x\n" % flit for flit in flits)
+    with open(os.path.join(directory, "pages.txt"), "w") as handle:
+        for index, page in enumerate(pages):
+            handle.write("%d line %d status %d %s\n" % (index, page.fault_line, page_lines[index] >> 8, page.note))
+
+
+def self_check():
+    """The model decodes what the matcher stores, and every test set decodes as intended."""
+    rng = random.Random(5)
+    for make in CONTENT:
+        data = make(rng)
+        segment = store(data)
+        out, position, stop = decode(segment.stored, segment.length, segment.raw)
+        assert stop is None and out == data, make
+    for note, bad in corrupt_variants(random.Random(7)):
+        assert decode(bad.stored, bad.length, bad.raw)[2] == CORRUPT, note
+
+
+def build(simulator):
+    binary = os.path.join(BUILD, simulator)
+    sources = [os.path.join(ROOT, path) for path in SOURCES]
+    if simulator == "iverilog":
+        command = ["iverilog", "-g2012", "-o", binary + ".vvp", "-s", "cpe_decompressor_tb"] + sources
+    else:
+        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--top-module", "cpe_decompressor_tb", "-j", "2", "--Mdir", binary] + sources
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+
+
+def run(simulator, directory, seed, ready, gap, delay):
+    arguments = ["+dir=" + directory, "+seed=%d" % seed, "+ready=%d" % ready, "+gap=%d" % gap,
+                 "+start_delay=%d" % delay]
+    if simulator == "iverilog":
+        command = ["vvp", "-n", os.path.join(BUILD, "iverilog.vvp")] + arguments
+    else:
+        command = [os.path.join(BUILD, "verilator", "Vcpe_decompressor_tb")] + arguments
+    result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
+    with open(os.path.join(directory, simulator + ".log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    return result.returncode == 0 and "PASS" in lines, lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulator", choices=["iverilog", "verilator"], default="iverilog")
+    parser.add_argument("--only", help="run one named run")
+    parser.add_argument("--verbose", action="store_true")
+    options = parser.parse_args()
+
+    self_check()
+    build(options.simulator)
+    passed = failed = 0
+    for name, page_set, seed, ready, gap, delay in RUNS:
+        if options.only and name != options.only:
+            continue
+        directory = os.path.join(BUILD, "cases", name)
+        write_run(directory, page_set(random.Random(seed)))
+        good, lines = run(options.simulator, directory, seed, ready, gap, delay)
+        print("%s %s" % ("PASS" if good else "FAIL", name))
+        if options.verbose or not good:
+            for line in lines[-40:]:
+                print("  " + line)
+        passed += good
+        failed += not good
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
