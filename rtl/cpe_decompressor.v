@@ -29,7 +29,7 @@ module cpe_decompressor (
 );
 
     wire         fifo_valid;
-    wire [78:0]  fifo_word;
+    wire [70:0]  fifo_word;
     wire         fifo_pop;
     wire         fifo_empty;
 

@@ -14,15 +14,20 @@ module cpe_dz_input (
 
     input  wire        pop,
     output wire        head_valid,
-    output wire [78:0] head_word,
+    output wire [70:0] head_word,
     output wire        empty
 );
 
-    // entry layout: len, raw, error, last, first, data
-    reg  [78:0] entry [0:15];
+    // Entry layout: tail, raw, error, last, first, data. The tail is the index of the segment's
+    // last stored byte within its last word, so the segment length is not kept per word.
+    reg  [70:0] entry [0:15];
     reg  [3:0]  write_pointer;
     reg  [3:0]  read_pointer;
     reg  [4:0]  count;
+    reg  [2:0]  segment_tail;
+
+    wire [2:0]  first_tail = dz_len[2:0] - 3'd1;
+    wire [2:0]  tail = dz_first ? first_tail : segment_tail;
 
     // The top sends only against a credit, and pop comes only with head_valid.
     wire push = dz_valid;
@@ -34,7 +39,9 @@ module cpe_dz_input (
 
     always @(posedge clk) begin
         if (push)
-            entry[write_pointer] <= {dz_len, dz_raw, dz_error, dz_last, dz_first, dz_data};
+            entry[write_pointer] <= {tail, dz_raw, dz_error, dz_last, dz_first, dz_data};
+        if (push && dz_first)
+            segment_tail <= first_tail;
     end
 
     always @(posedge clk) begin

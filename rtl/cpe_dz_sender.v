@@ -1,7 +1,7 @@
 // Line sender of the decompressor.
 // We walk the page in response order (faulting line, the rest of its segment, then the other three
-// segments) and read each line from the window in 16-byte pairs once the window pipeline has marked it
-// full. A line is released to the decoder when its last pair has been read. Once the decoder has stopped
+// segments) and read each line from the window one 8-byte word at a time once the window pipeline has
+// marked it full. A line is released to the decoder when its last pair has been read. Once the decoder has stopped
 // the page, the first line that is not full and everything after it go out as zeros.
 module cpe_dz_sender (
     input  wire         clk,
@@ -39,39 +39,42 @@ module cpe_dz_sender (
     reg         record_stop_1;
     reg         record_corrupt_1;
 
-    // read pointer
+    // read pointer, one 8-byte word per read
     reg         started;
     reg  [1:0]  read_segment;
     reg  [3:0]  read_index;
-    reg  [1:0]  read_pair_index;
+    reg  [2:0]  read_word;
     reg  [3:0]  read_line;
     reg         read_finished;
     reg         zero;
     reg         read_pending;
+    reg         read_odd;
 
-    // pair buffers
+    // word buffers; a zero word carries no data
     reg         next_valid;
-    reg  [127:0] next_data;
+    reg         next_zero;
+    reg  [63:0] next_data;
     reg         out_valid;
-    reg  [127:0] out_data;
-    reg  [2:0]  out_flit;
-    reg  [7:0]  out_pairs;
+    reg         out_zero;
+    reg  [63:0] out_data;
+    reg  [1:0]  out_flit;
+    reg  [8:0]  out_words;
 
     wire        slot_free = started && !read_finished && !next_valid && !read_request && !read_pending;
     wire        line_ready = line_full[read_line];
     wire        zero_fill = slot_free && (zero || (!line_ready && record_stop_0));
     wire        read_issue = slot_free && !zero && line_ready;
     wire        step = read_grant || zero_fill;
-    wire        release_line = read_grant && (read_pair_index == 2'd3);
+    wire        release_line = read_grant && (read_word == 3'd7);
 
     wire        out_accept = out_valid && d_ready;
-    wire        out_pair_end = out_accept && (out_flit == 3'd7);
-    wire        out_load = next_valid && (!out_valid || out_pair_end);
-    wire        page_end = out_pair_end && (out_pairs == 8'd255);
+    wire        out_word_end = out_accept && (out_flit == 2'd3);
+    wire        out_load = next_valid && (!out_valid || out_word_end);
+    wire        page_end = out_word_end && (out_words == 9'd511);
 
-    assign read_pair = {read_line, read_pair_index};
+    assign read_pair = {read_line, read_word[2:1]};
     assign d_valid = out_valid;
-    assign d_data = out_data[15:0];
+    assign d_data = out_zero ? 16'd0 : out_data[{out_flit, 4'b0000} +: 16];
     assign page_room = (record_count == 2'd0) || (record_count == 2'd1 && !record_stop_0);
     assign active = (record_count != 2'd0) || page_done;
 
@@ -103,21 +106,23 @@ module cpe_dz_sender (
             end else if (step) begin
                 if (zero_fill)
                     zero <= 1'b1;
-                if (read_segment == 2'd3 && read_index == 4'd15 && read_pair_index == 2'd3)
+                if (read_segment == 2'd3 && read_index == 4'd15 && read_word == 3'd7)
                     read_finished <= 1'b1;
             end
         end
     end
 
     always @(posedge clk) begin
+        if (read_grant)
+            read_odd <= read_word[0];
         if (!started) begin
             read_segment <= 2'd0;
             read_index <= 4'd0;
-            read_pair_index <= 2'd0;
+            read_word <= 3'd0;
             read_line <= record_line_0;
         end else if (step) begin
-            read_pair_index <= read_pair_index + 2'd1;
-            if (read_pair_index == 2'd3) begin
+            read_word <= read_word + 3'd1;
+            if (read_word == 3'd7) begin
                 read_index <= index_after;
                 if (read_index == 4'd15) begin
                     read_segment <= read_segment + 2'd1;
@@ -129,12 +134,12 @@ module cpe_dz_sender (
         end
     end
 
-    // pair buffers and flits
+    // word buffers and flits
     always @(posedge clk) begin
         if (!rst_n) begin
             next_valid <= 1'b0;
             out_valid <= 1'b0;
-            out_pairs <= 8'd0;
+            out_words <= 9'd0;
         end else begin
             if (read_pending || zero_fill)
                 next_valid <= 1'b1;
@@ -143,26 +148,28 @@ module cpe_dz_sender (
 
             if (out_load)
                 out_valid <= 1'b1;
-            else if (out_pair_end)
+            else if (out_word_end)
                 out_valid <= 1'b0;
 
-            if (out_pair_end)
-                out_pairs <= out_pairs + 8'd1;
+            if (out_word_end)
+                out_words <= out_words + 9'd1;
         end
     end
 
     always @(posedge clk) begin
-        if (read_pending)
-            next_data <= read_data;
-        else if (zero_fill)
-            next_data <= 128'd0;
+        if (read_pending) begin
+            next_data <= read_odd ? read_data[127:64] : read_data[63:0];
+            next_zero <= 1'b0;
+        end else if (zero_fill) begin
+            next_zero <= 1'b1;
+        end
 
         if (out_load) begin
             out_data <= next_data;
-            out_flit <= 3'd0;
+            out_zero <= next_zero;
+            out_flit <= 2'd0;
         end else if (out_accept) begin
-            out_data <= {16'd0, out_data[127:16]};
-            out_flit <= out_flit + 3'd1;
+            out_flit <= out_flit + 2'd1;
         end
     end
 

@@ -1,16 +1,17 @@
 // Token decoder of the decompressor.
 // We keep two input words staged (head and next) and take one step of a token per cycle from a byte
-// offset in the head word, emitting an op of up to four bytes: literal bytes, or a copy from a distance.
+// offset into them, emitting an op of up to four bytes: literal bytes, or a copy from a distance.
 // A literal step takes its header along with up to four bytes, and a match emits its first four bytes
 // with its header. A segment stops at the first step that cannot be taken (CORRUPT or READ_ERROR), and
-// the rest of the page's words are then dropped.
+// the rest of the page's words are then dropped. The stored bytes end at the tail of the segment's
+// last word.
 module cpe_dz_token (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        page_go,
 
     input  wire        fifo_valid,
-    input  wire [78:0] fifo_word,
+    input  wire [70:0] fifo_word,
     output wire        fifo_pop,
 
     input  wire [15:0] line_full,
@@ -39,7 +40,6 @@ module cpe_dz_token (
     reg  [2:0]  state;
     reg  [1:0]  segment;
     reg  [10:0] position;
-    reg  [10:0] stored_left;
     reg  [6:0]  left;
     reg  [9:0]  distance;
     reg  [3:0]  offset;
@@ -51,28 +51,26 @@ module cpe_dz_token (
     reg         head_last;
     reg         head_error;
     reg         head_raw;
-    reg  [10:0] head_len;
+    reg  [2:0]  head_tail;
     reg         next_valid;
     reg  [63:0] next_data;
     reg         next_first;
     reg         next_last;
     reg         next_error;
     reg         next_raw;
-    reg  [10:0] next_len;
+    reg  [2:0]  next_tail;
 
-    wire [127:0] bytes = {next_data, head_data};
-
-    function [7:0] pick;
-        input [127:0] data;
-        input [3:0]   index;
-        begin
-            pick = data[{index, 3'b000} +: 8];
-        end
-    endfunction
+    // Five bytes from the offset on. Bytes past the next word read as zero, and a step that needs
+    // them waits for the words to move up.
+    wire [159:0] bytes = {32'd0, next_data, head_data};
+    wire [95:0]  view_8 = offset[3] ? bytes[159:64] : bytes[95:0];
+    wire [63:0]  view_4 = offset[2] ? view_8[95:32] : view_8[63:0];
+    wire [47:0]  view_2 = offset[1] ? view_4[63:16] : view_4[47:0];
+    wire [39:0]  view = offset[0] ? view_2[47:8] : view_2[39:0];
 
     // header fields
-    wire [7:0] byte0 = pick(bytes, offset);
-    wire [7:0] byte1 = pick(bytes, offset + 4'd1);
+    wire [7:0] byte0 = view[7:0];
+    wire [7:0] byte1 = view[15:8];
     wire       header_literal = !byte0[7];
     wire [7:0] run_length = {1'b0, byte0[6:0]} + 8'd1;
     wire [5:0] match_length = {1'b0, byte0[6:2]} + 6'd4;
@@ -108,22 +106,22 @@ module cpe_dz_token (
     wire [4:0] reach = {1'b0, offset} + {2'b00, need};
     wire       use_next = (reach > 5'd8);
     wire       use_head = (need != 3'd0) && !offset[3];
-    wire       bytes_ready = !use_next || next_valid;
-    wire       bytes_framing = use_next && head_last;
+    wire [3:0] head_end = {1'b0, head_tail} + 4'd1;
+    wire [4:0] next_end = {2'b01, next_tail} + 5'd1;
+    wire       staged_ready = head_valid && !(offset[3] && !head_last && !next_valid);
+    wire       stored_empty = head_last ? (offset == head_end) : (next_last && ({1'b0, offset} == next_end));
+    wire       past_head = head_last && (reach > {1'b0, head_end});
+    wire       past_next = !head_last && use_next && next_valid && next_last && (reach > next_end);
+    wire       bytes_ready = (!use_next || next_valid) && (reach <= 5'd16);
     wire       bytes_error = (use_head && head_error) || (use_next && next_error);
     wire       header_ready = !offset[3] || next_valid;
-    wire       header_framing = offset[3] && head_last;
     wire       header_error = offset[3] ? next_error : head_error;
 
     // token checks
     wire       segment_full = position[10];
-    wire       stored_empty = (stored_left == 11'd0);
-    wire       literal_over_stored = ({3'b000, run_length} >= stored_left);
-    wire       match_over_stored = (stored_left < 11'd2);
-    wire [10:0] literal_end = position + {3'b000, run_length};
-    wire [10:0] match_end = position + {5'b00000, match_length};
-    wire       literal_over_segment = (literal_end > 11'd1024);
-    wire       match_over_segment = (match_end > 11'd1024);
+    wire [10:0] room = 11'd1024 - position;
+    wire       literal_over_segment = ({3'b000, run_length} > room);
+    wire       match_over_segment = ({5'b00000, match_length} > room);
     wire       distance_bad = (match_distance == 10'd0) || ({1'b0, match_distance} > position);
 
     // window space: the step may run into the next line near a line end
@@ -151,7 +149,7 @@ module cpe_dz_token (
                 if (head_valid) begin
                     if (head_error) begin
                         stop = 1'b1;
-                    end else if (!head_first || (head_raw && (head_len != 11'd1024))) begin
+                    end else if (!head_first) begin
                         stop = 1'b1;
                         stop_corrupt = 1'b1;
                     end else begin
@@ -160,28 +158,27 @@ module cpe_dz_token (
                 end
             end
             HEAD: begin
-                if (segment_full || stored_empty) begin
+                if (!staged_ready) begin
+                    emit = 1'b0;
+                end else if (segment_full || stored_empty) begin
                     if (segment_full && stored_empty) begin
                         segment_end = 1'b1;
                     end else begin
                         stop = 1'b1;
                         stop_corrupt = 1'b1;
                     end
-                end else if (header_framing) begin
-                    stop = 1'b1;
-                    stop_corrupt = 1'b1;
                 end else if (!header_ready) begin
                     emit = 1'b0;
                 end else if (header_error) begin
                     stop = 1'b1;
-                end else if (header_literal ? literal_over_stored : match_over_stored) begin
-                    stop = 1'b1;
-                    stop_corrupt = 1'b1;
-                end else if (bytes_framing) begin
+                end else if (past_head) begin
                     stop = 1'b1;
                     stop_corrupt = 1'b1;
                 end else if (!bytes_ready) begin
                     emit = 1'b0;
+                end else if (past_next) begin
+                    stop = 1'b1;
+                    stop_corrupt = 1'b1;
                 end else if (bytes_error) begin
                     stop = 1'b1;
                 end else if (header_literal ? literal_over_segment : (match_over_segment || distance_bad)) begin
@@ -192,13 +189,23 @@ module cpe_dz_token (
                 end
             end
             LITERAL, RAW: begin
-                if (state == RAW && segment_full) begin
-                    segment_end = 1'b1;
-                end else if (bytes_framing) begin
+                if (!staged_ready) begin
+                    emit = 1'b0;
+                end else if (state == RAW && segment_full) begin
+                    if (stored_empty) begin
+                        segment_end = 1'b1;
+                    end else begin
+                        stop = 1'b1;
+                        stop_corrupt = 1'b1;
+                    end
+                end else if (past_head) begin
                     stop = 1'b1;
                     stop_corrupt = 1'b1;
                 end else if (!bytes_ready) begin
                     emit = 1'b0;
+                end else if (past_next) begin
+                    stop = 1'b1;
+                    stop_corrupt = 1'b1;
                 end else if (bytes_error) begin
                     stop = 1'b1;
                 end else begin
@@ -217,9 +224,11 @@ module cpe_dz_token (
         endcase
     end
 
-    // staging: the head word is dropped once a step reads past it, or when skipped
-    wire advance = (emit && use_next) || drop;
-    wire head_take = advance || !head_valid;
+    // Staging: the head word moves out the cycle after the offset has passed it, so the load enables
+    // come from registers and not from the step decision. The segment's last word stays until the
+    // segment is skipped or drained.
+    wire advance = offset[3] && head_valid && !head_last;
+    wire head_take = advance || drop || !head_valid;
     wire next_take = head_take || !next_valid;
     assign fifo_pop = next_take && fifo_valid;
 
@@ -242,7 +251,7 @@ module cpe_dz_token (
             head_last <= next_last;
             head_error <= next_error;
             head_raw <= next_raw;
-            head_len <= next_len;
+            head_tail <= next_tail;
         end
         if (next_take) begin
             next_data <= fifo_word[63:0];
@@ -250,12 +259,13 @@ module cpe_dz_token (
             next_last <= fifo_word[65];
             next_error <= fifo_word[66];
             next_raw <= fifo_word[67];
-            next_len <= fifo_word[78:68];
+            next_tail <= fifo_word[70:68];
         end
     end
 
     // token state
-    wire last_dropped = drop && head_last;
+    wire [3:0] offset_moved = advance ? {1'b0, offset[2:0]} : offset;
+    wire       last_dropped = drop && head_last;
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
@@ -265,7 +275,9 @@ module cpe_dz_token (
             if (drop)
                 offset <= 4'd0;
             else if (emit)
-                offset <= use_next ? (reach[3:0] - 4'd8) : reach[3:0];
+                offset <= offset_moved + {1'b0, need};
+            else
+                offset <= offset_moved;
 
             case (state)
                 IDLE: begin
@@ -316,13 +328,10 @@ module cpe_dz_token (
     end
 
     always @(posedge clk) begin
-        if (segment_begin) begin
+        if (segment_begin)
             position <= 11'd0;
-            stored_left <= head_len;
-        end else if (emit) begin
+        else if (emit)
             position <= position + {8'd0, count};
-            stored_left <= stored_left - {8'd0, need};
-        end
         if (emit && state == HEAD) begin
             left <= header_literal ? (run_length[6:0] - {4'b0000, count}) : ({1'b0, match_length} - 7'd4);
             distance <= match_distance;
@@ -332,7 +341,6 @@ module cpe_dz_token (
     end
 
     // op to the window pipeline
-    wire [3:0] literal_base = offset + {3'b000, (state == HEAD)};
     always @(posedge clk) begin
         if (!rst_n) begin
             op_valid <= 1'b0;
@@ -349,8 +357,7 @@ module cpe_dz_token (
         op_count <= count;
         op_position <= position[9:0];
         op_distance <= (state == COPY) ? distance : match_distance;
-        op_literal <= {pick(bytes, literal_base + 4'd3), pick(bytes, literal_base + 4'd2),
-                       pick(bytes, literal_base + 4'd1), pick(bytes, literal_base)};
+        op_literal <= (state == HEAD) ? view[39:8] : view[31:0];
     end
 
     assign idle = (state == IDLE);

@@ -40,10 +40,7 @@ module cpe_dz_window (
     wire        a_distance2 = (op_distance == 10'd2);
     wire        a_distance3 = (op_distance == 10'd3);
 
-    // distances 1 to 3 repeat the last bytes before the op
-    wire [1:0]  a_step1 = a_distance1 ? 2'd0 : 2'd1;
-    wire [1:0]  a_step2 = (a_distance1 || a_distance2) ? 2'd0 : 2'd2;
-    wire [1:0]  a_step3 = (a_distance1 || a_distance3) ? 2'd0 : (a_distance2 ? 2'd1 : 2'd3);
+    wire [1:0]  a_short = a_distance1 ? 2'd1 : (a_distance2 ? 2'd2 : (a_distance3 ? 2'd3 : 2'd0));
 
     wire [3:0]  a_count_mask = (op_count == 3'd4) ? 4'b1111 :
                                (op_count == 3'd3) ? 4'b0111 :
@@ -57,7 +54,8 @@ module cpe_dz_window (
     reg         r_port;
     reg         r_stop;
     reg         r_corrupt;
-    reg  [15:0] r_select;
+    reg  [3:0]  r_source;
+    reg  [1:0]  r_short;
     reg  [31:0] r_literal;
     reg  [15:0] r_lanes;
     reg  [1:0]  r_rotate;
@@ -84,10 +82,8 @@ module cpe_dz_window (
         r_copy <= op_match;
         r_near <= a_near;
         r_corrupt <= op_corrupt;
-        r_select <= {a_source[3:0] + {2'b00, a_step3},
-                     a_source[3:0] + {2'b00, a_step2},
-                     a_source[3:0] + {2'b00, a_step1},
-                     a_source[3:0]};
+        r_source <= a_source[3:0];
+        r_short <= a_short;
         r_literal <= op_literal;
         r_lanes <= a_mask_wide[15:0] | a_mask_wide[31:16];
         r_rotate <= op_position[1:0];
@@ -112,7 +108,8 @@ module cpe_dz_window (
     reg         b_near;
     reg         b_stop;
     reg         b_corrupt;
-    reg  [15:0] b_select;
+    reg  [3:0]  b_source;
+    reg  [1:0]  b_short;
     reg  [31:0] b_literal;
     reg  [15:0] b_lanes;
     reg  [1:0]  b_rotate;
@@ -135,7 +132,8 @@ module cpe_dz_window (
         b_copy <= r_copy;
         b_near <= r_near;
         b_corrupt <= r_corrupt;
-        b_select <= r_select;
+        b_source <= r_source;
+        b_short <= r_short;
         b_literal <= r_literal;
         b_lanes <= r_lanes;
         b_rotate <= r_rotate;
@@ -156,18 +154,24 @@ module cpe_dz_window (
     reg  [127:0] bypass;
     wire [127:0] source = b_near ? bypass : read_data;
 
-    function [7:0] lane_byte;
-        input [127:0] data;
-        input [3:0]   lane;
-        begin
-            lane_byte = data[{lane, 3'b000} +: 8];
-        end
-    endfunction
+    // four source bytes from the source lane on, wrapping at lane 15
+    wire [151:0] source_twice = {source[23:0], source};
+    wire [87:0]  source_8 = b_source[3] ? source_twice[151:64] : source_twice[87:0];
+    wire [55:0]  source_4 = b_source[2] ? source_8[87:32] : source_8[55:0];
+    wire [39:0]  source_2 = b_source[1] ? source_4[55:16] : source_4[39:0];
+    wire [31:0]  source_bytes = b_source[0] ? source_2[39:8] : source_2[31:0];
 
-    wire [7:0] out0 = b_copy ? lane_byte(source, b_select[3:0]) : b_literal[7:0];
-    wire [7:0] out1 = b_copy ? lane_byte(source, b_select[7:4]) : b_literal[15:8];
-    wire [7:0] out2 = b_copy ? lane_byte(source, b_select[11:8]) : b_literal[23:16];
-    wire [7:0] out3 = b_copy ? lane_byte(source, b_select[15:12]) : b_literal[31:24];
+    // distances 1 to 3 repeat the bytes just before the op
+    wire [7:0] copy0 = source_bytes[7:0];
+    wire [7:0] copy1 = (b_short == 2'd1) ? source_bytes[7:0] : source_bytes[15:8];
+    wire [7:0] copy2 = (b_short == 2'd1 || b_short == 2'd2) ? source_bytes[7:0] : source_bytes[23:16];
+    wire [7:0] copy3 = (b_short == 2'd1 || b_short == 2'd3) ? source_bytes[7:0] :
+                       (b_short == 2'd2) ? source_bytes[15:8] : source_bytes[31:24];
+
+    wire [7:0] out0 = b_copy ? copy0 : b_literal[7:0];
+    wire [7:0] out1 = b_copy ? copy1 : b_literal[15:8];
+    wire [7:0] out2 = b_copy ? copy2 : b_literal[23:16];
+    wire [7:0] out3 = b_copy ? copy3 : b_literal[31:24];
 
     // rotate into lanes by position mod 4
     wire [63:0] out_pair = {out3, out2, out1, out0, out3, out2, out1, out0};

@@ -80,75 +80,65 @@ def decode(stored, length, raw, error_words=()):
     Returns the window bytes, the position at which decoding stopped and the stop status (None when
     the segment decoded to exactly 1,024 bytes).
     """
-    words = (length + 7) // 8
     stored = bytes(stored) + bytes(8)
     out = bytearray(1024)
     errors = set(error_words)
 
-    def beyond(end):
-        return (end - 1) // 8 >= words
-
     def failed(start, end):
         return any(word in errors for word in range(start // 8, (end - 1) // 8 + 1))
 
+    def take(position, offset, count):
+        """The check of one step that reads stored bytes: None when it may go on."""
+        if offset + count > length:
+            return CORRUPT
+        if failed(offset, offset + count):
+            return READ_ERROR
+        return None
+
     if 0 in errors:
         return out, 0, READ_ERROR
-    if raw and length != 1024:
-        return out, 0, CORRUPT
     position, offset = 0, 0
     if raw:
-        while position < 1024:
-            if beyond(offset + 4):
-                return out, position, CORRUPT
-            if failed(offset, offset + 4):
-                return out, position, READ_ERROR
+        while True:
+            if position == 1024:
+                return out, position, None if offset == length else CORRUPT
+            stop = take(position, offset, 4)
+            if stop is not None:
+                return out, position, stop
             out[position:position + 4] = stored[offset:offset + 4]
             position += 4
             offset += 4
-        return out, position, None
     while True:
-        left = length - offset
-        if position == 1024 or left == 0:
-            if position == 1024 and left == 0:
-                return out, position, None
-            return out, position, CORRUPT
-        if beyond(offset + 1):
-            return out, position, CORRUPT
+        if position == 1024 or offset == length:
+            return out, position, None if position == 1024 and offset == length else CORRUPT
         if failed(offset, offset + 1):
             return out, position, READ_ERROR
         header = stored[offset]
         if header < 0x80:
             run = header + 1
-            if run >= left:
-                return out, position, CORRUPT
-            need = 1 + min(run, 4)
-        else:
-            if left < 2:
-                return out, position, CORRUPT
-            need = 2
-        if beyond(offset + need):
-            return out, position, CORRUPT
-        if failed(offset, offset + need):
-            return out, position, READ_ERROR
-        if header < 0x80:
-            if position + run > 1024:
-                return out, position, CORRUPT
             count = min(run, 4)
+            stop = take(position, offset, 1 + count)
+            if stop is None and position + run > 1024:
+                stop = CORRUPT
+            if stop is not None:
+                return out, position, stop
             out[position:position + count] = stored[offset + 1:offset + 1 + count]
             position += count
             offset += 1 + count
             run -= count
             while run:
                 count = min(run, 4)
-                if beyond(offset + count):
-                    return out, position, CORRUPT
-                if failed(offset, offset + count):
-                    return out, position, READ_ERROR
+                stop = take(position, offset, count)
+                if stop is not None:
+                    return out, position, stop
                 out[position:position + count] = stored[offset:offset + count]
                 position += count
                 offset += count
                 run -= count
         else:
+            stop = take(position, offset, 2)
+            if stop is not None:
+                return out, position, stop
             match_length = ((header >> 2) & 31) + 4
             distance = ((header & 3) << 8) | stored[offset + 1]
             if position + match_length > 1024 or distance == 0 or distance > position:
