@@ -1,0 +1,3 @@
+# cpe_lane, functional mode (times in ps, loads in fF)
+set mode func
+source [file join [file dirname [info script]] cpe_lane.sdc]

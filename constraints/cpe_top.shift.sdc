@@ -1,0 +1,3 @@
+# cpe_top, scan shift mode (times in ps, loads in fF)
+set mode shift
+source [file join [file dirname [info script]] cpe_top.sdc]

@@ -1,0 +1,2 @@
+# make -C flow LEVEL=cpe_lane place
+include flow.mk

@@ -1,0 +1,108 @@
+# OpenROAD: shared set-up for every stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file dirname $flow_dir]
+set level $::env(LEVEL)
+set out $::env(OUT)
+source $flow_dir/kit.tcl
+source $flow_dir/$level.tcl
+file mkdir $out/reports
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Stop the stage on a failed check, after the report that shows it.
+proc fail {message} {
+    puts "FLOW ERROR: $message"
+    exit 1
+}
+
+proc hard_block_lef {block} { return $::root/build/flow/$block/$block.lef }
+proc hard_block_lib {block corner} { return $::root/build/flow/$block/${block}_$corner.lib }
+
+proc read_physical {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    foreach macro $::macros { read_lef [macro_lef $macro] }
+    foreach block $::hard_blocks { read_lef [hard_block_lef $block] }
+}
+
+# Slow corner for setup, fast for hold. The SRAMs ship a typical view only,
+# which stands in at both corners under the SDC's wider derate.
+proc read_timing_views {{corners {ss ff}}} {
+    # the platform's views carry timing groups on output pins, which OpenSTA ignores
+    suppress_message STA 1212
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [cell_libs $corner] { read_liberty -corner $corner $lib }
+        foreach macro $::macros { read_liberty -corner $corner [macro_lib $macro] }
+        foreach block $::hard_blocks { read_liberty -corner $corner [hard_block_lib $block $corner] }
+    }
+}
+
+proc open_stage {odb {corners {ss ff}}} {
+    read_physical
+    read_timing_views $corners
+    read_db $odb
+}
+
+# The SDC is read from the project's root, as sign-off reads it. Every
+# warning while reading it (a name that matches nothing, above all) fails.
+proc read_constraints {mode} {
+    global root level out
+    set sdc $root/constraints/$level.$mode.sdc
+    set here [pwd]
+    cd $root
+    set status [catch {tee -file $out/reports/sdc_$mode.log [list read_sdc -echo constraints/$level.$mode.sdc]} message]
+    cd $here
+    if {$status} { fail "reading $sdc: $message" }
+    set log [open $out/reports/sdc_$mode.log]
+    set text [read $log]
+    close $log
+    set warnings [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) STA-\d+\].*$} $text]
+    if {[llength $warnings]} {
+        fail "$sdc: [join $warnings "\n"]"
+    }
+}
+
+# With ideal clocks, a forwarded clock would leave its port with no delay,
+# although its edges pass the same output-stage flop and gate as its data.
+# Until the tree is built, it gets the latest arrival at its data pins from
+# the master's rising edge, which is that stage's delay.
+proc set_forwarded_clock_latency {} {
+    global forwarded_clocks
+    if {![info exists forwarded_clocks]} return
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} return
+    set_clock_latency -source 0 [get_clocks [dict keys $forwarded_clocks]]
+    sta::worst_slack_cmd max
+    dict for {clock ports} $forwarded_clocks {
+        set latest 0.0
+        foreach port [get_ports $ports] {
+            set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+            foreach edge {rise fall} {
+                set paths [$vertex path_iterator $edge max]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {[regexp {^\S+ \S+ \S+ \S+ \^} [$path tag]]} {
+                        set latest [expr {max($latest, [$path arrival])}]
+                    }
+                }
+                $paths finish
+            }
+        }
+        set_clock_latency -source [sta::time_sta_ui $latest] [get_clocks $clock]
+    }
+}
+
+proc update_parasitics {} {
+    estimate_parasitics -placement
+    set_forwarded_clock_latency
+}
+
+proc set_parasitics_model {} {
+    source $::kit_dir/setRC.tcl
+    set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
+}
+
+proc apply_dont_use {} {
+    set_dont_use [concat $::dont_use {TAPCELL* FILLER* DECAP*}]
+}

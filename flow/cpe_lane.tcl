@@ -1,0 +1,54 @@
+# cpe_lane: hardened lane partition
+
+# synthesis
+set clock_period_ps 1250
+set macros {fakeregfile_64x64 fakeregfile_128x64}
+set hard_blocks {}
+set clock_gate_min_bits 0
+
+# floorplan (um)
+set die_size {248 55}
+set core_margin 1.08
+set macro_halo 1.0
+# west and east ends of the core left free of memories: link logic, top ports
+set row_reserve {12 8}
+set pair_gap 12
+# facing pairs, west to east: west member, east member
+set macro_pairs {
+    {u_decompressor.u_window.u_window_even.* u_decompressor.u_window.u_window_odd.*}
+    {u_compressor.u_history.g_macro[0].* u_compressor.u_history.g_macro[1].*}
+    {u_compressor.u_heads.u_table0.* u_compressor.u_heads.u_table1.*}
+    {u_compressor.u_heads.g_links.u_even_links.* u_compressor.u_heads.g_links.u_odd_links.*}
+    {u_compressor.u_history.g_macro[2].* u_compressor.u_history.g_macro[3].*}
+}
+set pin_layers {west M4 east M4}
+
+# power grid: M1 and M2 rails, M5 straps, which are also the supply pins
+set supply_pin_layers {M5}
+# layer width spacing pitch offset
+set supply_straps {
+    {M5 0.12 0.072 2.976 1.5}
+}
+# lower upper cut-pitch
+set supply_connects {
+    {M2 M5 {}}
+}
+# memory masters, then the layers that join their pins to the grid
+set macro_supply_connects {
+    {fakeregfile_64x64 fakeregfile_128x64} M4 M5
+}
+
+# placement
+set min_layer M2
+set max_layer M5
+set min_clock_layer M4
+set place_density 0.62
+set place_padding 1
+set place_repair_timing 1
+
+# floorplan check
+set utilization_range {45 70}
+set macro_counts {fakeregfile_64x64 8 fakeregfile_128x64 2}
+
+# forwarded clocks and their data ports
+set forwarded_clocks {tx_fwd_clk {tx_data* tx_valid tx_last tx_credit}}

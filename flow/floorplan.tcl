@@ -1,0 +1,118 @@
+# Floorplan: die, rows, tracks, macros by query, pins from the pin file
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical
+read_timing_views
+read_verilog $out/1_synth.v
+link_design $level
+
+# die and core
+set die [list 0 0 {*}$die_size]
+set core [list $core_margin $core_margin \
+    [expr {[lindex $die_size 0] - $core_margin}] [expr {[lindex $die_size 1] - $core_margin}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $kit_dir/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set core_lx [expr {double([$core_box xMin]) / $dbu}]
+set core_ly [expr {double([$core_box yMin]) / $dbu}]
+set core_ux [expr {double([$core_box xMax]) / $dbu}]
+set core_uy [expr {double([$core_box yMax]) / $dbu}]
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
+
+# The one block instance whose name matches the pattern, in which only * is special.
+proc find_macro {pattern} {
+    set glob [string map {[ \\[ ] \\] ? \\?} $pattern]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $glob [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "macro pattern $pattern matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Memories: facing pairs along the south edge (lane)
+if {[info exists macro_pairs]} {
+    set pair_widths {}
+    foreach pair $macro_pairs {
+        lassign $pair west east
+        set width [expr {[lindex [macro_size [find_macro $west]] 0] + $pair_gap \
+            + [lindex [macro_size [find_macro $east]] 0]}]
+        lappend pair_widths $width
+    }
+    set span [expr {$core_ux - $core_lx - [lindex $row_reserve 0] - [lindex $row_reserve 1]}]
+    set spacing [expr {($span - [tcl::mathop::+ {*}$pair_widths]) / ([llength $macro_pairs] - 1)}]
+    if {$spacing < 2 * $macro_halo} { fail "macro pairs do not fit the core width" }
+    set x [expr {$core_lx + [lindex $row_reserve 0]}]
+    foreach pair $macro_pairs width $pair_widths {
+        lassign $pair west east
+        # the west member is mirrored so that its pins face the shared gap
+        set west_inst [find_macro $west]
+        set east_inst [find_macro $east]
+        set west_x [snap $x $site_width]
+        set east_x [snap [expr {$x + $width - [lindex [macro_size $east_inst] 0]}] $site_width]
+        place_fixed $west_inst $west_x $core_ly MY
+        place_fixed $east_inst $east_x $core_ly R0
+        set x [expr {$x + $width + $spacing}]
+    }
+}
+
+# Hardened blocks stacked on the west edge, the first one north (top)
+if {[info exists block_stack]} {
+    set y $core_uy
+    foreach pattern $block_stack {
+        set inst [find_macro $pattern]
+        set height [lindex [macro_size $inst] 1]
+        set y [expr {$y - $height}]
+        place_fixed $inst $core_lx [snap $y $row_height] R0
+        set y [expr {$y - $block_channel}]
+    }
+}
+
+# Memories in a column on the east edge, pins facing west (top)
+if {[info exists macro_column]} {
+    set heights {}
+    foreach pattern $macro_column { lappend heights [lindex [macro_size [find_macro $pattern]] 1] }
+    set spacing [expr {($core_uy - $core_ly - [tcl::mathop::+ {*}$heights]) / ([llength $macro_column] - 1)}]
+    if {$spacing < 2 * $macro_halo} { fail "the macro column does not fit the core height" }
+    set y $core_uy
+    foreach pattern $macro_column height $heights {
+        set inst [find_macro $pattern]
+        set width [lindex [macro_size $inst] 0]
+        set y [expr {$y - $height}]
+        place_fixed $inst [snap [expr {$core_ux - $width}] $site_width] [snap $y $row_height] R0
+        set y [expr {$y - $spacing}]
+    }
+}
+
+# Every block instance must have been placed by one of the rules above.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+        fail "macro [$inst getName] has no place in the floorplan"
+    }
+}
+
+source $flow_dir/pins.tcl
+place_pins_from_file $flow_dir/pins/$level.pins
+
+write_db $out/2_1_floorplan.odb

@@ -1,0 +1,46 @@
+# Power grid
+source [file join [file dirname [info script]] common.tcl]
+read_physical
+read_db $out/2_2_tap.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_connect -grid core -layers {M1 M2}
+foreach strap $supply_straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+        -offset $offset -extend_to_boundary
+}
+foreach connect $supply_connects {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+        add_pdn_connect -grid core -layers [list $lower $upper]
+    } else {
+        add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+}
+
+# Memories and blocks: their supply pins meet the straps above them.
+foreach {cells lower upper} $macro_supply_connects {
+    set name grid_[lindex $cells 0]
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells \
+        -halo [lrepeat 4 $macro_halo]
+    add_pdn_connect -grid $name -layers [list $lower $upper]
+}
+
+pdngen
+
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $out/reports/pdn_$net.rpt} message]} {
+        fail "power grid of $net: $message"
+    }
+}
+
+write_db $out/2_3_pdn.odb

@@ -1,0 +1,39 @@
+# Global placement, port buffers, electrical repair, legalisation and the stage's checks
+source [file join [file dirname [info script]] common.tcl]
+open_stage $out/2_4_scan.odb
+read_constraints func
+set_parasitics_model
+apply_dont_use
+
+set block [ord::get_db_block]
+
+# ties, port buffers
+set tie_low_pin [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+set tie_high_pin [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+repair_tie_fanout -separation 1 [lindex $tie_low_pin 0]
+repair_tie_fanout -separation 1 [lindex $tie_high_pin 0]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $place_padding -pad_right $place_padding
+update_parasitics
+
+# slew, capacitance and fanout, then setup
+repair_design
+repair_tie_fanout -separation 1 [lindex $tie_low_pin 0]
+repair_tie_fanout -separation 1 [lindex $tie_high_pin 0]
+detailed_placement
+update_parasitics
+if {$place_repair_timing} {
+    repair_timing -setup -setup_margin 0 -skip_last_gasp
+    detailed_placement
+    update_parasitics
+}
+global_connect
+
+source $flow_dir/checks.tcl
+check_stage place
+
+write_db $out/3_place.odb
+write_verilog $out/3_place.v
