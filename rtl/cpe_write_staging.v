@@ -5,8 +5,10 @@
 // write word pairs to their banks as they fill, and any four consecutive words
 // can be read in one cycle. A single drain engine reads the lines of granted
 // segments back as two-beat bursts, aligned to the segment's first word and
-// zero-filled past its end. A lane gets a credit back only while its buffers
-// can hold every word it may then send, so a busy bank never loses a word.
+// zero-filled past its end. While words flow, a lane gets a credit back only
+// if its buffers can hold every word it may then send, so a busy bank never
+// loses a word; once the buffer has been quiet for a while the lanes get all
+// their credits back.
 module cpe_write_staging (
     input  wire         clk,
     input  wire         rst_n,
@@ -47,6 +49,8 @@ module cpe_write_staging (
     output wire         idle
 );
 
+    localparam [7:0] LANE_CREDITS = 8'd128;
+
     localparam [2:0] DRAIN_IDLE  = 3'd0;
     localparam [2:0] DRAIN_LINES = 3'd1;
     localparam [2:0] DRAIN_DROP  = 3'd2;
@@ -79,9 +83,12 @@ module cpe_write_staging (
     reg [7:0]   segment_error;
 
     // Per-lane views
+    wire      quiet;
     reg [7:0] pending        [0:7];
     reg [7:0] commit_request;
     reg [7:0] urgent;
+    reg [7:0] danger;
+    reg [7:0] critical;
     reg [7:0] commit_end     [0:7];
     reg [7:0] commit_full;
     reg [2:0] tail_words     [0:7];
@@ -97,8 +104,10 @@ module cpe_write_staging (
         for (l = 0; l < 8; l = l + 1) begin
             pending[l] = write_pos[l] - commit_pos[l];
             commit_full[l] = pending[l] >= (8'd2 - {7'd0, commit_pos[l][0]});
-            commit_request[l] = commit_full[l] || (flush[l] && (pending[l] != 8'd0));
-            urgent[l] = pending[l] >= (8'd3 - {7'd0, commit_pos[l][0]});
+            // A lone word is written ahead of its partner only while the
+            // partner's slot holds no live word: the pair is written whole.
+            commit_request[l] = commit_full[l] ||
+                                (flush[l] && (pending[l] != 8'd0) && ((write_pos[l] - read_pos[l]) != 8'd128));
             commit_end[l] = {commit_pos[l][7:1], 1'b0} + 8'd2;
 
             tail_known[l] = end_head[l] != end_tail[l];
@@ -115,20 +124,31 @@ module cpe_write_staging (
 
             drop_words[l] = {lines_left[l][4:0] - 5'd1, 3'd0} + {5'd0, tail_words[l]} + 8'd1;
             drop_now[l] = (drain_state[l] == DRAIN_DROP) && tail_known[l] && (line_pos[l] == read_pos[l]) &&
-                          !(dead_valid[l] && (read_pos[l] == dead_start[l])) &&
-                          ((commit_pos[l] - read_pos[l]) >= drop_words[l]);
+                          !(dead_valid[l] && (read_pos[l] == dead_start[l]));
 
             credit_need[l] = {1'b0, pending[l]} + {1'b0, balance[l]} + 9'd1;
-            credit_out[l] = (owed[l] != 8'd0) && (credit_need[l] <= (9'd4 - {8'd0, commit_pos[l][0]}));
+
+            // A lane that holds more credits than its buffers have room for
+            // gets its commits ahead of reads, and first among those a lane
+            // down to its last free slot. This only happens until the credits
+            // a lane holds after reset or a quiet spell are used up.
+            danger[l]   = credit_need[l] > (9'd5 - {8'd0, commit_pos[l][0]});
+            urgent[l]   = commit_full[l] && danger[l];
+            critical[l] = urgent[l] && (pending[l] >= (8'd3 - {7'd0, commit_pos[l][0]}));
+            credit_out[l] = (owed[l] != 8'd0) &&
+                            (quiet ? (balance[l] != LANE_CREDITS) :
+                                     (credit_need[l] <= (9'd4 - {8'd0, commit_pos[l][0]})));
         end
     end
 
     assign cz_credit = credit_out;
 
-    // Commit arbitration per bank. A lane about to run out of buffer goes
-    // ahead of drain reads; otherwise reads go first.
+    // Commit arbitration per bank. Urgent commits go ahead of drain reads and
+    // of other commits; otherwise reads go first.
     wire [7:0] bank_0_request;
     wire [7:0] bank_1_request;
+    wire [7:0] bank_0_candidates;
+    wire [7:0] bank_1_candidates;
     wire [7:0] bank_0_pick;
     wire [7:0] bank_1_pick;
     wire       bank_0_urgent;
@@ -145,6 +165,10 @@ module cpe_write_staging (
     assign bank_1_request = commit_request & commit_bank;
     assign bank_0_urgent  = |(bank_0_request & urgent);
     assign bank_1_urgent  = |(bank_1_request & urgent);
+    assign bank_0_candidates = (|(bank_0_request & critical)) ? (bank_0_request & critical) :
+                               bank_0_urgent ? (bank_0_request & urgent) : bank_0_request;
+    assign bank_1_candidates = (|(bank_1_request & critical)) ? (bank_1_request & critical) :
+                               bank_1_urgent ? (bank_1_request & urgent) : bank_1_request;
 
     wire bank_0_write;
     wire bank_1_write;
@@ -154,7 +178,7 @@ module cpe_write_staging (
     ) u_bank_0_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (bank_0_request),
+        .request (bank_0_candidates),
         .advance (bank_0_write),
         .grant   (bank_0_pick)
     );
@@ -164,7 +188,7 @@ module cpe_write_staging (
     ) u_bank_1_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (bank_1_request),
+        .request (bank_1_candidates),
         .advance (bank_1_write),
         .grant   (bank_1_pick)
     );
@@ -478,6 +502,7 @@ module cpe_write_staging (
 
     // Lane updates
     reg [7:0] covered     [0:7];
+    reg [7:0] commit_base [0:7];
     reg [7:0] commit_next [0:7];
     reg [7:0] freed       [0:7];
     reg [7:0] restart_cancel;
@@ -491,23 +516,26 @@ module cpe_write_staging (
             restart_cancel[l] = cz_restart[l] &&
                               ((write_pos[l] - commit_pos[l]) <= (write_pos[l] - segment_start[l]));
             if (restart_cancel[l]) begin
-                commit_next[l] = write_pos[l];
+                commit_base[l] = write_pos[l];
             end else if (committed[l]) begin
-                commit_next[l] = covered[l];
+                commit_base[l] = covered[l];
             end else begin
-                commit_next[l] = commit_pos[l];
+                commit_base[l] = commit_pos[l];
+            end
+
+            // Dropped words need no commit, so the commit point moves past
+            // any of them still in the buffers.
+            if (drop_now[l] && ((commit_base[l] - read_pos[l]) < drop_words[l])) begin
+                commit_next[l] = read_pos[l] + drop_words[l];
+            end else begin
+                commit_next[l] = commit_base[l];
             end
             overflow[l] = cz_valid[l] && ((write_pos[l] - commit_next[l]) > (8'd2 + {7'd0, write_pos[l][0]}));
 
-            if (beat_issue && (head_lane == l)) begin
-                freed[l] = {5'd0, beat_words};
-            end else if (skip_now[l]) begin
-                freed[l] = dead_end[l] - dead_start[l];
-            end else if (drop_now[l]) begin
-                freed[l] = drop_words[l];
-            end else begin
-                freed[l] = 8'd0;
-            end
+            // A closing beat with no words can go out as a gap is skipped
+            freed[l] = ((beat_issue && (head_lane == l)) ? {5'd0, beat_words} : 8'd0) +
+                       (skip_now[l] ? (dead_end[l] - dead_start[l]) : 8'd0) +
+                       (drop_now[l] ? drop_words[l] : 8'd0);
         end
     end
 
@@ -539,7 +567,7 @@ module cpe_write_staging (
                 end_head[l]       <= 5'd0;
                 end_tail[l]       <= 5'd0;
                 owed[l]           <= 8'd0;
-                balance[l]        <= 8'd128;
+                balance[l]        <= LANE_CREDITS;
                 drain_state[l]    <= DRAIN_IDLE;
                 responses_open[l] <= 5'd0;
                 segment_error[l]  <= 1'b0;
@@ -660,7 +688,7 @@ module cpe_write_staging (
     always @* begin
         lanes_quiet = 1'b1;
         for (l = 0; l < 8; l = l + 1) begin
-            if ((write_pos[l] != read_pos[l]) || (owed[l] != 8'd0) || (drain_state[l] != DRAIN_IDLE) ||
+            if ((write_pos[l] != read_pos[l]) || (drain_state[l] != DRAIN_IDLE) ||
                 dead_valid[l] || (responses_open[l] != 5'd0)) begin
                 lanes_quiet = 1'b0;
             end
@@ -668,6 +696,33 @@ module cpe_write_staging (
     end
 
     assign idle = lanes_quiet && (queue_count == 2'd0) && !a_valid && !drain_done_valid;
-    assign clock_request = !idle || (|cz_valid) || (|cz_restart) || drain_valid || swb_valid;
+
+    // Quiet time before the held credits go back
+    reg [7:0] quiet_cycles;
+    reg       credits_held;
+
+    always @* begin
+        credits_held = 1'b0;
+        for (l = 0; l < 8; l = l + 1) begin
+            if (owed[l] != 8'd0) begin
+                credits_held = 1'b1;
+            end
+        end
+    end
+
+    assign quiet = quiet_cycles == 8'hFF;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            quiet_cycles <= 8'd0;
+        end else if (!idle || (|cz_valid) || (|cz_restart)) begin
+            quiet_cycles <= 8'd0;
+        end else if (!quiet) begin
+            quiet_cycles <= quiet_cycles + 8'd1;
+        end
+    end
+
+    assign clock_request = !idle || (|credit_out) || (credits_held && !quiet) ||
+                           (|cz_valid) || (|cz_restart) || drain_valid || swb_valid;
 
 endmodule
