@@ -74,6 +74,14 @@ module cpe_read_return (
     reg [1:0]   buffer_count [0:7];
     reg [4:0]   credits      [0:7];
 
+    // Pair reads in flight
+    reg        load_0_valid;
+    reg [2:0]  load_0_lane;
+    reg        load_0_single;
+    reg        load_1_valid;
+    reg [2:0]  load_1_lane;
+    reg        load_1_single;
+
     // Per-lane views
     reg [3:0]  head_index   [0:7];
     reg [7:0]  head_words   [0:7];
@@ -104,6 +112,7 @@ module cpe_read_return (
             // when the data comes out of the macro.
             pair_wanted[l] = (record_count[l] != 2'd0) && ({1'b0, read_pair[l]} < head_pairs[l]) &&
                              ((arrive_row[l] - record_row[head_index[l]]) > {1'b0, read_pair[l][5:1]}) &&
+                             !(load_0_valid && (load_0_lane == l)) && !(load_1_valid && (load_1_lane == l)) &&
                              ((buffer_count[l] == 2'd0) || ((buffer_count[l] == 2'd1) && send_now[l]));
             pair_bank[l] = read_pair[l][0];
 
@@ -224,12 +233,6 @@ module cpe_read_return (
     );
 
     // Pairs land in the lane buffers a cycle later
-    reg       load_0_valid;
-    reg [2:0] load_0_lane;
-    reg       load_0_single;
-    reg       load_1_valid;
-    reg [2:0] load_1_lane;
-    reg       load_1_single;
 
     always @(posedge clk) begin
         if (!rst_n) begin
