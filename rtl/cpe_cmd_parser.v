@@ -21,12 +21,12 @@ module cpe_cmd_parser (
     output reg  [19:0] cmd_tag,
     output reg  [5:0]  cmd_line,
 
-    output reg         s_valid,
+    output wire        s_valid,
     input  wire        s_ready,
-    output reg  [15:0] s_data,
-    output reg         s_first,
-    output reg         s_last,
-    output reg  [1:0]  s_slot,
+    output wire [15:0] s_data,
+    output wire        s_first,
+    output wire        s_last,
+    output wire [1:0]  s_slot,
 
     output reg         malformed_valid,
     output reg  [1:0]  malformed_op,
@@ -86,10 +86,12 @@ module cpe_cmd_parser (
     assign head_start   = lane_enable && slot_free && malformed_free && !malformed_valid;
 
     // Data stream
+    reg         skid_valid;
+    reg  [1:0]  evict_slot;
     wire        stream_accept;
     wire        count_end;
 
-    assign stream_accept = !s_valid || s_ready;
+    assign stream_accept = !skid_valid;
     assign count_end     = (flit_count == 11'd2047);
 
     assign flit_pop = flit_valid && ((state == STATE_HEAD0 && head_start) ||
@@ -217,25 +219,50 @@ module cpe_cmd_parser (
         end
     end
 
-    // Page stream to the compressor
+    // Page stream to the compressor, through a two-entry buffer. A flit
+    // enters only while the second entry is free, so s_ready reaches no
+    // further than this buffer.
+    reg         stream_valid;
+    reg  [19:0] stream_entry;
+    reg  [19:0] skid_entry;
+    wire        stream_push;
+    wire [19:0] push_entry;
+    wire        stream_take;
+
+    assign stream_push = (state == STATE_DATA && flit_pop) || (state == STATE_PAD && stream_accept);
+    assign push_entry  = {evict_slot, flit_count == 11'd0, count_end,
+                          (state == STATE_DATA) ? flit_data : 16'd0};
+    assign stream_take = stream_valid && s_ready;
+
     always @(posedge clk) begin
-        if (!rst_n)
-            s_valid <= 1'b0;
-        else if (stream_accept)
-            s_valid <= (state == STATE_DATA && flit_pop) || (state == STATE_PAD);
+        if (!rst_n) begin
+            stream_valid <= 1'b0;
+            skid_valid   <= 1'b0;
+        end else if (!stream_valid || stream_take) begin
+            stream_valid <= skid_valid || stream_push;
+            skid_valid   <= skid_valid && stream_push;
+        end else if (stream_push)
+            skid_valid <= 1'b1;
     end
 
     always @(posedge clk) begin
-        if (stream_accept) begin
-            s_data  <= (state == STATE_DATA) ? flit_data : 16'd0;
-            s_first <= (flit_count == 11'd0);
-            s_last  <= count_end;
-        end
+        if (!stream_valid || stream_take) begin
+            stream_entry <= skid_valid ? skid_entry : push_entry;
+            if (stream_push)
+                skid_entry <= push_entry;
+        end else if (stream_push)
+            skid_entry <= push_entry;
     end
+
+    assign s_valid = stream_valid;
+    assign s_slot  = stream_entry[19:18];
+    assign s_first = stream_entry[17];
+    assign s_last  = stream_entry[16];
+    assign s_data  = stream_entry[15:0];
 
     always @(posedge clk) begin
         if (issue_command && header_evict)
-            s_slot <= header_slot;
+            evict_slot <= header_slot;
     end
 
     // Tracker slots, freed by the transmitter once the answer has left

@@ -1014,6 +1014,10 @@ module cpe_link_tb;
         if (tx_valid || !tx_last || tx_credit)
             fail("restart code during reset");
         core_rst_n = 1'b1;
+        wait_cycles(4);
+        if ((^{cmd_valid, al_valid, cz_valid, cz_restart, dz_credit, link_up, link_fault,
+               tx_valid, tx_last, tx_credit, tx_fwd_clk, scan_out}) === 1'bx)
+            fail("control output unknown after reset");
         wait_link(400);
         wait_cycles(40);
         if (initial_credits != 32) begin
