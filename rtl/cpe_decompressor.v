@@ -1,8 +1,8 @@
 // Decompressor: decodes the stored segments of a faulted page and sends its lines in response order.
-// Words from the top wait in a 16-word buffer, the token decoder turns them into ops of up to four
-// bytes, and the window pipeline writes those into a 1 KiB decode window that holds one segment.
-// The sender reads finished lines out of the window in response order, and a line is written again
-// only after the sender has read it.
+// Words from the top wait in a 16-word buffer (14 entries and the two words staged in the token
+// decoder). The token decoder turns them into ops of up to four bytes, and the window pipeline writes
+// those into a 1 KiB decode window that holds one segment. The sender reads finished lines out of the
+// window in response order, and a line is written again only after the sender has read it.
 module cpe_decompressor (
     input  wire        clk,
     input  wire        rst_n,
@@ -31,6 +31,7 @@ module cpe_decompressor (
     wire         fifo_valid;
     wire [70:0]  fifo_word;
     wire         fifo_pop;
+    wire         word_done;
     wire         fifo_empty;
 
     wire         op_valid;
@@ -75,6 +76,7 @@ module cpe_decompressor (
         .dz_error   (dz_error),
         .dz_credit  (dz_credit),
         .pop        (fifo_pop),
+        .word_done  (word_done),
         .head_valid (fifo_valid),
         .head_word  (fifo_word),
         .empty      (fifo_empty)
@@ -87,6 +89,7 @@ module cpe_decompressor (
         .fifo_valid  (fifo_valid),
         .fifo_word   (fifo_word),
         .fifo_pop    (fifo_pop),
+        .word_done   (word_done),
         .line_full   (line_full),
         .hold_match  (hold_match),
         .op_valid    (op_valid),

@@ -1,4 +1,4 @@
-// Decompressor input buffer: 16 stored-segment words with their flags
+// Decompressor input buffer: 14 stored-segment words with their flags
 module cpe_dz_input (
     input  wire        clk,
     input  wire        rst_n,
@@ -13,6 +13,7 @@ module cpe_dz_input (
     output reg         dz_credit,
 
     input  wire        pop,
+    input  wire        word_done,
     output wire        head_valid,
     output wire [70:0] head_word,
     output wire        empty
@@ -20,7 +21,7 @@ module cpe_dz_input (
 
     // Entry layout: tail, raw, error, last, first, data. The tail is the index of the segment's
     // last stored byte within its last word, so the segment length is not kept per word.
-    reg  [70:0] entry [0:15];
+    reg  [70:0] entry [0:13];
     reg  [3:0]  write_pointer;
     reg  [3:0]  read_pointer;
     reg  [4:0]  count;
@@ -29,9 +30,13 @@ module cpe_dz_input (
     wire [2:0]  first_tail = dz_len[2:0] - 3'd1;
     wire [2:0]  tail = dz_first ? first_tail : segment_tail;
 
-    // The top sends only against a credit, and pop comes only with head_valid.
+    // The top sends only against a credit, and pop comes only with head_valid. The token decoder
+    // stages two more words, and a credit goes back when it has finished with a word, so the 16
+    // credits of the top never overfill these 14 entries.
     wire push = dz_valid;
     wire take = pop;
+    wire [3:0] write_after = (write_pointer == 4'd13) ? 4'd0 : write_pointer + 4'd1;
+    wire [3:0] read_after = (read_pointer == 4'd13) ? 4'd0 : read_pointer + 4'd1;
 
     assign head_valid = (count != 5'd0);
     assign head_word = entry[read_pointer];
@@ -52,14 +57,14 @@ module cpe_dz_input (
             dz_credit <= 1'b0;
         end else begin
             if (push)
-                write_pointer <= write_pointer + 4'd1;
+                write_pointer <= write_after;
             if (take)
-                read_pointer <= read_pointer + 4'd1;
+                read_pointer <= read_after;
             if (push && !take)
                 count <= count + 5'd1;
             else if (take && !push)
                 count <= count - 5'd1;
-            dz_credit <= take;
+            dz_credit <= word_done;
         end
     end
 

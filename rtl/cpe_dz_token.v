@@ -13,6 +13,7 @@ module cpe_dz_token (
     input  wire        fifo_valid,
     input  wire [70:0] fifo_word,
     output wire        fifo_pop,
+    output wire        word_done,
 
     input  wire [15:0] line_full,
     input  wire        hold_match,
@@ -231,6 +232,7 @@ module cpe_dz_token (
     wire head_take = advance || drop || !head_valid;
     wire next_take = head_take || !next_valid;
     assign fifo_pop = next_take && fifo_valid;
+    assign word_done = head_take && head_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin

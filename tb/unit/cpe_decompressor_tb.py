@@ -376,6 +376,9 @@ def corrupt_variants(rng):
     # match past the segment end: the last tokens cover 1,024 bytes, then the last match grows
     parts = covering(rng, base, 10, 1000) + [("match", (28, 300))]
     segments.append(("match past end", tokens_segment(parts)))
+    # literal run past the segment end, all of its bytes stored
+    parts = covering(rng, base, 10, 1020) + [("lit", bytes(rng.randrange(256) for _ in range(10)))]
+    segments.append(("literal past end", tokens_segment(parts)))
     # raw with a short length
     segments.append(("raw length", Segment(bytes(rng.randrange(256) for _ in range(1000)), 1000, True)))
     # distance zero
@@ -409,6 +412,12 @@ def set_stops(rng):
         segments[order[order_index]] = Segment(target.stored, target.length, target.raw, [word])
         pages.append(Page(fault, segments, "read error: " + note))
         pages.append(content_page(rng, rng.randrange(64), "after error"))
+    # A read error in the word that a literal step reaches into: the step that would finish line 0
+    # reads stored bytes 61 to 64 and so needs word 8.
+    run = [("lit", bytes(rng.randrange(256) for _ in range(128)))]
+    segments = [tokens_segment(covering(rng, run, 128)) for _ in range(4)]
+    segments[0] = Segment(segments[0].stored, segments[0].length, False, [8])
+    pages.append(Page(0, segments, "read error: word reached by a step"))
     # a raw segment with a read error
     segments = [store(random_segment(rng)) for _ in range(4)]
     segments[1] = Segment(segments[1].stored, 1024, True, [40])
@@ -417,14 +426,15 @@ def set_stops(rng):
 
 
 RUNS = [
-    # name, page set, seed, ready percent, gap percent, start delay
-    ("classes_full", set_classes, 11, 100, 0, 0),
-    ("classes_pressure", set_classes, 12, 55, 30, 0),
-    ("classes_slow", set_classes, 13, 15, 60, 3),
-    ("special_full", set_special, 21, 100, 0, 0),
-    ("special_pressure", set_special, 22, 40, 20, 0),
-    ("stops_full", set_stops, 31, 100, 0, 0),
-    ("stops_pressure", set_stops, 32, 50, 40, 5),
+    # name, page set, seed, ready percent, gap percent, start delay, one page at a time
+    ("classes_full", set_classes, 11, 100, 0, 0, 0),
+    ("classes_pressure", set_classes, 12, 55, 30, 0, 0),
+    ("classes_slow", set_classes, 13, 15, 60, 3, 0),
+    ("classes_serial", set_classes, 14, 100, 0, 0, 1),
+    ("special_full", set_special, 21, 100, 0, 0, 0),
+    ("special_pressure", set_special, 22, 40, 20, 0, 0),
+    ("stops_full", set_stops, 31, 100, 0, 0, 0),
+    ("stops_pressure", set_stops, 32, 50, 40, 5, 0),
 ]
 
 
@@ -461,9 +471,8 @@ def self_check():
         assert decode(bad.stored, bad.length, bad.raw)[2] == CORRUPT, note
 
 
-def build(simulator):
-    binary = os.path.join(BUILD, simulator)
-    sources = [os.path.join(ROOT, path) for path in SOURCES]
+def build(simulator, folder, sources):
+    binary = os.path.join(folder, simulator)
     if simulator == "iverilog":
         command = ["iverilog", "-g2012", "-o", binary + ".vvp", "-s", "cpe_decompressor_tb"] + sources
     else:
@@ -472,42 +481,114 @@ def build(simulator):
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
 
 
-def run(simulator, directory, seed, ready, gap, delay):
+def run(simulator, folder, directory, seed, ready, gap, delay, serial):
     arguments = ["+dir=" + directory, "+seed=%d" % seed, "+ready=%d" % ready, "+gap=%d" % gap,
-                 "+start_delay=%d" % delay]
+                 "+start_delay=%d" % delay, "+serial=%d" % serial]
     if simulator == "iverilog":
-        command = ["vvp", "-n", os.path.join(BUILD, "iverilog.vvp")] + arguments
+        command = ["vvp", "-n", os.path.join(folder, "iverilog.vvp")] + arguments
     else:
-        command = [os.path.join(BUILD, "verilator", "Vcpe_decompressor_tb")] + arguments
+        command = [os.path.join(folder, "verilator", "Vcpe_decompressor_tb")] + arguments
     result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
-    with open(os.path.join(directory, simulator + ".log"), "w") as handle:
+    with open(os.path.join(folder, os.path.basename(directory) + "." + simulator + ".log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
     lines = result.stdout.splitlines()
     return result.returncode == 0 and "PASS" in lines, lines
+
+
+# Each mutant is a small fault in one RTL file that the bench must catch.
+MUTANTS = [
+    ("cpe_dz_window.v", "(op_distance <= 10'd16)", "(op_distance <= 10'd8)", "bypass for distances up to 8 only"),
+    ("cpe_dz_window.v", "(a_distance3 ? 2'd3 : 2'd0)", "(a_distance3 ? 2'd2 : 2'd0)", "distance 3 repeated as 2"),
+    ("cpe_dz_window.v", "r_read_even <= a_source[9:4] + {5'd0, a_source[3]};", "r_read_even <= a_source[9:4];",
+     "even read word not advanced past a pair"),
+    ("cpe_dz_window.v", ">= 7'd64;", ">= 7'd63;", "line marked full one byte early"),
+    ("cpe_dz_window.v", "out_pair[{3'd4 - {1'b0, b_rotate}, 3'b000} +: 32]", "out_pair[{3'd4 + {1'b0, b_rotate}, 3'b000} +: 32]",
+     "lane rotation reversed"),
+    ("cpe_dz_token.v", "(match_distance == 10'd0) || ({1'b0, match_distance} > position)", "(match_distance == 10'd0)",
+     "match before the segment start accepted"),
+    ("cpe_dz_token.v", "wire       literal_over_segment = ({3'b000, run_length} > room);",
+     "wire       literal_over_segment = 1'b0;", "literal run past 1,024 bytes accepted"),
+    ("cpe_dz_token.v", "(next_last && ({1'b0, offset} == next_end))", "1'b0", "segment end in the next word missed"),
+    ("cpe_dz_token.v", "op_literal <= (state == HEAD) ? view[39:8] : view[31:0];", "op_literal <= view[31:0];",
+     "literal bytes taken with the header"),
+    ("cpe_dz_token.v", "wire       bytes_error = (use_head && head_error) || (use_next && next_error);",
+     "wire       bytes_error = use_head && head_error;", "error flag of the next word ignored"),
+    ("cpe_dz_input.v", "wire [2:0]  first_tail = dz_len[2:0] - 3'd1;", "wire [2:0]  first_tail = dz_len[2:0];",
+     "tail one byte late"),
+    ("cpe_dz_sender.v", "(index_after <= record_line_0)", "(index_after < record_line_0)", "line order off by one"),
+    ("cpe_dz_sender.v", "wire        release_line = read_grant && (read_word == 3'd7);",
+     "wire        release_line = read_grant && (read_word == 3'd0);", "line released at its first word"),
+    ("cpe_dz_sender.v", "(zero || (!line_ready && record_stop_0))", "zero", "zero fill never entered"),
+    ("cpe_dz_sender.v", "(record_corrupt_0 ? 4'd7 : 4'd5)", "(record_corrupt_0 ? 4'd5 : 4'd7)", "status codes swapped"),
+    ("cpe_dz_sender.v", "if (page_end && record_count == 2'd2) begin", "if (page_end && record_count == 2'd3) begin",
+     "second page record lost at a page end"),
+]
+
+MUTANT_RUNS = ["classes_pressure", "special_pressure", "stops_pressure", "classes_full"]
+
+
+def mutant_check(simulator):
+    """Every mutant must fail at least one run."""
+    survivors = []
+    for index, (name, old, new, note) in enumerate(MUTANTS):
+        folder = os.path.join(BUILD, "mutants", "%02d" % index)
+        os.makedirs(folder, exist_ok=True)
+        sources = []
+        for path in SOURCES:
+            source = os.path.join(ROOT, path)
+            if os.path.basename(path) == name:
+                with open(source) as handle:
+                    text = handle.read()
+                if text.count(old) != 1:
+                    raise SystemExit("mutant %d: pattern not found once in %s" % (index, name))
+                source = os.path.join(folder, name)
+                with open(source, "w") as handle:
+                    handle.write(text.replace(old, new))
+            sources.append(source)
+        build(simulator, folder, sources)
+        caught = None
+        for run_name, page_set, seed, ready, gap, delay, serial in RUNS:
+            if run_name not in MUTANT_RUNS:
+                continue
+            directory = os.path.join(BUILD, "cases", run_name)
+            good, _ = run(simulator, folder, directory, seed, ready, gap, delay, serial)
+            if not good:
+                caught = run_name
+                break
+        print("%s mutant %02d %s: %s" % ("PASS" if caught else "FAIL", index, note,
+                                          "caught by " + caught if caught else "survived"))
+        if not caught:
+            survivors.append(note)
+    return survivors
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", choices=["iverilog", "verilator"], default="iverilog")
     parser.add_argument("--only", help="run one named run")
+    parser.add_argument("--mutants", action="store_true", help="also check that each mutant fails")
     parser.add_argument("--verbose", action="store_true")
     options = parser.parse_args()
 
     self_check()
-    build(options.simulator)
+    build(options.simulator, BUILD, [os.path.join(ROOT, path) for path in SOURCES])
     passed = failed = 0
-    for name, page_set, seed, ready, gap, delay in RUNS:
+    for name, page_set, seed, ready, gap, delay, serial in RUNS:
         if options.only and name != options.only:
             continue
         directory = os.path.join(BUILD, "cases", name)
         write_run(directory, page_set(random.Random(seed)))
-        good, lines = run(options.simulator, directory, seed, ready, gap, delay)
+        good, lines = run(options.simulator, BUILD, directory, seed, ready, gap, delay, serial)
         print("%s %s" % ("PASS" if good else "FAIL", name))
         if options.verbose or not good:
             for line in lines[-40:]:
                 print("  " + line)
         passed += good
         failed += not good
+    if options.mutants:
+        survivors = mutant_check(options.simulator)
+        passed += len(MUTANTS) - len(survivors)
+        failed += len(survivors)
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 and passed > 0 else 1
 

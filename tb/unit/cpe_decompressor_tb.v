@@ -61,6 +61,7 @@ module cpe_decompressor_tb;
     integer     ready_percent;
     integer     gap_percent;
     integer     start_delay;
+    integer     serial;
     reg [1023:0] case_dir;
 
     integer errors = 0;
@@ -93,6 +94,8 @@ module cpe_decompressor_tb;
             gap_percent = 0;
         if (!$value$plusargs("start_delay=%d", start_delay))
             start_delay = 0;
+        if (!$value$plusargs("serial=%d", serial))
+            serial = 0;
 
         file = $fopen({case_dir, "/counts.txt"}, "r");
         if (file == 0) begin
@@ -140,7 +143,8 @@ module cpe_decompressor_tb;
                 $display("FAIL: more than 16 credits returned at cycle %0d", cycle);
                 errors = errors + 1;
             end
-            if (words_sent < word_count && credits > 0 && ($unsigned($random(seed)) % 100) >= gap_percent) begin
+            if (words_sent < word_count && credits > 0 && ($unsigned($random(seed)) % 100) >= gap_percent
+                && (!serial || page_of_word[words_sent] < pages_started)) begin
                 {dz_error, dz_raw, dz_last, dz_first, dz_len, dz_data} <= words[words_sent][78:0];
                 dz_valid <= 1'b1;
                 if (first_word_cycle[page_of_word[words_sent]] < 0)
@@ -162,7 +166,7 @@ module cpe_decompressor_tb;
     always @(posedge clk) begin
         page_start <= 1'b0;
         if (rst_n && pages_started < page_count) begin
-            if (ready_for_page && !page_start) begin
+            if (ready_for_page && !page_start && (!serial || pages_done == pages_started)) begin
                 if (wait_cycles >= start_delay) begin
                     page_start <= 1'b1;
                     page_line <= pages[pages_started][5:0];
@@ -172,6 +176,14 @@ module cpe_decompressor_tb;
                     wait_cycles = wait_cycles + 1;
                 end
             end
+        end
+    end
+
+    // The input buffer holds 14 words beside the two staged in the token decoder.
+    always @(posedge clk) begin
+        if (rst_n && dut.u_input.count > 14) begin
+            $display("FAIL: input buffer overflow at cycle %0d", cycle);
+            errors = errors + 1;
         end
     end
 
