@@ -27,10 +27,11 @@ def near_raw_segment(rng, target):
     """Random bytes with one zero run, the run sized so that C=1 stores `target` bytes."""
     for _ in range(50):
         noise = bytes(rng.randrange(256) for _ in range(SEGMENT_BYTES))
-        for run in range(40, 200):
-            segment = noise[:500] + bytes(run) + noise[500 + run:]
-            if len(tokenize(segment, 1, Statistics())[0]) == target:
-                return segment
+        for start in (500, 333, 601):
+            for run in range(40, 200):
+                segment = noise[:start] + bytes(run) + noise[start + run:]
+                if len(tokenize(segment, 1, Statistics())[0]) == target:
+                    return segment
     raise SystemExit("no zero run gives a stored length of %d" % target)
 
 
@@ -68,7 +69,7 @@ def directed_pages(rng):
 
     # literal runs of 63 to 65 bytes between matches, and one all-literal segment
     runs = bytearray()
-    for length in (63, 64, 65, 1, 2, 127, 128, 129):
+    for length in (31, 32, 33, 63, 64, 65, 1, 2, 96, 97):
         runs += bytes(rng.randrange(256) for _ in range(length)) + bytes(12)
     runs = bytes(runs[:SEGMENT_BYTES]) + bytes(SEGMENT_BYTES - min(len(runs), SEGMENT_BYTES))
     pages.append(("literal runs", runs + bytes([0xFF]) * SEGMENT_BYTES +

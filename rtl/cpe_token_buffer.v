@@ -1,4 +1,4 @@
-// Output buffer of the packer: 16 stored words in order toward the staging ring.
+// Output buffer of the packer: eight stored words in order toward the staging ring.
 // A word leaves on cz_data with a credit once no run header or unfinished segment end
 // holds it. On a raw switch the segment's unsent words are dropped, a restart marker takes
 // their place, and the segment's 128 words are read back from history copy B behind it.
@@ -10,15 +10,15 @@ module cpe_token_buffer (
     input  wire [63:0]  push_data,
     input  wire         push_last,
     input  wire         patch,
-    input  wire [3:0]   patch_entry,
+    input  wire [2:0]   patch_entry,
     input  wire [2:0]   patch_lane,
     input  wire [7:0]   patch_value,
     input  wire         mark_last,
     input  wire         block,
-    input  wire [3:0]   block_entry,
+    input  wire [2:0]   block_entry,
     input  wire         switch_raw,
-    input  wire [4:0]   segment_start,
-    output reg  [4:0]   write_pointer,
+    input  wire [3:0]   segment_start,
+    output reg  [3:0]   write_pointer,
     output wire         full,
 
     // raw read-back from history copy B
@@ -36,10 +36,10 @@ module cpe_token_buffer (
     output wire         busy
 );
 
-    reg [63:0] entry_data [0:15];
-    reg [15:0] entry_last;
-    reg [15:0] entry_restart;
-    reg [4:0]  read_pointer;
+    reg [63:0] entry_data [0:7];
+    reg [7:0]  entry_last;
+    reg [7:0]  entry_restart;
+    reg [3:0]  read_pointer;
     reg [7:0]  credits;
 
     reg        marker;
@@ -49,15 +49,15 @@ module cpe_token_buffer (
     reg        returning_odd;
     reg        returning_last;
 
-    wire [4:0] used = write_pointer - read_pointer;
-    wire [4:0] free = 5'd16 - used;
+    wire [3:0] used = write_pointer - read_pointer;
+    wire [3:0] free = 4'd8 - used;
 
     // the pipeline stops while fewer than three entries are free
-    assign full = free < 5'd3;
+    assign full = free < 4'd3;
 
     // raw read-back: one word per cycle once written, with room for it
     assign readback_enable = reading & (next_word < 8'd128) & (next_word < written_words)
-                           & (free > {4'd0, returning});
+                           & (free > {3'd0, returning});
     assign readback_word = next_word[6:0];
     assign readback_busy = marker | reading | returning;
 
@@ -68,21 +68,21 @@ module cpe_token_buffer (
     wire       write_last = returning ? returning_last : (push & push_last);
 
     // head of the buffer
-    wire [3:0] head = read_pointer[3:0];
+    wire [2:0] head = read_pointer[2:0];
     wire       head_present = read_pointer != write_pointer;
     wire       head_restart = entry_restart[head];
     wire       head_free = ~(block & (block_entry == head));
     wire       send = head_present & head_free & (head_restart | (credits != 8'd0));
 
     // drop the raw segment's words that have not left
-    wire [4:0] read_after = read_pointer + {4'd0, send};
-    wire [4:0] sent_of_segment = read_after - segment_start;
-    wire [4:0] kept_of_segment = write_pointer - segment_start;
-    wire [4:0] rewind = (sent_of_segment <= kept_of_segment) ? read_after : segment_start;
+    wire [3:0] read_after = read_pointer + {3'd0, send};
+    wire [3:0] sent_of_segment = read_after - segment_start;
+    wire [3:0] kept_of_segment = write_pointer - segment_start;
+    wire [3:0] rewind = (sent_of_segment <= kept_of_segment) ? read_after : segment_start;
 
     always @(posedge clk) begin
         if (write) begin
-            entry_data[write_pointer[3:0]] <= marker ? 64'd0 : write_data;
+            entry_data[write_pointer[2:0]] <= marker ? 64'd0 : write_data;
         end
         if (patch) begin
             entry_data[patch_entry][{patch_lane, 3'b000} +: 8] <= patch_value;
@@ -91,10 +91,10 @@ module cpe_token_buffer (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 5'd0;
-            read_pointer <= 5'd0;
-            entry_last <= 16'd0;
-            entry_restart <= 16'd0;
+            write_pointer <= 4'd0;
+            read_pointer <= 4'd0;
+            entry_last <= 8'd0;
+            entry_restart <= 8'd0;
             credits <= 8'd128;
             marker <= 1'b0;
             reading <= 1'b0;
@@ -107,12 +107,12 @@ module cpe_token_buffer (
             if (switch_raw) begin
                 write_pointer <= rewind;
             end else if (write) begin
-                write_pointer <= write_pointer + 5'd1;
-                entry_last[write_pointer[3:0]] <= write_last;
-                entry_restart[write_pointer[3:0]] <= marker;
+                write_pointer <= write_pointer + 4'd1;
+                entry_last[write_pointer[2:0]] <= write_last;
+                entry_restart[write_pointer[2:0]] <= marker;
             end
             if (mark_last) begin
-                entry_last[write_pointer[3:0] - 4'd1] <= 1'b1;
+                entry_last[write_pointer[2:0] - 3'd1] <= 1'b1;
             end
 
             // read-back sequence
@@ -136,7 +136,7 @@ module cpe_token_buffer (
             if (send) begin
                 cz_data <= entry_data[head];
                 cz_last <= entry_last[head];
-                read_pointer <= read_pointer + 5'd1;
+                read_pointer <= read_pointer + 4'd1;
             end
             credits <= credits - {7'd0, send & ~head_restart} + {7'd0, cz_credit};
         end

@@ -211,7 +211,7 @@ module cpe_compressor_tb;
         end
     end
 
-    // cycles with a flit held back at a segment boundary
+    // cycles with a flit held back
     always @(posedge clk) begin
         if (rst_n && s_valid && !s_ready)
             raw_cycles = raw_cycles + 1;
@@ -219,6 +219,7 @@ module cpe_compressor_tb;
 
     integer start_cycle;
     integer cycles;
+    integer timeout;
 
     initial begin
         if (!$value$plusargs("cases=%s", cases))
@@ -229,6 +230,7 @@ module cpe_compressor_tb;
             credit_delay = 1;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        timeout = 100000 + 300 * credit_delay;
         $sformat(path, "%0s/pages.hex", cases);
         $readmemh(path, pages);
         $sformat(path, "%0s/segments_c%0d.hex", cases, CANDIDATES);
@@ -255,11 +257,11 @@ module cpe_compressor_tb;
 
         start_cycle = now;
         drive_pages;
-        while (segment < SEGMENTS && now - start_cycle < 400000)
+        while (segment < SEGMENTS && now - start_cycle < timeout)
             @(posedge clk);
         cycles = now - start_cycle;
         repeat (8) @(posedge clk);
-        while (busy && now - start_cycle < 400000 + 2 * credit_delay)
+        while (busy && now - start_cycle < timeout + 2 * credit_delay)
             @(posedge clk);
 
         if (segment != SEGMENTS) begin
@@ -274,7 +276,7 @@ module cpe_compressor_tb;
             failures = failures + 1;
             $display("FAIL: busy after the last page");
         end
-        $display("CANDIDATES %0d, stall %0d%%, credit delay %0d: %0d cycles for %0d pages, %0d held at segment starts",
+        $display("CANDIDATES %0d, stall %0d%%, credit delay %0d: %0d cycles for %0d pages, input held %0d cycles",
                  CANDIDATES, stall, credit_delay, cycles, PAGES, raw_cycles);
         $display("%0d passed, %0d failed", checks - failures, failures);
         $finish;
