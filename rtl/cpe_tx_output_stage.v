@@ -22,21 +22,30 @@ module cpe_tx_output_stage (
     output wire        credit_out
 );
 
-    // Forwarded clock: low while clk is high, high while it is low. The
-    // falling-edge flop is held at 0 in reset, which parks the pin low and
-    // gives both flops a known value.
+    // Forwarded clock: low while clk is high, high while it is low. It runs
+    // through reset. On the first edge after reset the rising-edge flop is
+    // loaded with 0, which gives both flops a known value in a four-state
+    // simulation; in silicon it at most stretches one high phase to a full
+    // cycle and a half, and never makes a short pulse.
+    reg  reset_done;
+    wire reset_release;
     wire clock_rise_q_n;
     wire clock_fall_q_n;
 
+    always @(posedge clk)
+        reset_done <= rst_n;
+
+    assign reset_release = rst_n & ~reset_done;
+
     DFFHQNx1_ASAP7_75t_R u_clock_rise (
         .CLK (clk),
-        .D   (~clock_fall_q_n),
+        .D   (~clock_fall_q_n & ~reset_release),
         .QN  (clock_rise_q_n)
     );
 
     DFFLQNx1_ASAP7_75t_R u_clock_fall (
         .CLK (clk),
-        .D   (rst_n & clock_rise_q_n),
+        .D   (clock_rise_q_n),
         .QN  (clock_fall_q_n)
     );
 

@@ -949,8 +949,15 @@ module cpe_link_tb;
         end
     endtask
 
+    // tx_fwd_clk keeps running through a core reset
+    integer forward_edges = 0;
+
+    always @(posedge tx_fwd_clk)
+        forward_edges = forward_edges + 1;
+
     task core_reset;
         input integer length;
+        integer edges;
         begin
             @(negedge core_clk);
             core_rst_n = 1'b0;
@@ -958,7 +965,10 @@ module cpe_link_tb;
             wait_cycles(2);
             if (tx_valid || !tx_last || tx_credit)
                 fail("restart code during reset");
+            edges = forward_edges;
             wait_cycles(length - 2);
+            if (forward_edges - edges != length - 2)
+                fail("tx_fwd_clk stopped during reset");
             core_rst_n = 1'b1;
         end
     endtask
