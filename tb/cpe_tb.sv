@@ -1,0 +1,1214 @@
+`timescale 1ns/1ps
+// Top-level testbench of cpe_top
+module cpe_tb;
+  import cpe_tb_common::*;
+
+  // Clocks, resets and test controls
+  realtime period = 1.25;
+  logic core_clk = 0;
+  logic reg_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic reg_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [35:0] scan_in = 0;
+  bit [7:0] rx_stop;
+  wire [7:0] rx_fwd_clk;
+
+  // Link pins
+  wire [127:0] rx_data;
+  wire [7:0] rx_valid;
+  wire [7:0] rx_last;
+  wire [7:0] rx_credit;
+  wire [7:0] tx_fwd_clk;
+  wire [127:0] tx_data;
+  wire [7:0] tx_valid;
+  wire [7:0] tx_last;
+  wire [7:0] tx_credit;
+
+  // AXI pins
+  wire [5:0] m_axi_awid;
+  wire [39:0] m_axi_awaddr;
+  wire [7:0] m_axi_awlen;
+  wire [2:0] m_axi_awsize;
+  wire [1:0] m_axi_awburst;
+  wire m_axi_awlock;
+  wire [3:0] m_axi_awcache;
+  wire [2:0] m_axi_awprot;
+  wire [3:0] m_axi_awqos;
+  wire m_axi_awvalid;
+  wire m_axi_awready;
+  wire [255:0] m_axi_wdata;
+  wire [31:0] m_axi_wstrb;
+  wire m_axi_wlast;
+  wire m_axi_wvalid;
+  wire m_axi_wready;
+  wire [5:0] m_axi_bid;
+  wire [1:0] m_axi_bresp;
+  wire m_axi_bvalid;
+  wire m_axi_bready;
+  wire [5:0] m_axi_arid;
+  wire [39:0] m_axi_araddr;
+  wire [7:0] m_axi_arlen;
+  wire [2:0] m_axi_arsize;
+  wire [1:0] m_axi_arburst;
+  wire m_axi_arlock;
+  wire [3:0] m_axi_arcache;
+  wire [2:0] m_axi_arprot;
+  wire [3:0] m_axi_arqos;
+  wire m_axi_arvalid;
+  wire m_axi_arready;
+  wire [5:0] m_axi_rid;
+  wire [255:0] m_axi_rdata;
+  wire [1:0] m_axi_rresp;
+  wire m_axi_rlast;
+  wire m_axi_rvalid;
+  wire m_axi_rready;
+
+  // Register port pins
+  wire reg_req;
+  wire reg_we;
+  wire [11:0] reg_addr;
+  wire [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [35:0] scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.25;
+    core_period = period;
+    forever #(period / 2) core_clk = ~core_clk;
+  end
+
+  always #10 reg_clk = ~reg_clk;
+
+  cpe_top dut (
+      .core_clk      (core_clk),
+      .core_rst_n    (core_rst_n),
+      .rx_fwd_clk    (rx_fwd_clk),
+      .rx_data       (rx_data),
+      .rx_valid      (rx_valid),
+      .rx_last       (rx_last),
+      .rx_credit     (rx_credit),
+      .tx_fwd_clk    (tx_fwd_clk),
+      .tx_data       (tx_data),
+      .tx_valid      (tx_valid),
+      .tx_last       (tx_last),
+      .tx_credit     (tx_credit),
+      .m_axi_awid    (m_axi_awid),
+      .m_axi_awaddr  (m_axi_awaddr),
+      .m_axi_awlen   (m_axi_awlen),
+      .m_axi_awsize  (m_axi_awsize),
+      .m_axi_awburst (m_axi_awburst),
+      .m_axi_awlock  (m_axi_awlock),
+      .m_axi_awcache (m_axi_awcache),
+      .m_axi_awprot  (m_axi_awprot),
+      .m_axi_awqos   (m_axi_awqos),
+      .m_axi_awvalid (m_axi_awvalid),
+      .m_axi_awready (m_axi_awready),
+      .m_axi_wdata   (m_axi_wdata),
+      .m_axi_wstrb   (m_axi_wstrb),
+      .m_axi_wlast   (m_axi_wlast),
+      .m_axi_wvalid  (m_axi_wvalid),
+      .m_axi_wready  (m_axi_wready),
+      .m_axi_bid     (m_axi_bid),
+      .m_axi_bresp   (m_axi_bresp),
+      .m_axi_bvalid  (m_axi_bvalid),
+      .m_axi_bready  (m_axi_bready),
+      .m_axi_arid    (m_axi_arid),
+      .m_axi_araddr  (m_axi_araddr),
+      .m_axi_arlen   (m_axi_arlen),
+      .m_axi_arsize  (m_axi_arsize),
+      .m_axi_arburst (m_axi_arburst),
+      .m_axi_arlock  (m_axi_arlock),
+      .m_axi_arcache (m_axi_arcache),
+      .m_axi_arprot  (m_axi_arprot),
+      .m_axi_arqos   (m_axi_arqos),
+      .m_axi_arvalid (m_axi_arvalid),
+      .m_axi_arready (m_axi_arready),
+      .m_axi_rid     (m_axi_rid),
+      .m_axi_rdata   (m_axi_rdata),
+      .m_axi_rresp   (m_axi_rresp),
+      .m_axi_rlast   (m_axi_rlast),
+      .m_axi_rvalid  (m_axi_rvalid),
+      .m_axi_rready  (m_axi_rready),
+      .reg_clk       (reg_clk),
+      .reg_rst_n     (reg_rst_n),
+      .reg_req       (reg_req),
+      .reg_we        (reg_we),
+      .reg_addr      (reg_addr),
+      .reg_wdata     (reg_wdata),
+      .reg_ack       (reg_ack),
+      .reg_rdata     (reg_rdata),
+      .scan_clk      (scan_clk),
+      .test_mode     (test_mode),
+      .scan_en       (scan_en),
+      .scan_in       (scan_in),
+      .scan_out      (scan_out)
+  );
+
+  // Far ends, one per lane, each on its own forwarded clock
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic clock = 0;
+
+    initial begin
+      #(0.11 + 0.137 * lane);
+      forever begin
+        #(rx_period[lane] / 2);
+        clock = ~clock;
+        if (!clock && rx_stop[lane]) wait (!rx_stop[lane]);
+      end
+    end
+
+    assign rx_fwd_clk[lane] = clock;
+
+    cpe_tb_far_end u_far_end (
+        .lane      (lane),
+        .rx_clock  (clock),
+        .rx_data   (rx_data[16*lane+:16]),
+        .rx_valid  (rx_valid[lane]),
+        .rx_last   (rx_last[lane]),
+        .rx_credit (rx_credit[lane]),
+        .tx_clock  (tx_fwd_clk[lane]),
+        .tx_data   (tx_data[16*lane+:16]),
+        .tx_valid  (tx_valid[lane]),
+        .tx_last   (tx_last[lane]),
+        .tx_credit (tx_credit[lane])
+    );
+  end
+
+  cpe_tb_memory u_memory (
+      .clock   (core_clk),
+      .reset_n (core_rst_n),
+      .awid    (m_axi_awid),
+      .awaddr  (m_axi_awaddr),
+      .awlen   (m_axi_awlen),
+      .awsize  (m_axi_awsize),
+      .awburst (m_axi_awburst),
+      .awlock  (m_axi_awlock),
+      .awcache (m_axi_awcache),
+      .awprot  (m_axi_awprot),
+      .awqos   (m_axi_awqos),
+      .awvalid (m_axi_awvalid),
+      .awready (m_axi_awready),
+      .wdata   (m_axi_wdata),
+      .wstrb   (m_axi_wstrb),
+      .wlast   (m_axi_wlast),
+      .wvalid  (m_axi_wvalid),
+      .wready  (m_axi_wready),
+      .bid     (m_axi_bid),
+      .bresp   (m_axi_bresp),
+      .bvalid  (m_axi_bvalid),
+      .bready  (m_axi_bready),
+      .arid    (m_axi_arid),
+      .araddr  (m_axi_araddr),
+      .arlen   (m_axi_arlen),
+      .arsize  (m_axi_arsize),
+      .arburst (m_axi_arburst),
+      .arlock  (m_axi_arlock),
+      .arcache (m_axi_arcache),
+      .arprot  (m_axi_arprot),
+      .arqos   (m_axi_arqos),
+      .arvalid (m_axi_arvalid),
+      .arready (m_axi_arready),
+      .rid     (m_axi_rid),
+      .rdata   (m_axi_rdata),
+      .rresp   (m_axi_rresp),
+      .rlast   (m_axi_rlast),
+      .rvalid  (m_axi_rvalid),
+      .rready  (m_axi_rready)
+  );
+
+  cpe_tb_register_host u_host (
+      .reg_clk   (reg_clk),
+      .reg_rst_n (reg_rst_n),
+      .reg_req   (reg_req),
+      .reg_we    (reg_we),
+      .reg_addr  (reg_addr),
+      .reg_wdata (reg_wdata),
+      .reg_ack   (reg_ack),
+      .reg_rdata (reg_rdata)
+  );
+
+  // No unknown output once both resets have been applied
+  bit outputs_checked;
+  always @(posedge core_clk) begin
+    if (outputs_checked && core_rst_n && reg_rst_n &&
+        $isunknown({tx_fwd_clk, tx_data, tx_valid, tx_last, tx_credit, m_axi_awid, m_axi_awaddr, m_axi_awlen,
+                    m_axi_awsize, m_axi_awburst, m_axi_awlock, m_axi_awcache, m_axi_awprot, m_axi_awqos,
+                    m_axi_awvalid, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_wvalid, m_axi_bready, m_axi_arid,
+                    m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache,
+                    m_axi_arprot, m_axi_arqos, m_axi_arvalid, m_axi_rready, reg_ack, reg_rdata, scan_out}))
+      fail("unknown value on an output after reset");
+  end
+
+  // Watchdogs: a time limit per run, and progress while operations are pending
+  realtime watchdog_ns = 200000.0;
+  initial begin
+    longint moved_before = -1;
+    longint requests_before = -1;
+    longint moved;
+    forever begin
+      #20000;
+      if ($realtime > watchdog_ns) fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+      moved = 0;
+      for (int lane = 0; lane < lane_count; lane++) moved += far_flits_moved[lane];
+      if (pending_operations() > 0 && moved == moved_before && axi_requests == requests_before)
+        fail($sformatf("watchdog: %0d operations pending and nothing moved for 20 us", pending_operations()));
+      moved_before = moved;
+      requests_before = axi_requests;
+    end
+  end
+
+  // Helpers
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit [31:0] class_register(bit [11:0] offset, int class_number);
+    return 32'(offset) + 32'h20 * (class_number - 1);
+  endfunction
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] value);
+    u_host.access(0, address, 0, value);
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] value);
+    bit [31:0] ignored;
+    u_host.access(1, address, value, ignored);
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    u_host.access(0, address, 0, value);
+    if (value !== expected) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  realtime core_release_time;
+
+  task automatic assert_core_reset(int length);
+    #(0.29 * period);
+    core_rst_n = 0;
+    cycles(length);
+    #(0.41 * period);
+    core_rst_n = 1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic procedure_power_up();
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    cycles(12);
+    #(0.37 * period);
+    core_rst_n = 1;
+    #60;
+    reg_rst_n = 1;
+    cycles(4);
+    outputs_checked = 1;
+  endtask
+
+  task automatic procedure_configure();
+    write_register(REG_MAP_BASE_LO, map_base[31:0]);
+    write_register(REG_MAP_BASE_HI, 32'(map_base[39:32]));
+    write_register(REG_MAP_ENTRIES, map_entries);
+    for (int c = 1; c <= class_count; c++) begin
+      write_register(class_register(REG_SLOT_BASE_LO, c), slot_base[c][31:0]);
+      write_register(class_register(REG_SLOT_BASE_HI, c), 32'(slot_base[c][39:32]));
+      write_register(class_register(REG_SLOT_COUNT, c), slot_count[c]);
+      write_register(class_register(REG_STACK_BASE_LO, c), stack_base[c][31:0]);
+      write_register(class_register(REG_STACK_BASE_HI, c), 32'(stack_base[c][39:32]));
+    end
+  endtask
+
+  task automatic procedure_ready();
+    bit [31:0] status;
+    int reads = 0;
+    bit clearing_seen = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      if (status[1]) clearing_seen = 1;
+      reads++;
+      if (reads > 2000) fail("STATUS.READY never rose after ENABLE");
+    end while (!status[0]);
+    if (!clear_done)
+      fail($sformatf("STATUS.READY rose with %0d of %0d map entries cleared", clear_count, map_entries));
+    if (status[1]) fail("STATUS.READY and CLEARING both set");
+  endtask
+
+  task automatic procedure_enable();
+    write_register(REG_CONTROL, 1);
+    procedure_ready();
+  endtask
+
+  task automatic procedure_links(bit [7:0] lanes);
+    bit [31:0] value;
+    int tries = 0;
+    for (int lane = 0; lane < lane_count; lane++)
+      while (lanes[lane] && far_state[lane] != FAR_UP) begin
+        cycles(16);
+        tries++;
+        if (tries > 20000) fail($sformatf("lane %0d: link restart never finished", lane));
+      end
+    do begin
+      read_register(REG_LINK_STATUS, value);
+      tries++;
+      if (tries > 20100) fail($sformatf("LINK_STATUS reads %08h with links %02h up at the far ends", value, lanes));
+    end while (value[7:0] != lanes);
+    if (value[31:8] != 0) fail($sformatf("LINK_STATUS reads %08h after a clean restart", value));
+  endtask
+
+  task automatic procedure_start(bit [7:0] lanes);
+    procedure_configure();
+    procedure_enable();
+    procedure_links(lanes);
+  endtask
+
+  task automatic check_map_log();
+    foreach (map_log[tag])
+      if (map_log[tag].size() != 0)
+        fail($sformatf("map entry of tag %0d written %0d times with no operation to account for it", tag, map_log[tag].size()));
+  endtask
+
+  task automatic procedure_quiet();
+    int limit_cycles = 200000;
+    bit [31:0] status;
+    int waited = 0;
+    int reads = 0;
+    while (pending_operations() > 0) begin
+      cycles(64);
+      waited += 64;
+      if (waited > limit_cycles) fail($sformatf("%0d operations still pending after %0d cycles", pending_operations(), waited));
+    end
+    do begin
+      read_register(REG_STATUS, status);
+      reads++;
+      if (reads > 50) fail($sformatf("STATUS reads %08h with every operation answered", status));
+    end while (!status[2]);
+    check_map_log();
+  endtask
+
+  task automatic procedure_counters();
+    bit [31:0] evicts;
+    bit [31:0] faults;
+    bit [31:0] discards;
+    bit [31:0] failures;
+    bit [31:0] errors;
+    int base;
+    read_register(REG_EVICTS, evicts);
+    read_register(REG_FAULTS, faults);
+    read_register(REG_DISCARDS, discards);
+    read_register(REG_FAILURES, failures);
+    read_register(REG_AXI_ERRORS, errors);
+    if (evicts != count_evicts) fail($sformatf("EVICTS reads %0d, %0d completed OK", evicts, count_evicts));
+    if (discards != count_discards) fail($sformatf("DISCARDS reads %0d, %0d completed OK", discards, count_discards));
+    if (faults != count_faults_ok && faults != count_faults_ok + count_faults_error)
+      fail($sformatf("FAULTS reads %0d, %0d pages returned OK and %0d ended with an error", faults, count_faults_ok,
+                     count_faults_error));
+    base = count_failures + count_faults_ok + count_faults_error - int'(faults);
+    if (failures != base && failures != base + count_headerless)
+      fail($sformatf("FAILURES reads %0d, expected %0d (or %0d counting malformed headers)", failures, base,
+                     base + count_headerless));
+    if (errors < injected_bursts || errors > injected_beats)
+      fail($sformatf("AXI_ERRORS reads %0d for %0d error responses given", errors, injected_bursts));
+  endtask
+
+  task automatic procedure_allocator();
+    bit [31:0] free;
+    bit [31:0] bump;
+    bit [31:0] depth;
+    int live[int];
+    int cached;
+    foreach (slot_owner[key]) live[int'(key >> 20)] = live.exists(int'(key >> 20)) ? live[int'(key >> 20)] + 1 : 1;
+    for (int c = 1; c <= class_count; c++) begin
+      read_register(class_register(REG_FREE_COUNT, c), free);
+      read_register(class_register(REG_BUMP, c), bump);
+      read_register(class_register(REG_STACK_DEPTH, c), depth);
+      if (bump > slot_count[c] || depth % 8 != 0 || depth > slot_count[c])
+        fail($sformatf("class %0d: BUMP %0d, STACK_DEPTH %0d with SLOT_COUNT %0d", c, bump, depth, slot_count[c]));
+      cached = int'(free) - (slot_count[c] - int'(bump)) - int'(depth);
+      if (cached < 0 || cached > 32)
+        fail($sformatf("class %0d: FREE_COUNT %0d, BUMP %0d and STACK_DEPTH %0d leave %0d slots in the cache",
+                       c, free, bump, depth, cached));
+      if (allocator_exact && int'(free) != slot_count[c] - (live.exists(c) ? live[c] : 0))
+        fail($sformatf("class %0d: FREE_COUNT %0d with %0d of %0d slots holding pages", c, free,
+                       live.exists(c) ? live[c] : 0, slot_count[c]));
+    end
+  endtask
+
+  task automatic procedure_finish();
+    procedure_quiet();
+    procedure_counters();
+    procedure_allocator();
+  endtask
+
+  // A core reset in the middle of whatever is running, then the restart
+  task automatic procedure_reset(int length, bit [7:0] lanes);
+    int restarts[LANES];
+    for (int lane = 0; lane < lane_count; lane++) restarts[lane] = far_restarts[lane];
+    assert_core_reset(length);
+    for (int lane = 0; lane < lane_count; lane++)
+      while (lanes[lane] && far_restarts[lane] == restarts[lane]) cycles(1);
+    forget_after_reset();
+  endtask
+
+  // Shared procedures run one at a time in this process and are called by ticket. This keeps
+  // one copy of each in the compiled bench rather than one inlined into every test.
+  localparam int PROCEDURE_POWER_UP = 0;
+  localparam int PROCEDURE_CONFIGURE = 1;
+  localparam int PROCEDURE_READY = 2;
+  localparam int PROCEDURE_START = 3;
+  localparam int PROCEDURE_LINKS = 4;
+  localparam int PROCEDURE_QUIET = 5;
+  localparam int PROCEDURE_COUNTERS = 6;
+  localparam int PROCEDURE_ALLOCATOR = 7;
+  localparam int PROCEDURE_FINISH = 8;
+  localparam int PROCEDURE_RESET = 9;
+
+  int procedure_codes[$];
+  int procedure_arguments[$];
+  int procedures_called;
+  int procedures_done;
+
+  initial begin
+    int code;
+    int argument;
+    forever begin
+      @(posedge core_clk);
+      while (procedure_codes.size() > 0) begin
+        code = procedure_codes.pop_front();
+        argument = procedure_arguments.pop_front();
+        case (code)
+          PROCEDURE_POWER_UP: procedure_power_up();
+          PROCEDURE_CONFIGURE: procedure_configure();
+          PROCEDURE_READY: procedure_ready();
+          PROCEDURE_START: procedure_start(argument[7:0]);
+          PROCEDURE_LINKS: procedure_links(argument[7:0]);
+          PROCEDURE_QUIET: procedure_quiet();
+          PROCEDURE_COUNTERS: procedure_counters();
+          PROCEDURE_ALLOCATOR: procedure_allocator();
+          PROCEDURE_FINISH: procedure_finish();
+          default: procedure_reset(argument >> 8, argument[7:0]);
+        endcase
+        procedures_done++;
+      end
+    end
+  end
+
+  task automatic call(int code, int argument = 0);
+    int ticket;
+    procedure_codes.push_back(code);
+    procedure_arguments.push_back(argument);
+    procedures_called++;
+    ticket = procedures_called;
+    while (procedures_done < ticket) @(posedge core_clk);
+  endtask
+
+  task automatic power_up();
+    call(PROCEDURE_POWER_UP);
+  endtask
+
+  task automatic configure();
+    call(PROCEDURE_CONFIGURE);
+  endtask
+
+  task automatic wait_ready();
+    call(PROCEDURE_READY);
+  endtask
+
+  task automatic start_engine(bit [7:0] lanes = 8'hFF);
+    call(PROCEDURE_START, lanes);
+  endtask
+
+  task automatic wait_links(bit [7:0] lanes);
+    call(PROCEDURE_LINKS, lanes);
+  endtask
+
+  task automatic wait_quiet();
+    call(PROCEDURE_QUIET);
+  endtask
+
+  task automatic check_counters();
+    call(PROCEDURE_COUNTERS);
+  endtask
+
+  task automatic check_allocator();
+    call(PROCEDURE_ALLOCATOR);
+  endtask
+
+  task automatic finish_checks();
+    call(PROCEDURE_FINISH);
+  endtask
+
+  task automatic core_reset_and_restart(int length, bit [7:0] lanes);
+    call(PROCEDURE_RESET, (length << 8) | lanes);
+  endtask
+
+  // Pages
+  function automatic void make_pages(int count, int kinds[$], longint unsigned seed);
+    allocate_pages(count);
+    for (int page = 0; page < count; page++) PageSource::make_page(page, kinds[page % kinds.size()], mix64(seed + page));
+  endfunction
+
+  function automatic void mixed_pages(int count, longint unsigned seed);
+    int kinds[$] = '{KIND_TEXT, KIND_RECORDS, KIND_SPARSE, KIND_PERIODIC, KIND_RUNS, KIND_ZERO, KIND_MIXED,
+                     KIND_FAR_REPEATS, KIND_TEXT, KIND_RECORDS, KIND_TWO_SYMBOLS, KIND_RANDOM, KIND_PERIODIC,
+                     KIND_SPARSE, KIND_TEXT, KIND_RUNS};
+    make_pages(count, kinds, seed);
+  endfunction
+
+  function automatic int lane_tag(int lane, int index);
+    return lane * 32 + index;
+  endfunction
+
+  // Steady traffic on one lane: two FAULTs queued ahead, then one EVICT and one FAULT in turn
+  function automatic void steady_stream(int lane, int evicts, int tags, int first_page, bit discards);
+    int tag;
+    for (int n = 0; n < evicts; n++) begin
+      if (discards && n >= 4 && n % 4 == 0) discard(lane, lane_tag(lane, (n - 3) % tags));
+      evict(lane, lane_tag(lane, n % tags), (first_page + 5 * n) % page_count);
+      if (n == 1) fault(lane, lane_tag(lane, 0), random_below(64));
+      if (n >= 1) fault(lane, lane_tag(lane, (n - 1) % tags), random_below(64));
+    end
+  endfunction
+
+  function automatic int least_rate(longint flits[LANES], realtime span);
+    real least = 1.0e9;
+    real rate;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      rate = 2.0 * flits[lane] * 1000.0 / (span / core_period);
+      if (rate < least) least = rate;
+    end
+    return int'(least + 0.5);
+  endfunction
+
+  task automatic measure_window(realtime start, int length, output int rx_rate, output int tx_rate);
+    window_start = start;
+    window_end = start + length * period;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      window_rx_flits[lane] = 0;
+      window_tx_flits[lane] = 0;
+    end
+    while ($realtime < window_end + 4 * period) cycles(64);
+    for (int lane = 0; lane < lane_count; lane++)
+      note($sformatf("lane %0d: %0d flits in and %0d out over %0d cycles", lane, window_rx_flits[lane],
+                     window_tx_flits[lane], length));
+    rx_rate = least_rate(window_rx_flits, window_end - window_start);
+    tx_rate = least_rate(window_tx_flits, window_end - window_start);
+  endtask
+
+  // Tests
+  task automatic test_workload(bit incompressible);
+    int rx_rate;
+    int tx_rate;
+    realtime idle_start;
+    int kinds[$] = '{KIND_RANDOM};
+    set_layout(512, 192);
+    if (incompressible) make_pages(16, kinds, 64'h1F0);
+    else mixed_pages(16, 64'h51);
+    for (int lane = 0; lane < lane_count; lane++) far_latency[lane] = 21 * period;
+    power_up();
+    start_engine();
+    for (int lane = 0; lane < lane_count; lane++) steady_stream(lane, 13, 6, lane * 3, !incompressible);
+    measure_window($realtime + 6000 * period, 16384, rx_rate, tx_rate);
+    for (int lane = 0; lane < lane_count; lane++)
+      if (command_queue[lane].size() == 0) fail($sformatf("lane %0d ran out of commands inside the window", lane));
+    note($sformatf("least rate in %0d bytes per 1,000 cycles, out %0d", rx_rate, tx_rate));
+    finish_checks();
+    if (incompressible) begin
+      $display("FIGURE incompressible_bytes_per_kcycle %0d", rx_rate < tx_rate ? rx_rate : tx_rate);
+    end else begin
+      idle_start = $realtime;
+      cycles(2048);
+      $display("FIGURE lane_bytes_per_kcycle %0d", rx_rate < tx_rate ? rx_rate : tx_rate);
+      $display("FIGURE load_start_ns %0d", longint'(window_start));
+      $display("FIGURE load_end_ns %0d", longint'(window_end));
+      $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    end
+  endtask
+
+  task automatic test_ordering();
+    int tag;
+    set_layout(256, 96);
+    mixed_pages(16, 64'h77);
+    memory_ready_percent = 60;
+    memory_gap_percent = 25;
+    memory_latency_min = 8;
+    memory_latency_max = 90;
+    power_up();
+    start_engine();
+
+    // EVICT then FAULT: the refault returns the new page
+    evict(0, 1, 0);
+    fault(0, 1, 40);
+    evict(0, 1, 1);
+    fault(0, 1, 3);
+    // FAULT then DISCARD: the FAULT reads its slots before they are freed
+    evict(1, 33, 2);
+    fault(1, 33, 63);
+    discard(1, 33);
+    fault(1, 33, 0);
+    // EVICT then DISCARD: the DISCARD frees the new page
+    evict(2, 65, 3);
+    evict(2, 65, 4);
+    discard(2, 65);
+    fault(2, 65, 9);
+    // DISCARD then FAULT
+    discard(3, 97);
+    evict(3, 98, 5);
+    discard(3, 98);
+    fault(3, 98, 17);
+    evict(3, 98, 6);
+    fault(3, 98, 16);
+    // EVICT EVICT FAULT
+    evict(4, 129, 7);
+    evict(4, 129, 8);
+    fault(4, 129, 31);
+    // Refaults of every segment
+    evict(5, 161, 9);
+    for (int line = 0; line < 64; line += 21) fault(5, 161, line);
+    fault(5, 161, 63);
+    // One tag moved between lanes once its operations are done
+    evict(6, 193, 10);
+    fault(7, 193, 50);
+    discard(6, 193);
+    fault(7, 193, 2);
+    // Four operations on one lane, then more behind them
+    for (int n = 0; n < 3; n++) evict(7, 225 + n, 11 + n);
+    for (int n = 0; n < 6; n++) fault(7, 225 + n % 3, 8 * n);
+    discard(7, 226);
+    fault(7, 226, 1);
+    wait_quiet();
+
+    // Same-tag sequences on all lanes at once
+    for (int lane = 0; lane < lane_count; lane++) begin
+      tag = lane_tag(lane, 7);
+      evict(lane, tag, (lane + 3) % page_count);
+      fault(lane, tag, lane * 7);
+      evict(lane, tag, (lane + 9) % page_count);
+      discard(lane, tag);
+      fault(lane, tag, 0);
+      evict(lane, tag, lane);
+      fault(lane, tag, 63 - lane);
+    end
+    finish_checks();
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [11:0] address;
+    bit [31:0] patterns[2] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5};
+    bit [11:0] rw_addresses[$];
+    bit [31:0] rw_masks[$];
+    bit [11:0] unlisted[$] = '{12'h01C, 12'h034, 12'h0FC, 12'h300, 12'h304, 12'h7FC, 12'h800, 12'hFFC};
+    set_layout(1024, 64);
+    mixed_pages(8, 64'h99);
+    power_up();
+    wait_links(8'hFF);
+
+    // Reset values
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_ID | 12'h3, ID_VALUE, "ID through reg_addr[1:0] = 3");
+    expect_register(REG_CONTROL, 0, "CONTROL after reset");
+    read_register(REG_STATUS, value);
+    if (value[1:0] != 0 || value[31:3] != 0) fail($sformatf("STATUS reads %08h after reset", value));
+    for (address = REG_MAP_BASE_LO; address <= REG_FAILURES; address += 4)
+      if (address != 12'h01C) expect_register(address, 0, "reset value");
+    for (int c = 1; c <= class_count; c++)
+      for (int offset = 0; offset < 4 * lane_count; offset += 4)
+        expect_register(class_register(REG_SLOT_BASE_LO + 12'(offset), c), 0, $sformatf("class %0d reset value", c));
+
+    // Read-write registers and their widths
+    rw_addresses = '{REG_MAP_BASE_LO, REG_MAP_BASE_HI};
+    rw_masks = '{32'hFFFF_FFE0, 32'h0000_00FF};
+    for (int c = 1; c <= class_count; c++) begin
+      rw_addresses.push_back(class_register(REG_SLOT_BASE_LO, c));
+      rw_masks.push_back(32'hFFFF_FFC0);
+      rw_addresses.push_back(class_register(REG_SLOT_BASE_HI, c));
+      rw_masks.push_back(32'h0000_00FF);
+      rw_addresses.push_back(class_register(REG_SLOT_COUNT, c));
+      rw_masks.push_back(32'h000F_FFFF);
+      rw_addresses.push_back(class_register(REG_STACK_BASE_LO, c));
+      rw_masks.push_back(32'hFFFF_FFE0);
+      rw_addresses.push_back(class_register(REG_STACK_BASE_HI, c));
+      rw_masks.push_back(32'h0000_00FF);
+    end
+    foreach (patterns[p]) begin
+      foreach (rw_addresses[i]) write_register(rw_addresses[i], patterns[p] ^ (32'(i) << 7));
+      foreach (rw_addresses[i])
+        expect_register(rw_addresses[i], (patterns[p] ^ (32'(i) << 7)) & rw_masks[i], "read-write register");
+    end
+    write_register(REG_MAP_ENTRIES, 32'h0010_0000);
+    expect_register(REG_MAP_ENTRIES, 32'h0010_0000, "MAP_ENTRIES");
+    write_register(REG_MAP_ENTRIES, 32'hFFE5_5555);
+    expect_register(REG_MAP_ENTRIES, 32'h0005_5555, "MAP_ENTRIES bits 20:0");
+    write_register(REG_MAP_BASE_LO | 12'h2, 32'h1234_5678);
+    expect_register(REG_MAP_BASE_LO, 32'h1234_5660, "MAP_BASE_LO written through reg_addr[1:0] = 2");
+
+    // Read-only and unlisted addresses ignore writes
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    for (int c = 1; c <= class_count; c += 5) begin
+      write_register(class_register(REG_FREE_COUNT, c), 32'hFFFF_FFFF);
+      write_register(class_register(REG_BUMP, c), 32'hFFFF_FFFF);
+      write_register(class_register(REG_STACK_DEPTH, c), 32'hFFFF_FFFF);
+    end
+    for (address = REG_AXI_ERRORS; address <= REG_FAILURES; address += 4) write_register(address, 32'hFFFF_FFFF);
+    foreach (unlisted[i]) write_register(unlisted[i], 32'hFFFF_FFFF);
+    foreach (unlisted[i]) expect_register(unlisted[i], 0, "unlisted address");
+    for (address = REG_AXI_ERRORS; address <= REG_FAILURES; address += 4) expect_register(address, 0, "counter after a write");
+    expect_register(REG_CONTROL, 0, "CONTROL after writes elsewhere");
+
+    // Configuration, the clear, and writes ignored while enabled
+    configure();
+    for (int c = 1; c <= class_count; c++) begin
+      expect_register(class_register(REG_FREE_COUNT, c), slot_count[c], $sformatf("class %0d FREE_COUNT", c));
+      expect_register(class_register(REG_BUMP, c), 0, $sformatf("class %0d BUMP", c));
+    end
+    write_register(REG_CONTROL, 32'hFFFF_FFFF);
+    read_register(REG_STATUS, value);
+    if (!value[1] || value[0]) fail($sformatf("STATUS reads %08h during the clear of %0d entries", value, map_entries));
+    wait_ready();
+    expect_register(REG_CONTROL, 1, "CONTROL");
+    write_register(REG_MAP_BASE_LO, 32'h0);
+    write_register(REG_MAP_ENTRIES, 32'h5);
+    write_register(class_register(REG_SLOT_COUNT, 3), 32'h7);
+    write_register(class_register(REG_STACK_BASE_HI, 16), 32'h0);
+    expect_register(REG_MAP_BASE_LO, map_base[31:0], "MAP_BASE_LO written while enabled");
+    expect_register(REG_MAP_ENTRIES, map_entries, "MAP_ENTRIES written while enabled");
+    expect_register(class_register(REG_SLOT_COUNT, 3), slot_count[3], "SLOT_COUNT written while enabled");
+    expect_register(class_register(REG_STACK_BASE_HI, 16), 32'(stack_base[16][39:32]), "STACK_BASE_HI written while enabled");
+
+    // Traffic, then counters
+    for (int lane = 0; lane < lane_count; lane++) begin
+      evict(lane, lane_tag(lane, 1), lane);
+      fault(lane, lane_tag(lane, 1), lane * 9);
+      discard(lane, lane_tag(lane, 2));
+    end
+    finish_checks();
+
+    // ENABLE low holds new headers in the receive buffers; setting it again does not clear the map
+    write_register(REG_CONTROL, 0);
+    fault(2, lane_tag(2, 1), 5);
+    discard(5, lane_tag(5, 1));
+    cycles(3000);
+    if (outstanding[2].size() != 1 || outstanding[5].size() != 1) fail("a command was answered while ENABLE was 0");
+    read_register(REG_STATUS, value);
+    if (!value[2] || !value[0]) fail($sformatf("STATUS reads %08h with ENABLE 0 and headers waiting", value));
+    write_register(REG_CONTROL, 1);
+    finish_checks();
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, "LINK_STATUS");
+    expect_register(REG_ID, ID_VALUE, "ID at the end");
+  endtask
+
+  task automatic test_errors();
+    longint requests;
+    int tag;
+    int lines;
+    bit [255:0] entry;
+    injection_t rule;
+    int random_kind[$] = '{KIND_RANDOM};
+    set_layout(128, 64);
+    slot_count[16] = 6;
+    mixed_pages(16, 64'hE7);
+    PageSource::make_page(15, KIND_RANDOM, 64'h3131);
+    PageSource::make_page(14, KIND_RANDOM, 64'h3232);
+    PageSource::make_page(13, KIND_RANDOM, 64'h3333);
+    PageSource::make_page(11, KIND_TEXT, 64'h3434);
+    power_up();
+    start_engine();
+
+    // Tags beyond MAP_ENTRIES and malformed commands never touch memory
+    requests = axi_requests;
+    fault(0, 128, 3);
+    discard(0, 200);
+    evict(0, 1000, 1);
+    fault(0, 16'hFFFF, 0);
+    malformed(1, 0, 40, FORM_BAD_OPCODE);
+    malformed(1, 9, 41, FORM_BAD_OPCODE, 5);
+    malformed(1, 15, 42, FORM_BAD_OPCODE, 300);
+    malformed(1, OP_FAULT, 43, FORM_LAST_ON_HEADER);
+    malformed(1, OP_FAULT, 44, FORM_NO_LAST, 3);
+    malformed(1, OP_DISCARD, 45, FORM_NO_LAST, 1);
+    malformed(1, OP_EVICT, 46, FORM_EVICT_SHORT, 1000, 2);
+    malformed(1, OP_EVICT, 47, FORM_EVICT_SHORT, 1, 3);
+    malformed(1, OP_EVICT, 48, FORM_EVICT_LONG, 2, 4);
+    malformed(1, OP_EVICT, 49, FORM_EVICT_LONG, 40, 5);
+    wait_quiet();
+    if (axi_requests != requests)
+      fail($sformatf("%0d AXI requests for tags beyond MAP_ENTRIES and malformed commands", axi_requests - requests));
+    // Each lane still works after its malformed commands
+    evict(1, 40, 6);
+    fault(1, 40, 12);
+    fault(1, 46, 0);
+    fault(1, 48, 0);
+
+    // An exhausted class keeps the old page and wakes the operation behind it
+    evict(2, 66, 15);
+    fault(2, 66, 1);
+    evict(2, 67, 14, 1 << ST_EXHAUSTED);
+    fault(2, 67, 0);
+    evict(2, 68, 13, 1 << ST_EXHAUSTED);
+    fault(2, 68, 20);
+    fault(2, 66, 60);
+    wait_quiet();
+    check_allocator();
+    discard(2, 66);
+    evict(2, 67, 14);
+    fault(2, 67, 33);
+
+    // Segment write error: the old page is kept
+    evict(3, 96, 7);
+    wait_quiet();
+    rule = '{write: 1, id_low: 3, id_high: 3, address_low: 0, address_high: '1, skip: 1, count: 1, extra_latency: 0};
+    injections.push_back(rule);
+    evict(3, 96, 8, 1 << ST_WRITE_ERROR);
+    fault(3, 96, 45);
+
+    // Map entry read errors on FAULT, DISCARD and EVICT
+    evict(4, 120, 9);
+    evict(4, 121, 10);
+    evict(4, 122, 12);
+    wait_quiet();
+    for (int n = 0; n < 3; n++) begin
+      rule = '{write: 0, id_low: ID_MAP_READ, id_high: ID_MAP_READ, address_low: map_base + 32 * (120 + n),
+               address_high: map_base + 32 * (120 + n), skip: 0, count: 1, extra_latency: 0};
+      injections.push_back(rule);
+    end
+    fault(4, 120, 7, 1 << ST_READ_ERROR);
+    discard(4, 121, 1 << ST_READ_ERROR);
+    evict(4, 122, 0, 1 << ST_READ_ERROR);
+    fault(4, 120, 8);
+    fault(4, 121, 9);
+    fault(4, 122, 10);
+
+    // Segment read error after the page has started: zeros and a READ_ERROR trailer
+    evict(5, 150, 11);
+    wait_quiet();
+    entry = u_memory.read_storage((map_base >> 5) + 150);
+    lines = 0;
+    for (int segment = 0; segment < 4; segment++) lines += (int'(entry[64 * segment + 26 +: 11]) + 63) / 64;
+    rule = '{write: 0, id_low: ID_SEGMENT_READ + 5, id_high: ID_SEGMENT_READ + 5, address_low: 0, address_high: '1,
+             skip: lines - 1, count: 1, extra_latency: 2500};
+    injections.push_back(rule);
+    fault(5, 150, 2, 1 << ST_READ_ERROR);
+    fault(5, 150, 2);
+
+    // A stored segment that no longer decodes to 1,024 bytes
+    evict(6, 170, 11);
+    wait_quiet();
+    if (!u_memory.corrupt_segment(170, 3)) fail("no match token to corrupt in page 11");
+    fault(6, 170, 4, 1 << ST_CORRUPT);
+    discard(6, 170);
+    finish_checks();
+
+    // Map entry write error last, since it leaves the entry undefined
+    rule = '{write: 1, id_low: ID_MAP_WRITE, id_high: ID_MAP_WRITE, address_low: map_base + 32 * 180,
+             address_high: map_base + 32 * 180, skip: 0, count: 1, extra_latency: 0};
+    injections.push_back(rule);
+    evict(7, 180, 1, 1 << ST_WRITE_ERROR);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    realtime acknowledged;
+    set_layout(256, 96);
+    mixed_pages(16, 64'hAB);
+    power_up();
+    start_engine();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      evict(lane, lane_tag(lane, 0), lane);
+      evict(lane, lane_tag(lane, 1), lane + 8);
+    end
+    wait_quiet();
+
+    // core_rst_n alone in mid-traffic, with a register read waiting through it
+    for (int lane = 0; lane < lane_count; lane++) begin
+      fault(lane, lane_tag(lane, 0), lane);
+      evict(lane, lane_tag(lane, 2), (lane + 3) % page_count);
+      evict(lane, lane_tag(lane, 3), (lane + 4) % page_count);
+    end
+    cycles(2600);
+    fork
+      core_reset_and_restart(40, 8'hFF);
+      begin
+        cycles(4);
+        read_register(REG_ID, value);
+        acknowledged = $realtime;
+      end
+    join
+    if (value != ID_VALUE) fail($sformatf("ID read across a core reset returns %08h", value));
+    if (acknowledged < core_release_time) fail("register read acknowledged while the core domain was in reset");
+    for (int lane = 0; lane < lane_count; lane++) begin
+      command_queue[lane].delete();
+      fault(lane, lane_tag(lane, 1), 3);
+    end
+    expect_register(REG_CONTROL, 0, "CONTROL after core reset");
+    expect_register(REG_EVICTS, 0, "EVICTS after core reset");
+    expect_register(REG_MAP_ENTRIES, 0, "MAP_ENTRIES after core reset");
+    start_engine();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      evict(lane, lane_tag(lane, 1), (lane + 5) % page_count);
+      fault(lane, lane_tag(lane, 1), 60);
+      evict(lane, lane_tag(lane, 4), (lane + 6) % page_count);
+      fault(lane, lane_tag(lane, 0), 1);
+    end
+    finish_checks();
+
+    // reg_rst_n alone during an access, with traffic running
+    for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 5), (lane + 7) % page_count);
+    cycles(500);
+    fork
+      read_register(REG_EVICTS, value);
+    join_none
+    repeat (2) @(posedge reg_clk);
+    #4;
+    reg_rst_n = 0;
+    u_host.abandon();
+    repeat (3) @(posedge reg_clk);
+    if (reg_ack) fail("reg_ack high during reg_rst_n");
+    #2;
+    reg_rst_n = 1;
+    expect_register(REG_ID, ID_VALUE, "ID read one cycle after reg_rst_n");
+    fork
+      write_register(REG_CONTROL, 1);
+    join_none
+    repeat (2) @(posedge reg_clk);
+    #4;
+    reg_rst_n = 0;
+    u_host.abandon();
+    repeat (2) @(posedge reg_clk);
+    #2;
+    reg_rst_n = 1;
+    expect_register(REG_CONTROL, 1, "CONTROL after a write cut by reg_rst_n");
+    finish_checks();
+
+    // rx_fwd_clk of lane 3 stopped across a core reset, part way through an EVICT
+    evict(3, lane_tag(3, 6), 2);
+    for (int lane = 0; lane < lane_count; lane++) if (lane != 3) evict(lane, lane_tag(lane, 6), lane);
+    cycles(900);
+    rx_stop[3] = 1;
+    cycles(200);
+    core_reset_and_restart(10, 8'hF7);
+    start_engine(8'hF7);
+    for (int lane = 0; lane < lane_count; lane++)
+      if (lane != 3) begin
+        evict(lane, lane_tag(lane, 7), lane + 1);
+        fault(lane, lane_tag(lane, 7), 11);
+      end
+    cycles(3000);
+    expect_register(REG_LINK_STATUS, 32'h0000_00F7, "LINK_STATUS with rx_fwd_clk[3] stopped");
+    rx_stop[3] = 0;
+    wait_links(8'hFF);
+    evict(3, lane_tag(3, 7), 9);
+    fault(3, lane_tag(3, 7), 44);
+    fault(3, lane_tag(3, 6), 0);
+    finish_checks();
+  endtask
+
+  task automatic test_link();
+    int rx_rate;
+    int tx_rate;
+    bit [31:0] value;
+    set_layout(256, 128);
+    mixed_pages(16, 64'hC3);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      rx_period[lane] = (lane % 2 == 0) ? 1.249 : 1.251;
+      far_latency[lane] = (lane % 4 == 0) ? 21 * period : 2 * period;
+    end
+    power_up();
+    start_engine();
+
+    // EVICT streams with the far end at its stated latency on half the lanes
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int n = 0; n < 6; n++) evict(lane, lane_tag(lane, n), (lane + n) % page_count);
+    measure_window($realtime + 1500 * period, 8192, rx_rate, tx_rate);
+    $display("FIGURE link_rx_bytes_per_kcycle %0d", rx_rate);
+    if (rx_rate < 1990) fail($sformatf("receive rate %0d bytes per 1,000 cycles with the far end inside its 22-cycle credit loop", rx_rate));
+    wait_quiet();
+
+    // Slow far ends: sparse flits, slow consumption, small and large buffers
+    for (int lane = 0; lane < lane_count; lane++) rx_period[lane] = 1.25;
+    for (int lane = 0; lane < lane_count / 2; lane++) far_send_every[lane] = 3;
+    for (int lane = lane_count / 2; lane < lane_count; lane++) far_consume_every[lane] = 5;
+    far_buffer[4] = 4;
+    far_buffer[5] = 1;
+    far_buffer[6] = 255;
+    core_reset_and_restart(12, 8'hFF);
+    start_engine();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      evict(lane, lane_tag(lane, 0), lane);
+      fault(lane, lane_tag(lane, 0), 17);
+      evict(lane, lane_tag(lane, 1), lane + 1);
+      fault(lane, lane_tag(lane, 1), 60);
+    end
+    finish_checks();
+    reset_far_settings();
+
+    // A lane holds at most four operations: long map reads, eight FAULTs on one lane
+    memory_latency_min = 400;
+    memory_latency_max = 400;
+    map_reads_peak = 0;
+    for (int n = 0; n < 8; n++) fault(6, lane_tag(6, n % 2), 8 * n);
+    wait_quiet();
+    note($sformatf("peak of %0d map entry reads in flight from one lane", map_reads_peak));
+    if (map_reads_peak > 4) fail($sformatf("%0d operations of one lane in flight at once", map_reads_peak));
+    memory_latency_min = 20;
+    memory_latency_max = 60;
+
+    // A restart code from the far end while the link is up is a link fault
+    cycles(100);
+    far_force_code[5] = 1;
+    cycles(12);
+    far_force_code[5] = 0;
+    cycles(200);
+    read_register(REG_LINK_STATUS, value);
+    if (value[15:0] != 16'h20DF) fail($sformatf("LINK_STATUS reads %08h after a restart code on lane 5", value));
+    evict(4, lane_tag(4, 3), 3);
+    fault(4, lane_tag(4, 3), 0);
+    wait_quiet();
+    core_reset_and_restart(12, 8'hFF);
+    start_engine();
+    evict(5, lane_tag(5, 3), 4);
+    fault(5, lane_tag(5, 3), 40);
+    finish_checks();
+  endtask
+
+  task automatic test_matcher();
+    int rx_rate;
+    int tx_rate;
+    int kinds[$] = '{KIND_TWO_SYMBOLS, KIND_PERIODIC, KIND_RUNS, KIND_FAR_REPEATS, KIND_ZERO, KIND_TEXT,
+                     KIND_TWO_SYMBOLS, KIND_PERIODIC};
+    set_layout(256, 128);
+    make_pages(16, kinds, 64'hD5);
+    power_up();
+    start_engine();
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int n = 0; n < 6; n++) evict(lane, lane_tag(lane, n), (lane + n) % page_count);
+    measure_window($realtime + 1200 * period, 8192, rx_rate, tx_rate);
+    $display("FIGURE matcher_bytes_per_kcycle %0d", rx_rate);
+    for (int lane = 0; lane < lane_count; lane++) fault(lane, lane_tag(lane, 2), lane * 8);
+    finish_checks();
+  endtask
+
+  task automatic test_stress();
+    int tag;
+    int choice;
+    set_layout(128, 80);
+    mixed_pages(16, 64'h5EED ^ random_state);
+    memory_ready_percent = 50;
+    memory_gap_percent = 30;
+    memory_latency_min = 4;
+    memory_latency_max = 120;
+    for (int lane = 0; lane < lane_count; lane++) far_latency[lane] = (1 + random_below(21)) * period;
+    power_up();
+    start_engine();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      for (int n = 0; n < 14; n++) begin
+        tag = (random_below(4) == 0) ? 120 + random_below(4) : lane_tag(lane, random_below(4));
+        choice = random_below(10);
+        if (choice < 4) evict(lane, tag, random_below(page_count));
+        else if (choice < 8) fault(lane, tag, random_below(64));
+        else discard(lane, tag);
+        command_queue[lane][command_queue[lane].size() - 1].gap = random_below(3) == 0 ? random_below(300) : 0;
+      end
+    end
+    finish_checks();
+  endtask
+
+  // Sequencer: each test runs in its own process
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state = mix64(longint'(seed));
+    reset_far_settings();
+    case (test_name)
+      "workload", "incompressible": watchdog_ns = 120000;
+      "ordering", "registers", "errors", "resets", "link", "matcher", "stress": watchdog_ns = 400000;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("test %s, core_clk %0.3f ns", test_name, period));
+  end
+
+  task automatic pass();
+    $display("FIGURE cycles %0d", longint'($realtime / period));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    if (test_name == "workload") begin
+      test_workload(0);
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "incompressible") begin
+      test_workload(1);
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "ordering") begin
+      test_ordering();
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "registers") begin
+      test_registers();
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "errors") begin
+      test_errors();
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "resets") begin
+      test_resets();
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "link") begin
+      test_link();
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "matcher") begin
+      test_matcher();
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "stress") begin
+      test_stress();
+      pass();
+    end
+  end
+
+endmodule

@@ -1,0 +1,708 @@
+`timescale 1ns/1ps
+// Testbench state shared by the link, memory and register models
+package cpe_tb_common;
+
+  localparam int LANES = 8;
+  localparam int CLASSES = 16;
+  localparam int PAGE_BYTES = 4096;
+  localparam int SEGMENT_BYTES = 1024;
+
+  // Loop bounds held in variables so that the test sequences are not unrolled when compiled
+  int lane_count = LANES;
+  int class_count = CLASSES;
+
+  // Opcodes and status codes
+  localparam int OP_EVICT = 1;
+  localparam int OP_FAULT = 2;
+  localparam int OP_DISCARD = 3;
+
+  localparam int ST_OK = 0;
+  localparam int ST_NOT_PRESENT = 1;
+  localparam int ST_TAG_RANGE = 2;
+  localparam int ST_EXHAUSTED = 3;
+  localparam int ST_WRITE_ERROR = 4;
+  localparam int ST_READ_ERROR = 5;
+  localparam int ST_MALFORMED = 6;
+  localparam int ST_CORRUPT = 7;
+
+  // Command framings, the normal one and each malformed case
+  localparam int FORM_NORMAL = 0;
+  localparam int FORM_BAD_OPCODE = 1;
+  localparam int FORM_LAST_ON_HEADER = 2;
+  localparam int FORM_NO_LAST = 3;
+  localparam int FORM_EVICT_SHORT = 4;
+  localparam int FORM_EVICT_LONG = 5;
+
+  // Register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_LINK_STATUS = 12'h00C;
+  localparam bit [11:0] REG_MAP_BASE_LO = 12'h010;
+  localparam bit [11:0] REG_MAP_BASE_HI = 12'h014;
+  localparam bit [11:0] REG_MAP_ENTRIES = 12'h018;
+  localparam bit [11:0] REG_AXI_ERRORS = 12'h020;
+  localparam bit [11:0] REG_EVICTS = 12'h024;
+  localparam bit [11:0] REG_FAULTS = 12'h028;
+  localparam bit [11:0] REG_DISCARDS = 12'h02C;
+  localparam bit [11:0] REG_FAILURES = 12'h030;
+  localparam bit [11:0] REG_SLOT_BASE_LO = 12'h100;
+  localparam bit [11:0] REG_SLOT_BASE_HI = 12'h104;
+  localparam bit [11:0] REG_SLOT_COUNT = 12'h108;
+  localparam bit [11:0] REG_STACK_BASE_LO = 12'h10C;
+  localparam bit [11:0] REG_STACK_BASE_HI = 12'h110;
+  localparam bit [11:0] REG_FREE_COUNT = 12'h114;
+  localparam bit [11:0] REG_BUMP = 12'h118;
+  localparam bit [11:0] REG_STACK_DEPTH = 12'h11C;
+  localparam bit [31:0] ID_VALUE = 32'h43504501;
+
+  localparam int STATUS_READY = 1;
+  localparam int STATUS_CLEARING = 2;
+  localparam int STATUS_IDLE = 4;
+
+  // AXI IDs
+  localparam int ID_SEGMENT_WRITE = 'h00;
+  localparam int ID_MAP_WRITE = 'h08;
+  localparam int ID_SPILL = 'h10;
+  localparam int ID_SEGMENT_READ = 'h20;
+  localparam int ID_MAP_READ = 'h28;
+  localparam int ID_FILL = 'h30;
+
+  // Tag contents as seen by the far ends, in response order
+  localparam int TAG_EMPTY = -1;
+  localparam int TAG_UNDEFINED = -2;
+
+  typedef struct {
+    int serial;
+    int lane;
+    int opcode;
+    int tag;
+    int line;
+    int page;
+    int form;
+    int extra;
+    int expect_mask;
+    int gap;
+  } command_t;
+
+  typedef struct {
+    bit failed;
+    bit [255:0] entry;
+    byte unsigned stored[PAGE_BYTES];
+    byte unsigned page[PAGE_BYTES];
+  } map_write_t;
+
+  typedef struct {
+    bit write;
+    int id_low;
+    int id_high;
+    longint unsigned address_low;
+    longint unsigned address_high;
+    int skip;
+    int count;
+    int extra_latency;
+  } injection_t;
+
+  bit failed;
+  string test_name = "";
+  realtime core_period = 1.25;
+
+  function automatic void fail(string why);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s", why);
+      $error("%s", why);
+    end
+    $finish;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  function automatic string status_name(int status);
+    case (status)
+      ST_OK: return "OK";
+      ST_NOT_PRESENT: return "NOT_PRESENT";
+      ST_TAG_RANGE: return "TAG_RANGE";
+      ST_EXHAUSTED: return "EXHAUSTED";
+      ST_WRITE_ERROR: return "WRITE_ERROR";
+      ST_READ_ERROR: return "READ_ERROR";
+      ST_MALFORMED: return "MALFORMED";
+      ST_CORRUPT: return "CORRUPT";
+      default: return $sformatf("status %0d", status);
+    endcase
+  endfunction
+
+  function automatic string opcode_name(int opcode);
+    case (opcode)
+      OP_EVICT: return "EVICT";
+      OP_FAULT: return "FAULT";
+      OP_DISCARD: return "DISCARD";
+      default: return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  function automatic string mask_names(int mask);
+    string text = "";
+    for (int status = 0; status < 16; status++) begin
+      if (mask[status]) begin
+        if (text != "") text = {text, " or "};
+        text = {text, status_name(status)};
+      end
+    end
+    return text;
+  endfunction
+
+  // Random numbers: splitmix64, one stream per user so that runs repeat exactly
+  function automatic longint unsigned mix64(longint unsigned value);
+    value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  longint unsigned random_state = 64'h2545F4914F6CDD1D;
+
+  function automatic int unsigned random_word();
+    random_state += 64'h9E3779B97F4A7C15;
+    return mix64(random_state) >> 32;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  // Memory layout, mirrored from the registers that the bench writes
+  longint unsigned map_base;
+  int map_entries;
+  longint unsigned slot_base[1:CLASSES];
+  int slot_count[1:CLASSES];
+  longint unsigned stack_base[1:CLASSES];
+
+  function automatic void set_layout(int entries, int count);
+    map_base = 40'h81_2340_0000;
+    map_entries = entries;
+    for (int c = 1; c <= CLASSES; c++) begin
+      slot_base[c] = 40'hA4_0000_0000 + longint'(c) * 40'h0040_0000 + 40'h40 * c;
+      slot_count[c] = count;
+      stack_base[c] = 40'h3C_8000_0000 + longint'(c) * 40'h0001_0000 + 40'h20 * c;
+    end
+  endfunction
+
+  // Pages, and the stored segments that the reference model gives for them
+  int page_count;
+  byte unsigned page_data[];
+  string page_name[];
+  bit case_known[];
+  int case_length[];
+  bit case_raw[];
+  int case_tokens[];
+  byte unsigned case_stored[];
+
+  function automatic void allocate_pages(int count);
+    page_count = count;
+    page_data = new[count * PAGE_BYTES];
+    page_name = new[count];
+    case_known = new[count];
+    case_length = new[count * 4];
+    case_raw = new[count * 4];
+    case_tokens = new[count * 4];
+    case_stored = new[count * PAGE_BYTES];
+  endfunction
+
+  // Operation bookkeeping of the far ends
+  command_t command_queue[LANES][$];
+  command_t outstanding[LANES][$];
+  int tag_busy[int];
+  int tag_lane[int];
+  int tag_page[int];
+  map_write_t map_log[int][$];
+  int serial_next;
+
+  // Tallies since the last core reset, for the counter registers
+  int count_evicts;
+  int count_faults_ok;
+  int count_faults_error;
+  int count_discards;
+  int count_failures;
+  int count_headerless;
+  int count_lost;
+  int count_status[16];
+
+  // Far-end settings and state per lane
+  int far_buffer[LANES];
+  realtime far_latency[LANES];
+  int far_send_every[LANES];
+  int far_consume_every[LANES];
+  bit far_force_code[LANES];
+  realtime rx_period[LANES] = '{default: 1.25};
+  int far_state[LANES];
+  bit far_sending[LANES];
+  int far_restarts[LANES];
+  longint far_flits_moved[LANES];
+
+  localparam int FAR_WAIT = 0;
+  localparam int FAR_CODE = 1;
+  localparam int FAR_UP = 2;
+
+  // Pin counts inside the measurement window
+  realtime window_start = 1.0e12;
+  realtime window_end = 1.0e12;
+  longint window_rx_flits[LANES];
+  longint window_tx_flits[LANES];
+
+  // Memory model settings and observations
+  int memory_latency_min = 20;
+  int memory_latency_max = 60;
+  int memory_ready_percent = 100;
+  int memory_gap_percent = 0;
+  injection_t injections[$];
+  int injected_bursts;
+  int injected_beats;
+  bit clear_done;
+  int clear_count;
+  int map_reads_outstanding;
+  int map_reads_peak;
+  longint axi_requests;
+  bit allocator_exact = 1;
+  int slot_owner[longint];
+
+  function automatic longint slot_key(int class_number, int slot);
+    return (longint'(class_number) << 20) | longint'(slot);
+  endfunction
+
+  function automatic void reset_far_settings();
+    for (int lane = 0; lane < LANES; lane++) begin
+      far_buffer[lane] = 32;
+      far_latency[lane] = 3 * core_period;
+      far_send_every[lane] = 1;
+      far_consume_every[lane] = 1;
+      far_force_code[lane] = 0;
+    end
+  endfunction
+
+  // Scoreboard after a core reset: every operation in flight is lost and the map is cleared
+  function automatic void forget_after_reset();
+    tag_page.delete();
+    map_log.delete();
+    count_evicts = 0;
+    count_faults_ok = 0;
+    count_faults_error = 0;
+    count_discards = 0;
+    count_failures = 0;
+    count_headerless = 0;
+    for (int status = 0; status < 16; status++) count_status[status] = 0;
+    injected_bursts = 0;
+    injected_beats = 0;
+    allocator_exact = 1;
+  endfunction
+
+  function automatic int pending_operations();
+    int total = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      total += command_queue[lane].size() + outstanding[lane].size() + far_sending[lane];
+    return total;
+  endfunction
+
+  // Commands; the bodies sit in a class so that each call stays a call
+  class Traffic;
+    static function command_t make_command(int lane, int opcode, int tag, int page, int line);
+      command_t command;
+      command.serial = serial_next++;
+      command.lane = lane;
+      command.opcode = opcode;
+      command.tag = tag;
+      command.line = line;
+      command.page = page;
+      command.form = FORM_NORMAL;
+      command.extra = 0;
+      command.expect_mask = 0;
+      command.gap = 0;
+      return command;
+    endfunction
+
+    static function void queue(int lane, int opcode, int tag, int page, int line, int expect_mask);
+      command_t command = make_command(lane, opcode, tag, page, line);
+      command.expect_mask = expect_mask;
+      command_queue[lane].push_back(command);
+    endfunction
+
+    static function void malformed(int lane, int opcode, int tag, int form, int extra, int page);
+      command_t command = make_command(lane, opcode, tag, page, 0);
+      command.form = form;
+      command.extra = extra;
+      command_queue[lane].push_back(command);
+    endfunction
+  endclass
+
+  function automatic void evict(int lane, int tag, int page, int expect_mask = 0);
+    Traffic::queue(lane, OP_EVICT, tag, page, 0, expect_mask);
+  endfunction
+
+  function automatic void fault(int lane, int tag, int line, int expect_mask = 0);
+    Traffic::queue(lane, OP_FAULT, tag, -1, line, expect_mask);
+  endfunction
+
+  function automatic void discard(int lane, int tag, int expect_mask = 0);
+    Traffic::queue(lane, OP_DISCARD, tag, -1, 0, expect_mask);
+  endfunction
+
+  function automatic void malformed(int lane, int opcode, int tag, int form, int extra = 0, int page = 0);
+    Traffic::malformed(lane, opcode, tag, form, extra, page);
+  endfunction
+
+  function automatic int response_opcode(command_t command);
+    if (command.form == FORM_BAD_OPCODE || command.form == FORM_LAST_ON_HEADER) return 0;
+    return command.opcode;
+  endfunction
+
+  function automatic int response_tag(command_t command);
+    if (command.form == FORM_LAST_ON_HEADER) return 0;
+    return command.tag;
+  endfunction
+
+  function automatic int tag_contents(int tag);
+    if (tag_page.exists(tag)) return tag_page[tag];
+    return TAG_EMPTY;
+  endfunction
+
+  function automatic int allowed_statuses(command_t command);
+    int contents;
+    if (command.expect_mask != 0) return command.expect_mask;
+    if (command.form != FORM_NORMAL) return 1 << ST_MALFORMED;
+    if (command.tag >= map_entries) return 1 << ST_TAG_RANGE;
+    contents = tag_contents(command.tag);
+    if (command.opcode == OP_EVICT) return 1 << ST_OK;
+    if (contents == TAG_UNDEFINED) return 'hFF;
+    if (contents == TAG_EMPTY) return 1 << ST_NOT_PRESENT;
+    return 1 << ST_OK;
+  endfunction
+
+  // Page stored by an EVICT, as the memory model saw its map entry written
+
+
+  // Completion of one operation at the far end, in the lane's response order
+
+  // Line order of a page response: the faulting line, the rest of its segment, then the other segments
+  function automatic int response_line(int fault_line, int index);
+    int segment = fault_line / 16;
+    int rank;
+    int other;
+    int line;
+    if (index == 0) return fault_line;
+    if (index < 16) begin
+      line = segment * 16 + index - 1;
+      if (line >= fault_line) line++;
+      return line;
+    end
+    rank = index - 16;
+    other = rank / 16;
+    if (other >= segment) other++;
+    return other * 16 + rank % 16;
+  endfunction
+
+  function automatic bit [15:0] page_flit(int page, int fault_line, int index);
+    int line = response_line(fault_line, index / 32);
+    int offset = page * PAGE_BYTES + line * 64 + (index % 32) * 2;
+    return {page_data[offset + 1], page_data[offset]};
+  endfunction
+
+  // Segment decoder: literal runs and matches that cover exactly 1,024 bytes
+
+  // Page kinds
+  localparam int KIND_ZERO = 0;
+  localparam int KIND_TEXT = 1;
+  localparam int KIND_RECORDS = 2;
+  localparam int KIND_RANDOM = 3;
+  localparam int KIND_SPARSE = 4;
+  localparam int KIND_MIXED = 5;
+  localparam int KIND_PERIODIC = 6;
+  localparam int KIND_RUNS = 7;
+  localparam int KIND_TWO_SYMBOLS = 8;
+  localparam int KIND_FAR_REPEATS = 9;
+  localparam int KINDS = 10;
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_ZERO: return "zero";
+      KIND_TEXT: return "text";
+      KIND_RECORDS: return "records";
+      KIND_RANDOM: return "random";
+      KIND_SPARSE: return "sparse";
+      KIND_MIXED: return "mixed";
+      KIND_PERIODIC: return "periodic";
+      KIND_RUNS: return "runs";
+      KIND_TWO_SYMBOLS: return "two-symbol";
+      default: return "far-repeats";
+    endcase
+  endfunction
+
+  // Response checks, kept in a class so that each use compiles to a call rather than a copy
+  class Scoreboard;
+    static function void check_stored_page(command_t command, map_write_t record);
+      int base = command.page * PAGE_BYTES;
+      bit [63:0] field;
+      int length;
+      for (int i = 0; i < PAGE_BYTES; i++) begin
+        if (record.page[i] != page_data[base + i]) begin
+          fail($sformatf("lane %0d: EVICT of tag %0d stored page %0d (%s) that decodes wrong at byte %0d: %02h, expected %02h",
+                         command.lane, command.tag, command.page, page_name[command.page], i, record.page[i],
+                         page_data[base + i]));
+          return;
+        end
+      end
+      if (!case_known[command.page]) return;
+      for (int segment = 0; segment < 4; segment++) begin
+        field = record.entry[64 * segment +: 64];
+        length = int'(field[36:26]);
+        if (field[1] != case_raw[command.page * 4 + segment] || length != case_length[command.page * 4 + segment] ||
+            int'(field[47:37]) != case_tokens[command.page * 4 + segment]) begin
+          fail($sformatf("page %0d (%s) segment %0d stored raw %0d, length %0d, %0d tokens; the reference model gives raw %0d, length %0d, %0d tokens",
+                         command.page, page_name[command.page], segment, field[1], length, field[47:37],
+                         case_raw[command.page * 4 + segment], case_length[command.page * 4 + segment],
+                         case_tokens[command.page * 4 + segment]));
+          return;
+        end
+        for (int i = 0; i < length; i++) begin
+          if (record.stored[segment * SEGMENT_BYTES + i] != case_stored[base + segment * SEGMENT_BYTES + i]) begin
+            fail($sformatf("page %0d (%s) segment %0d stored byte %0d is %02h, the reference model gives %02h",
+                           command.page, page_name[command.page], segment, i, record.stored[segment * SEGMENT_BYTES + i],
+                           case_stored[base + segment * SEGMENT_BYTES + i]));
+            return;
+          end
+        end
+      end
+    endfunction
+
+    static function bit take_map_write(int tag, output map_write_t record);
+      if (!map_log.exists(tag) || map_log[tag].size() == 0) return 0;
+      record = map_log[tag].pop_front();
+      return 1;
+    endfunction
+
+    static function void settle(command_t command, int status, bit paged, int mismatch_at, int dirty_after);
+      int allowed = allowed_statuses(command);
+      string what = $sformatf("lane %0d: %s of tag %0d", command.lane, opcode_name(command.opcode), command.tag);
+      map_write_t record;
+      if (!allowed[status]) begin
+        fail($sformatf("%s completed %s, expected %s", what, status_name(status), mask_names(allowed)));
+        return;
+      end
+      count_status[status]++;
+      if (command.form != FORM_NORMAL) begin
+        if (command.form == FORM_BAD_OPCODE || command.form == FORM_LAST_ON_HEADER) count_headerless++;
+        else count_failures++;
+        return;
+      end
+      case (command.opcode)
+        OP_EVICT: begin
+          if (status == ST_OK) begin
+            count_evicts++;
+            if (!take_map_write(command.tag, record)) fail($sformatf("%s completed OK with no map entry written", what));
+            else if (record.failed || record.entry == 0) fail($sformatf("%s completed OK after an empty or failed map write", what));
+            else check_stored_page(command, record);
+            tag_page[command.tag] = command.page;
+          end else begin
+            count_failures++;
+            if (status == ST_WRITE_ERROR && map_log.exists(command.tag) && map_log[command.tag].size() != 0 &&
+                map_log[command.tag][0].failed) begin
+              void'(take_map_write(command.tag, record));
+              tag_page[command.tag] = TAG_UNDEFINED;
+            end
+          end
+        end
+        OP_FAULT: begin
+          if (paged) begin
+            if (status == ST_OK) begin
+              count_faults_ok++;
+              if (mismatch_at >= 0)
+                fail($sformatf("%s returned a page that differs from page %0d (%s) at data flit %0d",
+                               what, tag_contents(command.tag), page_name[tag_contents(command.tag)], mismatch_at));
+            end else begin
+              count_faults_error++;
+              if (dirty_after != 0)
+                fail($sformatf("%s ended %s, but its page is neither the stored data nor zeros from data flit %0d on",
+                               what, status_name(status), mismatch_at));
+            end
+          end else begin
+            if (status == ST_OK) fail($sformatf("%s completed OK without a page", what));
+            count_failures++;
+          end
+        end
+        default: begin
+          if (status == ST_OK) begin
+            count_discards++;
+            if (!take_map_write(command.tag, record)) fail($sformatf("%s completed OK with no map entry written", what));
+            else if (record.failed || record.entry != 0) fail($sformatf("%s completed OK but the map entry was not written empty", what));
+            tag_page[command.tag] = TAG_EMPTY;
+          end else begin
+            count_failures++;
+          end
+        end
+      endcase
+    endfunction
+
+    static function bit decode_segment(input byte unsigned stored[SEGMENT_BYTES], input int length,
+                                          output byte unsigned data[SEGMENT_BYTES], output int tokens,
+                                          output string why);
+      int in_position = 0;
+      int out_position = 0;
+      int run;
+      int size;
+      int distance;
+      byte unsigned first;
+      tokens = 0;
+      why = "";
+      while (in_position < length) begin
+        first = stored[in_position];
+        if (first[7] == 1'b0) begin
+          run = int'(first[6:0]) + 1;
+          if (in_position + 1 + run > length) begin
+            why = $sformatf("literal run of %0d at byte %0d passes the stored length %0d", run, in_position, length);
+            return 0;
+          end
+          if (out_position + run > SEGMENT_BYTES) begin
+            why = $sformatf("literal run at byte %0d passes 1,024 decoded bytes", in_position);
+            return 0;
+          end
+          for (int i = 0; i < run; i++) data[out_position + i] = stored[in_position + 1 + i];
+          in_position += 1 + run;
+          out_position += run;
+        end else begin
+          if (in_position + 2 > length) begin
+            why = $sformatf("match at byte %0d cut by the stored length %0d", in_position, length);
+            return 0;
+          end
+          size = int'(first[6:2]) + 4;
+          distance = {first[1:0], stored[in_position + 1]};
+          if (distance == 0 || distance > out_position) begin
+            why = $sformatf("match at byte %0d has distance %0d at output position %0d", in_position, distance, out_position);
+            return 0;
+          end
+          if (out_position + size > SEGMENT_BYTES) begin
+            why = $sformatf("match at byte %0d passes 1,024 decoded bytes", in_position);
+            return 0;
+          end
+          for (int i = 0; i < size; i++) data[out_position + i] = data[out_position + i - distance];
+          in_position += 2;
+          out_position += size;
+        end
+        tokens++;
+      end
+      if (out_position != SEGMENT_BYTES) begin
+        why = $sformatf("tokens decode to %0d bytes", out_position);
+        return 0;
+      end
+      return 1;
+    endfunction
+  endclass
+
+  // Synthetic pages
+  class PageSource;
+    static function void fill_text(int base, longint unsigned seed);
+      longint unsigned state = seed;
+      int position = 0;
+      string words[16] = '{"the ", "page ", "store ", "of ", "memory ", "link ", "and ", "segment ",
+                           "a ", "fault ", "to ", "lane ", "is ", "compressed ", "slot ", "\n"};
+      while (position < PAGE_BYTES) begin
+        state = mix64(state + 1);
+        for (int j = 0; j < words[state % 16].len() && position < PAGE_BYTES; j++) begin
+          page_data[base + position] = words[state % 16][j];
+          position++;
+        end
+      end
+    endfunction
+
+    static function void fill_random(int base, int first, int last, longint unsigned seed);
+      longint unsigned state = seed;
+      for (int i = first; i < last; i++) begin
+        if ((i - first) % 8 == 0) state = mix64(state + i);
+        page_data[base + i] = 8'(state >> (8 * ((i - first) % 8)));
+      end
+    endfunction
+
+    static function void copy_back(int base, int to, int distance, int count);
+      for (int i = 0; i < count; i++) page_data[base + to + i] = page_data[base + to - distance + i];
+    endfunction
+
+    static function void make_page(int page, int kind, longint unsigned seed);
+      longint unsigned state = mix64(seed);
+      int base = page * PAGE_BYTES;
+      int position = 0;
+      int period;
+      int length;
+      int field;
+      byte unsigned value;
+      page_name[page] = kind_name(kind);
+      case (kind)
+        KIND_ZERO: begin
+          for (int i = 0; i < PAGE_BYTES; i++) page_data[base + i] = 0;
+        end
+        KIND_TEXT: begin
+          fill_text(base, seed);
+        end
+        KIND_RECORDS: begin
+          // 32-byte records: index, flags, an address that steps by 64, a small value and a name
+          for (int i = 0; i < PAGE_BYTES; i++) begin
+            field = i % 32;
+            if (field == 0) state = mix64(state + i);
+            if (field < 4) value = 8'((i / 32) >> (8 * field));
+            else if (field < 8) value = (field == 4) ? 8'h11 : 8'h00;
+            else if (field < 16) value = 8'((64'h7F3A_0000_1000 + 2 * i) >> (8 * (field - 8)));
+            else if (field < 20) value = 8'(state >> (8 * (field - 16))) & 8'h0F;
+            else value = 8'h20 + 8'(field);
+            page_data[base + i] = value;
+          end
+        end
+        KIND_RANDOM: begin
+          fill_random(base, 0, PAGE_BYTES, seed);
+        end
+        KIND_SPARSE: begin
+          for (int i = 0; i < PAGE_BYTES; i++) begin
+            if (i % 37 == 0) state = mix64(state + i);
+            page_data[base + i] = (i % 37 < 4 && i < PAGE_BYTES - 4) ? 8'(state >> (8 * (i % 37))) : 8'h00;
+          end
+        end
+        KIND_MIXED: begin
+          fill_text(base, seed ^ 64'h55);
+          fill_random(base, SEGMENT_BYTES, 2 * SEGMENT_BYTES, seed);
+          fill_random(base, 3 * SEGMENT_BYTES, PAGE_BYTES, seed + 1);
+        end
+        KIND_PERIODIC: begin
+          period = 3 + int'(state % 38);
+          for (int i = 0; i < PAGE_BYTES; i++) begin
+            if (i < period) page_data[base + i] = 8'(mix64(state + i));
+            else page_data[base + i] = page_data[base + i - period];
+            if (i % 97 == 13) page_data[base + i] ^= 8'h5A;
+          end
+        end
+        KIND_RUNS: begin
+          for (int i = 0; i < PAGE_BYTES; i++) begin
+            if (i == position) begin
+              state = mix64(state + i);
+              position = i + 1 + int'(state % 300);
+              value = 8'(state >> 32);
+            end
+            page_data[base + i] = value;
+          end
+        end
+        KIND_TWO_SYMBOLS: begin
+          for (int i = 0; i < PAGE_BYTES; i++) begin
+            if (i % 64 == 0) state = mix64(state + i);
+            page_data[base + i] = state[i % 64] ? 8'h61 : 8'h62;
+          end
+        end
+        default: begin
+          // Random bytes with repeats at distances 201, 2 and 1,023
+          fill_random(base, 0, PAGE_BYTES, seed);
+          for (int i = 256; i < PAGE_BYTES; i += 256) begin
+            copy_back(base, i, 201, 16);
+            copy_back(base, i + 100, 2, 20);
+            if (i + 160 >= 1023) copy_back(base, i + 160, 1023, 40);
+          end
+        end
+      endcase
+    endfunction
+  endclass
+
+endpackage

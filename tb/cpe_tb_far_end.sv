@@ -1,0 +1,335 @@
+`timescale 1ns/1ps
+// Far end of one lane's link: commands, credits, the restart handshake and response checks
+module cpe_tb_far_end (
+    input  int          lane,
+    input  logic        rx_clock,
+    output logic [15:0] rx_data,
+    output logic        rx_valid,
+    output logic        rx_last,
+    output logic        rx_credit,
+    input  logic        tx_clock,
+    input  logic [15:0] tx_data,
+    input  logic        tx_valid,
+    input  logic        tx_last,
+    input  logic        tx_credit
+);
+  import cpe_tb_common::*;
+
+  typedef struct {
+    realtime sampled;
+    logic [15:0] data;
+    logic valid;
+    logic last;
+    logic credit;
+  } sample_t;
+
+  // Transmit pins, captured on tx_fwd_clk and handled on this lane's rx_fwd_clk
+  sample_t samples[$];
+
+  always @(posedge tx_clock) begin
+    sample_t sample;
+    sample.sampled = $realtime;
+    sample.data = tx_data;
+    sample.valid = tx_valid;
+    sample.last = tx_last;
+    sample.credit = tx_credit;
+    samples.push_back(sample);
+  end
+
+  // Link state
+  int link_state = FAR_WAIT;
+  int code_run;
+  int code_driven;
+  longint sample_count;
+  longint rx_cycle;
+  realtime up_time;
+  bit initial_credits_checked;
+
+  // Transmit side of the far end (flits toward the lane)
+  realtime credit_times[$];
+  int credits_available;
+  longint flits_sent;
+  longint credits_received;
+  bit sending;
+  command_t current;
+  int flit_index;
+  int flit_total;
+
+  // Receive side of the far end (flits from the lane)
+  int credit_return;
+  int occupancy;
+  longint flits_received;
+  longint credits_delivered;
+
+  localparam int PARSE_HEAD0 = 0;
+  localparam int PARSE_HEAD1 = 1;
+  localparam int PARSE_DATA = 2;
+  localparam int PARSE_TRAILER = 3;
+  int parse_state = PARSE_HEAD0;
+  int head_opcode;
+  int head_status;
+  int head_tag_high;
+  command_t page_command;
+  int page_contents;
+  int data_count;
+  int mismatch_at;
+  int dirty_after;
+
+  initial begin
+    rx_data = 0;
+    rx_valid = 0;
+    rx_last = 0;
+    rx_credit = 0;
+  end
+
+  function automatic int total_flits(command_t command);
+    case (command.form)
+      FORM_NORMAL: return command.opcode == OP_EVICT ? 2050 : 2;
+      FORM_LAST_ON_HEADER: return 1;
+      FORM_EVICT_LONG: return 2050 + command.extra;
+      default: return 2 + command.extra;
+    endcase
+  endfunction
+
+  // Flit n of a command and its last bit
+  function automatic bit [16:0] command_flit(command_t command, int n);
+    bit [15:0] head = {command.opcode[3:0], command.line[5:0], 2'b00, command.tag[19:16]};
+    bit last = (n == total_flits(command) - 1);
+    int offset;
+    if (n == 0) return {last, head};
+    if (n == 1) return {last, command.tag[15:0]};
+    if (command.opcode == OP_EVICT && command.form != FORM_BAD_OPCODE && n - 2 < 2048) begin
+      offset = command.page * PAGE_BYTES + (n - 2) * 2;
+      return {last, page_data[offset + 1], page_data[offset]};
+    end
+    // Filler after a framing error looks like a FAULT header, so a lane that parses it shows up
+    return {last, (n % 2 == 0) ? 16'h2001 : 16'(command.tag + 1)};
+  endfunction
+
+  function automatic void release_tag(command_t command);
+    if (tag_busy.exists(command.tag)) begin
+      tag_busy[command.tag]--;
+      if (tag_busy[command.tag] == 0) tag_busy.delete(command.tag);
+    end
+  endfunction
+
+  // The lane's restart code: drop everything in progress, as after a core reset
+  function automatic void enter_code();
+    link_state = FAR_CODE;
+    far_state[lane] = FAR_CODE;
+    far_restarts[lane]++;
+    if (sending && flit_index < 1) release_tag(current);
+    sending = 0;
+    far_sending[lane] = 0;
+    foreach (outstanding[lane][i]) release_tag(outstanding[lane][i]);
+    count_lost += outstanding[lane].size();
+    outstanding[lane].delete();
+    parse_state = PARSE_HEAD0;
+    credit_times.delete();
+    credits_available = 0;
+    credit_return = 0;
+    occupancy = 0;
+    code_driven = 0;
+  endfunction
+
+  function automatic int find_outstanding(int tag);
+    foreach (outstanding[lane][i])
+      if (response_tag(outstanding[lane][i]) == tag) return i;
+    return -1;
+  endfunction
+
+  function automatic void receive_flit(logic [15:0] data, logic last);
+    int index;
+    int tag;
+    command_t command;
+    case (parse_state)
+      PARSE_HEAD0: begin
+        if (last) fail($sformatf("lane %0d: one-flit message %04h from the lane", lane, data));
+        head_opcode = data[15:12];
+        head_status = data[11:8];
+        head_tag_high = data[3:0];
+        if (data[7:4] != 0) fail($sformatf("lane %0d: completion header %04h has reserved bits set", lane, data));
+        parse_state = PARSE_HEAD1;
+      end
+      PARSE_HEAD1: begin
+        tag = {head_tag_high[3:0], data};
+        index = find_outstanding(tag);
+        if (index < 0) begin
+          fail($sformatf("lane %0d: response %s %s for tag %0d, which has no command outstanding",
+                         lane, opcode_name(head_opcode), status_name(head_status), tag));
+          return;
+        end
+        command = outstanding[lane][index];
+        if (response_opcode(command) != head_opcode) begin
+          fail($sformatf("lane %0d: response with opcode %0d for tag %0d, but the oldest operation outstanding on it is %s",
+                         lane, head_opcode, tag, opcode_name(command.opcode)));
+          return;
+        end
+        outstanding[lane].delete(index);
+        if (last) begin
+          release_tag(command);
+          Scoreboard::settle(command, head_status, 0, -1, 0);
+          parse_state = PARSE_HEAD0;
+        end else begin
+          if (head_opcode != OP_FAULT || head_status != ST_OK || command.form != FORM_NORMAL)
+            fail($sformatf("lane %0d: header opcode %0d status %s for tag %0d without last, which is no page response",
+                           lane, head_opcode, status_name(head_status), tag));
+          page_command = command;
+          page_contents = tag_contents(tag);
+          if (page_contents == TAG_EMPTY && command.expect_mask == 0)
+            fail($sformatf("lane %0d: FAULT of tag %0d returned a page, but the tag holds none", lane, tag));
+          data_count = 0;
+          mismatch_at = -1;
+          dirty_after = 0;
+          parse_state = PARSE_DATA;
+        end
+      end
+      PARSE_DATA: begin
+        if (last) fail($sformatf("lane %0d: last on data flit %0d of a page for tag %0d", lane, data_count, page_command.tag));
+        if (page_contents >= 0 && mismatch_at < 0 && data != page_flit(page_contents, page_command.line, data_count))
+          mismatch_at = data_count;
+        if (page_contents < 0 && mismatch_at < 0 && data == 0) mismatch_at = data_count;
+        if (mismatch_at >= 0 && data != 0) dirty_after++;
+        data_count++;
+        if (data_count == 2048) parse_state = PARSE_TRAILER;
+      end
+      default: begin
+        if (!last || data[15:12] != 4'hF || data[7:0] != 0)
+          fail($sformatf("lane %0d: trailer %04h (last %0d) of a page for tag %0d is malformed",
+                         lane, data, last, page_command.tag));
+        release_tag(page_command);
+        if (page_contents < 0) mismatch_at = -1;
+        Scoreboard::settle(page_command, data[11:8], 1, mismatch_at, dirty_after);
+        parse_state = PARSE_HEAD0;
+      end
+    endcase
+  endfunction
+
+  function automatic void take_sample(sample_t sample);
+    bit code = !sample.valid && sample.last;
+    sample_count++;
+    if (code) begin
+      code_run++;
+      if (sample.credit) fail($sformatf("lane %0d: tx_credit high during the restart code", lane));
+    end else begin
+      if (link_state == FAR_UP && code_run > 0 && code_run < 4)
+        fail($sformatf("lane %0d: restart code for %0d cycles while the link is up", lane, code_run));
+      code_run = 0;
+    end
+
+    case (link_state)
+      FAR_CODE: begin
+        if (!code) begin
+          if (code_driven < 4)
+            fail($sformatf("lane %0d: the lane ended its restart code after %0d cycles of ours", lane, code_driven));
+          link_state = FAR_UP;
+          far_state[lane] = FAR_UP;
+          up_time = sample.sampled;
+          initial_credits_checked = 0;
+          credit_return = far_buffer[lane];
+          occupancy = 0;
+          flits_received = 0;
+          credits_delivered = 0;
+          flits_sent = 0;
+          credits_received = 0;
+        end
+      end
+      default: begin
+        if (code_run >= 4) enter_code();
+      end
+    endcase
+
+    if (link_state != FAR_UP) return;
+
+    if (sample.credit) begin
+      credit_times.push_back(sample.sampled);
+      credits_received++;
+      if (credits_received > 32 + flits_sent)
+        fail($sformatf("lane %0d: %0d credits received for %0d flits sent, more than the 32-flit buffer allows",
+                       lane, credits_received, flits_sent));
+    end
+    if (!initial_credits_checked && sample.sampled > up_time + 64 * core_period) begin
+      initial_credits_checked = 1;
+      if (credits_received < 32)
+        fail($sformatf("lane %0d: only %0d credits within 64 cycles of the restart", lane, credits_received));
+    end
+    if (sample.valid) begin
+      flits_received++;
+      far_flits_moved[lane]++;
+      if (flits_received > credits_delivered)
+        fail($sformatf("lane %0d: flit %0d sent with %0d credits given", lane, flits_received, credits_delivered));
+      occupancy++;
+      if (sample.sampled >= window_start && sample.sampled < window_end) window_tx_flits[lane]++;
+      receive_flit(sample.data, sample.last);
+    end
+    if (occupancy > 0 && sample_count % far_consume_every[lane] == 0) begin
+      occupancy--;
+      credit_return++;
+    end
+  endfunction
+
+  function automatic bit may_start(command_t command);
+    if (!tag_busy.exists(command.tag)) return 1;
+    return tag_lane[command.tag] == lane;
+  endfunction
+
+  // One rx_fwd_clk cycle: drive what the lane samples on the next rising edge
+  always @(negedge rx_clock) begin
+    realtime edge_time = $realtime + rx_period[lane] / 2;
+    bit [16:0] flit;
+    rx_cycle++;
+    while (samples.size() > 0) take_sample(samples.pop_front());
+
+    rx_valid <= 1'b0;
+    rx_last <= 1'b0;
+    rx_credit <= 1'b0;
+    if (far_force_code[lane]) begin
+      rx_last <= 1'b1;
+    end else if (link_state == FAR_CODE) begin
+      rx_last <= 1'b1;
+      code_driven++;
+    end else if (link_state == FAR_UP) begin
+      if (credit_return > 0) begin
+        rx_credit <= 1'b1;
+        credit_return--;
+        credits_delivered++;
+      end
+      while (credit_times.size() > 0 && credit_times[0] + far_latency[lane] <= edge_time + 0.001) begin
+        void'(credit_times.pop_front());
+        credits_available++;
+      end
+
+      if (!sending && command_queue[lane].size() > 0 && may_start(command_queue[lane][0])) begin
+        current = command_queue[lane].pop_front();
+        tag_busy[current.tag] = tag_busy.exists(current.tag) ? tag_busy[current.tag] + 1 : 1;
+        tag_lane[current.tag] = lane;
+        sending = 1;
+        far_sending[lane] = 1;
+        flit_index = -current.gap;
+        flit_total = total_flits(current);
+      end
+
+      if (sending) begin
+        if (flit_index < 0) begin
+          flit_index++;
+        end else if (credits_available > 0 && rx_cycle % far_send_every[lane] == 0) begin
+          flit = command_flit(current, flit_index);
+          rx_valid <= 1'b1;
+          rx_data <= flit[15:0];
+          rx_last <= flit[16];
+          credits_available--;
+          flits_sent++;
+          far_flits_moved[lane]++;
+          if (edge_time >= window_start && edge_time < window_end) window_rx_flits[lane]++;
+          if (flit_index == 0) outstanding[lane].push_back(current);
+          flit_index++;
+          if (flit_index == flit_total) begin
+            sending = 0;
+            far_sending[lane] = 0;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
