@@ -544,10 +544,10 @@ module cpe_tb;
     call(PROCEDURE_RESET, (length << 8) | lanes);
   endtask
 
-  // Pages
+  // Pages: the reference pages, then synthetic ones of the given kinds
   function automatic void make_pages(int count, int kinds[$], longint unsigned seed);
-    allocate_pages(count);
-    for (int page = 0; page < count; page++) PageSource::make_page(page, kinds[page % kinds.size()], mix64(seed + page));
+    PageSource::load_cases(count);
+    for (int n = 0; n < count; n++) PageSource::make_page(case_page_count + n, kinds[n % kinds.size()], mix64(seed + n));
   endfunction
 
   function automatic void mixed_pages(int count, longint unsigned seed);
@@ -557,18 +557,23 @@ module cpe_tb;
     make_pages(count, kinds, seed);
   endfunction
 
+  function automatic int synthetic(int n);
+    return case_page_count + n;
+  endfunction
+
   function automatic int lane_tag(int lane, int index);
     return lane * 32 + index;
   endfunction
 
-  // Steady traffic on one lane: two FAULTs queued ahead, then one EVICT and one FAULT in turn
-  function automatic void steady_stream(int lane, int evicts, int tags, int first_page, bit discards);
-    int tag;
+  // Steady traffic on one lane: E0 E1 F0 F1, then each EVICT followed by a FAULT of its tag,
+  // so that two pages wait for the transmit direction while the next EVICT arrives
+  function automatic void steady_stream(int lane, int evicts, int tags, int first_page, int page_base, int page_span,
+                                        bit discards);
     for (int n = 0; n < evicts; n++) begin
       if (discards && n >= 4 && n % 4 == 0) discard(lane, lane_tag(lane, (n - 3) % tags));
-      evict(lane, lane_tag(lane, n % tags), (first_page + 5 * n) % page_count);
+      evict(lane, lane_tag(lane, n % tags), page_base + (first_page + 5 * n) % page_span);
       if (n == 1) fault(lane, lane_tag(lane, 0), random_below(64));
-      if (n >= 1) fault(lane, lane_tag(lane, (n - 1) % tags), random_below(64));
+      if (n >= 1) fault(lane, lane_tag(lane, n % tags), random_below(64));
     end
   endfunction
 
@@ -604,12 +609,13 @@ module cpe_tb;
     realtime idle_start;
     int kinds[$] = '{KIND_RANDOM};
     set_layout(512, 192);
-    if (incompressible) make_pages(16, kinds, 64'h1F0);
-    else mixed_pages(16, 64'h51);
+    make_pages(incompressible ? 16 : 0, kinds, 64'h1F0);
     for (int lane = 0; lane < lane_count; lane++) far_latency[lane] = 21 * period;
     power_up();
     start_engine();
-    for (int lane = 0; lane < lane_count; lane++) steady_stream(lane, 13, 6, lane * 3, !incompressible);
+    for (int lane = 0; lane < lane_count; lane++)
+      if (incompressible) steady_stream(lane, 13, 6, lane * 3, synthetic(0), 16, 0);
+      else steady_stream(lane, 13, 6, lane * 3, 0, case_page_count, 1);
     measure_window($realtime + 6000 * period, 16384, rx_rate, tx_rate);
     for (int lane = 0; lane < lane_count; lane++)
       if (command_queue[lane].size() == 0) fail($sformatf("lane %0d ran out of commands inside the window", lane));
@@ -811,11 +817,7 @@ module cpe_tb;
     int random_kind[$] = '{KIND_RANDOM};
     set_layout(128, 64);
     slot_count[16] = 6;
-    mixed_pages(16, 64'hE7);
-    PageSource::make_page(15, KIND_RANDOM, 64'h3131);
-    PageSource::make_page(14, KIND_RANDOM, 64'h3232);
-    PageSource::make_page(13, KIND_RANDOM, 64'h3333);
-    PageSource::make_page(11, KIND_TEXT, 64'h3434);
+    make_pages(3, random_kind, 64'h3131);
     power_up();
     start_engine();
 
@@ -845,17 +847,17 @@ module cpe_tb;
     fault(1, 48, 0);
 
     // An exhausted class keeps the old page and wakes the operation behind it
-    evict(2, 66, 15);
+    evict(2, 66, synthetic(0));
     fault(2, 66, 1);
-    evict(2, 67, 14, 1 << ST_EXHAUSTED);
+    evict(2, 67, synthetic(1), 1 << ST_EXHAUSTED);
     fault(2, 67, 0);
-    evict(2, 68, 13, 1 << ST_EXHAUSTED);
+    evict(2, 68, synthetic(2), 1 << ST_EXHAUSTED);
     fault(2, 68, 20);
     fault(2, 66, 60);
     wait_quiet();
     check_allocator();
     discard(2, 66);
-    evict(2, 67, 14);
+    evict(2, 67, synthetic(1));
     fault(2, 67, 33);
 
     // Segment write error: the old page is kept
@@ -884,7 +886,7 @@ module cpe_tb;
     fault(4, 122, 10);
 
     // Segment read error after the page has started: zeros and a READ_ERROR trailer
-    evict(5, 150, 11);
+    evict(5, 150, 1);
     wait_quiet();
     entry = u_memory.read_storage((map_base >> 5) + 150);
     lines = 0;
@@ -896,9 +898,9 @@ module cpe_tb;
     fault(5, 150, 2);
 
     // A stored segment that no longer decodes to 1,024 bytes
-    evict(6, 170, 11);
+    evict(6, 170, 2);
     wait_quiet();
-    if (!u_memory.corrupt_segment(170, 3)) fail("no match token to corrupt in page 11");
+    if (!u_memory.corrupt_segment(170, 3)) fail("no match token to corrupt in page 2");
     fault(6, 170, 4, 1 << ST_CORRUPT);
     discard(6, 170);
     finish_checks();
@@ -1082,12 +1084,15 @@ module cpe_tb;
     int tx_rate;
     int kinds[$] = '{KIND_TWO_SYMBOLS, KIND_PERIODIC, KIND_RUNS, KIND_FAR_REPEATS, KIND_ZERO, KIND_TEXT,
                      KIND_TWO_SYMBOLS, KIND_PERIODIC};
+    int pages[$];
     set_layout(256, 128);
-    make_pages(16, kinds, 64'hD5);
+    make_pages(8, kinds, 64'hD5);
+    pages = '{9, 10, 11, 13};
+    for (int n = 0; n < 8; n++) pages.push_back(synthetic(n));
     power_up();
     start_engine();
     for (int lane = 0; lane < lane_count; lane++)
-      for (int n = 0; n < 6; n++) evict(lane, lane_tag(lane, n), (lane + n) % page_count);
+      for (int n = 0; n < 6; n++) evict(lane, lane_tag(lane, n), pages[(lane + n) % pages.size()]);
     measure_window($realtime + 1200 * period, 8192, rx_rate, tx_rate);
     $display("FIGURE matcher_bytes_per_kcycle %0d", rx_rate);
     for (int lane = 0; lane < lane_count; lane++) fault(lane, lane_tag(lane, 2), lane * 8);

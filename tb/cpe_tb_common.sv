@@ -189,26 +189,25 @@ package cpe_tb_common;
     end
   endfunction
 
-  // Pages, and the stored segments that the reference model gives for them
+  // Pages, and the stored segments that the reference model gives for them at CANDIDATES 1 and 2
   int page_count;
+  int case_page_count;
   byte unsigned page_data[];
   string page_name[];
-  bit case_known[];
   int case_length[];
   bit case_raw[];
   int case_tokens[];
+  int case_class[];
   byte unsigned case_stored[];
+  int case_variant = -1;
 
-  function automatic void allocate_pages(int count);
-    page_count = count;
-    page_data = new[count * PAGE_BYTES];
-    page_name = new[count];
-    case_known = new[count];
-    case_length = new[count * 4];
-    case_raw = new[count * 4];
-    case_tokens = new[count * 4];
-    case_stored = new[count * PAGE_BYTES];
+  function automatic int case_index(int variant, int page, int segment);
+    return (variant * case_page_count + page) * 4 + segment;
   endfunction
+
+  // Words of a vector file and its comment lines
+  bit [63:0] file_words[$];
+  string file_notes[$];
 
   // Operation bookkeeping of the far ends
   command_t command_queue[LANES][$];
@@ -439,10 +438,33 @@ package cpe_tb_common;
 
   // Response checks, kept in a class so that each use compiles to a call rather than a copy
   class Scoreboard;
+    static function string case_difference(int variant, command_t command, map_write_t record);
+      bit [63:0] field;
+      int index;
+      int length;
+      for (int segment = 0; segment < 4; segment++) begin
+        field = record.entry[64 * segment +: 64];
+        index = case_index(variant, command.page, segment);
+        length = int'(field[36:26]);
+        if (field[1] != case_raw[index] || length != case_length[index] || int'(field[47:37]) != case_tokens[index] ||
+            int'(field[5:2]) + 1 != case_class[index])
+          return $sformatf("segment %0d stored raw %0d, class %0d, length %0d, %0d tokens; the reference model at CANDIDATES %0d gives raw %0d, class %0d, length %0d, %0d tokens",
+                           segment, field[1], field[5:2] + 1, length, field[47:37], variant + 1, case_raw[index],
+                           case_class[index], case_length[index], case_tokens[index]);
+        for (int i = 0; i < length; i++)
+          if (record.stored[segment * SEGMENT_BYTES + i] != case_stored[index * SEGMENT_BYTES + i])
+            return $sformatf("segment %0d stored byte %0d is %02h; the reference model at CANDIDATES %0d gives %02h",
+                             segment, i, record.stored[segment * SEGMENT_BYTES + i], variant + 1,
+                             case_stored[index * SEGMENT_BYTES + i]);
+      end
+      return "";
+    endfunction
+
+    // Page stored by an EVICT, as the memory model saw its map entry written
     static function void check_stored_page(command_t command, map_write_t record);
       int base = command.page * PAGE_BYTES;
-      bit [63:0] field;
-      int length;
+      string first;
+      string second;
       for (int i = 0; i < PAGE_BYTES; i++) begin
         if (record.page[i] != page_data[base + i]) begin
           fail($sformatf("lane %0d: EVICT of tag %0d stored page %0d (%s) that decodes wrong at byte %0d: %02h, expected %02h",
@@ -451,27 +473,20 @@ package cpe_tb_common;
           return;
         end
       end
-      if (!case_known[command.page]) return;
-      for (int segment = 0; segment < 4; segment++) begin
-        field = record.entry[64 * segment +: 64];
-        length = int'(field[36:26]);
-        if (field[1] != case_raw[command.page * 4 + segment] || length != case_length[command.page * 4 + segment] ||
-            int'(field[47:37]) != case_tokens[command.page * 4 + segment]) begin
-          fail($sformatf("page %0d (%s) segment %0d stored raw %0d, length %0d, %0d tokens; the reference model gives raw %0d, length %0d, %0d tokens",
-                         command.page, page_name[command.page], segment, field[1], length, field[47:37],
-                         case_raw[command.page * 4 + segment], case_length[command.page * 4 + segment],
-                         case_tokens[command.page * 4 + segment]));
-          return;
-        end
-        for (int i = 0; i < length; i++) begin
-          if (record.stored[segment * SEGMENT_BYTES + i] != case_stored[base + segment * SEGMENT_BYTES + i]) begin
-            fail($sformatf("page %0d (%s) segment %0d stored byte %0d is %02h, the reference model gives %02h",
-                           command.page, page_name[command.page], segment, i, record.stored[segment * SEGMENT_BYTES + i],
-                           case_stored[base + segment * SEGMENT_BYTES + i]));
-            return;
-          end
-        end
+      if (command.page >= case_page_count) return;
+
+      // The bench cannot see CANDIDATES, so the first page that tells the two apart fixes it
+      first = case_difference(0, command, record);
+      second = case_difference(1, command, record);
+      if (case_variant < 0) begin
+        if (first == "" && second != "") case_variant = 0;
+        if (first != "" && second == "") case_variant = 1;
+        if (case_variant >= 0) note($sformatf("stored segments match the reference model at CANDIDATES %0d", case_variant + 1));
       end
+      if (case_variant == 0 && first != "") fail($sformatf("page %0d (%s): %s", command.page, page_name[command.page], first));
+      if (case_variant == 1 && second != "") fail($sformatf("page %0d (%s): %s", command.page, page_name[command.page], second));
+      if (case_variant < 0 && first != "" && second != "")
+        fail($sformatf("page %0d (%s): %s", command.page, page_name[command.page], second));
     endfunction
 
     static function bit take_map_write(int tag, output map_write_t record);
@@ -599,6 +614,76 @@ package cpe_tb_common;
 
   // Synthetic pages
   class PageSource;
+    static function void read_vectors(string path);
+      int handle = $fopen(path, "r");
+      string line;
+      bit [63:0] word;
+      file_words.delete();
+      file_notes.delete();
+      if (handle == 0) begin
+        fail($sformatf("cannot open %s", path));
+        return;
+      end
+      while ($fgets(line, handle) > 0) begin
+        if (line.len() >= 2 && line.substr(0, 1) == "//") file_notes.push_back(line);
+        else if ($sscanf(line, "%h", word) == 1) file_words.push_back(word);
+      end
+      $fclose(handle);
+    endfunction
+
+    // Reference pages first, then room for synthetic ones
+    static function void load_cases(int synthetic);
+      bit [63:0] pages[$];
+      bit [63:0] descriptor;
+      int index;
+      int first_word;
+      int colon;
+      string text;
+      read_vectors("tests/cases/pages.hex");
+      pages = file_words;
+      case_page_count = pages.size() / 512;
+      page_count = case_page_count + synthetic;
+      page_data = new[page_count * PAGE_BYTES];
+      page_name = new[page_count];
+      case_length = new[2 * case_page_count * 4];
+      case_raw = new[2 * case_page_count * 4];
+      case_tokens = new[2 * case_page_count * 4];
+      case_class = new[2 * case_page_count * 4];
+      case_stored = new[2 * case_page_count * 4 * SEGMENT_BYTES];
+      for (int i = 0; i < case_page_count * PAGE_BYTES; i++) page_data[i] = pages[i / 8][8 * (i % 8) +: 8];
+      for (int page = 0; page < case_page_count; page++) page_name[page] = $sformatf("reference page %0d", page);
+      foreach (file_notes[n]) begin
+        text = file_notes[n];
+        colon = 0;
+        for (int i = 0; i < text.len(); i++) if (colon == 0 && text[i] == ":") colon = i;
+        if (colon > 0 && $sscanf(text, "// page %d", index) == 1 && index < case_page_count) begin
+          text = text.substr(colon + 2, text.len() - 1);
+          while (text.len() > 0 && (text[text.len() - 1] == "\n" || text[text.len() - 1] == "\r"))
+            text = text.substr(0, text.len() - 2);
+          page_name[index] = {"reference ", text};
+        end
+      end
+
+      for (int variant = 0; variant < 2; variant++) begin
+        read_vectors($sformatf("tests/cases/stored_c%0d.hex", variant + 1));
+        pages = file_words;
+        read_vectors($sformatf("tests/cases/segments_c%0d.hex", variant + 1));
+        if (file_words.size() != 4 * case_page_count)
+          fail($sformatf("segments_c%0d.hex has %0d descriptors for %0d pages", variant + 1, file_words.size(), case_page_count));
+        for (int segment = 0; segment < 4 * case_page_count; segment++) begin
+          descriptor = file_words[segment];
+          index = variant * case_page_count * 4 + segment;
+          case_length[index] = int'(descriptor[10:0]);
+          case_tokens[index] = int'(descriptor[21:11]);
+          case_class[index] = int'(descriptor[26:22]);
+          case_raw[index] = descriptor[27];
+          first_word = int'(descriptor[47:32]);
+          for (int i = 0; i < SEGMENT_BYTES; i++)
+            case_stored[index * SEGMENT_BYTES + i] = (i < case_length[index]) ? pages[first_word + i / 8][8 * (i % 8) +: 8] : 8'h00;
+        end
+      end
+    endfunction
+
     static function void fill_text(int base, longint unsigned seed);
       longint unsigned state = seed;
       int position = 0;

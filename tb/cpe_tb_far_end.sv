@@ -275,8 +275,9 @@ module cpe_tb_far_end (
 
   // One rx_fwd_clk cycle: drive what the lane samples on the next rising edge
   always @(negedge rx_clock) begin
-    realtime edge_time = $realtime + rx_period[lane] / 2;
+    realtime edge_time;
     bit [16:0] flit;
+    edge_time = $realtime + rx_period[lane] / 2;
     rx_cycle++;
     while (samples.size() > 0) take_sample(samples.pop_front());
 
