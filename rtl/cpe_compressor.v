@@ -58,6 +58,17 @@ module cpe_compressor #(
     // between segments the pipeline drains with empty slots
     wire advance = ~buffer_full & (accept | segment_boundary);
 
+    // Every pipeline register moves only with advance, so they share one gated clock.
+    // The gate stays open in reset, for the synchronous resets behind it.
+    wire pipeline_clk;
+
+    cpe_clock_gate u_pipeline_gate (
+        .clk_in      (clk),
+        .enable      (advance | ~rst_n),
+        .test_enable (test_enable),
+        .clk_out     (pipeline_clk)
+    );
+
     // pipeline of pairs
     reg [STAGES-1:0]   stage_valid;
     reg [9*STAGES-1:0] stage_pair;
@@ -65,11 +76,11 @@ module cpe_compressor #(
     reg [2*STAGES-1:0] stage_slot;
     reg [16*STAGES-1:0] stage_bytes;
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (!rst_n) begin
             flit_count <= 11'd0;
             stage_valid <= {STAGES{1'b0}};
-        end else if (advance) begin
+        end else begin
             if (accept) begin
                 flit_count <= s_last ? 11'd0 : flit_index + 11'd1;
             end
@@ -77,25 +88,23 @@ module cpe_compressor #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (accept & s_first) begin
             page_slot <= s_slot;
         end
-        if (advance) begin
-            stage_pair <= {stage_pair[9*STAGES-10:0], flit_index[8:0]};
-            stage_segment <= {stage_segment[2*STAGES-3:0], flit_index[10:9]};
-            stage_slot <= {stage_slot[2*STAGES-3:0], s_first ? s_slot : page_slot};
-            stage_bytes <= {stage_bytes[16*STAGES-17:0], s_data};
-        end
+        stage_pair <= {stage_pair[9*STAGES-10:0], flit_index[8:0]};
+        stage_segment <= {stage_segment[2*STAGES-3:0], flit_index[10:9]};
+        stage_slot <= {stage_slot[2*STAGES-3:0], s_first ? s_slot : page_slot};
+        stage_bytes <= {stage_bytes[16*STAGES-17:0], s_data};
     end
 
     // words of the segment at the input already in the history, for the raw read-back
     reg [9:0] written_flits;
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (!rst_n) begin
             written_flits <= 10'd0;
-        end else if (advance & stage_valid[0]) begin
+        end else if (stage_valid[0]) begin
             written_flits <= (stage_pair[8:0] == 9'd0) ? 10'd1 : written_flits + 10'd1;
         end
     end
@@ -131,6 +140,7 @@ module cpe_compressor #(
 
     cpe_lz_heads #(.CANDIDATES(CANDIDATES)) u_heads (
         .clk             (clk),
+        .pipeline_clk    (pipeline_clk),
         .advance         (advance),
         .hash_valid      (stage_valid[5]),
         .hash_pair       (stage_pair[9*5 +: 9]),
@@ -170,6 +180,7 @@ module cpe_compressor #(
 
     cpe_lz_matcher u_matcher (
         .clk                  (clk),
+        .pipeline_clk         (pipeline_clk),
         .rst_n                (rst_n),
         .advance              (advance),
         .read_valid           (stage_valid[8]),
@@ -225,6 +236,7 @@ module cpe_compressor #(
 
     cpe_token_packer u_packer (
         .clk                 (clk),
+        .pipeline_clk        (pipeline_clk),
         .rst_n               (rst_n),
         .advance             (advance),
         .event_valid         (event_valid),

@@ -8,6 +8,7 @@ module cpe_lz_heads #(
     parameter CANDIDATES = 2
 ) (
     input  wire        clk,
+    input  wire        pipeline_clk,
     input  wire        advance,
 
     // stage 5: the pair to hash and the next three bytes
@@ -55,13 +56,11 @@ module cpe_lz_heads #(
     reg       table0_insert;
     reg       table1_insert;
 
-    always @(posedge clk) begin
-        if (advance) begin
-            table0_index <= hash_pair[0] ? high_hash : low_hash;
-            table1_index <= hash_pair[0] ? low_hash : high_hash;
-            table0_insert <= hash_valid & (hash_pair[0] ? high_inserted : low_inserted);
-            table1_insert <= hash_valid & (hash_pair[0] ? low_inserted : high_inserted);
-        end
+    always @(posedge pipeline_clk) begin
+        table0_index <= hash_pair[0] ? high_hash : low_hash;
+        table1_index <= hash_pair[0] ? low_hash : high_hash;
+        table0_insert <= hash_valid & (hash_pair[0] ? high_inserted : low_inserted);
+        table1_insert <= hash_valid & (hash_pair[0] ? low_inserted : high_inserted);
     end
 
     // stage 6: read and replace both heads
@@ -104,8 +103,8 @@ module cpe_lz_heads #(
     wire [255:0] table0_set = {255'd0, table0_insert} << table0_index;
     wire [255:0] table1_set = {255'd0, table1_insert} << table1_index;
 
-    always @(posedge clk) begin
-        if (advance & head_valid) begin
+    always @(posedge pipeline_clk) begin
+        if (head_valid) begin
             table0_found <= table0_insert & ~first_pair & table0_present[table0_index];
             table1_found <= table1_insert & ~first_pair & table1_present[table1_index];
             table0_lane <= table0_index[1:0];
@@ -129,13 +128,11 @@ module cpe_lz_heads #(
     wire       low_old_found = link_valid & (link_pair[0] ? table1_found : table0_found);
     wire       high_old_found = link_valid & (link_pair[0] ? table0_found : table1_found);
 
-    always @(posedge clk) begin
-        if (advance) begin
-            low_head <= low_old;
-            low_head_found <= low_old_found;
-            high_head <= high_old;
-            high_head_found <= high_old_found;
-        end
+    always @(posedge pipeline_clk) begin
+        low_head <= low_old;
+        low_head_found <= low_old_found;
+        high_head <= high_old;
+        high_head_found <= high_old_found;
     end
 
     generate
@@ -182,11 +179,9 @@ module cpe_lz_heads #(
             reg       low_link_read;
             reg       high_link_read;
 
-            always @(posedge clk) begin
-                if (advance) begin
-                    low_link_read <= low_read;
-                    high_link_read <= high_read;
-                end
+            always @(posedge pipeline_clk) begin
+                low_link_read <= low_read;
+                high_link_read <= high_read;
             end
 
             // stage 8: links of the heads registered above

@@ -4,6 +4,7 @@
 // at its position; stage 10 parses greedily and emits packer events.
 module cpe_lz_matcher (
     input  wire         clk,
+    input  wire         pipeline_clk,
     input  wire         rst_n,
     input  wire         advance,
 
@@ -95,20 +96,18 @@ module cpe_lz_matcher (
     reg        compare_extension_odd;
     reg [7:0]  compare_extension_lanes;
 
-    always @(posedge clk) begin
-        if (advance) begin
-            compare_granted <= read_valid ? granted : 4'd0;
-            compare_second_word <= second_word;
-            compare_first_macro <= first_macro;
-            compare_second_macro <= second_macro;
-            compare_source <= {high_link, low_link, high_head, low_head};
-            compare_distance <= {high_position - high_link, low_position - low_link,
-                                 high_position - high_head, low_position - low_head};
-            compare_extension <= read_valid & extension_issue;
-            compare_extension_parity <= extension_word[0];
-            compare_extension_odd <= extension_odd;
-            compare_extension_lanes <= extension_lanes;
-        end
+    always @(posedge pipeline_clk) begin
+        compare_granted <= read_valid ? granted : 4'd0;
+        compare_second_word <= second_word;
+        compare_first_macro <= first_macro;
+        compare_second_macro <= second_macro;
+        compare_source <= {high_link, low_link, high_head, low_head};
+        compare_distance <= {high_position - high_link, low_position - low_link,
+                             high_position - high_head, low_position - low_head};
+        compare_extension <= read_valid & extension_issue;
+        compare_extension_parity <= extension_word[0];
+        compare_extension_odd <= extension_odd;
+        compare_extension_lanes <= extension_lanes;
     end
 
     // stage 9: window compares
@@ -206,27 +205,24 @@ module cpe_lz_matcher (
     reg [27:0] select_next_word;
     reg [7:0]  select_extension;
 
-    always @(posedge clk) begin
-        if (advance) begin
-            select_granted <= compare_granted;
-            select_low_head <= head_matched[0];
-            select_low_link <= link_matched[0];
-            select_high_head <= head_matched[1];
-            select_high_link <= link_matched[1];
-            select_open <= open;
-            select_window <= {window[3], window[2], window[1], window[0]};
-            select_distance <= {compare_distance[39:30], compare_distance[19:10],
-                                compare_distance[29:20], compare_distance[9:0]};
-            select_next_word <= {next_word[3], next_word[2], next_word[1], next_word[0]};
-            select_extension <= extension_matched;
-        end
+    always @(posedge pipeline_clk) begin
+        select_granted <= compare_granted;
+        select_low_head <= head_matched[0];
+        select_low_link <= link_matched[0];
+        select_high_head <= head_matched[1];
+        select_high_link <= link_matched[1];
+        select_open <= open;
+        select_window <= {window[3], window[2], window[1], window[0]};
+        select_distance <= {compare_distance[39:30], compare_distance[19:10],
+                            compare_distance[29:20], compare_distance[9:0]};
+        select_next_word <= {next_word[3], next_word[2], next_word[1], next_word[0]};
+        select_extension <= extension_matched;
     end
 
     // stage 10: selection
     cpe_lz_select u_select (
-        .clk                 (clk),
+        .clk                 (pipeline_clk),
         .rst_n               (rst_n),
-        .advance             (advance),
         .pair_valid          (select_valid),
         .pair                (select_pair),
         .pair_bytes          (select_bytes),

@@ -7,7 +7,6 @@
 module cpe_lz_select (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        advance,
 
     input  wire        pair_valid,
     input  wire [8:0]  pair,
@@ -179,7 +178,7 @@ module cpe_lz_select (
             match_open <= 1'b0;
             covered <= 4'd0;
             event_valid <= 1'b0;
-        end else if (advance) begin
+        end else begin
             event_valid <= pair_valid;
             if (pair_valid) begin
                 if (continuing) begin
@@ -210,19 +209,17 @@ module cpe_lz_select (
     end
 
     always @(posedge clk) begin
-        if (advance) begin
-            event_first <= pair == 9'd0;
-            event_last <= pair == 9'd511;
-            event_segment <= pair_segment;
-            event_slot <= pair_slot;
-            event_closing <= pair_valid & closing;
-            event_closing_token <= {1'b1, closing_token_length[4:0], match_distance};
-            event_low_literal <= pair_valid & low_free & ~(winner[0] | winner[1]);
-            event_high_literal <= pair_valid & high_free & ~chosen;
-            event_bytes <= pair_bytes;
-            event_match <= pair_valid & closed_match;
-            event_match_token <= {1'b1, chosen_token_length[4:0], chosen_distance};
-        end
+        event_first <= pair == 9'd0;
+        event_last <= pair == 9'd511;
+        event_segment <= pair_segment;
+        event_slot <= pair_slot;
+        event_closing <= pair_valid & closing;
+        event_closing_token <= {1'b1, closing_token_length[4:0], match_distance};
+        event_low_literal <= pair_valid & low_free & ~(winner[0] | winner[1]);
+        event_high_literal <= pair_valid & high_free & ~chosen;
+        event_bytes <= pair_bytes;
+        event_match <= pair_valid & closed_match;
+        event_match_token <= {1'b1, chosen_token_length[4:0], chosen_distance};
     end
 
 endmodule

@@ -5,6 +5,7 @@
 // switches to raw: its words are dropped and the buffer reads the segment back instead.
 module cpe_token_packer (
     input  wire        clk,
+    input  wire        pipeline_clk,
     input  wire        rst_n,
     input  wire        advance,
 
@@ -151,36 +152,31 @@ module cpe_token_packer (
     assign mark_last = keep & event_last & (joined_count == 5'd0);
     assign switch_raw = take & passing;
 
-    always @(posedge clk) begin
+    // segment state, on the pipeline clock
+    wire pair_taken = event_valid & ~raw;
+    wire pair_kept = pair_taken & ~passing;
+
+    always @(posedge pipeline_clk) begin
         if (!rst_n) begin
             held <= 104'd0;
             held_count <= 4'd0;
-            tail <= 1'b0;
             run_open <= 1'b0;
             stored <= 11'd0;
             tokens <= 11'd0;
             raw <= 1'b0;
             segment_active <= 1'b0;
             segment_pushed <= 1'b0;
-            al_valid <= 1'b0;
         end else begin
-            al_valid <= 1'b0;
-            tail <= 1'b0;
-
-            if (advance & event_valid & raw & event_last) begin
+            if (event_valid & raw & event_last) begin
                 raw <= 1'b0;
             end
 
-            if (take) begin
-                if (event_first) begin
-                    segment_start <= write_pointer + {3'd0, tail};
-                    segment_active <= 1'b1;
-                end
-                al_slot <= event_slot;
-                al_seg <= event_segment;
+            if (pair_taken & event_first) begin
+                segment_start <= write_pointer + {3'd0, tail};
+                segment_active <= 1'b1;
             end
 
-            if (switch_raw) begin
+            if (pair_taken & passing) begin
                 raw <= ~event_last;
                 held <= 104'd0;
                 held_count <= 4'd0;
@@ -189,18 +185,10 @@ module cpe_token_packer (
                 tokens <= 11'd0;
                 segment_active <= 1'b0;
                 segment_pushed <= 1'b0;
-                al_valid <= 1'b1;
-                al_class <= 4'd15;
-                al_raw <= 1'b1;
-                al_len <= 11'd1024;
-                al_tokens <= 11'd0;
             end
 
-            if (keep) begin
+            if (pair_kept) begin
                 if (event_last) begin
-                    // a segment that ends with more than eight bytes sends its last word next cycle
-                    tail <= joined_count > 5'd8;
-                    tail_data <= {24'd0, joined[103:64]};
                     held <= 104'd0;
                     held_count <= 4'd0;
                 end else if (word_ready) begin
@@ -223,17 +211,47 @@ module cpe_token_packer (
                     tokens <= 11'd0;
                     segment_active <= 1'b0;
                     segment_pushed <= 1'b0;
-                    al_valid <= 1'b1;
-                    al_class <= stored_next[9:6] - {3'd0, stored_next[5:0] == 6'd0};
-                    al_raw <= 1'b0;
-                    al_len <= stored_next;
-                    al_tokens <= tokens_next;
                 end else begin
                     stored <= stored_next;
                     tokens <= tokens_next;
                     if (word_ready)
                         segment_pushed <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // a segment that ends with more than eight bytes sends its last word next cycle
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tail <= 1'b0;
+        end else begin
+            tail <= keep & event_last & (joined_count > 5'd8);
+        end
+        if (keep & event_last) begin
+            tail_data <= {24'd0, joined[103:64]};
+        end
+    end
+
+    // allocation request at the raw switch or the segment's last token
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            al_valid <= 1'b0;
+        end else begin
+            al_valid <= switch_raw | (keep & event_last);
+        end
+        if (switch_raw | (keep & event_last)) begin
+            al_slot <= event_slot;
+            al_seg <= event_segment;
+            al_raw <= passing;
+            if (passing) begin
+                al_class <= 4'd15;
+                al_len <= 11'd1024;
+                al_tokens <= 11'd0;
+            end else begin
+                al_class <= stored_next[9:6] - {3'd0, stored_next[5:0] == 6'd0};
+                al_len <= stored_next;
+                al_tokens <= tokens_next;
             end
         end
     end
