@@ -448,7 +448,7 @@ module cpe_tb;
     for (int lane = 0; lane < lane_count; lane++) restarts[lane] = far_restarts[lane];
     assert_core_reset(length);
     for (int lane = 0; lane < lane_count; lane++)
-      while (lanes[lane] && far_restarts[lane] == restarts[lane]) cycles(1);
+      while (lanes[lane] && far_restarts[lane] == restarts[lane] && far_state[lane] != FAR_CODE) cycles(1);
     forget_after_reset();
   endtask
 
@@ -835,8 +835,8 @@ module cpe_tb;
     malformed(1, OP_DISCARD, 45, FORM_NO_LAST, 1);
     malformed(1, OP_EVICT, 46, FORM_EVICT_SHORT, 1000, 2);
     malformed(1, OP_EVICT, 47, FORM_EVICT_SHORT, 1, 3);
-    malformed(1, OP_EVICT, 48, FORM_EVICT_LONG, 2, 4);
-    malformed(1, OP_EVICT, 49, FORM_EVICT_LONG, 40, 5);
+    malformed(1, OP_EVICT, 48, FORM_EVICT_LONG, 2, 5);
+    malformed(1, OP_EVICT, 49, FORM_EVICT_LONG, 40, 6);
     wait_quiet();
     if (axi_requests != requests)
       fail($sformatf("%0d AXI requests for tags beyond MAP_ENTRIES and malformed commands", axi_requests - requests));
@@ -865,13 +865,13 @@ module cpe_tb;
     wait_quiet();
     rule = '{write: 1, id_low: 3, id_high: 3, address_low: 0, address_high: '1, skip: 1, count: 1, extra_latency: 0};
     injections.push_back(rule);
-    evict(3, 96, 8, 1 << ST_WRITE_ERROR);
+    evict(3, 96, 5, 1 << ST_WRITE_ERROR);
     fault(3, 96, 45);
 
     // Map entry read errors on FAULT, DISCARD and EVICT
-    evict(4, 120, 9);
-    evict(4, 121, 10);
-    evict(4, 122, 12);
+    evict(4, 120, 3);
+    evict(4, 121, 5);
+    evict(4, 122, 6);
     wait_quiet();
     for (int n = 0; n < 3; n++) begin
       rule = '{write: 0, id_low: ID_MAP_READ, id_high: ID_MAP_READ, address_low: map_base + 32 * (120 + n),
@@ -886,30 +886,30 @@ module cpe_tb;
     fault(4, 122, 10);
 
     // Segment read error after the page has started: zeros and a READ_ERROR trailer
-    evict(5, 150, 1);
+    evict(5, 110, 1);
     wait_quiet();
-    entry = u_memory.read_storage((map_base >> 5) + 150);
+    entry = u_memory.read_storage((map_base >> 5) + 110);
     lines = 0;
     for (int segment = 0; segment < 4; segment++) lines += (int'(entry[64 * segment + 26 +: 11]) + 63) / 64;
     rule = '{write: 0, id_low: ID_SEGMENT_READ + 5, id_high: ID_SEGMENT_READ + 5, address_low: 0, address_high: '1,
              skip: lines - 1, count: 1, extra_latency: 2500};
     injections.push_back(rule);
-    fault(5, 150, 2, 1 << ST_READ_ERROR);
-    fault(5, 150, 2);
+    fault(5, 110, 2, 1 << ST_READ_ERROR);
+    fault(5, 110, 2);
 
     // A stored segment that no longer decodes to 1,024 bytes
-    evict(6, 170, 2);
+    evict(6, 112, 2);
     wait_quiet();
-    if (!u_memory.corrupt_segment(170, 3)) fail("no match token to corrupt in page 2");
-    fault(6, 170, 4, 1 << ST_CORRUPT);
-    discard(6, 170);
+    if (!u_memory.corrupt_segment(112, 3)) fail("no match token to corrupt in page 2");
+    fault(6, 112, 4, 1 << ST_CORRUPT);
+    discard(6, 112);
     finish_checks();
 
     // Map entry write error last, since it leaves the entry undefined
-    rule = '{write: 1, id_low: ID_MAP_WRITE, id_high: ID_MAP_WRITE, address_low: map_base + 32 * 180,
-             address_high: map_base + 32 * 180, skip: 0, count: 1, extra_latency: 0};
+    rule = '{write: 1, id_low: ID_MAP_WRITE, id_high: ID_MAP_WRITE, address_low: map_base + 32 * 114,
+             address_high: map_base + 32 * 114, skip: 0, count: 1, extra_latency: 0};
     injections.push_back(rule);
-    evict(7, 180, 1, 1 << ST_WRITE_ERROR);
+    evict(7, 114, 1, 1 << ST_WRITE_ERROR);
     wait_quiet();
     check_counters();
   endtask
@@ -1047,6 +1047,7 @@ module cpe_tb;
       evict(lane, lane_tag(lane, 1), lane + 1);
       fault(lane, lane_tag(lane, 1), 60);
     end
+    for (int n = 2; n < 8; n++) evict(6, lane_tag(6, n), n);
     finish_checks();
     reset_far_settings();
 
@@ -1054,7 +1055,7 @@ module cpe_tb;
     memory_latency_min = 400;
     memory_latency_max = 400;
     map_reads_peak = 0;
-    for (int n = 0; n < 8; n++) fault(6, lane_tag(6, n % 2), 8 * n);
+    for (int n = 0; n < 8; n++) fault(6, lane_tag(6, n), 8 * n);
     wait_quiet();
     note($sformatf("peak of %0d map entry reads in flight from one lane", map_reads_peak));
     if (map_reads_peak > 4) fail($sformatf("%0d operations of one lane in flight at once", map_reads_peak));
@@ -1102,7 +1103,7 @@ module cpe_tb;
   task automatic test_stress();
     int tag;
     int choice;
-    set_layout(128, 80);
+    set_layout(256, 80);
     mixed_pages(16, 64'h5EED ^ random_state);
     memory_ready_percent = 50;
     memory_gap_percent = 30;
@@ -1113,7 +1114,7 @@ module cpe_tb;
     start_engine();
     for (int lane = 0; lane < lane_count; lane++) begin
       for (int n = 0; n < 14; n++) begin
-        tag = (random_below(4) == 0) ? 120 + random_below(4) : lane_tag(lane, random_below(4));
+        tag = (random_below(4) == 0) ? 250 + random_below(4) : lane_tag(lane, random_below(4));
         choice = random_below(10);
         if (choice < 4) evict(lane, tag, random_below(page_count));
         else if (choice < 8) fault(lane, tag, random_below(64));
