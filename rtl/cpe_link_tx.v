@@ -98,10 +98,13 @@ module cpe_link_tx (
         end
     end
 
-    // Order queue: slot numbers and the MALFORMED entry, each with its status
-    reg  [6:0] order_entry [0:7];
-    reg  [3:0] order_write;
-    reg  [3:0] order_read;
+    // Order queue: slot numbers and the MALFORMED entry, each with its
+    // status. A slot stays busy until its answer has left, and a MALFORMED
+    // answer is only made while a slot is free and holds back every later
+    // header, so four entries cover every case.
+    reg  [6:0] order_entry [0:3];
+    reg  [2:0] order_write;
+    reg  [2:0] order_read;
     wire       order_push;
     wire [6:0] order_push_entry;
     wire       order_pop;
@@ -112,22 +115,22 @@ module cpe_link_tx (
     assign order_push_entry = rsp_valid ? {1'b0, rsp_slot, rsp_status}
                                         : {MALFORMED_ID, STATUS_MALFORMED};
     assign order_empty      = (order_write == order_read);
-    assign order_head       = order_entry[order_read[2:0]];
+    assign order_head       = order_entry[order_read[1:0]];
 
     always @(posedge clk) begin
         if (order_push)
-            order_entry[order_write[2:0]] <= order_push_entry;
+            order_entry[order_write[1:0]] <= order_push_entry;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            order_write <= 4'd0;
-            order_read  <= 4'd0;
+            order_write <= 3'd0;
+            order_read  <= 3'd0;
         end else begin
             if (order_push)
-                order_write <= order_write + 4'd1;
+                order_write <= order_write + 3'd1;
             if (order_pop)
-                order_read <= order_read + 4'd1;
+                order_read <= order_read + 3'd1;
         end
     end
 
@@ -135,17 +138,16 @@ module cpe_link_tx (
     reg  [1:0] page_entry [0:3];
     reg  [2:0] page_write;
     reg  [2:0] page_read;
-    reg        page_active;
     reg        page_finished;
     reg  [3:0] page_final_status;
     wire       page_push;
     wire       page_waiting;
-    wire       page_launch;
+    wire       page_go;
     wire [1:0] page_slot;
 
     assign page_push    = rsp_valid && rsp_status == STATUS_OK && slot_op[2*rsp_slot +: 2] == OP_FAULT;
     assign page_waiting = (page_write != page_read);
-    assign page_launch  = page_waiting && !page_active && !page_start && ready_for_page;
+    assign page_go      = page_start && ready_for_page;
     assign page_slot    = page_entry[page_read[1:0]];
 
     always @(posedge clk) begin
@@ -153,27 +155,27 @@ module cpe_link_tx (
             page_entry[page_write[1:0]] <= rsp_slot;
     end
 
+    // page_start is held until the decompressor takes it, which it may do
+    // while the previous page is still being sent.
     always @(posedge clk) begin
         if (!rst_n) begin
-            page_write  <= 3'd0;
-            page_read   <= 3'd0;
-            page_start  <= 1'b0;
-            page_active <= 1'b0;
+            page_write <= 3'd0;
+            page_read  <= 3'd0;
+            page_start <= 1'b0;
         end else begin
             if (page_push)
                 page_write <= page_write + 3'd1;
-            if (page_launch)
+            if (page_go)
                 page_read <= page_read + 3'd1;
-            page_start <= page_launch;
             if (page_start)
-                page_active <= 1'b1;
-            else if (page_done)
-                page_active <= 1'b0;
+                page_start <= !ready_for_page;
+            else
+                page_start <= page_waiting;
         end
     end
 
     always @(posedge clk) begin
-        if (page_launch)
+        if (!page_start)
             page_line <= slot_line[6*page_slot +: 6];
     end
 

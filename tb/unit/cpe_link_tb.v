@@ -1118,6 +1118,23 @@ module cpe_link_tb;
         lane_enable = 1'b1;
         wait_responses(2000);
 
+        // Answers queue behind a page: two DISCARDs and a malformed header
+        // complete while a FAULT's page is being sent, and a third DISCARD
+        // waits for the MALFORMED answer to leave
+        define_command(30, 4'd2, KIND_PLAIN, 4'd0);
+        command_page[30] = 2;
+        command_line[30] = 6'd44;
+        send_command(30);
+        wait_cycles(300);
+        for (id = 31; id <= 34; id = id + 1) begin
+            define_command(id, 4'd3, KIND_PLAIN, 4'd0);
+            command_delay[id] = 5;
+        end
+        define_command(33, 4'd12, KIND_BADOP_LAST1, 4'd0);
+        for (id = 31; id <= 34; id = id + 1)
+            send_command(id);
+        wait_responses(6000);
+
         // Lane's share of the receive loop, and a command right after it
         define_command(29, 4'd3, KIND_PLAIN, 4'd0);
         measure_loop_share(29);
