@@ -3,8 +3,9 @@
 // two-beat AXI read per line, issued while the ring has room for it, and each
 // beat is written to the next row of the lane's ring in the cycle it arrives.
 // The lane's words are read back a word pair at a time (bank 0 holds words 0
-// and 1 of a row, bank 1 words 2 and 3) into a 128-bit buffer and sent on
-// dz_ against the lane's credits, ceil(len/8) words per segment.
+// and 1 of a row, bank 1 words 2 and 3): the first word of a pair goes to the
+// lane straight from the macro and the second waits in a held word, so a lane
+// can take a word every cycle against its credits.
 module cpe_read_return (
     input  wire         clk,
     input  wire         rst_n,
@@ -45,90 +46,116 @@ module cpe_read_return (
     output wire         idle
 );
 
-    integer l;
-
     // Issue side
-    reg [33:0] issue_address [0:7];
-    reg [4:0]  issue_lines   [0:7];
+    reg [33:0] issue_base    [0:7];
+    reg [3:0]  issue_index   [0:7];
+    reg [4:0]  issue_left    [0:7];
 
-    // Ring rows, counted modulo 64 over a ring of 32
+    // Ring rows, counted modulo 64 over a ring of 32; the head segment
+    // starts at free_row
     reg [5:0]  arrive_row    [0:7];
     reg [5:0]  reserve_row   [0:7];
     reg [5:0]  free_row      [0:7];
+    reg [5:0]  arrive_beats  [0:7];
 
-    // Two segment records per lane: the one being sent and the next
-    reg [10:0] record_len    [0:15];
-    reg        record_raw    [0:15];
-    reg [4:0]  record_lines  [0:15];
-    reg [5:0]  record_row    [0:15];
-    reg [5:0]  record_beats  [0:15];
-    reg        record_failed [0:15];
-    reg [4:0]  record_fail_beat [0:15];
-    reg [1:0]  record_count  [0:7];
+    // Two segment records per lane, entries 0 and 1: the one being sent and
+    // the next
+    reg [10:0] len_0        [0:7];
+    reg [10:0] len_1        [0:7];
+    reg [7:0]  raw_0;
+    reg [7:0]  raw_1;
+    reg [7:0]  failed_0;
+    reg [7:0]  failed_1;
+    reg [4:0]  fail_beat_0  [0:7];
+    reg [4:0]  fail_beat_1  [0:7];
+    reg [7:0]  complete_0;
+    reg [7:0]  complete_1;
+    reg [1:0]  record_count [0:7];
     reg [7:0]  record_head;
 
     // Sender
-    reg [7:0]   send_word    [0:7];
-    reg [6:0]   read_pair    [0:7];
-    reg [127:0] pair_buffer  [0:7];
-    reg [1:0]   buffer_count [0:7];
-    reg [4:0]   credits      [0:7];
+    reg [7:0]  send_word     [0:7];
+    reg [6:0]  read_pair     [0:7];
+    reg [63:0] held_word     [0:7];
+    reg [7:0]  held_valid;
+    reg [4:0]  credits       [0:7];
 
-    // Pair reads in flight
+    // Pair reads in flight, landing a cycle later
     reg        load_0_valid;
     reg [2:0]  load_0_lane;
-    reg        load_0_single;
+    reg        load_0_second;
     reg        load_1_valid;
     reg [2:0]  load_1_lane;
-    reg        load_1_single;
+    reg        load_1_second;
+
+    wire [127:0] bank_0_data;
+    wire [127:0] bank_1_data;
 
     // Per-lane views
-    reg [3:0]  head_index   [0:7];
-    reg [7:0]  head_words   [0:7];
-    reg [7:0]  head_pairs   [0:7];
-    reg [7:0]  head_arrived;
+    reg [10:0] head_len       [0:7];
+    reg [7:0]  head_raw;
+    reg [7:0]  head_failed;
+    reg [4:0]  head_fail_beat [0:7];
+    reg [7:0]  head_complete;
+    reg [7:0]  arrive_entry;
+    reg [10:0] arrive_len     [0:7];
+    reg [7:0]  arrive_failed;
+    reg [7:0]  head_words     [0:7];
+    reg [6:0]  head_pairs     [0:7];
+    reg [7:0]  loading;
+    reg [63:0] loaded_word    [0:7];
+    reg [7:0]  send_held;
     reg [7:0]  send_now;
-    reg [7:0]  send_done;
     reg [7:0]  retire;
     reg [7:0]  pair_wanted;
     reg [7:0]  pair_bank;
     reg [7:0]  issue_wanted;
-    reg [3:0]  arrive_index [0:7];
-    reg [5:0]  head_rows_read [0:7];
 
-    always @* begin
+    always @* begin : lane_views
+        integer l;
+
         for (l = 0; l < 8; l = l + 1) begin
-            head_index[l]   = {l[2:0], record_head[l]};
-            head_words[l]   = {5'd0, record_len[head_index[l]][10:3]} + {7'd0, record_len[head_index[l]][2:0] != 3'd0};
-            head_pairs[l]   = {1'b0, head_words[l][7:1]} + {7'd0, head_words[l][0]};
-            head_arrived[l] = record_beats[head_index[l]] == {record_lines[head_index[l]], 1'b0};
-            head_rows_read[l] = {5'd0, read_pair[l][0]} + {read_pair[l][6:1]};
+            head_len[l]       = record_head[l] ? len_1[l] : len_0[l];
+            head_raw[l]       = record_head[l] ? raw_1[l] : raw_0[l];
+            head_failed[l]    = record_head[l] ? failed_1[l] : failed_0[l];
+            head_fail_beat[l] = record_head[l] ? fail_beat_1[l] : fail_beat_0[l];
+            head_complete[l]  = record_head[l] ? complete_1[l] : complete_0[l];
 
-            send_now[l]  = (buffer_count[l] != 2'd0) && (credits[l] != 5'd0);
-            send_done[l] = (record_count[l] != 2'd0) && (buffer_count[l] == 2'd0) && (send_word[l] == head_words[l]);
-            retire[l]    = send_done[l] && head_arrived[l];
+            // Beats go to the head until it is complete, then to the next
+            arrive_entry[l]  = ((record_count[l] != 2'd0) && !head_complete[l]) ? record_head[l] : !record_head[l];
+            arrive_len[l]    = arrive_entry[l] ? len_1[l] : len_0[l];
+            arrive_failed[l] = arrive_entry[l] ? failed_1[l] : failed_0[l];
 
-            // A pair is read once its row is in and the buffer will be empty
-            // when the data comes out of the macro.
-            pair_wanted[l] = (record_count[l] != 2'd0) && ({1'b0, read_pair[l]} < head_pairs[l]) &&
-                             ((arrive_row[l] - record_row[head_index[l]]) > {1'b0, read_pair[l][5:1]}) &&
-                             !(load_0_valid && (load_0_lane == l)) && !(load_1_valid && (load_1_lane == l)) &&
-                             ((buffer_count[l] == 2'd0) || ((buffer_count[l] == 2'd1) && send_now[l]));
+            head_words[l] = {5'd0, head_len[l][10:3]} + {7'd0, head_len[l][2:0] != 3'd0};
+            head_pairs[l] = head_len[l][10:4] + {6'd0, head_len[l][3:0] != 4'd0};
+
+            // The first word of a pair goes out as it leaves the macro, so
+            // its credit is counted when the read is issued.
+            loading[l]     = (load_0_valid && (load_0_lane == l)) || (load_1_valid && (load_1_lane == l));
+            loaded_word[l] = (load_0_valid && (load_0_lane == l)) ? bank_0_data[63:0] : bank_1_data[63:0];
+            send_held[l]   = !loading[l] && held_valid[l] && (credits[l] != 5'd0);
+            send_now[l]    = loading[l] || send_held[l];
+
+            retire[l] = (record_count[l] != 2'd0) && head_complete[l] &&
+                        (send_word[l] == head_words[l]) && !loading[l] && !held_valid[l];
+
+            pair_wanted[l] = (record_count[l] != 2'd0) && (read_pair[l] < head_pairs[l]) &&
+                             ((arrive_row[l] - free_row[l]) > {1'b0, read_pair[l][5:1]}) && !loading[l] &&
+                             (held_valid[l] ? (send_held[l] && (credits[l] >= 5'd2)) : (credits[l] != 5'd0));
             pair_bank[l] = read_pair[l][0];
 
-            issue_wanted[l] = (issue_lines[l] != 5'd0) && ((reserve_row[l] - free_row[l]) <= 6'd30);
+            issue_wanted[l] = (issue_left[l] != 5'd0) && ((reserve_row[l] - free_row[l]) <= 6'd30);
 
-            arrive_index[l] = {l[2:0], (record_count[l] != 2'd0) && !head_arrived[l] ? record_head[l] : !record_head[l]};
         end
     end
 
     // Fetch acceptance
-    wire       fetch_take;
-    wire [3:0] fetch_index;
+    wire fetch_take;
+    wire fetch_entry;
 
-    assign fetch_ready = (issue_lines[fetch_lane] == 5'd0) && (record_count[fetch_lane] != 2'd2);
+    assign fetch_ready = (issue_left[fetch_lane] == 5'd0) && (record_count[fetch_lane] != 2'd2);
     assign fetch_take  = fetch_valid && fetch_ready;
-    assign fetch_index = {fetch_lane, record_head[fetch_lane] ^ (record_count[fetch_lane] != 2'd0)};
+    assign fetch_entry = record_head[fetch_lane] ^ (record_count[fetch_lane] != 2'd0);
 
     // Line reads, round robin over lanes
     wire [7:0] issue_pick;
@@ -145,7 +172,9 @@ module cpe_read_return (
         .grant   (issue_pick)
     );
 
-    always @* begin
+    always @* begin : issue_lane_pick
+        integer l;
+
         issue_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (issue_pick[l]) begin
@@ -156,7 +185,7 @@ module cpe_read_return (
 
     assign sr_valid    = |issue_wanted;
     assign sr_lane     = issue_lane;
-    assign sr_address  = issue_address[issue_lane];
+    assign sr_address  = issue_base[issue_lane] + {30'd0, issue_index[issue_lane]};
     assign issue_grant = sr_valid && sr_ready;
 
     // Pair reads per bank; an arriving beat takes both banks
@@ -190,7 +219,9 @@ module cpe_read_return (
         .grant   (bank_1_pick)
     );
 
-    always @* begin
+    always @* begin : bank_lane_pick
+        integer l;
+
         bank_0_lane = 3'd0;
         bank_1_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
@@ -207,12 +238,9 @@ module cpe_read_return (
     wire [5:0] bank_1_row;
     wire [5:0] write_row;
 
-    assign bank_0_row = record_row[head_index[bank_0_lane]] + {1'b0, read_pair[bank_0_lane][5:1]};
-    assign bank_1_row = record_row[head_index[bank_1_lane]] + {1'b0, read_pair[bank_1_lane][5:1]};
+    assign bank_0_row = free_row[bank_0_lane] + {1'b0, read_pair[bank_0_lane][5:1]};
+    assign bank_1_row = free_row[bank_1_lane] + {1'b0, read_pair[bank_1_lane][5:1]};
     assign write_row  = arrive_row[srd_lane];
-
-    wire [127:0] bank_0_data;
-    wire [127:0] bank_1_data;
 
     cpe_ram_256x128 u_bank_0 (
         .clk          (clk),
@@ -232,8 +260,6 @@ module cpe_read_return (
         .read_data    (bank_1_data)
     );
 
-    // Pairs land in the lane buffers a cycle later
-
     always @(posedge clk) begin
         if (!rst_n) begin
             load_0_valid <= 1'b0;
@@ -247,8 +273,8 @@ module cpe_read_return (
     always @(posedge clk) begin
         load_0_lane   <= bank_0_lane;
         load_1_lane   <= bank_1_lane;
-        load_0_single <= {read_pair[bank_0_lane], 1'b1} == head_words[bank_0_lane];
-        load_1_single <= {read_pair[bank_1_lane], 1'b1} == head_words[bank_1_lane];
+        load_0_second <= {read_pair[bank_0_lane], 1'b1} != head_words[bank_0_lane];
+        load_1_second <= {read_pair[bank_1_lane], 1'b1} != head_words[bank_1_lane];
     end
 
     // Outputs to the lanes
@@ -256,22 +282,24 @@ module cpe_read_return (
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : lane_output
-            assign dz_valid[g]          = send_now[g];
-            assign dz_data[64 * g +: 64] = send_word[g][0] ? pair_buffer[g][127:64] : pair_buffer[g][63:0];
-            assign dz_first[g]          = send_word[g] == 8'd0;
-            assign dz_last[g]           = send_word[g] == (head_words[g] - 8'd1);
-            assign dz_raw[g]            = record_raw[head_index[g]];
-            assign dz_len[11 * g +: 11] = record_len[head_index[g]];
-            assign dz_error[g]          = record_failed[head_index[g]] && (send_word[g][6:2] >= record_fail_beat[head_index[g]]);
+            assign dz_valid[g]           = send_now[g];
+            assign dz_data[64 * g +: 64] = loading[g] ? loaded_word[g] : held_word[g];
+            assign dz_first[g]           = send_word[g] == 8'd0;
+            assign dz_last[g]            = send_word[g] == (head_words[g] - 8'd1);
+            assign dz_raw[g]             = head_raw[g];
+            assign dz_len[11 * g +: 11]  = head_len[g];
+            assign dz_error[g]           = head_failed[g] && (send_word[g][6:2] >= head_fail_beat[g]);
         end
     endgenerate
 
     // Done report for the segment whose last beat arrives
-    wire [3:0] arrival_index;
-    wire       arrival_last;
+    wire [5:0]  arrival_beats;
+    wire [10:0] arrival_len;
+    wire        arrival_last;
 
-    assign arrival_index = arrive_index[srd_lane];
-    assign arrival_last  = (record_beats[arrival_index] + 6'd1) == {record_lines[arrival_index], 1'b0};
+    assign arrival_beats = arrive_beats[srd_lane] + 6'd1;
+    assign arrival_len   = arrive_len[srd_lane];
+    assign arrival_last  = arrival_beats == {arrival_len[10:6] + {4'd0, arrival_len[5:0] != 6'd0}, 1'b0};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -283,67 +311,88 @@ module cpe_read_return (
 
     always @(posedge clk) begin
         fetch_done_lane  <= srd_lane;
-        fetch_done_error <= record_failed[arrival_index] || srd_error;
+        fetch_done_error <= arrive_failed[srd_lane] || srd_error;
     end
 
     // Records
-    integer r;
+    always @(posedge clk) begin : records
+        integer l;
 
-    always @(posedge clk) begin
-        for (r = 0; r < 16; r = r + 1) begin
-            if (fetch_take && (fetch_index == r)) begin
-                record_len[r]   <= fetch_len;
-                record_raw[r]   <= fetch_raw;
-                record_lines[r] <= fetch_lines;
-                record_row[r]   <= reserve_row[fetch_lane];
+        for (l = 0; l < 8; l = l + 1) begin
+            if (fetch_take && (fetch_lane == l) && !fetch_entry) begin
+                len_0[l] <= fetch_len;
+                raw_0[l] <= fetch_raw;
+            end
+            if (fetch_take && (fetch_lane == l) && fetch_entry) begin
+                len_1[l] <= fetch_len;
+                raw_1[l] <= fetch_raw;
+            end
+            if (srd_valid && (srd_lane == l) && srd_error && !arrive_failed[l]) begin
+                if (arrive_entry[l]) begin
+                    fail_beat_1[l] <= arrive_beats[l][4:0];
+                end else begin
+                    fail_beat_0[l] <= arrive_beats[l][4:0];
+                end
             end
             if (!rst_n) begin
-                record_beats[r]  <= 6'd0;
-                record_failed[r] <= 1'b0;
-            end else if (fetch_take && (fetch_index == r)) begin
-                record_beats[r]  <= 6'd0;
-                record_failed[r] <= 1'b0;
-            end else if (srd_valid && (arrival_index == r)) begin
-                record_beats[r] <= record_beats[r] + 6'd1;
-                if (srd_error && !record_failed[r]) begin
-                    record_failed[r]    <= 1'b1;
-                    record_fail_beat[r] <= record_beats[r][4:0];
+                failed_0[l]   <= 1'b0;
+                failed_1[l]   <= 1'b0;
+                complete_0[l] <= 1'b0;
+                complete_1[l] <= 1'b0;
+            end else begin
+                if (fetch_take && (fetch_lane == l) && !fetch_entry) begin
+                    failed_0[l]   <= 1'b0;
+                    complete_0[l] <= 1'b0;
+                end else if (srd_valid && (srd_lane == l) && !arrive_entry[l]) begin
+                    failed_0[l]   <= failed_0[l] || srd_error;
+                    complete_0[l] <= complete_0[l] || arrival_last;
+                end
+                if (fetch_take && (fetch_lane == l) && fetch_entry) begin
+                    failed_1[l]   <= 1'b0;
+                    complete_1[l] <= 1'b0;
+                end else if (srd_valid && (srd_lane == l) && arrive_entry[l]) begin
+                    failed_1[l]   <= failed_1[l] || srd_error;
+                    complete_1[l] <= complete_1[l] || arrival_last;
                 end
             end
         end
     end
 
     // Lane state
-    always @(posedge clk) begin
+    always @(posedge clk) begin : lane_update
+        integer l;
+
         for (l = 0; l < 8; l = l + 1) begin
             if (!rst_n) begin
-                issue_lines[l]  <= 5'd0;
+                issue_left[l]   <= 5'd0;
                 arrive_row[l]   <= 6'd0;
                 reserve_row[l]  <= 6'd0;
                 free_row[l]     <= 6'd0;
+                arrive_beats[l] <= 6'd0;
                 record_count[l] <= 2'd0;
                 record_head[l]  <= 1'b0;
                 send_word[l]    <= 8'd0;
                 read_pair[l]    <= 7'd0;
-                buffer_count[l] <= 2'd0;
+                held_valid[l]   <= 1'b0;
                 credits[l]      <= 5'd16;
             end else begin
                 if (fetch_take && (fetch_lane == l)) begin
-                    issue_lines[l] <= fetch_lines;
+                    issue_left[l] <= fetch_lines;
                 end else if (issue_grant && (issue_lane == l)) begin
-                    issue_lines[l] <= issue_lines[l] - 5'd1;
+                    issue_left[l] <= issue_left[l] - 5'd1;
                 end
                 if (issue_grant && (issue_lane == l)) begin
                     reserve_row[l] <= reserve_row[l] + 6'd2;
                 end
                 if (srd_valid && (srd_lane == l)) begin
-                    arrive_row[l] <= arrive_row[l] + 6'd1;
+                    arrive_row[l]   <= arrive_row[l] + 6'd1;
+                    arrive_beats[l] <= arrival_last ? 6'd0 : arrival_beats;
                 end
 
                 record_count[l] <= record_count[l] + {1'b0, fetch_take && (fetch_lane == l)} - {1'b0, retire[l]};
                 if (retire[l]) begin
                     record_head[l] <= !record_head[l];
-                    free_row[l]    <= record_row[head_index[l]] + {record_lines[head_index[l]], 1'b0};
+                    free_row[l]    <= free_row[l] + {head_len[l][10:6] + {4'd0, head_len[l][5:0] != 6'd0}, 1'b0};
                     send_word[l]   <= 8'd0;
                     read_pair[l]   <= 7'd0;
                 end else begin
@@ -353,17 +402,12 @@ module cpe_read_return (
                     if ((bank_0_read && (bank_0_lane == l)) || (bank_1_read && (bank_1_lane == l))) begin
                         read_pair[l] <= read_pair[l] + 7'd1;
                     end
-                    if (bank_1_read && (bank_1_lane == l)) begin
-                        free_row[l] <= record_row[head_index[l]] + {1'b0, read_pair[l][5:1]} + 6'd1;
-                    end
                 end
 
-                if (load_0_valid && (load_0_lane == l)) begin
-                    buffer_count[l] <= load_0_single ? 2'd1 : 2'd2;
-                end else if (load_1_valid && (load_1_lane == l)) begin
-                    buffer_count[l] <= load_1_single ? 2'd1 : 2'd2;
-                end else if (send_now[l]) begin
-                    buffer_count[l] <= buffer_count[l] - 2'd1;
+                if (loading[l]) begin
+                    held_valid[l] <= (load_0_valid && (load_0_lane == l)) ? load_0_second : load_1_second;
+                end else if (send_held[l]) begin
+                    held_valid[l] <= 1'b0;
                 end
 
                 credits[l] <= credits[l] - {4'd0, send_now[l]} + {4'd0, dz_credit[l]};
@@ -371,17 +415,18 @@ module cpe_read_return (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : lane_data
+        integer l;
+
         for (l = 0; l < 8; l = l + 1) begin
             if (fetch_take && (fetch_lane == l)) begin
-                issue_address[l] <= fetch_address;
+                issue_base[l]  <= fetch_address;
+                issue_index[l] <= 4'd0;
             end else if (issue_grant && (issue_lane == l)) begin
-                issue_address[l] <= issue_address[l] + 34'd1;
+                issue_index[l] <= issue_index[l] + 4'd1;
             end
-            if (load_0_valid && (load_0_lane == l)) begin
-                pair_buffer[l] <= bank_0_data;
-            end else if (load_1_valid && (load_1_lane == l)) begin
-                pair_buffer[l] <= bank_1_data;
+            if (loading[l]) begin
+                held_word[l] <= (load_0_valid && (load_0_lane == l)) ? bank_0_data[127:64] : bank_1_data[127:64];
             end
         end
     end
@@ -389,10 +434,12 @@ module cpe_read_return (
     // Activity
     reg lanes_quiet;
 
-    always @* begin
+    always @* begin : activity
+        integer l;
+
         lanes_quiet = 1'b1;
         for (l = 0; l < 8; l = l + 1) begin
-            if ((record_count[l] != 2'd0) || (issue_lines[l] != 5'd0)) begin
+            if ((record_count[l] != 2'd0) || (issue_left[l] != 5'd0)) begin
                 lanes_quiet = 1'b0;
             end
         end
