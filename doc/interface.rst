@@ -351,9 +351,11 @@ Entry j is a 32-bit word at ``STACK_BASE + 4 * j`` whose bits 19:0 hold a slot i
 ``STACK_DEPTH`` counts the entries on the stack and is always a multiple of 8, so each spill and fill is one aligned 32-byte beat.
 Software reserves ``4 * SLOT_COUNT`` bytes for each stack.
 
-A grant takes a slot from the cache if it holds one, else from the bump pointer if ``BUMP < SLOT_COUNT``.
-Otherwise, if the free stack is not empty, the request waits for the fill.
-A class is exhausted only when its free count, ``FREE_COUNT`` (the bump remainder, the cache and the free stack together), is zero.
+Each class holds its next slot ready in a register, so a grant reads no memory.
+The register is refilled from the cache if the cache holds a slot, else from the bump pointer if ``BUMP < SLOT_COUNT``.
+Otherwise, if the free stack is not empty, a request waits for the fill.
+A class is exhausted only when its free count, ``FREE_COUNT`` (the bump remainder, the ready slot, the cache and the free stack together), is zero.
+A request of an exhausted class is answered at once and fails.
 
 AXI transactions
 ----------------
@@ -398,7 +400,8 @@ A segment of length C is written and read as ceil(C / 64) lines.
 Responses may return in any order across IDs and in order within one ID.
 The engine takes every response as soon as it is offered (``bready`` and ``rready`` are 1 outside reset).
 A response other than OKAY is an error: it ends the operation that issued it with WRITE_ERROR or READ_ERROR and increments ``AXI_ERRORS``.
-A failed fill leaves its 8 slots on the stack, counted in ``STACK_DEPTH`` and never granted; a failed spill loses its 8 slots.
+A failed fill leaves its 8 slots on the stack, counted in ``STACK_DEPTH``, and the class fills no more until the next core reset, so those slots are never granted and the class is exhausted once its bump pointer and cache are empty.
+A failed spill loses its 8 slots.
 Both are counted in ``AXI_ERRORS`` and need software to rebuild the class.
 
 Operations in memory
