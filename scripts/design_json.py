@@ -65,7 +65,6 @@ def main():
         "inc": [],
         "spec": "doc/interface.rst",
         "model": "model/cpe_model/compress.py",
-        "macros": MACROS,
         "platform": "asap7",
         "lineage": {"kind": "own", "documents": []},
     }
@@ -82,7 +81,8 @@ def main():
         "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": False}],
         "bench": {"top": "cpe_tb", "files": bench_files(), "inc": [], "data": ["tests/cases"],
                   "seconds": 40, "timescale": "1ns/1ps", "plusargs": BENCH_RUNS},
-        "flow": {"config": "flow/cpe_top.mk", "sdc": ["constraints/cpe_top.func.sdc"]},
+        "flow": {"config": "flow/flow.mk", "sdc": ["constraints/cpe_top.func.sdc"]},
+        "macros": MACROS + ["cpe_lane"],
         "goal": None,
         **common,
     }
@@ -97,7 +97,8 @@ def main():
         "reset": {"port": "core_rst_n", "active": "low", "sync": False},
         "bench": {"top": "cpe_tb", "files": rest + bench_files(), "inc": [], "data": ["tests/cases"],
                   "seconds": 40, "timescale": "1ns/1ps", "instance": "dut.u_lane_0", "plusargs": BENCH_RUNS},
-        "flow": {"config": "flow/cpe_lane.mk", "sdc": ["constraints/cpe_lane.func.sdc"]},
+        "flow": {"config": "flow/flow.mk", "sdc": ["constraints/cpe_lane.func.sdc"]},
+        "macros": MACROS,
         "goal": None,
         **common,
     }
