@@ -38,7 +38,6 @@ module cpe_registers (
     input  wire              failure
 );
 
-    integer c;
 
     // Configuration registers
     reg [26:0] map_base_low;
@@ -98,7 +97,9 @@ module cpe_registers (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : class_write
+        integer c;
+
         for (c = 0; c < 16; c = c + 1) begin
             if (!rst_n) begin
                 slot_base_low[c]   <= 26'd0;
@@ -155,6 +156,18 @@ module cpe_registers (
     end
 
     // Read data, held until the next access
+    wire [20:0] free_count_field  [0:15];
+    wire [20:0] bump_field        [0:15];
+    wire [20:0] stack_depth_field [0:15];
+
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : allocator_fields
+            assign free_count_field[g]  = free_count[21 * g +: 21];
+            assign bump_field[g]        = bump[21 * g +: 21];
+            assign stack_depth_field[g] = stack_depth[21 * g +: 21];
+        end
+    endgenerate
+
     reg [31:0] class_value;
     reg [31:0] main_value;
 
@@ -165,9 +178,9 @@ module cpe_registers (
             3'd2: class_value = {12'd0, slot_count_reg[class_index]};
             3'd3: class_value = {stack_base_low[class_index], 5'd0};
             3'd4: class_value = {24'd0, stack_base_high[class_index]};
-            3'd5: class_value = {11'd0, free_count[21 * class_index +: 21]};
-            3'd6: class_value = {11'd0, bump[21 * class_index +: 21]};
-            default: class_value = {11'd0, stack_depth[21 * class_index +: 21]};
+            3'd5: class_value = {11'd0, free_count_field[class_index]};
+            3'd6: class_value = {11'd0, bump_field[class_index]};
+            default: class_value = {11'd0, stack_depth_field[class_index]};
         endcase
     end
 

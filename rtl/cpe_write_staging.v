@@ -57,9 +57,6 @@ module cpe_write_staging (
     localparam [2:0] DRAIN_WAIT  = 3'd3;
     localparam [2:0] DRAIN_DONE  = 3'd4;
 
-    integer l;
-    integer k;
-
     // Lane state. Positions count words modulo 256 over a ring of 128.
     reg [7:0]   write_pos      [0:7];
     reg [7:0]   commit_pos     [0:7];
@@ -77,10 +74,32 @@ module cpe_write_staging (
     reg [7:0]   owed           [0:7];
     reg [7:0]   balance        [0:7];
     reg [2:0]   drain_state    [0:7];
-    reg [33:0]  line_address   [0:7];
+    reg [33:0]  segment_address [0:7];
+    reg [3:0]   line_index     [0:7];
     reg [4:0]   lines_left     [0:7];
     reg [4:0]   responses_open [0:7];
     reg [7:0]   segment_error;
+
+    function [2:0] queue_entry(input [47:0] entries, input [3:0] index);
+        case (index)
+            4'd0:  queue_entry = entries[2:0];
+            4'd1:  queue_entry = entries[5:3];
+            4'd2:  queue_entry = entries[8:6];
+            4'd3:  queue_entry = entries[11:9];
+            4'd4:  queue_entry = entries[14:12];
+            4'd5:  queue_entry = entries[17:15];
+            4'd6:  queue_entry = entries[20:18];
+            4'd7:  queue_entry = entries[23:21];
+            4'd8:  queue_entry = entries[26:24];
+            4'd9:  queue_entry = entries[29:27];
+            4'd10: queue_entry = entries[32:30];
+            4'd11: queue_entry = entries[35:33];
+            4'd12: queue_entry = entries[38:36];
+            4'd13: queue_entry = entries[41:39];
+            4'd14: queue_entry = entries[44:42];
+            default: queue_entry = entries[47:45];
+        endcase
+    endfunction
 
     // Per-lane views
     wire      quiet;
@@ -94,27 +113,33 @@ module cpe_write_staging (
     reg [2:0] tail_words     [0:7];
     reg [7:0] tail_known;
     reg [7:0] line_ready;
-    reg [7:0] skip_now;
-    reg [7:0] drop_now;
-    reg [7:0] drop_words     [0:7];
+    reg [7:0] at_gap;
+    reg [7:0] gap_wanted;
+    wire      gap_go;
+    reg [2:0] gap_lane;
+    wire      gap_skip;
     reg [8:0] credit_need    [0:7];
     reg [7:0] credit_out;
 
-    always @* begin
+    always @* begin : lane_views
+        integer l;
+
         for (l = 0; l < 8; l = l + 1) begin
             pending[l] = write_pos[l] - commit_pos[l];
             commit_full[l] = pending[l] >= (8'd2 - {7'd0, commit_pos[l][0]});
             // A lone word is written ahead of its partner only while the
             // partner's slot holds no live word: the pair is written whole.
             commit_request[l] = commit_full[l] ||
-                                (flush[l] && (pending[l] != 8'd0) && ((write_pos[l] - read_pos[l]) != 8'd128));
+                                (flush[l] && (pending[l] != 8'd0) &&
+                                 !((write_pos[l][6:0] == read_pos[l][6:0]) && (write_pos[l][7] != read_pos[l][7])));
             commit_end[l] = {commit_pos[l][7:1], 1'b0} + 8'd2;
 
             tail_known[l] = end_head[l] != end_tail[l];
-            tail_words[l] = end_queue[l][3 * end_head[l][3:0] +: 3];
+            tail_words[l] = queue_entry(end_queue[l], end_head[l][3:0]);
 
-            skip_now[l] = dead_valid[l] && (read_pos[l] == dead_start[l]) && (line_pos[l] == read_pos[l]) &&
-                          ((write_pos[l] - commit_pos[l]) <= (write_pos[l] - dead_end[l]));
+            at_gap[l] = dead_valid[l] && (read_pos[l] == dead_start[l]);
+            gap_wanted[l] = (line_pos[l] == read_pos[l]) &&
+                            (at_gap[l] || ((drain_state[l] == DRAIN_DROP) && tail_known[l]));
 
             line_ready[l] = (drain_state[l] == DRAIN_LINES) && (lines_left[l] != 5'd0) &&
                             !(dead_valid[l] && (line_pos[l] == dead_start[l])) &&
@@ -122,9 +147,6 @@ module cpe_write_staging (
                                 (tail_known[l] && ((commit_pos[l] - line_pos[l]) > {5'd0, tail_words[l]})) :
                                 ((commit_pos[l] - line_pos[l]) >= (8'd8 + {7'd0, line_pos[l][0]})));
 
-            drop_words[l] = {lines_left[l][4:0] - 5'd1, 3'd0} + {5'd0, tail_words[l]} + 8'd1;
-            drop_now[l] = (drain_state[l] == DRAIN_DROP) && tail_known[l] && (line_pos[l] == read_pos[l]) &&
-                          !(dead_valid[l] && (read_pos[l] == dead_start[l]));
 
             credit_need[l] = {1'b0, pending[l]} + {1'b0, balance[l]} + 9'd1;
 
@@ -155,7 +177,9 @@ module cpe_write_staging (
     wire       bank_1_urgent;
     reg  [7:0] commit_bank;
 
-    always @* begin
+    always @* begin : commit_banks
+        integer l;
+
         for (l = 0; l < 8; l = l + 1) begin
             commit_bank[l] = commit_pos[l][1];
         end
@@ -285,7 +309,9 @@ module cpe_write_staging (
     reg [4:0]   bank_0_write_row;
     reg [4:0]   bank_1_write_row;
 
-    always @* begin
+    always @* begin : commit_data
+        integer l;
+
         bank_0_lane = 3'd0;
         bank_1_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
@@ -342,7 +368,9 @@ module cpe_write_staging (
     assign second_data = a_first_bank ? bank_0_read_data : bank_1_read_data;
     assign beat_raw    = a_odd ? {second_data[63:0], first_data, hold_data} : {second_data, first_data};
 
-    always @* begin
+    always @* begin : beat_mask
+        integer k;
+
         for (k = 0; k < 4; k = k + 1) begin
             beat_masked[64 * k +: 64] = (k < a_words) ? beat_raw[64 * k +: 64] : 64'd0;
         end
@@ -392,7 +420,7 @@ module cpe_write_staging (
             hold_valid <= op_second && ((commit_pos[head_lane] - beat_pos) > 8'd4);
             hold_lane  <= head_lane;
             hold_pos   <= beat_pos + 8'd4;
-        end else if (skip_now[hold_lane] || drop_now[hold_lane]) begin
+        end else if (gap_go && (gap_lane == hold_lane)) begin
             hold_valid <= 1'b0;
         end
     end
@@ -416,7 +444,9 @@ module cpe_write_staging (
         .grant   (line_pick)
     );
 
-    always @* begin
+    always @* begin : line_lane_pick
+        integer l;
+
         line_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (line_pick[l]) begin
@@ -432,7 +462,7 @@ module cpe_write_staging (
     assign line_words = line_last ? ({1'b0, tail_words[line_lane]} + 4'd1) : 4'd8;
     assign sw_valid   = line_request;
     assign sw_lane    = line_lane;
-    assign sw_address = line_address[line_lane];
+    assign sw_address = segment_address[line_lane] + {30'd0, line_index[line_lane]};
 
     // Queue of granted lines
     wire line_popped;
@@ -475,7 +505,9 @@ module cpe_write_staging (
     reg       done_any;
     reg [2:0] done_lane;
 
-    always @* begin
+    always @* begin : done_pick
+        integer l;
+
         done_any  = 1'b0;
         done_lane = 3'd0;
         for (l = 7; l >= 0; l = l - 1) begin
@@ -509,7 +541,9 @@ module cpe_write_staging (
     reg [7:0] overflow;
     reg [7:0] committed;
 
-    always @* begin
+    always @* begin : lane_next
+        integer l;
+
         for (l = 0; l < 8; l = l + 1) begin
             committed[l] = (bank_0_write && bank_0_pick[l]) || (bank_1_write && bank_1_pick[l]);
             covered[l] = commit_full[l] ? commit_end[l] : write_pos[l];
@@ -522,24 +556,69 @@ module cpe_write_staging (
             end else begin
                 commit_base[l] = commit_pos[l];
             end
-
-            // Dropped words need no commit, so the commit point moves past
-            // any of them still in the buffers.
-            if (drop_now[l] && ((commit_base[l] - read_pos[l]) < drop_words[l])) begin
-                commit_next[l] = read_pos[l] + drop_words[l];
-            end else begin
-                commit_next[l] = commit_base[l];
-            end
-            overflow[l] = cz_valid[l] && ((write_pos[l] - commit_next[l]) > (8'd2 + {7'd0, write_pos[l][0]}));
-
-            // A closing beat with no words can go out as a gap is skipped
-            freed[l] = ((beat_issue && (head_lane == l)) ? {5'd0, beat_words} : 8'd0) +
-                       (skip_now[l] ? (dead_end[l] - dead_start[l]) : 8'd0) +
-                       (drop_now[l] ? drop_words[l] : 8'd0);
         end
     end
 
-    always @(posedge clk) begin
+    // Gap engine: one lane a cycle passes a skipped restart gap or drops a
+    // segment, taking its read and line positions past the words.
+    wire [7:0] gap_pick;
+    wire [7:0] gap_words;
+    wire [7:0] gap_end;
+    wire       gap_ready;
+    wire       gap_commit;
+    wire [7:0] gap_commit_base;
+
+    cpe_round_robin #(
+        .WIDTH (8)
+    ) u_gap_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (gap_wanted),
+        .advance (|gap_wanted),
+        .grant   (gap_pick)
+    );
+
+    always @* begin : gap_lane_pick
+        integer l;
+
+        gap_lane = 3'd0;
+        for (l = 0; l < 8; l = l + 1) begin
+            if (gap_pick[l]) begin
+                gap_lane = l;
+            end
+        end
+    end
+
+    // A skip waits until the gap's pairs are written, since the segment
+    // after it may share its last pair; dropped words need no commit, so the
+    // commit point moves past any still in the buffers.
+    assign gap_skip        = at_gap[gap_lane];
+    assign gap_words       = gap_skip ? (dead_end[gap_lane] - dead_start[gap_lane]) :
+                             ({lines_left[gap_lane] - 5'd1, 3'd0} + {5'd0, tail_words[gap_lane]} + 8'd1);
+    assign gap_end         = read_pos[gap_lane] + gap_words;
+    assign gap_ready       = !gap_skip ||
+                             ((write_pos[gap_lane] - commit_pos[gap_lane]) <= (write_pos[gap_lane] - dead_end[gap_lane]));
+    assign gap_go          = (|gap_wanted) && gap_ready;
+    assign gap_commit_base = commit_base[gap_lane];
+    assign gap_commit      = (gap_commit_base - read_pos[gap_lane]) < gap_words;
+
+    always @* begin : lane_after_gap
+        integer l;
+
+        for (l = 0; l < 8; l = l + 1) begin
+            commit_next[l] = (gap_go && (gap_lane == l) && gap_commit) ? gap_end : commit_base[l];
+            overflow[l] = cz_valid[l] && ((write_pos[l] - commit_next[l]) > (8'd2 + {7'd0, write_pos[l][0]}));
+
+            // A closing beat with no words can go out as a gap is passed
+            freed[l] = ((beat_issue && (head_lane == l)) ? {5'd0, beat_words} : 8'd0) +
+                       ((gap_go && (gap_lane == l)) ? gap_words : 8'd0);
+        end
+    end
+
+    always @(posedge clk) begin : buffer_fill
+        integer l;
+        integer k;
+
         for (l = 0; l < 8; l = l + 1) begin
             for (k = 0; k < 4; k = k + 1) begin
                 if (cz_valid[l] && (write_pos[l][1:0] == k)) begin
@@ -554,7 +633,9 @@ module cpe_write_staging (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : lane_update
+        integer l;
+
         for (l = 0; l < 8; l = l + 1) begin
             if (!rst_n) begin
                 write_pos[l]      <= 8'd0;
@@ -589,10 +670,10 @@ module cpe_write_staging (
                 if (cz_restart[l] && (write_pos[l] != segment_start[l])) begin
                     dead_valid[l] <= 1'b1;
                     dead_end[l]   <= write_pos[l];
-                    if (!(dead_valid[l] && !skip_now[l] && (dead_end[l] == segment_start[l]))) begin
+                    if (!(dead_valid[l] && !(gap_go && (gap_lane == l) && gap_skip) && (dead_end[l] == segment_start[l]))) begin
                         dead_start[l] <= segment_start[l];
                     end
-                end else if (skip_now[l]) begin
+                end else if (gap_go && (gap_lane == l) && gap_skip) begin
                     dead_valid[l] <= 1'b0;
                 end
 
@@ -611,12 +692,9 @@ module cpe_write_staging (
                 balance[l] <= balance[l] - {7'd0, cz_valid[l]} + {7'd0, credit_out[l]};
 
                 // drain pointers
-                if (skip_now[l]) begin
-                    read_pos[l] <= dead_end[l];
-                    line_pos[l] <= dead_end[l];
-                end else if (drop_now[l]) begin
-                    read_pos[l] <= read_pos[l] + drop_words[l];
-                    line_pos[l] <= line_pos[l] + drop_words[l];
+                if (gap_go && (gap_lane == l)) begin
+                    read_pos[l] <= gap_end;
+                    line_pos[l] <= gap_end;
                 end else begin
                     if (beat_issue && (head_lane == l)) begin
                         read_pos[l] <= read_pos[l] + {5'd0, beat_words};
@@ -625,7 +703,7 @@ module cpe_write_staging (
                         line_pos[l] <= line_pos[l] + {4'd0, line_words};
                     end
                 end
-                if ((line_grant && (line_lane == l) && line_last) || drop_now[l]) begin
+                if ((line_grant && (line_lane == l) && line_last) || (gap_go && (gap_lane == l) && !gap_skip)) begin
                     end_head[l] <= end_head[l] + 5'd1;
                 end
 
@@ -651,7 +729,7 @@ module cpe_write_staging (
                         end
                     end
                     DRAIN_DROP: begin
-                        if (drop_now[l]) begin
+                        if (gap_go && (gap_lane == l) && !gap_skip) begin
                             drain_state[l] <= DRAIN_DONE;
                         end
                     end
@@ -670,14 +748,17 @@ module cpe_write_staging (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : drain_context
+        integer l;
+
         for (l = 0; l < 8; l = l + 1) begin
             if (drain_valid && drain_ready && (drain_lane == l)) begin
-                line_address[l] <= drain_address;
-                lines_left[l]   <= drain_lines;
+                segment_address[l] <= drain_address;
+                line_index[l]      <= 4'd0;
+                lines_left[l]      <= drain_lines;
             end else if (line_grant && (line_lane == l)) begin
-                line_address[l] <= line_address[l] + 34'd1;
-                lines_left[l]   <= lines_left[l] - 5'd1;
+                line_index[l]      <= line_index[l] + 4'd1;
+                lines_left[l]      <= lines_left[l] - 5'd1;
             end
         end
     end
@@ -685,7 +766,9 @@ module cpe_write_staging (
     // Activity
     reg lanes_quiet;
 
-    always @* begin
+    always @* begin : activity
+        integer l;
+
         lanes_quiet = 1'b1;
         for (l = 0; l < 8; l = l + 1) begin
             if ((write_pos[l] != read_pos[l]) || (drain_state[l] != DRAIN_IDLE) ||
@@ -701,7 +784,9 @@ module cpe_write_staging (
     reg [7:0] quiet_cycles;
     reg       credits_held;
 
-    always @* begin
+    always @* begin : credit_hold
+        integer l;
+
         credits_held = 1'b0;
         for (l = 0; l < 8; l = l + 1) begin
             if (owed[l] != 8'd0) begin
