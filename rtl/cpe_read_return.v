@@ -126,13 +126,13 @@ module cpe_read_return (
             arrive_len[l]    = arrive_entry[l] ? len_1[l] : len_0[l];
             arrive_failed[l] = arrive_entry[l] ? failed_1[l] : failed_0[l];
 
-            head_words[l] = {5'd0, head_len[l][10:3]} + {7'd0, head_len[l][2:0] != 3'd0};
+            head_words[l] = head_len[l][10:3] + {7'd0, head_len[l][2:0] != 3'd0};
             head_pairs[l] = head_len[l][10:4] + {6'd0, head_len[l][3:0] != 4'd0};
 
             // The first word of a pair goes out as it leaves the macro, so
             // its credit is counted when the read is issued.
-            loading[l]     = (load_0_valid && (load_0_lane == l)) || (load_1_valid && (load_1_lane == l));
-            loaded_word[l] = (load_0_valid && (load_0_lane == l)) ? bank_0_data[63:0] : bank_1_data[63:0];
+            loading[l]     = (load_0_valid && (load_0_lane == l[2:0])) || (load_1_valid && (load_1_lane == l[2:0]));
+            loaded_word[l] = (load_0_valid && (load_0_lane == l[2:0])) ? bank_0_data[63:0] : bank_1_data[63:0];
             send_held[l]   = !loading[l] && held_valid[l] && (credits[l] != 5'd0);
             send_now[l]    = loading[l] || send_held[l];
 
@@ -178,7 +178,7 @@ module cpe_read_return (
         issue_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (issue_pick[l]) begin
-                issue_lane = l;
+                issue_lane = l[2:0];
             end
         end
     end
@@ -226,10 +226,10 @@ module cpe_read_return (
         bank_1_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (bank_0_pick[l]) begin
-                bank_0_lane = l;
+                bank_0_lane = l[2:0];
             end
             if (bank_1_pick[l]) begin
-                bank_1_lane = l;
+                bank_1_lane = l[2:0];
             end
         end
     end
@@ -319,15 +319,15 @@ module cpe_read_return (
         integer l;
 
         for (l = 0; l < 8; l = l + 1) begin
-            if (fetch_take && (fetch_lane == l) && !fetch_entry) begin
+            if (fetch_take && (fetch_lane == l[2:0]) && !fetch_entry) begin
                 len_0[l] <= fetch_len;
                 raw_0[l] <= fetch_raw;
             end
-            if (fetch_take && (fetch_lane == l) && fetch_entry) begin
+            if (fetch_take && (fetch_lane == l[2:0]) && fetch_entry) begin
                 len_1[l] <= fetch_len;
                 raw_1[l] <= fetch_raw;
             end
-            if (srd_valid && (srd_lane == l) && srd_error && !arrive_failed[l]) begin
+            if (srd_valid && (srd_lane == l[2:0]) && srd_error && !arrive_failed[l]) begin
                 if (arrive_entry[l]) begin
                     fail_beat_1[l] <= arrive_beats[l][4:0];
                 end else begin
@@ -340,17 +340,17 @@ module cpe_read_return (
                 complete_0[l] <= 1'b0;
                 complete_1[l] <= 1'b0;
             end else begin
-                if (fetch_take && (fetch_lane == l) && !fetch_entry) begin
+                if (fetch_take && (fetch_lane == l[2:0]) && !fetch_entry) begin
                     failed_0[l]   <= 1'b0;
                     complete_0[l] <= 1'b0;
-                end else if (srd_valid && (srd_lane == l) && !arrive_entry[l]) begin
+                end else if (srd_valid && (srd_lane == l[2:0]) && !arrive_entry[l]) begin
                     failed_0[l]   <= failed_0[l] || srd_error;
                     complete_0[l] <= complete_0[l] || arrival_last;
                 end
-                if (fetch_take && (fetch_lane == l) && fetch_entry) begin
+                if (fetch_take && (fetch_lane == l[2:0]) && fetch_entry) begin
                     failed_1[l]   <= 1'b0;
                     complete_1[l] <= 1'b0;
-                end else if (srd_valid && (srd_lane == l) && arrive_entry[l]) begin
+                end else if (srd_valid && (srd_lane == l[2:0]) && arrive_entry[l]) begin
                     failed_1[l]   <= failed_1[l] || srd_error;
                     complete_1[l] <= complete_1[l] || arrival_last;
                 end
@@ -376,20 +376,20 @@ module cpe_read_return (
                 held_valid[l]   <= 1'b0;
                 credits[l]      <= 5'd16;
             end else begin
-                if (fetch_take && (fetch_lane == l)) begin
+                if (fetch_take && (fetch_lane == l[2:0])) begin
                     issue_left[l] <= fetch_lines;
-                end else if (issue_grant && (issue_lane == l)) begin
+                end else if (issue_grant && (issue_lane == l[2:0])) begin
                     issue_left[l] <= issue_left[l] - 5'd1;
                 end
-                if (issue_grant && (issue_lane == l)) begin
+                if (issue_grant && (issue_lane == l[2:0])) begin
                     reserve_row[l] <= reserve_row[l] + 6'd2;
                 end
-                if (srd_valid && (srd_lane == l)) begin
+                if (srd_valid && (srd_lane == l[2:0])) begin
                     arrive_row[l]   <= arrive_row[l] + 6'd1;
                     arrive_beats[l] <= arrival_last ? 6'd0 : arrival_beats;
                 end
 
-                record_count[l] <= record_count[l] + {1'b0, fetch_take && (fetch_lane == l)} - {1'b0, retire[l]};
+                record_count[l] <= record_count[l] + {1'b0, fetch_take && (fetch_lane == l[2:0])} - {1'b0, retire[l]};
                 if (retire[l]) begin
                     record_head[l] <= !record_head[l];
                     free_row[l]    <= free_row[l] + {head_len[l][10:6] + {4'd0, head_len[l][5:0] != 6'd0}, 1'b0};
@@ -399,13 +399,13 @@ module cpe_read_return (
                     if (send_now[l]) begin
                         send_word[l] <= send_word[l] + 8'd1;
                     end
-                    if ((bank_0_read && (bank_0_lane == l)) || (bank_1_read && (bank_1_lane == l))) begin
+                    if ((bank_0_read && (bank_0_lane == l[2:0])) || (bank_1_read && (bank_1_lane == l[2:0]))) begin
                         read_pair[l] <= read_pair[l] + 7'd1;
                     end
                 end
 
                 if (loading[l]) begin
-                    held_valid[l] <= (load_0_valid && (load_0_lane == l)) ? load_0_second : load_1_second;
+                    held_valid[l] <= (load_0_valid && (load_0_lane == l[2:0])) ? load_0_second : load_1_second;
                 end else if (send_held[l]) begin
                     held_valid[l] <= 1'b0;
                 end
@@ -419,14 +419,14 @@ module cpe_read_return (
         integer l;
 
         for (l = 0; l < 8; l = l + 1) begin
-            if (fetch_take && (fetch_lane == l)) begin
+            if (fetch_take && (fetch_lane == l[2:0])) begin
                 issue_base[l]  <= fetch_address;
                 issue_index[l] <= 4'd0;
-            end else if (issue_grant && (issue_lane == l)) begin
+            end else if (issue_grant && (issue_lane == l[2:0])) begin
                 issue_index[l] <= issue_index[l] + 4'd1;
             end
             if (loading[l]) begin
-                held_word[l] <= (load_0_valid && (load_0_lane == l)) ? bank_0_data[127:64] : bank_1_data[127:64];
+                held_word[l] <= (load_0_valid && (load_0_lane == l[2:0])) ? bank_0_data[127:64] : bank_1_data[127:64];
             end
         end
     end

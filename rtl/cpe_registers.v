@@ -107,7 +107,7 @@ module cpe_registers (
                 slot_count_reg[c]  <= 20'd0;
                 stack_base_low[c]  <= 27'd0;
                 stack_base_high[c] <= 8'd0;
-            end else if (write_access && setup_open && class_space && (class_index == c)) begin
+            end else if (write_access && setup_open && class_space && (class_index == c[3:0])) begin
                 case (class_field)
                     3'd0: slot_base_low[c]   <= access_wdata[31:6];
                     3'd1: slot_base_high[c]  <= access_wdata[7:0];

@@ -316,10 +316,10 @@ module cpe_write_staging (
         bank_1_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (bank_0_pick[l]) begin
-                bank_0_lane = l;
+                bank_0_lane = l[2:0];
             end
             if (bank_1_pick[l]) begin
-                bank_1_lane = l;
+                bank_1_lane = l[2:0];
             end
         end
         bank_0_write_data = pair_buffer[bank_0_lane][127:0];
@@ -450,7 +450,7 @@ module cpe_write_staging (
         line_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (line_pick[l]) begin
-                line_lane = l;
+                line_lane = l[2:0];
             end
         end
     end
@@ -514,7 +514,7 @@ module cpe_write_staging (
             done_ready[l] = drain_state[l] == DRAIN_DONE;
             if (done_ready[l]) begin
                 done_any  = 1'b1;
-                done_lane = l;
+                done_lane = l[2:0];
             end
         end
     end
@@ -584,7 +584,7 @@ module cpe_write_staging (
         gap_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (gap_pick[l]) begin
-                gap_lane = l;
+                gap_lane = l[2:0];
             end
         end
     end
@@ -606,12 +606,12 @@ module cpe_write_staging (
         integer l;
 
         for (l = 0; l < 8; l = l + 1) begin
-            commit_next[l] = (gap_go && (gap_lane == l) && gap_commit) ? gap_end : commit_base[l];
+            commit_next[l] = (gap_go && (gap_lane == l[2:0]) && gap_commit) ? gap_end : commit_base[l];
             overflow[l] = cz_valid[l] && ((write_pos[l] - commit_next[l]) > (8'd2 + {7'd0, write_pos[l][0]}));
 
             // A closing beat with no words can go out as a gap is passed
-            freed[l] = ((beat_issue && (head_lane == l)) ? {5'd0, beat_words} : 8'd0) +
-                       ((gap_go && (gap_lane == l)) ? gap_words : 8'd0);
+            freed[l] = ((beat_issue && (head_lane == l[2:0])) ? {5'd0, beat_words} : 8'd0) +
+                       ((gap_go && (gap_lane == l[2:0])) ? gap_words : 8'd0);
         end
     end
 
@@ -621,12 +621,12 @@ module cpe_write_staging (
 
         for (l = 0; l < 8; l = l + 1) begin
             for (k = 0; k < 4; k = k + 1) begin
-                if (cz_valid[l] && (write_pos[l][1:0] == k)) begin
+                if (cz_valid[l] && (write_pos[l][1:0] == k[1:0])) begin
                     pair_buffer[l][64 * k +: 64] <= cz_data[64 * l +: 64];
                 end
             end
             for (k = 0; k < 16; k = k + 1) begin
-                if (cz_valid[l] && cz_last[l] && (end_tail[l][3:0] == k)) begin
+                if (cz_valid[l] && cz_last[l] && (end_tail[l][3:0] == k[3:0])) begin
                     end_queue[l][3 * k +: 3] <= write_pos[l][2:0] - (cz_restart[l] ? write_pos[l][2:0] : segment_start[l][2:0]);
                 end
             end
@@ -670,10 +670,10 @@ module cpe_write_staging (
                 if (cz_restart[l] && (write_pos[l] != segment_start[l])) begin
                     dead_valid[l] <= 1'b1;
                     dead_end[l]   <= write_pos[l];
-                    if (!(dead_valid[l] && !(gap_go && (gap_lane == l) && gap_skip) && (dead_end[l] == segment_start[l]))) begin
+                    if (!(dead_valid[l] && !(gap_go && (gap_lane == l[2:0]) && gap_skip) && (dead_end[l] == segment_start[l]))) begin
                         dead_start[l] <= segment_start[l];
                     end
-                end else if (gap_go && (gap_lane == l) && gap_skip) begin
+                end else if (gap_go && (gap_lane == l[2:0]) && gap_skip) begin
                     dead_valid[l] <= 1'b0;
                 end
 
@@ -692,44 +692,44 @@ module cpe_write_staging (
                 balance[l] <= balance[l] - {7'd0, cz_valid[l]} + {7'd0, credit_out[l]};
 
                 // drain pointers
-                if (gap_go && (gap_lane == l)) begin
+                if (gap_go && (gap_lane == l[2:0])) begin
                     read_pos[l] <= gap_end;
                     line_pos[l] <= gap_end;
                 end else begin
-                    if (beat_issue && (head_lane == l)) begin
+                    if (beat_issue && (head_lane == l[2:0])) begin
                         read_pos[l] <= read_pos[l] + {5'd0, beat_words};
                     end
-                    if (line_grant && (line_lane == l)) begin
+                    if (line_grant && (line_lane == l[2:0])) begin
                         line_pos[l] <= line_pos[l] + {4'd0, line_words};
                     end
                 end
-                if ((line_grant && (line_lane == l) && line_last) || (gap_go && (gap_lane == l) && !gap_skip)) begin
+                if ((line_grant && (line_lane == l[2:0]) && line_last) || (gap_go && (gap_lane == l[2:0]) && !gap_skip)) begin
                     end_head[l] <= end_head[l] + 5'd1;
                 end
 
                 // responses
-                responses_open[l] <= responses_open[l] + {4'd0, line_grant && (line_lane == l)}
-                                                       - {4'd0, swb_valid && (swb_lane == l)};
-                if (overflow[l] || (swb_valid && (swb_lane == l) && swb_error)) begin
+                responses_open[l] <= responses_open[l] + {4'd0, line_grant && (line_lane == l[2:0])}
+                                                       - {4'd0, swb_valid && (swb_lane == l[2:0])};
+                if (overflow[l] || (swb_valid && (swb_lane == l[2:0]) && swb_error)) begin
                     segment_error[l] <= 1'b1;
-                end else if (done_any && (done_lane == l)) begin
+                end else if (done_any && (done_lane == l[2:0])) begin
                     segment_error[l] <= 1'b0;
                 end
 
                 // drain state
                 case (drain_state[l])
                     DRAIN_IDLE: begin
-                        if (drain_valid && (drain_lane == l)) begin
+                        if (drain_valid && (drain_lane == l[2:0])) begin
                             drain_state[l] <= drain_drop ? DRAIN_DROP : DRAIN_LINES;
                         end
                     end
                     DRAIN_LINES: begin
-                        if (line_grant && (line_lane == l) && line_last) begin
+                        if (line_grant && (line_lane == l[2:0]) && line_last) begin
                             drain_state[l] <= DRAIN_WAIT;
                         end
                     end
                     DRAIN_DROP: begin
-                        if (gap_go && (gap_lane == l) && !gap_skip) begin
+                        if (gap_go && (gap_lane == l[2:0]) && !gap_skip) begin
                             drain_state[l] <= DRAIN_DONE;
                         end
                     end
@@ -739,7 +739,7 @@ module cpe_write_staging (
                         end
                     end
                     default: begin
-                        if (done_lane == l) begin
+                        if (done_lane == l[2:0]) begin
                             drain_state[l] <= DRAIN_IDLE;
                         end
                     end
@@ -752,11 +752,11 @@ module cpe_write_staging (
         integer l;
 
         for (l = 0; l < 8; l = l + 1) begin
-            if (drain_valid && drain_ready && (drain_lane == l)) begin
+            if (drain_valid && drain_ready && (drain_lane == l[2:0])) begin
                 segment_address[l] <= drain_address;
                 line_index[l]      <= 4'd0;
                 lines_left[l]      <= drain_lines;
-            end else if (line_grant && (line_lane == l)) begin
+            end else if (line_grant && (line_lane == l[2:0])) begin
                 line_index[l]      <= line_index[l] + 4'd1;
                 lines_left[l]      <= lines_left[l] - 5'd1;
             end
