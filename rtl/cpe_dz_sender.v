@@ -1,7 +1,7 @@
 // Line sender of the decompressor.
 // We walk the page in response order (faulting line, the rest of its segment, then the other three
-// segments) and read each line from the window one 8-byte word at a time once the window pipeline has
-// marked it full. A line is released to the decoder when its last pair has been read. Once the decoder has stopped
+// segments) and read each line from the window in 16-byte pairs once the window pipeline has marked it
+// full. A line is released to the decoder when its last pair has been read. Once the decoder has stopped
 // the page, the first line that is not full and everything after it go out as zeros.
 module cpe_dz_sender (
     input  wire         clk,
@@ -39,40 +39,39 @@ module cpe_dz_sender (
     reg         record_stop_1;
     reg         record_corrupt_1;
 
-    // read pointer, one 8-byte word per read
+    // read pointer, one 16-byte pair per read
     reg         started;
     reg  [1:0]  read_segment;
     reg  [3:0]  read_index;
-    reg  [2:0]  read_word;
+    reg  [1:0]  read_pair_index;
     reg  [3:0]  read_line;
     reg         read_finished;
     reg         zero;
     reg         read_pending;
-    reg         read_odd;
 
-    // word buffers; a zero word carries no data
-    reg         next_valid;
-    reg         next_zero;
-    reg  [63:0] next_data;
-    reg         out_valid;
-    reg         out_zero;
-    reg  [63:0] out_data;
-    reg  [1:0]  out_flit;
-    reg  [8:0]  out_words;
+    // pair buffers; a zero pair carries no data
+    reg          next_valid;
+    reg          next_zero;
+    reg  [127:0] next_data;
+    reg          out_valid;
+    reg          out_zero;
+    reg  [127:0] out_data;
+    reg  [2:0]   out_flit;
+    reg  [7:0]   out_pairs;
 
     wire        slot_free = started && !read_finished && !next_valid && !read_request && !read_pending;
     wire        line_ready = line_full[read_line];
     wire        zero_fill = slot_free && (zero || (!line_ready && record_stop_0));
     wire        read_issue = slot_free && !zero && line_ready;
     wire        step = read_grant || zero_fill;
-    wire        release_line = read_grant && (read_word == 3'd7);
+    wire        release_line = read_grant && (read_pair_index == 2'd3);
 
     wire        out_accept = out_valid && d_ready;
-    wire        out_word_end = out_accept && (out_flit == 2'd3);
-    wire        out_load = next_valid && (!out_valid || out_word_end);
-    wire        page_end = out_word_end && (out_words == 9'd511);
+    wire        out_pair_end = out_accept && (out_flit == 3'd7);
+    wire        out_load = next_valid && (!out_valid || out_pair_end);
+    wire        page_end = out_pair_end && (out_pairs == 8'd255);
 
-    assign read_pair = {read_line, read_word[2:1]};
+    assign read_pair = {read_line, read_pair_index};
     assign d_valid = out_valid;
     assign d_data = out_zero ? 16'd0 : out_data[{out_flit, 4'b0000} +: 16];
     assign page_room = (record_count == 2'd0) || (record_count == 2'd1 && !record_stop_0);
@@ -106,23 +105,21 @@ module cpe_dz_sender (
             end else if (step) begin
                 if (zero_fill)
                     zero <= 1'b1;
-                if (read_segment == 2'd3 && read_index == 4'd15 && read_word == 3'd7)
+                if (read_segment == 2'd3 && read_index == 4'd15 && read_pair_index == 2'd3)
                     read_finished <= 1'b1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (read_grant)
-            read_odd <= read_word[0];
         if (!started) begin
             read_segment <= 2'd0;
             read_index <= 4'd0;
-            read_word <= 3'd0;
+            read_pair_index <= 2'd0;
             read_line <= record_line_0;
         end else if (step) begin
-            read_word <= read_word + 3'd1;
-            if (read_word == 3'd7) begin
+            read_pair_index <= read_pair_index + 2'd1;
+            if (read_pair_index == 2'd3) begin
                 read_index <= index_after;
                 if (read_index == 4'd15) begin
                     read_segment <= read_segment + 2'd1;
@@ -134,12 +131,12 @@ module cpe_dz_sender (
         end
     end
 
-    // word buffers and flits
+    // pair buffers and flits
     always @(posedge clk) begin
         if (!rst_n) begin
             next_valid <= 1'b0;
             out_valid <= 1'b0;
-            out_words <= 9'd0;
+            out_pairs <= 8'd0;
         end else begin
             if (read_pending || zero_fill)
                 next_valid <= 1'b1;
@@ -148,28 +145,26 @@ module cpe_dz_sender (
 
             if (out_load)
                 out_valid <= 1'b1;
-            else if (out_word_end)
+            else if (out_pair_end)
                 out_valid <= 1'b0;
 
-            if (out_word_end)
-                out_words <= out_words + 9'd1;
+            if (out_pair_end)
+                out_pairs <= out_pairs + 8'd1;
         end
     end
 
     always @(posedge clk) begin
-        if (read_pending) begin
-            next_data <= read_odd ? read_data[127:64] : read_data[63:0];
-            next_zero <= 1'b0;
-        end else if (zero_fill) begin
-            next_zero <= 1'b1;
-        end
+        if (read_pending)
+            next_data <= read_data;
+        if (read_pending || zero_fill)
+            next_zero <= zero_fill;
 
         if (out_load) begin
             out_data <= next_data;
             out_zero <= next_zero;
-            out_flit <= 2'd0;
+            out_flit <= 3'd0;
         end else if (out_accept) begin
-            out_flit <= out_flit + 2'd1;
+            out_flit <= out_flit + 3'd1;
         end
     end
 

@@ -9,6 +9,10 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BUILD = os.path.join(ROOT, "build", "decompressor")
+CASES = os.path.join(ROOT, "tests", "cases")
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from cpe_model import segment as reference  # noqa: E402
 SOURCES = [
     "rtl/cpe_decompressor.v",
     "rtl/cpe_dz_input.v",
@@ -334,6 +338,38 @@ def distance_segment(rng, distances):
 
 # test sets
 
+def read_hex(name):
+    with open(os.path.join(CASES, name)) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def set_cases(candidates):
+    """The pages of tests/cases with their stored segments, the faulting line cycling through first,
+    middle and last lines of each segment."""
+    def make(rng):
+        page_words = read_hex("pages.hex")
+        descriptors = read_hex("segments_c%d.hex" % candidates)
+        stored_words = read_hex("stored_c%d.hex" % candidates)
+        pages = []
+        for index in range(len(page_words) // 512):
+            data = b"".join(word.to_bytes(8, "little") for word in page_words[512 * index:512 * index + 512])
+            segments = []
+            for number in range(4):
+                descriptor = descriptors[4 * index + number]
+                length, raw = descriptor & 0x7FF, (descriptor >> 27) & 1
+                first, count = (descriptor >> 32) & 0xFFFF, descriptor >> 48
+                stored = b"".join(word.to_bytes(8, "little") for word in stored_words[first:first + count])
+                segment = Segment(stored[:length], length, bool(raw))
+                tokens = (descriptor >> 11) & 0x7FF
+                if reference.decode(stored, length, tokens, raw) != data[1024 * number:1024 * number + 1024]:
+                    raise SystemExit("tests/cases page %d segment %d does not decode to its page" % (index, number))
+                segments.append(segment)
+            line = 16 * (index % 4) + (0, 7, 15)[(index // 4) % 3]
+            pages.append(Page(line, segments, "tests/cases page %d" % index))
+        return pages
+    return make
+
+
 def set_classes(rng):
     pages = []
     for segment in range(4):
@@ -426,7 +462,12 @@ def set_stops(rng):
 
 
 RUNS = [
-    # name, page set, seed, ready percent, gap percent, start delay, one page at a time
+    # name, page set, seed, ready percent, gap percent, start delay, start mode
+    # (0 when ready, 1 one page at a time, 2 with the previous page's last flit)
+    ("cases_c1", set_cases(1), 1, 100, 0, 0, 0),
+    ("cases_c2", set_cases(2), 2, 60, 25, 0, 0),
+    ("cases_c2_serial", set_cases(2), 3, 100, 0, 0, 1),
+    ("cases_c2_late", set_cases(2), 4, 100, 0, 0, 2),
     ("classes_full", set_classes, 11, 100, 0, 0, 0),
     ("classes_pressure", set_classes, 12, 55, 30, 0, 0),
     ("classes_slow", set_classes, 13, 15, 60, 3, 0),
@@ -435,6 +476,7 @@ RUNS = [
     ("special_pressure", set_special, 22, 40, 20, 0, 0),
     ("stops_full", set_stops, 31, 100, 0, 0, 0),
     ("stops_pressure", set_stops, 32, 50, 40, 5, 0),
+    ("stops_late", set_stops, 33, 100, 0, 0, 2),
 ]
 
 
@@ -460,15 +502,22 @@ def write_run(directory, pages):
 
 
 def self_check():
-    """The model decodes what the matcher stores, and every test set decodes as intended."""
+    """This decoder agrees with the reference model on every segment that the bench stores."""
     rng = random.Random(5)
     for make in CONTENT:
         data = make(rng)
         segment = store(data)
         out, position, stop = decode(segment.stored, segment.length, segment.raw)
-        assert stop is None and out == data, make
+        if stop is not None or out != data or reference.decode(segment.stored, segment.length, 0, segment.raw) != data:
+            raise SystemExit("stored segment does not decode: %s" % make)
     for note, bad in corrupt_variants(random.Random(7)):
-        assert decode(bad.stored, bad.length, bad.raw)[2] == CORRUPT, note
+        if decode(bad.stored, bad.length, bad.raw)[2] != CORRUPT:
+            raise SystemExit("corrupt case decodes: " + note)
+        try:
+            reference.decode(bad.stored, bad.length, 0, bad.raw)
+        except reference.CorruptSegment:
+            continue
+        raise SystemExit("the reference model decodes the corrupt case: " + note)
 
 
 def build(simulator, folder, sources):
@@ -481,9 +530,9 @@ def build(simulator, folder, sources):
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
 
 
-def run(simulator, folder, directory, seed, ready, gap, delay, serial):
+def run(simulator, folder, directory, seed, ready, gap, delay, mode):
     arguments = ["+dir=" + directory, "+seed=%d" % seed, "+ready=%d" % ready, "+gap=%d" % gap,
-                 "+start_delay=%d" % delay, "+serial=%d" % serial]
+                 "+start_delay=%d" % delay, "+serial=%d" % (mode == 1), "+late_start=%d" % (mode == 2)]
     if simulator == "iverilog":
         command = ["vvp", "-n", os.path.join(folder, "iverilog.vvp")] + arguments
     else:
@@ -516,15 +565,17 @@ MUTANTS = [
     ("cpe_dz_input.v", "wire [2:0]  first_tail = dz_len[2:0] - 3'd1;", "wire [2:0]  first_tail = dz_len[2:0];",
      "tail one byte late"),
     ("cpe_dz_sender.v", "(index_after <= record_line_0)", "(index_after < record_line_0)", "line order off by one"),
-    ("cpe_dz_sender.v", "wire        release_line = read_grant && (read_word == 3'd7);",
-     "wire        release_line = read_grant && (read_word == 3'd0);", "line released at its first word"),
+    ("cpe_dz_sender.v", "wire        release_line = read_grant && (read_pair_index == 2'd3);",
+     "wire        release_line = read_grant && (read_pair_index == 2'd0);", "line released at its first pair"),
     ("cpe_dz_sender.v", "(zero || (!line_ready && record_stop_0))", "zero", "zero fill never entered"),
     ("cpe_dz_sender.v", "(record_corrupt_0 ? 4'd7 : 4'd5)", "(record_corrupt_0 ? 4'd5 : 4'd7)", "status codes swapped"),
     ("cpe_dz_sender.v", "if (page_end && record_count == 2'd2) begin", "if (page_end && record_count == 2'd3) begin",
      "second page record lost at a page end"),
+    ("cpe_dz_sender.v", "(record_count == 2'd0 || page_end)", "(record_count == 2'd0)",
+     "page record pushed as the old one pops is lost"),
 ]
 
-MUTANT_RUNS = ["classes_pressure", "special_pressure", "stops_pressure", "classes_full"]
+MUTANT_RUNS = ["cases_c1", "cases_c2_late", "classes_pressure", "special_pressure", "stops_pressure", "classes_full"]
 
 
 def mutant_check(simulator):
@@ -547,11 +598,11 @@ def mutant_check(simulator):
             sources.append(source)
         build(simulator, folder, sources)
         caught = None
-        for run_name, page_set, seed, ready, gap, delay, serial in RUNS:
+        for run_name, page_set, seed, ready, gap, delay, mode in RUNS:
             if run_name not in MUTANT_RUNS:
                 continue
             directory = os.path.join(BUILD, "cases", run_name)
-            good, _ = run(simulator, folder, directory, seed, ready, gap, delay, serial)
+            good, _ = run(simulator, folder, directory, seed, ready, gap, delay, mode)
             if not good:
                 caught = run_name
                 break
@@ -573,12 +624,12 @@ def main():
     self_check()
     build(options.simulator, BUILD, [os.path.join(ROOT, path) for path in SOURCES])
     passed = failed = 0
-    for name, page_set, seed, ready, gap, delay, serial in RUNS:
+    for name, page_set, seed, ready, gap, delay, mode in RUNS:
         if options.only and name != options.only:
             continue
         directory = os.path.join(BUILD, "cases", name)
         write_run(directory, page_set(random.Random(seed)))
-        good, lines = run(options.simulator, BUILD, directory, seed, ready, gap, delay, serial)
+        good, lines = run(options.simulator, BUILD, directory, seed, ready, gap, delay, mode)
         print("%s %s" % ("PASS" if good else "FAIL", name))
         if options.verbose or not good:
             for line in lines[-40:]:

@@ -62,6 +62,7 @@ module cpe_decompressor_tb;
     integer     gap_percent;
     integer     start_delay;
     integer     serial;
+    integer     late_start;
     reg [1023:0] case_dir;
 
     integer errors = 0;
@@ -96,6 +97,8 @@ module cpe_decompressor_tb;
             start_delay = 0;
         if (!$value$plusargs("serial=%d", serial))
             serial = 0;
+        if (!$value$plusargs("late_start=%d", late_start))
+            late_start = 0;
 
         file = $fopen({case_dir, "/counts.txt"}, "r");
         if (file == 0) begin
@@ -161,20 +164,28 @@ module cpe_decompressor_tb;
         end
     end
 
-    // page starts, in order, once the decompressor is ready
+    // Page starts, in order, once the decompressor is ready. With late_start, a page starts in the
+    // cycle that takes the previous page's last flit, so its record is pushed as the old one pops.
     integer wait_cycles = 0;
+    integer accepted = 0;
+    reg     start_now;
     always @(posedge clk) begin
         page_start <= 1'b0;
+        if (rst_n && d_valid && d_ready)
+            accepted = accepted + 1;
         if (rst_n && pages_started < page_count) begin
-            if (ready_for_page && !page_start && (!serial || pages_done == pages_started)) begin
-                if (wait_cycles >= start_delay) begin
-                    page_start <= 1'b1;
-                    page_line <= pages[pages_started][5:0];
-                    pages_started = pages_started + 1;
-                    wait_cycles = 0;
-                end else begin
-                    wait_cycles = wait_cycles + 1;
-                end
+            if (late_start && pages_started > 0)
+                start_now = ready_for_page && !page_start && accepted >= 2048 * pages_started - 1;
+            else
+                start_now = ready_for_page && !page_start && (!serial || pages_done == pages_started)
+                            && wait_cycles >= start_delay;
+            if (start_now) begin
+                page_start <= 1'b1;
+                page_line <= pages[pages_started][5:0];
+                pages_started = pages_started + 1;
+                wait_cycles = 0;
+            end else if (ready_for_page) begin
+                wait_cycles = wait_cycles + 1;
             end
         end
     end
