@@ -3,8 +3,7 @@
 // offset into them, emitting an op of up to four bytes: literal bytes, or a copy from a distance.
 // A literal step takes its header along with up to four bytes, and a match emits its first four bytes
 // with its header. A segment stops at the first step that cannot be taken (CORRUPT or READ_ERROR), and
-// the rest of the page's words are then dropped. The stored bytes end at the tail of the segment's
-// last word.
+// the rest of the page's words are then dropped.
 module cpe_dz_token (
     input  wire        clk,
     input  wire        rst_n,
@@ -131,7 +130,7 @@ module cpe_dz_token (
     wire       line_near_end = (position[5:0] >= 6'd60) && (line != 4'd15);
     wire       space = !line_full[line] && !(line_near_end && line_full[line_after]);
 
-    // step decision
+    // Step decision. When a step fails two ways, the first check in this order gives the status.
     reg emit;
     reg stop;
     reg stop_corrupt;

@@ -95,7 +95,9 @@ module cpe_dz_window (
         r_line <= op_position[9:6];
     end
 
-    // read stage: the sender takes the port whenever the op here does not use it
+    // Read stage: the sender takes the port whenever the op here does not use it. A match waits in
+    // the token decoder while the ops here and in the address stage both use the port, so a sender
+    // read waits at most two cycles.
     assign read_grant = read_request && !r_port;
     assign hold_match = read_request && r_port && a_port;
 
@@ -148,9 +150,10 @@ module cpe_dz_window (
     wire [63:0]  odd_data;
     assign read_data = {odd_data, even_data};
 
-    // Bytes reach the macros two cycles after this stage, so a copy whose source lies within 16
-    // bytes of its position reads the bypass register instead. The bypass register holds the last
-    // byte written to each lane, which covers the last 16 positions, and it is also the write data.
+    // A copy reads the macros one edge before this stage, and bytes reach them two edges after it,
+    // so the last two ops (up to 8 bytes) are missing from a read. A copy whose source lies within
+    // 16 bytes of its position therefore takes the bypass register instead, which holds the last
+    // byte written to each lane (the last 16 positions) and is also the write data.
     reg  [127:0] bypass;
     wire [127:0] source = b_near ? bypass : read_data;
 
