@@ -142,8 +142,10 @@ module cpe_axi_manager (
         end
     end
 
-    assign m_axi_bready = response_ready;
-    assign m_axi_rready = response_ready;
+    // The reset reaches the port's valid and ready outputs through gates, so
+    // they fall with core_rst_n itself rather than at the next clock edge.
+    assign m_axi_bready = response_ready && rst_n;
+    assign m_axi_rready = response_ready && rst_n;
 
     // Write address and data registers
     reg         aw_valid;
@@ -155,11 +157,11 @@ module cpe_axi_manager (
     reg         w_last;
     reg [2:0]   beats_owed;
 
-    assign m_axi_awvalid = aw_valid;
+    assign m_axi_awvalid = aw_valid && rst_n;
     assign m_axi_awid    = aw_id;
     assign m_axi_awaddr  = aw_address;
     assign m_axi_awlen   = aw_length;
-    assign m_axi_wvalid  = w_valid;
+    assign m_axi_wvalid  = w_valid && rst_n;
     assign m_axi_wdata   = w_data;
     assign m_axi_wlast   = w_last;
 
@@ -290,7 +292,7 @@ module cpe_axi_manager (
     reg [39:0] ar_address;
     reg [7:0]  ar_length;
 
-    assign m_axi_arvalid = ar_valid;
+    assign m_axi_arvalid = ar_valid && rst_n;
     assign m_axi_arid    = ar_id;
     assign m_axi_araddr  = ar_address;
     assign m_axi_arlen   = ar_length;
