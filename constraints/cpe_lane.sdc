@@ -16,8 +16,13 @@ create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 if {$mode eq "func"} {
     create_clock -name core_clk -period $period [get_ports core_clk]
     create_clock -name rx_fwd_clk -period $period [get_ports rx_fwd_clk]
-    # core_clk inverted, leaving through the transmit output stage
-    create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -invert -divide_by 1 [get_ports tx_fwd_clk]
+    # core_clk inverted, leaving through the transmit output stage. Views of
+    # the block leave it out, so that the top's own forwarded clock runs
+    # through the block's clock-to-output arc.
+    if {![info exists ::block_views]} {
+        create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -invert -divide_by 1 \
+            [get_ports tx_fwd_clk]
+    }
 } else {
     # shift: scan_clk reaches every root through the clock muxes, and the
     # transmit output stage forwards it
@@ -51,7 +56,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */f
 
 # Drivers and loads. Views of the block are written without the drivers,
 # which the top's own cells replace.
-if {![info exists ::views_without_drivers]} {
+if {![info exists ::block_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
@@ -62,8 +67,10 @@ if {$mode eq "func"} {
     set_input_delay -clock rx_fwd_clk -min 440 $link_inputs
 
     # Link transmit: data valid 450 ps either side of each tx_fwd_clk rising edge at the pins
-    set_output_delay -clock tx_fwd_clk -max 450 $link_outputs
-    set_output_delay -clock tx_fwd_clk -min -450 $link_outputs
+    if {![info exists ::block_views]} {
+        set_output_delay -clock tx_fwd_clk -max 450 $link_outputs
+        set_output_delay -clock tx_fwd_clk -min -450 $link_outputs
+    }
 
     # Ports to and from the top: registered on both sides, half a period each
     set core_reference [at_mean_arrival core_clk]

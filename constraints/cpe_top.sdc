@@ -127,3 +127,15 @@ set_input_delay {*}[at_mean_arrival [expr {$mode eq "func" ? "core_clk" : "scan_
 set_input_delay {*}[at_mean_arrival [expr {$mode eq "func" ? "reg_clk" : "scan_clk"}]] 0 [get_ports reg_rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+if {$mode eq "func"} {
+    # Register port handshake. The request and acknowledge levels cross in
+    # two-flop synchronizers, and the held address, data and read data are
+    # sampled only after the level that qualifies them has crossed, at least
+    # two cycles of the receiving clock later. Every path between reg_clk and
+    # core_clk is one of these, bound to one core_clk period.
+    set_max_delay $period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+    set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+}

@@ -105,9 +105,8 @@ proc write_figures {stage figures} {
 
 # Timing reports at the slow corner (setup) and both corners (hold), and the
 # stage's figures for the run table
-proc report_stage {stage} {
+proc report_stage {stage {figures {}}} {
     global out
-    set figures [dict create]
     set time_unit 1e-12
     dict set figures setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] / $time_unit}]]
     dict set figures setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] / $time_unit}]]
@@ -151,13 +150,13 @@ proc report_timing_detail {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-proc check_stage {stage} {
+proc check_stage {stage {figures {}}} {
     set problems {}
     lappend problems {*}[check_timing_setup $stage]
     lappend problems {*}[check_legal_placement $stage]
     lappend problems {*}[check_macros]
     lappend problems {*}[check_supplies $stage]
-    set figures [report_stage $stage]
+    set figures [report_stage $stage $figures]
     dict for {key value} $figures { puts [format "%-18s %s" $key $value] }
     if {[llength $problems]} {
         fail "$stage checks:\n[join $problems \n]"

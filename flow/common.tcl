@@ -17,7 +17,7 @@ proc fail {message} {
 }
 
 proc hard_block_lef {block} { return $::root/build/flow/$block/$block.lef }
-proc hard_block_lib {block corner} { return $::root/build/flow/$block/${block}_$corner.lib }
+proc hard_block_lib {block corner} { return $::root/build/flow/$block/${block}_[string toupper $corner].lib }
 
 proc read_physical {} {
     read_lef $::tech_lef

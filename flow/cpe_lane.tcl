@@ -4,6 +4,7 @@
 set clock_period_ps 1250
 set macros {fakeregfile_64x64 fakeregfile_128x64}
 set hard_blocks {}
+set hard_block_parameters {}
 set clock_gate_min_bits 0
 
 # floorplan (um)

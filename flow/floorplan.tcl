@@ -24,6 +24,7 @@ set site_width 0.054
 set row_height 0.27
 
 proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
+proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid}] }
 
 # The one block instance whose name matches the pattern, in which only * is special.
 proc find_macro {pattern} {
@@ -84,8 +85,18 @@ if {[info exists block_stack]} {
         set inst [find_macro $pattern]
         set height [lindex [macro_size $inst] 1]
         set y [expr {$y - $height}]
-        place_fixed $inst $core_lx [snap $y $row_height] R0
+        place_fixed $inst $core_lx [snap_down $y $row_height] R0
         set y [expr {$y - $block_channel}]
+    }
+
+    # The channels carry wires, not logic: keep the placer out of them, and
+    # leave them to buffers that repair and legalisation put there.
+    set blocks [lsort -real -index 1 [lmap pattern $block_stack {
+        set box [[find_macro $pattern] getBBox]
+        list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+    }]]
+    foreach lower [lrange $blocks 0 end-1] upper [lrange $blocks 1 end] {
+        create_blockage -region [list $core_lx [lindex $lower 2] [lindex $lower 0] [lindex $upper 1]] -soft
     }
 }
 
@@ -100,7 +111,7 @@ if {[info exists macro_column]} {
         set inst [find_macro $pattern]
         set width [lindex [macro_size $inst] 0]
         set y [expr {$y - $height}]
-        place_fixed $inst [snap [expr {$core_ux - $width}] $site_width] [snap $y $row_height] R0
+        place_fixed $inst [snap_down [expr {$core_ux - $width}] $site_width] [snap_down $y $row_height] R0
         set y [expr {$y - $spacing}]
     }
 }

@@ -66,7 +66,7 @@ $(BLOCK_VIEWS) &:
 	$(MAKE) -f $(FLOW)/flow.mk LEVEL=cpe_lane views
 endif
 
-check-floorplan: $(OUT)/3_place.odb
+check-floorplan:
 	$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # CI: the lane through global placement, then its floorplan check

@@ -28,6 +28,10 @@ proc cell_libs {corner} {
     return [lsearch -all -inline -not $files *_250407.lib.gz]
 }
 
+# every memory of the design; synthesis reads them all as black boxes, since
+# the RTL holds the wrappers of both levels
+set memory_macros {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram_256x128}
+
 proc macro_lef {name} { return $::kit_dir/lef/$name.lef }
 proc macro_lib {name} { return $::kit_lib/$name.lib }
 

@@ -15,8 +15,8 @@ repair_tie_fanout -separation 1 [lindex $tie_high_pin 0]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density \
-    -pad_left $place_padding -pad_right $place_padding
+tee -variable placement_log [list global_placement -timing_driven -routability_driven \
+    -density $place_density -pad_left $place_padding -pad_right $place_padding]
 update_parasitics
 
 # slew, capacitance and fanout, then setup
@@ -32,8 +32,15 @@ if {$place_repair_timing} {
 }
 global_connect
 
+# the placer's last density overflow and its estimate of routing congestion
+set overflows [regexp -all -inline {overflow: ([0-9.]+)} $placement_log]
+set congestion [regexp -all -inline {weighted routing congestion: ([0-9.]+)} $placement_log]
+set placement_figures [dict create \
+    placement_overflow [expr {[llength $overflows] ? [lindex $overflows end] : "none"}] \
+    routing_congestion [expr {[llength $congestion] ? [lindex $congestion end] : "none"}]]
+
 source $flow_dir/checks.tcl
-check_stage place
+check_stage place $placement_figures
 
 write_db $out/3_place.odb
 write_verilog $out/3_place.v

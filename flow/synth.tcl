@@ -10,7 +10,7 @@ source $flow_dir/$level.tcl
 
 # cells and macros as black boxes
 set libs [cell_libs ss]
-foreach macro $macros { lappend libs [macro_lib $macro] }
+foreach macro $memory_macros { lappend libs [macro_lib $macro] }
 foreach lib $libs {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
@@ -53,6 +53,11 @@ abc -D $clock_period_ps -script $flow_dir/abc.script {*}$liberty_args {*}$dont_u
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# Hardened blocks keep no parameter, which the netlist reader refuses.
+foreach block $hard_blocks {
+    foreach parameter $hard_block_parameters { setparam -unset $parameter t:$block }
+}
 
 # reports and netlist
 tee -o $out/reports/synth_check.rpt check -mapped

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 # With several corners loaded, every view would get the slow clock-to-output.
 set corner $::env(CORNER)
 open_stage $out/3_place.odb [list $corner]
-set ::views_without_drivers 1
+set ::block_views 1
 read_constraints func
 set_parasitics_model
 estimate_parasitics -placement

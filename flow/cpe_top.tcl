@@ -1,0 +1,68 @@
+# cpe_top: eight hardened lanes and the shared services
+
+# synthesis
+set clock_period_ps 1250
+set macros {fakeram_256x64 fakeram_256x128}
+set hard_blocks {cpe_lane}
+# built with their defaults, which the netlist does not repeat
+set hard_block_parameters {CANDIDATES}
+set clock_gate_min_bits 0
+
+# floorplan (um)
+set die_size {310 500}
+set core_margin 1.08
+set macro_halo 1.0
+# lanes on the west edge, lane 0 north, 8 um channels between them
+set block_channel 8
+set block_stack {u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7}
+# memories along the east edge, north to south, pins facing west
+set macro_column {
+    u_write_staging.u_bank_0.*
+    u_write_staging.u_bank_1.*
+    u_allocator.*cache*0*
+    u_allocator.*cache*1*
+    u_tracker.u_descriptors.*
+    u_read_return.u_bank_0.*
+    u_read_return.u_bank_1.*
+}
+set pin_layers {west M4 east M6 south M5}
+
+# power grid: M1 and M2 rails, M5 straps over the logic, M6 and M7 straps
+# over the whole die, supply pins on M7
+set supply_pin_layers {M7}
+# layer width spacing pitch offset
+set supply_straps {
+    {M5 0.12 0.072 2.976 1.5}
+    {M6 0.288 0.096 5.4 0.513}
+    {M7 0.544 0.128 10.8 2.0}
+}
+# lower upper cut-pitch; V6 between M6 and M7 needs the wider cut pitch
+set supply_connects {
+    {M2 M5 {}}
+    {M5 M6 {}}
+    {M6 M7 0.078}
+}
+set macro_supply_connects {
+    {fakeram_256x64 fakeram_256x128} M4 M5
+    {cpe_lane} M5 M6
+}
+
+# placement
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4
+set place_density 0.60
+set place_padding 1
+set place_repair_timing 1
+
+# forwarded clocks and their data ports
+set forwarded_clocks {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    set ports [list "tx_valid\[$lane\]" "tx_last\[$lane\]" "tx_credit\[$lane\]"]
+    for {set bit [expr {16 * $lane}]} {$bit < 16 * ($lane + 1)} {incr bit} { lappend ports "tx_data\[$bit\]" }
+    dict set forwarded_clocks tx_fwd_clk_$lane $ports
+}
+
+# floorplan check
+set utilization_range {70 95}
+set macro_counts {fakeram_256x64 3 fakeram_256x128 4 cpe_lane 8}
