@@ -98,6 +98,13 @@ module cpe_compressor #(
         stage_bytes <= {stage_bytes[16*STAGES-17:0], s_data};
     end
 
+    // pairs 505 on never read history words 0 and 1; decided a stage early for timing
+    reg read_guard;
+
+    always @(posedge pipeline_clk) begin
+        read_guard <= stage_pair[9*7 +: 9] >= 9'd505;
+    end
+
     // words of the segment at the input already in the history, for the raw read-back
     reg [9:0] written_flits;
 
@@ -185,6 +192,7 @@ module cpe_compressor #(
         .advance              (advance),
         .read_valid           (stage_valid[8]),
         .read_pair            (stage_pair[9*8 +: 9]),
+        .read_guard           (read_guard),
         .low_head             (low_head),
         .low_head_found       (low_head_found),
         .high_head            (high_head),

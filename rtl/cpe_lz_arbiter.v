@@ -1,11 +1,12 @@
 // History read schedule of one pair: four aligned word reads, one per macro.
 // The extension read takes copy A of its word parity first. Then each head takes the word
-// of its source and, when fewer than four of its bytes lie in that word, the next word too;
-// then each head takes its next word if a macro of that parity is left, and last each chain
-// link takes its single word if a macro of that parity is left. A request that does not fit
-// loses its read. Within a parity, copy A goes to the first taker and copy B to the second.
+// of its source and, when fewer than four of its bytes lie in that word, the next word too.
+// The macros left over go, per parity and in this order, to the low head's next word, the
+// high head's next word, the low link and the high link. A request that does not fit loses
+// its read. Within a parity, copy A goes to the first taker and copy B to the second.
 module cpe_lz_arbiter (
-    input  wire [8:0]  pair,
+    // from pair 505 on, the next segment may have written words 0 and 1
+    input  wire        guard,
 
     input  wire        extension_issue,
     input  wire [6:0]  extension_word,
@@ -20,120 +21,120 @@ module cpe_lz_arbiter (
     input  wire        high_link_found,
 
     // grants: bit 0 low head, 1 high head, 2 low link, 3 high link
-    output reg  [3:0]  granted,
-    output reg  [1:0]  second_word,
-    output reg  [7:0]  first_macro,
-    output reg  [3:0]  second_macro,
+    output wire [3:0]  granted,
+    output wire [1:0]  second_word,
+    output wire [7:0]  first_macro,
+    output wire [3:0]  second_macro,
 
     // macros: A even, A odd, B even, B odd
-    output reg  [3:0]  read_enable,
-    output reg  [23:0] read_address
+    output wire [3:0]  read_enable,
+    output wire [23:0] read_address
 );
-
-    // From pair 505 on, the next segment may have written words 0 and 1.
-    wire guard = pair >= 9'd505;
 
     wire [39:0] source = {high_link, low_link, high_head, low_head};
     wire [3:0]  found = {high_link_found, low_link_found, high_head_found, low_head_found};
 
-    reg [3:0]  usable;
-    reg [3:0]  parity;
-    reg [3:0]  straddle;
-    reg [1:0]  even_used;
-    reg [1:0]  odd_used;
-    reg [1:0]  copy_first [0:3];
-    reg [1:0]  copy_second [0:1];
-    reg [11:0] head_next_address;
-    reg [1:0]  need_even;
-    reg [1:0]  need_odd;
-    reg [1:0]  extra;
-    reg [6:0]  owner [0:3];
-    reg [5:0]  address;
-    integer    index;
-    integer    macro;
+    wire [3:0] parity;
+    wire [3:0] straddle;
+    wire [3:0] usable;
 
-    always @* begin
-        for (index = 0; index < 4; index = index + 1) begin
-            parity[index] = source[10*index + 3];
-            straddle[index] = source[10*index + 2] & (source[10*index + 1] | source[10*index]);
-            usable[index] = found[index] & ~(guard & (source[10*index + 4 +: 6] == 6'd0));
+    genvar index;
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : g_request
+            wire [9:0] position = source[10*index +: 10];
+            assign parity[index] = position[3];
+            assign straddle[index] = position[2] & (position[1] | position[0]);
+            assign usable[index] = found[index] & ~(guard & (position[9:4] == 6'd0));
         end
-        usable[2] = usable[2] & ~straddle[2];
-        usable[3] = usable[3] & ~straddle[3];
-        for (index = 0; index < 2; index = index + 1) begin
-            need_even[index] = ~parity[index] | straddle[index];
-            need_odd[index] = parity[index] | straddle[index];
-        end
+    endgenerate
 
-        even_used = {1'b0, extension_issue & ~extension_word[0]};
-        odd_used = {1'b0, extension_issue & extension_word[0]};
-        granted = 4'd0;
-        extra = 2'd0;
+    // words taken per parity by the extension and the heads' own words
+    wire [1:0] extension_takes = {2{extension_issue}} & {extension_word[0], ~extension_word[0]};
+    wire [1:0] low_takes = {2{usable[0]}} & ({parity[0], ~parity[0]} | {2{straddle[0]}});
 
-        // words the heads need
-        for (index = 0; index < 2; index = index + 1) begin
-            copy_first[index] = parity[index] ? odd_used : even_used;
-            copy_second[index] = parity[index] ? even_used : odd_used;
-            if (usable[index] & (~need_even[index] | ~even_used[1]) & (~need_odd[index] | ~odd_used[1])) begin
-                granted[index] = 1'b1;
-                even_used = even_used + {1'b0, need_even[index]};
-                odd_used = odd_used + {1'b0, need_odd[index]};
-            end
-        end
+    wire [1:0] low_full = extension_takes & low_takes;
+    wire       high_fits = ~(parity[1] ? low_full[1] : low_full[0])
+                         & ~(straddle[1] & (parity[1] ? low_full[0] : low_full[1]));
+    wire       high_granted = usable[1] & high_fits;
+    wire [1:0] high_takes = {2{high_granted}} & ({parity[1], ~parity[1]} | {2{straddle[1]}});
 
-        // second words of the heads that did not need one
-        for (index = 0; index < 2; index = index + 1) begin
-            if (granted[index] & ~straddle[index]) begin
-                copy_second[index] = parity[index] ? even_used : odd_used;
-                if (parity[index] ? ~even_used[1] : ~odd_used[1]) begin
-                    extra[index] = 1'b1;
-                    even_used = even_used + {1'b0, parity[index]};
-                    odd_used = odd_used + {1'b0, ~parity[index]};
-                end
-            end
-        end
+    // macros already taken per parity: 0, 1 or 2
+    wire [1:0] taken_even = {1'b0, extension_takes[0]} + {1'b0, low_takes[0]} + {1'b0, high_takes[0]};
+    wire [1:0] taken_odd = {1'b0, extension_takes[1]} + {1'b0, low_takes[1]} + {1'b0, high_takes[1]};
 
-        // chain links, one word each
-        for (index = 2; index < 4; index = index + 1) begin
-            copy_first[index] = parity[index] ? odd_used : even_used;
-            if (usable[index] & (parity[index] ? ~odd_used[1] : ~even_used[1])) begin
-                granted[index] = 1'b1;
-                even_used = even_used + {1'b0, ~parity[index]};
-                odd_used = odd_used + {1'b0, parity[index]};
-            end
-        end
+    // next words of the heads from what is left, low head first
+    wire       low_extra_wanted = ~parity[0];
+    wire [1:0] low_extra_taken = low_extra_wanted ? taken_odd : taken_even;
+    wire       low_extra = usable[0] & ~straddle[0] & ~low_extra_taken[1];
+    wire [1:0] low_extra_takes = {2{low_extra}} & {low_extra_wanted, ~low_extra_wanted};
 
-        second_word = (straddle[1:0] | extra) & granted[1:0];
-        for (index = 0; index < 4; index = index + 1) begin
-            first_macro[2*index +: 2] = {copy_first[index][0], parity[index]};
-        end
-        for (index = 0; index < 2; index = index + 1) begin
-            second_macro[2*index +: 2] = {copy_second[index][0], ~parity[index]};
-        end
+    wire       high_extra_wanted = ~parity[1];
+    wire [1:0] high_extra_taken = (high_extra_wanted ? taken_odd : taken_even)
+                                + {1'b0, high_extra_wanted ? low_extra_takes[1] : low_extra_takes[0]};
+    wire       high_extra = high_granted & ~straddle[1] & ~high_extra_taken[1];
+    wire [1:0] high_extra_takes = {2{high_extra}} & {high_extra_wanted, ~high_extra_wanted};
 
-        // the second word of a head at an odd word lies in the next macro address
-        head_next_address[5:0] = low_head[9:4] + {5'd0, low_head[3]};
-        head_next_address[11:6] = high_head[9:4] + {5'd0, high_head[3]};
+    // copy of each word: the extension and earlier takers of its parity come first
+    wire low_first_copy = parity[0] ? extension_takes[1] : extension_takes[0];
+    wire low_straddle_copy = parity[0] ? extension_takes[0] : extension_takes[1];
+    wire high_first_copy = parity[1] ? (extension_takes[1] | low_takes[1]) : (extension_takes[0] | low_takes[0]);
+    wire high_straddle_copy = parity[1] ? (extension_takes[0] | low_takes[0]) : (extension_takes[1] | low_takes[1]);
 
-        // owners: extension, low head first and second, high head first and second, links
-        for (macro = 0; macro < 4; macro = macro + 1) begin
-            owner[macro][0] = extension_issue & (macro[1:0] == {1'b0, extension_word[0]});
-            owner[macro][1] = granted[0] & (first_macro[1:0] == macro[1:0]);
-            owner[macro][2] = second_word[0] & (second_macro[1:0] == macro[1:0]);
-            owner[macro][3] = granted[1] & (first_macro[3:2] == macro[1:0]);
-            owner[macro][4] = second_word[1] & (second_macro[3:2] == macro[1:0]);
-            owner[macro][5] = granted[2] & (first_macro[5:4] == macro[1:0]);
-            owner[macro][6] = granted[3] & (first_macro[7:6] == macro[1:0]);
-            address = ({6{owner[macro][0]}} & extension_word[6:1])
-                    | ({6{owner[macro][1]}} & low_head[9:4])
-                    | ({6{owner[macro][2]}} & head_next_address[5:0])
-                    | ({6{owner[macro][3]}} & high_head[9:4])
-                    | ({6{owner[macro][4]}} & head_next_address[11:6])
-                    | ({6{owner[macro][5]}} & low_link[9:4])
-                    | ({6{owner[macro][6]}} & high_link[9:4]);
-            read_enable[macro] = |owner[macro];
-            read_address[6*macro +: 6] = address;
+    wire [3:0] head_first_macro = {high_first_copy, parity[1], low_first_copy, parity[0]};
+    wire [3:0] head_second_macro = {straddle[1] ? high_straddle_copy : high_extra_taken[0], ~parity[1],
+                                    straddle[0] ? low_straddle_copy : low_extra_taken[0], ~parity[0]};
+    wire [1:0] head_second = {straddle[1] & high_granted, straddle[0] & usable[0]} | {high_extra, low_extra};
+
+    // the second word of a head at an odd word lies in the next macro address
+    wire [5:0] low_next_address = low_head[9:4] + {5'd0, low_head[3]};
+    wire [5:0] high_next_address = high_head[9:4] + {5'd0, high_head[3]};
+
+    // Macros before the links, from registers only: the links come late from their macro
+    // and must reach the history addresses in the same cycle.
+    wire [3:0]  early_taken;
+    wire [23:0] early_address;
+
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : g_early
+            wire [1:0] macro = index;
+            wire [4:0] owner;
+            assign owner[0] = extension_issue & ~macro[1] & (extension_word[0] == macro[0]);
+            assign owner[1] = usable[0] & (head_first_macro[1:0] == macro);
+            assign owner[2] = head_second[0] & (head_second_macro[1:0] == macro);
+            assign owner[3] = high_granted & (head_first_macro[3:2] == macro);
+            assign owner[4] = head_second[1] & (head_second_macro[3:2] == macro);
+            assign early_taken[index] = |owner;
+            assign early_address[6*index +: 6] = ({6{owner[0]}} & extension_word[6:1])
+                                               | ({6{owner[1]}} & low_head[9:4])
+                                               | ({6{owner[2]}} & low_next_address)
+                                               | ({6{owner[3]}} & high_head[9:4])
+                                               | ({6{owner[4]}} & high_next_address);
         end
-    end
+    endgenerate
+
+    // each link takes the first free macro of its parity, copy A before copy B
+    wire [3:0] low_link_first = ~early_taken & {early_taken[1], early_taken[0], 2'b11};
+    wire       low_link_ok = usable[2] & ~straddle[2];
+    wire [3:0] low_link_takes = {4{low_link_ok}} & {parity[2], ~parity[2], parity[2], ~parity[2]} & low_link_first;
+
+    wire [3:0] link_free = ~early_taken & ~low_link_takes;
+    wire [3:0] high_link_first = link_free & {~link_free[1], ~link_free[0], 2'b11};
+    wire       high_link_ok = usable[3] & ~straddle[3];
+    wire [3:0] high_link_takes = {4{high_link_ok}} & {parity[3], ~parity[3], parity[3], ~parity[3]} & high_link_first;
+
+    assign granted = {|high_link_takes, |low_link_takes, high_granted, usable[0]};
+    assign second_word = head_second;
+    assign first_macro = {high_link_takes[3] | high_link_takes[2], parity[3],
+                          low_link_takes[3] | low_link_takes[2], parity[2], head_first_macro};
+    assign second_macro = head_second_macro;
+
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : g_macro
+            assign read_enable[index] = early_taken[index] | low_link_takes[index] | high_link_takes[index];
+            assign read_address[6*index +: 6] = low_link_takes[index] ? low_link[9:4]
+                                              : high_link_takes[index] ? high_link[9:4]
+                                              : early_address[6*index +: 6];
+        end
+    endgenerate
 
 endmodule

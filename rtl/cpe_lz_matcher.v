@@ -11,6 +11,7 @@ module cpe_lz_matcher (
     // stage 8
     input  wire         read_valid,
     input  wire [8:0]   read_pair,
+    input  wire         read_guard,
     input  wire [9:0]   low_head,
     input  wire         low_head_found,
     input  wire [9:0]   high_head,
@@ -61,7 +62,7 @@ module cpe_lz_matcher (
     wire [3:0]  read_enable;
 
     cpe_lz_arbiter u_arbiter (
-        .pair            (read_pair),
+        .guard           (read_guard),
         .extension_issue (extension_issue),
         .extension_word  (extension_word),
         .low_head        (low_head),
@@ -148,7 +149,7 @@ module cpe_lz_matcher (
                 .current   (compare_bytes[8*side +: 128]),
                 .lanes     (head_lanes),
                 .last_lane (16'd1 << (head_window - 5'd1)),
-                .fits      (head_end <= 11'd1023),
+                .fits      ((head_end <= 11'd1023) & (head_window + side >= 5'd6)),
                 .matched   (head_matched[side]),
                 .open      (open[2*side])
             );
@@ -168,7 +169,7 @@ module cpe_lz_matcher (
                 .current   (compare_bytes[8*side +: 64]),
                 .lanes     (link_lanes),
                 .last_lane (8'd1 << (link_window - 5'd1)),
-                .fits      (link_end <= 11'd1023),
+                .fits      ((link_end <= 11'd1023) & (link_window + side >= 5'd6)),
                 .matched   (link_matched[side]),
                 .open      (open[2*side + 1])
             );

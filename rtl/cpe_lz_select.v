@@ -156,16 +156,13 @@ module cpe_lz_select (
     wire [4:0] reach_after = {4'd0, chosen_high} + chosen_length - 5'd2;
 
     // extension read two pairs ahead, refused on words 0 and 1 from pair 505 on
-    wire       carried_request = match_open & (match_due == 3'd2);
-    wire       opening_request = opening & (chosen_due == 3'd1);
-    wire [6:0] request_word = carried_request ? match_word : chosen_word;
-    wire       request_odd = carried_request ? match_odd : verified_end[0];
-    wire [5:0] request_room = 6'd35 - (carried_request ? match_length : {1'b0, chosen_window});
-    wire       refused = (pair >= 9'd503) & (request_word[6:1] == 6'd0);
+    wire       request = match_open & (match_due == 3'd2);
+    wire [5:0] request_room = 6'd35 - match_length;
+    wire       refused = (pair >= 9'd503) & (match_word[6:1] == 6'd0);
 
-    assign extension_issue = pair_valid & (carried_request | opening_request) & ~refused;
-    assign extension_word = request_word;
-    assign extension_odd = request_odd;
+    assign extension_issue = pair_valid & request & ~refused;
+    assign extension_word = match_word;
+    assign extension_odd = match_odd;
     assign extension_lanes = (request_room >= 6'd8) ? 8'hFF : ~(8'hFF << request_room[2:0]);
 
     // tokens: 1 l l l l l D D, then the low distance byte

@@ -163,7 +163,10 @@ def window_compare(data, candidate):
         matched += 1
     candidate.window = window
     candidate.matched = matched
-    candidate.open = matched == window and position + window < SEGMENT_BYTES
+    # the first extension read goes out two pairs after the selection, so the window must
+    # reach the pair three ahead
+    candidate.open = (matched == window and position + window < SEGMENT_BYTES
+                      and (position & 1) + window >= 6)
 
 
 def extend(data, match):
