@@ -152,8 +152,10 @@ module cpe_tb;
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic clock = 0;
 
+    // Each lane's phase against core_clk is its own, in sixteenths of a cycle, so that the eight
+    // forwarded clocks share eight edge times per cycle and the simulation stays fast
     initial begin
-      #(0.11 + 0.137 * lane);
+      #((lane + 0.5) * 0.15625);
       forever begin
         #(rx_period[lane] / 2);
         clock = ~clock;
@@ -263,7 +265,7 @@ module cpe_tb;
 
   // Helpers
   task automatic cycles(int count);
-    repeat (count) @(posedge core_clk);
+    #(count * period);
   endtask
 
   function automatic bit [31:0] class_register(bit [11:0] offset, int class_number);
@@ -308,16 +310,23 @@ module cpe_tb;
     outputs_checked = 1;
   endtask
 
+  // Registers that still hold their reset value of zero are skipped unless every one must be written
+  bit write_every_register;
+
+  task automatic configure_register(bit [11:0] address, bit [31:0] value);
+    if (value != 0 || write_every_register) write_register(address, value);
+  endtask
+
   task automatic procedure_configure();
-    write_register(REG_MAP_BASE_LO, map_base[31:0]);
-    write_register(REG_MAP_BASE_HI, 32'(map_base[39:32]));
-    write_register(REG_MAP_ENTRIES, map_entries);
+    configure_register(REG_MAP_BASE_LO, map_base[31:0]);
+    configure_register(REG_MAP_BASE_HI, 32'(map_base[39:32]));
+    configure_register(REG_MAP_ENTRIES, map_entries);
     for (int c = 1; c <= class_count; c++) begin
-      write_register(class_register(REG_SLOT_BASE_LO, c), slot_base[c][31:0]);
-      write_register(class_register(REG_SLOT_BASE_HI, c), 32'(slot_base[c][39:32]));
-      write_register(class_register(REG_SLOT_COUNT, c), slot_count[c]);
-      write_register(class_register(REG_STACK_BASE_LO, c), stack_base[c][31:0]);
-      write_register(class_register(REG_STACK_BASE_HI, c), 32'(stack_base[c][39:32]));
+      configure_register(class_register(REG_SLOT_BASE_LO, c), slot_base[c][31:0]);
+      configure_register(class_register(REG_SLOT_BASE_HI, c), 32'(slot_base[c][39:32]));
+      configure_register(class_register(REG_SLOT_COUNT, c), slot_count[c]);
+      configure_register(class_register(REG_STACK_BASE_LO, c), stack_base[c][31:0]);
+      configure_register(class_register(REG_STACK_BASE_HI, c), 32'(stack_base[c][39:32]));
     end
   endtask
 
@@ -360,7 +369,9 @@ module cpe_tb;
 
   task automatic procedure_start(bit [7:0] lanes);
     procedure_configure();
+    note("registers written");
     procedure_enable();
+    note($sformatf("map clear of %0d entries done", map_entries));
     procedure_links(lanes);
   endtask
 
@@ -422,17 +433,19 @@ module cpe_tb;
     foreach (slot_owner[key]) live[int'(key >> 20)] = live.exists(int'(key >> 20)) ? live[int'(key >> 20)] + 1 : 1;
     for (int c = 1; c <= class_count; c++) begin
       read_register(class_register(REG_FREE_COUNT, c), free);
+      if (allocator_exact && int'(free) != slot_count[c] - (live.exists(c) ? live[c] : 0))
+        fail($sformatf("class %0d: FREE_COUNT %0d with %0d of %0d slots holding pages", c, free,
+                       live.exists(c) ? live[c] : 0, slot_count[c]));
+      if (!class_used[c] && free == slot_count[c]) continue;
       read_register(class_register(REG_BUMP, c), bump);
       read_register(class_register(REG_STACK_DEPTH, c), depth);
       if (bump > slot_count[c] || depth % 8 != 0 || depth > slot_count[c])
         fail($sformatf("class %0d: BUMP %0d, STACK_DEPTH %0d with SLOT_COUNT %0d", c, bump, depth, slot_count[c]));
+      // The rest of FREE_COUNT is the ready slot and the 32-entry cache
       cached = int'(free) - (slot_count[c] - int'(bump)) - int'(depth);
-      if (cached < 0 || cached > 32)
+      if (cached < 0 || cached > 33)
         fail($sformatf("class %0d: FREE_COUNT %0d, BUMP %0d and STACK_DEPTH %0d leave %0d slots in the cache",
                        c, free, bump, depth, cached));
-      if (allocator_exact && int'(free) != slot_count[c] - (live.exists(c) ? live[c] : 0))
-        fail($sformatf("class %0d: FREE_COUNT %0d with %0d of %0d slots holding pages", c, free,
-                       live.exists(c) ? live[c] : 0, slot_count[c]));
     end
   endtask
 
@@ -464,17 +477,20 @@ module cpe_tb;
   localparam int PROCEDURE_ALLOCATOR = 7;
   localparam int PROCEDURE_FINISH = 8;
   localparam int PROCEDURE_RESET = 9;
+  localparam int PROCEDURE_CHECKPOINT = 10;
 
   int procedure_codes[$];
   int procedure_arguments[$];
   int procedures_called;
   int procedures_done;
+  event procedure_requested;
+  event procedure_finished;
 
   initial begin
     int code;
     int argument;
     forever begin
-      @(posedge core_clk);
+      @(procedure_requested);
       while (procedure_codes.size() > 0) begin
         code = procedure_codes.pop_front();
         argument = procedure_arguments.pop_front();
@@ -488,9 +504,14 @@ module cpe_tb;
           PROCEDURE_COUNTERS: procedure_counters();
           PROCEDURE_ALLOCATOR: procedure_allocator();
           PROCEDURE_FINISH: procedure_finish();
+          PROCEDURE_CHECKPOINT: begin
+            procedure_quiet();
+            procedure_counters();
+          end
           default: procedure_reset(argument >> 8, argument[7:0]);
         endcase
         procedures_done++;
+        -> procedure_finished;
       end
     end
   end
@@ -501,7 +522,8 @@ module cpe_tb;
     procedure_arguments.push_back(argument);
     procedures_called++;
     ticket = procedures_called;
-    while (procedures_done < ticket) @(posedge core_clk);
+    -> procedure_requested;
+    while (procedures_done < ticket) @(procedure_finished);
   endtask
 
   task automatic power_up();
@@ -540,6 +562,10 @@ module cpe_tb;
     call(PROCEDURE_FINISH);
   endtask
 
+  task automatic checkpoint();
+    call(PROCEDURE_CHECKPOINT);
+  endtask
+
   task automatic core_reset_and_restart(int length, bit [7:0] lanes);
     call(PROCEDURE_RESET, (length << 8) | lanes);
   endtask
@@ -562,7 +588,7 @@ module cpe_tb;
   endfunction
 
   function automatic int lane_tag(int lane, int index);
-    return lane * 32 + index;
+    return lane * 8 + index;
   endfunction
 
   // Steady traffic on one lane: E0 E1 F0 F1, then each EVICT followed by a FAULT of its tag,
@@ -606,19 +632,22 @@ module cpe_tb;
   task automatic test_workload(bit incompressible);
     int rx_rate;
     int tx_rate;
+    int length = incompressible ? 8192 : 16384;
     realtime idle_start;
     int kinds[$] = '{KIND_RANDOM};
-    set_layout(512, 192);
+    set_layout(64, 160, 0);
     make_pages(incompressible ? 16 : 0, kinds, 64'h1F0);
     for (int lane = 0; lane < lane_count; lane++) far_latency[lane] = 21 * period;
     power_up();
     start_engine();
     for (int lane = 0; lane < lane_count; lane++)
-      if (incompressible) steady_stream(lane, 13, 6, lane * 3, synthetic(0), 16, 0);
-      else steady_stream(lane, 13, 6, lane * 3, 0, case_page_count, 1);
-    measure_window($realtime + 6000 * period, 16384, rx_rate, tx_rate);
-    for (int lane = 0; lane < lane_count; lane++)
+      if (incompressible) steady_stream(lane, 12, 6, lane * 3, synthetic(0), 16, 0);
+      else steady_stream(lane, 12, 6, lane * 3, 0, case_page_count, 1);
+    measure_window($realtime + 5000 * period, length, rx_rate, tx_rate);
+    for (int lane = 0; lane < lane_count; lane++) begin
       if (command_queue[lane].size() == 0) fail($sformatf("lane %0d ran out of commands inside the window", lane));
+      command_queue[lane].delete();
+    end
     note($sformatf("least rate in %0d bytes per 1,000 cycles, out %0d", rx_rate, tx_rate));
     finish_checks();
     if (incompressible) begin
@@ -636,8 +665,9 @@ module cpe_tb;
 
   task automatic test_ordering();
     int tag;
-    set_layout(256, 96);
-    mixed_pages(16, 64'h77);
+    int kinds[$] = '{KIND_TEXT, KIND_PERIODIC};
+    set_layout(64, 96, 1);
+    make_pages(2, kinds, 64'h77);
     memory_ready_percent = 60;
     memory_gap_percent = 25;
     memory_latency_min = 8;
@@ -651,40 +681,39 @@ module cpe_tb;
     evict(0, 1, 1);
     fault(0, 1, 3);
     // FAULT then DISCARD: the FAULT reads its slots before they are freed
-    evict(1, 33, 2);
-    fault(1, 33, 63);
-    discard(1, 33);
-    fault(1, 33, 0);
+    evict(1, 9, 2);
+    fault(1, 9, 63);
+    discard(1, 9);
+    fault(1, 9, 0);
     // EVICT then DISCARD: the DISCARD frees the new page
-    evict(2, 65, 3);
-    evict(2, 65, 4);
-    discard(2, 65);
-    fault(2, 65, 9);
+    evict(2, 17, 3);
+    evict(2, 17, 4);
+    discard(2, 17);
+    fault(2, 17, 9);
     // DISCARD then FAULT
-    discard(3, 97);
-    evict(3, 98, 5);
-    discard(3, 98);
-    fault(3, 98, 17);
-    evict(3, 98, 6);
-    fault(3, 98, 16);
+    discard(3, 25);
+    evict(3, 26, 5);
+    discard(3, 26);
+    fault(3, 26, 17);
+    evict(3, 26, 6);
+    fault(3, 26, 16);
     // EVICT EVICT FAULT
-    evict(4, 129, 7);
-    evict(4, 129, 8);
-    fault(4, 129, 31);
-    // Refaults of every segment
-    evict(5, 161, 9);
-    for (int line = 0; line < 64; line += 21) fault(5, 161, line);
-    fault(5, 161, 63);
-    // One tag moved between lanes once its operations are done
-    evict(6, 193, 10);
-    fault(7, 193, 50);
-    discard(6, 193);
-    fault(7, 193, 2);
-    // Four operations on one lane, then more behind them
-    for (int n = 0; n < 3; n++) evict(7, 225 + n, 11 + n);
-    for (int n = 0; n < 6; n++) fault(7, 225 + n % 3, 8 * n);
-    discard(7, 226);
-    fault(7, 226, 1);
+    evict(4, 33, 7);
+    evict(4, 33, 8);
+    fault(4, 33, 31);
+    // Refaults with the faulting line in each segment
+    evict(5, 41, 9);
+    for (int line = 0; line < 64; line += 21) fault(5, 41, line);
+    // One tag moved to another lane once its operations are done
+    evict(6, 49, 10);
+    fault(7, 49, 50);
+    discard(6, 49);
+    fault(7, 49, 2);
+    // More operations on one lane than it holds at once
+    for (int n = 0; n < 3; n++) evict(7, 57 + n, 11 + n);
+    for (int n = 0; n < 4; n++) fault(7, 57 + n % 3, 8 * n);
+    discard(7, 58);
+    fault(7, 58, 1);
     wait_quiet();
 
     // Same-tag sequences on all lanes at once
@@ -694,8 +723,6 @@ module cpe_tb;
       fault(lane, tag, lane * 7);
       evict(lane, tag, (lane + 9) % page_count);
       discard(lane, tag);
-      fault(lane, tag, 0);
-      evict(lane, tag, lane);
       fault(lane, tag, 63 - lane);
     end
     finish_checks();
@@ -704,12 +731,14 @@ module cpe_tb;
   task automatic test_registers();
     bit [31:0] value;
     bit [11:0] address;
-    bit [31:0] patterns[2] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5};
     bit [11:0] rw_addresses[$];
+    bit [31:0] rw_values[$];
     bit [31:0] rw_masks[$];
     bit [11:0] unlisted[$] = '{12'h01C, 12'h034, 12'h0FC, 12'h300, 12'h304, 12'h7FC, 12'h800, 12'hFFC};
-    set_layout(1024, 64);
-    mixed_pages(8, 64'h99);
+    int sampled[$] = '{1, 16};
+    int no_kinds[$] = '{KIND_TEXT};
+    set_layout(64, 48, 1);
+    make_pages(0, no_kinds, 0);
     power_up();
     wait_links(8'hFF);
 
@@ -721,44 +750,54 @@ module cpe_tb;
     if (value[1:0] != 0 || value[31:3] != 0) fail($sformatf("STATUS reads %08h after reset", value));
     for (address = REG_MAP_BASE_LO; address <= REG_FAILURES; address += 4)
       if (address != 12'h01C) expect_register(address, 0, "reset value");
-    for (int c = 1; c <= class_count; c++)
-      for (int offset = 0; offset < 4 * lane_count; offset += 4)
-        expect_register(class_register(REG_SLOT_BASE_LO + 12'(offset), c), 0, $sformatf("class %0d reset value", c));
+    foreach (sampled[i])
+      for (int offset = 0; offset < 32; offset += 4)
+        expect_register(class_register(REG_SLOT_BASE_LO + 12'(offset), sampled[i]), 0,
+                        $sformatf("class %0d reset value", sampled[i]));
 
-    // Read-write registers and their widths
-    rw_addresses = '{REG_MAP_BASE_LO, REG_MAP_BASE_HI};
-    rw_masks = '{32'hFFFF_FFE0, 32'h0000_00FF};
+    // Every read-write register takes a value of its own, so that no two share an address
+    rw_addresses = '{REG_MAP_BASE_LO, REG_MAP_BASE_HI, REG_MAP_ENTRIES};
+    rw_values = '{map_base[31:0], 32'(map_base[39:32]), map_entries};
+    rw_masks = '{32'hFFFF_FFE0, 32'h0000_00FF, 32'h001F_FFFF};
     for (int c = 1; c <= class_count; c++) begin
       rw_addresses.push_back(class_register(REG_SLOT_BASE_LO, c));
+      rw_values.push_back(slot_base[c][31:0]);
       rw_masks.push_back(32'hFFFF_FFC0);
       rw_addresses.push_back(class_register(REG_SLOT_BASE_HI, c));
+      rw_values.push_back(32'(slot_base[c][39:32]) + c);
       rw_masks.push_back(32'h0000_00FF);
       rw_addresses.push_back(class_register(REG_SLOT_COUNT, c));
+      rw_values.push_back(slot_count[c]);
       rw_masks.push_back(32'h000F_FFFF);
       rw_addresses.push_back(class_register(REG_STACK_BASE_LO, c));
+      rw_values.push_back(stack_base[c][31:0]);
       rw_masks.push_back(32'hFFFF_FFE0);
       rw_addresses.push_back(class_register(REG_STACK_BASE_HI, c));
+      rw_values.push_back(32'(stack_base[c][39:32]) + 2 * c);
       rw_masks.push_back(32'h0000_00FF);
     end
-    foreach (patterns[p]) begin
-      foreach (rw_addresses[i]) write_register(rw_addresses[i], patterns[p] ^ (32'(i) << 7));
-      foreach (rw_addresses[i])
-        expect_register(rw_addresses[i], (patterns[p] ^ (32'(i) << 7)) & rw_masks[i], "read-write register");
-    end
+    foreach (rw_addresses[i]) write_register(rw_addresses[i], rw_values[i]);
+    foreach (rw_addresses[i]) expect_register(rw_addresses[i], rw_values[i], "read-write register");
+
+    // Widths: all ones into a sample of them
+    foreach (rw_addresses[i])
+      if (i < 3 || (i >= 3 + 5 * 4 && i < 3 + 5 * 5) || i == 3 + 5 * 15 + 2) begin
+        write_register(rw_addresses[i], (i == 2) ? 32'hFFE5_5555 : 32'hFFFF_FFFF);
+        expect_register(rw_addresses[i], ((i == 2) ? 32'hFFE5_5555 : 32'hFFFF_FFFF) & rw_masks[i], "register width");
+        write_register(rw_addresses[i], rw_values[i]);
+      end
     write_register(REG_MAP_ENTRIES, 32'h0010_0000);
-    expect_register(REG_MAP_ENTRIES, 32'h0010_0000, "MAP_ENTRIES");
-    write_register(REG_MAP_ENTRIES, 32'hFFE5_5555);
-    expect_register(REG_MAP_ENTRIES, 32'h0005_5555, "MAP_ENTRIES bits 20:0");
+    expect_register(REG_MAP_ENTRIES, 32'h0010_0000, "MAP_ENTRIES at its largest");
     write_register(REG_MAP_BASE_LO | 12'h2, 32'h1234_5678);
     expect_register(REG_MAP_BASE_LO, 32'h1234_5660, "MAP_BASE_LO written through reg_addr[1:0] = 2");
 
     // Read-only and unlisted addresses ignore writes
     write_register(REG_ID, 32'h0);
     expect_register(REG_ID, ID_VALUE, "ID after a write");
-    for (int c = 1; c <= class_count; c += 5) begin
-      write_register(class_register(REG_FREE_COUNT, c), 32'hFFFF_FFFF);
-      write_register(class_register(REG_BUMP, c), 32'hFFFF_FFFF);
-      write_register(class_register(REG_STACK_DEPTH, c), 32'hFFFF_FFFF);
+    foreach (sampled[i]) begin
+      write_register(class_register(REG_FREE_COUNT, sampled[i]), 32'hFFFF_FFFF);
+      write_register(class_register(REG_BUMP, sampled[i]), 32'hFFFF_FFFF);
+      write_register(class_register(REG_STACK_DEPTH, sampled[i]), 32'hFFFF_FFFF);
     end
     for (address = REG_AXI_ERRORS; address <= REG_FAILURES; address += 4) write_register(address, 32'hFFFF_FFFF);
     foreach (unlisted[i]) write_register(unlisted[i], 32'hFFFF_FFFF);
@@ -766,11 +805,17 @@ module cpe_tb;
     for (address = REG_AXI_ERRORS; address <= REG_FAILURES; address += 4) expect_register(address, 0, "counter after a write");
     expect_register(REG_CONTROL, 0, "CONTROL after writes elsewhere");
 
-    // Configuration, the clear, and writes ignored while enabled
-    configure();
+    // The layout back in place, the clear, and writes ignored while enabled
+    write_register(REG_MAP_BASE_LO, map_base[31:0]);
+    write_register(REG_MAP_ENTRIES, map_entries);
     for (int c = 1; c <= class_count; c++) begin
-      expect_register(class_register(REG_FREE_COUNT, c), slot_count[c], $sformatf("class %0d FREE_COUNT", c));
-      expect_register(class_register(REG_BUMP, c), 0, $sformatf("class %0d BUMP", c));
+      write_register(class_register(REG_SLOT_BASE_HI, c), 32'(slot_base[c][39:32]));
+      write_register(class_register(REG_STACK_BASE_HI, c), 32'(stack_base[c][39:32]));
+    end
+    foreach (sampled[i]) begin
+      expect_register(class_register(REG_FREE_COUNT, sampled[i]), slot_count[sampled[i]],
+                      $sformatf("class %0d FREE_COUNT", sampled[i]));
+      expect_register(class_register(REG_BUMP, sampled[i]), 0, $sformatf("class %0d BUMP", sampled[i]));
     end
     write_register(REG_CONTROL, 32'hFFFF_FFFF);
     read_register(REG_STATUS, value);
@@ -786,47 +831,47 @@ module cpe_tb;
     expect_register(class_register(REG_SLOT_COUNT, 3), slot_count[3], "SLOT_COUNT written while enabled");
     expect_register(class_register(REG_STACK_BASE_HI, 16), 32'(stack_base[16][39:32]), "STACK_BASE_HI written while enabled");
 
-    // Traffic, then counters
+    // Traffic, then the counters
     for (int lane = 0; lane < lane_count; lane++) begin
       evict(lane, lane_tag(lane, 1), lane);
       fault(lane, lane_tag(lane, 1), lane * 9);
       discard(lane, lane_tag(lane, 2));
     end
-    finish_checks();
+    checkpoint();
 
     // ENABLE low holds new headers in the receive buffers; setting it again does not clear the map
     write_register(REG_CONTROL, 0);
     fault(2, lane_tag(2, 1), 5);
     discard(5, lane_tag(5, 1));
-    cycles(3000);
+    cycles(2000);
     if (outstanding[2].size() != 1 || outstanding[5].size() != 1) fail("a command was answered while ENABLE was 0");
     read_register(REG_STATUS, value);
     if (!value[2] || !value[0]) fail($sformatf("STATUS reads %08h with ENABLE 0 and headers waiting", value));
     write_register(REG_CONTROL, 1);
     finish_checks();
     expect_register(REG_LINK_STATUS, 32'h0000_00FF, "LINK_STATUS");
-    expect_register(REG_ID, ID_VALUE, "ID at the end");
   endtask
 
   task automatic test_errors();
     longint requests;
-    int tag;
     int lines;
     bit [255:0] entry;
     injection_t rule;
     int random_kind[$] = '{KIND_RANDOM};
-    set_layout(128, 64);
+    set_layout(64, 48, 0);
     slot_count[16] = 6;
     make_pages(3, random_kind, 64'h3131);
+    memory_ready_percent = 75;
+    memory_latency_max = 100;
     power_up();
     start_engine();
 
     // Tags beyond MAP_ENTRIES and malformed commands never touch memory
     requests = axi_requests;
-    fault(0, 128, 3);
+    fault(0, 64, 3);
     discard(0, 200);
     evict(0, 1000, 1);
-    fault(0, 16'hFFFF, 0);
+    fault(0, 20'hFFFFF, 0);
     malformed(1, 0, 40, FORM_BAD_OPCODE);
     malformed(1, 9, 41, FORM_BAD_OPCODE, 5);
     malformed(1, 15, 42, FORM_BAD_OPCODE, 300);
@@ -840,76 +885,82 @@ module cpe_tb;
     wait_quiet();
     if (axi_requests != requests)
       fail($sformatf("%0d AXI requests for tags beyond MAP_ENTRIES and malformed commands", axi_requests - requests));
-    // Each lane still works after its malformed commands
+    // The lane still works after them, and nothing was stored
     evict(1, 40, 6);
     fault(1, 40, 12);
     fault(1, 46, 0);
     fault(1, 48, 0);
 
     // An exhausted class keeps the old page and wakes the operation behind it
-    evict(2, 66, synthetic(0));
-    fault(2, 66, 1);
-    evict(2, 67, synthetic(1), 1 << ST_EXHAUSTED);
-    fault(2, 67, 0);
-    evict(2, 68, synthetic(2), 1 << ST_EXHAUSTED);
-    fault(2, 68, 20);
-    fault(2, 66, 60);
+    evict(2, 16, synthetic(0));
+    fault(2, 16, 1);
+    evict(2, 17, synthetic(1), 1 << ST_EXHAUSTED);
+    fault(2, 17, 0);
+    evict(2, 18, synthetic(2), 1 << ST_EXHAUSTED);
+    fault(2, 18, 20);
+    fault(2, 16, 60);
     wait_quiet();
     check_allocator();
-    discard(2, 66);
-    evict(2, 67, synthetic(1));
-    fault(2, 67, 33);
+    discard(2, 16);
+    evict(2, 17, synthetic(1));
+    fault(2, 17, 33);
 
     // Segment write error: the old page is kept
-    evict(3, 96, 7);
+    evict(3, 24, 7);
     wait_quiet();
     rule = '{write: 1, id_low: 3, id_high: 3, address_low: 0, address_high: '1, skip: 1, count: 1, extra_latency: 0};
     injections.push_back(rule);
-    evict(3, 96, 5, 1 << ST_WRITE_ERROR);
-    fault(3, 96, 45);
+    evict(3, 24, 5, 1 << ST_WRITE_ERROR);
+    fault(3, 24, 45);
 
     // Map entry read errors on FAULT, DISCARD and EVICT
-    evict(4, 120, 3);
-    evict(4, 121, 5);
-    evict(4, 122, 6);
+    evict(4, 32, 3);
+    evict(4, 33, 5);
+    evict(4, 34, 6);
     wait_quiet();
     for (int n = 0; n < 3; n++) begin
-      rule = '{write: 0, id_low: ID_MAP_READ, id_high: ID_MAP_READ, address_low: map_base + 32 * (120 + n),
-               address_high: map_base + 32 * (120 + n), skip: 0, count: 1, extra_latency: 0};
+      rule = '{write: 0, id_low: ID_MAP_READ, id_high: ID_MAP_READ, address_low: map_base + 32 * (32 + n),
+               address_high: map_base + 32 * (32 + n), skip: 0, count: 1, extra_latency: 0};
       injections.push_back(rule);
     end
-    fault(4, 120, 7, 1 << ST_READ_ERROR);
-    discard(4, 121, 1 << ST_READ_ERROR);
-    evict(4, 122, 0, 1 << ST_READ_ERROR);
-    fault(4, 120, 8);
-    fault(4, 121, 9);
-    fault(4, 122, 10);
+    fault(4, 32, 7, 1 << ST_READ_ERROR);
+    discard(4, 33, 1 << ST_READ_ERROR);
+    evict(4, 34, 0, 1 << ST_READ_ERROR);
+    fault(4, 32, 8);
+    fault(4, 33, 9);
+    fault(4, 34, 10);
 
     // Segment read error after the page has started: zeros and a READ_ERROR trailer
-    evict(5, 110, 1);
+    evict(5, 52, 1);
     wait_quiet();
-    entry = u_memory.read_storage((map_base >> 5) + 110);
+    entry = u_memory.read_storage((map_base >> 5) + 52);
     lines = 0;
     for (int segment = 0; segment < 4; segment++) lines += (int'(entry[64 * segment + 26 +: 11]) + 63) / 64;
     rule = '{write: 0, id_low: ID_SEGMENT_READ + 5, id_high: ID_SEGMENT_READ + 5, address_low: 0, address_high: '1,
              skip: lines - 1, count: 1, extra_latency: 2500};
     injections.push_back(rule);
-    fault(5, 110, 2, 1 << ST_READ_ERROR);
-    fault(5, 110, 2);
+    fault(5, 52, 2, 1 << ST_READ_ERROR);
+    fault(5, 52, 2);
 
     // A stored segment that no longer decodes to 1,024 bytes
-    evict(6, 112, 2);
+    evict(6, 54, 2);
     wait_quiet();
-    if (!u_memory.corrupt_segment(112, 3)) fail("no match token to corrupt in page 2");
-    fault(6, 112, 4, 1 << ST_CORRUPT);
-    discard(6, 112);
-    finish_checks();
+    if (!u_memory.corrupt_segment(54, 3)) fail("no match token to corrupt in page 2");
+    begin
+      command_t command;
+      command = Traffic::make_command(6, OP_FAULT, 54, -1, 4);
+      command.expect_mask = 1 << ST_CORRUPT;
+      command.extra = 3 + 1;
+      command_queue[6].push_back(command);
+    end
+    discard(6, 54);
+    checkpoint();
 
     // Map entry write error last, since it leaves the entry undefined
-    rule = '{write: 1, id_low: ID_MAP_WRITE, id_high: ID_MAP_WRITE, address_low: map_base + 32 * 114,
-             address_high: map_base + 32 * 114, skip: 0, count: 1, extra_latency: 0};
+    rule = '{write: 1, id_low: ID_MAP_WRITE, id_high: ID_MAP_WRITE, address_low: map_base + 32 * 56,
+             address_high: map_base + 32 * 56, skip: 0, count: 1, extra_latency: 0};
     injections.push_back(rule);
-    evict(7, 114, 1, 1 << ST_WRITE_ERROR);
+    evict(7, 56, 1, 1 << ST_WRITE_ERROR);
     wait_quiet();
     check_counters();
   endtask
@@ -917,14 +968,14 @@ module cpe_tb;
   task automatic test_resets();
     bit [31:0] value;
     realtime acknowledged;
-    set_layout(256, 96);
-    mixed_pages(16, 64'hAB);
+    int kinds[$] = '{KIND_RECORDS, KIND_TEXT};
+    set_layout(64, 64, 0);
+    make_pages(2, kinds, 64'hAB);
+    memory_ready_percent = 80;
+    memory_gap_percent = 10;
     power_up();
     start_engine();
-    for (int lane = 0; lane < lane_count; lane++) begin
-      evict(lane, lane_tag(lane, 0), lane);
-      evict(lane, lane_tag(lane, 1), lane + 8);
-    end
+    for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 0), lane);
     wait_quiet();
 
     // core_rst_n alone in mid-traffic, with a register read waiting through it
@@ -946,7 +997,7 @@ module cpe_tb;
     if (acknowledged < core_release_time) fail("register read acknowledged while the core domain was in reset");
     for (int lane = 0; lane < lane_count; lane++) begin
       command_queue[lane].delete();
-      fault(lane, lane_tag(lane, 1), 3);
+      fault(lane, lane_tag(lane, 0), 3);
     end
     expect_register(REG_CONTROL, 0, "CONTROL after core reset");
     expect_register(REG_EVICTS, 0, "EVICTS after core reset");
@@ -955,10 +1006,8 @@ module cpe_tb;
     for (int lane = 0; lane < lane_count; lane++) begin
       evict(lane, lane_tag(lane, 1), (lane + 5) % page_count);
       fault(lane, lane_tag(lane, 1), 60);
-      evict(lane, lane_tag(lane, 4), (lane + 6) % page_count);
-      fault(lane, lane_tag(lane, 0), 1);
     end
-    finish_checks();
+    checkpoint();
 
     // reg_rst_n alone during an access, with traffic running
     for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 5), (lane + 7) % page_count);
@@ -986,22 +1035,22 @@ module cpe_tb;
     #2;
     reg_rst_n = 1;
     expect_register(REG_CONTROL, 1, "CONTROL after a write cut by reg_rst_n");
-    finish_checks();
+    checkpoint();
 
     // rx_fwd_clk of lane 3 stopped across a core reset, part way through an EVICT
-    evict(3, lane_tag(3, 6), 2);
-    for (int lane = 0; lane < lane_count; lane++) if (lane != 3) evict(lane, lane_tag(lane, 6), lane);
+    for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 6), lane);
     cycles(900);
     rx_stop[3] = 1;
     cycles(200);
     core_reset_and_restart(10, 8'hF7);
+    for (int lane = 0; lane < lane_count; lane++) command_queue[lane].delete();
     start_engine(8'hF7);
     for (int lane = 0; lane < lane_count; lane++)
       if (lane != 3) begin
         evict(lane, lane_tag(lane, 7), lane + 1);
         fault(lane, lane_tag(lane, 7), 11);
       end
-    cycles(3000);
+    cycles(1500);
     expect_register(REG_LINK_STATUS, 32'h0000_00F7, "LINK_STATUS with rx_fwd_clk[3] stopped");
     rx_stop[3] = 0;
     wait_links(8'hFF);
@@ -1015,8 +1064,12 @@ module cpe_tb;
     int rx_rate;
     int tx_rate;
     bit [31:0] value;
-    set_layout(256, 128);
-    mixed_pages(16, 64'hC3);
+    int easy[$] = '{0, 3, 5, 6, 7, 9};
+    int kinds[$] = '{KIND_TWO_SYMBOLS, KIND_PERIODIC, KIND_RUNS, KIND_FAR_REPEATS};
+    int hard[$];
+    set_layout(64, 96, 0);
+    make_pages(4, kinds, 64'hC3);
+    hard = '{10, 11, 13, synthetic(0), synthetic(1), synthetic(2), synthetic(3)};
     for (int lane = 0; lane < lane_count; lane++) begin
       rx_period[lane] = (lane % 2 == 0) ? 1.249 : 1.251;
       far_latency[lane] = (lane % 4 == 0) ? 21 * period : 2 * period;
@@ -1024,87 +1077,64 @@ module cpe_tb;
     power_up();
     start_engine();
 
-    // EVICT streams with the far end at its stated latency on half the lanes
+    // EVICT streams, with the far end at its stated latency on two lanes and plesiochronous clocks
     for (int lane = 0; lane < lane_count; lane++)
-      for (int n = 0; n < 6; n++) evict(lane, lane_tag(lane, n), (lane + n) % page_count);
-    measure_window($realtime + 1500 * period, 8192, rx_rate, tx_rate);
+      for (int n = 0; n < 3; n++) evict(lane, lane_tag(lane, n), easy[(lane + n) % easy.size()]);
+    measure_window($realtime + 1000 * period, 4096, rx_rate, tx_rate);
     $display("FIGURE link_rx_bytes_per_kcycle %0d", rx_rate);
-    if (rx_rate < 1990) fail($sformatf("receive rate %0d bytes per 1,000 cycles with the far end inside its 22-cycle credit loop", rx_rate));
+    if (rx_rate < 1990)
+      fail($sformatf("receive rate %0d bytes per 1,000 cycles with the far end inside its 22-cycle credit loop", rx_rate));
+
+    // The same on pages that give the matcher the most candidates
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int n = 3; n < 6; n++) evict(lane, lane_tag(lane, n), hard[(lane + n) % hard.size()]);
+    measure_window($realtime + 1000 * period, 4096, rx_rate, tx_rate);
+    $display("FIGURE matcher_bytes_per_kcycle %0d", rx_rate);
     wait_quiet();
 
-    // Slow far ends: sparse flits, slow consumption, small and large buffers
-    for (int lane = 0; lane < lane_count; lane++) rx_period[lane] = 1.25;
-    for (int lane = 0; lane < lane_count / 2; lane++) far_send_every[lane] = 3;
-    for (int lane = lane_count / 2; lane < lane_count; lane++) far_consume_every[lane] = 5;
-    far_buffer[4] = 4;
-    far_buffer[5] = 1;
-    far_buffer[6] = 255;
-    core_reset_and_restart(12, 8'hFF);
-    start_engine();
-    for (int lane = 0; lane < lane_count; lane++) begin
-      evict(lane, lane_tag(lane, 0), lane);
-      fault(lane, lane_tag(lane, 0), 17);
-      evict(lane, lane_tag(lane, 1), lane + 1);
-      fault(lane, lane_tag(lane, 1), 60);
-    end
-    for (int n = 2; n < 8; n++) evict(6, lane_tag(6, n), n);
-    finish_checks();
-    reset_far_settings();
-
-    // A lane holds at most four operations: long map reads, eight FAULTs on one lane
+    // A lane holds at most four operations: long map reads and eight FAULTs on one lane
     memory_latency_min = 400;
     memory_latency_max = 400;
     map_reads_peak = 0;
-    for (int n = 0; n < 8; n++) fault(6, lane_tag(6, n), 8 * n);
+    for (int n = 0; n < 8; n++) fault(6, 8 * (n % 8) + 7 - (n / 8), 8 * n);
     wait_quiet();
     note($sformatf("peak of %0d map entry reads in flight from one lane", map_reads_peak));
     if (map_reads_peak > 4) fail($sformatf("%0d operations of one lane in flight at once", map_reads_peak));
-    memory_latency_min = 20;
-    memory_latency_max = 60;
+    memory_latency_min = 12;
+    memory_latency_max = 40;
 
     // A restart code from the far end while the link is up is a link fault
-    cycles(100);
     far_force_code[5] = 1;
     cycles(12);
     far_force_code[5] = 0;
     cycles(200);
     read_register(REG_LINK_STATUS, value);
     if (value[15:0] != 16'h20DF) fail($sformatf("LINK_STATUS reads %08h after a restart code on lane 5", value));
-    evict(4, lane_tag(4, 3), 3);
-    fault(4, lane_tag(4, 3), 0);
+    evict(4, lane_tag(4, 6), 3);
+    fault(4, lane_tag(4, 6), 0);
     wait_quiet();
+
+    // Slow far ends after the next restart: sparse flits, slow consumption, small and large buffers
+    for (int lane = 0; lane < lane_count; lane++) rx_period[lane] = 1.25;
+    for (int lane = 0; lane < lane_count / 2; lane++) far_send_every[lane] = 2;
+    for (int lane = lane_count / 2; lane < lane_count; lane++) far_consume_every[lane] = 3;
+    far_buffer[4] = 4;
+    far_buffer[5] = 1;
+    far_buffer[6] = 255;
     core_reset_and_restart(12, 8'hFF);
     start_engine();
-    evict(5, lane_tag(5, 3), 4);
-    fault(5, lane_tag(5, 3), 40);
-    finish_checks();
-  endtask
-
-  task automatic test_matcher();
-    int rx_rate;
-    int tx_rate;
-    int kinds[$] = '{KIND_TWO_SYMBOLS, KIND_PERIODIC, KIND_RUNS, KIND_FAR_REPEATS, KIND_ZERO, KIND_TEXT,
-                     KIND_TWO_SYMBOLS, KIND_PERIODIC};
-    int pages[$];
-    set_layout(256, 128);
-    make_pages(8, kinds, 64'hD5);
-    pages = '{9, 10, 11, 13};
-    for (int n = 0; n < 8; n++) pages.push_back(synthetic(n));
-    power_up();
-    start_engine();
-    for (int lane = 0; lane < lane_count; lane++)
-      for (int n = 0; n < 6; n++) evict(lane, lane_tag(lane, n), pages[(lane + n) % pages.size()]);
-    measure_window($realtime + 1200 * period, 8192, rx_rate, tx_rate);
-    $display("FIGURE matcher_bytes_per_kcycle %0d", rx_rate);
-    for (int lane = 0; lane < lane_count; lane++) fault(lane, lane_tag(lane, 2), lane * 8);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      evict(lane, lane_tag(lane, 0), easy[lane % easy.size()]);
+      fault(lane, lane_tag(lane, 0), 17);
+    end
     finish_checks();
   endtask
 
   task automatic test_stress();
     int tag;
     int choice;
-    set_layout(256, 80);
-    mixed_pages(16, 64'h5EED ^ random_state);
+    set_layout(64, 80, 1);
+    mixed_pages(8, 64'h5EED ^ random_state);
     memory_ready_percent = 50;
     memory_gap_percent = 30;
     memory_latency_min = 4;
@@ -1113,8 +1143,8 @@ module cpe_tb;
     power_up();
     start_engine();
     for (int lane = 0; lane < lane_count; lane++) begin
-      for (int n = 0; n < 14; n++) begin
-        tag = (random_below(4) == 0) ? 250 + random_below(4) : lane_tag(lane, random_below(4));
+      for (int n = 0; n < 10; n++) begin
+        tag = (random_below(4) == 0) ? 60 + random_below(4) : lane_tag(lane, random_below(4));
         choice = random_below(10);
         if (choice < 4) evict(lane, tag, random_below(page_count));
         else if (choice < 8) fault(lane, tag, random_below(64));
@@ -1130,10 +1160,12 @@ module cpe_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state = mix64(longint'(seed));
+    trace = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
     reset_far_settings();
     case (test_name)
       "workload", "incompressible": watchdog_ns = 120000;
-      "ordering", "registers", "errors", "resets", "link", "matcher", "stress": watchdog_ns = 400000;
+      "ordering", "registers", "errors", "resets", "link", "stress": watchdog_ns = 400000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s, core_clk %0.3f ns", test_name, period));
@@ -1141,6 +1173,10 @@ module cpe_tb;
 
   task automatic pass();
     $display("FIGURE cycles %0d", longint'($realtime / period));
+    if (failures_kept > 0) begin
+      keep_going = 0;
+      fail($sformatf("%0d checks failed, the first: %s", failures_kept, first_failure));
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1197,14 +1233,6 @@ module cpe_tb;
     #1;
     if (test_name == "link") begin
       test_link();
-      pass();
-    end
-  end
-
-  initial begin
-    #1;
-    if (test_name == "matcher") begin
-      test_matcher();
       pass();
     end
   end

@@ -104,10 +104,22 @@ package cpe_tb_common;
   } injection_t;
 
   bit failed;
+  bit trace;
   string test_name = "";
   realtime core_period = 1.25;
 
+  // With +keep_going a failed check is counted and the run goes on, to see what else fails
+  bit keep_going;
+  int failures_kept;
+  string first_failure;
+
   function automatic void fail(string why);
+    if (keep_going) begin
+      if (failures_kept == 0) first_failure = why;
+      failures_kept++;
+      $display("[%0.3f ns] failed check: %s", $realtime, why);
+      return;
+    end
     if (!failed) begin
       failed = 1;
       $display("BENCH FAIL %s", why);
@@ -179,13 +191,15 @@ package cpe_tb_common;
   int slot_count[1:CLASSES];
   longint unsigned stack_base[1:CLASSES];
 
-  function automatic void set_layout(int entries, int count);
+  // Regions of every class, with bits 39:32 set only in a wide layout
+  function automatic void set_layout(int entries, int count, bit wide);
+    longint unsigned high = wide ? 40'h00_0000_0000 + (longint'(8'hA4) << 32) : 0;
     map_base = 40'h81_2340_0000;
     map_entries = entries;
     for (int c = 1; c <= CLASSES; c++) begin
-      slot_base[c] = 40'hA4_0000_0000 + longint'(c) * 40'h0040_0000 + 40'h40 * c;
-      slot_count[c] = count;
-      stack_base[c] = 40'h3C_8000_0000 + longint'(c) * 40'h0001_0000 + 40'h20 * c;
+      slot_base[c] = high + 40'h4000_0000 + longint'(c) * 40'h0040_0000 + 40'h40 * c;
+      slot_count[c] = count + c - 1;
+      stack_base[c] = (wide ? (longint'(8'h3C) << 32) : 0) + 40'h2000_0000 + longint'(c) * 40'h0001_0000 + 40'h20 * c;
     end
   endfunction
 
@@ -237,6 +251,7 @@ package cpe_tb_common;
   realtime rx_period[LANES] = '{default: 1.25};
   int far_state[LANES];
   bit far_sending[LANES];
+  bit far_receiving[LANES];
   int far_restarts[LANES];
   longint far_flits_moved[LANES];
 
@@ -251,8 +266,8 @@ package cpe_tb_common;
   longint window_tx_flits[LANES];
 
   // Memory model settings and observations
-  int memory_latency_min = 20;
-  int memory_latency_max = 60;
+  int memory_latency_min = 12;
+  int memory_latency_max = 40;
   int memory_ready_percent = 100;
   int memory_gap_percent = 0;
   injection_t injections[$];
@@ -265,6 +280,7 @@ package cpe_tb_common;
   longint axi_requests;
   bit allocator_exact = 1;
   int slot_owner[longint];
+  bit class_used[1:CLASSES];
 
   function automatic longint slot_key(int class_number, int slot);
     return (longint'(class_number) << 20) | longint'(slot);
@@ -299,7 +315,7 @@ package cpe_tb_common;
   function automatic int pending_operations();
     int total = 0;
     for (int lane = 0; lane < LANES; lane++)
-      total += command_queue[lane].size() + outstanding[lane].size() + far_sending[lane];
+      total += command_queue[lane].size() + outstanding[lane].size() + far_sending[lane] + far_receiving[lane];
     return total;
   endfunction
 
@@ -495,9 +511,29 @@ package cpe_tb_common;
       return 1;
     endfunction
 
-    static function void settle(command_t command, int status, bit paged, int mismatch_at, int dirty_after);
+    // Data flits of a page that ended with an error: those before the stop match the page and the rest are
+    // zero. For a corrupt segment (extra is its number plus one) the stop lies inside that segment, whose
+    // own flits may carry whatever it decoded to.
+    static function string stopped_page(command_t command, int status, int mismatch_at, int last_nonzero);
+      int faulting = command.line / 16;
+      int start;
+      if (status == ST_CORRUPT && command.extra > 0) begin
+        start = (command.extra - 1 == faulting) ? 0 : 512 * (1 + command.extra - 1 - (command.extra - 1 > faulting));
+        if (mismatch_at >= 0 && mismatch_at < start)
+          return $sformatf("data flit %0d differs, ahead of the corrupt segment at flit %0d", mismatch_at, start);
+        if (last_nonzero >= start + 512)
+          return $sformatf("data flit %0d after the corrupt segment is not zero", last_nonzero);
+        return "";
+      end
+      if (mismatch_at >= 0 && last_nonzero >= mismatch_at)
+        return $sformatf("data flit %0d differs and flit %0d after it is not zero", mismatch_at, last_nonzero);
+      return "";
+    endfunction
+
+    static function void settle(command_t command, int status, bit paged, int mismatch_at, int last_nonzero);
       int allowed = allowed_statuses(command);
       string what = $sformatf("lane %0d: %s of tag %0d", command.lane, opcode_name(command.opcode), command.tag);
+      string why;
       map_write_t record;
       if (!allowed[status]) begin
         fail($sformatf("%s completed %s, expected %s", what, status_name(status), mask_names(allowed)));
@@ -535,9 +571,8 @@ package cpe_tb_common;
                                what, tag_contents(command.tag), page_name[tag_contents(command.tag)], mismatch_at));
             end else begin
               count_faults_error++;
-              if (dirty_after != 0)
-                fail($sformatf("%s ended %s, but its page is neither the stored data nor zeros from data flit %0d on",
-                               what, status_name(status), mismatch_at));
+              why = stopped_page(command, status, mismatch_at, last_nonzero);
+              if (why != "") fail($sformatf("%s ended %s: %s", what, status_name(status), why));
             end
           end else begin
             if (status == ST_OK) fail($sformatf("%s completed OK without a page", what));

@@ -73,7 +73,7 @@ module cpe_tb_far_end (
   int page_contents;
   int data_count;
   int mismatch_at;
-  int dirty_after;
+  int last_nonzero;
 
   initial begin
     rx_data = 0;
@@ -125,6 +125,7 @@ module cpe_tb_far_end (
     count_lost += outstanding[lane].size();
     outstanding[lane].delete();
     parse_state = PARSE_HEAD0;
+    far_receiving[lane] = 0;
     credit_times.delete();
     credits_available = 0;
     credit_return = 0;
@@ -160,6 +161,7 @@ module cpe_tb_far_end (
           return;
         end
         command = outstanding[lane][index];
+        if (trace) note($sformatf("lane %0d: response %s %s for tag %0d", lane, opcode_name(head_opcode), status_name(head_status), tag));
         if (response_opcode(command) != head_opcode) begin
           fail($sformatf("lane %0d: response with opcode %0d for tag %0d, but the oldest operation outstanding on it is %s",
                          lane, head_opcode, tag, opcode_name(command.opcode)));
@@ -180,8 +182,9 @@ module cpe_tb_far_end (
             fail($sformatf("lane %0d: FAULT of tag %0d returned a page, but the tag holds none", lane, tag));
           data_count = 0;
           mismatch_at = -1;
-          dirty_after = 0;
+          last_nonzero = -1;
           parse_state = PARSE_DATA;
+          far_receiving[lane] = 1;
         end
       end
       PARSE_DATA: begin
@@ -189,7 +192,7 @@ module cpe_tb_far_end (
         if (page_contents >= 0 && mismatch_at < 0 && data != page_flit(page_contents, page_command.line, data_count))
           mismatch_at = data_count;
         if (page_contents < 0 && mismatch_at < 0 && data == 0) mismatch_at = data_count;
-        if (mismatch_at >= 0 && data != 0) dirty_after++;
+        if (data != 0) last_nonzero = data_count;
         data_count++;
         if (data_count == 2048) parse_state = PARSE_TRAILER;
       end
@@ -199,8 +202,9 @@ module cpe_tb_far_end (
                          lane, data, last, page_command.tag));
         release_tag(page_command);
         if (page_contents < 0) mismatch_at = -1;
-        Scoreboard::settle(page_command, data[11:8], 1, mismatch_at, dirty_after);
+        Scoreboard::settle(page_command, data[11:8], 1, mismatch_at, last_nonzero);
         parse_state = PARSE_HEAD0;
+        far_receiving[lane] = 0;
       end
     endcase
   endfunction
@@ -322,7 +326,10 @@ module cpe_tb_far_end (
           flits_sent++;
           far_flits_moved[lane]++;
           if (edge_time >= window_start && edge_time < window_end) window_rx_flits[lane]++;
-          if (flit_index == 0) outstanding[lane].push_back(current);
+          if (flit_index == 0) begin
+            outstanding[lane].push_back(current);
+            if (trace) note($sformatf("lane %0d: %s of tag %0d sent", lane, opcode_name(current.opcode), current.tag));
+          end
           flit_index++;
           if (flit_index == flit_total) begin
             sending = 0;

@@ -356,10 +356,13 @@ module cpe_tb_memory (
       injected_beats++;
       if (burst.id == ID_SPILL) allocator_exact = 0;
     end
+    if (trace && burst.id == ID_MAP_WRITE)
+      note($sformatf("map entry of tag %0d written %064h%s", map_tag(burst.address), burst.beats[0], burst.error ? ", error" : ""));
     if (burst.id < 8) begin
       if (burst.error) return;
       void'(find_slot(burst.address, class_number, slot, line));
       key = slot_key(class_number, slot);
+      class_used[class_number] = 1;
       if (slot_owner.exists(key))
         fail($sformatf("segment write into slot %0d of class %0d, which holds a page of tag %0d",
                        slot, class_number, slot_owner[key]));
@@ -435,6 +438,7 @@ module cpe_tb_memory (
                          class_number, entry + word));
     end
     axi_requests++;
+    if (trace) note($sformatf("AXI read ID %02h at %010h, %0d beats%s", arid, araddr, arlen + 1, burst.error ? ", error" : ""));
     read_open.push_back(burst);
   endfunction
 
@@ -448,6 +452,7 @@ module cpe_tb_memory (
     burst.filled = 0;
     burst.error = injected(1, awid, awaddr, burst.extra);
     axi_requests++;
+    if (trace) note($sformatf("AXI write ID %02h at %010h, %0d beats%s", awid, awaddr, awlen + 1, burst.error ? ", error" : ""));
     write_open.push_back(burst);
   endfunction
 
@@ -569,6 +574,7 @@ module cpe_tb_memory (
       tag_untrusted.delete();
       stack_shadow.delete();
       slot_owner.delete();
+      for (int c = 1; c <= CLASSES; c++) class_used[c] = 0;
       clear_done = 0;
       clear_count = 0;
       map_reads_outstanding = 0;

@@ -25,6 +25,7 @@ module cpe_tb_register_host (
   access_t requests[$];
   int issued;
   int served;
+  event served_event;
   bit [31:0] result;
   bit cut;
 
@@ -57,10 +58,13 @@ module cpe_tb_register_host (
     access_t access;
     int waited;
     forever begin
-      @(posedge reg_clk);
+      if (requests.size() == 0) begin
+        @(posedge reg_clk);
+        #1;
+      end
       if (requests.size() > 0) begin
         access = requests.pop_front();
-        #(INPUT_DELAY);
+        #(INPUT_DELAY - 1.0);
         reg_req = 1;
         reg_we = access.write;
         reg_addr = access.address;
@@ -83,6 +87,8 @@ module cpe_tb_register_host (
           if (waited > ACK_LIMIT) fail($sformatf("reg_ack for %03h stays high after reg_req fell", access.address));
         end
         served++;
+        -> served_event;
+        #1;
       end
     end
   end
@@ -96,7 +102,7 @@ module cpe_tb_register_host (
     requests.push_back(request);
     issued++;
     ticket = issued;
-    while (served < ticket) @(negedge reg_clk);
+    while (served < ticket) @(served_event);
     value = result;
   endtask
 
