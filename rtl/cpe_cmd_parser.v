@@ -1,9 +1,10 @@
 // Command parser: frames the receive stream into headers and EVICT data.
-// A header is taken from the buffer only when one of the lane's four tracker
-// slots is free, lane_enable is set and no MALFORMED completion is waiting,
-// so a header that cannot start holds back the link's credits. A short EVICT
-// is padded with zero bytes to its 2,048 flits and then aborted. Headers that
-// cannot be handed on are answered by the transmitter with MALFORMED.
+// A header is taken from the buffer only while one of the lane's four tracker
+// slots is free, lane_enable is set and the transmitter has room for its
+// answer, so a header that cannot start holds back the link's credits. A
+// short EVICT is padded with zero bytes to its 2,048 flits and then aborted.
+// Headers that cannot be handed on are answered by the transmitter with
+// MALFORMED.
 module cpe_cmd_parser (
     input  wire        clk,
     input  wire        rst_n,
@@ -34,6 +35,7 @@ module cpe_cmd_parser (
     input  wire        malformed_free,
 
     input  wire [3:0]  slot_release,
+    input  wire [3:0]  answers_waiting,
     output wire [79:0] slot_tag,
     output wire [7:0]  slot_op,
     output wire [23:0] slot_line
@@ -63,11 +65,17 @@ module cpe_cmd_parser (
     reg  [1:0]  op_table [0:3];
     reg  [5:0]  line_table [0:3];
 
-    // Free slot, lowest first
+    // Free slot, lowest first. Every open slot and every header taken later
+    // will need a place in the transmitter's answer queue of eight.
     wire        slot_free;
     wire [1:0]  free_slot;
+    wire [2:0]  open_count;
+    wire        answer_room;
 
-    assign slot_free = !(&slot_busy);
+    assign open_count  = {2'd0, slot_busy[0]} + {2'd0, slot_busy[1]} +
+                         {2'd0, slot_busy[2]} + {2'd0, slot_busy[3]};
+    assign answer_room = ({1'b0, answers_waiting} + {2'd0, open_count}) < 5'd8;
+    assign slot_free   = !(&slot_busy);
     assign free_slot = !slot_busy[0] ? 2'd0 :
                        !slot_busy[1] ? 2'd1 :
                        !slot_busy[2] ? 2'd2 : 2'd3;
@@ -83,7 +91,7 @@ module cpe_cmd_parser (
     assign header_evict = (header_op == {2'b00, OP_EVICT});
     assign header_short = (header_op == {2'b00, OP_FAULT}) || (header_op == {2'b00, OP_DISCARD});
     assign header_known = header_evict || header_short;
-    assign head_start   = lane_enable && slot_free && malformed_free && !malformed_valid;
+    assign head_start   = lane_enable && slot_free && answer_room && malformed_free && !malformed_valid;
 
     // Data stream
     reg         skid_valid;

@@ -208,6 +208,7 @@ module cpe_lane #(
     wire [19:0] malformed_tag;
     wire        malformed_free;
     wire [3:0]  slot_release;
+    wire [3:0]  answers_waiting;
     wire [79:0] slot_tag;
     wire [7:0]  slot_op;
     wire [23:0] slot_line;
@@ -236,6 +237,7 @@ module cpe_lane #(
         .malformed_tag   (malformed_tag),
         .malformed_free  (malformed_free),
         .slot_release    (slot_release),
+        .answers_waiting (answers_waiting),
         .slot_tag        (slot_tag),
         .slot_op         (slot_op),
         .slot_line       (slot_line)
@@ -353,6 +355,7 @@ module cpe_lane #(
         .slot_op         (slot_op),
         .slot_line       (slot_line),
         .slot_release    (slot_release),
+        .answers_waiting (answers_waiting),
         .malformed_valid (malformed_valid),
         .malformed_op    (malformed_op),
         .malformed_tag   (malformed_tag),
@@ -365,6 +368,7 @@ module cpe_lane #(
         .d_data          (d_data),
         .page_done       (page_done),
         .page_status     (page_status),
+        .segment_end     (dz_valid_q && dz_last_q),
         .tx_fwd_clk      (tx_fwd_clk),
         .tx_data         (tx_data),
         .tx_valid        (tx_valid),

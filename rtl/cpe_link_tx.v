@@ -1,9 +1,9 @@
-// Link transmit: restart code, receive credits, and the responses in the
+// Link transmit: restart code, receive credits, and the answers in the
 // order in which their operations complete. Completions from the tracker and
-// MALFORMED answers from the parser enter one order queue; a FAULT answered
-// OK becomes a page response that is sent whole from the decompressor's
-// stream, closed by a trailer with the page's status. A flit leaves only
-// against a credit from the far end.
+// MALFORMED answers from the parser enter one queue; a FAULT answered OK
+// becomes a page response that is sent whole from the decompressor's stream,
+// closed by a trailer with the page's status. A flit leaves only against a
+// credit from the far end.
 module cpe_link_tx (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,6 +20,7 @@ module cpe_link_tx (
     input  wire [7:0]  slot_op,
     input  wire [23:0] slot_line,
     output reg  [3:0]  slot_release,
+    output wire [3:0]  answers_waiting,
 
     input  wire        malformed_valid,
     input  wire [1:0]  malformed_op,
@@ -34,6 +35,7 @@ module cpe_link_tx (
     input  wire [15:0] d_data,
     input  wire        page_done,
     input  wire [3:0]  page_status,
+    input  wire        segment_end,
 
     output wire        tx_fwd_clk,
     output wire [15:0] tx_data,
@@ -45,7 +47,6 @@ module cpe_link_tx (
     localparam [3:0] STATUS_OK        = 4'd0;
     localparam [3:0] STATUS_MALFORMED = 4'd6;
     localparam [1:0] OP_FAULT         = 2'd2;
-    localparam [2:0] MALFORMED_ID     = 3'd4;
 
     localparam [2:0] STATE_IDLE  = 3'd0;
     localparam [2:0] STATE_HEAD0 = 3'd1;
@@ -83,9 +84,8 @@ module cpe_link_tx (
         end
     end
 
-    // MALFORMED answer waiting for its turn
+    // MALFORMED answer, held for a cycle without a completion
     reg        malformed_held;
-    reg        malformed_queued;
     reg [1:0]  malformed_held_op;
     reg [19:0] malformed_held_tag;
 
@@ -98,75 +98,102 @@ module cpe_link_tx (
         end
     end
 
-    // Order queue: slot numbers and the MALFORMED entry, each with its
-    // status. A slot stays busy until its answer has left, and a MALFORMED
-    // answer is only made while a slot is free and holds back every later
-    // header, so four entries cover every case.
-    reg  [6:0] order_entry [0:3];
-    reg  [2:0] order_write;
-    reg  [2:0] order_read;
-    wire       order_push;
-    wire [6:0] order_push_entry;
-    wire       order_pop;
-    wire       order_empty;
-    wire [6:0] order_head;
+    always @(posedge clk) begin
+        if (!rst_n)
+            malformed_held <= 1'b0;
+        else if (malformed_valid)
+            malformed_held <= 1'b1;
+        else if (!rsp_valid)
+            malformed_held <= 1'b0;
+    end
 
-    assign order_push       = rsp_valid || (malformed_held && !malformed_queued);
-    assign order_push_entry = rsp_valid ? {1'b0, rsp_slot, rsp_status}
-                                        : {MALFORMED_ID, STATUS_MALFORMED};
-    assign order_empty      = (order_write == order_read);
-    assign order_head       = order_entry[order_read[1:0]];
+    // Answer queue in completion order. Each entry keeps its own opcode and
+    // tag, because the slot is freed at its completion and may be reused
+    // before the answer has left. The parser takes a header only while the
+    // answers waiting and the open slots leave room here.
+    reg  [26:0] answer_entry [0:7];
+    reg  [3:0]  answer_write;
+    reg  [3:0]  answer_read;
+    wire        answer_push;
+    wire [26:0] answer_push_entry;
+    wire        answer_pop;
+    wire        answer_empty;
+    wire [26:0] answer_head;
+    wire [1:0]  rsp_op;
+    wire        rsp_page;
+
+    assign rsp_op            = slot_op[2*rsp_slot +: 2];
+    assign rsp_page          = (rsp_op == OP_FAULT) && (rsp_status == STATUS_OK);
+    assign answer_push       = rsp_valid || malformed_held;
+    assign answer_push_entry = rsp_valid ? {rsp_page, rsp_op, rsp_status, slot_tag[20*rsp_slot +: 20]}
+                                         : {1'b0, malformed_held_op, STATUS_MALFORMED, malformed_held_tag};
+    assign answer_empty      = (answer_write == answer_read);
+    assign answer_head       = answer_entry[answer_read[2:0]];
+    assign answers_waiting   = answer_write - answer_read + {3'd0, malformed_held};
 
     always @(posedge clk) begin
-        if (order_push)
-            order_entry[order_write[1:0]] <= order_push_entry;
+        if (answer_push)
+            answer_entry[answer_write[2:0]] <= answer_push_entry;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            order_write <= 3'd0;
-            order_read  <= 3'd0;
+            answer_write <= 4'd0;
+            answer_read  <= 4'd0;
         end else begin
-            if (order_push)
-                order_write <= order_write + 3'd1;
-            if (order_pop)
-                order_read <= order_read + 3'd1;
+            if (answer_push)
+                answer_write <= answer_write + 4'd1;
+            if (answer_pop)
+                answer_read <= answer_read + 4'd1;
         end
     end
 
-    // Pages waiting for the decompressor, in the order of their answers
-    reg  [1:0] page_entry [0:3];
+    // Pages for the decompressor, in the order of their answers. Each entry
+    // keeps its slot and faulting line. The top delivers the pages on dz_ in
+    // the same order, and the fourth segment's last word frees the slot.
+    reg  [1:0] page_slot [0:3];
+    reg  [5:0] page_fault_line [0:3];
     reg  [2:0] page_write;
     reg  [2:0] page_read;
+    reg  [2:0] page_delivered;
+    reg  [1:0] segment_count;
     reg        page_finished;
     reg  [3:0] page_final_status;
     wire       page_push;
     wire       page_waiting;
     wire       page_go;
-    wire [1:0] page_slot;
+    wire       page_arrived;
 
-    assign page_push    = rsp_valid && rsp_status == STATUS_OK && slot_op[2*rsp_slot +: 2] == OP_FAULT;
+    assign page_push    = rsp_valid && rsp_page;
     assign page_waiting = (page_write != page_read);
     assign page_go      = page_start && ready_for_page;
-    assign page_slot    = page_entry[page_read[1:0]];
+    assign page_arrived = segment_end && (segment_count == 2'd3);
 
     always @(posedge clk) begin
-        if (page_push)
-            page_entry[page_write[1:0]] <= rsp_slot;
+        if (page_push) begin
+            page_slot[page_write[1:0]]       <= rsp_slot;
+            page_fault_line[page_write[1:0]] <= slot_line[6*rsp_slot +: 6];
+        end
     end
 
     // page_start is held until the decompressor takes it, which it may do
     // while the previous page is still being sent.
     always @(posedge clk) begin
         if (!rst_n) begin
-            page_write <= 3'd0;
-            page_read  <= 3'd0;
-            page_start <= 1'b0;
+            page_write     <= 3'd0;
+            page_read      <= 3'd0;
+            page_delivered <= 3'd0;
+            segment_count  <= 2'd0;
+            page_start     <= 1'b0;
         end else begin
             if (page_push)
                 page_write <= page_write + 3'd1;
             if (page_go)
                 page_read <= page_read + 3'd1;
+            if (segment_end)
+                segment_count <= segment_count + 2'd1;
+            if (page_arrived)
+                page_delivered <= page_delivered + 3'd1;
             if (page_start)
                 page_start <= !ready_for_page;
             else
@@ -176,12 +203,24 @@ module cpe_link_tx (
 
     always @(posedge clk) begin
         if (!page_start)
-            page_line <= slot_line[6*page_slot +: 6];
+            page_line <= page_fault_line[page_read[1:0]];
+    end
+
+    // Slots are freed at their completion, or for a page once it has arrived
+    always @(posedge clk) begin
+        if (!rst_n)
+            slot_release <= 4'd0;
+        else begin
+            slot_release <= 4'd0;
+            if (rsp_valid && !rsp_page)
+                slot_release[rsp_slot] <= 1'b1;
+            if (page_arrived)
+                slot_release[page_slot[page_delivered[1:0]]] <= 1'b1;
+        end
     end
 
     // Message assembly
     reg  [2:0]  state;
-    reg  [2:0]  message_id;
     reg  [3:0]  message_status;
     reg  [1:0]  message_op;
     reg  [19:0] message_tag;
@@ -194,8 +233,6 @@ module cpe_link_tx (
     wire        can_send;
     wire        sending;
     wire        message_end;
-    wire [1:0]  head_slot;
-    wire [1:0]  head_op;
 
     assign can_send    = restart_done && (credit_count != 8'd0);
     assign sending     = can_send && ((state == STATE_HEAD0) ||
@@ -204,33 +241,21 @@ module cpe_link_tx (
                                       (state == STATE_TRAIL && page_finished));
     assign message_end = sending && ((state == STATE_HEAD1 && !message_page) ||
                                      (state == STATE_TRAIL));
-    assign order_pop   = message_end;
+    assign answer_pop  = message_end;
     assign d_ready     = can_send && (state == STATE_DATA);
-    assign head_slot   = order_head[5:4];
-    assign head_op     = slot_op[2*head_slot +: 2];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            state            <= STATE_IDLE;
-            data_count       <= 11'd0;
-            malformed_held   <= 1'b0;
-            malformed_queued <= 1'b0;
-            page_finished    <= 1'b0;
-            slot_release     <= 4'd0;
+            state         <= STATE_IDLE;
+            data_count    <= 11'd0;
+            page_finished <= 1'b0;
         end else begin
-            slot_release <= 4'd0;
-
-            if (malformed_valid)
-                malformed_held <= 1'b1;
-            if (malformed_held && !malformed_queued && !rsp_valid)
-                malformed_queued <= 1'b1;
-
             if (page_done)
                 page_finished <= 1'b1;
 
             case (state)
                 STATE_IDLE: begin
-                    if (!order_empty)
+                    if (!answer_empty)
                         state <= STATE_HEAD0;
                 end
 
@@ -264,27 +289,15 @@ module cpe_link_tx (
 
                 default: state <= STATE_IDLE;
             endcase
-
-            if (message_end && message_id == MALFORMED_ID) begin
-                malformed_held   <= 1'b0;
-                malformed_queued <= 1'b0;
-            end else if (message_end)
-                slot_release[message_id[1:0]] <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
         if (state == STATE_IDLE) begin
-            message_id     <= order_head[6:4];
-            message_status <= order_head[3:0];
-            if (order_head[6]) begin
-                message_op  <= malformed_held_op;
-                message_tag <= malformed_held_tag;
-            end else begin
-                message_op  <= head_op;
-                message_tag <= slot_tag[20*head_slot +: 20];
-            end
-            message_page <= !order_head[6] && head_op == OP_FAULT && order_head[3:0] == STATUS_OK;
+            message_page   <= answer_head[26];
+            message_op     <= answer_head[25:24];
+            message_status <= answer_head[23:20];
+            message_tag    <= answer_head[19:0];
         end
     end
 

@@ -205,6 +205,7 @@ module cpe_link_tb;
                     0: word = random_state[15:0];
                     1: word = {high, low};
                     2: word = 16'd0;
+                    4: word = (f / 32 == 50) ? 16'h5A5A : 16'd0;
                     default: word = (f % 64 < 8) ? random_state[15:0] : f[15:0];
                 endcase
                 page_flit[id*2048 + f] = word;
@@ -1118,22 +1119,57 @@ module cpe_link_tb;
         lane_enable = 1'b1;
         wait_responses(2000);
 
-        // Answers queue behind a page: two DISCARDs and a malformed header
-        // complete while a FAULT's page is being sent, and a third DISCARD
-        // waits for the MALFORMED answer to leave
+        // Answers queue behind a page: eight DISCARDs and a malformed header
+        // complete while a FAULT's page is being sent, more than the answer
+        // queue holds, so later headers wait for room
         define_command(30, 4'd2, KIND_PLAIN, 4'd0);
         command_page[30] = 2;
         command_line[30] = 6'd44;
         send_command(30);
         wait_cycles(300);
-        for (id = 31; id <= 34; id = id + 1) begin
+        for (id = 31; id <= 39; id = id + 1) begin
             define_command(id, 4'd3, KIND_PLAIN, 4'd0);
             command_delay[id] = 5;
         end
         define_command(33, 4'd12, KIND_BADOP_LAST1, 4'd0);
-        for (id = 31; id <= 34; id = id + 1)
+        for (id = 31; id <= 39; id = id + 1)
             send_command(id);
         wait_responses(6000);
+
+        // A FAULT's slot is free once its page has arrived on dz_, which for
+        // a tiny page can be before the decompressor starts it. Three more
+        // FAULTs wait for slots, and the last one reuses the tiny page's slot
+        // with another faulting line while that page still waits.
+        make_page(76, 4);
+        define_command(76, 4'd1, KIND_PLAIN, 4'd0);
+        send_command(76);
+        wait_responses(10000);
+        define_command(77, 4'd3, KIND_PLAIN, 4'd0);
+        command_delay[77] = 6000;
+        define_command(78, 4'd2, KIND_PLAIN, 4'd0);
+        command_page[78] = 1;
+        command_line[78] = 6'd10;
+        define_command(79, 4'd2, KIND_PLAIN, 4'd0);
+        command_page[79] = 2;
+        command_line[79] = 6'd21;
+        define_command(80, 4'd2, KIND_PLAIN, 4'd0);
+        command_page[80] = 76;
+        command_line[80] = 6'd50;
+        define_command(81, 4'd2, KIND_PLAIN, 4'd0);
+        command_page[81] = 2;
+        command_line[81] = 6'd7;
+        define_command(82, 4'd2, KIND_PLAIN, 4'd0);
+        command_page[82] = 2;
+        command_line[82] = 6'd33;
+        define_command(83, 4'd2, KIND_PLAIN, 4'd0);
+        command_page[83] = 1;
+        command_line[83] = 6'd60;
+        for (id = 78; id <= 80; id = id + 1)
+            send_command(id);
+        send_command(77);
+        for (id = 81; id <= 83; id = id + 1)
+            send_command(id);
+        wait_responses(40000);
 
         // Lane's share of the receive loop, and a command right after it
         define_command(29, 4'd3, KIND_PLAIN, 4'd0);
