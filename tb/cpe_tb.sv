@@ -308,6 +308,7 @@ module cpe_tb;
     reg_rst_n = 1;
     cycles(4);
     outputs_checked = 1;
+    clock_checks = 1;
   endtask
 
   // Registers that still hold their reset value of zero are skipped unless every one must be written

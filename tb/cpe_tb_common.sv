@@ -248,6 +248,7 @@ package cpe_tb_common;
   int far_send_every[LANES];
   int far_consume_every[LANES];
   bit far_force_code[LANES];
+  bit clock_checks;
   realtime rx_period[LANES] = '{default: 1.25};
   int far_state[LANES];
   bit far_sending[LANES];

@@ -26,8 +26,21 @@ module cpe_tb_far_end (
   // Transmit pins, captured on tx_fwd_clk and handled on this lane's rx_fwd_clk
   sample_t samples[$];
 
+  // tx_fwd_clk is core_clk inverted: it rises on every falling edge of core_clk
+  realtime previous_edge;
+
   always @(posedge tx_clock) begin
     sample_t sample;
+    real phase;
+    if (clock_checks) begin
+      phase = $realtime / core_period - $floor($realtime / core_period);
+      if ((phase > 0.001 && phase < 0.999) || (previous_edge > 0 && $realtime - previous_edge > 1.001 * core_period))
+        fail($sformatf("lane %0d: tx_fwd_clk rose at %0.3f ns, %0.3f ns after its previous rise, off the falling edges of core_clk",
+                       lane, $realtime, $realtime - previous_edge));
+      previous_edge = $realtime;
+    end else begin
+      previous_edge = 0;
+    end
     sample.sampled = $realtime;
     sample.data = tx_data;
     sample.valid = tx_valid;
