@@ -187,7 +187,8 @@ A lane checks each command's opcode and framing.
    * - EVICT without ``last`` on data flit 2,047
      - the EVICT completes MALFORMED, nothing is stored, and flits are dropped through the next ``last``
 
-A MALFORMED completion never touches memory.
+A MALFORMED completion never changes the map table.
+A malformed EVICT is found only at its last flit, so segments compressed before then may already have been written to slots, and those slots are freed again before the completion.
 
 Responses
 ---------
@@ -243,7 +244,7 @@ The far end must discard the page whenever the trailer status is not OK.
      - FAULT or DISCARD of a tag whose map entry is empty; nothing changed
    * - 2
      - TAG_RANGE
-     - tag at or beyond ``MAP_ENTRIES``; memory was not accessed
+     - tag at or beyond ``MAP_ENTRIES``; the map table was not accessed, and an EVICT's segments were dropped without a write
    * - 3
      - EXHAUSTED
      - EVICT: a size class had no free slot; nothing stored, the old page is kept
