@@ -7,7 +7,7 @@ module cpe_compressor_tb;
 
     parameter CANDIDATES = 2;
 
-    localparam PAGES = 14;
+    parameter PAGES = 14;
     localparam SEGMENTS = 4 * PAGES;
     localparam MAX_STORED = 16384;
 
@@ -238,8 +238,8 @@ module cpe_compressor_tb;
         $sformat(path, "%0s/stored_c%0d.hex", cases, CANDIDATES);
         $readmemh(path, stored);
         if (^descriptors[SEGMENTS - 1] === 1'bx) begin
-            $display("FAIL: vectors missing under %0s", cases);
-            $finish;
+            $display("0 passed, 1 failed");
+            $fatal(1, "vectors missing under %0s", cases);
         end
 
         checks = 0;
@@ -279,6 +279,8 @@ module cpe_compressor_tb;
         $display("CANDIDATES %0d, stall %0d%%, credit delay %0d: %0d cycles for %0d pages, input held %0d cycles",
                  CANDIDATES, stall, credit_delay, cycles, PAGES, raw_cycles);
         $display("%0d passed, %0d failed", checks - failures, failures);
+        if (failures != 0)
+            $fatal(1, "%0d checks failed", failures);
         $finish;
     end
 
