@@ -83,6 +83,12 @@ module cpe_tb;
 
   always #10 reg_clk = ~reg_clk;
 
+  bit scan_running;
+  initial forever begin
+    wait (scan_running);
+    #5 scan_clk = ~scan_clk;
+  end
+
   cpe_top dut (
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
@@ -740,6 +746,20 @@ module cpe_tb;
     int no_kinds[$] = '{KIND_TEXT};
     set_layout(64, 48, 1);
     make_pages(0, no_kinds, 0);
+
+    // Scan shift first: every clock root runs from scan_clk, then functional mode and the resets
+    test_mode = 1;
+    scan_running = 1;
+    #20;
+    scan_en = 1;
+    for (int shift = 0; shift < 40; shift++) begin
+      @(negedge scan_clk);
+      scan_in = {random_word(), 4'(random_word())};
+    end
+    scan_en = 0;
+    @(negedge scan_clk);
+    test_mode = 0;
+    scan_running = 0;
     power_up();
     wait_links(8'hFF);
 
