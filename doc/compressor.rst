@@ -1,0 +1,364 @@
+==========
+Compressor
+==========
+
+Each lane compresses the pages it receives with an LZ matcher that takes two positions per cycle.
+A page is cut into four segments of 1,024 bytes, and each segment is compressed alone into the token format of :doc:`interface` (section Segment format).
+The matcher is a fixed pipeline of pairs of positions: every pair hashes its two positions, looks up one or two earlier positions with the same hash, compares their bytes from the history window, and picks the longest match greedily.
+A match that is still matching at the end of its first compare window is extended one history word at a time while the pipeline moves on.
+
+Everything that decides a token is a function of positions and of the segment's bytes.
+Stalls freeze the whole pipeline, so the stored form of a segment never depends on timing.
+The reference model ``model/cpe_model/compress.py`` follows the rules below pair by pair and predicts every stored byte, at ``CANDIDATES`` 1 and 2.
+
+This section uses these names.
+A pair s holds positions 2s (the low position) and 2s+1 (the high one), s = 0 to 511.
+Byte p is byte p of the segment.
+A word is an aligned 8-byte group of the segment: word w holds bytes 8w to 8w+7, and its parity is w mod 2.
+
+Hash heads and chain links
+==========================
+
+Position p is hashed from bytes p to p+3 into an 8-bit index:
+
+    h(p) = b0 XOR rotl(b1, 3) XOR rotl(b2, 6) XOR rotl(b3, 1)
+
+where bi is byte p+i and rotl rotates an 8-bit value left.
+
+There are two head tables of 256 heads.
+Position p uses table t(p) = (p XOR (p >> 1)) AND 1, so positions 0 and 1 of each group of four use tables 0 and 1 and positions 2 and 3 use tables 1 and 0.
+The two positions of a pair therefore always use different tables, and a position finds earlier positions at odd and at even distances.
+
+Every position up to 1020 (four bytes left) is inserted, pair after pair:
+
+1. its head H = head[t(p)][h(p)] is read, with the head's valid bit,
+2. its chain link becomes link[p] = H, valid when the head was valid,
+3. head[t(p)][h(p)] becomes p, valid.
+
+Positions 1021 to 1023 are neither inserted nor given candidates.
+At the first pair of every segment all valid bits are cleared, so no head of an earlier segment is ever seen.
+Heads are 16-bit entries holding the position in bits 9:0, four to a 64-bit word, so each table is one 64 x 64 macro written with a bit mask.
+Links hold the position in bits 9:0 and the valid flag in bit 15.
+Link p lies in the even-position macro when p is even and in the odd-position macro otherwise, at word p[9:3] and 16-bit lane p[2:1].
+The head valid bits are 512 flops.
+
+Candidates
+==========
+
+Each position has up to two candidates, earlier positions whose bytes may repeat at p.
+
+* The head H, when its valid bit is set.
+* With ``CANDIDATES`` = 2, the link of the head, link[H], when valid.
+
+The two link macros give one read each per cycle, so two heads of one parity cannot both have their link read.
+The low position's head reads its link first, and the high position's link is read only if the low position has no head or the two heads differ in parity.
+A candidate always lies before its position and in the same segment, because heads are cleared at each segment start and links are written before they are read.
+
+In pairs 505 and later, a candidate whose source word (c >> 3) is 0 or 1 is dropped.
+The next segment may already have written those words, because the history is written eight pairs ahead of the reads.
+The rule depends on positions only, so it holds whether or not the next segment has arrived.
+
+History window and read schedule
+================================
+
+The history holds the current segment twice, in copy A and copy B.
+Each copy is two 64 x 64 macros, one for even words and one for odd words, and every flit is written into both copies at once with a 16-bit mask.
+This gives four aligned word reads per cycle, two per parity.
+Each flit is written eight pairs before the pair that starts at it is compared, so every byte that a compare can need is in the history.
+
+A candidate c at position p is compared over a window that starts at c and ends at a word boundary.
+It needs its own word c >> 3, and also the next word when it straddles, that is when c AND 7 is 5 or more and fewer than four of its bytes lie in its own word.
+The reads of a pair are granted in this order:
+
+1. The extension read of an open match (see Extension), which takes copy A of its word's parity.
+2. The low head: its word, and the next word if it straddles. It always fits.
+3. The high head: its word, and the next word if it straddles, if each parity it needs still has a free macro.
+4. The low head's next word, if it did not straddle and a macro of that parity is free.
+5. The high head's next word, likewise.
+6. The low link: its word, if it does not straddle and a macro of its parity is free.
+7. The high link, likewise.
+
+A candidate that does not get its words loses its read and is not compared; a straddling link is never compared.
+Within one parity copy A goes to the first taker and copy B to the second, which matters to the wiring only.
+A lost read costs compression ratio and is decided from positions and the open match alone, so the model predicts it.
+
+With ``CANDIDATES`` = 1 the two heads nearly always get both of their words.
+With 2 the links only get the macros that the heads leave, which is why they are compared so rarely (see Results).
+
+Window compare
+==============
+
+A candidate granted k words (1 or 2) has a window of n = 8k - (c AND 7) bytes.
+The compare counts the leading bytes that match, m, with byte p+i against byte c+i for i < n, and a byte at or past position 1,024 never matches.
+A candidate is usable when m >= 4.
+It is open when m = n, p + n < 1,024 and (p AND 1) + n >= 6.
+The last condition lets the first extension read go out two pairs after the selection: a shorter window counts as closed even when it matched completely.
+
+Matches with a distance shorter than the window overlap the bytes being matched, as the format allows.
+The source bytes are read from the history and are already there, so the compare is exact.
+
+Match selection
+===============
+
+The pipeline parses greedily, one pair per cycle.
+Positions below the cover end E of the last match, and all positions while a match is open, are covered.
+At pair s the first free position is f = max(2s, E), and the pair has free positions when f <= 2s+1.
+
+Among the usable candidates at positions f and later, the one that reaches furthest wins.
+A closed candidate reaches p + m; an open one reaches past any closed one, since it may grow to 35 bytes.
+Ties go to the low position, then to the head, so the order of preference is low head, low link, high head, high link.
+For example, when the low head matches 15 bytes and is open, and the high head matches 16 and is open too, the low head wins and no literal is spent.
+
+Free positions before the winner's position become literals.
+A closed winner gives a match token of length m and distance p - c at once, and E = p + m.
+An open winner starts an open match with start p, distance d = p - c and verified end V = p + n.
+Without a winner every free position of the pair is a literal.
+
+Extension
+=========
+
+An open match is extended by streaming compares, one aligned source word at a time.
+Its next source byte is V - d, which always starts a word, because a window ends at a word boundary.
+The read of word (V - d) >> 3 goes out with the reads of pair floor(V / 2), the pair that holds the first unverified byte; the select stage issues it while that pair is two stages ahead.
+The extension compares up to k = min(8, start + 35 - V, 1,024 - V) bytes from V, and g counts the leading ones that match.
+
+* If g = 8, V + 8 < start + 35 and V + 8 < 1,024, the match stays open and V grows by 8. Its next read is due four pairs later.
+* Otherwise the match closes with length V + g - start and E = V + g, and free positions of the same pair are selected as above.
+
+In pairs 505 and later an extension read of word 0 or 1 is not made, and g = 0.
+A run longer than 35 bytes becomes several tokens: the position after a 35-byte match finds the run again through its own head.
+A zero segment, for example, becomes a 2-byte literal run and 30 matches, 63 bytes in class 1.
+
+Token packing
+=============
+
+Tokens are packed in segment order into bytes, as in the interface's Segment format.
+A literal run starts at a literal that has no open run before it, and closes at 32 literals, at the next match or at the segment end.
+The run's header byte is placed when the run starts and rewritten with every literal that joins; the 32-literal limit keeps the run within four output buffer words.
+A match token is 1lllllDD then DDDDDDDD, with length l + 4.
+
+The stored bytes go out on ``cz_data`` in 64-bit words, byte 0 of the segment's stored form in bits 7:0 of its first word.
+The last word is zero-padded and carries ``cz_last``.
+A word leaves only with a credit: the compressor holds 128 credits after reset, spends one per word and gets one back per ``cz_credit`` pulse.
+An eight-word output buffer decouples the packer from the credits.
+Words from an open run's header on stay in the buffer until the run closes, and so does a segment's newest word until the segment ends, so ``cz_last`` is always on the final word.
+
+Raw switch
+==========
+
+When the stored bytes of a segment pass 960, the segment is stored raw.
+The packer sends one allocation request with ``al_raw`` 1, ``al_class`` 15, ``al_len`` 1,024 and ``al_tokens`` 0, drops the segment's words still in its buffer, and sends ``cz_restart`` (with ``cz_valid`` at 0) once every word of the previous segment has left.
+It then reads the segment's 128 words back from history copy B, one per cycle as soon as each is written and has room in the buffer, and sends them with ``cz_last`` on the 128th.
+The words already sent before the restart are dropped by the top, which returns their credits.
+
+The next segment must not overwrite the history before the read-back has passed it, so its first flit is held until the read-back has read word 127.
+For the same reason the next segment is also held while the current one is unfinished and has already stored more than 896 bytes.
+At most 12 pairs are in the pipeline behind the packer, worth at most 52 stored bytes, so a segment below 896 bytes at that point never goes raw.
+The current segment's remaining pairs drain through the pipeline while the next one waits.
+
+Allocation requests
+===================
+
+Each segment sends exactly one request, in segment order, four per page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Port
+     - Compressed segment
+     - Raw segment
+   * - ``al_valid``
+     - one cycle, after the segment's last token
+     - one cycle, at the raw switch
+   * - ``al_slot``
+     - ``s_slot`` of the page's first flit
+     - same
+   * - ``al_seg``
+     - segment index in the page
+     - same
+   * - ``al_class``
+     - ceil(C / 64) - 1
+     - 15
+   * - ``al_raw``
+     - 0
+     - 1
+   * - ``al_len``
+     - C
+     - 1,024
+   * - ``al_tokens``
+     - token count
+     - 0
+
+``gr_valid`` and ``gr_ok`` are not used inside the compressor.
+
+Pipeline
+========
+
+All pipeline registers move together on one gated clock (``advance``).
+Inside a segment the pipeline advances only when a flit arrives and the output buffer has three free entries.
+Between segments it advances with empty slots, so the tail of a segment drains while no flit is there.
+The macros run on the free clock, and their reads and writes are enabled only on an advance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work, for the pair in that stage
+   * - 0
+     - flit register; writes the flit into both history copies
+   * - 1 to 4
+     - bytes held for the hash and the compares
+   * - 5
+     - hash of both positions from the bytes in stages 5, 4 and 3
+   * - 6
+     - reads and replaces one head in each table; head valid bits read and set
+   * - 7
+     - old heads out of the macros address the link reads and are written as the pair's links
+   * - 8
+     - read schedule; four history reads, the extension read among them
+   * - 9
+     - window compares of the granted candidates and the extension compare
+   * - 10
+     - selection and extension; issues the extension read of the pair in stage 8
+   * - 11
+     - packing into the accumulator and the output buffer; allocation request
+   * - out
+     - output buffer, credits and the ``cz_`` registers
+
+Two read addresses come straight from another macro's output within one cycle: the head read in stage 6 addresses the link read in stage 7, and the link read addresses the history reads in stage 8.
+The candidate window needs bytes up to p + 16, which are in stages 9 to 1 when the pair is in stage 9.
+
+Throughput
+==========
+
+The compressor takes one flit per cycle whatever the data and ``CANDIDATES`` are, as long as its output has room.
+No stage ever waits on a read: every read has its fixed stage, a read that does not fit is dropped rather than retried, and the extension read shares the pair's read slots.
+``CANDIDATES`` only changes which reads are made, never when.
+A pair produces at most 6 stored bytes and the buffer sends 8 per cycle, while a compressed segment averages at most 960 / 1,024 bytes per input byte, under 2 bytes per cycle.
+So with the credits kept up, the buffer never holds the input on compressible data, and the next segment's first flit follows the last flit of a segment directly.
+The unit testbench measures 16,400 cycles for 8 record pages (16,384 flits), 2 bytes per cycle plus the 16-cycle fill of the pipeline.
+
+The raw switch costs throughput on incompressible data only.
+On random data the packer sees the tokens pass 960 bytes at about pair 465, 35 cycles before the segment's last flit arrives.
+The read-back then needs about 130 cycles, so the next segment waits about 95 cycles.
+The unit testbench measures 93 cycles per raw segment: 19,459 cycles for 8 random pages, 1.68 bytes per cycle, or 84% of the line rate.
+A segment that ends just below the raw limit can also hold the next one for up to about 12 cycles (the 896-byte rule).
+
+Results
+=======
+
+The page mix of ``model/cpe_model/pages.py`` draws, with a fixed seed, 15% zero pages, 25% text pages (lines of words from a small vocabulary, with time stamps and numbers), 20% pages of small integers or pointers, 25% pages of repeated records (24 to 72 bytes, with an increasing identifier and a few names) and 15% random pages.
+It stands in for swapped memory and was not measured on a host.
+The figures come from ``python3 -m cpe_model.measure --pages 400`` (seed 20261220).
+The stored ratio counts C, the slot ratio counts 64-byte classes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Kind
+     - Stored, 1
+     - Slots, 1
+     - Raw, 1
+     - Stored, 2
+     - Slots, 2
+     - Raw, 2
+   * - zero
+     - 16.25
+     - 16.00
+     - 0%
+     - 16.25
+     - 16.00
+     - 0%
+   * - text
+     - 1.11
+     - 1.07
+     - 1.1%
+     - 1.12
+     - 1.07
+     - 0.7%
+   * - integers
+     - 1.32
+     - 1.28
+     - 14.7%
+     - 1.32
+     - 1.28
+     - 14.2%
+   * - records
+     - 3.11
+     - 2.82
+     - 0%
+     - 3.12
+     - 2.83
+     - 0%
+   * - random
+     - 1.00
+     - 1.00
+     - 100%
+     - 1.00
+     - 1.00
+     - 100%
+   * - whole mix
+     - 1.56
+     - 1.51
+     - 17.4%
+     - 1.56
+     - 1.51
+     - 17.1%
+
+At ``CANDIDATES`` 1, 97.2% of the heads found are compared and 2.8% lose a read, always to an extension read.
+At 2, 97.1% of the heads are compared.
+Of 832,245 links, 78,500 are not read because the other head of the pair had the link macro of that parity, and 80,261 (9.6%) are compared.
+The links add 0.5% to the stored ratio of text and 0.3% to the whole mix.
+Both words for every candidate would add about 2% on text and 4% on records and integers at ``CANDIDATES`` 2.
+That upper bound was measured on the same 400 pages with the history read limits removed from the model and the link macro conflict kept.
+
+The guard of pairs 505 and later refuses fewer than 0.01% of the candidates of the mix; the case pages include segments where it changes the tokens.
+
+Size and timing
+===============
+
+A unit synthesis (Yosys with ``synth -flatten`` and ABC mapped to ASAP7 RVT TT, macros as black boxes) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``CANDIDATES``
+     - cells
+     - of which flops
+   * - 1
+     - 11,610
+     - 1,995
+   * - 2
+     - 13,565
+     - 2,100
+
+Both figures exclude the eight (or six) macros.
+The largest parts are the head valid bits with their decode and read multiplexers, the four window compares and the output buffer.
+
+The same logic mapped to ASAP7 RVT SS and sized by OpenROAD without placement or wires meets 1.25 ns on every path but the write masks of the link and history macros, whose 32-pin fan-out needs buffers.
+The link-to-history path has about 250 ps of slack there, the head-to-link path 260 ps, and the paths from the stage 8 registers to the history read addresses just meet.
+These are estimates: the macro timing is the abstract macro model, and the layout's wires and clock tree are not in them.
+
+Verification
+============
+
+The model checks every segment it compresses by decoding it with ``model/cpe_model/segment.py``.
+``model/gen_cases.py`` writes 14 pages into ``tests/cases`` (format in ``tests/cases/README.rst``): nine from the mix and five directed pages for the guard, short distances, literal runs around the 32-byte limit and stored lengths of 953, 960, 961 and 962 bytes.
+
+The unit testbench ``tb/unit/cpe_compressor_tb.v`` feeds the pages and checks every stored word, ``cz_last``, the restarts and every allocation request against the vectors.
+It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls and slow credit returns:
+
+.. code-block:: text
+
+   iverilog -g2012 -P cpe_compressor_tb.CANDIDATES=2 -o tb tb/unit/cpe_compressor_tb.v \
+       rtl/cpe_compressor.v rtl/cpe_lz_*.v rtl/cpe_token_*.v rtl/cpe_history_window.v \
+       rtl/cpe_clock_gate.v rtl/cpe_regfile_64x64.v rtl/cpe_regfile_128x64.v rtl/macros/fakeregfile_*.v \
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   vvp -n tb +stall=30 +credit_delay=300 +seed=7
+
+Every run passes with the same words whatever the stalls; the bench fails on a vector with one flipped bit and on a missing vector file.
+The bench does not check ``busy`` beyond its fall at the end, nor cover a page whose ``s_slot`` changes between pages of one run beyond the four slots used.
