@@ -1,0 +1,151 @@
+# OpenSTA: both levels linked flat, one mode and corner a session
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/kit.tcl
+set lanes 8
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+proc stop {check message} {
+    puts "FAIL $check: $message"
+    exit 1
+}
+
+# Netlists and parasitics. A placed run reads the flow's netlists and no
+# parasitics, with ideal clocks; the real run reads sign-off's layout
+# netlists and extracted parasitics, with propagated clocks.
+set stage [setting STAGE final]
+if {$stage eq "place"} {
+    set lane_netlist [setting LANE_NETLIST $root/build/flow/cpe_lane/3_place.v]
+    set top_netlist [setting TOP_NETLIST $root/build/flow/cpe_top/3_place.v]
+} elseif {$stage eq "final"} {
+    set lane_signoff [setting LANE_SIGNOFF $root/build/signoff/cpe_lane]
+    set top_signoff [setting TOP_SIGNOFF $root/build/signoff/cpe_top]
+    set lane_netlist [setting LANE_NETLIST $lane_signoff/layout/final.v]
+    set top_netlist [setting TOP_NETLIST $top_signoff/layout/final.v]
+} else {
+    stop flat "STAGE is place or final, not $stage"
+}
+
+namespace eval flat {
+    variable skipped {}
+}
+
+proc flat::ignore {args} { return "" }
+
+proc flat::lane_clocks {lane args} {
+    set names {}
+    foreach name [concat {*}$args] {
+        switch -- $name {
+            rx_fwd_clk - tx_fwd_clk { lappend names ${name}_$lane }
+            default { lappend names $name }
+        }
+    }
+    return [get_clocks $names]
+}
+
+proc flat::lane_objects {kind lane args} {
+    set found {}
+    foreach pattern [concat {*}$args] {
+        set objects [$kind -quiet u_lane_$lane/$pattern]
+        if {![llength $objects]} { error "$kind u_lane_$lane/$pattern matches nothing" }
+        lappend found {*}$objects
+    }
+    return $found
+}
+
+proc flat::lane_ports {lane args} {
+    return [lmap name [concat {*}$args] { string cat lane_port: $name }]
+}
+
+# A bound on a lane port is the lane's assumption about its surroundings.
+# Flat, the path runs on into the top, which its own constraints cover.
+proc flat::apply {lane command args} {
+    variable skipped
+    if {[string match *lane_port:* $args]} {
+        lappend skipped "u_lane_$lane: $command [regsub -all {lane_port:} $args {}]"
+        return
+    }
+    $command {*}$args
+}
+
+# The lane's own exceptions hold inside each instance. They are read from
+# its constraints with the clocks renamed to the top's; clocks, port delays,
+# loads and derates there are the top's to set.
+proc read_lane_exceptions {mode lane} {
+    set reader [interp create]
+    $reader eval [list set mode $mode]
+    foreach command {create_clock create_generated_clock set_clock_uncertainty set_propagated_clock
+        set_clock_latency set_case_analysis set_timing_derate set_driving_cell set_load
+        set_input_delay set_output_delay get_lib_cells all_inputs all_outputs all_clocks at_mean_arrival} {
+        $reader alias $command flat::ignore
+    }
+    $reader alias get_clocks flat::lane_clocks $lane
+    $reader alias get_cells flat::lane_objects get_cells $lane
+    $reader alias get_pins flat::lane_objects get_pins $lane
+    $reader alias get_nets flat::lane_objects get_nets $lane
+    $reader alias get_ports flat::lane_ports $lane
+    foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing} {
+        $reader alias $command flat::apply $lane $command
+    }
+    $reader eval {
+        rename source tcl_source
+        proc source {file} {
+            if {[file tail $file] eq "sdc.tcl"} return
+            uplevel 1 [list tcl_source $file]
+        }
+    }
+    set status [catch {$reader eval [list source $::root/constraints/cpe_lane.$mode.sdc]} message]
+    interp delete $reader
+    if {$status} { stop flat "lane constraints in u_lane_$lane: $message" }
+}
+
+proc read_flat_design {check mode corner} {
+    global root lanes stage lane_netlist top_netlist
+
+    # views of one corner
+    catch {suppress_msg 1212}
+    foreach lib [cell_libs [string tolower $corner]] { read_liberty $lib }
+    foreach macro $::memory_macros { read_liberty [macro_lib $macro] }
+
+    # both levels, linked flat
+    foreach netlist [list $lane_netlist $top_netlist] {
+        if {![file exists $netlist]} { stop $check "no netlist $netlist" }
+    }
+    read_verilog $lane_netlist
+    read_verilog $top_netlist
+    if {![link_design cpe_top]} { stop $check "cpe_top does not link" }
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        if {[get_cells -quiet u_lane_$lane] eq "" || [get_cells -quiet u_lane_$lane/*] eq ""} {
+            stop $check "u_lane_$lane is not linked to the lane's netlist"
+        }
+    }
+
+    # parasitics, each lane's under its instance
+    if {$stage eq "final"} {
+        set lane_spef $::lane_signoff/parasitics/$corner.spef
+        set top_spef $::top_signoff/parasitics/$corner.spef
+        foreach spef [list $lane_spef $top_spef] {
+            if {![file exists $spef]} { stop $check "no parasitics $spef" }
+        }
+        for {set lane 0} {$lane < $lanes} {incr lane} {
+            if {![read_spef -path u_lane_$lane $lane_spef]} { stop $check "reading $lane_spef into u_lane_$lane" }
+        }
+        if {![read_spef $top_spef]} { stop $check "reading $top_spef" }
+        set ::clock_tree_built 1
+    }
+
+    # constraints, read from the project's root like sign-off
+    set ::mode $mode
+    set here [pwd]
+    cd $root
+    if {[catch {read_sdc constraints/cpe_top.$mode.sdc} message]} { stop $check "cpe_top.$mode.sdc: $message" }
+    for {set lane 0} {$lane < $lanes} {incr lane} { read_lane_exceptions $mode $lane }
+    set extra [setting EXTRA_SDC ""]
+    if {$extra ne "" && [catch {read_sdc $extra} message]} { stop $check "$extra: $message" }
+    cd $here
+    foreach line $flat::skipped { puts "not applied flat: $line" }
+}

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Idle against full-load standard-cell power, from the workload run on the netlist."""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LIMIT_PCT = 15.0
+PERIOD_NS = "1.25"
+
+
+class CannotRun(Exception):
+    pass
+
+
+def fail(message):
+    print(f"FAIL idle-power: {message}")
+    sys.exit(1)
+
+
+def run(command, log, environment=None):
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=ROOT,
+                                env={**os.environ, **(environment or {})})
+    if result.returncode != 0:
+        tail = "\n".join(Path(log).read_text(errors="replace").splitlines()[-15:])
+        raise CannotRun(f"{Path(command[0]).name} stopped ({result.returncode}), see {log}:\n{tail}")
+    return Path(log).read_text(errors="replace")
+
+
+def window(text):
+    start, end = text.split(":")
+    return start, end
+
+
+# Verilator counts toggles and high time from $dumpvars on, but writes the
+# duration, and each net's low time, from time zero. Both are cut back to
+# the window, so that rates come out per second of the window.
+def trim_saif(source, target, length_ps):
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("(DURATION"):
+                line = f"(DURATION {length_ps})\n"
+            elif "(T0 " in line:
+                high = int(re.search(r"\(T1 (\d+)\)", line).group(1))
+                other = sum(int(value) for value in re.findall(r"\(T[XZ] (\d+)\)", line))
+                line = re.sub(r"\(T0 \d+\)", f"(T0 {max(0, length_ps - high - other)})", line)
+            writer.write(line)
+
+
+def standard_cell_mw(report):
+    groups = json.loads(Path(report).read_text())
+    names = {key.lower(): key for key in groups}
+    for needed in ("total", "macro"):
+        if needed not in names:
+            raise CannotRun(f"{report} has no {needed} group: {sorted(groups)}")
+
+    def total(name):
+        group = groups[names[name]]
+        return float(group["total"] if isinstance(group, dict) else group)
+
+    if total("macro") <= 0:
+        raise CannotRun(f"{report}: no power is counted under the memories, so they cannot be left out")
+    pad = total("pad") if "pad" in names else 0.0
+    return 1e3 * (total("total") - total("macro") - pad), 1e3 * total("macro")
+
+
+def annotated_share(report):
+    text = Path(report).read_text()
+    match = re.search(r"^\s*Total\s+(\d+)\s+(\d+)", text, re.M)
+    if not match or int(match.group(1)) == 0:
+        raise CannotRun(f"no activity annotation summary in {report}")
+    return 100.0 * int(match.group(2)) / int(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", choices=("place", "final"), default="final")
+    parser.add_argument("--netlist", nargs=2, type=Path, metavar=("LANE", "TOP"))
+    parser.add_argument("--models", required=True, type=Path)
+    parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--idle", type=window, default=("idle_start_ns", "idle_end_ns"))
+    parser.add_argument("--load", type=window, default=("load_start_ns", "load_end_ns"))
+    parser.add_argument("--threads", default="2")
+    args = parser.parse_args()
+
+    if args.netlist:
+        lane_netlist, top_netlist = args.netlist
+    elif args.stage == "place":
+        lane_netlist = ROOT / "build/flow/cpe_lane/3_place.v"
+        top_netlist = ROOT / "build/flow/cpe_top/3_place.v"
+    else:
+        lane_netlist = ROOT / "build/signoff/cpe_lane/layout/final.v"
+        top_netlist = ROOT / "build/signoff/cpe_top/layout/final.v"
+    design = json.loads((ROOT / "designs/cpe_top.json").read_text())
+    bench = [ROOT / path for path in design["bench"]["files"]]
+    macros = sorted((ROOT / "rtl/macros").glob("*.v"))
+    build = args.build.resolve()
+    build.mkdir(parents=True, exist_ok=True)
+
+    try:
+        for path in [lane_netlist, top_netlist, args.models, *bench, *macros]:
+            if not path.exists():
+                raise CannotRun(f"no {path}")
+
+        # workload run on the netlist, built once
+        binary = build / "obj/power_dump"
+        sources = [ROOT / "scripts/power_dump.v", args.models, *macros, lane_netlist, top_netlist, *bench]
+        if not binary.exists() or binary.stat().st_mtime < max(path.stat().st_mtime for path in sources):
+            run(["verilator", "--binary", "--timing", "--timescale", design["bench"]["timescale"],
+                 "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+                 "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
+                 "--top-module", "power_dump", "-Itb", "-j", args.threads, "--build-jobs", args.threads,
+                 "--output-split", "20000", "--Mdir", str(build / "obj"), "-o", "power_dump",
+                 *map(str, sources)], build / "verilator.log")
+        plusargs = ["+test=workload", f"+period_ns={PERIOD_NS}"]
+        text = run([str(binary), *plusargs], build / "workload.log")
+        if "BENCH FAIL" in text or not re.search(r"^BENCH PASS\s*$", text, re.M):
+            raise CannotRun(f"the workload run does not pass on the netlist, see {build / 'workload.log'}")
+        figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (-?\d+)", text, re.M)}
+        spans = {}
+        for label, (start, end) in (("idle", args.idle), ("load", args.load)):
+            if start not in figures or end not in figures:
+                raise CannotRun(f"the workload run prints no FIGURE {start} or {end}")
+            if figures[end] <= figures[start]:
+                raise CannotRun(f"the {label} window {start} to {end} is empty")
+            spans[label] = (figures[start], figures[end])
+
+        # activity of each window, then its power
+        def measure(label):
+            start, end = spans[label]
+            stem = f"window_{start}_{end}"
+            saif = build / f"{stem}.saif"
+            if not saif.exists() or saif.stat().st_mtime < binary.stat().st_mtime:
+                raw = build / f"{stem}.raw.saif"
+                log = run([str(binary), *plusargs, f"+dump_file={raw}", f"+dump_from_ns={start}",
+                           f"+dump_to_ns={end}"], build / f"{stem}.log")
+                if "POWER DUMP DONE" not in log or not raw.exists():
+                    raise CannotRun(f"the {label} window was not recorded, see {build / stem}.log")
+                trim_saif(raw, saif, (end - start) * 1000)
+                raw.unlink()
+            report = build / f"{stem}.power.json"
+            run(["sta", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts/idle_power.tcl")],
+                build / f"{stem}.power.log",
+                {"STAGE": args.stage, "SAIF": str(saif), "POWER_REPORT": str(report), "THREADS": "1",
+                 "LANE_NETLIST": str(lane_netlist), "TOP_NETLIST": str(top_netlist)})
+            return standard_cell_mw(report) + (annotated_share(f"{report}.annotation"),)
+
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            idle, load = pool.map(measure, ("idle", "load"))
+    except CannotRun as error:
+        fail(str(error))
+
+    note = " (placed netlists, no parasitics)" if args.stage == "place" else ""
+    print("| window | ns | standard cells mW | memories mW | pins annotated |")
+    for label, (cells, memories, share) in (("idle", idle), ("full load", load)):
+        start, end = spans["idle" if label == "idle" else "load"]
+        print(f"| {label} | {start} to {end} | {cells:.3f} | {memories:.3f} | {share:.1f}% |")
+    for label, (_, _, share) in (("idle", idle), ("load", load)):
+        if share < 95.0:
+            fail(f"only {share:.1f}% of the pins have activity from the {label} window")
+    ratio = 100.0 * idle[0] / load[0]
+    if ratio > LIMIT_PCT:
+        fail(f"idle standard-cell power {idle[0]:.3f} mW is {ratio:.1f}% of full load {load[0]:.3f} mW "
+             f"(at most {LIMIT_PCT}%){note}")
+    print(f"PASS idle-power: idle standard-cell power {idle[0]:.3f} mW is {ratio:.1f}% of full load "
+          f"{load[0]:.3f} mW (at most {LIMIT_PCT}%){note}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,26 @@
+`timescale 1ns/1ps
+// The top-level testbench under a wrapper that records switching activity
+// from +dump_from_ns to +dump_to_ns into +dump_file, and stops the run there
+module power_dump;
+  cpe_tb bench ();
+
+  reg [8*512:1] dump_file;
+  real dump_from_ns;
+  real dump_to_ns;
+
+  initial begin
+    if ($value$plusargs("dump_file=%s", dump_file)) begin
+      if (!$value$plusargs("dump_from_ns=%f", dump_from_ns) || !$value$plusargs("dump_to_ns=%f", dump_to_ns)) begin
+        $display("POWER DUMP FAIL: +dump_from_ns and +dump_to_ns are needed");
+        $finish;
+      end
+      #(dump_from_ns);
+      $dumpfile(dump_file);
+      $dumpvars(0, bench.dut);
+      #(dump_to_ns - dump_from_ns);
+      $dumpflush;
+      $display("POWER DUMP DONE %0t", $realtime);
+      $finish;
+    end
+  end
+endmodule
