@@ -493,7 +493,7 @@ Bits not listed read 0.
    * - 0x030
      - ``FAILURES``
      - RO
-     - operations completed with any other status, modulo 2^32
+     - operations with a tracker entry completed with any other status, modulo 2^32; a header that its lane answers MALFORMED without passing it on (bad opcode, ``last`` on flit 0, FAULT or DISCARD without ``last`` on flit 1) is not counted
    * - 0x100 + 0x20(c-1)
      - ``SLOT_BASE_LO``
      - RW
