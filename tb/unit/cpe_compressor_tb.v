@@ -1,6 +1,7 @@
 // Unit testbench of cpe_compressor against the model's vectors in tests/cases.
 // Plusargs: +cases=DIR (default tests/cases), +stall=P (percent of cycles without an
-// input flit), +credit_delay=N (largest credit return delay in cycles), +seed=S.
+// input flit), +credit_delay=N (largest credit return delay in cycles), +page_gap=N
+// (idle cycles between pages), +gate (clock gated as in the lane), +seed=S.
 `timescale 1ns / 1ps
 
 module cpe_compressor_tb;
@@ -36,8 +37,19 @@ module cpe_compressor_tb;
     reg         cz_credit;
     wire        busy;
 
+    // the lane stops the compressor's clock when it is idle
+    reg  gate = 1'b0;
+    reg  gate_open = 1'b1;
+    wire gate_enable = ~gate | busy | s_valid | cz_credit | al_valid | cz_valid | cz_restart | ~rst_n;
+    wire dut_clk = clk & gate_open;
+
+    always @(clk or gate_enable) begin
+        if (!clk)
+            gate_open <= gate_enable;
+    end
+
     cpe_compressor #(.CANDIDATES(CANDIDATES)) dut (
-        .clk         (clk),
+        .clk         (dut_clk),
         .rst_n       (rst_n),
         .test_enable (1'b0),
         .s_valid     (s_valid),
@@ -71,6 +83,7 @@ module cpe_compressor_tb;
     reg [1023:0] path;
     integer stall;
     integer credit_delay;
+    integer page_gap;
     integer seed;
 
     integer checks;
@@ -98,6 +111,8 @@ module cpe_compressor_tb;
                     if (flit == 2048) begin
                         flit = 0;
                         page = page + 1;
+                        s_valid <= 1'b0;
+                        repeat (page_gap) @(posedge clk);
                     end
                 end else begin
                     s_valid <= 1'b0;
@@ -230,6 +245,9 @@ module cpe_compressor_tb;
             credit_delay = 1;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("page_gap=%d", page_gap))
+            page_gap = 0;
+        gate = $test$plusargs("gate");
         timeout = 100000 + 300 * credit_delay;
         $sformat(path, "%0s/pages.hex", cases);
         $readmemh(path, pages);
