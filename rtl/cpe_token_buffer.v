@@ -80,9 +80,15 @@ module cpe_token_buffer (
     wire [3:0] kept_of_segment = write_pointer - segment_start;
     wire [3:0] rewind = (sent_of_segment <= kept_of_segment) ? read_after : segment_start;
 
+    // cz_data and cz_last follow the head; they count only with cz_valid
+    always @(posedge clk) begin
+        cz_data <= entry_data[head];
+        cz_last <= entry_last[head];
+    end
+
     always @(posedge clk) begin
         if (write) begin
-            entry_data[write_pointer[2:0]] <= marker ? 64'd0 : write_data;
+            entry_data[write_pointer[2:0]] <= write_data;
         end
         if (patch) begin
             entry_data[patch_entry][{patch_lane, 3'b000} +: 8] <= patch_value;
@@ -134,8 +140,6 @@ module cpe_token_buffer (
             cz_valid <= send & ~head_restart;
             cz_restart <= send & head_restart;
             if (send) begin
-                cz_data <= entry_data[head];
-                cz_last <= entry_last[head];
                 read_pointer <= read_pointer + 4'd1;
             end
             credits <= credits - {7'd0, send & ~head_restart} + {7'd0, cz_credit};
