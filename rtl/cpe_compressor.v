@@ -186,7 +186,6 @@ module cpe_compressor #(
                                   stage_bytes[16*7 +: 16], stage_bytes[16*8 +: 16], stage_bytes[16*9 +: 16]};
 
     cpe_lz_matcher u_matcher (
-        .clk                  (clk),
         .pipeline_clk         (pipeline_clk),
         .rst_n                (rst_n),
         .advance              (advance),

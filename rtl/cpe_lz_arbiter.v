@@ -72,7 +72,6 @@ module cpe_lz_arbiter (
     wire [1:0] high_extra_taken = (high_extra_wanted ? taken_odd : taken_even)
                                 + {1'b0, high_extra_wanted ? low_extra_takes[1] : low_extra_takes[0]};
     wire       high_extra = high_granted & ~straddle[1] & ~high_extra_taken[1];
-    wire [1:0] high_extra_takes = {2{high_extra}} & {high_extra_wanted, ~high_extra_wanted};
 
     // copy of each word: the extension and earlier takers of its parity come first
     wire low_first_copy = parity[0] ? extension_takes[1] : extension_takes[0];

@@ -3,7 +3,6 @@
 // issues the reads; stage 9 compares every granted candidate's window against the bytes
 // at its position; stage 10 parses greedily and emits packer events.
 module cpe_lz_matcher (
-    input  wire         clk,
     input  wire         pipeline_clk,
     input  wire         rst_n,
     input  wire         advance,
