@@ -193,13 +193,12 @@ package cpe_tb_common;
 
   // Regions of every class, with bits 39:32 set only in a wide layout
   function automatic void set_layout(int entries, int count, bit wide);
-    longint unsigned high = wide ? 40'h00_0000_0000 + (longint'(8'hA4) << 32) : 0;
     map_base = 40'h81_2340_0000;
     map_entries = entries;
     for (int c = 1; c <= CLASSES; c++) begin
-      slot_base[c] = high + 40'h4000_0000 + longint'(c) * 40'h0040_0000 + 40'h40 * c;
+      slot_base[c] = (wide ? longint'(8'hA0 + c) << 32 : 0) + 40'h4000_0000 + longint'(c) * 40'h0040_0000 + 40'h40 * c;
       slot_count[c] = count + c - 1;
-      stack_base[c] = (wide ? (longint'(8'h3C) << 32) : 0) + 40'h2000_0000 + longint'(c) * 40'h0001_0000 + 40'h20 * c;
+      stack_base[c] = (wide ? longint'(8'h30 + c) << 32 : 0) + 40'h2000_0000 + longint'(c) * 40'h0001_0000 + 40'h20 * c;
     end
   endfunction
 
@@ -255,6 +254,8 @@ package cpe_tb_common;
   bit far_receiving[LANES];
   int far_restarts[LANES];
   longint far_flits_moved[LANES];
+  longint far_credits_received[LANES];
+  int far_responses[LANES];
 
   localparam int FAR_WAIT = 0;
   localparam int FAR_CODE = 1;
@@ -279,6 +280,7 @@ package cpe_tb_common;
   int map_reads_outstanding;
   int map_reads_peak;
   longint axi_requests;
+  longint requests_by_id[64];
   bit allocator_exact = 1;
   int slot_owner[longint];
   bit class_used[1:CLASSES];
@@ -542,7 +544,9 @@ package cpe_tb_common;
       end
       count_status[status]++;
       if (command.form != FORM_NORMAL) begin
-        if (command.form == FORM_BAD_OPCODE || command.form == FORM_LAST_ON_HEADER) count_headerless++;
+        // Headers that the lane answers itself have no tracker entry and are not in FAILURES
+        if (command.form == FORM_BAD_OPCODE || command.form == FORM_LAST_ON_HEADER || command.form == FORM_NO_LAST)
+          count_headerless++;
         else count_failures++;
         return;
       end

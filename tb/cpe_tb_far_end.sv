@@ -181,6 +181,7 @@ module cpe_tb_far_end (
           return;
         end
         outstanding[lane].delete(index);
+        far_responses[lane]++;
         if (last) begin
           release_tag(command);
           Scoreboard::settle(command, head_status, 0, -1, 0);
@@ -261,6 +262,7 @@ module cpe_tb_far_end (
     if (sample.credit) begin
       credit_times.push_back(sample.sampled);
       credits_received++;
+      far_credits_received[lane]++;
       if (credits_received > 32 + flits_sent)
         fail($sformatf("lane %0d: %0d credits received for %0d flits sent, more than the 32-flit buffer allows",
                        lane, credits_received, flits_sent));

@@ -438,6 +438,7 @@ module cpe_tb_memory (
                          class_number, entry + word));
     end
     axi_requests++;
+    requests_by_id[arid]++;
     if (trace) note($sformatf("AXI read ID %02h at %010h, %0d beats%s", arid, araddr, arlen + 1, burst.error ? ", error" : ""));
     read_open.push_back(burst);
   endfunction
@@ -452,6 +453,7 @@ module cpe_tb_memory (
     burst.filled = 0;
     burst.error = injected(1, awid, awaddr, burst.extra);
     axi_requests++;
+    requests_by_id[awid]++;
     if (trace) note($sformatf("AXI write ID %02h at %010h, %0d beats%s", awid, awaddr, awlen + 1, burst.error ? ", error" : ""));
     write_open.push_back(burst);
   endfunction
