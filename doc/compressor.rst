@@ -330,17 +330,17 @@ A unit synthesis (Yosys with ``synth -flatten`` and ABC mapped to ASAP7 RVT TT, 
      - cells
      - of which flops
    * - 1
-     - 11,610
+     - 11,535
      - 1,995
    * - 2
-     - 13,565
+     - 13,434
      - 2,100
 
 Both figures exclude the eight (or six) macros.
 The largest parts are the head valid bits with their decode and read multiplexers, the four window compares and the output buffer.
 
 The same logic mapped to ASAP7 RVT SS and sized by OpenROAD without placement or wires meets 1.25 ns on every path but the write masks of the link and history macros, whose 32-pin fan-out needs buffers.
-The link-to-history path has about 250 ps of slack there, the head-to-link path 260 ps, and the paths from the stage 8 registers to the history read addresses just meet.
+The link-to-history path has about 240 ps of slack there, the head-to-link path 260 ps, the history-to-compare path 100 ps, and the paths from the stage 8 registers to the history read addresses just meet.
 These are estimates: the macro timing is the abstract macro model, and the layout's wires and clock tree are not in them.
 
 Verification
@@ -350,7 +350,7 @@ The model checks every segment it compresses by decoding it with ``model/cpe_mod
 ``model/gen_cases.py`` writes 14 pages into ``tests/cases`` (format in ``tests/cases/README.rst``): nine from the mix and five directed pages for the guard, short distances, literal runs around the 32-byte limit and stored lengths of 953, 960, 961 and 962 bytes.
 
 The unit testbench ``tb/unit/cpe_compressor_tb.v`` feeds the pages and checks every stored word, ``cz_last``, the restarts and every allocation request against the vectors.
-It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls and slow credit returns:
+It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls, slow credit returns, idle gaps between pages and the clock stopped whenever the lane's gate would stop it:
 
 .. code-block:: text
 
@@ -359,6 +359,7 @@ It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without rand
        rtl/cpe_clock_gate.v rtl/cpe_regfile_64x64.v rtl/cpe_regfile_128x64.v rtl/macros/fakeregfile_*.v \
        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    vvp -n tb +stall=30 +credit_delay=300 +seed=7
+   vvp -n tb +gate +page_gap=50 +stall=40 +credit_delay=200
 
 Every run passes with the same words whatever the stalls; the bench fails on a vector with one flipped bit and on a missing vector file.
 The bench does not check ``busy`` beyond its fall at the end, nor cover a page whose ``s_slot`` changes between pages of one run beyond the four slots used.
