@@ -4,7 +4,8 @@ Compressor
 
 Each lane compresses the pages it receives with an LZ matcher that takes two positions per cycle.
 A page is cut into four segments of 1,024 bytes, and each segment is compressed alone into the token format of :doc:`interface` (section Segment format).
-The matcher is a fixed pipeline of pairs of positions: every pair hashes its two positions, looks up one or two earlier positions with the same hash, compares their bytes from the history window, and picks the longest match greedily.
+The matcher is a fixed pipeline of pairs of positions.
+Every pair hashes its two positions, looks up one or two earlier positions with the same hash, compares their bytes from the history window, and picks the longest match greedily.
 A match that is still matching at the end of its first compare window is extended one history word at a time while the pipeline moves on.
 
 Everything that decides a token is a function of positions and of the segment's bytes.
@@ -14,7 +15,7 @@ The reference model ``model/cpe_model/compress.py`` follows the rules below pair
 This section uses these names.
 A pair s holds positions 2s (the low position) and 2s+1 (the high one), s = 0 to 511.
 Byte p is byte p of the segment.
-A word is an aligned 8-byte group of the segment: word w holds bytes 8w to 8w+7, and its parity is w mod 2.
+Word w is the aligned group of bytes 8w to 8w+7, and its parity is w mod 2.
 
 Hash heads and chain links
 ==========================
@@ -54,7 +55,8 @@ The two link macros give one read each per cycle, so two heads of one parity can
 The low position's head reads its link first, and the high position's link is read only if the low position has no head or the two heads differ in parity.
 A candidate always lies before its position and in the same segment, because heads are cleared at each segment start and links are written before they are read.
 
-In pairs 505 and later, a candidate whose source word (c >> 3) is 0 or 1 is dropped.
+In pairs 505 and later, a candidate c whose word c >> 3 is 0 or 1 is dropped.
+We call this the guard.
 The next segment may already have written those words, because the history is written eight pairs ahead of the reads.
 The rule depends on positions only, so it holds whether or not the next segment has arrived.
 
@@ -78,7 +80,8 @@ The reads of a pair are granted in this order:
 6. The low link: its word, if it does not straddle and a macro of its parity is free.
 7. The high link, likewise.
 
-A candidate that does not get its words loses its read and is not compared; a straddling link is never compared.
+A candidate that does not get its words loses its read and is not compared.
+A straddling link is never compared.
 Within one parity copy A goes to the first taker and copy B to the second, which matters to the wiring only.
 A lost read costs compression ratio and is decided from positions and the open match alone, so the model predicts it.
 
@@ -105,7 +108,8 @@ Positions below the cover end E of the last match, and all positions while a mat
 At pair s the first free position is f = max(2s, E), and the pair has free positions when f <= 2s+1.
 
 Among the usable candidates at positions f and later, the one that reaches furthest wins.
-A closed candidate reaches p + m; an open one reaches past any closed one, since it may grow to 35 bytes.
+A closed candidate reaches p + m.
+An open one reaches past any closed one, since it may grow to 35 bytes.
 Ties go to the low position, then to the head, so the order of preference is low head, low link, high head, high link.
 For example, when the low head matches 15 bytes and is open, and the high head matches 16 and is open too, the low head wins and no literal is spent.
 
@@ -119,7 +123,8 @@ Extension
 
 An open match is extended by streaming compares, one aligned source word at a time.
 Its next source byte is V - d, which always starts a word, because a window ends at a word boundary.
-The read of word (V - d) >> 3 goes out with the reads of pair floor(V / 2), the pair that holds the first unverified byte; the select stage issues it while that pair is two stages ahead.
+The read of word (V - d) >> 3 goes out with the reads of pair floor(V / 2), the pair that holds the first unverified byte.
+The select stage issues it while that pair is two stages ahead.
 The extension compares up to k = min(8, start + 35 - V, 1,024 - V) bytes from V, and g counts the leading ones that match.
 
 * If g = 8, V + 8 < start + 35 and V + 8 < 1,024, the match stays open and V grows by 8. Its next read is due four pairs later.
@@ -134,12 +139,14 @@ Token packing
 
 Tokens are packed in segment order into bytes, as in the interface's Segment format.
 A literal run starts at a literal that has no open run before it, and closes at 32 literals, at the next match or at the segment end.
-The run's header byte is placed when the run starts and rewritten with every literal that joins; the 32-literal limit keeps the run within four output buffer words.
+The run's header byte is placed when the run starts and rewritten with every literal that joins.
+The 32-literal limit keeps an open run within four output buffer words.
 A match token is 1lllllDD then DDDDDDDD, with length l + 4.
 
 The stored bytes go out on ``cz_data`` in 64-bit words, byte 0 of the segment's stored form in bits 7:0 of its first word.
 The last word is zero-padded and carries ``cz_last``.
-A word leaves only with a credit: the compressor holds 128 credits after reset, spends one per word and gets one back per ``cz_credit`` pulse.
+A word leaves only with a credit.
+The compressor holds 128 credits after reset, spends one per word and gets one back per ``cz_credit`` pulse.
 An eight-word output buffer decouples the packer from the credits.
 Words from an open run's header on stay in the buffer until the run closes, and so does a segment's newest word until the segment ends, so ``cz_last`` is always on the final word.
 
@@ -207,34 +214,36 @@ The macros run on the free clock, and their reads and writes are enabled only on
    * - Stage
      - Work, for the pair in that stage
    * - 0
-     - flit register; writes the flit into both history copies
+     - flit register, which writes the flit into both history copies
    * - 1 to 4
      - bytes held for the hash and the compares
    * - 5
      - hash of both positions from the bytes in stages 5, 4 and 3
    * - 6
-     - reads and replaces one head in each table; head valid bits read and set
+     - reads and replaces one head in each table, and reads and sets their valid bits
    * - 7
      - old heads out of the macros address the link reads and are written as the pair's links
    * - 8
-     - read schedule; four history reads, the extension read among them
+     - read schedule and the four history reads, the extension read among them
    * - 9
      - window compares of the granted candidates and the extension compare
    * - 10
-     - selection and extension; issues the extension read of the pair in stage 8
+     - selection and extension, which issues the extension read of the pair in stage 8
    * - 11
-     - packing into the accumulator and the output buffer; allocation request
+     - packing into the accumulator and the output buffer, and the allocation request
    * - out
      - output buffer, credits and the ``cz_`` registers
 
-Two read addresses come straight from another macro's output within one cycle: the head read in stage 6 addresses the link read in stage 7, and the link read addresses the history reads in stage 8.
+Two read addresses come straight from another macro's output within one cycle.
+The head read in stage 6 addresses the link read in stage 7, and the link read addresses the history reads in stage 8.
 The candidate window needs bytes up to p + 16, which are in stages 9 to 1 when the pair is in stage 9.
 
 Throughput
 ==========
 
 The compressor takes one flit per cycle whatever the data and ``CANDIDATES`` are, as long as its output has room.
-No stage ever waits on a read: every read has its fixed stage, a read that does not fit is dropped rather than retried, and the extension read shares the pair's read slots.
+No stage ever waits on a read.
+Every read has its fixed stage, a read that does not fit is dropped rather than retried, and the extension read shares the pair's read slots.
 ``CANDIDATES`` only changes which reads are made, never when.
 A pair produces at most 6 stored bytes and the buffer sends 8 per cycle, while a compressed segment averages at most 960 / 1,024 bytes per input byte, under 2 bytes per cycle.
 So with the credits kept up, the buffer never holds the input on compressible data, and the next segment's first flit follows the last flit of a segment directly.
@@ -315,7 +324,8 @@ The links add 0.5% to the stored ratio of text and 0.3% to the whole mix.
 Both words for every candidate would add about 2% on text and 4% on records and integers at ``CANDIDATES`` 2.
 That upper bound was measured on the same 400 pages with the history read limits removed from the model and the link macro conflict kept.
 
-The guard of pairs 505 and later refuses fewer than 0.01% of the candidates of the mix; the case pages include segments where it changes the tokens.
+The guard refuses fewer than 0.01% of the candidates of the mix.
+The case pages include segments where it changes the tokens.
 
 Size and timing
 ===============
@@ -339,9 +349,9 @@ A unit synthesis (Yosys with ``synth -flatten`` and ABC mapped to ASAP7 RVT TT, 
 Both figures exclude the eight (or six) macros.
 The largest parts are the head valid bits with their decode and read multiplexers, the four window compares and the output buffer.
 
-The same logic mapped to ASAP7 RVT SS and sized by OpenROAD without placement or wires meets 1.25 ns on every path but the write masks of the link and history macros, whose 32-pin fan-out needs buffers.
+The same logic mapped to ASAP7 RVT SS and sized by OpenROAD without placement or wires meets 1.25 ns on every path but the write masks of the link and history macros, whose wide fan-out needs buffers.
 The link-to-history path has about 240 ps of slack there, the head-to-link path 260 ps, the history-to-compare path 100 ps, and the paths from the stage 8 registers to the history read addresses just meet.
-These are estimates: the macro timing is the abstract macro model, and the layout's wires and clock tree are not in them.
+These are estimates, because the macro timing is the abstract macro model and the layout's wires and clock tree are not in them.
 
 Verification
 ============
@@ -361,5 +371,5 @@ It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without rand
    vvp -n tb +stall=30 +credit_delay=300 +seed=7
    vvp -n tb +gate +page_gap=50 +stall=40 +credit_delay=200
 
-Every run passes with the same words whatever the stalls; the bench fails on a vector with one flipped bit and on a missing vector file.
-The bench does not check ``busy`` beyond its fall at the end, nor cover a page whose ``s_slot`` changes between pages of one run beyond the four slots used.
+Every run passes with the same words whatever the stalls, and the bench fails on a vector with one flipped bit and on a missing vector file.
+The bench checks ``busy`` only at the end of a run, and it does not reset the compressor in the middle of a page.
