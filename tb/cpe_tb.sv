@@ -13,7 +13,7 @@ module cpe_tb;
   logic test_mode = 0;
   logic scan_en = 0;
   logic [35:0] scan_in = 0;
-  bit [7:0] rx_stop;
+  bit [7:0] rx_stop = 0;
   wire [7:0] rx_fwd_clk;
 
   // Link pins
@@ -83,7 +83,7 @@ module cpe_tb;
 
   always #10 reg_clk = ~reg_clk;
 
-  bit scan_running;
+  bit scan_running = 0;
   initial forever begin
     wait (scan_running);
     #5 scan_clk = ~scan_clk;
@@ -240,7 +240,7 @@ module cpe_tb;
   );
 
   // No unknown output once both resets have been applied
-  bit outputs_checked;
+  bit outputs_checked = 0;
   always @(posedge core_clk) begin
     if (outputs_checked && core_rst_n && reg_rst_n &&
         $isunknown({tx_fwd_clk, tx_data, tx_valid, tx_last, tx_credit, m_axi_awid, m_axi_awaddr, m_axi_awlen,
@@ -298,7 +298,7 @@ module cpe_tb;
     if (value !== expected) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
   endtask
 
-  realtime core_release_time;
+  realtime core_release_time = 0.0;
 
   task automatic assert_core_reset(int length);
     #(0.29 * period);
@@ -323,7 +323,7 @@ module cpe_tb;
   endtask
 
   // Registers that still hold their reset value of zero are skipped unless every one must be written
-  bit write_every_register;
+  bit write_every_register = 0;
 
   task automatic configure_register(bit [11:0] address, bit [31:0] value);
     if (value != 0 || write_every_register) write_register(address, value);
@@ -491,8 +491,8 @@ module cpe_tb;
 
   int procedure_codes[$];
   int procedure_arguments[$];
-  int procedures_called;
-  int procedures_done;
+  int procedures_called = 0;
+  int procedures_done = 0;
   event procedure_requested;
   event procedure_finished;
 

@@ -103,15 +103,15 @@ package cpe_tb_common;
     int extra_latency;
   } injection_t;
 
-  bit failed;
-  bit trace;
+  bit failed = 0;
+  bit trace = 0;
   string test_name = "";
   realtime core_period = 1.25;
 
   // With +keep_going a failed check is counted and the run goes on, to see what else fails
-  bit keep_going;
-  int failures_kept;
-  string first_failure;
+  bit keep_going = 0;
+  int failures_kept = 0;
+  string first_failure = "";
 
   function automatic void fail(string why);
     if (keep_going) begin
@@ -185,11 +185,11 @@ package cpe_tb_common;
   endfunction
 
   // Memory layout, mirrored from the registers that the bench writes
-  longint unsigned map_base;
-  int map_entries;
-  longint unsigned slot_base[1:CLASSES];
-  int slot_count[1:CLASSES];
-  longint unsigned stack_base[1:CLASSES];
+  longint unsigned map_base = 0;
+  int map_entries = 0;
+  longint unsigned slot_base[1:CLASSES] = '{default: 0};
+  int slot_count[1:CLASSES] = '{default: 0};
+  longint unsigned stack_base[1:CLASSES] = '{default: 0};
 
   // Regions of every class, with bits 39:32 set only in a wide layout
   function automatic void set_layout(int entries, int count, bit wide);
@@ -203,8 +203,8 @@ package cpe_tb_common;
   endfunction
 
   // Pages, and the stored segments that the reference model gives for them at CANDIDATES 1 and 2
-  int page_count;
-  int case_page_count;
+  int page_count = 0;
+  int case_page_count = 0;
   byte unsigned page_data[];
   string page_name[];
   int case_length[];
@@ -229,33 +229,33 @@ package cpe_tb_common;
   int tag_lane[int];
   int tag_page[int];
   map_write_t map_log[int][$];
-  int serial_next;
+  int serial_next = 0;
 
   // Tallies since the last core reset, for the counter registers
-  int count_evicts;
-  int count_faults_ok;
-  int count_faults_error;
-  int count_discards;
-  int count_failures;
-  int count_headerless;
-  int count_lost;
-  int count_status[16];
+  int count_evicts = 0;
+  int count_faults_ok = 0;
+  int count_faults_error = 0;
+  int count_discards = 0;
+  int count_failures = 0;
+  int count_headerless = 0;
+  int count_lost = 0;
+  int count_status[16] = '{default: 0};
 
   // Far-end settings and state per lane
-  int far_buffer[LANES];
-  realtime far_latency[LANES];
-  int far_send_every[LANES];
-  int far_consume_every[LANES];
-  bit far_force_code[LANES];
-  bit clock_checks;
+  int far_buffer[LANES] = '{default: 0};
+  realtime far_latency[LANES] = '{default: 0};
+  int far_send_every[LANES] = '{default: 0};
+  int far_consume_every[LANES] = '{default: 0};
+  bit far_force_code[LANES] = '{default: 0};
+  bit clock_checks = 0;
   realtime rx_period[LANES] = '{default: 1.25};
-  int far_state[LANES];
-  bit far_sending[LANES];
-  bit far_receiving[LANES];
-  int far_restarts[LANES];
-  longint far_flits_moved[LANES];
-  longint far_credits_received[LANES];
-  int far_responses[LANES];
+  int far_state[LANES] = '{default: 0};
+  bit far_sending[LANES] = '{default: 0};
+  bit far_receiving[LANES] = '{default: 0};
+  int far_restarts[LANES] = '{default: 0};
+  longint far_flits_moved[LANES] = '{default: 0};
+  longint far_credits_received[LANES] = '{default: 0};
+  int far_responses[LANES] = '{default: 0};
 
   localparam int FAR_WAIT = 0;
   localparam int FAR_CODE = 1;
@@ -264,8 +264,8 @@ package cpe_tb_common;
   // Pin counts inside the measurement window
   realtime window_start = 1.0e12;
   realtime window_end = 1.0e12;
-  longint window_rx_flits[LANES];
-  longint window_tx_flits[LANES];
+  longint window_rx_flits[LANES] = '{default: 0};
+  longint window_tx_flits[LANES] = '{default: 0};
 
   // Memory model settings and observations
   int memory_latency_min = 12;
@@ -273,17 +273,17 @@ package cpe_tb_common;
   int memory_ready_percent = 100;
   int memory_gap_percent = 0;
   injection_t injections[$];
-  int injected_bursts;
-  int injected_beats;
-  bit clear_done;
-  int clear_count;
-  int map_reads_outstanding;
-  int map_reads_peak;
-  longint axi_requests;
-  longint requests_by_id[64];
+  int injected_bursts = 0;
+  int injected_beats = 0;
+  bit clear_done = 0;
+  int clear_count = 0;
+  int map_reads_outstanding = 0;
+  int map_reads_peak = 0;
+  longint axi_requests = 0;
+  longint requests_by_id[64] = '{default: 0};
   bit allocator_exact = 1;
   int slot_owner[longint];
-  bit class_used[1:CLASSES];
+  bit class_used[1:CLASSES] = '{default: 0};
 
   function automatic longint slot_key(int class_number, int slot);
     return (longint'(class_number) << 20) | longint'(slot);

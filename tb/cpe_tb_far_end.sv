@@ -27,7 +27,7 @@ module cpe_tb_far_end (
   sample_t samples[$];
 
   // tx_fwd_clk is core_clk inverted: it rises on every falling edge of core_clk
-  realtime previous_edge;
+  realtime previous_edge = 0.0;
 
   always @(posedge tx_clock) begin
     sample_t sample;
@@ -51,42 +51,42 @@ module cpe_tb_far_end (
 
   // Link state
   int link_state = FAR_WAIT;
-  int code_run;
-  int code_driven;
-  longint sample_count;
-  longint rx_cycle;
-  realtime up_time;
-  bit initial_credits_checked;
+  int code_run = 0;
+  int code_driven = 0;
+  longint sample_count = 0;
+  longint rx_cycle = 0;
+  realtime up_time = 0.0;
+  bit initial_credits_checked = 0;
 
   // Transmit side of the far end (flits toward the lane)
   realtime credit_times[$];
-  int credits_available;
-  longint flits_sent;
-  longint credits_received;
-  bit sending;
+  int credits_available = 0;
+  longint flits_sent = 0;
+  longint credits_received = 0;
+  bit sending = 0;
   command_t current;
-  int flit_index;
-  int flit_total;
+  int flit_index = 0;
+  int flit_total = 0;
 
   // Receive side of the far end (flits from the lane)
-  int credit_return;
-  int occupancy;
-  longint flits_received;
-  longint credits_delivered;
+  int credit_return = 0;
+  int occupancy = 0;
+  longint flits_received = 0;
+  longint credits_delivered = 0;
 
   localparam int PARSE_HEAD0 = 0;
   localparam int PARSE_HEAD1 = 1;
   localparam int PARSE_DATA = 2;
   localparam int PARSE_TRAILER = 3;
   int parse_state = PARSE_HEAD0;
-  int head_opcode;
-  int head_status;
-  int head_tag_high;
+  int head_opcode = 0;
+  int head_status = 0;
+  int head_tag_high = 0;
   command_t page_command;
-  int page_contents;
-  int data_count;
-  int mismatch_at;
-  int last_nonzero;
+  int page_contents = 0;
+  int data_count = 0;
+  int mismatch_at = 0;
+  int last_nonzero = 0;
 
   initial begin
     rx_data = 0;

@@ -66,13 +66,13 @@ module cpe_tb_memory (
   burst_t write_done[$];
   burst_t read_open[$];
   burst_t read_current;
-  bit read_busy;
-  int read_beat;
-  int response_serial;
-  int serial_next;
-  longint cycle;
-  int reset_cycles;
-  bit first_after_reset;
+  bit read_busy = 0;
+  int read_beat = 0;
+  int response_serial = 0;
+  int serial_next = 0;
+  longint cycle = 0;
+  int reset_cycles = 0;
+  bit first_after_reset = 0;
   longint unsigned random_stream = 64'h6A09E667F3BCC908;
 
   bit tag_cleared[int];
@@ -80,12 +80,12 @@ module cpe_tb_memory (
   int stack_shadow[longint];
 
   // Handshake state of the previous edge, for the stability rules
-  bit previous_aw_waiting;
-  bit previous_w_waiting;
-  bit previous_ar_waiting;
-  logic [70:0] previous_aw;
-  logic [288:0] previous_w;
-  logic [70:0] previous_ar;
+  bit previous_aw_waiting = 0;
+  bit previous_w_waiting = 0;
+  bit previous_ar_waiting = 0;
+  logic [70:0] previous_aw = 0;
+  logic [288:0] previous_w = 0;
+  logic [70:0] previous_ar = 0;
 
   initial begin
     awready = 0;

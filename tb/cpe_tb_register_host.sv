@@ -23,15 +23,15 @@ module cpe_tb_register_host (
 
   // Accesses are served in order by one process; callers wait for their ticket
   access_t requests[$];
-  int issued;
-  int served;
+  int issued = 0;
+  int served = 0;
   event served_event;
-  bit [31:0] result;
-  bit cut;
+  bit [31:0] result = 0;
+  bit cut = 0;
 
-  logic ack_before;
-  logic req_before;
-  int reset_cycles;
+  logic ack_before = 0;
+  logic req_before = 0;
+  int reset_cycles = 0;
 
   initial begin
     reg_req = 0;
