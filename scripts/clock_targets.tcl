@@ -77,14 +77,23 @@ proc judge {name value limit} {
 # arrivals everywhere before the path iterators below read them
 sta::worst_slack_cmd max
 
+# Insertion counts from the clock port, after its driver's delay
+proc port_arrival {port clock edge} {
+    set value [latest_from_edge [get_ports $port] $clock $edge clock]
+    if {$value eq ""} { stop $::check "no $clock arrival at $port" }
+    return $value
+}
+
 # core_clk insertion at every register, lanes and top together
 set insertions [dict create]
 foreach edge {^ v} option {-rise_clock -fall_clock} {
+    set port [port_arrival core_clk core_clk $edge]
     foreach pin [all_registers $option core_clk -clock_pins] {
         set value [latest_from_edge $pin core_clk $edge clock]
         if {$value eq ""} { stop $check "no core_clk arrival at [get_full_name $pin]" }
+        set value [expr {$value - $port}]
         set name [get_full_name $pin]
-        set owner [expr {[regexp {^(u_lane_\d+)/} $name -> lane] ? $lane : "top"}]
+        set owner [expr {[regexp {^(u_lane_\d+)/} $name -> instance] ? $instance : "top"}]
         dict lappend insertions $owner $value
     }
 }
@@ -112,7 +121,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         lappend tx_ports "tx_data\[$bit\]"
     }
 
-    # data less clock at each capture flop, from the port's own input delay
+    # data less clock at each capture flop, both from their ports
+    set rx_port [port_arrival "rx_fwd_clk\[$lane\]" $rx_clock ^]
     set rx_insertions {}
     set skews {}
     foreach port $rx_ports {
@@ -128,6 +138,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
         set clock [latest_from_edge [get_property $end endpoint_clock_pin] $rx_clock ^ clock]
         if {$clock eq ""} { stop $check "no $rx_clock arrival at the flop of $port" }
+        set clock [expr {$clock - $rx_port}]
         lappend rx_insertions $clock
         lappend skews [expr {$data - $clock}]
     }

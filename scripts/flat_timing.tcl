@@ -8,7 +8,6 @@ set picoseconds 1e-12
 # Sessions: setup and hold at SS, hold at FF, in each mode
 if {![info exists ::env(SESSION)]} {
     set sessions {func SS {max min} func FF min shift SS {max min} shift FF min}
-    set results {}
     set failed 0
     foreach {mode corner checks} $sessions {
         set log $out/${mode}_$corner.log
@@ -24,7 +23,6 @@ if {![info exists ::env(SESSION)]} {
             incr failed
         }
         puts [join $lines \n]
-        lappend results {*}$lines
     }
     set note [expr {$stage eq "place" ? " (placed netlists, no parasitics, ideal clocks)" : ""}]
     if {$failed} {
@@ -43,11 +41,9 @@ read_flat_design $check $mode $corner
 set figures {}
 set negative 0
 foreach delay $checks {
-    set slack [sta::worst_slack_cmd $delay]
-    if {![string is double -strict $slack] || abs($slack) > 1e-6} {
-        stop $check "no constrained [expr {$delay eq "max" ? "setup" : "hold"}] path"
-    }
     set name [expr {$delay eq "max" ? "setup" : "hold"}]
+    set slack [sta::worst_slack_cmd $delay]
+    if {![string is double -strict $slack] || abs($slack) > 1e-6} { stop $check "no constrained $name path" }
     set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
     set endpoint [get_full_name [get_property $worst endpoint]]
     lappend figures "$name [format %.1f [expr {$slack / $picoseconds}]] ps at $endpoint"

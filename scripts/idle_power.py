@@ -112,12 +112,16 @@ def main():
         binary = build / "obj/power_dump"
         sources = [ROOT / "scripts/power_dump.v", args.models, *macros, lane_netlist, top_netlist, *bench]
         if not binary.exists() or binary.stat().st_mtime < max(path.stat().st_mtime for path in sources):
+            # two tops, the testbench and the recorder; models are libraries, so
+            # that only the cells in use are built
+            libraries = [word for path in [args.models, *macros] for word in ("-v", str(path))]
             run(["verilator", "--binary", "--timing", "--timescale", design["bench"]["timescale"],
                  "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
-                 "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
-                 "--top-module", "power_dump", "-Itb", "-j", args.threads, "--build-jobs", args.threads,
-                 "--output-split", "20000", "--Mdir", str(build / "obj"), "-o", "power_dump",
-                 *map(str, sources)], build / "verilator.log")
+                 "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-MULTITOP", "--x-assign", "unique",
+                 "--x-initial", "unique", "-Itb", "-j", args.threads, "--build-jobs", args.threads,
+                 "--output-split", "20000", "--Mdir", str(build / "obj"), "-o", "power_dump", *libraries,
+                 *map(str, [ROOT / "scripts/power_dump.v", lane_netlist, top_netlist, *bench])],
+                build / "verilator.log")
         plusargs = ["+test=workload", f"+period_ns={PERIOD_NS}"]
         text = run([str(binary), *plusargs], build / "workload.log")
         if "BENCH FAIL" in text or not re.search(r"^BENCH PASS\s*$", text, re.M):

@@ -1,9 +1,9 @@
 `timescale 1ns/1ps
-// The top-level testbench under a wrapper that records switching activity
-// from +dump_from_ns to +dump_to_ns into +dump_file, and stops the run there
+// Second top beside the top-level testbench, recording the design's switching
+// activity from +dump_from_ns to +dump_to_ns into +dump_file, then stopping
+// the run. The testbench is not instantiated here, because Verilator fails
+// to build it below another module.
 module power_dump;
-  cpe_tb bench ();
-
   reg [8*512:1] dump_file;
   real dump_from_ns;
   real dump_to_ns;
@@ -16,7 +16,7 @@ module power_dump;
       end
       #(dump_from_ns);
       $dumpfile(dump_file);
-      $dumpvars(0, bench.dut);
+      $dumpvars(0, cpe_tb.dut);
       #(dump_to_ns - dump_from_ns);
       $dumpflush;
       $display("POWER DUMP DONE %0t", $realtime);

@@ -310,7 +310,8 @@ def main():
              f"-GCHAINS={width}", f"-GCYCLES={cycles}", f"+define+SCAN_DUT={args.top}",
              "-j", args.threads, "--build-jobs", args.threads, "-CFLAGS", "-O1",
              "--Mdir", str(build / "obj"), "-o", "scan_shift",
-             "scripts/scan_shift_tb.v", *map(str, args.models), *map(str, args.netlist)],
+             *[word for path in args.models for word in ("-v", str(path))],
+             "scripts/scan_shift_tb.v", *map(str, args.netlist)],
             build / "verilator.log")
         run([str(build / "obj/scan_shift"), "+verilator+seed+7", "+verilator+rand+reset+2"], build / "shift.log")
         lines = re.findall(r"^SHIFT (\d+) ([01]+) ([01xz]+)$", (build / "shift.log").read_text(), re.M)
