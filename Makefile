@@ -32,5 +32,8 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Model checking of the page-operation ordering (outside CI)
-model model-fault:
-	$(MAKE) -C model/murphi $@
+model:
+	$(MAKE) -C model/murphi all
+
+model-fault:
+	$(MAKE) -C model/murphi model-fault

@@ -250,7 +250,7 @@ The far end must discard the page whenever the trailer status is not OK.
      - EVICT: a size class had no free slot; nothing stored, the old page is kept
    * - 4
      - WRITE_ERROR
-     - EVICT: an AXI write of segment data failed (old page kept), or the map entry write failed (entry undefined)
+     - EVICT: an AXI write of segment data failed (old page kept), or the map entry write failed (entry undefined, and neither page's slots are freed)
    * - 5
      - READ_ERROR
      - an AXI read of the map entry, a segment or a free stack failed
@@ -401,7 +401,8 @@ A segment of length C is written and read as ceil(C / 64) lines.
 Responses may return in any order across IDs and in order within one ID.
 The engine takes every response as soon as it is offered (``bready`` and ``rready`` are 1 outside reset).
 A response other than OKAY is an error: it ends the operation that issued it with WRITE_ERROR or READ_ERROR and increments ``AXI_ERRORS``.
-A failed fill leaves its 8 slots on the stack, counted in ``STACK_DEPTH``, and the class fills no more until the next core reset, so those slots are never granted and the class is exhausted once its bump pointer and cache are empty.
+A failed fill leaves its 8 slots on the stack, counted in ``STACK_DEPTH``, and the class fills no more until the next core reset.
+Those slots are never granted, and once the class's bump pointer and cache are empty its requests fail.
 A failed spill loses its 8 slots.
 Both are counted in ``AXI_ERRORS`` and need software to rebuild the class.
 
@@ -426,6 +427,7 @@ Operations in memory
 After every core reset, once software sets ``CONTROL.ENABLE``, the engine writes every map entry below ``MAP_ENTRIES`` empty before it accepts any command.
 Entries left from before the reset would otherwise name slots that the restarted allocator gives out again.
 ``STATUS.READY`` rises when the clear is done.
+An error response to a clear write is counted in ``AXI_ERRORS`` and the clear goes on, so software checks ``AXI_ERRORS`` before it relies on the map.
 
 Registers
 =========
@@ -628,10 +630,13 @@ This section is the contract between the two levels.
 
 Each lane owns four tracker slots and never has more than four operations open.
 A slot is open from its ``cmd_valid`` to its ``rsp_valid``, or for a FAULT answered OK, to the ``dz_last`` of the page's fourth segment.
-Every EVICT sends exactly four allocation requests, segment 0 first, each after the segment's last token or at the raw switch, and ``gr_valid`` answers them in order.
+Every EVICT sends exactly four allocation requests, segment 0 first, each after the segment's last token or at the raw switch.
+A lane has at most one unanswered request and sends the next only after ``gr_valid`` has answered it.
+The abort of a malformed EVICT (``cmd_op`` 0) is sent before that EVICT's fourth request, so an aborted page is never stored.
 A raw segment's request carries ``al_raw`` 1, class 16, length 1,024 and 0 tokens, and its words follow a ``cz_restart``.
-The staging ring holds 128 words for each lane; the lane starts with 128 credits after reset and sends a word only with a credit.
+The lane starts with 4 credits after reset and sends a word only with a credit.
+The top returns a credit when it has room for the word in its own buffers, and it withholds credits while the lane's ring in the staging memory is full.
 The top completes an EVICT only after its four requests are answered and its staged words are written or dropped.
-The decompressor buffer holds 16 words; the top starts with 16 credits and sends a word only with a credit.
+The decompressor buffer holds 8 words; the top starts with 8 credits and sends a word only with a credit.
 The top sends each page's segments in response order and never interleaves two pages on one lane's ``dz_`` port.
 Each segment's words are exactly ceil(C / 8) words, with ``dz_first`` on the first and ``dz_last`` on the last.
