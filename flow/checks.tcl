@@ -16,6 +16,9 @@ proc check_timing_setup {stage} {
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
     }
+    # Until the chains are stitched, a scan output is tied in the RTL or in
+    # a block, and no path reaches it.
+    set unstitched [expr {!$::chains_stitched}]
     set handle [open $report]
     set problems {}
     set heading ""
@@ -23,6 +26,7 @@ proc check_timing_setup {stage} {
         if {[regexp {^Warning: (.*)} $line -> heading]} continue
         set name [string trim $line]
         if {$name eq "" || $name in $clock_sources} continue
+        if {$unstitched && [string match {scan_out\[*\]} $name]} continue
         lappend problems "$heading $name"
     }
     close $handle

@@ -40,6 +40,8 @@ set macro_supply_connects {
 }
 
 # placement
+# scan chains are stitched in a later stage
+set chains_stitched 0
 set min_layer M2
 set max_layer M5
 set min_clock_layer M4

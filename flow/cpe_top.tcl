@@ -19,8 +19,8 @@ set block_stack {u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 
 set macro_column {
     u_write_staging.u_bank_0.*
     u_write_staging.u_bank_1.*
-    u_allocator.*cache*0*
-    u_allocator.*cache*1*
+    u_allocator.u_cache_0.*
+    u_allocator.u_cache_1.*
     u_tracker.u_descriptors.*
     u_read_return.u_bank_0.*
     u_read_return.u_bank_1.*
@@ -48,6 +48,8 @@ set macro_supply_connects {
 }
 
 # placement
+# scan chains are stitched in a later stage
+set chains_stitched 0
 set min_layer M2
 set max_layer M7
 set min_clock_layer M4

@@ -25,7 +25,7 @@ BLOCK_VIEWS := $(ROOT)/build/flow/cpe_lane/cpe_lane.lef \
 	$(foreach corner,SS FF TT,$(ROOT)/build/flow/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
-.PHONY: synth floorplan scan place views check-floorplan ci clean
+.PHONY: synth floorplan scan place views image check-floorplan ci clean
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -65,6 +65,13 @@ ifeq ($(LEVEL),cpe_top)
 $(BLOCK_VIEWS) &:
 	$(MAKE) -f $(FLOW)/flow.mk LEVEL=cpe_lane views
 endif
+
+# placement picture for runs/
+image: $(ROOT)/runs/$(LEVEL)_place.png
+
+$(ROOT)/runs/$(LEVEL)_place.png: $(OUT)/3_place.odb $(ROOT)/scripts/placement_image.tcl $(ROOT)/scripts/placement_image.py
+	$(OPENROAD) $(ROOT)/scripts/placement_image.tcl > $(LOGS)/image.log 2>&1
+	$${PYTHON_EXE:-python3} $(ROOT)/scripts/placement_image.py $(OUT)/3_place.boxes $@ 1600
 
 check-floorplan:
 	$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

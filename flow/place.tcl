@@ -12,7 +12,15 @@ set tie_low_pin [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 set tie_high_pin [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 repair_tie_fanout -separation 1 [lindex $tie_low_pin 0]
 repair_tie_fanout -separation 1 [lindex $tie_high_pin 0]
+# test_mode and scan_en are held by case analysis in func, and buffer_ports
+# and repair_design pass over held nets, although scan_en reaches every scan
+# flop. They are released while ports and nets are buffered.
+set held_ports [get_ports {test_mode scan_en}]
+proc release_test_ports {} { unset_case_analysis $::held_ports }
+proc hold_test_ports {} { set_case_analysis 0 $::held_ports }
+release_test_ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+hold_test_ports
 
 # global placement
 tee -variable placement_log [list global_placement -timing_driven -routability_driven \
@@ -20,7 +28,9 @@ tee -variable placement_log [list global_placement -timing_driven -routability_d
 update_parasitics
 
 # slew, capacitance and fanout, then setup
+release_test_ports
 repair_design
+hold_test_ports
 repair_tie_fanout -separation 1 [lindex $tie_low_pin 0]
 repair_tie_fanout -separation 1 [lindex $tie_high_pin 0]
 detailed_placement
@@ -33,8 +43,8 @@ if {$place_repair_timing} {
 global_connect
 
 # the placer's last density overflow and its estimate of routing congestion
-set overflows [regexp -all -inline {overflow: ([0-9.]+)} $placement_log]
-set congestion [regexp -all -inline {weighted routing congestion: ([0-9.]+)} $placement_log]
+set overflows [regexp -all -inline -line {^\s*\d+ \|\s+([0-9.]+) \|} $placement_log]
+set congestion [regexp -all -inline {final weighted congestion: ([0-9.]+)} $placement_log]
 set placement_figures [dict create \
     placement_overflow [expr {[llength $overflows] ? [lindex $overflows end] : "none"}] \
     routing_congestion [expr {[llength $congestion] ? [lindex $congestion end] : "none"}]]

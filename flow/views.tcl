@@ -10,7 +10,24 @@ set_parasitics_model
 estimate_parasitics -placement
 
 set tag [string toupper $corner]
-write_timing_model -library_name ${level}_$tag -cell_name $level $out/${level}_$tag.lib
+set view $out/${level}_$tag.lib
+write_timing_model -library_name ${level}_$tag -cell_name $level $view
+
+# Before the tree, the clock nets are single unbuffered nets, and the clock
+# tree paths measured on them (microseconds at the slow corner) are not the
+# insertion that the arcs leave out; the top would subtract them from every
+# arc. Placement views keep the arcs alone, with ideal clock pins.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    set tree_path {\n\s*timing\(\) \{\s*timing_sense : \w+;\s*timing_type : (?:min|max)_clock_tree_path;(?:[^{}]*\{[^{}]*\})*\s*\}}
+    set removed [regsub -all $tree_path $text {} text]
+    set handle [open $view w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "views: $removed clock tree paths left out of $view"
+}
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }

@@ -1,0 +1,295 @@
+=================================
+Floorplan, clocks and constraints
+=================================
+
+The engine is built in two levels.
+The lane partition ``cpe_lane`` is placed and routed once and instantiated eight times in ``cpe_top`` as a hard block with its own LEF abstract and Liberty views.
+Both levels use the same flow scripts in ``flow/``, driven by ``flow/flow.mk`` with ``LEVEL`` set to the level's name, and the settings of each level are in ``flow/cpe_lane.tcl`` and ``flow/cpe_top.tcl``.
+Run records and their figures are in ``runs/``.
+
+Lane partition
+==============
+
+Size
+----
+
+The lane's height is set by the top: eight lanes and seven channels must fit the die's west edge, and with 55 um lanes and 8 um channels they take 496 um of the 500 um die.
+The width then follows from the starting utilization of 54%, counted as standard cells and memories over the core.
+The first synthesis of the full lane (run ``lane_place_1``) gave 36,705 cells of 4,562 um2, and the ten register files take 2,434 um2, so the core needs
+
+    (4,562 + 2,434) / 0.54 = 12,956 um2
+
+With a 1.08 um margin (four rows) on every side, the core is 52.65 um high, so it must be 246 um wide, and the die is 248 x 55 um.
+Later RTL changed the count by a few percent (34,602 cells and 4,209 um2 in ``lane_place_2``), which the same die absorbs.
+Scan replacement adds about a quarter to the flop area, and placement with its repairs brings the figure to 55 to 58%.
+
+Memories
+--------
+
+The ten register files stand in one row on the south edge of the core, in five facing pairs.
+In each pair the west member is mirrored (MY), so the pins of both, which the macro has on one edge only, face a shared 12 um gap that holds their address, data and compare logic.
+The pairs are, west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Pair
+     - West member (MY)
+     - East member (R0)
+   * - decode window
+     - ``u_decompressor.u_window.u_window_even``
+     - ``u_decompressor.u_window.u_window_odd``
+   * - history, copy A
+     - ``u_compressor.u_history.g_macro[0]``
+     - ``u_compressor.u_history.g_macro[1]``
+   * - hash heads
+     - ``u_compressor.u_heads.u_table0``
+     - ``u_compressor.u_heads.u_table1``
+   * - chain links
+     - ``u_compressor.u_heads.g_links.u_even_links``
+     - ``u_compressor.u_heads.g_links.u_odd_links``
+   * - history, copy B
+     - ``u_compressor.u_history.g_macro[2]``
+     - ``u_compressor.u_history.g_macro[3]``
+
+The decode window sits at the west end, beside the transmit launch flops.
+The heads and chain links are next to each other in the middle, because each head read addresses a chain link read in the next cycle, and both history copies are one pair away from them, since every candidate from a head or a link reads the history.
+A pair is 2 x 8.36 + 12 = 28.72 um wide.
+The west end keeps 12 um free of memories for the link logic and the east end 8 um for the registers toward the top, which leaves about 20.5 um between neighbouring pairs.
+The memories' rows are cut 1 um around each macro, and that halo is also the cells' keep-out.
+``flow/floorplan.tcl`` finds each memory by its master and wrapper name and fails if a pattern matches anything but exactly one instance or if a memory is left without a place.
+
+Pins
+----
+
+All lane pins are on M4 and follow ``flow/pins/cpe_lane.pins``.
+The link is on the west edge: receive in the north half and transmit in the south half, each with its forwarded clock between the upper and lower data byte, so that the 19 capture flops and the 20 transmit pins sit around their clock.
+The 237 signals to and from the top are on the east edge, grouped by interface, with ``core_clk``, the reset and the test pins at mid height, where the top's clock spine arrives.
+
+Power grid
+----------
+
+The lane has M1 and M2 rails on every row and M5 straps 0.12 um wide at a 2.976 um pitch, which are also its supply pins.
+The register files' supply pins are M4 stripes, which the M5 straps join where they cross.
+Nothing in the lane is above M5, as the specification requires.
+
+Top level
+=========
+
+The die is 310 x 500 um.
+The eight lanes are stacked on the west edge with lane 0 north, flush with the core's west edge, so that each lane's link pins face the die's west pins of the same lane at a distance of one core margin.
+Placing each lane on the row grid leaves channels of 7.9 to 8.2 um between them, within the 12 um allowed.
+The channels carry the top's power straps and a few long nets, so they have soft placement blockages: the placer starts no logic there, while repair buffers may still land in them.
+
+East of the lanes is the top's logic band, 42 um wide, next to the lanes' east pins.
+The seven top memories form a column on the east edge of the core, R0, so that their pins face the band.
+North to south they are the two write staging banks, the two free-slot caches, the in-flight descriptors and the two read return banks, so that the write staging banks lie beside the AXI write channels and the read return banks beside the read channels.
+The column holds 462 um of memory in the 497.6 um core, about 5.8 um between macros.
+
+The top's own cells at the first synthesis take 9,512 um2, which is about 45% of the band; scan replacement and placement repairs bring it to the mid fifties.
+Counted with the lanes as macros, the top's core is 80 to 85% full, which is the figure that ``scripts/check_floorplan.tcl`` holds to its range.
+
+Top pins follow ``flow/pins/cpe_top.pins``.
+The link pins of each lane are spread over that lane's west edge in the lane's own order, on M4.
+The AXI pins are on the east edge on M6, so that they reach the band over the memories, with ``core_clk`` at mid height between the write and the read channels.
+The register port, the resets and the scan pins are on the south edge on M5.
+
+The top's grid adds M6 straps (0.288 um at 5.4 um) and M7 straps (0.544 um at 10.8 um) over the whole die, with its supply pins on M7.
+The M6 straps cross every lane's M5 straps and join them with vias, and the vias between M6 and M7 use a 0.078 um cut pitch to keep V6 spacing.
+The IR drop limit is shared 1% to the lane and 2% to the top.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - SDC clock
+     - Source
+     - Period (ps)
+     - Notes
+   * - ``core_clk``
+     - port ``core_clk``
+     - 1250
+     - func only; in shift the clock muxes select ``scan_clk``
+   * - ``rx_fwd_clk`` (lane), ``rx_fwd_clk_0`` to ``_7`` (top)
+     - port ``rx_fwd_clk``, ``rx_fwd_clk[i]``
+     - 1250
+     - func only, asynchronous to every other clock
+   * - ``tx_fwd_clk`` (lane), ``tx_fwd_clk_0`` to ``_7`` (top)
+     - port ``tx_fwd_clk``, ``tx_fwd_clk[i]``
+     - 1250
+     - generated, ``core_clk`` inverted; in shift ``scan_clk`` inverted
+   * - ``reg_clk``
+     - port ``reg_clk`` (top)
+     - 20000
+     - func only, asynchronous
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10000
+     - both modes; in func it reaches no register and only times the scan ports
+
+Setup uncertainty is 38 ps and hold uncertainty 8 ps on every clock.
+Cells and nets are derated by 5% early and late, and the memories, whose views are typical only, by 10%.
+
+The core_clk insertion budget is 300 ps inside the lane from its pin and 250 ps in the top from the ``core_clk`` pin to the lane pins, 550 ps in all against the specification's 600 ps.
+The top's own registers are balanced to the same 550 ps, so a lane register and a top register see the same clock edge.
+rx_fwd_clk has 200 ps from the pin to the capture flops.
+The clock gates at the unit roots count inside these figures.
+The trees are built in a later stage; placement is timed with ideal clocks.
+
+The transmit stage makes ``tx_fwd_clk`` from flops and an XOR gate exactly like the data pins, so the generated clock's edges pass through that stage.
+With ideal clocks its latency would be zero while the data's is not, so until the tree is built the flow gives the forwarded clock a source latency equal to the latest arrival at its own data pins from the rising edge of ``core_clk`` (``set_forwarded_clock_latency`` in ``flow/common.tcl``).
+Once clocks are propagated the latency comes from the stage itself and the setting is dropped.
+
+Modes
+=====
+
+``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc`` set the mode and read the level's shared file, ``constraints/LEVEL.sdc``, which is arranged by clock and interface.
+In func, ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so the clock muxes pass the functional clocks and every scan flop takes its functional input.
+In shift, both are held at 1: every root runs on ``scan_clk``, every chain shifts, and the clock gates pass the clock through their test pin.
+The placement stage times the func mode.
+
+Port budgets
+============
+
+The top's port budgets are the specification's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 32
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Against
+   * - ``rx_*`` of lane i
+     - 440 to 810
+     -
+     - ``rx_fwd_clk_i`` at the pin
+   * - ``tx_*`` of lane i
+     -
+     - -450 to 450
+     - ``tx_fwd_clk_i`` at the pin
+   * - ``m_axi_*``
+     - 0 to 625
+     - 0 to 625
+     - ``core_clk``, registers' mean arrival
+   * - register port
+     - 0 to 8000
+     - 0 to 8000
+     - ``reg_clk``, registers' mean arrival
+   * - ``scan_in``, ``scan_en``, ``scan_out``, ``test_mode``
+     - 0 to 3000
+     - 0 to 3000
+     - ``scan_clk``, registers' mean arrival
+
+The lane's link ports carry the same budgets as the top's, since the top only buffers them.
+
+The lane's ports toward the top are the project's own.
+Each of them is registered in the lane and in the top, so a path runs from a flop on one side to a flop on the other within one period.
+With the insertion budget above, the lane's registers are clocked 300 ps after the lane's clock pin and the top's registers 550 - 250 = 300 ps after it as well, so both ends see the same edge and each side can take half the period, 625 ps, from its own register or to it.
+Measured from the lane's clock pin, as the hard block's view is, the lane's output leaves at most 625 + 300 = 925 ps after the edge, which is an output delay of 1250 - 925 = 325 ps: half the period minus the lane's insertion.
+The SDC states the same budget from the mean clock arrival at the lane's registers (``at_mean_arrival``), as 625 ps of input and output delay with a minimum of 0, so that it holds before and after the tree without a change.
+The 38 ps uncertainty and the OCV on each side's own clock branch come out of each half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Lane ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Against
+   * - ``rsp_*``, ``gr_*``, ``cz_credit``, ``dz_*`` but ``dz_credit``, ``lane_enable``
+     - 0 to 625
+     -
+     - ``core_clk``, registers' mean arrival
+   * - ``cmd_*``, ``al_*``, ``cz_*`` but ``cz_credit``, ``dz_credit``, ``link_up``, ``link_fault``
+     -
+     - 0 to 625
+     - ``core_clk``, registers' mean arrival
+
+In shift every port other than the scan ports has 0 to 3000 ps against ``scan_clk``, since the tester drives and samples all of them.
+Every port has a BUFx4_ASAP7_75t_R driver and a 10 fF load.
+The lane's timing views are written without the drivers, which the top's own cells replace, and without the forwarded clock, which the top defines on its own port through the lane's clock-to-output arc.
+
+Crossings and resets
+====================
+
+Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` and has its hold check removed with ``set_false_path -hold``; there are no clock groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Crossing
+     - From
+     - To
+     - Bound and reason
+   * - receive buffer write pointer (Gray), link-up flag, far-end credit count (Gray)
+     - ``rx_fwd_clk``
+     - first stage of a two-flop synchronizer in core_clk
+     - 1250 ps, which keeps the pointer bits within one core_clk edge
+   * - receive buffer words
+     - ``rx_fwd_clk`` storage flops
+     - core_clk head register
+     - 1250 ps; a word is read only after the pointer that covers it has crossed
+   * - register port request, address and data
+     - ``reg_clk``
+     - ``core_clk``
+     - 1250 ps; four-phase handshake, data held while the request level is up
+   * - register port acknowledge and read data
+     - ``core_clk``
+     - ``reg_clk``
+     - 1250 ps; read data held while the acknowledge level is up
+   * - ``core_rst_n``, ``reg_rst_n``
+     - port
+     - reset synchronizers
+     - 1250 ps; asserted asynchronously, released through the synchronizers
+
+The resets also have an input delay of 0 against their domain's clock, so that no input port is left without one.
+
+Flow
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Stage
+     - Writes
+     - Work
+   * - ``synth.tcl`` (Yosys)
+     - ``1_synth.v``
+     - ``read_slang``, flat synthesis, flops mapped at the slow corner without DFFHQx4, ABC at the 1250 ps period over LVT, RVT and SLVT with the platform's small sizes left out; LVT flops and ties
+   * - ``floorplan.tcl``
+     - ``2_1_floorplan.odb``
+     - die, rows and tracks, memories and blocks by query, pins from the pin file
+   * - ``tap.tcl``
+     - ``2_2_tap.odb``
+     - taps and end caps every 25 um, rows cut 1 um around macros
+   * - ``pdn.tcl``
+     - ``2_3_pdn.odb``
+     - rails, straps, macro connections, ``check_power_grid`` on both nets
+   * - ``scan.tcl``
+     - ``2_4_scan.odb``
+     - every DFFHQN and DFFLQN swapped for the SDFH or SDFL of the same drive and Vt, enables on ``scan_en``; chains not yet stitched
+   * - ``place.tcl``
+     - ``3_place.odb``, ``3_place.v``
+     - port buffers, timing-driven global placement, electrical and setup repair, legalisation, and the checks below
+   * - ``views.tcl``
+     - ``cpe_lane.lef``, ``cpe_lane_SS.lib``, ``_FF.lib``, ``_TT.lib``
+     - the lane's abstract and one timing view for each corner, each in its own session
+
+The placement stage fails on any unconstrained endpoint, port without a delay, loop or unclocked register (``check_setup``), on any name in the SDC that matches nothing (every warning while reading it), on ``check_placement``, on a macro that is not fixed, leaves the core or overlaps another, and on any supply pin that is not on a supply net or a grid that ``check_power_grid`` finds open.
+``check_setup``'s multiple-clock report is left out, because it does not follow the case analysis that holds the clock muxes, and a port that is the source of a generated clock is not an endpoint.
+
+``make -f flow/flow.mk LEVEL=cpe_lane check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database.
+It checks the utilization range, the number of memories of each master, their orientation and fixed status, the keep-outs around them, the edge, layer and order of every pin against the pin file, that every flop with a scan version has been replaced and every scan enable and clock gate test pin is on ``scan_en``, and the flow's routing layers against the locked limits.
+While the chains are not stitched it says so, and it fails once ``scan_out`` is driven by a flop, because the chain trace is not written yet.
+
+The scan flops have an inverting output only, so the chains will invert along their length.
+Flops with an asynchronous reset (the reset synchronizers, the receive buffer's write pointer and the link-up flag) have no scan version and stay off the chains.

@@ -1,0 +1,61 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder, failed ones too.
+Placement figures are at the slow corner (SS) for setup and over SS and FF for hold, with ideal clocks, scan flops, the RTL's clock gates, 5% OCV (10% on the memories, whose views are typical only) and the 38 ps setup uncertainty.
+Overflow is the placer's final density overflow and, after the slash, its weighted routing congestion estimate; where a global route was tried, its total overflow follows.
+DRC is not run before routing.
+Area is the standard-cell area without the memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 9 10 9 18 6 12
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`lane_place_1`
+     - cpe_lane
+     - place
+     - +11.2
+     - 0
+     - -11.4
+     - 0.10 / 1.33
+     - not run
+     - 5,019
+   * - :doc:`lane_place_2`
+     - cpe_lane
+     - place
+     - +54.8
+     - 0
+     - -9.3
+     - 0.10 / 1.33; global route 3,440
+     - not run
+     - 4,731
+   * - :doc:`top_place_1`
+     - cpe_top
+     - place
+     - -133.0
+     - -6,802
+     - -793.3
+     - see record
+     - not run
+     - 11,351
+   * - :doc:`check_floorplan_1`
+     - cpe_lane
+     - floorplan check
+     -
+     -
+     -
+     -
+     -
+     -
+
+Placement pictures: ``cpe_lane_place.png`` and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).

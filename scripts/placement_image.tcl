@@ -1,0 +1,40 @@
+# Writes the placed level's outlines as boxes for placement_image.py:
+# one "kind x0 y0 x1 y1" line each, in database units, the first line the unit.
+set root [file dirname [file dirname [file normalize [info script]]]]
+set level $::env(LEVEL)
+set out $root/build/flow/$level
+source $root/flow/kit.tcl
+source $root/flow/$level.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach macro $macros { read_lef [macro_lef $macro] }
+foreach block $hard_blocks { read_lef $root/build/flow/$block/$block.lef }
+read_db $out/3_place.odb
+
+set block [ord::get_db_block]
+set handle [open $out/3_place.boxes w]
+puts $handle "dbu [$block getDbUnitsPerMicron]"
+set die [$block getDieArea]
+puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set kind tap
+    } else {
+        set kind cell
+    }
+    set box [$inst getBBox]
+    puts $handle "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            puts $handle "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+}
+close $handle
