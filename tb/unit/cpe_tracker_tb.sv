@@ -186,6 +186,8 @@ module cpe_tracker_tb;
     integer errors = 0;
     integer checks = 0;
     integer pace = 0;          // 0 quick models, 1 slow and jittery models
+    integer fetch_hold = 0;    // cycles added to every segment fetch
+    integer map_latency = -1;  // fixed map read and write latency, or random when negative
 
     always @(posedge clk) cycle <= cycle + 1;
 
@@ -714,7 +716,7 @@ module cpe_tracker_tb;
                     if (fetch_last_segment != (fetch_expect_head[fl] % 4 == 0))
                         fail("fetch last segment flag", fk, fw);
                     fetched_seg[fl][fetched_tail[fl] % 64] = fi;
-                    fetched_due[fl][fetched_tail[fl] % 64] = cycle + pick(2, pace ? 90 : 12);
+                    fetched_due[fl][fetched_tail[fl] % 64] = cycle + fetch_hold + pick(2, pace ? 90 : 12);
                     fetched_tail[fl] = fetched_tail[fl] + 1;
                 end
             end
@@ -788,7 +790,7 @@ module cpe_tracker_tb;
                 if (mt < 0 || mt >= MAP_ENTRIES)
                     fail("map read outside the table", mt, 0);
                 read_tag[read_tail % 16] = mt;
-                read_due[read_tail % 16] = cycle + pick(3, pace ? 60 : 10);
+                read_due[read_tail % 16] = cycle + ((map_latency >= 0) ? map_latency : pick(3, pace ? 60 : 10));
                 read_tail = read_tail + 1;
             end
             if (read_head != read_tail && cycle >= read_due[read_head % 16]) begin
@@ -834,7 +836,7 @@ module cpe_tracker_tb;
                         memory[mt] = mw_data;
                 end
                 write_tag = mt;
-                write_due = cycle + pick(2, pace ? 60 : 10);
+                write_due = cycle + ((map_latency >= 0) ? map_latency : pick(2, pace ? 60 : 10));
             end
             if (write_tag >= 0 && cycle >= write_due) begin
                 mw_resp_valid <= 1'b1;
@@ -1039,6 +1041,51 @@ module cpe_tracker_tb;
         plain(6, FAULT, 30);
         wait_done(40000);
         $display("failures: %0d operations, cycle %0d", op_count, cycle);
+
+        // B1: a second DISCARD finds nothing, and a DISCARD waits for the FAULT's held reads
+        plain(2, EVICT, 10);
+        wait_done(20000);
+        plain(2, DISCARD, 10);
+        plain(2, DISCARD, 10);
+        plain(2, EVICT, 10);
+        wait_done(20000);
+        fetch_hold = 150;
+        plain(2, FAULT, 10);
+        plain(2, DISCARD, 10);
+        wait_done(20000);
+
+        // B3: FAULT and DISCARD back to back with the reads held; B2: waking behind failures
+        plain(2, EVICT, 18);
+        wait_done(20000);
+        t0 = cycle + 10;
+        add(2, FAULT, 18, 60, t0, 0, 0, 0, 0, 0);
+        add(2, DISCARD, 18, 0, t0, 0, 0, 0, 0, 0);
+        wait_done(20000);
+        fetch_hold = 0;
+        plain(3, FAULT, 11);
+        plain(3, EVICT, 11);
+        add(3, EVICT, 11, 0, 0, 0, 4'b0001, 0, 0, 0);
+        plain(3, FAULT, 11);
+        add(3, EVICT, 11, 0, 0, 0, 0, 4'b1000, 0, 0);
+        plain(3, FAULT, 11);
+        plain(3, EVICT, 11);
+        plain(3, FAULT, 11);
+        wait_done(20000);
+        $display("bench cases B1 to B3: %0d operations, cycle %0d", op_count, cycle);
+
+        // B8: a DISCARD that finds nothing, then an EVICT of its tag, over header gaps and map latencies
+        for (i = 0; i < 4; i = i + 1) begin
+            map_latency = 1 + 3 * i;
+            for (j = 2; j <= 20; j = j + 1) begin
+                t0 = cycle + 5;
+                add(6, DISCARD, 14, 0, t0, 0, 0, 0, 0, 0);
+                add(6, EVICT, 14, 0, t0 + j, 0, 0, 0, 0, 0);
+                add(6, DISCARD, 14, 0, t0 + j + 1, 0, 0, 0, 0, 0);
+                wait_done(20000);
+            end
+        end
+        map_latency = -1;
+        $display("bench case B8: %0d operations, cycle %0d", op_count, cycle);
 
         // two lanes, one tag, one cycle: lane 1 goes first
         plain(7, EVICT, 7);
