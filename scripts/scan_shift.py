@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scan shift simulation through every chain of a gate-level netlist."""
 import argparse
+import math
 import re
 import subprocess
 import sys
@@ -200,10 +201,10 @@ class Design:
         raise CannotRun(f"{master} has no connection on {pin_bit}")
 
     def trace(self, output):
-        """scan_in bit, flop count and inversion parity of the chain ending on an output bit of the top"""
+        """scan_in bit, stages from scan_in on, and inversion parity of the chain ending on an output bit"""
         stack = [(self.top, "", None)]
         net = output
-        flops = 0
+        stages = []
         parity = 0
         seen = set()
         while True:
@@ -216,7 +217,7 @@ class Design:
                 if parent is None:
                     if not net.startswith("scan_in"):
                         raise CannotRun(f"{output}: chain starts at input {net}, not at scan_in")
-                    return net, flops, parity
+                    return net, stages[::-1], parity
                 stack.pop()
                 master, pins = parent
                 net = self.connection(master, pins, net)
@@ -235,7 +236,7 @@ class Design:
                 raise CannotRun(f"{output}: loop through {prefix}{name}")
             seen.add(f"{prefix}{name}")
             if re.match(r"SDF[HL]x", master):
-                flops += 1
+                stages.append("rise" if master.startswith("SDFH") else "fall")
                 parity ^= 1
                 net = self.connection(master, pins, "SI")
             elif re.match(r"(BUFx|HB\dx|CKBUF)", master):
@@ -244,6 +245,7 @@ class Design:
                 parity ^= 1
                 net = self.connection(master, pins, "A")
             elif re.match(r"D[HL]Lx", master):
+                stages.append("high" if master.startswith("DHL") else "low")
                 net = self.connection(master, pins, "D")
             elif master.startswith("TIE"):
                 raise CannotRun(f"{output}: tied off by {master} {prefix}{name}")
@@ -251,6 +253,24 @@ class Design:
                 raise CannotRun(f"{output}: the chain meets {master} {prefix}{name} at {where}")
             if net.startswith("const:"):
                 raise CannotRun(f"{output}: {prefix}{name} takes a constant {net[6:]}")
+
+
+# Cycles from a bit on scan_in to the same bit on scan_out. Time counts in
+# scan_clk cycles, rising edges on whole numbers. A bit is applied a quarter
+# cycle before a rising edge and scan_out is read just before one, so a
+# falling-edge flop or a lock-up latch behind a rising-edge flop adds no cycle.
+def latency(stages):
+    time = -0.25
+    for stage in stages:
+        if stage == "rise":
+            time = math.floor(time) + 1
+        elif stage == "fall":
+            time = math.floor(time - 0.5) + 1.5
+        elif stage == "low" and time - math.floor(time) < 0.5:
+            time = math.floor(time) + 0.5
+        elif stage == "high" and time - math.floor(time) >= 0.5:
+            time = math.floor(time) + 1
+    return math.floor(time) + 1
 
 
 def run(command, log):
@@ -297,12 +317,13 @@ def main():
             more = f"\n  and {len(problems) - 8} more" if len(problems) > 8 else ""
             raise CannotRun(f"{len(problems)} of {len(outputs)} chains are broken:\n  {shown}{more}")
         starts = [start for start, _, _ in chains.values()]
+        lengths = {output: latency(stages) for output, (_, stages, _) in chains.items()}
         if len(set(starts)) != len(starts):
             raise CannotRun("two chains start at the same scan_in bit")
 
         # shift simulation
         width = len(outputs)
-        cycles = max(length for _, length, _ in chains.values()) + SETTLE_CYCLES
+        cycles = max(lengths.values()) + SETTLE_CYCLES
         args.build.mkdir(parents=True, exist_ok=True)
         build = args.build.resolve()
         run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
@@ -325,7 +346,8 @@ def main():
     position = {bit: index for index, bit in enumerate(reversed(outputs))}
     in_position = {bit: index for index, bit in enumerate(reversed(inputs))}
     wrong = []
-    for output, (start, length, parity) in sorted(chains.items(), key=lambda item: position[item[0]]):
+    for output, (start, stages, parity) in sorted(chains.items(), key=lambda item: position[item[0]]):
+        length = lengths[output]
         errors = 0
         for cycle, _, bits_out in samples[length:]:
             sent = int(samples[cycle - length][1][in_position[start]])
@@ -333,10 +355,14 @@ def main():
             if seen != str(sent ^ parity):
                 errors += 1
         state = "ok" if errors == 0 else f"{errors} wrong bits"
-        print(f"chain {start} -> {output}: {length} flops, {'inverting' if parity else 'non-inverting'}, {state}")
+        flops = sum(stage in ("rise", "fall") for stage in stages)
+        others = f" ({stages.count('fall')} on the falling edge, {stages.count('low') + stages.count('high')} latches)" \
+            if len(set(stages)) > 1 else ""
+        print(f"chain {start} -> {output}: {flops} flops{others}, {length} cycles, "
+              f"{'inverting' if parity else 'non-inverting'}, {state}")
         if errors:
             wrong.append(output)
-    flops = sum(length for _, length, _ in chains.values())
+    flops = sum(stage in ("rise", "fall") for _, stages, _ in chains.values() for stage in stages)
     if wrong:
         fail(f"{len(wrong)} of {len(chains)} chains shift wrong bits ({', '.join(wrong[:6])}), {flops} flops in all")
     print(f"PASS scan-shift: {len(chains)} chains, {flops} flops, {cycles} cycles shifted without a wrong bit")

@@ -19,12 +19,13 @@ module scan_shift_tb;
       .scan_out   (scan_out)
   );
 
-  // New bits after each falling edge, scan_out read just before the rising one
+  // New bits in the middle of the low phase, scan_out read just before the rising edge
   initial begin
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
+      #2.5;
       pattern = {$random, $random};
       scan_in = pattern[CHAINS-1:0];
-      #5;
+      #2.5;
       $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);
       scan_clk = 1'b1;
       #5;
