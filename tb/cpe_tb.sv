@@ -648,10 +648,16 @@ module cpe_tb;
     set_layout(64, 160, 0);
     make_pages(incompressible ? 16 : 0, kinds, 64'h1F0);
     for (int lane = 0; lane < lane_count; lane++) far_latency[lane] = 21 * period;
+    // Random pages are stored raw in class 16, whose slots just cover three pages per lane and two in
+    // flight, so the bump pointer runs out and grants wait for fills, which are answered late (B5, B6)
+    if (incompressible) begin
+      slot_count[16] = 8 * 4 * 5 + 8;
+      inject(0, ID_FILL, ID_FILL, 0, '1, 0, 1000, 300, 0);
+    end
     power_up();
     start_engine();
     for (int lane = 0; lane < lane_count; lane++)
-      if (incompressible) steady_stream(lane, 12, 6, lane * 3, synthetic(0), 16, 0);
+      if (incompressible) steady_stream(lane, 12, 3, lane * 3, synthetic(0), 16, 1);
       else steady_stream(lane, 12, 6, lane * 3, 0, case_page_count, 1);
     measure_window($realtime + 5000 * period, length, rx_rate, tx_rate);
     for (int lane = 0; lane < lane_count; lane++) begin
@@ -705,8 +711,6 @@ module cpe_tb;
     evict(3, 26, 5);
     discard(3, 26);
     fault(3, 26, 17);
-    evict(3, 26, 6);
-    fault(3, 26, 16);
     // EVICT EVICT FAULT
     evict(4, 33, 7);
     evict(4, 33, 8);
@@ -726,15 +730,39 @@ module cpe_tb;
     fault(7, 58, 1);
     wait_quiet();
 
-    // Same-tag sequences on all lanes at once
-    for (int lane = 0; lane < lane_count; lane++) begin
-      tag = lane_tag(lane, 7);
-      evict(lane, tag, (lane + 3) % page_count);
-      fault(lane, tag, lane * 7);
-      evict(lane, tag, (lane + 9) % page_count);
-      discard(lane, tag);
-      fault(lane, tag, 63 - lane);
-    end
+    // Bench tests of the tracker specification, with short random AXI latencies
+    memory_latency_min = 2;
+    memory_latency_max = 30;
+    // B1: DISCARD DISCARD; and FAULT then DISCARD with the FAULT's read data held back, which is also B3
+    evict(0, 2, 6);
+    discard(0, 2);
+    discard(0, 2);
+    inject(0, ID_SEGMENT_READ + 1, ID_SEGMENT_READ + 2, 0, '1, 0, 128, 500, 0);
+    evict(1, 10, 7);
+    fault(1, 10, 5);
+    discard(1, 10);
+    evict(2, 18, 9);
+    fault(2, 18, 33);
+    discard(2, 18);
+    fault(2, 18, 0);
+    // B2: FAULT of an absent tag with an EVICT of it at once behind
+    fault(3, 27, 0);
+    evict(3, 27, 5);
+    fault(3, 27, 10);
+    // B8: DISCARD of an absent tag, then EVICT of it after 2 to 20 idle cycles
+    for (int lane = 4; lane < lane_count; lane++)
+      for (int n = 0; n < 3; n++) begin
+        discard(lane, lane_tag(lane, 4 + n));
+        evict(lane, lane_tag(lane, 4 + n), (lane + n) % page_count, 0, 2 + (lane - 4) * 2 + n * 6 + (lane == 7 && n == 2));
+      end
+    wait_quiet();
+    injections.delete();
+
+    // B9: two lanes ask for one class 0 to 3 cycles apart, and every FAULT returns its own page
+    for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 7), 5, 0, lane % 2 ? lane / 2 : 0);
+    for (int lane = 0; lane < lane_count; lane++) fault(lane, lane_tag(lane, 7), 8 * lane);
+    for (int lane = 4; lane < lane_count; lane++)
+      for (int n = 0; n < 3; n++) fault(lane, lane_tag(lane, 4 + n), 63);
     finish_checks();
   endtask
 
@@ -879,7 +907,6 @@ module cpe_tb;
     longint reads;
     int lines;
     bit [255:0] entry;
-    injection_t rule;
     int random_kind[$] = '{KIND_RANDOM};
     set_layout(64, 48, 0);
     slot_count[16] = 6;
@@ -934,6 +961,13 @@ module cpe_tb;
     evict(4, 34, 6);
     evict(5, 52, 1);
     evict(6, 54, 2);
+    // B4: an EVICT aborted after its first grants, whose first segment write is answered late, while
+    // another lane asks for the same class
+    inject(1, ID_SEGMENT_WRITE, ID_SEGMENT_WRITE, 0, '1, 0, 1, 2500, 0);
+    malformed(0, OP_EVICT, 1, FORM_EVICT_SHORT, 1600, 6);
+    evict(7, 60, 6);
+    fault(7, 60, 20);
+    fault(0, 1, 0);
     wait_quiet();
     check_allocator();
     discard(2, 16);
@@ -941,16 +975,13 @@ module cpe_tb;
     fault(2, 17, 33);
 
     // Segment write error: the old page is kept
-    rule = '{write: 1, id_low: 3, id_high: 3, address_low: 0, address_high: '1, skip: 1, count: 1, extra_latency: 0};
-    injections.push_back(rule);
+    inject(1, 3, 3, 0, '1, 1, 1, 0, 1);
     evict(3, 24, 5, 1 << ST_WRITE_ERROR);
     fault(3, 24, 45);
 
     // Map entry read errors on FAULT, DISCARD and EVICT
     for (int n = 0; n < 3; n++) begin
-      rule = '{write: 0, id_low: ID_MAP_READ, id_high: ID_MAP_READ, address_low: map_base + 32 * (32 + n),
-               address_high: map_base + 32 * (32 + n), skip: 0, count: 1, extra_latency: 0};
-      injections.push_back(rule);
+      inject(0, ID_MAP_READ, ID_MAP_READ, map_base + 32 * (32 + n), map_base + 32 * (32 + n), 0, 1, 0, 1);
     end
     fault(4, 32, 7, 1 << ST_READ_ERROR);
     discard(4, 33, 1 << ST_READ_ERROR);
@@ -963,9 +994,7 @@ module cpe_tb;
     entry = u_memory.read_storage((map_base >> 5) + 52);
     lines = 0;
     for (int segment = 0; segment < 4; segment++) lines += (int'(entry[64 * segment + 26 +: 11]) + 63) / 64;
-    rule = '{write: 0, id_low: ID_SEGMENT_READ + 5, id_high: ID_SEGMENT_READ + 5, address_low: 0, address_high: '1,
-             skip: lines - 1, count: 1, extra_latency: 2500};
-    injections.push_back(rule);
+    inject(0, ID_SEGMENT_READ + 5, ID_SEGMENT_READ + 5, 0, '1, lines - 1, 1, 2500, 1);
     fault(5, 52, 2, 1 << ST_READ_ERROR);
     fault(5, 52, 2);
 
@@ -982,9 +1011,7 @@ module cpe_tb;
     finish_checks();
 
     // Map entry write error last, since it leaves the entry undefined
-    rule = '{write: 1, id_low: ID_MAP_WRITE, id_high: ID_MAP_WRITE, address_low: map_base + 32 * 56,
-             address_high: map_base + 32 * 56, skip: 0, count: 1, extra_latency: 0};
-    injections.push_back(rule);
+    inject(1, ID_MAP_WRITE, ID_MAP_WRITE, map_base + 32 * 56, map_base + 32 * 56, 0, 1, 0, 1);
     evict(7, 56, 1, 1 << ST_WRITE_ERROR);
     wait_quiet();
     check_counters();
@@ -1020,9 +1047,11 @@ module cpe_tb;
     join
     if (value != ID_VALUE) fail($sformatf("ID read across a core reset returns %08h", value));
     if (acknowledged < core_release_time) fail("register read acknowledged while the core domain was in reset");
+    // B7: the page stored before the reset is gone
     for (int lane = 0; lane < lane_count; lane++) begin
       command_queue[lane].delete();
       fault(lane, lane_tag(lane, 0), 3);
+      discard(lane, lane_tag(lane, 0));
     end
     expect_register(REG_CONTROL, 0, "CONTROL after core reset");
     expect_register(REG_EVICTS, 0, "EVICTS after core reset");

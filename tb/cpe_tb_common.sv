@@ -101,6 +101,7 @@ package cpe_tb_common;
     int skip;
     int count;
     int extra_latency;
+    bit error;
   } injection_t;
 
   bit failed = 0;
@@ -273,6 +274,23 @@ package cpe_tb_common;
   int memory_ready_percent = 100;
   int memory_gap_percent = 0;
   injection_t injections[$];
+
+  // The next count transfers of an ID range and address range, after skip of them, are answered late by
+  // extra_latency cycles, and with SLVERR when error is set
+  function automatic void inject(bit write, int id_low, int id_high, longint unsigned address_low,
+                                 longint unsigned address_high, int skip, int count, int extra_latency, bit error);
+    injection_t rule;
+    rule.write = write;
+    rule.id_low = id_low;
+    rule.id_high = id_high;
+    rule.address_low = address_low;
+    rule.address_high = address_high;
+    rule.skip = skip;
+    rule.count = count;
+    rule.extra_latency = extra_latency;
+    rule.error = error;
+    injections.push_back(rule);
+  endfunction
   int injected_bursts = 0;
   int injected_beats = 0;
   bit clear_done = 0;
@@ -339,9 +357,10 @@ package cpe_tb_common;
       return command;
     endfunction
 
-    static function void queue(int lane, int opcode, int tag, int page, int line, int expect_mask);
+    static function void queue(int lane, int opcode, int tag, int page, int line, int expect_mask, int gap);
       command_t command = make_command(lane, opcode, tag, page, line);
       command.expect_mask = expect_mask;
+      command.gap = gap;
       command_queue[lane].push_back(command);
     endfunction
 
@@ -353,16 +372,16 @@ package cpe_tb_common;
     endfunction
   endclass
 
-  function automatic void evict(int lane, int tag, int page, int expect_mask = 0);
-    Traffic::queue(lane, OP_EVICT, tag, page, 0, expect_mask);
+  function automatic void evict(int lane, int tag, int page, int expect_mask = 0, int gap = 0);
+    Traffic::queue(lane, OP_EVICT, tag, page, 0, expect_mask, gap);
   endfunction
 
   function automatic void fault(int lane, int tag, int line, int expect_mask = 0);
-    Traffic::queue(lane, OP_FAULT, tag, -1, line, expect_mask);
+    Traffic::queue(lane, OP_FAULT, tag, -1, line, expect_mask, 0);
   endfunction
 
   function automatic void discard(int lane, int tag, int expect_mask = 0);
-    Traffic::queue(lane, OP_DISCARD, tag, -1, 0, expect_mask);
+    Traffic::queue(lane, OP_DISCARD, tag, -1, 0, expect_mask, 0);
   endfunction
 
   function automatic void malformed(int lane, int opcode, int tag, int form, int extra = 0, int page = 0);

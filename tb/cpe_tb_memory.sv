@@ -52,6 +52,7 @@ module cpe_tb_memory (
     bit error;
     int extra;
     longint ready;
+    longint slot;
     bit [255:0] beats[2];
   } burst_t;
 
@@ -78,6 +79,7 @@ module cpe_tb_memory (
   bit tag_cleared[int];
   bit tag_untrusted[int];
   int stack_shadow[longint];
+  int reads_in_flight[longint];
 
   // Handshake state of the previous edge, for the stability rules
   bit previous_aw_waiting = 0;
@@ -156,7 +158,8 @@ module cpe_tb_memory (
     return int'((address - map_base) / 32);
   endfunction
 
-  function automatic bit injected(bit write, int id, longint unsigned address, output int extra);
+  function automatic void injected(bit write, int id, longint unsigned address, output bit error, output int extra);
+    error = 0;
     extra = 0;
     foreach (injections[i]) begin
       if (injections[i].write == write && id >= injections[i].id_low && id <= injections[i].id_high &&
@@ -166,11 +169,11 @@ module cpe_tb_memory (
         end else begin
           injections[i].count--;
           extra = injections[i].extra_latency;
-          return 1;
+          error = injections[i].error;
+          return;
         end
       end
     end
-    return 0;
   endfunction
 
   // Shortens or lengthens one match of a stored segment, so that it decodes to 1,023 or 1,025 bytes
@@ -252,6 +255,19 @@ module cpe_tb_memory (
     end
   endfunction
 
+  // No operation may replace or free a page while a FAULT still reads its slots
+  function automatic void check_unread(int tag);
+    bit [255:0] entry = read_storage((map_base >> 5) + tag);
+    longint key;
+    if (tag_untrusted.exists(tag) || entry == 0) return;
+    for (int segment = 0; segment < 4; segment++) begin
+      key = slot_key(int'(entry[64 * segment + 2 +: 4]) + 1, int'(entry[64 * segment + 6 +: 20]));
+      if (reads_in_flight.exists(key) && reads_in_flight[key] > 0)
+        fail($sformatf("map entry of tag %0d written while slot %0d of class %0d is still being read", tag,
+                       int'(key & 20'hFFFFF), int'(key >> 20)));
+    end
+  endfunction
+
   function automatic void verify_entry(int tag, bit [255:0] entry, output map_write_t record);
     bit [63:0] field;
     int class_number;
@@ -313,22 +329,26 @@ module cpe_tb_memory (
     map_write_t record;
     longint unsigned beat = (map_base >> 5) + tag;
     if (!tag_cleared.exists(tag)) begin
-      if (entry != 0 || error) fail($sformatf("map entry of tag %0d written with %064h before its clear", tag, entry));
+      if (entry != 0) fail($sformatf("map entry of tag %0d written with %064h before its clear", tag, entry));
       tag_cleared[tag] = 1;
-      storage[beat] = 0;
+      if (error) tag_untrusted[tag] = 1;
+      else storage[beat] = 0;
       clear_count++;
       if (clear_count == map_entries) clear_done = 1;
       return;
     end
+    // After a failed write neither page's slots go back to the allocator
     if (error) begin
       record.failed = 1;
       record.entry = entry;
       map_log[tag].push_back(record);
-      release_entry(tag);
+      if (entry != 0)
+        for (int segment = 0; segment < 4; segment++)
+          slot_owner[slot_key(int'(entry[64 * segment + 2 +: 4]) + 1, int'(entry[64 * segment + 6 +: 20]))] = -1 - tag;
       tag_untrusted[tag] = 1;
-      allocator_exact = 0;
       return;
     end
+    check_unread(tag);
     if (entry == 0) begin
       record.failed = 0;
       record.entry = 0;
@@ -405,12 +425,15 @@ module cpe_tb_memory (
     burst.id = arid;
     burst.address = araddr;
     burst.length = arlen;
-    burst.error = injected(0, arid, araddr, burst.extra);
+    injected(0, arid, araddr, burst.error, burst.extra);
     burst.ready = cycle + latency() + burst.extra;
+    burst.slot = -1;
     for (int b = 0; b <= burst.length; b++) burst.beats[b] = read_storage((burst.address >> 5) + b);
     if (burst.error) for (int b = 0; b <= burst.length; b++) burst.beats[b] = ~burst.beats[b];
     if (arid >= ID_SEGMENT_READ && arid < ID_SEGMENT_READ + 8 && tag_untrusted.num() == 0) begin
       void'(find_slot(araddr, class_number, slot, line));
+      burst.slot = slot_key(class_number, slot);
+      reads_in_flight[burst.slot] = reads_in_flight.exists(burst.slot) ? reads_in_flight[burst.slot] + 1 : 1;
       if (!slot_owner.exists(slot_key(class_number, slot))) begin
         fail($sformatf("segment read from slot %0d of class %0d, which holds no page", slot, class_number));
       end else begin
@@ -451,7 +474,7 @@ module cpe_tb_memory (
     burst.address = awaddr;
     burst.length = awlen;
     burst.filled = 0;
-    burst.error = injected(1, awid, awaddr, burst.extra);
+    injected(1, awid, awaddr, burst.error, burst.extra);
     axi_requests++;
     requests_by_id[awid]++;
     if (trace) note($sformatf("AXI write ID %02h at %010h, %0d beats%s", awid, awaddr, awlen + 1, burst.error ? ", error" : ""));
@@ -523,6 +546,7 @@ module cpe_tb_memory (
       read_beat++;
       if (read_beat > read_current.length) begin
         read_busy = 0;
+        if (read_current.slot >= 0) reads_in_flight[read_current.slot]--;
         if (read_current.error) begin
           injected_bursts++;
           injected_beats += read_current.length + 1;
@@ -575,6 +599,7 @@ module cpe_tb_memory (
       tag_cleared.delete();
       tag_untrusted.delete();
       stack_shadow.delete();
+      reads_in_flight.delete();
       slot_owner.delete();
       for (int c = 1; c <= CLASSES; c++) class_used[c] = 0;
       clear_done = 0;
