@@ -360,7 +360,7 @@ The model checks every segment it compresses by decoding it with ``model/cpe_mod
 ``model/gen_cases.py`` writes 14 pages into ``tests/cases`` (format in ``tests/cases/README.rst``): nine from the mix and five directed pages for the guard, short distances, literal runs around the 32-byte limit and stored lengths of 953, 960, 961 and 962 bytes.
 
 The unit testbench ``tb/unit/cpe_compressor_tb.v`` feeds the pages and checks every stored word, ``cz_last``, the restarts and every allocation request against the vectors.
-It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls, slow credit returns, idle gaps between pages and the clock stopped whenever the lane's gate would stop it:
+It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls, slow credit returns, idle gaps between pages, a reset in the middle of a page and the clock stopped whenever the lane's gate would stop it:
 
 .. code-block:: text
 
@@ -370,6 +370,7 @@ It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without rand
        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    vvp -n tb +stall=30 +credit_delay=300 +seed=7
    vvp -n tb +gate +page_gap=50 +stall=40 +credit_delay=200
+   vvp -n tb +reset_at=1300 +gate +stall=20 +credit_delay=150
 
 Every run passes with the same words whatever the stalls, and the bench fails on a vector with one flipped bit and on a missing vector file.
-The bench checks ``busy`` only at the end of a run, and it does not reset the compressor in the middle of a page.
+The bench checks ``busy`` only at the end of a run.

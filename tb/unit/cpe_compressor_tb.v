@@ -1,7 +1,8 @@
 // Unit testbench of cpe_compressor against the model's vectors in tests/cases.
 // Plusargs: +cases=DIR (default tests/cases), +stall=P (percent of cycles without an
 // input flit), +credit_delay=N (largest credit return delay in cycles), +page_gap=N
-// (idle cycles between pages), +gate (clock gated as in the lane), +seed=S.
+// (idle cycles between pages), +gate (clock gated as in the lane), +reset_at=N (reset
+// after N flits, then all pages again), +seed=S.
 `timescale 1ns / 1ps
 
 module cpe_compressor_tb;
@@ -84,10 +85,13 @@ module cpe_compressor_tb;
     integer stall;
     integer credit_delay;
     integer page_gap;
+    integer reset_at;
+    integer sent;
     integer seed;
 
     integer checks;
     integer failures;
+    integer requests;
 
     // input driver
     integer flit;
@@ -97,6 +101,7 @@ module cpe_compressor_tb;
         begin
             page = 0;
             flit = 0;
+            sent = 0;
             while (page < PAGES) begin
                 if (($random(seed) & 32'h7FFF_FFFF) % 100 >= stall) begin
                     s_valid <= 1'b1;
@@ -108,7 +113,18 @@ module cpe_compressor_tb;
                     while (!s_ready)
                         @(posedge clk);
                     flit = flit + 1;
-                    if (flit == 2048) begin
+                    sent = sent + 1;
+                    if (sent == reset_at) begin
+                        // a reset in the middle of a page, then every page from the start
+                        s_valid <= 1'b0;
+                        rst_n <= 1'b0;
+                        repeat (8) @(posedge clk);
+                        rst_n <= 1'b1;
+                        requests = 0;
+                        page = 0;
+                        flit = 0;
+                        @(posedge clk);
+                    end else if (flit == 2048) begin
                         flit = 0;
                         page = page + 1;
                         s_valid <= 1'b0;
@@ -155,7 +171,6 @@ module cpe_compressor_tb;
     integer restarted;
     integer expected_first;
     integer expected_count;
-    integer requests;
     integer raw_cycles;
     reg [63:0] descriptor;
 
@@ -247,6 +262,8 @@ module cpe_compressor_tb;
             seed = 1;
         if (!$value$plusargs("page_gap=%d", page_gap))
             page_gap = 0;
+        if (!$value$plusargs("reset_at=%d", reset_at))
+            reset_at = 0;
         gate = $test$plusargs("gate");
         timeout = 100000 + 300 * credit_delay;
         $sformat(path, "%0s/pages.hex", cases);
