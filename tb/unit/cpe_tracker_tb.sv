@@ -3,8 +3,11 @@
 // Models stand in for the lanes, the allocator's grants, write staging, read return and the map
 // memory behind the AXI client ports. Every operation carries its own fault plan (failed grant,
 // segment write error, abort, map read or write error), so the models know which answer to give and
-// a scoreboard per tag predicts each completion from the operations before it. The last line
-// printed is TRACKER TB PASS or TRACKER TB FAIL.
+// a scoreboard per tag predicts each completion from the operations before it. Directed phases cover
+// the map clear, same-tag chains, every failure, the bench cases B1, B2, B3 and B8 of the ordering
+// specification and two lanes with one tag in one cycle; random phases and a core reset in
+// mid-traffic follow (+directed skips them). The last line printed is TRACKER TB PASS or
+// TRACKER TB FAIL.
 `timescale 1ns / 1ps
 
 module cpe_tracker_tb;
@@ -772,6 +775,7 @@ module cpe_tracker_tb;
     integer write_tag = -1;
     integer write_due = 0;
     integer write_error = 0;
+    integer clear_error = 5;   // the clear's write of this entry is answered with an error
     integer cleared   [0:31];
     integer clear_count = 0;
     integer mt, mk, mw;
@@ -817,7 +821,7 @@ module cpe_tracker_tb;
                     cleared[mt] = cleared[mt] + 1;
                     clear_count = clear_count + 1;
                     memory[mt] = mw_data;
-                    write_error = 0;
+                    write_error = mt == clear_error;
                 end else begin
                     mk = tag_oldest(mt);
                     write_error = mk >= 0 && op_werr[mk] != 0;
@@ -867,6 +871,38 @@ module cpe_tracker_tb;
             repeat (20) @(posedge clk);
             if (!idle)
                 fail("tracker not idle after a phase", 0, 0);
+        end
+    endtask
+
+    // the models forget every operation, as a core reset does to the engine
+    task automatic forget_all;
+        integer n, m;
+        begin
+            for (n = 0; n < op_count; n = n + 1)
+                op_state[n] = 3;
+            for (n = 0; n < 8; n = n + 1) begin
+                script_pos[n] = script_len[n];
+                evict_head[n] = evict_tail[n];
+                evict_seg[n] = 0;
+                drain_expect_head[n] = drain_expect_tail[n];
+                staged_head[n] = staged_tail[n];
+                fetch_expect_head[n] = fetch_expect_tail[n];
+                fetched_head[n] = fetched_tail[n];
+                for (m = 0; m < 4; m = m + 1) begin
+                    slot_op[n][m] = -1;
+                    abort_due[n][m] = 0;
+                end
+            end
+            for (n = 0; n < 32; n = n + 1) begin
+                tag_head[n] = tag_tail[n];
+                expected_map[n] = 256'd0;
+            end
+            read_head = read_tail;
+            write_tag = -1;
+            counted_evict = 0;
+            counted_fault = 0;
+            counted_discard = 0;
+            counted_failure = 0;
         end
     endtask
 
@@ -1114,6 +1150,40 @@ module cpe_tracker_tb;
         end
 
         check_counts();
+
+        // a core reset in mid-traffic: everything in flight is lost, and the map is cleared again
+        if (!directed_only) begin
+            plain(0, EVICT, 16);
+            wait_done(20000);
+            for (i = 0; i < 8; i = i + 1)
+                plain(i, (i % 2) ? FAULT : EVICT, i);
+            repeat (60) @(posedge clk);
+            rst_n = 1'b0;
+            enable = 1'b0;
+            forget_all();
+            repeat (10) @(posedge clk);
+            rst_n = 1'b1;
+            repeat (10) @(posedge clk);
+            if (ready || lane_enable || !idle || counted_evict != 0)
+                fail("state left over from before the reset", ready, lane_enable);
+            clear_count = 0;
+            clear_error = -1;
+            for (i = 0; i < 32; i = i + 1)
+                cleared[i] = 0;
+            enable = 1'b1;
+            t0 = cycle;
+            while (!ready && cycle - t0 < 5000)
+                @(posedge clk);
+            for (i = 0; i < 32; i = i + 1)
+                if (cleared[i] != (i < MAP_ENTRIES))
+                    fail("map clear after reset wrote an entry a wrong number of times", i, cleared[i]);
+            plain(0, FAULT, 16);
+            plain(0, DISCARD, 16);
+            plain(0, EVICT, 16);
+            plain(0, FAULT, 16);
+            wait_done(20000);
+            $display("core reset: map cleared again, %0d operations", op_count);
+        end
         $display("%0d checks, %0d errors", checks, errors);
         if (errors == 0)
             $display("TRACKER TB PASS");
