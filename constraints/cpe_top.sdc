@@ -35,6 +35,15 @@ if {$mode eq "func"} {
         create_generated_clock -name tx_fwd_clk_$lane -source [get_ports scan_clk] -invert -divide_by 1 \
             [get_ports "tx_fwd_clk\[$lane\]"]
     }
+
+    # The lanes' views know their functional clocks only, so those clocks are
+    # kept in shift too, although the clock muxes pass none of them.
+    create_clock -name core_clk -period $period [get_ports core_clk]
+    set functional_clocks [get_clocks core_clk]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        create_clock -name rx_fwd_clk_$lane -period $period [get_ports "rx_fwd_clk\[$lane\]"]
+        lappend functional_clocks [get_clocks rx_fwd_clk_$lane]
+    }
 }
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -138,4 +147,15 @@ if {$mode eq "func"} {
     set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
     set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+}
+
+if {$mode eq "shift"} {
+    # In shift every register of the lanes runs on scan_clk behind their
+    # clock muxes, so a path between the top's registers and a lane's pins
+    # has one scan_clk period, and no hold check, since neither end shifts
+    # through it.
+    set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk] -to $functional_clocks
+    set_max_delay $scan_period -ignore_clock_latency -from $functional_clocks -to [get_clocks scan_clk]
+    set_false_path -hold -from [get_clocks scan_clk] -to $functional_clocks
+    set_false_path -hold -from $functional_clocks -to [get_clocks scan_clk]
 }
