@@ -68,6 +68,7 @@
       "rtl/cpe_allocator.v",
       "rtl/cpe_round_robin.v",
       "rtl/cpe_ram_256x128.v",
+      "rtl/cpe_gated_register.v",
       "rtl/cpe_write_staging.v",
       "rtl/cpe_read_return.v",
       "rtl/cpe_axi_manager.v",

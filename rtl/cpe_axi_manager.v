@@ -9,6 +9,7 @@
 module cpe_axi_manager (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     // segment writes from the staging buffer
     input  wire         sw_valid,
@@ -17,7 +18,6 @@ module cpe_axi_manager (
     input  wire [33:0]  sw_address,
     input  wire         wbeat_valid,
     output wire         wbeat_ready,
-    output wire         wbeat_empty,
     input  wire [255:0] wbeat_data,
     input  wire         wbeat_last,
     output wire         swb_valid,
@@ -194,11 +194,12 @@ module cpe_axi_manager (
 
     // Staging beats enter the data register behind the bursts already granted
     assign wbeat_ready = !w_valid || m_axi_wready;
-    assign wbeat_empty = !w_valid;
 
     wire wbeat_taken;
+    wire w_load;
 
     assign wbeat_taken = wbeat_valid && wbeat_ready;
+    assign w_load      = (mw_ready && mw_valid) || (ss_ready && ss_valid) || wbeat_taken;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -229,21 +230,31 @@ module cpe_axi_manager (
     always @(posedge clk) begin
         if (!rst_n) begin
             w_valid <= 1'b0;
-        end else if ((mw_ready && mw_valid) || (ss_ready && ss_valid) || wbeat_taken) begin
+        end else if (w_load) begin
             w_valid <= 1'b1;
         end else if (m_axi_wready) begin
             w_valid <= 1'b0;
         end
     end
 
-    always @(posedge clk) begin
+    // The data register loads on its own gated clock
+    wire w_clk;
+
+    cpe_clock_gate u_w_clock_gate (
+        .clk_in      (clk),
+        .enable      (w_load),
+        .test_enable (test_enable),
+        .clk_out     (w_clk)
+    );
+
+    always @(posedge w_clk) begin
         if (mw_ready && mw_valid) begin
             w_data <= mw_data;
             w_last <= 1'b1;
         end else if (ss_ready && ss_valid) begin
             w_data <= ss_data;
             w_last <= 1'b1;
-        end else if (wbeat_taken) begin
+        end else begin
             w_data <= wbeat_data;
             w_last <= wbeat_last;
         end

@@ -737,7 +737,6 @@ module cpe_top (
     wire [33:0]  sw_address;
     wire         wbeat_valid;
     wire         wbeat_ready;
-    wire         wbeat_empty;
     wire [255:0] wbeat_data;
     wire         wbeat_last;
     wire         swb_valid;
@@ -914,6 +913,7 @@ module cpe_top (
     cpe_write_staging u_write_staging (
         .clk              (staging_clk),
         .rst_n            (rst_n),
+        .test_enable      (scan_en),
         .cz_valid         (cz_valid),
         .cz_data          (cz_data),
         .cz_last          (cz_last),
@@ -934,7 +934,6 @@ module cpe_top (
         .sw_address       (sw_address),
         .wbeat_valid      (wbeat_valid),
         .wbeat_ready      (wbeat_ready),
-        .wbeat_empty      (wbeat_empty),
         .wbeat_data       (wbeat_data),
         .wbeat_last       (wbeat_last),
         .swb_valid        (swb_valid),
@@ -980,13 +979,13 @@ module cpe_top (
     cpe_axi_manager u_axi_manager (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (scan_en),
         .sw_valid       (sw_valid),
         .sw_ready       (sw_ready),
         .sw_lane        (sw_lane),
         .sw_address     (sw_address),
         .wbeat_valid    (wbeat_valid),
         .wbeat_ready    (wbeat_ready),
-        .wbeat_empty    (wbeat_empty),
         .wbeat_data     (wbeat_data),
         .wbeat_last     (wbeat_last),
         .swb_valid      (swb_valid),

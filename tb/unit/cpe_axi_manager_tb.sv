@@ -33,7 +33,6 @@ module cpe_axi_manager_tb;
     reg  [33:0]  sw_address;
     reg          wbeat_valid;
     wire         wbeat_ready;
-    wire         wbeat_empty;
     reg  [255:0] wbeat_data;
     reg          wbeat_last;
     wire         swb_valid;
@@ -102,13 +101,13 @@ module cpe_axi_manager_tb;
     cpe_axi_manager dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (1'b0),
         .sw_valid      (sw_valid),
         .sw_ready      (sw_ready),
         .sw_lane       (sw_lane),
         .sw_address    (sw_address),
         .wbeat_valid   (wbeat_valid),
         .wbeat_ready   (wbeat_ready),
-        .wbeat_empty   (wbeat_empty),
         .wbeat_data    (wbeat_data),
         .wbeat_last    (wbeat_last),
         .swb_valid     (swb_valid),

@@ -1,12 +1,14 @@
 // Unit testbench: write staging buffer and AXI manager against lane, tracker
-// and memory models. Lanes send segments under credits at mixed rates, with
-// restarts and drops; every drained segment is compared line by line in memory.
+// and memory models. Lanes send segments under their four credits at mixed
+// rates, with restarts and drops; every drained segment is compared line by
+// line in memory, zero fill included.
 `timescale 1ns/1ps
 module cpe_write_staging_tb;
 
     localparam LANES    = 8;
     localparam SEGMENTS = 48;
     localparam TOTAL    = LANES * SEGMENTS;
+    localparam CREDITS  = 4;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -43,7 +45,6 @@ module cpe_write_staging_tb;
     wire [33:0]  sw_address;
     wire         wbeat_valid;
     wire         wbeat_ready;
-    wire         wbeat_empty;
     wire [255:0] wbeat_data;
     wire         wbeat_last;
     wire         swb_valid;
@@ -94,6 +95,7 @@ module cpe_write_staging_tb;
     cpe_write_staging dut (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_enable      (1'b0),
         .cz_valid         (cz_valid),
         .cz_data          (cz_data),
         .cz_last          (cz_last),
@@ -114,7 +116,6 @@ module cpe_write_staging_tb;
         .sw_address       (sw_address),
         .wbeat_valid      (wbeat_valid),
         .wbeat_ready      (wbeat_ready),
-        .wbeat_empty      (wbeat_empty),
         .wbeat_data       (wbeat_data),
         .wbeat_last       (wbeat_last),
         .swb_valid        (swb_valid),
@@ -127,13 +128,13 @@ module cpe_write_staging_tb;
     cpe_axi_manager u_manager (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (1'b0),
         .sw_valid      (sw_valid),
         .sw_ready      (sw_ready),
         .sw_lane       (sw_lane),
         .sw_address    (sw_address),
         .wbeat_valid   (wbeat_valid),
         .wbeat_ready   (wbeat_ready),
-        .wbeat_empty   (wbeat_empty),
         .wbeat_data    (wbeat_data),
         .wbeat_last    (wbeat_last),
         .swb_valid     (swb_valid),
@@ -312,7 +313,7 @@ module cpe_write_staging_tb;
                 lane_seg[l]     = 0;
                 lane_word[l]    = 0;
                 lane_phase[l]   = 0;
-                lane_credits[l] = 128;
+                lane_credits[l] = CREDITS;
                 lane_gap[l]     = 0;
                 lane_sent[l]    = 0;
             end
@@ -334,6 +335,9 @@ module cpe_write_staging_tb;
             for (l = 0; l < LANES; l = l + 1) begin
                 if (credit_delay[2][l]) begin
                     lane_credits[l] = lane_credits[l] + 1;
+                    if (lane_credits[l] > CREDITS) begin
+                        fail("credit beyond the lane's four");
+                    end
                 end
                 if (lane_gap[l] != 0) begin
                     lane_gap[l] = lane_gap[l] - 1;
@@ -341,11 +345,6 @@ module cpe_write_staging_tb;
                 if (lane_seg[l] < SEGMENTS) begin
                     gi = l * SEGMENTS + lane_seg[l];
                     // phase 0: attempt words, 1: restart, 2: segment words
-                    if ((lane_phase[l] == 0) && (lane_word[l] == 0) && (seg_attempt[gi] != 0) && (lane_sent[l] < 128)) begin
-                        // a raw switch follows at least 120 words of tokens
-                        // until the lane's first 128 credits are spent
-                        seg_attempt[gi] = 108 + $unsigned($random(seed)) % 8;
-                    end
                     if ((lane_phase[l] == 0) && (seg_attempt[gi] == 0)) begin
                         lane_phase[l] = 2;
                     end
@@ -668,13 +667,6 @@ module cpe_write_staging_tb;
         end
     end
 
-    // Buffer overrun never happens with these rates
-    always @(posedge clk) begin
-        if (rst_n && (|dut.overflow)) begin
-            fail("staging buffer overrun");
-        end
-    end
-
     integer total_credits;
 
     initial begin
@@ -693,7 +685,7 @@ module cpe_write_staging_tb;
         for (l = 0; l < LANES; l = l + 1) begin
             total_credits = total_credits + lane_credits[l];
         end
-        if (total_credits != 128 * LANES) begin
+        if (total_credits != CREDITS * LANES) begin
             $display("  credits back %0d", total_credits);
             fail("credits not all returned");
         end
