@@ -101,7 +101,7 @@ module cpe_token_buffer (
             read_pointer <= 4'd0;
             entry_last <= 8'd0;
             entry_restart <= 8'd0;
-            credits <= 8'd128;
+            credits <= 8'd4;
             marker <= 1'b0;
             reading <= 1'b0;
             next_word <= 8'd0;
@@ -146,6 +146,6 @@ module cpe_token_buffer (
         end
     end
 
-    assign busy = head_present | cz_valid | cz_restart | readback_busy | returning | (credits != 8'd128);
+    assign busy = head_present | cz_valid | cz_restart | readback_busy | returning | (credits != 8'd4);
 
 endmodule
