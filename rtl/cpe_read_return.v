@@ -2,13 +2,15 @@
 // Each lane owns a ring of 32 rows in the macro pair. A fetch becomes one
 // two-beat AXI read per line, issued while the ring has room for it, and each
 // beat is written to the next row of the lane's ring in the cycle it arrives.
-// The lane's words are read back a word pair at a time (bank 0 holds words 0
-// and 1 of a row, bank 1 words 2 and 3): the first word of a pair goes to the
-// lane straight from the macro and the second waits in a held word, so a lane
-// can take a word every cycle against its credits.
+// Words go back to the lane a pair at a time: bank 0 holds words 0 and 1 of a
+// row and bank 1 words 2 and 3, and the macro's output register holds the pair
+// for two cycles, the first word in the cycle after the read and the second
+// in the next, so a lane takes a word every cycle against its credits and
+// each bank takes a new read every other cycle.
 module cpe_read_return (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     // fetches from the tracker
     input  wire         fetch_valid,
@@ -46,106 +48,87 @@ module cpe_read_return (
     output wire         idle
 );
 
+    localparam [3:0] LANE_CREDITS = 4'd8;
+
     // Issue side
-    reg [33:0] issue_base    [0:7];
-    reg [3:0]  issue_index   [0:7];
-    reg [4:0]  issue_left    [0:7];
+    wire [33:0] issue_base   [0:7];
+    reg  [3:0]  issue_index  [0:7];
+    reg  [4:0]  issue_left   [0:7];
 
     // Ring rows, counted modulo 64 over a ring of 32; the head segment
     // starts at free_row
-    reg [5:0]  arrive_row    [0:7];
-    reg [5:0]  reserve_row   [0:7];
-    reg [5:0]  free_row      [0:7];
-    reg [5:0]  arrive_beats  [0:7];
+    reg  [5:0]  reserve_row  [0:7];
+    reg  [5:0]  arrive_row   [0:7];
+    reg  [5:0]  free_row     [0:7];
+    reg  [4:0]  arrive_beats [0:7];
 
-    // Two segment records per lane, entries 0 and 1: the one being sent and
-    // the next
-    reg [10:0] len_0        [0:7];
-    reg [10:0] len_1        [0:7];
-    reg [7:0]  raw_0;
-    reg [7:0]  raw_1;
-    reg [7:0]  failed_0;
-    reg [7:0]  failed_1;
-    reg [4:0]  fail_beat_0  [0:7];
-    reg [4:0]  fail_beat_1  [0:7];
-    reg [7:0]  complete_0;
-    reg [7:0]  complete_1;
-    reg [1:0]  record_count [0:7];
-    reg [7:0]  record_head;
+    // Two segment records per lane: the head, being sent, and the next.
+    // Beats go to the first record not yet complete.
+    reg  [10:0] record_len       [0:15];
+    reg  [15:0] record_raw;
+    reg  [15:0] record_failed;
+    reg  [4:0]  record_fail_beat [0:15];
+    reg  [7:0]  record_head;
+    reg  [1:0]  record_count     [0:7];
+    reg  [1:0]  record_complete  [0:7];
 
     // Sender
-    reg [7:0]  send_word     [0:7];
-    reg [6:0]  read_pair     [0:7];
-    reg [63:0] held_word     [0:7];
-    reg [7:0]  held_valid;
-    reg [4:0]  credits       [0:7];
+    reg  [6:0]  next_pair    [0:7];
+    reg  [7:0]  send_word    [0:7];
+    reg  [3:0]  credits      [0:7];
+    reg  [7:0]  pair_waiting;
 
-    // Pair reads in flight, landing a cycle later
-    reg        load_0_valid;
-    reg [2:0]  load_0_lane;
-    reg        load_0_second;
-    reg        load_1_valid;
-    reg [2:0]  load_1_lane;
-    reg        load_1_second;
-
-    wire [127:0] bank_0_data;
-    wire [127:0] bank_1_data;
+    // Bank output registers in use: first or second word of a pair, for a lane
+    reg         bank_0_first;
+    reg         bank_0_second;
+    reg  [2:0]  bank_0_lane;
+    reg         bank_1_first;
+    reg         bank_1_second;
+    reg  [2:0]  bank_1_lane;
+    reg         pair_last_0;
+    reg         pair_last_1;
 
     // Per-lane views
-    reg [10:0] head_len       [0:7];
-    reg [7:0]  head_raw;
-    reg [7:0]  head_failed;
-    reg [4:0]  head_fail_beat [0:7];
-    reg [7:0]  head_complete;
-    reg [7:0]  arrive_entry;
-    reg [10:0] arrive_len     [0:7];
-    reg [7:0]  arrive_failed;
-    reg [7:0]  head_words     [0:7];
-    reg [6:0]  head_pairs     [0:7];
-    reg [7:0]  loading;
-    reg [63:0] loaded_word    [0:7];
-    reg [7:0]  send_held;
-    reg [7:0]  send_now;
-    reg [7:0]  retire;
-    reg [7:0]  pair_wanted;
-    reg [7:0]  pair_bank;
-    reg [7:0]  issue_wanted;
+    reg  [7:0]  arrive_entry;
+    reg  [10:0] head_len     [0:7];
+    reg  [7:0]  head_words   [0:7];
+    reg  [6:0]  head_pairs   [0:7];
+    reg  [5:0]  head_rows    [0:7];
+    reg  [10:0] arrive_len   [0:7];
+    reg  [5:0]  arrive_rows  [0:7];
+    reg  [7:0]  head_ready;
+    reg  [7:0]  pair_single;
+    reg  [7:0]  pair_wanted;
+    reg  [4:0]  pair_row     [0:7];
+    reg  [7:0]  retire;
+    reg  [7:0]  issue_wanted;
+    reg  [5:0]  rows_in      [0:7];
+    reg  [5:0]  rows_held    [0:7];
 
     always @* begin : lane_views
         integer l;
 
         for (l = 0; l < 8; l = l + 1) begin
-            head_len[l]       = record_head[l] ? len_1[l] : len_0[l];
-            head_raw[l]       = record_head[l] ? raw_1[l] : raw_0[l];
-            head_failed[l]    = record_head[l] ? failed_1[l] : failed_0[l];
-            head_fail_beat[l] = record_head[l] ? fail_beat_1[l] : fail_beat_0[l];
-            head_complete[l]  = record_head[l] ? complete_1[l] : complete_0[l];
+            arrive_entry[l] = record_head[l] ^ record_complete[l][0];
+            head_len[l]     = record_len[2 * l + record_head[l]];
+            arrive_len[l]   = record_len[2 * l + arrive_entry[l]];
+            head_words[l]   = head_len[l][10:3] + {7'd0, head_len[l][2:0] != 3'd0};
+            head_pairs[l]   = head_len[l][10:4] + {6'd0, head_len[l][3:0] != 4'd0};
+            head_rows[l]    = {head_len[l][10:6] + {4'd0, head_len[l][5:0] != 6'd0}, 1'b0};
+            arrive_rows[l]  = {arrive_len[l][10:6] + {4'd0, arrive_len[l][5:0] != 6'd0}, 1'b0};
 
-            // Beats go to the head until it is complete, then to the next
-            arrive_entry[l]  = ((record_count[l] != 2'd0) && !head_complete[l]) ? record_head[l] : !record_head[l];
-            arrive_len[l]    = arrive_entry[l] ? len_1[l] : len_0[l];
-            arrive_failed[l] = arrive_entry[l] ? failed_1[l] : failed_0[l];
+            // A pair is read once its row is in, with credits for its words
+            rows_in[l]     = arrive_row[l] - free_row[l];
+            head_ready[l]  = (record_count[l] != 2'd0) && (next_pair[l] != head_pairs[l]) &&
+                             (rows_in[l] > {1'b0, next_pair[l][5:1]});
+            pair_single[l] = {next_pair[l], 1'b1} == head_words[l];
+            pair_wanted[l] = head_ready[l] && (credits[l] >= (pair_single[l] ? 4'd1 : 4'd2));
+            pair_row[l]    = free_row[l][4:0] + next_pair[l][5:1];
 
-            head_words[l] = head_len[l][10:3] + {7'd0, head_len[l][2:0] != 3'd0};
-            head_pairs[l] = head_len[l][10:4] + {6'd0, head_len[l][3:0] != 4'd0};
+            retire[l] = (record_complete[l] != 2'd0) && (send_word[l] == head_words[l]);
 
-            // The first word of a pair goes out as it leaves the macro, so
-            // its credit is counted when the read is issued.
-            loading[l]     = (load_0_valid && (load_0_lane == l[2:0])) || (load_1_valid && (load_1_lane == l[2:0]));
-            loaded_word[l] = (load_0_valid && (load_0_lane == l[2:0])) ? bank_0_data[63:0] : bank_1_data[63:0];
-            send_held[l]   = !loading[l] && held_valid[l] && (credits[l] != 5'd0);
-            send_now[l]    = loading[l] || send_held[l];
-
-            retire[l] = (record_count[l] != 2'd0) && head_complete[l] &&
-                        (send_word[l] == head_words[l]) && !loading[l] && !held_valid[l];
-
-            pair_wanted[l] = (record_count[l] != 2'd0) && (read_pair[l] < head_pairs[l]) &&
-                             ((arrive_row[l] - free_row[l]) > {1'b0, read_pair[l][5:1]}) && !loading[l] &&
-                             (held_valid[l] ? (send_held[l] && (credits[l] >= 5'd2)) : (credits[l] != 5'd0));
-            pair_bank[l] = read_pair[l][0];
-
-            issue_wanted[l] = (issue_left[l] != 5'd0) && ((reserve_row[l] - free_row[l]) <= 6'd30);
-
+            rows_held[l]    = reserve_row[l] - free_row[l];
+            issue_wanted[l] = (issue_left[l] != 5'd0) && (rows_held[l] <= 6'd30);
         end
     end
 
@@ -157,54 +140,102 @@ module cpe_read_return (
     assign fetch_take  = fetch_valid && fetch_ready;
     assign fetch_entry = record_head[fetch_lane] ^ (record_count[fetch_lane] != 2'd0);
 
-    // Line reads, round robin over lanes
-    wire [7:0] issue_pick;
-    reg  [2:0] issue_lane;
-    wire       issue_grant;
+    // Line reads: one lane at a time, picked from the lanes that wanted to
+    // issue in the previous cycle
+    reg        offer_valid;
+    reg [7:0]  issue_waiting;
+    reg [2:0]  offer_lane;
+    reg [33:0] offer_base;
+    reg [3:0]  offer_index;
+    wire [7:0] offer_pick;
+    wire       offer_select;
+    wire       offer_taken;
+    reg  [2:0] offer_pick_lane;
+
+    assign offer_select = !offer_valid && (|issue_waiting);
+    assign offer_taken  = offer_valid && sr_ready;
 
     cpe_round_robin #(
         .WIDTH (8)
     ) u_issue_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (issue_wanted),
-        .advance (issue_grant),
-        .grant   (issue_pick)
+        .request (issue_waiting),
+        .advance (offer_select),
+        .grant   (offer_pick)
     );
 
-    always @* begin : issue_lane_pick
+    always @* begin : offer_lane_pick
         integer l;
 
-        issue_lane = 3'd0;
+        offer_pick_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
-            if (issue_pick[l]) begin
-                issue_lane = l[2:0];
+            if (offer_pick[l]) begin
+                offer_pick_lane = l[2:0];
             end
         end
     end
 
-    assign sr_valid    = |issue_wanted;
-    assign sr_lane     = issue_lane;
-    assign sr_address  = issue_base[issue_lane] + {30'd0, issue_index[issue_lane]};
-    assign issue_grant = sr_valid && sr_ready;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            offer_valid   <= 1'b0;
+            issue_waiting <= 8'd0;
+        end else begin
+            issue_waiting <= issue_wanted;
+            if (offer_select) begin
+                offer_valid <= 1'b1;
+            end else if (offer_taken) begin
+                offer_valid <= 1'b0;
+            end
+        end
+    end
 
-    // Pair reads per bank; an arriving beat takes both banks
+    always @(posedge clk) begin
+        if (offer_select) begin
+            offer_lane  <= offer_pick_lane;
+            offer_base  <= issue_base[offer_pick_lane];
+            offer_index <= issue_index[offer_pick_lane];
+        end
+    end
+
+    assign sr_valid   = offer_valid;
+    assign sr_lane    = offer_lane;
+    assign sr_address = offer_base + {30'd0, offer_index};
+
+    // Pair reads per bank, from the lanes that wanted one in the previous
+    // cycle and did not read then. An arriving beat takes both banks, and a
+    // bank whose output register is still to give a second word takes no read.
     wire [7:0] bank_0_pick;
     wire [7:0] bank_1_pick;
+    wire [7:0] bank_0_request;
+    wire [7:0] bank_1_request;
     wire       bank_0_read;
     wire       bank_1_read;
-    reg  [2:0] bank_0_lane;
-    reg  [2:0] bank_1_lane;
+    reg  [2:0] bank_0_pick_lane;
+    reg  [2:0] bank_1_pick_lane;
+    reg  [7:0] pair_bank;
+    reg  [7:0] lane_read;
 
-    assign bank_0_read = !srd_valid && (|(pair_wanted & ~pair_bank));
-    assign bank_1_read = !srd_valid && (|(pair_wanted & pair_bank));
+    always @* begin : pair_banks
+        integer l;
+
+        for (l = 0; l < 8; l = l + 1) begin
+            pair_bank[l] = next_pair[l][0];
+            lane_read[l] = (bank_0_read && bank_0_pick[l]) || (bank_1_read && bank_1_pick[l]);
+        end
+    end
+
+    assign bank_0_request = pair_waiting & ~pair_bank;
+    assign bank_1_request = pair_waiting & pair_bank;
+    assign bank_0_read    = !srd_valid && !(bank_0_first && !pair_last_0) && (|bank_0_request);
+    assign bank_1_read    = !srd_valid && !(bank_1_first && !pair_last_1) && (|bank_1_request);
 
     cpe_round_robin #(
         .WIDTH (8)
     ) u_bank_0_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (pair_wanted & ~pair_bank),
+        .request (bank_0_request),
         .advance (bank_0_read),
         .grant   (bank_0_pick)
     );
@@ -214,7 +245,7 @@ module cpe_read_return (
     ) u_bank_1_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (pair_wanted & pair_bank),
+        .request (bank_1_request),
         .advance (bank_1_read),
         .grant   (bank_1_pick)
     );
@@ -222,31 +253,29 @@ module cpe_read_return (
     always @* begin : bank_lane_pick
         integer l;
 
-        bank_0_lane = 3'd0;
-        bank_1_lane = 3'd0;
+        bank_0_pick_lane = 3'd0;
+        bank_1_pick_lane = 3'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (bank_0_pick[l]) begin
-                bank_0_lane = l[2:0];
+                bank_0_pick_lane = l[2:0];
             end
             if (bank_1_pick[l]) begin
-                bank_1_lane = l[2:0];
+                bank_1_pick_lane = l[2:0];
             end
         end
     end
 
-    wire [5:0] bank_0_row;
-    wire [5:0] bank_1_row;
-    wire [5:0] write_row;
+    wire [4:0]   write_row;
+    wire [127:0] bank_0_data;
+    wire [127:0] bank_1_data;
 
-    assign bank_0_row = free_row[bank_0_lane] + {1'b0, read_pair[bank_0_lane][5:1]};
-    assign bank_1_row = free_row[bank_1_lane] + {1'b0, read_pair[bank_1_lane][5:1]};
-    assign write_row  = arrive_row[srd_lane];
+    assign write_row = arrive_row[srd_lane][4:0];
 
     cpe_ram_256x128 u_bank_0 (
         .clk          (clk),
         .enable       (srd_valid || bank_0_read),
         .write_enable (srd_valid),
-        .address      (srd_valid ? {srd_lane, write_row[4:0]} : {bank_0_lane, bank_0_row[4:0]}),
+        .address      (srd_valid ? {srd_lane, write_row} : {bank_0_pick_lane, pair_row[bank_0_pick_lane]}),
         .write_data   (read_data[127:0]),
         .read_data    (bank_0_data)
     );
@@ -255,51 +284,83 @@ module cpe_read_return (
         .clk          (clk),
         .enable       (srd_valid || bank_1_read),
         .write_enable (srd_valid),
-        .address      (srd_valid ? {srd_lane, write_row[4:0]} : {bank_1_lane, bank_1_row[4:0]}),
+        .address      (srd_valid ? {srd_lane, write_row} : {bank_1_pick_lane, pair_row[bank_1_pick_lane]}),
         .write_data   (read_data[255:128]),
         .read_data    (bank_1_data)
     );
 
+    // Bank output state: a pair with one word ends after its first
     always @(posedge clk) begin
         if (!rst_n) begin
-            load_0_valid <= 1'b0;
-            load_1_valid <= 1'b0;
+            bank_0_first  <= 1'b0;
+            bank_0_second <= 1'b0;
+            bank_1_first  <= 1'b0;
+            bank_1_second <= 1'b0;
         end else begin
-            load_0_valid <= bank_0_read;
-            load_1_valid <= bank_1_read;
+            bank_0_first  <= bank_0_read;
+            bank_0_second <= bank_0_first && !pair_last_0;
+            bank_1_first  <= bank_1_read;
+            bank_1_second <= bank_1_first && !pair_last_1;
         end
     end
 
     always @(posedge clk) begin
-        load_0_lane   <= bank_0_lane;
-        load_1_lane   <= bank_1_lane;
-        load_0_second <= {read_pair[bank_0_lane], 1'b1} != head_words[bank_0_lane];
-        load_1_second <= {read_pair[bank_1_lane], 1'b1} != head_words[bank_1_lane];
+        if (bank_0_read) begin
+            bank_0_lane <= bank_0_pick_lane;
+            pair_last_0 <= pair_single[bank_0_pick_lane];
+        end
+        if (bank_1_read) begin
+            bank_1_lane <= bank_1_pick_lane;
+            pair_last_1 <= pair_single[bank_1_pick_lane];
+        end
     end
 
     // Outputs to the lanes
+    wire [63:0] bank_0_word;
+    wire [63:0] bank_1_word;
+    wire        bank_0_sending;
+    wire        bank_1_sending;
+
+    assign bank_0_word    = bank_0_second ? bank_0_data[127:64] : bank_0_data[63:0];
+    assign bank_1_word    = bank_1_second ? bank_1_data[127:64] : bank_1_data[63:0];
+    assign bank_0_sending = bank_0_first || bank_0_second;
+    assign bank_1_sending = bank_1_first || bank_1_second;
+
+    reg [7:0] from_bank_0;
+    reg [7:0] from_bank_1;
+
+    always @* begin : senders
+        integer l;
+
+        for (l = 0; l < 8; l = l + 1) begin
+            from_bank_0[l] = bank_0_sending && (bank_0_lane == l[2:0]);
+            from_bank_1[l] = bank_1_sending && (bank_1_lane == l[2:0]);
+        end
+    end
+
     genvar g;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : lane_output
-            assign dz_valid[g]           = send_now[g];
-            assign dz_data[64 * g +: 64] = loading[g] ? loaded_word[g] : held_word[g];
+            assign dz_valid[g]           = from_bank_0[g] || from_bank_1[g];
+            assign dz_data[64 * g +: 64] = from_bank_1[g] ? bank_1_word : bank_0_word;
             assign dz_first[g]           = send_word[g] == 8'd0;
             assign dz_last[g]            = send_word[g] == (head_words[g] - 8'd1);
-            assign dz_raw[g]             = head_raw[g];
+            assign dz_raw[g]             = record_raw[2 * g + record_head[g]];
             assign dz_len[11 * g +: 11]  = head_len[g];
-            assign dz_error[g]           = head_failed[g] && (send_word[g][6:2] >= head_fail_beat[g]);
+            assign dz_error[g]           = record_failed[2 * g + record_head[g]] &&
+                                           (send_word[g][6:2] >= record_fail_beat[2 * g + record_head[g]]);
         end
     endgenerate
 
-    // Done report for the segment whose last beat arrives
-    wire [5:0]  arrival_beats;
-    wire [10:0] arrival_len;
-    wire        arrival_last;
+    // Arrivals: the done report for the segment whose last beat arrives
+    wire [5:0] arrival_beats;
+    wire       arrival_last;
+    wire       arrival_failed;
 
-    assign arrival_beats = arrive_beats[srd_lane] + 6'd1;
-    assign arrival_len   = arrive_len[srd_lane];
-    assign arrival_last  = arrival_beats == {arrival_len[10:6] + {4'd0, arrival_len[5:0] != 6'd0}, 1'b0};
+    assign arrival_beats  = {1'b0, arrive_beats[srd_lane]} + 6'd1;
+    assign arrival_last   = arrival_beats == arrive_rows[srd_lane];
+    assign arrival_failed = record_failed[2 * srd_lane + arrive_entry[srd_lane]];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -311,122 +372,130 @@ module cpe_read_return (
 
     always @(posedge clk) begin
         fetch_done_lane  <= srd_lane;
-        fetch_done_error <= arrive_failed[srd_lane] || srd_error;
+        fetch_done_error <= arrival_failed || srd_error;
     end
 
     // Records
     always @(posedge clk) begin : records
         integer l;
+        integer e;
 
         for (l = 0; l < 8; l = l + 1) begin
-            if (fetch_take && (fetch_lane == l[2:0]) && !fetch_entry) begin
-                len_0[l] <= fetch_len;
-                raw_0[l] <= fetch_raw;
-            end
-            if (fetch_take && (fetch_lane == l[2:0]) && fetch_entry) begin
-                len_1[l] <= fetch_len;
-                raw_1[l] <= fetch_raw;
-            end
-            if (srd_valid && (srd_lane == l[2:0]) && srd_error && !arrive_failed[l]) begin
-                if (arrive_entry[l]) begin
-                    fail_beat_1[l] <= arrive_beats[l][4:0];
-                end else begin
-                    fail_beat_0[l] <= arrive_beats[l][4:0];
+            for (e = 0; e < 2; e = e + 1) begin
+                if (fetch_take && (fetch_lane == l[2:0]) && (fetch_entry == e[0])) begin
+                    record_len[2 * l + e] <= fetch_len;
+                    record_raw[2 * l + e] <= fetch_raw;
                 end
-            end
-            if (!rst_n) begin
-                failed_0[l]   <= 1'b0;
-                failed_1[l]   <= 1'b0;
-                complete_0[l] <= 1'b0;
-                complete_1[l] <= 1'b0;
-            end else begin
-                if (fetch_take && (fetch_lane == l[2:0]) && !fetch_entry) begin
-                    failed_0[l]   <= 1'b0;
-                    complete_0[l] <= 1'b0;
-                end else if (srd_valid && (srd_lane == l[2:0]) && !arrive_entry[l]) begin
-                    failed_0[l]   <= failed_0[l] || srd_error;
-                    complete_0[l] <= complete_0[l] || arrival_last;
+                if (srd_valid && (srd_lane == l[2:0]) && (arrive_entry[l] == e[0]) && srd_error &&
+                    !record_failed[2 * l + e]) begin
+                    record_fail_beat[2 * l + e] <= arrive_beats[l];
                 end
-                if (fetch_take && (fetch_lane == l[2:0]) && fetch_entry) begin
-                    failed_1[l]   <= 1'b0;
-                    complete_1[l] <= 1'b0;
-                end else if (srd_valid && (srd_lane == l[2:0]) && arrive_entry[l]) begin
-                    failed_1[l]   <= failed_1[l] || srd_error;
-                    complete_1[l] <= complete_1[l] || arrival_last;
+                if (!rst_n) begin
+                    record_failed[2 * l + e] <= 1'b0;
+                end else if (fetch_take && (fetch_lane == l[2:0]) && (fetch_entry == e[0])) begin
+                    record_failed[2 * l + e] <= 1'b0;
+                end else if (srd_valid && (srd_lane == l[2:0]) && (arrive_entry[l] == e[0]) && srd_error) begin
+                    record_failed[2 * l + e] <= 1'b1;
                 end
             end
         end
     end
 
     // Lane state
+    reg [7:0] lane_arrival;
+
+    always @* begin : arrivals
+        integer l;
+
+        for (l = 0; l < 8; l = l + 1) begin
+            lane_arrival[l] = srd_valid && (srd_lane == l[2:0]);
+        end
+    end
+
     always @(posedge clk) begin : lane_update
         integer l;
 
         for (l = 0; l < 8; l = l + 1) begin
             if (!rst_n) begin
-                issue_left[l]   <= 5'd0;
-                arrive_row[l]   <= 6'd0;
-                reserve_row[l]  <= 6'd0;
-                free_row[l]     <= 6'd0;
-                arrive_beats[l] <= 6'd0;
-                record_count[l] <= 2'd0;
-                record_head[l]  <= 1'b0;
-                send_word[l]    <= 8'd0;
-                read_pair[l]    <= 7'd0;
-                held_valid[l]   <= 1'b0;
-                credits[l]      <= 5'd16;
+                issue_left[l]      <= 5'd0;
+                reserve_row[l]     <= 6'd0;
+                arrive_row[l]      <= 6'd0;
+                free_row[l]        <= 6'd0;
+                arrive_beats[l]    <= 5'd0;
+                record_head[l]     <= 1'b0;
+                record_count[l]    <= 2'd0;
+                record_complete[l] <= 2'd0;
+                next_pair[l]       <= 7'd0;
+                send_word[l]       <= 8'd0;
+                credits[l]         <= LANE_CREDITS;
+                pair_waiting[l]    <= 1'b0;
             end else begin
+                // issue
                 if (fetch_take && (fetch_lane == l[2:0])) begin
                     issue_left[l] <= fetch_lines;
-                end else if (issue_grant && (issue_lane == l[2:0])) begin
+                end else if (offer_select && offer_pick[l]) begin
                     issue_left[l] <= issue_left[l] - 5'd1;
                 end
-                if (issue_grant && (issue_lane == l[2:0])) begin
+                if (offer_select && offer_pick[l]) begin
                     reserve_row[l] <= reserve_row[l] + 6'd2;
                 end
-                if (srd_valid && (srd_lane == l[2:0])) begin
+
+                // arrivals
+                if (lane_arrival[l]) begin
                     arrive_row[l]   <= arrive_row[l] + 6'd1;
-                    arrive_beats[l] <= arrival_last ? 6'd0 : arrival_beats;
+                    arrive_beats[l] <= arrival_last ? 5'd0 : arrival_beats[4:0];
                 end
 
+                // records
                 record_count[l] <= record_count[l] + {1'b0, fetch_take && (fetch_lane == l[2:0])} - {1'b0, retire[l]};
+                record_complete[l] <= record_complete[l] + {1'b0, lane_arrival[l] && arrival_last} - {1'b0, retire[l]};
                 if (retire[l]) begin
                     record_head[l] <= !record_head[l];
-                    free_row[l]    <= free_row[l] + {head_len[l][10:6] + {4'd0, head_len[l][5:0] != 6'd0}, 1'b0};
-                    send_word[l]   <= 8'd0;
-                    read_pair[l]   <= 7'd0;
+                    free_row[l]    <= free_row[l] + head_rows[l];
+                end
+
+                // sending
+                pair_waiting[l] <= pair_wanted[l] && !lane_read[l];
+                if (retire[l]) begin
+                    next_pair[l] <= 7'd0;
+                    send_word[l] <= 8'd0;
                 end else begin
-                    if (send_now[l]) begin
+                    if (lane_read[l]) begin
+                        next_pair[l] <= next_pair[l] + 7'd1;
+                    end
+                    if (dz_valid[l]) begin
                         send_word[l] <= send_word[l] + 8'd1;
                     end
-                    if ((bank_0_read && (bank_0_lane == l[2:0])) || (bank_1_read && (bank_1_lane == l[2:0]))) begin
-                        read_pair[l] <= read_pair[l] + 7'd1;
-                    end
                 end
-
-                if (loading[l]) begin
-                    held_valid[l] <= (load_0_valid && (load_0_lane == l[2:0])) ? load_0_second : load_1_second;
-                end else if (send_held[l]) begin
-                    held_valid[l] <= 1'b0;
-                end
-
-                credits[l] <= credits[l] - {4'd0, send_now[l]} + {4'd0, dz_credit[l]};
+                credits[l] <= credits[l] + {3'd0, dz_credit[l]}
+                              - (lane_read[l] ? (pair_single[l] ? 4'd1 : 4'd2) : 4'd0);
             end
         end
     end
 
-    always @(posedge clk) begin : lane_data
+    // Issue address of each lane, on its own gated clock
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : issue_address
+            cpe_gated_register #(
+                .WIDTH (34)
+            ) u_base (
+                .clk         (clk),
+                .load        (fetch_take && (fetch_lane == g)),
+                .test_enable (test_enable),
+                .data_in     (fetch_address),
+                .data_out    (issue_base[g])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin : issue_index_update
         integer l;
 
         for (l = 0; l < 8; l = l + 1) begin
             if (fetch_take && (fetch_lane == l[2:0])) begin
-                issue_base[l]  <= fetch_address;
                 issue_index[l] <= 4'd0;
-            end else if (issue_grant && (issue_lane == l[2:0])) begin
+            end else if (offer_select && offer_pick[l]) begin
                 issue_index[l] <= issue_index[l] + 4'd1;
-            end
-            if (loading[l]) begin
-                held_word[l] <= (load_0_valid && (load_0_lane == l[2:0])) ? bank_0_data[127:64] : bank_1_data[127:64];
             end
         end
     end
@@ -445,7 +514,7 @@ module cpe_read_return (
         end
     end
 
-    assign idle = lanes_quiet && !fetch_done_valid;
-    assign clock_request = !idle || fetch_valid || srd_valid || (|dz_credit) || load_0_valid || load_1_valid;
+    assign idle = lanes_quiet && !offer_valid && !fetch_done_valid;
+    assign clock_request = !idle || fetch_valid || srd_valid || (|dz_credit) || bank_0_sending || bank_1_sending;
 
 endmodule

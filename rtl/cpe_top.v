@@ -946,6 +946,7 @@ module cpe_top (
     cpe_read_return u_read_return (
         .clk              (return_clk),
         .rst_n            (rst_n),
+        .test_enable      (scan_en),
         .fetch_valid      (fetch_valid),
         .fetch_ready      (fetch_ready),
         .fetch_lane       (fetch_lane),

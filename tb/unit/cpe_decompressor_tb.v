@@ -69,7 +69,7 @@ module cpe_decompressor_tb;
     integer flits_seen = 0;
     integer pages_done = 0;
     integer words_sent = 0;
-    integer credits = 16;
+    integer credits = 8;
     integer pages_started = 0;
     integer cycle = 0;
     integer first_word_cycle [0:MAX_PAGES - 1];
@@ -142,8 +142,8 @@ module cpe_decompressor_tb;
         if (rst_n) begin
             if (dz_credit)
                 credits = credits + 1;
-            if (credits > 16) begin
-                $display("FAIL: more than 16 credits returned at cycle %0d", cycle);
+            if (credits > 8) begin
+                $display("FAIL: more than 8 credits returned at cycle %0d", cycle);
                 errors = errors + 1;
             end
             if (words_sent < word_count && credits > 0 && ($unsigned($random(seed)) % 100) >= gap_percent
@@ -259,7 +259,7 @@ module cpe_decompressor_tb;
             $display("FAIL: busy after the last page");
             errors = errors + 1;
         end
-        if (credits != 16) begin
+        if (credits != 8) begin
             $display("FAIL: %0d credits held at the end", credits);
             errors = errors + 1;
         end

@@ -98,6 +98,7 @@ module cpe_read_return_tb;
     cpe_read_return dut (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_enable      (1'b0),
         .fetch_valid      (fetch_valid),
         .fetch_ready      (fetch_ready),
         .fetch_lane       (fetch_lane),
@@ -338,7 +339,7 @@ module cpe_read_return_tb;
         end
     end
 
-    // Lane models: 16-word buffer, credits back three cycles after a word is taken
+    // Lane models: 8-word buffer, credits back three cycles after a word is taken
     integer lane_seg    [0:LANES-1];
     integer lane_word   [0:LANES-1];
     integer lane_held   [0:LANES-1];
@@ -404,7 +405,7 @@ module cpe_read_return_tb;
                         fail("dz_raw or dz_len");
                     end
                     lane_held[l] = lane_held[l] + 1;
-                    if (lane_held[l] > 16) begin
+                    if (lane_held[l] > 8) begin
                         fail("lane buffer overrun");
                     end
                     words_seen = words_seen + 1;
