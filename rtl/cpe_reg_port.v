@@ -96,9 +96,12 @@ module cpe_reg_port (
         end
     end
 
-    // core_clk side
+    // core_clk side. The acknowledge follows the request by three cycles,
+    // the time the register file takes to load its read data.
     wire request_seen;
     reg  request_taken;
+    reg  request_served;
+    reg  request_answered;
     reg  acknowledge;
 
     cpe_sync u_request_sync (
@@ -109,11 +112,15 @@ module cpe_reg_port (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            request_taken <= 1'b0;
-            acknowledge   <= 1'b0;
+            request_taken    <= 1'b0;
+            request_served   <= 1'b0;
+            request_answered <= 1'b0;
+            acknowledge      <= 1'b0;
         end else begin
-            request_taken <= request_seen;
-            acknowledge   <= request_taken;
+            request_taken    <= request_seen;
+            request_served   <= request_taken;
+            request_answered <= request_served;
+            acknowledge      <= request_answered;
         end
     end
 

@@ -1089,35 +1089,49 @@ module cpe_top (
         .access_rdata   (access_rdata)
     );
 
+    // Allocator figures of the class being read
+    wire [3:0]  view_class;
+    reg  [20:0] view_free_count;
+    reg  [20:0] view_bump;
+    reg  [20:0] view_stack_depth;
+
+    always @(posedge clk) begin
+        view_free_count  <= free_count[21 * view_class +: 21];
+        view_bump        <= bump[21 * view_class +: 21];
+        view_stack_depth <= stack_depth[21 * view_class +: 21];
+    end
+
     cpe_registers u_registers (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .access_valid   (access_valid),
-        .access_write   (access_write),
-        .access_address (access_address),
-        .access_wdata   (access_wdata),
-        .access_rdata   (access_rdata),
-        .enable         (enable),
-        .map_base       (map_base),
-        .map_entries    (map_entries),
-        .slot_base      (slot_base),
-        .slot_count     (slot_count),
-        .stack_base     (stack_base),
-        .ready          (ready),
-        .clearing       (clearing),
-        .tracker_idle   (tracker_idle),
-        .datapath_idle  (staging_idle && return_idle && manager_idle),
-        .link_up        (link_up),
-        .link_fault     (link_fault),
-        .free_count     (free_count),
-        .bump           (bump),
-        .stack_depth    (stack_depth),
-        .write_error    (write_error),
-        .read_error     (read_error),
-        .evict_ok       (evict_ok),
-        .fault_ok       (fault_ok),
-        .discard_ok     (discard_ok),
-        .failure        (failure)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .test_enable      (scan_en),
+        .access_valid     (access_valid),
+        .access_write     (access_write),
+        .access_address   (access_address),
+        .access_wdata     (access_wdata),
+        .access_rdata     (access_rdata),
+        .enable           (enable),
+        .map_base         (map_base),
+        .map_entries      (map_entries),
+        .slot_base        (slot_base),
+        .slot_count       (slot_count),
+        .stack_base       (stack_base),
+        .ready            (ready),
+        .clearing         (clearing),
+        .tracker_idle     (tracker_idle),
+        .datapath_idle    (staging_idle && return_idle && manager_idle),
+        .link_up          (link_up),
+        .link_fault       (link_fault),
+        .view_class       (view_class),
+        .view_free_count  (view_free_count),
+        .view_bump        (view_bump),
+        .view_stack_depth (view_stack_depth),
+        .write_error      (write_error),
+        .read_error       (read_error),
+        .evict_ok         (evict_ok),
+        .fault_ok         (fault_ok),
+        .discard_ok       (discard_ok),
+        .failure          (failure)
     );
 
 endmodule

@@ -95,9 +95,22 @@ module cpe_registers_tb;
     wire [319:0] slot_count;
     wire [559:0] stack_base;
 
+    // Allocator model: figures of the viewed class, registered once
+    wire [3:0]  view_class;
+    reg  [20:0] view_free_count;
+    reg  [20:0] view_bump;
+    reg  [20:0] view_stack_depth;
+
+    always @(posedge core_clk) begin
+        view_free_count  <= free_count[21 * view_class +: 21];
+        view_bump        <= bump[21 * view_class +: 21];
+        view_stack_depth <= stack_depth[21 * view_class +: 21];
+    end
+
     cpe_registers dut (
         .clk            (core_clk),
         .rst_n          (rst_n),
+        .test_enable    (1'b0),
         .access_valid   (access_valid),
         .access_write   (access_write),
         .access_address (access_address),
@@ -115,9 +128,10 @@ module cpe_registers_tb;
         .datapath_idle  (datapath_idle),
         .link_up        (link_up),
         .link_fault     (link_fault),
-        .free_count     (free_count),
-        .bump           (bump),
-        .stack_depth    (stack_depth),
+        .view_class       (view_class),
+        .view_free_count  (view_free_count),
+        .view_bump        (view_bump),
+        .view_stack_depth (view_stack_depth),
         .write_error    (write_error),
         .read_error     (read_error),
         .evict_ok       (evict_ok),
@@ -276,8 +290,17 @@ module cpe_registers_tb;
             end
         end
 
-        // Unlisted addresses
+        // Map and unlisted addresses leave the class fields alone
+        write_register(12'h010, 32'hFFFFFFFF);
         write_register(12'h01C, 32'h12345678);
+        write_register(12'h300, 32'h12345678);
+        write_register(12'h3F0, 32'h12345678);
+        check_register(12'h110, 8'h81);
+        check_register(12'h2F0, 8'h90);
+        check_register(12'h100, 32'hFFFFFFC0 ^ (1 << 8));
+        check_register(12'h108, 1);
+
+        // Unlisted addresses
         check_register(12'h01C, 32'd0);
         check_register(12'h034, 32'd0);
         check_register(12'h300, 32'd0);
