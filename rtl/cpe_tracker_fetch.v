@@ -1,11 +1,11 @@
 // Segment fetches
 //
-// FAULTs whose map entry was found present are marked here. For each we first ask for the OK
-// answer to its lane, then fetch its four segments, the faulting segment first and the others in
-// ascending order. A lane has one FAULT fetching at a time, from its answer to the fourth fetch
-// completion, so the read return never holds more than one page's fetches for a lane and the
-// fetch completions of a lane need no queue. The fourth completion ends the FAULT for ordering:
-// we close it at once, before the lane can reuse the slot, and an answer waits a cycle for it.
+// FAULTs whose map entry was found present are marked here. A lane takes one of them at a time:
+// we ask for its OK answer to the lane, then fetch its four segments, the faulting segment first
+// and the others in ascending order. Each lane has one fetch out at a time and the next follows its
+// completion, so the read return can take every fetch at once and a slow lane holds up no other.
+// The fourth completion ends the FAULT for ordering: we close it at once, before the lane can
+// reuse the slot, and an answer waits a cycle for that close.
 module cpe_tracker_fetch (
     input  wire        clk,
     input  wire        rst_n,
@@ -50,31 +50,40 @@ module cpe_tracker_fetch (
     localparam [2:0] FETCH  = 3'd4;
 
     reg  [2:0]  state;
-    reg  [31:0] waiting;
-    reg  [7:0]  fetching;
-    reg  [15:0] fetching_slot;
-    reg  [15:0] done_count;
+    reg  [31:0] marked;
     reg  [2:0]  scan;
     reg  [4:0]  entry;
-    reg  [1:0]  faulting;
     reg  [1:0]  step;
-    reg  [1:0]  word;
+
+    // per lane: the FAULT being fetched, its faulting segment, fetches issued, one out
+    reg  [7:0]  fetching;
+    reg  [15:0] fetching_slot;
+    reg  [15:0] faulting;
+    reg  [23:0] issued;
+    reg  [7:0]  outstanding;
     integer     i;
     integer     j;
 
-    // one lane per cycle: its first marked FAULT, unless the lane is fetching
+    // one lane per cycle: its next fetch, or else its first marked FAULT
     reg  [3:0]  group;
     reg  [1:0]  group_slot;
+    reg  [1:0]  scan_slot;
+    reg  [1:0]  scan_faulting;
+    reg  [2:0]  scan_issued;
+    reg         scan_fetching;
+    reg         scan_outstanding;
     reg  [1:0]  entry_segment;
-    reg         last_done;
+    reg         done_last;
     reg  [1:0]  done_slot;
+    reg  [1:0]  word;
+    reg  [2:0]  entry_issued;
 
     always @(*) begin
         group = 4'd0;
         entry_segment = 2'd0;
         for (i = 0; i < 32; i = i + 1) begin
             if (scan == i[4:2])
-                group[i % 4] = waiting[i] && !fetching[i / 4];
+                group[i % 4] = marked[i];
             if (entry == i[4:0])
                 entry_segment = segment[2 * i +: 2];
         end
@@ -84,37 +93,56 @@ module cpe_tracker_fetch (
             if (group[i])
                 group_slot = i[1:0];
 
-        last_done = 1'b0;
+        scan_slot = 2'd0;
+        scan_faulting = 2'd0;
+        scan_issued = 3'd0;
+        scan_fetching = 1'b0;
+        scan_outstanding = 1'b0;
+        done_last = 1'b0;
         done_slot = 2'd0;
-        for (i = 0; i < 8; i = i + 1)
+        entry_issued = 3'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (entry[4:2] == i[2:0])
+                entry_issued = issued[3 * i +: 3];
+            if (scan == i[2:0]) begin
+                scan_slot = fetching_slot[2 * i +: 2];
+                scan_faulting = faulting[2 * i +: 2];
+                scan_issued = issued[3 * i +: 3];
+                scan_fetching = fetching[i];
+                scan_outstanding = outstanding[i];
+            end
             if (fetch_done_lane == i[2:0]) begin
-                last_done = done_count[2 * i +: 2] == 2'd3;
+                done_last = issued[3 * i +: 3] == 3'd4;
                 done_slot = fetching_slot[2 * i +: 2];
             end
+        end
 
-        if (step == 2'd0)
-            word = faulting;
-        else if (step - 2'd1 < faulting)
-            word = step - 2'd1;
+        // the faulting segment, then the others in ascending order
+        if (scan_issued[1:0] == 2'd0)
+            word = scan_faulting;
+        else if (scan_issued[1:0] - 2'd1 < scan_faulting)
+            word = scan_issued[1:0] - 2'd1;
         else
-            word = step;
+            word = scan_issued[1:0];
     end
 
-    wire closing = fetch_done_valid && last_done;
-    wire start = state == IDLE && |group;
+    wire closing = fetch_done_valid && done_last;
+    wire next_fetch = scan_fetching && !scan_outstanding && !scan_issued[2];
+    wire start = !scan_fetching && |group;
 
     assign descriptor_request = state == READ;
-    assign descriptor_address = {entry, 1'b0, word};
+    assign descriptor_address = {entry, 1'b0, step};
     assign fetch_lane = entry[4:2];
-    assign fetch_last_segment = step == 2'd3;
+    assign fetch_last_segment = entry_issued == 3'd3;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
             scan <= 3'd0;
-            waiting <= 32'd0;
+            marked <= 32'd0;
             fetching <= 8'd0;
-            done_count <= 16'd0;
+            issued <= 24'd0;
+            outstanding <= 8'd0;
             notice_valid <= 1'b0;
             fetch_valid <= 1'b0;
         end else begin
@@ -122,14 +150,17 @@ module cpe_tracker_fetch (
 
             case (state)
                 IDLE: begin
-                    scan <= scan + 3'd1;
-                    if (start)
+                    if (next_fetch)
+                        state <= READ;
+                    else if (start)
                         state <= ANSWER;
+                    else
+                        scan <= scan + 3'd1;
                 end
 
                 ANSWER: begin
                     if (!closing)
-                        state <= READ;
+                        state <= IDLE;
                 end
 
                 READ: begin
@@ -147,7 +178,8 @@ module cpe_tracker_fetch (
                 FETCH: begin
                     if (fetch_ready) begin
                         fetch_valid <= 1'b0;
-                        state <= (step == 2'd3) ? IDLE : READ;
+                        scan <= scan + 3'd1;
+                        state <= IDLE;
                     end
                 end
 
@@ -156,23 +188,36 @@ module cpe_tracker_fetch (
 
             for (j = 0; j < 32; j = j + 1)
                 if (push && push_entry == j[4:0])
-                    waiting[j] <= 1'b1;
-                else if (start && {scan, group_slot} == j[4:0])
-                    waiting[j] <= 1'b0;
+                    marked[j] <= 1'b1;
+                else if (state == IDLE && !next_fetch && start && {scan, group_slot} == j[4:0])
+                    marked[j] <= 1'b0;
 
             for (j = 0; j < 8; j = j + 1) begin
-                if (start && scan == j[2:0])
+                if (state == IDLE && !next_fetch && start && scan == j[2:0]) begin
                     fetching[j] <= 1'b1;
-                else if (closing && fetch_done_lane == j[2:0])
+                    issued[3 * j +: 3] <= 3'd0;
+                end else if (closing && fetch_done_lane == j[2:0])
                     fetching[j] <= 1'b0;
-                if (fetch_done_valid && fetch_done_lane == j[2:0])
-                    done_count[2 * j +: 2] <= done_count[2 * j +: 2] + 2'd1;
+
+                if (state == FETCH && fetch_ready && entry[4:2] == j[2:0]) begin
+                    outstanding[j] <= 1'b1;
+                    issued[3 * j +: 3] <= issued[3 * j +: 3] + 3'd1;
+                end else if (fetch_done_valid && fetch_done_lane == j[2:0])
+                    outstanding[j] <= 1'b0;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (start)
+        if (state == IDLE) begin
+            entry <= next_fetch ? {scan, scan_slot} : {scan, group_slot};
+            step <= word;
+        end
+
+        if (state == ANSWER)
+            faulting[2 * scan +: 2] <= entry_segment;
+
+        if (state == IDLE && !next_fetch && start)
             fetching_slot[2 * scan +: 2] <= group_slot;
 
         if (closing) begin
@@ -182,17 +227,6 @@ module cpe_tracker_fetch (
             notice_entry <= entry;
             notice_answer <= 1'b1;
         end
-
-        if (state == IDLE) begin
-            entry <= {scan, group_slot};
-            step <= 2'd0;
-        end
-
-        if (state == ANSWER)
-            faulting <= entry_segment;
-
-        if (state == FETCH && fetch_ready)
-            step <= step + 2'd1;
 
         if (state == WAIT && read_valid) begin
             fetch_raw <= read_raw;

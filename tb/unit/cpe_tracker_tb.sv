@@ -645,6 +645,8 @@ module cpe_tracker_tb;
             if (drain_valid && drain_ready) begin
                 dl = drain_lane;
                 checks = checks + 1;
+                if (staged_head[dl] != staged_tail[dl])
+                    fail("second drain on a lane before the first was answered", dl, 0);
                 if (drain_expect_head[dl] == drain_expect_tail[dl])
                     fail("drain without a grant on its lane", dl, 0);
                 else begin
@@ -702,6 +704,8 @@ module cpe_tracker_tb;
             if (fetch_valid && fetch_ready) begin
                 fl = fetch_lane;
                 checks = checks + 1;
+                if (fetched_head[fl] != fetched_tail[fl])
+                    fail("second fetch on a lane before the first was answered", fl, 0);
                 if (fetch_expect_head[fl] == fetch_expect_tail[fl])
                     fail("fetch without an OK answer on its lane", fl, 0);
                 else begin
