@@ -73,24 +73,24 @@ module cpe_tracker_map (
     input  wire         mw_resp_error
 );
 
-    localparam [4:0] START    = 5'd0;
-    localparam [4:0] CLEAR    = 5'd1;
-    localparam [4:0] CLEARING = 5'd2;
-    localparam [4:0] CLEARED  = 5'd3;
-    localparam [4:0] IDLE     = 5'd4;
-    localparam [4:0] LOOKUP   = 5'd5;
-    localparam [4:0] ADDRESS  = 5'd6;
-    localparam [4:0] READ     = 5'd7;
-    localparam [4:0] RESPONSE = 5'd8;
-    localparam [4:0] DECIDE   = 5'd9;
-    localparam [4:0] STORE    = 5'd10;
-    localparam [4:0] LOAD     = 5'd11;
-    localparam [4:0] WRITE    = 5'd12;
-    localparam [4:0] SELECT   = 5'd13;
-    localparam [4:0] FETCH    = 5'd14;
-    localparam [4:0] EXAMINE  = 5'd15;
-    localparam [4:0] FREE     = 5'd16;
-    localparam [4:0] HAND     = 5'd17;
+    localparam [4:0] START       = 5'd0;
+    localparam [4:0] CLEAR       = 5'd1;
+    localparam [4:0] CLEARING    = 5'd2;
+    localparam [4:0] CLEARED     = 5'd3;
+    localparam [4:0] IDLE        = 5'd4;
+    localparam [4:0] LOOKUP      = 5'd5;
+    localparam [4:0] ADDRESS     = 5'd6;
+    localparam [4:0] READ        = 5'd7;
+    localparam [4:0] RESPONSE    = 5'd8;
+    localparam [4:0] DECIDE      = 5'd9;
+    localparam [4:0] STORE       = 5'd10;
+    localparam [4:0] LOAD        = 5'd11;
+    localparam [4:0] WRITE       = 5'd12;
+    localparam [4:0] RETURN      = 5'd13;
+    localparam [4:0] RETURN_READ = 5'd14;
+    localparam [4:0] RETURN_WORD = 5'd15;
+    localparam [4:0] RETURN_FREE = 5'd16;
+    localparam [4:0] HAND        = 5'd17;
 
     localparam [1:0] EVICT   = 2'd1;
     localparam [1:0] FAULT   = 2'd2;
@@ -171,9 +171,9 @@ module cpe_tracker_map (
         endcase
     end
 
-    assign descriptor_request = state == STORE || state == FETCH || (state == LOAD && !word[2]);
+    assign descriptor_request = state == STORE || state == RETURN_READ || (state == LOAD && !word[2]);
     assign descriptor_write = state == STORE;
-    assign descriptor_address = {entry, (state == STORE && operation != FAULT) || (state == FETCH && !own_grants),
+    assign descriptor_address = {entry, (state == STORE && operation != FAULT) || (state == RETURN_READ && !own_grants),
                                  word[1:0]};
     assign descriptor_data = store_word;
 
@@ -241,7 +241,7 @@ module cpe_tracker_map (
                     scan <= scan + 3'd1;
                     if (group_any) begin
                         take_valid <= 1'b1;
-                        state <= group_returns ? SELECT : LOOKUP;
+                        state <= group_returns ? RETURN : LOOKUP;
                     end
                 end
 
@@ -300,25 +300,25 @@ module cpe_tracker_map (
                 end
 
                 // slot returns
-                SELECT: state <= FETCH;
+                RETURN: state <= RETURN_READ;
 
-                FETCH: begin
+                RETURN_READ: begin
                     if (descriptor_acknowledge)
-                        state <= EXAMINE;
+                        state <= RETURN_WORD;
                 end
 
-                EXAMINE: begin
+                RETURN_WORD: begin
                     if (read_valid && read_data[0]) begin
                         free_valid <= 1'b1;
-                        state <= FREE;
+                        state <= RETURN_FREE;
                     end else if (read_valid)
-                        state <= last_word ? HAND : FETCH;
+                        state <= last_word ? HAND : RETURN_READ;
                 end
 
-                FREE: begin
+                RETURN_FREE: begin
                     if (free_ready) begin
                         free_valid <= 1'b0;
-                        state <= last_word ? HAND : FETCH;
+                        state <= last_word ? HAND : RETURN_READ;
                     end
                 end
 
@@ -366,7 +366,7 @@ module cpe_tracker_map (
             address <= map_base + {15'd0, lookup_tag};
         end
 
-        if (state == SELECT)
+        if (state == RETURN)
             own_grants <= entry_op == EVICT && entry_failed;
 
         if (state == RESPONSE && mr_resp_valid) begin
@@ -378,7 +378,7 @@ module cpe_tracker_map (
             old_present <= present;
             next_release <= read_error && operation == EVICT;
             next_status <= read_error ? READ_ERROR : NOT_PRESENT;
-        end else if (state == SELECT) begin
+        end else if (state == RETURN) begin
             next_release <= 1'b0;
             next_status <= OK;
         end
@@ -390,7 +390,7 @@ module cpe_tracker_map (
         end else begin
             if ((state == STORE || state == LOAD) && descriptor_acknowledge)
                 word <= word + 3'd1;
-            if ((state == EXAMINE && read_valid && !read_data[0]) || (state == FREE && free_ready))
+            if ((state == RETURN_WORD && read_valid && !read_data[0]) || (state == RETURN_FREE && free_ready))
                 word <= word + 3'd1;
             if (state == LOAD && read_valid) begin
                 case (loaded[1:0])
@@ -403,7 +403,7 @@ module cpe_tracker_map (
             end
         end
 
-        if (state == EXAMINE) begin
+        if (state == RETURN_WORD) begin
             free_class <= read_data[5:2];
             free_index <= read_data[25:6];
         end
