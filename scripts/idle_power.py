@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle against full-load standard-cell power, from the workload run on the netlist."""
+"""Idle against full-load standard-cell power, from the workload replayed on the netlist."""
 import argparse
 import json
 import os
@@ -31,6 +31,10 @@ def run(command, log, environment=None):
         tail = "\n".join(Path(log).read_text(errors="replace").splitlines()[-15:])
         raise CannotRun(f"{Path(command[0]).name} stopped ({result.returncode}), see {log}:\n{tail}")
     return Path(log).read_text(errors="replace")
+
+
+def stale(target, sources):
+    return not target.exists() or target.stat().st_mtime < max(path.stat().st_mtime for path in sources)
 
 
 def window(text):
@@ -98,34 +102,38 @@ def main():
         lane_netlist = ROOT / "build/signoff/cpe_lane/layout/final.v"
         top_netlist = ROOT / "build/signoff/cpe_top/layout/final.v"
     design = json.loads((ROOT / "designs/cpe_top.json").read_text())
+    rtl = [ROOT / path for path in design["files"]]
     bench = [ROOT / path for path in design["bench"]["files"]]
     macros = sorted((ROOT / "rtl/macros").glob("*.v"))
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
 
     try:
-        for path in [lane_netlist, top_netlist, args.models, *bench, *macros]:
+        for path in [lane_netlist, top_netlist, args.models, *rtl, *bench, *macros]:
             if not path.exists():
                 raise CannotRun(f"no {path}")
 
-        # workload run on the netlist, built once
-        binary = build / "obj/power_dump"
-        sources = [ROOT / "scripts/power_dump.v", args.models, *macros, lane_netlist, top_netlist, *bench]
-        if not binary.exists() or binary.stat().st_mtime < max(path.stat().st_mtime for path in sources):
-            # two tops, the testbench and the recorder; models are libraries, so
-            # that only the cells in use are built
-            libraries = [word for path in [args.models, *macros] for word in ("-v", str(path))]
-            run(["verilator", "--binary", "--timing", "--timescale", design["bench"]["timescale"],
-                 "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
-                 "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-MULTITOP", "--x-assign", "unique",
-                 "--x-initial", "unique", "-Itb", "-j", args.threads, "--build-jobs", args.threads,
-                 "--output-split", "20000", "--Mdir", str(build / "obj"), "-o", "power_dump", *libraries,
-                 *map(str, [ROOT / "scripts/power_dump.v", lane_netlist, top_netlist, *bench])],
-                build / "verilator.log")
+        # Verilator stops with an internal error, or crashes, when it traces
+        # the testbench, so the workload runs untraced on the RTL and a second
+        # top records the design's inputs. The netlist then replays them under
+        # a plain top, which traces, and its handshake outputs must match the
+        # recorded ones in every cycle.
+        libraries = [word for path in [args.models, *macros] for word in ("-v", str(path))]
+        common = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+                  "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
+                  "-j", args.threads, "--build-jobs", args.threads, *libraries]
+
+        recorder = build / "record/power_record"
+        sources = [ROOT / "scripts/power_record.v", *rtl, *bench]
+        if stale(recorder, sources + [args.models, *macros]):
+            run(["verilator", *common, "--timescale", design["bench"]["timescale"], "-Wno-MULTITOP", "-Itb",
+                 "--Mdir", str(build / "record"), "-o", "power_record", *map(str, sources)],
+                build / "record.log")
+        recording = build / "workload.rec"
         plusargs = ["+test=workload", f"+period_ns={PERIOD_NS}"]
-        text = run([str(binary), *plusargs], build / "workload.log")
+        text = run([str(recorder), *plusargs, f"+record_file={recording}"], build / "workload.log")
         if "BENCH FAIL" in text or not re.search(r"^BENCH PASS\s*$", text, re.M):
-            raise CannotRun(f"the workload run does not pass on the netlist, see {build / 'workload.log'}")
+            raise CannotRun(f"the workload run does not pass, see {build / 'workload.log'}")
         figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (-?\d+)", text, re.M)}
         spans = {}
         for label, (start, end) in (("idle", args.idle), ("load", args.load)):
@@ -135,17 +143,28 @@ def main():
                 raise CannotRun(f"the {label} window {start} to {end} is empty")
             spans[label] = (figures[start], figures[end])
 
+        player = build / "replay/power_replay"
+        sources = [ROOT / "scripts/power_replay.v", lane_netlist, top_netlist]
+        if stale(player, sources + [args.models, *macros]):
+            run(["verilator", *common, "--trace-saif", "--trace-underscore", "--top-module", "power_replay",
+                 "--output-split", "20000", "--Mdir", str(build / "replay"), "-o", "power_replay",
+                 *map(str, sources)], build / "replay.log")
+
         # activity of each window, then its power
         def measure(label):
             start, end = spans[label]
             stem = f"window_{start}_{end}"
             saif = build / f"{stem}.saif"
-            if not saif.exists() or saif.stat().st_mtime < binary.stat().st_mtime:
+            if stale(saif, [player, recording]):
                 raw = build / f"{stem}.raw.saif"
-                log = run([str(binary), *plusargs, f"+dump_file={raw}", f"+dump_from_ns={start}",
-                           f"+dump_to_ns={end}"], build / f"{stem}.log")
-                if "POWER DUMP DONE" not in log or not raw.exists():
+                log = run([str(player), f"+replay_file={recording}", f"+dump_file={raw}",
+                           f"+dump_from_ns={start}", f"+dump_to_ns={end}"], build / f"{stem}.log")
+                done = re.search(r"^REPLAY DONE (\d+) ps, (\d+) handshake mismatches", log, re.M)
+                if not done or not raw.exists():
                     raise CannotRun(f"the {label} window was not recorded, see {build / stem}.log")
+                if int(done.group(2)):
+                    raise CannotRun(f"the netlist departs from the workload run in {done.group(2)} cycles of "
+                                    f"the {label} replay, see {build / stem}.log")
                 trim_saif(raw, saif, (end - start) * 1000)
                 raw.unlink()
             report = build / f"{stem}.power.json"

@@ -8,7 +8,7 @@ sta::set_thread_count [setting THREADS 2]
 read_flat_design $check func TT
 
 if {![file exists $saif]} { stop $check "no activity file $saif" }
-read_saif -scope cpe_tb/dut $saif
+read_saif -scope power_replay/dut $saif
 report_activity_annotation > $report.annotation
 report_power -format json > $report
 puts "power of $saif written to $report"
