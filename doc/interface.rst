@@ -276,7 +276,8 @@ Operations on different tags are independent, and their responses may come in an
 Headers arriving on two lanes in the same cycle are accepted in lane order, lane 0 first.
 
 A lane holds at most four operations in flight.
-A fifth header waits in the receive buffer, which holds back credits.
+A FAULT answered with a page stops counting once the page has been read from memory, which is usually before its response has left the lane, and the lane queues up to eight responses.
+A further header waits in the receive buffer, which holds back credits.
 
 Segment format
 ==============
