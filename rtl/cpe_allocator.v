@@ -2,7 +2,8 @@
 // Each class keeps its next slot ready in a head register, refilled from its
 // free-slot cache in SRAM or else from its bump pointer, so a grant reads no SRAM.
 // One engine at a time fills a cache from its class's free stack in memory or
-// spills eight entries to it, over the AXI manager's stack ports.
+// spills eight entries to it, over the AXI manager's stack ports; its one
+// 256-bit buffer holds the beat in either direction.
 module cpe_allocator (
     input  wire           clk,
     input  wire           rst_n,
@@ -76,11 +77,9 @@ module cpe_allocator (
     reg [20:0] depth         [0:15];
     reg [15:0] fill_failed;
 
-    // Lane request queues, two entries each
-    reg [7:0]  queue_valid_0;
-    reg [7:0]  queue_valid_1;
-    reg [30:0] queue_entry_0 [0:7];
-    reg [30:0] queue_entry_1 [0:7];
+    // Waiting request of each lane; a lane has at most one unanswered request
+    reg [7:0]  waiting_valid;
+    reg [30:0] waiting_entry [0:7];
 
     wire [30:0] incoming     [0:7];
     wire [30:0] candidate    [0:7];
@@ -92,8 +91,8 @@ module cpe_allocator (
             assign incoming[lane_index] = {al_slot[2*lane_index +: 2], al_seg[2*lane_index +: 2],
                                            al_class[4*lane_index +: 4], al_raw[lane_index],
                                            al_len[11*lane_index +: 11], al_tokens[11*lane_index +: 11]};
-            assign candidate[lane_index] = queue_valid_0[lane_index] ? queue_entry_0[lane_index] : incoming[lane_index];
-            assign candidate_valid[lane_index] = queue_valid_0[lane_index] || al_valid[lane_index];
+            assign candidate[lane_index] = waiting_valid[lane_index] ? waiting_entry[lane_index] : incoming[lane_index];
+            assign candidate_valid[lane_index] = waiting_valid[lane_index] || al_valid[lane_index];
         end
     endgenerate
 
@@ -103,7 +102,6 @@ module cpe_allocator (
     reg [2:0]  engine_state;
     reg [3:0]  engine_class;
     reg [3:0]  engine_count;
-    reg [255:0] engine_data;
 
     always @(*) begin
         for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
@@ -144,30 +142,24 @@ module cpe_allocator (
     wire [3:0]  picked_class = picked[26:23];
     wire        picked_ok    = class_ready[picked_class];
 
-    // Queue update: an arriving request joins behind any queued one
+    // A request that is not picked at once waits for its turn
     always @(posedge clk) begin
         if (!rst_n) begin
-            queue_valid_0 <= 8'd0;
-            queue_valid_1 <= 8'd0;
+            waiting_valid <= 8'd0;
         end else begin
             for (lane = 0; lane < 8; lane = lane + 1) begin
-                if (pick_found && pick_lane == lane) begin
-                    if (queue_valid_0[lane]) begin
-                        queue_valid_0[lane] <= queue_valid_1[lane] || al_valid[lane];
-                        queue_entry_0[lane] <= queue_valid_1[lane] ? queue_entry_1[lane] : incoming[lane];
-                        queue_valid_1[lane] <= queue_valid_1[lane] && al_valid[lane];
-                        queue_entry_1[lane] <= incoming[lane];
-                    end
-                end else if (al_valid[lane]) begin
-                    if (!queue_valid_0[lane]) begin
-                        queue_valid_0[lane] <= 1'b1;
-                        queue_entry_0[lane] <= incoming[lane];
-                    end else begin
-                        queue_valid_1[lane] <= 1'b1;
-                        queue_entry_1[lane] <= incoming[lane];
-                    end
-                end
+                if (pick_found && pick_lane == lane)
+                    waiting_valid[lane] <= 1'b0;
+                else if (al_valid[lane])
+                    waiting_valid[lane] <= 1'b1;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            if (al_valid[lane] && !waiting_valid[lane])
+                waiting_entry[lane] <= incoming[lane];
         end
     end
 
@@ -305,7 +297,7 @@ module cpe_allocator (
         if (fill_take) begin
             cache_class = engine_class;
             cache_entry = cache_head[engine_class] + cache_count[engine_class][4:0];
-            cache_write_index = engine_data[32*engine_count +: 20];
+            cache_write_index = ss_data[32*engine_count +: 20];
         end else if (refill_wanted) begin
             cache_class = refill_class;
             cache_entry = cache_head[refill_class];
@@ -446,7 +438,7 @@ module cpe_allocator (
                 end
                 ENGINE_FILL_WAIT: begin
                     if (sf_resp_valid) begin
-                        engine_data <= sf_resp_data;
+                        ss_data <= sf_resp_data;
                         engine_state <= sf_resp_error ? ENGINE_IDLE : ENGINE_FILL_WRITE;
                     end
                 end
