@@ -650,10 +650,10 @@ module cpe_tb;
     make_pages(incompressible ? 16 : 0, kinds, 64'h1F0);
     for (int lane = 0; lane < lane_count; lane++) far_latency[lane] = 21 * period;
     // Random pages are stored raw in class 16, whose slots just cover three pages per lane and two in
-    // flight, so the bump pointer runs out and grants wait for fills, which are answered late (B5, B6)
+    // flight. Class 1, which only the zero page uses here, is kept small for B5 and B6 below.
     if (incompressible) begin
       slot_count[16] = 8 * 4 * 5 + 8;
-      inject(0, ID_FILL, ID_FILL, 0, '1, 0, 1000, 300, 0);
+      slot_count[1] = 32;
     end
     power_up();
     start_engine();
@@ -669,6 +669,21 @@ module cpe_tb;
     finish_checks();
     if (incompressible) begin
       $display("FIGURE incompressible_bytes_per_kcycle %0d", rx_rate < tx_rate ? rx_rate : tx_rate);
+
+      // B5: class 1 spent from its bump pointer, 28 of its slots freed so that 8 spill to the stack,
+      // then 28 slots asked for on seven lanes, which must wait for the fill and never fail.
+      // B6: the fill's data comes late while the last zero page is discarded and returns its slots.
+      for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 4), 0);
+      wait_quiet();
+      for (int lane = 0; lane < lane_count - 1; lane++) discard(lane, lane_tag(lane, 4));
+      wait_quiet();
+      check_allocator();
+      inject(0, ID_FILL, ID_FILL, 0, '1, 0, 8, 1000, 0);
+      for (int lane = 0; lane < lane_count - 1; lane++) evict(lane, lane_tag(lane, 5), 0);
+      Traffic::queue(lane_count - 1, OP_DISCARD, lane_tag(lane_count - 1, 4), -1, 0, 0, 1500);
+      for (int lane = 0; lane < lane_count - 1; lane++) fault(lane, lane_tag(lane, 5), 3 * lane);
+      finish_checks();
+      if (requests_by_id[ID_FILL] == 0 || requests_by_id[ID_SPILL] == 0) fail("class 1 neither spilled nor filled");
     end else begin
       idle_start = $realtime;
       cycles(2048);

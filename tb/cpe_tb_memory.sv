@@ -377,7 +377,7 @@ module cpe_tb_memory (
       if (burst.id == ID_SPILL) allocator_exact = 0;
     end
     if (trace && burst.id == ID_MAP_WRITE)
-      note($sformatf("map entry of tag %0d written %064h%s", map_tag(burst.address), burst.beats[0], burst.error ? ", error" : ""));
+      note($sformatf("map entry of tag %0d written %064h%s", map_tag(burst.address), burst.beats[0], burst.error ? string'(", error") : string'("")));
     if (burst.id < 8) begin
       if (burst.error) return;
       void'(find_slot(burst.address, class_number, slot, line));
@@ -462,7 +462,7 @@ module cpe_tb_memory (
     end
     axi_requests++;
     requests_by_id[arid]++;
-    if (trace) note($sformatf("AXI read ID %02h at %010h, %0d beats%s", arid, araddr, arlen + 1, burst.error ? ", error" : ""));
+    if (trace) note($sformatf("AXI read ID %02h at %010h, %0d beats%s", arid, araddr, arlen + 1, burst.error ? string'(", error") : string'("")));
     read_open.push_back(burst);
   endfunction
 
@@ -477,7 +477,7 @@ module cpe_tb_memory (
     injected(1, awid, awaddr, burst.error, burst.extra);
     axi_requests++;
     requests_by_id[awid]++;
-    if (trace) note($sformatf("AXI write ID %02h at %010h, %0d beats%s", awid, awaddr, awlen + 1, burst.error ? ", error" : ""));
+    if (trace) note($sformatf("AXI write ID %02h at %010h, %0d beats%s", awid, awaddr, awlen + 1, burst.error ? string'(", error") : string'("")));
     write_open.push_back(burst);
   endfunction
 
