@@ -1190,7 +1190,8 @@ module cpe_tb;
     // Slow far ends after the next restart: sparse flits, slow consumption, small and large buffers
     for (int lane = 0; lane < lane_count; lane++) rx_period[lane] = 1.25;
     for (int lane = 0; lane < lane_count / 2; lane++) far_send_every[lane] = 2;
-    for (int lane = lane_count / 2; lane < lane_count; lane++) far_consume_every[lane] = 3;
+    for (int lane = lane_count / 2; lane < lane_count - 1; lane++) far_consume_every[lane] = 3;
+    far_consume_pause[lane_count - 1] = 40;
     far_buffer[4] = 4;
     far_buffer[5] = 1;
     far_buffer[6] = 255;

@@ -247,6 +247,7 @@ package cpe_tb_common;
   realtime far_latency[LANES] = '{default: 0};
   int far_send_every[LANES] = '{default: 0};
   int far_consume_every[LANES] = '{default: 0};
+  int far_consume_pause[LANES] = '{default: 0};
   bit far_force_code[LANES] = '{default: 0};
   bit clock_checks = 0;
   realtime rx_period[LANES] = '{default: 1.25};
@@ -313,6 +314,7 @@ package cpe_tb_common;
       far_latency[lane] = 3 * core_period;
       far_send_every[lane] = 1;
       far_consume_every[lane] = 1;
+      far_consume_pause[lane] = 0;
       far_force_code[lane] = 0;
     end
   endfunction

@@ -70,6 +70,8 @@ module cpe_tb_far_end (
 
   // Receive side of the far end (flits from the lane)
   int credit_return = 0;
+  realtime starved_since = 0.0;
+  realtime credit_answer_due = 0.0;
   int occupancy = 0;
   longint flits_received = 0;
   longint credits_delivered = 0;
@@ -144,6 +146,8 @@ module cpe_tb_far_end (
     credit_return = 0;
     occupancy = 0;
     code_driven = 0;
+    credit_answer_due = 0.0;
+    starved_since = 0.0;
   endfunction
 
   function automatic int find_outstanding(int tag);
@@ -273,6 +277,12 @@ module cpe_tb_far_end (
         fail($sformatf("lane %0d: only %0d credits within 64 cycles of the restart", lane, credits_received));
     end
     if (sample.valid) begin
+      // A lane that waited for a credit in the middle of a page answers it within 8 cycles
+      if (credit_answer_due > 0.0 && sample.sampled - credit_answer_due > 9 * core_period + 0.001)
+        fail($sformatf("lane %0d: flit %0.3f ns after the credit that it waited for", lane, sample.sampled - credit_answer_due));
+      if (trace && credit_answer_due > 0.0)
+        note($sformatf("lane %0d: flit %0.3f ns after a credit it waited for", lane, sample.sampled - credit_answer_due));
+      credit_answer_due = 0.0;
       flits_received++;
       far_flits_moved[lane]++;
       if (flits_received > credits_delivered)
@@ -281,7 +291,7 @@ module cpe_tb_far_end (
       if (sample.sampled >= window_start && sample.sampled < window_end) window_tx_flits[lane]++;
       receive_flit(sample.data, sample.last);
     end
-    if (occupancy > 0 && sample_count % far_consume_every[lane] == 0) begin
+    if (occupancy > 0 && sample_count % far_consume_every[lane] == 0 && sample_count % 64 >= far_consume_pause[lane]) begin
       occupancy--;
       credit_return++;
     end
@@ -309,7 +319,12 @@ module cpe_tb_far_end (
       rx_last <= 1'b1;
       code_driven++;
     end else if (link_state == FAR_UP) begin
+      if (credits_delivered > flits_received) starved_since = 0.0;
+      else if (starved_since == 0.0) starved_since = $realtime;
       if (credit_return > 0) begin
+        if (starved_since > 0.0 && $realtime - starved_since >= 2 * core_period && parse_state == PARSE_DATA &&
+            data_count >= 256)
+          credit_answer_due = edge_time;
         rx_credit <= 1'b1;
         credit_return--;
         credits_delivered++;
