@@ -87,7 +87,7 @@ The seven top memories form a column on the east edge of the core, R0, so that t
 North to south they are the two write staging banks, the two free-slot caches, the in-flight descriptors and the two read return banks, so that the write staging banks lie beside the AXI write channels and the read return banks beside the read channels.
 The column holds 462 um of memory in the 497.6 um core, about 5.8 um between macros.
 
-The top's own cells at the first synthesis take 9,512 um2, which is about 45% of the band; scan replacement and placement repairs bring it to the mid fifties.
+The top's own logic came out of synthesis at 74,690 cells and 9,612 um2 (run ``top_place_2``), about 46% of the band; scan replacement and placement repairs bring it past 54%.
 Counted with the lanes as macros, the top's core is 80 to 85% full, which is the figure that ``scripts/check_floorplan.tcl`` holds to its range.
 
 Top pins follow ``flow/pins/cpe_top.pins``.
@@ -285,7 +285,8 @@ Flow
      - the lane's abstract and one timing view for each corner, each in its own session
 
 The placement stage fails on any unconstrained endpoint, port without a delay, loop or unclocked register (``check_setup``), on any name in the SDC that matches nothing (every warning while reading it), on ``check_placement``, on a macro that is not fixed, leaves the core or overlaps another, and on any supply pin that is not on a supply net or a grid that ``check_power_grid`` finds open.
-``check_setup``'s multiple-clock report is left out, because it does not follow the case analysis that holds the clock muxes, and a port that is the source of a generated clock is not an endpoint.
+``check_setup``'s multiple-clock report is left out, because it does not follow the case analysis that holds the clock muxes.
+A port that is the source of a generated clock is not an endpoint, an endpoint that the RTL ties to a constant (unused write data bits of a memory, constant AXI fields) has nothing to time, and until the chains are stitched the scan outputs are tied too; the check passes over these three and nothing else.
 
 ``make -f flow/flow.mk LEVEL=cpe_lane check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database.
 It checks the utilization range, the number of memories of each master, their orientation and fixed status, the keep-outs around them, the edge, layer and order of every pin against the pin file, that every flop with a scan version has been replaced and every scan enable and clock gate test pin is on ``scan_en``, and the flow's routing layers against the locked limits.

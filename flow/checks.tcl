@@ -27,6 +27,7 @@ proc check_timing_setup {stage} {
         set name [string trim $line]
         if {$name eq "" || $name in $clock_sources} continue
         if {$unstitched && [string match {scan_out\[*\]} $name]} continue
+        if {[tied_endpoint $name]} continue
         lappend problems "$heading $name"
     }
     close $handle
@@ -34,6 +35,32 @@ proc check_timing_setup {stage} {
         return [list "check_setup:\n[join [lrange $problems 0 19] \n]"]
     }
     return {}
+}
+
+# An endpoint that the RTL ties to a constant, a memory's unused write data
+# bit or an output, has no path to time. After the repairs OpenSTA can lose
+# the constant of a new tie cell, so the driver is looked up as well.
+proc tied_endpoint {name} {
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        set pin [sta::get_port_pin_error port $port]
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+    } else {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { return 0 }
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]] }
+        if {$inst eq "NULL"} { return 0 }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} { return 1 }
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
 }
 
 # Placement legality of every instance
@@ -162,7 +189,5 @@ proc check_stage {stage {figures {}}} {
     lappend problems {*}[check_supplies $stage]
     set figures [report_stage $stage $figures]
     dict for {key value} $figures { puts [format "%-18s %s" $key $value] }
-    if {[llength $problems]} {
-        fail "$stage checks:\n[join $problems \n]"
-    }
+    return $problems
 }

@@ -104,5 +104,5 @@ proc set_parasitics_model {} {
 }
 
 proc apply_dont_use {} {
-    set_dont_use [concat $::dont_use {TAPCELL* FILLER* DECAP*}]
+    set_dont_use $::dont_use
 }

@@ -50,7 +50,12 @@ set placement_figures [dict create \
     routing_congestion [expr {[llength $congestion] ? [lindex $congestion end] : "none"}]]
 
 source $flow_dir/checks.tcl
-check_stage place $placement_figures
+set problems [check_stage place $placement_figures]
+if {[llength $problems]} {
+    # kept for inspection under another name, so that make does not take it
+    write_db $out/3_place.failed.odb
+    fail "place checks:\n[join $problems \n]"
+}
 
 write_db $out/3_place.odb
 write_verilog $out/3_place.v

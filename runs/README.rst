@@ -48,6 +48,15 @@ Area is the standard-cell area without the memories.
      - see record
      - not run
      - 11,351
+   * - :doc:`place_checks_1`
+     - both
+     - place checks
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`check_floorplan_1`
      - cpe_lane
      - floorplan check

@@ -182,6 +182,19 @@ result pins $problems "$checked pins on their edges and layers, in order"
 # clock gate test pin on scan_en; chains once stitched
 set problems {}
 set scan_net [[$block findBTerm scan_en] getNet]
+# scan_en reaches the flops through the buffer tree that repair builds
+proc from_scan_enable {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {$net eq $::scan_net} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
 set scan_flops 0
 set plain {}
 foreach inst $cell_insts {
@@ -190,7 +203,7 @@ foreach inst $cell_insts {
     if {[regexp {^SDF[HL]} $name] || [regexp {^ICG} $name]} {
         if {[regexp {^SDF} $name]} { incr scan_flops }
         set enable [$inst findITerm SE]
-        if {[$enable getNet] ne $scan_net} { lappend problems "[$inst getName]/SE is not on scan_en" }
+        if {![from_scan_enable [$enable getNet]]} { lappend problems "[$inst getName]/SE is not on scan_en" }
     }
 }
 foreach name $plain { lappend problems "$name is a plain flop" }

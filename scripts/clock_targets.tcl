@@ -12,7 +12,7 @@ if {![info exists ::env(CORNER)]} {
         set log $out/$corner.log
         set status [catch {exec env CORNER=$corner sta -no_init -no_splash -exit [info script] > $log 2>@1}]
         set text [read [set handle [open $log]]][close $handle]
-        puts [join [regexp -all -inline -line {^(?:\| |core_clk|not applied).*$} $text] \n]
+        puts [join [regexp -all -inline -line {^(?:\| |core_clk ).*$} $text] \n]
         set verdict [regexp -inline -line {^(?:PASS|FAIL) clock-targets.*$} $text]
         if {$verdict eq ""} { set verdict "FAIL clock-targets $corner: the session stopped, see $log" }
         puts [lindex $verdict 0]
