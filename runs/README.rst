@@ -39,6 +39,15 @@ Area is the standard-cell area without the memories.
      - 0.10 / 1.33; global route 3,440
      - not run
      - 4,731
+   * - :doc:`lane_place_3`
+     - cpe_lane
+     - place
+     - +58.6
+     - 0
+     - -8.3
+     - 0.10 / 1.30
+     - not run
+     - 4,388
    * - :doc:`top_place_1`
      - cpe_top
      - place
