@@ -322,11 +322,9 @@ module cpe_tb;
     clock_checks = 1;
   endtask
 
-  // Registers that still hold their reset value of zero are skipped unless every one must be written
-  bit write_every_register = 0;
-
+  // Registers whose value is zero still hold it from the reset and are not written
   task automatic configure_register(bit [11:0] address, bit [31:0] value);
-    if (value != 0 || write_every_register) write_register(address, value);
+    if (value != 0) write_register(address, value);
   endtask
 
   task automatic procedure_configure();
@@ -345,10 +343,8 @@ module cpe_tb;
   task automatic procedure_ready();
     bit [31:0] status;
     int reads = 0;
-    bit clearing_seen = 0;
     do begin
       read_register(REG_STATUS, status);
-      if (status[1]) clearing_seen = 1;
       reads++;
       if (reads > 2000) fail("STATUS.READY never rose after ENABLE");
     end while (!status[0]);
@@ -479,7 +475,6 @@ module cpe_tb;
   // Shared procedures run one at a time in this process and are called by ticket. This keeps
   // one copy of each in the compiled bench rather than one inlined into every test.
   localparam int PROCEDURE_POWER_UP = 0;
-  localparam int PROCEDURE_CONFIGURE = 1;
   localparam int PROCEDURE_READY = 2;
   localparam int PROCEDURE_START = 3;
   localparam int PROCEDURE_LINKS = 4;
@@ -507,7 +502,6 @@ module cpe_tb;
         argument = procedure_arguments.pop_front();
         case (code)
           PROCEDURE_POWER_UP: procedure_power_up();
-          PROCEDURE_CONFIGURE: procedure_configure();
           PROCEDURE_READY: procedure_ready();
           PROCEDURE_START: procedure_start(argument[7:0]);
           PROCEDURE_LINKS: procedure_links(argument[7:0]);
@@ -539,10 +533,6 @@ module cpe_tb;
 
   task automatic power_up();
     call(PROCEDURE_POWER_UP);
-  endtask
-
-  task automatic configure();
-    call(PROCEDURE_CONFIGURE);
   endtask
 
   task automatic wait_ready();
@@ -696,7 +686,6 @@ module cpe_tb;
   endtask
 
   task automatic test_ordering();
-    int tag;
     int kinds[$] = '{KIND_TEXT, KIND_PERIODIC};
     set_layout(64, 96, 1);
     make_pages(2, kinds, 64'h77);

@@ -239,8 +239,6 @@ package cpe_tb_common;
   int count_discards = 0;
   int count_failures = 0;
   int count_headerless = 0;
-  int count_lost = 0;
-  int count_status[16] = '{default: 0};
 
   // Far-end settings and state per lane
   int far_buffer[LANES] = '{default: 0};
@@ -329,7 +327,6 @@ package cpe_tb_common;
     count_discards = 0;
     count_failures = 0;
     count_headerless = 0;
-    for (int status = 0; status < 16; status++) count_status[status] = 0;
     injected_bursts = 0;
     injected_beats = 0;
     allocator_exact = 1;
@@ -563,7 +560,6 @@ package cpe_tb_common;
         fail($sformatf("%s completed %s, expected %s", what, status_name(status), mask_names(allowed)));
         return;
       end
-      count_status[status]++;
       if (command.form != FORM_NORMAL) begin
         // Headers that the lane answers itself have no tracker entry and are not in FAILURES
         if (command.form == FORM_BAD_OPCODE || command.form == FORM_LAST_ON_HEADER || command.form == FORM_NO_LAST)

@@ -137,7 +137,6 @@ module cpe_tb_far_end (
     sending = 0;
     far_sending[lane] = 0;
     foreach (outstanding[lane][i]) release_tag(outstanding[lane][i]);
-    count_lost += outstanding[lane].size();
     outstanding[lane].delete();
     parse_state = PARSE_HEAD0;
     far_receiving[lane] = 0;
