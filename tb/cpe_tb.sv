@@ -771,6 +771,7 @@ module cpe_tb;
 
   task automatic test_registers();
     bit [31:0] value;
+    longint credits;
     bit [11:0] address;
     bit [11:0] rw_addresses[$];
     bit [31:0] rw_values[$];
@@ -893,10 +894,14 @@ module cpe_tb;
 
     // ENABLE low holds new headers in the receive buffers; setting it again does not clear the map
     write_register(REG_CONTROL, 0);
+    credits = far_credits_received[2];
     fault(2, lane_tag(2, 1), 5);
     discard(5, lane_tag(5, 1));
     cycles(1000);
     if (outstanding[2].size() != 1 || outstanding[5].size() != 1) fail("a command was answered while ENABLE was 0");
+    if (far_credits_received[2] != credits)
+      fail($sformatf("lane 2 took %0d flits of a header from its receive buffer while ENABLE was 0",
+                     far_credits_received[2] - credits));
     read_register(REG_STATUS, value);
     if (!value[2] || !value[0]) fail($sformatf("STATUS reads %08h with ENABLE 0 and headers waiting", value));
     write_register(REG_CONTROL, 1);
