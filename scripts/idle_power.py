@@ -143,12 +143,18 @@ def main():
                 raise CannotRun(f"the {label} window {start} to {end} is empty")
             spans[label] = (figures[start], figures[end])
 
+        # Only the netlist's own nets are traced, not those inside the cell
+        # and memory models, which would outnumber them several times over.
         player = build / "replay/power_replay"
         sources = [ROOT / "scripts/power_replay.v", lane_netlist, top_netlist]
         if stale(player, sources + [args.models, *macros]):
+            untraced = build / "untraced.vlt"
+            untraced.write_text("`verilator_config\n"
+                                + "".join(f'tracing_off -file "{path}"\n' for path in [args.models, *macros]))
             run(["verilator", *common, "--trace-saif", "--trace-underscore", "--top-module", "power_replay",
-                 "--output-split", "20000", "--Mdir", str(build / "replay"), "-o", "power_replay",
-                 *map(str, sources)], build / "replay.log")
+                 "--output-split", "20000", "-MAKEFLAGS", "OPT_SLOW=-O0 OPT_FAST=-O1", "--Mdir",
+                 str(build / "replay"), "-o", "power_replay", str(untraced), *map(str, sources)],
+                build / "replay.log")
 
         # activity of each window, then its power
         def measure(label):
