@@ -735,7 +735,7 @@ module cpe_tb;
     fault(7, 58, 1);
     wait_quiet();
 
-    // Bench tests of the tracker specification, with short random AXI latencies
+    // Tracker cases B1, B2, B3 and B8, with short random AXI latencies
     memory_latency_min = 2;
     memory_latency_max = 30;
     // B1: DISCARD DISCARD; and FAULT then DISCARD with the FAULT's read data held back, which is also B3
