@@ -48,9 +48,10 @@ module cpe_allocator (
     input  wire           ss_resp_valid,
     input  wire           ss_resp_error,
 
-    output reg  [335:0]   free_count,
-    output reg  [335:0]   bump,
-    output reg  [335:0]   stack_depth,
+    input  wire [3:0]     view_class,
+    output reg  [20:0]    view_free_count,
+    output reg  [20:0]    view_bump,
+    output reg  [20:0]    view_stack_depth,
     input  wire [319:0]   slot_count,
     input  wire [559:0]   stack_base
 );
@@ -475,24 +476,21 @@ module cpe_allocator (
         end
     end
 
-    // Register views, one cycle behind
-    reg [20:0] remainder;
-    reg [20:0] in_transit;
+    // Register view of one class, one cycle behind view_class
+    wire [20:0] view_slot_count = {1'b0, slot_count[20*view_class +: 20]};
+    wire [20:0] view_taken      = bump_taken[view_class];
+    wire        view_head       = head_valid[view_class];
+    wire [20:0] view_remainder  = (view_taken < view_slot_count) ? (view_slot_count - view_taken) : 21'd0;
+    wire        view_spilling   = engine_class == view_class
+                                  && (engine_state == ENGINE_SPILL_READ || engine_state == ENGINE_SPILL_SEND
+                                      || engine_state == ENGINE_SPILL_WAIT);
+    wire [20:0] view_in_transit = view_spilling ? {17'd0, engine_count} : 21'd0;
 
     always @(posedge clk) begin
-        for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
-            remainder = (bump_taken[class_number] < {1'b0, slot_count[20*class_number +: 20]})
-                ? ({1'b0, slot_count[20*class_number +: 20]} - bump_taken[class_number]) : 21'd0;
-            in_transit = (engine_class == class_number
-                          && (engine_state == ENGINE_SPILL_READ || engine_state == ENGINE_SPILL_SEND
-                              || engine_state == ENGINE_SPILL_WAIT))
-                ? {17'd0, engine_count} : 21'd0;
-            free_count[21*class_number +: 21] <= remainder + {15'd0, cache_count[class_number]}
-                + depth[class_number] + {20'd0, head_valid[class_number]} + in_transit;
-            bump[21*class_number +: 21] <= bump_taken[class_number]
-                - {20'd0, head_valid[class_number] && head_from_bump[class_number]};
-            stack_depth[21*class_number +: 21] <= depth[class_number];
-        end
+        view_free_count  <= view_remainder + {15'd0, cache_count[view_class]} + depth[view_class]
+                            + {20'd0, view_head} + view_in_transit;
+        view_bump        <= view_taken - {20'd0, view_head && head_from_bump[view_class]};
+        view_stack_depth <= depth[view_class];
     end
 
 endmodule

@@ -755,11 +755,12 @@ module cpe_top (
     wire [34:0]  map_base;
     wire [20:0]  map_entries;
     wire [543:0] slot_base;
+    wire [3:0]   view_class;
+    wire [20:0]  view_free_count;
+    wire [20:0]  view_bump;
+    wire [20:0]  view_stack_depth;
     wire [319:0] slot_count;
     wire [559:0] stack_base;
-    wire [335:0] free_count;
-    wire [335:0] bump;
-    wire [335:0] stack_depth;
     wire         ready;
     wire         clearing;
     wire         tracker_idle;
@@ -882,9 +883,10 @@ module cpe_top (
         .ss_data       (ss_data),
         .ss_resp_valid (ss_resp_valid),
         .ss_resp_error (ss_resp_error),
-        .free_count    (free_count),
-        .bump          (bump),
-        .stack_depth   (stack_depth),
+        .view_class       (view_class),
+        .view_free_count  (view_free_count),
+        .view_bump        (view_bump),
+        .view_stack_depth (view_stack_depth),
         .slot_count    (slot_count),
         .stack_base    (stack_base)
     );
@@ -1088,18 +1090,6 @@ module cpe_top (
         .access_wdata   (access_wdata),
         .access_rdata   (access_rdata)
     );
-
-    // Allocator figures of the class being read
-    wire [3:0]  view_class;
-    reg  [20:0] view_free_count;
-    reg  [20:0] view_bump;
-    reg  [20:0] view_stack_depth;
-
-    always @(posedge clk) begin
-        view_free_count  <= free_count[21 * view_class +: 21];
-        view_bump        <= bump[21 * view_class +: 21];
-        view_stack_depth <= stack_depth[21 * view_class +: 21];
-    end
 
     cpe_registers u_registers (
         .clk              (clk),

@@ -42,9 +42,10 @@ module cpe_allocator_tb;
     wire [255:0] ss_data;
     reg          ss_resp_valid = 1'b0;
     reg          ss_resp_error = 1'b0;
-    wire [335:0] free_count;
-    wire [335:0] bump;
-    wire [335:0] stack_depth;
+    reg  [3:0]   view_class = 4'd3;
+    wire [20:0]  view_free_count;
+    wire [20:0]  view_bump;
+    wire [20:0]  view_stack_depth;
     reg  [319:0] slot_count = 320'd0;
     reg  [559:0] stack_base = 560'd0;
 
@@ -61,7 +62,7 @@ module cpe_allocator_tb;
         .sf_resp_valid (sf_resp_valid), .sf_resp_data (sf_resp_data), .sf_resp_error (sf_resp_error),
         .ss_valid (ss_valid), .ss_ready (ss_ready), .ss_address (ss_address), .ss_data (ss_data),
         .ss_resp_valid (ss_resp_valid), .ss_resp_error (ss_resp_error),
-        .free_count (free_count), .bump (bump), .stack_depth (stack_depth),
+        .view_class (view_class), .view_free_count (view_free_count), .view_bump (view_bump), .view_stack_depth (view_stack_depth),
         .slot_count (slot_count), .stack_base (stack_base)
     );
 
@@ -180,12 +181,12 @@ module cpe_allocator_tb;
         for (index = 100; index < 130; index = index + 1)
             free_slot(3, index);
         repeat (40) @(posedge clk);
-        if (stack_depth[21*3 +: 21] != 21'd8) begin
-            $display("FAIL: stack depth %0d after spill, expected 8", stack_depth[21*3 +: 21]);
+        if (view_stack_depth != 21'd8) begin
+            $display("FAIL: stack depth %0d after spill, expected 8", view_stack_depth);
             errors = errors + 1;
         end
-        if (free_count[21*3 +: 21] != 21'd38 + 21'd30) begin
-            $display("FAIL: free count %0d", free_count[21*3 +: 21]);
+        if (view_free_count != 21'd38 + 21'd30) begin
+            $display("FAIL: free count %0d", view_free_count);
             errors = errors + 1;
         end
 
@@ -198,8 +199,8 @@ module cpe_allocator_tb;
         end
         // The cache fell below eight, so the stack refills it
         repeat (40) @(posedge clk);
-        if (stack_depth[21*3 +: 21] != 21'd0) begin
-            $display("FAIL: stack depth %0d after fill, expected 0", stack_depth[21*3 +: 21]);
+        if (view_stack_depth != 21'd0) begin
+            $display("FAIL: stack depth %0d after fill, expected 0", view_stack_depth);
             errors = errors + 1;
         end
 
