@@ -909,6 +909,18 @@ module cpe_tb;
     expect_register(REG_LINK_STATUS, 32'h0000_00FF, "LINK_STATUS");
   endtask
 
+  // FAULT of a page whose segment was corrupted in memory: the page stops in that segment with CORRUPT
+  task automatic corrupt_fault(int lane, int tag, int segment, int kind, int line);
+    command_t command;
+    if (!u_memory.corrupt_segment(tag, segment, kind))
+      fail($sformatf("segment %0d of tag %0d cannot be corrupted in way %0d", segment, tag, kind));
+    command = Traffic::make_command(lane, OP_FAULT, tag, -1, line);
+    command.expect_mask = 1 << ST_CORRUPT;
+    command.extra = segment + 1;
+    command_queue[lane].push_back(command);
+    discard(lane, tag);
+  endtask
+
   task automatic test_errors();
     longint map_requests;
     longint lane_requests;
@@ -969,6 +981,8 @@ module cpe_tb;
     evict(4, 34, 6);
     evict(5, 52, 1);
     evict(6, 54, 2);
+    evict(0, 3, 1);
+    evict(1, 11, 2);
     // B4: an EVICT aborted after its first grants, whose first segment write is answered late, while
     // another lane asks for the same class
     inject(1, ID_SEGMENT_WRITE, ID_SEGMENT_WRITE, 0, '1, 0, 1, 2500, 0);
@@ -1007,15 +1021,9 @@ module cpe_tb;
     fault(5, 52, 2);
 
     // A stored segment that no longer decodes to 1,024 bytes
-    if (!u_memory.corrupt_segment(54, 3)) fail("no match token to corrupt in page 2");
-    begin
-      command_t command;
-      command = Traffic::make_command(6, OP_FAULT, 54, -1, 4);
-      command.expect_mask = 1 << ST_CORRUPT;
-      command.extra = 3 + 1;
-      command_queue[6].push_back(command);
-    end
-    discard(6, 54);
+    corrupt_fault(6, 54, 3, u_memory.CORRUPT_MATCH_LENGTH, 4);
+    corrupt_fault(0, 3, 1, u_memory.CORRUPT_MATCH_DISTANCE, 9);
+    corrupt_fault(1, 11, 0, u_memory.CORRUPT_STORED_LENGTH, 40);
     finish_checks();
 
     // Map entry write error last, since it leaves the entry undefined

@@ -176,28 +176,56 @@ module cpe_tb_memory (
     end
   endfunction
 
-  // Shortens or lengthens one match of a stored segment, so that it decodes to 1,023 or 1,025 bytes
-  function automatic bit corrupt_segment(int tag, int segment);
-    bit [255:0] entry = read_storage((map_base >> 5) + tag);
+  // Corrupts a stored segment in one of three ways: a match one byte shorter or longer (the segment
+  // decodes to 1,023 or 1,025 bytes), a match that reaches back before the segment's start, or a
+  // stored length one byte short in the map entry (the last token is cut)
+  localparam int CORRUPT_MATCH_LENGTH = 0;
+  localparam int CORRUPT_MATCH_DISTANCE = 1;
+  localparam int CORRUPT_STORED_LENGTH = 2;
+
+  function automatic byte unsigned stored_byte(longint unsigned address);
+    bit [255:0] data = read_storage(address >> 5);
+    return data[8 * (address & 31) +: 8];
+  endfunction
+
+  function automatic void store_byte(longint unsigned address, byte unsigned value);
+    bit [255:0] data = read_storage(address >> 5);
+    data[8 * (address & 31) +: 8] = value;
+    storage[address >> 5] = data;
+  endfunction
+
+  function automatic bit corrupt_segment(int tag, int segment, int kind);
+    longint unsigned entry_beat = (map_base >> 5) + tag;
+    bit [255:0] entry = read_storage(entry_beat);
     bit [63:0] field = entry[64 * segment +: 64];
     int class_number = int'(field[5:2]) + 1;
     int length = int'(field[36:26]);
     longint unsigned address = slot_base[class_number] + 64 * longint'(class_number) * field[25:6];
-    longint unsigned beat;
-    bit [255:0] data;
     byte unsigned first;
     int position = 0;
+    int output_position = 0;
+    int distance;
     if (field[1]) return 0;
+    if (kind == CORRUPT_STORED_LENGTH) begin
+      if ((length - 1) % 64 == 0) return 0;
+      entry[64 * segment + 26 +: 11] = 11'(length - 1);
+      storage[entry_beat] = entry;
+      return 1;
+    end
     while (position < length) begin
-      beat = (address + position) >> 5;
-      data = read_storage(beat);
-      first = data[8 * ((address + position) & 31) +: 8];
+      first = stored_byte(address + position);
       if (first[7]) begin
-        first[6:2] = (first[6:2] == 0) ? 5'd1 : first[6:2] - 5'd1;
-        data[8 * ((address + position) & 31) +: 8] = first;
-        storage[beat] = data;
+        if (kind == CORRUPT_MATCH_LENGTH) begin
+          first[6:2] = (first[6:2] == 0) ? 5'd1 : first[6:2] - 5'd1;
+          store_byte(address + position, first);
+          return 1;
+        end
+        distance = output_position + 1;
+        store_byte(address + position, {first[7:2], 2'(distance >> 8)});
+        store_byte(address + position + 1, 8'(distance));
         return 1;
       end
+      output_position += int'(first[6:0]) + 1;
       position += int'(first[6:0]) + 2;
     end
     return 0;
