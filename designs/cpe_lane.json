@@ -94,7 +94,9 @@
       "+test=ordering",
       "+test=errors",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=link",
+      "+test=stress +seed=1"
     ]
   },
   "flow": {

@@ -16,6 +16,8 @@ BENCH_RUNS = [
     "+test=errors",
     "+test=resets",
     "+test=registers",
+    "+test=link",
+    "+test=stress +seed=1",
 ]
 
 
