@@ -74,6 +74,8 @@ proc set_forwarded_clock_latency {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} return
     set_clock_latency -source 0 [get_clocks [dict keys $forwarded_clocks]]
     sta::worst_slack_cmd max
+    # every clock's figure first, since a new latency drops the arrivals
+    set latencies {}
     dict for {clock ports} $forwarded_clocks {
         set latest 0.0
         foreach port [get_ports $ports] {
@@ -89,6 +91,9 @@ proc set_forwarded_clock_latency {} {
                 $paths finish
             }
         }
+        dict set latencies $clock $latest
+    }
+    dict for {clock latest} $latencies {
         set_clock_latency -source [sta::time_sta_ui $latest] [get_clocks $clock]
     }
 }
