@@ -63,6 +63,7 @@ module cpe_tracker_fetch (
     reg  [7:0]  outstanding;
     integer     i;
     integer     j;
+    integer     k;
 
     // one lane per cycle: its next fetch, or else its first marked FAULT
     reg  [3:0]  group;
@@ -214,11 +215,13 @@ module cpe_tracker_fetch (
             step <= word;
         end
 
-        if (state == ANSWER)
-            faulting[2 * scan +: 2] <= entry_segment;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (state == ANSWER && scan == k[2:0])
+                faulting[2 * k +: 2] <= entry_segment;
 
-        if (state == IDLE && !next_fetch && start)
-            fetching_slot[2 * scan +: 2] <= group_slot;
+            if (state == IDLE && !next_fetch && start && scan == k[2:0])
+                fetching_slot[2 * k +: 2] <= group_slot;
+        end
 
         if (closing) begin
             notice_entry <= {fetch_done_lane, done_slot};

@@ -63,9 +63,9 @@ module cpe_tracker_order (
     end
 
     always @(posedge clk) begin
-        for (n = 0; n < 8; n = n + 1)
-            if (cmd_valid[n] && cmd_op[2 * n +: 2] != 2'd0)
-                queue[8 * n + 2 * tail[3 * n +: 2] +: 2] <= cmd_slot[2 * n +: 2];
+        for (n = 0; n < 32; n = n + 1)
+            if (cmd_valid[n / 4] && cmd_op[2 * (n / 4) +: 2] != 2'd0 && tail[3 * (n / 4) +: 2] == n[1:0])
+                queue[2 * n +: 2] <= cmd_slot[2 * (n / 4) +: 2];
         accept_entry <= {lane, slot};
     end
 
