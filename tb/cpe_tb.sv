@@ -158,10 +158,12 @@ module cpe_tb;
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic clock = 0;
 
-    // Each lane's phase against core_clk is its own, in sixteenths of a cycle, so that the eight
-    // forwarded clocks share eight edge times per cycle and the simulation stays fast
+    // Without delays only the half of the core_clk cycle in which a forwarded edge falls matters, so
+    // lanes 0 to 3 share one phase in the first half and lanes 4 to 7 one in the second. The forwarded
+    // clocks then add two edge times per cycle, which keeps the simulation fast. The link run's clocks
+    // drift through every phase.
     initial begin
-      #((lane + 0.5) * 0.15625);
+      #((lane < 4 ? 0.5 : 4.5) * 0.15625);
       forever begin
         #(rx_period[lane] / 2);
         clock = ~clock;
@@ -1127,8 +1129,14 @@ module cpe_tb;
     int rx_rate;
     int tx_rate;
     longint credits;
+    longint lines_before;
     int responses;
     int taken;
+    int lines;
+    int pages_read;
+    int page_lines[$];
+    int faulted[$];
+    bit [255:0] entry;
     bit [31:0] value;
     int easy[$] = '{0, 3, 5, 6, 7, 9};
     int kinds[$] = '{KIND_TWO_SYMBOLS, KIND_PERIODIC, KIND_RUNS, KIND_FAR_REPEATS};
@@ -1136,6 +1144,7 @@ module cpe_tb;
     set_layout(64, 96, 0);
     make_pages(4, kinds, 64'hC3);
     hard = '{10, 11, 13, synthetic(0), synthetic(1), synthetic(2), synthetic(3)};
+    faulted = '{lane_tag(1, 0), lane_tag(7, 0), lane_tag(0, 1), lane_tag(6, 1), lane_tag(2, 0), lane_tag(1, 1)};
     for (int lane = 0; lane < lane_count; lane++) begin
       rx_period[lane] = (lane % 2 == 0) ? 1.249 : 1.251;
       far_latency[lane] = (lane % 4 == 0) ? 21 * period : 2 * period;
@@ -1158,22 +1167,40 @@ module cpe_tb;
     $display("FIGURE matcher_bytes_per_kcycle %0d", rx_rate);
     wait_quiet();
 
-    // A lane holds at most four operations, so with long map reads the fifth of eight FAULT headers
-    // waits in the receive buffer and its credits stay back until the first operation completes
+    // Six FAULTs on lane 6 with slow memory, of two pages stored earlier from several lanes, four tags
+    // of one and two of the other. A FAULT stops counting against the lane's four operations once its
+    // page has been read, and never before the page's last line has come back on the lane's read ID.
+    // So if the lines read so far cover at most k of the pages, taking the smallest first, the lane may
+    // have taken 4 + k headers (2 flits and 2 credits each).
     memory_latency_min = 400;
     memory_latency_max = 400;
-    map_reads_peak = 0;
+    page_lines.delete();
+    foreach (faulted[n]) begin
+      entry = u_memory.read_storage((map_base >> 5) + faulted[n]);
+      lines = 0;
+      for (int segment = 0; segment < 4; segment++) lines += (int'(entry[64 * segment + 26 +: 11]) + 63) / 64;
+      page_lines.push_back(lines);
+      fault(6, faulted[n], 9 * n);
+    end
+    page_lines.sort();
     credits = far_credits_received[6];
+    lines_before = lines_read[6];
     responses = far_responses[6];
     taken = 0;
-    for (int n = 0; n < 8; n++) fault(6, 8 * n + 7, 8 * n);
-    while (far_responses[6] == responses) begin
+    while (command_queue[6].size() + outstanding[6].size() > 0) begin
       cycles(1);
-      if (far_credits_received[6] - credits > taken) taken = int'(far_credits_received[6] - credits);
+      pages_read = 0;
+      lines = 0;
+      foreach (page_lines[i]) begin
+        lines += page_lines[i];
+        if (lines <= lines_read[6] - lines_before) pages_read++;
+      end
+      if (far_credits_received[6] - credits > 2 * (4 + pages_read))
+        fail($sformatf("lane 6 took %0d header flits with at most %0d of the pages read, so more than four operations in flight",
+                       far_credits_received[6] - credits, pages_read));
+      if (far_responses[6] == responses) taken = int'(far_credits_received[6] - credits);
     end
-    note($sformatf("lane 6 took %0d header flits before its first response, with %0d map reads in flight at most",
-                   taken, map_reads_peak));
-    if (taken > 8) fail($sformatf("lane 6 took %0d flits of eight FAULT headers while at most four operations may be in flight", taken));
+    note($sformatf("lane 6 took %0d header flits before its first response", taken));
     wait_quiet();
     memory_latency_min = 12;
     memory_latency_max = 40;

@@ -296,7 +296,13 @@ module cpe_tb_memory (
     end
   endfunction
 
-  function automatic void verify_entry(int tag, bit [255:0] entry, output map_write_t record);
+  // Work areas of the map checks. As locals they would be cleared on every clock edge, because the
+  // checks are inlined into the memory's clocked process.
+  map_write_t entry_record;
+  byte unsigned segment_stored[SEGMENT_BYTES];
+  byte unsigned segment_decoded[SEGMENT_BYTES];
+
+  function automatic void verify_entry(int tag, bit [255:0] entry);
     bit [63:0] field;
     int class_number;
     int slot;
@@ -305,13 +311,11 @@ module cpe_tb_memory (
     int decoded_tokens;
     longint unsigned address;
     bit [255:0] beat;
-    byte unsigned stored[SEGMENT_BYTES];
-    byte unsigned decoded[SEGMENT_BYTES];
     string why;
     string where;
     longint key;
-    record.failed = 0;
-    record.entry = entry;
+    entry_record.failed = 0;
+    entry_record.entry = entry;
     for (int segment = 0; segment < 4; segment++) begin
       field = entry[64 * segment +: 64];
       class_number = int'(field[5:2]) + 1;
@@ -332,29 +336,28 @@ module cpe_tb_memory (
       slot_owner[key] = tag;
 
       address = slot_base[class_number] + 64 * longint'(class_number) * slot;
-      for (int i = 0; i < SEGMENT_BYTES; i++) stored[i] = 0;
+      for (int i = 0; i < SEGMENT_BYTES; i++) segment_stored[i] = 0;
       for (int b = 0; b < 2 * class_number; b++) begin
         beat = read_storage((address >> 5) + b);
-        for (int i = 0; i < 32; i++) stored[32 * b + i] = beat[8 * i +: 8];
+        for (int i = 0; i < 32; i++) segment_stored[32 * b + i] = beat[8 * i +: 8];
       end
       for (int i = length; i < 64 * class_number; i++)
-        if (stored[i] != 0) fail($sformatf("%s: slot byte %0d past the stored length is %02h, not zero", where, i, stored[i]));
+        if (segment_stored[i] != 0) fail($sformatf("%s: slot byte %0d past the stored length is %02h, not zero", where, i, segment_stored[i]));
       if (field[1]) begin
-        decoded = stored;
+        segment_decoded = segment_stored;
       end else begin
-        if (!Scoreboard::decode_segment(stored, length, decoded, decoded_tokens, why)) fail($sformatf("%s: %s", where, why));
+        if (!Scoreboard::decode_segment(segment_stored, length, segment_decoded, decoded_tokens, why)) fail($sformatf("%s: %s", where, why));
         if (decoded_tokens != tokens)
           fail($sformatf("%s: %0d tokens stored, the entry says %0d", where, decoded_tokens, tokens));
       end
       for (int i = 0; i < SEGMENT_BYTES; i++) begin
-        record.stored[segment * SEGMENT_BYTES + i] = stored[i];
-        record.page[segment * SEGMENT_BYTES + i] = decoded[i];
+        entry_record.stored[segment * SEGMENT_BYTES + i] = segment_stored[i];
+        entry_record.page[segment * SEGMENT_BYTES + i] = segment_decoded[i];
       end
     end
   endfunction
 
   function automatic void map_write(int tag, bit [255:0] entry, bit error);
-    map_write_t record;
     longint unsigned beat = (map_base >> 5) + tag;
     if (!tag_cleared.exists(tag)) begin
       if (entry != 0) fail($sformatf("map entry of tag %0d written with %064h before its clear", tag, entry));
@@ -367,9 +370,9 @@ module cpe_tb_memory (
     end
     // After a failed write neither page's slots go back to the allocator
     if (error) begin
-      record.failed = 1;
-      record.entry = entry;
-      map_log[tag].push_back(record);
+      entry_record.failed = 1;
+      entry_record.entry = entry;
+      map_log[tag].push_back(entry_record);
       if (entry != 0)
         for (int segment = 0; segment < 4; segment++)
           slot_owner[slot_key(int'(entry[64 * segment + 2 +: 4]) + 1, int'(entry[64 * segment + 6 +: 20]))] = -1 - tag;
@@ -378,14 +381,14 @@ module cpe_tb_memory (
     end
     check_unread(tag);
     if (entry == 0) begin
-      record.failed = 0;
-      record.entry = 0;
+      entry_record.failed = 0;
+      entry_record.entry = 0;
       release_entry(tag);
     end else begin
-      verify_entry(tag, entry, record);
+      verify_entry(tag, entry);
       release_entry(tag);
     end
-    map_log[tag].push_back(record);
+    map_log[tag].push_back(entry_record);
     storage[beat] = entry;
     if (tag_untrusted.exists(tag)) tag_untrusted.delete(tag);
   endfunction
@@ -476,10 +479,6 @@ module cpe_tb_memory (
           end
         end
       end
-    end
-    if (arid == ID_MAP_READ) begin
-      map_reads_outstanding++;
-      if (map_reads_outstanding > map_reads_peak) map_reads_peak = map_reads_outstanding;
     end
     if (arid == ID_FILL) begin
       void'(find_stack(araddr, class_number, entry));
@@ -580,7 +579,8 @@ module cpe_tb_memory (
           injected_beats += read_current.length + 1;
           if (read_current.id == ID_FILL) allocator_exact = 0;
         end
-        if (read_current.id == ID_MAP_READ) map_reads_outstanding--;
+        if (read_current.id >= ID_SEGMENT_READ && read_current.id < ID_SEGMENT_READ + LANES)
+          lines_read[read_current.id - ID_SEGMENT_READ]++;
       end
     end
     if (!read_busy) begin
@@ -632,7 +632,6 @@ module cpe_tb_memory (
       for (int c = 1; c <= CLASSES; c++) class_used[c] = 0;
       clear_done = 0;
       clear_count = 0;
-      map_reads_outstanding = 0;
       previous_aw_waiting = 0;
       previous_w_waiting = 0;
       previous_ar_waiting = 0;
