@@ -11,6 +11,7 @@ ci: designs
 	$(MAKE) bench
 	$(MAKE) -f flow/flow.mk LEVEL=cpe_lane THREADS=$(THREADS) place
 	$(MAKE) -f flow/flow.mk LEVEL=cpe_lane check-floorplan
+	$(MAKE) -f flow/flow.mk LEVEL=cpe_top synth
 	$(MAKE) early
 
 designs:
