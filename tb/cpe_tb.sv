@@ -606,6 +606,19 @@ module cpe_tb;
     end
   endfunction
 
+  // Sustained traffic on one lane over its eight tags. Each EVICT is followed by a FAULT of the page
+  // evicted two EVICTs before, long completed, except that every sixth FAULT is a refault of the page
+  // just evicted. Every sixth step also discards the page that it has just faulted, which is evicted
+  // again before it is next faulted.
+  function automatic void sustained_stream(int lane, int evicts, int first, int mix[$]);
+    for (int n = 0; n < evicts; n++) begin
+      evict(lane, lane_tag(lane, n % 8), mix[(first + 5 * n) % mix.size()]);
+      if (n % 6 == 4) fault(lane, lane_tag(lane, n % 8), random_below(64));
+      else if (n >= 2) fault(lane, lane_tag(lane, (n - 2) % 8), random_below(64));
+      if (n % 6 == 3) discard(lane, lane_tag(lane, (n - 2) % 8));
+    end
+  endfunction
+
   function automatic int least_rate(longint flits[LANES], realtime span);
     real least = 1.0e9;
     real rate;
@@ -622,11 +635,22 @@ module cpe_tb;
     for (int lane = 0; lane < lane_count; lane++) begin
       window_rx_flits[lane] = 0;
       window_tx_flits[lane] = 0;
+      window_rx_no_credit[lane] = 0;
+      window_rx_no_credit_header[lane] = 0;
+      window_rx_idle[lane] = 0;
+      window_tx_no_credit[lane] = 0;
+      window_tx_idle[lane] = 0;
+      window_tx_idle_page[lane] = 0;
     end
     while ($realtime < window_end + 4 * period) cycles(64);
-    for (int lane = 0; lane < lane_count; lane++)
+    for (int lane = 0; lane < lane_count; lane++) begin
       note($sformatf("lane %0d: %0d flits in and %0d out over %0d cycles", lane, window_rx_flits[lane],
                      window_tx_flits[lane], length));
+      note($sformatf("lane %0d: in, %0d cycles without a credit (%0d in a header) and %0d with nothing to send", lane,
+                     window_rx_no_credit[lane], window_rx_no_credit_header[lane], window_rx_idle[lane]));
+      note($sformatf("lane %0d: out, %0d cycles without a credit and %0d with one unused (%0d inside a page)", lane,
+                     window_tx_no_credit[lane], window_tx_idle[lane], window_tx_idle_page[lane]));
+    end
     rx_rate = least_rate(window_rx_flits, window_end - window_start);
     tx_rate = least_rate(window_tx_flits, window_end - window_start);
   endtask
@@ -638,8 +662,14 @@ module cpe_tb;
     int length = incompressible ? 8192 : 16384;
     realtime idle_start;
     int kinds[$] = '{KIND_RANDOM};
+    int mix[$];
     set_layout(64, 160, 0);
     make_pages(incompressible ? 16 : 0, kinds, 64'h1F0);
+    // The workload's mix is every reference page that compresses at all, so the random one is left out
+    for (int page = 0; page < case_page_count; page++)
+      if (!(case_raw[case_index(0, page, 0)] && case_raw[case_index(0, page, 1)] && case_raw[case_index(0, page, 2)] &&
+            case_raw[case_index(0, page, 3)]))
+        mix.push_back(page);
     for (int lane = 0; lane < lane_count; lane++) far_latency[lane] = 21 * period;
     // Random pages are stored raw in class 16, whose slots just cover three pages per lane and two in
     // flight. Class 1, which only the zero page uses here, is kept small for B5 and B6 below.
@@ -651,8 +681,8 @@ module cpe_tb;
     start_engine();
     for (int lane = 0; lane < lane_count; lane++)
       if (incompressible) steady_stream(lane, 12, 3, lane * 3, synthetic(0), 16, 1);
-      else steady_stream(lane, 12, 6, lane * 3, 0, case_page_count, 1);
-    measure_window($realtime + 5000 * period, length, rx_rate, tx_rate);
+      else sustained_stream(lane, 14, lane * 3, mix);
+    measure_window($realtime + (incompressible ? 5000 : 7000) * period, length, rx_rate, tx_rate);
     for (int lane = 0; lane < lane_count; lane++) begin
       if (command_queue[lane].size() == 0) fail($sformatf("lane %0d ran out of commands inside the window", lane));
       command_queue[lane].delete();

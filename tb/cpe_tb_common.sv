@@ -267,6 +267,16 @@ package cpe_tb_common;
   longint window_rx_flits[LANES] = '{default: 0};
   longint window_tx_flits[LANES] = '{default: 0};
 
+  // Cycles without a flit inside the window: the sender held no credit, or it held one and sent nothing,
+  // with those that fell inside a command header or a page response counted apart
+  longint window_rx_no_credit[LANES] = '{default: 0};
+  longint window_rx_no_credit_header[LANES] = '{default: 0};
+  longint window_rx_idle[LANES] = '{default: 0};
+  longint window_tx_no_credit[LANES] = '{default: 0};
+  longint window_tx_idle[LANES] = '{default: 0};
+  longint window_tx_idle_page[LANES] = '{default: 0};
+
+
   // Memory model settings and observations
   int memory_latency_min = 12;
   int memory_latency_max = 40;

@@ -289,6 +289,10 @@ module cpe_tb_far_end (
       occupancy++;
       if (sample.sampled >= window_start && sample.sampled < window_end) window_tx_flits[lane]++;
       receive_flit(sample.data, sample.last);
+    end else if (sample.sampled >= window_start && sample.sampled < window_end) begin
+      if (credits_delivered <= flits_received) window_tx_no_credit[lane]++;
+      else window_tx_idle[lane]++;
+      if (credits_delivered > flits_received && parse_state != PARSE_HEAD0) window_tx_idle_page[lane]++;
     end
     if (occupancy > 0 && sample_count % far_consume_every[lane] == 0 && sample_count % 64 >= far_consume_pause[lane]) begin
       occupancy--;
@@ -305,7 +309,9 @@ module cpe_tb_far_end (
   always @(negedge rx_clock) begin
     realtime edge_time;
     bit [16:0] flit;
+    bit sent;
     edge_time = $realtime + rx_period[lane] / 2;
+    sent = 0;
     rx_cycle++;
     while (samples.size() > 0) take_sample(samples.pop_front());
 
@@ -354,7 +360,7 @@ module cpe_tb_far_end (
           credits_available--;
           flits_sent++;
           far_flits_moved[lane]++;
-          if (edge_time >= window_start && edge_time < window_end) window_rx_flits[lane]++;
+          sent = 1;
           if (flit_index == 0) begin
             outstanding[lane].push_back(current);
             if (trace) note($sformatf("lane %0d: %s of tag %0d sent", lane, opcode_name(current.opcode), current.tag));
@@ -365,6 +371,14 @@ module cpe_tb_far_end (
             far_sending[lane] = 0;
           end
         end
+      end
+
+      if (edge_time >= window_start && edge_time < window_end) begin
+        if (sent) window_rx_flits[lane]++;
+        else if (sending && flit_index >= 0 && credits_available == 0) window_rx_no_credit[lane]++;
+        else window_rx_idle[lane]++;
+        if (!sent && sending && credits_available == 0 && flit_index >= 0 && (current.opcode != OP_EVICT || flit_index < 2))
+          window_rx_no_credit_header[lane]++;
       end
     end
   end
