@@ -87,7 +87,9 @@ module cpe_token_packer (
                              + {7'd0, event_high_literal & (low_open | ~event_low_literal)};
     wire       header_held = header_entry == write_pointer[2:0];
 
-    // new bytes in order: closing token, literals with their headers, match token
+    // new bytes in order: closing token, literals with their headers, match token. Each lands
+    // above the bytes already placed, so it is ORed in at its offset (a high literal's new
+    // header is zero).
     reg [47:0] fresh;
     reg [2:0]  fresh_count;
     reg [3:0]  header_position;
@@ -101,25 +103,24 @@ module cpe_token_packer (
             fresh_count = 3'd2;
         end
         if (low_header) begin
-            fresh[8*fresh_count +: 8] = {7'd0, event_high_literal & low_open};
+            fresh = fresh | ({47'd0, event_high_literal & low_open} << {fresh_count, 3'b000});
             header_position = held_count + {1'b0, fresh_count};
             fresh_count = fresh_count + 3'd1;
         end
         if (event_low_literal) begin
-            fresh[8*fresh_count +: 8] = event_bytes[7:0];
+            fresh = fresh | ({40'd0, event_bytes[7:0]} << {fresh_count, 3'b000});
             fresh_count = fresh_count + 3'd1;
         end
         if (high_header) begin
-            fresh[8*fresh_count +: 8] = 8'd0;
             header_position = held_count + {1'b0, fresh_count};
             fresh_count = fresh_count + 3'd1;
         end
         if (event_high_literal) begin
-            fresh[8*fresh_count +: 8] = event_bytes[15:8];
+            fresh = fresh | ({40'd0, event_bytes[15:8]} << {fresh_count, 3'b000});
             fresh_count = fresh_count + 3'd1;
         end
         if (event_match) begin
-            fresh[8*fresh_count +: 16] = {event_match_token[7:0], event_match_token[15:8]};
+            fresh = fresh | ({32'd0, event_match_token[7:0], event_match_token[15:8]} << {fresh_count, 3'b000});
             fresh_count = fresh_count + 3'd2;
         end
     end
