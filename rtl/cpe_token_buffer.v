@@ -86,12 +86,15 @@ module cpe_token_buffer (
         cz_last <= entry_last[head];
     end
 
+    integer b;
+
     always @(posedge clk) begin
         if (write) begin
             entry_data[write_pointer[2:0]] <= write_data;
         end
-        if (patch) begin
-            entry_data[patch_entry][{patch_lane, 3'b000} +: 8] <= patch_value;
+        for (b = 0; b < 8; b = b + 1) begin
+            if (patch && patch_lane == b[2:0])
+                entry_data[patch_entry][8 * b +: 8] <= patch_value;
         end
     end
 
