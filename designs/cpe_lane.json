@@ -55,6 +55,7 @@
   "bench": {
     "top": "cpe_tb",
     "files": [
+      "rtl/cpe_gated_register.v",
       "rtl/cpe_tracker_order.v",
       "rtl/cpe_tracker_table.v",
       "rtl/cpe_ram_256x64.v",
@@ -65,10 +66,9 @@
       "rtl/cpe_tracker_drain.v",
       "rtl/cpe_tracker_complete.v",
       "rtl/cpe_tracker.v",
-      "rtl/cpe_allocator.v",
       "rtl/cpe_round_robin.v",
+      "rtl/cpe_allocator.v",
       "rtl/cpe_ram_256x128.v",
-      "rtl/cpe_gated_register.v",
       "rtl/cpe_write_staging.v",
       "rtl/cpe_read_return.v",
       "rtl/cpe_axi_manager.v",

@@ -29,6 +29,7 @@
     "rtl/cpe_tx_output_stage.v",
     "rtl/cpe_link_tx.v",
     "rtl/cpe_lane.v",
+    "rtl/cpe_gated_register.v",
     "rtl/cpe_tracker_order.v",
     "rtl/cpe_tracker_table.v",
     "rtl/cpe_ram_256x64.v",
@@ -39,10 +40,9 @@
     "rtl/cpe_tracker_drain.v",
     "rtl/cpe_tracker_complete.v",
     "rtl/cpe_tracker.v",
-    "rtl/cpe_allocator.v",
     "rtl/cpe_round_robin.v",
+    "rtl/cpe_allocator.v",
     "rtl/cpe_ram_256x128.v",
-    "rtl/cpe_gated_register.v",
     "rtl/cpe_write_staging.v",
     "rtl/cpe_read_return.v",
     "rtl/cpe_axi_manager.v",
@@ -57,7 +57,7 @@
       "target_ns": 1.25
     },
     {
-      "port": "rx_fwd_clk",
+      "port": "rx_fwd_clk[0]",
       "period_ns": 1.25,
       "target_ns": 1.25
     },

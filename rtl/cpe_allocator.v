@@ -1,9 +1,9 @@
 // Slab allocator: grants slots of sixteen size classes to the lanes' segments.
 // Each class keeps its next slot ready in a head register, refilled from its
 // free-slot cache in SRAM or else from its bump pointer, so a grant reads no SRAM.
-// One engine at a time fills a cache from its class's free stack in memory or
-// spills eight entries to it, over the AXI manager's stack ports; its one
-// 256-bit buffer holds the beat in either direction.
+// A request's fields stay in the top's input register until its grant, so only
+// its lane and class travel down the pipeline. One engine at a time fills a
+// cache from its class's free stack in memory or spills eight entries to it.
 module cpe_allocator (
     input  wire           clk,
     input  wire           rst_n,
@@ -36,15 +36,15 @@ module cpe_allocator (
 
     output reg            sf_valid,
     input  wire           sf_ready,
-    output reg  [34:0]    sf_address,
+    output wire [34:0]    sf_address,
     input  wire           sf_resp_valid,
     input  wire [255:0]   sf_resp_data,
     input  wire           sf_resp_error,
 
     output reg            ss_valid,
     input  wire           ss_ready,
-    output reg  [34:0]    ss_address,
-    output reg  [255:0]   ss_data,
+    output wire [34:0]    ss_address,
+    output wire [255:0]   ss_data,
     input  wire           ss_resp_valid,
     input  wire           ss_resp_error,
 
@@ -57,183 +57,222 @@ module cpe_allocator (
 );
 
     localparam ENGINE_IDLE       = 3'd0;
-    localparam ENGINE_FILL_ISSUE = 3'd1;
-    localparam ENGINE_FILL_WAIT  = 3'd2;
-    localparam ENGINE_FILL_WRITE = 3'd3;
-    localparam ENGINE_SPILL_READ = 3'd4;
-    localparam ENGINE_SPILL_SEND = 3'd5;
-    localparam ENGINE_SPILL_WAIT = 3'd6;
+    localparam ENGINE_ADDRESS    = 3'd1;
+    localparam ENGINE_FILL_ISSUE = 3'd2;
+    localparam ENGINE_FILL_WAIT  = 3'd3;
+    localparam ENGINE_FILL_WRITE = 3'd4;
+    localparam ENGINE_SPILL_READ = 3'd5;
+    localparam ENGINE_SPILL_SEND = 3'd6;
+    localparam ENGINE_SPILL_WAIT = 3'd7;
 
     integer class_number;
     integer lane;
 
-    // Per-class state
+    // Per-class state. The bump pointer never passes SLOT_COUNT, and the free
+    // stack, which never holds more than SLOT_COUNT entries, is counted in
+    // beats of eight.
     reg [19:0] head_index    [0:15];
     reg [15:0] head_valid;
     reg [15:0] head_from_bump;
     reg [15:0] refill_pending;
-    reg [20:0] bump_taken    [0:15];
+    reg [19:0] bump_taken    [0:15];
     reg [5:0]  cache_count   [0:15];
     reg [4:0]  cache_head    [0:15];
-    reg [20:0] depth         [0:15];
+    reg [16:0] stack_beats   [0:15];
     reg [15:0] fill_failed;
 
-    // Waiting request of each lane; a lane has at most one unanswered request
-    reg [7:0]  waiting_valid;
-    reg [30:0] waiting_entry [0:7];
-
-    wire [30:0] incoming     [0:7];
-    wire [30:0] candidate    [0:7];
-    wire [7:0]  candidate_valid;
-
-    genvar lane_index;
-    generate
-        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin : g_lane
-            assign incoming[lane_index] = {al_slot[2*lane_index +: 2], al_seg[2*lane_index +: 2],
-                                           al_class[4*lane_index +: 4], al_raw[lane_index],
-                                           al_len[11*lane_index +: 11], al_tokens[11*lane_index +: 11]};
-            assign candidate[lane_index] = waiting_valid[lane_index] ? waiting_entry[lane_index] : incoming[lane_index];
-            assign candidate_valid[lane_index] = waiting_valid[lane_index] || al_valid[lane_index];
-        end
-    endgenerate
-
-    // Class readiness
-    reg [15:0] class_ready;
-    reg [15:0] class_exhausted;
     reg [2:0]  engine_state;
     reg [3:0]  engine_class;
+    reg        engine_fill;
     reg [3:0]  engine_count;
+
+    // Class status
+    reg [15:0] bump_left;
+    reg [15:0] cache_empty;
+    reg [15:0] engine_on;
+    reg [15:0] class_exhausted;
+    reg [15:0] answerable;
+    reg [15:0] cache_room;
+    reg [15:0] fill_needed;
+    reg [15:0] spill_needed;
+    reg [15:0] refill_from_cache;
+    reg [15:0] refill_from_bump;
 
     always @(*) begin
         for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
-            class_ready[class_number] = head_valid[class_number];
-            class_exhausted[class_number] = !head_valid[class_number]
-                && !refill_pending[class_number]
-                && cache_count[class_number] == 6'd0
-                && bump_taken[class_number] >= {1'b0, slot_count[20*class_number +: 20]}
-                && (depth[class_number] == 21'd0 || fill_failed[class_number])
-                && !(engine_state != ENGINE_IDLE && engine_class == class_number);
+            bump_left[class_number] = bump_taken[class_number] < slot_count[20*class_number +: 20];
+            cache_empty[class_number] = cache_count[class_number] == 6'd0;
+            engine_on[class_number] = engine_state != ENGINE_IDLE && engine_class == class_number;
+            class_exhausted[class_number] = !head_valid[class_number] && !refill_pending[class_number]
+                && cache_empty[class_number] && !bump_left[class_number]
+                && (stack_beats[class_number] == 17'd0 || fill_failed[class_number])
+                && !engine_on[class_number];
+
+            // A fill in progress keeps eight entries free for its data
+            if (engine_on[class_number] && engine_fill)
+                cache_room[class_number] = cache_count[class_number] < 6'd24;
+            else
+                cache_room[class_number] = !cache_count[class_number][5];
+
+            fill_needed[class_number] = cache_count[class_number] < 6'd8 && stack_beats[class_number] != 17'd0
+                && !fill_failed[class_number];
+            spill_needed[class_number] = cache_count[class_number] > 6'd24;
+
+            refill_from_cache[class_number] = !head_valid[class_number] && !refill_pending[class_number]
+                && !cache_empty[class_number]
+                && !(engine_state == ENGINE_SPILL_READ && engine_class == class_number);
+            refill_from_bump[class_number] = !head_valid[class_number] && !refill_pending[class_number]
+                && cache_empty[class_number] && bump_left[class_number];
         end
+        answerable = head_valid | class_exhausted;
     end
 
-    // Arbitration: round robin over lanes whose request can be answered now
-    reg [7:0]  eligible;
-    reg [2:0]  priority_lane;
-    reg        pick_found;
-    reg [2:0]  pick_lane;
-    reg [3:0]  rotated;
+    // Arbitration: round robin over lanes whose request can be answered now.
+    // A request that is not picked at once waits for its turn.
+    reg  [7:0] waiting_valid;
+    reg  [7:0] eligible;
+    reg  [7:0] lane_ok;
+    wire [7:0] pick;
 
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            eligible[lane] = candidate_valid[lane]
-                && (class_ready[candidate[lane][26:23]] || class_exhausted[candidate[lane][26:23]]);
-        end
-        pick_found = 1'b0;
-        pick_lane = 3'd0;
-        for (lane = 7; lane >= 0; lane = lane - 1) begin
-            rotated = lane + priority_lane;
-            if (eligible[rotated[2:0]]) begin
-                pick_found = 1'b1;
-                pick_lane = rotated[2:0];
-            end
+            eligible[lane] = (waiting_valid[lane] || al_valid[lane]) && answerable[al_class[4*lane +: 4]];
+            lane_ok[lane] = head_valid[al_class[4*lane +: 4]];
         end
     end
 
-    wire [30:0] picked       = candidate[pick_lane];
-    wire [3:0]  picked_class = picked[26:23];
-    wire        picked_ok    = class_ready[picked_class];
+    cpe_round_robin #(
+        .WIDTH (8)
+    ) u_lane_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (eligible),
+        .advance (1'b1),
+        .grant   (pick)
+    );
 
-    // A request that is not picked at once waits for its turn
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            waiting_valid <= 8'd0;
-        end else begin
-            for (lane = 0; lane < 8; lane = lane + 1) begin
-                if (pick_found && pick_lane == lane)
-                    waiting_valid[lane] <= 1'b0;
-                else if (al_valid[lane])
-                    waiting_valid[lane] <= 1'b1;
-            end
-        end
-    end
+    reg [3:0] picked_class;
+    reg       picked_ok;
 
-    always @(posedge clk) begin
+    always @(*) begin
+        picked_class = 4'd0;
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            if (al_valid[lane] && !waiting_valid[lane])
-                waiting_entry[lane] <= incoming[lane];
+            picked_class = picked_class | (al_class[4*lane +: 4] & {4{pick[lane]}});
         end
+        picked_ok = |(pick & lane_ok);
     end
-
-    // Arbitration register
-    reg        arb_valid;
-    reg [2:0]  arb_lane;
-    reg [30:0] arb_entry;
-    reg        arb_ok;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            arb_valid <= 1'b0;
-            priority_lane <= 3'd0;
-        end else begin
-            arb_valid <= pick_found;
-            if (pick_found) begin
-                arb_lane <= pick_lane;
-                arb_entry <= picked;
-                arb_ok <= picked_ok;
-                priority_lane <= pick_lane + 3'd1;
-            end
-        end
+        if (!rst_n)
+            waiting_valid <= 8'd0;
+        else
+            waiting_valid <= (waiting_valid | al_valid) & ~pick;
     end
 
-    // Pop register
-    reg        pop_valid;
-    reg [2:0]  pop_lane;
-    reg [30:0] pop_entry;
+    // Arbitration and pop registers
+    reg [7:0]  arb_lanes;
+    reg [3:0]  arb_class;
+    reg        arb_ok;
+    reg [7:0]  pop_lanes;
     reg        pop_ok;
     reg [19:0] pop_index;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pop_valid <= 1'b0;
+            arb_lanes <= 8'd0;
+            pop_lanes <= 8'd0;
         end else begin
-            pop_valid <= arb_valid;
-            pop_lane <= arb_lane;
-            pop_entry <= arb_entry;
-            pop_ok <= arb_ok;
-            pop_index <= head_index[arb_entry[26:23]];
+            arb_lanes <= pick;
+            pop_lanes <= arb_lanes;
         end
     end
 
-    // Grant register
+    always @(posedge clk) begin
+        arb_class <= picked_class;
+        arb_ok <= picked_ok;
+        pop_ok <= arb_ok;
+        pop_index <= head_index[arb_class];
+    end
+
+    // Grant register, with the request's fields from the held input register
+    reg [2:0]  pop_lane;
+    reg [30:0] pop_fields;
+
+    always @(*) begin
+        pop_lane = {|pop_lanes[7:4], pop_lanes[7] | pop_lanes[6] | pop_lanes[3] | pop_lanes[2],
+                    pop_lanes[7] | pop_lanes[5] | pop_lanes[3] | pop_lanes[1]};
+        pop_fields = 31'd0;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            pop_fields = pop_fields | ({al_slot[2*lane +: 2], al_seg[2*lane +: 2], al_class[4*lane +: 4],
+                                        al_raw[lane], al_len[11*lane +: 11], al_tokens[11*lane +: 11]}
+                                       & {31{pop_lanes[lane]}});
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             gr_valid <= 8'd0;
             gr_ok <= 8'd0;
             grant_valid <= 1'b0;
         end else begin
-            gr_valid <= pop_valid ? (8'd1 << pop_lane) : 8'd0;
-            gr_ok <= (pop_valid && pop_ok) ? (8'd1 << pop_lane) : 8'd0;
-            grant_valid <= pop_valid;
-            grant_lane <= pop_lane;
-            grant_slot <= pop_entry[30:29];
-            grant_seg <= pop_entry[28:27];
-            grant_class <= pop_entry[26:23];
-            grant_raw <= pop_entry[22];
-            grant_ok <= pop_ok;
-            grant_index <= pop_ok ? pop_index : 20'd0;
-            grant_len <= pop_entry[21:11];
-            grant_tokens <= pop_entry[10:0];
+            gr_valid <= pop_lanes;
+            gr_ok <= pop_lanes & {8{pop_ok}};
+            grant_valid <= |pop_lanes;
         end
     end
 
-    // Cache memory: class c uses words 32c to 32c+31 of the pair
+    always @(posedge clk) begin
+        grant_lane <= pop_lane;
+        grant_ok <= pop_ok;
+        grant_index <= pop_index & {20{pop_ok}};
+        {grant_slot, grant_seg, grant_class, grant_raw, grant_len, grant_tokens} <= pop_fields;
+    end
+
+    // Cache memory: class c uses words 32c to 32c+31 of the pair. One access
+    // per cycle: fill writes, then head refills, then frees, then spill reads.
     wire [63:0] cache_read_data_0;
     wire [63:0] cache_read_data_1;
+    reg  [19:0] engine_data [0:7];
+    reg         refill_wanted;
+    reg  [3:0]  refill_class;
+    reg         fill_take;
+    reg         free_take;
+    reg         spill_take;
     reg         cache_enable;
     reg         cache_write;
-    reg [3:0]   cache_class;
-    reg [4:0]   cache_entry;
-    reg [19:0]  cache_write_index;
+    reg  [3:0]  cache_class;
+    reg  [4:0]  cache_entry;
+    reg  [19:0] cache_write_index;
+
+    always @(*) begin
+        refill_wanted = 1'b0;
+        refill_class = 4'd0;
+        for (class_number = 15; class_number >= 0; class_number = class_number - 1) begin
+            if (refill_from_cache[class_number]) begin
+                refill_wanted = 1'b1;
+                refill_class = class_number;
+            end
+        end
+        fill_take = engine_state == ENGINE_FILL_WRITE;
+        free_take = free_valid && !fill_take && !refill_wanted && cache_room[free_class];
+        spill_take = engine_state == ENGINE_SPILL_READ && !fill_take && !refill_wanted && !free_take
+            && engine_count != 4'd8;
+
+        cache_enable = fill_take || refill_wanted || free_take || spill_take;
+        cache_write = fill_take || (!refill_wanted && free_take);
+        if (fill_take)
+            cache_class = engine_class;
+        else if (refill_wanted)
+            cache_class = refill_class;
+        else if (free_take)
+            cache_class = free_class;
+        else
+            cache_class = engine_class;
+        cache_entry = cache_head[cache_class] + (cache_write ? cache_count[cache_class][4:0] : 5'd0);
+        cache_write_index = fill_take ? engine_data[0] : free_index;
+    end
+
+    assign free_ready = free_take;
 
     cpe_ram_256x64 u_cache_0 (
         .clk          (clk),
@@ -253,72 +292,10 @@ module cpe_allocator (
         .read_data    (cache_read_data_1)
     );
 
-    // One cache access per cycle: fill writes, then head refills, then frees, then spill reads
-    reg        refill_wanted;
-    reg [3:0]  refill_class;
-    reg [15:0] refill_from_cache;
-    reg [15:0] refill_from_bump;
-    reg [5:0]  free_room;
-    reg        free_take;
-    reg        spill_take;
-    reg        fill_take;
-
-    always @(*) begin
-        for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
-            refill_from_cache[class_number] = !head_valid[class_number] && !refill_pending[class_number]
-                && cache_count[class_number] != 6'd0
-                && !(engine_state == ENGINE_SPILL_READ && engine_class == class_number);
-            refill_from_bump[class_number] = !head_valid[class_number] && !refill_pending[class_number]
-                && cache_count[class_number] == 6'd0
-                && bump_taken[class_number] < {1'b0, slot_count[20*class_number +: 20]};
-        end
-        refill_wanted = 1'b0;
-        refill_class = 4'd0;
-        for (class_number = 15; class_number >= 0; class_number = class_number - 1) begin
-            if (refill_from_cache[class_number]) begin
-                refill_wanted = 1'b1;
-                refill_class = class_number;
-            end
-        end
-        fill_take = engine_state == ENGINE_FILL_WRITE;
-        free_room = cache_count[free_class]
-            + ((engine_class == free_class && (engine_state == ENGINE_FILL_ISSUE || engine_state == ENGINE_FILL_WAIT))
-               ? 6'd8 : 6'd0)
-            + ((engine_class == free_class && engine_state == ENGINE_FILL_WRITE) ? (6'd8 - {2'd0, engine_count}) : 6'd0);
-        free_take = free_valid && !fill_take && !refill_wanted && free_room < 6'd32;
-        spill_take = engine_state == ENGINE_SPILL_READ && !fill_take && !refill_wanted && !free_valid
-            && engine_count != 4'd8;
-    end
-
-    assign free_ready = free_take;
-
-    always @(*) begin
-        cache_enable = fill_take || refill_wanted || free_take || spill_take;
-        cache_write = fill_take || (!refill_wanted && free_take);
-        if (fill_take) begin
-            cache_class = engine_class;
-            cache_entry = cache_head[engine_class] + cache_count[engine_class][4:0];
-            cache_write_index = ss_data[32*engine_count +: 20];
-        end else if (refill_wanted) begin
-            cache_class = refill_class;
-            cache_entry = cache_head[refill_class];
-            cache_write_index = 20'd0;
-        end else if (free_take) begin
-            cache_class = free_class;
-            cache_entry = cache_head[free_class] + cache_count[free_class][4:0];
-            cache_write_index = free_index;
-        end else begin
-            cache_class = engine_class;
-            cache_entry = cache_head[engine_class];
-            cache_write_index = 20'd0;
-        end
-    end
-
     // Read data of the last cycle's cache read
-    reg        read_for_refill;
-    reg        read_for_spill;
-    reg [3:0]  read_class;
-    reg [2:0]  read_slot;
+    reg         read_for_refill;
+    reg         read_for_spill;
+    reg  [3:0]  read_class;
     wire [19:0] read_index = read_class[3] ? cache_read_data_1[19:0] : cache_read_data_0[19:0];
 
     always @(posedge clk) begin
@@ -328,26 +305,23 @@ module cpe_allocator (
         end else begin
             read_for_refill <= !fill_take && refill_wanted;
             read_for_spill <= spill_take;
-            read_class <= cache_class;
-            read_slot <= engine_count[2:0];
         end
     end
 
-    // Class state
-    wire       arb_pops = pick_found && picked_ok;
+    always @(posedge clk) begin
+        read_class <= cache_class;
+    end
+
+    // Head registers and bump pointers
+    wire arb_pops = picked_ok;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             head_valid <= 16'd0;
             head_from_bump <= 16'd0;
             refill_pending <= 16'd0;
-            fill_failed <= 16'd0;
-            for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
-                bump_taken[class_number] <= 21'd0;
-                cache_count[class_number] <= 6'd0;
-                cache_head[class_number] <= 5'd0;
-                depth[class_number] <= 21'd0;
-            end
+            for (class_number = 0; class_number < 16; class_number = class_number + 1)
+                bump_taken[class_number] <= 20'd0;
         end else begin
             for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
                 if (arb_pops && picked_class == class_number) begin
@@ -355,81 +329,102 @@ module cpe_allocator (
                 end else if (read_for_refill && read_class == class_number) begin
                     head_valid[class_number] <= 1'b1;
                     head_from_bump[class_number] <= 1'b0;
-                    head_index[class_number] <= read_index;
                     refill_pending[class_number] <= 1'b0;
                 end else if (refill_from_bump[class_number]) begin
                     head_valid[class_number] <= 1'b1;
                     head_from_bump[class_number] <= 1'b1;
-                    head_index[class_number] <= bump_taken[class_number][19:0];
-                    bump_taken[class_number] <= bump_taken[class_number] + 21'd1;
+                    bump_taken[class_number] <= bump_taken[class_number] + 20'd1;
                 end
             end
-
-            if (!fill_take && refill_wanted) begin
+            if (!fill_take && refill_wanted)
                 refill_pending[refill_class] <= 1'b1;
-                cache_head[refill_class] <= cache_head[refill_class] + 5'd1;
-                cache_count[refill_class] <= cache_count[refill_class] - 6'd1;
-            end else if (fill_take) begin
-                cache_count[engine_class] <= cache_count[engine_class] + 6'd1;
-                depth[engine_class] <= depth[engine_class] - 21'd1;
-            end else if (free_take) begin
-                cache_count[free_class] <= cache_count[free_class] + 6'd1;
-            end else if (spill_take) begin
-                cache_head[engine_class] <= cache_head[engine_class] + 5'd1;
-                cache_count[engine_class] <= cache_count[engine_class] - 6'd1;
-            end
+        end
+    end
 
-            if (engine_state == ENGINE_SPILL_WAIT && ss_resp_valid && !ss_resp_error)
-                depth[engine_class] <= depth[engine_class] + 21'd8;
-            if (engine_state == ENGINE_FILL_WAIT && sf_resp_valid && sf_resp_error)
-                fill_failed[engine_class] <= 1'b1;
+    always @(posedge clk) begin
+        for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
+            if (read_for_refill && read_class == class_number)
+                head_index[class_number] <= read_index;
+            else if (refill_from_bump[class_number])
+                head_index[class_number] <= bump_taken[class_number];
+        end
+    end
+
+    // Cache pointers: the accessed class moves one entry
+    wire [4:0] access_head  = cache_head[cache_class];
+    wire [5:0] access_count = cache_count[cache_class];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
+                cache_count[class_number] <= 6'd0;
+                cache_head[class_number] <= 5'd0;
+            end
+        end else if (cache_enable) begin
+            cache_count[cache_class] <= cache_write ? access_count + 6'd1 : access_count - 6'd1;
+            if (!cache_write)
+                cache_head[cache_class] <= access_head + 5'd1;
         end
     end
 
     // Fill and spill engine
-    reg        fill_needed_found;
-    reg [3:0]  fill_needed_class;
-    reg        spill_needed_found;
-    reg [3:0]  spill_needed_class;
+    reg        fill_found;
+    reg [3:0]  fill_class;
+    reg        spill_found;
+    reg [3:0]  spill_class;
 
     always @(*) begin
-        fill_needed_found = 1'b0;
-        fill_needed_class = 4'd0;
-        spill_needed_found = 1'b0;
-        spill_needed_class = 4'd0;
+        fill_found = 1'b0;
+        fill_class = 4'd0;
+        spill_found = 1'b0;
+        spill_class = 4'd0;
         for (class_number = 15; class_number >= 0; class_number = class_number - 1) begin
-            if (cache_count[class_number] < 6'd8 && depth[class_number] >= 21'd8 && !fill_failed[class_number]) begin
-                fill_needed_found = 1'b1;
-                fill_needed_class = class_number;
+            if (fill_needed[class_number]) begin
+                fill_found = 1'b1;
+                fill_class = class_number;
             end
-            if (cache_count[class_number] > 6'd24) begin
-                spill_needed_found = 1'b1;
-                spill_needed_class = class_number;
+            if (spill_needed[class_number]) begin
+                spill_found = 1'b1;
+                spill_class = class_number;
             end
         end
     end
+
+    wire [16:0] engine_beats = stack_beats[engine_class];
+    wire [34:0] engine_base  = stack_base[35*engine_class +: 35];
+    reg  [34:0] engine_address;
+
+    assign sf_address = engine_address;
+    assign ss_address = engine_address;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             engine_state <= ENGINE_IDLE;
             engine_class <= 4'd0;
+            engine_fill <= 1'b0;
             engine_count <= 4'd0;
             sf_valid <= 1'b0;
             ss_valid <= 1'b0;
+            fill_failed <= 16'd0;
+            for (class_number = 0; class_number < 16; class_number = class_number + 1)
+                stack_beats[class_number] <= 17'd0;
         end else begin
             case (engine_state)
                 ENGINE_IDLE: begin
                     engine_count <= 4'd0;
-                    if (spill_needed_found) begin
-                        engine_state <= ENGINE_SPILL_READ;
-                        engine_class <= spill_needed_class;
-                    end else if (fill_needed_found) begin
-                        engine_state <= ENGINE_FILL_ISSUE;
-                        engine_class <= fill_needed_class;
-                        sf_valid <= 1'b1;
-                        sf_address <= stack_base[35*fill_needed_class +: 35]
-                            + {17'd0, depth[fill_needed_class][20:3]} - 35'd1;
+                    if (spill_found) begin
+                        engine_state <= ENGINE_ADDRESS;
+                        engine_class <= spill_class;
+                        engine_fill <= 1'b0;
+                    end else if (fill_found) begin
+                        engine_state <= ENGINE_ADDRESS;
+                        engine_class <= fill_class;
+                        engine_fill <= 1'b1;
                     end
+                end
+                ENGINE_ADDRESS: begin
+                    engine_state <= engine_fill ? ENGINE_FILL_ISSUE : ENGINE_SPILL_READ;
+                    sf_valid <= engine_fill;
                 end
                 ENGINE_FILL_ISSUE: begin
                     if (sf_ready) begin
@@ -439,8 +434,13 @@ module cpe_allocator (
                 end
                 ENGINE_FILL_WAIT: begin
                     if (sf_resp_valid) begin
-                        ss_data <= sf_resp_data;
-                        engine_state <= sf_resp_error ? ENGINE_IDLE : ENGINE_FILL_WRITE;
+                        if (sf_resp_error) begin
+                            fill_failed[engine_class] <= 1'b1;
+                            engine_state <= ENGINE_IDLE;
+                        end else begin
+                            stack_beats[engine_class] <= engine_beats - 17'd1;
+                            engine_state <= ENGINE_FILL_WRITE;
+                        end
                     end
                 end
                 ENGINE_FILL_WRITE: begin
@@ -451,12 +451,9 @@ module cpe_allocator (
                 ENGINE_SPILL_READ: begin
                     if (spill_take)
                         engine_count <= engine_count + 4'd1;
-                    if (read_for_spill)
-                        ss_data[32*read_slot +: 32] <= {12'd0, read_index};
                     if (engine_count == 4'd8 && !read_for_spill) begin
                         engine_state <= ENGINE_SPILL_SEND;
                         ss_valid <= 1'b1;
-                        ss_address <= stack_base[35*engine_class +: 35] + {17'd0, depth[engine_class][20:3]};
                     end
                 end
                 ENGINE_SPILL_SEND: begin
@@ -465,32 +462,59 @@ module cpe_allocator (
                         engine_state <= ENGINE_SPILL_WAIT;
                     end
                 end
-                ENGINE_SPILL_WAIT: begin
-                    if (ss_resp_valid)
-                        engine_state <= ENGINE_IDLE;
-                end
                 default: begin
-                    engine_state <= ENGINE_IDLE;
+                    if (ss_resp_valid) begin
+                        if (!ss_resp_error)
+                            stack_beats[engine_class] <= engine_beats + 17'd1;
+                        engine_state <= ENGINE_IDLE;
+                    end
                 end
             endcase
         end
     end
 
-    // Register view of one class, one cycle behind view_class
-    wire [20:0] view_slot_count = {1'b0, slot_count[20*view_class +: 20]};
-    wire [20:0] view_taken      = bump_taken[view_class];
-    wire        view_head       = head_valid[view_class];
-    wire [20:0] view_remainder  = (view_taken < view_slot_count) ? (view_slot_count - view_taken) : 21'd0;
-    wire        view_spilling   = engine_class == view_class
-                                  && (engine_state == ENGINE_SPILL_READ || engine_state == ENGINE_SPILL_SEND
-                                      || engine_state == ENGINE_SPILL_WAIT);
-    wire [20:0] view_in_transit = view_spilling ? {17'd0, engine_count} : 21'd0;
+    // The beat address: a fill reads the top beat, a spill writes above it
+    always @(posedge clk) begin
+        if (engine_state == ENGINE_ADDRESS)
+            engine_address <= engine_base + {18'd0, engine_beats} - {34'd0, engine_fill};
+    end
+
+    // Engine buffer: fill data shifts out to the cache from word 0, spill
+    // reads shift in from word 7
+    integer word;
 
     always @(posedge clk) begin
-        view_free_count  <= view_remainder + {15'd0, cache_count[view_class]} + depth[view_class]
+        if (engine_state == ENGINE_FILL_WAIT && sf_resp_valid) begin
+            for (word = 0; word < 8; word = word + 1)
+                engine_data[word] <= sf_resp_data[32*word +: 20];
+        end else if (fill_take || read_for_spill) begin
+            for (word = 0; word < 7; word = word + 1)
+                engine_data[word] <= engine_data[word + 1];
+            engine_data[7] <= read_index;
+        end
+    end
+
+    genvar word_index;
+    generate
+        for (word_index = 0; word_index < 8; word_index = word_index + 1) begin : g_spill_word
+            assign ss_data[32*word_index +: 32] = {12'd0, engine_data[word_index]};
+        end
+    endgenerate
+
+    // Register view of one class, one cycle behind view_class
+    wire [20:0] view_slot_count = {1'b0, slot_count[20*view_class +: 20]};
+    wire [20:0] view_taken      = {1'b0, bump_taken[view_class]};
+    wire        view_head       = head_valid[view_class];
+    wire [20:0] view_remainder  = (view_taken < view_slot_count) ? (view_slot_count - view_taken) : 21'd0;
+    wire [3:0]  view_fill_left  = (engine_state == ENGINE_FILL_WRITE) ? (4'd8 - engine_count) : 4'd0;
+    wire [20:0] view_in_transit = engine_on[view_class] ? {17'd0, engine_fill ? view_fill_left : engine_count}
+                                                        : 21'd0;
+
+    always @(posedge clk) begin
+        view_free_count  <= view_remainder + {15'd0, cache_count[view_class]} + {1'b0, stack_beats[view_class], 3'd0}
                             + {20'd0, view_head} + view_in_transit;
         view_bump        <= view_taken - {20'd0, view_head && head_from_bump[view_class]};
-        view_stack_depth <= depth[view_class];
+        view_stack_depth <= {1'b0, stack_beats[view_class], 3'd0};
     end
 
 endmodule

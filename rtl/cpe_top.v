@@ -576,12 +576,12 @@ module cpe_top (
     reg [159:0] cmd_tag;
     reg [47:0]  cmd_line;
     reg [7:0]   al_valid;
-    reg [15:0]  al_slot;
-    reg [15:0]  al_seg;
-    reg [31:0]  al_class;
-    reg [7:0]   al_raw;
-    reg [87:0]  al_len;
-    reg [87:0]  al_tokens;
+    wire [15:0] al_slot;
+    wire [15:0] al_seg;
+    wire [31:0] al_class;
+    wire [7:0]  al_raw;
+    wire [87:0] al_len;
+    wire [87:0] al_tokens;
     reg [7:0]   cz_valid;
     reg [511:0] cz_data;
     reg [7:0]   cz_last;
@@ -615,15 +615,29 @@ module cpe_top (
         cmd_op    <= lane_cmd_op;
         cmd_tag   <= lane_cmd_tag;
         cmd_line  <= lane_cmd_line;
-        al_slot   <= lane_al_slot;
-        al_seg    <= lane_al_seg;
-        al_class  <= lane_al_class;
-        al_raw    <= lane_al_raw;
-        al_len    <= lane_al_len;
-        al_tokens <= lane_al_tokens;
         cz_data   <= lane_cz_data;
         cz_last   <= lane_cz_last;
     end
+
+    // A request's fields load with its valid and stay until the next one,
+    // since the allocator reads them again for the grant
+    genvar lane;
+
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : request_input
+            cpe_gated_register #(
+                .WIDTH (31)
+            ) u_fields (
+                .clk         (clk),
+                .load        (lane_al_valid[lane]),
+                .test_enable (scan_en),
+                .data_in     ({lane_al_slot[2 * lane +: 2], lane_al_seg[2 * lane +: 2], lane_al_class[4 * lane +: 4],
+                               lane_al_raw[lane], lane_al_len[11 * lane +: 11], lane_al_tokens[11 * lane +: 11]}),
+                .data_out    ({al_slot[2 * lane +: 2], al_seg[2 * lane +: 2], al_class[4 * lane +: 4],
+                               al_raw[lane], al_len[11 * lane +: 11], al_tokens[11 * lane +: 11]})
+            );
+        end
+    endgenerate
 
     // Unit outputs toward the lanes
     wire [7:0]   rsp_valid;
