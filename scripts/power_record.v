@@ -27,8 +27,10 @@ module power_record;
     if (file != 0) $fwrite(file, "I %0d %h\n", $time, inputs);
   end
 
+  // Handshakes are compared only with both resets released, since before
+  // the first clock edges in reset they hold whatever each model started with.
   always @(negedge cpe_tb.core_clk) begin
-    if (file != 0) begin
+    if (file != 0 && cpe_tb.core_rst_n && cpe_tb.reg_rst_n) begin
       #1;
       $fwrite(file, "O %0d %h\n", $time, handshakes);
     end
