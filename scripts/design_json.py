@@ -75,7 +75,7 @@ def main():
         "files": top_files,
         "clocks": [
             {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-            {"port": "rx_fwd_clk", "period_ns": 1.25, "target_ns": 1.25},
+            {"port": "rx_fwd_clk[0]", "period_ns": 1.25, "target_ns": 1.25},
             {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0},
             {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0},
         ],
