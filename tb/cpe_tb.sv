@@ -661,6 +661,9 @@ module cpe_tb;
     int tx_rate;
     int length = incompressible ? 8192 : 16384;
     realtime idle_start;
+    bit [31:0] depth;
+    longint fills;
+    int failures;
     int kinds[$] = '{KIND_RANDOM};
     int mix[$];
     set_layout(64, 160, 0);
@@ -706,6 +709,26 @@ module cpe_tb;
       for (int lane = 0; lane < lane_count - 1; lane++) fault(lane, lane_tag(lane, 5), 3 * lane);
       finish_checks();
       if (requests_by_id[ID_FILL] == 0 || requests_by_id[ID_SPILL] == 0) fail("class 1 neither spilled nor filled");
+
+      // A failed fill leaves its 8 slots on the stack, counted in STACK_DEPTH, and the class fills no more.
+      // Once its cache runs dry, class 1's requests fail READ_ERROR rather than EXHAUSTED.
+      for (int lane = 0; lane < 6; lane++) discard(lane, lane_tag(lane, 5));
+      wait_quiet();
+      read_register(class_register(REG_STACK_DEPTH, 1), depth);
+      if (depth < 8) fail($sformatf("class 1 has %0d slots on its free stack before the failed fill", depth));
+      fills = requests_by_id[ID_FILL];
+      failures = count_failures;
+      injections.delete();
+      inject(0, ID_FILL, ID_FILL, 0, '1, 0, 1, 0, 1);
+      for (int lane = 0; lane < 6; lane++) begin
+        evict(lane, lane_tag(lane, 6), 0, (1 << ST_OK) | (1 << ST_READ_ERROR));
+        fault(lane, lane_tag(lane, 6), 11 * lane);
+      end
+      finish_checks();
+      expect_register(class_register(REG_STACK_DEPTH, 1), depth, "class 1 STACK_DEPTH after a failed fill");
+      if (requests_by_id[ID_FILL] != fills + 1)
+        fail($sformatf("class 1 issued %0d fills, one of them failed", requests_by_id[ID_FILL] - fills));
+      if (count_failures == failures) fail("every request of class 1 was granted after its fill failed");
     end else begin
       idle_start = $realtime;
       cycles(2048);
