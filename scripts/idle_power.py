@@ -9,13 +9,11 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from scan_shift import CannotRun, Design, Parser
+
 ROOT = Path(__file__).resolve().parent.parent
 LIMIT_PCT = 15.0
 PERIOD_NS = "1.25"
-
-
-class CannotRun(Exception):
-    pass
 
 
 def fail(message):
@@ -57,6 +55,68 @@ def trim_saif(source, target, length_ps):
             writer.write(line)
 
 
+# OpenSTA reads a SAIF net as a pin of the enclosing instance, so a trace of
+# the netlist's nets annotates only the ports. Each net's figures are given
+# again to every cell pin on it, in a scope of its own for each cell.
+def pin_saif(source, target, netlists, top_scope):
+    modules = {}
+    for path in netlists:
+        modules.update(Parser(Path(path).read_text()).modules())
+    design = Design(modules, "cpe_top")
+
+    header = []
+    nets = {}
+    scopes = []
+    with open(source) as reader:
+        for line in reader:
+            stripped = line.strip()
+            if stripped.startswith("(INSTANCE "):
+                scopes.append(stripped.split(None, 1)[1])
+            elif stripped == "(NET":
+                scopes.append(None)
+            elif stripped == ")":
+                if scopes:
+                    scopes.pop()
+            elif not scopes:
+                if not stripped.startswith("(SAIFILE"):
+                    header.append(line)
+            elif scopes[-1] is None:
+                name, figures = stripped[1:].split(" ", 1)
+                path = "/".join(scopes[:-1])
+                nets.setdefault(path, {})[name.replace("\\", "")] = figures[:-1]
+
+    written = 0
+    with open(target, "w") as writer:
+        writer.write("(SAIFILE\n" + "".join(header))
+        for scope in top_scope.split("/"):
+            writer.write(f"(INSTANCE {scope}\n")
+
+        def emit(module_name, path):
+            nonlocal written
+            figures = nets.get(path, {})
+            writer.write("(NET\n" + "".join(f"({net} {value})\n" for net, value in figures.items()) + ")\n")
+            for master, instance, connections in modules[module_name].instances:
+                if master in modules:
+                    writer.write(f"(INSTANCE {instance}\n")
+                    emit(master, f"{path}/{instance}")
+                    writer.write(")\n")
+                    continue
+                entries = []
+                for pin, pin_nets in connections.items():
+                    for pin_bit, net in zip(design.pin_bits(master, pin, len(pin_nets)), pin_nets):
+                        if net in figures:
+                            entries.append(f"({pin_bit} {figures[net]})\n")
+                if entries:
+                    written += len(entries)
+                    writer.write(f"(INSTANCE {instance}\n(NET\n" + "".join(entries) + "))\n")
+
+        if top_scope not in nets:
+            raise CannotRun(f"the trace has no scope {top_scope}")
+        emit("cpe_top", top_scope)
+        writer.write(")\n" * (top_scope.count("/") + 2))
+    return written
+
+
 def standard_cell_mw(report):
     groups = json.loads(Path(report).read_text())
     names = {key.lower(): key for key in groups}
@@ -75,11 +135,11 @@ def standard_cell_mw(report):
 
 
 def annotated_share(report):
-    text = Path(report).read_text()
-    match = re.search(r"^\s*Total\s+(\d+)\s+(\d+)", text, re.M)
-    if not match or int(match.group(1)) == 0:
+    counts = {name: int(count) for name, count in re.findall(r"^\s*(\w+)\s+(\d+)\s*$", Path(report).read_text(), re.M)}
+    total = sum(counts.values())
+    if "unannotated" not in counts or total == 0:
         raise CannotRun(f"no activity annotation summary in {report}")
-    return 100.0 * int(match.group(2)) / int(match.group(1))
+    return 100.0 * (total - counts["unannotated"]) / total
 
 
 def main():
@@ -160,7 +220,7 @@ def main():
         def measure(label):
             start, end = spans[label]
             stem = f"window_{start}_{end}"
-            saif = build / f"{stem}.saif"
+            saif = build / f"{stem}.pins.saif"
             if stale(saif, [player, recording]):
                 raw = build / f"{stem}.raw.saif"
                 log = run([str(player), f"+replay_file={recording}", f"+dump_file={raw}",
@@ -171,8 +231,11 @@ def main():
                 if int(done.group(2)):
                     raise CannotRun(f"the netlist departs from the workload run in {done.group(2)} cycles of "
                                     f"the {label} replay, see {build / stem}.log")
-                trim_saif(raw, saif, (end - start) * 1000)
+                trimmed = build / f"{stem}.nets.saif"
+                trim_saif(raw, trimmed, (end - start) * 1000)
                 raw.unlink()
+                if pin_saif(trimmed, saif, [lane_netlist, top_netlist], "power_replay/dut") == 0:
+                    raise CannotRun(f"no cell pin of the netlist is in the {label} trace")
             report = build / f"{stem}.power.json"
             run(["sta", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts/idle_power.tcl")],
                 build / f"{stem}.power.log",

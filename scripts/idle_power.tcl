@@ -10,5 +10,5 @@ read_flat_design $check func TT
 if {![file exists $saif]} { stop $check "no activity file $saif" }
 read_saif -scope power_replay/dut $saif
 report_activity_annotation > $report.annotation
-report_power -format json > $report
+report_power -format json -digits 6 > $report
 puts "power of $saif written to $report"
