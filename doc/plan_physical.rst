@@ -87,8 +87,8 @@ The seven top memories form a column on the east edge of the core, R0, so that t
 North to south they are the two write staging banks, the two free-slot caches, the in-flight descriptors and the two read return banks, so that the write staging banks lie beside the AXI write channels and the read return banks beside the read channels.
 The column holds 462 um of memory in the 497.6 um core, about 5.8 um between macros.
 
-The top's own logic came out of synthesis at 74,690 cells and 9,612 um2 (run ``top_place_2``), about 46% of the band; scan replacement and placement repairs bring it past 54%.
-Counted with the lanes as macros, the top's core is 80 to 85% full, which is the figure that ``scripts/check_floorplan.tcl`` holds to its range.
+The top's own logic came out of synthesis at 67,114 cells and 8,541 um2 (run ``top_place_2``), about 41% of the band, and at 10,187 um2 after scan replacement and placement repairs, 49%.
+Counted with the lanes as macros, the top's core is 83% full, which is the figure that ``scripts/check_floorplan.tcl`` holds to its range of 70 to 95%.
 
 Top pins follow ``flow/pins/cpe_top.pins``.
 The link pins of each lane are spread over that lane's west edge in the lane's own order, on M4.
@@ -282,7 +282,7 @@ Flow
      - port buffers, timing-driven global placement, electrical and setup repair, legalisation, and the checks below
    * - ``views.tcl``
      - ``cpe_lane.lef``, ``cpe_lane_SS.lib``, ``_FF.lib``, ``_TT.lib``
-     - the lane's abstract and one timing view for each corner, each in its own session
+     - the lane's abstract and one timing view for each corner, each in its own session; before the lane has a clock tree the views leave out the clock tree paths, which on the unbuffered clock nets are meaningless
 
 The placement stage fails on any unconstrained endpoint, port without a delay, loop or unclocked register (``check_setup``), on any name in the SDC that matches nothing (every warning while reading it), on ``check_placement``, on a macro that is not fixed, leaves the core or overlaps another, and on any supply pin that is not on a supply net or a grid that ``check_power_grid`` finds open.
 ``check_setup``'s multiple-clock report is left out, because it does not follow the case analysis that holds the clock muxes.

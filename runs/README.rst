@@ -54,9 +54,18 @@ Area is the standard-cell area without the memories.
      - -133.0
      - -6,802
      - -793.3
-     - see record
+     - not kept
      - not run
      - 11,351
+   * - :doc:`top_place_2`
+     - cpe_top
+     - place
+     - +7.7
+     - 0
+     - -10.5
+     - 0.10 / 1.09
+     - not run
+     - 10,187
    * - :doc:`place_checks_1`
      - both
      - place checks

@@ -184,7 +184,7 @@ set problems {}
 set scan_net [[$block findBTerm scan_en] getNet]
 # scan_en reaches the flops through the buffer tree that repair builds
 proc from_scan_enable {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
         if {$net eq $::scan_net} { return 1 }
         set driver ""
         foreach iterm [$net getITerms] {
