@@ -264,7 +264,7 @@ Flow
      - Work
    * - ``synth.tcl`` (Yosys)
      - ``1_synth.v``
-     - ``read_slang``, flat synthesis, flops mapped at the slow corner without DFFHQx4, ABC at the 1250 ps period over LVT, RVT and SLVT with the platform's small sizes left out; LVT flops and ties
+     - ``read_slang``, flat synthesis, flops mapped at the slow corner without DFFHQx4, ABC at the 1250 ps period over LVT, RVT and SLVT with the platform's small sizes left out; LVT flops and ties. Yosys's ``clockgate`` pass is available (``clock_gate_min_bits``) but off, since the RTL gates each unit at its root
    * - ``floorplan.tcl``
      - ``2_1_floorplan.odb``
      - die, rows and tracks, memories and blocks by query, pins from the pin file
@@ -294,3 +294,35 @@ While the chains are not stitched it says so, and it fails once ``scan_out`` is 
 
 The scan flops have an inverting output only, so the chains will invert along their length.
 Flops with an asynchronous reset (the reset synchronizers, the receive buffer's write pointer and the link-up flag) have no scan version and stay off the chains.
+
+Results at placement
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 12 14 14 14
+
+   * - Level
+     - Run
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - Utilization
+     - SLVT share
+   * - ``cpe_lane``
+     - ``lane_place_3``
+     - +58.6
+     - -8.3
+     - 35,357
+     - 52.7%
+     - 6.1%
+   * - ``cpe_top``
+     - ``top_place_2``
+     - +7.7
+     - -10.5
+     - 77,419
+     - 82.9%
+     - 7.8%
+
+Both are at the slow corner with ideal clocks, so hold is not yet repaired, and the top is timed against the lanes' placement views.
+A trial global route of the lane (``lane_place_2``) left 3,440 overflows, mostly on M2 while M4 and M5 were at a third and a sixth of their capacity; the routing stage has to move wires up before the lane routes.
