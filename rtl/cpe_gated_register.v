@@ -1,4 +1,7 @@
-// Register that loads on its own gated clock
+// Register that loads on its own gated clock.
+// The kit's flops have an inverted output only, so the register keeps the
+// inverted value: its readers then take the flop's output as it is, and one
+// inverter on the shared input serves every register that loads the same data.
 module cpe_gated_register #(
     parameter WIDTH = 32
 ) (
@@ -6,10 +9,11 @@ module cpe_gated_register #(
     input  wire             load,
     input  wire             test_enable,
     input  wire [WIDTH-1:0] data_in,
-    output reg  [WIDTH-1:0] data_out
+    output wire [WIDTH-1:0] data_out
 );
 
-    wire gated_clk;
+    wire             gated_clk;
+    reg  [WIDTH-1:0] stored_n;
 
     cpe_clock_gate u_clock_gate (
         .clk_in      (clk),
@@ -19,7 +23,9 @@ module cpe_gated_register #(
     );
 
     always @(posedge gated_clk) begin
-        data_out <= data_in;
+        stored_n <= ~data_in;
     end
+
+    assign data_out = ~stored_n;
 
 endmodule
