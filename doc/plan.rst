@@ -38,6 +38,19 @@ The top instantiates the lane with no parameter override.
 The lane's parameter ``CANDIDATES`` (1 or 2) sets how many match candidates are compared per position.
 Throughput does not depend on it, only the compression ratio.
 
+Size
+----
+
+The first synthesis of the full RTL came out well above the estimates.
+The flow's synthesis (slow-corner mapping, scan-capable flops) gave 35,357 cells for the lane in run ``lane_place_3`` and 77,419 for the top's own logic in run ``top_place_2``.
+The specification's planned sizes in the locked limits are 44,000 and 32,000 cells, and a synthesized netlist may hold 1.5 times that, so the lane is inside its bar and the top, at 77,419 against 48,000, is not.
+The top's miss stands in ``signoff/pending``.
+
+``CANDIDATES`` was to be set within 1 to 2 to come nearest 22,000 cells per lane.
+A unit synthesis of the compressor gives 11,535 cells at 1 and 13,434 at 2 (:doc:`compressor`), so 1 would be nearer.
+At 1, however, the chain links are never read, and the compressor drops the two chain-link macros with their logic, which the lane's list of memories requires.
+``CANDIDATES`` therefore stays at 2, the planned value, and the lane keeps its ten macros.
+
 Data flow
 =========
 
