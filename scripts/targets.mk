@@ -14,10 +14,15 @@ MACRO_MODELS := $(wildcard $(SCRIPTS_ROOT)/rtl/macros/*.v)
 ifeq ($(STAGE),place)
 LANE_NETLIST ?= $(SCRIPTS_ROOT)/build/flow/cpe_lane/3_place.v
 TOP_NETLIST ?= $(SCRIPTS_ROOT)/build/flow/cpe_top/3_place.v
+LANE_ODB ?= $(SCRIPTS_ROOT)/build/flow/cpe_lane/3_place.odb
+TOP_ODB ?= $(SCRIPTS_ROOT)/build/flow/cpe_top/3_place.odb
 else
 LANE_NETLIST ?= $(SCRIPTS_ROOT)/build/signoff/cpe_lane/layout/final.v
 TOP_NETLIST ?= $(SCRIPTS_ROOT)/build/signoff/cpe_top/layout/final.v
+LANE_ODB ?= $(SCRIPTS_ROOT)/build/flow/cpe_lane/6_final.odb
+TOP_ODB ?= $(SCRIPTS_ROOT)/build/flow/cpe_top/6_final.odb
 endif
+FLAT_INPUTS = STAGE=$(STAGE) LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) THREADS=$(SCRIPTS_THREADS)
 
 .PHONY: flat-timing clock-targets idle-power vt-share ir-total utilization scan-shift four-state four-state-netlist
 .PHONY: flat-timing-fault clock-targets-fault idle-power-fault vt-share-fault ir-total-fault utilization-fault
@@ -40,22 +45,20 @@ $(CELL_MODELS): $(SCRIPTS_ROOT)/scripts/cell_models.py
 
 # Flat timing
 flat-timing:
-	cd $(SCRIPTS_ROOT) && STAGE=$(STAGE) OUT=$(SCRIPTS_BUILD)/flat_timing THREADS=$(SCRIPTS_THREADS) \
-		$(SCRIPTS_STA) scripts/flat_timing.tcl
+	cd $(SCRIPTS_ROOT) && $(FLAT_INPUTS) OUT=$(SCRIPTS_BUILD)/flat_timing $(SCRIPTS_STA) scripts/flat_timing.tcl
 
 flat-timing-fault:
-	$(call must_fail,cd $(SCRIPTS_ROOT) && STAGE=$(STAGE) OUT=$(SCRIPTS_BUILD)/flat_timing_fault \
-		THREADS=$(SCRIPTS_THREADS) EXTRA_SDC=tests/faults/flat_timing_uncertainty.sdc \
+	$(call must_fail,cd $(SCRIPTS_ROOT) && $(FLAT_INPUTS) OUT=$(SCRIPTS_BUILD)/flat_timing_fault \
+		EXTRA_SDC=tests/faults/flat_timing_uncertainty.sdc \
 		$(SCRIPTS_STA) scripts/flat_timing.tcl,flat-timing-fault,FAIL flat-timing func SS: setup -[0-9]{3})
 
 # Clock insertion, skew and link spreads
 clock-targets:
-	cd $(SCRIPTS_ROOT) && STAGE=$(STAGE) OUT=$(SCRIPTS_BUILD)/clock_targets THREADS=$(SCRIPTS_THREADS) \
-		$(SCRIPTS_STA) scripts/clock_targets.tcl
+	cd $(SCRIPTS_ROOT) && $(FLAT_INPUTS) OUT=$(SCRIPTS_BUILD)/clock_targets $(SCRIPTS_STA) scripts/clock_targets.tcl
 
 clock-targets-fault:
-	$(call must_fail,cd $(SCRIPTS_ROOT) && STAGE=$(STAGE) OUT=$(SCRIPTS_BUILD)/clock_targets_fault \
-		THREADS=$(SCRIPTS_THREADS) EXTRA_SDC=tests/faults/clock_targets_slow_lane.sdc \
+	$(call must_fail,cd $(SCRIPTS_ROOT) && $(FLAT_INPUTS) OUT=$(SCRIPTS_BUILD)/clock_targets_fault \
+		EXTRA_SDC=tests/faults/clock_targets_slow_lane.sdc \
 		$(SCRIPTS_STA) scripts/clock_targets.tcl,clock-targets-fault,lane 6 (rx_fwd_clk insertion|capture spread|transmit spread))
 
 # Idle against full-load power
@@ -70,12 +73,12 @@ idle-power-fault: $(CELL_MODELS)
 
 # SLVT share
 vt-share:
-	cd $(SCRIPTS_ROOT) && STAGE=$(STAGE) $(SCRIPTS_OPENROAD) scripts/vt_share.tcl
+	cd $(SCRIPTS_ROOT) && LANE_ODB=$(LANE_ODB) TOP_ODB=$(TOP_ODB) $(SCRIPTS_OPENROAD) scripts/vt_share.tcl
 
 vt-share-fault:
-	cd $(SCRIPTS_ROOT) && SOURCE_ODB=build/flow/cpe_lane/$(if $(filter place,$(STAGE)),3_place,6_final).odb \
-		FAULT_ODB=$(SCRIPTS_BUILD)/faults/cpe_lane_slvt.odb $(SCRIPTS_OPENROAD) tests/faults/vt_share_slvt.tcl
-	$(call must_fail,cd $(SCRIPTS_ROOT) && STAGE=$(STAGE) LANE_ODB=$(SCRIPTS_BUILD)/faults/cpe_lane_slvt.odb \
+	cd $(SCRIPTS_ROOT) && SOURCE_ODB=$(LANE_ODB) FAULT_ODB=$(SCRIPTS_BUILD)/faults/cpe_lane_slvt.odb \
+		$(SCRIPTS_OPENROAD) tests/faults/vt_share_slvt.tcl
+	$(call must_fail,cd $(SCRIPTS_ROOT) && LANE_ODB=$(SCRIPTS_BUILD)/faults/cpe_lane_slvt.odb TOP_ODB=$(TOP_ODB) \
 		$(SCRIPTS_OPENROAD) scripts/vt_share.tcl,vt-share-fault,cpe_lane 100.0%)
 
 # IR drop of both levels together
@@ -90,12 +93,12 @@ ir-total-fault:
 
 # Utilization and channels
 utilization:
-	cd $(SCRIPTS_ROOT) && STAGE=$(STAGE) $(SCRIPTS_OPENROAD) scripts/utilization.tcl
+	cd $(SCRIPTS_ROOT) && LANE_ODB=$(LANE_ODB) TOP_ODB=$(TOP_ODB) $(SCRIPTS_OPENROAD) scripts/utilization.tcl
 
 utilization-fault:
-	cd $(SCRIPTS_ROOT) && SOURCE_ODB=build/flow/cpe_top/$(if $(filter place,$(STAGE)),3_place,6_final).odb \
-		FAULT_ODB=$(SCRIPTS_BUILD)/faults/cpe_top_channel.odb $(SCRIPTS_OPENROAD) tests/faults/utilization_wide_channel.tcl
-	$(call must_fail,cd $(SCRIPTS_ROOT) && STAGE=$(STAGE) TOP_ODB=$(SCRIPTS_BUILD)/faults/cpe_top_channel.odb \
+	cd $(SCRIPTS_ROOT) && SOURCE_ODB=$(TOP_ODB) FAULT_ODB=$(SCRIPTS_BUILD)/faults/cpe_top_channel.odb \
+		$(SCRIPTS_OPENROAD) tests/faults/utilization_wide_channel.tcl
+	$(call must_fail,cd $(SCRIPTS_ROOT) && LANE_ODB=$(LANE_ODB) TOP_ODB=$(SCRIPTS_BUILD)/faults/cpe_top_channel.odb \
 		$(SCRIPTS_OPENROAD) scripts/utilization.tcl,utilization-fault,u_lane_3 to u_lane_4)
 
 # Scan shift on each level's netlist; the top's chains run through the lanes
