@@ -147,22 +147,23 @@ module cpe_axi_manager (
     assign m_axi_bready = response_ready && rst_n;
     assign m_axi_rready = response_ready && rst_n;
 
-    // Write address and data registers
+    // Write address and data registers; the address and the beat are held
+    // inverted, since the kit's flops have an inverted output only
     reg         aw_valid;
     reg [5:0]   aw_id;
-    reg [39:0]  aw_address;
+    reg [39:0]  aw_address_n;
     reg [7:0]   aw_length;
     reg         w_valid;
-    reg [255:0] w_data;
+    reg [255:0] w_data_n;
     reg         w_last;
     reg [2:0]   beats_owed;
 
     assign m_axi_awvalid = aw_valid && rst_n;
     assign m_axi_awid    = aw_id;
-    assign m_axi_awaddr  = aw_address;
+    assign m_axi_awaddr  = ~aw_address_n;
     assign m_axi_awlen   = aw_length;
     assign m_axi_wvalid  = w_valid && rst_n;
-    assign m_axi_wdata   = w_data;
+    assign m_axi_wdata   = ~w_data_n;
     assign m_axi_wlast   = w_last;
 
     // Write arbitration. The round robin runs over requests, and the winner
@@ -214,15 +215,15 @@ module cpe_axi_manager (
     always @(posedge clk) begin
         if (sw_ready && sw_valid) begin
             aw_id      <= {3'b000, sw_lane};
-            aw_address <= {sw_address, 6'd0};
+            aw_address_n <= ~{sw_address, 6'd0};
             aw_length  <= 8'd1;
         end else if (mw_ready && mw_valid) begin
             aw_id      <= ID_MAP_WRITE;
-            aw_address <= {mw_address, 5'd0};
+            aw_address_n <= ~{mw_address, 5'd0};
             aw_length  <= 8'd0;
         end else if (ss_ready && ss_valid) begin
             aw_id      <= ID_SPILL;
-            aw_address <= {ss_address, 5'd0};
+            aw_address_n <= ~{ss_address, 5'd0};
             aw_length  <= 8'd0;
         end
     end
@@ -249,13 +250,13 @@ module cpe_axi_manager (
 
     always @(posedge w_clk) begin
         if (mw_ready && mw_valid) begin
-            w_data <= mw_data;
+            w_data_n <= ~mw_data;
             w_last <= 1'b1;
         end else if (ss_ready && ss_valid) begin
-            w_data <= ss_data;
+            w_data_n <= ~ss_data;
             w_last <= 1'b1;
         end else begin
-            w_data <= wbeat_data;
+            w_data_n <= ~wbeat_data;
             w_last <= wbeat_last;
         end
     end
@@ -297,15 +298,15 @@ module cpe_axi_manager (
     assign ss_resp_error = b_error;
     assign write_error   = b_valid && b_error;
 
-    // Read address register and arbitration
+    // Read address register, held inverted, and arbitration
     reg        ar_valid;
     reg [5:0]  ar_id;
-    reg [39:0] ar_address;
+    reg [39:0] ar_address_n;
     reg [7:0]  ar_length;
 
     assign m_axi_arvalid = ar_valid && rst_n;
     assign m_axi_arid    = ar_id;
-    assign m_axi_araddr  = ar_address;
+    assign m_axi_araddr  = ~ar_address_n;
     assign m_axi_arlen   = ar_length;
 
     wire [2:0] read_request;
@@ -342,15 +343,15 @@ module cpe_axi_manager (
     always @(posedge clk) begin
         if (sr_ready && sr_valid) begin
             ar_id      <= {3'b100, sr_lane};
-            ar_address <= {sr_address, 6'd0};
+            ar_address_n <= ~{sr_address, 6'd0};
             ar_length  <= 8'd1;
         end else if (mr_ready && mr_valid) begin
             ar_id      <= ID_MAP_READ;
-            ar_address <= {mr_address, 5'd0};
+            ar_address_n <= ~{mr_address, 5'd0};
             ar_length  <= 8'd0;
         end else if (sf_ready && sf_valid) begin
             ar_id      <= ID_FILL;
-            ar_address <= {sf_address, 5'd0};
+            ar_address_n <= ~{sf_address, 5'd0};
             ar_length  <= 8'd0;
         end
     end

@@ -130,18 +130,18 @@ module cpe_top (
     wire [7:0]   lane_link_fault;
 
     reg  [7:0]   lane_rsp_valid;
-    reg  [15:0]  lane_rsp_slot;
-    reg  [31:0]  lane_rsp_status;
+    wire [15:0]  lane_rsp_slot;
+    wire [31:0]  lane_rsp_status;
     reg  [7:0]   lane_gr_valid;
-    reg  [7:0]   lane_gr_ok;
+    wire [7:0]   lane_gr_ok;
     reg  [7:0]   lane_cz_credit;
     reg  [7:0]   lane_dz_valid;
-    reg  [511:0] lane_dz_data;
-    reg  [7:0]   lane_dz_first;
-    reg  [7:0]   lane_dz_last;
-    reg  [7:0]   lane_dz_raw;
-    reg  [87:0]  lane_dz_len;
-    reg  [7:0]   lane_dz_error;
+    wire [511:0] lane_dz_data;
+    wire [7:0]   lane_dz_first;
+    wire [7:0]   lane_dz_last;
+    wire [7:0]   lane_dz_raw;
+    wire [87:0]  lane_dz_len;
+    wire [7:0]   lane_dz_error;
     reg  [7:0]   lane_enable_q;
 
     // Lanes
@@ -672,17 +672,16 @@ module cpe_top (
         end
     end
 
+    // The data registers hold inverted values, so the lane ports take the
+    // flops' inverted outputs without an inverter on each bit.
+    reg [687:0] lane_data_n;
+
     always @(posedge clk) begin
-        lane_rsp_slot   <= rsp_slot;
-        lane_rsp_status <= rsp_status;
-        lane_gr_ok      <= gr_ok;
-        lane_dz_data    <= dz_data;
-        lane_dz_first   <= dz_first;
-        lane_dz_last    <= dz_last;
-        lane_dz_raw     <= dz_raw;
-        lane_dz_len     <= dz_len;
-        lane_dz_error   <= dz_error;
+        lane_data_n <= ~{rsp_slot, rsp_status, gr_ok, dz_data, dz_first, dz_last, dz_raw, dz_len, dz_error};
     end
+
+    assign {lane_rsp_slot, lane_rsp_status, lane_gr_ok, lane_dz_data, lane_dz_first, lane_dz_last, lane_dz_raw,
+            lane_dz_len, lane_dz_error} = ~lane_data_n;
 
     // Allocator to tracker
     wire         grant_valid;
