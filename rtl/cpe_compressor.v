@@ -44,6 +44,7 @@ module cpe_compressor #(
     reg  [10:0] flit_count;
     reg  [1:0]  page_slot;
     wire        buffer_full;
+    wire        packer_stop;
     wire        hold_next;
     wire        readback_busy;
 
@@ -51,12 +52,12 @@ module cpe_compressor #(
     wire        segment_boundary = flit_count[8:0] == 9'd0;
     wire        hold = segment_boundary & (hold_next | readback_busy);
 
-    assign s_ready = ~buffer_full & ~hold;
+    assign s_ready = ~buffer_full & ~packer_stop & ~hold;
 
     wire accept = s_valid & s_ready;
 
     // between segments the pipeline drains with empty slots
-    wire advance = ~buffer_full & (accept | segment_boundary);
+    wire advance = ~buffer_full & ~packer_stop & (accept | segment_boundary);
 
     // Every pipeline register moves only with advance, so they share one gated clock.
     // The gate stays open in reset, for the synchronous resets behind it.
@@ -258,6 +259,7 @@ module cpe_compressor #(
         .event_bytes         (event_bytes),
         .event_match         (event_match),
         .event_match_token   (event_match_token),
+        .gr_valid            (gr_valid),
         .write_pointer       (write_pointer),
         .push                (push),
         .push_data           (push_data),
@@ -279,6 +281,7 @@ module cpe_compressor #(
         .al_len              (al_len),
         .al_tokens           (al_tokens),
         .hold_next           (hold_next),
+        .stop                (packer_stop),
         .busy                (packer_busy)
     );
 

@@ -21,6 +21,7 @@ module cpe_token_packer (
     input  wire [15:0] event_bytes,
     input  wire        event_match,
     input  wire [15:0] event_match_token,
+    input  wire        gr_valid,
 
     // output buffer
     input  wire [3:0]  write_pointer,
@@ -47,6 +48,7 @@ module cpe_token_packer (
 
     // the next segment waits while this one may still go raw
     output wire        hold_next,
+    output wire        stop,
     output wire        busy
 );
 
@@ -234,14 +236,24 @@ module cpe_token_packer (
         end
     end
 
-    // allocation request at the raw switch or the segment's last token
+    // Allocation request at the raw switch or the segment's last token. Only one request may
+    // wait for its grant, so a later one is held until gr_valid answers.
+    wire request = switch_raw | (keep & event_last);
+    reg  request_due;
+    reg  request_open;
+    wire request_sent = request_due & ~request_open;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             al_valid <= 1'b0;
+            request_due <= 1'b0;
+            request_open <= 1'b0;
         end else begin
-            al_valid <= switch_raw | (keep & event_last);
+            al_valid <= request_sent;
+            request_due <= request | (request_due & ~request_sent);
+            request_open <= request_sent | (request_open & ~gr_valid);
         end
-        if (switch_raw | (keep & event_last)) begin
+        if (request) begin
             al_slot <= event_slot;
             al_seg <= event_segment;
             al_raw <= passing;
@@ -262,6 +274,10 @@ module cpe_token_packer (
     assign block_entry = (run_open & ~header_held) ? header_entry : write_pointer[2:0] - 3'd1;
 
     assign hold_next = raw | (segment_active & (stored > HOLD_LIMIT));
-    assign busy = segment_active | raw | tail | (held_count != 4'd0) | al_valid;
+
+    // a pair that may make a request waits while one is still due
+    assign stop = request_due & event_valid & (event_last | (stored > RAW_LIMIT - 11'd6));
+
+    assign busy = segment_active | raw | tail | (held_count != 4'd0) | al_valid | request_due | request_open;
 
 endmodule

@@ -2,7 +2,7 @@
 // Plusargs: +cases=DIR (default tests/cases), +stall=P (percent of cycles without an
 // input flit), +credit_delay=N (largest credit return delay in cycles), +page_gap=N
 // (idle cycles between pages), +gate (clock gated as in the lane), +reset_at=N (reset
-// after N flits, then all pages again), +seed=S.
+// after N flits, then all pages again), +grant_delay=N (largest gr_valid delay), +seed=S.
 `timescale 1ns / 1ps
 
 module cpe_compressor_tb;
@@ -36,6 +36,7 @@ module cpe_compressor_tb;
     wire        cz_last;
     wire        cz_restart;
     reg         cz_credit;
+    reg         gr_valid;
     wire        busy;
 
     // the lane stops the compressor's clock when it is idle
@@ -71,7 +72,7 @@ module cpe_compressor_tb;
         .cz_last     (cz_last),
         .cz_restart  (cz_restart),
         .cz_credit   (cz_credit),
-        .gr_valid    (1'b0),
+        .gr_valid    (gr_valid),
         .gr_ok       (1'b0),
         .busy        (busy)
     );
@@ -85,6 +86,7 @@ module cpe_compressor_tb;
     integer stall;
     integer credit_delay;
     integer page_gap;
+    integer grant_delay;
     integer reset_at;
     integer sent;
     integer seed;
@@ -97,50 +99,57 @@ module cpe_compressor_tb;
     integer flit;
     integer page;
 
+    // Inputs change on the falling edge and s_ready, which comes from registers only, is
+    // read there too, so the bench never races the compressor's gated clocks.
+    reg taken;
+
     task drive_pages;
         begin
             page = 0;
             flit = 0;
             sent = 0;
             while (page < PAGES) begin
+                @(negedge clk);
                 if (($random(seed) & 32'h7FFF_FFFF) % 100 >= stall) begin
-                    s_valid <= 1'b1;
-                    s_data <= pages[512*page + flit/4][16*(flit%4) +: 16];
-                    s_first <= flit == 0;
-                    s_last <= flit == 2047;
-                    s_slot <= page % 4;
+                    s_valid = 1'b1;
+                    s_data = pages[512*page + flit/4][16*(flit%4) +: 16];
+                    s_first = flit == 0;
+                    s_last = flit == 2047;
+                    s_slot = page % 4;
+                    taken = s_ready;
                     @(posedge clk);
-                    while (!s_ready)
-                        @(posedge clk);
-                    flit = flit + 1;
-                    sent = sent + 1;
-                    if (sent == reset_at) begin
-                        // a reset in the middle of a page, then every page from the start
-                        s_valid <= 1'b0;
-                        rst_n <= 1'b0;
-                        repeat (8) @(posedge clk);
-                        rst_n <= 1'b1;
-                        requests = 0;
-                        page = 0;
-                        flit = 0;
-                        @(posedge clk);
-                    end else if (flit == 2048) begin
-                        flit = 0;
-                        page = page + 1;
-                        s_valid <= 1'b0;
-                        repeat (page_gap) @(posedge clk);
+                    if (taken) begin
+                        flit = flit + 1;
+                        sent = sent + 1;
+                        if (sent == reset_at) begin
+                            // a reset in the middle of a page, then every page from the start
+                            @(negedge clk);
+                            s_valid = 1'b0;
+                            rst_n = 1'b0;
+                            repeat (8) @(negedge clk);
+                            rst_n = 1'b1;
+                            requests = 0;
+                            page = 0;
+                            flit = 0;
+                        end else if (flit == 2048) begin
+                            flit = 0;
+                            page = page + 1;
+                            @(negedge clk);
+                            s_valid = 1'b0;
+                            repeat (page_gap) @(negedge clk);
+                        end
                     end
                 end else begin
-                    s_valid <= 1'b0;
-                    @(posedge clk);
+                    s_valid = 1'b0;
                 end
             end
-            s_valid <= 1'b0;
+            @(negedge clk);
+            s_valid = 1'b0;
         end
     endtask
 
     // credits come back after a random delay, one per cycle at most
-    reg [15:0] credit_due [0:255];
+    integer    credit_due [0:255];
     integer    credit_head;
     integer    credit_tail;
     integer    now;
@@ -154,7 +163,7 @@ module cpe_compressor_tb;
         end else begin
             now <= now + 1;
             cz_credit <= 1'b0;
-            if (credit_head != credit_tail && credit_due[credit_head % 256] <= now[15:0]) begin
+            if (credit_head != credit_tail && credit_due[credit_head % 256] <= now) begin
                 cz_credit <= 1'b1;
                 credit_head <= credit_head + 1;
             end
@@ -225,6 +234,30 @@ module cpe_compressor_tb;
         end
     end
 
+    // grants answer each request after a random delay, and a request never comes unanswered
+    integer grant_due;
+    reg     granting;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            granting <= 1'b0;
+            gr_valid <= 1'b0;
+        end else begin
+            gr_valid <= 1'b0;
+            if (al_valid) begin
+                if (granting) begin
+                    failures = failures + 1;
+                    $display("FAIL request %0d sent before the last one was answered", requests);
+                end
+                granting <= 1'b1;
+                grant_due <= now + (($random(seed) & 32'h7FFF_FFFF) % grant_delay);
+            end else if (granting && now >= grant_due) begin
+                gr_valid <= 1'b1;
+                granting <= 1'b0;
+            end
+        end
+    end
+
     // allocation requests in segment order
     always @(posedge clk) begin
         if (rst_n && al_valid) begin
@@ -264,8 +297,10 @@ module cpe_compressor_tb;
             page_gap = 0;
         if (!$value$plusargs("reset_at=%d", reset_at))
             reset_at = 0;
+        if (!$value$plusargs("grant_delay=%d", grant_delay))
+            grant_delay = 8;
         gate = $test$plusargs("gate");
-        timeout = 100000 + 300 * credit_delay;
+        timeout = 200000 + 1500 * credit_delay;
         $sformat(path, "%0s/pages.hex", cases);
         $readmemh(path, pages);
         $sformat(path, "%0s/segments_c%0d.hex", cases, CANDIDATES);
@@ -286,9 +321,8 @@ module cpe_compressor_tb;
         s_last = 1'b0;
         s_data = 16'd0;
         s_slot = 2'd0;
-        repeat (8) @(posedge clk);
-        rst_n <= 1'b1;
-        @(posedge clk);
+        repeat (8) @(negedge clk);
+        rst_n = 1'b1;
 
         start_cycle = now;
         drive_pages;
@@ -318,5 +352,24 @@ module cpe_compressor_tb;
             $fatal(1, "%0d checks failed", failures);
         $finish;
     end
+
+endmodule
+
+// Clock gate cell of the kit, as a latch and a gate, for this bench
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg open = 1'b0;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK)
+            open <= ENA | SE;
+    end
+
+    assign GCLK = CLK & open;
 
 endmodule
