@@ -146,7 +146,7 @@ A match token is 1lllllDD then DDDDDDDD, with length l + 4.
 The stored bytes go out on ``cz_data`` in 64-bit words, byte 0 of the segment's stored form in bits 7:0 of its first word.
 The last word is zero-padded and carries ``cz_last``.
 A word leaves only with a credit.
-The compressor holds 128 credits after reset, spends one per word and gets one back per ``cz_credit`` pulse.
+The compressor holds 4 credits after reset, spends one per word and gets one back per ``cz_credit`` pulse.
 An eight-word output buffer decouples the packer from the credits.
 Words from an open run's header on stay in the buffer until the run closes, and so does a segment's newest word until the segment ends, so ``cz_last`` is always on the final word.
 
@@ -197,7 +197,10 @@ Each segment sends exactly one request, in segment order, four per page.
      - token count
      - 0
 
-``gr_valid`` and ``gr_ok`` are not used inside the compressor.
+Only one request is open at a time.
+A request waits in the packer until ``gr_valid`` has answered the one before it, and the pipeline stops only when a second request would fall due before that.
+``busy`` stays high while a request is open, so the lane's clock gate lets ``gr_valid`` in.
+``gr_ok`` is not used inside the compressor.
 
 Pipeline
 ========
@@ -247,12 +250,14 @@ Every read has its fixed stage, a read that does not fit is dropped rather than 
 ``CANDIDATES`` only changes which reads are made, never when.
 A pair produces at most 6 stored bytes and the buffer sends 8 per cycle, while a compressed segment averages at most 960 / 1,024 bytes per input byte, under 2 bytes per cycle.
 So with the credits kept up, the buffer never holds the input on compressible data, and the next segment's first flit follows the last flit of a segment directly.
-The unit testbench measures 16,400 cycles for 8 record pages (16,384 flits), 2 bytes per cycle plus the 16-cycle fill of the pipeline.
+The unit testbench measures 16,407 cycles for 8 record pages (16,384 flits), 2 bytes per cycle plus the 23 cycles to fill and drain the pipeline.
 
 The raw switch costs throughput on incompressible data only.
 On random data the packer sees the tokens pass 960 bytes at about pair 465, 35 cycles before the segment's last flit arrives.
 The read-back then needs about 130 cycles, so the next segment waits about 95 cycles.
-The unit testbench measures 93 cycles per raw segment: 19,459 cycles for 8 random pages, 1.68 bytes per cycle, or 84% of the line rate.
+It sends one word per credit, so with four credits it keeps one word per cycle only while each credit comes back within four cycles.
+The unit testbench, whose credits come back four cycles after the word, measures 93 cycles per raw segment: 19,459 cycles for 8 random pages, 1.68 bytes per cycle, or 84% of the line rate.
+With each credit held back by a random 0 to 2 cycles more the wait grows to 153 cycles, and with 0 to 4 cycles to 196.
 A segment that ends just below the raw limit can also hold the next one for up to about 12 cycles (the 896-byte rule).
 
 Results
@@ -360,17 +365,18 @@ The model checks every segment it compresses by decoding it with ``model/cpe_mod
 ``model/gen_cases.py`` writes 14 pages into ``tests/cases`` (format in ``tests/cases/README.rst``): nine from the mix and five directed pages for the guard, short distances, literal runs around the 32-byte limit and stored lengths of 953, 960, 961 and 962 bytes.
 
 The unit testbench ``tb/unit/cpe_compressor_tb.v`` feeds the pages and checks every stored word, ``cz_last``, the restarts and every allocation request against the vectors.
-It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls, slow credit returns, idle gaps between pages, a reset in the middle of a page and the clock stopped whenever the lane's gate would stop it:
+It answers each request with ``gr_valid`` after a random delay and fails when a request comes before the last one is answered.
+It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls, slow credit returns, late grants, idle gaps between pages, a reset in the middle of a page and the clock stopped whenever the lane's gate would stop it:
 
 .. code-block:: text
 
    iverilog -g2012 -P cpe_compressor_tb.CANDIDATES=2 -o tb tb/unit/cpe_compressor_tb.v \
        rtl/cpe_compressor.v rtl/cpe_lz_*.v rtl/cpe_token_*.v rtl/cpe_history_window.v \
-       rtl/cpe_clock_gate.v rtl/cpe_regfile_64x64.v rtl/cpe_regfile_128x64.v rtl/macros/fakeregfile_*.v \
-       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-   vvp -n tb +stall=30 +credit_delay=300 +seed=7
-   vvp -n tb +gate +page_gap=50 +stall=40 +credit_delay=200
-   vvp -n tb +reset_at=1300 +gate +stall=20 +credit_delay=150
+       rtl/cpe_clock_gate.v rtl/cpe_regfile_64x64.v rtl/cpe_regfile_128x64.v rtl/macros/fakeregfile_*.v
+   vvp -n tb +stall=30 +credit_delay=12 +seed=7
+   vvp -n tb +gate +page_gap=50 +stall=40 +credit_delay=20 +seed=5
+   vvp -n tb +reset_at=1300 +gate +stall=20 +credit_delay=15 +seed=9
+   vvp -n tb +grant_delay=3000 +stall=10 +gate +seed=4
 
 Every run passes with the same words whatever the stalls, and the bench fails on a vector with one flipped bit and on a missing vector file.
 The bench checks ``busy`` only at the end of a run.
