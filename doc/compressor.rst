@@ -345,11 +345,11 @@ A unit synthesis (Yosys with ``synth -flatten`` and ABC mapped to ASAP7 RVT TT, 
      - cells
      - of which flops
    * - 1
-     - 11,535
-     - 1,995
+     - 11,569
+     - 1,997
    * - 2
-     - 13,434
-     - 2,100
+     - 13,515
+     - 2,102
 
 Both figures exclude the eight (or six) macros.
 The largest parts are the head valid bits with their decode and read multiplexers, the four window compares and the output buffer.
