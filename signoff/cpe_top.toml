@@ -8,6 +8,13 @@ synth = "build/flow/cpe_top/1_synth.v"
 odb = "build/flow/cpe_top/6_final.odb"
 gds = "build/flow/cpe_top/6_final.gds"
 
+# scan_clk also exists in func mode, as the reference of the scan ports
+[[timing.clock]]
+name = "scan_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
 # In shift mode every port is timed against scan_clk
 [[timing.port]]
 name = ["m_axi_*", "rx_data*", "rx_valid*", "rx_last*", "rx_credit*", "tx_data*", "tx_valid*", "tx_last*", "tx_credit*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
