@@ -136,6 +136,19 @@ proc read_flat_design {check mode corner} {
         }
         if {![read_spef $top_spef]} { stop $check "reading $top_spef" }
         set ::clock_tree_built 1
+
+        # every driver annotated, none left with a wire load of nothing
+        set annotation [setting OUT $root/build/scripts]/parasitics_$corner.txt
+        file mkdir [file dirname $annotation]
+        report_parasitic_annotation > $annotation
+        set text [read [set handle [open $annotation]]][close $handle]
+        if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+            stop $check "no parasitic annotation summary in $annotation"
+        }
+        if {$missing || $partial} {
+            stop $check "$missing drivers without parasitics and $partial partly without, see $annotation"
+        }
     }
 
     # constraints, read from the project's root like sign-off
