@@ -5,13 +5,12 @@ read_constraints func
 set_parasitics_model
 apply_dont_use
 
-set block [ord::get_db_block]
-
 # ties, port buffers
 set tie_low_pin [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 set tie_high_pin [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 repair_tie_fanout -separation 1 [lindex $tie_low_pin 0]
 repair_tie_fanout -separation 1 [lindex $tie_high_pin 0]
+
 # test_mode and scan_en are held by case analysis in func, and buffer_ports
 # and repair_design pass over held nets, although scan_en reaches every scan
 # flop. They are released while ports and nets are buffered.

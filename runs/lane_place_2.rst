@@ -37,7 +37,9 @@ Because the placer again reported a congestion estimate of 1.33 that it could no
      - 3,440
 
 The overflow sits on the lower layers while M4 and M5 are barely used, so the lane's routing will need layer adjustments that move wires up, and possibly a lower placement density near the memory pins; the route took 24 minutes.
-This is left to the routing stage and was not tried here.
+A second trial on the same database, with adjustments of 0.5, 0.3, 0.15 and 0.15 on M2 to M5, left more congested g-cells (2,797 against 2,064 in the congestion report), nearly all horizontal and in the compressor's compare logic above the history memories.
+Below M5 only M2 and M4 run horizontally, and the matcher's four 64-bit history reads and their compare lanes run along the lane, so the fix is more likely in the floorplan (pair order, gap width, density over the compare logic) than in the router's settings.
+This is left to the routing stage.
 
 The same global route showed that ``scan_en`` reached its 5,480 scan flops unbuffered: the func SDC holds it by case analysis, and ``buffer_ports`` and ``repair_design`` pass over held nets.
 ``flow/place.tcl`` now releases ``test_mode`` and ``scan_en`` while ports and nets are buffered and holds them again for timing.

@@ -37,3 +37,5 @@ The check now follows each scan enable back through buffers to the port, and the
 
 The lower cell count comes from RTL changes between the runs.
 No global route was tried on this database.
+
+The same target run again with the final scripts of this stage, on the RTL as of ``8c69f34``, passed in 566 s at +38.5 ps of setup slack, -8.4 ps of hold, 36,195 cells and 53.3% utilization.
