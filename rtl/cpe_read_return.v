@@ -64,17 +64,19 @@ module cpe_read_return (
 
     // Two segment records per lane: the head, being sent, and the next.
     // Beats go to the first record not yet complete.
-    reg  [10:0] record_len       [0:15];
-    reg  [15:0] record_raw;
+    wire [10:0] record_len       [0:15];
+    wire [15:0] record_raw;
     reg  [15:0] record_failed;
     reg  [4:0]  record_fail_beat [0:15];
     reg  [7:0]  record_head;
     reg  [1:0]  record_count     [0:7];
     reg  [1:0]  record_complete  [0:7];
 
-    // Sender
-    reg  [6:0]  next_pair    [0:7];
-    reg  [7:0]  send_word    [0:7];
+    // Sender: the next pair of the head segment, and whether its last pair
+    // has been read and its last word sent
+    reg  [5:0]  next_pair    [0:7];
+    reg  [7:0]  pairs_read;
+    reg  [7:0]  words_sent;
     reg  [3:0]  credits      [0:7];
     reg  [7:0]  pair_waiting;
 
@@ -88,21 +90,28 @@ module cpe_read_return (
     reg         pair_last_0;
     reg         pair_last_1;
 
+    // Flags of the pair in each bank's output register
+    reg         pair_start_0;
+    reg         pair_final_0;
+    reg         pair_final_1;
+    reg         pair_error_0;
+    reg         pair_error_1;
+
     // Per-lane views
     reg  [7:0]  arrive_entry;
     reg  [10:0] head_len     [0:7];
-    reg  [7:0]  head_words   [0:7];
     reg  [6:0]  head_pairs   [0:7];
     reg  [5:0]  head_rows    [0:7];
     reg  [10:0] arrive_len   [0:7];
     reg  [5:0]  arrive_rows  [0:7];
     reg  [7:0]  head_ready;
+    reg  [7:0]  pair_final;
     reg  [7:0]  pair_single;
+    reg  [7:0]  pair_failed;
     reg  [7:0]  pair_wanted;
-    reg  [4:0]  pair_row     [0:7];
+    reg  [5:0]  pair_row     [0:7];
     reg  [7:0]  retire;
     reg  [7:0]  issue_wanted;
-    reg  [5:0]  rows_in      [0:7];
     reg  [5:0]  rows_held    [0:7];
 
     always @* begin : lane_views
@@ -112,20 +121,23 @@ module cpe_read_return (
             arrive_entry[l] = record_head[l] ^ record_complete[l][0];
             head_len[l]     = record_len[2 * l + record_head[l]];
             arrive_len[l]   = record_len[2 * l + arrive_entry[l]];
-            head_words[l]   = head_len[l][10:3] + {7'd0, head_len[l][2:0] != 3'd0};
             head_pairs[l]   = head_len[l][10:4] + {6'd0, head_len[l][3:0] != 4'd0};
             head_rows[l]    = {head_len[l][10:6] + {4'd0, head_len[l][5:0] != 6'd0}, 1'b0};
             arrive_rows[l]  = {arrive_len[l][10:6] + {4'd0, arrive_len[l][5:0] != 6'd0}, 1'b0};
 
-            // A pair is read once its row is in, with credits for its words
-            rows_in[l]     = arrive_row[l] - free_row[l];
-            head_ready[l]  = (record_count[l] != 2'd0) && (next_pair[l] != head_pairs[l]) &&
-                             (rows_in[l] > {1'b0, next_pair[l][5:1]});
-            pair_single[l] = {next_pair[l], 1'b1} == head_words[l];
+            // A pair is read once its row is in, with credits for its words.
+            // Rows arrive in order, so the pair's row is in unless it is the
+            // next row to arrive. A segment of an odd number of words ends in
+            // a pair of one.
+            pair_row[l]    = free_row[l] + {1'b0, next_pair[l][5:1]};
+            head_ready[l]  = (record_count[l] != 2'd0) && !pairs_read[l] && (arrive_row[l] != pair_row[l]);
+            pair_final[l]  = {1'b0, next_pair[l]} + 7'd1 == head_pairs[l];
+            pair_single[l] = pair_final[l] && (head_len[l][3] ^ (head_len[l][2:0] != 3'd0));
+            pair_failed[l] = record_failed[2 * l + record_head[l]] &&
+                             (next_pair[l][5:1] >= record_fail_beat[2 * l + record_head[l]]);
             pair_wanted[l] = head_ready[l] && (credits[l] >= (pair_single[l] ? 4'd1 : 4'd2));
-            pair_row[l]    = free_row[l][4:0] + next_pair[l][5:1];
 
-            retire[l] = (record_complete[l] != 2'd0) && (send_word[l] == head_words[l]);
+            retire[l] = (record_complete[l] != 2'd0) && words_sent[l];
 
             rows_held[l]    = reserve_row[l] - free_row[l];
             issue_wanted[l] = (issue_left[l] != 5'd0) && (rows_held[l] <= 6'd30);
@@ -144,9 +156,9 @@ module cpe_read_return (
     // issue in the previous cycle
     reg        offer_valid;
     reg [7:0]  issue_waiting;
-    reg [2:0]  offer_lane;
-    reg [33:0] offer_base;
-    reg [3:0]  offer_index;
+    wire [2:0]  offer_lane;
+    wire [33:0] offer_base;
+    wire [3:0]  offer_index;
     wire [7:0] offer_pick;
     wire       offer_select;
     wire       offer_taken;
@@ -190,13 +202,15 @@ module cpe_read_return (
         end
     end
 
-    always @(posedge clk) begin
-        if (offer_select) begin
-            offer_lane  <= offer_pick_lane;
-            offer_base  <= issue_base[offer_pick_lane];
-            offer_index <= issue_index[offer_pick_lane];
-        end
-    end
+    cpe_gated_register #(
+        .WIDTH (41)
+    ) u_offer (
+        .clk         (clk),
+        .load        (offer_select),
+        .test_enable (test_enable),
+        .data_in     ({offer_pick_lane, issue_base[offer_pick_lane], issue_index[offer_pick_lane]}),
+        .data_out    ({offer_lane, offer_base, offer_index})
+    );
 
     assign sr_valid   = offer_valid;
     assign sr_lane    = offer_lane;
@@ -275,7 +289,7 @@ module cpe_read_return (
         .clk          (clk),
         .enable       (srd_valid || bank_0_read),
         .write_enable (srd_valid),
-        .address      (srd_valid ? {srd_lane, write_row} : {bank_0_pick_lane, pair_row[bank_0_pick_lane]}),
+        .address      (srd_valid ? {srd_lane, write_row} : {bank_0_pick_lane, pair_row[bank_0_pick_lane][4:0]}),
         .write_data   (read_data[127:0]),
         .read_data    (bank_0_data)
     );
@@ -284,7 +298,7 @@ module cpe_read_return (
         .clk          (clk),
         .enable       (srd_valid || bank_1_read),
         .write_enable (srd_valid),
-        .address      (srd_valid ? {srd_lane, write_row} : {bank_1_pick_lane, pair_row[bank_1_pick_lane]}),
+        .address      (srd_valid ? {srd_lane, write_row} : {bank_1_pick_lane, pair_row[bank_1_pick_lane][4:0]}),
         .write_data   (read_data[255:128]),
         .read_data    (bank_1_data)
     );
@@ -306,12 +320,17 @@ module cpe_read_return (
 
     always @(posedge clk) begin
         if (bank_0_read) begin
-            bank_0_lane <= bank_0_pick_lane;
-            pair_last_0 <= pair_single[bank_0_pick_lane];
+            bank_0_lane  <= bank_0_pick_lane;
+            pair_last_0  <= pair_single[bank_0_pick_lane];
+            pair_start_0 <= next_pair[bank_0_pick_lane] == 6'd0;
+            pair_final_0 <= pair_final[bank_0_pick_lane];
+            pair_error_0 <= pair_failed[bank_0_pick_lane];
         end
         if (bank_1_read) begin
-            bank_1_lane <= bank_1_pick_lane;
-            pair_last_1 <= pair_single[bank_1_pick_lane];
+            bank_1_lane  <= bank_1_pick_lane;
+            pair_last_1  <= pair_single[bank_1_pick_lane];
+            pair_final_1 <= pair_final[bank_1_pick_lane];
+            pair_error_1 <= pair_failed[bank_1_pick_lane];
         end
     end
 
@@ -325,6 +344,12 @@ module cpe_read_return (
     assign bank_1_word    = bank_1_second ? bank_1_data[127:64] : bank_1_data[63:0];
     assign bank_0_sending = bank_0_first || bank_0_second;
     assign bank_1_sending = bank_1_first || bank_1_second;
+
+    // A segment's first pair is always in bank 0. Its last word is the second
+    // of its last pair, or the only one.
+    wire bank_0_start = bank_0_first && pair_start_0;
+    wire bank_0_end   = pair_final_0 && (bank_0_second || pair_last_0);
+    wire bank_1_end   = pair_final_1 && (bank_1_second || pair_last_1);
 
     reg [7:0] from_bank_0;
     reg [7:0] from_bank_1;
@@ -344,12 +369,11 @@ module cpe_read_return (
         for (g = 0; g < 8; g = g + 1) begin : lane_output
             assign dz_valid[g]           = from_bank_0[g] || from_bank_1[g];
             assign dz_data[64 * g +: 64] = from_bank_1[g] ? bank_1_word : bank_0_word;
-            assign dz_first[g]           = send_word[g] == 8'd0;
-            assign dz_last[g]            = send_word[g] == (head_words[g] - 8'd1);
+            assign dz_first[g]           = from_bank_0[g] && bank_0_start;
+            assign dz_last[g]            = (from_bank_0[g] && bank_0_end) || (from_bank_1[g] && bank_1_end);
             assign dz_raw[g]             = record_raw[2 * g + record_head[g]];
             assign dz_len[11 * g +: 11]  = head_len[g];
-            assign dz_error[g]           = record_failed[2 * g + record_head[g]] &&
-                                           (send_word[g][6:2] >= record_fail_beat[2 * g + record_head[g]]);
+            assign dz_error[g]           = (from_bank_0[g] && pair_error_0) || (from_bank_1[g] && pair_error_1);
         end
     endgenerate
 
@@ -382,10 +406,6 @@ module cpe_read_return (
 
         for (l = 0; l < 8; l = l + 1) begin
             for (e = 0; e < 2; e = e + 1) begin
-                if (fetch_take && (fetch_lane == l[2:0]) && (fetch_entry == e[0])) begin
-                    record_len[2 * l + e] <= fetch_len;
-                    record_raw[2 * l + e] <= fetch_raw;
-                end
                 if (srd_valid && (srd_lane == l[2:0]) && (arrive_entry[l] == e[0]) && srd_error &&
                     !record_failed[2 * l + e]) begin
                     record_fail_beat[2 * l + e] <= arrive_beats[l];
@@ -425,8 +445,9 @@ module cpe_read_return (
                 record_head[l]     <= 1'b0;
                 record_count[l]    <= 2'd0;
                 record_complete[l] <= 2'd0;
-                next_pair[l]       <= 7'd0;
-                send_word[l]       <= 8'd0;
+                next_pair[l]       <= 6'd0;
+                pairs_read[l]      <= 1'b0;
+                words_sent[l]      <= 1'b0;
                 credits[l]         <= LANE_CREDITS;
                 pair_waiting[l]    <= 1'b0;
             end else begin
@@ -457,14 +478,18 @@ module cpe_read_return (
                 // sending
                 pair_waiting[l] <= pair_wanted[l] && !lane_read[l];
                 if (retire[l]) begin
-                    next_pair[l] <= 7'd0;
-                    send_word[l] <= 8'd0;
+                    next_pair[l]  <= 6'd0;
+                    pairs_read[l] <= 1'b0;
+                    words_sent[l] <= 1'b0;
                 end else begin
                     if (lane_read[l]) begin
-                        next_pair[l] <= next_pair[l] + 7'd1;
+                        next_pair[l] <= next_pair[l] + 6'd1;
+                        if (pair_final[l]) begin
+                            pairs_read[l] <= 1'b1;
+                        end
                     end
-                    if (dz_valid[l]) begin
-                        send_word[l] <= send_word[l] + 8'd1;
+                    if (dz_valid[l] && dz_last[l]) begin
+                        words_sent[l] <= 1'b1;
                     end
                 end
                 credits[l] <= credits[l] + {3'd0, dz_credit[l]}
@@ -472,6 +497,21 @@ module cpe_read_return (
             end
         end
     end
+
+    // Segment length and raw flag of each record, on their own gated clocks
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : record_fields
+            cpe_gated_register #(
+                .WIDTH (12)
+            ) u_fields (
+                .clk         (clk),
+                .load        (fetch_take && (fetch_lane == g / 2) && (fetch_entry == g % 2)),
+                .test_enable (test_enable),
+                .data_in     ({fetch_raw, fetch_len}),
+                .data_out    ({record_raw[g], record_len[g]})
+            );
+        end
+    endgenerate
 
     // Issue address of each lane, on its own gated clock
     generate
