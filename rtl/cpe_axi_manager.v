@@ -147,12 +147,12 @@ module cpe_axi_manager (
     assign m_axi_bready = response_ready && rst_n;
     assign m_axi_rready = response_ready && rst_n;
 
-    // Write address and data registers; the address and the beat are held
-    // inverted, since the kit's flops have an inverted output only
+    // Write address and data registers. The beat is held inverted, since the
+    // kit's flops have an inverted output only and wdata is a port.
     reg         aw_valid;
-    reg [5:0]   aw_id;
-    reg [39:0]  aw_address_n;
-    reg [7:0]   aw_length;
+    wire [5:0]  aw_id;
+    wire [34:0] aw_address;
+    wire        aw_two_beats;
     reg         w_valid;
     reg [255:0] w_data_n;
     reg         w_last;
@@ -160,8 +160,8 @@ module cpe_axi_manager (
 
     assign m_axi_awvalid = aw_valid && rst_n;
     assign m_axi_awid    = aw_id;
-    assign m_axi_awaddr  = ~aw_address_n;
-    assign m_axi_awlen   = aw_length;
+    assign m_axi_awaddr  = {aw_address, 5'd0};
+    assign m_axi_awlen   = {7'd0, aw_two_beats};
     assign m_axi_wvalid  = w_valid && rst_n;
     assign m_axi_wdata   = ~w_data_n;
     assign m_axi_wlast   = w_last;
@@ -212,21 +212,27 @@ module cpe_axi_manager (
         end
     end
 
-    always @(posedge clk) begin
-        if (sw_ready && sw_valid) begin
-            aw_id      <= {3'b000, sw_lane};
-            aw_address_n <= ~{sw_address, 6'd0};
-            aw_length  <= 8'd1;
-        end else if (mw_ready && mw_valid) begin
-            aw_id      <= ID_MAP_WRITE;
-            aw_address_n <= ~{mw_address, 5'd0};
-            aw_length  <= 8'd0;
-        end else if (ss_ready && ss_valid) begin
-            aw_id      <= ID_SPILL;
-            aw_address_n <= ~{ss_address, 5'd0};
-            aw_length  <= 8'd0;
-        end
+    // The address register loads on its own gated clock with the burst granted
+    reg [41:0] aw_next;
+
+    always @(*) begin
+        if (write_pick[0])
+            aw_next = {3'b000, sw_lane, sw_address, 1'b0, 1'b1};
+        else if (write_pick[1])
+            aw_next = {ID_MAP_WRITE, mw_address, 1'b0};
+        else
+            aw_next = {ID_SPILL, ss_address, 1'b0};
     end
+
+    cpe_gated_register #(
+        .WIDTH (42)
+    ) u_aw (
+        .clk         (clk),
+        .load        (write_grant),
+        .test_enable (test_enable),
+        .data_in     (aw_next),
+        .data_out    ({aw_id, aw_address, aw_two_beats})
+    );
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -298,16 +304,16 @@ module cpe_axi_manager (
     assign ss_resp_error = b_error;
     assign write_error   = b_valid && b_error;
 
-    // Read address register, held inverted, and arbitration
-    reg        ar_valid;
-    reg [5:0]  ar_id;
-    reg [39:0] ar_address_n;
-    reg [7:0]  ar_length;
+    // Read address register and arbitration
+    reg         ar_valid;
+    wire [5:0]  ar_id;
+    wire [34:0] ar_address;
+    wire        ar_two_beats;
 
     assign m_axi_arvalid = ar_valid && rst_n;
     assign m_axi_arid    = ar_id;
-    assign m_axi_araddr  = ~ar_address_n;
-    assign m_axi_arlen   = ar_length;
+    assign m_axi_araddr  = {ar_address, 5'd0};
+    assign m_axi_arlen   = {7'd0, ar_two_beats};
 
     wire [2:0] read_request;
     wire [2:0] read_pick;
@@ -340,21 +346,27 @@ module cpe_axi_manager (
         end
     end
 
-    always @(posedge clk) begin
-        if (sr_ready && sr_valid) begin
-            ar_id      <= {3'b100, sr_lane};
-            ar_address_n <= ~{sr_address, 6'd0};
-            ar_length  <= 8'd1;
-        end else if (mr_ready && mr_valid) begin
-            ar_id      <= ID_MAP_READ;
-            ar_address_n <= ~{mr_address, 5'd0};
-            ar_length  <= 8'd0;
-        end else if (sf_ready && sf_valid) begin
-            ar_id      <= ID_FILL;
-            ar_address_n <= ~{sf_address, 5'd0};
-            ar_length  <= 8'd0;
-        end
+    // The address register loads on its own gated clock with the burst granted
+    reg [41:0] ar_next;
+
+    always @(*) begin
+        if (read_pick[0])
+            ar_next = {3'b100, sr_lane, sr_address, 1'b0, 1'b1};
+        else if (read_pick[1])
+            ar_next = {ID_MAP_READ, mr_address, 1'b0};
+        else
+            ar_next = {ID_FILL, sf_address, 1'b0};
     end
+
+    cpe_gated_register #(
+        .WIDTH (42)
+    ) u_ar (
+        .clk         (clk),
+        .load        (read_grant),
+        .test_enable (test_enable),
+        .data_in     (ar_next),
+        .data_out    ({ar_id, ar_address, ar_two_beats})
+    );
 
     // Read data, registered on input
     reg         r_valid;
