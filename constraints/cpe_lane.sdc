@@ -97,6 +97,14 @@ set_input_delay {*}$scan_reference -max 3000 [concat $scan_inputs [get_ports tes
 set_input_delay {*}$scan_reference -min 0 [concat $scan_inputs [get_ports test_mode]]
 set_output_delay {*}$scan_reference -max 3000 $scan_outputs
 set_output_delay {*}$scan_reference -min 0 $scan_outputs
+if {$mode eq "func"} {
+    # The chains are read and written only in shift. In func, scan_in reaches
+    # nothing but scan inputs, which scan_en deselects, and nothing samples
+    # scan_out. The hold check from scan_in stays, so that its wire is held
+    # against core_clk as every other scan input is.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -to $scan_outputs
+}
 
 # Reset. core_rst_n is asserted asynchronously and released through the
 # lane's reset synchronizers, so it gets a one-period bound and no hold check.

@@ -103,6 +103,12 @@ proc update_parasitics {} {
     set_forwarded_clock_latency
 }
 
+# test_mode and scan_en are held by case analysis in func, and buffer_ports
+# and repair_design pass over held nets, although scan_en reaches every scan
+# flop. They are released while ports and nets are buffered.
+proc release_test_ports {} { unset_case_analysis [get_ports {test_mode scan_en}] }
+proc hold_test_ports {} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
+
 proc set_parasitics_model {} {
     source $::kit_dir/setRC.tcl
     set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer

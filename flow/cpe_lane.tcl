@@ -49,6 +49,14 @@ set place_density 0.62
 set place_padding 1
 set place_repair_timing 1
 
+# scan stitching: four chains on scan_in[3:0] and scan_out[3:0]
+set scan_chains 4
+set scan_strips 6
+set scan_port_buffer BUFx4_ASAP7_75t_L
+set lockup_cell DLLx1_ASAP7_75t_L
+set clock_root_master AO22*
+set synchronizer_first_stages {*_sync.stage_1*}
+
 # floorplan check
 set utilization_range {45 70}
 set macro_counts {fakeregfile_64x64 8 fakeregfile_128x64 2}

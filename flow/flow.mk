@@ -50,8 +50,11 @@ $(OUT)/2_3_pdn.odb: $(OUT)/2_2_tap.odb $(FLOW)/pdn.tcl
 $(OUT)/2_4_scan.odb: $(OUT)/2_3_pdn.odb $(FLOW)/scan.tcl
 	$(call run_stage,scan,2_4_scan)
 
-$(OUT)/3_place.odb: $(OUT)/2_4_scan.odb $(FLOW)/place.tcl $(FLOW)/checks.tcl $(CONSTRAINTS) $(BLOCK_VIEWS)
-	$(call run_stage,place,3_place)
+$(OUT)/3_1_place.odb: $(OUT)/2_4_scan.odb $(FLOW)/place.tcl $(FLOW)/checks.tcl $(CONSTRAINTS) $(BLOCK_VIEWS)
+	$(call run_stage,place,3_1_place)
+
+$(OUT)/3_place.odb: $(OUT)/3_1_place.odb $(FLOW)/stitch.tcl
+	$(call run_stage,stitch,3_2_stitch)
 
 # abstract and timing views of a hardened level, from its placed database
 $(OUT)/$(LEVEL).lef: $(OUT)/3_place.odb $(FLOW)/views.tcl $(CONSTRAINTS)

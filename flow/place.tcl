@@ -11,12 +11,6 @@ set tie_high_pin [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 repair_tie_fanout -separation 1 [lindex $tie_low_pin 0]
 repair_tie_fanout -separation 1 [lindex $tie_high_pin 0]
 
-# test_mode and scan_en are held by case analysis in func, and buffer_ports
-# and repair_design pass over held nets, although scan_en reaches every scan
-# flop. They are released while ports and nets are buffered.
-set held_ports [get_ports {test_mode scan_en}]
-proc release_test_ports {} { unset_case_analysis $::held_ports }
-proc hold_test_ports {} { set_case_analysis 0 $::held_ports }
 release_test_ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 hold_test_ports
@@ -56,5 +50,4 @@ if {[llength $problems]} {
     fail "place checks:\n[join $problems \n]"
 }
 
-write_db $out/3_place.odb
-write_verilog $out/3_place.v
+write_db $out/3_1_place.odb

@@ -179,7 +179,7 @@ foreach group [read_pin_file $pin_file] {
 result pins $problems "$checked pins on their edges and layers, in order"
 
 # scan: every flop that has a scan twin is a scan flop, every scan enable and
-# clock gate test pin on scan_en; chains once stitched
+# clock gate test pin on scan_en, and the chains where the level has them
 set problems {}
 set scan_net [[$block findBTerm scan_en] getNet]
 # scan_en reaches the flops through the buffer tree that repair builds
@@ -195,6 +195,107 @@ proc from_scan_enable {net} {
     }
     return 0
 }
+# Chains traced from each scan_out back to its scan_in: through buffers, each
+# flop's SI and each lock-up latch's D. Every scan flop on exactly one chain,
+# lengths within one flop, no chain ending on a synchronizer's first stage,
+# and a lock-up latch wherever the clock root changes along a chain.
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+        set driver [driver_iterm $net]
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] { return [$bterm getName] }
+            return ""
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match $::clock_root_master $master]} { return [$source getName] }
+        if {[string match ICG* $master]} {
+            set net [[$source findITerm CLK] getNet]
+            continue
+        }
+        set net NULL
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet]; break }
+        }
+    }
+    return ""
+}
+
+proc check_chains {scan_flops} {
+    global block scan_chains chain_summary
+    set problems {}
+    set lengths {}
+    set on_chains 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set out_name "scan_out\[$chain\]"
+        set bterm [$block findBTerm $out_name]
+        if {$bterm eq "NULL"} { lappend problems "no port $out_name"; continue }
+        set net [$bterm getNet]
+        set flops {}
+        set latch_since_flop 0
+        set previous_root ""
+        set start ""
+        set seen [dict create]
+        while {$start eq ""} {
+            set driver [driver_iterm $net]
+            if {$driver eq ""} {
+                foreach port [$net getBTerms] {
+                    if {[$port getIoType] eq "INPUT"} { set start [$port getName] }
+                }
+                if {$start eq ""} { set start "an undriven net [$net getName]" }
+                break
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $seen [$inst getName]]} { set start "a loop at [$inst getName]"; break }
+            dict set seen [$inst getName] 1
+            if {[regexp {^SDF[HL]} $master]} {
+                set root [clock_root $inst]
+                if {$previous_root ne "" && $root ne $previous_root && !$latch_since_flop} {
+                    lappend problems "$out_name: [$inst getName] on $root shifts into a flop on $previous_root without a lock-up latch"
+                }
+                if {![llength $flops]} {
+                    foreach pattern $::synchronizer_first_stages {
+                        if {[string match $pattern [$inst getName]]} {
+                            lappend problems "$out_name ends on synchronizer first stage [$inst getName]"
+                        }
+                    }
+                }
+                lappend flops $inst
+                set previous_root $root
+                set latch_since_flop 0
+                set net [[$inst findITerm SI] getNet]
+            } elseif {[regexp {^D[HL]Lx} $master]} {
+                set latch_since_flop 1
+                set net [[$inst findITerm D] getNet]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                set start "$master [$inst getName]"
+                break
+            }
+            if {$net eq "NULL"} { set start "an open input of [$inst getName]"; break }
+        }
+        if {$start ne "scan_in\[$chain\]"} { lappend problems "$out_name starts at $start, not at scan_in\[$chain\]" }
+        lappend lengths [llength $flops]
+        incr on_chains [llength $flops]
+    }
+    set chain_summary "[join $lengths {, }] flops"
+    if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        lappend problems "chains are unbalanced: $chain_summary"
+    }
+    if {$on_chains != $scan_flops} { lappend problems "$on_chains of $scan_flops scan flops are on the chains" }
+    return $problems
+}
+
 set scan_flops 0
 set plain {}
 foreach inst $cell_insts {
@@ -207,18 +308,18 @@ foreach inst $cell_insts {
     }
 }
 foreach name $plain { lappend problems "$name is a plain flop" }
-set stitched 0
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr stitched }
-    }
-}
-if {$stitched} {
-    lappend problems "$stitched scan outputs come from flops, and chain tracing is not written yet"
-    set chains "stitched"
+if {[info exists scan_chains]} {
+    lappend problems {*}[check_chains $scan_flops]
+    set chains "$scan_chains chains, $chain_summary"
 } else {
+    set stitched 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr stitched }
+        }
+    }
+    if {$stitched} { lappend problems "$stitched scan outputs come from flops, but $level plans no chains" }
     set chains "chains are not stitched"
 }
 result scan $problems "$scan_flops scan flops, all on scan_en; $chains"
