@@ -350,7 +350,7 @@ module cpe_tb;
       reads++;
       if (reads > 2000) fail("STATUS.READY never rose after ENABLE");
     end while (!status[0]);
-    if (!clear_done)
+    if (!clear_done && map_entries != 0)
       fail($sformatf("STATUS.READY rose with %0d of %0d map entries cleared", clear_count, map_entries));
     if (status[1]) fail("STATUS.READY and CLEARING both set");
   endtask
@@ -743,7 +743,9 @@ module cpe_tb;
   task automatic test_ordering();
     int kinds[$] = '{KIND_TEXT, KIND_PERIODIC};
     set_layout(64, 96, 1);
-    make_pages(2, kinds, 64'h77);
+    make_pages(4, kinds, 64'h77);
+    PageSource::make_page(synthetic(2), KIND_LADDER, 0);
+    PageSource::make_page(synthetic(3), KIND_LADDER, 4);
     memory_ready_percent = 60;
     memory_gap_percent = 25;
     memory_latency_min = 8;
@@ -821,6 +823,14 @@ module cpe_tb;
     // B9: two lanes ask for one class 0 to 3 cycles apart, and every FAULT returns its own page
     for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 7), 5, 0, lane % 2 ? lane / 2 : 0);
     for (int lane = 0; lane < lane_count; lane++) fault(lane, lane_tag(lane, 7), 8 * lane);
+
+    // Pages in the size classes that the reference pages leave unused replace those of B9, and half
+    // of them are discarded again
+    for (int lane = 0; lane < lane_count; lane++) begin
+      evict(lane, lane_tag(lane, 7), synthetic(2 + lane % 2));
+      fault(lane, lane_tag(lane, 7), 7 * lane + 1);
+      if (lane % 2 == 0) discard(lane, lane_tag(lane, 7));
+    end
     finish_checks();
   endtask
 
@@ -982,6 +992,9 @@ module cpe_tb;
     longint reads;
     int lines;
     bit [255:0] entry;
+    bit [63:0] field;
+    longint unsigned address;
+    int stopped[$] = '{17, 40, 24, 32, 33, 34, 52, 60};
     int random_kind[$] = '{KIND_RANDOM};
     set_layout(64, 48, 0);
     slot_count[16] = 6;
@@ -1010,6 +1023,7 @@ module cpe_tb;
     malformed(1, OP_EVICT, 47, FORM_EVICT_SHORT, 1, 3);
     malformed(1, OP_EVICT, 48, FORM_EVICT_LONG, 2, 5);
     malformed(1, OP_EVICT, 49, FORM_EVICT_LONG, 40, 6);
+    malformed(1, OP_EVICT, 50, FORM_EVICT_SHORT, 0, 2);
     wait_quiet();
     if (requests_by_id[ID_SEGMENT_WRITE] + requests_by_id[ID_SEGMENT_READ] != lane_requests)
       fail("segment writes or reads for tags beyond MAP_ENTRIES");
@@ -1047,7 +1061,9 @@ module cpe_tb;
     fault(0, 1, 0);
     wait_quiet();
     check_allocator();
+    // The EVICT must not ask for class 16 before the DISCARD has returned its slots
     discard(2, 16);
+    wait_quiet();
     evict(2, 17, synthetic(1));
     fault(2, 17, 33);
 
@@ -1081,6 +1097,21 @@ module cpe_tb;
     corrupt_fault(1, 11, 0, u_memory.CORRUPT_STORED_LENGTH, 40);
     finish_checks();
 
+    // On every lane, two FAULTs of one page that stop at their first read, each answered READ_ERROR, and a
+    // third that returns the page. The second stops while the first still sends its zeros, so the third
+    // must wait for room for its page in the decompressor.
+    wait_quiet();
+    injections.delete();
+    foreach (stopped[lane]) begin
+      entry = u_memory.read_storage((map_base >> 5) + stopped[lane]);
+      field = entry[64 * (lane / 2) +: 64];
+      address = slot_base[int'(field[5:2]) + 1] + 64 * (longint'(field[5:2]) + 1) * field[25:6];
+      inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ + 7, address, address, 0, 2, 0, 1);
+      fault(lane, stopped[lane], 8 * lane + 3, 1 << ST_READ_ERROR);
+      fault(lane, stopped[lane], 8 * lane + 3, 1 << ST_READ_ERROR);
+      fault(lane, stopped[lane], 8 * lane + 3);
+    end
+
     // Map entry write error last, since it leaves the entry undefined
     inject(1, ID_MAP_WRITE, ID_MAP_WRITE, map_base + 32 * 56, map_base + 32 * 56, 0, 1, 0, 1);
     evict(7, 56, 1, 1 << ST_WRITE_ERROR);
@@ -1090,6 +1121,7 @@ module cpe_tb;
 
   task automatic test_resets();
     bit [31:0] value;
+    longint requests;
     realtime acknowledged;
     int kinds[$] = '{KIND_RECORDS, KIND_TEXT};
     set_layout(64, 64, 0);
@@ -1176,12 +1208,28 @@ module cpe_tb;
     evict(3, lane_tag(3, 7), 9);
     fault(3, lane_tag(3, 7), 44);
     finish_checks();
+
+    // MAP_ENTRIES left at its reset value of 0: nothing to clear, and every tag is out of range
+    core_reset_and_restart(10, 8'hFF);
+    map_entries = 0;
+    write_register(REG_CONTROL, 1);
+    wait_ready();
+    requests = axi_requests;
+    evict(2, 0, 4);
+    fault(5, 1, 7);
+    discard(6, 2);
+    wait_quiet();
+    check_counters();
+    if (axi_requests != requests) fail($sformatf("%0d AXI requests with MAP_ENTRIES 0", axi_requests - requests));
   endtask
 
   task automatic test_link();
     int rx_rate;
     int tx_rate;
     longint credits;
+    longint requests;
+    longint held[LANES];
+    int responses_before[LANES];
     longint lines_before;
     int responses;
     int taken;
@@ -1259,12 +1307,32 @@ module cpe_tb;
     memory_latency_max = 40;
 
     // A restart code from the far end while the link is up is a link fault
+    far_force_code[3] = 1;
     far_force_code[5] = 1;
     cycles(12);
+    far_force_code[3] = 0;
     far_force_code[5] = 0;
     cycles(200);
     read_register(REG_LINK_STATUS, value);
-    if (value[15:0] != 16'h20DF) fail($sformatf("LINK_STATUS reads %08h after a restart code on lane 5", value));
+    if (value[15:0] != 16'h28D7) fail($sformatf("LINK_STATUS reads %08h after a restart code on lanes 3 and 5", value));
+
+    // After the fault the lane takes no flit: a FAULT sent with the credits still held reaches neither
+    // the map table nor the transmit pins, and no credit comes back for it
+    requests = requests_by_id[ID_MAP_READ];
+    for (int lane = 3; lane <= 5; lane += 2) begin
+      held[lane] = far_credits_received[lane];
+      responses_before[lane] = far_responses[lane];
+      fault(lane, lane_tag(lane, 7), 3);
+    end
+    cycles(400);
+    for (int lane = 3; lane <= 5; lane += 2) begin
+      if (outstanding[lane].size() != 1) fail($sformatf("lane %0d: the far end could not send its FAULT", lane));
+      if (far_credits_received[lane] != held[lane] || far_responses[lane] != responses_before[lane])
+        fail($sformatf("lane %0d took a flit after its link fault", lane));
+      outstanding[lane].delete();
+      tag_busy.delete(lane_tag(lane, 7));
+    end
+    if (requests_by_id[ID_MAP_READ] != requests) fail("a FAULT sent after a link fault read the map table");
     evict(4, lane_tag(4, 6), 3);
     fault(4, lane_tag(4, 6), 0);
     wait_quiet();
@@ -1277,6 +1345,8 @@ module cpe_tb;
     far_buffer[4] = 4;
     far_buffer[5] = 1;
     far_buffer[6] = 255;
+    // The link takes no flit until the restart has ended, even from a far end that sends before its code
+    for (int lane = 0; lane < lane_count; lane++) far_code_late[lane] = 40;
     core_reset_and_restart(12, 8'hFF);
     start_engine();
     for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 0), easy[lane % easy.size()]);

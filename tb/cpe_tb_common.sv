@@ -247,6 +247,7 @@ package cpe_tb_common;
   int far_consume_every[LANES] = '{default: 0};
   int far_consume_pause[LANES] = '{default: 0};
   bit far_force_code[LANES] = '{default: 0};
+  int far_code_late[LANES] = '{default: 0};
   bit clock_checks = 0;
   realtime rx_period[LANES] = '{default: 1.25};
   int far_state[LANES] = '{default: 0};
@@ -323,6 +324,7 @@ package cpe_tb_common;
       far_consume_every[lane] = 1;
       far_consume_pause[lane] = 0;
       far_force_code[lane] = 0;
+      far_code_late[lane] = 0;
     end
   endfunction
 
@@ -465,7 +467,8 @@ package cpe_tb_common;
   localparam int KIND_RUNS = 7;
   localparam int KIND_TWO_SYMBOLS = 8;
   localparam int KIND_FAR_REPEATS = 9;
-  localparam int KINDS = 10;
+  localparam int KIND_LADDER = 10;
+  localparam int KINDS = 11;
 
   function automatic string kind_name(int kind);
     case (kind)
@@ -478,6 +481,7 @@ package cpe_tb_common;
       KIND_PERIODIC: return "periodic";
       KIND_RUNS: return "runs";
       KIND_TWO_SYMBOLS: return "two-symbol";
+      KIND_LADDER: return "ladder";
       default: return "far-repeats";
     endcase
   endfunction
@@ -835,6 +839,23 @@ package cpe_tb_common;
               value = 8'(state >> 32);
             end
             page_data[base + i] = value;
+          end
+        end
+        KIND_LADDER: begin
+          // Random bytes and then zeros in each segment, as many as land it in one of the size classes
+          // that the reference pages leave unused (3, 4, 8, 10, 12 and 14), chosen by the seed
+          for (int segment = 0; segment < 4; segment++) begin
+            case ((seed + segment) % 6)
+              0: length = 3;
+              1: length = 4;
+              2: length = 8;
+              3: length = 10;
+              4: length = 12;
+              default: length = 14;
+            endcase
+            length = 64 * length - 96;
+            fill_random(base, segment * SEGMENT_BYTES, segment * SEGMENT_BYTES + length, seed + segment);
+            for (int i = segment * SEGMENT_BYTES + length; i < (segment + 1) * SEGMENT_BYTES; i++) page_data[base + i] = 0;
           end
         end
         KIND_TWO_SYMBOLS: begin

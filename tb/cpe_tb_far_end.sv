@@ -53,6 +53,7 @@ module cpe_tb_far_end (
   int link_state = FAR_WAIT;
   int code_run = 0;
   int code_driven = 0;
+  int late_flits = 0;
   longint sample_count = 0;
   longint rx_cycle = 0;
   realtime up_time = 0.0;
@@ -145,6 +146,7 @@ module cpe_tb_far_end (
     credit_return = 0;
     occupancy = 0;
     code_driven = 0;
+    late_flits = 0;
     credit_answer_due = 0.0;
     starved_since = 0.0;
   endfunction
@@ -320,6 +322,12 @@ module cpe_tb_far_end (
     rx_credit <= 1'b0;
     if (far_force_code[lane]) begin
       rx_last <= 1'b1;
+    end else if (link_state == FAR_CODE && late_flits < far_code_late[lane]) begin
+      // A far end that breaks the restart rule and goes on sending FAULT headers before its code
+      rx_valid <= 1'b1;
+      rx_data <= (late_flits % 2 == 0) ? 16'h2000 : 16'h0005;
+      rx_last <= late_flits % 2;
+      late_flits++;
     end else if (link_state == FAR_CODE) begin
       rx_last <= 1'b1;
       code_driven++;
