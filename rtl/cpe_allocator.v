@@ -169,9 +169,59 @@ module cpe_allocator (
             waiting_valid <= (waiting_valid | al_valid) & ~pick;
     end
 
+    // Reads of one class go through an AND-OR of one-hot selects, which
+    // maps to fewer cells than a multiplexer tree over sixteen classes
+    reg  [3:0]  arb_class;
+    reg  [3:0]  cache_class;
+    reg  [15:0] arb_select;
+    reg  [15:0] cache_select;
+    reg  [15:0] engine_select;
+    reg  [15:0] view_select;
+    reg  [19:0] arb_head;
+    reg  [4:0]  access_head;
+    reg  [5:0]  access_count;
+    reg  [16:0] engine_beats;
+    reg  [34:0] engine_base;
+    reg  [19:0] view_taken;
+    reg  [19:0] view_slot_count;
+    reg  [5:0]  view_cache_count;
+    reg  [16:0] view_beats;
+    reg         view_head;
+    reg         view_head_from_bump;
+    reg         view_engine_on;
+
+    always @(*) begin
+        arb_select = 16'd1 << arb_class;
+        cache_select = 16'd1 << cache_class;
+        engine_select = 16'd1 << engine_class;
+        view_select = 16'd1 << view_class;
+        arb_head = 20'd0;
+        access_head = 5'd0;
+        access_count = 6'd0;
+        engine_beats = 17'd0;
+        engine_base = 35'd0;
+        view_taken = 20'd0;
+        view_slot_count = 20'd0;
+        view_cache_count = 6'd0;
+        view_beats = 17'd0;
+        for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
+            arb_head = arb_head | (head_index[class_number] & {20{arb_select[class_number]}});
+            access_head = access_head | (cache_head[class_number] & {5{cache_select[class_number]}});
+            access_count = access_count | (cache_count[class_number] & {6{cache_select[class_number]}});
+            engine_beats = engine_beats | (stack_beats[class_number] & {17{engine_select[class_number]}});
+            engine_base = engine_base | (stack_base[35*class_number +: 35] & {35{engine_select[class_number]}});
+            view_taken = view_taken | (bump_taken[class_number] & {20{view_select[class_number]}});
+            view_slot_count = view_slot_count | (slot_count[20*class_number +: 20] & {20{view_select[class_number]}});
+            view_cache_count = view_cache_count | (cache_count[class_number] & {6{view_select[class_number]}});
+            view_beats = view_beats | (stack_beats[class_number] & {17{view_select[class_number]}});
+        end
+        view_head = |(head_valid & view_select);
+        view_head_from_bump = |(head_valid & head_from_bump & view_select);
+        view_engine_on = |(engine_on & view_select);
+    end
+
     // Arbitration and pop registers
     reg [7:0]  arb_lanes;
-    reg [3:0]  arb_class;
     reg        arb_ok;
     reg [7:0]  pop_lanes;
     reg        pop_ok;
@@ -191,7 +241,7 @@ module cpe_allocator (
         arb_class <= picked_class;
         arb_ok <= picked_ok;
         pop_ok <= arb_ok;
-        pop_index <= head_index[arb_class];
+        pop_index <= arb_head;
     end
 
     // Grant register, with the request's fields from the held input register
@@ -240,7 +290,6 @@ module cpe_allocator (
     reg         spill_take;
     reg         cache_enable;
     reg         cache_write;
-    reg  [3:0]  cache_class;
     reg  [4:0]  cache_entry;
     reg  [19:0] cache_write_index;
 
@@ -268,7 +317,7 @@ module cpe_allocator (
             cache_class = free_class;
         else
             cache_class = engine_class;
-        cache_entry = cache_head[cache_class] + (cache_write ? cache_count[cache_class][4:0] : 5'd0);
+        cache_entry = access_head + (cache_write ? access_count[4:0] : 5'd0);
         cache_write_index = fill_take ? engine_data[0] : free_index;
     end
 
@@ -351,9 +400,6 @@ module cpe_allocator (
     end
 
     // Cache pointers: the accessed class moves one entry
-    wire [4:0] access_head  = cache_head[cache_class];
-    wire [5:0] access_count = cache_count[cache_class];
-
     always @(posedge clk) begin
         if (!rst_n) begin
             for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
@@ -390,8 +436,6 @@ module cpe_allocator (
         end
     end
 
-    wire [16:0] engine_beats = stack_beats[engine_class];
-    wire [34:0] engine_base  = stack_base[35*engine_class +: 35];
     reg  [34:0] engine_address;
 
     assign sf_address = engine_address;
@@ -502,19 +546,15 @@ module cpe_allocator (
     endgenerate
 
     // Register view of one class, one cycle behind view_class
-    wire [20:0] view_slot_count = {1'b0, slot_count[20*view_class +: 20]};
-    wire [20:0] view_taken      = {1'b0, bump_taken[view_class]};
-    wire        view_head       = head_valid[view_class];
-    wire [20:0] view_remainder  = (view_taken < view_slot_count) ? (view_slot_count - view_taken) : 21'd0;
+    wire [20:0] view_remainder  = (view_taken < view_slot_count) ? {1'b0, view_slot_count - view_taken} : 21'd0;
     wire [3:0]  view_fill_left  = (engine_state == ENGINE_FILL_WRITE) ? (4'd8 - engine_count) : 4'd0;
-    wire [20:0] view_in_transit = engine_on[view_class] ? {17'd0, engine_fill ? view_fill_left : engine_count}
-                                                        : 21'd0;
+    wire [20:0] view_in_transit = view_engine_on ? {17'd0, engine_fill ? view_fill_left : engine_count} : 21'd0;
 
     always @(posedge clk) begin
-        view_free_count  <= view_remainder + {15'd0, cache_count[view_class]} + {1'b0, stack_beats[view_class], 3'd0}
+        view_free_count  <= view_remainder + {15'd0, view_cache_count} + {1'b0, view_beats, 3'd0}
                             + {20'd0, view_head} + view_in_transit;
-        view_bump        <= view_taken - {20'd0, view_head && head_from_bump[view_class]};
-        view_stack_depth <= {1'b0, stack_beats[view_class], 3'd0};
+        view_bump        <= {1'b0, view_taken} - {20'd0, view_head_from_bump};
+        view_stack_depth <= {1'b0, view_beats, 3'd0};
     end
 
 endmodule
