@@ -162,38 +162,37 @@ def main():
         lane_netlist = ROOT / "build/signoff/cpe_lane/layout/final.v"
         top_netlist = ROOT / "build/signoff/cpe_top/layout/final.v"
     design = json.loads((ROOT / "designs/cpe_top.json").read_text())
-    rtl = [ROOT / path for path in design["files"]]
     bench = [ROOT / path for path in design["bench"]["files"]]
     macros = sorted((ROOT / "rtl/macros").glob("*.v"))
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
 
     try:
-        for path in [lane_netlist, top_netlist, args.models, *rtl, *bench, *macros]:
+        for path in [lane_netlist, top_netlist, args.models, *bench, *macros]:
             if not path.exists():
                 raise CannotRun(f"no {path}")
 
         # Verilator stops with an internal error, or crashes, when it traces
-        # the testbench, so the workload runs untraced on the RTL and a second
-        # top records the design's inputs. The netlist then replays them under
-        # a plain top, which traces, and its handshake outputs must match the
-        # recorded ones in every cycle.
+        # the testbench, so the workload runs untraced on the netlist and a
+        # second top records the design's inputs. The netlist then replays
+        # them under a plain top, which traces, and its handshake outputs must
+        # match the recorded ones in every cycle.
         libraries = [word for path in [args.models, *macros] for word in ("-v", str(path))]
         common = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                   "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
                   "-j", args.threads, "--build-jobs", args.threads, *libraries]
 
         recorder = build / "record/power_record"
-        sources = [ROOT / "scripts/power_record.v", *rtl, *bench]
+        sources = [ROOT / "scripts/power_record.v", lane_netlist, top_netlist, *bench]
         if stale(recorder, sources + [args.models, *macros]):
             run(["verilator", *common, "--timescale", design["bench"]["timescale"], "-Wno-MULTITOP", "-Itb",
-                 "--Mdir", str(build / "record"), "-o", "power_record", *map(str, sources)],
-                build / "record.log")
+                 "--output-split", "20000", "--Mdir", str(build / "record"), "-o", "power_record",
+                 *map(str, sources)], build / "record.log")
         recording = build / "workload.rec"
         plusargs = ["+test=workload", f"+period_ns={PERIOD_NS}"]
         text = run([str(recorder), *plusargs, f"+record_file={recording}"], build / "workload.log")
         if "BENCH FAIL" in text or not re.search(r"^BENCH PASS\s*$", text, re.M):
-            raise CannotRun(f"the workload run does not pass, see {build / 'workload.log'}")
+            raise CannotRun(f"the workload run does not pass on the netlist, see {build / 'workload.log'}")
         figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (-?\d+)", text, re.M)}
         spans = {}
         for label, (start, end) in (("idle", args.idle), ("load", args.load)):
