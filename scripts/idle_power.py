@@ -42,7 +42,9 @@ def window(text):
 
 # Verilator counts toggles and high time from $dumpvars on, but writes the
 # duration, and each net's low time, from time zero. Both are cut back to
-# the window, so that rates come out per second of the window.
+# the window, so that rates come out per second of the window. It also
+# counts a net's first value as a toggle, which is dropped for a net that
+# holds one value through the window.
 def trim_saif(source, target, length_ps):
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
@@ -52,6 +54,8 @@ def trim_saif(source, target, length_ps):
                 high = int(re.search(r"\(T1 (\d+)\)", line).group(1))
                 other = sum(int(value) for value in re.findall(r"\(T[XZ] (\d+)\)", line))
                 line = re.sub(r"\(T0 \d+\)", f"(T0 {max(0, length_ps - high - other)})", line)
+                if high in (0, length_ps) and re.search(r"\(TC 1\)", line):
+                    line = line.replace("(TC 1)", "(TC 0)")
             writer.write(line)
 
 
@@ -220,7 +224,7 @@ def main():
             start, end = spans[label]
             stem = f"window_{start}_{end}"
             saif = build / f"{stem}.pins.saif"
-            if stale(saif, [player, recording]):
+            if stale(saif, [player, recording, Path(__file__).resolve()]):
                 raw = build / f"{stem}.raw.saif"
                 log = run([str(player), f"+replay_file={recording}", f"+dump_file={raw}",
                            f"+dump_from_ns={start}", f"+dump_to_ns={end}"], build / f"{stem}.log")
