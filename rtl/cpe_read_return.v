@@ -202,13 +202,28 @@ module cpe_read_return (
         end
     end
 
+    // The picked lane's address, through an AND-OR of the one-hot pick
+    reg [33:0] pick_base;
+    reg [3:0]  pick_index;
+
+    always @* begin : offer_figures
+        integer l;
+
+        pick_base  = 34'd0;
+        pick_index = 4'd0;
+        for (l = 0; l < 8; l = l + 1) begin
+            pick_base  = pick_base | (issue_base[l] & {34{offer_pick[l]}});
+            pick_index = pick_index | (issue_index[l] & {4{offer_pick[l]}});
+        end
+    end
+
     cpe_gated_register #(
         .WIDTH (41)
     ) u_offer (
         .clk         (clk),
         .load        (offer_select),
         .test_enable (test_enable),
-        .data_in     ({offer_pick_lane, issue_base[offer_pick_lane], issue_index[offer_pick_lane]}),
+        .data_in     ({offer_pick_lane, pick_base, pick_index}),
         .data_out    ({offer_lane, offer_base, offer_index})
     );
 

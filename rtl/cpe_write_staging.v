@@ -171,36 +171,58 @@ module cpe_write_staging (
         end
     end
 
+    // The picked lane's figures, through an AND-OR of the one-hot pick
+    reg [1:0] pick_slot;
+    reg [2:0] pick_words;
+    reg [4:0] pick_row;
+
+    always @* begin : write_figures
+        integer l;
+
+        pick_slot  = 2'd0;
+        pick_words = 3'd0;
+        pick_row   = 5'd0;
+        for (l = 0; l < 8; l = l + 1) begin
+            pick_slot  = pick_slot | (row_slot[l] & {2{write_pick[l]}});
+            pick_words = pick_words | (row_words[l] & {3{write_pick[l] && !pad[l]}});
+            pick_row   = pick_row | (fill_row[l][4:0] & {5{write_pick[l]}});
+        end
+    end
+
     always @(posedge clk) begin
         if (write_select) begin
             write_lane  <= pick_lane;
             write_lanes <= write_pick;
-            write_slot  <= row_slot[pick_lane];
-            write_words <= pad[pick_lane] ? 3'd0 : row_words[pick_lane];
-            write_row   <= fill_row[pick_lane][4:0];
+            write_slot  <= pick_slot;
+            write_words <= pick_words;
+            write_row   <= pick_row;
         end
     end
 
-    // Row data: the lane's slots turned to start at the row's first word
+    // Row data: the lane's slots turned to start at the row's first word,
+    // through one-hot selects that are all zero for words past the row's end
     reg [255:0] write_slots;
     reg [255:0] write_data;
+    reg [15:0]  word_select;
 
     always @* begin : row_data
         integer k;
+        integer w;
 
         write_slots = 256'd0;
         for (k = 0; k < 8; k = k + 1) begin
             write_slots = write_slots | (slot_data[k] & {256{write_lanes[k]}});
         end
-        for (k = 0; k < 4; k = k + 1) begin
-            case (write_slot + k[1:0])
-                2'd0: write_data[64 * k +: 64] = write_slots[63:0];
-                2'd1: write_data[64 * k +: 64] = write_slots[127:64];
-                2'd2: write_data[64 * k +: 64] = write_slots[191:128];
-                default: write_data[64 * k +: 64] = write_slots[255:192];
-            endcase
-            if (k >= write_words) begin
-                write_data[64 * k +: 64] = 64'd0;
+        for (w = 0; w < 4; w = w + 1) begin
+            for (k = 0; k < 4; k = k + 1) begin
+                word_select[4 * w + k] = (write_slot + w[1:0] == k[1:0]) && (w < write_words);
+            end
+        end
+        for (w = 0; w < 4; w = w + 1) begin
+            write_data[64 * w +: 64] = 64'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                write_data[64 * w +: 64] = write_data[64 * w +: 64] |
+                                           (write_slots[64 * k +: 64] & {64{word_select[4 * w + k]}});
             end
         end
     end
@@ -261,12 +283,29 @@ module cpe_write_staging (
         end
     end
 
+    reg [3:0]  pick_line;
+    reg [33:0] pick_base;
+    reg [3:0]  pick_index;
+
+    always @* begin : offer_figures
+        integer l;
+
+        pick_line  = 4'd0;
+        pick_base  = 34'd0;
+        pick_index = 4'd0;
+        for (l = 0; l < 8; l = l + 1) begin
+            pick_line  = pick_line | (line_row[l][4:1] & {4{offer_pick[l]}});
+            pick_base  = pick_base | (base_address[l] & {34{offer_pick[l]}});
+            pick_index = pick_index | (line_index[l] & {4{offer_pick[l]}});
+        end
+    end
+
     always @(posedge clk) begin
         if (offer_select) begin
             offer_lane  <= offer_pick_lane;
-            offer_line  <= line_row[offer_pick_lane][4:1];
-            offer_base  <= base_address[offer_pick_lane];
-            offer_index <= line_index[offer_pick_lane];
+            offer_line  <= pick_line;
+            offer_base  <= pick_base;
+            offer_index <= pick_index;
         end
     end
 
