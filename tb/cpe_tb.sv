@@ -696,17 +696,20 @@ module cpe_tb;
       $display("FIGURE incompressible_bytes_per_kcycle %0d", rx_rate < tx_rate ? rx_rate : tx_rate);
 
       // B5: class 1 spent from its bump pointer, 28 of its slots freed so that 8 spill to the stack,
-      // then 28 slots asked for on seven lanes, which must wait for the fill and never fail.
+      // then 28 slots asked for on six lanes, which must wait for the fill and never fail. Lane 5 sends
+      // two pages, and the fill comes so late that its next segment ends while its request still waits.
       // B6: the fill's data comes late while the last zero page is discarded and returns its slots.
       for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 4), 0);
       wait_quiet();
       for (int lane = 0; lane < lane_count - 1; lane++) discard(lane, lane_tag(lane, 4));
       wait_quiet();
       check_allocator();
-      inject(0, ID_FILL, ID_FILL, 0, '1, 0, 8, 1000, 0);
-      for (int lane = 0; lane < lane_count - 1; lane++) evict(lane, lane_tag(lane, 5), 0);
+      inject(0, ID_FILL, ID_FILL, 0, '1, 0, 8, 3000, 0);
+      for (int lane = 0; lane < 6; lane++) evict(lane, lane_tag(lane, 5), 0);
+      evict(5, lane_tag(5, 6), 0);
       Traffic::queue(lane_count - 1, OP_DISCARD, lane_tag(lane_count - 1, 4), -1, 0, 0, 1500);
-      for (int lane = 0; lane < lane_count - 1; lane++) fault(lane, lane_tag(lane, 5), 3 * lane);
+      for (int lane = 0; lane < 6; lane++) fault(lane, lane_tag(lane, 5), 3 * lane);
+      fault(5, lane_tag(5, 6), 60);
       finish_checks();
       if (requests_by_id[ID_FILL] == 0 || requests_by_id[ID_SPILL] == 0) fail("class 1 neither spilled nor filled");
 
@@ -721,8 +724,8 @@ module cpe_tb;
       injections.delete();
       inject(0, ID_FILL, ID_FILL, 0, '1, 0, 1, 0, 1);
       for (int lane = 0; lane < 6; lane++) begin
-        evict(lane, lane_tag(lane, 6), 0, (1 << ST_OK) | (1 << ST_READ_ERROR));
-        fault(lane, lane_tag(lane, 6), 11 * lane);
+        evict(lane, lane_tag(lane, 7), 0, (1 << ST_OK) | (1 << ST_READ_ERROR));
+        fault(lane, lane_tag(lane, 7), 11 * lane);
       end
       finish_checks();
       expect_register(class_register(REG_STACK_DEPTH, 1), depth, "class 1 STACK_DEPTH after a failed fill");
@@ -825,12 +828,18 @@ module cpe_tb;
     for (int lane = 0; lane < lane_count; lane++) fault(lane, lane_tag(lane, 7), 8 * lane);
 
     // Pages in the size classes that the reference pages leave unused replace those of B9, and half
-    // of them are discarded again
+    // of them are discarded again. The memory takes no request for a while as the EVICTs arrive, so the
+    // staging rings fill and hold back the compressors.
     for (int lane = 0; lane < lane_count; lane++) begin
       evict(lane, lane_tag(lane, 7), synthetic(2 + lane % 2));
       fault(lane, lane_tag(lane, 7), 7 * lane + 1);
       if (lane % 2 == 0) discard(lane, lane_tag(lane, 7));
     end
+    while (far_sending[0] == 0 || command_queue[0].size() > 2) cycles(16);
+    cycles(300);
+    memory_ready_percent = 0;
+    cycles(2500);
+    memory_ready_percent = 60;
     finish_checks();
   endtask
 
@@ -1097,16 +1106,18 @@ module cpe_tb;
     corrupt_fault(1, 11, 0, u_memory.CORRUPT_STORED_LENGTH, 40);
     finish_checks();
 
-    // On every lane, two FAULTs of one page that stop at their first read, each answered READ_ERROR, and a
-    // third that returns the page. The second stops while the first still sends its zeros, so the third
-    // must wait for room for its page in the decompressor.
+    // On every lane, four FAULTs of one page, of which the second and third stop at their first read and
+    // are answered READ_ERROR. The second is decoded while the first is still sent, and must not lend its
+    // status to it. The third stops while the second still sends its zeros, so the fourth must wait for
+    // room for its page in the decompressor.
     wait_quiet();
     injections.delete();
     foreach (stopped[lane]) begin
       entry = u_memory.read_storage((map_base >> 5) + stopped[lane]);
       field = entry[64 * (lane / 2) +: 64];
       address = slot_base[int'(field[5:2]) + 1] + 64 * (longint'(field[5:2]) + 1) * field[25:6];
-      inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ + 7, address, address, 0, 2, 0, 1);
+      inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ + 7, address, address, 1, 2, 0, 1);
+      fault(lane, stopped[lane], 8 * lane + 3);
       fault(lane, stopped[lane], 8 * lane + 3, 1 << ST_READ_ERROR);
       fault(lane, stopped[lane], 8 * lane + 3, 1 << ST_READ_ERROR);
       fault(lane, stopped[lane], 8 * lane + 3);
