@@ -68,17 +68,26 @@ module cpe_allocator (
     integer class_number;
     integer lane;
 
+    // The allocator resets from a registered copy of rst_n, which its gated
+    // registers load from too, so that every register leaves reset on the
+    // same edge.
+    reg clearing;
+
+    always @(posedge clk) begin
+        clearing <= !rst_n;
+    end
+
     // Per-class state. The bump pointer never passes SLOT_COUNT, and the free
     // stack, which never holds more than SLOT_COUNT entries, is counted in
     // beats of eight.
-    reg [19:0] head_index    [0:15];
+    wire [19:0] head_index   [0:15];
     reg [15:0] head_valid;
     reg [15:0] head_from_bump;
     reg [15:0] refill_pending;
-    reg [19:0] bump_taken    [0:15];
-    reg [5:0]  cache_count   [0:15];
-    reg [4:0]  cache_head    [0:15];
-    reg [16:0] stack_beats   [0:15];
+    wire [19:0] bump_taken   [0:15];
+    wire [5:0]  cache_count  [0:15];
+    wire [4:0]  cache_head   [0:15];
+    wire [16:0] stack_beats  [0:15];
     reg [15:0] fill_failed;
 
     reg [2:0]  engine_state;
@@ -145,7 +154,7 @@ module cpe_allocator (
         .WIDTH (8)
     ) u_lane_arbiter (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (!clearing),
         .request (eligible),
         .advance (1'b1),
         .grant   (pick)
@@ -163,7 +172,7 @@ module cpe_allocator (
     end
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (clearing)
             waiting_valid <= 8'd0;
         else
             waiting_valid <= (waiting_valid | al_valid) & ~pick;
@@ -228,7 +237,7 @@ module cpe_allocator (
     reg [19:0] pop_index;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (clearing) begin
             arb_lanes <= 8'd0;
             pop_lanes <= 8'd0;
         end else begin
@@ -260,7 +269,7 @@ module cpe_allocator (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (clearing) begin
             gr_valid <= 8'd0;
             gr_ok <= 8'd0;
             grant_valid <= 1'b0;
@@ -282,7 +291,7 @@ module cpe_allocator (
     // per cycle: fill writes, then head refills, then frees, then spill reads.
     wire [63:0] cache_read_data_0;
     wire [63:0] cache_read_data_1;
-    reg  [19:0] engine_data [0:7];
+    wire [19:0] engine_data [0:7];
     reg         refill_wanted;
     reg  [3:0]  refill_class;
     reg         fill_take;
@@ -348,7 +357,7 @@ module cpe_allocator (
     wire [19:0] read_index = read_class[3] ? cache_read_data_1[19:0] : cache_read_data_0[19:0];
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (clearing) begin
             read_for_refill <= 1'b0;
             read_for_spill <= 1'b0;
         end else begin
@@ -365,12 +374,10 @@ module cpe_allocator (
     wire arb_pops = picked_ok;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (clearing) begin
             head_valid <= 16'd0;
             head_from_bump <= 16'd0;
             refill_pending <= 16'd0;
-            for (class_number = 0; class_number < 16; class_number = class_number + 1)
-                bump_taken[class_number] <= 20'd0;
         end else begin
             for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
                 if (arb_pops && picked_class == class_number) begin
@@ -382,7 +389,6 @@ module cpe_allocator (
                 end else if (refill_from_bump[class_number]) begin
                     head_valid[class_number] <= 1'b1;
                     head_from_bump[class_number] <= 1'b1;
-                    bump_taken[class_number] <= bump_taken[class_number] + 20'd1;
                 end
             end
             if (!fill_take && refill_wanted)
@@ -390,28 +396,63 @@ module cpe_allocator (
         end
     end
 
-    always @(posedge clk) begin
-        for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
-            if (read_for_refill && read_class == class_number)
-                head_index[class_number] <= read_index;
-            else if (refill_from_bump[class_number])
-                head_index[class_number] <= bump_taken[class_number];
-        end
-    end
+    // Per-class registers on gated clocks. The allocator has no test-enable
+    // input, so the gates' test pins are tied low here, and the scan stage
+    // connects them to scan_en as it does for the gates that synthesis adds.
+    // The accessed class's cache pointers move one entry
+    wire [5:0]  count_next = cache_write ? access_count + 6'd1 : access_count - 6'd1;
+    wire [4:0]  head_next  = cache_write ? access_head : access_head + 5'd1;
 
-    // Cache pointers: the accessed class moves one entry
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
-                cache_count[class_number] <= 6'd0;
-                cache_head[class_number] <= 5'd0;
-            end
-        end else if (cache_enable) begin
-            cache_count[cache_class] <= cache_write ? access_count + 6'd1 : access_count - 6'd1;
-            if (!cache_write)
-                cache_head[cache_class] <= access_head + 5'd1;
+    // Stack depth of the engine's class: a beat less after a fill, a beat
+    // more after a spill
+    wire        beats_update = (engine_state == ENGINE_FILL_WAIT && sf_resp_valid && !sf_resp_error)
+                               || (engine_state == ENGINE_SPILL_WAIT && ss_resp_valid && !ss_resp_error);
+    wire [16:0] beats_next   = engine_fill ? engine_beats - 17'd1 : engine_beats + 17'd1;
+
+    genvar class_index;
+    generate
+        for (class_index = 0; class_index < 16; class_index = class_index + 1) begin : g_class
+            cpe_gated_register #(
+                .WIDTH (20)
+            ) u_head_index (
+                .clk         (clk),
+                .load        ((read_for_refill && read_class == class_index) || refill_from_bump[class_index]),
+                .test_enable (1'b0),
+                .data_in     (refill_from_bump[class_index] ? bump_taken[class_index] : read_index),
+                .data_out    (head_index[class_index])
+            );
+
+            cpe_gated_register #(
+                .WIDTH (20)
+            ) u_bump_taken (
+                .clk         (clk),
+                .load        (clearing || refill_from_bump[class_index]),
+                .test_enable (1'b0),
+                .data_in     ((bump_taken[class_index] + 20'd1) & {20{!clearing}}),
+                .data_out    (bump_taken[class_index])
+            );
+
+            cpe_gated_register #(
+                .WIDTH (11)
+            ) u_cache_pointers (
+                .clk         (clk),
+                .load        (clearing || (cache_enable && cache_select[class_index])),
+                .test_enable (1'b0),
+                .data_in     ({count_next, head_next} & {11{!clearing}}),
+                .data_out    ({cache_count[class_index], cache_head[class_index]})
+            );
+
+            cpe_gated_register #(
+                .WIDTH (17)
+            ) u_stack_beats (
+                .clk         (clk),
+                .load        (clearing || (beats_update && engine_select[class_index])),
+                .test_enable (1'b0),
+                .data_in     (beats_next & {17{!clearing}}),
+                .data_out    (stack_beats[class_index])
+            );
         end
-    end
+    endgenerate
 
     // Fill and spill engine
     reg        fill_found;
@@ -436,13 +477,13 @@ module cpe_allocator (
         end
     end
 
-    reg  [34:0] engine_address;
+    wire [34:0] engine_address;
 
     assign sf_address = engine_address;
     assign ss_address = engine_address;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (clearing) begin
             engine_state <= ENGINE_IDLE;
             engine_class <= 4'd0;
             engine_fill <= 1'b0;
@@ -450,8 +491,6 @@ module cpe_allocator (
             sf_valid <= 1'b0;
             ss_valid <= 1'b0;
             fill_failed <= 16'd0;
-            for (class_number = 0; class_number < 16; class_number = class_number + 1)
-                stack_beats[class_number] <= 17'd0;
         end else begin
             case (engine_state)
                 ENGINE_IDLE: begin
@@ -482,7 +521,6 @@ module cpe_allocator (
                             fill_failed[engine_class] <= 1'b1;
                             engine_state <= ENGINE_IDLE;
                         end else begin
-                            stack_beats[engine_class] <= engine_beats - 17'd1;
                             engine_state <= ENGINE_FILL_WRITE;
                         end
                     end
@@ -508,8 +546,6 @@ module cpe_allocator (
                 end
                 default: begin
                     if (ss_resp_valid) begin
-                        if (!ss_resp_error)
-                            stack_beats[engine_class] <= engine_beats + 17'd1;
                         engine_state <= ENGINE_IDLE;
                     end
                 end
@@ -518,29 +554,43 @@ module cpe_allocator (
     end
 
     // The beat address: a fill reads the top beat, a spill writes above it
-    always @(posedge clk) begin
-        if (engine_state == ENGINE_ADDRESS)
-            engine_address <= engine_base + {18'd0, engine_beats} - {34'd0, engine_fill};
-    end
+    cpe_gated_register #(
+        .WIDTH (35)
+    ) u_engine_address (
+        .clk         (clk),
+        .load        (engine_state == ENGINE_ADDRESS),
+        .test_enable (1'b0),
+        .data_in     (engine_base + {18'd0, engine_beats} - {34'd0, engine_fill}),
+        .data_out    (engine_address)
+    );
 
     // Engine buffer: fill data shifts out to the cache from word 0, spill
     // reads shift in from word 7
+    wire        fill_capture = engine_state == ENGINE_FILL_WAIT && sf_resp_valid;
+    wire [159:0] engine_words;
+    reg  [159:0] engine_next;
     integer word;
 
-    always @(posedge clk) begin
-        if (engine_state == ENGINE_FILL_WAIT && sf_resp_valid) begin
-            for (word = 0; word < 8; word = word + 1)
-                engine_data[word] <= sf_resp_data[32*word +: 20];
-        end else if (fill_take || read_for_spill) begin
-            for (word = 0; word < 7; word = word + 1)
-                engine_data[word] <= engine_data[word + 1];
-            engine_data[7] <= read_index;
-        end
+    always @(*) begin
+        for (word = 0; word < 8; word = word + 1)
+            engine_next[20*word +: 20] = fill_capture ? sf_resp_data[32*word +: 20]
+                                         : (word == 7) ? read_index : engine_words[20*word + 20 +: 20];
     end
+
+    cpe_gated_register #(
+        .WIDTH (160)
+    ) u_engine_words (
+        .clk         (clk),
+        .load        (fill_capture || fill_take || read_for_spill),
+        .test_enable (1'b0),
+        .data_in     (engine_next),
+        .data_out    (engine_words)
+    );
 
     genvar word_index;
     generate
         for (word_index = 0; word_index < 8; word_index = word_index + 1) begin : g_spill_word
+            assign engine_data[word_index] = engine_words[20*word_index +: 20];
             assign ss_data[32*word_index +: 32] = {12'd0, engine_data[word_index]};
         end
     endgenerate
