@@ -27,7 +27,7 @@ Memories
 --------
 
 The ten register files stand in one row on the south edge of the core, in five facing pairs.
-In each pair the west member is mirrored (MY), so the pins of both, which the macro has on one edge only, face a shared 12 um gap that holds their address, data and compare logic.
+In each pair the west member is mirrored (MY), so the pins of both, which the macro has on one edge only, face a shared 20 um gap that holds the logic reading both members, the matcher's compare lanes above all.
 The pairs are, west to east:
 
 .. list-table::
@@ -40,23 +40,26 @@ The pairs are, west to east:
    * - decode window
      - ``u_decompressor.u_window.u_window_even``
      - ``u_decompressor.u_window.u_window_odd``
-   * - history, copy A
-     - ``u_compressor.u_history.g_macro[0]``
-     - ``u_compressor.u_history.g_macro[1]``
    * - hash heads
      - ``u_compressor.u_heads.u_table0``
      - ``u_compressor.u_heads.u_table1``
    * - chain links
      - ``u_compressor.u_heads.g_links.u_even_links``
      - ``u_compressor.u_heads.g_links.u_odd_links``
+   * - history, copy A
+     - ``u_compressor.u_history.g_macro[0]``
+     - ``u_compressor.u_history.g_macro[1]``
    * - history, copy B
      - ``u_compressor.u_history.g_macro[2]``
      - ``u_compressor.u_history.g_macro[3]``
 
 The decode window sits at the west end, beside the transmit launch flops.
-The heads and chain links are next to each other in the middle, because each head read addresses a chain link read in the next cycle, and both history copies are one pair away from them, since every candidate from a head or a link reads the history.
-A pair is 2 x 8.36 + 12 = 28.72 um wide.
-The west end keeps 12 um free of memories for the link logic and the east end 8 um for the registers toward the top, which leaves about 20.5 um between neighbouring pairs.
+The heads and chain links are next to each other, because each head read addresses a chain link read in the next cycle.
+The two history copies are next to each other at the east end, so that the matcher's four 64-bit read buses meet between them, and the links pair is beside the first copy.
+A pair is 2 x 8.36 + 20 = 36.72 um wide.
+The west end keeps 12 um free of memories for the link logic and the east end 8 um for the registers toward the top, which leaves about 10.5 um between neighbouring pairs.
+Nothing wider than a pointer or an address needs to leave a pair sideways, because no horizontal layer below M5 crosses a memory: a bus that does must climb over the memories' 28 um to the band above them.
+The first floorplan, with 12 um gaps and the history copies on either side of the heads, left the global route with 3,440 overflows, most of them over the memories (run ``lane_route_1``).
 The memories' rows are cut 1 um around each macro, and that halo is also the cells' keep-out.
 ``flow/floorplan.tcl`` finds each memory by its master and wrapper name and fails if a pattern matches anything but exactly one instance or if a memory is left without a place.
 
@@ -278,22 +281,38 @@ Flow
      - ``2_4_scan.odb``
      - every DFFHQN and DFFLQN swapped for the SDFH or SDFL of the same drive and Vt, enables on ``scan_en``; chains not yet stitched
    * - ``place.tcl``
-     - ``3_place.odb``, ``3_place.v``
+     - ``3_1_place.odb``
      - port buffers, timing-driven global placement, electrical and setup repair, legalisation, and the checks below
+   * - ``stitch.tcl``
+     - ``3_place.odb``, ``3_place.v``
+     - scan chains stitched by location, with port buffers and lock-up latches, long scan nets buffered, and the same checks with the chains counted
+   * - ``cts.tcl``
+     - ``4_cts.odb``, ``4_cts.v``
+     - clock muxes beside their pins and clock gates beside their muxes, memory clock pins moved to the register tree, clock trees, the SDC read again with propagated clocks, setup and hold repair at SS and FF
    * - ``views.tcl``
      - ``cpe_lane.lef``, ``cpe_lane_SS.lib``, ``_FF.lib``, ``_TT.lib``
      - the lane's abstract and one timing view for each corner, each in its own session; before the lane has a clock tree the views leave out the clock tree paths, which on the unbuffered clock nets are meaningless
 
 The placement stage fails on any unconstrained endpoint, port without a delay, loop or unclocked register (``check_setup``), on any name in the SDC that matches nothing (every warning while reading it), on ``check_placement``, on a macro that is not fixed, leaves the core or overlaps another, and on any supply pin that is not on a supply net or a grid that ``check_power_grid`` finds open.
 ``check_setup``'s multiple-clock report is left out, because it does not follow the case analysis that holds the clock muxes.
-A port that is the source of a generated clock is not an endpoint, an endpoint that the RTL ties to a constant (unused write data bits of a memory, constant AXI fields) has nothing to time, and until the chains are stitched the scan outputs are tied too; the check passes over these three and nothing else.
+A port that is the source of a generated clock is not an endpoint, an endpoint that the RTL ties to a constant (unused write data bits of a memory, constant AXI fields) has nothing to time, and until the chains are stitched (in ``place.tcl``, before ``stitch.tcl``) the scan outputs are tied too; the check passes over these three and nothing else.
 
 ``make -f flow/flow.mk LEVEL=cpe_lane check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database.
 It checks the utilization range, the number of memories of each master, their orientation and fixed status, the keep-outs around them, the edge, layer and order of every pin against the pin file, that every flop with a scan version has been replaced and every scan enable and clock gate test pin is on ``scan_en``, and the flow's routing layers against the locked limits.
-While the chains are not stitched it says so, and it fails once ``scan_out`` is driven by a flop, because the chain trace is not written yet.
+For a level with chains (``scan_chains`` in its settings) it traces each chain from ``scan_out`` back through buffers, SI pins and lock-up latches, and fails unless the chain starts at the ``scan_in`` of the same index, every scan flop is on exactly one chain, the lengths are within one flop of each other, no chain ends on a synchronizer's first stage and every change of clock root along a chain passes a lock-up latch.
+For a level without chains it fails if a flop drives ``scan_out``.
+``make check-floorplan`` reads ``3_place.odb``, which for the lane is the stitched database.
 
-The scan flops have an inverting output only, so the chains will invert along their length.
+Scan chains
+===========
+
+The scan flops have an inverting output only, so the chains invert along their length.
 Flops with an asynchronous reset (the reset synchronizers, the receive buffer's write pointer and the link-up flag) have no scan version and stay off the chains.
+The lane has four chains of 1,235 flops each (run ``lane_stitch_1``), stitched after placement by ``flow/stitch.tcl``.
+The core flops are cut into four bands by height and each band is walked as a serpentine that starts and ends at the scan pins on the east edge.
+The one falling-edge flop of the transmit stage heads chain 0.
+The 574 receive-domain flops close chain 3 behind a lock-up latch, a DLLx1 on the last core flop's clock that is transparent while the clock is low, so that the receive tree's later edge cannot take the next bit.
+In func the chains are not read: setup from ``scan_in`` and every path to ``scan_out`` are false in the func SDC, while the hold check from ``scan_in`` stays.
 
 Results at placement
 ====================

@@ -13,13 +13,15 @@ set core_margin 1.08
 set macro_halo 1.0
 # west and east ends of the core left free of memories: link logic, top ports
 set row_reserve {12 8}
-set pair_gap 12
+# Each pair's gap holds the logic that reads both members, the compare
+# lanes above all, so that their buses need not cross a macro.
+set pair_gap 20
 # facing pairs, west to east: west member, east member
 set macro_pairs {
     {u_decompressor.u_window.u_window_even.* u_decompressor.u_window.u_window_odd.*}
-    {u_compressor.u_history.g_macro[0].* u_compressor.u_history.g_macro[1].*}
     {u_compressor.u_heads.u_table0.* u_compressor.u_heads.u_table1.*}
     {u_compressor.u_heads.g_links.u_even_links.* u_compressor.u_heads.g_links.u_odd_links.*}
+    {u_compressor.u_history.g_macro[0].* u_compressor.u_history.g_macro[1].*}
     {u_compressor.u_history.g_macro[2].* u_compressor.u_history.g_macro[3].*}
 }
 set pin_layers {west M4 east M4}
@@ -57,9 +59,24 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set clock_root_master AO22*
 set synchronizer_first_stages {*_sync.stage_1*}
 
+# clock trees
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_clock_pins {wclk rclk}
+# the clock muxes and their functional input
+set clock_mux_instances *_clock_mux.u_mux
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_root_input A1
+set hold_margin_ps 5
+
+# global routing: the platform's capacity margin on every layer
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
 # floorplan check
 set utilization_range {45 70}
 set macro_counts {fakeregfile_64x64 8 fakeregfile_128x64 2}
 
 # forwarded clocks and their data ports
 set forwarded_clocks {tx_fwd_clk {tx_data* tx_valid tx_last tx_credit}}
+# the transmit output stage, whose flops and gates drive those ports
+set transmit_stage u_link_tx.u_output_stage.*

@@ -25,13 +25,15 @@ BLOCK_VIEWS := $(ROOT)/build/flow/cpe_lane/cpe_lane.lef \
 	$(foreach corner,SS FF TT,$(ROOT)/build/flow/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
-.PHONY: synth floorplan scan place views image check-floorplan ci clean
+.PHONY: synth floorplan scan place cts transmit global_route views image check-floorplan ci clean
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_3_pdn.odb
 scan: $(OUT)/2_4_scan.odb
 place: $(OUT)/3_place.odb
+cts: $(OUT)/4_cts.odb
+global_route: $(OUT)/5_1_global_route.odb
 views: $(OUT)/$(LEVEL).lef
 
 $(OUT)/1_synth.v: $(RTL) $(FLOW)/synth.tcl $(FLOW)/abc.script $(FLOW)/kit.tcl $(FLOW)/$(LEVEL).tcl
@@ -55,6 +57,20 @@ $(OUT)/3_1_place.odb: $(OUT)/2_4_scan.odb $(FLOW)/place.tcl $(FLOW)/checks.tcl $
 
 $(OUT)/3_place.odb: $(OUT)/3_1_place.odb $(FLOW)/stitch.tcl
 	$(call run_stage,stitch,3_2_stitch)
+
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(FLOW)/cts.tcl
+	$(call run_stage,cts,4_cts)
+
+# forwarded clocks and their pins, one corner a session
+transmit: $(OUT)/4_cts.odb
+	for corner in ss ff; do \
+		CORNER=$$corner $(OPENROAD) $(FLOW)/transmit.tcl > $(LOGS)/transmit_$$corner.log 2>&1 \
+			|| { tail -30 $(LOGS)/transmit_$$corner.log; exit 1; }; \
+		grep '^transmit' $(LOGS)/transmit_$$corner.log; \
+	done
+
+$(OUT)/5_1_global_route.odb: $(OUT)/4_cts.odb $(FLOW)/global_route.tcl
+	$(call run_stage,global_route,5_1_global_route)
 
 # abstract and timing views of a hardened level, from its placed database
 $(OUT)/$(LEVEL).lef: $(OUT)/3_place.odb $(FLOW)/views.tcl $(CONSTRAINTS)

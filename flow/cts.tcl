@@ -1,0 +1,163 @@
+# Clock trees, then setup and hold repair on propagated clocks
+source [file join [file dirname [info script]] common.tcl]
+open_stage $out/3_place.odb
+read_constraints func
+set_parasitics_model
+# The platform estimates clock wires at M2's resistance; the trunks run on M5.
+set_wire_rc -clock -layer M5
+apply_dont_use
+
+set block [ord::get_db_block]
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Each clock mux goes beside its functional clock pin, and every clock gate
+# beside the mux that feeds it, so that each unit's tree starts at the root
+# and no trunk runs ahead of a gate.
+proc clock_source_port {inst} {
+    set net [[$inst findITerm $::clock_root_input] getNet]
+    foreach bterm [$net getBTerms] { return $bterm }
+    fail "[$inst getName]/$::clock_root_input is not on a port"
+}
+proc root_of_gate {inst} {
+    for {set depth 0} {$depth < 10} {incr depth} {
+        set driver [driver_iterm [[$inst findITerm CLK] getNet]]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    }
+    return ""
+}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![string match $clock_mux_instances [$inst getName]]} continue
+    set box [[clock_source_port $inst] getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    puts "cts: [$inst getName] beside [[clock_source_port $inst] getName]"
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set feeder [root_of_gate $inst]
+    if {$feeder eq "" || ![string match $clock_mux_instances [$feeder getName]]} {
+        fail "clock gate [$inst getName] is not fed by a clock mux"
+    }
+    $inst setLocation {*}[$feeder getLocation]
+    # the RTL's ICGx1 drives a tree's root wire too slowly
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+    puts "cts: [$inst getName] beside [$feeder getName]"
+}
+detailed_placement
+
+# The tree builder puts memories on a macro tree of their own, clocked well
+# ahead of their registers. Their clock pins are taken off before the tree,
+# and after it each goes on the leaf net, among its own registers' leaves,
+# whose buffer is nearest.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $memory_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set registers {}
+        foreach sink [[$iterm getNet] getITerms] {
+            set sink_inst [$sink getInst]
+            if {![[$sink_inst getMaster] isBlock] && [[$sink_inst getMaster] isSequential]
+                && [[$sink getMTerm] getName] eq "CLK"} {
+                lappend registers $sink_inst
+            }
+        }
+        if {![llength $registers]} { fail "[$inst getName]/$pin shares its clock net with no register" }
+        lappend memory_clocks $iterm $registers
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins taken off the tree"
+
+# scan_clk reaches both roots through the clock muxes, which hold it off by
+# case analysis. Left defined, it takes both trees, and the builder finds no
+# arrival to balance them by.
+delete_clock [get_clocks scan_clk]
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+
+foreach {iterm registers} $memory_clocks {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best Inf
+    foreach register $registers {
+        set leaf [[$register findITerm CLK] getNet]
+        set driver [driver_iterm $leaf]
+        if {$driver eq ""} continue
+        set leaf_box [[$driver getInst] getBBox]
+        set distance [expr {abs([$leaf_box xMin] - $x) + abs([$leaf_box yMin] - $y)}]
+        if {$distance < $best} { set best $distance; set nearest $leaf }
+    }
+    if {$nearest eq ""} { fail "no leaf net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    $iterm connect $nearest
+}
+global_connect
+detailed_placement
+
+write_db $out/4_1_tree.odb
+
+# propagated clocks from here on
+set ::clock_tree_built 1
+read_constraints func
+update_parasitics
+
+# tree figures before repair
+tee -file $out/reports/cts_clocks.rpt -quiet {report_clock_skew -digits 1}
+tee -file $out/reports/cts_clocks.rpt -append -quiet {report_clock_latency -digits 1}
+
+# With two corners loaded, a forwarded clock's latency mixes them (slow data
+# against a fast edge), and hold repair strings buffers on the transmit pins.
+# The output stage is kept out of repair and judged one corner at a time.
+set transmit_nets {}
+foreach port [get_ports [concat {*}[dict values $forwarded_clocks] [dict keys $forwarded_clocks]]] {
+    lappend transmit_nets [[$block findBTerm [get_full_name $port]] getNet]
+}
+foreach inst [$block getInsts] {
+    if {![string match $transmit_stage [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "CLK"} {
+            lappend transmit_nets $net
+        }
+    }
+}
+foreach net $transmit_nets { $net setDoNotTouch 1 }
+
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+detailed_placement
+update_parasitics
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+detailed_placement
+update_parasitics
+foreach net $transmit_nets { $net setDoNotTouch 0 }
+global_connect
+
+# the transmit pins' arrivals, which must match
+tee -file $out/reports/cts_transmit.rpt -quiet [list report_checks -to [get_ports [concat {*}[dict values $forwarded_clocks]]] \
+    -group_path_count 40 -format end -digits 1]
+tee -file $out/reports/cts_transmit.rpt -append -quiet [list report_clock_latency -clock [get_clocks [dict keys $forwarded_clocks]] -digits 1]
+
+set ::chains_stitched 1
+source $flow_dir/checks.tcl
+set problems [check_stage cts]
+if {[llength $problems]} {
+    write_db $out/4_cts.failed.odb
+    fail "cts checks:\n[join $problems \n]"
+}
+write_db $out/4_cts.odb
+write_verilog $out/4_cts.v
