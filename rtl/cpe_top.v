@@ -569,7 +569,8 @@ module cpe_top (
         .link_fault  (lane_link_fault[7])
     );
 
-    // Lane-to-top input registers
+    // Lane-to-top input registers. The cz_ signals have theirs in the write
+    // staging, whose word slots load straight from the lanes.
     reg [7:0]   cmd_valid;
     reg [15:0]  cmd_slot;
     reg [15:0]  cmd_op;
@@ -582,10 +583,6 @@ module cpe_top (
     wire [7:0]  al_raw;
     wire [87:0] al_len;
     wire [87:0] al_tokens;
-    reg [7:0]   cz_valid;
-    reg [511:0] cz_data;
-    reg [7:0]   cz_last;
-    reg [7:0]   cz_restart;
     reg [7:0]   dz_credit;
     reg [7:0]   link_up;
     reg [7:0]   link_fault;
@@ -594,16 +591,12 @@ module cpe_top (
         if (!rst_n) begin
             cmd_valid  <= 8'd0;
             al_valid   <= 8'd0;
-            cz_valid   <= 8'd0;
-            cz_restart <= 8'd0;
             dz_credit  <= 8'd0;
             link_up    <= 8'd0;
             link_fault <= 8'd0;
         end else begin
             cmd_valid  <= lane_cmd_valid;
             al_valid   <= lane_al_valid;
-            cz_valid   <= lane_cz_valid;
-            cz_restart <= lane_cz_restart;
             dz_credit  <= lane_dz_credit;
             link_up    <= lane_link_up;
             link_fault <= lane_link_fault;
@@ -615,8 +608,6 @@ module cpe_top (
         cmd_op    <= lane_cmd_op;
         cmd_tag   <= lane_cmd_tag;
         cmd_line  <= lane_cmd_line;
-        cz_data   <= lane_cz_data;
-        cz_last   <= lane_cz_last;
     end
 
     // A request's fields load with its valid and stay until the next one,
@@ -689,6 +680,7 @@ module cpe_top (
     wire [1:0]   grant_slot;
     wire [1:0]   grant_seg;
     wire         grant_ok;
+    wire         grant_read_error;
     wire [3:0]   grant_class;
     wire [19:0]  grant_index;
     wire         grant_raw;
@@ -803,6 +795,7 @@ module cpe_top (
         .grant_slot         (grant_slot),
         .grant_seg          (grant_seg),
         .grant_ok           (grant_ok),
+        .grant_read_error   (grant_read_error),
         .grant_class        (grant_class),
         .grant_index        (grant_index),
         .grant_raw          (grant_raw),
@@ -875,6 +868,7 @@ module cpe_top (
         .grant_slot    (grant_slot),
         .grant_seg     (grant_seg),
         .grant_ok      (grant_ok),
+        .grant_read_error (grant_read_error),
         .grant_class   (grant_class),
         .grant_index   (grant_index),
         .grant_raw     (grant_raw),
@@ -929,10 +923,10 @@ module cpe_top (
         .clk              (staging_clk),
         .rst_n            (rst_n),
         .test_enable      (scan_en),
-        .cz_valid         (cz_valid),
-        .cz_data          (cz_data),
-        .cz_last          (cz_last),
-        .cz_restart       (cz_restart),
+        .cz_valid         (lane_cz_valid),
+        .cz_data          (lane_cz_data),
+        .cz_last          (lane_cz_last),
+        .cz_restart       (lane_cz_restart),
         .cz_credit        (cz_credit),
         .drain_valid      (drain_valid),
         .drain_ready      (drain_ready),

@@ -2,7 +2,9 @@
 // Each lane owns a ring of 32 rows (16 lines of 64 bytes) in the macro pair,
 // and every segment starts on a new line. A lane's words gather in four word
 // slots, taken in circular order, and a row goes to the ring once four words
-// of it are in or its segment ends. Words past a segment's end are written as
+// of it are in or its segment ends. The cz_ inputs come from the lanes'
+// output registers: a word loads straight into its slot, so the slots are the
+// top's input registers for the data, and the flags are registered here. Words past a segment's end are written as
 // zero, and a segment that ends in the first row of a line gets a zero second
 // row, so a drain reads whole rows as they are. A word's credit goes back to
 // the lane when the word leaves its slot, which stops a lane whose ring is
@@ -13,7 +15,7 @@ module cpe_write_staging (
     input  wire         rst_n,
     input  wire         test_enable,
 
-    // compressed words of the lanes
+    // compressed words, from the lanes' output registers
     input  wire [7:0]   cz_valid,
     input  wire [511:0] cz_data,
     input  wire [7:0]   cz_last,
@@ -47,6 +49,25 @@ module cpe_write_staging (
     output wire         clock_request,
     output wire         idle
 );
+
+    // Input registers of the lanes' flags
+    reg [7:0] cz_valid_q;
+    reg [7:0] cz_last_q;
+    reg [7:0] cz_restart_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cz_valid_q   <= 8'd0;
+            cz_restart_q <= 8'd0;
+        end else begin
+            cz_valid_q   <= cz_valid;
+            cz_restart_q <= cz_restart;
+        end
+    end
+
+    always @(posedge clk) begin
+        cz_last_q <= cz_last;
+    end
 
     // Word slots and ring rows of each lane. Rows count modulo 64 over a
     // ring of 32, and open_words counts the slots after the newest segment end.
@@ -94,10 +115,8 @@ module cpe_write_staging (
         for (l = 0; l < 8; l = l + 1) begin
             // the oldest row: up to four words from row_slot, or through the
             // first segment end among them
-            for (k = 0; k < 4; k = k + 1) begin
-                last_in[k] = (cz_valid[l] && (in_slot[l] == k[1:0])) ? cz_last[l] : slot_last[l][k];
-            end
-            held_in = held[l] + {2'd0, cz_valid[l]};
+            last_in = slot_last[l];
+            held_in = held[l] + {2'd0, cz_valid_q[l]};
             for (k = 0; k < 4; k = k + 1) begin
                 last_rotated[k] = last_in[row_slot[l] + k[1:0]];
             end
@@ -117,7 +136,7 @@ module cpe_write_staging (
 
             ring_used[l]    = fill_row[l] - free_row[l];
             ring_written[l] = fill_row[l] - line_row[l];
-            write_wanted[l] = (pad[l] || (row_words[l] != 3'd0)) && !ring_used[l][5] && !cz_restart[l];
+            write_wanted[l] = (pad[l] || (row_words[l] != 3'd0)) && !ring_used[l][5] && !cz_restart_q[l];
 
             line_ready[l]  = draining[l] && (lines_left[l] != 5'd0) && (ring_written[l][5:1] != 5'd0);
             drop_line[l]   = line_ready[l] && dropping[l];
@@ -430,6 +449,22 @@ module cpe_write_staging (
         drain_done_error <= segment_error[done_lane];
     end
 
+    // A word from a lane loads into the slot that in_slot points to once the
+    // word now in the input registers is counted
+    reg [1:0] load_slot [0:7];
+
+    always @* begin : load_slots
+        integer l;
+
+        for (l = 0; l < 8; l = l + 1) begin
+            if (cz_restart_q[l]) begin
+                load_slot[l] = in_slot[l] - open_words[l][1:0];
+            end else begin
+                load_slot[l] = in_slot[l] + {1'b0, cz_valid_q[l]};
+            end
+        end
+    end
+
     // Lane updates
     // Word slots and drain addresses, each on its own gated clock
     genvar s;
@@ -441,7 +476,7 @@ module cpe_write_staging (
                     .WIDTH (65)
                 ) u_word (
                     .clk         (clk),
-                    .load        (cz_valid[g] && (in_slot[g] == s)),
+                    .load        (cz_valid[g] && (load_slot[g] == s)),
                     .test_enable (test_enable),
                     .data_in     ({cz_last[g], cz_data[64 * g +: 64]}),
                     .data_out    ({slot_last[g][s], slot_data[g][64 * s +: 64]})
@@ -475,7 +510,7 @@ module cpe_write_staging (
             row_taken[l]   = write_select && write_pick[l] && !pad[l];
             pad_taken[l]   = write_select && write_pick[l] && pad[l];
             taken_words[l] = row_taken[l] ? row_words[l] : 3'd0;
-            returned[l]    = taken_words[l] + (cz_restart[l] ? open_words[l] : 3'd0);
+            returned[l]    = taken_words[l] + (cz_restart_q[l] ? open_words[l] : 3'd0);
             cz_credit_out[l] = (owed[l] != 3'd0) || (returned[l] != 3'd0);
         end
     end
@@ -498,21 +533,18 @@ module cpe_write_staging (
                 owed[l]        <= 3'd0;
             end else begin
                 // words in and rows out
-                if (cz_restart[l]) begin
-                    in_slot[l]    <= in_slot[l] - open_words[l][1:0];
+                in_slot[l] <= load_slot[l];
+                if (cz_restart_q[l]) begin
                     held[l]       <= held[l] - open_words[l];
                     open_words[l] <= 3'd0;
                 end else begin
                     // a row with no segment end holds only open words
-                    if (cz_valid[l]) begin
-                        in_slot[l] <= in_slot[l] + 2'd1;
-                    end
                     if (row_taken[l] && !row_closes[l]) begin
                         open_words[l] <= 3'd0;
-                    end else if (cz_valid[l]) begin
-                        open_words[l] <= cz_last[l] ? 3'd0 : (open_words[l] + 3'd1);
+                    end else if (cz_valid_q[l]) begin
+                        open_words[l] <= cz_last_q[l] ? 3'd0 : (open_words[l] + 3'd1);
                     end
-                    held[l] <= held[l] - taken_words[l] + {2'd0, cz_valid[l]};
+                    held[l] <= held[l] - taken_words[l] + {2'd0, cz_valid_q[l]};
                 end
                 if (row_taken[l]) begin
                     row_slot[l] <= row_slot[l] + row_words[l][1:0];
@@ -520,7 +552,7 @@ module cpe_write_staging (
 
                 // A restart drops the open segment: its rows in the ring too,
                 // unless an older segment still has words in the slots.
-                if (cz_restart[l] && (open_words[l] == held[l]) && !pad[l]) begin
+                if (cz_restart_q[l] && (open_words[l] == held[l]) && !pad[l]) begin
                     fill_row[l] <= segment_row[l];
                 end else if (row_taken[l] || pad_taken[l]) begin
                     fill_row[l] <= fill_row[l] + 6'd1;
@@ -602,6 +634,7 @@ module cpe_write_staging (
     end
 
     assign idle = lanes_quiet && !offer_valid && (queue_count == 2'd0) && !a_valid && !write_go && !drain_done_valid;
-    assign clock_request = !idle || (|cz_valid) || (|cz_restart) || drain_valid || swb_valid;
+    assign clock_request = !idle || (|cz_valid) || (|cz_restart) || (|cz_valid_q) || (|cz_restart_q) || drain_valid ||
+                           swb_valid;
 
 endmodule
