@@ -23,6 +23,7 @@ module cpe_allocator (
     output reg  [1:0]     grant_slot,
     output reg  [1:0]     grant_seg,
     output reg            grant_ok,
+    output reg            grant_read_error,
     output reg  [3:0]     grant_class,
     output reg  [19:0]    grant_index,
     output reg            grant_raw,
@@ -246,10 +247,16 @@ module cpe_allocator (
         end
     end
 
+    // A refusal of a class whose fill failed is a read error, not exhaustion
+    reg arb_fill_failed;
+    reg pop_fill_failed;
+
     always @(posedge clk) begin
         arb_class <= picked_class;
         arb_ok <= picked_ok;
+        arb_fill_failed <= fill_failed[picked_class];
         pop_ok <= arb_ok;
+        pop_fill_failed <= arb_fill_failed;
         pop_index <= arb_head;
     end
 
@@ -283,6 +290,7 @@ module cpe_allocator (
     always @(posedge clk) begin
         grant_lane <= pop_lane;
         grant_ok <= pop_ok;
+        grant_read_error <= !pop_ok && pop_fill_failed;
         grant_index <= pop_index & {20{pop_ok}};
         {grant_slot, grant_seg, grant_class, grant_raw, grant_len, grant_tokens} <= pop_fields;
     end

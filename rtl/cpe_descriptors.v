@@ -5,8 +5,8 @@
 // an EVICT replaces or a DISCARD frees. Grants take the port in the cycle they come, since the
 // allocator cannot hold them. The map sequencer comes next, then the fetch and drain sequencers;
 // their reads feed the slot address unit, so one of them is served only while that unit is free.
-// Read data leaves the RAM one cycle after the access. Bits 63:48 of every word are written zero
-// and never read, since a map entry has no use for them.
+// Read data leaves the RAM one cycle after the access. Bit 48 of a grant's word marks a refusal
+// that came from a failed fill; bits 63:49, and bit 48 of a map entry's word, are written zero.
 module cpe_descriptors (
     input  wire        clk,
     input  wire        rst_n,
@@ -14,6 +14,7 @@ module cpe_descriptors (
     input  wire        grant_write,
     input  wire [7:0]  grant_address,
     input  wire [47:0] grant_data,
+    input  wire        grant_read_error,
 
     input  wire        map_request,
     input  wire        map_write,
@@ -31,7 +32,8 @@ module cpe_descriptors (
     output reg         map_read,
     output reg         fetch_read,
     output reg         drain_read,
-    output wire [47:0] read_data
+    output wire [47:0] read_data,
+    output wire        read_error
 );
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -39,6 +41,7 @@ module cpe_descriptors (
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign read_data = word[47:0];
+    assign read_error = word[48];
 
     wire segment_free = !address_busy && !fetch_read && !drain_read;
 
@@ -53,7 +56,7 @@ module cpe_descriptors (
         .address      (grant_write ? grant_address
                        : map_request ? map_address
                        : fetch_request ? fetch_address : drain_address),
-        .write_data   ({16'd0, grant_write ? grant_data : map_data}),
+        .write_data   ({15'd0, grant_write && grant_read_error, grant_write ? grant_data : map_data}),
         .read_data    (word)
     );
 

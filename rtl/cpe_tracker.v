@@ -25,6 +25,7 @@ module cpe_tracker (
     input  wire [1:0]       grant_slot,
     input  wire [1:0]       grant_seg,
     input  wire             grant_ok,
+    input  wire             grant_read_error,
     input  wire [3:0]       grant_class,
     input  wire [19:0]      grant_index,
     input  wire             grant_raw,
@@ -144,6 +145,7 @@ module cpe_tracker (
     wire         fetch_read;
     wire         drain_read;
     wire [47:0]  read_data;
+    wire         read_error;
 
     // slot address
     wire         address_busy;
@@ -210,6 +212,7 @@ module cpe_tracker (
         .grant_write       (grant_valid),
         .grant_address     ({grant_lane, grant_slot, 1'b0, grant_seg}),
         .grant_data        ({grant_tokens, grant_len, grant_index, grant_class, grant_raw, grant_ok}),
+        .grant_read_error  (grant_read_error),
         .map_request       (map_descriptor_request),
         .map_write         (map_descriptor_write),
         .map_address       (map_descriptor_address),
@@ -225,7 +228,8 @@ module cpe_tracker (
         .map_read          (map_read),
         .fetch_read        (fetch_read),
         .drain_read        (drain_read),
-        .read_data         (read_data)
+        .read_data         (read_data),
+        .read_error        (read_error)
     );
 
     cpe_slot_address u_slot_address (
@@ -336,6 +340,7 @@ module cpe_tracker (
         .descriptor_acknowledge (drain_descriptor_acknowledge),
         .read_valid             (drain_read),
         .read_present           (read_data[0]),
+        .read_error             (read_error),
         .read_length            (read_data[36:26]),
         .address_valid          (address_done && !address_owner),
         .address                (address),

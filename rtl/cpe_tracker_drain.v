@@ -5,7 +5,7 @@
 // position in that list, and has one drain out at a time, so the drain completions of a lane name
 // their segment without a queue. Every grant becomes one drain request, dropped when the grant
 // failed or the EVICT has failed already. A failed grant is reported as EXHAUSTED with the
-// completion of its drop.
+// completion of its drop, or as READ_ERROR when its class had stopped filling after a failed fill.
 module cpe_tracker_drain (
     input  wire        clk,
     input  wire        rst_n,
@@ -25,6 +25,7 @@ module cpe_tracker_drain (
     input  wire        descriptor_acknowledge,
     input  wire        read_valid,
     input  wire        read_present,
+    input  wire        read_error,
     input  wire [10:0] read_length,
     input  wire        address_valid,
     input  wire [33:0] address,
@@ -57,6 +58,7 @@ module cpe_tracker_drain (
     localparam [2:0] OK          = 3'd0;
     localparam [2:0] EXHAUSTED   = 3'd3;
     localparam [2:0] WRITE_ERROR = 3'd4;
+    localparam [2:0] READ_ERROR  = 3'd5;
 
     // per lane: EVICT slots in header order, the current EVICT and segment, grants not yet drained
     reg  [63:0] order;
@@ -66,12 +68,14 @@ module cpe_tracker_drain (
     reg  [39:0] granted;
     reg  [7:0]  draining;
     reg  [7:0]  refused;
+    reg  [7:0]  refused_error;
 
     reg  [1:0]  state;
     reg  [2:0]  scan;
     reg  [4:0]  entry;
     reg  [1:0]  word;
     reg         present;
+    reg         present_error;
     integer     l;
     integer     m;
     integer     n;
@@ -145,6 +149,7 @@ module cpe_tracker_drain (
 
         if (state == WAIT && read_valid) begin
             present <= read_present;
+            present_error <= read_error;
             drain_lines <= read_length[10:6] + {4'd0, read_length[5:0] != 6'd0};
         end
 
@@ -177,6 +182,7 @@ module cpe_tracker_drain (
                 if (issued && entry[4:2] == m[2:0]) begin
                     draining[m] <= 1'b1;
                     refused[m] <= !present;
+                    refused_error[m] <= present_error;
                 end
                 else if (drain_done_valid && drain_done_lane == m[2:0])
                     draining[m] <= 1'b0;
@@ -187,7 +193,8 @@ module cpe_tracker_drain (
                         head[2 * m +: 2] <= head[2 * m +: 2] + 2'd1;
                     drained_entry <= {m[2:0], order[8 * m + 2 * head[2 * m +: 2] +: 2]};
                     drained_last <= segment[2 * m +: 2] == 2'd3;
-                    drained_status <= drain_done_error ? WRITE_ERROR : (refused[m] ? EXHAUSTED : OK);
+                    drained_status <= drain_done_error ? WRITE_ERROR
+                                    : (refused[m] ? (refused_error[m] ? READ_ERROR : EXHAUSTED) : OK);
                 end
             end
         end

@@ -52,6 +52,7 @@ module cpe_tracker_tb;
     reg  [1:0]       grant_slot;
     reg  [1:0]       grant_seg;
     reg              grant_ok;
+    reg              grant_read_error = 1'b0;
     reg  [3:0]       grant_class;
     reg  [19:0]      grant_index;
     reg              grant_raw;
@@ -125,6 +126,7 @@ module cpe_tracker_tb;
         .grant_slot         (grant_slot),
         .grant_seg          (grant_seg),
         .grant_ok           (grant_ok),
+        .grant_read_error   (grant_read_error),
         .grant_class        (grant_class),
         .grant_index        (grant_index),
         .grant_raw          (grant_raw),
