@@ -261,9 +261,9 @@ def main():
             fail(f"only {share:.1f}% of the pins have activity from the {label} window")
     ratio = 100.0 * idle[0] / load[0]
     if ratio > LIMIT_PCT:
-        fail(f"idle standard-cell power {idle[0]:.3f} mW is {ratio:.1f}% of full load {load[0]:.3f} mW "
+        fail(f"idle standard-cell power {idle[0]:.3f} mW is {ratio:.2f}% of full load {load[0]:.3f} mW "
              f"(at most {LIMIT_PCT}%){note}")
-    print(f"PASS idle-power: idle standard-cell power {idle[0]:.3f} mW is {ratio:.1f}% of full load "
+    print(f"PASS idle-power: idle standard-cell power {idle[0]:.3f} mW is {ratio:.2f}% of full load "
           f"{load[0]:.3f} mW (at most {LIMIT_PCT}%){note}")
 
 

@@ -69,7 +69,7 @@ idle-power: $(CELL_MODELS)
 idle-power-fault: $(CELL_MODELS)
 	$(call must_fail,cd $(SCRIPTS_ROOT) && $(PYTHON) scripts/idle_power.py --stage $(STAGE) \
 		--netlist $(LANE_NETLIST) $(TOP_NETLIST) --models $(CELL_MODELS) --build $(SCRIPTS_BUILD)/idle_power/$(STAGE) \
-		--threads $(SCRIPTS_THREADS) --idle load_start_ns:load_end_ns,idle-power-fault,is 100.0% of full load)
+		--threads $(SCRIPTS_THREADS) --idle load_start_ns:load_end_ns,idle-power-fault,is 100.00% of full load)
 
 # SLVT share
 vt-share:
