@@ -5,7 +5,8 @@ Design review
 The plan was worked through with concrete cases before any design work: ordinary operation, limits and errors, resets and mode changes, and the budgets.
 Each row gives a case that failed on the plan, its severity, the fix now in the specification, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=NAME``) in ``tb/``.
-At commit ``baee5e3`` every bench run named here passed in ``signoff run --only bench`` at both levels, the compressor's unit bench passed at ``CANDIDATES`` 1 and 2, and ``make model`` found no error in either Murphi model.
+At commit ``baee5e3`` every bench run named here passed in ``signoff run --only bench`` on ``cpe_top``.
+The compressor's unit bench passed at ``CANDIDATES`` 1 and 2, and ``make model`` found no error in either Murphi model when they were last run, at commit ``45c1ed0``.
 The transmit-pin spread of row 12 has not been measured, because the lane has no clock tree yet.
 Whatever fails later stands in ``tb/pending``.
 
