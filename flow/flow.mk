@@ -25,7 +25,7 @@ BLOCK_VIEWS := $(ROOT)/build/flow/cpe_lane/cpe_lane.lef \
 	$(foreach corner,SS FF TT,$(ROOT)/build/flow/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
-.PHONY: synth floorplan scan place cts transmit global_route views image check-floorplan ci clean
+.PHONY: synth floorplan scan place cts transmit global_route views image route-image check-floorplan ci clean
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -91,6 +91,11 @@ image: $(ROOT)/runs/$(LEVEL)_place.png
 $(ROOT)/runs/$(LEVEL)_place.png: $(OUT)/3_place.odb $(ROOT)/scripts/placement_image.tcl $(ROOT)/scripts/placement_image.py
 	$(OPENROAD) $(ROOT)/scripts/placement_image.tcl > $(LOGS)/image.log 2>&1
 	$${PYTHON_EXE:-python3} $(ROOT)/scripts/placement_image.py $(OUT)/3_place.boxes $@ 1600
+
+# global-route picture, congested g-cells in red
+route-image:
+	$(OPENROAD) $(FLOW)/route_image.tcl > $(LOGS)/route_image.log 2>&1 || { tail -20 $(LOGS)/route_image.log; exit 1; }
+	$${PYTHON_EXE:-python3} $(ROOT)/scripts/placement_image.py $(OUT)/5_1_global_route.boxes $(ROOT)/runs/$(LEVEL)_route.png 1600
 
 check-floorplan:
 	$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

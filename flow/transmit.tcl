@@ -15,19 +15,20 @@ dict for {clock patterns} $forwarded_clocks {
     tee -file $report -append -quiet [list report_checks -to $ports -path_delay min_max -group_path_count 2 \
         -format full_clock_expanded -digits 1]
 
-    # the pins' latest rising and falling arrivals, the clock's own pin among them
+    # the data pins' latest arrivals of either edge, and the clock pin's
     set arrivals {}
-    foreach port [concat $ports [get_ports [get_property [get_clocks $clock] sources]]] {
+    foreach port $ports {
         set pin [sta::get_port_pin_error port $port]
         foreach edge {rise fall} {
-            set value [get_property $pin arrival_max_$edge]
-            if {$value ne "" && $value ne "INF" && $value > -1e9} { lappend arrivals [list $value [get_full_name $port] $edge] }
+            lappend arrivals [list [get_property $pin arrival_max_$edge] [get_full_name $port] $edge]
         }
     }
     set arrivals [lsort -real -index 0 $arrivals]
     set spread [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
-    set line [format "transmit %s %s: %d pins, arrivals %.1f (%s %s) to %.1f (%s %s), spread %.1f ps" \
-        $clock $corner [llength $ports] {*}[lindex $arrivals 0] {*}[lindex $arrivals end] $spread]
+    set clock_pin [lindex [get_property [get_clocks $clock] sources] 0]
+    set line [format "transmit %s %s: %d data pins, arrivals %.1f (%s %s) to %.1f (%s %s), spread %.1f ps; clock pin %.1f rise, %.1f fall" \
+        $clock $corner [llength $ports] {*}[lindex $arrivals 0] {*}[lindex $arrivals end] $spread \
+        [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_max_fall]]
     puts $line
     set handle [open $report a]
     puts $handle $line

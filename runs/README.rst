@@ -66,6 +66,33 @@ Area is the standard-cell area without the memories.
      - 0.10 / 1.09
      - not run
      - 10,187
+   * - :doc:`lane_stitch_1`
+     - cpe_lane
+     - scan stitching
+     - +38.1
+     - 0
+     - -7.8
+     -
+     - not run
+     - 4,471
+   * - :doc:`lane_route_1`
+     - cpe_lane
+     - global route, floorplan test
+     - +55.4
+     - 0
+     - -10.6
+     - 0.10 / 1.30; global route 2,944
+     - not run
+     -
+   * - :doc:`lane_cts_1`
+     - cpe_lane
+     - clock tree
+     - -51.9 (core_clk)
+     - -13,161
+     - -0.5
+     -
+     - not run
+     -
    * - :doc:`place_checks_1`
      - both
      - place checks

@@ -77,6 +77,54 @@ Fix
 ===
 
 The flow now keeps both changes.
-The pair gap grows from 12 to 20 um, so that each pair's gap can hold the compare lanes and address logic that read both of its members, and the inter-pair channels shrink from 20.5 to about 10.5 um, which carry only the narrower address and pointer paths.
+The pair gap grows from 12 to 20 um, so that each pair's gap can hold the logic that reads both of its members, and the inter-pair channels shrink from 20.5 to about 10.5 um.
 The history pairs stay side by side, so that the matcher's four read buses meet between them.
-The result at global route follows in the next run record.
+The placed database of commit ``2e19647`` (+56.6 ps at SS with ideal clocks, 36,161 cells) was global-routed the same way, outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - lane_place_2
+     - pairs side by side
+     - 20 um gaps, pairs side by side
+   * - M2
+     - 60.3% / 2,189
+     - 57.2% / 1,973
+     - 55.2% / 1,553
+   * - M3
+     - 62.9% / 221
+     - 57.6% / 335
+     - 56.3% / 259
+   * - M4
+     - 33.7% / 939
+     - 27.9% / 469
+     - 27.8% / 259
+   * - M5
+     - 17.4% / 91
+     - 16.3% / 167
+     - 13.1% / 111
+   * - total demand
+     - 542,685
+     - 496,224
+     - 475,937
+   * - total overflow
+     - 3,440
+     - 2,944
+     - 2,182
+
+::
+
+    [INFO GRT-0018] Total wirelength: 358221 um
+    [INFO GRT-0303] Global routing runtime = 00:20:36
+
+The overflow on g-cells with capacity, in the logic, fell to 367, but 1,806 is still over the history memories, and 540 of the nets named there are history read data.
+The matcher's compare logic was placed in the 10.5 um channel between the two history pairs (x 192 to 202), not in the pair gaps, so every member's read bus still crosses a macro: ``g_macro[1]`` and ``g_macro[2]`` their own body, ``g_macro[0]`` and ``g_macro[3]`` their partner's.
+The compare lanes evidently read both copies, or share the lookahead bytes and the selection logic strongly enough that the placer keeps them together.
+
+Open
+====
+
+The lane does not yet route globally without overflow, so detailed routing, fill, the GDS and the routed views were not run.
+The next step is to make the compare logic's place match the pins: either a placement region for each compare lane inside its own pair's gap, if the lanes are separable by copy, or the history members oriented with their pins toward the compare channel and the channel widened, so that at most the outer member of each side climbs over its neighbour.
+Layer adjustments were not tried again: the overflow is on g-cells whose capacity the memories' blockages set to zero, which no adjustment changes.

@@ -1,4 +1,4 @@
-"""Draws a placed level from placement_image.tcl's boxes: python placement_image.py BOXES PNG WIDTH."""
+"""Draws a placed level from placement_image.tcl's or route_image.tcl's boxes: python placement_image.py BOXES PNG WIDTH."""
 
 import sys
 
@@ -11,6 +11,7 @@ STYLE = {
     "cell": ("#6f9fd8", 0),
     "macro": ("#e08a2c", 0),
     "pin": ("#c00000", 0),
+    "overflow": ("#d01010", 0),
 }
 
 

@@ -1,0 +1,37 @@
+# Boxes for the global-route picture: cells, memories, pins and every g-cell
+# that the router left over capacity, for scripts/placement_image.py
+source [file join [file dirname [info script]] common.tcl]
+read_physical
+set database [expr {[file exists $out/5_1_global_route.odb] ? "$out/5_1_global_route.odb" : "$out/5_1_global_route.failed.odb"}]
+read_db $database
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $out/5_1_global_route.boxes w]
+puts $handle "dbu $dbu"
+set die [$block getDieArea]
+puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [expr {[$master isBlock] ? "macro" : ([string match TAPCELL* [$master getName]] ? "tap" : "cell")}]
+    set box [$inst getBBox]
+    puts $handle "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] { puts $handle "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]" }
+    }
+}
+
+set report [open $out/reports/global_route_congestion.rpt]
+set cells 0
+foreach line [split [read $report] \n] {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        puts $handle [format "overflow %d %d %d %d" {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+        incr cells
+    }
+}
+close $report
+close $handle
+puts "route image: $cells congested g-cells from $database"
