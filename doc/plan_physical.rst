@@ -141,7 +141,12 @@ The core_clk insertion budget is 300 ps inside the lane from its pin and 250 ps 
 The top's own registers are balanced to the same 550 ps, so a lane register and a top register see the same clock edge.
 rx_fwd_clk has 200 ps from the pin to the capture flops.
 The clock gates at the unit roots count inside these figures.
-The trees are built in a later stage; placement is timed with ideal clocks.
+Placement is timed with ideal clocks.
+The trees are built by ``flow/cts.tcl``.
+Each clock mux is placed beside its clock pin and each clock gate, swapped to ICGx4, beside its mux, so that every unit's tree starts at the root.
+``scan_clk`` is deleted while the trees are built, because it reaches both muxes and the case analysis that blocks it there leaves the builder nothing to balance by.
+The memory clock pins are taken off before the tree and put on the nearest leaf of their own registers after it, since the builder would otherwise give them a tree of their own, clocked well ahead of their registers.
+The transmit output stage is kept out of timing repair, because with both corners loaded the forwarded clock's latency mixes them, and ``flow/transmit.tcl`` judges its pins with one corner loaded.
 
 The transmit stage makes ``tx_fwd_clk`` from flops and an XOR gate exactly like the data pins, so the generated clock's edges pass through that stage.
 With ideal clocks its latency would be zero while the data's is not, so until the tree is built the flow gives the forwarded clock a source latency equal to the latest arrival at its own data pins from the rising edge of ``core_clk`` (``set_forwarded_clock_latency`` in ``flow/common.tcl``).
@@ -344,4 +349,8 @@ Results at placement
      - 7.8%
 
 Both are at the slow corner with ideal clocks, so hold is not yet repaired, and the top is timed against the lanes' placement views.
-A trial global route of the lane (``lane_place_2``) left 3,440 overflows, mostly on M2 while M4 and M5 were at a third and a sixth of their capacity; the routing stage has to move wires up before the lane routes.
+A trial global route of the lane (``lane_place_2``) left 3,440 overflows, most of them on g-cells over the memories, where the history read buses crossed a macro to reach the compare logic.
+With 20 um pair gaps and the history pairs side by side, the same route left 2,182 (``lane_route_1``), still mostly over the history memories, so the lane does not yet route.
+
+After the clock tree (``lane_cts_1``) core_clk reaches its registers about 440 ps after the pin at SS and the receive capture flops about 210 ps after theirs, both over the budgets above.
+Hold inside the lane is met after repair, the compressor's core paths miss setup by 51.9 ps, and the transmit pins, judged one corner at a time, miss by 0.6 ps of setup and 11.4 ps of hold at SS.
