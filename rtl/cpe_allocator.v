@@ -106,11 +106,10 @@ module cpe_allocator (
     reg [15:0] fill_needed;
     reg [15:0] spill_needed;
     reg [15:0] refill_from_cache;
-    reg [15:0] refill_from_bump;
+    reg [15:0] bump_wanted;
 
     always @(*) begin
         for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
-            bump_left[class_number] = bump_taken[class_number] < slot_count[20*class_number +: 20];
             cache_empty[class_number] = cache_count[class_number] == 6'd0;
             engine_on[class_number] = engine_state != ENGINE_IDLE && engine_class == class_number;
             class_exhausted[class_number] = !head_valid[class_number] && !refill_pending[class_number]
@@ -131,7 +130,7 @@ module cpe_allocator (
             refill_from_cache[class_number] = !head_valid[class_number] && !refill_pending[class_number]
                 && !cache_empty[class_number]
                 && !(engine_state == ENGINE_SPILL_READ && engine_class == class_number);
-            refill_from_bump[class_number] = !head_valid[class_number] && !refill_pending[class_number]
+            bump_wanted[class_number] = !head_valid[class_number] && !refill_pending[class_number]
                 && cache_empty[class_number] && bump_left[class_number];
         end
         answerable = head_valid | class_exhausted;
@@ -378,6 +377,26 @@ module cpe_allocator (
         read_class <= cache_class;
     end
 
+    // Bump refills: one class a cycle, the lowest that wants one, and none
+    // in a cycle that brings a head from the cache. Whether a class has a
+    // bump slot left is registered, which is exact by the time the class's
+    // head can be popped and wanted again.
+    wire [15:0] bump_first  = bump_wanted & (~bump_wanted + 16'd1);
+    wire        bump_go     = (|bump_wanted) && !read_for_refill;
+    wire [15:0] bump_select = bump_first & {16{bump_go}};
+    reg  [19:0] bump_value;
+
+    always @(*) begin
+        bump_value = 20'd0;
+        for (class_number = 0; class_number < 16; class_number = class_number + 1)
+            bump_value = bump_value | (bump_taken[class_number] & {20{bump_first[class_number]}});
+    end
+
+    always @(posedge clk) begin
+        for (class_number = 0; class_number < 16; class_number = class_number + 1)
+            bump_left[class_number] <= bump_taken[class_number] < slot_count[20*class_number +: 20];
+    end
+
     // Head registers and bump pointers
     wire arb_pops = picked_ok;
 
@@ -394,7 +413,7 @@ module cpe_allocator (
                     head_valid[class_number] <= 1'b1;
                     head_from_bump[class_number] <= 1'b0;
                     refill_pending[class_number] <= 1'b0;
-                end else if (refill_from_bump[class_number]) begin
+                end else if (bump_select[class_number]) begin
                     head_valid[class_number] <= 1'b1;
                     head_from_bump[class_number] <= 1'b1;
                 end
@@ -424,9 +443,9 @@ module cpe_allocator (
                 .WIDTH (20)
             ) u_head_index (
                 .clk         (clk),
-                .load        ((read_for_refill && read_class == class_index) || refill_from_bump[class_index]),
+                .load        ((read_for_refill && read_class == class_index) || bump_select[class_index]),
                 .test_enable (1'b0),
-                .data_in     (refill_from_bump[class_index] ? bump_taken[class_index] : read_index),
+                .data_in     (read_for_refill ? read_index : bump_value),
                 .data_out    (head_index[class_index])
             );
 
@@ -434,9 +453,9 @@ module cpe_allocator (
                 .WIDTH (20)
             ) u_bump_taken (
                 .clk         (clk),
-                .load        (clearing || refill_from_bump[class_index]),
+                .load        (clearing || bump_select[class_index]),
                 .test_enable (1'b0),
-                .data_in     ((bump_taken[class_index] + 20'd1) & {20{!clearing}}),
+                .data_in     ((bump_value + 20'd1) & {20{!clearing}}),
                 .data_out    (bump_taken[class_index])
             );
 
@@ -604,7 +623,7 @@ module cpe_allocator (
     endgenerate
 
     // Register view of one class, one cycle behind view_class
-    wire [20:0] view_remainder  = (view_taken < view_slot_count) ? {1'b0, view_slot_count - view_taken} : 21'd0;
+    wire [20:0] view_remainder  = (|(bump_left & view_select)) ? {1'b0, view_slot_count - view_taken} : 21'd0;
     wire [3:0]  view_fill_left  = (engine_state == ENGINE_FILL_WRITE) ? (4'd8 - engine_count) : 4'd0;
     wire [20:0] view_in_transit = view_engine_on ? {17'd0, engine_fill ? view_fill_left : engine_count} : 21'd0;
 
