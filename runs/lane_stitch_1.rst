@@ -71,5 +71,8 @@ On a copy of the database with chain 3's lock-up latch removed and its two ends 
 
     FAIL scan: scan_out[3]: slot_tag\[66\]$_DFFE_PP_ on u_core_clock_mux.u_mux shifts into a flop on u_rx_clock_mux.u_mux without a lock-up latch
 
+The CI path ran again on the final scripts with the 20 um pair gaps (commit ``4528e88``): ``make -f flow/flow.mk LEVEL=cpe_lane place`` from synthesis took 598 s on 4 threads beside a global route, and the floorplan check passed all seven items, with the four chains again at 1,235 flops each.
+The scan shift simulation passed on that netlist too, with the same four lines.
+
 Not checked here: shift timing in the shift mode (the flow times func only), and whether sign-off's crossing check accepts the one func path from a core flop through the lock-up latch into the receive flop's SI.
 The simulation has no delays, so it shows the order and the inversion of each chain, not the lock-up latch's hold margin.
