@@ -269,6 +269,7 @@ module cpe_registers (
     reg        read_class_space;
     reg [15:0] read_classes;
     reg [7:0]  read_fields;
+    reg [12:0] read_words;
     reg [31:0] class_value;
     reg [31:0] main_value;
 
@@ -276,40 +277,53 @@ module cpe_registers (
         read_class_space <= (read_address[9:8] == 2'b00) && (read_address[7] != read_address[6]);
         read_classes     <= 16'd1 << view_class;
         read_fields      <= 8'd1 << read_address[2:0];
+        read_words       <= (read_address[9:4] == 6'd0) ? (13'd1 << read_address[3:0]) : 13'd0;
     end
 
     always @* begin : class_read
         integer c;
+        reg [25:0] slot_base_low_value;
+        reg [7:0]  slot_base_high_value;
+        reg [19:0] slot_count_value;
+        reg [26:0] stack_base_low_value;
+        reg [7:0]  stack_base_high_value;
 
-        class_value = ({11'd0, view_free_count} & {32{read_fields[5]}}) |
+        slot_base_low_value   = 26'd0;
+        slot_base_high_value  = 8'd0;
+        slot_count_value      = 20'd0;
+        stack_base_low_value  = 27'd0;
+        stack_base_high_value = 8'd0;
+        for (c = 0; c < 16; c = c + 1) begin
+            slot_base_low_value   = slot_base_low_value | (slot_base_low[c] & {26{read_classes[c]}});
+            slot_base_high_value  = slot_base_high_value | (slot_base_high[c] & {8{read_classes[c]}});
+            slot_count_value      = slot_count_value | (slot_count_field[c] & {20{read_classes[c]}});
+            stack_base_low_value  = stack_base_low_value | (stack_base_low[c] & {27{read_classes[c]}});
+            stack_base_high_value = stack_base_high_value | (stack_base_high[c] & {8{read_classes[c]}});
+        end
+        class_value = ({slot_base_low_value, 6'd0} & {32{read_fields[0]}}) |
+                      ({24'd0, slot_base_high_value} & {32{read_fields[1]}}) |
+                      ({12'd0, slot_count_value} & {32{read_fields[2]}}) |
+                      ({stack_base_low_value, 5'd0} & {32{read_fields[3]}}) |
+                      ({24'd0, stack_base_high_value} & {32{read_fields[4]}}) |
+                      ({11'd0, view_free_count} & {32{read_fields[5]}}) |
                       ({11'd0, view_bump} & {32{read_fields[6]}}) |
                       ({11'd0, view_stack_depth} & {32{read_fields[7]}});
-        for (c = 0; c < 16; c = c + 1) begin
-            class_value = class_value |
-                          ({slot_base_low[c], 6'd0} & {32{read_classes[c] && read_fields[0]}}) |
-                          ({24'd0, slot_base_high[c]} & {32{read_classes[c] && read_fields[1]}}) |
-                          ({12'd0, slot_count_field[c]} & {32{read_classes[c] && read_fields[2]}}) |
-                          ({stack_base_low[c], 5'd0} & {32{read_classes[c] && read_fields[3]}}) |
-                          ({24'd0, stack_base_high[c]} & {32{read_classes[c] && read_fields[4]}});
-        end
     end
 
+    // Main block, through one-hot selects of the word address as well
     always @* begin
-        case (read_address)
-            10'h000: main_value = 32'h43504501;
-            10'h001: main_value = {31'd0, enable};
-            10'h002: main_value = {29'd0, tracker_idle && datapath_idle, clearing, ready};
-            10'h003: main_value = {16'd0, link_fault, link_up};
-            10'h004: main_value = {map_base_low, 5'd0};
-            10'h005: main_value = {24'd0, map_base_high};
-            10'h006: main_value = {11'd0, map_entries};
-            10'h008: main_value = axi_errors;
-            10'h009: main_value = evicts;
-            10'h00A: main_value = faults;
-            10'h00B: main_value = discards;
-            10'h00C: main_value = failures;
-            default: main_value = 32'd0;
-        endcase
+        main_value = (32'h43504501 & {32{read_words[0]}}) |
+                     ({31'd0, enable} & {32{read_words[1]}}) |
+                     ({29'd0, tracker_idle && datapath_idle, clearing, ready} & {32{read_words[2]}}) |
+                     ({16'd0, link_fault, link_up} & {32{read_words[3]}}) |
+                     ({map_base_low, 5'd0} & {32{read_words[4]}}) |
+                     ({24'd0, map_base_high} & {32{read_words[5]}}) |
+                     ({11'd0, map_entries} & {32{read_words[6]}}) |
+                     (axi_errors & {32{read_words[8]}}) |
+                     (evicts & {32{read_words[9]}}) |
+                     (faults & {32{read_words[10]}}) |
+                     (discards & {32{read_words[11]}}) |
+                     (failures & {32{read_words[12]}});
     end
 
     cpe_gated_register #(
