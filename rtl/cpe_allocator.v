@@ -50,9 +50,9 @@ module cpe_allocator (
     input  wire           ss_resp_error,
 
     input  wire [3:0]     view_class,
-    output reg  [20:0]    view_free_count,
-    output reg  [20:0]    view_bump,
-    output reg  [20:0]    view_stack_depth,
+    output wire [20:0]    view_free_count,
+    output wire [20:0]    view_bump,
+    output wire [20:0]    view_stack_depth,
     input  wire [319:0]   slot_count,
     input  wire [559:0]   stack_base
 );
@@ -622,16 +622,34 @@ module cpe_allocator (
         end
     endgenerate
 
-    // Register view of one class, one cycle behind view_class
-    wire [20:0] view_remainder  = (|(bump_left & view_select)) ? {1'b0, view_slot_count - view_taken} : 21'd0;
-    wire [3:0]  view_fill_left  = (engine_state == ENGINE_FILL_WRITE) ? (4'd8 - engine_count) : 4'd0;
-    wire [20:0] view_in_transit = view_engine_on ? {17'd0, engine_fill ? view_fill_left : engine_count} : 21'd0;
+    // Register view of one class, valid in the cycle after view_class: the
+    // class's figures are registered, and the sums are made from them
+    wire [3:0]  view_fill_left = (engine_state == ENGINE_FILL_WRITE) ? (4'd8 - engine_count) : 4'd0;
+    reg  [19:0] seen_taken;
+    reg  [19:0] seen_slot_count;
+    reg  [5:0]  seen_cache_count;
+    reg  [16:0] seen_beats;
+    reg         seen_left;
+    reg         seen_head;
+    reg         seen_head_from_bump;
+    reg  [3:0]  seen_in_transit;
 
     always @(posedge clk) begin
-        view_free_count  <= view_remainder + {15'd0, view_cache_count} + {1'b0, view_beats, 3'd0}
-                            + {20'd0, view_head} + view_in_transit;
-        view_bump        <= {1'b0, view_taken} - {20'd0, view_head_from_bump};
-        view_stack_depth <= {1'b0, view_beats, 3'd0};
+        seen_taken          <= view_taken;
+        seen_slot_count     <= view_slot_count;
+        seen_cache_count    <= view_cache_count;
+        seen_beats          <= view_beats;
+        seen_left           <= |(bump_left & view_select);
+        seen_head           <= view_head;
+        seen_head_from_bump <= view_head_from_bump;
+        seen_in_transit     <= view_engine_on ? (engine_fill ? view_fill_left : engine_count) : 4'd0;
     end
+
+    wire [20:0] view_remainder = seen_left ? {1'b0, seen_slot_count - seen_taken} : 21'd0;
+
+    assign view_free_count  = view_remainder + {15'd0, seen_cache_count} + {1'b0, seen_beats, 3'd0}
+                              + {20'd0, seen_head} + {17'd0, seen_in_transit};
+    assign view_bump        = {1'b0, seen_taken} - {20'd0, seen_head_from_bump};
+    assign view_stack_depth = {1'b0, seen_beats, 3'd0};
 
 endmodule
