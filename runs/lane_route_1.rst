@@ -122,6 +122,14 @@ The overflow on g-cells with capacity, in the logic, fell to 367, but 1,806 is s
 The matcher's compare logic was placed in the 10.5 um channel between the two history pairs (x 192 to 202), not in the pair gaps, so every member's read bus still crosses a macro: ``g_macro[1]`` and ``g_macro[2]`` their own body, ``g_macro[0]`` and ``g_macro[3]`` their partner's.
 The compare lanes evidently read both copies, or share the lookahead bytes and the selection logic strongly enough that the placer keeps them together.
 
+The flow's own stage (``flow/global_route.tcl`` on the clock-tree database of :doc:`lane_cts_1`, same settings) was stopped after 42 minutes.
+After each round of 50 extra iterations the router took the non-default rule off one clock net and began again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_compressor.pipeline_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_u_compressor.pipeline_clk
+
+With 680 clock nets that does not converge, so the judgement above rests on the route of the placed database, and no route picture was drawn.
+
 Open
 ====
 
