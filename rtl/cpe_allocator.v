@@ -185,6 +185,8 @@ module cpe_allocator (
     reg  [15:0] arb_select;
     reg  [15:0] cache_select;
     reg  [15:0] engine_select;
+    wire [34:0] held_base;
+    wire [16:0] held_beats;
     reg  [15:0] view_select;
     reg  [19:0] arb_head;
     reg  [4:0]  access_head;
@@ -434,7 +436,7 @@ module cpe_allocator (
     // more after a spill
     wire        beats_update = (engine_state == ENGINE_FILL_WAIT && sf_resp_valid && !sf_resp_error)
                                || (engine_state == ENGINE_SPILL_WAIT && ss_resp_valid && !ss_resp_error);
-    wire [16:0] beats_next   = engine_fill ? engine_beats - 17'd1 : engine_beats + 17'd1;
+    wire [16:0] beats_next   = engine_fill ? held_beats - 17'd1 : held_beats + 17'd1;
 
     genvar class_index;
     generate
@@ -580,16 +582,20 @@ module cpe_allocator (
         end
     end
 
-    // The beat address: a fill reads the top beat, a spill writes above it
+    // The class's stack base and depth are held from the address state on;
+    // the beat address is made from them: a fill reads the top beat, a spill
+    // writes above it. The depth changes only when the engine is done.
     cpe_gated_register #(
-        .WIDTH (35)
-    ) u_engine_address (
+        .WIDTH (52)
+    ) u_engine_class_figures (
         .clk         (clk),
         .load        (engine_state == ENGINE_ADDRESS),
         .test_enable (1'b0),
-        .data_in     (engine_base + {18'd0, engine_beats} - {34'd0, engine_fill}),
-        .data_out    (engine_address)
+        .data_in     ({engine_base, engine_beats}),
+        .data_out    ({held_base, held_beats})
     );
+
+    assign engine_address = held_base + {18'd0, held_beats} - {34'd0, engine_fill};
 
     // Engine buffer: fill data shifts out to the cache from word 0, spill
     // reads shift in from word 7
