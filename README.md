@@ -7,7 +7,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Lane partition after placement](runs/cpe_lane_place.png)
 
-**The design is not signed off.** It has reached placement at both levels; clock trees, routing, GDS and the full `signoff` run are still to come.
+**The design is not signed off.** Both levels are placed; the lane's scan chains are stitched and its first clock tree is built, but it does not route yet, and GDS, views and the full `signoff` run are still to come.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
@@ -18,11 +18,11 @@ Figures come from the runs named beside them; placement figures are at the slow 
 |---|---|---|---|---|
 | core_clk, lane | 1.25 ns at SS | setup WNS +38.5 ps, hold not yet repaired (-8.4 ps) | `runs/lane_place_3.rst` (a8ab4fc) | met at placement, estimate |
 | core_clk, top | 1.25 ns at SS | setup WNS +7.7 ps, hold not yet repaired (-10.5 ps) | `runs/top_place_2.rst` (357eb24) | met at placement, estimate |
-| core_clk insertion and skew | 600 ps, 100 ps | not measured: no clock tree yet | | open |
-| rx_fwd_clk insertion | 200 ps | not measured | | open |
-| capture and transmit spreads per lane | 60 ps at SS and FF | not measured | | open |
-| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,724 | bench `+test=workload` (132c07b) | open |
-| fully incompressible pages | reported | 862 bytes per 1,000 cycles | bench `+test=incompressible` (132c07b) | reported; the raw read-back stalls the next segment |
+| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane alone: about 440 ps from its pin against its 300 ps share; top has no tree yet | `runs/lane_cts_1.rst` | open |
+| rx_fwd_clk insertion | 200 ps | about 210 ps to the 19 capture flops | `runs/lane_cts_1.rst` | open |
+| capture and transmit spreads per lane | 60 ps at SS and FF | transmit pins 46.9 ps (SS) and 20.5 ps (FF) after the lane's first tree; capture spread not measured | `runs/lane_cts_1.rst` | open |
+| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,745 | bench `+test=workload` (baee5e3) | open |
+| fully incompressible pages | reported | 862 bytes per 1,000 cycles | bench `+test=incompressible` (baee5e3) | reported; the raw read-back stalls the next segment |
 | idle standard-cell power | 15% of full load | not measured on a final netlist | | open |
 | SLVT cells | 25% | lane 6.1%, top 7.8% | `runs/lane_place_3.rst`, `runs/top_place_2.rst` | met at placement |
 | static IR drop | 3% per rail (lane 1%, top 2%) | not measured | | open |
@@ -31,12 +31,12 @@ Figures come from the runs named beside them; placement figures are at the slow 
 | cells, lane | 66,000 (1.5 x 44,000) | 36,195 | `runs/lane_place_3.rst` | met |
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 77,419 | `runs/top_place_2.rst` | open |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
-| testbench at both levels | every run passes | passes; one listed miss (READ_ERROR after a failed fill) | CI | open item listed |
-| mutants | 26 of 30 and 14 of 20 | not yet scored | | open |
+| testbench at both levels | every run passes | passes | `signoff run --only bench` (baee5e3) | met |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 14 of 20; lane 24 of 30 and 17 of 20 | `signoff run --only mutants` (top at baee5e3, lane at 1153993) | lane open |
 | coverage | 90% lines and branches | 98.6% of lines, 97.9% of branches | `signoff run --only coverage` on cpe_top (baee5e3) | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench, constraints by mode, and placement of both levels with the flow's checks.
-What is open: clock trees, routing, GDS and views, the full `signoff` run, the top's size, the line-rate figure, mutants, and the project's own target scripts, which cannot measure before routing.
+What is open: clock budgets, routing (the lane's global route overflows), GDS and views, the full `signoff` run, the top's size, the line-rate figure, the lane's mutant score, and the project's own target scripts, which cannot measure before routing.
 
 ## Building and testing
 
