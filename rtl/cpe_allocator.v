@@ -81,20 +81,22 @@ module cpe_allocator (
     // Per-class state. The bump pointer never passes SLOT_COUNT, and the free
     // stack, which never holds more than SLOT_COUNT entries, is counted in
     // beats of eight.
-    wire [19:0] head_index   [0:15];
-    reg [15:0] head_valid;
-    reg [15:0] head_from_bump;
-    reg [15:0] refill_pending;
-    wire [19:0] bump_taken   [0:15];
-    wire [5:0]  cache_count  [0:15];
-    wire [4:0]  cache_head   [0:15];
-    wire [16:0] stack_beats  [0:15];
-    reg [15:0] fill_failed;
+    wire [19:0] head_index  [0:15];
+    reg  [15:0] head_valid;
+    reg  [15:0] head_from_bump;
+    reg  [15:0] refill_pending;
+    wire [19:0] bump_taken  [0:15];
+    wire [5:0]  cache_count [0:15];
+    wire [4:0]  cache_head  [0:15];
+    wire [16:0] stack_beats [0:15];
+    reg  [15:0] fill_failed;
 
-    reg [2:0]  engine_state;
-    reg [3:0]  engine_class;
-    reg        engine_fill;
-    reg [3:0]  engine_count;
+    reg  [2:0]  engine_state;
+    reg  [3:0]  engine_class;
+    reg         engine_fill;
+    reg  [3:0]  engine_count;
+    wire [34:0] held_base;
+    wire [16:0] held_beats;
 
     // Class status
     reg [15:0] bump_left;
@@ -185,8 +187,6 @@ module cpe_allocator (
     reg  [15:0] arb_select;
     reg  [15:0] cache_select;
     reg  [15:0] engine_select;
-    wire [34:0] held_base;
-    wire [16:0] held_beats;
     reg  [15:0] view_select;
     reg  [19:0] arb_head;
     reg  [4:0]  access_head;
@@ -425,9 +425,6 @@ module cpe_allocator (
         end
     end
 
-    // Per-class registers on gated clocks. The allocator has no test-enable
-    // input, so the gates' test pins are tied low here, and the scan stage
-    // connects them to scan_en as it does for the gates that synthesis adds.
     // The accessed class's cache pointers move one entry
     wire [5:0]  count_next = cache_write ? access_count + 6'd1 : access_count - 6'd1;
     wire [4:0]  head_next  = cache_write ? access_head : access_head + 5'd1;
@@ -438,6 +435,9 @@ module cpe_allocator (
                                || (engine_state == ENGINE_SPILL_WAIT && ss_resp_valid && !ss_resp_error);
     wire [16:0] beats_next   = engine_fill ? held_beats - 17'd1 : held_beats + 17'd1;
 
+    // Per-class registers on gated clocks. The allocator has no test-enable
+    // input, so the gates' test pins are tied low here, and the scan stage
+    // connects them to scan_en as it does for the gates that synthesis adds.
     genvar class_index;
     generate
         for (class_index = 0; class_index < 16; class_index = class_index + 1) begin : g_class
@@ -605,9 +605,9 @@ module cpe_allocator (
     integer word;
 
     always @(*) begin
-        for (word = 0; word < 8; word = word + 1)
-            engine_next[20*word +: 20] = fill_capture ? sf_resp_data[32*word +: 20]
-                                         : (word == 7) ? read_index : engine_words[20*word + 20 +: 20];
+        for (word = 0; word < 7; word = word + 1)
+            engine_next[20*word +: 20] = fill_capture ? sf_resp_data[32*word +: 20] : engine_words[20*word + 20 +: 20];
+        engine_next[159:140] = fill_capture ? sf_resp_data[243:224] : read_index;
     end
 
     cpe_gated_register #(
