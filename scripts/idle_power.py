@@ -220,8 +220,9 @@ def main():
                 build / "replay.log")
 
         # activity of each window, then its power
-        def measure(label):
-            start, end = spans[label]
+        def measure(span):
+            start, end = span
+            label = " and ".join(name for name, value in spans.items() if value == span)
             stem = f"window_{start}_{end}"
             saif = build / f"{stem}.pins.saif"
             if stale(saif, [player, recording, Path(__file__).resolve()]):
@@ -246,8 +247,10 @@ def main():
                  "LANE_NETLIST": str(lane_netlist), "TOP_NETLIST": str(top_netlist)})
             return standard_cell_mw(report) + (annotated_share(f"{report}.annotation"),)
 
+        windows = sorted(set(spans.values()))
         with ThreadPoolExecutor(max_workers=2) as pool:
-            idle, load = pool.map(measure, ("idle", "load"))
+            results = dict(zip(windows, pool.map(measure, windows)))
+        idle, load = results[spans["idle"]], results[spans["load"]]
     except CannotRun as error:
         fail(str(error))
 
