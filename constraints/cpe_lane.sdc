@@ -99,10 +99,12 @@ set_output_delay {*}$scan_reference -max 3000 $scan_outputs
 set_output_delay {*}$scan_reference -min 0 $scan_outputs
 if {$mode eq "func"} {
     # The chains are read and written only in shift. In func, scan_in reaches
-    # nothing but scan inputs, which scan_en deselects, and nothing samples
-    # scan_out. The hold check from scan_in stays, so that its wire is held
-    # against core_clk as every other scan input is.
-    set_false_path -setup -from [get_ports {scan_in[*]}]
+    # nothing but scan inputs, which scan_en deselects, so its path into the
+    # core_clk chain heads crosses from scan_clk and is bounded at one scan_clk
+    # period rather than timed as a core_clk path. The hold check from scan_in
+    # stays, so that its wire is held against core_clk as every other scan input
+    # is. Nothing samples scan_out in func.
+    set_max_delay $scan_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     set_false_path -to $scan_outputs
 }
 

@@ -43,8 +43,10 @@ Size
 
 The first synthesis of the full RTL came out well above the estimates.
 The flow's synthesis (slow-corner mapping, scan-capable flops) gave 35,357 cells for the lane in run ``lane_place_3`` and 77,419 for the top's own logic in run ``top_place_2``.
-The specification's planned sizes in the locked limits are 44,000 and 32,000 cells, and a synthesized netlist may hold 1.5 times that, so the lane is inside its bar and the top, at 77,419 against 48,000, is not.
-The top's miss stands in ``signoff/pending``.
+The specification's planned sizes in the locked limits are 44,000 and 32,000 cells, and a synthesized netlist may hold 1.5 times that, so the lane was inside its bar and the top, at 77,419 against 48,000, was not.
+Wide multiplexers built from flip-flop arrays were the cause.
+Decoded AND-OR selects, clock gates in place of enable flops, one shared incrementer in the allocator, and registers that hold the flops' inverted output brought the top to 47,975 cells at commit ``00204bd`` (flow synthesis, confirmed by signoff's size check).
+That leaves 25 cells of margin, and the tracker's 17,000 cells are the largest part still untouched.
 
 ``CANDIDATES`` was to be set within 1 to 2 to come nearest 22,000 cells per lane.
 A unit synthesis of the compressor gives 11,535 cells at 1 and 13,434 at 2 (:doc:`compressor`), so 1 would be nearer.

@@ -29,14 +29,14 @@ Figures come from the runs named beside them; placement figures are at the slow 
 | starting utilization | 54% | lane 53.3%, top 82.9% (lanes as macros) | same runs | top over |
 | channels between lanes | 12 um | 7.9 to 8.2 um | `doc/plan_physical.rst` | met |
 | cells, lane | 66,000 (1.5 x 44,000) | 36,195 | `runs/lane_place_3.rst` | met |
-| cells, top's own logic | 48,000 (1.5 x 32,000) | 77,419 | `runs/top_place_2.rst` | open |
+| cells, top's own logic | 48,000 (1.5 x 32,000) | 47,975 (77,419 at the first placement) | flow synthesis and signoff's size check at commit 00204bd | met, with 25 cells to spare |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes | `signoff run --only bench` (baee5e3) | met |
 | mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 14 of 20; lane 24 of 30 and 17 of 20 | `signoff run --only mutants` (top at baee5e3, lane at 1153993) | lane open |
 | coverage | 90% lines and branches | 98.6% of lines, 97.9% of branches | `signoff run --only coverage` on cpe_top (baee5e3) | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench, constraints by mode, and placement of both levels with the flow's checks.
-What is open: clock budgets, routing (the lane's global route overflows), GDS and views, the full `signoff` run, the top's size, the line-rate figure, the lane's mutant score, and the project's own target scripts, which cannot measure before routing.
+What is open: clock budgets, routing (the lane's global route overflows), GDS and views, the full `signoff` run, the line-rate figure, the lane's mutant score, and the project's own target scripts, which cannot measure before routing.
 
 ## Building and testing
 
