@@ -376,43 +376,6 @@ module cpe_lane #(
         .tx_credit       (tx_credit)
     );
 
-    // Allocation requests: at most one unanswered, so a request that comes
-    // while one is open waits here for the grant
-    reg         request_open;
-    reg         request_held;
-    reg  [30:0] request_held_fields;
-    wire [30:0] request_fields;
-    wire [30:0] request_next;
-    wire        request_ready;
-    wire        request_issue;
-
-    assign request_fields = {compressor_al_slot, compressor_al_seg, compressor_al_class, compressor_al_raw,
-                             compressor_al_len, compressor_al_tokens};
-    assign request_next   = request_held ? request_held_fields : request_fields;
-    assign request_ready  = request_held || compressor_al_valid;
-    assign request_issue  = request_ready && (!request_open || gr_valid_q);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            request_open <= 1'b0;
-            request_held <= 1'b0;
-        end else begin
-            if (request_issue)
-                request_open <= 1'b1;
-            else if (gr_valid_q)
-                request_open <= 1'b0;
-            if (request_held && request_issue)
-                request_held <= compressor_al_valid;
-            else if (!request_held && compressor_al_valid && !request_issue)
-                request_held <= 1'b1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (compressor_al_valid && (request_held ? request_issue : !request_issue))
-            request_held_fields <= request_fields;
-    end
-
     // Output registers
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -425,7 +388,7 @@ module cpe_lane #(
             link_fault <= 1'b0;
         end else begin
             cmd_valid  <= parser_cmd_valid;
-            al_valid   <= request_issue;
+            al_valid   <= compressor_al_valid;
             cz_valid   <= compressor_cz_valid;
             cz_restart <= compressor_cz_restart;
             dz_credit  <= decompressor_dz_credit;
@@ -439,12 +402,12 @@ module cpe_lane #(
         cmd_op    <= parser_cmd_op;
         cmd_tag   <= parser_cmd_tag;
         cmd_line  <= parser_cmd_line;
-        al_slot   <= request_next[30:29];
-        al_seg    <= request_next[28:27];
-        al_class  <= request_next[26:23];
-        al_raw    <= request_next[22];
-        al_len    <= request_next[21:11];
-        al_tokens <= request_next[10:0];
+        al_slot   <= compressor_al_slot;
+        al_seg    <= compressor_al_seg;
+        al_class  <= compressor_al_class;
+        al_raw    <= compressor_al_raw;
+        al_len    <= compressor_al_len;
+        al_tokens <= compressor_al_tokens;
         cz_data   <= compressor_cz_data;
         cz_last   <= compressor_cz_last;
     end
