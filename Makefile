@@ -38,3 +38,6 @@ model:
 
 model-fault:
 	$(MAKE) -C model/murphi model-fault
+
+# The project's own target scripts (STAGE=place for placed databases)
+include scripts/targets.mk
