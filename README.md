@@ -32,7 +32,7 @@ Figures come from the runs named beside them; placement figures are at the slow 
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 47,975 (77,419 at the first placement) | flow synthesis and signoff's size check at commit 00204bd | met, with 25 cells to spare |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes | `signoff run --only bench` (baee5e3) | met |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 14 of 20; lane 24 of 30 and 17 of 20 | `signoff run --only mutants` (top at baee5e3, lane at 1153993) | lane open |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 14 of 20; lane 24 of 30 and 17 of 20 | `signoff run --only mutants` (top at baee5e3, lane at 48d1cb5) | lane open |
 | coverage | 90% lines and branches | 98.6% of lines, 97.9% of branches | `signoff run --only coverage` on cpe_top (baee5e3) | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench, constraints by mode, and placement of both levels with the flow's checks.
