@@ -16,8 +16,9 @@ proc fail {message} {
     exit 1
 }
 
-proc hard_block_lef {block} { return $::root/build/flow/$block/$block.lef }
-proc hard_block_lib {block corner} { return $::root/build/flow/$block/${block}_[string toupper $corner].lib }
+set build [file dirname $out]
+proc hard_block_lef {block} { return $::build/$block/$block.lef }
+proc hard_block_lib {block corner} { return $::build/$block/${block}_[string toupper $corner].lib }
 
 proc read_physical {} {
     read_lef $::tech_lef

@@ -6,10 +6,11 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW := $(ROOT)/flow
 LEVEL ?= cpe_lane
 THREADS ?= 4
-OUT := $(ROOT)/build/flow/$(LEVEL)
+BUILD ?= $(ROOT)/build/flow
+OUT := $(BUILD)/$(LEVEL)
 LOGS := $(OUT)/logs
 
-export LEVEL OUT THREADS
+export LEVEL OUT BUILD THREADS
 export TMPDIR ?= /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -21,8 +22,8 @@ COMMON := $(FLOW)/kit.tcl $(FLOW)/common.tcl $(FLOW)/$(LEVEL).tcl
 
 # The top reads the lane's abstract and timing views.
 ifeq ($(LEVEL),cpe_top)
-BLOCK_VIEWS := $(ROOT)/build/flow/cpe_lane/cpe_lane.lef \
-	$(foreach corner,SS FF TT,$(ROOT)/build/flow/cpe_lane/cpe_lane_$(corner).lib)
+BLOCK_VIEWS := $(BUILD)/cpe_lane/cpe_lane.lef \
+	$(foreach corner,SS FF TT,$(BUILD)/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
 .PHONY: synth floorplan scan place cts transmit global_route views image route-image check-floorplan ci clean

@@ -5,7 +5,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
 set flow_dir $root/flow
-set out $root/build/flow/$level
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build/flow"}]
+set out $build/$level
 source $flow_dir/kit.tcl
 source $flow_dir/$level.tcl
 source $flow_dir/pins.tcl
@@ -37,7 +38,7 @@ foreach file [list $odb $pin_file $root/signoff/$level.limits.toml] {
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macros { read_lef [macro_lef $macro] }
-foreach block_name $hard_blocks { read_lef $root/build/flow/$block_name/$block_name.lef }
+foreach block_name $hard_blocks { read_lef $build/$block_name/$block_name.lef }
 read_db $odb
 
 set block [ord::get_db_block]
