@@ -4,7 +4,7 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: ci bench bench-lane bench-top early designs cases model model-fault signoff clean-signoff
+.PHONY: ci bench bench-lane bench-top early designs cases model model-fault signoff signoff-cpe_lane signoff-cpe_top
 
 # What CI runs on every landing
 ci: designs
@@ -41,3 +41,19 @@ model-fault:
 
 # The project's own target scripts (STAGE=place for placed databases)
 include scripts/targets.mk
+
+# Every level from its sources to GDS and views, a whole sign-off run on each,
+# then the project's own scripts on the final data. Every step runs, and the
+# target fails at the end if any of them failed.
+OWN_SCRIPTS := flat-timing clock-targets idle-power vt-share ir-total utilization scan-shift four-state
+signoff: designs
+	@failed=""; \
+	for step in signoff-cpe_lane signoff-cpe_top $(OWN_SCRIPTS); do \
+		$(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-cpe_lane signoff-cpe_top: signoff-%:
+	$(MAKE) -f flow/flow.mk LEVEL=$* THREADS=$(THREADS) gds $(if $(filter cpe_lane,$*),views)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)

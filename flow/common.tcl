@@ -118,3 +118,32 @@ proc set_parasitics_model {} {
 proc apply_dont_use {} {
     set_dont_use $::dont_use
 }
+
+# The transmit output stage's gates and port buffers and the nets they drive,
+# which repair leaves alone: with two corners loaded a forwarded clock's
+# latency mixes them, so the transmit pins are judged one corner at a time.
+# The stage's flops stay free, so that hold buffers can go ahead of them.
+proc transmit_stage_items {} {
+    global forwarded_clocks transmit_stage
+    if {![info exists forwarded_clocks]} { return {} }
+    set block [ord::get_db_block]
+    set items {}
+    foreach port [get_ports [concat {*}[dict values $forwarded_clocks] [dict keys $forwarded_clocks]]] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        lappend items $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend items [$iterm getInst] }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match $transmit_stage [$inst getName]]} continue
+        if {![[$inst getMaster] isSequential]} { lappend items $inst }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+                lappend items $net
+            }
+        }
+    }
+    return [lsort -unique $items]
+}

@@ -125,26 +125,8 @@ tee -file $out/reports/cts_clocks.rpt -append -quiet {report_clock_latency -digi
 # against a fast edge), and hold repair strings buffers on the transmit pins.
 # The output stage's cells and the nets they drive are kept out of repair and
 # judged one corner at a time; the paths into its flops are repaired as usual.
-set transmit_nets {}
-set transmit_insts {}
-foreach port [get_ports [concat {*}[dict values $forwarded_clocks] [dict keys $forwarded_clocks]]] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    lappend transmit_nets $net
-    set driver [driver_iterm $net]
-    if {$driver ne ""} { lappend transmit_insts [$driver getInst] }
-}
-foreach inst [$block getInsts] {
-    if {![string match $transmit_stage [$inst getName]]} continue
-    # flops stay free, so that hold buffers can go ahead of them
-    if {![[$inst getMaster] isSequential]} { lappend transmit_insts $inst }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
-            lappend transmit_nets $net
-        }
-    }
-}
-foreach item [concat $transmit_nets $transmit_insts] { $item setDoNotTouch 1 }
+set transmit_items [transmit_stage_items]
+foreach item $transmit_items { $item setDoNotTouch 1 }
 
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
@@ -152,7 +134,7 @@ update_parasitics
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
 update_parasitics
-foreach item [concat $transmit_nets $transmit_insts] { $item setDoNotTouch 0 }
+foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
 
 # the transmit pins' arrivals, which must match

@@ -26,7 +26,7 @@ BLOCK_VIEWS := $(BUILD)/cpe_lane/cpe_lane.lef \
 	$(foreach corner,SS FF TT,$(BUILD)/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
-.PHONY: synth floorplan scan place cts transmit global_route views image route-image check-floorplan ci clean
+.PHONY: synth floorplan scan place cts transmit global_route route fill final gds views image route-image check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -35,32 +35,46 @@ scan: $(OUT)/2_4_scan.odb
 place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
 global_route: $(OUT)/5_1_global_route.odb
+route: $(OUT)/5_2_route.odb
+fill: $(OUT)/6_1_fill.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
 views: $(OUT)/$(LEVEL).lef
 
-$(OUT)/1_synth.v: $(RTL) $(FLOW)/synth.tcl $(FLOW)/abc.script $(FLOW)/kit.tcl $(FLOW)/$(LEVEL).tcl
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a list of its inputs' checksums, which is rewritten
+# only when one of them changes; the inputs themselves are order-only.
+SUMS := $(OUT)/sums
+$(SUMS)/%.md5: FORCE
+	@mkdir -p $(SUMS)
+	@md5sum $(sort $(INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# stage name, output, script and settings, earlier stage's output
+define stage
+INPUTS_$(2) := $(3) $(4)
+$(SUMS)/$(2).md5: | $(4)
+$(OUT)/$(2).odb: $(SUMS)/$(2).md5
+	$$(call run_stage,$(1),$(2))
+endef
+
+INPUTS_1_synth := $(RTL) $(FLOW)/synth.tcl $(FLOW)/abc.script $(FLOW)/kit.tcl $(FLOW)/$(LEVEL).tcl
+$(OUT)/1_synth.v: $(SUMS)/1_synth.md5
 	@mkdir -p $(OUT)/reports $(LOGS)
 	$(YOSYS) -c $(FLOW)/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
-$(OUT)/2_1_floorplan.odb: $(OUT)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/pins.tcl $(FLOW)/pins/$(LEVEL).pins $(COMMON) $(filter %.lef,$(BLOCK_VIEWS))
-	$(call run_stage,floorplan,2_1_floorplan)
-
-$(OUT)/2_2_tap.odb: $(OUT)/2_1_floorplan.odb $(FLOW)/tap.tcl
-	$(call run_stage,tap,2_2_tap)
-
-$(OUT)/2_3_pdn.odb: $(OUT)/2_2_tap.odb $(FLOW)/pdn.tcl
-	$(call run_stage,pdn,2_3_pdn)
-
-$(OUT)/2_4_scan.odb: $(OUT)/2_3_pdn.odb $(FLOW)/scan.tcl
-	$(call run_stage,scan,2_4_scan)
-
-$(OUT)/3_1_place.odb: $(OUT)/2_4_scan.odb $(FLOW)/place.tcl $(FLOW)/checks.tcl $(CONSTRAINTS) $(BLOCK_VIEWS)
-	$(call run_stage,place,3_1_place)
-
-$(OUT)/3_place.odb: $(OUT)/3_1_place.odb $(FLOW)/stitch.tcl
-	$(call run_stage,stitch,3_2_stitch)
-
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(FLOW)/cts.tcl
-	$(call run_stage,cts,4_cts)
+$(eval $(call stage,floorplan,2_1_floorplan,$(FLOW)/floorplan.tcl $(FLOW)/pins.tcl $(FLOW)/pins/$(LEVEL).pins $(COMMON) $(filter %.lef,$(BLOCK_VIEWS)),$(OUT)/1_synth.v))
+$(eval $(call stage,tap,2_2_tap,$(FLOW)/tap.tcl $(COMMON),$(OUT)/2_1_floorplan.odb))
+$(eval $(call stage,pdn,2_3_pdn,$(FLOW)/pdn.tcl $(COMMON),$(OUT)/2_2_tap.odb))
+$(eval $(call stage,scan,2_4_scan,$(FLOW)/scan.tcl $(COMMON),$(OUT)/2_3_pdn.odb))
+$(eval $(call stage,place,3_1_place,$(FLOW)/place.tcl $(FLOW)/checks.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/2_4_scan.odb))
+$(eval $(call stage,stitch,3_place,$(FLOW)/stitch.tcl $(COMMON),$(OUT)/3_1_place.odb))
+$(eval $(call stage,cts,4_cts,$(FLOW)/cts.tcl $(FLOW)/checks.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/3_place.odb))
+$(eval $(call stage,global_route,5_1_global_route,$(FLOW)/global_route.tcl $(FLOW)/checks.tcl $(COMMON),$(OUT)/4_cts.odb))
+$(eval $(call stage,route,5_2_route,$(FLOW)/route.tcl $(COMMON),$(OUT)/5_1_global_route.odb))
+$(eval $(call stage,fill,6_1_fill,$(FLOW)/fill.tcl $(COMMON),$(OUT)/5_2_route.odb))
+$(eval $(call stage,final,6_final,$(FLOW)/final.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/6_1_fill.odb))
 
 # forwarded clocks and their pins, one corner a session
 transmit: $(OUT)/4_cts.odb
@@ -70,11 +84,19 @@ transmit: $(OUT)/4_cts.odb
 		grep '^transmit' $(LOGS)/transmit_$$corner.log; \
 	done
 
-$(OUT)/5_1_global_route.odb: $(OUT)/4_cts.odb $(FLOW)/global_route.tcl
-	$(call run_stage,global_route,5_1_global_route)
+# GDS: the cells' and blocks' layouts merged under the routed DEF. The
+# memories have an abstract only, so their cells stay empty.
+KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+BLOCK_GDS := $(if $(filter cpe_top,$(LEVEL)),$(BUILD)/cpe_lane/6_final.gds)
+INPUTS_6_final_gds := $(FLOW)/gds.sh $(OUT)/6_final.odb $(BLOCK_GDS)
+$(SUMS)/6_final_gds.md5: | $(OUT)/6_final.odb $(BLOCK_GDS)
+$(OUT)/6_final.gds: $(SUMS)/6_final_gds.md5
+	KIT=$(KIT) BLOCK_GDS="$(BLOCK_GDS)" $(FLOW)/gds.sh > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
 
-# abstract and timing views of a hardened level, from its placed database
-$(OUT)/$(LEVEL).lef: $(OUT)/3_place.odb $(FLOW)/views.tcl $(CONSTRAINTS)
+# abstract and timing views of a hardened level, one corner a session
+INPUTS_views := $(FLOW)/views.tcl $(CONSTRAINTS) $(COMMON) $(OUT)/6_final.odb
+$(SUMS)/views.md5: | $(OUT)/6_final.odb
+$(OUT)/$(LEVEL).lef: $(SUMS)/views.md5
 	@mkdir -p $(LOGS)
 	for corner in ss ff tt; do \
 		CORNER=$$corner $(OPENROAD) $(FLOW)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
@@ -82,8 +104,8 @@ $(OUT)/$(LEVEL).lef: $(OUT)/3_place.odb $(FLOW)/views.tcl $(CONSTRAINTS)
 	done
 
 ifeq ($(LEVEL),cpe_top)
-$(BLOCK_VIEWS) &:
-	$(MAKE) -f $(FLOW)/flow.mk LEVEL=cpe_lane views
+$(BLOCK_VIEWS) $(BLOCK_GDS) &:
+	$(MAKE) -f $(FLOW)/flow.mk LEVEL=cpe_lane views gds
 endif
 
 # placement picture for runs/

@@ -3,11 +3,19 @@ source [file join [file dirname [info script]] common.tcl]
 
 # With several corners loaded, every view would get the slow clock-to-output.
 set corner $::env(CORNER)
-open_stage $out/3_place.odb [list $corner]
+# VIEWS_FROM names an earlier database (3_place, 4_cts) for a top that starts
+# before the lane is routed; its wires are estimated.
+set stage [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "6_final"}]
+open_stage $out/$stage.odb [list $corner]
 set ::block_views 1
+if {$stage ne "3_place"} { set ::clock_tree_built 1 }
 read_constraints func
-set_parasitics_model
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+    read_spef $out/6_final.spef
+} else {
+    set_parasitics_model
+    estimate_parasitics -placement
+}
 
 set tag [string toupper $corner]
 set view $out/${level}_$tag.lib

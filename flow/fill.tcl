@@ -1,0 +1,7 @@
+# Filler and decap cells in every free site
+source [file join [file dirname [info script]] common.tcl]
+open_stage $out/5_2_route.odb
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $out/6_1_fill.odb

@@ -1,0 +1,25 @@
+# Extraction, the final timing and the hand-off files of a routed level
+source [file join [file dirname [info script]] common.tcl]
+open_stage $out/6_1_fill.odb
+set ::clock_tree_built 1
+read_constraints func
+
+# one extraction serves both corners, whose RC differ only in the libraries
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/6_final.spef
+foreach corner {ss ff} { read_spef -corner $corner $out/6_final.spef }
+
+tee -file $out/reports/final_clocks.rpt -quiet {report_clock_skew -digits 1}
+tee -file $out/reports/final_clocks.rpt -append -quiet {report_clock_latency -digits 1}
+
+set ::chains_stitched 1
+source $flow_dir/checks.tcl
+set problems [check_stage final]
+if {[llength $problems]} {
+    write_db $out/6_final.failed.odb
+    fail "final checks:\n[join $problems \n]"
+}
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
