@@ -257,12 +257,23 @@ module cpe_axi_manager (
     always @(posedge w_clk) begin
         if (mw_ready && mw_valid) begin
             w_data_n <= ~mw_data;
-            w_last <= 1'b1;
         end else if (ss_ready && ss_valid) begin
             w_data_n <= ~ss_data;
-            w_last <= 1'b1;
         end else begin
             w_data_n <= ~wbeat_data;
+        end
+    end
+
+    // wlast is a port control output, so it is reset with the valid flag
+    // rather than left unknown until the first beat.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            w_last <= 1'b0;
+        end else if (mw_ready && mw_valid) begin
+            w_last <= 1'b1;
+        end else if (ss_ready && ss_valid) begin
+            w_last <= 1'b1;
+        end else if (w_load) begin
             w_last <= wbeat_last;
         end
     end
