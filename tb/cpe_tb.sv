@@ -89,6 +89,11 @@ module cpe_tb;
     #5 scan_clk = ~scan_clk;
   end
 
+  // In test mode the engine runs from scan_clk alone, and so do the models around it, while core_clk,
+  // reg_clk and the forwarded clocks keep running at the pins
+  wire engine_clock = test_mode ? scan_clk : core_clk;
+  wire host_clock = test_mode ? scan_clk : reg_clk;
+
   cpe_top dut (
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
@@ -175,7 +180,7 @@ module cpe_tb;
 
     cpe_tb_far_end u_far_end (
         .lane      (lane),
-        .rx_clock  (clock),
+        .rx_clock  (test_mode ? scan_clk : clock),
         .rx_data   (rx_data[16*lane+:16]),
         .rx_valid  (rx_valid[lane]),
         .rx_last   (rx_last[lane]),
@@ -189,7 +194,7 @@ module cpe_tb;
   end
 
   cpe_tb_memory u_memory (
-      .clock   (core_clk),
+      .clock   (engine_clock),
       .reset_n (core_rst_n),
       .awid    (m_axi_awid),
       .awaddr  (m_axi_awaddr),
@@ -231,7 +236,7 @@ module cpe_tb;
   );
 
   cpe_tb_register_host u_host (
-      .reg_clk   (reg_clk),
+      .reg_clk   (host_clock),
       .reg_rst_n (reg_rst_n),
       .reg_req   (reg_req),
       .reg_we    (reg_we),
@@ -746,9 +751,10 @@ module cpe_tb;
   task automatic test_ordering();
     int kinds[$] = '{KIND_TEXT, KIND_PERIODIC};
     set_layout(64, 96, 1);
-    make_pages(4, kinds, 64'h77);
+    make_pages(7, kinds, 64'h77);
     PageSource::make_page(synthetic(2), KIND_LADDER, 0);
     PageSource::make_page(synthetic(3), KIND_LADDER, 4);
+    for (int n = 4; n < 7; n++) PageSource::make_page(synthetic(n), KIND_RANDOM_TAIL, n);
     memory_ready_percent = 60;
     memory_gap_percent = 25;
     memory_latency_min = 8;
@@ -841,6 +847,16 @@ module cpe_tb;
     cycles(2500);
     memory_ready_percent = 60;
     finish_checks();
+
+    // Slow memory keeps the staging ring of lane 0 full, so its compressor waits for each credit and
+    // often reaches a segment boundary with the output buffer full. Every segment ends in 825 to 904
+    // random bytes, so the pairs still in the pipeline there must wait for room as well.
+    memory_ready_percent = 4;
+    for (int n = 0; n < 3; n++) evict(0, 3 + n, synthetic(4 + n));
+    wait_quiet();
+    memory_ready_percent = 60;
+    for (int n = 0; n < 3; n++) fault(0, 3 + n, 20 * n + 5);
+    finish_checks();
   endtask
 
   task automatic test_registers();
@@ -856,7 +872,7 @@ module cpe_tb;
     set_layout(64, 48, 1);
     make_pages(0, no_kinds, 0);
 
-    // Scan shift first: every clock root runs from scan_clk, then functional mode and the resets
+    // Scan shift first: every clock root runs from scan_clk. Then capture mode, functional mode and the resets.
     test_mode = 1;
     scan_running = 1;
     #20;
@@ -867,8 +883,39 @@ module cpe_tb;
     end
     scan_en = 0;
     @(negedge scan_clk);
+
+    // Capture mode: with test_mode still 1 and scan_en 0, the engine runs from scan_clk alone. The link
+    // restart, the map clear and commands on every lane must work while the other clocks keep running.
+    core_period = 10.0;
+    repeat (12) @(posedge scan_clk);
+    #3;
+    core_rst_n = 1;
+    repeat (4) @(posedge scan_clk);
+    #3;
+    reg_rst_n = 1;
+    configure_register(REG_MAP_BASE_LO, map_base[31:0]);
+    configure_register(REG_MAP_BASE_HI, 32'(map_base[39:32]));
+    configure_register(REG_MAP_ENTRIES, map_entries);
+    write_register(REG_CONTROL, 1);
+    wait_ready();
+    wait_links(8'hFF);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      fault(lane, lane_tag(lane, 0), lane);
+      discard(lane, lane_tag(lane, 1));
+      fault(lane, map_entries + lane, 0);
+    end
+    wait_quiet();
+    check_counters();
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, "LINK_STATUS in capture mode");
+
+    // Functional mode again, through a reset of both domains
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    repeat (8) @(posedge scan_clk);
     test_mode = 0;
     scan_running = 0;
+    core_period = period;
+    forget_after_reset();
     power_up();
     wait_links(8'hFF);
 
@@ -995,6 +1042,33 @@ module cpe_tb;
     discard(lane, tag);
   endtask
 
+  // Address of the first line of a stored segment of tag whose first bytes belong to a token that starts
+  // in the line before, within the bytes that the decoder takes with the token's header; 0 for none
+  function automatic longint unsigned straddled_line(int tag);
+    bit [255:0] entry = u_memory.read_storage((map_base >> 5) + tag);
+    bit [63:0] field;
+    longint unsigned address;
+    int length;
+    int position;
+    int taken;
+    byte unsigned first;
+    for (int segment = 0; segment < 4; segment++) begin
+      field = entry[64 * segment +: 64];
+      if (field[1]) continue;
+      address = slot_base[int'(field[5:2]) + 1] + 64 * (longint'(field[5:2]) + 1) * field[25:6];
+      length = int'(field[36:26]);
+      position = 0;
+      while (position < length) begin
+        first = u_memory.stored_byte(address + position);
+        taken = first[7] ? 2 : (first[6:0] >= 3 ? 5 : int'(first[6:0]) + 2);
+        if (position / 64 != (position + taken - 1) / 64 && position + taken <= length)
+          return address + 64 * (position / 64 + 1);
+        position += first[7] ? 2 : int'(first[6:0]) + 2;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic test_errors();
     longint map_requests;
     longint lane_requests;
@@ -1060,6 +1134,7 @@ module cpe_tb;
     evict(5, 52, 1);
     evict(6, 54, 2);
     evict(0, 3, 1);
+    evict(0, 4, 6);
     evict(1, 11, 2);
     // B4: an EVICT aborted after its first grants, whose first segment write is answered late, while
     // another lane asks for the same class
@@ -1122,6 +1197,13 @@ module cpe_tb;
       fault(lane, stopped[lane], 8 * lane + 3, 1 << ST_READ_ERROR);
       fault(lane, stopped[lane], 8 * lane + 3);
     end
+
+    // A read error in the line that holds the rest of a token whose header ends the line before. The
+    // decoder meets the error in the token's header step, and the page ends READ_ERROR as for any failed read.
+    address = straddled_line(4);
+    if (address == 0) fail("no token of tag 4 runs across a line boundary");
+    inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ, address, address, 0, 1, 0, 1);
+    fault(0, 4, 21, 1 << ST_READ_ERROR);
 
     // Map entry write error last, since it leaves the entry undefined
     inject(1, ID_MAP_WRITE, ID_MAP_WRITE, map_base + 32 * 56, map_base + 32 * 56, 0, 1, 0, 1);

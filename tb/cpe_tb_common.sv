@@ -468,7 +468,8 @@ package cpe_tb_common;
   localparam int KIND_TWO_SYMBOLS = 8;
   localparam int KIND_FAR_REPEATS = 9;
   localparam int KIND_LADDER = 10;
-  localparam int KINDS = 11;
+  localparam int KIND_RANDOM_TAIL = 11;
+  localparam int KINDS = 12;
 
   function automatic string kind_name(int kind);
     case (kind)
@@ -482,6 +483,7 @@ package cpe_tb_common;
       KIND_RUNS: return "runs";
       KIND_TWO_SYMBOLS: return "two-symbol";
       KIND_LADDER: return "ladder";
+      KIND_RANDOM_TAIL: return "random-tail";
       default: return "far-repeats";
     endcase
   endfunction
@@ -856,6 +858,14 @@ package cpe_tb_common;
             length = 64 * length - 96;
             fill_random(base, segment * SEGMENT_BYTES, segment * SEGMENT_BYTES + length, seed + segment);
             for (int i = segment * SEGMENT_BYTES + length; i < (segment + 1) * SEGMENT_BYTES; i++) page_data[base + i] = 0;
+          end
+        end
+        KIND_RANDOM_TAIL: begin
+          // Zeros, then random bytes to the end of each segment, so that every segment ends in literals
+          for (int segment = 0; segment < 4; segment++) begin
+            length = 904 - int'(mix64(seed + segment) % 80);
+            for (int i = 0; i < SEGMENT_BYTES - length; i++) page_data[base + segment * SEGMENT_BYTES + i] = 0;
+            fill_random(base, (segment + 1) * SEGMENT_BYTES - length, (segment + 1) * SEGMENT_BYTES, seed + segment);
           end
         end
         KIND_TWO_SYMBOLS: begin
