@@ -9,7 +9,6 @@ set hard_block_parameters {CANDIDATES}
 set clock_gate_min_bits 0
 
 # floorplan (um)
-set die_size {310 500}
 set core_margin 1.08
 set macro_halo 1.0
 # lanes on the west edge, lane 0 north, 8 um channels between them
@@ -26,6 +25,49 @@ set macro_column {
     u_read_return.u_bank_1.*
 }
 set pin_layers {west M4 east M6 south M5}
+
+# The die follows the lane's abstract and the top's own cell area. It is
+# eight lanes and seven channels high, plus a row of slack for each lane,
+# which is placed on the row grid. Its width holds a lane, the logic band
+# and the memory column. The band is sized for the cells after scan and
+# repair, which add about a fifth to synthesis, at 57% density.
+set band_density 0.57
+set band_growth 1.2
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : [file normalize [file dirname [info script]]/../build/flow]}]
+set lane_lef $build_dir/cpe_lane/cpe_lane.lef
+set synth_report $build_dir/cpe_top/reports/synth_stat.rpt
+
+proc lef_size {path macro} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp "MACRO $macro\\s.*?SIZE (\\S+) BY (\\S+) ;" $text -> width height]} {
+        error "no size of $macro in $path"
+    }
+    return [list $width $height]
+}
+
+if {[file exists $lane_lef] && [file exists $synth_report]} {
+    lassign [lef_size $lane_lef cpe_lane] lane_width lane_height
+    set lanes [llength $block_stack]
+    set core_height [expr {$lanes * ($lane_height + 0.27) + ($lanes - 1) * $block_channel}]
+    set column_height [expr {2 * $macro_halo * ([llength $macro_column] - 1)}]
+    foreach {memory count} {fakeram_256x64 3 fakeram_256x128 4} {
+        set column_height [expr {$column_height + $count * [lindex [lef_size [macro_lef $memory] $memory] 1]}]
+    }
+    set core_height [expr {max($core_height, $column_height)}]
+
+    set handle [open $synth_report]
+    set text [read $handle]
+    close $handle
+    if {![regexp {Chip area for module '\\cpe_top': ([0-9.]+)} $text -> synth_area]} {
+        error "no cell area in $synth_report"
+    }
+    set band_width [expr {$band_growth * $synth_area / ($band_density * $core_height)}]
+    set memory_width [lindex [lef_size [macro_lef fakeram_256x128] fakeram_256x128] 0]
+    set core_width [expr {$lane_width + $band_width + $memory_width + 2 * $macro_halo}]
+    set die_size [list [expr {ceil($core_width + 2 * $core_margin)}] [expr {ceil($core_height + 2 * $core_margin)}]]
+}
 
 # power grid: M1 and M2 rails, M5 straps over the logic, M6 and M7 straps
 # over the whole die, supply pins on M7

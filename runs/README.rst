@@ -93,6 +93,15 @@ Area is the standard-cell area without the memories.
      -
      - not run
      -
+   * - :doc:`top_place_3`
+     - cpe_top
+     - place
+     - +1.3
+     - 0
+     - -12.2
+     - 0.10 / 1.08
+     - not run
+     - 8,438
    * - :doc:`place_checks_1`
      - both
      - place checks

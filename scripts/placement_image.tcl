@@ -2,14 +2,14 @@
 # one "kind x0 y0 x1 y1" line each, in database units, the first line the unit.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
-set out $root/build/flow/$level
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/flow/$level"}]
 source $root/flow/kit.tcl
 source $root/flow/$level.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macros { read_lef [macro_lef $macro] }
-foreach block $hard_blocks { read_lef $root/build/flow/$block/$block.lef }
+foreach block $hard_blocks { read_lef [file dirname $out]/$block/$block.lef }
 read_db $out/3_place.odb
 
 set block [ord::get_db_block]
