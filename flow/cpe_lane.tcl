@@ -8,14 +8,15 @@ set hard_block_parameters {}
 set clock_gate_min_bits 0
 
 # floorplan (um)
-set die_size {248 55}
+set die_size {196 70}
 set core_margin 1.08
 set macro_halo 1.0
 # west and east ends of the core left free of memories: link logic, top ports
 set row_reserve {12 8}
-# Each pair's gap holds the logic that reads both members, the compare
-# lanes above all, so that their buses need not cross a macro.
-set pair_gap 20
+# Each pair's gap holds the logic that reads both members. The lane is tall
+# rather than wide, so that the band above the memories carries the buses
+# between the history pairs (runs/lane_route_2.rst).
+set pair_gap 16
 # facing pairs, west to east: west member, east member
 set macro_pairs {
     {u_decompressor.u_window.u_window_even.* u_decompressor.u_window.u_window_odd.*}
@@ -67,10 +68,14 @@ set memory_clock_pins {wclk rclk}
 set clock_mux_instances *_clock_mux.u_mux
 set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_root_input A1
+# the receive pins' capture flops, clocked ahead of the tree
+set capture_flops u_link_rx.capture_*
+set capture_clock_buffer BUFx12_ASAP7_75t_L
 set hold_margin_ps 5
 
-# global routing: the platform's capacity margin on every layer
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+# global routing: the platform's capacity margin on M2 and M3, less on M4
+# and M5, which are a third used
+set route_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10}
 
 # floorplan check
 set utilization_range {45 70}

@@ -81,6 +81,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins taken off the tree"
 
+# The capture flops sit beside the receive pins and must see rx_fwd_clk
+# early, while the builder would delay them to match the gated FIFO
+# branch. They are taken off the tree and get a driver of their own on the
+# clock mux's output after it.
+set capture_pins {}
+set capture_root ""
+foreach inst [$block getInsts] {
+    if {![info exists capture_flops] || ![string match $capture_flops [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match $clock_mux_instances [[$driver getInst] getName]]} {
+        fail "capture flop [$inst getName] is not clocked straight from a clock mux"
+    }
+    if {$capture_root ne "" && $capture_root ne $driver} { fail "capture flops on two clock roots" }
+    set capture_root $driver
+    lappend capture_pins $iterm
+    $iterm disconnect
+}
+puts "cts: [llength $capture_pins] capture flops taken off the tree"
+
 # scan_clk reaches both roots through the clock muxes, which hold it off by
 # case analysis. Left defined, it takes both trees, and the builder finds no
 # arrival to balance them by.
@@ -105,7 +126,41 @@ foreach {iterm registers} $memory_clocks {
         if {$distance < $best} { set best $distance; set nearest $leaf }
     }
     if {$nearest eq ""} { fail "no leaf net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    $iterm connect $nearest
+
+    # A memory clock pin weighs as much as a dozen flops, so it gets a
+    # buffer of its own beside it, driven from the leaf buffer's input net and
+    # so at the leaves' level of the tree.
+    set leaf_buffer [[driver_iterm $nearest] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name [string map {. _ [ _ ] _ / _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$name]
+    set net [odb::dbNet_create $block clknet_memory_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max($x - 2 * [[$buffer getMaster] getWidth], [$core xMin])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
+}
+if {[llength $capture_pins]} {
+    set x 0
+    set y 0
+    foreach iterm $capture_pins {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+    }
+    set count [llength $capture_pins]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $capture_clock_buffer] capture_clock_buffer]
+    set capture_net [odb::dbNet_create $block capture_clock]
+    $capture_net setSigType CLOCK
+    [$buffer findITerm A] connect [$capture_root getNet]
+    [$buffer findITerm Y] connect $capture_net
+    foreach iterm $capture_pins { $iterm connect $capture_net }
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
 }
 global_connect
 detailed_placement
