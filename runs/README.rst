@@ -102,6 +102,15 @@ Area is the standard-cell area without the memories.
      - 0.10 / 1.08
      - not run
      - 8,438
+   * - :doc:`lane_route_2`
+     - cpe_lane
+     - global route, outline test
+     - +68.1
+     - 0
+     - -8.9
+     - 0.10 / 1.29; global route 0
+     - not run
+     - 
    * - :doc:`place_checks_1`
      - both
      - place checks
