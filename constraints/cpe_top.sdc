@@ -128,6 +128,15 @@ set_input_delay {*}$scan_reference -max 3000 [concat $scan_inputs [get_ports tes
 set_input_delay {*}$scan_reference -min 0 [concat $scan_inputs [get_ports test_mode]]
 set_output_delay {*}$scan_reference -max 3000 $scan_outputs
 set_output_delay {*}$scan_reference -min 0 $scan_outputs
+if {$mode eq "func"} {
+    # The chains are read and written only in shift. In func, scan_in reaches
+    # nothing but scan inputs, which scan_en deselects, in the top's chain
+    # heads and in the lanes, so its path crosses from scan_clk and is bounded
+    # at one scan_clk period rather than timed as a core_clk path. The hold
+    # check from scan_in stays. Nothing samples scan_out in func.
+    set_max_delay $scan_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -to $scan_outputs
+}
 
 # Resets. core_rst_n and reg_rst_n are asserted asynchronously and released
 # through reset synchronizers in every domain, so each gets a one-period

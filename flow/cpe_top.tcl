@@ -99,6 +99,18 @@ set place_density 0.60
 set place_padding 1
 set place_repair_timing 1
 
+# scan stitching: four chains on scan_in[35:32] and scan_out[35:32], below
+# which each lane's chains come in and out
+set scan_chains 4
+set scan_first_port 32
+# The band is tall and narrow, so each chain's quarter is walked in strips
+# about 2.5 um high.
+set scan_strips 48
+set scan_port_buffer BUFx4_ASAP7_75t_L
+set lockup_cell DLLx1_ASAP7_75t_L
+set clock_root_master AO22*
+set synchronizer_first_stages {*_sync.stage_1*}
+
 # forwarded clocks and their data ports
 set forwarded_clocks {}
 for {set lane 0} {$lane < 8} {incr lane} {

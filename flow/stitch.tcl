@@ -68,7 +68,8 @@ set flop_count [expr {[llength $rising] + [llength $falling]}]
 if {$flop_count < $scan_chains} { fail "$flop_count scan flops for $scan_chains chains" }
 
 # The root with the most registers is the main domain. The others go to the
-# last chain as a segment each, behind a lock-up latch.
+# last chain as a segment each, behind a lock-up latch. The main domain's
+# falling-edge flops head the first chain.
 set main_root ""
 dict for {clock records} $roots {
     if {$main_root eq "" || [llength $records] > [llength [dict get $roots $main_root]]} { set main_root $clock }
@@ -78,9 +79,11 @@ set main {}
 foreach record $rising {
     if {[lindex $record 3] eq $main_root} { lappend main $record } else { lappend minor $record }
 }
+set main_falling {}
 foreach record $falling {
-    if {[lindex $record 3] ne $main_root} { fail "falling-edge flop [[lindex $record 0] getName] is off the main clock root" }
+    if {[lindex $record 3] eq $main_root} { lappend main_falling $record } else { lappend minor $record }
 }
+set falling $main_falling
 
 # chain lengths within one flop of each other
 set sizes {}
@@ -146,10 +149,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         # odd strips end in the west, near the receive logic
         lappend order {*}[serpentine $band [expr {$scan_strips - 1}]]
         lassign [lindex $order end] -> x y
+        # A minor domain's falling-edge flops end its segment, since behind
+        # the lock-up latch they would sample as it opens.
         dict for {clock records} $roots {
             if {$clock eq $main_root} continue
-            lappend order lockup {*}[nearest_order $records $x $y]
+            set segment_rising {}
+            set segment_falling {}
+            foreach record $records {
+                if {[string match SDFL* [[[lindex $record 0] getMaster] getName]]} {
+                    lappend segment_falling $record
+                } else {
+                    lappend segment_rising $record
+                }
+            }
+            lappend order lockup {*}[nearest_order $segment_rising $x $y]
             lassign [lindex $order end] -> x y
+            if {[llength $segment_falling]} {
+                lappend order {*}[nearest_order $segment_falling $x $y]
+                lassign [lindex $order end] -> x y
+            }
         }
     } else {
         lappend order {*}[serpentine $band $scan_strips]
@@ -204,19 +222,24 @@ foreach order $chains {
     }
 }
 
+# A level's chains may start above bit 0 of the scan ports, where the bits
+# below belong to its blocks.
+if {![info exists scan_first_port]} { set scan_first_port 0 }
+
 set lockups 0
 set report [open $out/reports/scan.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [lindex $chains $chain]
+    set port [expr {$scan_first_port + $chain}]
 
     # scan_in port buffer
-    set in_name "scan_in\[$chain\]"
+    set in_name "scan_in\[$port\]"
     set in_net [[$block findBTerm $in_name] getNet]
     if {[llength [$in_net getITerms]]} { fail "$in_name already has loads" }
     lassign [port_location $in_name] x y
-    set buffer [new_instance $scan_port_buffer scan_in_buffer_$chain $x $y]
+    set buffer [new_instance $scan_port_buffer scan_in_buffer_$port $x $y]
     [$buffer findITerm A] connect $in_net
-    set net [odb::dbNet_create $block scan_in_${chain}_buffered]
+    set net [odb::dbNet_create $block scan_in_${port}_buffered]
     [$buffer findITerm Y] connect $net
 
     set flops 0
@@ -245,7 +268,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # scan_out port buffer in place of the RTL's tie
-    set out_name "scan_out\[$chain\]"
+    set out_name "scan_out\[$port\]"
     set out_net [[$block findBTerm $out_name] getNet]
     set tie [driver_iterm $out_net]
     if {$tie ne ""} {
@@ -256,7 +279,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         odb::dbInst_destroy $tie_inst
     }
     lassign [port_location $out_name] x y
-    set buffer [new_instance $scan_port_buffer scan_out_buffer_$chain $x $y]
+    set buffer [new_instance $scan_port_buffer scan_out_buffer_$port $x $y]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out_net
 

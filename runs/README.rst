@@ -111,6 +111,15 @@ Area is the standard-cell area without the memories.
      - 0.10 / 1.29; global route 0
      - not run
      - 
+   * - :doc:`top_stitch_1`
+     - cpe_top
+     - scan stitching
+     - -2.6
+     - -4.1
+     - -10.6
+     -
+     - not run
+     - 8,449
    * - :doc:`place_checks_1`
      - both
      - place checks
