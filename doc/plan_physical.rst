@@ -13,21 +13,23 @@ Lane partition
 Size
 ----
 
-The lane's height is set by the top: eight lanes and seven channels must fit the die's west edge, and with 55 um lanes and 8 um channels they take 496 um of the 500 um die.
-The width then follows from the starting utilization of 54%, counted as standard cells and memories over the core.
+The width follows from the starting utilization of 54%, counted as standard cells and memories over the core.
 The first synthesis of the full lane (run ``lane_place_1``) gave 36,705 cells of 4,562 um2, and the ten register files take 2,434 um2, so the core needs
 
     (4,562 + 2,434) / 0.54 = 12,956 um2
 
-With a 1.08 um margin (four rows) on every side, the core is 52.65 um high, so it must be 246 um wide, and the die is 248 x 55 um.
-Later RTL changed the count by a few percent (34,602 cells and 4,209 um2 in ``lane_place_2``), which the same die absorbs.
+The first outline was 248 x 55 um, the height that lets eight lanes and seven 8 um channels fill a 500 um die edge.
+It did not route, because the register files block M1 to M4 and every bus that crosses a memory must use the band of rows above it (runs ``lane_route_1`` and ``lane_route_2``).
+The lane is therefore taller and narrower at the same area, 196 x 70 um, with a core of 193.84 x 67.84 um (a 1.08 um margin, four rows, on every side), which gives a 40 um band above the 64 x 64 memories.
+Its global route at placement has no overflow, where the 248 x 55 um lane left 2,182.
+The die of the top grows taller to match.
 Scan replacement adds about a quarter to the flop area, and placement with its repairs brings the figure to 55 to 58%.
 
 Memories
 --------
 
 The ten register files stand in one row on the south edge of the core, in five facing pairs.
-In each pair the west member is mirrored (MY), so the pins of both, which the macro has on one edge only, face a shared 20 um gap that holds the logic reading both members, the matcher's compare lanes above all.
+In each pair the west member is mirrored (MY), so the pins of both, which the macro has on one edge only, face a shared 16 um gap that holds the logic reading both members, the matcher's compare lanes above all.
 The pairs are, west to east:
 
 .. list-table::
@@ -56,10 +58,11 @@ The pairs are, west to east:
 The decode window sits at the west end, beside the transmit launch flops.
 The heads and chain links are next to each other, because each head read addresses a chain link read in the next cycle.
 The two history copies are next to each other at the east end, so that the matcher's four 64-bit read buses meet between them, and the links pair is beside the first copy.
-A pair is 2 x 8.36 + 20 = 36.72 um wide.
-The west end keeps 12 um free of memories for the link logic and the east end 8 um for the registers toward the top, which leaves about 10.5 um between neighbouring pairs.
+A pair is 2 x 8.36 + 16 = 32.72 um wide.
+The west end keeps 12 um free of memories for the link logic and the east end 8 um for the registers toward the top, which leaves about 2.6 um between neighbouring pairs, so the pairs nearly abut.
 Nothing wider than a pointer or an address needs to leave a pair sideways, because no horizontal layer below M5 crosses a memory: a bus that does must climb over the memories' 28 um to the band above them.
 The first floorplan, with 12 um gaps and the history copies on either side of the heads, left the global route with 3,440 overflows, most of them over the memories (run ``lane_route_1``).
+The global router keeps the platform's 25% capacity margin on M2 and M3 but only 10% on M4 and M5, which are about a third and a seventh used. With 25% there, 781 overflows stayed on M4 between the history pairs (``lane_route_2``).
 The memories' rows are cut 1 um around each macro, and that halo is also the cells' keep-out.
 ``flow/floorplan.tcl`` finds each memory by its master and wrapper name and fails if a pattern matches anything but exactly one instance or if a memory is left without a place.
 

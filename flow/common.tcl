@@ -118,6 +118,9 @@ proc set_parasitics_model {} {
 proc apply_dont_use {} {
     set_dont_use $::dont_use
 }
+proc allow_hold_cells {} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+}
 
 # The transmit output stage's gates and port buffers and the nets they drive,
 # which repair leaves alone: with two corners loaded a forwarded clock's

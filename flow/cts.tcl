@@ -41,6 +41,15 @@ foreach inst [$block getInsts] {
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
     $inst setLocation $x $y
     puts "cts: [$inst getName] beside [[clock_source_port $inst] getName]"
+
+    # the select inverter goes along, or it drives the mux across the lane
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_iterm [$iterm getNet]]
+        if {$driver ne "" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+            [$driver getInst] setLocation $x $y
+        }
+    }
 }
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -186,6 +195,7 @@ foreach item $transmit_items { $item setDoNotTouch 1 }
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 update_parasitics
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
 update_parasitics

@@ -40,6 +40,7 @@ release_test_ports
 repair_design
 hold_test_ports
 repair_timing -setup -setup_margin 0 -skip_last_gasp
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/global_route_repair_congestion.rpt

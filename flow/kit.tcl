@@ -38,6 +38,9 @@ proc macro_lib {name} { return $::kit_lib/$name.lib }
 # Kept out of synthesis and repair: the platform's weak sizes, plus flops
 # with no scan twin, since every flop is swapped for its scan version later.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The delay cells, which the weak-size pattern above also bars, are let back
+# for hold repair: one of them replaces a string of two or three buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
