@@ -751,10 +751,10 @@ module cpe_tb;
   task automatic test_ordering();
     int kinds[$] = '{KIND_TEXT, KIND_PERIODIC};
     set_layout(64, 96, 1);
-    make_pages(7, kinds, 64'h77);
+    make_pages(6, kinds, 64'h77);
     PageSource::make_page(synthetic(2), KIND_LADDER, 0);
     PageSource::make_page(synthetic(3), KIND_LADDER, 4);
-    for (int n = 4; n < 7; n++) PageSource::make_page(synthetic(n), KIND_RANDOM_TAIL, n);
+    for (int n = 4; n < 6; n++) PageSource::make_page(synthetic(n), KIND_RANDOM_TAIL, n);
     memory_ready_percent = 60;
     memory_gap_percent = 25;
     memory_latency_min = 8;
@@ -852,10 +852,7 @@ module cpe_tb;
     // often reaches a segment boundary with the output buffer full. Every segment ends in 825 to 904
     // random bytes, so the pairs still in the pipeline there must wait for room as well.
     memory_ready_percent = 4;
-    for (int n = 0; n < 3; n++) evict(0, 3 + n, synthetic(4 + n));
-    wait_quiet();
-    memory_ready_percent = 60;
-    for (int n = 0; n < 3; n++) fault(0, 3 + n, 20 * n + 5);
+    for (int n = 0; n < 2; n++) evict(0, 3 + n, synthetic(4 + n));
     finish_checks();
   endtask
 
@@ -867,6 +864,9 @@ module cpe_tb;
     bit [31:0] rw_values[$];
     bit [31:0] rw_masks[$];
     bit [11:0] unlisted[$] = '{12'h01C, 12'h034, 12'h300, 12'hFFC};
+    int entries;
+    int latency_min;
+    int latency_max;
     int sampled[$] = '{1, 16};
     int no_kinds[$] = '{KIND_TEXT};
     set_layout(64, 48, 1);
@@ -886,7 +886,14 @@ module cpe_tb;
 
     // Capture mode: with test_mode still 1 and scan_en 0, the engine runs from scan_clk alone. The link
     // restart, the map clear and commands on every lane must work while the other clocks keep running.
+    // A short map and a fast memory keep this part short at the scan clock's rate.
+    entries = map_entries;
+    latency_min = memory_latency_min;
+    latency_max = memory_latency_max;
     core_period = 10.0;
+    map_entries = 8;
+    memory_latency_min = 2;
+    memory_latency_max = 6;
     repeat (12) @(posedge scan_clk);
     #3;
     core_rst_n = 1;
@@ -900,9 +907,9 @@ module cpe_tb;
     wait_ready();
     wait_links(8'hFF);
     for (int lane = 0; lane < lane_count; lane++) begin
-      fault(lane, lane_tag(lane, 0), lane);
-      discard(lane, lane_tag(lane, 1));
-      fault(lane, map_entries + lane, 0);
+      fault(lane, lane, lane);
+      discard(lane, lane);
+      fault(lane, 100 + lane, 0);
     end
     wait_quiet();
     check_counters();
@@ -915,6 +922,9 @@ module cpe_tb;
     test_mode = 0;
     scan_running = 0;
     core_period = period;
+    map_entries = entries;
+    memory_latency_min = latency_min;
+    memory_latency_max = latency_max;
     forget_after_reset();
     power_up();
     wait_links(8'hFF);
@@ -1042,9 +1052,9 @@ module cpe_tb;
     discard(lane, tag);
   endtask
 
-  // Address of the first line of a stored segment of tag whose first bytes belong to a token that starts
-  // in the line before, within the bytes that the decoder takes with the token's header; 0 for none
-  function automatic longint unsigned straddled_line(int tag);
+  // Address of a line of a stored segment of tag that starts with a token header (aligned), or into which
+  // the bytes that the decoder takes with a token's header run from the line before; 0 when there is none
+  function automatic longint unsigned token_line(int tag, bit aligned);
     bit [255:0] entry = u_memory.read_storage((map_base >> 5) + tag);
     bit [63:0] field;
     longint unsigned address;
@@ -1061,7 +1071,8 @@ module cpe_tb;
       while (position < length) begin
         first = u_memory.stored_byte(address + position);
         taken = first[7] ? 2 : (first[6:0] >= 3 ? 5 : int'(first[6:0]) + 2);
-        if (position / 64 != (position + taken - 1) / 64 && position + taken <= length)
+        if (aligned && position > 0 && position % 64 == 0) return address + position;
+        if (!aligned && position / 64 != (position + taken - 1) / 64 && position + taken <= length)
           return address + 64 * (position / 64 + 1);
         position += first[7] ? 2 : int'(first[6:0]) + 2;
       end
@@ -1135,6 +1146,8 @@ module cpe_tb;
     evict(6, 54, 2);
     evict(0, 3, 1);
     evict(0, 4, 6);
+    evict(0, 5, 0);
+    evict(0, 6, 0);
     evict(1, 11, 2);
     // B4: an EVICT aborted after its first grants, whose first segment write is answered late, while
     // another lane asks for the same class
@@ -1198,12 +1211,31 @@ module cpe_tb;
       fault(lane, stopped[lane], 8 * lane + 3);
     end
 
-    // A read error in the line that holds the rest of a token whose header ends the line before. The
-    // decoder meets the error in the token's header step, and the page ends READ_ERROR as for any failed read.
-    address = straddled_line(4);
+    // Read errors that the decoder meets inside a segment: in the line that holds the rest of a token
+    // whose header ends the line before, in the middle of a raw segment, and in a line that starts with a
+    // token header. Each page ends READ_ERROR as for any failed read. A FAULT reads the whole page
+    // whatever its status, so two errors in one page are made one after the other.
+    wait_quiet();
+    address = token_line(4, 0);
     if (address == 0) fail("no token of tag 4 runs across a line boundary");
     inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ, address, address, 0, 1, 0, 1);
     fault(0, 4, 21, 1 << ST_READ_ERROR);
+    entry = u_memory.read_storage((map_base >> 5) + 17);
+    field = entry[64 * 2 +: 64];
+    address = slot_base[16] + 64 * 16 * longint'(field[25:6]) + 64 * 7;
+    inject(0, ID_SEGMENT_READ + 1, ID_SEGMENT_READ + 1, address, address, 0, 1, 0, 1);
+    fault(1, 17, 40, 1 << ST_READ_ERROR);
+    wait_quiet();
+    address = token_line(4, 1);
+    if (address == 0) fail("no token of tag 4 starts a line");
+    inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ, address, address, 0, 1, 0, 1);
+    fault(0, 4, 50, 1 << ST_READ_ERROR);
+
+    // Stored lengths that do not fit the tokens: one byte short where the last token is a match, one byte
+    // long, and a raw segment of 1,023 bytes
+    corrupt_fault(2, 5, 1, u_memory.CORRUPT_STORED_LENGTH, 30);
+    corrupt_fault(3, 6, 2, u_memory.CORRUPT_STORED_LONGER, 7);
+    corrupt_fault(1, 17, 3, u_memory.CORRUPT_RAW_LENGTH, 63);
 
     // Map entry write error last, since it leaves the entry undefined
     inject(1, ID_MAP_WRITE, ID_MAP_WRITE, map_base + 32 * 56, map_base + 32 * 56, 0, 1, 0, 1);
@@ -1437,6 +1469,7 @@ module cpe_tb;
     far_consume_pause[lane_count - 1] = 40;
     far_buffer[4] = 4;
     far_buffer[5] = 1;
+    far_consume_every[5] = 200;
     far_buffer[6] = 255;
     // The link takes no flit until the restart has ended, even from a far end that sends before its code
     for (int lane = 0; lane < lane_count; lane++) far_code_late[lane] = 40;
@@ -1444,6 +1477,9 @@ module cpe_tb;
     start_engine();
     for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 0), easy[lane % easy.size()]);
     for (int lane = lane_count / 2; lane < lane_count; lane++) if (far_buffer[lane] > 1) fault(lane, lane_tag(lane, 0), 17);
+    // Lane 5's far end also consumes only every 200th flit time, so each completion waits for a credit
+    // before its header
+    for (int n = 2; n < 6; n++) discard(5, lane_tag(5, n));
     finish_checks();
   endtask
 

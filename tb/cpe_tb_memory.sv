@@ -176,12 +176,15 @@ module cpe_tb_memory (
     end
   endfunction
 
-  // Corrupts a stored segment in one of three ways: a match one byte shorter or longer (the segment
-  // decodes to 1,023 or 1,025 bytes), a match that reaches back before the segment's start, or a
-  // stored length one byte short in the map entry (the last token is cut)
+  // Corrupts a stored segment in one of five ways: a match one byte shorter or longer (the segment
+  // decodes to 1,023 or 1,025 bytes), a match that reaches back before the segment's start, a stored
+  // length one byte short in the map entry (the last token is cut) or one byte long (a zero byte is
+  // left after the last token), or a raw segment's stored length of 1,023
   localparam int CORRUPT_MATCH_LENGTH = 0;
   localparam int CORRUPT_MATCH_DISTANCE = 1;
   localparam int CORRUPT_STORED_LENGTH = 2;
+  localparam int CORRUPT_STORED_LONGER = 3;
+  localparam int CORRUPT_RAW_LENGTH = 4;
 
   function automatic byte unsigned stored_byte(longint unsigned address);
     bit [255:0] data = read_storage(address >> 5);
@@ -205,10 +208,16 @@ module cpe_tb_memory (
     int position = 0;
     int output_position = 0;
     int distance;
+    if (kind == CORRUPT_RAW_LENGTH) begin
+      if (!field[1]) return 0;
+      entry[64 * segment + 26 +: 11] = 11'd1023;
+      storage[entry_beat] = entry;
+      return 1;
+    end
     if (field[1]) return 0;
-    if (kind == CORRUPT_STORED_LENGTH) begin
-      if ((length - 1) % 64 == 0) return 0;
-      entry[64 * segment + 26 +: 11] = 11'(length - 1);
+    if (kind == CORRUPT_STORED_LENGTH || kind == CORRUPT_STORED_LONGER) begin
+      if (kind == CORRUPT_STORED_LENGTH ? (length - 1) % 64 == 0 : length % 64 == 0) return 0;
+      entry[64 * segment + 26 +: 11] = 11'(kind == CORRUPT_STORED_LENGTH ? length - 1 : length + 1);
       storage[entry_beat] = entry;
       return 1;
     end
