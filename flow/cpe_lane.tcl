@@ -73,9 +73,10 @@ set capture_flops u_link_rx.capture_*
 set capture_clock_buffer BUFx12_ASAP7_75t_L
 set hold_margin_ps 5
 
-# global routing: the platform's capacity margin on M2 and M3, less on M4
-# and M5, which are a third used
-set route_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10}
+# global routing: the platform's capacity margin on M2, less on M3 (half
+# used, and crowded only where the history buses rise out of their gaps)
+# and on M4 and M5, which are a third used
+set route_adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10}
 
 # floorplan check
 set utilization_range {45 70}
