@@ -846,7 +846,7 @@ module cpe_tb;
     memory_ready_percent = 0;
     cycles(2500);
     memory_ready_percent = 60;
-    finish_checks();
+    wait_quiet();
 
     // Slow memory keeps the staging ring of lane 0 full, so its compressor waits for each credit and
     // often reaches a segment boundary with the output buffer full. Every segment ends in 825 to 904
