@@ -1,5 +1,5 @@
 // Decompressor: decodes the stored segments of a faulted page and sends its lines in response order.
-// Words from the top wait in a 16-word buffer (14 entries and the two words staged in the token
+// Words from the top wait in an 8-word buffer (6 entries and the two words staged in the token
 // decoder). The token decoder turns them into ops of up to four bytes, and the window pipeline writes
 // those into a 1 KiB decode window that holds one segment. The sender reads finished lines out of the
 // window in response order, and a line is written again only after the sender has read it.

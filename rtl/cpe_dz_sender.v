@@ -39,13 +39,15 @@ module cpe_dz_sender (
     reg         record_stop_1;
     reg         record_corrupt_1;
 
-    // read pointer, one 16-byte pair per read
-    reg         started;
+    // Read pointer, one 16-byte pair per read. Once every pair of the page being sent has been read,
+    // the pointer moves on to the next page, so that its first pair waits in the buffers when the last
+    // pair of the page before leaves.
+    reg         reading;
+    reg         read_ahead;
     reg  [1:0]  read_segment;
     reg  [3:0]  read_index;
     reg  [1:0]  read_pair_index;
     reg  [3:0]  read_line;
-    reg         read_finished;
     reg         zero;
     reg         read_pending;
 
@@ -59,7 +61,14 @@ module cpe_dz_sender (
     reg  [2:0]   out_flit;
     reg  [7:0]   out_pairs;
 
-    wire        slot_free = started && !read_finished && !next_valid && !read_request && !read_pending;
+    // Only a page that has not stopped takes a second record, so a page read ahead never follows one
+    // that left stale full lines. Should the page read ahead stop, its zero fill waits for the page
+    // before to end, which takes at most two pairs.
+    wire [3:0]  read_fault_line = read_ahead ? record_line_1 : record_line_0;
+    wire        read_begin = !reading && (read_ahead ? (record_count == 2'd2) : (record_count != 2'd0));
+    wire        read_last = (read_segment == 2'd3) && (read_index == 4'd15) && (read_pair_index == 2'd3);
+
+    wire        slot_free = reading && !next_valid && !read_request && !read_pending;
     wire        line_ready = line_full[read_line];
     wire        zero_fill = slot_free && (zero || (!line_ready && record_stop_0));
     wire        read_issue = slot_free && !zero && line_ready;
@@ -80,14 +89,14 @@ module cpe_dz_sender (
     // line order: in the faulting segment, line f first and then the others ascending
     wire [3:0]  index_after = read_index + 4'd1;
     wire        fault_segment = (read_segment == 2'd0);
-    wire [3:0]  line_after = (fault_segment && (index_after <= record_line_0)) ? read_index : index_after;
+    wire [3:0]  line_after = (fault_segment && (index_after <= read_fault_line)) ? read_index : index_after;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            started <= 1'b0;
+            reading <= 1'b0;
+            read_ahead <= 1'b0;
             read_request <= 1'b0;
             read_pending <= 1'b0;
-            read_finished <= 1'b0;
             zero <= 1'b0;
         end else begin
             read_pending <= read_grant;
@@ -96,27 +105,30 @@ module cpe_dz_sender (
             else if (read_grant)
                 read_request <= 1'b0;
 
-            if (page_end) begin
-                started <= 1'b0;
-            end else if (!started && (record_count != 2'd0)) begin
-                started <= 1'b1;
-                read_finished <= 1'b0;
+            // The page being sent leaves the records at its end, and a page read ahead takes its place.
+            if (page_end)
+                read_ahead <= 1'b0;
+            else if (step && read_last)
+                read_ahead <= 1'b1;
+
+            if (read_begin) begin
+                reading <= 1'b1;
                 zero <= 1'b0;
             end else if (step) begin
                 if (zero_fill)
                     zero <= 1'b1;
-                if (read_segment == 2'd3 && read_index == 4'd15 && read_pair_index == 2'd3)
-                    read_finished <= 1'b1;
+                if (read_last)
+                    reading <= 1'b0;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (!started) begin
+        if (read_begin) begin
             read_segment <= 2'd0;
             read_index <= 4'd0;
             read_pair_index <= 2'd0;
-            read_line <= record_line_0;
+            read_line <= read_fault_line;
         end else if (step) begin
             read_pair_index <= read_pair_index + 2'd1;
             if (read_pair_index == 2'd3) begin

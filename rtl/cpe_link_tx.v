@@ -48,11 +48,10 @@ module cpe_link_tx (
     localparam [3:0] STATUS_MALFORMED = 4'd6;
     localparam [1:0] OP_FAULT         = 2'd2;
 
-    localparam [2:0] STATE_IDLE  = 3'd0;
-    localparam [2:0] STATE_HEAD0 = 3'd1;
-    localparam [2:0] STATE_HEAD1 = 3'd2;
-    localparam [2:0] STATE_DATA  = 3'd3;
-    localparam [2:0] STATE_TRAIL = 3'd4;
+    localparam [1:0] STATE_HEAD0 = 2'd0;
+    localparam [1:0] STATE_HEAD1 = 2'd1;
+    localparam [1:0] STATE_DATA  = 2'd2;
+    localparam [1:0] STATE_TRAIL = 2'd3;
 
     // Restart ends once the far end's code has been seen
     reg restart_done;
@@ -219,26 +218,33 @@ module cpe_link_tx (
         end
     end
 
-    // Message assembly
-    reg  [2:0]  state;
-    reg  [3:0]  message_status;
-    reg  [1:0]  message_op;
-    reg  [19:0] message_tag;
-    reg         message_page;
+    // Message assembly, straight from the head of the answer queue, which
+    // stays in place until the message's last flit. A page's header waits
+    // until the decompressor offers the faulting line, so that the header,
+    // the 2,048 data flits and the trailer leave one per cycle.
+    reg  [1:0]  state;
     reg  [10:0] data_count;
     reg  [7:0]  credit_count;
     reg  [15:0] flit_data;
     reg         flit_valid;
     reg         flit_last;
+    reg         message_page;
+    wire [1:0]  message_op;
+    wire [3:0]  message_status;
+    wire [19:0] message_tag;
     wire        can_send;
     wire        sending;
     wire        message_end;
 
+    assign message_op     = answer_head[25:24];
+    assign message_status = answer_head[23:20];
+    assign message_tag    = answer_head[19:0];
+
     assign can_send    = restart_done && (credit_count != 8'd0);
-    assign sending     = can_send && ((state == STATE_HEAD0) ||
+    assign sending     = can_send && ((state == STATE_HEAD0 && !answer_empty && (!message_page || d_valid)) ||
                                       (state == STATE_HEAD1) ||
                                       (state == STATE_DATA && d_valid) ||
-                                      (state == STATE_TRAIL && page_finished));
+                                      (state == STATE_TRAIL && (page_done || page_finished)));
     assign message_end = sending && ((state == STATE_HEAD1 && !message_page) ||
                                      (state == STATE_TRAIL));
     assign answer_pop  = message_end;
@@ -246,7 +252,7 @@ module cpe_link_tx (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            state         <= STATE_IDLE;
+            state         <= STATE_HEAD0;
             data_count    <= 11'd0;
             page_finished <= 1'b0;
         end else begin
@@ -254,11 +260,6 @@ module cpe_link_tx (
                 page_finished <= 1'b1;
 
             case (state)
-                STATE_IDLE: begin
-                    if (!answer_empty)
-                        state <= STATE_HEAD0;
-                end
-
                 STATE_HEAD0: begin
                     if (sending)
                         state <= STATE_HEAD1;
@@ -269,7 +270,7 @@ module cpe_link_tx (
                         state      <= STATE_DATA;
                         data_count <= 11'd0;
                     end else if (sending)
-                        state <= STATE_IDLE;
+                        state <= STATE_HEAD0;
                 end
 
                 STATE_DATA: begin
@@ -280,25 +281,27 @@ module cpe_link_tx (
                     end
                 end
 
-                STATE_TRAIL: begin
+                default: begin
                     if (sending) begin
-                        state         <= STATE_IDLE;
+                        state         <= STATE_HEAD0;
                         page_finished <= 1'b0;
                     end
                 end
-
-                default: state <= STATE_IDLE;
             endcase
         end
     end
 
+    // The head's page flag is kept in a register, because the answer
+    // queue's read multiplexer followed by the credit count is too long a
+    // path for one cycle. It takes the flag of the answer that becomes the
+    // head: the next entry at a pop, or the one pushed into an empty queue.
+    wire [3:0] answer_next = answer_read + 4'd1;
+
     always @(posedge clk) begin
-        if (state == STATE_IDLE) begin
-            message_page   <= answer_head[26];
-            message_op     <= answer_head[25:24];
-            message_status <= answer_head[23:20];
-            message_tag    <= answer_head[19:0];
-        end
+        if (answer_pop)
+            message_page <= (answer_next == answer_write) ? answer_push_entry[26] : answer_entry[answer_next[2:0]][26];
+        else if (answer_empty)
+            message_page <= answer_push_entry[26];
     end
 
     always @(posedge clk) begin
@@ -333,7 +336,7 @@ module cpe_link_tx (
                     STATE_HEAD0: flit_data <= {2'b00, message_op, message_status, 4'd0, message_tag[19:16]};
                     STATE_HEAD1: flit_data <= message_tag[15:0];
                     STATE_DATA:  flit_data <= d_data;
-                    default:     flit_data <= {4'hF, page_final_status, 8'd0};
+                    default:     flit_data <= {4'hF, page_done ? page_status : page_final_status, 8'd0};
                 endcase
             end
         end

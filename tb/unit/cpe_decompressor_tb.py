@@ -12,6 +12,8 @@ BUILD = os.path.join(ROOT, "build", "decompressor")
 CASES = os.path.join(ROOT, "tests", "cases")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+from cpe_model import compress as compressor  # noqa: E402
+from cpe_model import pages as page_kinds  # noqa: E402
 from cpe_model import segment as reference  # noqa: E402
 SOURCES = [
     "rtl/cpe_decompressor.v",
@@ -461,22 +463,39 @@ def set_stops(rng):
     return pages
 
 
+def set_mix(candidates, seed):
+    """Pages of the model's mix as the compressor stores them, one faulting line after another."""
+    def make(rng):
+        pages = []
+        for index, (kind, data) in enumerate(page_kinds.page_mix(64, seed)):
+            segments = [Segment(stored, length, raw)
+                        for stored, length, tokens, raw, size in compressor.compress_page(data, candidates)]
+            pages.append(Page(index, segments, "%s page of the mix" % kind))
+        return pages
+    return make
+
+
 RUNS = [
     # name, page set, seed, ready percent, gap percent, start delay, start mode
-    # (0 when ready, 1 one page at a time, 2 with the previous page's last flit)
-    ("cases_c1", set_cases(1), 1, 100, 0, 0, 0),
-    ("cases_c2", set_cases(2), 2, 60, 25, 0, 0),
-    ("cases_c2_serial", set_cases(2), 3, 100, 0, 0, 1),
-    ("cases_c2_late", set_cases(2), 4, 100, 0, 0, 2),
-    ("classes_full", set_classes, 11, 100, 0, 0, 0),
-    ("classes_pressure", set_classes, 12, 55, 30, 0, 0),
-    ("classes_slow", set_classes, 13, 15, 60, 3, 0),
-    ("classes_serial", set_classes, 14, 100, 0, 0, 1),
-    ("special_full", set_special, 21, 100, 0, 0, 0),
-    ("special_pressure", set_special, 22, 40, 20, 0, 0),
-    ("stops_full", set_stops, 31, 100, 0, 0, 0),
-    ("stops_pressure", set_stops, 32, 50, 40, 5, 0),
-    ("stops_late", set_stops, 33, 100, 0, 0, 2),
+    # (0 when ready, 1 one page at a time, 2 with the previous page's last flit), and whether every
+    # page must leave one flit per cycle once its first flit has left
+    ("cases_c1", set_cases(1), 1, 100, 0, 0, 0, True),
+    ("cases_c2", set_cases(2), 2, 60, 25, 0, 0, False),
+    ("cases_c2_serial", set_cases(2), 3, 100, 0, 0, 1, True),
+    ("cases_c2_late", set_cases(2), 4, 100, 0, 0, 2, True),
+    ("classes_full", set_classes, 11, 100, 0, 0, 0, True),
+    ("classes_pressure", set_classes, 12, 55, 30, 0, 0, False),
+    ("classes_slow", set_classes, 13, 15, 60, 3, 0, False),
+    ("classes_serial", set_classes, 14, 100, 0, 0, 1, True),
+    ("special_full", set_special, 21, 100, 0, 0, 0, True),
+    ("special_pressure", set_special, 22, 40, 20, 0, 0, False),
+    ("stops_full", set_stops, 31, 100, 0, 0, 0, True),
+    ("stops_pressure", set_stops, 32, 50, 40, 5, 0, False),
+    ("stops_late", set_stops, 33, 100, 0, 0, 2, True),
+    ("mix_c2_serial", set_mix(2, 20261220), 41, 100, 0, 0, 1, True),
+    ("mix_c2_full", set_mix(2, 20261220), 42, 100, 0, 0, 0, True),
+    ("mix_c1_late", set_mix(1, 7), 43, 100, 0, 0, 2, True),
+    ("mix_c1_serial", set_mix(1, 8), 44, 100, 0, 0, 1, True),
 ]
 
 
@@ -521,6 +540,7 @@ def self_check():
 
 
 def build(simulator, folder, sources):
+    os.makedirs(folder, exist_ok=True)
     binary = os.path.join(folder, simulator)
     if simulator == "iverilog":
         command = ["iverilog", "-g2012", "-o", binary + ".vvp", "-s", "cpe_decompressor_tb"] + sources
@@ -530,9 +550,10 @@ def build(simulator, folder, sources):
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
 
 
-def run(simulator, folder, directory, seed, ready, gap, delay, mode):
+def run(simulator, folder, directory, seed, ready, gap, delay, mode, stream):
     arguments = ["+dir=" + directory, "+seed=%d" % seed, "+ready=%d" % ready, "+gap=%d" % gap,
-                 "+start_delay=%d" % delay, "+serial=%d" % (mode == 1), "+late_start=%d" % (mode == 2)]
+                 "+start_delay=%d" % delay, "+serial=%d" % (mode == 1), "+late_start=%d" % (mode == 2),
+                 "+stream=%d" % stream]
     if simulator == "iverilog":
         command = ["vvp", "-n", os.path.join(folder, "iverilog.vvp")] + arguments
     else:
@@ -564,10 +585,14 @@ MUTANTS = [
      "wire       bytes_error = use_head && head_error;", "error flag of the next word ignored"),
     ("cpe_dz_input.v", "wire [2:0]  first_tail = dz_len[2:0] - 3'd1;", "wire [2:0]  first_tail = dz_len[2:0];",
      "tail one byte late"),
-    ("cpe_dz_sender.v", "(index_after <= record_line_0)", "(index_after < record_line_0)", "line order off by one"),
+    ("cpe_dz_sender.v", "(index_after <= read_fault_line)", "(index_after < read_fault_line)", "line order off by one"),
     ("cpe_dz_sender.v", "wire        release_line = read_grant && (read_pair_index == 2'd3);",
      "wire        release_line = read_grant && (read_pair_index == 2'd0);", "line released at its first pair"),
     ("cpe_dz_sender.v", "(zero || (!line_ready && record_stop_0))", "zero", "zero fill never entered"),
+    ("cpe_dz_sender.v", "wire [3:0]  read_fault_line = read_ahead ? record_line_1 : record_line_0;",
+     "wire [3:0]  read_fault_line = record_line_0;", "page read ahead in the line order of the page before"),
+    ("cpe_dz_sender.v", "(read_ahead ? (record_count == 2'd2) : (record_count != 2'd0))",
+     "(record_count != 2'd0)", "reads run ahead without a next page"),
     ("cpe_dz_sender.v", "(record_corrupt_0 ? 4'd7 : 4'd5)", "(record_corrupt_0 ? 4'd5 : 4'd7)", "status codes swapped"),
     ("cpe_dz_sender.v", "if (page_end && record_count == 2'd2) begin", "if (page_end && record_count == 2'd3) begin",
      "second page record lost at a page end"),
@@ -575,7 +600,8 @@ MUTANTS = [
      "page record pushed as the old one pops is lost"),
 ]
 
-MUTANT_RUNS = ["cases_c1", "cases_c2_late", "classes_pressure", "special_pressure", "stops_pressure", "classes_full"]
+MUTANT_RUNS = ["cases_c1", "cases_c2_late", "classes_pressure", "special_pressure", "stops_pressure", "classes_full",
+               "stops_late", "stops_full"]
 
 
 def mutant_check(simulator):
@@ -598,11 +624,11 @@ def mutant_check(simulator):
             sources.append(source)
         build(simulator, folder, sources)
         caught = None
-        for run_name, page_set, seed, ready, gap, delay, mode in RUNS:
+        for run_name, page_set, seed, ready, gap, delay, mode, stream in RUNS:
             if run_name not in MUTANT_RUNS:
                 continue
             directory = os.path.join(BUILD, "cases", run_name)
-            good, _ = run(simulator, folder, directory, seed, ready, gap, delay, mode)
+            good, _ = run(simulator, folder, directory, seed, ready, gap, delay, mode, stream)
             if not good:
                 caught = run_name
                 break
@@ -619,17 +645,21 @@ def main():
     parser.add_argument("--only", help="run one named run")
     parser.add_argument("--mutants", action="store_true", help="also check that each mutant fails")
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--build", help="build folder (default build/decompressor)")
     options = parser.parse_args()
+    if options.build:
+        global BUILD
+        BUILD = os.path.abspath(options.build)
 
     self_check()
     build(options.simulator, BUILD, [os.path.join(ROOT, path) for path in SOURCES])
     passed = failed = 0
-    for name, page_set, seed, ready, gap, delay, mode in RUNS:
+    for name, page_set, seed, ready, gap, delay, mode, stream in RUNS:
         if options.only and name != options.only:
             continue
         directory = os.path.join(BUILD, "cases", name)
         write_run(directory, page_set(random.Random(seed)))
-        good, lines = run(options.simulator, BUILD, directory, seed, ready, gap, delay, mode)
+        good, lines = run(options.simulator, BUILD, directory, seed, ready, gap, delay, mode, stream)
         print("%s %s" % ("PASS" if good else "FAIL", name))
         if options.verbose or not good:
             for line in lines[-40:]:

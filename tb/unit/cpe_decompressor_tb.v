@@ -63,6 +63,7 @@ module cpe_decompressor_tb;
     integer     start_delay;
     integer     serial;
     integer     late_start;
+    integer     stream;
     reg [1023:0] case_dir;
 
     integer errors = 0;
@@ -75,6 +76,7 @@ module cpe_decompressor_tb;
     integer first_word_cycle [0:MAX_PAGES - 1];
     integer first_flit_cycle [0:MAX_PAGES - 1];
     integer done_cycle [0:MAX_PAGES - 1];
+    integer page_gaps [0:MAX_PAGES - 1];
     integer page_of_word [0:MAX_WORDS - 1];
 
     integer file;
@@ -99,6 +101,8 @@ module cpe_decompressor_tb;
             serial = 0;
         if (!$value$plusargs("late_start=%d", late_start))
             late_start = 0;
+        if (!$value$plusargs("stream=%d", stream))
+            stream = 0;
 
         file = $fopen({case_dir, "/counts.txt"}, "r");
         if (file == 0) begin
@@ -125,6 +129,7 @@ module cpe_decompressor_tb;
         for (index = 0; index < page_count; index = index + 1) begin
             first_word_cycle[index] = -1;
             first_flit_cycle[index] = -1;
+            page_gaps[index] = 0;
         end
     end
 
@@ -190,9 +195,9 @@ module cpe_decompressor_tb;
         end
     end
 
-    // The input buffer holds 14 words beside the two staged in the token decoder.
+    // The input buffer holds 6 words beside the two staged in the token decoder.
     always @(posedge clk) begin
-        if (rst_n && dut.u_input.count > 14) begin
+        if (rst_n && dut.u_input.count > 6) begin
             $display("FAIL: input buffer overflow at cycle %0d", cycle);
             errors = errors + 1;
         end
@@ -203,8 +208,25 @@ module cpe_decompressor_tb;
         d_ready <= ($unsigned($random(seed)) % 100) < ready_percent;
     end
 
+    // page_done comes the cycle after the page's last flit, which may also take the next page's first flit
     integer page_index;
     always @(posedge clk) begin
+        if (rst_n && page_done) begin
+            if (flits_seen != 2048 * (pages_done + 1)) begin
+                $display("FAIL: page_done after %0d flits, page %0d", flits_seen, pages_done);
+                errors = errors + 1;
+            end
+            if (page_status !== pages[pages_done][11:8]) begin
+                $display("FAIL: page %0d status %0d expected %0d", pages_done, page_status, pages[pages_done][11:8]);
+                errors = errors + 1;
+            end
+            done_cycle[pages_done] = cycle;
+            pages_done = pages_done + 1;
+        end
+        // A cycle in which the transmitter takes a flit and none is offered, between a page's first flit
+        // and its last, is a gap.
+        if (rst_n && d_ready && !d_valid && (flits_seen % 2048) != 0)
+            page_gaps[flits_seen / 2048] = page_gaps[flits_seen / 2048] + 1;
         if (rst_n && d_valid && d_ready) begin
             page_index = flits_seen / 2048;
             if (page_index >= page_count) begin
@@ -222,18 +244,6 @@ module cpe_decompressor_tb;
                 end
             end
             flits_seen = flits_seen + 1;
-        end
-        if (rst_n && page_done) begin
-            if (flits_seen != 2048 * (pages_done + 1)) begin
-                $display("FAIL: page_done after %0d flits, page %0d", flits_seen, pages_done);
-                errors = errors + 1;
-            end
-            if (page_status !== pages[pages_done][11:8]) begin
-                $display("FAIL: page %0d status %0d expected %0d", pages_done, page_status, pages[pages_done][11:8]);
-                errors = errors + 1;
-            end
-            done_cycle[pages_done] = cycle;
-            pages_done = pages_done + 1;
         end
     end
 
@@ -263,10 +273,15 @@ module cpe_decompressor_tb;
             $display("FAIL: %0d credits held at the end", credits);
             errors = errors + 1;
         end
-        for (index = 0; index < page_count; index = index + 1)
-            $display("page %0d: line %0d status %0d, first flit %0d cycles after its first word, done at %0d",
+        for (index = 0; index < page_count; index = index + 1) begin
+            $display("page %0d: line %0d status %0d, first flit %0d cycles after its first word, done at %0d, %0d gaps",
                      index, pages[index][5:0], pages[index][11:8],
-                     first_flit_cycle[index] - first_word_cycle[index], done_cycle[index]);
+                     first_flit_cycle[index] - first_word_cycle[index], done_cycle[index], page_gaps[index]);
+            if (stream && page_gaps[index] != 0) begin
+                $display("FAIL: page %0d has %0d cycles without a flit after its first", index, page_gaps[index]);
+                errors = errors + 1;
+            end
+        end
         $display("cycles %0d for %0d pages", cycle, page_count);
         if (errors == 0)
             $display("PASS");

@@ -433,6 +433,9 @@ module cpe_link_tb;
         end
     endtask
 
+    // cycles without a flit inside a message
+    integer message_gaps = 0;
+
     always @(posedge tx_fwd_clk) begin
         lane_code = !tx_valid && tx_last;
         if (lane_code && tx_credit)
@@ -464,6 +467,9 @@ module cpe_link_tb;
                 credit_write    = credit_write + 1;
                 initial_credits = initial_credits + 1;
             end
+
+            if (!tx_valid && message_position != 0)
+                message_gaps = message_gaps + 1;
 
             if (tx_valid) begin
                 tx_flits = tx_flits + 1;
@@ -640,7 +646,7 @@ module cpe_link_tb;
     integer     page_segment = 0;
     integer     page_word = 0;
     integer     page_global_word = 0;
-    integer     dz_credits = 16;
+    integer     dz_credits = 8;
 
     integer     index;
     integer     id;
@@ -741,7 +747,7 @@ module cpe_link_tb;
             page_segment = 0;
             page_word = 0;
             page_global_word = 0;
-            dz_credits = 16;
+            dz_credits = 8;
             evict_done_cycle = -1;
         end else begin
             if (!lane_enable)
@@ -1206,10 +1212,13 @@ module cpe_link_tb;
         command_line[64] = 6'd47;
         start_flits = tx_flits;
         start_time = $time;
+        rate = message_gaps;
         send_command(63);
         send_command(64);
         wait_responses(40000);
         $display("tx flits %0d in %0d cycles", tx_flits - start_flits, ($time - start_time) / CORE_PERIOD);
+        if (message_gaps != rate)
+            fail("idle cycle inside a page response");
 
         far_hold_credits = 1'b1;
         define_command(65, 4'd2, KIND_PLAIN, 4'd0);
