@@ -380,3 +380,64 @@ It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without rand
 
 Every run passes with the same words whatever the stalls, and the bench fails on a vector with one flipped bit and on a missing vector file.
 The bench checks ``busy`` only at the end of a run.
+
+Decoder
+=======
+
+The lane's decompressor rebuilds a faulted page from its stored segments and hands it to the transmitter in response order.
+The top sends the segments in that order, so the faulting segment is decoded first.
+The decompressor has four parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Work
+   * - ``cpe_dz_input``
+     - six-entry buffer of stored words, which with the two words staged in the token decoder matches the top's 8 credits
+   * - ``cpe_dz_token``
+     - one token step per cycle, writing up to four bytes
+   * - ``cpe_dz_window``
+     - four-stage pipeline that writes each step into the decode window and reads match sources
+   * - ``cpe_dz_sender``
+     - reads finished lines out of the window in response order and fills a stopped page with zeros
+
+A step writes at most four bytes.
+A literal run's header goes with its first four literals and a match's header with its first four bytes, so a run of n literals takes ceil(n / 4) steps and a match of length L takes ceil(L / 4).
+A raw segment takes 256 steps.
+Short tokens are therefore the slow case: a one-byte literal run followed by a 4-byte match gives 5 bytes in two cycles.
+
+The decode window holds one segment in two 64 x 64 macros, one for even and one for odd 8-byte words.
+A match reads its source from both macros, or from a bypass register that holds the last 16 bytes written when the distance is 16 or less, because the last two steps are not yet in the macros.
+The sender reads a finished line in four 16-byte reads on the same read port, in any cycle in which the step in the read stage does not need it.
+A line is given back to the decoder after its last read, so the decoder can run up to 16 lines ahead of the sender, into the next segment.
+
+Page responses
+==============
+
+The transmitter holds a page response's header until the decompressor offers the first flit of the faulting line.
+The header, the 2,048 data flits and the trailer then leave on consecutive cycles as long as the far end's credits last.
+Once the faulting line f is ready, the sender sends it and then lines 0 to f - 1, which are decoded already.
+The tightest case is a fault on line 0 of a segment, where line 1 must be finished within about one line's time on the link (32 cycles) of line 0, which asks for 2 bytes per cycle over that line.
+
+The decoder takes the next page as soon as the current one is decoded and has not stopped.
+The sender reads the next page's first pair as soon as every pair of the current page has been read, so it waits in the pair buffers when the current page's last flit leaves.
+Back-to-back page responses are then separated by the trailer and the next header alone.
+A fault on line 15 of a segment is the exception, because the new page's line 15 can only be written once the last line of the page before has been read.
+In the unit testbench's back-to-back run of ``tests/cases`` at ``CANDIDATES`` 1 such a page takes 11 to 13 cycles more than the 2,048 of the others.
+
+A page whose decoding stops (READ_ERROR or CORRUPT) is sent up to its first line that is not full, and every flit after that is zero.
+Its stale lines are cleared when its last flit leaves, and the next page is not taken before then.
+
+Decoder verification
+====================
+
+The unit testbench ``tb/unit/cpe_decompressor_tb.py`` writes the vectors, runs ``tb/unit/cpe_decompressor_tb.v`` in Icarus or Verilator (``--simulator``) and checks every flit, each page's status and the credits against its own decoder.
+Its page sets are the pages of ``tests/cases`` at both ``CANDIDATES`` values, segments of many kinds with faulting lines at the first, middle and last line of each segment, directed distances and run lengths, corrupt segments and read errors, and 64 pages of the model's page mix as ``model/cpe_model/compress.py`` stores them, one for each faulting line.
+The runs vary the transmitter's readiness, gaps in the input, one page at a time against back-to-back pages, and a page started in the cycle that takes the last flit of the page before.
+In every run whose transmitter and input never stall, the bench fails a page that misses a flit in any cycle between its first and its last flit.
+``--mutants`` applies 19 small faults to the decompressor's files, and each must fail a run.
+
+In the workload run of the top-level testbench (``+test=workload``) a page response misses a flit only when stored words reach the lane late at the start of a segment, and then for a few cycles.
+The wait before a page's header is spent on the memory reads and on decoding up to the faulting line.
