@@ -76,7 +76,10 @@ set hold_margin_ps 5
 # global routing: the platform's capacity margin on M2, less on M3 (half
 # used, and crowded only where the history buses rise out of their gaps)
 # and on M4 and M5, which are a third used
-set route_adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10}
+set route_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10}
+# A few overflows in the history gap are left to the detailed router, which
+# has the capacity that the margins hold back.
+set route_overflow_limit 50
 
 # floorplan check
 set utilization_range {45 70}

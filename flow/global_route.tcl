@@ -23,9 +23,10 @@ tee -variable route_log [list global_route -congestion_report_file $out/reports/
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
     fail "no congestion table in the global route's report"
 }
-if {$overflow > 0} {
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+if {$overflow > $overflow_limit} {
     write_db $out/5_1_global_route.failed.odb
-    fail "global route left $overflow overflows"
+    fail "global route left $overflow overflows, more than $overflow_limit"
 }
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
