@@ -16,8 +16,10 @@ foreach net [[ord::get_db_block] getNets] {
 dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Each round against overflow takes most of a minute here, and the last
+# thirty of the default fifty rarely remove any.
 tee -variable route_log [list global_route -congestion_report_file $out/reports/global_route_congestion.rpt \
-    -allow_congestion -verbose]
+    -congestion_iterations 20 -allow_congestion -verbose]
 
 # the final congestion table's total overflow
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
