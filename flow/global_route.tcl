@@ -16,8 +16,8 @@ foreach net [[ord::get_db_block] getNets] {
 dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Each round against overflow takes most of a minute here, and the last
-# thirty of the default fifty rarely remove any.
+# Each round against overflow takes most of a minute on the lane, so the
+# rounds stop at twenty, and what overflow is left goes to the limit below.
 tee -variable route_log [list global_route -congestion_report_file $out/reports/global_route_congestion.rpt \
     -congestion_iterations 20 -allow_congestion -verbose]
 
