@@ -120,6 +120,15 @@ Area is the standard-cell area without the memories.
      -
      - not run
      - 8,449
+   * - :doc:`lane_cts_2`
+     - cpe_lane
+     - clock tree
+     - +27.6 (core_clk)
+     - 
+     - -4.6
+     - 
+     - not run
+     - 
    * - :doc:`place_checks_1`
      - both
      - place checks
