@@ -51,6 +51,7 @@ foreach item $transmit_items { $item setDoNotTouch 0 }
 
 repair_antennas -iterations 3
 check_antennas -report_file $out/reports/global_route_antennas.rpt
+global_connect
 estimate_parasitics -global_routing
 write_guides $out/5_1_global_route.guide
 
