@@ -4,8 +4,8 @@ open_stage $out/5_1_global_route.odb
 set_parasitics_model
 if {![grt::have_routes]} { fail "the database holds no global route" }
 
-set route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $out/reports/route_drc.rpt -or_seed 1 -verbose 1]
+# the layers are those that set_parasitics_model gives the router
+set route_args [list -output_drc $out/reports/route_drc.rpt -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 
 # Each round of antenna repair reroutes the nets that took a diode.
