@@ -49,7 +49,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/global_route_repair_congestion.rpt
 foreach item $transmit_items { $item setDoNotTouch 0 }
 
-repair_antennas -iterations 3
+if {[info exists antenna_diode]} { repair_antennas $antenna_diode -iterations 3 }
 check_antennas -report_file $out/reports/global_route_antennas.rpt
 global_connect
 estimate_parasitics -global_routing

@@ -8,10 +8,13 @@ if {![grt::have_routes]} { fail "the database holds no global route" }
 set route_args [list -output_drc $out/reports/route_drc.rpt -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 
-# Each round of antenna repair reroutes the nets that took a diode.
-for {set round 0} {$round < 3 && [check_antennas -report_file $out/reports/route_antennas.rpt]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
+# Each round of antenna repair reroutes the nets that took a diode. The
+# kit has no diode cell, so the router's own layer changes are all there is.
+if {[info exists antenna_diode]} {
+    for {set round 0} {$round < 3 && [check_antennas -report_file $out/reports/route_antennas.rpt]} {incr round} {
+        repair_antennas $antenna_diode
+        detailed_route {*}$route_args
+    }
 }
 
 set violations [detailed_route_num_drvs]
