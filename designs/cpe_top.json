@@ -18,6 +18,7 @@
     "rtl/cpe_lz_select.v",
     "rtl/cpe_lz_matcher.v",
     "rtl/cpe_token_packer.v",
+    "rtl/cpe_gated_register.v",
     "rtl/cpe_token_buffer.v",
     "rtl/cpe_compressor.v",
     "rtl/cpe_dz_input.v",
@@ -29,7 +30,6 @@
     "rtl/cpe_tx_output_stage.v",
     "rtl/cpe_link_tx.v",
     "rtl/cpe_lane.v",
-    "rtl/cpe_gated_register.v",
     "rtl/cpe_tracker_order.v",
     "rtl/cpe_tracker_table.v",
     "rtl/cpe_ram_256x64.v",

@@ -147,7 +147,9 @@ The stored bytes go out on ``cz_data`` in 64-bit words, byte 0 of the segment's 
 The last word is zero-padded and carries ``cz_last``.
 A word leaves only with a credit.
 The compressor holds 4 credits after reset, spends one per word and gets one back per ``cz_credit`` pulse.
+A word can leave in the cycle in which its credit comes in.
 An eight-word output buffer decouples the packer from the credits.
+The ``cz_`` outputs come straight from the head of the buffer, because the lane registers them on their way out.
 Words from an open run's header on stay in the buffer until the run closes, and so does a segment's newest word until the segment ends, so ``cz_last`` is always on the final word.
 
 Raw switch
@@ -155,13 +157,18 @@ Raw switch
 
 When the stored bytes of a segment pass 960, the segment is stored raw.
 The packer sends one allocation request with ``al_raw`` 1, ``al_class`` 15, ``al_len`` 1,024 and ``al_tokens`` 0, drops the segment's words still in its buffer, and sends ``cz_restart`` (with ``cz_valid`` at 0) once every word of the previous segment has left.
-It then reads the segment's 128 words back from history copy B, one per cycle as soon as each is written and has room in the buffer, and sends them with ``cz_last`` on the 128th.
+It then reads the segment's 128 words back, one per cycle as soon as each is written and has room in the buffer, and sends them with ``cz_last`` on the 128th.
+Words 3 to 127 come from history copy B.
+Words 0 to 2 come from a copy of the segment's first 12 flits, which the buffer takes from the packer as those pairs are packed.
 The words already sent before the restart are dropped by the top, which returns their credits.
+The segment's remaining pairs drain through the pipeline and are dropped at the packer, so they need no room in the buffer.
 
-The next segment must not overwrite the history before the read-back has passed it, so its first flit is held until the read-back has read word 127.
-For the same reason the next segment is also held while the current one is unfinished and has already stored more than 896 bytes.
-At most 12 pairs are in the pipeline behind the packer, worth at most 52 stored bytes, so a segment below 896 bytes at that point never goes raw.
-The current segment's remaining pairs drain through the pipeline while the next one waits.
+The next segment follows without a gap, whatever the stored length of the one before it.
+When the switch comes with one of the last pairs, the next segment is already in the pipeline with up to 11 pairs and has written history words 0 to 2, which is why the read-back takes those words from the copy.
+The read-back shares copy B with the history reads of the next segment, so while it runs a pair of the next segment in stage 8 holds the whole pipeline.
+Pairs follow each other without gaps inside a segment, so this also keeps the next segment away from the packer until the read-back words are in the buffer, and keeps its flits from writing history words past word 2.
+A pair of the next segment in stage 9 has read its history words already, and a read-back read changes the macro outputs under it.
+The matcher therefore keeps that pair's compare results from before the first read-back read, and stage 10 uses them in place of the ones registered when the pipeline moves on.
 
 Allocation requests
 ===================
@@ -206,7 +213,8 @@ Pipeline
 ========
 
 All pipeline registers move together on one gated clock (``advance``).
-Inside a segment the pipeline advances only when a flit arrives and the output buffer has three free entries.
+Inside a segment the pipeline advances only when a flit arrives.
+It waits while the pair in stage 11 is to be packed and the output buffer has fewer than three free entries, and while a raw segment's read-back holds the next segment in stage 8 (see `Raw switch`_).
 Between segments it advances with empty slots, so the tail of a segment drains while no flit is there.
 The macros run on the free clock, and their reads and writes are enabled only on an advance.
 
@@ -235,7 +243,7 @@ The macros run on the free clock, and their reads and writes are enabled only on
    * - 11
      - packing into the accumulator and the output buffer, and the allocation request
    * - out
-     - output buffer, credits and the ``cz_`` registers
+     - output buffer and credits, whose head drives the ``cz_`` outputs
 
 Two read addresses come straight from another macro's output within one cycle.
 The head read in stage 6 addresses the link read in stage 7, and the link read addresses the history reads in stage 8.
@@ -244,21 +252,69 @@ The candidate window needs bytes up to p + 16, which are in stages 9 to 1 when t
 Throughput
 ==========
 
-The compressor takes one flit per cycle whatever the data and ``CANDIDATES`` are, as long as its output has room.
+The compressor takes one flit per cycle on every segment that is stored compressed, whatever the data and ``CANDIDATES`` are, as long as its output has room.
 No stage ever waits on a read.
 Every read has its fixed stage, a read that does not fit is dropped rather than retried, and the extension read shares the pair's read slots.
 ``CANDIDATES`` only changes which reads are made, never when.
-A pair produces at most 6 stored bytes and the buffer sends 8 per cycle, while a compressed segment averages at most 960 / 1,024 bytes per input byte, under 2 bytes per cycle.
-So with the credits kept up, the buffer never holds the input on compressible data, and the next segment's first flit follows the last flit of a segment directly.
-The unit testbench measures 16,407 cycles for 8 record pages (16,384 flits), 2 bytes per cycle plus the 23 cycles to fill and drain the pipeline.
+A pair produces at most 6 stored bytes, while a compressed segment averages at most 960 / 1,024 bytes per input byte, under 2 bytes per cycle.
+The next segment's first flit follows the last flit of a segment directly, also when that segment ends near the raw limit.
 
-The raw switch costs throughput on incompressible data only.
-On random data the packer sees the tokens pass 960 bytes at about pair 465, 35 cycles before the segment's last flit arrives.
-The read-back then needs about 130 cycles, so the next segment waits about 95 cycles.
-It sends one word per credit, so with four credits it keeps one word per cycle only while each credit comes back within four cycles.
-The unit testbench, whose credits come back four cycles after the word, measures 93 cycles per raw segment: 19,459 cycles for 8 random pages, 1.68 bytes per cycle, or 84% of the line rate.
-With each credit held back by a random 0 to 2 cycles more the wait grows to 153 cycles, and with 0 to 4 cycles to 196.
-A segment that ends just below the raw limit can also hold the next one for up to about 12 cycles (the 896-byte rule).
+The output rate is set by the credit loop with the top's write staging.
+The top writes four words at a time into its ring and then returns their credits, one per cycle, the first one 4 cycles after the fourth word has left the compressor.
+Four credits therefore carry four words every 7 cycles, 4.6 bytes per cycle.
+The words that an open literal run holds back leave in bursts of up to five, which the buffer absorbs at that rate.
+
+A segment that goes raw costs line rate.
+Its 128 words must leave after the switch and ahead of every word of the next segment, which takes about 224 cycles at four words per 7 cycles.
+The input goes on while the raw segment's remaining flits arrive and while the next segment fills stages 0 to 8, and then waits for the rest of the read-back.
+On random data the tokens pass 960 bytes at about pair 465, 47 flits before the segment's end, and the input waits about 165 cycles per segment.
+When the switch comes with the last pairs, it waits nearly the whole read-back.
+Taking the input without a wait would need the next segment's words to queue behind the read-back, about 50 words (400 bytes) for a next segment near the raw limit, against the 8 words of the buffer.
+A credit loop that carried more words at a time would shorten the read-back but not remove the wait.
+
+The unit testbench measures this with ``+staging=4``, which returns credits as the top does.
+The table compares the RTL before this arrangement (commit ``af9e7ba``) with the present one, at ``CANDIDATES`` 2.
+A held flit is one that waits at ``s_valid`` with ``s_ready`` low, and the last columns count those whose segment and the segment before it are both stored compressed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Pages
+     - Cycles, before
+     - Held, before
+     - Held, compressed, before
+     - Cycles
+     - Held
+     - Held, compressed
+   * - the 14 pages of ``tests/cases``
+     - 32,095
+     - 3,394
+     - 58
+     - 30,964
+     - 2,264
+     - 0
+   * - 5 directed raw-switch pages
+     - 12,835
+     - 2,570
+     - 24
+     - 12,110
+     - 1,848
+     - 0
+   * - 8 random pages
+     - 24,890
+     - 8,493
+     - 0
+     - 21,845
+     - 5,263
+     - 0
+
+On the random pages that is 164 held cycles per raw segment, and 1.50 bytes per cycle (75% of the line rate) against 1.32 before.
+The directed pages come from ``tb/unit/compressor2/raw_switch_cases.py`` (see `Verification`_).
+
+In the top testbench's workload run (``+test=workload``, sign-off bench runs before and after this arrangement) the least receive rate of a lane rose from 1,770 to 1,818 bytes per 1,000 cycles.
+All but a few of the cycles it still loses fall in read-backs or in the drain of their words.
+In the incompressible run (``+test=incompressible``) it rose from 1,078 to 1,191, and there the eight lanes' dropped and read-back words also fill the staging buffer's write bandwidth.
 
 Results
 =======
@@ -345,18 +401,23 @@ A unit synthesis (Yosys with ``synth -flatten`` and ABC mapped to ASAP7 RVT TT, 
      - cells
      - of which flops
    * - 1
-     - 11,569
-     - 1,997
+     - 12,488
+     - 2,172
    * - 2
-     - 13,515
-     - 2,102
+     - 14,018
+     - 2,295
 
 Both figures exclude the eight (or six) macros.
 The largest parts are the head valid bits with their decode and read multiplexers, the four window compares and the output buffer.
+The copy of the first flits, the kept compare results and their selects add about 800 cells and 190 flops to the same synthesis of commit ``af9e7ba`` (11,602 and 13,238 cells).
+The flow's synthesis of the whole lane, mapped for delay at the slow corner, counts 32,668 cells against 32,774 at that commit, within the spread of its mapping.
 
 The same logic mapped to ASAP7 RVT SS and sized by OpenROAD without placement or wires meets 1.25 ns on every path but the write masks of the link and history macros, whose wide fan-out needs buffers.
 The link-to-history path has about 240 ps of slack there, the head-to-link path 260 ps, the history-to-compare path 100 ps, and the paths from the stage 8 registers to the history read addresses just meet.
 These are estimates, because the macro timing is the abstract macro model and the layout's wires and clock tree are not in them.
+
+In the lane's placement stage, with ideal clocks, the compare path into stage 10 keeps its slack, because the choice between kept and registered results comes after the stage 10 registers.
+The selection behind them keeps about 180 ps, and the ``cz_`` outputs, which now leave the buffer's head through its 8-to-1 select into the lane's output registers, about 530 ps.
 
 Verification
 ============
@@ -366,19 +427,34 @@ The model checks every segment it compresses by decoding it with ``model/cpe_mod
 
 The unit testbench ``tb/unit/cpe_compressor_tb.v`` feeds the pages and checks every stored word, ``cz_last``, the restarts and every allocation request against the vectors.
 It answers each request with ``gr_valid`` after a random delay and fails when a request comes before the last one is answered.
-It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls, slow credit returns, late grants, idle gaps between pages, a reset in the middle of a page and the clock stopped whenever the lane's gate would stop it:
+It runs in Icarus and Verilator at ``CANDIDATES`` 1 and 2, with and without random input stalls, slow credit returns, late grants, idle gaps between pages, a reset in the middle of a page and the clock stopped whenever the lane's gate would stop it.
+With ``+staging=4`` it returns credits as the top's write staging does, and ``+line_rate`` then fails on any held flit whose segment and the segment before it are stored compressed:
 
 .. code-block:: text
 
    iverilog -g2012 -P cpe_compressor_tb.CANDIDATES=2 -o tb tb/unit/cpe_compressor_tb.v \
        rtl/cpe_compressor.v rtl/cpe_lz_*.v rtl/cpe_token_*.v rtl/cpe_history_window.v \
-       rtl/cpe_clock_gate.v rtl/cpe_regfile_64x64.v rtl/cpe_regfile_128x64.v rtl/macros/fakeregfile_*.v
+       rtl/cpe_clock_gate.v rtl/cpe_gated_register.v rtl/cpe_regfile_64x64.v rtl/cpe_regfile_128x64.v \
+       rtl/macros/fakeregfile_*.v
    vvp -n tb +stall=30 +credit_delay=12 +seed=7
    vvp -n tb +gate +page_gap=50 +stall=40 +credit_delay=20 +seed=5
    vvp -n tb +reset_at=1300 +gate +stall=20 +credit_delay=15 +seed=9
    vvp -n tb +grant_delay=3000 +stall=10 +gate +seed=4
+   vvp -n tb +staging=4 +line_rate
 
 Every run passes with the same words whatever the stalls, and the bench fails on a vector with one flipped bit and on a missing vector file.
+
+The raw switch has five directed pages of its own, which ``tb/unit/compressor2/raw_switch_cases.py`` writes from the model into a build folder in the same format.
+They put segments that go raw with their last pairs, or end past 896 bytes and stay compressed, right before segments whose pair 2 wins with a candidate read from copy B, and they cross page boundaries both ways:
+
+.. code-block:: text
+
+   python3 tb/unit/compressor2/raw_switch_cases.py build/raw_switch
+   iverilog -g2012 -P cpe_compressor_tb.CANDIDATES=2 -P cpe_compressor_tb.PAGES=5 -o tb_raw ...
+   vvp -n tb_raw +cases=build/raw_switch +staging=4 +line_rate
+   vvp -n tb_raw +cases=build/raw_switch +stall=30 +credit_delay=12 +seed=7
+
+These runs fail when the copy of the first flits, the kept compare results or the wait in stage 8 is taken out of the RTL, each tried once by hand.
 The bench checks ``busy`` only at the end of a run.
 
 Decoder

@@ -2,8 +2,8 @@
 // Flits move through a fixed pipeline of pairs: history write, hash, heads and links,
 // history reads, compares, selection and packing. The whole pipeline advances only with a
 // new flit inside a segment, or with empty slots between segments, so the stored form of a
-// segment depends on its own bytes alone. A stall of the input or of the output buffer
-// freezes every stage.
+// segment depends on its own bytes alone. A stall of the input, of the output buffer or of
+// a raw segment's read-back freezes every stage.
 module cpe_compressor #(
     parameter CANDIDATES = 2
 ) (
@@ -45,19 +45,36 @@ module cpe_compressor #(
     reg  [1:0]  page_slot;
     wire        buffer_full;
     wire        packer_stop;
-    wire        hold_next;
+    wire        discarding;
     wire        readback_busy;
+    reg  [1:0]  raw_segment;
 
     wire [10:0] flit_index = s_first ? 11'd0 : flit_count;
     wire        segment_boundary = flit_count[8:0] == 9'd0;
-    wire        hold = segment_boundary & (hold_next | readback_busy);
 
-    assign s_ready = ~buffer_full & ~packer_stop & ~hold;
+    wire        event_valid;
+    wire [1:0]  event_segment;
+    reg  [STAGES-1:0]   stage_valid;
+    reg  [2*STAGES-1:0] stage_segment;
+
+    // a pair waits at the packer for three free buffer entries unless it is dropped
+    wire output_stop = buffer_full & event_valid & ~discarding;
+
+    // The next segment may follow a raw one into the pipeline during its read-back, which
+    // takes history copy B. Its pairs wait in stage 8, before their own history reads.
+    // Pairs move without gaps inside a segment, so this also keeps them from the packer
+    // until the read-back words are in the buffer, and keeps their flits from writing
+    // past word 2. Words 0 to 2 come back from the buffer's copy of the first flits.
+    wire readback_stop = readback_busy & stage_valid[8] & (stage_segment[2*8 +: 2] != raw_segment);
+
+    wire pipeline_stop = output_stop | packer_stop | readback_stop;
+
+    assign s_ready = ~pipeline_stop;
 
     wire accept = s_valid & s_ready;
 
     // between segments the pipeline drains with empty slots
-    wire advance = ~buffer_full & ~packer_stop & (accept | segment_boundary);
+    wire advance = ~pipeline_stop & (accept | segment_boundary);
 
     // Every pipeline register moves only with advance, so they share one gated clock.
     // The gate stays open in reset, for the synchronous resets behind it.
@@ -71,9 +88,7 @@ module cpe_compressor #(
     );
 
     // pipeline of pairs
-    reg [STAGES-1:0]   stage_valid;
     reg [9*STAGES-1:0] stage_pair;
-    reg [2*STAGES-1:0] stage_segment;
     reg [2*STAGES-1:0] stage_slot;
     reg [16*STAGES-1:0] stage_bytes;
 
@@ -106,8 +121,10 @@ module cpe_compressor #(
         read_guard <= stage_pair[9*7 +: 9] >= 9'd505;
     end
 
-    // words of the segment at the input already in the history, for the raw read-back
+    // words of the segment at the input already in the history, for the raw read-back,
+    // which may read every word once a later segment writes
     reg [9:0] written_flits;
+    reg [1:0] written_segment;
 
     always @(posedge pipeline_clk) begin
         if (!rst_n) begin
@@ -115,6 +132,20 @@ module cpe_compressor #(
         end else if (stage_valid[0]) begin
             written_flits <= (stage_pair[8:0] == 9'd0) ? 10'd1 : written_flits + 10'd1;
         end
+        if (stage_valid[0]) begin
+            written_segment <= stage_segment[1:0];
+        end
+    end
+
+    wire [7:0] written_words = (written_segment != raw_segment) ? 8'd128 : written_flits[9:2];
+
+    // pair at the packer, for its copy of the first 12 flits
+    reg packed_first;
+    reg [3:0] packed_flit;
+
+    always @(posedge pipeline_clk) begin
+        packed_first <= stage_pair[9*10 +: 9] < 9'd12;
+        packed_flit <= stage_pair[9*10 +: 4];
     end
 
     // stage 0: history write
@@ -168,10 +199,8 @@ module cpe_compressor #(
     );
 
     // stages 8 to 10: history reads, compares, selection
-    wire        event_valid;
     wire        event_first;
     wire        event_last;
-    wire [1:0]  event_segment;
     wire [1:0]  event_slot;
     wire        event_closing;
     wire [15:0] event_closing_token;
@@ -187,9 +216,12 @@ module cpe_compressor #(
                                   stage_bytes[16*7 +: 16], stage_bytes[16*8 +: 16], stage_bytes[16*9 +: 16]};
 
     cpe_lz_matcher u_matcher (
+        .clk                  (clk),
         .pipeline_clk         (pipeline_clk),
         .rst_n                (rst_n),
         .advance              (advance),
+        .history_taken        (readback_enable),
+        .test_enable          (test_enable),
         .read_valid           (stage_valid[8]),
         .read_pair            (stage_pair[9*8 +: 9]),
         .read_guard           (read_guard),
@@ -280,7 +312,7 @@ module cpe_compressor #(
         .al_raw              (al_raw),
         .al_len              (al_len),
         .al_tokens           (al_tokens),
-        .hold_next           (hold_next),
+        .discarding          (discarding),
         .stop                (packer_stop),
         .busy                (packer_busy)
     );
@@ -302,7 +334,11 @@ module cpe_compressor #(
         .segment_start   (segment_start),
         .write_pointer   (write_pointer),
         .full            (buffer_full),
-        .written_words   (written_flits[9:2]),
+        .test_enable     (test_enable),
+        .first_load      (advance & event_valid & packed_first),
+        .first_flit      (packed_flit),
+        .first_data      (event_bytes),
+        .written_words   (written_words),
         .history_copy_b  (history_data[255:128]),
         .readback_enable (readback_enable),
         .readback_word   (readback_word),
@@ -314,6 +350,13 @@ module cpe_compressor #(
         .cz_credit       (cz_credit),
         .busy            (buffer_busy)
     );
+
+    // segment of the read-back
+    always @(posedge pipeline_clk) begin
+        if (switch_raw) begin
+            raw_segment <= event_segment;
+        end
+    end
 
     assign busy = (|stage_valid) | packer_busy | buffer_busy;
 

@@ -3,9 +3,14 @@
 // issues the reads; stage 9 compares every granted candidate's window against the bytes
 // at its position; stage 10 parses greedily and emits packer events.
 module cpe_lz_matcher (
+    input  wire         clk,
     input  wire         pipeline_clk,
     input  wire         rst_n,
     input  wire         advance,
+
+    // the raw read-back takes history copy B this cycle
+    input  wire         history_taken,
+    input  wire         test_enable,
 
     // stage 8
     input  wire         read_valid,
@@ -219,6 +224,49 @@ module cpe_lz_matcher (
         select_extension <= extension_matched;
     end
 
+    // A raw read-back may take copy B while the pipeline stands with a pair of the next
+    // segment in stage 9. That pair's compare results are kept from before the first such
+    // read, and stage 10 takes them in place of the ones registered as it moves on. The
+    // choice sits after the stage 10 registers, because the compare path into them is the
+    // longest of the matcher. The extension reads copy A only.
+    reg [51:0] kept;
+    reg        stale;
+    reg        select_kept;
+    wire       kept_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stale <= 1'b0;
+        end else if (advance) begin
+            stale <= 1'b0;
+        end else if (history_taken) begin
+            stale <= 1'b1;
+        end
+    end
+
+    // gated, so that no enable lies on the compare path
+    cpe_clock_gate u_kept_gate (
+        .clk_in      (clk),
+        .enable      (history_taken & ~stale),
+        .test_enable (test_enable),
+        .clk_out     (kept_clk)
+    );
+
+    always @(posedge kept_clk) begin
+        kept <= {open, link_matched[1], head_matched[1], link_matched[0], head_matched[0]};
+    end
+
+    always @(posedge pipeline_clk) begin
+        if (!rst_n) begin
+            select_kept <= 1'b0;
+        end else begin
+            select_kept <= stale;
+        end
+    end
+
+    wire [51:0] selected = select_kept ? kept
+                                       : {select_open, select_high_link, select_high_head, select_low_link, select_low_head};
+
     // stage 10: selection
     cpe_lz_select u_select (
         .clk                 (pipeline_clk),
@@ -229,11 +277,11 @@ module cpe_lz_matcher (
         .pair_segment        (select_segment),
         .pair_slot           (select_slot),
         .granted             ({select_granted[3], select_granted[1], select_granted[2], select_granted[0]}),
-        .low_head_matched    (select_low_head),
-        .low_link_matched    (select_low_link),
-        .high_head_matched   (select_high_head),
-        .high_link_matched   (select_high_link),
-        .open                (select_open),
+        .low_head_matched    (selected[15:0]),
+        .low_link_matched    (selected[23:16]),
+        .high_head_matched   (selected[39:24]),
+        .high_link_matched   (selected[47:40]),
+        .open                (selected[51:48]),
         .window              (select_window),
         .distance            (select_distance),
         .next_word           (select_next_word),

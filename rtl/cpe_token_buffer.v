@@ -1,7 +1,8 @@
 // Output buffer of the packer: eight stored words in order toward the staging ring.
 // A word leaves on cz_data with a credit once no run header or unfinished segment end
 // holds it. On a raw switch the segment's unsent words are dropped, a restart marker takes
-// their place, and the segment's 128 words are read back from history copy B behind it.
+// their place, and the segment's 128 words are read back behind it: words 0 to 2 from a
+// copy of the segment's first 12 flits kept here, the rest from history copy B.
 module cpe_token_buffer (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,6 +22,12 @@ module cpe_token_buffer (
     output reg  [3:0]   write_pointer,
     output wire         full,
 
+    // first flits of each packed segment
+    input  wire         test_enable,
+    input  wire         first_load,
+    input  wire [3:0]   first_flit,
+    input  wire [15:0]  first_data,
+
     // raw read-back from history copy B
     input  wire [7:0]   written_words,
     input  wire [127:0] history_copy_b,
@@ -28,10 +35,10 @@ module cpe_token_buffer (
     output wire [6:0]   readback_word,
     output wire         readback_busy,
 
-    output reg          cz_valid,
-    output reg  [63:0]  cz_data,
-    output reg          cz_last,
-    output reg          cz_restart,
+    output wire         cz_valid,
+    output wire [63:0]  cz_data,
+    output wire         cz_last,
+    output wire         cz_restart,
     input  wire         cz_credit,
     output wire         busy
 );
@@ -47,6 +54,8 @@ module cpe_token_buffer (
     reg [7:0]  next_word;
     reg        returning;
     reg        returning_odd;
+    reg        returning_first;
+    reg [1:0]  returning_word;
     reg        returning_last;
 
     wire [3:0] used = write_pointer - read_pointer;
@@ -55,16 +64,40 @@ module cpe_token_buffer (
     // the pipeline stops while fewer than three entries are free
     assign full = free < 4'd3;
 
+    // The packer loads the first 12 flits of every segment here. The next segment may
+    // already have written them over in the history when this one goes raw, and its own
+    // first flits reach the packer only after the read-back.
+    wire [191:0] first_words;
+
+    genvar flit;
+    generate
+        for (flit = 0; flit < 12; flit = flit + 1) begin : g_first
+            cpe_gated_register #(.WIDTH(16)) u_flit (
+                .clk         (clk),
+                .load        (first_load & (first_flit == flit)),
+                .test_enable (test_enable),
+                .data_in     (first_data),
+                .data_out    (first_words[16*flit +: 16])
+            );
+        end
+    endgenerate
+
     // raw read-back: one word per cycle once written, with room for it
-    assign readback_enable = reading & (next_word < 8'd128) & (next_word < written_words)
-                           & (free > {3'd0, returning});
+    wire step = reading & (next_word < 8'd128) & (next_word < written_words) & (free > {3'd0, returning});
+    wire from_first = next_word < 8'd3;
+
+    assign readback_enable = step & ~from_first;
     assign readback_word = next_word[6:0];
     assign readback_busy = marker | reading | returning;
 
-    wire       returned_push = returning;
-    wire       write = push | marker | returned_push;
-    wire [63:0] write_data = returning ? (returning_odd ? history_copy_b[127:64] : history_copy_b[63:0])
-                                       : push_data;
+    wire [63:0] returned_data = ({64{returning_first & (returning_word == 2'd0)}} & first_words[63:0])
+                              | ({64{returning_first & (returning_word == 2'd1)}} & first_words[127:64])
+                              | ({64{returning_first & (returning_word == 2'd2)}} & first_words[191:128])
+                              | ({64{~returning_first & returning_odd}} & history_copy_b[127:64])
+                              | ({64{~returning_first & ~returning_odd}} & history_copy_b[63:0]);
+
+    wire       write = push | marker | returning;
+    wire [63:0] write_data = returning ? returned_data : push_data;
     wire       write_last = returning ? returning_last : (push & push_last);
 
     // head of the buffer
@@ -72,7 +105,7 @@ module cpe_token_buffer (
     wire       head_present = read_pointer != write_pointer;
     wire       head_restart = entry_restart[head];
     wire       head_free = ~(block & (block_entry == head));
-    wire       send = head_present & head_free & (head_restart | (credits != 8'd0));
+    wire       send = head_present & head_free & (head_restart | (credits != 8'd0) | cz_credit);
 
     // drop the raw segment's words that have not left
     wire [3:0] read_after = read_pointer + {3'd0, send};
@@ -80,11 +113,12 @@ module cpe_token_buffer (
     wire [3:0] kept_of_segment = write_pointer - segment_start;
     wire [3:0] rewind = (sent_of_segment <= kept_of_segment) ? read_after : segment_start;
 
-    // cz_data and cz_last follow the head; they count only with cz_valid
-    always @(posedge clk) begin
-        cz_data <= entry_data[head];
-        cz_last <= entry_last[head];
-    end
+    // The lane registers the cz_ outputs, so the head goes out as it is. A further register
+    // here would add a cycle to the credit loop, which sets the read-back rate.
+    assign cz_valid = send & ~head_restart;
+    assign cz_restart = send & head_restart;
+    assign cz_data = entry_data[head];
+    assign cz_last = entry_last[head];
 
     integer b;
 
@@ -109,8 +143,6 @@ module cpe_token_buffer (
             reading <= 1'b0;
             next_word <= 8'd0;
             returning <= 1'b0;
-            cz_valid <= 1'b0;
-            cz_restart <= 1'b0;
         end else begin
             // entries
             if (switch_raw) begin
@@ -130,18 +162,18 @@ module cpe_token_buffer (
                 reading <= 1'b1;
                 next_word <= 8'd0;
             end
-            returning <= readback_enable;
+            returning <= step;
             returning_odd <= next_word[0];
+            returning_first <= from_first;
+            returning_word <= next_word[1:0];
             returning_last <= next_word == 8'd127;
-            if (readback_enable) begin
+            if (step) begin
                 next_word <= next_word + 8'd1;
                 if (next_word == 8'd127)
                     reading <= 1'b0;
             end
 
-            // output registers
-            cz_valid <= send & ~head_restart;
-            cz_restart <= send & head_restart;
+            // head and credits
             if (send) begin
                 read_pointer <= read_pointer + 4'd1;
             end
@@ -149,6 +181,6 @@ module cpe_token_buffer (
         end
     end
 
-    assign busy = head_present | cz_valid | cz_restart | readback_busy | returning | (credits != 8'd4);
+    assign busy = head_present | readback_busy | (credits != 8'd4);
 
 endmodule

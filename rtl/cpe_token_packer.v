@@ -46,8 +46,8 @@ module cpe_token_packer (
     output reg  [10:0] al_len,
     output reg  [10:0] al_tokens,
 
-    // the next segment waits while this one may still go raw
-    output wire        hold_next,
+    // pairs of a raw segment are dropped as they come
+    output wire        discarding,
     output wire        stop,
     output wire        busy
 );
@@ -55,9 +55,6 @@ module cpe_token_packer (
     // a run closes at 32 literals, so an open run holds at most four buffer words
     localparam RUN_LIMIT = 7'd32;
     localparam RAW_LIMIT = 11'd960;
-
-    // once a segment's tokens pass this, the ones still in the pipeline may pass 960
-    localparam HOLD_LIMIT = 11'd896;
 
     reg [103:0] held;
     reg [3:0]   held_count;
@@ -273,7 +270,7 @@ module cpe_token_packer (
     assign block = segment_active & (segment_pushed | (run_open & ~header_held));
     assign block_entry = (run_open & ~header_held) ? header_entry : write_pointer[2:0] - 3'd1;
 
-    assign hold_next = raw | (segment_active & (stored > HOLD_LIMIT));
+    assign discarding = raw;
 
     // a pair that may make a request waits while one is still due
     assign stop = request_due & event_valid & (event_last | (stored > RAW_LIMIT - 11'd6));

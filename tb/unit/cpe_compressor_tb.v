@@ -2,7 +2,10 @@
 // Plusargs: +cases=DIR (default tests/cases), +stall=P (percent of cycles without an
 // input flit), +credit_delay=N (largest credit return delay in cycles), +page_gap=N
 // (idle cycles between pages), +gate (clock gated as in the lane), +reset_at=N (reset
-// after N flits, then all pages again), +grant_delay=N (largest gr_valid delay), +seed=S.
+// after N flits, then all pages again), +grant_delay=N (largest gr_valid delay), +seed=S,
+// +staging=N (credits come back as the staging buffer returns them, a row of four words
+// at a time from N cycles after the row's last word), +line_rate (fail on a held flit
+// unless its segment or the one before it is raw).
 `timescale 1ns / 1ps
 
 module cpe_compressor_tb;
@@ -84,7 +87,9 @@ module cpe_compressor_tb;
     reg [1023:0] cases;
     reg [1023:0] path;
     integer stall;
+    reg     line_rate;
     integer credit_delay;
+    integer staging;
     integer page_gap;
     integer grant_delay;
     integer reset_at;
@@ -148,16 +153,20 @@ module cpe_compressor_tb;
         end
     endtask
 
-    // credits come back after a random delay, one per cycle at most
+    // Credits come back after a random delay, one per cycle at most. In the staging mode a
+    // row's credits leave once its fourth word, a segment's last word or a restart is in.
     integer    credit_due [0:255];
     integer    credit_head;
     integer    credit_tail;
     integer    now;
+    integer    row_words;
+    integer    row_credit;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            credit_head <= 0;
-            credit_tail <= 0;
+            credit_head = 0;
+            credit_tail = 0;
+            row_words = 0;
             cz_credit <= 1'b0;
             now <= 0;
         end else begin
@@ -165,11 +174,21 @@ module cpe_compressor_tb;
             cz_credit <= 1'b0;
             if (credit_head != credit_tail && credit_due[credit_head % 256] <= now) begin
                 cz_credit <= 1'b1;
-                credit_head <= credit_head + 1;
+                credit_head = credit_head + 1;
             end
-            if (cz_valid) begin
-                credit_due[credit_tail % 256] <= now + 1 + (($random(seed) & 32'h7FFF_FFFF) % credit_delay);
-                credit_tail <= credit_tail + 1;
+            if (staging == 0 && cz_valid) begin
+                credit_due[credit_tail % 256] = now + 1 + (($random(seed) & 32'h7FFF_FFFF) % credit_delay);
+                credit_tail = credit_tail + 1;
+            end
+            if (staging != 0 && (cz_valid || cz_restart)) begin
+                row_words = row_words + cz_valid;
+                if (row_words == 4 || cz_last || cz_restart) begin
+                    for (row_credit = 0; row_credit < row_words; row_credit = row_credit + 1) begin
+                        credit_due[credit_tail % 256] = now + staging - 1;
+                        credit_tail = credit_tail + 1;
+                    end
+                    row_words = 0;
+                end
             end
         end
     end
@@ -274,10 +293,20 @@ module cpe_compressor_tb;
         end
     end
 
-    // cycles with a flit held back
+    // cycles with a flit held back, and those next to no raw segment
+    integer held_segment;
+    integer line_misses;
+
     always @(posedge clk) begin
-        if (rst_n && s_valid && !s_ready)
+        if (rst_n && s_valid && !s_ready) begin
             raw_cycles = raw_cycles + 1;
+            held_segment = 4 * page + flit / 512;
+            if (!descriptors[held_segment][27] && (held_segment == 0 || !descriptors[held_segment - 1][27])) begin
+                line_misses = line_misses + 1;
+                if (line_rate && line_misses <= 5)
+                    $display("FAIL segment %0d flit %0d held at cycle %0d", held_segment, flit % 512, now);
+            end
+        end
     end
 
     integer start_cycle;
@@ -291,6 +320,9 @@ module cpe_compressor_tb;
             stall = 0;
         if (!$value$plusargs("credit_delay=%d", credit_delay))
             credit_delay = 1;
+        if (!$value$plusargs("staging=%d", staging))
+            staging = 0;
+        line_rate = $test$plusargs("line_rate");
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("page_gap=%d", page_gap))
@@ -316,6 +348,7 @@ module cpe_compressor_tb;
         failures = 0;
         requests = 0;
         raw_cycles = 0;
+        line_misses = 0;
         s_valid = 1'b0;
         s_first = 1'b0;
         s_last = 1'b0;
@@ -345,8 +378,12 @@ module cpe_compressor_tb;
             failures = failures + 1;
             $display("FAIL: busy after the last page");
         end
-        $display("CANDIDATES %0d, stall %0d%%, credit delay %0d: %0d cycles for %0d pages, input held %0d cycles",
-                 CANDIDATES, stall, credit_delay, cycles, PAGES, raw_cycles);
+        if (line_rate && line_misses != 0) begin
+            failures = failures + 1;
+            $display("FAIL: %0d flits held next to no raw segment", line_misses);
+        end
+        $display("CANDIDATES %0d, stall %0d%%, credit delay %0d, staging %0d: %0d cycles for %0d pages, input held %0d cycles, %0d next to no raw segment",
+                 CANDIDATES, stall, credit_delay, staging, cycles, PAGES, raw_cycles, line_misses);
         $display("%0d passed, %0d failed", checks - failures, failures);
         if (failures != 0)
             $fatal(1, "%0d checks failed", failures);
