@@ -8,6 +8,8 @@ module cpe_compressor #(
     parameter CANDIDATES = 2
 ) (
     input  wire        clk,
+    input  wire        free_clk,
+    input  wire        clock_enable,
     input  wire        rst_n,
     input  wire        test_enable,
 
@@ -77,12 +79,14 @@ module cpe_compressor #(
     wire advance = ~pipeline_stop & (accept | segment_boundary);
 
     // Every pipeline register moves only with advance, so they share one gated clock.
-    // The gate stays open in reset, for the synchronous resets behind it.
+    // The gate stays open in reset, for the synchronous resets behind it. It is fed
+    // from the free clock with the unit gate's enable folded in, rather than from the
+    // unit's gated clock, so that its branch of the tree is no deeper than the others.
     wire pipeline_clk;
 
     cpe_clock_gate u_pipeline_gate (
-        .clk_in      (clk),
-        .enable      (advance | ~rst_n),
+        .clk_in      (free_clk),
+        .enable      ((advance & clock_enable) | ~rst_n),
         .test_enable (test_enable),
         .clk_out     (pipeline_clk)
     );

@@ -259,11 +259,13 @@ module cpe_lane #(
     wire        compressor_cz_last;
     wire        compressor_cz_restart;
 
+    wire compressor_enable = compressor_busy || s_valid || cz_credit_q ||
+                             compressor_al_valid || compressor_cz_valid || compressor_cz_restart ||
+                             !rst_n;
+
     cpe_clock_gate u_compressor_gate (
         .clk_in      (clk),
-        .enable      (compressor_busy || s_valid || cz_credit_q ||
-                      compressor_al_valid || compressor_cz_valid || compressor_cz_restart ||
-                      !rst_n),
+        .enable      (compressor_enable),
         .test_enable (scan_en),
         .clk_out     (compressor_clk)
     );
@@ -272,6 +274,8 @@ module cpe_lane #(
         .CANDIDATES (CANDIDATES)
     ) u_compressor (
         .clk         (compressor_clk),
+        .free_clk    (clk),
+        .clock_enable (compressor_enable),
         .rst_n       (rst_n),
         .test_enable (scan_en),
         .s_valid     (s_valid),

@@ -55,6 +55,8 @@ module cpe_compressor_tb;
 
     cpe_compressor #(.CANDIDATES(CANDIDATES)) dut (
         .clk         (dut_clk),
+        .free_clk    (clk),
+        .clock_enable (gate_open),
         .rst_n       (rst_n),
         .test_enable (1'b0),
         .s_valid     (s_valid),
