@@ -354,3 +354,11 @@ The reference model in ``model/`` gives the stored form of every segment byte fo
 The tracker's ordering rules are model-checked in Murphi before its RTL (``make model``).
 The top-level testbench in ``tb/`` checks the engine from its ports against this specification and the vectors.
 The lane is tested where it stands in the top.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``dc0cb00``.
+From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
+The last changes before the freeze came from the runs: the compressor no longer holds its input at a raw switch (line rate), page responses leave one flit per cycle once started, the AXI manager resets ``wlast`` (four-state check), and the compressor's pipeline gate hangs on the free clock, so that its branch of the clock tree is no deeper than the others (``runs/lane_cts_2.rst``).
+Coverage runs in CI from the freeze on.
