@@ -21,7 +21,7 @@ designs:
 bench: bench-lane bench-top
 
 bench-lane bench-top: bench-%:
-	$(SIGNOFF) run signoff/cpe_$*.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/cpe_$*.bench
+	$(SIGNOFF) run signoff/cpe_$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/cpe_$*.bench
 
 # Constraints and taps before routing
 early:
