@@ -47,9 +47,36 @@ proc macro_size {inst} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-proc place_fixed {inst x y orientation} {
+# A macro's pins must lie on the routing grid, or the detailed router finds
+# no access to some of them (DRT-0418, then DRT-0255). The pins are on M4 at
+# one vertical edge, so the origin moves to put each pin's centre on an M4
+# track and its outer edge on a grid that holds both an M3 and an M5 track.
+set pin_x_grid 0.144
+set pin_y_grid 0.048
+set pin_y_track 0.012
+proc place_fixed {inst x y orientation {x_direction up} {y_direction up}} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set pin ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} { set pin [$mterm getBBox]; break }
+    }
+    if {$pin eq ""} { fail "[$master getName] has no signal pin" }
+    set pin_x0 [expr {double([$pin xMin]) / $dbu}]
+    set pin_x1 [expr {double([$pin xMax]) / $dbu}]
+    set pin_y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
+    set edge [expr {$orientation eq "MY" ? $width - $pin_x1 : $pin_x0}]
+    set x [snap_toward [expr {$x + $edge}] $::pin_x_grid $x_direction]
+    set x [expr {$x - $edge}]
+    set y [expr {[snap_toward [expr {$y + $pin_y - $::pin_y_track}] $::pin_y_grid $y_direction] - $pin_y + $::pin_y_track}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+}
+proc snap_toward {value grid direction} {
+    set steps [expr {$value / $grid}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {$steps * $grid}]
 }
 
 # Memories: facing pairs along the south edge (lane)
@@ -70,8 +97,8 @@ if {[info exists macro_pairs]} {
         # the west member is mirrored so that its pins face the shared gap
         set west_inst [find_macro $west]
         set east_inst [find_macro $east]
-        set west_x [snap $x $site_width]
-        set east_x [snap [expr {$x + $width - [lindex [macro_size $east_inst] 0]}] $site_width]
+        set west_x $x
+        set east_x [expr {$x + $width - [lindex [macro_size $east_inst] 0]}]
         place_fixed $west_inst $west_x $core_ly MY
         place_fixed $east_inst $east_x $core_ly R0
         set x [expr {$x + $width + $spacing}]
@@ -85,7 +112,7 @@ if {[info exists block_stack]} {
         set inst [find_macro $pattern]
         set height [lindex [macro_size $inst] 1]
         set y [expr {$y - $height}]
-        place_fixed $inst $core_lx [snap_down $y $row_height] R0
+        place_fixed $inst $core_lx $y R0 up down
         set y [expr {$y - $block_channel}]
     }
 
@@ -111,7 +138,7 @@ if {[info exists macro_column]} {
         set inst [find_macro $pattern]
         set width [lindex [macro_size $inst] 0]
         set y [expr {$y - $height}]
-        place_fixed $inst [snap_down [expr {$core_ux - $width}] $site_width] [snap_down $y $row_height] R0
+        place_fixed $inst [expr {$core_ux - $width}] $y R0 down down
         set y [expr {$y - $spacing}]
     }
 }
