@@ -77,9 +77,10 @@ set hold_margin_ps 5
 # used, and crowded only where the history buses rise out of their gaps)
 # and on M4 and M5, which are a third used
 set route_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10}
-# A few overflows in the history gap are left to the detailed router, which
-# has the capacity that the margins hold back.
-set route_overflow_limit 50
+# The overflow that twenty rounds leave, about a hundred nets crossing the
+# inner history memory, is left to the detailed router, which takes them over
+# the band above it; the layers are a third used.
+set route_overflow_limit 150
 
 # floorplan check
 set utilization_range {45 70}
