@@ -26,7 +26,7 @@ BLOCK_VIEWS := $(BUILD)/cpe_lane/cpe_lane.lef \
 	$(foreach corner,SS FF TT,$(BUILD)/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
-.PHONY: synth floorplan scan place cts transmit global_route route fill final gds views image route-image check-floorplan ci clean FORCE
+.PHONY: synth floorplan scan place cts transmit global_route route fill final gds views image layout-image route-image check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -114,6 +114,11 @@ image: $(ROOT)/runs/$(LEVEL)_place.png
 $(ROOT)/runs/$(LEVEL)_place.png: $(OUT)/3_place.odb $(ROOT)/scripts/placement_image.tcl $(ROOT)/scripts/placement_image.py
 	$(OPENROAD) $(ROOT)/scripts/placement_image.tcl > $(LOGS)/image.log 2>&1
 	$${PYTHON_EXE:-python3} $(ROOT)/scripts/placement_image.py $(OUT)/3_place.boxes $@ 1600
+
+# picture of the routed level from its GDS, for runs/
+layout-image: $(OUT)/6_final.gds $(ROOT)/scripts/layout_image.py
+	$${PYTHON_EXE:-python3} $(ROOT)/scripts/layout_image.py $(OUT)/6_final.gds $(KIT)/KLayout/asap7.lyp \
+		$(ROOT)/runs/$(LEVEL)_layout.png 1600
 
 # global-route picture, congested g-cells in red
 route-image:
