@@ -16,16 +16,21 @@ foreach net [[ord::get_db_block] getNets] {
 dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Each round against overflow takes most of a minute on the lane, so the
-# rounds stop at twenty, and what overflow is left goes to the limit below.
-tee -variable route_log [list global_route -congestion_report_file $out/reports/global_route_congestion.rpt \
-    -congestion_iterations 20 -allow_congestion -verbose]
 
-# the final congestion table's total overflow
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-    fail "no congestion table in the global route's report"
+# The final congestion table's total overflow. Each round against overflow
+# takes most of a minute on the lane, so the rounds stop at twenty, and what
+# overflow is left goes to the limit below.
+proc route_and_count {report} {
+    global out
+    tee -variable route_log [list global_route -congestion_report_file $out/reports/$report \
+        -congestion_iterations 20 -allow_congestion -verbose]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+        fail "no congestion table in the global route's report"
+    }
+    return $overflow
 }
 set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+set overflow [route_and_count global_route_congestion.rpt]
 if {$overflow > $overflow_limit} {
     write_db $out/5_1_global_route.failed.odb
     fail "global route left $overflow overflows, more than $overflow_limit"
@@ -34,11 +39,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the routed estimate. The output stage stays out of it, as in the
-# clock tree stage, since the transmit pins are judged one corner at a time.
+# Repair on the routed estimate, then a fresh route of the repaired netlist.
+# Incremental routing after every change crawled on a route with overflow.
+# The output stage stays out of repair, as in the clock tree stage, since
+# the transmit pins are judged one corner at a time.
 set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
-global_route -start_incremental
 release_test_ports
 repair_design
 hold_test_ports
@@ -46,8 +52,14 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/global_route_repair_congestion.rpt
 foreach item $transmit_items { $item setDoNotTouch 0 }
+global_connect
+
+set overflow [route_and_count global_route_repair_congestion.rpt]
+if {$overflow > $overflow_limit} {
+    write_db $out/5_1_global_route.failed.odb
+    fail "global route after repair left $overflow overflows, more than $overflow_limit"
+}
 
 if {[info exists antenna_diode]} { repair_antennas $antenna_diode -iterations 3 }
 check_antennas -report_file $out/reports/global_route_antennas.rpt
