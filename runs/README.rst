@@ -129,6 +129,15 @@ Area is the standard-cell area without the memories.
      - 
      - not run
      - 
+   * - :doc:`lane_route_3`
+     - cpe_lane
+     - global route, frozen RTL
+     - -344.1
+     - -20,126
+     - -244.4
+     - 0.10 / 1.29; global route 139
+     - not run
+     - 
    * - :doc:`place_checks_1`
      - both
      - place checks

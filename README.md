@@ -7,40 +7,42 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Lane partition after placement](runs/cpe_lane_place.png)
 
-**The design is not signed off.** Both levels are placed; the lane's scan chains are stitched and its first clock tree is built, but it does not route yet, and GDS, views and the full `signoff` run are still to come.
+**The design is not signed off.** The lane is hardened through detailed routing; the top is placed with its scan chains stitched, and its clock tree and routing are in progress. The full `signoff` run has not been made at either level.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
+The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs named beside them; placement figures are at the slow corner with ideal clocks, and every figure that rests on the SRAMs' abstract, typical-only timing is an estimate.
+Figures come from the runs named beside them. Placement figures are at the slow corner with ideal clocks, and every figure that rests on the SRAMs' abstract, typical-only timing is an estimate.
 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
-| core_clk, lane | 1.25 ns at SS | setup WNS +38.5 ps, hold not yet repaired (-8.4 ps) | `runs/lane_place_3.rst` (a8ab4fc) | met at placement, estimate |
-| core_clk, top | 1.25 ns at SS | setup WNS +7.7 ps, hold not yet repaired (-10.5 ps) | `runs/top_place_2.rst` (357eb24) | met at placement, estimate |
-| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane alone: about 440 ps from its pin against its 300 ps share; top has no tree yet | `runs/lane_cts_1.rst` | open |
-| rx_fwd_clk insertion | 200 ps | about 210 ps to the 19 capture flops | `runs/lane_cts_1.rst` | open |
-| capture and transmit spreads per lane | 60 ps at SS and FF | transmit pins 46.9 ps (SS) and 20.5 ps (FF) after the lane's first tree; capture spread not measured | `runs/lane_cts_1.rst` | open |
-| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,745 | bench `+test=workload` (baee5e3) | open |
-| fully incompressible pages | reported | 862 bytes per 1,000 cycles | bench `+test=incompressible` (baee5e3) | reported; the raw read-back stalls the next segment |
-| idle standard-cell power | 15% of full load | not measured on a final netlist | | open |
+| core_clk, lane | 1.25 ns at SS | +45.3 ps at placement; clock tree met after repair but for the transmit pins judged with both corners; global-route estimate -344 ps on history read paths | `runs/lane_route_3.rst` (a159e19 to 7a008ca) | open |
+| core_clk, top | 1.25 ns at SS | +1.3 ps at placement on the old lane outline | `runs/top_place_3.rst` (269ef2a) | met at placement, estimate |
+| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane registers 400 to 434 ps from the clock edge at the input driver (about 46 ps of it before the pin), memory clock pins up to 471 ps; the top has no tree yet | `runs/lane_route_3.rst` | open |
+| rx_fwd_clk insertion | 200 ps | capture flops at about 59 ps | `runs/lane_cts_2.rst` | met in the lane, estimate |
+| capture and transmit spreads per lane | 60 ps at SS and FF | transmit data pins 22.0 ps (SS) and 11.0 ps (FF), one corner loaded; capture spread not measured | `runs/lane_route_3.rst` | open |
+| transmit pins against tx_fwd_clk | ±450 ps | setup +39.7 / hold +16.4 ps at SS, +86.9 / +96.9 ps at FF, after the lane's tree | `runs/lane_route_3.rst` | met after the tree |
+| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,769 | bench `+test=workload` (dc0cb00) | open |
+| fully incompressible pages | reported | 978 bytes per 1,000 cycles | bench `+test=incompressible` (dc0cb00) | reported; each raw segment's read-back holds the input |
+| idle standard-cell power | 15% of full load | 14.91% on the placed netlists at TT without parasitics | `make idle-power STAGE=place` (80ede3a) | estimate, not on a final netlist |
 | SLVT cells | 25% | lane 6.1%, top 7.8% | `runs/lane_place_3.rst`, `runs/top_place_2.rst` | met at placement |
 | static IR drop | 3% per rail (lane 1%, top 2%) | not measured | | open |
-| starting utilization | 54% | lane 53.3%, top 82.9% (lanes as macros) | same runs | top over |
-| channels between lanes | 12 um | 7.9 to 8.2 um | `doc/plan_physical.rst` | met |
-| cells, lane | 66,000 (1.5 x 44,000) | 36,195 | `runs/lane_place_3.rst` | met |
-| cells, top's own logic | 48,000 (1.5 x 32,000) | 47,975 (77,419 at the first placement) | flow synthesis and signoff's size check at commit 00204bd | met, with 25 cells to spare |
+| starting utilization | 54% | lane 53.3% at placement | `runs/lane_route_3.rst` | met |
+| channels between lanes | 12 um | about 8 um | `doc/plan_physical.rst` | met |
+| cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs | `runs/lane_route_3.rst` | met |
+| cells, top's own logic | 48,000 (1.5 x 32,000) | 47,975 | flow synthesis at 00204bd | met |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
-| testbench at both levels | every run passes | passes | `signoff run --only bench` (baee5e3) | met |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 14 of 20; lane 24 of 30 and 17 of 20 | `signoff run --only mutants` (top at baee5e3, lane at 48d1cb5) | lane open |
-| coverage | 90% lines and branches | 98.6% of lines, 97.9% of branches | `signoff run --only coverage` on cpe_top (baee5e3) | met |
+| testbench at both levels | every run passes | passes | `signoff run --only bench` (dc0cb00) | met |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 14 of 20 or better; lane 24 of 30 (2 more proved equivalent) and 17 of 20 | CI's `signoff run --only mutants` (6bb0ba8) | lane open |
+| coverage | 90% lines and branches | top 99.4% and 98.7%, lane 98.8% and 99.0% | `signoff run --only coverage` (31cfa5c), in CI since the freeze | met |
 
-What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench, constraints by mode, and placement of both levels with the flow's checks.
-What is open: clock budgets, routing (the lane's global route overflows), GDS and views, the full `signoff` run, the line-rate figure, the lane's mutant score, and the project's own target scripts, which cannot measure before routing.
+What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, and the lane's floorplan, clock tree and routing flow.
+What is open: the lane's timing after routing and its full `signoff` run, the top's clock tree, routing, GDS and sign-off, flat timing and the project's other target scripts on final data, the line-rate figure, the lane's mutant score, and the four-state check of the forwarded clocks.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`'s steps one by one: the design descriptions, `signoff run --only lock,design,bench,mutants` at both levels, the lane's flow through global placement with its checks, the floorplan and scan check, and `signoff run --early` at both levels.
+The test command is `bash .ci/run`, which runs `make ci`'s steps one by one: the design descriptions, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks, the floorplan and scan check, and `signoff run --early` at both levels.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and `rumur` (Debian) for `make model`.
 
@@ -51,6 +53,10 @@ Tools the project needs, all as installed on the build machine: the `signoff` co
 | `make cases` | regenerates the reference vectors in `tests/cases/` from the Python model |
 | `make designs` | rewrites `designs/*.json` from the RTL hierarchy (`scripts/design_json.py`) |
 | `make -f flow/flow.mk LEVEL=cpe_lane place` | synthesis, floorplan, taps, power grid, scan replacement and placement of a level |
+| `make -f flow/flow.mk LEVEL=cpe_lane gds views` | the level through clock trees, routing, fill and extraction to its GDS, LEF and Liberty views (one session a corner) |
+| `make signoff` | both levels from their sources to GDS, a whole `signoff run` on each, then the project's own target scripts; it takes hours |
+
+A flow stage is redone when the content of its inputs changes, not their dates (`flow/flow.mk` keeps a checksum list per stage).
 
 Build outputs go to `build/`, which is not part of the repository.
 
