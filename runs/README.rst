@@ -135,9 +135,9 @@ Area is the standard-cell area without the memories.
      - -344.1
      - -20,126
      - -244.4
-     - 0.10 / 1.29; global route 139
+     - 0.10 / 1.25; global route 139
      - not run
-     - 
+     - 4,970
    * - :doc:`place_checks_1`
      - both
      - place checks
