@@ -26,7 +26,7 @@ BLOCK_VIEWS := $(BUILD)/cpe_lane/cpe_lane.lef \
 	$(foreach corner,SS FF TT,$(BUILD)/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
-.PHONY: synth floorplan scan place cts transmit global_route route fill final gds views image layout-image route-image check-floorplan ci clean FORCE
+.PHONY: synth floorplan scan place cts transmit global_route route eco fill final gds views image layout-image route-image check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -36,6 +36,7 @@ place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
 global_route: $(OUT)/5_1_global_route.odb
 route: $(OUT)/5_2_route.odb
+eco: $(OUT)/5_3_eco.odb
 fill: $(OUT)/6_1_fill.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
@@ -73,7 +74,8 @@ $(eval $(call stage,stitch,3_place,$(FLOW)/stitch.tcl $(COMMON),$(OUT)/3_1_place
 $(eval $(call stage,cts,4_cts,$(FLOW)/cts.tcl $(FLOW)/checks.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/3_place.odb))
 $(eval $(call stage,global_route,5_1_global_route,$(FLOW)/global_route.tcl $(FLOW)/checks.tcl $(COMMON),$(OUT)/4_cts.odb))
 $(eval $(call stage,route,5_2_route,$(FLOW)/route.tcl $(COMMON),$(OUT)/5_1_global_route.odb))
-$(eval $(call stage,fill,6_1_fill,$(FLOW)/fill.tcl $(COMMON),$(OUT)/5_2_route.odb))
+$(eval $(call stage,eco,5_3_eco,$(FLOW)/eco.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/5_2_route.odb))
+$(eval $(call stage,fill,6_1_fill,$(FLOW)/fill.tcl $(COMMON),$(OUT)/5_3_eco.odb))
 $(eval $(call stage,final,6_final,$(FLOW)/final.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/6_1_fill.odb))
 
 # forwarded clocks and their pins, one corner a session
