@@ -353,7 +353,20 @@ Results at placement
 
 Both are at the slow corner with ideal clocks, so hold is not yet repaired, and the top is timed against the lanes' placement views.
 A trial global route of the lane (``lane_place_2``) left 3,440 overflows, most of them on g-cells over the memories, where the history read buses crossed a macro to reach the compare logic.
-With 20 um pair gaps and the history pairs side by side, the same route left 2,182 (``lane_route_1``), still mostly over the history memories, so the lane does not yet route.
+With 20 um pair gaps and the history pairs side by side, the same route left 2,182 (``lane_route_1``), so the lane was made taller and narrower (``lane_route_2``).
 
-After the clock tree (``lane_cts_1``) core_clk reaches its registers about 440 ps after the pin at SS and the receive capture flops about 210 ps after theirs, both over the budgets above.
-Hold inside the lane is met after repair, the compressor's core paths miss setup by 51.9 ps, and the transmit pins, judged one corner at a time, miss by 0.6 ps of setup and 11.4 ps of hold at SS.
+Clock trees and routing of the lane
+===================================
+
+``flow/cts.tcl`` builds the lane's trees after moving each clock mux beside its clock pin and every clock gate beside its mux.
+Three things are done around the tree builder.
+The memories' clock pins are taken off before the tree and each gets a buffer of its own afterwards, driven from the input of the nearest leaf buffer among its own registers, so that it is clocked at the leaves' level and no leaf carries a 25 fF memory pin.
+The 19 receive capture flops are taken off too and hang on one buffer at the receive clock mux's output, so that they see rx_fwd_clk about 59 ps after the pin, well inside the 200 ps budget, while the FIFO behind the write gate is balanced on its own.
+The transmit output stage's gates and port buffers are kept out of repair, and the transmit pins are judged with one corner loaded (``flow/transmit.tcl``), because with two corners loaded a generated clock's latency mixes them.
+
+On the frozen RTL (``lane_route_3``) the lane's registers are clocked 400 to 434 ps after the clock edge at the input driver, about 360 ps after the pin, against the plan's 300 ps share; the compressor's pipeline gate on the free clock took about 80 ps off.
+The transmit pins meet their window at both corners, with 16.4 ps of hold margin at SS.
+
+Global routing keeps the platform's 25% capacity margin on M2, 15% on M3 and 10% on M4 and M5, and leaves up to 150 overflows to the detailed router.
+Repairs at global route run on the routed estimate, after which the netlist is routed afresh.
+After routing, ``flow/eco.tcl`` repairs timing again with the extracted wires and reroutes only the nets it touched.
