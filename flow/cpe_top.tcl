@@ -111,6 +111,23 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set clock_root_master AO22*
 set synchronizer_first_stages {*_sync.stage_1*}
 
+# clock trees
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_clock_pins {clk}
+# the clock muxes and their functional input
+set clock_mux_instances *_clock_mux.u_mux
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_root_input A1
+set hold_margin_ps 5
+# the transmit output stages are inside the lanes
+set transmit_stage {}
+# The lanes' clock pins get a tree of their own, and the top's registers are
+# delayed to the lanes' registers.
+set block_clock_pin core_clk
+set block_clock_buffer BUFx12_ASAP7_75t_L
+set block_delay_buffer BUFx4_ASAP7_75t_L
+
 # forwarded clocks and their data ports
 set forwarded_clocks {}
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -138,6 +138,24 @@ Area is the standard-cell area without the memories.
      - 0.10 / 1.25; global route 139
      - not run
      - 4,970
+   * - :doc:`top_place_4`
+     - cpe_top
+     - place
+     - +2.4
+     - 0
+     - -11.5
+     - 0.10 / 1.16
+     - not run
+     - 8,587
+   * - :doc:`top_cts_1`
+     - cpe_top
+     - clock tree
+     - -85.1
+     - -2,796
+     - -79.4
+     -
+     - not run
+     - 10,100
    * - :doc:`place_checks_1`
      - both
      - place checks
