@@ -7,7 +7,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Lane partition after placement](runs/cpe_lane_place.png)
 
-**The design is not signed off.** The lane is hardened through detailed routing; the top is placed with its scan chains stitched, and its clock tree and routing are in progress. The full `signoff` run has not been made at either level.
+**The design is not signed off.** The lane's detailed routing on the frozen RTL has started but has not finished; the top is placed with its scan chains stitched and has a first clock tree. The full `signoff` run has not been made at either level.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
@@ -18,8 +18,8 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
 | core_clk, lane | 1.25 ns at SS | +45.3 ps at placement; clock tree met after repair but for the transmit pins judged with both corners; global-route estimate -344 ps on history read paths | `runs/lane_route_3.rst` (a159e19 to 7a008ca) | open |
-| core_clk, top | 1.25 ns at SS | +1.3 ps at placement on the old lane outline | `runs/top_place_3.rst` (269ef2a) | met at placement, estimate |
-| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane registers 400 to 434 ps from the clock edge at the input driver (about 46 ps of it before the pin), memory clock pins up to 471 ps; the top has no tree yet | `runs/lane_route_3.rst` | open |
+| core_clk, top | 1.25 ns at SS | +2.4 ps at placement around the 196 x 70 um lane | `runs/top_place_4.rst` (efe6538) | met at placement, estimate |
+| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | top registers 715 to 801 ps at SS, balanced to the lanes' registers (98 ps of skew at SS, 127 ps at FF) on lane views from before the pipeline gate moved; the lane alone now clocks its registers 400 to 434 ps after the input driver's edge | `runs/top_cts_1.rst` (efe6538), `runs/lane_route_3.rst` | open |
 | rx_fwd_clk insertion | 200 ps | capture flops at about 59 ps | `runs/lane_cts_2.rst` | met in the lane, estimate |
 | capture and transmit spreads per lane | 60 ps at SS and FF | transmit data pins 22.0 ps (SS) and 11.0 ps (FF), one corner loaded; capture spread not measured | `runs/lane_route_3.rst` | open |
 | transmit pins against tx_fwd_clk | ±450 ps | setup +39.7 / hold +16.4 ps at SS, +86.9 / +96.9 ps at FF, after the lane's tree | `runs/lane_route_3.rst` | met after the tree |
