@@ -751,10 +751,11 @@ module cpe_tb;
   task automatic test_ordering();
     int kinds[$] = '{KIND_TEXT, KIND_PERIODIC};
     set_layout(64, 96, 1);
-    make_pages(6, kinds, 64'h77);
+    make_pages(10, kinds, 64'h77);
     PageSource::make_page(synthetic(2), KIND_LADDER, 0);
     PageSource::make_page(synthetic(3), KIND_LADDER, 4);
     for (int n = 4; n < 6; n++) PageSource::make_page(synthetic(n), KIND_RANDOM_TAIL, n);
+    for (int n = 6; n < 10; n++) PageSource::make_page(synthetic(n), KIND_LATE_RAW, n - 6);
     memory_ready_percent = 60;
     memory_gap_percent = 25;
     memory_latency_min = 8;
@@ -848,11 +849,17 @@ module cpe_tb;
     memory_ready_percent = 60;
     wait_quiet();
 
-    // Slow memory keeps the staging ring of lane 0 full, so its compressor waits for each credit and
-    // often reaches a segment boundary with the output buffer full. Every segment ends in 825 to 904
-    // random bytes, so the pairs still in the pipeline there must wait for room as well.
+    // On lanes 0 to 3 a segment whose tokens pass 960 bytes in one of its last two pairs, so that the
+    // first pairs of the segment behind it have reached the compares when the raw read-back takes
+    // history copy B. That segment must be stored as the same bytes are in segment 0.
+    for (int lane = 0; lane < 4; lane++) evict(lane, lane_tag(lane, 6), synthetic(6 + lane));
+    wait_quiet();
+
+    // Slow memory keeps the staging ring of lane 0 full, so its compressor waits for each credit with
+    // pairs at the packer. The page's segments end in 825 to 904 random bytes, so the pairs still in
+    // the pipeline at each segment's end must wait for room as well.
     memory_ready_percent = 4;
-    for (int n = 0; n < 2; n++) evict(0, 3 + n, synthetic(4 + n));
+    evict(0, 3, synthetic(4));
     finish_checks();
   endtask
 

@@ -469,7 +469,8 @@ package cpe_tb_common;
   localparam int KIND_FAR_REPEATS = 9;
   localparam int KIND_LADDER = 10;
   localparam int KIND_RANDOM_TAIL = 11;
-  localparam int KINDS = 12;
+  localparam int KIND_LATE_RAW = 12;
+  localparam int KINDS = 13;
 
   function automatic string kind_name(int kind);
     case (kind)
@@ -484,9 +485,15 @@ package cpe_tb_common;
       KIND_TWO_SYMBOLS: return "two-symbol";
       KIND_LADDER: return "ladder";
       KIND_RANDOM_TAIL: return "random-tail";
+      KIND_LATE_RAW: return "late-raw";
       default: return "far-repeats";
     endcase
   endfunction
+
+  // Stored forms by segment contents, with the first store of each. A segment's stored form depends
+  // on its own bytes and CANDIDATES alone, so within a run every store of the same bytes must match.
+  longint unsigned stored_forms[longint unsigned];
+  string stored_form_origin[longint unsigned];
 
   // Response checks, kept in a class so that each use compiles to a call rather than a copy
   class Scoreboard;
@@ -512,6 +519,37 @@ package cpe_tb_common;
       return "";
     endfunction
 
+    static function longint unsigned fold_bytes(longint unsigned seed, byte unsigned data[PAGE_BYTES], int first);
+      longint unsigned value = seed;
+      bit [63:0] word;
+      for (int i = first; i < first + SEGMENT_BYTES; i += 8) begin
+        for (int b = 0; b < 8; b++) word[8 * b +: 8] = data[i + b];
+        value = mix64(value ^ word);
+      end
+      return value;
+    endfunction
+
+    static function void check_stored_forms(command_t command, map_write_t record);
+      bit [63:0] field;
+      longint unsigned contents;
+      longint unsigned form;
+      string origin;
+      for (int segment = 0; segment < 4; segment++) begin
+        field = record.entry[64 * segment +: 64];
+        contents = fold_bytes(64'h5E6, record.page, SEGMENT_BYTES * segment);
+        form = fold_bytes(mix64({38'd0, field[47:26], field[5:1]}), record.stored, SEGMENT_BYTES * segment);
+        origin = $sformatf("lane %0d, EVICT of tag %0d, segment %0d (raw %0d, length %0d, %0d tokens)", command.lane,
+                           command.tag, segment, field[1], field[36:26], field[47:37]);
+        if (!stored_forms.exists(contents)) begin
+          stored_forms[contents] = form;
+          stored_form_origin[contents] = origin;
+        end else if (stored_forms[contents] != form) begin
+          fail($sformatf("%s: stored unlike the same 1,024 bytes before (%s)", origin, stored_form_origin[contents]));
+          return;
+        end
+      end
+    endfunction
+
     // Page stored by an EVICT, as the memory model saw its map entry written
     static function void check_stored_page(command_t command, map_write_t record);
       int base = command.page * PAGE_BYTES;
@@ -525,6 +563,7 @@ package cpe_tb_common;
           return;
         end
       end
+      check_stored_forms(command, record);
       if (command.page >= case_page_count) return;
 
       // The bench cannot see CANDIDATES, so the first page that tells the two apart fixes it
@@ -790,6 +829,7 @@ package cpe_tb_common;
       int length;
       int field;
       byte unsigned value;
+      bit [71:0] pattern;
       page_name[page] = kind_name(kind);
       case (kind)
         KIND_ZERO: begin
@@ -867,6 +907,19 @@ package cpe_tb_common;
             for (int i = 0; i < SEGMENT_BYTES - length; i++) page_data[base + segment * SEGMENT_BYTES + i] = 0;
             fill_random(base, (segment + 1) * SEGMENT_BYTES - length, (segment + 1) * SEGMENT_BYTES, seed + segment);
           end
+        end
+        KIND_LATE_RAW: begin
+          // Segment 1 holds random bytes with a zero run at byte 500, 98 to 101 bytes long as the seed
+          // chooses, which leaves 964 to 961 bytes of tokens (reference model). The raw switch then comes in
+          // one of the segment's last two pairs, while pair 1 (runs of 98 and 99) or pair 2 (100 and 101)
+          // of the next segment is at the compares. The other segments start with a pattern whose first
+          // match is found in that pair from history copy B.
+          length = 98 + int'(seed % 4);
+          pattern = (length < 100) ? 72'h57_01_00_57_01_00_57_01_00 : 72'h01_4B_26_4B_01_4B_26_4B_26;
+          for (int i = 0; i < PAGE_BYTES; i++)
+            page_data[base + i] = (i % SEGMENT_BYTES < 9) ? pattern[8 * (i % SEGMENT_BYTES) +: 8] : 8'h00;
+          fill_random(base, SEGMENT_BYTES, 2 * SEGMENT_BYTES, 64'h1A7E);
+          for (int i = SEGMENT_BYTES + 500; i < SEGMENT_BYTES + 500 + length; i++) page_data[base + i] = 0;
         end
         KIND_TWO_SYMBOLS: begin
           for (int i = 0; i < PAGE_BYTES; i++) begin
