@@ -56,3 +56,30 @@ The stage now repairs on the routed estimate and then routes the repaired netlis
 The second route left 139 overflows, within the 150 that the lane's settings leave to the detailed router.
 
 On the second route's estimate the compare paths from the history memories miss setup by up to 344 ps (``u_compressor.u_history.g_macro[0]`` to ``u_matcher.select_open[2]``), because their read buses now detour over the band above the memories, and TNS is -20.1 ns.
+
+Detailed route
+==============
+
+``flow/route.tcl`` started on this database at 04:08 on 8 threads and had not finished when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - violations
+   * - 0
+     - 14,657
+   * - 1
+     - 3,309
+   * - 2
+     - 2,809
+
+Each of the first three passes took 10 to 15 minutes beside other runs.
+The ECO stage, fill, extraction, GDS and the routed views of the lane follow it in a script of the same stages (``flow/eco.tcl``, ``fill.tcl``, ``final.tcl``, ``gds.sh``, ``views.tcl``), and the full sign-off run of the lane waits on them.
+
+Open
+====
+
+The routed timing is not known yet; the global route's estimate of -344 ps on the history compare paths is the figure to watch, and the ECO stage is the first repair on the extracted wires.
+The global route still leaves about 120 to 140 overflows over the inner history memory, where a placement region for the compare logic between the two history pairs may serve better than the router's detours.
+Shift mode was not timed after the tree, and no picture of the routed lane exists yet.
