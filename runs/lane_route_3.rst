@@ -73,8 +73,16 @@ Detailed route
      - 3,309
    * - 2
      - 2,809
+   * - 3
+     - 350
+   * - 4
+     - 142
+   * - 5
+     - 111
+   * - 6
+     - 105
 
-Each of the first three passes took 10 to 15 minutes beside other runs.
+Each of the first three passes took 10 to 15 minutes beside other runs, the later ones a few minutes each.
 The ECO stage, fill, extraction, GDS and the routed views of the lane follow it in a script of the same stages (``flow/eco.tcl``, ``fill.tcl``, ``final.tcl``, ``gds.sh``, ``views.tcl``), and the full sign-off run of the lane waits on them.
 
 Open
