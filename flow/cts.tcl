@@ -116,6 +116,9 @@ puts "cts: [llength $capture_pins] capture flops taken off the tree"
 # arrival to balance them by.
 delete_clock [get_clocks scan_clk]
 
+# a level with hardened blocks takes their clock pins off the builder's tree
+if {[llength $hard_blocks]} { source $flow_dir/cts_blocks.tcl; prepare_block_clocks }
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -balance_levels -repair_clock_nets
@@ -171,6 +174,7 @@ if {[llength $capture_pins]} {
     $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
     $buffer setPlacementStatus PLACED
 }
+if {[llength $hard_blocks]} { connect_block_clocks }
 global_connect
 detailed_placement
 
