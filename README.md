@@ -34,7 +34,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 47,975 | flow synthesis at 00204bd | met |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes | `signoff run --only bench` (dc0cb00) | met |
-| mutants | 26 of 30 and 14 of 20 | top passes both; lane 26 of 30 (3 more proved equivalent) and 17 of 20 | `signoff run --only mutants` on a clean clone (134bb14) | met |
+| mutants | 26 of 30 and 14 of 20 | top passes both (9be4e72); lane 26 of 30, 3 more proved equivalent, and 17 of 20 (clean clone at 134bb14) | `signoff run --only mutants` | met |
 | coverage | 90% lines and branches | top 99.4% and 98.7%, lane 98.8% and 99.0% | `signoff run --only coverage` (31cfa5c), in CI since the freeze | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, and the lane's floorplan, clock tree and routing flow.
