@@ -87,7 +87,7 @@ Detailed route
      - 33
 
 Each of the first three passes took 10 to 15 minutes beside other runs, the later ones a few minutes each.
-The last passes work on the stubborn tiles, and the stage fails if any violation is left at the end.
+The later passes work on the stubborn tiles, and the count then moved between 29 and 41 without reaching zero while this record was written; the stage fails if any violation is left at the end.
 The ECO stage, fill, extraction, GDS and the routed views of the lane follow it in a script of the same stages (``flow/eco.tcl``, ``fill.tcl``, ``final.tcl``, ``gds.sh``, ``views.tcl``), and the full sign-off run of the lane waits on them.
 
 Open
