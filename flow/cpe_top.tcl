@@ -128,6 +128,9 @@ set block_clock_pin core_clk
 set block_clock_buffer BUFx12_ASAP7_75t_L
 set block_delay_buffer BUFx4_ASAP7_75t_L
 
+# global routing: the platform's capacity margin on every layer
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
 # forwarded clocks and their data ports
 set forwarded_clocks {}
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -156,6 +156,15 @@ Area is the standard-cell area without the memories.
      -
      - not run
      - 10,100
+   * - :doc:`top_route_1`
+     - cpe_top
+     - global route
+     -
+     -
+     -
+     - global route 695
+     - not run
+     - 10,100
    * - :doc:`place_checks_1`
      - both
      - place checks
