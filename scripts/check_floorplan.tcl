@@ -235,7 +235,8 @@ proc check_chains {scan_flops} {
     set problems {}
     set lengths {}
     set on_chains 0
-    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {[info exists ::scan_first_port] ? $::scan_first_port : 0}]
+    for {set chain $first} {$chain < $first + $scan_chains} {incr chain} {
         set out_name "scan_out\[$chain\]"
         set bterm [$block findBTerm $out_name]
         if {$bterm eq "NULL"} { lappend problems "no port $out_name"; continue }

@@ -7,7 +7,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Lane partition after placement](runs/cpe_lane_place.png)
 
-**The design is not signed off.** The lane's detailed routing on the frozen RTL has started but has not finished; the top is placed with its scan chains stitched and has a first clock tree. The full `signoff` run has not been made at either level.
+**The design is not signed off.** The lane's detailed routing on the frozen RTL has started but has not finished; the top is placed with its scan chains stitched and has a first clock tree, and its first global route left 695 overflows in its 24 um logic band (`runs/top_route_1.rst`). The full `signoff` run has not been made at either level.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
