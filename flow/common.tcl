@@ -150,3 +150,11 @@ proc transmit_stage_items {} {
     }
     return [lsort -unique $items]
 }
+
+# One extraction serves both corners, whose RC differ only in the libraries.
+proc extract_wires {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    foreach corner {ss ff} { read_spef -corner $corner $spef }
+}

@@ -7,10 +7,7 @@ read_constraints func
 set_parasitics_model
 apply_dont_use
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/5_3_eco_before.spef
-foreach corner {ss ff} { read_spef -corner $corner $out/5_3_eco_before.spef }
+extract_wires $out/5_3_eco_before.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

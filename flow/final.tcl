@@ -4,11 +4,7 @@ open_stage $out/6_1_fill.odb
 set ::clock_tree_built 1
 read_constraints func
 
-# one extraction serves both corners, whose RC differ only in the libraries
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/6_final.spef
-foreach corner {ss ff} { read_spef -corner $corner $out/6_final.spef }
+extract_wires $out/6_final.spef
 
 tee -file $out/reports/final_clocks.rpt -quiet {report_clock_skew -digits 1}
 tee -file $out/reports/final_clocks.rpt -append -quiet {report_clock_latency -digits 1}

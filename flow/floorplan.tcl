@@ -20,11 +20,6 @@ set core_lx [expr {double([$core_box xMin]) / $dbu}]
 set core_ly [expr {double([$core_box yMin]) / $dbu}]
 set core_ux [expr {double([$core_box xMax]) / $dbu}]
 set core_uy [expr {double([$core_box yMax]) / $dbu}]
-set site_width 0.054
-set row_height 0.27
-
-proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
-proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid}] }
 
 # The one block instance whose name matches the pattern, in which only * is special.
 proc find_macro {pattern} {

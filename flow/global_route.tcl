@@ -17,24 +17,25 @@ dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The final congestion table's total overflow. Each round against overflow
-# takes most of a minute on the lane, so the rounds stop at twenty, and what
-# overflow is left goes to the limit below.
-proc route_and_count {report} {
-    global out
+# A route and its final congestion table's total overflow, which may not pass
+# the level's limit. Each round against overflow takes most of a minute on
+# the lane, so the rounds stop at twenty, and what overflow is left goes to
+# the limit.
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+proc route_and_count {report what} {
+    global out overflow_limit
     tee -variable route_log [list global_route -congestion_report_file $out/reports/$report \
         -congestion_iterations 20 -allow_congestion -verbose]
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
         fail "no congestion table in the global route's report"
     }
+    if {$overflow > $overflow_limit} {
+        write_db $out/5_1_global_route.failed.odb
+        fail "$what left $overflow overflows, more than $overflow_limit"
+    }
     return $overflow
 }
-set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
-set overflow [route_and_count global_route_congestion.rpt]
-if {$overflow > $overflow_limit} {
-    write_db $out/5_1_global_route.failed.odb
-    fail "global route left $overflow overflows, more than $overflow_limit"
-}
+set overflow [route_and_count global_route_congestion.rpt "global route"]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -55,11 +56,7 @@ detailed_placement
 foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
 
-set overflow [route_and_count global_route_repair_congestion.rpt]
-if {$overflow > $overflow_limit} {
-    write_db $out/5_1_global_route.failed.odb
-    fail "global route after repair left $overflow overflows, more than $overflow_limit"
-}
+set overflow [route_and_count global_route_repair_congestion.rpt "global route after repair"]
 
 if {[info exists antenna_diode]} { repair_antennas $antenna_diode -iterations 3 }
 check_antennas -report_file $out/reports/global_route_antennas.rpt
