@@ -29,7 +29,8 @@ Memories
 --------
 
 The ten register files stand in one row on the south edge of the core, in five facing pairs.
-In each pair the west member is mirrored (MY), so the pins of both, which the macro has on one edge only, face a shared 16 um gap that holds the logic reading both members, the matcher's compare lanes above all.
+In each pair the west member is mirrored (MY), so the pins of both, which the macro has on one edge only, face a shared gap that holds the logic reading both members.
+The gaps are 16 um wide, and the two history gaps 20 um.
 The pairs are, west to east:
 
 .. list-table::
@@ -57,10 +58,12 @@ The pairs are, west to east:
 
 The decode window sits at the west end, beside the transmit launch flops.
 The heads and chain links are next to each other, because each head read addresses a chain link read in the next cycle.
-The two history copies are next to each other at the east end, so that the matcher's four 64-bit read buses meet between them, and the links pair is beside the first copy.
-A pair is 2 x 8.36 + 16 = 32.72 um wide.
-The west end keeps 12 um free of memories for the link logic and the east end 8 um for the registers toward the top, which leaves about 2.6 um between neighbouring pairs, so the pairs nearly abut.
-Nothing wider than a pointer or an address needs to leave a pair sideways, because no horizontal layer below M5 crosses a memory: a bus that does must climb over the memories' 28 um to the band above them.
+The two history copies are next to each other at the east end, and the links pair is beside the first copy.
+Every compare reads all four history memories through a four-way select, so half of the 256 read bits must reach the other history gap.
+No horizontal layer below M5 crosses a memory, so those nets climb out of one gap over the memories' 28 um, cross the band and come down into the other.
+That is why the history gaps are wider: at 16 um their M3 and M5 tracks were full near the memories' top edge, and the nets between the gaps were left across the memories (run ``lane_route_4``).
+A pair is 2 x 8.36 + 16 = 32.72 um wide, a history pair 36.72 um.
+Each end of the core keeps 6 um free of memories, the west end for the transmit launch flops and the east end for the top's ports, which leaves about 2.6 um between neighbouring pairs, so the pairs nearly abut.
 The first floorplan, with 12 um gaps and the history copies on either side of the heads, left the global route with 3,440 overflows, most of them over the memories (run ``lane_route_1``).
 The global router keeps the platform's 25% capacity margin on M2 and M3 but only 10% on M4 and M5, which are about a third and a seventh used. With 25% there, 781 overflows stayed on M4 between the history pairs (``lane_route_2``).
 The memories' rows are cut 1 um around each macro, and that halo is also the cells' keep-out.

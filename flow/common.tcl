@@ -122,6 +122,21 @@ proc allow_hold_cells {} {
     unset_dont_use [get_lib_cells $::hold_cells]
 }
 
+# With both corners loaded, the transmit pins read up to 300 ps off, and
+# repair_timing, which cannot mend them, stopped there before the history
+# compares (runs/lane_route_4.rst). They are judged one corner at a time
+# (transmit.tcl), so repair leaves them out and they come back after it.
+proc exclude_transmit_ports {} {
+    global forwarded_clocks
+    if {![info exists forwarded_clocks] || ![dict size $forwarded_clocks]} return
+    set_false_path -to [get_ports [concat {*}[dict values $forwarded_clocks]]]
+}
+proc include_transmit_ports {} {
+    global forwarded_clocks
+    if {![info exists forwarded_clocks] || ![dict size $forwarded_clocks]} return
+    unset_path_exceptions -to [get_ports [concat {*}[dict values $forwarded_clocks]]]
+}
+
 # The transmit output stage's gates and port buffers and the nets they drive,
 # which repair leaves alone: with two corners loaded a forwarded clock's
 # latency mixes them, so the transmit pins are judged one corner at a time.

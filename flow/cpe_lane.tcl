@@ -11,19 +11,25 @@ set clock_gate_min_bits 0
 set die_size {196 70}
 set core_margin 1.08
 set macro_halo 1.0
-# west and east ends of the core left free of memories: link logic, top ports
-set row_reserve {12 8}
+# west and east ends of the core left free of memories: transmit launch
+# flops, top ports
+set row_reserve {6 6}
 # Each pair's gap holds the logic that reads both members. The lane is tall
 # rather than wide, so that the band above the memories carries the buses
 # between the history pairs (runs/lane_route_2.rst).
 set pair_gap 16
-# facing pairs, west to east: west member, east member
+# Every compare reads all four history memories, so the history gaps also
+# carry the buses that climb to the band on their way to the other pair.
+# At 16 um their vertical tracks were full near the memories' top edge, and
+# nets between the pairs were left across the memories, so they get 20 um
+# (runs/lane_route_4.rst).
+# facing pairs, west to east: west member, east member, gap if not pair_gap
 set macro_pairs {
     {u_decompressor.u_window.u_window_even.* u_decompressor.u_window.u_window_odd.*}
     {u_compressor.u_heads.u_table0.* u_compressor.u_heads.u_table1.*}
     {u_compressor.u_heads.g_links.u_even_links.* u_compressor.u_heads.g_links.u_odd_links.*}
-    {u_compressor.u_history.g_macro[0].* u_compressor.u_history.g_macro[1].*}
-    {u_compressor.u_history.g_macro[2].* u_compressor.u_history.g_macro[3].*}
+    {u_compressor.u_history.g_macro[0].* u_compressor.u_history.g_macro[1].* 20}
+    {u_compressor.u_history.g_macro[2].* u_compressor.u_history.g_macro[3].* 20}
 }
 set pin_layers {west M4 east M4}
 

@@ -33,9 +33,8 @@ proc root_of_gate {inst} {
     }
     return ""
 }
-set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-    if {![string match $clock_mux_instances [$inst getName]]} continue
+proc place_beside_port {inst} {
+    set core [[ord::get_db_block] getCoreArea]
     set box [[clock_source_port $inst] getBBox]
     set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
@@ -50,7 +49,10 @@ foreach inst [$block getInsts] {
             [$driver getInst] setLocation $x $y
         }
     }
+    return [list $x $y]
 }
+set clock_muxes [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $clock_mux_instances]
+foreach name $clock_muxes { place_beside_port [$block findInst $name] }
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set feeder [root_of_gate $inst]
@@ -122,6 +124,26 @@ if {[llength $hard_blocks]} { source $flow_dir/cts_blocks.tcl; prepare_block_clo
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# The builder moves each clock mux to the middle of its tree, so that the
+# port then drives a long wire into the mux's slow input (about 80 ps each
+# for the wire and the mux on core_clk). The mux goes back beside its port,
+# and a root buffer beside it drives the trunk.
+foreach name $clock_muxes {
+    set inst [$block findInst $name]
+    set location [place_beside_port $inst]
+    set trunk [[$inst findITerm Y] getNet]
+    set name [string map {. _ [ _ ] _ / _} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_root_$name]
+    set net [odb::dbNet_create $block clknet_root_$name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] disconnect
+    [$inst findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $trunk
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+}
 
 foreach {iterm registers} $memory_clocks {
     set box [$iterm getBBox]
@@ -195,6 +217,7 @@ tee -file $out/reports/cts_clocks.rpt -append -quiet {report_clock_latency -digi
 # judged one corner at a time; the paths into its flops are repaired as usual.
 set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
+exclude_transmit_ports
 
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
@@ -203,6 +226,7 @@ allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
 update_parasitics
+include_transmit_ports
 foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
 

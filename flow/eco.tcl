@@ -20,11 +20,13 @@ foreach inst [$block getInsts] {
 
 set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
+exclude_transmit_ports
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
+include_transmit_ports
 foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
 

@@ -78,8 +78,9 @@ proc snap_toward {value grid direction} {
 if {[info exists macro_pairs]} {
     set pair_widths {}
     foreach pair $macro_pairs {
-        lassign $pair west east
-        set width [expr {[lindex [macro_size [find_macro $west]] 0] + $pair_gap \
+        lassign $pair west east gap
+        if {$gap eq ""} { set gap $pair_gap }
+        set width [expr {[lindex [macro_size [find_macro $west]] 0] + $gap \
             + [lindex [macro_size [find_macro $east]] 0]}]
         lappend pair_widths $width
     }

@@ -46,6 +46,7 @@ report_worst_slack -min -digits 1
 # the transmit pins are judged one corner at a time.
 set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
+exclude_transmit_ports
 release_test_ports
 repair_design
 hold_test_ports
@@ -53,6 +54,7 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
+include_transmit_ports
 foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
 

@@ -138,6 +138,15 @@ Area is the standard-cell area without the memories.
      - 0.10 / 1.25; global route 139
      - not run
      - 4,970
+   * - :doc:`lane_route_4`
+     - cpe_lane
+     - global route
+     - -189.0
+     - -5,672
+     - -312.5
+     - 0.10 / 1.27; global route 0
+     - not run
+     - 4,956
    * - :doc:`top_place_4`
      - cpe_top
      - place
