@@ -74,3 +74,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock root to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["dz_len[3]", "dz_len[4]", "dz_len[5]", "dz_len[6]", "dz_len[7]", "dz_len[8]", "dz_len[9]", "dz_len[10]"]
+reason = "dz_last marks a segment's last word, so the lane reads only the length's low three bits, the bytes in that word"
+
+[[allow]]
+what = "unread_input"
+names = ["gr_ok"]
+reason = "the lane waits for the answer to each allocation request but not on its outcome: a refused segment fails the EVICT at the top, which completes it with its status"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.credit_count[3]", "u_link_rx.credit_count_gray", "u_link_rx.link_up_rx", "u_link_rx.u_buffer.u_write_pointer_sync.data_in"]
+reason = "receive-side Gray credit count and write pointer, and the link-up flag, into core_clk; synthesis merges the binary count's top bit with the Gray count's, which is the same bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["rst_n", "rx_rst_early_n", "u_core_reset_sync.stage_1", "u_rx_reset_sync_0.stage_1"]
+reason = "core_rst_n is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_rx.u_buffer.storage"]
+to = ["flit_data", "flit_last"]
+reason = "receive FIFO words, read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["al_class[1]", "cz_data[39]", "u_compressor.u_packer.held[76]", "u_link_rx.u_buffer.storage"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last register of each scan chain drives scan_out, which is read on scan_clk in shift mode only"
