@@ -57,3 +57,67 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock root to the other"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_arburst[0]", "m_axi_arburst[1]", "m_axi_arcache[0]", "m_axi_arcache[1]", "m_axi_arcache[2]", "m_axi_arcache[3]", "m_axi_arid[5]", "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arlock", "m_axi_arprot[0]", "m_axi_arprot[1]", "m_axi_arprot[2]", "m_axi_arqos[0]", "m_axi_arqos[1]", "m_axi_arqos[2]", "m_axi_arqos[3]", "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awburst[0]", "m_axi_awburst[1]", "m_axi_awcache[0]", "m_axi_awcache[1]", "m_axi_awcache[2]", "m_axi_awcache[3]", "m_axi_awid[5]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awlock", "m_axi_awprot[0]", "m_axi_awprot[1]", "m_axi_awprot[2]", "m_axi_awqos[0]", "m_axi_awqos[1]", "m_axi_awqos[2]", "m_axi_awqos[3]", "m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]", "m_axi_wstrb"]
+reason = "every AXI transfer is an aligned 32-byte INCR burst of one or two full beats with the same cache, protection and QoS attributes, and the top ID bit is never used, so these fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the byte address's two low bits are not decoded"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.acknowledge", "u_reg_port.request"]
+reason = "four-phase request and acknowledge of the register port between reg_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_address", "access_wdata", "access_write"]
+reason = "register access held in the reg_clk domain while the request is up, and taken in core_clk only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_read_data.stored_n"]
+to = ["u_reg_port.hold_rdata"]
+reason = "read data held in the core_clk domain while the acknowledge is up, and taken in reg_clk only once the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["rst_n", "u_core_reset_sync.stage_1"]
+reason = "core_rst_n is asserted asynchronously and released through the top's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["register_rst_n", "u_reg_reset_sync.stage_1"]
+reason = "reg_rst_n is asserted asynchronously and released through the register port's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane_*.core_rst_n"]
+reason = "each lane synchronizes core_rst_n into its own domains, a crossing that the lane's own run checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane_*.scan_in"]
+modes = ["func"]
+reason = "scan_in feeds the lanes' chains, which shift on scan_clk in shift mode only"
+
+[[crossing]]
+scheme = "other"
+from = ["read_data[25]", "reg_rdata[20]", "u_allocator.u_engine_words.stored_n[16]", "u_axi_manager.w_data_n[187]", "u_lane_*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last register of each scan chain drives scan_out, which is read on scan_clk in shift mode only"
