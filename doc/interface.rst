@@ -542,25 +542,31 @@ Resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 14 36 26 24
 
    * - Reset
      - What it resets
      - What it leaves
+     - Out of reset from
    * - ``core_rst_n``
      - every core_clk register of lanes and top, each lane's receive domain, the AXI port (ARESETn), the registers behind the register port; every operation in flight is lost
      - the register port's reg_clk side; memory contents
+     - the second core_clk rising edge after ``core_rst_n`` rises
    * - ``reg_rst_n``
      - the register port's reg_clk side: ``reg_ack`` falls and an access in progress is forgotten on that side
      - everything in core_clk; a write already passed to the core side still takes effect
+     - the second reg_clk rising edge after ``reg_rst_n`` rises
    * - receive domain
      - no reset of its own: it is reset by ``core_rst_n`` and leaves reset on ``rx_fwd_clk`` edges
      -
+     - the fourth ``rx_fwd_clk`` rising edge after ``core_rst_n`` rises
 
 ``core_rst_n`` is asserted asynchronously and must be held low for at least 8 core_clk cycles with core_clk running.
-Each lane's receive domain leaves reset 4 ``rx_fwd_clk`` cycles after ``core_rst_n`` rises.
-While ``rx_fwd_clk[i]`` is stopped, lane i's receive domain stays in reset and its link stays down.
 ``reg_rst_n`` must be held low for at least 2 reg_clk cycles with reg_clk running.
+While ``rx_fwd_clk[i]`` is stopped, lane i's receive domain stays in reset and its link stays down.
+
+Each domain leaves reset through a synchronizer on its own clock.
+Its logic is out of reset from the edge given in the table and acts first on the next edge of its clock, so a reset input that falls again before then leaves the domain as if it had stayed in reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 During and after ``core_rst_n`` the AXI outputs are idle (``awvalid``, ``wvalid``, ``arvalid``, ``bready`` and ``rready`` at 0) until the reset has left the core domain.

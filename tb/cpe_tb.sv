@@ -307,21 +307,47 @@ module cpe_tb;
 
   realtime core_release_time = 0.0;
 
-  task automatic assert_core_reset(int length);
+  // Rising edges of core_clk, to place a release an exact number of edges after the last one
+  longint core_rises = 0;
+  longint release_rises = 0;
+  always @(posedge core_clk) core_rises++;
+
+  task automatic assert_core_reset(int length, bit short_release);
     #(0.29 * period);
     core_rst_n = 0;
     cycles(length);
-    #(0.41 * period);
+    if (short_release) begin
+      // A release across two rising edges only must leave the core domain in reset. A lane that left
+      // reset there would force tx_fwd_clk into step, and placing the short release an odd number of
+      // edges after the last release and the real one an even number makes that a stretched high
+      // phase, which the far ends' clock check fails.
+      @(posedge core_clk);
+      #(0.41 * period);
+      if ((core_rises - release_rises) % 2 == 0) cycles(1);
+      core_rst_n = 1;
+      cycles(2);
+      core_rst_n = 0;
+      cycles(length);
+      @(posedge core_clk);
+      #(0.41 * period);
+      if ((core_rises - release_rises) % 2 != 0) cycles(1);
+    end else begin
+      #(0.41 * period);
+    end
     core_rst_n = 1;
     core_release_time = $realtime;
+    release_rises = core_rises;
   endtask
 
   task automatic procedure_power_up();
     core_rst_n = 0;
     reg_rst_n = 0;
-    cycles(12);
+    cycles(4);
+    link_pins_known = 1;
+    cycles(8);
     #(0.37 * period);
     core_rst_n = 1;
+    release_rises = core_rises;
     #60;
     reg_rst_n = 1;
     cycles(4);
@@ -470,10 +496,10 @@ module cpe_tb;
   endtask
 
   // A core reset in the middle of whatever is running, then the restart
-  task automatic procedure_reset(int length, bit [7:0] lanes);
+  task automatic procedure_reset(int length, bit [7:0] lanes, bit short_release);
     int restarts[LANES];
     for (int lane = 0; lane < lane_count; lane++) restarts[lane] = far_restarts[lane];
-    assert_core_reset(length);
+    assert_core_reset(length, short_release);
     for (int lane = 0; lane < lane_count; lane++)
       while (lanes[lane] && far_restarts[lane] == restarts[lane] && far_state[lane] != FAR_CODE) cycles(1);
     forget_after_reset();
@@ -520,7 +546,7 @@ module cpe_tb;
             procedure_quiet();
             procedure_counters();
           end
-          default: procedure_reset(argument >> 8, argument[7:0]);
+          default: procedure_reset(argument[15:8], argument[7:0], argument[16]);
         endcase
         procedures_done++;
         -> procedure_finished;
@@ -574,8 +600,8 @@ module cpe_tb;
     call(PROCEDURE_CHECKPOINT);
   endtask
 
-  task automatic core_reset_and_restart(int length, bit [7:0] lanes);
-    call(PROCEDURE_RESET, (length << 8) | lanes);
+  task automatic core_reset_and_restart(int length, bit [7:0] lanes, bit short_release = 0);
+    call(PROCEDURE_RESET, (int'(short_release) << 16) | (length << 8) | lanes);
   endtask
 
   // Pages: the reference pages, then synthetic ones of the given kinds
@@ -1333,7 +1359,7 @@ module cpe_tb;
     for (int lane = 0; lane < lane_count; lane++) command_queue[lane].delete();
     start_engine(8'hF7);
     for (int lane = 0; lane < lane_count; lane += 2) evict(lane, lane_tag(lane, 7), lane + 1);
-    cycles(1500);
+    cycles(1150);
     expect_register(REG_LINK_STATUS, 32'h0000_00F7, "LINK_STATUS with rx_fwd_clk[3] stopped");
     rx_stop[3] = 0;
     wait_links(8'hFF);
@@ -1341,8 +1367,29 @@ module cpe_tb;
     fault(3, lane_tag(3, 7), 44);
     finish_checks();
 
-    // MAP_ENTRIES left at its reset value of 0: nothing to clear, and every tag is out of range
-    core_reset_and_restart(10, 8'hFF);
+    // MAP_ENTRIES left at its reset value of 0: nothing to clear, and every tag is out of range.
+    // The core reset before it is released once too briefly to count.
+    core_reset_and_restart(10, 8'hFF, 1);
+
+    // A write held across reg_rst_n high for two reg_clk edges only is never taken
+    @(posedge reg_clk);
+    #4;
+    reg_rst_n = 0;
+    fork
+      write_register(REG_MAP_BASE_LO, 32'h0000_4000);
+    join_none
+    repeat (2) @(posedge reg_clk);
+    #4;
+    reg_rst_n = 1;
+    repeat (2) @(posedge reg_clk);
+    #4;
+    reg_rst_n = 0;
+    u_host.abandon();
+    repeat (3) @(posedge reg_clk);
+    #2;
+    reg_rst_n = 1;
+    expect_register(REG_MAP_BASE_LO, 0, "MAP_BASE_LO after a write held across a short reg_rst_n release");
+
     map_entries = 0;
     write_register(REG_CONTROL, 1);
     wait_ready();

@@ -233,7 +233,8 @@ module cpe_tb_far_end (
     sample_count++;
     if (code) begin
       code_run++;
-      if (sample.credit) fail($sformatf("lane %0d: tx_credit high during the restart code", lane));
+      // The pins hold whatever their flops started with until the power-up reset has reached them
+      if (sample.credit && link_pins_known) fail($sformatf("lane %0d: tx_credit high during the restart code", lane));
     end else begin
       if (link_state == FAR_UP && code_run > 0 && code_run < 4)
         fail($sformatf("lane %0d: restart code for %0d cycles while the link is up", lane, code_run));
