@@ -133,7 +133,7 @@ foreach name $clock_muxes {
     set inst [$block findInst $name]
     set location [place_beside_port $inst]
     set trunk [[$inst findITerm Y] getNet]
-    set name [string map {. _ [ _ ] _ / _} $name]
+    set name [string map {\\ {} . _ [ _ ] _ / _} $name]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_root_$name]
     set net [odb::dbNet_create $block clknet_root_$name]
     $net setSigType CLOCK
@@ -166,7 +166,7 @@ foreach {iterm registers} $memory_clocks {
     # so at the leaves' level of the tree.
     set leaf_buffer [[driver_iterm $nearest] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
-    set name [string map {. _ [ _ ] _ / _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set name [string map {\\ {} . _ [ _ ] _ / _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$name]
     set net [odb::dbNet_create $block clknet_memory_$name]
     $net setSigType CLOCK
