@@ -249,7 +249,11 @@ package cpe_tb_common;
   bit far_force_code[LANES] = '{default: 0};
   int far_code_late[LANES] = '{default: 0};
   bit clock_checks = 0;
-  bit link_pins_known = 0;
+
+  // Flops start at random values and carry scan data while they shift, so the models judge the
+  // engine's pins only once a reset has reached the flops that drive them
+  bit pins_known = 0;
+
   realtime rx_period[LANES] = '{default: 1.25};
   int far_state[LANES] = '{default: 0};
   bit far_sending[LANES] = '{default: 0};

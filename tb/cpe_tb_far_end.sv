@@ -41,12 +41,14 @@ module cpe_tb_far_end (
     end else begin
       previous_edge = 0;
     end
-    sample.sampled = $realtime;
-    sample.data = tx_data;
-    sample.valid = tx_valid;
-    sample.last = tx_last;
-    sample.credit = tx_credit;
-    samples.push_back(sample);
+    if (pins_known) begin
+      sample.sampled = $realtime;
+      sample.data = tx_data;
+      sample.valid = tx_valid;
+      sample.last = tx_last;
+      sample.credit = tx_credit;
+      samples.push_back(sample);
+    end
   end
 
   // Link state
@@ -233,8 +235,7 @@ module cpe_tb_far_end (
     sample_count++;
     if (code) begin
       code_run++;
-      // The pins hold whatever their flops started with until the power-up reset has reached them
-      if (sample.credit && link_pins_known) fail($sformatf("lane %0d: tx_credit high during the restart code", lane));
+      if (sample.credit) fail($sformatf("lane %0d: tx_credit high during the restart code", lane));
     end else begin
       if (link_state == FAR_UP && code_run > 0 && code_run < 4)
         fail($sformatf("lane %0d: restart code for %0d cycles while the link is up", lane, code_run));

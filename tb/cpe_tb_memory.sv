@@ -625,7 +625,7 @@ module cpe_tb_memory (
     cycle++;
     if (!reset_n) begin
       reset_cycles++;
-      if (reset_cycles >= 2 && (awvalid || wvalid || arvalid || bready || rready))
+      if (reset_cycles >= 2 && pins_known && (awvalid || wvalid || arvalid || bready || rready))
         fail("AXI outputs not idle during core reset");
       write_open.delete();
       write_beats.delete();

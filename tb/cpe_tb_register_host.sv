@@ -44,7 +44,7 @@ module cpe_tb_register_host (
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reset_cycles++;
-      if (reset_cycles >= 2 && reg_ack) fail("reg_ack high during reg_rst_n");
+      if (reset_cycles >= 2 && pins_known && reg_ack) fail("reg_ack high during reg_rst_n");
     end else begin
       reset_cycles = 0;
       if (reg_ack && !ack_before && !req_before) fail("reg_ack rose without a request");
