@@ -90,7 +90,7 @@ transmit: $(OUT)/4_cts.odb
 # memories have an abstract only, so their cells stay empty.
 KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 BLOCK_GDS := $(if $(filter cpe_top,$(LEVEL)),$(BUILD)/cpe_lane/6_final.gds)
-INPUTS_6_final_gds := $(FLOW)/gds.sh $(OUT)/6_final.odb $(BLOCK_GDS)
+INPUTS_6_final_gds := $(FLOW)/gds.sh $(FLOW)/def_tails.py $(OUT)/6_final.odb $(BLOCK_GDS)
 $(SUMS)/6_final_gds.md5: | $(OUT)/6_final.odb $(BLOCK_GDS)
 $(OUT)/6_final.gds: $(SUMS)/6_final_gds.md5
 	KIT=$(KIT) BLOCK_GDS="$(BLOCK_GDS)" $(FLOW)/gds.sh > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }

@@ -20,8 +20,12 @@ ${PYTHON_EXE:-python3} "$util/generate_klayout_tech.py" --template "$kit/KLayout
 cells=()
 for vt in L R SL; do cells+=("$kit/gds/asap7sc7p5t_28_${vt}_220121a.gds"); done
 
+# KLayout's DEF reader shortens wires that end in a tail of a few
+# nanometres, so those tails go first (flow/def_tails.py).
+${PYTHON_EXE:-python3} "$(dirname "$0")/def_tails.py" "$out/6_final.def" "$out/6_final.stream.def"
+
 # The memories ship no layout, so their cells stay empty.
-GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name="$LEVEL" -rd in_def="$out/6_final.def" \
+GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name="$LEVEL" -rd in_def="$out/6_final.stream.def" \
     -rd in_files="${cells[*]} ${BLOCK_GDS:-}" -rd seal_file="" -rd out_file="$out/6_final.gds" \
     -rd tech_file="$out/klayout.lyt" -rd layer_map="" -r "$util/def2stream.py"
 test -s "$out/6_final.gds"
