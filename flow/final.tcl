@@ -4,6 +4,12 @@ open_stage $out/6_1_fill.odb
 set ::clock_tree_built 1
 read_constraints func
 
+# Extraction drops the detailed router's patches from the wires, which then
+# fail minimum area by the thousand, so the database and its DEF are
+# written before it.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
 extract_wires $out/6_final.spef
 
 tee -file $out/reports/final_clocks.rpt -quiet {report_clock_skew -digits 1}
@@ -13,9 +19,6 @@ set ::chains_stitched 1
 source $flow_dir/checks.tcl
 set problems [check_stage final]
 if {[llength $problems]} {
-    write_db $out/6_final.failed.odb
+    file rename -force $out/6_final.odb $out/6_final.failed.odb
     fail "final checks:\n[join $problems \n]"
 }
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog $out/6_final.v
