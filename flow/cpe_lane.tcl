@@ -58,6 +58,9 @@ set place_density 0.62
 set place_padding 1
 set place_repair_timing 1
 
+# scan_clk reaches only the clock muxes, which stop it in the functional mode
+set muxed_clock_ports {scan_clk}
+
 # scan stitching: four chains on scan_in[3:0] and scan_out[3:0]
 set scan_chains 4
 set scan_strips 6

@@ -14,6 +14,14 @@ repair_tie_fanout -separation 1 [lindex $tie_high_pin 0]
 release_test_ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 hold_test_ports
+# buffer_ports passes over clock ports. Those whose clock the functional
+# mode stops at the clock muxes meet plain logic there, so they get a port
+# buffer of their own.
+if {[info exists muxed_clock_ports]} {
+    foreach port $muxed_clock_ports {
+        insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name input_$port
+    }
+}
 
 # global placement
 tee -variable placement_log [list global_placement -timing_driven -routability_driven \

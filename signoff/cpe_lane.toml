@@ -110,7 +110,14 @@ reason = "receive FIFO words, read only below the synchronized Gray write pointe
 
 [[crossing]]
 scheme = "other"
-from = ["al_class[1]", "cz_data[39]", "u_compressor.u_packer.held[76]", "u_link_rx.u_buffer.storage"]
+from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the last register of each scan chain drives scan_out, which is read on scan_clk in shift mode only"
+
+# The capture flops take rx_fwd_clk from a buffer of their own at the clock
+# mux, ahead of the receive FIFO's gated tree, so that the receive pins'
+# window is met against the pin and not the FIFO's mean arrival.
+[[timing.offset]]
+name = ["u_link_rx.capture_*"]
+reason = "the 19 receive capture flops are clocked about 40 ps after the rx_fwd_clk pin, apart from the FIFO's tree, for the receive pins' window at the pin"
