@@ -110,6 +110,26 @@ proc update_parasitics {} {
 proc release_test_ports {} { unset_case_analysis [get_ports {test_mode scan_en}] }
 proc hold_test_ports {} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 
+# Hold repair times the shift paths too: the functional SDC holds test_mode
+# and scan_en at 0, which leaves every scan input untimed, and the lane's
+# first sign-off run missed shift hold by 39.5 ps at a synchronizer. The two
+# ports are freed but their own paths are not timed, and scan_clk is apart
+# from the functional clocks, which never run with it.
+proc open_shift_paths {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set_false_path -from [get_ports {test_mode scan_en}]
+    set functional {}
+    foreach clock [all_clocks] {
+        if {[get_name $clock] ne "scan_clk"} { lappend functional $clock }
+    }
+    set_clock_groups -name shift_apart -logically_exclusive -group [get_clocks scan_clk] -group $functional
+}
+proc close_shift_paths {} {
+    unset_clock_groups -logically_exclusive -name shift_apart
+    unset_path_exceptions -from [get_ports {test_mode scan_en}]
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
 proc set_parasitics_model {} {
     source $::kit_dir/setRC.tcl
     set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer

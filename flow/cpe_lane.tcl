@@ -81,6 +81,9 @@ set clock_root_input A1
 set capture_flops u_link_rx.capture_*
 set capture_clock_buffer BUFx12_ASAP7_75t_L
 set hold_margin_ps 5
+# setup margin of the repair on the global route, for what detailed routing
+# adds to its estimate (about 30 ps on the history reads, runs/lane_route_4.rst)
+set route_setup_margin_ps 30
 
 # global routing: the platform's capacity margin on M2, less on M3 (half
 # used, and crowded only where the history buses rise out of their gaps)

@@ -223,7 +223,9 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 update_parasitics
 allow_hold_cells
+open_shift_paths
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+close_shift_paths
 detailed_placement
 update_parasitics
 include_transmit_ports

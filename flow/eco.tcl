@@ -1,5 +1,5 @@
-# Timing repair on the routed database, with the extracted wires, and a
-# reroute of the nets that it touched
+# Timing repair on the routed database, with the extracted wires: threshold
+# swaps in place, then, if a miss is left, sizing and hold buffers and a reroute
 source [file join [file dirname [info script]] common.tcl]
 open_stage $out/5_2_route.odb
 set ::clock_tree_built 1
@@ -21,38 +21,67 @@ foreach inst [$block getInsts] {
 set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
 exclude_transmit_ports
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-allow_hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-detailed_placement
+
+# First, threshold swaps alone: the three flavours of a cell differ only in
+# their implant layers, so every wire stays where it is and no reroute is
+# needed.
+repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence "vt_swap"
+set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
+open_shift_paths
+set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
+close_shift_paths
+puts "eco: after threshold swaps, setup [expr {$setup_left ? "missed" : "met"}], hold [expr {$hold_left ? "missed" : "met"}]"
+
+# Then, where a miss is left, sizing and hold buffers. Buffer removal
+# crashed on the routed database (signal 11 in rsz::Resizer::stitchTrees)
+# and buffering found no global route to build its tree from (RSZ-0074),
+# runs/lane_route_4.rst, so setup gets sizing only.
+if {$setup_left || $hold_left} {
+    global_route -start_incremental
+    if {$setup_left} { repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence "vt_swap,sizeup" }
+    allow_hold_cells
+    if {$hold_left} {
+        open_shift_paths
+        repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+        close_shift_paths
+    }
+    detailed_placement
+}
 include_transmit_ports
 foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
 
-# A net whose pins moved or changed cell keeps wires that no longer reach
-# them, so its wires go before the reroute.
-set touched {}
+# cells that moved, changed size or are new; a threshold swap keeps its size
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
-    }
+    set master [$inst getMaster]
+    if {![dict exists $before $name]} { incr moved; continue }
+    lassign [dict get $before $name] old_master old_location
+    if {$old_location ne [$inst getLocation]} { incr moved; continue }
+    set old [[ord::get_db] findMaster $old_master]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} { incr moved }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed 1 -verbose 1
+puts "eco: $moved cells moved, resized or added"
 
-set violations [detailed_route_num_drvs]
-puts "eco: $violations routing violations"
-if {$violations > 0} {
-    write_db $out/5_3_eco.failed.odb
-    fail "the rerouted design has $violations violations"
+if {$moved > 0} {
+    # The detailed router takes every net from its guides again, and wires
+    # left on the others collided with the new ones (558,022 violations in
+    # its first pass when only the changed nets were cleared,
+    # runs/lane_route_4.rst). Every wire goes, the guides stay, and the
+    # whole level is routed again.
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: every net rerouted"
+    global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+    detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed 1 -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco: $violations routing violations"
+    if {$violations > 0} {
+        write_db $out/5_3_eco.failed.odb
+        fail "the rerouted design has $violations violations"
+    }
 }
 write_db $out/5_3_eco.odb

@@ -40,25 +40,65 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the routed estimate, then a fresh route of the repaired netlist.
-# Incremental routing after every change crawled on a route with overflow.
-# The output stage stays out of repair, as in the clock tree stage, since
-# the transmit pins are judged one corner at a time.
+# Repair on the routed estimate. Where the route has no overflow, only the
+# nets that repair and legalization change are routed again and the rest
+# keep their wires, so that repair is judged on the wires that stay: a fresh
+# route of the repaired lane put the history read nets back at -201.6 ps
+# after repair had met +1.4 ps on the first route (runs/lane_route_4.rst).
+# Where overflow is left, incremental routing crawled, so a fresh route
+# follows repair instead. Setup is repaired to the level's margin, which
+# covers what detailed routing adds to the global route's estimate (30 ps
+# on the lane's history reads in that run). The output stage stays out of
+# repair, as in the clock tree stage, since the transmit pins are judged
+# one corner at a time.
+set incremental [expr {$overflow == 0}]
+set margin [expr {[info exists route_setup_margin_ps] ? $route_setup_margin_ps : 0}]
 set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
 exclude_transmit_ports
 release_test_ports
 repair_design
 hold_test_ports
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+if {$incremental} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/global_route_design_congestion.rpt
+    estimate_parasitics -global_routing
+}
+repair_timing -setup -setup_margin $margin -skip_last_gasp
 allow_hold_cells
+open_shift_paths
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+close_shift_paths
+if {$incremental} { global_route -start_incremental }
 detailed_placement
 include_transmit_ports
 foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
 
-set overflow [route_and_count global_route_repair_congestion.rpt "global route after repair"]
+if {$incremental} {
+    # The incremental route prints no congestion table; its report lists
+    # each overflowing g-cell, and any one of them fails as the table would.
+    set report $out/reports/global_route_repair_congestion.rpt
+    file delete -force $report
+    global_route -end_incremental -congestion_report_file $report
+    set overflow 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set overflow [llength [regexp -all -inline -line {^violation type:.*$} [read $handle]]]
+        close $handle
+    }
+    puts "FLOW global route after repair: $overflow congested g-cells"
+    if {$overflow > $overflow_limit} {
+        write_db $out/5_1_global_route.failed.odb
+        fail "global route after repair left $overflow congested g-cells, more than $overflow_limit"
+    }
+} else {
+    set overflow [route_and_count global_route_repair_congestion.rpt "global route after repair"]
+}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 if {[info exists antenna_diode]} { repair_antennas $antenna_diode -iterations 3 }
 check_antennas -report_file $out/reports/global_route_antennas.rpt

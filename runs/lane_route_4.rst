@@ -77,7 +77,53 @@ Repair had barely started on them::
 The worst endpoints were the transmit pins, which with both corners loaded read up to 300 ps off and which repair may not touch, so ``repair_timing`` stopped there.
 The tree, global route and ECO stages now set those pins false while they repair, and restore them after, since they are judged one corner at a time (``flow/transmit.tcl``).
 
-Open
-====
+With the pins left out, repair at the tree found no setup miss on its placement estimate and added 2,102 hold buffers, most of them ahead of the memories' data and address pins.
+On the global route it reached +1.4 ps on the first route's estimate, but the fresh route after repair put the history read nets back at -201.6 ps (TNS -7.2 ns with the transmit pins).
 
-The tree and the global route are being run again with that change; detailed routing follows if the estimate comes near the period.
+Detailed route and ECO
+======================
+
+Detailed routing (``flow/route.tcl``, 8 threads, 58 minutes beside other runs) ended clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations
+     - 13,286
+     - 2,679
+     - 2,345
+     - 259
+     - 45
+     - 0
+
+and no net breaks an antenna rule.
+The first extraction then stopped on net names that the tree stage had made from escaped instance names::
+
+    [ERROR STA-1670] .../5_3_eco_before.spef line 28567, syntax error
+
+``flow/cts.tcl`` now drops the escapes; on this database the 16 names were corrected by a one-off script before the ECO stage ran.
+On the extracted wires the history compares missed by 231.8 ps at SS (96 endpoints, TNS -5.35 ns).
+``repair_timing`` on the routed database first crashed in buffer removal (signal 11 in ``rsz::Resizer::stitchTrees``) and then stopped in buffering (``RSZ-0074``, no global route to build a tree from), so the ECO stage now only sizes cells and swaps their threshold voltage::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -231.807 |   -16470.9 |    -5351.9 |     96 | ...select_high_head\[15\]$_DFF_P_/D
+    final |       0 |     169 |        0 |      0 |     0 |    +0.0% |    0.865 |   -15579.6 |        0.0 |      0 | ...select_open\[0\]$_DFF_P_/D
+
+Hold repair then added 165 buffers, and the 1,305 nets that changed were rerouted.
+
+The first ECO cleared only the changed nets' wires and routed again, and the detailed router's first pass reported 558,022 violations, since it took every net from its guides again while the old wires stood.
+A second try cleared every wire and kept the guides; its first pass had 2,908 violations, and the machine was replaced before it ended, so no routed ECO result of this run was kept.
+The lane's first sign-off run read the database before that ECO.
+
+Changes that follow
+===================
+
+- ``flow/global_route.tcl``: with no overflow left, repair runs on the first route and only the nets that it changes are routed again, with a setup margin of 30 ps for what detailed routing adds.
+- ``flow/eco.tcl``: threshold swaps first, which keep every wire, then sizing and hold buffers with a full reroute only if a miss is left.
+- Hold repair at the tree, the global route and the ECO frees ``test_mode`` and ``scan_en``, so that the shift paths are repaired too (the first sign-off run missed shift hold by 39.5 ps at ``u_link_rx.u_buffer.u_write_pointer_sync``).
