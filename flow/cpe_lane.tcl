@@ -63,15 +63,18 @@ set muxed_clock_ports {scan_clk}
 
 # scan stitching: four chains on scan_in[3:0] and scan_out[3:0]
 set scan_chains 4
+# the forwarded clock's toggling pair stays off the chains
+set scan_exempt {u_link_tx.u_output_stage.u_clock_rise u_link_tx.u_output_stage.u_clock_fall}
 set scan_strips 6
 set scan_port_buffer BUFx4_ASAP7_75t_L
 set lockup_cell DLLx1_ASAP7_75t_L
 set clock_root_master AO22*
 set synchronizer_first_stages {*_sync.stage_1*}
 
-# clock trees
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# clock trees, in SLVT buffers: with LVT the registers were clocked 350 to
+# 406 ps after the pin at SS, against the lane's 300 ps
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set memory_clock_pins {wclk rclk}
 # the clock muxes and their functional input
 set clock_mux_instances *_clock_mux.u_mux
@@ -79,7 +82,9 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_root_input A1
 # the receive pins' capture flops, clocked ahead of the tree
 set capture_flops u_link_rx.capture_*
-set capture_clock_buffer BUFx12_ASAP7_75t_L
+set capture_clock_buffer BUFx12_ASAP7_75t_SL
+# the transmit output flops, clocked ahead of the tree too
+set launch_flops {u_link_tx.u_output_stage.u_clock_* u_link_tx.u_output_stage.*.u_launch}
 set hold_margin_ps 5
 # setup margin of the repair on the global route, for what detailed routing
 # adds to its estimate (about 30 ps on the history reads, runs/lane_route_4.rst)

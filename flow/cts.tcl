@@ -92,26 +92,61 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins taken off the tree"
 
-# The capture flops sit beside the receive pins and must see rx_fwd_clk
-# early, while the builder would delay them to match the gated FIFO
-# branch. They are taken off the tree and get a driver of their own on the
-# clock mux's output after it.
-set capture_pins {}
-set capture_root ""
-foreach inst [$block getInsts] {
-    if {![info exists capture_flops] || ![string match $capture_flops [$inst getName]]} continue
-    set iterm [$inst findITerm CLK]
-    set net [$iterm getNet]
-    set driver [driver_iterm $net]
-    if {$driver eq "" || ![string match $clock_mux_instances [[$driver getInst] getName]]} {
-        fail "capture flop [$inst getName] is not clocked straight from a clock mux"
+# Flops that take their clock straight from a clock mux's output, ahead of
+# the tree, on a buffer of their own. The capture flops sit beside the
+# receive pins and must see rx_fwd_clk early, while the builder would delay
+# them to match the gated FIFO branch. The transmit launch flops would see
+# core_clk's falling edge 88 ps later than its rising edge at SS through the
+# ten stages of the tree, which skews tx_fwd_clk against its data pins,
+# since the clock's rising edge comes from the falling edge, and derating
+# the uncommon edges of the tree costs as much again.
+proc take_off_tree {patterns what} {
+    set pins {}
+    set root ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        set match 0
+        foreach pattern $patterns { if {[string match $pattern [$inst getName]]} { set match 1 } }
+        if {!$match || ![[$inst getMaster] isSequential]} continue
+        set iterm [$inst findITerm CLK]
+        set driver [driver_iterm [$iterm getNet]]
+        if {$driver eq "" || ![string match $::clock_mux_instances [[$driver getInst] getName]]} {
+            fail "$what flop [$inst getName] is not clocked straight from a clock mux"
+        }
+        if {$root ne "" && $root ne $driver} { fail "$what flops on two clock roots" }
+        set root $driver
+        lappend pins $iterm
+        $iterm disconnect
     }
-    if {$capture_root ne "" && $capture_root ne $driver} { fail "capture flops on two clock roots" }
-    set capture_root $driver
-    lappend capture_pins $iterm
-    $iterm disconnect
+    puts "cts: [llength $pins] $what flops taken off the tree"
+    return [list $root $pins]
 }
-puts "cts: [llength $capture_pins] capture flops taken off the tree"
+proc hang_on_buffer {root pins master name} {
+    if {![llength $pins]} return
+    set block [ord::get_db_block]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+    }
+    set count [llength $pins]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$root getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+}
+set early_branches {}
+if {[info exists capture_flops]} {
+    lappend early_branches capture_clock [take_off_tree $capture_flops capture]
+}
+if {[info exists launch_flops]} {
+    lappend early_branches launch_clock [take_off_tree $launch_flops launch]
+}
 
 # scan_clk reaches both roots through the clock muxes, which hold it off by
 # case analysis. Left defined, it takes both trees, and the builder finds no
@@ -178,23 +213,9 @@ foreach {iterm registers} $memory_clocks {
         [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setPlacementStatus PLACED
 }
-if {[llength $capture_pins]} {
-    set x 0
-    set y 0
-    foreach iterm $capture_pins {
-        set box [[$iterm getInst] getBBox]
-        incr x [$box xMin]
-        incr y [$box yMin]
-    }
-    set count [llength $capture_pins]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $capture_clock_buffer] capture_clock_buffer]
-    set capture_net [odb::dbNet_create $block capture_clock]
-    $capture_net setSigType CLOCK
-    [$buffer findITerm A] connect [$capture_root getNet]
-    [$buffer findITerm Y] connect $capture_net
-    foreach iterm $capture_pins { $iterm connect $capture_net }
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $buffer setPlacementStatus PLACED
+foreach {name branch} $early_branches {
+    lassign $branch root pins
+    hang_on_buffer $root $pins $capture_clock_buffer $name
 }
 if {[llength $hard_blocks]} { connect_block_clocks }
 global_connect

@@ -19,11 +19,20 @@ proc scan_twin {name} {
     return ""
 }
 
+# Flops named in scan_exempt stay plain too. The forwarded clock's two
+# toggling flops are among them, since a chain through one of them loaded
+# the clock edge with a 27 um wire to the next flop (60 ps at SS); in shift
+# they toggle on scan_clk, and the clock pin shows them to the tester.
+set exempt [expr {[info exists scan_exempt] ? $scan_exempt : {}}]
 set swapped 0
 set kept 0
+set exempted 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential]} continue
+    set skip 0
+    foreach pattern $exempt { if {[string match $pattern [$inst getName]]} { set skip 1 } }
+    if {$skip} { incr exempted; continue }
     set twin_name [scan_twin [$master getName]]
     if {$twin_name eq ""} {
         if {[string match DFF* [$master getName]]} { incr kept }
@@ -83,9 +92,11 @@ global_connect
 set report [open $out/reports/scan.rpt w]
 puts $report "scan flops swapped: $swapped"
 puts $report "flops kept off the chains (no scan twin): $kept"
+puts $report "flops kept off the chains (scan_exempt): $exempted"
 puts $report "clock gates moved to scan_en: $gates"
 puts $report "chains: not stitched"
 close $report
-puts "scan: $swapped flops swapped, $kept kept, $gates clock gates on scan_en"
+puts "scan: $swapped flops swapped, $kept kept, $exempted exempt, $gates clock gates on scan_en"
+if {[llength $exempt] && $exempted == 0} { fail "scan_exempt matches no flop" }
 
 write_db $out/2_4_scan.odb

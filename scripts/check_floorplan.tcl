@@ -179,7 +179,7 @@ foreach group [read_pin_file $pin_file] {
 }
 result pins $problems "$checked pins on their edges and layers, in order"
 
-# scan: every flop that has a scan twin is a scan flop, every scan enable and
+# scan: every flop that has a scan twin is a scan flop unless it is exempt, every scan enable and
 # clock gate test pin on scan_en, and the chains where the level has them
 set problems {}
 set scan_net [[$block findBTerm scan_en] getNet]
@@ -302,7 +302,13 @@ set scan_flops 0
 set plain {}
 foreach inst $cell_insts {
     set name [[$inst getMaster] getName]
-    if {[regexp {^DFF[HL]QN} $name]} { lappend plain [$inst getName] }
+    if {[regexp {^DFF[HL]QN} $name]} {
+        set exempt 0
+        foreach pattern [expr {[info exists scan_exempt] ? $scan_exempt : {}}] {
+            if {[string match $pattern [$inst getName]]} { set exempt 1 }
+        }
+        if {!$exempt} { lappend plain [$inst getName] }
+    }
     if {[regexp {^SDF[HL]} $name] || [regexp {^ICG} $name]} {
         if {[regexp {^SDF} $name]} { incr scan_flops }
         set enable [$inst findITerm SE]

@@ -121,3 +121,11 @@ reason = "the last register of each scan chain drives scan_out, which is read on
 [[timing.offset]]
 name = ["u_link_rx.capture_*"]
 reason = "the 19 receive capture flops are clocked about 40 ps after the rx_fwd_clk pin, apart from the FIFO's tree, for the receive pins' window at the pin"
+
+# The transmit launch flops and the forwarded clock's two flops take core_clk
+# from a buffer of their own at the clock mux, so that tx_fwd_clk's rising
+# edge, which comes from core_clk's falling edge, is not skewed against the
+# data pins by the tree's rise and fall difference.
+[[timing.offset]]
+name = ["u_link_tx.u_output_stage.u_clock_*", "u_link_tx.u_output_stage.*.u_launch"]
+reason = "the 21 transmit output flops are clocked from a buffer at the core_clk mux, ahead of the tree, so that the 20 transmit pins and tx_fwd_clk keep the window at the pins"
