@@ -30,14 +30,24 @@ set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
 open_shift_paths
 set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
 close_shift_paths
-puts "eco: after threshold swaps, setup [expr {$setup_left ? "missed" : "met"}], hold [expr {$hold_left ? "missed" : "met"}]"
+set slews_left [sta::max_slew_violation_count]
+set caps_left [sta::max_capacitance_violation_count]
+puts "eco: after threshold swaps, setup [expr {$setup_left ? "missed" : "met"}], hold [expr {$hold_left ? "missed" : "met"}], $slews_left slew and $caps_left capacitance misses"
 
-# Then, where a miss is left, sizing and hold buffers. Buffer removal
+# Then, where a miss is left, slew and capacitance repair, sizing and hold
+# buffers. Detailed routes longer than the global route's estimate broke
+# the slew limit on 187 pins in the lane's first sign-off run. Buffer removal
 # crashed on the routed database (signal 11 in rsz::Resizer::stitchTrees)
 # and buffering found no global route to build its tree from (RSZ-0074),
 # runs/lane_route_4.rst, so setup gets sizing only.
-if {$setup_left || $hold_left} {
+if {$setup_left || $hold_left || $slews_left || $caps_left} {
     global_route -start_incremental
+    if {$slews_left || $caps_left} {
+        release_test_ports
+        repair_design
+        hold_test_ports
+        set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
+    }
     if {$setup_left} { repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence "vt_swap,sizeup" }
     allow_hold_cells
     if {$hold_left} {
