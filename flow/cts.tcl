@@ -214,8 +214,8 @@ foreach {iterm registers} $memory_clocks {
     $buffer setPlacementStatus PLACED
 }
 foreach {name branch} $early_branches {
-    lassign $branch root pins
-    hang_on_buffer $root $pins $capture_clock_buffer $name
+    lassign $branch mux_output pins
+    hang_on_buffer $mux_output $pins $capture_clock_buffer $name
 }
 if {[llength $hard_blocks]} { connect_block_clocks }
 global_connect
