@@ -71,10 +71,10 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set clock_root_master AO22*
 set synchronizer_first_stages {*_sync.stage_1*}
 
-# clock trees, in SLVT buffers: with LVT the registers were clocked 350 to
-# 406 ps after the pin at SS, against the lane's 300 ps
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# clock trees, in LVT buffers: SLVT ones clocked the registers later (434 to
+# 488 ps after the pin at SS, against 348 to 406 ps)
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_clock_pins {wclk rclk}
 # the clock muxes and their functional input
 set clock_mux_instances *_clock_mux.u_mux
@@ -82,7 +82,7 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_root_input A1
 # the receive pins' capture flops, clocked ahead of the tree
 set capture_flops u_link_rx.capture_*
-set capture_clock_buffer BUFx12_ASAP7_75t_SL
+set capture_clock_buffer BUFx12_ASAP7_75t_L
 # the transmit output flops, clocked ahead of the tree too
 set launch_flops {u_link_tx.u_output_stage.u_clock_* u_link_tx.u_output_stage.*.u_launch}
 set hold_margin_ps 5
