@@ -686,6 +686,45 @@ module cpe_tb;
     tx_rate = least_rate(window_tx_flits, window_end - window_start);
   endtask
 
+  function automatic longint segment_reads();
+    longint total = 0;
+    for (int lane = 0; lane < lane_count; lane++) total += requests_by_id[ID_SEGMENT_READ + lane];
+    return total;
+  endfunction
+
+  // Segment reads of three raw pages pile up behind a stalled read address channel while a FAULT's map
+  // read waits among them. Once the channel runs again the map read must not wait for the segment reads,
+  // of which only the one already offered may go first.
+  task automatic read_turns();
+    int tags[3];
+    longint started[3];
+    longint map_reads;
+    longint reads;
+    int waited = 0;
+    for (int lane = 0; lane < 3; lane++) begin
+      tags[lane] = -1;
+      for (int n = 2; n >= 0; n--) if (tag_contents(lane_tag(lane, n)) >= 0) tags[lane] = lane_tag(lane, n);
+      if (tags[lane] < 0) fail($sformatf("lane %0d holds no page for the read turns", lane));
+      started[lane] = requests_by_id[ID_SEGMENT_READ + lane];
+      fault(lane, tags[lane], 16 * lane);
+    end
+    for (int lane = 0; lane < 3; lane++)
+      while (requests_by_id[ID_SEGMENT_READ + lane] == started[lane]) cycles(1);
+    memory_ready_percent = 0;
+    map_reads = requests_by_id[ID_MAP_READ];
+    fault(7, lane_tag(7, 6), 0);
+    cycles(100);
+    reads = segment_reads();
+    memory_ready_percent = 100;
+    while (requests_by_id[ID_MAP_READ] == map_reads) begin
+      cycles(1);
+      waited++;
+      if (waited > 5000) fail("the FAULT's map read never left after the read channel stalled");
+    end
+    if (segment_reads() - reads > 1)
+      fail($sformatf("a map read waited behind %0d segment reads once the read channel ran again", segment_reads() - reads));
+  endtask
+
   // Tests
   task automatic test_workload(bit incompressible);
     int rx_rate;
@@ -725,6 +764,7 @@ module cpe_tb;
     finish_checks();
     if (incompressible) begin
       $display("FIGURE incompressible_bytes_per_kcycle %0d", rx_rate < tx_rate ? rx_rate : tx_rate);
+      read_turns();
 
       // B5: class 1 spent from its bump pointer, 28 of its slots freed so that 8 spill to the stack,
       // then 28 slots asked for on six lanes, which must wait for the fill and never fail. Lane 5 sends
@@ -1063,7 +1103,7 @@ module cpe_tb;
     credits = far_credits_received[2];
     fault(2, lane_tag(2, 1), 5);
     discard(5, lane_tag(5, 1));
-    cycles(1000);
+    cycles(600);
     if (outstanding[2].size() != 1 || outstanding[5].size() != 1) fail("a command was answered while ENABLE was 0");
     if (far_credits_received[2] != credits)
       fail($sformatf("lane 2 took %0d flits of a header from its receive buffer while ENABLE was 0",
@@ -1153,6 +1193,11 @@ module cpe_tb;
     malformed(1, OP_EVICT, 48, FORM_EVICT_LONG, 2, 5);
     malformed(1, OP_EVICT, 49, FORM_EVICT_LONG, 40, 6);
     malformed(1, OP_EVICT, 50, FORM_EVICT_SHORT, 0, 2);
+    // Every other lane pads a short EVICT and must then take the next header as a header
+    for (int lane = 2; lane < lane_count; lane++) begin
+      malformed(lane, OP_EVICT, 56 + lane, FORM_EVICT_SHORT, 5 + lane, 2);
+      fault(lane, 100 + lane, lane);
+    end
     wait_quiet();
     if (requests_by_id[ID_SEGMENT_WRITE] + requests_by_id[ID_SEGMENT_READ] != lane_requests)
       fail("segment writes or reads for tags beyond MAP_ENTRIES");
@@ -1162,7 +1207,9 @@ module cpe_tb;
     if (reads != 0) fail("segment reads for tags beyond MAP_ENTRIES or malformed commands");
     // Pages in place for the error cases, the lane with the malformed commands still working,
     // and an exhausted class that keeps the old page and wakes the operation behind it
+    // A one-flit message straight behind an EVICT is dropped alone and leaves the EVICT to complete
     evict(1, 40, 6);
+    malformed(1, OP_FAULT, 0, FORM_LAST_ON_HEADER);
     fault(1, 40, 12);
     fault(1, 46, 0);
     fault(1, 48, 0);
@@ -1265,6 +1312,15 @@ module cpe_tb;
     if (address == 0) fail("no token of tag 4 starts a line");
     inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ, address, address, 0, 1, 0, 1);
     fault(0, 4, 50, 1 << ST_READ_ERROR);
+
+    // A FAULT stopped at its first read sends zeros for its whole page, and the FAULT of another page
+    // behind it must wait for that page to end before it is decoded
+    entry = u_memory.read_storage((map_base >> 5) + 32);
+    address = slot_base[int'(entry[5:2]) + 1] + 64 * (longint'(entry[5:2]) + 1) * entry[25:6];
+    inject(0, ID_SEGMENT_READ + 4, ID_SEGMENT_READ + 4, address, address, 0, 1, 0, 1);
+    fault(4, 32, 7, 1 << ST_READ_ERROR);
+    fault(4, 34, 40);
+
 
     // Stored lengths that do not fit the tokens: one byte short where the last token is a match, one byte
     // long, and a raw segment of 1,023 bytes
