@@ -131,13 +131,33 @@ proc hang_on_buffer {root pins master name} {
         incr y [$box yMin]
     }
     set count [llength $pins]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+
+    # A clock mux is too weak for a long wire: on the transmit branch, 80 um
+    # to the buffer took its edge from 30 to 111 ps, and every register of
+    # the tree with it. Far from the mux, the wire gets a feed buffer.
+    set source [$root getNet]
+    set mux_location [[$root getInst] getLocation]
+    set distance [expr {(abs($x - [lindex $mux_location 0]) + abs($y - [lindex $mux_location 1])) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > 20} {
+        set feed [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_feed]
+        set source [odb::dbNet_create $block ${name}_feed]
+        $source setSigType CLOCK
+        [$feed findITerm A] connect [$root getNet]
+        [$feed findITerm Y] connect $source
+        $feed setLocation {*}$mux_location
+        $feed setPlacementStatus PLACED
+    }
+    puts "cts: $name buffer [format %.1f $distance] um from its clock mux[expr {$distance > 20 ? ", with a feed buffer" : ""}]"
+
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$root getNet]
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
 set early_branches {}
