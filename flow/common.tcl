@@ -160,7 +160,8 @@ proc include_transmit_ports {} {
 # The transmit output stage's gates and port buffers and the nets they drive,
 # which repair leaves alone: with two corners loaded a forwarded clock's
 # latency mixes them, so the transmit pins are judged one corner at a time.
-# The stage's flops stay free, so that hold buffers can go ahead of them.
+# The stage's flops and their output nets stay free, so that hold buffers can
+# go ahead of them and on their chain branches.
 proc transmit_stage_items {} {
     global forwarded_clocks transmit_stage
     if {![info exists forwarded_clocks]} { return {} }
@@ -175,7 +176,11 @@ proc transmit_stage_items {} {
     }
     foreach inst [$block getInsts] {
         if {![string match $transmit_stage [$inst getName]]} continue
-        if {![[$inst getMaster] isSequential]} { lappend items $inst }
+        # A flop's output net also feeds the next flop of its scan chain,
+        # where hold repair must be free to buffer the chain branch: a shift
+        # path from the early-clocked launch flops missed hold by 155 ps.
+        if {[[$inst getMaster] isSequential]} continue
+        lappend items $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {

@@ -40,18 +40,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the routed estimate. Where the route has no overflow, only the
+# Repair on the routed estimate. Where the route has few overflows, only the
 # nets that repair and legalization change are routed again and the rest
 # keep their wires, so that repair is judged on the wires that stay: a fresh
 # route of the repaired lane put the history read nets back at -201.6 ps
 # after repair had met +1.4 ps on the first route (runs/lane_route_4.rst).
-# Where overflow is left, incremental routing crawled, so a fresh route
-# follows repair instead. Setup is repaired to the level's margin, which
+# Where hundreds of overflows are left, incremental routing crawled, so a
+# fresh route follows repair instead. Setup is repaired to the level's margin, which
 # covers what detailed routing adds to the global route's estimate (30 ps
 # on the lane's history reads in that run). The output stage stays out of
 # repair, as in the clock tree stage, since the transmit pins are judged
 # one corner at a time.
-set incremental [expr {$overflow == 0}]
+set incremental [expr {$overflow < 100}]
 set margin [expr {[info exists route_setup_margin_ps] ? $route_setup_margin_ps : 0}]
 set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
