@@ -815,6 +815,8 @@ module cpe_tb;
   endtask
 
   task automatic test_ordering();
+    bit [255:0] entry;
+    longint unsigned address;
     int kinds[$] = '{KIND_TEXT, KIND_PERIODIC};
     set_layout(64, 96, 1);
     make_pages(10, kinds, 64'h77);
@@ -926,6 +928,14 @@ module cpe_tb;
     // the pipeline at each segment's end must wait for room as well.
     memory_ready_percent = 4;
     evict(0, 3, synthetic(4));
+
+    // Meanwhile on lane 4, a FAULT stopped at its first read sends zeros for its whole page, and the
+    // FAULT of another page behind it must wait for that page to end before it is decoded
+    entry = u_memory.read_storage((map_base >> 5) + 37);
+    address = slot_base[int'(entry[5:2]) + 1] + 64 * (longint'(entry[5:2]) + 1) * entry[25:6];
+    inject(0, ID_SEGMENT_READ + 4, ID_SEGMENT_READ + 4, address, address, 0, 1, 0, 1);
+    fault(4, 37, 7, 1 << ST_READ_ERROR);
+    fault(4, 38, 40);
     finish_checks();
   endtask
 
@@ -1193,7 +1203,7 @@ module cpe_tb;
     malformed(1, OP_EVICT, 48, FORM_EVICT_LONG, 2, 5);
     malformed(1, OP_EVICT, 49, FORM_EVICT_LONG, 40, 6);
     malformed(1, OP_EVICT, 50, FORM_EVICT_SHORT, 0, 2);
-    // Every other lane pads a short EVICT and must then take the next header as a header
+    // Lanes 2 to 7 each pad a short EVICT and must then take the next header as a header
     for (int lane = 2; lane < lane_count; lane++) begin
       malformed(lane, OP_EVICT, 56 + lane, FORM_EVICT_SHORT, 5 + lane, 2);
       fault(lane, 100 + lane, lane);
@@ -1207,8 +1217,8 @@ module cpe_tb;
     if (reads != 0) fail("segment reads for tags beyond MAP_ENTRIES or malformed commands");
     // Pages in place for the error cases, the lane with the malformed commands still working,
     // and an exhausted class that keeps the old page and wakes the operation behind it
-    // A one-flit message straight behind an EVICT is dropped alone and leaves the EVICT to complete
     evict(1, 40, 6);
+    // A one-flit message straight behind an EVICT is dropped alone
     malformed(1, OP_FAULT, 0, FORM_LAST_ON_HEADER);
     fault(1, 40, 12);
     fault(1, 46, 0);
@@ -1312,15 +1322,6 @@ module cpe_tb;
     if (address == 0) fail("no token of tag 4 starts a line");
     inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ, address, address, 0, 1, 0, 1);
     fault(0, 4, 50, 1 << ST_READ_ERROR);
-
-    // A FAULT stopped at its first read sends zeros for its whole page, and the FAULT of another page
-    // behind it must wait for that page to end before it is decoded
-    entry = u_memory.read_storage((map_base >> 5) + 32);
-    address = slot_base[int'(entry[5:2]) + 1] + 64 * (longint'(entry[5:2]) + 1) * entry[25:6];
-    inject(0, ID_SEGMENT_READ + 4, ID_SEGMENT_READ + 4, address, address, 0, 1, 0, 1);
-    fault(4, 32, 7, 1 << ST_READ_ERROR);
-    fault(4, 34, 40);
-
 
     // Stored lengths that do not fit the tokens: one byte short where the last token is a match, one byte
     // long, and a raw segment of 1,023 bytes
