@@ -85,7 +85,7 @@ if {$moved > 0} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "eco: every net rerouted"
-    global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
     detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed 1 -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: $violations routing violations"

@@ -62,7 +62,7 @@ hold_test_ports
 if {$incremental} {
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out/reports/global_route_design_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/global_route_design_congestion.rpt
     estimate_parasitics -global_routing
 }
 repair_timing -setup -setup_margin $margin -skip_last_gasp
@@ -81,7 +81,7 @@ if {$incremental} {
     # each overflowing g-cell, and any one of them fails as the table would.
     set report $out/reports/global_route_repair_congestion.rpt
     file delete -force $report
-    global_route -end_incremental -congestion_report_file $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
     set overflow 0
     if {[file exists $report]} {
         set handle [open $report]
