@@ -284,7 +284,7 @@ Clock gates for the idle target sit near the unit roots, and their delay is insi
 
 rx_fwd_clk has 200 ps from the pin to the capture flops.
 Each lane keeps the spread of data-minus-clock arrival over its 19 capture flops, and the spread of arrival over its 20 transmit pins, within 60 ps at SS and at FF.
-The transmit clock leaves through the same cell types as the data.
+The transmit clock leaves through the same kind of flop and XOR gate as the data.
 An inverter alone would lead the data pins by 62 to 77 ps at SS, since a scan flop's clock-to-output is 71 to 97 ps and an inverter's 11 to 19 ps.
 
 Port windows

@@ -321,7 +321,7 @@ The scan flops have an inverting output only, so the chains invert along their l
 Flops with an asynchronous reset (the reset synchronizers, the receive buffer's write pointer and the link-up flag) have no scan version and stay off the chains.
 The lane has four chains of 1,235 flops each (run ``lane_stitch_1``), stitched after placement by ``flow/stitch.tcl``.
 The core flops are cut into four bands by height and each band is walked as a serpentine that starts and ends at the scan pins on the east edge.
-The one falling-edge flop of the transmit stage heads chain 0.
+The forwarded clock's two toggling flops stay off the chains (``scan_exempt``), because a chain wire on the clock flop's output delayed the clock's edge against the data pins; in shift they toggle on scan_clk and the clock pin shows them.
 The 574 receive-domain flops close chain 3 behind a lock-up latch, a DLLx1 on the last core flop's clock that is transparent while the clock is low, so that the receive tree's later edge cannot take the next bit.
 In func the chains are not read: setup from ``scan_in`` and every path to ``scan_out`` are false in the func SDC, while the hold check from ``scan_in`` stays.
 
@@ -365,11 +365,13 @@ Clock trees and routing of the lane
 Three things are done around the tree builder.
 The memories' clock pins are taken off before the tree and each gets a buffer of its own afterwards, driven from the input of the nearest leaf buffer among its own registers, so that it is clocked at the leaves' level and no leaf carries a 25 fF memory pin.
 The 19 receive capture flops are taken off too and hang on one buffer at the receive clock mux's output, so that they see rx_fwd_clk about 59 ps after the pin, well inside the 200 ps budget, while the FIFO behind the write gate is balanced on its own.
+The 21 transmit output flops are taken off as well and hang on a buffer of their own, fed from a buffer beside the core clock mux, because tx_fwd_clk's rising edge comes from core_clk's falling edge, which through the whole tree arrived 88 ps later than the rising edge at SS (``lane_route_5``).
 The transmit output stage's gates and port buffers are kept out of repair, and the transmit pins are judged with one corner loaded (``flow/transmit.tcl``), because with two corners loaded a generated clock's latency mixes them.
+Hold repair frees ``test_mode`` and ``scan_en`` and holds scan_clk apart from the functional clocks, so that the shift paths are repaired too.
 
 On the frozen RTL (``lane_route_3``) the lane's registers are clocked 400 to 434 ps after the clock edge at the input driver, about 360 ps after the pin, against the plan's 300 ps share; the compressor's pipeline gate on the free clock took about 80 ps off.
 The transmit pins meet their window at both corners, with 16.4 ps of hold margin at SS.
 
 Global routing keeps the platform's 25% capacity margin on M2, 15% on M3 and 10% on M4 and M5, and leaves up to 150 overflows to the detailed router.
-Repairs at global route run on the routed estimate, after which the netlist is routed afresh.
-After routing, ``flow/eco.tcl`` repairs timing again with the extracted wires and reroutes only the nets it touched.
+Repairs at global route run on the routed estimate, and with fewer than 100 overflows the router follows them incrementally, so that only the nets they change are routed again.
+After routing, ``flow/eco.tcl`` swaps thresholds on the extracted wires, which keeps every wire, and only if a miss is left does it size, buffer and route the whole level again.
