@@ -24,7 +24,10 @@ exclude_transmit_ports
 
 # First, threshold swaps alone: the three flavours of a cell differ only in
 # their implant layers, so every wire stays where it is and no reroute is
-# needed.
+# needed. The router's incremental mode comes first, since without it a
+# swap on the routed database crashed the router's change callback (signal
+# 11 in grt::GlobalRouter::addDirtyNet).
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence "vt_swap"
 set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
 open_shift_paths
@@ -41,7 +44,6 @@ puts "eco: after threshold swaps, setup [expr {$setup_left ? "missed" : "met"}],
 # and buffering found no global route to build its tree from (RSZ-0074),
 # runs/lane_route_4.rst, so setup gets sizing only.
 if {$setup_left || $hold_left || $slews_left || $caps_left} {
-    global_route -start_incremental
     if {$slews_left || $caps_left} {
         release_test_ports
         repair_design
