@@ -44,9 +44,11 @@ puts "eco: after threshold swaps, setup [expr {$setup_left ? "missed" : "met"}],
 # and buffering found no global route to build its tree from (RSZ-0074),
 # runs/lane_route_4.rst, so setup gets sizing only.
 if {$setup_left || $hold_left || $slews_left || $caps_left} {
+    # On the routed lane repair_design stopped at once, finding no global
+    # route to buffer along (RSZ-0074), so its misses are reported and left.
     if {$slews_left || $caps_left} {
         release_test_ports
-        repair_design
+        if {[catch {repair_design} message]} { puts "eco: repair_design stopped, slew and capacitance misses left: $message" }
         hold_test_ports
         set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
     }
