@@ -82,3 +82,48 @@ Global route
 ============
 
 Repair on the global route now follows the first route incrementally where fewer than 100 overflows are left (6 on this lane), with a setup margin of 30 ps.
+The first route left 6 overflows, and after repair (setup reached its 30 ps margin, 457 hold buffers) the incremental route left no congested g-cell.
+On the route's estimate, with the transmit pins left out, setup met by +142.7 ps at SS and hold missed by 26.3 ps at worst (``rsp_status_q``, the shift paths timed with it), since the incremental route after legalization moved some wires.
+The level then had 39,315 cells at 56.2% utilization.
+
+Detailed route and ECO
+======================
+
+Detailed routing took 68 minutes on 8 threads and ended clean, with no antenna violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8 to 10
+     - 11
+   * - violations
+     - 14,217
+     - 3,231
+     - 2,829
+     - 443
+     - 144
+     - 44
+     - 31
+     - 5
+     - 2
+     - 0
+
+On the extracted wires the compressor's compare paths missed setup by 80.9 ps at SS (171 endpoints).
+The estimate had put them at +142.7 ps, and the worst path shows why: a placement buffer that fans the second macro's select out to 16 loads took 266.6 ps, nearly all of it in the wire that reaches it across the history memories, and the launching flop was clocked 75 ps after the capturing one::
+
+     24   60.3   34.1   73.4  619.0 v place3247/Y (BUFx10_ASAP7_75t_L)
+     16   14.6   64.2  266.6  885.6 v place3246/Y (BUFx3_ASAP7_75t_SL)
+
+The ECO's threshold swaps alone (75 cells) met setup, +0.1 ps.
+Its first try crashed in the router's change callback, since the incremental mode was started only after the swaps; it now starts first.
+``repair_design`` then stopped at once on 184 slew misses (``RSZ-0074``, no global route to buffer along), so those are left and reported.
+Hold repair added 219 buffers and met hold with its 5 ps margin, and every wire was cleared for a full reroute of the level.
