@@ -30,8 +30,11 @@ set pin_layers {west M4 east M6 south M5}
 # eight lanes and seven channels high, plus a row of slack for each lane,
 # which is placed on the row grid. Its width holds a lane, the logic band
 # and the memory column. The band is sized for the cells after scan and
-# repair, which add about a fifth to synthesis, at 57% density.
-set band_density 0.57
+# repair, which add about a fifth to synthesis, at 40% density. Its width is
+# set by the buses that run along it rather than by its cells: at 57% (24 um)
+# the global route overflowed on M3, M5 and M7 (runs/top_route_1.rst), and at
+# 40% (34 um) the placement routes with none (runs/top_place_5.rst).
+set band_density 0.40
 set band_growth 1.2
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : [file normalize [file dirname [info script]]/../build/flow]}]
 set lane_lef $build_dir/cpe_lane/cpe_lane.lef

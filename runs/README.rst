@@ -174,6 +174,15 @@ Area is the standard-cell area without the memories.
      - global route 695
      - not run
      - 10,100
+   * - :doc:`top_place_5`
+     - cpe_top
+     - place, wider band
+     - +45.8
+     - 0
+     - -53.9
+     - 0.10 / 1.14; global route 0
+     - not run
+     - 8,591
    * - :doc:`place_checks_1`
      - both
      - place checks
