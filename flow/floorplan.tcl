@@ -127,7 +127,10 @@ if {[info exists block_stack]} {
 if {[info exists macro_column]} {
     set heights {}
     foreach pattern $macro_column { lappend heights [lindex [macro_size [find_macro $pattern]] 1] }
-    set spacing [expr {($core_uy - $core_ly - [tcl::mathop::+ {*}$heights]) / ([llength $macro_column] - 1)}]
+    # Each macro snaps down to the pin grid by up to one step, which the
+    # spacing leaves room for; the last one went below the core without it.
+    set spacing [expr {($core_uy - $core_ly - [tcl::mathop::+ {*}$heights] - [llength $macro_column] * $pin_y_grid) \
+        / ([llength $macro_column] - 1)}]
     if {$spacing < 2 * $macro_halo} { fail "the macro column does not fit the core height" }
     set y $core_uy
     foreach pattern $macro_column height $heights {
