@@ -115,12 +115,14 @@ set clock_root_master AO22*
 set synchronizer_first_stages {*_sync.stage_1*}
 
 # clock trees
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT clock buffers and gates, toward the 600 ps that lanes and top share
+# (runs/top_cts_2.rst)
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set memory_clock_pins {clk}
 # the clock muxes and their functional input
 set clock_mux_instances *_clock_mux.u_mux
-set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_gate_master ICGx4_ASAP7_75t_SL
 set clock_root_input A1
 set hold_margin_ps 5
 # the transmit output stages are inside the lanes
@@ -128,7 +130,7 @@ set transmit_stage {}
 # The lanes' clock pins get a tree of their own, and the top's registers are
 # delayed to the lanes' registers.
 set block_clock_pin core_clk
-set block_clock_buffer BUFx12_ASAP7_75t_L
+set block_clock_buffer BUFx16f_ASAP7_75t_SL
 set block_delay_buffer BUFx4_ASAP7_75t_L
 
 # global routing: the platform's capacity margin on every layer

@@ -183,6 +183,15 @@ Area is the standard-cell area without the memories.
      - 0.10 / 1.14; global route 0
      - not run
      - 8,591
+   * - :doc:`top_cts_2`
+     - cpe_top
+     - clock tree
+     - -101.7
+     - -2,017
+     - -165.5
+     -
+     - not run
+     - 10,048
    * - :doc:`place_checks_1`
      - both
      - place checks
