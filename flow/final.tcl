@@ -4,6 +4,17 @@ open_stage $out/6_1_fill.odb
 set ::clock_tree_built 1
 read_constraints func
 
+# A net that shares its name with a cell cannot stand in the Verilog netlist
+# (the clock tree stage named the transmit branch's feed buffer and its net
+# alike), so such a net takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename ${name}_net
+    puts "final: net $name renamed ${name}_net, the name of a cell"
+}
+
 # Extraction drops the detailed router's patches from the wires, which then
 # fail minimum area by the thousand, so the database and its DEF are
 # written before it.
