@@ -351,7 +351,15 @@ proc connect_block_clocks {} {
         if {[$iterm isOutputSignal]} { set mux_net [$iterm getNet] }
     }
 
-    undo_builder_delays $mux_net
+    # The root gates hang on the root buffer's output, not on the mux, whose
+    # AO22x2 took 120 to 135 ps at SS to drive their wires.
+    set trunk_net $mux_net
+    foreach iterm [$mux_net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set trunk_net [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    undo_builder_delays $trunk_net
     set ::block_tree_buffers 0
     set ::block_delay_buffers 0
     set tree_root [block_tree_branch $block_clock_pins $port_net]
@@ -409,6 +417,7 @@ proc connect_block_clocks {} {
     }
     puts $report [format "delay buffers: %d of %s, %.1f ps each, ahead of %s" $::block_delay_buffers \
         $::block_delay_buffer $step [expr {$late_registers ? "the blocks' tree" : "the register tree"}]]
+    balance_shift_trees [$register_root getInst] $registers $step $report
     close $report
 
     # The nets from the blocks' transmit pins to the port buffers stay out of
@@ -426,5 +435,44 @@ proc connect_block_clocks {} {
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
             }
         }
+    }
+}
+
+# In test mode scan_clk passes every clock mux, so the registers of the
+# other muxes' trees (reg_clk) and those of core_clk's tree share one clock.
+# The reg_clk tree is some 1 ns shorter, and the paths from its registers
+# into the core registers missed hold by up to 1.2 ns at 1,576 endpoints,
+# which hold repair did not finish. Each other tree is delayed ahead of its
+# root buffer to the core registers' mean arrival on scan_clk.
+proc balance_shift_trees {core_mux core_registers step report} {
+    global block
+    set ports [get_ports test_mode]
+    foreach name $::clock_muxes {
+        set mux [$block findInst $name]
+        if {$mux eq $core_mux} continue
+        set root ""
+        foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set root [$iterm getInst] }
+        }
+        if {$root eq ""} { fail "$name has no root buffer" }
+        set registers [lmap iterm [clock_sinks [[$root findITerm Y] getNet]] {
+            if {[is_gate $iterm]} continue
+            sta_pin $iterm
+        }]
+        if {![llength $registers]} continue
+        set_case_analysis 1 $ports
+        set offset [expr {[mean_arrival $core_registers] - [mean_arrival $registers]}]
+        set count [expr {max(0, int(round($offset / $step)))}]
+        set line [format "scan_clk: %s tree %.1f ps ahead of the core registers, %d delay buffers" $name $offset $count]
+        puts $report $line
+        puts "cts: $line"
+        delay_pin [$root findITerm A] $count
+        detailed_placement
+        update_parasitics
+        set line [format "scan_clk: %s tree %+.1f ps from the core registers after them" $name \
+            [expr {[mean_arrival $registers] - [mean_arrival $core_registers]}]]
+        puts $report $line
+        puts "cts: $line"
+        set_case_analysis 0 $ports
     }
 }
