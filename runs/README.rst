@@ -192,6 +192,24 @@ Area is the standard-cell area without the memories.
      -
      - not run
      - 10,048
+   * - :doc:`lane_route_5`
+     - cpe_lane
+     - global route
+     - +142.7
+     - 0
+     - -26.3
+     - global route 6, none after repair
+     - not run
+     -
+   * - :doc:`lane_signoff_1`
+     - cpe_lane
+     - sign-off
+     - -6.4
+     - -12.6
+     - +0.98
+     -
+     - passed
+     - 4,896
    * - :doc:`place_checks_1`
      - both
      - place checks
@@ -211,4 +229,5 @@ Area is the standard-cell area without the memories.
      -
      -
 
+The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_1``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).
