@@ -127,3 +127,6 @@ The ECO's threshold swaps alone (75 cells) met setup, +0.1 ps.
 Its first try crashed in the router's change callback, since the incremental mode was started only after the swaps; it now starts first.
 ``repair_design`` then stopped at once on 184 slew misses (``RSZ-0074``, no global route to buffer along), so those are left and reported.
 Hold repair added 219 buffers and met hold with its 5 ps margin, and every wire was cleared for a full reroute of the level.
+
+The reroute took 58 minutes and ended clean (14,351, 3,142, 2,910, 276, 29, 5, 5 and 0 violations by iteration).
+Fill, extraction, the GDS and the views followed, and :doc:`lane_signoff_1` judged the result: setup -6.4 ps at SS on 3 endpoints, hold met everywhere, and 166 slew misses at SS.
