@@ -192,6 +192,15 @@ Area is the standard-cell area without the memories.
      -
      - not run
      - 10,048
+   * - :doc:`top_route_2`
+     - cpe_top
+     - global route
+     - -102.1
+     - -204
+     - -88.4
+     - global route 0
+     - not run
+     - 10,221
    * - :doc:`lane_route_5`
      - cpe_lane
      - global route

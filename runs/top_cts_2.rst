@@ -21,7 +21,7 @@ Fixes
 =====
 
 The tree's buffers and the clock gates are SLVT (``clock_buffers``, ``clock_root_buffer``, ``clock_gate_master`` in ``flow/cpe_top.tcl``), and the lanes' pins get BUFx16f_ASAP7_75t_SL in their own tree (``block_clock_buffer``).
-Two changes were made to ``flow/cts_blocks.tcl`` for this run, and they are not committed:
+Two changes were made to ``flow/cts_blocks.tcl`` for this run, which commit ``21da951`` holds:
 
 * The root gates go onto the root buffer's output rather than the mux's, so that the mux drives only the root buffer beside it.
 * After the core registers are balanced to the lanes, the reg_clk tree is delayed ahead of its root buffer, with ``test_mode`` held at 1, until its registers' mean arrival on scan_clk meets that of the core registers. That took 43 BUFx4_ASAP7_75t_L of 25.7 ps, and the two means ended 21.8 ps apart.

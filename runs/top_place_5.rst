@@ -18,7 +18,7 @@ The first floorplan stopped with ``MPL-0034``: the last memory of the column, ``
 ``flow/floorplan.tcl`` spreads the column over the full core height, and each macro is then snapped down to the 0.048 um pin grid, so the snaps add up and the last one always ends below the core unless every step is exact.
 With this die the steps lose 0.02 um each.
 For this run the column's spacing kept one grid step per macro in hand (seven steps, 0.34 um in all), and the seven memories lie between y = 1.08 and 619.92 um, about 26.1 um apart.
-The committed ``flow/floorplan.tcl`` does not have that change yet, and the top's floorplan stops at ``MPL-0034`` without it, whatever the band density.
+Commit ``bff803d`` makes the same change in ``flow/floorplan.tcl``; without it the top's floorplan stops at ``MPL-0034`` whatever the band density.
 The lane's floorplan has no macro column and would not change.
 
 Results
