@@ -7,7 +7,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Lane partition after routing, from its GDS](runs/cpe_lane_layout.png)
 
-**The design is not signed off.** The lane is routed to GDS on the frozen RTL, and its full `signoff` run (`runs/lane_signoff_1.rst`) passes 24 checks and fails two: setup by 6.4 ps at SS on 3 history compare endpoints, and the slew limit on 166 pins at SS (one pin over its capacitance limit at FF). The top has a new floorplan whose placement routes globally without overflow, and a second clock tree built on the lane's clock-tree views (`runs/top_place_5.rst`, `runs/top_cts_2.rst`); it is not routed, so the top's `signoff` run, flat timing and the project's own target scripts on final data have not been made.
+**The design is not signed off.** The lane is routed to GDS on the frozen RTL, and its full `signoff` run (`runs/lane_signoff_1.rst`) passes 24 checks and fails two: setup by 6.4 ps at SS on 3 history compare endpoints, and the slew limit on 166 pins at SS (one pin over its capacitance limit at FF). The top has a new floorplan, a second clock tree and a global route without overflow, built on the lane's clock-tree views (`runs/top_place_5.rst`, `runs/top_cts_2.rst`, `runs/top_route_2.rst`); it is not routed in detail, so the top's `signoff` run, flat timing and the project's own target scripts on final data have not been made.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
@@ -18,8 +18,8 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
 | core_clk, lane | 1.25 ns at SS | -6.4 ps at SS on 3 endpoints after routing, every other corner and mode met; hold +0.98 ps | `runs/lane_signoff_1.rst` (f1c8ddc) | open |
-| core_clk, top | 1.25 ns at SS | +45.8 ps at placement on the lane's clock-tree views; -101.7 ps after the tree and repair | `runs/top_place_5.rst`, `runs/top_cts_2.rst` | open, estimate |
-| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane registers 386 ps after the pin at SS on average with 269 ps of skew, routed (the lane's share is 300 ps); top registers 532 to 614 ps after the pin at SS on the lane's clock-tree views | `runs/lane_signoff_1.rst`, `runs/top_cts_2.rst` | open |
+| core_clk, top | 1.25 ns at SS | +0.4 ps at SS on the global route's estimate (hold +9.3 ps at SS, -3.6 ps at FF), one corner a session, on the lane's clock-tree views; the reg_rst_n bound misses by 102.1 ps | `runs/top_route_2.rst` (9602a8d) | open, estimate |
+| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane registers 386 ps after the pin at SS on average with 269 ps of skew, routed (the lane's share is 300 ps); top registers up to 694 ps after the pin at SS on the global route, 174 ps of skew with the lanes, on the lane's clock-tree views | `runs/lane_signoff_1.rst`, `runs/top_route_2.rst` | open |
 | rx_fwd_clk insertion | 200 ps | capture flops from 37.4 ps after the pin on one buffer at the clock mux, routed (the FIFO's registers behind the write gate up to 262.6 ps) | final stage's `report_clock_latency`, `runs/lane_signoff_1.rst` | met in the lane |
 | capture and transmit spreads per lane | 60 ps at SS and FF | transmit data pins 44.4 ps (SS) and 25.6 ps (FF) on the tree's estimate, one corner loaded; capture spread not measured | `runs/lane_route_5.rst` | open, estimate |
 | transmit pins against tx_fwd_clk | ±450 ps | setup +56.6 / hold +20.7 ps at SS, routed, one corner loaded (first sign-off run: hold -87.3 ps) | `runs/lane_signoff_1.rst` | met |
@@ -38,7 +38,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | coverage | 90% lines and branches | top 99.5% and 99.0% (2f5f1bc), lane 98.9% and 99.0% | `signoff run --only coverage`, `runs/lane_signoff_1.rst` | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, and the lane's route to GDS with its timing views, which passes DRC, LVS, equivalence, gate-level simulation, clocks and IR drop in its sign-off run.
-What is open: the lane's last 6.4 ps of setup and its slew misses, the top's routing, GDS and sign-off, flat timing and the project's other target scripts on final data, the line-rate figure, core_clk insertion over both levels, and the four-state and reset-release behaviour of the forwarded clock.
+What is open: the lane's last 6.4 ps of setup and its slew misses, the top's detailed routing, GDS and sign-off, flat timing and the project's other target scripts on final data, the line-rate figure, core_clk insertion over both levels, and the four-state and reset-release behaviour of the forwarded clock.
 
 ## Building and testing
 
