@@ -48,7 +48,10 @@ if {$setup_left || $hold_left || $slews_left || $caps_left} {
     # route to buffer along (RSZ-0074), so its misses are reported and left.
     if {$slews_left || $caps_left} {
         release_test_ports
-        if {[catch {repair_design} message]} { puts "eco: repair_design stopped, slew and capacitance misses left: $message" }
+        if {[catch {repair_design} message]} {
+            if {![string match *RSZ-0074* $message]} { error $message }
+            puts "eco: repair_design stopped, slew and capacitance misses left: $message"
+        }
         hold_test_ports
         set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
     }
