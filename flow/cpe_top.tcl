@@ -93,6 +93,10 @@ set macro_supply_connects {
 }
 
 # placement
+# scan_clk reaches only the clock muxes, which stop it in the functional
+# mode, and the lanes' scan_clk pins; it gets a port buffer, and a tree in
+# the clock tree stage
+set muxed_clock_ports {scan_clk}
 # scan chains are stitched in a later stage
 set chains_stitched 0
 set min_layer M2
@@ -124,6 +128,7 @@ set memory_clock_pins {clk}
 set clock_mux_instances *_clock_mux.u_mux
 set clock_gate_master ICGx4_ASAP7_75t_SL
 set clock_root_input A1
+set clock_scan_input B1
 set hold_margin_ps 5
 # the transmit output stages are inside the lanes
 set transmit_stage {}

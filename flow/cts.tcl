@@ -142,7 +142,9 @@ proc hang_on_buffer {root pins master name} {
     set distance [expr {(abs($x - [lindex $mux_location 0]) + abs($y - [lindex $mux_location 1])) / double([$block getDbUnitsPerMicron])}]
     if {$distance > 20} {
         set feed [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_feed]
-        set source [odb::dbNet_create $block ${name}_feed]
+        # the net is named apart from the instance: sign-off's extraction
+        # and the final netlist stop on a net that has a cell's name
+        set source [odb::dbNet_create $block ${name}_feed_net]
         $source setSigType CLOCK
         [$feed findITerm A] connect [$root getNet]
         [$feed findITerm Y] connect $source

@@ -337,6 +337,38 @@ proc balance_register_tree {mux_net} {
 # Then the early side, the register tree's root or the blocks' tree, is
 # delayed until the mean register arrival meets the mean arrival at the
 # blocks' pins plus their insertion.
+# scan_clk reaches the clock muxes' scan inputs and the blocks' scan_clk pins
+# from one port buffer, across the whole stack of blocks: on the top's global
+# route that single net had a slew of 1,808 ps at the core_clk mux
+# (runs/top_cts_2.rst). Its pins get a tree of block clock buffers, built as
+# the blocks' core_clk tree is.
+proc input_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+proc scan_clock_tree {} {
+    global block
+    set port [$block findBTerm scan_clk]
+    if {$port eq "NULL"} { fail "no scan_clk port" }
+    set net [$port getNet]
+    set loads [input_iterms $net]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        set loads [input_iterms $net]
+    }
+    if {[llength $loads] <= 2} {
+        puts "cts: scan_clk reaches [llength $loads] pins, no tree"
+        return
+    }
+    foreach iterm $loads { $iterm disconnect }
+    set before $::block_tree_buffers
+    block_tree_branch $loads $net
+    puts "cts: scan_clk: [llength $loads] pins on a tree of [expr {$::block_tree_buffers - $before}] buffers"
+}
+
 proc connect_block_clocks {} {
     global block block_clock_pins block_clock_port out
     set port_net [$block_clock_port getNet]
@@ -363,9 +395,10 @@ proc connect_block_clocks {} {
     set ::block_tree_buffers 0
     set ::block_delay_buffers 0
     set tree_root [block_tree_branch $block_clock_pins $port_net]
+    puts "cts: [llength $block_clock_pins] block clock pins on a tree of $::block_tree_buffers buffers"
+    scan_clock_tree
     global_connect
     detailed_placement
-    puts "cts: [llength $block_clock_pins] block clock pins on a tree of $::block_tree_buffers buffers"
 
     set ::clock_tree_built 1
     read_constraints func
@@ -466,7 +499,12 @@ proc balance_shift_trees {core_mux core_registers step report} {
         set line [format "scan_clk: %s tree %.1f ps ahead of the core registers, %d delay buffers" $name $offset $count]
         puts $report $line
         puts "cts: $line"
-        delay_pin [$root findITerm A] $count
+        # The delay goes on the mux's scan_clk input, so that the
+        # functional reg_clk tree and the register port's input delays,
+        # which count from its registers' arrival, stay as they were: delayed
+        # ahead of the root buffer, it put the reg_rst_n bound 102.1 ps short
+        # (runs/top_route_2.rst).
+        delay_pin [$mux findITerm $::clock_scan_input] $count
         detailed_placement
         update_parasitics
         set line [format "scan_clk: %s tree %+.1f ps from the core registers after them" $name \

@@ -4,9 +4,10 @@ open_stage $out/6_1_fill.odb
 set ::clock_tree_built 1
 read_constraints func
 
-# A net that shares its name with a cell cannot stand in the Verilog netlist
-# (the clock tree stage named the transmit branch's feed buffer and its net
-# alike), so such a net takes a suffix.
+# A net that shares its name with a cell cannot stand in the Verilog netlist,
+# so such a net takes a suffix. The clock tree stage once named the transmit
+# branch's feed buffer and its net alike; it names them apart now, and this
+# stays as a guard.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     set name [$net getName]
