@@ -24,14 +24,27 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set report [open $out/reports/global_route_congestion.rpt]
+# The router writes no congestion report when nothing overflows, so a
+# missing report must come with a zero total in the stage's own table.
 set cells 0
-foreach line [split [read $report] \n] {
-    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        puts $handle [format "overflow %d %d %d %d" {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
-        incr cells
+set report_path $out/reports/global_route_congestion.rpt
+if {[file exists $report_path]} {
+    set report [open $report_path]
+    foreach line [split [read $report] \n] {
+        if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            puts $handle [format "overflow %d %d %d %d" {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+            incr cells
+        }
     }
+    close $report
+} else {
+    set log [open $out/logs/5_1_global_route.log]
+    set text [read $log]
+    close $log
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+        fail "no congestion report and no congestion table in the global route log"
+    }
+    if {$overflow != 0} { fail "no congestion report, but the global route left $overflow overflows" }
 }
-close $report
 close $handle
 puts "route image: $cells congested g-cells from $database"
