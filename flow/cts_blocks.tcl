@@ -365,8 +365,30 @@ proc scan_clock_tree {} {
     }
     foreach iterm $loads { $iterm disconnect }
     set before $::block_tree_buffers
-    block_tree_branch $loads $net
+    set root [block_tree_branch $loads $net]
     puts "cts: scan_clk: [llength $loads] pins on a tree of [expr {$::block_tree_buffers - $before}] buffers"
+
+    # The port sits on the die's edge, far from the tree's middle: a single
+    # wire of 320 um from the port buffer gave the root a slew of 483 ps at
+    # SS. Repeaters every 80 um, placed from the root back toward the port,
+    # split it.
+    set dbu [$block getDbUnitsPerMicron]
+    set driver [driver_iterm $net]
+    lassign [[$driver getInst] getLocation] port_x port_y
+    lassign [$root getLocation] root_x root_y
+    set length [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / double($dbu)}]
+    set repeaters [expr {int(ceil($length / 80.0)) - 1}]
+    set load [$root findITerm A]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set x [expr {($root_x + $fraction * ($port_x - $root_x)) / double($dbu)}]
+        set y [expr {($root_y + $fraction * ($port_y - $root_y)) / double($dbu)}]
+        insert_buffer -buffer_cell $::block_clock_buffer -net [get_nets [[$load getNet] getName]] \
+            -load_pins [sta_pin $load] -location [list $x $y] \
+            -buffer_name scan_clock_repeater -net_name scan_clock_repeater
+        set load [[[driver_iterm [$load getNet]] getInst] findITerm A]
+    }
+    puts "cts: scan_clk: [format %.0f $length] um from the port buffer to the tree, $repeaters repeaters"
 }
 
 proc connect_block_clocks {} {
