@@ -37,6 +37,26 @@ set slews_left [sta::max_slew_violation_count]
 set caps_left [sta::max_capacitance_violation_count]
 puts "eco: after threshold swaps, setup [expr {$setup_left ? "missed" : "met"}], hold [expr {$hold_left ? "missed" : "met"}], $slews_left slew and $caps_left capacitance misses"
 
+# Short paths next, by swaps too, where their setup slack allows
+set hold_swap_setup_margin_ps 10
+if {$hold_left} {
+    source $flow_dir/hold_swap.tcl
+    open_shift_paths
+    set hold_left [expr {[hold_swaps $hold_margin_ps $hold_swap_setup_margin_ps] > 0}]
+    close_shift_paths
+}
+
+# A level whose full reroute takes longer than its ECO can afford keeps its
+# wires: its misses are reported and left.
+if {![info exists eco_reroute]} { set eco_reroute 1 }
+if {!$eco_reroute} {
+    puts "eco: no reroute on this level, setup [expr {$setup_left ? "missed" : "met"}], hold [expr {$hold_left ? "missed" : "met"}], $slews_left slew and $caps_left capacitance misses left"
+    set setup_left 0
+    set hold_left 0
+    set slews_left 0
+    set caps_left 0
+}
+
 # Then, where a miss is left, slew and capacitance repair, sizing and hold
 # buffers. Detailed routes longer than the global route's estimate broke
 # the slew limit on 187 pins in the lane's first sign-off run. Buffer removal
