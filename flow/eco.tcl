@@ -1,5 +1,6 @@
 # Timing repair on the routed database, with the extracted wires: threshold
-# swaps in place, then, if a miss is left, sizing and hold buffers and a reroute
+# swaps in place, then, if a miss is left, slew, capacitance and setup repair,
+# hold buffers and a reroute, and threshold swaps again on the new wires
 source [file join [file dirname [info script]] common.tcl]
 open_stage $out/5_2_route.odb
 set ::clock_tree_built 1
@@ -22,68 +23,230 @@ set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
 exclude_transmit_ports
 
+# The reroute moved the history reads by 6.5 ps at SS in the lane's first
+# sign-off run, so setup is repaired to a margin.
+set setup_margin_ps 20
+
 # First, threshold swaps alone: the three flavours of a cell differ only in
 # their implant layers, so every wire stays where it is and no reroute is
 # needed. The router's incremental mode comes first, since without it a
 # swap on the routed database crashed the router's change callback (signal
 # 11 in grt::GlobalRouter::addDirtyNet).
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence "vt_swap"
-set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -sequence "vt_swap"
+
+# A level whose full reroute takes longer than its ECO can afford keeps its
+# wires: hold gets threshold swaps as well, where setup allows, and what is
+# left is reported.
+if {![info exists eco_reroute]} { set eco_reroute 1 }
+if {!$eco_reroute} {
+    source $flow_dir/hold_swap.tcl
+    open_shift_paths
+    hold_swaps $hold_margin_ps 10
+    report_worst_slack -min -digits 1
+    close_shift_paths
+    report_worst_slack -max -digits 1
+    puts "eco: wires kept, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
+    include_transmit_ports
+    foreach item $transmit_items { $item setDoNotTouch 0 }
+    global_connect
+    write_db $out/5_3_eco.odb
+    exit 0
+}
+
+# Slew and capacitance, on the extracted wires
+# repair_design times these nets on Steiner trees straight over the
+# memories, which block M2 to M4 (the worst pin, 539 ps on its detailed
+# route, read 71 ps), and stopped on the global routes (RSZ-0074). Drivers
+# are sized and long nets split here instead, with margins for the reroute,
+# which moved a pin's slew by up to 43 ps in the first sign-off run.
+set slew_margin 0.15
+set capacitance_margin 0.10
+set slew_limit [sta::max_slew_check_limit]
+set slew_target [expr {$slew_limit * (1 - $slew_margin)}]
+set split_buffer BUFx6f_ASAP7_75t_L
+set repower_buffer BUFx8_ASAP7_75t_L
+
+# each output pin's capacitance limit, from the slow corner's views
+set capacitance_limits [dict create]
+foreach lib [cell_libs ss] {
+    set cell ""
+    set pin ""
+    foreach line [split [exec zcat -f $lib | grep -E {^\s*(cell|pin) \(|max_capacitance}] \n] {
+        if {[regexp {^\s*cell \((\S+)\)} $line -> cell]} continue
+        if {[regexp {^\s*pin \((\S+)\)} $line -> pin]} continue
+        if {[regexp {max_capacitance : ([0-9.]+)} $line -> limit]} { dict set capacitance_limits $cell/$pin $limit }
+    }
+}
+
+# memory outlines
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set core [$block getCoreArea]
+
+proc pin_place {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer whose place falls on a memory goes above or below it, where the
+# wires that cross the memory run; the legaliser would put it beside it.
+proc buffer_place {x y} {
+    foreach box $::macro_boxes {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set places {}
+        set above [expr {[$box yMax] + [ord::microns_to_dbu 1]}]
+        set below [expr {[$box yMin] - [ord::microns_to_dbu 1]}]
+        if {$above < [$::core yMax]} { lappend places [list [expr {$above - $y}] $above] }
+        if {$below > [$::core yMin]} { lappend places [list [expr {$y - $below}] $below] }
+        if {[llength $places]} { set y [lindex [lsort -integer -index 0 $places] 0 1] }
+    }
+    return [list $x $y]
+}
+
+# the next larger cell of the same function and flavour, or nothing
+proc larger_cell {lib_cell} {
+    set name [get_name $lib_cell]
+    if {![regexp {^(.*?)x(p?\d+)(f?)_ASAP7_75t_(\w+)$} $name -> function drive fast flavour]} { return "" }
+    set area [get_property $lib_cell area]
+    # A pattern that keeps a family out of repair keeps only new uses of it
+    # out: a scan flop, placed by the scan stage, is sized within its family.
+    set barred {}
+    foreach pattern $::dont_use {
+        if {![string match $pattern $name]} { lappend barred $pattern }
+    }
+    set found {}
+    foreach other [get_lib_cells */${function}x*_ASAP7_75t_$flavour] {
+        set other_name [get_name $other]
+        if {[get_property $other area] <= $area || ![sta::equiv_cells $lib_cell $other]} continue
+        set allowed 1
+        foreach pattern $barred {
+            if {[string match $pattern $other_name]} { set allowed 0 }
+        }
+        if {$allowed} { lappend found [list $other_name [get_property $other area]] }
+    }
+    if {![llength $found]} { return "" }
+    return [lindex [lsort -real -index 1 $found] 0 0]
+}
+
+proc fastest_flavour {lib_cell} {
+    set name [get_name $lib_cell]
+    if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} fast]} { return "" }
+    return $fast
+}
+
+# Each pass mends the nets over the targets, one step a net: a net whose
+# wire makes most of the slew is split, its far loads driven by a buffer
+# between them and the driver; another gets a larger driver, else a faster
+# flavour, else a buffer beside the driver. A split or buffered net keeps
+# its old wires in the timer until the reroute, so neither its driver nor
+# the new buffer is taken again.
+set slew_splits 0
+set slew_resizes 0
+set slew_repowers 0
+set settled {}
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_target} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL}} continue
+        dict lappend nets [get_full_name $net] [list $pin $slew]
+    }
+    foreach driver [get_pins -hierarchical * -filter "direction==output"] {
+        set key [get_property [get_cells -of_objects $driver] ref_name]/[get_property $driver lib_pin_name]
+        if {![dict exists $capacitance_limits $key]} continue
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net in {"" NULL}} continue
+        set limit [expr {[dict get $capacitance_limits $key] * (1 - $capacitance_margin)}]
+        foreach corner {ss ff} {
+            set load [expr {[$net capacitance $corner max] * 1e15}]
+            if {$load > $limit && ![dict exists $nets [get_full_name $net]]} { dict set nets [get_full_name $net] {} }
+        }
+    }
+    set changes 0
+    dict for {name loads} $nets {
+        set net [get_nets $name]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set cell_name [get_full_name $cell]
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {$cell_name in $settled || [$db_inst isDoNotTouch]} continue
+        set driver_slew [get_property $driver slew_max]
+        set worst 0
+        foreach load $loads { set worst [expr {max($worst, [lindex $load 1])}] }
+        set wire_slew [expr {sqrt(max(0.0, $worst * $worst - $driver_slew * $driver_slew))}]
+        set lib_cell [get_lib_cells -of_objects $cell]
+        set larger [expr {[$db_inst isBlock] ? "" : [larger_cell $lib_cell]}]
+        set fast [expr {[$db_inst isBlock] ? "" : [fastest_flavour $lib_cell]}]
+        if {[llength $loads] && $wire_slew > 0.6 * $slew_target} {
+            lassign [pin_place $driver] driver_x driver_y
+            set far {}
+            set sum_x 0
+            set sum_y 0
+            foreach load $loads {
+                lassign [pin_place [lindex $load 0]] x y
+                lappend far [get_full_name [lindex $load 0]]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+            set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+            lassign [buffer_place $x $y] x y
+            incr slew_splits
+            insert_buffer -buffer_cell $split_buffer -net $net -load_pins [get_pins $far] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name slew_split_$slew_splits -net_name slew_split_net
+            puts "eco: net $name split, [llength $far] of its loads at up to [format %.0f $worst] ps driven from ([format %.1f [ord::dbu_to_microns $x]], [format %.1f [ord::dbu_to_microns $y]])"
+            lappend settled $cell_name slew_split_$slew_splits
+        } elseif {$larger ne ""} {
+            replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+            incr slew_resizes
+        } elseif {$fast ne "" && [get_lib_cells -quiet */$fast] ne ""} {
+            replace_cell $cell [lindex [get_lib_cells */$fast] 0]
+            incr slew_resizes
+        } else {
+            lassign [pin_place $driver] x y
+            incr slew_repowers
+            insert_buffer -buffer_cell $repower_buffer -net $net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name slew_repower_$slew_repowers -net_name slew_repower_net
+            puts "eco: net $name, whose driver $cell_name has no larger or faster size, gets a buffer beside it"
+            lappend settled $cell_name slew_repower_$slew_repowers
+        }
+        incr changes
+    }
+    puts "eco: slew pass $pass, [dict size $nets] nets over [format %.0f $slew_target] ps or [expr {round((1 - $capacitance_margin) * 100)}]% of their capacitance limit, $changes mended"
+    if {!$changes} break
+}
+puts "eco: $slew_splits nets split, $slew_resizes drivers resized, $slew_repowers buffered beside the driver"
+set slews_left [sta::max_slew_violation_count]
+set caps_left [sta::max_capacitance_violation_count]
+puts "eco: $slews_left slew and $caps_left capacitance misses on the timed wires"
+
+# Then sizing for setup and hold buffers, where a miss is left. Buffer
+# removal crashed on the routed database (signal 11 in
+# rsz::Resizer::stitchTrees) and buffering found no global route to build
+# its tree from (RSZ-0074), runs/lane_route_4.rst, so setup gets sizing only.
+set setup_left [expr {[sta::worst_slack_cmd max] < $setup_margin_ps}]
+if {$setup_left} { repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -sequence "vt_swap,sizeup" }
+allow_hold_cells
 open_shift_paths
 set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
 close_shift_paths
-set slews_left [sta::max_slew_violation_count]
-set caps_left [sta::max_capacitance_violation_count]
-puts "eco: after threshold swaps, setup [expr {$setup_left ? "missed" : "met"}], hold [expr {$hold_left ? "missed" : "met"}], $slews_left slew and $caps_left capacitance misses"
-
-# Short paths next, by swaps too, where their setup slack allows
-set hold_swap_setup_margin_ps 10
 if {$hold_left} {
-    source $flow_dir/hold_swap.tcl
     open_shift_paths
-    set hold_left [expr {[hold_swaps $hold_margin_ps $hold_swap_setup_margin_ps] > 0}]
+    repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
     close_shift_paths
 }
-
-# A level whose full reroute takes longer than its ECO can afford keeps its
-# wires: its misses are reported and left.
-if {![info exists eco_reroute]} { set eco_reroute 1 }
-if {!$eco_reroute} {
-    puts "eco: no reroute on this level, setup [expr {$setup_left ? "missed" : "met"}], hold [expr {$hold_left ? "missed" : "met"}], $slews_left slew and $caps_left capacitance misses left"
-    set setup_left 0
-    set hold_left 0
-    set slews_left 0
-    set caps_left 0
-}
-
-# Then, where a miss is left, slew and capacitance repair, sizing and hold
-# buffers. Detailed routes longer than the global route's estimate broke
-# the slew limit on 187 pins in the lane's first sign-off run. Buffer removal
-# crashed on the routed database (signal 11 in rsz::Resizer::stitchTrees)
-# and buffering found no global route to build its tree from (RSZ-0074),
-# runs/lane_route_4.rst, so setup gets sizing only.
-if {$setup_left || $hold_left || $slews_left || $caps_left} {
-    # On the routed lane repair_design stopped at once, finding no global
-    # route to buffer along (RSZ-0074), so its misses are reported and left.
-    if {$slews_left || $caps_left} {
-        release_test_ports
-        if {[catch {repair_design} message]} {
-            if {![string match *RSZ-0074* $message]} { error $message }
-            puts "eco: repair_design stopped, slew and capacitance misses left: $message"
-        }
-        hold_test_ports
-        set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
-    }
-    if {$setup_left} { repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence "vt_swap,sizeup" }
-    allow_hold_cells
-    if {$hold_left} {
-        open_shift_paths
-        repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-        close_shift_paths
-    }
-    detailed_placement
-}
+detailed_placement
 include_transmit_ports
 foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
@@ -120,5 +283,31 @@ if {$moved > 0} {
         write_db $out/5_3_eco.failed.odb
         fail "the rerouted design has $violations violations"
     }
+
+    # Threshold swaps on the new wires
+    # Extraction drops the router's patches from the wires (final.tcl), so
+    # the rerouted level is extracted and timed in a session of its own,
+    # and only the swaps it makes come back to this one.
+    write_db $out/5_3_eco_routed.odb
+    set swaps_file $out/reports/eco_swaps.txt
+    file delete $swaps_file
+    if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_swaps.tcl >@ stdout 2>@ stderr} message]} {
+        fail "threshold swaps on the rerouted wires: $message"
+    }
+    if {![file exists $swaps_file]} { fail "threshold swaps on the rerouted wires: no $swaps_file" }
+    set swaps [open $swaps_file]
+    set swapped 0
+    while {[gets $swaps line] >= 0} {
+        lassign [split $line] name master_name
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+            fail "threshold swap of $name to $master_name"
+        }
+        incr swapped
+    }
+    close $swaps
+    puts "eco: $swapped threshold swaps on the rerouted wires"
+    file delete $out/5_3_eco_routed.odb
 }
 write_db $out/5_3_eco.odb
