@@ -8,16 +8,16 @@ cpe_lane,bench_link_rx_bytes_per_kcycle,1998
 cpe_lane,bench_load_end_ns,39420
 cpe_lane,bench_load_start_ns,18940
 cpe_lane,bench_matcher_bytes_per_kcycle,1811
-cpe_lane,cell_area_um2,4896.4
+cpe_lane,cell_area_um2,4901.05
 cpe_lane,core_area_um2,13134.2
 cpe_lane,die_area_um2,13720
 cpe_lane,excepted_endpoints,80
 cpe_lane,exceptions,12
-cpe_lane,hold_slack_ns,0.000979
+cpe_lane,hold_slack_ns,0.000749
 cpe_lane,max_delays_ns,11.25
 cpe_lane,period_ns,1.25
-cpe_lane,power_mw,49.1725
-cpe_lane,setup_slack_ns,-0.006405
+cpe_lane,power_mw,49.1706
+cpe_lane,setup_slack_ns,0.011293
 cpe_lane,synth_cells,32998
 cpe_lane,timed_endpoints,23378
-cpe_lane,wire_length_um,266599
+cpe_lane,wire_length_um,265693
