@@ -219,6 +219,15 @@ Area is the standard-cell area without the memories.
      -
      - passed
      - 4,896
+   * - :doc:`lane_signoff_2`
+     - cpe_lane
+     - ECO, sign-off
+     - +11.3
+     - 0
+     - +0.7
+     -
+     - passed
+     - 4,901
    * - :doc:`place_checks_1`
      - both
      - place checks
@@ -238,5 +247,5 @@ Area is the standard-cell area without the memories.
      -
      -
 
-The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_1``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
+The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_2``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).
