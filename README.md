@@ -5,9 +5,9 @@ Pages that the host evicts arrive on eight forwarded-clock links, are compressed
 A fault returns the page with the faulting line first.
 The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) and a top (`cpe_top`, 7 SRAM macros) with the tracker, slab allocator, staging buffers, AXI manager and register port.
 
-![Lane partition after routing, from its GDS](runs/cpe_lane_layout.png)
+![Lane partition after routing and its ECO, from its GDS](runs/cpe_lane_layout.png)
 
-**The design is not signed off.** The lane is routed to GDS on the frozen RTL, and its full `signoff` run (`runs/lane_signoff_1.rst`) passes 24 checks and fails two: setup by 6.4 ps at SS on 3 history compare endpoints, and the slew limit on 166 pins at SS (one pin over its capacitance limit at FF). The top has a new floorplan, a second clock tree and a global route without overflow, built on the lane's clock-tree views (`runs/top_place_5.rst`, `runs/top_cts_2.rst`, `runs/top_route_2.rst`); it is not routed in detail, so the top's `signoff` run, flat timing and the project's own target scripts on final data have not been made.
+**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top was rebuilt on the routed lane's views through its clock tree and a global route without overflow, and its detailed route is the stage that decides it (`runs/top_route_3.rst`); the top has no GDS yet, so its `signoff` run, flat timing and the project's own target scripts on final data have not been made.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
@@ -17,28 +17,28 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
-| core_clk, lane | 1.25 ns at SS | -6.4 ps at SS on 3 endpoints after routing, every other corner and mode met; hold +0.98 ps | `runs/lane_signoff_1.rst` (f1c8ddc) | open |
-| core_clk, top | 1.25 ns at SS | +0.4 ps at SS on the global route's estimate (hold +9.3 ps at SS, -3.6 ps at FF), one corner a session, on the lane's clock-tree views; the reg_rst_n bound misses by 102.1 ps | `runs/top_route_2.rst` (9602a8d) | open, estimate |
-| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane registers 386 ps after the pin at SS on average with 269 ps of skew, routed (the lane's share is 300 ps); top registers up to 694 ps after the pin at SS on the global route, 174 ps of skew with the lanes, on the lane's clock-tree views | `runs/lane_signoff_1.rst`, `runs/top_route_2.rst` | open |
+| core_clk, lane | 1.25 ns at SS | +11.3 ps at SS after routing, every corner and mode met; hold +0.7 ps at FF | `runs/lane_signoff_2.rst` (63a2fec) | met |
+| core_clk, top | 1.25 ns at SS | -77.5 ps at SS after the tree on its placement estimate (`m_axi_wready` into `u_write_staging.free_row`), hold -9.9 ps at SS and -6.8 ps at FF, one corner a session; setup repair on the global route ended at +4.9 ps on the route's estimate with both corners loaded; the reg_rst_n bound +1,020.5 ps | `runs/top_route_3.rst` (eb13af5) | open, not routed |
+| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane registers 387 ps after the pin at SS on average, routed (the lane's share is 300 ps); top registers 555 to 660 ps after the pin at SS after the tree, the lanes' pins 249 ps, and the lane's views give 217 to 461 ps from its pin, so the lanes' registers reach up to about 710 ps | `runs/lane_signoff_2.rst`, `runs/top_route_3.rst` | open |
 | rx_fwd_clk insertion | 200 ps | capture flops from 37.4 ps after the pin on one buffer at the clock mux, routed (the FIFO's registers behind the write gate up to 262.6 ps) | final stage's `report_clock_latency`, `runs/lane_signoff_1.rst` | met in the lane |
 | capture and transmit spreads per lane | 60 ps at SS and FF | transmit data pins 44.4 ps (SS) and 25.6 ps (FF) on the tree's estimate, one corner loaded; capture spread not measured | `runs/lane_route_5.rst` | open, estimate |
-| transmit pins against tx_fwd_clk | ±450 ps | setup +56.6 / hold +20.7 ps at SS, routed, one corner loaded (first sign-off run: hold -87.3 ps) | `runs/lane_signoff_1.rst` | met |
+| transmit pins against tx_fwd_clk | ±450 ps | setup +57.2 / hold +18.9 ps at SS, routed, one corner loaded (first sign-off run: hold -87.3 ps) | `runs/lane_signoff_2.rst` | met |
 | line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,769 | bench `+test=workload` (dc0cb00) | open |
 | fully incompressible pages | reported | 978 bytes per 1,000 cycles | bench `+test=incompressible` (dc0cb00) | reported; each raw segment's read-back holds the input |
 | idle standard-cell power | 15% of full load | 14.91% on the placed netlists at TT without parasitics | `make idle-power STAGE=place` (80ede3a) | estimate, not on a final netlist |
 | SLVT cells | 25% | lane 6.1%, top 7.8% | `runs/lane_place_3.rst`, `runs/top_place_2.rst` | met at placement |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD, 0.30% on VSS; top not routed | `runs/lane_signoff_1.rst` | met in the lane, estimate |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD, 0.30% on VSS; top not routed | `runs/lane_signoff_2.rst` | met in the lane, estimate |
 | starting utilization | 54% | lane 53.3% at placement | `runs/lane_route_3.rst` | met |
 | channels between lanes | 12 um | about 8 um | `doc/plan_physical.rst` | met |
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs | `runs/lane_route_3.rst` | met |
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 47,975 | flow synthesis at 00204bd | met |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes | `signoff run --only bench` (dc0cb00) | met |
-| mutants | 26 of 30 and 14 of 20 | lane 27 of 30 (3 proved equivalent) and 18 of 20 in its sign-off run; top 29 of 30 and 16 of 20 (2f5f1bc); survivors that no test catches stand in `tb/pending` with their reasons | `signoff run --only mutants`, `runs/lane_signoff_1.rst` | met |
-| coverage | 90% lines and branches | top 99.5% and 99.0% (2f5f1bc), lane 98.9% and 99.0% | `signoff run --only coverage`, `runs/lane_signoff_1.rst` | met |
+| mutants | 26 of 30 and 14 of 20 | lane 27 of 30 (3 proved equivalent) and 18 of 20 in its sign-off run; top 29 of 30 and 16 of 20 (2f5f1bc); survivors that no test catches stand in `tb/pending` with their reasons | `signoff run --only mutants`, `runs/lane_signoff_2.rst` | met |
+| coverage | 90% lines and branches | top 99.5% and 99.0% (2f5f1bc), lane 98.9% and 99.0% | `signoff run --only coverage`, `runs/lane_signoff_2.rst` | met |
 
-What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, and the lane's route to GDS with its timing views, which passes DRC, LVS, equivalence, gate-level simulation, clocks and IR drop in its sign-off run.
-What is open: the lane's last 6.4 ps of setup and its slew misses, the top's detailed routing, GDS and sign-off, flat timing and the project's other target scripts on final data, the line-rate figure, core_clk insertion over both levels, and the four-state and reset-release behaviour of the forwarded clock.
+What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, and the lane's route to GDS with its timing views, which passes its whole sign-off run.
+What is open: the top's detailed routing, GDS and sign-off, flat timing and the project's other target scripts on final data, the line-rate figure, core_clk insertion over both levels, and the four-state and reset-release behaviour of the forwarded clock.
 
 ## Building and testing
 
