@@ -4,7 +4,7 @@ top_route_3: the top on the routed lane's views
 
 The top was built again from synthesis in a clean clone at commit ``eb13af5``, on 8 threads, with the views of the routed lane of :doc:`lane_signoff_1` (one corner a session, from an SDC without a driving cell on the clock).
 Those views give the lane's clock tree paths as 217.1 to 460.7 ps at SS from its ``core_clk`` pin, where the clock tree views of :doc:`top_cts_2` gave 338.5 to 457.5 ps.
-From the ECO on, the lane's files are those of :doc:`lane_signoff_2`, whose ECO changed the lane's timing views but not its abstract (the two LEF files are equal byte for byte), and the ECO stage ran with the flow of ``63a2fec``.
+During the detailed route the lane's files were replaced by those of :doc:`lane_signoff_2`, for the stages after it. That lane's ECO changed its timing views and GDS but not its abstract (the two LEF files are equal byte for byte). The clone's flow scripts were brought to ``63a2fec`` at the same time, so the ECO stage and those after it run with that flow.
 
 Changes
 =======
@@ -63,3 +63,6 @@ Its first three passes, on 8 threads, took 45, 51 and 27 minutes and left 29,302
     Metal Spacing       29     87      0    831      0     20      0     11      0     43      0
     Short                0    187      3    183      0     15      0     21      0      8      0
     eolKeepOut           0   1806      0    321      0     62      0      9      0      0      0
+
+The passes after the fourth settled on the last few dozen violations, all on M5 and M6 (metal spacing and shorts), at 58 and then 55 after thirteen passes, some 2 hours 50 minutes into the stage.
+Where they lie was not yet read, since the router writes its report only at the end.
