@@ -13,10 +13,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
+# Straps on a layer that also carries signal pins stop at the core's edge.
+# At the top, M6 and M5 straps run to the die's edge crossed the east and
+# south pins: 1,504 pins lay within 0.1 um of a strap on their own layer,
+# some inside it.
+set signal_pin_layers [dict values $pin_layers]
 foreach strap $supply_straps {
     lassign $strap layer width spacing pitch offset
+    set extent [expr {$layer in $signal_pin_layers && $layer ni $supply_pin_layers ? {} : {-extend_to_boundary}}]
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
-        -offset $offset -extend_to_boundary
+        -offset $offset {*}$extent
 }
 foreach connect $supply_connects {
     lassign $connect lower upper cut_pitch
