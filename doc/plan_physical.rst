@@ -105,6 +105,7 @@ The AXI pins are on the east edge on M6, so that they reach the band over the me
 The register port, the resets and the scan pins are on the south edge on M5.
 
 The top's grid adds M6 straps (0.288 um at 5.4 um) and M7 straps (0.544 um at 10.8 um) over the whole die, with its supply pins on M7.
+Only the M7 straps run out to the die's edge: the M5 and M6 straps end at the core's edge, since the south and east signal pins are on those layers.
 The M6 straps cross every lane's M5 straps and join them with vias, and the vias between M6 and M7 use a 0.078 um cut pitch to keep V6 spacing.
 The IR drop limit is shared 1% to the lane and 2% to the top.
 
@@ -374,4 +375,8 @@ The transmit pins meet their window at both corners, with 16.4 ps of hold margin
 
 Global routing keeps the platform's 25% capacity margin on M2, 15% on M3 and 10% on M4 and M5, and leaves up to 150 overflows to the detailed router.
 Repairs at global route run on the routed estimate, and with fewer than 100 overflows the router follows them incrementally, so that only the nets they change are routed again.
-After routing, ``flow/eco.tcl`` swaps thresholds on the extracted wires, which keeps every wire, and only if a miss is left does it size, buffer and route the whole level again.
+After routing, ``flow/eco.tcl`` works on the extracted wires.
+It swaps thresholds for setup to a 20 ps margin, which keeps every wire, then splits the long nets and sizes the weak drivers that break the slew or capacitance limit, adds hold buffers and routes the whole level again.
+The memories block M2 to M4, so nets that cross the memory row detour around them, and their slew on the routed wires can be several times the Steiner estimate; the ECO therefore judges slew only on extracted wires.
+After the reroute, a session of its own extracts the new wires and returns threshold swaps for anything left (``flow/eco_swaps.tcl``).
+The top's full reroute would take as long as its detailed route, over two hours, so the top keeps its wires (``eco_reroute 0``): it takes the setup swaps, and hold gets threshold swaps too, one flavour slower where the cell's setup slack allows (``flow/hold_swap.tcl``).
