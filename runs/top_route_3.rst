@@ -64,5 +64,16 @@ Its first three passes, on 8 threads, took 45, 51 and 27 minutes and left 29,302
     Short                0    187      3    183      0     15      0     21      0      8      0
     eolKeepOut           0   1806      0    321      0     62      0      9      0      0      0
 
-The passes after the fourth settled on the last few dozen violations, all on M5 and M6 (metal spacing and shorts), at 58 and then 55 after thirteen passes, some 2 hours 50 minutes into the stage.
-Where they lie was not yet read, since the router writes its report only at the end.
+The passes after the fourth settled on the last few dozen violations, all on M5 and M6, and after 25 passes, 3 hours 10 minutes into the stage, 20 were left (9 spacing and 9 shorts on M5, 2 spacing on M6).
+
+Those layers carry the south pins (M5) and the east pins (M6), and the grid's M5 and M6 straps ran out to the die's edge across them.
+On the clock tree database, 1,504 pins lay within 0.1 um of a strap on their own layer, some of them inside it, so the router could not clear every violation there.
+Commit ``6fb7805`` ends those straps at the core's edge, and on the top's tap database the new grid has no pin within 0.1 um of a strap.
+This run was floorplanned before that change.
+
+What is open
+============
+
+The stage fails its check while any violation is left, and then writes its database as ``5_2_route.failed.odb``.
+That database would then be taken, by hand and unchanged, through fill, extraction and GDS to a sign-off run, so that every other figure of the top is measured.
+A new top run from synthesis with the straps, the scan_clk repeaters and the lane of :doc:`lane_signoff_2` was started at ``d32b00b``.
