@@ -64,16 +64,30 @@ Its first three passes, on 8 threads, took 45, 51 and 27 minutes and left 29,302
     Short                0    187      3    183      0     15      0     21      0      8      0
     eolKeepOut           0   1806      0    321      0     62      0      9      0      0      0
 
-The passes after the fourth settled on the last few dozen violations, all on M5 and M6, and after 25 passes, 3 hours 10 minutes into the stage, 20 were left (9 spacing and 9 shorts on M5, 2 spacing on M6).
+The passes after the fourth settled on the last few dozen violations, all on M5 and M6, and stayed at 55 for several passes and at 18 to 20 after 25 to 40, 9 of them shorts on M5.
+The route reached no violation and no antenna break after 51 passes, in 3 hours 32 minutes::
+
+    route: 0 routing violations, 0 nets break antenna rules
 
 Those layers carry the south pins (M5) and the east pins (M6), and the grid's M5 and M6 straps ran out to the die's edge across them.
-On the clock tree database, 1,504 pins lay within 0.1 um of a strap on their own layer, some of them inside it, so the router could not clear every violation there.
+On the clock tree database, 1,504 pins lay within 0.1 um of a strap on their own layer, some of them inside it, which is the likely cause of the slow last passes; it was not traced violation by violation.
 Commit ``6fb7805`` ends those straps at the core's edge, and on the top's tap database the new grid has no pin within 0.1 um of a strap.
 This run was floorplanned before that change.
+
+ECO
+===
+
+The ECO kept every wire (``eco_reroute 0``) and took 8 minutes.
+With both corners loaded and the transmit pins left out, setup swaps took 93 failing endpoints to one, the root gate's enable ``u_staging_clock_gate.u_icg/ENA`` at -87.2 ps, and hold swaps took 176 cells one flavour slower::
+
+    hold swaps: 176 cells one flavour slower in 2 rounds, 364 endpoints still short of hold
+    worst slack min -29.7
+    eco: wires kept, 105 slew and 0 capacitance misses left
+
+Fill ran under make. Extraction and GDS were run by hand with the make file's commands, because the ``eco_reroute`` setting sits in ``flow/cpe_top.tcl``, which synthesis reads too, and make would have rebuilt the top from synthesis.
 
 What is open
 ============
 
-The stage fails its check while any violation is left, and then writes its database as ``5_2_route.failed.odb``.
-That database would then be taken, by hand and unchanged, through fill, extraction and GDS to a sign-off run, so that every other figure of the top is measured.
+The sign-off run of this top is in its own record once it has ended.
 A new top run from synthesis with the straps, the scan_clk repeaters and the lane of :doc:`lane_signoff_2` was started at ``d32b00b``.
