@@ -7,7 +7,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Lane partition after routing and its ECO, from its GDS](runs/cpe_lane_layout.png)
 
-**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top was rebuilt on the routed lane's views through its clock tree and a global route without overflow, and its detailed route is the stage that decides it (`runs/top_route_3.rst`); the top has no GDS yet, so its `signoff` run, flat timing and the project's own target scripts on final data have not been made.
+**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top was rebuilt on the routed lane's views and routed in detail with no violation, and its ECO of threshold swaps left hold short at 364 endpoints (worst -29.7 ps) and 105 slew misses on the flow's own extraction (`runs/top_route_3.rst`); its `signoff` run, flat timing and the project's own target scripts on final data have not been made yet.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
