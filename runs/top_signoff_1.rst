@@ -19,7 +19,7 @@ Results
    * - size
      - failed: 48,379 of the top's own cells against 48,000, buffers and ties aside
    * - crossings
-     - failed: the scan_out entry named chain tails that stitching had changed (read_data[54], reg_rdata[12] and u_axi_manager.w_data_n[217] are the tails now)
+     - failed: the scan_out entry named chain tails that stitching had changed (read_data[54], reg_rdata[12] and u_axi_manager.w_data_n[217] are the tails now); with the entry taking any tail, as the lane's does (``ce8bb85``), ``--only crossings`` passed all 10 items on this layout
    * - parasitics
      - failed: 162 of 74,113 loaded nets without full parasitics
    * - lvs

@@ -164,6 +164,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     judge "lane $lane transmit spread" [spread $tx_arrivals] [dict get $limits tx_spread]
 }
 
+if {$flat::annotation_miss ne ""} { lappend misses $flat::annotation_miss }
 if {[llength $misses]} {
     puts "FAIL $check: [join $misses {; }]"
     exit 1

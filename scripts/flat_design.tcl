@@ -32,6 +32,7 @@ if {$stage eq "place"} {
 
 namespace eval flat {
     variable skipped {}
+    variable annotation_miss ""
 }
 
 proc flat::ignore {args} { return "" }
@@ -137,17 +138,54 @@ proc read_flat_design {check mode corner} {
         if {![read_spef $top_spef]} { stop $check "reading $top_spef" }
         set ::clock_tree_built 1
 
-        # every driver annotated, none left with a wire load of nothing
+        # every loaded driver annotated
+        # A driver with no load has no net in the SPEF (unused memory read
+        # bits, the tree's load cells). A top net that runs on into a lane
+        # is split at the lane's pin between the two SPEF files, which the
+        # timer does not join, so its loads inside the lane read as missing;
+        # their wires are in the lane's SPEF. Anything else fails.
         set annotation [setting OUT $root/build/scripts]/parasitics_$corner.txt
         file mkdir [file dirname $annotation]
-        report_parasitic_annotation > $annotation
+        report_parasitic_annotation -report_unannotated > $annotation
         set text [read [set handle [open $annotation]]][close $handle]
         if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
             || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
             stop $check "no parasitic annotation summary in $annotation"
         }
-        if {$missing || $partial} {
-            stop $check "$missing drivers without parasitics and $partial partly without, see $annotation"
+        set section ""
+        set unloaded 0
+        set into_lanes 0
+        set bad {}
+        foreach line [split $text \n] {
+            if {[string match "Found * partially unannotated drivers." $line]} { set section partial; continue }
+            if {[string match "Found * unannotated drivers." $line]} { set section missing; continue }
+            if {[string trim $line] eq ""} continue
+            set name [string trim $line]
+            if {$section eq "missing"} {
+                set object [get_pins -quiet $name]
+                if {$object ne ""} {
+                    set net [get_nets -quiet -of_objects $object]
+                } elseif {[get_ports -quiet $name] ne ""} {
+                    set net [get_nets -quiet $name]
+                } else {
+                    lappend bad "unknown driver $name"
+                    continue
+                }
+                set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction==input"]}]
+                if {![llength $loads]} { incr unloaded; continue }
+                set outside [lsearch -all -inline -not -glob [lmap load $loads {get_full_name $load}] u_lane_*]
+                if {[llength $outside]} { lappend bad "driver $name"; continue }
+                incr into_lanes [llength $loads]
+            } elseif {$section eq "partial" && [string match "  *" $line]} {
+                if {[string match u_lane_* $name]} { incr into_lanes; continue }
+                lappend bad "load $name"
+            }
+        }
+        puts "$check: $unloaded drivers without load, $into_lanes loads inside a lane on top nets that run into it"
+        # Timing goes on, so that the figures are seen, and the session fails at its end.
+        if {[llength $bad]} {
+            set ::flat::annotation_miss "[llength $bad] loaded pins without parasitics ([join [lrange $bad 0 4] {, }]), see $annotation"
+            puts "$check: $::flat::annotation_miss"
         }
     }
 

@@ -52,6 +52,10 @@ foreach delay $checks {
     report_checks -path_delay $delay -sort_by_slack -group_path_count 50 -format end > $report
     report_checks -path_delay $delay -sort_by_slack -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 }
+if {$flat::annotation_miss ne ""} {
+    lappend figures "and $flat::annotation_miss"
+    incr negative
+}
 set verdict [expr {$negative ? "FAIL" : "PASS"}]
 puts "$verdict $check: [join $figures {, }]"
 exit [expr {$negative ? 1 : 0}]

@@ -7,7 +7,9 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Lane partition after routing and its ECO, from its GDS](runs/cpe_lane_layout.png)
 
-**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top was rebuilt on the routed lane's views and routed in detail with no violation, and its ECO of threshold swaps left hold short at 364 endpoints (worst -29.7 ps) and 105 slew misses on the flow's own extraction (`runs/top_route_3.rst`); its `signoff` run, flat timing and the project's own target scripts on final data have not been made yet.
+![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
+
+**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by its first full `signoff` run (`runs/top_signoff_1.rst`), which fails: 162 nets are open, two supply straps short to east pins, 90 pins break the slew limit, and setup misses on the root gate's enable while hold misses at TT and FF and in shift. The strap fix is in the flow (`6fb7805`) but not yet in a top run.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
@@ -18,7 +20,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
 | core_clk, lane | 1.25 ns at SS | +11.3 ps at SS after routing, every corner and mode met; hold +0.7 ps at FF | `runs/lane_signoff_2.rst` (63a2fec) | met |
-| core_clk, top | 1.25 ns at SS | -77.5 ps at SS after the tree on its placement estimate (`m_axi_wready` into `u_write_staging.free_row`), hold -9.9 ps at SS and -6.8 ps at FF, one corner a session; setup repair on the global route ended at +4.9 ps on the route's estimate with both corners loaded; the reg_rst_n bound +1,020.5 ps | `runs/top_route_3.rst` (eb13af5) | open, not routed |
+| core_clk, top | 1.25 ns at SS | -83.9 ps at SS on 1 endpoint, the root gate's enable from u_lane_7/cz_restart; hold -18.5 ps at TT, -38.3 ps at FF, and up to -39.3 ps in shift; the reg_rst_n bound met | `runs/top_signoff_1.rst` (63a2fec) | open |
 | core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane registers 387 ps after the pin at SS on average, routed (the lane's share is 300 ps); top registers 555 to 660 ps after the pin at SS after the tree, the lanes' pins 249 ps, and the lane's views give 217 to 461 ps from its pin, so the lanes' registers reach up to about 710 ps | `runs/lane_signoff_2.rst`, `runs/top_route_3.rst` | open |
 | rx_fwd_clk insertion | 200 ps | capture flops from 37.4 ps after the pin on one buffer at the clock mux, routed (the FIFO's registers behind the write gate up to 262.6 ps) | final stage's `report_clock_latency`, `runs/lane_signoff_1.rst` | met in the lane |
 | capture and transmit spreads per lane | 60 ps at SS and FF | transmit data pins 44.4 ps (SS) and 25.6 ps (FF) on the tree's estimate, one corner loaded; capture spread not measured | `runs/lane_route_5.rst` | open, estimate |
@@ -26,9 +28,9 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,769 | bench `+test=workload` (dc0cb00) | open |
 | fully incompressible pages | reported | 978 bytes per 1,000 cycles | bench `+test=incompressible` (dc0cb00) | reported; each raw segment's read-back holds the input |
 | idle standard-cell power | 15% of full load | 14.91% on the placed netlists at TT without parasitics | `make idle-power STAGE=place` (80ede3a) | estimate, not on a final netlist |
-| SLVT cells | 25% | lane 6.1%, top 7.8% | `runs/lane_place_3.rst`, `runs/top_place_2.rst` | met at placement |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD, 0.30% on VSS; top not routed | `runs/lane_signoff_2.rst` | met in the lane, estimate |
-| starting utilization | 54% | lane 53.3% at placement | `runs/lane_route_3.rst` | met |
+| SLVT cells | 25% | 6.4% of the design's cells (lane 5.2%, top 11.4%) on the final databases | `make vt-share` on the databases of `runs/lane_signoff_2.rst` and `runs/top_signoff_1.rst` | met |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD, 0.30% on VSS; the top passes its 2% in its sign-off run; not summed over both levels | `runs/lane_signoff_2.rst`, `runs/top_signoff_1.rst` | met per level, estimate |
+| starting utilization | 54% | lane 53.3% at placement; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing | `runs/lane_route_3.rst`, `make utilization` on the final databases | met |
 | channels between lanes | 12 um | about 8 um | `doc/plan_physical.rst` | met |
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs | `runs/lane_route_3.rst` | met |
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 47,975 | flow synthesis at 00204bd | met |
@@ -38,7 +40,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | coverage | 90% lines and branches | top 99.5% and 99.0% (2f5f1bc), lane 98.9% and 99.0% | `signoff run --only coverage`, `runs/lane_signoff_2.rst` | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, and the lane's route to GDS with its timing views, which passes its whole sign-off run.
-What is open: the top's detailed routing, GDS and sign-off, flat timing and the project's other target scripts on final data, the line-rate figure, core_clk insertion over both levels, and the four-state and reset-release behaviour of the forwarded clock.
+What is open: the top's open nets, supply shorts, slew and timing misses, flat timing and the project's other target scripts on final data, the line-rate figure, core_clk insertion over both levels, and the four-state and reset-release behaviour of the forwarded clock.
 
 ## Building and testing
 
