@@ -47,10 +47,21 @@ if {!$eco_reroute} {
     close_shift_paths
     report_worst_slack -max -digits 1
     puts "eco: wires kept, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
-    include_transmit_ports
-    foreach item $transmit_items { $item setDoNotTouch 0 }
-    global_connect
-    write_db $out/5_3_eco.odb
+
+    # Extraction dropped the router's patches from this session's wires (the
+    # top's first sign-off run found 162 opens and thousands of corner
+    # spacing misses), so the swaps go onto the routed database as it was
+    # read, in a session of their own.
+    set swaps [open $out/reports/eco_swaps.txt w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne $master} { puts $swaps "$name $master" }
+    }
+    close $swaps
+    if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr} message]} {
+        fail "threshold swaps onto the routed database: $message"
+    }
     exit 0
 }
 
