@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by its first full `signoff` run (`runs/top_signoff_1.rst`), which fails: 162 nets are open, two supply straps short to east pins, 90 pins break the slew limit, and setup misses on the root gate's enable while hold misses at TT and FF and in shift. The strap fix is in the flow (`6fb7805`) but not yet in a top run.
+**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by its first full `signoff` run (`runs/top_signoff_1.rst`), which fails: 162 nets are open with thousands of corner-spacing markers, because the ECO wrote its database after extraction, two supply straps short to east pins, 90 pins break the slew limit, and setup misses on the root gate's enable while hold misses at TT and FF and in shift. The ECO and strap fixes are in the flow (`a03c3c8`, `6fb7805`) but not yet in a top run. Flat timing runs on final data and misses (func SS setup -10.8 ps, hold up to -108 ps in shift at FF).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
