@@ -228,6 +228,24 @@ Area is the standard-cell area without the memories.
      -
      - passed
      - 4,901
+   * - :doc:`top_route_3`
+     - cpe_top
+     - tree, route, ECO
+     - -77.5 after the tree
+     - 
+     - -9.9 after the tree
+     - global route 0; detailed route 0 violations
+     - not run
+     - 
+   * - :doc:`top_signoff_1`
+     - cpe_top
+     - sign-off
+     - -83.9
+     - -83.9
+     - -38.3 (FF)
+     -
+     - 162 opens; DRC not ended
+     - 
    * - :doc:`place_checks_1`
      - both
      - place checks
@@ -248,4 +266,5 @@ Area is the standard-cell area without the memories.
      -
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_2``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
+The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_1``), drawn the same way at 800 pixels wide.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).
