@@ -52,13 +52,8 @@ if {!$eco_reroute} {
     # top's first sign-off run found 162 opens and thousands of corner
     # spacing misses), so the swaps go onto the routed database as it was
     # read, in a session of their own.
-    set swaps [open $out/reports/eco_swaps.txt w]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne $master} { puts $swaps "$name $master" }
-    }
-    close $swaps
+    source $flow_dir/swaps.tcl
+    write_swaps $before $out/reports/eco_swaps.txt
     if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr} message]} {
         fail "threshold swaps onto the routed database: $message"
     }
@@ -306,19 +301,8 @@ if {$moved > 0} {
         fail "threshold swaps on the rerouted wires: $message"
     }
     if {![file exists $swaps_file]} { fail "threshold swaps on the rerouted wires: no $swaps_file" }
-    set swaps [open $swaps_file]
-    set swapped 0
-    while {[gets $swaps line] >= 0} {
-        lassign [split $line] name master_name
-        set inst [$block findInst $name]
-        set master [[ord::get_db] findMaster $master_name]
-        if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
-            fail "threshold swap of $name to $master_name"
-        }
-        incr swapped
-    }
-    close $swaps
-    puts "eco: $swapped threshold swaps on the rerouted wires"
+    source $flow_dir/swaps.tcl
+    puts "eco: [apply_swaps $swaps_file] threshold swaps on the rerouted wires"
     file delete $out/5_3_eco_routed.odb
 }
 write_db $out/5_3_eco.odb

@@ -54,15 +54,5 @@ close_shift_paths
 puts "eco: after the swaps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 include_transmit_ports
 
-set swaps [open $out/reports/eco_swaps.txt w]
-set count 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict get $before $name] ne $master} {
-        puts $swaps "$name $master"
-        incr count
-    }
-}
-close $swaps
-puts "eco: $count threshold swaps written"
+source $flow_dir/swaps.tcl
+puts "eco: [write_swaps $before $out/reports/eco_swaps.txt] threshold swaps written"
