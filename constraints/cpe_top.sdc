@@ -140,10 +140,15 @@ if {$mode eq "func"} {
 
 # Resets. core_rst_n and reg_rst_n are asserted asynchronously and released
 # through reset synchronizers in every domain, so each gets a one-period
-# bound and no hold check.
+# bound and no hold check. In shift every synchronizer runs on scan_clk
+# behind the clock muxes, so the period is scan_clk's, as for the other
+# paths between scan_clk and the lanes' pins below. The input's reference
+# is scan_clk's mean arrival at the registers, which lies 0.97 ns after the
+# port (runs/top_signoff_1.rst), so a bound of one core_clk period left
+# the reset 0.28 ns to reach the lanes in shift.
 set_input_delay {*}[at_mean_arrival [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]] 0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival [expr {$mode eq "func" ? "reg_clk" : "scan_clk"}]] 0 [get_ports reg_rst_n]
-set_max_delay $period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay [expr {$mode eq "func" ? $period : $scan_period}] -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 if {$mode eq "func"} {
