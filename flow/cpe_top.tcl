@@ -141,10 +141,6 @@ set block_delay_buffer BUFx4_ASAP7_75t_L
 # global routing: the platform's capacity margin on every layer
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# ECO: threshold swaps only. The top's detailed route took over two hours
-# on 8 threads, and the ECO's full reroute would take as long again.
-set eco_reroute 0
-
 # forwarded clocks and their data ports
 set forwarded_clocks {}
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -2,6 +2,8 @@
 # swaps in place, then, if a miss is left, slew, capacitance and setup repair,
 # hold buffers and a reroute, and threshold swaps again on the new wires
 source [file join [file dirname [info script]] common.tcl]
+# the level's ECO settings, kept out of the file that every stage reads
+if {[file exists $flow_dir/$level.eco.tcl]} { source $flow_dir/$level.eco.tcl }
 open_stage $out/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints func
