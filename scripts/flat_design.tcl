@@ -140,10 +140,13 @@ proc read_flat_design {check mode corner} {
 
         # every loaded driver annotated
         # A driver with no load has no net in the SPEF (unused memory read
-        # bits, the tree's load cells). A top net that runs on into a lane
-        # is split at the lane's pin between the two SPEF files, which the
-        # timer does not join, so its loads inside the lane read as missing;
-        # their wires are in the lane's SPEF. Anything else fails.
+        # bits, the tree's load cells). A net that crosses a lane's pin is
+        # split there between the two SPEF files, which the timer does not
+        # join: a top net that runs on into a lane has its loads inside the
+        # lane read as missing, and a net that a lane drives out into the top
+        # has its loads in the top read as missing. The wires beyond the pin
+        # are in the other level's SPEF, and flat timing goes without them.
+        # Anything else fails.
         set annotation [setting OUT $root/build/scripts]/parasitics_$corner.txt
         file mkdir [file dirname $annotation]
         report_parasitic_annotation -report_unannotated > $annotation
@@ -155,6 +158,8 @@ proc read_flat_design {check mode corner} {
         set section ""
         set unloaded 0
         set into_lanes 0
+        set out_of_lanes 0
+        set driver ""
         set bad {}
         foreach line [split $text \n] {
             if {[string match "Found * partially unannotated drivers." $line]} { set section partial; continue }
@@ -178,10 +183,13 @@ proc read_flat_design {check mode corner} {
                 incr into_lanes [llength $loads]
             } elseif {$section eq "partial" && [string match "  *" $line]} {
                 if {[string match u_lane_* $name]} { incr into_lanes; continue }
+                if {[string match u_lane_* $driver]} { incr out_of_lanes; continue }
                 lappend bad "load $name"
+            } elseif {$section eq "partial"} {
+                set driver $name
             }
         }
-        puts "$check: $unloaded drivers without load, $into_lanes loads inside a lane on top nets that run into it"
+        puts "$check: $unloaded drivers without load, $into_lanes loads inside a lane on top nets that run into it, $out_of_lanes loads in the top on nets that a lane drives"
         # Timing goes on, so that the figures are seen, and the session fails at its end.
         if {[llength $bad]} {
             set ::flat::annotation_miss "[llength $bad] loaded pins without parasitics ([join [lrange $bad 0 4] {, }]), see $annotation"
