@@ -246,6 +246,24 @@ Area is the standard-cell area without the memories.
      -
      - 162 opens; DRC not ended
      - 
+   * - :doc:`top_route_4`
+     - cpe_top
+     - tree, route, ECO
+     - -69.2 after the ECO (flow's own timing)
+     - 
+     - -70.4 after the ECO (flow's own timing)
+     - global route 0; detailed route 0 violations after 9 passes
+     - not run
+     - 10,123 after the global route
+   * - :doc:`top_signoff_2`
+     - cpe_top
+     - sign-off
+     - -69.2
+     - -69.2
+     - -41.8 (shift, SS)
+     -
+     - passed (328 of 1,638 windows); no open, no short
+     - 9,927
    * - :doc:`place_checks_1`
      - both
      - place checks
@@ -266,5 +284,5 @@ Area is the standard-cell area without the memories.
      -
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_2``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
-The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_1``), drawn the same way at 800 pixels wide.
+The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_2``), drawn the same way at 800 pixels wide.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).

@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by its first full `signoff` run (`runs/top_signoff_1.rst`), which fails: 162 nets are open with thousands of corner-spacing markers, because the ECO wrote its database after extraction, two supply straps short to east pins, 90 pins break the slew limit, and setup misses on the root gate's enable while hold misses at TT and FF and in shift. The ECO and strap fixes are in the flow (`a03c3c8`, `6fb7805`) but not yet in a top run. Flat timing runs on final data and misses (func SS setup -10.8 ps, hold up to -108 ps in shift at FF).
+**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by a whole `signoff` run in both modes and every corner (`runs/top_signoff_2.rst`), which ends with SIGNOFF FAIL: DRC, LVS, routing, parasitics, equivalence, gate-level simulation, crossings, power and IR pass, and the misses are setup on a root clock gate's enable (-69.2 ps), hold at TT and FF and in shift (to -41.8 ps), output hold at the transmit pins (-32.0 ps), 71 slew pins, clock slew and port skew at the AXI registers, the cell count, and the `rtl` check, which finds points of the netlist that it cannot match to the RTL. The project's own scripts all ran on that final data: scan shift, SLVT share, utilization and IR over both levels pass; flat timing, the clock targets over both levels, idle power and the four-state check miss.
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
@@ -20,27 +20,27 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
 | core_clk, lane | 1.25 ns at SS | +11.3 ps at SS after routing, every corner and mode met; hold +0.7 ps at FF | `runs/lane_signoff_2.rst` (63a2fec) | met |
-| core_clk, top | 1.25 ns at SS | -83.9 ps at SS on 1 endpoint, the root gate's enable from u_lane_7/cz_restart; hold -18.5 ps at TT, -38.3 ps at FF, and up to -39.3 ps in shift; the reg_rst_n bound met | `runs/top_signoff_1.rst` (63a2fec) | open |
-| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | lane registers 387 ps after the pin at SS on average, routed (the lane's share is 300 ps); top registers 555 to 660 ps after the pin at SS after the tree, the lanes' pins 249 ps, and the lane's views give 217 to 461 ps from its pin, so the lanes' registers reach up to about 710 ps | `runs/lane_signoff_2.rst`, `runs/top_route_3.rst` | open |
-| rx_fwd_clk insertion | 200 ps | capture flops from 37.4 ps after the pin on one buffer at the clock mux, routed (the FIFO's registers behind the write gate up to 262.6 ps) | final stage's `report_clock_latency`, `runs/lane_signoff_1.rst` | met in the lane |
-| capture and transmit spreads per lane | 60 ps at SS and FF | transmit data pins 44.4 ps (SS) and 25.6 ps (FF) on the tree's estimate, one corner loaded; capture spread not measured | `runs/lane_route_5.rst` | open, estimate |
-| transmit pins against tx_fwd_clk | ±450 ps | setup +57.2 / hold +18.9 ps at SS, routed, one corner loaded (first sign-off run: hold -87.3 ps) | `runs/lane_signoff_2.rst` | met |
+| core_clk, top | 1.25 ns at SS | -69.2 ps at SS on 1 endpoint, the root gate's enable from the core reset synchronizer; hold -10.6 ps at TT, -26.9 ps at FF, and up to -41.8 ps in shift; flat over both levels, setup -69.2 ps and hold to -88.0 ps | `runs/top_signoff_2.rst` (04cabca), `make flat-timing` on its data | open |
+| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin | `make clock-targets` on the data of `runs/top_signoff_2.rst` | open |
+| rx_fwd_clk insertion | 200 ps | 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels | `make clock-targets` on the data of `runs/top_signoff_2.rst` | met |
+| capture and transmit spreads per lane | 60 ps at SS and FF | capture 27.5 to 42.7 ps at SS and 18.1 to 23.7 ps at FF; transmit 85.3 to 96.8 ps at SS and 53.6 to 65.6 ps at FF, at the top's pins | `make clock-targets` on the data of `runs/top_signoff_2.rst` | capture met, transmit open |
+| transmit pins against tx_fwd_clk | ±450 ps | lane: setup +57.2 / hold +18.9 ps at SS, routed, one corner loaded; top's pins: setup +39.0 / hold -32.0 ps at SS (103 of 529 pins) | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst` | met in the lane, open at the top |
 | line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,769 | bench `+test=workload` (dc0cb00) | open |
 | fully incompressible pages | reported | 978 bytes per 1,000 cycles | bench `+test=incompressible` (dc0cb00) | reported; each raw segment's read-back holds the input |
-| idle standard-cell power | 15% of full load | 14.91% on the placed netlists at TT without parasitics | `make idle-power STAGE=place` (80ede3a) | estimate, not on a final netlist |
-| SLVT cells | 25% | 6.4% of the design's cells (lane 5.2%, top 11.4%) on the final databases | `make vt-share` on the databases of `runs/lane_signoff_2.rst` and `runs/top_signoff_1.rst` | met |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD, 0.30% on VSS; the top passes its 2% in its sign-off run; not summed over both levels | `runs/lane_signoff_2.rst`, `runs/top_signoff_1.rst` | met per level, estimate |
+| idle standard-cell power | 15% of full load | 21.32% on the final netlists with TT parasitics (28.737 of 134.819 mW); 14.91% on the placed netlists | `make idle-power` on the data of `runs/top_signoff_2.rst` | open, estimate |
+| SLVT cells | 25% | 6.4% of the design's cells (lane 5.2%, top 11.7%) on the final databases | `make vt-share` on the databases of `runs/lane_signoff_2.rst` and `runs/top_signoff_2.rst` | met |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD and 0.30% on VSS, top 0.93% and 1.19%, both levels together 1.24% and 1.49% | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `make ir-total` | met, estimate |
 | starting utilization | 54% | lane 53.3% at placement; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing | `runs/lane_route_3.rst`, `make utilization` on the final databases | met |
 | channels between lanes | 12 um | about 8 um | `doc/plan_physical.rst` | met |
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs | `runs/lane_route_3.rst` | met |
-| cells, top's own logic | 48,000 (1.5 x 32,000) | 47,975 | flow synthesis at 00204bd | met |
+| cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off, buffers and ties aside (47,975 at synthesis) | `runs/top_signoff_2.rst` | open |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes | `signoff run --only bench` (dc0cb00) | met |
-| mutants | 26 of 30 and 14 of 20 | lane 27 of 30 (3 proved equivalent) and 18 of 20 in its sign-off run; top 29 of 30 and 16 of 20 (2f5f1bc); survivors that no test catches stand in `tb/pending` with their reasons | `signoff run --only mutants`, `runs/lane_signoff_2.rst` | met |
-| coverage | 90% lines and branches | top 99.5% and 99.0% (2f5f1bc), lane 98.9% and 99.0% | `signoff run --only coverage`, `runs/lane_signoff_2.rst` | met |
+| mutants | 26 of 30 and 14 of 20 | lane 27 of 30 (3 proved equivalent) and 18 of 20; top 29 of 30 (1 proved equivalent) and 16 of 20; survivors that no test catches stand in `tb/pending` with their reasons | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst` | met |
+| coverage | 90% lines and branches | top 99.5% and 99.0%, lane 98.9% and 99.0% | `runs/top_signoff_2.rst`, `runs/lane_signoff_2.rst` | met |
 
-What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, and the lane's route to GDS with its timing views, which passes its whole sign-off run.
-What is open: the top's open nets, supply shorts, slew and timing misses, flat timing and the project's other target scripts on final data, the line-rate figure, core_clk insertion over both levels, and the four-state and reset-release behaviour of the forwarded clock.
+What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, the lane's route to GDS with its timing views, which passes its whole sign-off run, and the top's route to GDS with no DRC, LVS, open or short failure in its whole sign-off run.
+What is open: the top's timing, slew, clock and cell-count misses and its `rtl` check, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figure, and the four-state and reset-release behaviour of the forwarded clock.
 
 ## Building and testing
 
