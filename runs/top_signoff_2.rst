@@ -98,5 +98,6 @@ Each ran in the clone on the final data of this run, with 2 threads where it tak
 
 Flat timing first failed on its own annotation check, on 1,258 loads in the top of nets that a lane drives out.
 Those nets, like top nets that run on into a lane, are split at the lane's pin between the two SPEF files, which the timer does not join; the check now counts both kinds apart (``6859a12``), so such a net is timed without the wire beyond the pin.
+On the data of :doc:`top_signoff_1`, whose ECO had left 162 top nets open, one func SS session with the new check still failed on 159 loaded pins without parasitics; the other 3 opens lie on nets that a lane drives out, which the check now passes over, and only sign-off's routing, lvs and parasitics checks find such an open.
 The worst func FF hold, at a lane's chain head driven from the top, lies 61 ps below the worst that this sign-off run finds through the lane's views.
 The lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin at SS, which alone is more than the skew target over both levels.
