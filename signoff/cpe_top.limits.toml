@@ -90,3 +90,10 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_lane_bytes_per_kcycle"
 min = 2000
+
+# Outline at the starting utilization of 54%: eight lanes of 196 x 70 um,
+# the top's own cells (8,591 um2 at the first placement of the frozen RTL)
+# and memories (7,725 um2) at 54%, and seven 8 um channels along the lanes
+[[goal]]
+figure = "die_area_um2"
+max = 151000
