@@ -159,6 +159,73 @@ The transmit stage makes ``tx_fwd_clk`` from flops and an XOR gate exactly like 
 With ideal clocks its latency would be zero while the data's is not, so until the tree is built the flow gives the forwarded clock a source latency equal to the latest arrival at its own data pins from the rising edge of ``core_clk`` (``set_forwarded_clock_latency`` in ``flow/common.tcl``).
 Once clocks are propagated the latency comes from the stage itself and the setting is dropped.
 
+Clock plan
+----------
+
+The trees built so far miss the specification's core_clk targets (600 ps of insertion and 100 ps of skew over every core_clk register of both levels, at SS and FF).
+On the final data of ``top_signoff_2`` core_clk reaches the registers of both levels 438 to 740 ps after the pin at SS, a skew of 302 ps, and 191 ps of skew at FF.
+Three causes stand out in that run's reports.
+The lane tree reaches its own registers 221 to 459 ps after its pin, because each gated branch is a full subtree behind a gate beside the mux and the builder pads the shallow branches to the deepest one.
+The top balances its registers to the midpoint of the lane view's earliest and latest paths (340 ps), while the lane's registers average 387 ps, and it does so at SS only.
+The lanes' clock pins get a tree of their own from the port, so a path from a top register to a lane register shares only the port and takes the full OCV derate on both branches.
+
+The plan below splits the insertion into four segments and gives each a budget at SS and FF.
+Figures are the clock arrival at the segment's end, counted from the ``core_clk`` pin's rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Segment
+     - SS insertion (ps)
+     - SS spread (ps)
+     - FF insertion (ps)
+     - Built from
+   * - port to the top's clock mux
+     - 40
+     - 0
+     - 25
+     - mux beside the pin
+   * - trunk to the eight lane pins
+     - 220
+     - 10
+     - 130
+     - one shared trunk, equal for all eight
+   * - lane pin to lane registers
+     - 260
+     - 60
+     - 150
+     - lane tree
+   * - top's own tree
+     - 520
+     - 60
+     - 305
+     - balanced to the lanes' register mean
+   * - registers of both levels, in all
+     - 490 to 550
+     - 90
+     - 290 to 320
+     - against 600 and 100
+
+The budgets leave 50 ps of insertion and 10 ps of skew for the difference between the placement estimate and extracted wires.
+
+The trunk is one tree for the whole die.
+It runs from the mux west along the band's middle and then north and south as a balanced binary tree with three levels of branching, so that every lane pin is reached through the same number of buffers over the same wire length.
+The top's own tree branches off the same trunk, so that a top register and a lane register share every buffer up to the last branch point, and the common path takes no OCV derate.
+Every clock buffer of both levels is of one family (LVT, BUFx12 on the trunk, BUFx4 at the leaves), so that the two levels move alike between SS and FF, and clock wires are estimated on M5.
+
+In the lane, the root gates drive their subtrees from the head of the subtree rather than from beside the mux, and each gated subtree has at most three buffer levels.
+A subtree that comes out early is padded by delay buffers placed behind its gate, where they run only while the gate is open, and the latest subtree is shortened (by a stronger driver or a split) rather than the other subtrees padded.
+The transmit launch flops and the memory clock pins join the same band, so that no core_clk pin lies outside the 60 ps spread.
+The launch flops hang on one buffer of their own near the output stage, fed from the root so that its arrival falls in the band, and the memory clock pins hang at the leaf level beside their own registers.
+The forwarded clock leaves through the same output stage as the data, so moving the launch flops into the band shifts tx_fwd_clk and tx_data together and leaves the transmit window as it is.
+
+The top's own tree is balanced to the mean arrival of the lanes' registers at each corner (the lane's timing view at SS and at FF), not to the midpoint of the view's earliest and latest paths.
+Its gates enable from flops on the root's own branch (the enable flops hang near the gate at the root's arrival), so that no enable path starts at a leaf and ends at a gate clocked 400 ps earlier.
+
+``make clock-targets`` measures the result on final data.
+None of the table's figures has been built yet: they are the budget that the next tree must meet.
+
 Modes
 =====
 
