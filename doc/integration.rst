@@ -5,7 +5,7 @@ quartzsite-cpe: integration
 The engine is delivered as one hard block, ``cpe_top``, a 310 x 500 um die that contains eight copies of the hardened lane ``cpe_lane`` stacked on its west edge and the top's own logic and memories to the east.
 The chip sees only ``cpe_top``.
 The lane's views are handed over as well, because they are what the top's timing and power figures were made with, but the chip never places a lane itself.
-``make handoff`` collects every file named here from the run of record into ``build/handoff/`` together with a manifest of checksums (see `Hand-off files`_).
+The hand-off files are listed in `Hand-off files`_; the make target that collects them is not written yet.
 
 Figures below name the run that made them.
 The top's figures come from ``runs/top_signoff_2.rst``, the first whole sign-off run of the top, which ended with SIGNOFF FAIL, and the lane's from ``runs/lane_signoff_2.rst``, which passed.
@@ -230,17 +230,15 @@ Views
 
 The memories have a typical view only.
 Their timing is derated by 10% either way in every corner instead, so every view's arcs through a memory, and every power figure, are estimates.
-Two checks compare the views with the design they stand for: ``make check-top-views`` against the top's own timing at its pins, and ``make check-lane-views`` against flat timing on the lane's boundary paths, setup and hold in both modes.
-Neither has been run yet, because no final database exists on the current machine.
+The views are to be checked against the design they stand for: the top's Liberty against the top's own timing at its pins, and the lane's Liberty against flat timing on the lane's boundary paths, setup and hold in both modes.
+Neither check is written yet, so the views have not been compared with the design.
 
 Hand-off files
 ==============
 
-``make handoff`` writes ``build/handoff/`` from the final databases, sign-off's SPEF and the flow's views, and runs no stage itself.
-It fails with the name of the first missing input.
-``build/handoff/MANIFEST`` lists every file with its SHA-256 checksum, the make target or script that wrote it, and the run and commit that it comes from.
-The per-lane clock and power figures are written by ``make lane-figures`` to ``runs/lane_figures.rst``.
-A committed manifest and figures table will follow the next run of record.
+The hand-off is planned as one make target that copies every file above from the final databases, sign-off's SPEF and the flow's views into one folder under ``build/``, with a manifest of each file's checksum, its generator and the run and commit it comes from.
+That target, the manifest and the per-lane figures table are not written yet.
+Until then the files are taken from the run of record by hand, from the paths the flow and sign-off write.
 
 Open items
 ==========
