@@ -54,7 +54,7 @@ The M5 and M6 straps end at the core's edge, because the south and east signal p
 
 The static IR drop budget is 3% of the supply, measured from the M7 pins down to the cells.
 The block takes 1% of it for the lane and 2% for the top.
-Sign-off feeds each net at its pins on their highest layer, so the figures below assume a stiff M8 grid at every M7 strap.
+The sign-off configuration names no supply points, so the figures below come from sign-off's default feed and assume a stiff chip grid over the M7 straps; the chip's real via points onto the straps have not been modelled.
 
 .. list-table::
    :header-rows: 1
