@@ -9,7 +9,7 @@ The process is ASAP7 and the core clock runs at 800 MHz (1.25 ns).
 The design has about 192,000 cells and 87 SRAM macros.
 
 What is seen at the ports and registers is in :doc:`interface`.
-The compressor's algorithm is in :doc:`compressor`, the tracker's rules in :doc:`ordering`, and the floorplan, clock trees and constraints in :doc:`plan_physical`.
+The compressor's algorithm is in :doc:`compressor`, the tracker's rules in :doc:`ordering`, the floorplan, clock trees and constraints in :doc:`plan_physical`, and what the chip team needs to place the block in :doc:`integration`.
 
 Levels
 ======
