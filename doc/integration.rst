@@ -129,7 +129,7 @@ Each domain leaves reset through a synchronizer on its own clock, so the resets 
 ``core_rst_n`` is the AXI port's ARESETn.
 It must reset the fabric's side of the port as well, because bursts that are open when it falls are abandoned by the block.
 During and after ``core_rst_n`` the block's AXI outputs stay idle until the core domain is out of reset.
-A link whose ``rx_fwd_clk`` is stopped keeps its receive domain in reset, so that link stays down until the clock runs and the next core reset.
+While ``rx_fwd_clk[i]`` is stopped, lane i's receive domain stays in reset and its link stays down.
 
 Obligations of the far end
 ==========================
@@ -220,7 +220,7 @@ Views
    * - Liberty of ``cpe_lane``, SS, TT and FF, shift
      - scan timing of the top. These views are being added to the flow and do not exist yet.
    * - Liberty of ``cpe_top``, SS, TT and FF
-     - the chip's timing of the block, in the functional mode. Written by ``scripts/top_views.tcl`` one corner a session from the top's final database and sign-off's SPEF. None has been written yet.
+     - the chip's timing of the block, in the functional mode. To be written one corner a session from the top's final database and sign-off's SPEF; the script that writes it does not exist yet.
    * - Netlists, both levels
      - gate-level simulation and the chip's LVS.
    * - SPEF, SS, TT and FF, both levels

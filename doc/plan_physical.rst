@@ -144,8 +144,8 @@ Clocks
 Setup uncertainty is 38 ps and hold uncertainty 8 ps on every clock.
 Cells and nets are derated by 5% early and late, and the memories, whose views are typical only, by 10%.
 
-The core_clk insertion budget is 300 ps inside the lane from its pin and 250 ps in the top from the ``core_clk`` pin to the lane pins, 550 ps in all against the specification's 600 ps.
-The top's own registers are balanced to the same 550 ps, so a lane register and a top register see the same clock edge.
+The first core_clk budget gave 300 ps inside the lane from its pin and 250 ps in the top from the ``core_clk`` pin to the lane pins, 550 ps in all against the specification's 600 ps, with the top's own registers balanced to the same 550 ps.
+The trees below were built to it, and `Clock plan`_ replaces it with a budget per segment at SS and FF.
 rx_fwd_clk has 200 ps from the pin to the capture flops.
 The clock gates at the unit roots count inside these figures.
 Placement is timed with ideal clocks.
