@@ -219,6 +219,10 @@ A subtree that comes out early is padded by delay buffers placed behind its gate
 The transmit launch flops and the memory clock pins join the same band, so that no core_clk pin lies outside the 60 ps spread.
 The launch flops hang on one buffer of their own near the output stage, fed from the root so that its arrival falls in the band, and the memory clock pins hang at the leaf level beside their own registers.
 The forwarded clock leaves through the same output stage as the data, so moving the launch flops into the band shifts tx_fwd_clk and tx_data together and leaves the transmit window as it is.
+In practice the deeper launch branch takes the derate on the clock's uncommon edges, so the forwarded clock's two flops hang on a lightly loaded buffer of their own beside the data's, from the same net, which centres the window.
+
+The lane's tree is built this way by ``flow/cts.tcl`` (``clock_gate_heads`` in ``flow/cpe_lane.tcl``), with one exception: the root gates still sit beside the mux.
+At placement it reaches its registers and memory pins 278 to 351 ps after the pin at SS and 172 to 222 ps at FF (``runs/lane_cts_3.rst``), against 260 ps and 60 ps of spread in the table above.
 
 The top's own tree is balanced to the mean arrival of the lanes' registers at each corner (the lane's timing view at SS and at FF), not to the midpoint of the view's earliest and latest paths.
 Its gates enable from flops on the root's own branch (the enable flops hang near the gate at the root's arrival), so that no enable path starts at a leaf and ends at a gate clocked 400 ps earlier.

@@ -76,6 +76,10 @@ set synchronizer_first_stages {*_sync.stage_1*}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_clock_pins {wclk rclk}
+# a tree below each gate, fed from the mux, early ones padded behind their
+# gates by one root buffer's delay at a time
+set clock_gate_heads 1
+set gate_delay_step_ps 24
 # the clock muxes and their functional input
 set clock_mux_instances *_clock_mux.u_mux
 set clock_gate_master ICGx4_ASAP7_75t_L
@@ -85,6 +89,7 @@ set capture_flops u_link_rx.capture_*
 set capture_clock_buffer BUFx12_ASAP7_75t_L
 # the transmit output flops, clocked ahead of the tree too
 set launch_flops {u_link_tx.u_output_stage.u_clock_* u_link_tx.u_output_stage.*.u_launch}
+set forwarded_clock_flops u_link_tx.u_output_stage.u_clock_*
 set hold_margin_ps 5
 # setup margin of the repair on the global route, for what detailed routing
 # adds to its estimate (about 30 ps on the history reads, runs/lane_route_4.rst)

@@ -51,6 +51,11 @@ proc place_beside_port {inst} {
     }
     return [list $x $y]
 }
+# The lane builds a tree below each gate and below one free-running buffer,
+# all fed straight from the clock mux (gate_heads); the top lets the builder
+# balance its gates.
+set gate_heads [expr {[info exists clock_gate_heads] && $clock_gate_heads}]
+set nested_gates {}
 set clock_muxes [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $clock_mux_instances]
 foreach name $clock_muxes { place_beside_port [$block findInst $name] }
 foreach inst [$block getInsts] {
@@ -59,9 +64,29 @@ foreach inst [$block getInsts] {
     if {$feeder eq "" || ![string match $clock_mux_instances [$feeder getName]]} {
         fail "clock gate [$inst getName] is not fed by a clock mux"
     }
-    $inst setLocation {*}[$feeder getLocation]
     # the RTL's ICGx1 drives a tree's root wire too slowly
     $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+
+    # A gate behind another gate goes to the middle of its own registers, and
+    # is fed from inside the first gate's tree once that is built.
+    set clock_driver [[driver_iterm [[$inst findITerm CLK] getNet]] getInst]
+    if {$gate_heads && [string match ICG* [[$clock_driver getMaster] getName]]} {
+        lappend nested_gates $inst
+        set x 0
+        set y 0
+        set count 0
+        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$sink getInst] eq $inst} continue
+            set box [[$sink getInst] getBBox]
+            incr x [$box xMin]
+            incr y [$box yMin]
+            incr count
+        }
+        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+        puts "cts: [$inst getName] among its $count registers"
+        continue
+    }
+    $inst setLocation {*}[$feeder getLocation]
     puts "cts: [$inst getName] beside [$feeder getName]"
 }
 detailed_placement
@@ -162,6 +187,54 @@ proc hang_on_buffer {root pins master name} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
+# The launch flops hang on a buffer of their own beside them, fed like
+# the nearest leaf buffer of the free-running tree, so that they are clocked
+# among the registers and the pins' edges move with the whole tree.
+proc hang_on_leaf {pins name {levels_up 0} {reference {}}} {
+    set block [ord::get_db_block]
+    if {![llength $reference]} { set reference $pins }
+    set x 0
+    set y 0
+    foreach iterm $reference {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+    }
+    set x [expr {$x / [llength $reference]}]
+    set y [expr {$y / [llength $reference]}]
+    set nearest ""
+    set best Inf
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*clknet_free_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+        }
+    }
+    if {$nearest eq ""} { fail "no leaf buffer of a free-running tree for $name" }
+    set source [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $levels_up} {incr level} {
+        set source [[[[driver_iterm $source] getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+    }
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $name fed $levels_up levels above [$nearest getName], [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um away"
+}
 set early_branches {}
 if {[info exists capture_flops]} {
     lappend early_branches capture_clock [take_off_tree $capture_flops capture]
@@ -178,9 +251,57 @@ delete_clock [get_clocks scan_clk]
 # a level with hardened blocks takes their clock pins off the builder's tree
 if {[llength $hard_blocks]} { source $flow_dir/cts_blocks.tcl; prepare_block_clocks }
 
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+if {$gate_heads} {
+    # Every gate and one buffer for the free-running registers sit on the
+    # mux's output, and each gets a tree of its own. The builder would
+    # otherwise pad the free branch to the deepest gated one, every cycle.
+    set tree_nets {}
+    foreach name $clock_muxes {
+        set mux [$block findInst $name]
+        set trunk [[$mux findITerm Y] getNet]
+        set free {}
+        foreach sink [$trunk getITerms] {
+            if {[$sink getInst] eq $mux} continue
+            if {[string match ICG* [[[$sink getInst] getMaster] getName]]} continue
+            lappend free $sink
+        }
+        if {![llength $free]} continue
+        set tag [string map {\\ {} . _ [ _ ] _ / _} $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_free_$tag]
+        set net [odb::dbNet_create $block clknet_free_$tag]
+        $net setSigType CLOCK
+        foreach sink $free {
+            $sink disconnect
+            $sink connect $net
+        }
+        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$mux getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend tree_nets $net
+        puts "cts: [llength $free] free-running registers of $name on [$net getName]"
+    }
+
+    # the builder finds no net whose name has escaped brackets
+    set index 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {[regexp {[\\\[\]]} [$net getName]]} {
+            $net rename clknet_gated_$index
+            incr index
+        }
+        lappend tree_nets $net
+    }
+
+    estimate_parasitics -placement
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_enable -repair_clock_nets -clk_nets [lmap net $tree_nets {$net getName}]
+} else {
+    estimate_parasitics -placement
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_enable -balance_levels -repair_clock_nets
+}
 
 # The builder moves each clock mux to the middle of its tree, so that the
 # port then drives a long wire into the mux's slow input (about 80 ps each
@@ -200,6 +321,37 @@ foreach name $clock_muxes {
     [$buffer findITerm Y] connect $trunk
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
+}
+
+# A gate inside another gate's tree is fed as many levels above that
+# tree's leaves as its own tree is deep, so that its registers fall among
+# the first gate's.
+proc buffer_depth {net} {
+    set depth 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set below [[$inst findITerm Y] getNet]
+        if {$below eq "NULL"} continue
+        set depth [expr {max($depth, 1 + [buffer_depth $below])}]
+    }
+    return $depth
+}
+foreach inst $nested_gates {
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set levels [buffer_depth [[$inst findITerm GCLK] getNet]]
+    set climbed 0
+    while {$climbed < $levels} {
+        set driver [driver_iterm $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr climbed
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts "cts: [$inst getName] fed $climbed levels up, from [$net getName]"
 }
 
 foreach {iterm registers} $memory_clocks {
@@ -223,6 +375,13 @@ foreach {iterm registers} $memory_clocks {
     # so at the leaves' level of the tree.
     set leaf_buffer [[driver_iterm $nearest] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
+
+    # In the lane the pin's own buffer and its wire to the macro's edge come
+    # out about 25 ps after the leaves, so the buffer is fed one level higher.
+    set upper [driver_iterm $parent]
+    if {$gate_heads && $upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        set parent [[[$upper getInst] findITerm A] getNet]
+    }
     set name [string map {\\ {} . _ [ _ ] _ / _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$name]
     set net [odb::dbNet_create $block clknet_memory_$name]
@@ -237,6 +396,25 @@ foreach {iterm registers} $memory_clocks {
 }
 foreach {name branch} $early_branches {
     lassign $branch mux_output pins
+    if {$gate_heads && $name eq "launch_clock"} {
+        # The forwarded clock's two flops get a buffer of their own beside the
+        # data's, fed from the same net. Lightly loaded, it clocks them about
+        # 25 ps ahead of the data flops, which centres the window: on one
+        # buffer the derate on the clock's uncommon edges through the deeper
+        # tree took the output hold at SS to -2.4 ps, with +45.7 ps of setup.
+        set clock_pins {}
+        set data_pins {}
+        foreach iterm $pins {
+            if {[string match $forwarded_clock_flops [[$iterm getInst] getName]]} {
+                lappend clock_pins $iterm
+            } else {
+                lappend data_pins $iterm
+            }
+        }
+        hang_on_leaf $data_pins launch_clock
+        hang_on_leaf $clock_pins forwarded_clock 0 $data_pins
+        continue
+    }
     hang_on_buffer $mux_output $pins $capture_clock_buffer $name
 }
 if {[llength $hard_blocks]} { connect_block_clocks }
@@ -249,6 +427,87 @@ write_db $out/4_1_tree.odb
 set ::clock_tree_built 1
 read_constraints func
 update_parasitics
+
+# A gated tree that comes out early gets delay buffers right behind its
+# gate, where they run only while the gate is open, rather than the other
+# trees being padded to it.
+if {$gate_heads} {
+    proc gate_registers {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set below [[$inst findITerm Y] getNet]
+                if {$below ne "NULL"} { lappend pins {*}[gate_registers $below] }
+            } elseif {![string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins "[$inst getName]/CLK"]
+            }
+        }
+        return $pins
+    }
+    proc clock_arrival {pin} {
+        set latest ""
+        set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ core_clk \^ \(clock} [$path tag]]} continue
+            set value [expr {[$path arrival] * 1e12}]
+            if {$latest eq "" || $value > $latest} { set latest $value }
+        }
+        $paths finish
+        return $latest
+    }
+
+    report_checks -path_delay max -group_path_count 1 > /dev/null
+    set gate_means {}
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set values {}
+        foreach pin [gate_registers [[$inst findITerm GCLK] getNet]] {
+            set value [clock_arrival $pin]
+            if {$value ne ""} { lappend values $value }
+        }
+        if {![llength $values]} continue
+        lappend gate_means $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        lappend arrivals {*}$values
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts "cts: gated registers clocked [format %.1f $target] ps after the edge on average"
+    foreach {inst mean} $gate_means {
+        set count [expr {int(round(($target - $mean) / $gate_delay_step_ps))}]
+        if {$count < 1} continue
+        set gclk [$inst findITerm GCLK]
+        set subtree [$gclk getNet]
+        set name [$subtree getName]
+        set source [odb::dbNet_create $block ${name}_gate]
+        $source setSigType CLOCK
+        $gclk disconnect
+        $gclk connect $source
+        for {set i 0} {$i < $count} {incr i} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_delay_$i]
+            if {$i == $count - 1} {
+                set next $subtree
+            } else {
+                set next [odb::dbNet_create $block ${name}_delay_net_$i]
+                $next setSigType CLOCK
+            }
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $next
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            set source $next
+        }
+        puts "cts: [$inst getName] at [format %.1f $mean] ps, $count delay buffers behind it"
+    }
+    global_connect
+    detailed_placement
+    read_constraints func
+    update_parasitics
+}
 
 # tree figures before repair
 tee -file $out/reports/cts_clocks.rpt -quiet {report_clock_skew -digits 1}

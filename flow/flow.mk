@@ -26,7 +26,7 @@ BLOCK_VIEWS := $(BUILD)/cpe_lane/cpe_lane.lef \
 	$(foreach corner,SS FF TT,$(BUILD)/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
-.PHONY: synth floorplan scan place cts transmit global_route route eco fill final gds views image layout-image route-image check-floorplan ci clean FORCE
+.PHONY: synth floorplan scan place cts transmit clock-groups global_route route eco fill final gds views image layout-image route-image check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -84,6 +84,15 @@ transmit: $(OUT)/4_cts.odb
 		CORNER=$$corner $(OPENROAD) $(FLOW)/transmit.tcl > $(LOGS)/transmit_$$corner.log 2>&1 \
 			|| { tail -30 $(LOGS)/transmit_$$corner.log; exit 1; }; \
 		grep '^transmit' $(LOGS)/transmit_$$corner.log; \
+	done
+
+# clock arrival per gate group after the tree, one corner a session
+clock-groups: $(OUT)/4_cts.odb
+	for corner in ss ff; do \
+		CORNER=$$corner DATABASE=$(OUT)/4_cts.odb REPORT=$(OUT)/reports/clock_groups_$$corner.txt \
+			$(OPENROAD) $(FLOW)/clock_groups.tcl > $(LOGS)/clock_groups_$$corner.log 2>&1 \
+			|| { tail -30 $(LOGS)/clock_groups_$$corner.log; exit 1; }; \
+		python3 $(ROOT)/scripts/clock_groups.py $(OUT)/reports/clock_groups_$$corner.txt; \
 	done
 
 # GDS: the cells' and blocks' layouts merged under the routed DEF. The

@@ -129,6 +129,15 @@ Area is the standard-cell area without the memories.
      - 
      - not run
      - 
+   * - :doc:`lane_cts_3`
+     - cpe_lane
+     - clock tree
+     - +7.3 (core_clk)
+     - 
+     - +1.6
+     - 
+     - not run
+     - 4,836
    * - :doc:`lane_route_3`
      - cpe_lane
      - global route, frozen RTL
