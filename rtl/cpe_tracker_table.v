@@ -48,9 +48,9 @@ module cpe_tracker_table (
     output reg  [31:0]  map_request,
     output reg  [31:0]  release_request,
     output reg  [31:0]  close_request,
-    output reg  [63:0]  op,
+    output wire [63:0]  op,
     output reg  [95:0]  status,
-    output reg  [63:0]  segment
+    output wire [63:0]  segment
 );
 
     localparam [2:0] FREE    = 3'd0;
@@ -68,10 +68,10 @@ module cpe_tracker_table (
     localparam [2:0] MALFORMED   = 3'd6;
 
     reg  [95:0]  state;
-    reg  [639:0] tag;
+    wire [639:0] tag;
     reg  [31:0]  waiting;
     reg  [31:0]  tail;
-    reg  [159:0] successor;
+    wire [159:0] successor;
     integer     i;
     integer     j;
     integer     k;
@@ -152,15 +152,9 @@ module cpe_tracker_table (
     wire [31:0]  take_hit    = take_valid ? (32'd1 << take_entry) : 32'd0;
     wire [31:0]  hand_hit    = hand_valid ? (32'd1 << hand_entry) : 32'd0;
 
-    // fields
+    // status
     always @(posedge clk) begin
         for (m = 0; m < 32; m = m + 1) begin
-            if (arrive[m]) begin
-                tag[20 * m +: 20] <= cmd_tag[20 * (m / 4) +: 20];
-                op[2 * m +: 2] <= cmd_op[2 * (m / 4) +: 2];
-                segment[2 * m +: 2] <= cmd_line[6 * (m / 4) + 4 +: 2];
-            end
-
             // the first failure decides the status; an abort counts only for an EVICT still collecting
             if (arrive[m])
                 status[3 * m +: 3] <= OK;
@@ -174,11 +168,35 @@ module cpe_tracker_table (
                 else if (hand_hit[m])
                     status[3 * m +: 3] <= hand_status;
             end
-
-            if (link_hit[m])
-                successor[5 * m +: 5] <= linking_entry;
         end
     end
+
+    // header fields and successor, each entry's on a gated clock
+    genvar e;
+
+    generate
+        for (e = 0; e < 32; e = e + 1) begin : header
+            cpe_gated_register #(
+                .WIDTH (24)
+            ) u_fields (
+                .clk         (clk),
+                .load        (arrive[e]),
+                .test_enable (1'b0),
+                .data_in     ({cmd_tag[20 * (e / 4) +: 20], cmd_op[2 * (e / 4) +: 2], cmd_line[6 * (e / 4) + 4 +: 2]}),
+                .data_out    ({tag[20 * e +: 20], op[2 * e +: 2], segment[2 * e +: 2]})
+            );
+
+            cpe_gated_register #(
+                .WIDTH (5)
+            ) u_successor (
+                .clk         (clk),
+                .load        (link_hit[e]),
+                .test_enable (1'b0),
+                .data_in     (linking_entry),
+                .data_out    (successor[5 * e +: 5])
+            );
+        end
+    endgenerate
 
     // states and links
     always @(posedge clk) begin
