@@ -14,19 +14,21 @@ module cpe_slot_address (
     output reg              busy,
     output reg              done,
     output reg              owner,
-    output reg  [33:0]      address
+    output wire [33:0]      address
 );
 
     reg  [4:0]  multiple;
-    reg  [23:0] addend;
+    wire [23:0] addend;
     reg  [33:0] base;
     integer     c;
+
+    // base of the class, through an AND-OR of one-hot selects
+    wire [15:0] class_select = 16'd1 << start_class;
 
     always @(*) begin
         base = 34'd0;
         for (c = 0; c < 16; c = c + 1)
-            if (start_class == c[3:0])
-                base = slot_base[34 * c +: 34];
+            base = base | (slot_base[34 * c +: 34] & {34{class_select[c]}});
     end
 
     always @(posedge clk) begin
@@ -43,15 +45,31 @@ module cpe_slot_address (
 
         if (start) begin
             owner <= start_owner;
-            address <= base;
             multiple <= {1'b0, start_class} + 5'd1;
-            addend <= {4'd0, start_index};
         end else if (busy) begin
-            if (multiple[0])
-                address <= address + {10'd0, addend};
             multiple <= multiple >> 1;
-            addend <= addend << 1;
         end
     end
+
+    // sum and addend
+    cpe_gated_register #(
+        .WIDTH (34)
+    ) u_address (
+        .clk         (clk),
+        .load        (start || (busy && multiple[0])),
+        .test_enable (1'b0),
+        .data_in     (start ? base : address + {10'd0, addend}),
+        .data_out    (address)
+    );
+
+    cpe_gated_register #(
+        .WIDTH (24)
+    ) u_addend (
+        .clk         (clk),
+        .load        (start || busy),
+        .test_enable (1'b0),
+        .data_in     (start ? {4'd0, start_index} : addend << 1),
+        .data_out    (addend)
+    );
 
 endmodule

@@ -34,9 +34,9 @@ module cpe_tracker_drain (
     output reg         drain_valid,
     input  wire        drain_ready,
     output wire [2:0]  drain_lane,
-    output reg  [33:0] drain_address,
-    output reg  [4:0]  drain_lines,
-    output reg         drain_drop,
+    output wire [33:0] drain_address,
+    output wire [4:0]  drain_lines,
+    output wire        drain_drop,
     input  wire        drain_done_valid,
     input  wire [2:0]  drain_done_lane,
     input  wire        drain_done_error,
@@ -74,8 +74,8 @@ module cpe_tracker_drain (
     reg  [2:0]  scan;
     reg  [4:0]  entry;
     reg  [1:0]  word;
-    reg         present;
-    reg         present_error;
+    wire        present;
+    wire        present_error;
     integer     l;
     integer     m;
     integer     n;
@@ -147,17 +147,28 @@ module cpe_tracker_drain (
             word <= scan_segment;
         end
 
-        if (state == WAIT && read_valid) begin
-            present <= read_present;
-            present_error <= read_error;
-            drain_lines <= read_length[10:6] + {4'd0, read_length[5:0] != 6'd0};
-        end
-
-        if (state == WAIT && address_valid) begin
-            drain_address <= address;
-            drain_drop <= !present || failed[entry];
-        end
     end
+
+    // drain fields
+    cpe_gated_register #(
+        .WIDTH (7)
+    ) u_segment (
+        .clk         (clk),
+        .load        (state == WAIT && read_valid),
+        .test_enable (1'b0),
+        .data_in     ({read_present, read_error, read_length[10:6] + {4'd0, read_length[5:0] != 6'd0}}),
+        .data_out    ({present, present_error, drain_lines})
+    );
+
+    cpe_gated_register #(
+        .WIDTH (35)
+    ) u_address (
+        .clk         (clk),
+        .load        (state == WAIT && address_valid),
+        .test_enable (1'b0),
+        .data_in     ({address, !present || failed[entry]}),
+        .data_out    ({drain_address, drain_drop})
+    );
 
     // lane positions
     always @(posedge clk) begin

@@ -34,10 +34,10 @@ module cpe_tracker_fetch (
     output reg         fetch_valid,
     input  wire        fetch_ready,
     output wire [2:0]  fetch_lane,
-    output reg  [33:0] fetch_address,
-    output reg  [4:0]  fetch_lines,
-    output reg         fetch_raw,
-    output reg  [10:0] fetch_len,
+    output wire [33:0] fetch_address,
+    output wire [4:0]  fetch_lines,
+    output wire        fetch_raw,
+    output wire [10:0] fetch_len,
     output wire        fetch_last_segment,
     input  wire        fetch_done_valid,
     input  wire [2:0]  fetch_done_lane
@@ -231,14 +231,27 @@ module cpe_tracker_fetch (
             notice_answer <= 1'b1;
         end
 
-        if (state == WAIT && read_valid) begin
-            fetch_raw <= read_raw;
-            fetch_len <= read_length;
-            fetch_lines <= read_length[10:6] + {4'd0, read_length[5:0] != 6'd0};
-        end
-
-        if (state == WAIT && address_valid)
-            fetch_address <= address;
     end
+
+    // fetch fields
+    cpe_gated_register #(
+        .WIDTH (17)
+    ) u_segment (
+        .clk         (clk),
+        .load        (state == WAIT && read_valid),
+        .test_enable (1'b0),
+        .data_in     ({read_raw, read_length, read_length[10:6] + {4'd0, read_length[5:0] != 6'd0}}),
+        .data_out    ({fetch_raw, fetch_len, fetch_lines})
+    );
+
+    cpe_gated_register #(
+        .WIDTH (34)
+    ) u_address (
+        .clk         (clk),
+        .load        (state == WAIT && address_valid),
+        .test_enable (1'b0),
+        .data_in     (address),
+        .data_out    (fetch_address)
+    );
 
 endmodule

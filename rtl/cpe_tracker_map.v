@@ -53,8 +53,8 @@ module cpe_tracker_map (
     // allocator
     output reg          free_valid,
     input  wire         free_ready,
-    output reg  [3:0]   free_class,
-    output reg  [19:0]  free_index,
+    output wire [3:0]   free_class,
+    output wire [19:0]  free_index,
 
     // map read client
     output reg          mr_valid,
@@ -105,9 +105,9 @@ module cpe_tracker_map (
     reg  [4:0]   entry;
     reg  [1:0]   operation;
     reg          own_grants;
-    reg  [34:0]  address;
-    reg  [20:0]  cleared;
-    reg  [191:0] buffer;
+    wire [34:0]  address;
+    wire [20:0]  cleared;
+    wire [191:0] buffer;
     reg          read_error;
     reg          old_present;
     reg          keep_data;
@@ -355,24 +355,14 @@ module cpe_tracker_map (
             take_entry <= {scan, group_slot};
         end
 
-        if (state == START) begin
-            address <= map_base;
-            cleared <= 21'd0;
-        end else if (state == CLEARING && mw_ready) begin
-            address <= address + 35'd1;
-            cleared <= cleared + 21'd1;
-        end else if (state == ADDRESS) begin
+        if (state == ADDRESS)
             operation <= entry_op;
-            address <= map_base + {15'd0, lookup_tag};
-        end
 
         if (state == RETURN)
             own_grants <= entry_op == EVICT && entry_failed;
 
-        if (state == RESPONSE && mr_resp_valid) begin
-            buffer <= mr_resp_data;
+        if (state == RESPONSE && mr_resp_valid)
             read_error <= mr_resp_error;
-        end
 
         if (state == DECIDE) begin
             old_present <= present;
@@ -392,20 +382,8 @@ module cpe_tracker_map (
                 word <= word + 3'd1;
             if ((state == RETURN_WORD && read_valid && !read_data[0]) || (state == RETURN_FREE && free_ready))
                 word <= word + 3'd1;
-            if (state == LOAD && read_valid) begin
-                case (loaded[1:0])
-                    2'd0:    buffer[47:0] <= read_data;
-                    2'd1:    buffer[95:48] <= read_data;
-                    2'd2:    buffer[143:96] <= read_data;
-                    default: buffer[191:144] <= read_data;
-                endcase
+            if (state == LOAD && read_valid)
                 loaded <= loaded + 3'd1;
-            end
-        end
-
-        if (state == RETURN_WORD) begin
-            free_class <= read_data[5:2];
-            free_index <= read_data[25:6];
         end
 
         if (state == WRITE && mw_valid && mw_ready) begin
@@ -413,5 +391,57 @@ module cpe_tracker_map (
             writing_release <= operation == DISCARD || old_present;
         end
     end
+
+    // map address: the base at START, the next entry while clearing, the tag's entry for a lookup
+    wire step = state == CLEARING && mw_ready;
+
+    cpe_gated_register #(
+        .WIDTH (35)
+    ) u_address (
+        .clk         (clk),
+        .load        (state == START || step || state == ADDRESS),
+        .test_enable (1'b0),
+        .data_in     (step ? address + 35'd1 : map_base + {15'd0, lookup_tag & {20{state == ADDRESS}}}),
+        .data_out    (address)
+    );
+
+    cpe_gated_register #(
+        .WIDTH (21)
+    ) u_cleared (
+        .clk         (clk),
+        .load        (state == START || step),
+        .test_enable (1'b0),
+        .data_in     ((cleared + 21'd1) & {21{state != START}}),
+        .data_out    (cleared)
+    );
+
+    // entry buffer: the map entry read, or the descriptor words loaded one at a time
+    genvar piece;
+
+    generate
+        for (piece = 0; piece < 4; piece = piece + 1) begin : entry_word
+            cpe_gated_register #(
+                .WIDTH (48)
+            ) u_word (
+                .clk         (clk),
+                .load        ((state == RESPONSE && mr_resp_valid)
+                              || (state == LOAD && read_valid && loaded[1:0] == piece)),
+                .test_enable (1'b0),
+                .data_in     ((state == LOAD) ? read_data : mr_resp_data[48 * piece +: 48]),
+                .data_out    (buffer[48 * piece +: 48])
+            );
+        end
+    endgenerate
+
+    // slot to free
+    cpe_gated_register #(
+        .WIDTH (24)
+    ) u_free (
+        .clk         (clk),
+        .load        (state == RETURN_WORD),
+        .test_enable (1'b0),
+        .data_in     (read_data[25:2]),
+        .data_out    ({free_index, free_class})
+    );
 
 endmodule
