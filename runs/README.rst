@@ -273,6 +273,15 @@ Area is the standard-cell area without the memories.
      -
      - passed (328 of 1,638 windows); no open, no short
      - 9,927
+   * - :doc:`top_size_1`
+     - cpe_top
+     - synthesis
+     -
+     -
+     -
+     -
+     - not run
+     - 6,757 (7,029 before)
    * - :doc:`place_checks_1`
      - both
      - place checks
