@@ -33,7 +33,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | starting utilization | 54% | lane 53.3% at placement; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing | `runs/lane_route_3.rst`, `make utilization` on the final databases | met |
 | channels between lanes | 12 um | about 8 um | `doc/plan_physical.rst` | met |
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs | `runs/lane_route_3.rst` | met |
-| cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off, buffers and ties aside (47,975 at synthesis) | `runs/top_signoff_2.rst` | open |
+| cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off, buffers and ties aside; 45,132 at synthesis of 51c610f | `runs/top_signoff_2.rst`, `runs/top_size_1.rst` | open |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes | `signoff run --only bench` (dc0cb00) | met |
 | mutants | 26 of 30 and 14 of 20 | lane 27 of 30 (3 proved equivalent) and 18 of 20; top 29 of 30 (1 proved equivalent) and 16 of 20; survivors that no test catches stand in `tb/pending` with their reasons | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst` | met |
@@ -54,6 +54,7 @@ Tools the project needs, all as installed on the build machine: the `signoff` co
 | `make model` | model-checks the tracker's ordering rules in Murphi (outside CI, about 5 minutes) |
 | `make cases` | regenerates the reference vectors in `tests/cases/` from the Python model |
 | `make designs` | rewrites `designs/*.json` from the RTL hierarchy (`scripts/design_json.py`) |
+| `python3 scripts/cell_table.py` | the top's own cells and flops per unit in `build/flow/cpe_top/1_synth.v`, as tabled in `doc/plan.rst` |
 | `make -f flow/flow.mk LEVEL=cpe_lane place` | synthesis, floorplan, taps, power grid, scan replacement and placement of a level |
 | `make -f flow/flow.mk LEVEL=cpe_lane gds views` | the level through clock trees, routing, fill and extraction to its GDS, LEF and Liberty views (one session a corner) |
 | `make signoff` | both levels from their sources to GDS, a whole `signoff run` on each, then the project's own target scripts; it takes hours |
