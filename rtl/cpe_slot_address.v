@@ -52,6 +52,7 @@ module cpe_slot_address (
     end
 
     // sum and addend
+    // The gates' test pins are tied low here, and the scan stage connects them to scan_en.
     cpe_gated_register #(
         .WIDTH (34)
     ) u_address (

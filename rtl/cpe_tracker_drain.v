@@ -150,6 +150,7 @@ module cpe_tracker_drain (
     end
 
     // drain fields
+    // The gates' test pins are tied low here, and the scan stage connects them to scan_en.
     cpe_gated_register #(
         .WIDTH (7)
     ) u_segment (

@@ -234,6 +234,7 @@ module cpe_tracker_fetch (
     end
 
     // fetch fields
+    // The gates' test pins are tied low here, and the scan stage connects them to scan_en.
     cpe_gated_register #(
         .WIDTH (17)
     ) u_segment (

@@ -393,6 +393,7 @@ module cpe_tracker_map (
     end
 
     // map address: the base at START, the next entry while clearing, the tag's entry for a lookup
+    // The gates' test pins are tied low here, and the scan stage connects them to scan_en.
     wire step = state == CLEARING && mw_ready;
 
     cpe_gated_register #(

@@ -172,6 +172,7 @@ module cpe_tracker_table (
     end
 
     // header fields and successor, each entry's on a gated clock
+    // The gates' test pins are tied low here, and the scan stage connects them to scan_en.
     genvar e;
 
     generate
