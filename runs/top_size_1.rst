@@ -21,7 +21,7 @@ Fix
 These registers now load on a gated clock of their own through ``cpe_gated_register``, as the allocator's and the register file's fields already did.
 An entry's header fields share one gate that opens on the entry's arrival, its successor link another that opens when a younger operation on its tag is linked behind it.
 The class base is selected by an AND-OR of one-hot selects.
-No register changed its value in any cycle, so the tracker's pipeline, its ordering rules and the Murphi models are as before, and ``make model`` was not run again.
+Every register still loads the same value in the same cycle as before, so the tracker's pipeline, its ordering rules and the Murphi models are as before, and ``make model`` was not run again.
 The allocation path is untouched.
 
 The gate enables come from registers through a few levels of logic.
