@@ -40,7 +40,7 @@ Ports
    * - ``tx_fwd_clk[7:0]``
      - out
      -
-     - forwarded transmit clock of lane i, core_clk inverted
+     - forwarded transmit clock of lane i, core_clk inverted, stopped low while the lane is in reset
    * - ``tx_data[16i+15:16i]``, ``tx_valid[i]``, ``tx_last[i]``, ``tx_credit[i]``
      - out
      - tx_fwd_clk[i]
@@ -97,7 +97,32 @@ A flit is transferred on a rising edge of the direction's clock when ``valid`` i
 
 Receive data is valid from 440 ps before to 440 ps after each rising edge of ``rx_fwd_clk[i]`` at the pins.
 The engine drives transmit data valid from 450 ps before to 450 ps after each rising edge of ``tx_fwd_clk[i]`` at the pins.
-``tx_fwd_clk[i]`` is core_clk inverted, so transmit data changes near its falling edge.
+While it runs, ``tx_fwd_clk[i]`` is core_clk inverted, so transmit data changes near its falling edge.
+
+Transmit clock
+--------------
+
+While lane i's core domain is out of reset, ``tx_fwd_clk[i]`` rises at every falling edge of core_clk and falls at every rising edge, so each phase lasts half a cycle (625 ps).
+While the core domain is in reset the clock is stopped low.
+It stops after a whole high phase and starts with a whole one, so the far end never sees a short pulse or a stretched high phase.
+Apart from the stop, consecutive rising edges are exactly one core_clk cycle apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - ``tx_fwd_clk[i]``
+   * - ``core_rst_n`` falls
+     - at most two more rising edges, with nominal phases; low from the third rising edge of core_clk after ``core_rst_n`` falls at the latest
+   * - ``core_rst_n`` low
+     - low for as long as the reset lasts
+   * - ``core_rst_n`` rises
+     - low until the falling edge of core_clk that follows the third rising edge after ``core_rst_n`` rises, where the first rising edge comes; nominal phases from there on
+
+The first rising edge comes half a cycle after the core domain first acts (`Resets`_), so a release that the core domain does not act on leaves the clock stopped.
+For example, with ``core_rst_n`` rising 0.4 cycles after a rising edge of core_clk, the clock is low for a further 3.1 cycles and then rises.
+With ``test_mode`` at 1 the edges are those of ``scan_clk``, and while ``scan_en`` is 1 the clock stops and starts with the data on the scan chains and carries no flits.
 
 Credits
 -------
@@ -120,11 +145,16 @@ Restart
 A direction carries the restart code when ``valid`` is 0 and ``last`` is 1.
 The link restarts after every core reset:
 
-1. While the lane is in reset it drives the restart code with ``tx_credit`` at 0, and it takes no receive flit.
-2. After reset the lane keeps driving the code.
+1. While the lane is in reset, ``tx_fwd_clk`` is stopped (`Transmit clock`_), so the far end samples no flit, and the lane takes no receive flit.
+2. From the first rising edge of ``tx_fwd_clk`` after reset the lane drives the code with ``tx_credit`` at 0, and it keeps driving it.
    The far end, once it has seen the code for 4 consecutive cycles, abandons any command that it was sending and any response that it was receiving, sets its credit count for the lane to zero, and drives the code back.
 3. Once the lane has seen the far end's code for 4 consecutive ``rx_fwd_clk`` cycles, it stops its code and returns its 32 credits.
 4. Once the far end sees the lane's code end, it stops its own code, returns its buffer credits and may start a command at a message boundary.
+
+The far end learns of a core reset from the code on the first flits after the clock starts, and it needs no detector for the stopped clock.
+It must accept the stop at any point, in the middle of a message too, and a stop of any length.
+The flits that it samples before the stop are ordinary flits (the last one may already carry the code), and a message that they leave unfinished is abandoned in step 2.
+The far end must not need ``tx_fwd_clk`` to run while the lane is in reset, for its own reset or its code for instance.
 
 The far end never starts a restart on its own.
 A far-end reset must be answered by a core reset of the engine.
