@@ -22,30 +22,29 @@ module cpe_tx_output_stage (
     output wire        credit_out
 );
 
-    // Forwarded clock: low while clk is high, high while it is low. It runs
-    // through reset. On the first edge after reset the rising-edge flop is
-    // loaded with 0, which gives both flops a known value in a four-state
-    // simulation; in silicon it at most stretches one high phase to a full
-    // cycle and a half, and never makes a short pulse.
-    reg  reset_done;
-    wire reset_release;
+    // Forwarded clock: low while clk is high, high while it is low, and
+    // stopped low while the domain is in reset. clock_fall_q_n is held at 1
+    // in reset and clock_rise_q_n follows it on the next rising edge, so the
+    // clock stops after a whole high phase and restarts with one, whatever
+    // the parity of the reset. rst_n falls asynchronously, so it passes one
+    // rising-edge flop first, which keeps a metastable sample and the short
+    // pulse that it could make off the pin.
+    reg  clock_run;
     wire clock_rise_q_n;
     wire clock_fall_q_n;
 
     always @(posedge clk)
-        reset_done <= rst_n;
-
-    assign reset_release = rst_n & ~reset_done;
+        clock_run <= rst_n;
 
     DFFHQNx1_ASAP7_75t_R u_clock_rise (
         .CLK (clk),
-        .D   (~clock_fall_q_n & ~reset_release),
+        .D   (~clock_fall_q_n),
         .QN  (clock_rise_q_n)
     );
 
     DFFLQNx1_ASAP7_75t_R u_clock_fall (
         .CLK (clk),
-        .D   (clock_rise_q_n),
+        .D   (clock_rise_q_n & clock_run),
         .QN  (clock_fall_q_n)
     );
 
