@@ -539,8 +539,7 @@ module cpe_link_tb;
         end
     end
 
-    // Pin timing: data changes only on core_clk's rising edge, and
-    // tx_fwd_clk is core_clk inverted once reset has passed
+    // Pin timing: data changes only on core_clk's rising edge
     integer running_cycles = 0;
 
     always @(tx_data or tx_valid or tx_last or tx_credit)
@@ -552,15 +551,89 @@ module cpe_link_tb;
             running_cycles = 0;
         else
             running_cycles = running_cycles + 1;
+    end
+
+    // tx_fwd_clk levels, 100 ps after each core_clk edge. The clock must be
+    // low from the third rising edge after core_rst_n falls, rise first at
+    // the falling edge after the third rising edge after core_rst_n rises,
+    // and be core_clk inverted from there until the next reset. Between the
+    // fall of core_rst_n and the stop only its phases are judged.
+    integer reset_edges   = 0;
+    integer release_edges = 0;
+    integer clock_stops   = 0;
+    integer clock_starts  = 0;
+    reg     clock_stopped = 1'b0;
+    reg     clock_running = 1'b0;
+    reg     stop_in_phase = 1'b0;
+
+    always @(negedge core_rst_n)
+        clock_running = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            release_edges = 0;
+            reset_edges = reset_edges + 1;
+            if (reset_edges == 3 && !clock_stopped) begin
+                clock_stopped = 1'b1;
+                stop_in_phase = 1'b1;
+                clock_stops   = clock_stops + 1;
+            end
+        end else begin
+            reset_edges = 0;
+            release_edges = release_edges + 1;
+        end
         #(100);
-        if (running_cycles > 4 && tx_fwd_clk !== 1'b0)
+        if (clock_stopped && tx_fwd_clk !== 1'b0)
+            fail("tx_fwd_clk not low in reset");
+        if (clock_running && tx_fwd_clk !== 1'b0)
             fail("tx_fwd_clk high while core_clk is high");
     end
 
     always @(negedge core_clk) begin
+        if (clock_stopped && core_rst_n && release_edges == 3) begin
+            clock_stopped = 1'b0;
+            clock_running = 1'b1;
+            clock_starts  = clock_starts + 1;
+        end
         #(100);
-        if (running_cycles > 4 && tx_fwd_clk !== 1'b1)
+        if (clock_stopped && tx_fwd_clk !== 1'b0)
+            fail("tx_fwd_clk not low in reset");
+        if (clock_running && tx_fwd_clk !== 1'b1)
             fail("tx_fwd_clk low while core_clk is low");
+    end
+
+    // tx_fwd_clk phases: every one lasts half a cycle, except the low phase
+    // that holds a stop, and at most two rising edges come between the fall
+    // of core_rst_n and the stop. The first flit after a start is the code.
+    reg     clock_level = 1'bx;
+    time    clock_edge  = 0;
+    integer rises_in_reset = 0;
+
+    always @(negedge core_rst_n)
+        rises_in_reset = 0;
+
+    always @(tx_fwd_clk) begin
+        if (clock_level === 1'b0 && tx_fwd_clk === 1'b1) begin
+            if ($time - clock_edge < CORE_HALF)
+                fail("tx_fwd_clk low phase short");
+            if ($time - clock_edge > CORE_HALF && !stop_in_phase)
+                fail("tx_fwd_clk low phase stretched outside a stop");
+            if (stop_in_phase && (tx_valid !== 1'b0 || tx_last !== 1'b1 || tx_credit !== 1'b0))
+                fail("first flit after the clock start is not the restart code");
+            stop_in_phase = 1'b0;
+            if (!core_rst_n) begin
+                rises_in_reset = rises_in_reset + 1;
+                if (rises_in_reset > 2)
+                    fail("tx_fwd_clk rose more than twice after core_rst_n fell");
+            end
+        end else if (clock_level === 1'b1 && tx_fwd_clk === 1'b0) begin
+            if ($time - clock_edge != CORE_HALF)
+                fail("tx_fwd_clk high phase not half a cycle");
+        end else if (clock_level !== 1'bx) begin
+            fail("tx_fwd_clk unknown");
+        end
+        clock_level = tx_fwd_clk;
+        clock_edge  = $time;
     end
 
     // Far end send side, launched on the falling edge of rx_fwd_clk
@@ -960,15 +1033,18 @@ module cpe_link_tb;
         end
     endtask
 
-    // tx_fwd_clk keeps running through a core reset
-    integer forward_edges = 0;
+    // Core resets. Each release is counted, and placed in rising edges of
+    // core_clk after the one before.
+    integer core_rises   = 0;
+    integer release_rise = 0;
+    integer resets_done  = 0;
+    reg [3:0] reset_kinds = 4'd0;
 
-    always @(posedge tx_fwd_clk)
-        forward_edges = forward_edges + 1;
+    always @(posedge core_clk)
+        core_rises = core_rises + 1;
 
     task core_reset;
         input integer length;
-        integer edges;
         begin
             @(negedge core_clk);
             core_rst_n = 1'b0;
@@ -976,11 +1052,46 @@ module cpe_link_tb;
             wait_cycles(2);
             if (tx_valid || !tx_last || tx_credit)
                 fail("restart code during reset");
-            edges = forward_edges;
             wait_cycles(length - 2);
-            if (forward_edges - edges != length - 2)
-                fail("tx_fwd_clk stopped during reset");
             core_rst_n = 1'b1;
+            release_rise = core_rises;
+            resets_done = resets_done + 1;
+        end
+    endtask
+
+    // A reset of the given length, asserted and released offset ps after a
+    // falling edge of core_clk, whose release comes an odd or even number of
+    // rising edges after the previous release. With short_release,
+    // core_rst_n rises for two rising edges only in the middle of it, which
+    // the core domain must not act on.
+    task core_reset_placed;
+        input integer length;
+        input integer release_parity;
+        input integer offset;
+        input         short_release;
+        begin
+            @(negedge core_clk);
+            if ((core_rises - release_rise + length) % 2 != release_parity)
+                @(negedge core_clk);
+            #(offset);
+            core_rst_n = 1'b0;
+            forget_expectations;
+            if (short_release) begin
+                wait_cycles(length);
+                #(offset);
+                core_rst_n = 1'b1;
+                wait_cycles(2);
+                #(offset);
+                core_rst_n = 1'b0;
+            end
+            wait_cycles(length);
+            #(offset);
+            if (reset_edges != length)
+                fail("reset length placed wrong");
+            reset_kinds[2 * (length % 2) + (core_rises - release_rise) % 2] = 1'b1;
+            core_rst_n = 1'b1;
+            release_rise = core_rises;
+            resets_done = resets_done + 1;
         end
     endtask
 
@@ -1035,6 +1146,7 @@ module cpe_link_tb;
         if (tx_valid || !tx_last || tx_credit)
             fail("restart code during reset");
         core_rst_n = 1'b1;
+        release_rise = core_rises;
         wait_cycles(4);
         if ((^{cmd_valid, al_valid, cz_valid, cz_restart, dz_credit, link_up, link_fault,
                tx_valid, tx_last, tx_credit, tx_fwd_clk, scan_out}) === 1'bx)
@@ -1319,6 +1431,26 @@ module cpe_link_tb;
         define_command(75, 4'd3, KIND_PLAIN, 4'd0);
         send_command(75);
         wait_responses(2000);
+
+        // Resets of odd and even length, released an odd and an even number
+        // of cycles after the one before, at three phases of core_clk, one
+        // with a short release; the link comes up after each
+        for (k = 0; k < 8; k = k + 1) begin
+            wait_cycles(30 + 7 * k);
+            core_reset_placed(8 + k / 2, k % 2, (k % 3) * 450, k == 5);
+            wait_link(2000);
+        end
+        define_command(76, 4'd3, KIND_PLAIN, 4'd0);
+        send_command(76);
+        wait_responses(2000);
+        if (reset_kinds != 4'b1111)
+            fail("reset lengths and release spacings not all covered");
+        if (clock_stops != resets_done + 1 || clock_starts != resets_done + 1) begin
+            $display("  %0d resets, %0d stops, %0d starts", resets_done + 1, clock_stops, clock_starts);
+            fail("tx_fwd_clk stops and starts not one per reset");
+        end
+        $display("clock checks done at %0t ps: %0d resets, %0d stops, %0d starts",
+                 $time, resets_done + 1, clock_stops, clock_starts);
 
         if (errors == 0)
             $display("TEST PASS");
