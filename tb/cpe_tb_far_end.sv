@@ -26,7 +26,8 @@ module cpe_tb_far_end (
   // Transmit pins, captured on tx_fwd_clk and handled on this lane's rx_fwd_clk
   sample_t samples[$];
 
-  // tx_fwd_clk is core_clk inverted: it rises on every falling edge of core_clk
+  // tx_fwd_clk is core_clk inverted: it rises on every falling edge of core_clk.
+  // It stops low for a whole core reset, at least 8 cycles, and the first flit after the stop is the restart code.
   realtime previous_edge = 0.0;
 
   always @(posedge tx_clock) begin
@@ -34,7 +35,9 @@ module cpe_tb_far_end (
     real phase;
     if (clock_checks) begin
       phase = $realtime / core_period - $floor($realtime / core_period);
-      if ((phase > 0.001 && phase < 0.999) || (previous_edge > 0 && $realtime - previous_edge > 1.001 * core_period))
+      if ((phase > 0.001 && phase < 0.999) ||
+          (previous_edge > 0 && $realtime - previous_edge > 1.001 * core_period &&
+           !($realtime - previous_edge > 8 * core_period && tx_valid === 1'b0 && tx_last === 1'b1)))
         fail($sformatf("lane %0d: tx_fwd_clk rose at %0.3f ns, %0.3f ns after its previous rise, off the falling edges of core_clk",
                        lane, $realtime, $realtime - previous_edge));
       previous_edge = $realtime;
