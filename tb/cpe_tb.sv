@@ -312,6 +312,18 @@ module cpe_tb;
   longint release_rises = 0;
   always @(posedge core_clk) core_rises++;
 
+  // Every forwarded clock is still low on the falling edge after the second rising edge from a
+  // release, and rises on the one after the third (doc/interface.rst, Transmit clock)
+  always @(negedge core_clk) begin
+    longint since;
+    since = core_rises - release_rises;
+    if (pins_known && !test_mode && core_rst_n && (since == 2 || since == 3)) begin
+      #(0.1 * period);
+      if (tx_fwd_clk !== (since == 3 ? 8'hFF : 8'h00))
+        fail($sformatf("tx_fwd_clk %b on the falling edge after rising edge %0d from the release", tx_fwd_clk, since));
+    end
+  end
+
   task automatic assert_core_reset(int length, bit short_release);
     #(0.29 * period);
     core_rst_n = 0;
