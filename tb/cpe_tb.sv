@@ -189,7 +189,9 @@ module cpe_tb;
         .tx_data   (tx_data[16*lane+:16]),
         .tx_valid  (tx_valid[lane]),
         .tx_last   (tx_last[lane]),
-        .tx_credit (tx_credit[lane])
+        .tx_credit (tx_credit[lane]),
+        .core_clock   (core_clk),
+        .core_reset_n (core_rst_n)
     );
   end
 
@@ -310,6 +312,8 @@ module cpe_tb;
   // Rising edges of core_clk, to place a release an exact number of edges after the last one
   longint core_rises = 0;
   longint release_rises = 0;
+  longint previous_release_rises = 0;
+  logic request_at_release = 0;
   always @(posedge core_clk) core_rises++;
 
   // Every forwarded clock is still low on the falling edge after the second rising edge from a
@@ -324,31 +328,48 @@ module cpe_tb;
     end
   end
 
-  task automatic assert_core_reset(int length, bit short_release);
-    #(0.29 * period);
+  // With placed set, core_rst_n is held low across exactly length rising edges of core_clk, and the
+  // assertion waits one cycle where needed so that the release comes an odd or an even number of
+  // rising edges after the release before.
+  task automatic assert_core_reset(int length, bit short_release, bit placed = 0, bit odd = 0);
+    int starts[LANES];
+    if (placed) begin
+      @(posedge core_clk);
+      #(0.29 * period);
+      if ((core_rises - release_rises + length) % 2 != odd) cycles(1);
+    end else begin
+      #(0.29 * period);
+    end
     core_rst_n = 0;
     cycles(length);
     if (short_release) begin
-      // A release across two rising edges only must leave the core domain in reset. A lane that left
-      // reset there would force tx_fwd_clk into step, and placing the short release an odd number of
-      // edges after the last release and the real one an even number makes that a stretched high
-      // phase, which the far ends' clock check fails.
+      // A release across two rising edges only must leave the core domain in reset, so tx_fwd_clk
+      // stays stopped through it. The far ends' clock checks fail on any rising edge, and the real
+      // release must then start every lane's clock once.
       @(posedge core_clk);
       #(0.41 * period);
-      if ((core_rises - release_rises) % 2 == 0) cycles(1);
+      for (int lane = 0; lane < lane_count; lane++) starts[lane] = clock_starts[lane];
       core_rst_n = 1;
       cycles(2);
       core_rst_n = 0;
       cycles(length);
+      for (int lane = 0; lane < lane_count; lane++)
+        if (clock_starts[lane] != starts[lane])
+          fail($sformatf("lane %0d: tx_fwd_clk started after core_rst_n was high across two rising edges of core_clk only", lane));
       @(posedge core_clk);
-      #(0.41 * period);
-      if ((core_rises - release_rises) % 2 != 0) cycles(1);
-    end else begin
-      #(0.41 * period);
     end
+    #(0.41 * period);
+    request_at_release = reg_req;
     core_rst_n = 1;
     core_release_time = $realtime;
+    previous_release_rises = release_rises;
     release_rises = core_rises;
+    if (short_release) begin
+      cycles(4);
+      for (int lane = 0; lane < lane_count; lane++)
+        if (clock_starts[lane] != starts[lane] + 1)
+          fail($sformatf("lane %0d: tx_fwd_clk did not start after the release that followed a short one", lane));
+    end
   endtask
 
   task automatic procedure_power_up();
@@ -356,6 +377,7 @@ module cpe_tb;
     reg_rst_n = 0;
     cycles(4);
     pins_known = 1;
+    reset_clock_checks = 1;
     cycles(8);
     #(0.37 * period);
     core_rst_n = 1;
@@ -508,10 +530,10 @@ module cpe_tb;
   endtask
 
   // A core reset in the middle of whatever is running, then the restart
-  task automatic procedure_reset(int length, bit [7:0] lanes, bit short_release);
+  task automatic procedure_reset(int length, bit [7:0] lanes, bit short_release, bit placed, bit odd);
     int restarts[LANES];
     for (int lane = 0; lane < lane_count; lane++) restarts[lane] = far_restarts[lane];
-    assert_core_reset(length, short_release);
+    assert_core_reset(length, short_release, placed, odd);
     for (int lane = 0; lane < lane_count; lane++)
       while (lanes[lane] && far_restarts[lane] == restarts[lane] && far_state[lane] != FAR_CODE) cycles(1);
     forget_after_reset();
@@ -558,7 +580,7 @@ module cpe_tb;
             procedure_quiet();
             procedure_counters();
           end
-          default: procedure_reset(argument[15:8], argument[7:0], argument[16]);
+          default: procedure_reset(argument[15:8], argument[7:0], argument[16], argument[17], argument[18]);
         endcase
         procedures_done++;
         -> procedure_finished;
@@ -614,6 +636,11 @@ module cpe_tb;
 
   task automatic core_reset_and_restart(int length, bit [7:0] lanes, bit short_release = 0);
     call(PROCEDURE_RESET, (int'(short_release) << 16) | (length << 8) | lanes);
+  endtask
+
+  // A core reset of length cycles released an odd or an even number of cycles after the release before
+  task automatic core_reset_placed(int length, bit odd);
+    call(PROCEDURE_RESET, (int'(odd) << 18) | (1 << 17) | (length << 8) | 8'hFF);
   endtask
 
   // Pages: the reference pages, then synthetic ones of the given kinds
@@ -1348,6 +1375,60 @@ module cpe_tb;
     check_counters();
   endtask
 
+  // A core reset held for length cycles and released an odd or an even number of cycles after the release
+  // before, while a page goes each way on every lane. A register read is raised in the reset, and each
+  // far end sends a FAULT header as soon as its link is up again, which waits for ENABLE in the receive
+  // buffer and must find the map cleared. Tag 6 of each lane holds a page from the step before.
+  task automatic parity_reset(int length, bit odd, int step);
+    bit [31:0] value;
+    realtime acknowledged;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      fault(lane, lane_tag(lane, 6), 7 * lane + step);
+      evict(lane, lane_tag(lane, 4), (lane + step) % page_count);
+    end
+    cycles(1000 + 300 * step);
+
+    // The reset falls 3 to 6 ns before the host raises reg_req, 3 ns after a rising edge of reg_clk, so
+    // the request reaches the core domain about as the reset ends
+    @(posedge reg_clk);
+    #14;
+    fork
+      begin
+        core_reset_placed(length, odd);
+        for (int lane = 0; lane < lane_count; lane++) begin
+          command_queue[lane].delete();
+          fault(lane, lane_tag(lane, 4), 2 * lane);
+          fault(lane, lane_tag(lane, 6), 63 - lane);
+          evict(lane, lane_tag(lane, 6), (lane + step + 2) % page_count);
+        end
+      end
+      begin
+        read_register(REG_ID, value);
+        acknowledged = $realtime;
+      end
+    join
+    if ((release_rises - previous_release_rises) % 2 != odd || length < 8)
+      fail($sformatf("core reset of %0d cycles released %0d cycles after the one before", length,
+                     release_rises - previous_release_rises));
+    note($sformatf("core reset of %0d cycles released at %0.3f ns, %0d cycles after the one before", length,
+                   core_release_time, release_rises - previous_release_rises));
+    if (request_at_release !== 1'b1) fail("the register read was not raised within the core reset");
+    if (value != ID_VALUE) fail($sformatf("ID read across a core reset of %0d cycles returns %08h", length, value));
+    if (acknowledged < core_release_time)
+      fail($sformatf("register read acknowledged at %0.3f ns, in a core reset released at %0.3f ns", acknowledged,
+                     core_release_time));
+
+    start_engine();
+    for (int lane = 0; lane < lane_count; lane++)
+      if (far_first_flit[lane] < far_link_up[lane] || far_first_flit[lane] > far_link_up[lane] + far_latency[lane] + 8 * period)
+        fail($sformatf("lane %0d: first header %0.3f ns after its link came up at %0.3f ns", lane,
+                       far_first_flit[lane] - far_link_up[lane], far_link_up[lane]));
+    checkpoint();
+  endtask
+
+  int parity_lengths[4] = '{9, 12, 10, 11};
+  bit parity_odd[4] = '{1, 0, 1, 0};
+
   task automatic test_resets();
     bit [31:0] value;
     longint requests;
@@ -1437,6 +1518,11 @@ module cpe_tb;
     evict(3, lane_tag(3, 7), 9);
     fault(3, lane_tag(3, 7), 44);
     finish_checks();
+
+    // Core resets of both parities in mid-traffic
+    for (int lane = 0; lane < lane_count; lane++) evict(lane, lane_tag(lane, 6), (lane + 2) % page_count);
+    wait_quiet();
+    for (int n = 0; n < 4; n++) parity_reset(parity_lengths[n], parity_odd[n], n);
 
     // MAP_ENTRIES left at its reset value of 0: nothing to clear, and every tag is out of range.
     // The core reset before it is released once too briefly to count.

@@ -250,6 +250,14 @@ package cpe_tb_common;
   int far_code_late[LANES] = '{default: 0};
   bit clock_checks = 0;
 
+  // tx_fwd_clk's stop and start at core resets, checked by the far ends once armed during a reset.
+  // Phases may differ from half a cycle by this share of a cycle.
+  bit reset_clock_checks = 0;
+  real clock_tolerance = 0.01;
+  int clock_starts[LANES] = '{default: 0};
+  realtime far_link_up[LANES] = '{default: 0.0};
+  realtime far_first_flit[LANES] = '{default: 0.0};
+
   // Flops start at random values and carry scan data while they shift, so the models judge the
   // engine's pins only once a reset has reached the flops that drive them
   bit pins_known = 0;

@@ -11,7 +11,9 @@ module cpe_tb_far_end (
     input  logic [15:0] tx_data,
     input  logic        tx_valid,
     input  logic        tx_last,
-    input  logic        tx_credit
+    input  logic        tx_credit,
+    input  logic        core_clock,
+    input  logic        core_reset_n
 );
   import cpe_tb_common::*;
 
@@ -51,6 +53,141 @@ module cpe_tb_far_end (
       sample.last = tx_last;
       sample.credit = tx_credit;
       samples.push_back(sample);
+    end
+  end
+
+  // tx_fwd_clk through core resets
+  localparam int CLOCK_RUNNING = 0;
+  localparam int CLOCK_STOPPING = 1;
+  localparam int CLOCK_STOPPED = 2;
+  localparam int CLOCK_RELEASED = 3;
+  localparam int CLOCK_DUE = 4;
+
+  int clock_state = CLOCK_STOPPED;
+  bit clock_armed = 0;
+  longint core_edges = 0;
+  longint stop_edge = 0;
+  longint start_edge = 0;
+  int stop_rises = 0;
+  realtime reset_fell = 0.0;
+  realtime reset_rose = 0.0;
+  realtime core_fell = 0.0;
+  realtime clock_rose = 0.0;
+  realtime clock_fell = 0.0;
+  realtime start_due = 0.0;
+
+  function automatic bit near(realtime value, realtime target);
+    return value > target - clock_tolerance * core_period && value < target + clock_tolerance * core_period;
+  endfunction
+
+  // The checks arm during the first reset of a run, as if core_rst_n fell just before this edge
+  always @(posedge core_clock) begin
+    core_edges++;
+    if (!reset_clock_checks) begin
+      clock_armed = 0;
+    end else if (!clock_armed) begin
+      clock_armed = 1;
+      clock_rose = 0.0;
+      clock_fell = 0.0;
+      reset_fell = $realtime;
+      stop_rises = 0;
+      stop_edge = core_edges + 2;
+      clock_state = core_reset_n ? CLOCK_RUNNING : CLOCK_STOPPING;
+    end else if (clock_state == CLOCK_STOPPING && core_edges >= stop_edge) begin
+      clock_state = CLOCK_STOPPED;
+    end else if (clock_state == CLOCK_RELEASED && core_edges >= start_edge) begin
+      clock_state = CLOCK_DUE;
+      start_due = $realtime + core_period / 2;
+    end
+  end
+
+  always @(negedge core_clock) core_fell = $realtime;
+
+  // A fall stops the clock within three rising edges of core_clk. A release starts it half a cycle after
+  // the third rising edge, where the core domain first acts, unless the reset falls again before then.
+  always @(negedge core_reset_n) begin
+    if (clock_armed) begin
+      reset_fell = $realtime;
+      if (clock_state == CLOCK_RUNNING || clock_state == CLOCK_DUE) begin
+        clock_state = CLOCK_STOPPING;
+        stop_edge = core_edges + 3;
+        stop_rises = 0;
+      end else if (clock_state == CLOCK_RELEASED) begin
+        clock_state = CLOCK_STOPPED;
+      end
+    end
+  end
+
+  always @(posedge core_reset_n) begin
+    if (clock_armed && clock_state != CLOCK_RUNNING) begin
+      reset_rose = $realtime;
+      clock_state = CLOCK_RELEASED;
+      start_edge = core_edges + 3;
+    end
+  end
+
+  always @(posedge tx_clock) begin
+    if (clock_armed) begin
+      case (clock_state)
+        CLOCK_STOPPED, CLOCK_RELEASED:
+          fail($sformatf("lane %0d: tx_fwd_clk rose at %0.3f ns while the lane is in reset (core_rst_n fell at %0.3f ns%s)",
+                         lane, $realtime, reset_fell,
+                         clock_state == CLOCK_RELEASED ? $sformatf(", rose at %0.3f ns", reset_rose) : ""));
+        CLOCK_DUE: begin
+          if (!near($realtime, start_due))
+            fail($sformatf("lane %0d: tx_fwd_clk started at %0.3f ns after a low phase of %0.3f ns, expected at %0.3f ns, half a cycle after the third rising edge of core_clk after core_rst_n rose at %0.3f ns",
+                           lane, $realtime, $realtime - clock_fell, start_due, reset_rose));
+          if (tx_valid !== 1'b0 || tx_last !== 1'b1 || tx_credit !== 1'b0)
+            fail($sformatf("lane %0d: the first flit after tx_fwd_clk started at %0.3f ns has valid %b, last %b and credit %b, not the restart code",
+                           lane, $realtime, tx_valid, tx_last, tx_credit));
+          clock_starts[lane]++;
+          clock_state = CLOCK_RUNNING;
+        end
+        default: begin
+          if (clock_state == CLOCK_STOPPING) begin
+            stop_rises++;
+            if (stop_rises > 2)
+              fail($sformatf("lane %0d: tx_fwd_clk rose at %0.3f ns, the third rising edge after core_rst_n fell at %0.3f ns",
+                             lane, $realtime, reset_fell));
+          end
+          if (!near($realtime, core_fell) || core_clock !== 1'b0)
+            fail($sformatf("lane %0d: tx_fwd_clk rose at %0.3f ns, %0.3f ns after the last falling edge of core_clk",
+                           lane, $realtime, $realtime - core_fell));
+          if (clock_fell > 0.0 && !near($realtime - clock_fell, core_period / 2))
+            fail($sformatf("lane %0d: tx_fwd_clk low phase of %0.3f ns ending at %0.3f ns, not half of %0.3f ns",
+                           lane, $realtime - clock_fell, $realtime, core_period));
+        end
+      endcase
+      clock_rose = $realtime;
+    end
+  end
+
+  // Every high phase is a whole half cycle, the last one before a stop too
+  always @(negedge tx_clock) begin
+    if (clock_armed) begin
+      if (clock_rose > 0.0 && !near($realtime - clock_rose, core_period / 2))
+        fail($sformatf("lane %0d: tx_fwd_clk high phase of %0.3f ns ending at %0.3f ns, not half of %0.3f ns",
+                       lane, $realtime - clock_rose, $realtime, core_period));
+      clock_fell = $realtime;
+    end
+  end
+
+  // Levels a quarter cycle after each core_clk edge: low and known throughout the stop, and following
+  // core_clk inverted while running
+  always @(core_clock) begin
+    bit expected;
+    #(core_period / 4);
+    if (clock_armed && clock_state != CLOCK_STOPPING) begin
+      expected = clock_state == CLOCK_RUNNING && core_clock === 1'b0;
+      if (tx_clock !== expected) begin
+        if (clock_state == CLOCK_RUNNING)
+          fail($sformatf("lane %0d: tx_fwd_clk is %b at %0.3f ns with core_clk %b, where it runs as core_clk inverted",
+                         lane, tx_clock, $realtime, core_clock));
+        else
+          fail($sformatf("lane %0d: tx_fwd_clk is %b at %0.3f ns, not stopped low while the lane is in reset (core_rst_n fell at %0.3f ns%s)",
+                         lane, tx_clock, $realtime, reset_fell,
+                         clock_state == CLOCK_STOPPED ? "" : $sformatf(", rose at %0.3f ns", reset_rose)));
+      end
     end
   end
 
@@ -306,6 +443,17 @@ module cpe_tb_far_end (
       credit_return++;
     end
   endfunction
+
+  // First flit toward the lane after each restart
+  int previous_link_state = FAR_WAIT;
+  always @(posedge rx_clock) begin
+    if (link_state == FAR_UP && previous_link_state != FAR_UP) begin
+      far_link_up[lane] = up_time;
+      far_first_flit[lane] = 0.0;
+    end
+    if (link_state == FAR_UP && rx_valid && far_first_flit[lane] == 0.0) far_first_flit[lane] = $realtime;
+    previous_link_state = link_state;
+  end
 
   function automatic bit may_start(command_t command);
     if (!tag_busy.exists(command.tag)) return 1;
