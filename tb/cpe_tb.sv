@@ -353,9 +353,6 @@ module cpe_tb;
       cycles(2);
       core_rst_n = 0;
       cycles(length);
-      for (int lane = 0; lane < lane_count; lane++)
-        if (clock_starts[lane] != starts[lane])
-          fail($sformatf("lane %0d: tx_fwd_clk started after core_rst_n was high across two rising edges of core_clk only", lane));
       @(posedge core_clk);
     end
     #(0.41 * period);
@@ -1386,12 +1383,15 @@ module cpe_tb;
       fault(lane, lane_tag(lane, 6), 7 * lane + step);
       evict(lane, lane_tag(lane, 4), (lane + step) % page_count);
     end
-    cycles(1000 + 300 * step);
+    cycles(800 + 250 * step);
 
     // The reset falls 3 to 6 ns before the host raises reg_req, 3 ns after a rising edge of reg_clk, so
     // the request reaches the core domain about as the reset ends
     @(posedge reg_clk);
     #14;
+    for (int lane = 0; lane < lane_count; lane++)
+      if (!far_sending[lane] || !far_receiving[lane])
+        fail($sformatf("lane %0d: no page in both directions for the core reset of %0d cycles", lane, length));
     fork
       begin
         core_reset_placed(length, odd);

@@ -80,7 +80,9 @@ module cpe_tb_far_end (
     return value > target - clock_tolerance * core_period && value < target + clock_tolerance * core_period;
   endfunction
 
-  // The checks arm during the first reset of a run, as if core_rst_n fell just before this edge
+  // The checks arm during the first reset of a run, as if core_rst_n fell just before this edge. While
+  // the clock runs, each rising edge of core_clk comes half a cycle after a rise of tx_fwd_clk, so a
+  // clock that stops or sticks without a reset is found here.
   always @(posedge core_clock) begin
     core_edges++;
     if (!reset_clock_checks) begin
@@ -93,15 +95,35 @@ module cpe_tb_far_end (
       stop_rises = 0;
       stop_edge = core_edges + 2;
       clock_state = core_reset_n ? CLOCK_RUNNING : CLOCK_STOPPING;
-    end else if (clock_state == CLOCK_STOPPING && core_edges >= stop_edge) begin
-      clock_state = CLOCK_STOPPED;
-    end else if (clock_state == CLOCK_RELEASED && core_edges >= start_edge) begin
-      clock_state = CLOCK_DUE;
-      start_due = $realtime + core_period / 2;
+    end else begin
+      case (clock_state)
+        CLOCK_RUNNING:
+          if (clock_rose > 0.0 && $realtime - clock_rose > (0.5 + clock_tolerance) * core_period)
+            fail($sformatf("lane %0d: tx_fwd_clk has not risen since %0.3f ns, at %0.3f ns with no core reset",
+                           lane, clock_rose, $realtime));
+        CLOCK_STOPPING:
+          if (core_edges >= stop_edge) clock_state = CLOCK_STOPPED;
+        CLOCK_RELEASED:
+          if (core_edges >= start_edge) begin
+            clock_state = CLOCK_DUE;
+            start_due = $realtime + core_period / 2;
+          end
+        CLOCK_DUE:
+          fail($sformatf("lane %0d: tx_fwd_clk has not started at %0.3f ns, half a cycle after the third rising edge of core_clk after core_rst_n rose at %0.3f ns",
+                         lane, start_due, reset_rose));
+        default: ;
+      endcase
     end
   end
 
-  always @(negedge core_clock) core_fell = $realtime;
+  // Low and known throughout the stop, where no edge of tx_fwd_clk is due at a falling edge of core_clk
+  always @(negedge core_clock) begin
+    core_fell = $realtime;
+    if (clock_armed && (clock_state == CLOCK_STOPPED || clock_state == CLOCK_RELEASED) && tx_clock !== 1'b0)
+      fail($sformatf("lane %0d: tx_fwd_clk is %b at %0.3f ns, not stopped low while the lane is in reset (core_rst_n fell at %0.3f ns%s)",
+                     lane, tx_clock, $realtime, reset_fell,
+                     clock_state == CLOCK_STOPPED ? "" : $sformatf(", rose at %0.3f ns", reset_rose)));
+  end
 
   // A fall stops the clock within three rising edges of core_clk. A release starts it half a cycle after
   // the third rising edge, where the core domain first acts, unless the reset falls again before then.
@@ -169,25 +191,6 @@ module cpe_tb_far_end (
         fail($sformatf("lane %0d: tx_fwd_clk high phase of %0.3f ns ending at %0.3f ns, not half of %0.3f ns",
                        lane, $realtime - clock_rose, $realtime, core_period));
       clock_fell = $realtime;
-    end
-  end
-
-  // Levels a quarter cycle after each core_clk edge: low and known throughout the stop, and following
-  // core_clk inverted while running
-  always @(core_clock) begin
-    bit expected;
-    #(core_period / 4);
-    if (clock_armed && clock_state != CLOCK_STOPPING) begin
-      expected = clock_state == CLOCK_RUNNING && core_clock === 1'b0;
-      if (tx_clock !== expected) begin
-        if (clock_state == CLOCK_RUNNING)
-          fail($sformatf("lane %0d: tx_fwd_clk is %b at %0.3f ns with core_clk %b, where it runs as core_clk inverted",
-                         lane, tx_clock, $realtime, core_clock));
-        else
-          fail($sformatf("lane %0d: tx_fwd_clk is %b at %0.3f ns, not stopped low while the lane is in reset (core_rst_n fell at %0.3f ns%s)",
-                         lane, tx_clock, $realtime, reset_fell,
-                         clock_state == CLOCK_STOPPED ? "" : $sformatf(", rose at %0.3f ns", reset_rose)));
-      end
     end
   end
 
