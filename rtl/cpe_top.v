@@ -902,25 +902,48 @@ module cpe_top (
     // throughout reset.
     wire staging_clk;
     wire staging_clock_request;
+    wire staging_drain_ready;
     wire return_clk;
     wire return_clock_request;
+    wire return_fetch_ready;
+
+    // Root gate enables. Each gate is clocked at the root, so its enable
+    // comes from one flop on the root's own branch rather than from logic
+    // behind the leaves, and the reset reaches it through its own copy.
+    // The flops see a request one cycle late. The staging catches its lane
+    // words on the free clock, the read return's credits are taken from the
+    // lane pins ahead of their input register, and a drain or fetch is
+    // accepted only while its gate is open, so none is lost.
+    reg gate_reset_n_q;
+    reg staging_gate_enable_q;
+    reg return_gate_enable_q;
+
+    always @(posedge clk) begin
+        gate_reset_n_q        <= rst_n;
+        staging_gate_enable_q <= staging_clock_request || !gate_reset_n_q;
+        return_gate_enable_q  <= return_clock_request || (|lane_dz_credit) || !gate_reset_n_q;
+    end
+
+    assign drain_ready = staging_drain_ready && staging_gate_enable_q;
+    assign fetch_ready = return_fetch_ready && return_gate_enable_q;
 
     cpe_clock_gate u_staging_clock_gate (
         .clk_in      (clk),
-        .enable      (staging_clock_request || !rst_n),
+        .enable      (staging_gate_enable_q),
         .test_enable (scan_en),
         .clk_out     (staging_clk)
     );
 
     cpe_clock_gate u_return_clock_gate (
         .clk_in      (clk),
-        .enable      (return_clock_request || !rst_n),
+        .enable      (return_gate_enable_q),
         .test_enable (scan_en),
         .clk_out     (return_clk)
     );
 
     cpe_write_staging u_write_staging (
         .clk              (staging_clk),
+        .free_clk         (clk),
         .rst_n            (rst_n),
         .test_enable      (scan_en),
         .cz_valid         (lane_cz_valid),
@@ -929,7 +952,7 @@ module cpe_top (
         .cz_restart       (lane_cz_restart),
         .cz_credit        (cz_credit),
         .drain_valid      (drain_valid),
-        .drain_ready      (drain_ready),
+        .drain_ready      (staging_drain_ready),
         .drain_lane       (drain_lane),
         .drain_address    (drain_address),
         .drain_lines      (drain_lines),
@@ -957,7 +980,7 @@ module cpe_top (
         .rst_n            (rst_n),
         .test_enable      (scan_en),
         .fetch_valid      (fetch_valid),
-        .fetch_ready      (fetch_ready),
+        .fetch_ready      (return_fetch_ready),
         .fetch_lane       (fetch_lane),
         .fetch_address    (fetch_address),
         .fetch_lines      (fetch_lines),

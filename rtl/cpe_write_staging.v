@@ -12,6 +12,7 @@
 // as they are written.
 module cpe_write_staging (
     input  wire         clk,
+    input  wire         free_clk,
     input  wire         rst_n,
     input  wire         test_enable,
 
@@ -50,12 +51,13 @@ module cpe_write_staging (
     output wire         idle
 );
 
-    // Input registers of the lanes' flags
+    // Input registers of the lanes' flags. They and the word slots run on the
+    // free clock, because the gate opens only in the cycle after a word.
     reg [7:0] cz_valid_q;
     reg [7:0] cz_last_q;
     reg [7:0] cz_restart_q;
 
-    always @(posedge clk) begin
+    always @(posedge free_clk) begin
         if (!rst_n) begin
             cz_valid_q   <= 8'd0;
             cz_restart_q <= 8'd0;
@@ -65,7 +67,7 @@ module cpe_write_staging (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge free_clk) begin
         cz_last_q <= cz_last;
     end
 
@@ -475,7 +477,7 @@ module cpe_write_staging (
                 cpe_gated_register #(
                     .WIDTH (65)
                 ) u_word (
-                    .clk         (clk),
+                    .clk         (free_clk),
                     .load        (cz_valid[g] && (load_slot[g] == s)),
                     .test_enable (test_enable),
                     .data_in     ({cz_last[g], cz_data[64 * g +: 64]}),

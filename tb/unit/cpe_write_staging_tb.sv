@@ -94,6 +94,7 @@ module cpe_write_staging_tb;
 
     cpe_write_staging dut (
         .clk              (clk),
+        .free_clk         (clk),
         .rst_n            (rst_n),
         .test_enable      (1'b0),
         .cz_valid         (cz_valid),
