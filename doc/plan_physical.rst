@@ -227,6 +227,39 @@ At placement it reaches its registers and memory pins 278 to 351 ps after the pi
 The top's own tree is balanced to the mean arrival of the lanes' registers at each corner (the lane's timing view at SS and at FF), not to the midpoint of the view's earliest and latest paths.
 Its gates enable from flops on the root's own branch (the enable flops hang near the gate at the root's arrival), so that no enable path starts at a leaf and ends at a gate clocked 400 ps earlier.
 
+Every clock gate of both levels is handled in one of two ways.
+A unit gate, whose enable is a request that can be known a cycle ahead, takes it from one flop named ``*_gate_enable_q`` on the same clock wire as the gate, and takes the reset from a copy of the reset synchronizer's output (``gate_reset_n_q``), not from the reset net itself.
+A gate whose enable is a load or stall of the same cycle cannot wait a cycle, so it moves to the head of its own subtree, among the registers it clocks, and its enable path then spans only that subtree's skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Gate
+     - Enable
+     - Why
+   * - ``u_staging_clock_gate``, ``u_return_clock_gate`` (top)
+     - flop
+     - The staging takes its lane words and flags on the free clock, the read return's credits come from the lane pins, and a drain or fetch is accepted only while its gate is open.
+   * - ``u_rx_write_gate`` (lane)
+     - flop
+     - The flop takes ``rx_valid`` and ``rx_credit`` from the pins, as the capture flops do, so the gate opens in the same cycle as before.
+   * - ``u_compressor_gate``, ``u_decompressor_gate`` (lane)
+     - flop
+     - ``cz_credit`` and ``dz_valid`` come from the pins, and a page flit or page start is taken only while the gate is open.
+   * - ``u_compressor.u_pipeline_gate``
+     - head of subtree
+     - The enable is the pipeline's advance in this cycle, with the compressor's enable flop folded in.
+   * - ``u_compressor.u_matcher.u_kept_gate``
+     - head of subtree
+     - The enable is the load of the kept candidates in this cycle.
+   * - ``u_axi_manager.u_w_clock_gate`` and every gated register (``cpe_gated_register``)
+     - head of subtree
+     - The enable is the register's load in this cycle.
+
+A unit that wakes from idle starts one cycle later than with a combinational enable, for example a drain after an idle staging buffer.
+The placement of the flops and gates is a clock-tree change that has not been built yet, so the timing of these enables is judged only on the next placed top.
+
 ``make clock-targets`` measures the result on final data.
 None of the table's figures has been built yet: they are the budget that the next tree must meet.
 

@@ -155,7 +155,6 @@ module cpe_lane #(
 
     // Link receive
     wire        rx_write_clk;
-    wire        rx_write_request;
     wire        flit_valid;
     wire [15:0] flit_data;
     wire        flit_last;
@@ -164,9 +163,17 @@ module cpe_lane #(
     wire        link_down_fault;
     wire [3:0]  far_credits;
 
+    // The receive write gate's enable flop takes the pins, as the capture
+    // flops do, so it opens in the cycle that a captured flit is written.
+    reg rx_write_gate_enable_q;
+
+    always @(posedge rx_clk) begin
+        rx_write_gate_enable_q <= rx_valid || rx_credit || !rx_rst_n;
+    end
+
     cpe_clock_gate u_rx_write_gate (
         .clk_in      (rx_clk),
-        .enable      (rx_write_request || !rx_rst_n),
+        .enable      (rx_write_gate_enable_q),
         .test_enable (scan_en),
         .clk_out     (rx_write_clk)
     );
@@ -181,7 +188,7 @@ module cpe_lane #(
         .rx_valid            (rx_valid),
         .rx_last             (rx_last),
         .rx_credit           (rx_credit),
-        .write_clock_request (rx_write_request),
+        .write_clock_request (),
         .flit_valid          (flit_valid),
         .flit_data           (flit_data),
         .flit_last           (flit_last),
@@ -259,13 +266,28 @@ module cpe_lane #(
     wire        compressor_cz_last;
     wire        compressor_cz_restart;
 
-    wire compressor_enable = compressor_busy || s_valid || cz_credit_q ||
-                             compressor_al_valid || compressor_cz_valid || compressor_cz_restart ||
-                             !rst_n;
+    // Root gate enables. The compressor and decompressor gates are clocked
+    // at the root, so each takes its enable from one flop on the root's own
+    // branch, and the reset reaches them through a copy of its own. The
+    // flops see a request one cycle late: the top's credit and word valid
+    // are taken from the pins ahead of their input registers, and a page
+    // flit or page start is taken only while its gate is open.
+    reg  gate_reset_n_q;
+    reg  compressor_gate_enable_q;
+    wire compressor_s_ready;
+
+    always @(posedge clk) begin
+        gate_reset_n_q           <= rst_n;
+        compressor_gate_enable_q <= compressor_busy || s_valid || cz_credit ||
+                                    compressor_al_valid || compressor_cz_valid || compressor_cz_restart ||
+                                    !gate_reset_n_q;
+    end
+
+    assign s_ready = compressor_s_ready && compressor_gate_enable_q;
 
     cpe_clock_gate u_compressor_gate (
         .clk_in      (clk),
-        .enable      (compressor_enable),
+        .enable      (compressor_gate_enable_q),
         .test_enable (scan_en),
         .clk_out     (compressor_clk)
     );
@@ -275,11 +297,11 @@ module cpe_lane #(
     ) u_compressor (
         .clk         (compressor_clk),
         .free_clk    (clk),
-        .clock_enable (compressor_enable),
+        .clock_enable (compressor_gate_enable_q),
         .rst_n       (rst_n),
         .test_enable (scan_en),
         .s_valid     (s_valid),
-        .s_ready     (s_ready),
+        .s_ready     (compressor_s_ready),
         .s_data      (s_data),
         .s_first     (s_first),
         .s_last      (s_last),
@@ -314,11 +336,20 @@ module cpe_lane #(
     wire        page_done;
     wire [3:0]  page_status;
 
+    reg  decompressor_gate_enable_q;
+    wire decompressor_ready_for_page;
+
+    always @(posedge clk) begin
+        decompressor_gate_enable_q <= decompressor_busy || page_start || dz_valid ||
+                                      decompressor_dz_credit || d_valid || page_done ||
+                                      !gate_reset_n_q;
+    end
+
+    assign ready_for_page = decompressor_ready_for_page && decompressor_gate_enable_q;
+
     cpe_clock_gate u_decompressor_gate (
         .clk_in      (clk),
-        .enable      (decompressor_busy || page_start || dz_valid_q ||
-                      decompressor_dz_credit || d_valid || page_done ||
-                      !rst_n),
+        .enable      (decompressor_gate_enable_q),
         .test_enable (scan_en),
         .clk_out     (decompressor_clk)
     );
@@ -328,7 +359,7 @@ module cpe_lane #(
         .rst_n          (rst_n),
         .page_start     (page_start),
         .page_line      (page_line),
-        .ready_for_page (ready_for_page),
+        .ready_for_page (decompressor_ready_for_page),
         .dz_valid       (dz_valid_q),
         .dz_data        (dz_data_q),
         .dz_first       (dz_first_q),
