@@ -158,6 +158,9 @@ module cpe_axi_manager (
     reg         w_last;
     reg [2:0]   beats_owed;
 
+    // Every write ID has bit 5 clear
+    assign aw_id[5] = 1'b0;
+
     assign m_axi_awvalid = aw_valid && rst_n;
     assign m_axi_awid    = aw_id;
     assign m_axi_awaddr  = {aw_address, 5'd0};
@@ -213,25 +216,25 @@ module cpe_axi_manager (
     end
 
     // The address register loads on its own gated clock with the burst granted
-    reg [41:0] aw_next;
+    reg [40:0] aw_next;
 
     always @(*) begin
         if (write_pick[0])
-            aw_next = {3'b000, sw_lane, sw_address, 1'b0, 1'b1};
+            aw_next = {2'b00, sw_lane, sw_address, 1'b0, 1'b1};
         else if (write_pick[1])
-            aw_next = {ID_MAP_WRITE, mw_address, 1'b0};
+            aw_next = {ID_MAP_WRITE[4:0], mw_address, 1'b0};
         else
-            aw_next = {ID_SPILL, ss_address, 1'b0};
+            aw_next = {ID_SPILL[4:0], ss_address, 1'b0};
     end
 
     cpe_gated_register #(
-        .WIDTH (42)
+        .WIDTH (41)
     ) u_aw (
         .clk         (clk),
         .load        (write_grant),
         .test_enable (test_enable),
         .data_in     (aw_next),
-        .data_out    ({aw_id, aw_address, aw_two_beats})
+        .data_out    ({aw_id[4:0], aw_address, aw_two_beats})
     );
 
     always @(posedge clk) begin
@@ -321,6 +324,9 @@ module cpe_axi_manager (
     wire [34:0] ar_address;
     wire        ar_two_beats;
 
+    // Every read ID has bit 5 set
+    assign ar_id[5] = 1'b1;
+
     assign m_axi_arvalid = ar_valid && rst_n;
     assign m_axi_arid    = ar_id;
     assign m_axi_araddr  = {ar_address, 5'd0};
@@ -358,25 +364,25 @@ module cpe_axi_manager (
     end
 
     // The address register loads on its own gated clock with the burst granted
-    reg [41:0] ar_next;
+    reg [40:0] ar_next;
 
     always @(*) begin
         if (read_pick[0])
-            ar_next = {3'b100, sr_lane, sr_address, 1'b0, 1'b1};
+            ar_next = {2'b00, sr_lane, sr_address, 1'b0, 1'b1};
         else if (read_pick[1])
-            ar_next = {ID_MAP_READ, mr_address, 1'b0};
+            ar_next = {ID_MAP_READ[4:0], mr_address, 1'b0};
         else
-            ar_next = {ID_FILL, sf_address, 1'b0};
+            ar_next = {ID_FILL[4:0], sf_address, 1'b0};
     end
 
     cpe_gated_register #(
-        .WIDTH (42)
+        .WIDTH (41)
     ) u_ar (
         .clk         (clk),
         .load        (read_grant),
         .test_enable (test_enable),
         .data_in     (ar_next),
-        .data_out    ({ar_id, ar_address, ar_two_beats})
+        .data_out    ({ar_id[4:0], ar_address, ar_two_beats})
     );
 
     // Read data, registered on input
