@@ -18,14 +18,18 @@ foreach lib $libs {
 # RTL
 set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "$root/rtl"}]
 set sources [lsort [glob $rtl_dir/*.v]]
-set slang_args [list --top $level --keep-hierarchy --ignore-assertions]
+# Register arrays stay registers under their RTL names, since no array is
+# meant as a memory and the inferred ones came back from memory_map renamed.
+set slang_args [list --top $level --keep-hierarchy --ignore-assertions --no-implicit-memories]
 foreach block $hard_blocks { lappend slang_args --blackboxed-module $block }
 read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $level
 
-# generic synthesis, flat
-synth -top $level -flatten -noabc
+# Generic synthesis, flat. State machines keep their RTL encoding, because
+# one-hot recoding left registers that match the RTL's only in reachable
+# states, and the rtl check pairs registers one to one.
+synth -top $level -flatten -noabc -nofsm
 opt -purge
 
 # Flops whose enable feeds at least this many bits get an ICG in place of the
