@@ -300,6 +300,15 @@ Area is the standard-cell area without the memories.
      -
      -
      -
+   * - :doc:`rtl_check_1`
+     - cpe_top
+     - synthesis, rtl check
+     -
+     -
+     -
+     -
+     -
+     -
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_2``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_2``), drawn the same way at 800 pixels wide.
