@@ -266,12 +266,9 @@ module cpe_lane #(
     wire        compressor_cz_last;
     wire        compressor_cz_restart;
 
-    // Root gate enables. The compressor and decompressor gates are clocked
-    // at the root, so each takes its enable from one flop on the root's own
-    // branch, and the reset reaches them through a copy of its own. The
-    // flops see a request one cycle late: the top's credit and word valid
-    // are taken from the pins ahead of their input registers, and a page
-    // flit or page start is taken only while its gate is open.
+    // Root gate enables. Each enable comes from a flop beside its gate and sees
+    // a request one cycle late, so the top's credit and word valid are taken
+    // from the pins, and a page flit or page start only with the gate open.
     reg  gate_reset_n_q;
     reg  compressor_gate_enable_q;
     wire compressor_s_ready;

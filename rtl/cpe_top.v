@@ -907,13 +907,10 @@ module cpe_top (
     wire return_clock_request;
     wire return_fetch_ready;
 
-    // Root gate enables. Each gate is clocked at the root, so its enable
-    // comes from one flop on the root's own branch rather than from logic
-    // behind the leaves, and the reset reaches it through its own copy.
-    // The flops see a request one cycle late. The staging catches its lane
-    // words on the free clock, the read return's credits are taken from the
-    // lane pins ahead of their input register, and a drain or fetch is
-    // accepted only while its gate is open, so none is lost.
+    // Root gate enables. The gates sit at the root, so each enable comes from
+    // a flop beside its gate and sees a request one cycle late. To cover that
+    // cycle, the staging takes lane words on the free clock, the credits come
+    // from the lane pins, and a drain or fetch is accepted only with the gate open.
     reg gate_reset_n_q;
     reg staging_gate_enable_q;
     reg return_gate_enable_q;
