@@ -25,8 +25,10 @@ if {$mode eq "func"} {
     }
 } else {
     # shift: scan_clk reaches every root through the clock muxes, and the
-    # transmit output stage forwards it
-    create_generated_clock -name tx_fwd_clk -source [get_ports scan_clk] -invert -divide_by 1 [get_ports tx_fwd_clk]
+    # transmit output stage forwards it; views leave it out as in func
+    if {![info exists ::block_views]} {
+        create_generated_clock -name tx_fwd_clk -source [get_ports scan_clk] -invert -divide_by 1 [get_ports tx_fwd_clk]
+    }
 }
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

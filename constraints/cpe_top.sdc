@@ -24,16 +24,21 @@ if {$mode eq "func"} {
     create_clock -name reg_clk -period $register_period [get_ports reg_clk]
     for {set lane 0} {$lane < $lanes} {incr lane} {
         create_clock -name rx_fwd_clk_$lane -period $period [get_ports "rx_fwd_clk\[$lane\]"]
-        # core_clk inverted, from each lane's transmit output stage
-        create_generated_clock -name tx_fwd_clk_$lane -source [get_ports core_clk] -invert -divide_by 1 \
-            [get_ports "tx_fwd_clk\[$lane\]"]
+        # core_clk inverted, from each lane's transmit output stage. Views of
+        # the block leave it out, so that it runs through their arcs.
+        if {![info exists ::block_views]} {
+            create_generated_clock -name tx_fwd_clk_$lane -source [get_ports core_clk] -invert -divide_by 1 \
+                [get_ports "tx_fwd_clk\[$lane\]"]
+        }
     }
 } else {
     # shift: scan_clk reaches every root through the clock muxes, and each
     # lane's transmit output stage forwards it
     for {set lane 0} {$lane < $lanes} {incr lane} {
-        create_generated_clock -name tx_fwd_clk_$lane -source [get_ports scan_clk] -invert -divide_by 1 \
-            [get_ports "tx_fwd_clk\[$lane\]"]
+        if {![info exists ::block_views]} {
+            create_generated_clock -name tx_fwd_clk_$lane -source [get_ports scan_clk] -invert -divide_by 1 \
+                [get_ports "tx_fwd_clk\[$lane\]"]
+        }
     }
 
     # The lanes' views know their functional clocks only, so those clocks are
@@ -71,8 +76,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. Views of the block are written without the drivers.
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 if {$mode eq "func"} {
@@ -89,8 +96,10 @@ if {$mode eq "func"} {
         set_input_delay -clock rx_fwd_clk_$lane -min 440 [get_ports $rx_names]
 
         # Link transmit: data valid 450 ps either side of each tx_fwd_clk rising edge at the pins
-        set_output_delay -clock tx_fwd_clk_$lane -max 450 [get_ports $tx_names]
-        set_output_delay -clock tx_fwd_clk_$lane -min -450 [get_ports $tx_names]
+        if {![info exists ::block_views]} {
+            set_output_delay -clock tx_fwd_clk_$lane -max 450 [get_ports $tx_names]
+            set_output_delay -clock tx_fwd_clk_$lane -min -450 [get_ports $tx_names]
+        }
     }
 
     # AXI4 manager, against core_clk at the registers' mean arrival

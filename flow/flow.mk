@@ -104,14 +104,15 @@ $(SUMS)/6_final_gds.md5: | $(OUT)/6_final.odb $(BLOCK_GDS)
 $(OUT)/6_final.gds: $(SUMS)/6_final_gds.md5
 	KIT=$(KIT) BLOCK_GDS="$(BLOCK_GDS)" $(FLOW)/gds.sh > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
 
-# abstract and timing views of a hardened level, one corner a session
+# abstract and timing views of a hardened level, one corner and mode a session
 INPUTS_views := $(FLOW)/views.tcl $(CONSTRAINTS) $(COMMON) $(OUT)/6_final.odb
 $(SUMS)/views.md5: | $(OUT)/6_final.odb
 $(OUT)/$(LEVEL).lef: $(SUMS)/views.md5
 	@mkdir -p $(LOGS)
-	for corner in ss ff tt; do \
-		CORNER=$$corner $(OPENROAD) $(FLOW)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-			|| { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	for session in func/ss func/ff func/tt shift/ss shift/ff shift/tt; do \
+		log=$(LOGS)/views_$${session/\//_}.log; \
+		MODE=$${session%/*} CORNER=$${session#*/} $(OPENROAD) $(FLOW)/views.tcl > $$log 2>&1 \
+			|| { tail -30 $$log; exit 1; }; \
 	done
 
 ifeq ($(LEVEL),cpe_top)
