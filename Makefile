@@ -57,3 +57,18 @@ signoff: designs
 signoff-cpe_lane signoff-cpe_top: signoff-%:
 	$(MAKE) -f flow/flow.mk LEVEL=$* THREADS=$(THREADS) gds $(if $(filter cpe_lane,$*),views)
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+# Timing views against the design they stand for (STAGE=place for placed data)
+LANE_VIEWS ?= $(SCRIPTS_ROOT)/build/flow/cpe_lane
+TOP_VIEWS ?= $(SCRIPTS_ROOT)/build/flow/cpe_top
+VIEW_INPUTS = $(FLAT_INPUTS) LANE_VIEWS=$(LANE_VIEWS) TOP_VIEWS=$(TOP_VIEWS)
+.PHONY: view-check view-check-fault
+
+view-check:
+	cd $(SCRIPTS_ROOT) && $(VIEW_INPUTS) OUT=$(SCRIPTS_BUILD)/view_check $(SCRIPTS_STA) scripts/view_check.tcl
+
+view-check-fault:
+	cd $(SCRIPTS_ROOT) && SOURCE_VIEWS=$(LANE_VIEWS) FAULT_VIEWS=$(SCRIPTS_BUILD)/faults/lane_views \
+		tclsh tests/faults/view_check_kind_lane.tcl
+	$(call must_fail,cd $(SCRIPTS_ROOT) && $(VIEW_INPUTS) LANE_VIEWS=$(SCRIPTS_BUILD)/faults/lane_views LEVELS=cpe_lane \
+		SESSIONS="func SS max" OUT=$(SCRIPTS_BUILD)/view_check_fault $(SCRIPTS_STA) scripts/view_check.tcl,view-check-fault,cpe_lane func SS setup dz: the view is kinder by 1[0-9]{2}\.)
