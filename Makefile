@@ -72,3 +72,15 @@ view-check-fault:
 		tclsh tests/faults/view_check_kind_lane.tcl
 	$(call must_fail,cd $(SCRIPTS_ROOT) && $(VIEW_INPUTS) LANE_VIEWS=$(SCRIPTS_BUILD)/faults/lane_views LEVELS=cpe_lane \
 		SESSIONS="func SS max" OUT=$(SCRIPTS_BUILD)/view_check_fault $(SCRIPTS_STA) scripts/view_check.tcl,view-check-fault,cpe_lane func SS setup dz: the view is kinder by 1[0-9]{2}\.)
+
+# Hand-off of both levels from the final databases and sign-off runs of the
+# run of record (RUN=runs/NAME.rst): views are written from the databases
+# as they stand, never rebuilt, and the rest is copied into build/handoff
+# with a manifest, which doc/handoff_manifest.rst keeps a copy of.
+RUN ?=
+.PHONY: handoff
+handoff:
+	$(PYTHON) scripts/handoff.py check --run "$(RUN)"
+	$(MAKE) -f flow/flow.mk LEVEL=cpe_lane THREADS=$(THREADS) -o $(CURDIR)/build/flow/cpe_lane/6_final.odb views
+	$(MAKE) -f flow/flow.mk LEVEL=cpe_top THREADS=$(THREADS) -o $(CURDIR)/build/flow/cpe_top/6_final.odb views
+	$(PYTHON) scripts/handoff.py collect --run "$(RUN)"
