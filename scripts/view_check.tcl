@@ -55,10 +55,11 @@ if {![info exists ::env(SESSION)]} {
         return $result
     }
 
-    # Differences by pin class: a lane pin's class is its port name up to
-    # the first underscore (cz, dz, al, rx, scan), a top port's the same.
+    # Differences by pin class: a pin's class is its port name up to the
+    # first underscore (cz, dz, al, rx, scan), or the AXI channel (m_axi_aw).
     proc pin_class {name} {
         set port [lindex [split $name /] end]
+        if {[regexp {^(m_axi_(?:aw|ar|w|b|r))} $port -> channel]} { return $channel }
         return [lindex [split [regsub {\[.*$} $port {}] _] 0]
     }
 
@@ -197,7 +198,9 @@ proc read_blocks_design {check mode corner views} {
     if {![file exists $::top_netlist]} { stop $check "no netlist $::top_netlist" }
     read_verilog $::top_netlist
     if {![link_design cpe_top]} { stop $check "cpe_top does not link" }
-    if {[llength [get_cells -quiet u_lane_*]] != $::lanes} { stop $check "the top has not $::lanes lanes" }
+    for {set lane 0} {$lane < $::lanes} {incr lane} {
+        if {[get_cells -quiet u_lane_$lane] eq ""} { stop $check "the top has no u_lane_$lane" }
+    }
     if {$::stage eq "final"} {
         set spef $::top_spef_dir/$corner.spef
         if {![file exists $spef]} { stop $check "no parasitics $spef" }
