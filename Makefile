@@ -83,4 +83,15 @@ handoff:
 	$(PYTHON) scripts/handoff.py check --run "$(RUN)"
 	$(MAKE) -f flow/flow.mk LEVEL=cpe_lane THREADS=$(THREADS) -o $(CURDIR)/build/flow/cpe_lane/6_final.odb views
 	$(MAKE) -f flow/flow.mk LEVEL=cpe_top THREADS=$(THREADS) -o $(CURDIR)/build/flow/cpe_top/6_final.odb views
+	$(MAKE) lane-table STAGE=final RUN="$(RUN)"
 	$(PYTHON) scripts/handoff.py collect --run "$(RUN)"
+
+# Per-lane clock and power figures from the clock-targets and idle-power reports
+.PHONY: lane-table lane-table-fault
+lane-table:
+	$(PYTHON) scripts/lane_table.py --clock-targets $(SCRIPTS_BUILD)/clock_targets \
+		--idle-power $(SCRIPTS_BUILD)/idle_power/$(STAGE)/lanes.txt --run "$(RUN)" --out $(SCRIPTS_BUILD)/lane_table.rst
+
+lane-table-fault:
+	$(call must_fail,$(PYTHON) scripts/lane_table.py --clock-targets tests/faults/lane_table \
+		--idle-power tests/faults/lane_table/lanes.txt,lane-table-fault,SS.log has no row for lane 5)

@@ -111,7 +111,7 @@ judge "core_clk insertion" $core_max [dict get $limits core_insertion]
 judge "core_clk skew" $core_skew [dict get $limits core_skew]
 
 # Per lane: receive capture flops, transmit pins
-puts "| lane | core_clk insertion ps | rx_fwd_clk insertion ps | capture spread ps | transmit spread ps |"
+puts "| lane at $corner | core_clk insertion ps | core_clk skew ps | rx_fwd_clk insertion ps | capture spread ps | transmit spread ps |"
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set rx_clock rx_fwd_clk_$lane
     set rx_ports [list "rx_valid\[$lane\]" "rx_last\[$lane\]" "rx_credit\[$lane\]"]
@@ -157,8 +157,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
     set core_values [dict get $insertions u_lane_$lane]
     set rx_max [tcl::mathfunc::max {*}$rx_insertions]
-    puts [format "| %d | %.1f to %.1f | %.1f | %.1f | %.1f |" $lane [tcl::mathfunc::min {*}$core_values] \
-        [tcl::mathfunc::max {*}$core_values] $rx_max [spread $skews] [spread $tx_arrivals]]
+    puts [format "| %d | %.1f to %.1f | %.1f | %.1f | %.1f | %.1f |" $lane [tcl::mathfunc::min {*}$core_values] \
+        [tcl::mathfunc::max {*}$core_values] [spread $core_values] $rx_max [spread $skews] [spread $tx_arrivals]]
     judge "lane $lane rx_fwd_clk insertion" $rx_max [dict get $limits rx_insertion]
     judge "lane $lane capture spread" [spread $skews] [dict get $limits rx_spread]
     judge "lane $lane transmit spread" [spread $tx_arrivals] [dict get $limits tx_spread]

@@ -24,7 +24,7 @@ def fail(message):
 
 
 # Each hand-off file: its place in the folder, its source in the checkout's
-# build, and what wrote the source. Views are written by make before the copy.
+# build, what wrote the source, and whether make writes it before the copy.
 def files():
     entries = []
     for level in LEVELS:
@@ -45,7 +45,14 @@ def files():
         for mode in MODES:
             entries.append((f"sdc/{level}.{mode}.sdc", f"constraints/{level}.{mode}.sdc", "committed", False))
         entries.append((f"pins/{level}.pins", f"flow/pins/{level}.pins", "committed", False))
+    entries.append(("lanes.rst", "build/scripts/lane_table.rst", "scripts/lane_table.py", True))
     return entries
+
+
+# The scripts' reports that the per-lane table is made from, which must come
+# from the run of record's data
+REPORTS = ("build/scripts/clock_targets/SS.log", "build/scripts/clock_targets/FF.log",
+           "build/scripts/idle_power/final/lanes.txt")
 
 
 def describe():
@@ -77,13 +84,17 @@ def signoff_runs(run):
         if database.stat().st_mtime > report.stat().st_mtime:
             raise Missing(f"{database.relative_to(ROOT)} is newer than its sign-off run's report")
         verdicts[level] = verdict
+        for path in map(ROOT.joinpath, REPORTS):
+            if path.is_file() and path.stat().st_mtime < report.stat().st_mtime:
+                raise Missing(f"{path.relative_to(ROOT)} is older than {report.relative_to(ROOT)}")
     return verdicts
 
 
 def sources_missing(with_views):
     needed = [f"build/flow/{level}/6_final.odb" for level in LEVELS]
     needed += [f"build/signoff/{level}/report.json" for level in LEVELS]
-    needed += [source for _, source, _, view in files() if with_views or not view]
+    needed += list(REPORTS)
+    needed += [source for _, source, _, made in files() if with_views or not made]
     return [path for path in needed if not (ROOT / path).is_file()]
 
 

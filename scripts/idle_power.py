@@ -13,6 +13,7 @@ from scan_shift import CannotRun, Design, Parser
 
 ROOT = Path(__file__).resolve().parent.parent
 LIMIT_PCT = 15.0
+LANES = 8
 PERIOD_NS = "1.25"
 
 
@@ -138,6 +139,32 @@ def standard_cell_mw(report):
     return 1e3 * (total("total") - total("macro") - pad), 1e3 * total("macro")
 
 
+# Standard-cell power of each lane: the lane's instance less its memories
+def lane_mw(report):
+    def entries(path):
+        path = Path(path)
+        if not path.exists():
+            raise CannotRun(f"no lane power report {path}")
+        text = path.read_text().replace("\\[", "[").replace("\\]", "]")
+        try:
+            return {entry["name"]: float(entry["total"]) for entry in json.loads(text)}
+        except (ValueError, KeyError, TypeError) as error:
+            raise CannotRun(f"{path} cannot be read: {error}")
+
+    lanes = entries(f"{report}.lanes")
+    memories = entries(f"{report}.lane_memories")
+    figures = {}
+    for lane in range(LANES):
+        name = f"u_lane_{lane}"
+        if name not in lanes:
+            raise CannotRun(f"{report}.lanes has no {name}")
+        inside = [value for memory, value in memories.items() if memory.startswith(f"{name}/")]
+        if not inside:
+            raise CannotRun(f"{report}.lane_memories has no memory of {name}")
+        figures[lane] = 1e3 * (lanes[name] - sum(inside))
+    return figures
+
+
 def annotated_share(report):
     counts = {name: int(count) for name, count in re.findall(r"^\s*(\w+)\s+(\d+)\s*$", Path(report).read_text(), re.M)}
     total = sum(counts.values())
@@ -170,6 +197,7 @@ def main():
     macros = sorted((ROOT / "rtl/macros").glob("*.v"))
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
+    (build / "lanes.txt").unlink(missing_ok=True)
 
     try:
         for path in [lane_netlist, top_netlist, args.models, *bench, *macros]:
@@ -245,7 +273,7 @@ def main():
                 build / f"{stem}.power.log",
                 {"STAGE": args.stage, "SAIF": str(saif), "POWER_REPORT": str(report), "THREADS": "1",
                  "LANE_NETLIST": str(lane_netlist), "TOP_NETLIST": str(top_netlist)})
-            return standard_cell_mw(report) + (annotated_share(f"{report}.annotation"),)
+            return standard_cell_mw(report) + (annotated_share(f"{report}.annotation"), lane_mw(report))
 
         windows = sorted(set(spans.values()))
         with ThreadPoolExecutor(max_workers=2) as pool:
@@ -256,10 +284,20 @@ def main():
 
     note = " (placed netlists, no parasitics)" if args.stage == "place" else ""
     print("| window | ns | standard cells mW | memories mW | pins annotated |")
-    for label, (cells, memories, share) in (("idle", idle), ("full load", load)):
+    for label, (cells, memories, share, _) in (("idle", idle), ("full load", load)):
         start, end = spans["idle" if label == "idle" else "load"]
         print(f"| {label} | {start} to {end} | {cells:.3f} | {memories:.3f} | {share:.1f}% |")
-    for label, (_, _, share) in (("idle", idle), ("load", load)):
+
+    # each lane's standard cells, also kept for the per-lane table
+    rows = ["| lane | idle mW | full load mW | idle share |"]
+    for lane in range(LANES):
+        lane_idle, lane_load = idle[3][lane], load[3][lane]
+        share = f"{100.0 * lane_idle / lane_load:.2f}%" if lane_load > 0 else "none"
+        rows.append(f"| {lane} | {lane_idle:.3f} | {lane_load:.3f} | {share} |")
+    print("\n".join(rows))
+    (build / "lanes.txt").write_text("\n".join(rows) + "\n")
+
+    for label, (_, _, share, _) in (("idle", idle), ("load", load)):
         if share < 95.0:
             fail(f"only {share:.1f}% of the pins have activity from the {label} window")
     ratio = 100.0 * idle[0] / load[0]
