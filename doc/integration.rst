@@ -5,7 +5,7 @@ quartzsite-cpe: integration
 The engine is delivered as one hard block, ``cpe_top``, a 310 x 500 um die that contains eight copies of the hardened lane ``cpe_lane`` stacked on its west edge and the top's own logic and memories to the east.
 The chip sees only ``cpe_top``.
 The lane's views are handed over as well, because they are what the top's timing and power figures were made with, but the chip never places a lane itself.
-The hand-off files are listed in `Hand-off files`_; the make target that collects them is not written yet.
+The hand-off files are listed in `Hand-off files`_, and ``make handoff`` collects them.
 
 Figures below name the run that made them.
 The top's figures come from ``runs/top_signoff_2.rst``, the first whole sign-off run of the top, which ended with SIGNOFF FAIL, and the lane's from ``runs/lane_signoff_2.rst``, which passed.
@@ -218,9 +218,9 @@ Views
    * - Liberty of ``cpe_lane``, SS, TT and FF, func
      - the top's timing. Written one corner a session from the lane's final database with its own SPEF, clock tree paths included.
    * - Liberty of ``cpe_lane``, SS, TT and FF, shift
-     - scan timing of the top. These views are being added to the flow and do not exist yet.
+     - scan timing of the top. Written as the functional views are, from the shift constraints.
    * - Liberty of ``cpe_top``, SS, TT and FF
-     - the chip's timing of the block, in the functional mode. To be written one corner a session from the top's final database and sign-off's SPEF; the script that writes it does not exist yet.
+     - the chip's timing of the block, func and shift. Written one corner and mode a session by ``flow/views.tcl`` from the top's final database with the flow's own extraction, without the ports' drivers, the forwarded clocks and the transmit budgets, which the chip's constraints give.
    * - Netlists, both levels
      - gate-level simulation and the chip's LVS.
    * - SPEF, SS, TT and FF, both levels
@@ -230,15 +230,18 @@ Views
 
 The memories have a typical view only.
 Their timing is derated by 10% either way in every corner instead, so every view's arcs through a memory, and every power figure, are estimates.
-The views are to be checked against the design they stand for: the top's Liberty against the top's own timing at its pins, and the lane's Liberty against flat timing on the lane's boundary paths, setup and hold in both modes.
-Neither check is written yet, so the views have not been compared with the design.
+``make view-check`` compares the views with the design they stand for: the top's Liberty against the top's own timing at its pins, and the lane's Liberty against flat timing at the lanes' pins, setup and hold in both modes.
+A view may show at most 5 ps more slack than its design at any pin.
+The check has run on placed data only (``runs/handoff_1.rst``), so the final views have not been compared with the design yet.
+On that data the top's view was kinder than the top itself by up to 93.6 ps of hold at ``m_axi_wvalid``, because a view keeps one clock-to-output delay for each edge, the longest path's (242.1 ps there), which also stands for the shortest (114.6 ps).
 
 Hand-off files
 ==============
 
-The hand-off is planned as one make target that copies every file above from the final databases, sign-off's SPEF and the flow's views into one folder under ``build/``, with a manifest of each file's checksum, its generator and the run and commit it comes from.
-That target, the manifest and the per-lane figures table are not written yet.
-Until then the files are taken from the run of record by hand, from the paths the flow and sign-off write.
+``make handoff RUN=runs/NAME.rst`` writes the views of both levels from their final databases and copies them, with the GDS, sign-off's netlists and SPEF, the SDC files and the pin orders, into ``build/handoff``.
+It adds the per-lane table of clock and power figures (``scripts/lane_table.py``) and a manifest of each file's size, checksum, source and generator, with the run and the commit (``build/handoff/MANIFEST``, copied to ``doc/handoff_manifest.rst``).
+It stops on any missing database, file or report, and never rebuilds a stage.
+No hand-off has been made from a final run yet.
 
 Open items
 ==========
