@@ -188,6 +188,11 @@ proc read_kit_views {corner} {
 proc read_view {check level mode corner} {
     set view [view_file $level $mode $corner]
     if {![file exists $view]} { stop $check "no view $view" }
+
+    # A view older than its level's database was written from an earlier one.
+    set database $::root/build/flow/$level/[expr {$::stage eq "final" ? "6_final" : "3_place"}].odb
+    if {![file exists $database]} { stop $check "no database $database, which $view must be written from" }
+    if {[file mtime $view] < [file mtime $database]} { stop $check "$view is older than $database" }
     if {[catch {read_liberty $view} message]} { stop $check "reading $view: $message" }
 }
 
