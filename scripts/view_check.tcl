@@ -164,7 +164,7 @@ sta::set_thread_count [setting THREADS 2]
 # has no registers, so the two sides would not stand on one reference.
 rename source view_check_source
 proc source {args} {
-    set status [catch {uplevel 1 [list view_check_source {*}$args]} result options]
+    catch {uplevel 1 [list view_check_source {*}$args]} result options
     if {[file tail [lindex $args end]] eq "sdc.tcl"} {
         proc ::at_mean_arrival {clock} { return [list -clock $clock] }
     }
@@ -291,7 +291,8 @@ proc flat_pin_slack {pin delay} {
         set ports [get_ports -quiet -of_objects $net -filter "direction==output"]
     }
     set worst ""
-    foreach load [concat [lsearch -all -inline -not [lmap load $loads {expr {[get_property $load is_hierarchical] ? "" : $load}}] {}] $ports] {
+    foreach load [concat $loads $ports] {
+        if {[lsearch -exact $ports $load] < 0 && [get_property $load is_hierarchical]} continue
         set value [slack_of $load $delay]
         if {$value ne "" && ($worst eq "" || $value < $worst)} { set worst $value }
     }
