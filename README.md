@@ -58,6 +58,7 @@ Tools the project needs, all as installed on the build machine: the `signoff` co
 | `make -f flow/flow.mk LEVEL=cpe_lane place` | synthesis, floorplan, taps, power grid, scan replacement and placement of a level |
 | `make -f flow/flow.mk LEVEL=cpe_lane gds views` | the level through clock trees, routing, fill and extraction to its GDS, LEF and Liberty views (one session a corner) |
 | `make signoff` | both levels from their sources to GDS, a whole `signoff run` on each, then the project's own target scripts; it takes hours |
+| `make handoff RUN=runs/NAME.rst` | views, GDS, LEF, netlists, SPEF, SDC, pin orders and the per-lane table of both levels from the final databases of that run, in `build/handoff` with a manifest (`doc/handoff_manifest.rst`); `make view-check` compares the views with the design |
 
 A flow stage is redone when the content of its inputs changes, not their dates (`flow/flow.mk` keeps a checksum list per stage).
 
