@@ -99,10 +99,20 @@ Per-lane figures
     | 0 | 1114.0 to 7645.2 | 6531.2 | 85.1 | 0.0 | 27.4 |
 
 Before the tree, the clock nets are unbuffered and the lanes read alike, so these figures are not the targets' measure.
-The lane power split (each lane's instance less its ten memories) read 6.95 mW of standard cells per lane at TT with OpenSTA's default activity.
-``make lane-table-fault`` fails on a report that leaves out lane 5, as it must.
+``make idle-power STAGE=place`` on the same placed netlists, with the workload's activity, kept its totals and check and added each lane's standard cells (the lane's instance less its ten memories)::
+
+    | idle | 44910 to 47470 | 5.609 | 12.002 | 100.0% |
+    | full load | 18940 to 39420 | 39.027 | 75.492 | 100.0% |
+    | lane | idle mW | full load mW | idle share |
+    | 0 | 0.592 | 4.547 | 13.03% |
+    | 2 | 0.593 | 4.240 | 13.98% |
+    PASS idle-power: idle standard-cell power 5.609 mW is 14.37% of full load 39.027 mW (at most 15.0%) (placed netlists, no parasitics)
+
+Every lane draws 0.592 to 0.593 mW idle and 4.240 to 4.587 mW at full load, 12.92% to 13.98% of it.
+``make lane-table STAGE=place`` then wrote the table of the eight lanes from these reports, and ``make lane-table-fault`` fails on a report that leaves out lane 5, as it must.
 
 Not run
 =======
 
-Nothing ran on final data: the hand-off itself, the views from ``6_final``, the view check, the per-lane table on the clock-targets and idle-power reports of a final run, and ``make handoff``'s copy of real files.
+Nothing ran on final data: the hand-off itself, the views from ``6_final``, the view check, clock-targets and idle-power with their per-lane figures, the per-lane table from them, and ``make handoff``'s copy of real files.
+The placed top of this run is not the top of ``runs/top_signoff_2.rst``, so its figures stand beside that run's only as a trial of the scripts.

@@ -65,7 +65,7 @@ def table(clocks, power, run):
              ".. list-table:: Per-lane figures (clock figures at SS / FF, power at TT)", "   :header-rows: 1", "",
              "   * - Lane", "     - core_clk insertion (ps)", "     - core_clk skew (ps)",
              "     - rx_fwd_clk insertion (ps)", "     - capture spread (ps)", "     - transmit spread (ps)",
-             "     - idle power (mW)", "     - full-load power (mW)"]
+             "     - idle standard-cell power (mW)", "     - full-load standard-cell power (mW)"]
     for lane in range(LANES):
         insertion = " / ".join(f"{clocks[corner][lane][0]} to {clocks[corner][lane][1]}" for corner in CORNERS)
         lines += [f"   * - {lane}", f"     - {insertion}", f"     - {pair(lane, 2)}", f"     - {pair(lane, 3)}",
