@@ -67,6 +67,8 @@ What is open
 ============
 
 The spread of 73 ps at SS is above the plan's 60 ps for the lane tree, and the mean of 311 ps is above its 260 ps.
-The gates still sit beside the mux at the lane's east end, so every gated tree starts with a wire across the lane; moving the large gates to the head of their subtrees is the next step.
+The gates still sit beside the mux at the lane's east end.
+A trial with every gate placed among its own registers gave the same arrivals to 0.1 ps, because the builder starts each tree at its registers' centre either way, so the wire from the mux is paid in front of the gate or behind it.
+What is left of the insertion lies in the depth of each large gate's tree (five buffer levels of 27 to 33 ps below the gate at SS) and in the 70 ps from the pin through the mux and the root buffer.
 The stage's own setup and hold lines still show the transmit pins at -180.1 and -162.0 ps, because they are read with both corners loaded; ``make transmit`` judges them one corner at a time (above).
 The lane has not been routed with this tree, and the top's tree is unchanged.
