@@ -82,6 +82,6 @@ Not checked
 ===========
 
 The final netlist was not rebuilt, so the check has not been run after scan insertion, the clock tree and the repairs; ``tb/pending`` keeps its row until a rebuilt top passes.
-Gate-level simulation and the equivalence check were not run on the new netlists.
+Gate-level simulation passed on the top's new synthesised netlist (``signoff run --only gatesim`` with the same copy of the configuration, 16 of 16 items, every bench run from three random starts and from all ones), which also starts the new gate enable flops from unknown values; the equivalence check was not run, and neither was gate-level simulation of the lane's netlist.
 The lane's synthesis changes with the same settings.
 On the lane's synthesised netlist at ``cb74068``, judged the same way with a copy of ``signoff/cpe_lane.toml``, the check passed in 150 s, with 1 of 17,001 compare points (``u_link_tx.page_final_status[3]``) resting on 20,000 random cycles, and synthesis gave 32,896 cells in all.
