@@ -63,6 +63,9 @@ Results
 The largest groups (the pipeline, decompressor and compressor gates, 3,375 registers) lie between 304.6 and 338.1 ps at SS.
 The spread that is left comes from single outliers: one decompressor register at 277.7 ps and the history and head memories, whose pins lie at the macros' edges up to 50 um from their leaves (292.9 to 350.7 ps).
 
+The same script on the RTL of ``078d702`` (the forwarded clock's new stop and start, and the gates' enables from flops), through ``make -f flow/flow.mk LEVEL=cpe_lane cts transmit clock-groups`` from synthesis, gives 284.8 to 365.7 ps at SS (mean 317.8) and 175.0 to 231.7 ps at FF (mean 197.6).
+Its transmit pins have +51.4 ps of hold and +16.7 ps of setup at SS, +107.0 and +72.4 ps at FF, with a data spread of 22.1 ps at SS and 11.0 ps at FF.
+
 What is open
 ============
 
