@@ -142,8 +142,7 @@ The far end of each link is the transport die.
 * Tags. Every operation on one tag must stay on one lane while any of them is outstanding, because ordering by tag is kept only within a lane.
 * Window. Receive data must be valid from 440 ps before to 440 ps after each rising edge of ``rx_fwd_clk[i]`` at the pins.
 
-Note that the behaviour of ``tx_fwd_clk`` around a core reset is being restated in ``doc/interface.rst``.
-Today the clock runs through reset, but it is unknown for 4 cycles after ``core_rst_n`` rises (``four_state`` in ``tb/pending``), and a core reset released an odd number of cycles after the previous release stretches one high phase to 1.5 cycles (``tx_clock_reset``).
+* Stopped clock. ``tx_fwd_clk[i]`` stops low while lane i's core domain is in reset and starts again with a whole high phase after the release, with the restart code on its first rising edge (``doc/interface.rst``, Transmit clock). The far end must accept a stop at any point and of any length, and must not need the clock while the lane is in reset.
 
 Timing at the pins
 ==================
@@ -278,5 +277,5 @@ These items from ``tb/pending`` bear on the chip.
      - 1,769 bytes per 1,000 cycles (limit 2,000)
      - bench ``+test=workload``
    * - ``tx_fwd_clk`` after reset
-     - unknown for 4 cycles, and a 1.5-cycle high phase after an odd release
-     - ``scripts/four_state.py``, bench probe
+     - known and stopped low in reset on the RTL and the lane's synthesized netlist; the placed and final netlists have not been rebuilt since
+     - ``scripts/four_state.py`` (``four_state`` in ``tb/pending``)
