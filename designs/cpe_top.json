@@ -15,10 +15,10 @@
     "rtl/cpe_lz_heads.v",
     "rtl/cpe_lz_arbiter.v",
     "rtl/cpe_lz_compare.v",
+    "rtl/cpe_gated_register.v",
     "rtl/cpe_lz_select.v",
     "rtl/cpe_lz_matcher.v",
     "rtl/cpe_token_packer.v",
-    "rtl/cpe_gated_register.v",
     "rtl/cpe_token_buffer.v",
     "rtl/cpe_compressor.v",
     "rtl/cpe_dz_input.v",

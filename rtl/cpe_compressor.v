@@ -2,8 +2,8 @@
 // Flits move through a fixed pipeline of pairs: history write, hash, heads and links,
 // history reads, compares, selection and packing. The whole pipeline advances only with a
 // new flit inside a segment, or with empty slots between segments, so the stored form of a
-// segment depends on its own bytes alone. A stall of the input, of the output buffer or of
-// a raw segment's read-back freezes every stage.
+// segment depends on its own bytes alone. A stall of the input or of the output buffer freezes
+// every stage. A raw segment's read-back runs beside the next segment's compression.
 module cpe_compressor #(
     parameter CANDIDATES = 2
 ) (
@@ -48,7 +48,8 @@ module cpe_compressor #(
     wire        buffer_full;
     wire        packer_stop;
     wire        discarding;
-    wire        readback_busy;
+    wire        readback_reading;
+    wire [7:0]  readback_next;
     reg  [1:0]  raw_segment;
 
     wire [10:0] flit_index = s_first ? 11'd0 : flit_count;
@@ -58,18 +59,21 @@ module cpe_compressor #(
     wire [1:0]  event_segment;
     reg  [STAGES-1:0]   stage_valid;
     reg  [2*STAGES-1:0] stage_segment;
+    reg  [9*STAGES-1:0] stage_pair;
+    reg                 packed_first;
 
     // a pair waits at the packer for three free buffer entries unless it is dropped
     wire output_stop = buffer_full & event_valid & ~discarding;
 
-    // The next segment may follow a raw one into the pipeline during its read-back, which
-    // takes history copy B. Its pairs wait in stage 8, before their own history reads.
-    // Pairs move without gaps inside a segment, so this also keeps them from the packer
-    // until the read-back words are in the buffer, and keeps their flits from writing
-    // past word 2. Words 0 to 2 come back from the buffer's copy of the first flits.
-    wire readback_stop = readback_busy & stage_valid[8] & (stage_segment[2*8 +: 2] != raw_segment);
+    // The next segment may follow a raw one into the pipeline during its read-back. Its
+    // flits must not write a history word that is still to be read back, and its first
+    // flits must not reach the packer's copy of them before words 0 to 2 are read back.
+    wire [6:0] write_word = stage_pair[8:2];
+    wire overwrite_stop = readback_reading & stage_valid[0] & (stage_segment[1:0] != raw_segment)
+                        & (write_word >= 7'd3) & ({1'b0, write_word} >= readback_next);
+    wire first_stop = readback_reading & (readback_next < 8'd3) & event_valid & packed_first;
 
-    wire pipeline_stop = output_stop | packer_stop | readback_stop;
+    wire pipeline_stop = output_stop | packer_stop | overwrite_stop | first_stop;
 
     assign s_ready = ~pipeline_stop;
 
@@ -92,7 +96,6 @@ module cpe_compressor #(
     );
 
     // pipeline of pairs
-    reg [9*STAGES-1:0] stage_pair;
     reg [2*STAGES-1:0] stage_slot;
     reg [16*STAGES-1:0] stage_bytes;
 
@@ -144,7 +147,6 @@ module cpe_compressor #(
     wire [7:0] written_words = (written_segment != raw_segment) ? 8'd128 : written_flits[9:2];
 
     // pair at the packer, for its copy of the first 12 flits
-    reg packed_first;
     reg [3:0] packed_flit;
 
     always @(posedge pipeline_clk) begin
@@ -262,19 +264,19 @@ module cpe_compressor #(
     );
 
     // stage 11: packing and the output buffer
-    wire [3:0]  write_pointer;
+    wire [5:0]  write_pointer;
     wire        push;
     wire [63:0] push_data;
     wire        push_last;
     wire        patch;
-    wire [2:0]  patch_entry;
+    wire [4:0]  patch_entry;
     wire [2:0]  patch_lane;
     wire [7:0]  patch_value;
     wire        mark_last;
     wire        block;
-    wire [2:0]  block_entry;
+    wire [4:0]  block_entry;
     wire        switch_raw;
-    wire [3:0]  segment_start;
+    wire [5:0]  segment_start;
     wire        packer_busy;
     wire        buffer_busy;
 
@@ -344,9 +346,11 @@ module cpe_compressor #(
         .first_data      (event_bytes),
         .written_words   (written_words),
         .history_copy_b  (history_data[255:128]),
+        .history_free    (~history_read_enable[{1'b1, readback_word[0]}]),
         .readback_enable (readback_enable),
         .readback_word   (readback_word),
-        .readback_busy   (readback_busy),
+        .readback_reading (readback_reading),
+        .readback_next   (readback_next),
         .cz_valid        (cz_valid),
         .cz_data         (cz_data),
         .cz_last         (cz_last),

@@ -228,7 +228,9 @@ module cpe_lz_matcher (
     // segment in stage 9. That pair's compare results are kept from before the first such
     // read, and stage 10 takes them in place of the ones registered as it moves on. The
     // choice sits after the stage 10 registers, because the compare path into them is the
-    // longest of the matcher. The extension reads copy A only.
+    // longest of the matcher. The kept results move on with the pair, so that the pair now
+    // in stage 9 can keep its own while stage 10 still uses them. The extension reads copy
+    // A only.
     reg [51:0] kept;
     reg        stale;
     reg        select_kept;
@@ -264,7 +266,17 @@ module cpe_lz_matcher (
         end
     end
 
-    wire [51:0] selected = select_kept ? kept
+    wire [51:0] kept_selected;
+
+    cpe_gated_register #(.WIDTH(52)) u_kept_selected (
+        .clk         (pipeline_clk),
+        .load        (stale),
+        .test_enable (test_enable),
+        .data_in     (kept),
+        .data_out    (kept_selected)
+    );
+
+    wire [51:0] selected = select_kept ? kept_selected
                                        : {select_open, select_high_link, select_high_head, select_low_link, select_low_head};
 
     // stage 10: selection

@@ -1,8 +1,9 @@
-// Output buffer of the packer: eight stored words in order toward the staging ring.
+// Output buffer of the packer: 32 stored words in order toward the staging ring.
 // A word leaves on cz_data with a credit once no run header or unfinished segment end
-// holds it. On a raw switch the segment's unsent words are dropped, a restart marker takes
-// their place, and the segment's 128 words are read back behind it: words 0 to 2 from a
-// copy of the segment's first 12 flits kept here, the rest from history copy B.
+// holds it. On a raw switch the segment's unsent words are dropped and a restart marker takes
+// their place. When the marker has left, the segment's 128 words follow from the read-back
+// (words 0 to 2 from a copy of the segment's first 12 flits kept here, the rest from history
+// copy B) before any later entry, so the next segment can be packed behind the marker meanwhile.
 module cpe_token_buffer (
     input  wire         clk,
     input  wire         rst_n,
@@ -11,15 +12,15 @@ module cpe_token_buffer (
     input  wire [63:0]  push_data,
     input  wire         push_last,
     input  wire         patch,
-    input  wire [2:0]   patch_entry,
+    input  wire [4:0]   patch_entry,
     input  wire [2:0]   patch_lane,
     input  wire [7:0]   patch_value,
     input  wire         mark_last,
     input  wire         block,
-    input  wire [2:0]   block_entry,
+    input  wire [4:0]   block_entry,
     input  wire         switch_raw,
-    input  wire [3:0]   segment_start,
-    output reg  [3:0]   write_pointer,
+    input  wire [5:0]   segment_start,
+    output reg  [5:0]   write_pointer,
     output wire         full,
 
     // first flits of each packed segment
@@ -31,9 +32,11 @@ module cpe_token_buffer (
     // raw read-back from history copy B
     input  wire [7:0]   written_words,
     input  wire [127:0] history_copy_b,
+    input  wire         history_free,
     output wire         readback_enable,
     output wire [6:0]   readback_word,
-    output wire         readback_busy,
+    output wire         readback_reading,
+    output wire [7:0]   readback_next,
 
     output wire         cz_valid,
     output wire [63:0]  cz_data,
@@ -43,10 +46,10 @@ module cpe_token_buffer (
     output wire         busy
 );
 
-    reg [63:0] entry_data [0:7];
-    reg [7:0]  entry_last;
-    reg [7:0]  entry_restart;
-    reg [3:0]  read_pointer;
+    reg [63:0] entry_data [0:31];
+    reg [31:0] entry_last;
+    reg [31:0] entry_restart;
+    reg [5:0]  read_pointer;
     reg [7:0]  credits;
 
     reg        marker;
@@ -58,15 +61,23 @@ module cpe_token_buffer (
     reg [1:0]  returning_word;
     reg        returning_last;
 
-    wire [3:0] used = write_pointer - read_pointer;
-    wire [3:0] free = 4'd8 - used;
+    // read-back words on their way to cz_, two at most
+    reg [63:0] return_data [0:1];
+    reg [1:0]  return_last;
+    reg        return_write;
+    reg        return_read;
+    reg [1:0]  return_count;
+    reg        raw_sending;
+
+    wire [5:0] used = write_pointer - read_pointer;
+    wire [5:0] free = 6'd32 - used;
 
     // the pipeline stops while fewer than three entries are free
-    assign full = free < 4'd3;
+    assign full = free < 6'd3;
 
     // The packer loads the first 12 flits of every segment here. The next segment may
     // already have written them over in the history when this one goes raw, and its own
-    // first flits reach the packer only after the read-back.
+    // first flits are held from the packer until words 0 to 2 are read back.
     wire [191:0] first_words;
 
     genvar flit;
@@ -82,13 +93,27 @@ module cpe_token_buffer (
         end
     endgenerate
 
-    // raw read-back: one word per cycle once written, with room for it
-    wire step = reading & (next_word < 8'd128) & (next_word < written_words) & (free > {3'd0, returning});
+    // Head of the buffer. While the raw words are due, the entries behind the marker wait.
+    wire [4:0] head = read_pointer[4:0];
+    wire       head_present = read_pointer != write_pointer;
+    wire       head_restart = entry_restart[head];
+    wire       head_free = ~(block & (block_entry == head));
+    wire       credit_ready = (credits != 8'd0) | cz_credit;
+    wire       raw_send = raw_sending & (return_count != 2'd0) & credit_ready;
+    wire       send = ~raw_sending & head_present & head_free & (head_restart | credit_ready);
+
+    // Raw read-back: a word per cycle once written, with room for it. A copy B read goes
+    // only to a macro that the matcher leaves free in this cycle, so the next segment's
+    // compares never lose a read to it.
     wire from_first = next_word < 8'd3;
+    wire return_room = ({1'b0, return_count} + {2'd0, returning}) <= ({2'd0, raw_send} + 3'd1);
+    wire step = reading & (next_word < 8'd128) & (next_word < written_words) & return_room & (from_first | history_free);
 
     assign readback_enable = step & ~from_first;
     assign readback_word = next_word[6:0];
-    assign readback_busy = marker | reading | returning;
+    assign readback_reading = marker | reading;
+    assign readback_next = next_word;
+    wire readback_busy = marker | reading | returning | raw_sending | (return_count != 2'd0);
 
     wire [63:0] returned_data = ({64{returning_first & (returning_word == 2'd0)}} & first_words[63:0])
                               | ({64{returning_first & (returning_word == 2'd1)}} & first_words[127:64])
@@ -96,35 +121,33 @@ module cpe_token_buffer (
                               | ({64{~returning_first & returning_odd}} & history_copy_b[127:64])
                               | ({64{~returning_first & ~returning_odd}} & history_copy_b[63:0]);
 
-    wire       write = push | marker | returning;
-    wire [63:0] write_data = returning ? returned_data : push_data;
-    wire       write_last = returning ? returning_last : (push & push_last);
-
-    // head of the buffer
-    wire [2:0] head = read_pointer[2:0];
-    wire       head_present = read_pointer != write_pointer;
-    wire       head_restart = entry_restart[head];
-    wire       head_free = ~(block & (block_entry == head));
-    wire       send = head_present & head_free & (head_restart | (credits != 8'd0) | cz_credit);
+    wire       write = push | marker;
 
     // drop the raw segment's words that have not left
-    wire [3:0] read_after = read_pointer + {3'd0, send};
-    wire [3:0] sent_of_segment = read_after - segment_start;
-    wire [3:0] kept_of_segment = write_pointer - segment_start;
-    wire [3:0] rewind = (sent_of_segment <= kept_of_segment) ? read_after : segment_start;
+    wire [5:0] read_after = read_pointer + {5'd0, send};
+    wire [5:0] sent_of_segment = read_after - segment_start;
+    wire [5:0] kept_of_segment = write_pointer - segment_start;
+    wire [5:0] rewind = (sent_of_segment <= kept_of_segment) ? read_after : segment_start;
 
     // The lane registers the cz_ outputs, so the head goes out as it is. A further register
     // here would add a cycle to the credit loop, which sets the read-back rate.
-    assign cz_valid = send & ~head_restart;
+    assign cz_valid = raw_send | (send & ~head_restart);
     assign cz_restart = send & head_restart;
-    assign cz_data = entry_data[head];
-    assign cz_last = entry_last[head];
+    assign cz_data = raw_sending ? return_data[return_read] : entry_data[head];
+    assign cz_last = raw_sending ? return_last[return_read] : entry_last[head];
+
+    always @(posedge clk) begin
+        if (returning) begin
+            return_data[return_write] <= returned_data;
+            return_last[return_write] <= returning_last;
+        end
+    end
 
     integer b;
 
     always @(posedge clk) begin
         if (write) begin
-            entry_data[write_pointer[2:0]] <= write_data;
+            entry_data[write_pointer[4:0]] <= push_data;
         end
         for (b = 0; b < 8; b = b + 1) begin
             if (patch && patch_lane == b[2:0])
@@ -134,32 +157,40 @@ module cpe_token_buffer (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 4'd0;
-            read_pointer <= 4'd0;
-            entry_last <= 8'd0;
-            entry_restart <= 8'd0;
+            write_pointer <= 6'd0;
+            read_pointer <= 6'd0;
+            entry_last <= 32'd0;
+            entry_restart <= 32'd0;
             credits <= 8'd4;
             marker <= 1'b0;
             reading <= 1'b0;
             next_word <= 8'd0;
             returning <= 1'b0;
+            return_write <= 1'b0;
+            return_read <= 1'b0;
+            return_count <= 2'd0;
+            raw_sending <= 1'b0;
         end else begin
             // entries
             if (switch_raw) begin
                 write_pointer <= rewind;
             end else if (write) begin
-                write_pointer <= write_pointer + 4'd1;
-                entry_last[write_pointer[2:0]] <= write_last;
-                entry_restart[write_pointer[2:0]] <= marker;
+                write_pointer <= write_pointer + 6'd1;
+                entry_last[write_pointer[4:0]] <= push & push_last;
+                entry_restart[write_pointer[4:0]] <= marker;
             end
             if (mark_last) begin
-                entry_last[write_pointer[2:0] - 3'd1] <= 1'b1;
+                entry_last[write_pointer[4:0] - 5'd1] <= 1'b1;
             end
 
             // read-back sequence
+            // The count restarts with the switch, so that the marker's cycle already holds
+            // back the next segment's first pair and its history writes.
             marker <= switch_raw;
             if (marker) begin
                 reading <= 1'b1;
+            end
+            if (switch_raw) begin
                 next_word <= 8'd0;
             end
             returning <= step;
@@ -173,11 +204,25 @@ module cpe_token_buffer (
                     reading <= 1'b0;
             end
 
+            // read-back words, sent once the marker has left
+            if (returning) begin
+                return_write <= ~return_write;
+            end
+            if (raw_send) begin
+                return_read <= ~return_read;
+            end
+            return_count <= return_count + {1'b0, returning} - {1'b0, raw_send};
+            if (send & head_restart) begin
+                raw_sending <= 1'b1;
+            end else if (raw_send & return_last[return_read]) begin
+                raw_sending <= 1'b0;
+            end
+
             // head and credits
             if (send) begin
-                read_pointer <= read_pointer + 4'd1;
+                read_pointer <= read_pointer + 6'd1;
             end
-            credits <= credits - {7'd0, send & ~head_restart} + {7'd0, cz_credit};
+            credits <= credits - {7'd0, raw_send | (send & ~head_restart)} + {7'd0, cz_credit};
         end
     end
 

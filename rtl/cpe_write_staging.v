@@ -1,15 +1,16 @@
 // Write staging buffer.
 // Each lane owns a ring of 32 rows (16 lines of 64 bytes) in the macro pair,
-// and every segment starts on a new line. A lane's words gather in four word
-// slots, taken in circular order, and a row goes to the ring once four words
-// of it are in or its segment ends. The cz_ inputs come from the lanes'
-// output registers: a word loads straight into its slot, so the slots are the
-// top's input registers for the data, and the flags are registered here. Words past a segment's end are written as
-// zero, and a segment that ends in the first row of a line gets a zero second
-// row, so a drain reads whole rows as they are. A word's credit goes back to
-// the lane when the word leaves its slot, which stops a lane whose ring is
-// full. Drains send granted lines as two-beat bursts; drops pass over the lines
-// as they are written.
+// and every segment starts on a new line. Bank 0 holds words 0 and 1 of a row
+// and bank 1 words 2 and 3, and each bank writes its half of a row on its own,
+// so a half goes to the ring once its two words are in or its segment ends.
+// A lane's words gather in four word slots, taken in circular order. The cz_
+// inputs come from the lanes' output registers: a word loads straight into its
+// slot, so the slots are the top's input registers for the data, and the flags
+// are registered here. Words past a segment's end are written as zero up to
+// the end of its line, so a drain reads whole rows as they are. A word's
+// credit goes back to the lane when its half is picked for writing, which
+// stops a lane whose ring is full. Drains send granted lines as two-beat
+// bursts; drops pass over the lines as they are written.
 module cpe_write_staging (
     input  wire         clk,
     input  wire         free_clk,
@@ -71,17 +72,19 @@ module cpe_write_staging (
         cz_last_q <= cz_last;
     end
 
-    // Word slots and ring rows of each lane. Rows count modulo 64 over a
-    // ring of 32, and open_words counts the slots after the newest segment end.
+    // Word slots and ring halves of each lane. Halves count modulo 128 over a
+    // ring of 64 (bit 0 is the bank), and open_words counts the slots after the
+    // newest segment end. pad counts the zero halves still due before the
+    // next segment's line.
     wire [255:0] slot_data      [0:7];
     wire [3:0]   slot_last      [0:7];
     reg  [1:0]   in_slot        [0:7];
-    reg  [1:0]   row_slot       [0:7];
+    reg  [1:0]   half_slot      [0:7];
     reg  [2:0]   held           [0:7];
     reg  [2:0]   open_words     [0:7];
-    reg  [5:0]   fill_row       [0:7];
-    reg  [5:0]   segment_row    [0:7];
-    reg  [7:0]   pad;
+    reg  [6:0]   fill_half      [0:7];
+    reg  [6:0]   segment_half   [0:7];
+    reg  [1:0]   pad            [0:7];
     reg  [2:0]   owed           [0:7];
 
     // Drain of each lane
@@ -95,17 +98,17 @@ module cpe_write_staging (
     reg  [4:0]   responses_open [0:7];
     reg  [7:0]   segment_error;
 
-    // Per-lane views. A row counts the word arriving in this cycle, which
-    // is in its slot by the time the row is written.
+    // Per-lane views. A half counts the word arriving in this cycle, which
+    // is in its slot by the time the half is written.
     reg [3:0] last_in;
     reg [2:0] held_in;
-    reg [3:0] last_rotated;
-    reg [3:0] row_ends       [0:7];
-    reg [2:0] row_words      [0:7];
-    reg [7:0] row_closes;
-    reg [5:0] ring_used      [0:7];
-    reg [5:0] ring_written   [0:7];
-    reg [7:0] write_wanted;
+    reg [1:0] last_rotated;
+    reg [1:0] half_ends      [0:7];
+    reg [1:0] half_words     [0:7];
+    reg [7:0] half_closes;
+    reg [6:0] ring_used      [0:7];
+    reg [6:0] ring_written   [0:7];
+    reg [7:0] half_wanted;
     reg [7:0] line_ready;
     reg [7:0] drop_line;
     reg [7:0] done_wanted;
@@ -115,32 +118,28 @@ module cpe_write_staging (
         integer k;
 
         for (l = 0; l < 8; l = l + 1) begin
-            // the oldest row: up to four words from row_slot, or through the
-            // first segment end among them
+            // the oldest half: two words from half_slot, or one that ends
+            // its segment
             last_in = slot_last[l];
             held_in = held[l] + {2'd0, cz_valid_q[l]};
-            for (k = 0; k < 4; k = k + 1) begin
-                last_rotated[k] = last_in[row_slot[l] + k[1:0]];
+            for (k = 0; k < 2; k = k + 1) begin
+                last_rotated[k] = last_in[half_slot[l] + k[1:0]];
             end
-            row_ends[l] = last_rotated & {held_in > 3'd3, held_in > 3'd2, held_in > 3'd1, held_in > 3'd0};
-            row_closes[l] = |row_ends[l];
-            if (row_ends[l][0]) begin
-                row_words[l] = 3'd1;
-            end else if (row_ends[l][1]) begin
-                row_words[l] = 3'd2;
-            end else if (row_ends[l][2]) begin
-                row_words[l] = 3'd3;
-            end else if (held_in == 3'd4) begin
-                row_words[l] = 3'd4;
+            half_ends[l] = last_rotated & {held_in > 3'd1, held_in > 3'd0};
+            half_closes[l] = |half_ends[l];
+            if (half_ends[l][0]) begin
+                half_words[l] = 2'd1;
+            end else if (held_in > 3'd1) begin
+                half_words[l] = 2'd2;
             end else begin
-                row_words[l] = 3'd0;
+                half_words[l] = 2'd0;
             end
 
-            ring_used[l]    = fill_row[l] - free_row[l];
-            ring_written[l] = fill_row[l] - line_row[l];
-            write_wanted[l] = (pad[l] || (row_words[l] != 3'd0)) && !ring_used[l][5] && !cz_restart_q[l];
+            ring_used[l]    = fill_half[l] - {free_row[l], 1'b0};
+            ring_written[l] = fill_half[l] - {line_row[l], 1'b0};
+            half_wanted[l]  = ((pad[l] != 2'd0) || (half_words[l] != 2'd0)) && !ring_used[l][6] && !cz_restart_q[l];
 
-            line_ready[l]  = draining[l] && (lines_left[l] != 5'd0) && (ring_written[l][5:1] != 5'd0);
+            line_ready[l]  = draining[l] && (lines_left[l] != 5'd0) && (ring_written[l][6:2] != 5'd0);
             drop_line[l]   = line_ready[l] && dropping[l];
             done_wanted[l] = draining[l] && (lines_left[l] == 5'd0) && (responses_open[l] == 5'd0);
         end
@@ -148,103 +147,111 @@ module cpe_write_staging (
 
     genvar g;
 
-    // Row writes. A lane is picked one cycle and written the next; two writes
-    // in a row only while no line waits to be read.
-    reg  [1:0] queue_count;
-    reg        write_go;
-    reg  [2:0] write_lane;
-    reg  [7:0] write_lanes;
-    reg  [1:0] write_slot;
-    reg  [2:0] write_words;
-    reg  [4:0] write_row;
-    wire [7:0] write_pick;
-    wire       write_select;
-    reg  [2:0] pick_lane;
+    // Half writes, one arbiter per bank. A lane is picked one cycle and its
+    // half written the next; writes in two cycles in a row only while no line
+    // waits to be read, since a beat read takes both banks.
+    reg  [1:0]   queue_count;
+    reg  [1:0]   write_go;
+    wire         write_free = (queue_count == 2'd0) || (write_go == 2'b00);
+    wire [15:0]  write_pick;
+    wire [1:0]   write_select;
+    wire [5:0]   write_lane;
+    wire [9:0]   write_row;
+    wire [255:0] write_data;
 
-    assign write_select = (|write_wanted) && ((queue_count == 2'd0) || !write_go);
+    genvar b;
 
-    cpe_round_robin #(
-        .WIDTH (8)
-    ) u_write_arbiter (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (write_wanted),
-        .advance (write_select),
-        .grant   (write_pick)
-    );
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : bank_write
+            wire [7:0]   lane_bank;
+            wire [7:0]   wanted;
+            reg  [2:0]   lane_pick;
+            reg  [1:0]   slot_pick;
+            reg  [1:0]   words_pick;
+            reg  [4:0]   row_pick;
+            reg  [2:0]   lane_q;
+            reg  [7:0]   lanes_q;
+            reg  [1:0]   slot_q;
+            reg  [1:0]   words_q;
+            reg  [4:0]   row_q;
+            reg  [127:0] data;
 
-    always @* begin : write_lane_pick
-        integer l;
-
-        pick_lane = 3'd0;
-        for (l = 0; l < 8; l = l + 1) begin
-            if (write_pick[l]) begin
-                pick_lane = l[2:0];
+            for (g = 0; g < 8; g = g + 1) begin : lane_bank_bit
+                assign lane_bank[g] = fill_half[g][0] == b;
             end
+
+            assign wanted          = half_wanted & lane_bank;
+            assign write_select[b] = (|wanted) && write_free;
+
+            cpe_round_robin #(
+                .WIDTH (8)
+            ) u_write_arbiter (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .request (wanted),
+                .advance (write_select[b]),
+                .grant   (write_pick[8 * b +: 8])
+            );
+
+            // the picked lane's figures, through an AND-OR of the one-hot pick
+            always @* begin : write_figures
+                integer l;
+
+                lane_pick  = 3'd0;
+                slot_pick  = 2'd0;
+                words_pick = 2'd0;
+                row_pick   = 5'd0;
+                for (l = 0; l < 8; l = l + 1) begin
+                    if (write_pick[8 * b + l]) begin
+                        lane_pick = l[2:0];
+                    end
+                    slot_pick  = slot_pick | (half_slot[l] & {2{write_pick[8 * b + l]}});
+                    words_pick = words_pick | (half_words[l] & {2{write_pick[8 * b + l] && (pad[l] == 2'd0)}});
+                    row_pick   = row_pick | (fill_half[l][5:1] & {5{write_pick[8 * b + l]}});
+                end
+            end
+
+            always @(posedge clk) begin
+                if (write_select[b]) begin
+                    lane_q  <= lane_pick;
+                    lanes_q <= write_pick[8 * b +: 8];
+                    slot_q  <= slot_pick;
+                    words_q <= words_pick;
+                    row_q   <= row_pick;
+                end
+            end
+
+            // half data: the lane's slots from the half's first word, zero
+            // for a word past the segment's end
+            always @* begin : half_data
+                integer k;
+                integer w;
+                reg [255:0] slots;
+
+                slots = 256'd0;
+                for (k = 0; k < 8; k = k + 1) begin
+                    slots = slots | (slot_data[k] & {256{lanes_q[k]}});
+                end
+                for (w = 0; w < 2; w = w + 1) begin
+                    data[64 * w +: 64] = 64'd0;
+                    for (k = 0; k < 4; k = k + 1) begin
+                        data[64 * w +: 64] = data[64 * w +: 64] |
+                                             (slots[64 * k +: 64] & {64{(slot_q + w[1:0] == k[1:0]) && (w < words_q)}});
+                    end
+                end
+            end
+
+            assign write_lane[3 * b +: 3]   = lane_q;
+            assign write_row[5 * b +: 5]    = row_q;
+            assign write_data[128 * b +: 128] = data;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_go <= 1'b0;
+            write_go <= 2'b00;
         end else begin
             write_go <= write_select;
-        end
-    end
-
-    // The picked lane's figures, through an AND-OR of the one-hot pick
-    reg [1:0] pick_slot;
-    reg [2:0] pick_words;
-    reg [4:0] pick_row;
-
-    always @* begin : write_figures
-        integer l;
-
-        pick_slot  = 2'd0;
-        pick_words = 3'd0;
-        pick_row   = 5'd0;
-        for (l = 0; l < 8; l = l + 1) begin
-            pick_slot  = pick_slot | (row_slot[l] & {2{write_pick[l]}});
-            pick_words = pick_words | (row_words[l] & {3{write_pick[l] && !pad[l]}});
-            pick_row   = pick_row | (fill_row[l][4:0] & {5{write_pick[l]}});
-        end
-    end
-
-    always @(posedge clk) begin
-        if (write_select) begin
-            write_lane  <= pick_lane;
-            write_lanes <= write_pick;
-            write_slot  <= pick_slot;
-            write_words <= pick_words;
-            write_row   <= pick_row;
-        end
-    end
-
-    // Row data: the lane's slots turned to start at the row's first word,
-    // through one-hot selects that are all zero for words past the row's end
-    reg [255:0] write_slots;
-    reg [255:0] write_data;
-    reg [15:0]  word_select;
-
-    always @* begin : row_data
-        integer k;
-        integer w;
-
-        write_slots = 256'd0;
-        for (k = 0; k < 8; k = k + 1) begin
-            write_slots = write_slots | (slot_data[k] & {256{write_lanes[k]}});
-        end
-        for (w = 0; w < 4; w = w + 1) begin
-            for (k = 0; k < 4; k = k + 1) begin
-                word_select[4 * w + k] = (write_slot + w[1:0] == k[1:0]) && (w < write_words);
-            end
-        end
-        for (w = 0; w < 4; w = w + 1) begin
-            write_data[64 * w +: 64] = 64'd0;
-            for (k = 0; k < 4; k = k + 1) begin
-                write_data[64 * w +: 64] = write_data[64 * w +: 64] |
-                                           (write_slots[64 * k +: 64] & {64{word_select[4 * w + k]}});
-            end
         end
     end
 
@@ -346,7 +353,7 @@ module cpe_write_staging (
     wire       queue_tail;
 
     assign head_lane  = queue_lane[queue_head];
-    assign read_issue = (queue_count != 2'd0) && !write_go && (!a_valid || wbeat_ready);
+    assign read_issue = (queue_count != 2'd0) && (write_go == 2'b00) && (!a_valid || wbeat_ready);
     assign line_read  = read_issue && queue_beat;
     assign queue_tail = queue_head ^ (queue_count != 2'd0);
 
@@ -373,27 +380,27 @@ module cpe_write_staging (
         end
     end
 
-    // Macro pair: the registered row write, else a beat read
-    wire [7:0]   ram_address;
+    // Macro pair: each bank's registered half write, else a beat read
+    wire [7:0]   read_address;
     wire [127:0] bank_0_read_data;
     wire [127:0] bank_1_read_data;
 
-    assign ram_address = write_go ? {write_lane, write_row} : {head_lane, queue_line[queue_head], queue_beat};
+    assign read_address = {head_lane, queue_line[queue_head], queue_beat};
 
     cpe_ram_256x128 u_bank_0 (
         .clk          (clk),
-        .enable       (write_go || read_issue),
-        .write_enable (write_go),
-        .address      (ram_address),
+        .enable       (write_go[0] || read_issue),
+        .write_enable (write_go[0]),
+        .address      (write_go[0] ? {write_lane[2:0], write_row[4:0]} : read_address),
         .write_data   (write_data[127:0]),
         .read_data    (bank_0_read_data)
     );
 
     cpe_ram_256x128 u_bank_1 (
         .clk          (clk),
-        .enable       (write_go || read_issue),
-        .write_enable (write_go),
-        .address      (ram_address),
+        .enable       (write_go[1] || read_issue),
+        .write_enable (write_go[1]),
+        .address      (write_go[1] ? {write_lane[5:3], write_row[9:5]} : read_address),
         .write_data   (write_data[255:128]),
         .read_data    (bank_1_read_data)
     );
@@ -497,21 +504,27 @@ module cpe_write_staging (
         end
     endgenerate
 
-    // Credits: a word's credit is due when its row is picked for writing or
+    // Credits: a word's credit is due when its half is picked for writing or
     // a restart drops it, and the first one leaves at once
     reg [7:0] cz_credit_out;
-    reg [7:0] row_taken;
+    reg [7:0] lane_picked;
+    reg [7:0] half_taken;
     reg [7:0] pad_taken;
     reg [2:0] taken_words [0:7];
+    reg [2:0] kept_words  [0:7];
+    reg [2:0] open_in     [0:7];
     reg [2:0] returned    [0:7];
 
     always @* begin : credit_return
         integer l;
 
         for (l = 0; l < 8; l = l + 1) begin
-            row_taken[l]   = write_select && write_pick[l] && !pad[l];
-            pad_taken[l]   = write_select && write_pick[l] && pad[l];
-            taken_words[l] = row_taken[l] ? row_words[l] : 3'd0;
+            lane_picked[l] = (write_select[0] && write_pick[l]) || (write_select[1] && write_pick[8 + l]);
+            half_taken[l]  = lane_picked[l] && (pad[l] == 2'd0);
+            pad_taken[l]   = lane_picked[l] && (pad[l] != 2'd0);
+            taken_words[l] = half_taken[l] ? {1'b0, half_words[l]} : 3'd0;
+            kept_words[l]  = held[l] + {2'd0, cz_valid_q[l]} - taken_words[l];
+            open_in[l]     = (cz_valid_q[l] && cz_last_q[l]) ? 3'd0 : (open_words[l] + {2'd0, cz_valid_q[l]});
             returned[l]    = taken_words[l] + (cz_restart_q[l] ? open_words[l] : 3'd0);
             cz_credit_out[l] = (owed[l] != 3'd0) || (returned[l] != 3'd0);
         end
@@ -525,45 +538,41 @@ module cpe_write_staging (
         for (l = 0; l < 8; l = l + 1) begin
 
             if (!rst_n) begin
-                in_slot[l]     <= 2'd0;
-                row_slot[l]    <= 2'd0;
-                held[l]        <= 3'd0;
-                open_words[l]  <= 3'd0;
-                fill_row[l]    <= 6'd0;
-                segment_row[l] <= 6'd0;
-                pad[l]         <= 1'b0;
-                owed[l]        <= 3'd0;
+                in_slot[l]      <= 2'd0;
+                half_slot[l]    <= 2'd0;
+                held[l]         <= 3'd0;
+                open_words[l]   <= 3'd0;
+                fill_half[l]    <= 7'd0;
+                segment_half[l] <= 7'd0;
+                pad[l]          <= 2'd0;
+                owed[l]         <= 3'd0;
             end else begin
-                // words in and rows out
+                // words in and halves out; a half takes the oldest words, so
+                // open words leave only once the older ones have gone
                 in_slot[l] <= load_slot[l];
                 if (cz_restart_q[l]) begin
                     held[l]       <= held[l] - open_words[l];
                     open_words[l] <= 3'd0;
                 end else begin
-                    // a row with no segment end holds only open words
-                    if (row_taken[l] && !row_closes[l]) begin
-                        open_words[l] <= 3'd0;
-                    end else if (cz_valid_q[l]) begin
-                        open_words[l] <= cz_last_q[l] ? 3'd0 : (open_words[l] + 3'd1);
-                    end
-                    held[l] <= held[l] - taken_words[l] + {2'd0, cz_valid_q[l]};
+                    open_words[l] <= (open_in[l] < kept_words[l]) ? open_in[l] : kept_words[l];
+                    held[l]       <= kept_words[l];
                 end
-                if (row_taken[l]) begin
-                    row_slot[l] <= row_slot[l] + row_words[l][1:0];
+                if (half_taken[l]) begin
+                    half_slot[l] <= half_slot[l] + half_words[l];
                 end
 
-                // A restart drops the open segment: its rows in the ring too,
-                // unless an older segment still has words in the slots.
-                if (cz_restart_q[l] && (open_words[l] == held[l]) && !pad[l]) begin
-                    fill_row[l] <= segment_row[l];
-                end else if (row_taken[l] || pad_taken[l]) begin
-                    fill_row[l] <= fill_row[l] + 6'd1;
+                // A restart drops the open segment: its halves in the ring
+                // too, unless an older segment still has words in the slots.
+                if (cz_restart_q[l] && (open_words[l] == held[l]) && (pad[l] == 2'd0)) begin
+                    fill_half[l] <= segment_half[l];
+                end else if (lane_picked[l]) begin
+                    fill_half[l] <= fill_half[l] + 7'd1;
                 end
-                if (row_taken[l] && row_closes[l]) begin
-                    segment_row[l] <= fill_row[l] + (fill_row[l][0] ? 6'd1 : 6'd2);
-                    pad[l]         <= !fill_row[l][0];
+                if (half_taken[l] && half_closes[l]) begin
+                    segment_half[l] <= {fill_half[l][6:2] + 5'd1, 2'b00};
+                    pad[l]          <= 2'd3 - fill_half[l][1:0];
                 end else if (pad_taken[l]) begin
-                    pad[l] <= 1'b0;
+                    pad[l] <= pad[l] - 2'd1;
                 end
 
                 owed[l] <= owed[l] + returned[l] - {2'd0, cz_credit_out[l]};
@@ -629,13 +638,13 @@ module cpe_write_staging (
 
         lanes_quiet = 1'b1;
         for (l = 0; l < 8; l = l + 1) begin
-            if ((held[l] != 3'd0) || pad[l] || (owed[l] != 3'd0) || draining[l] || (ring_used[l] != 6'd0)) begin
+            if ((held[l] != 3'd0) || (pad[l] != 2'd0) || (owed[l] != 3'd0) || draining[l] || (ring_used[l] != 7'd0)) begin
                 lanes_quiet = 1'b0;
             end
         end
     end
 
-    assign idle = lanes_quiet && !offer_valid && (queue_count == 2'd0) && !a_valid && !write_go && !drain_done_valid;
+    assign idle = lanes_quiet && !offer_valid && (queue_count == 2'd0) && !a_valid && (write_go == 2'b00) && !drain_done_valid;
     assign clock_request = !idle || (|cz_valid) || (|cz_restart) || (|cz_valid_q) || (|cz_restart_q) || drain_valid ||
                            swb_valid;
 

@@ -4,7 +4,7 @@ line_rate_1: lost cycles of the lane, by cause
 
 The bench's ``+test=workload`` gives 1,769 bytes per 1,000 cycles, the least over the eight lanes and both directions, against the specification's 2,000 (``tb/pending``).
 A flit moves in every cycle at line rate, so every cycle in which a lane's receive input or transmit output waits is lost for good.
-To see where those cycles go, ``tb/cpe_tb_lost_cycles.sv`` is bound into every ``cpe_lane`` and counts, inside the bench's measurement window, each core_clk cycle in which the command parser pops no flit or the transmitter sends none, by the first cause that holds in that cycle.
+To see where those cycles go, ``tb/cpe_lost_cycles.sv`` is bound into every ``cpe_lane`` and counts, inside the bench's measurement window, each core_clk cycle in which the command parser pops no flit or the transmitter sends none, by the first cause that holds in that cycle.
 The monitor looks inside the lane, so it is not among the sign-off bench's files and is compiled in only for this study.
 
 Run
@@ -17,7 +17,7 @@ The bench was first built by ``signoff run signoff/cpe_top.toml --only lock,desi
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
         -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir build/lost --cc --main --exe \
         --prefix Vbench --top-module cpe_tb -o bench --x-initial unique --x-assign unique -j 2 \
-        -Itb -Irtl $files tb/cpe_tb_lost_cycles.sv --build
+        -Itb -Irtl $files tb/cpe_lost_cycles.sv --build
     build/lost/bench +verilator+seed+1 +test=workload +period_ns=1.25
     build/lost/bench +verilator+seed+1 +test=incompressible +period_ns=1.25
 

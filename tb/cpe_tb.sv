@@ -1276,7 +1276,7 @@ module cpe_tb;
     evict(0, 4, 6);
     evict(0, 5, 0);
     evict(0, 6, 0);
-    evict(1, 11, 2);
+    evict(1, 11, 1);
     // B4: an EVICT aborted after its first grants, whose first segment write is answered late, while
     // another lane asks for the same class
     inject(1, ID_SEGMENT_WRITE, ID_SEGMENT_WRITE, 0, '1, 0, 1, 2500, 0);

@@ -10,12 +10,11 @@ module cpe_tb_lost_cycles (
   input logic       flit_pop,
   input logic [2:0] parser_state,
   input logic       skid_valid,
-  input logic       readback_stop,
+  input logic       overwrite_stop,
+  input logic       first_stop,
   input logic       output_stop,
   input logic       packer_stop,
   input logic       readback_busy,
-  input logic       buffer_send,
-  input logic       buffer_restart,
   input logic       buffer_head_present,
   input logic       buffer_head_free,
   input logic [7:0] buffer_credits,
@@ -35,20 +34,19 @@ module cpe_tb_lost_cycles (
 );
   import cpe_tb_common::*;
 
-  localparam int RX_CAUSES = 10;
+  localparam int RX_CAUSES = 9;
   localparam int TX_CAUSES = 8;
 
   // receive causes
-  localparam int RX_READBACK_MOVING = 0;
-  localparam int RX_READBACK_CREDIT = 1;
-  localparam int RX_READBACK_OTHER = 2;
-  localparam int RX_STAGING_CREDIT = 3;
-  localparam int RX_WORDS_HELD = 4;
-  localparam int RX_GRANT = 5;
-  localparam int RX_HEADER_WAIT = 6;
-  localparam int RX_BUFFER_EMPTY = 7;
-  localparam int RX_COMPRESSOR_OTHER = 8;
-  localparam int RX_OTHER = 9;
+  localparam int RX_READBACK_AHEAD = 0;
+  localparam int RX_READBACK_QUEUE = 1;
+  localparam int RX_STAGING_CREDIT = 2;
+  localparam int RX_WORDS_HELD = 3;
+  localparam int RX_GRANT = 4;
+  localparam int RX_HEADER_WAIT = 5;
+  localparam int RX_BUFFER_EMPTY = 6;
+  localparam int RX_COMPRESSOR_OTHER = 7;
+  localparam int RX_OTHER = 8;
 
   // transmit causes
   localparam int TX_FAR_CREDIT = 0;
@@ -89,12 +87,9 @@ module cpe_tb_lost_cycles (
     if (!flit_valid) return RX_BUFFER_EMPTY;
     if (parser_state == PARSE_HEAD0) return RX_HEADER_WAIT;
     if (parser_state != PARSE_DATA || !skid_valid) return RX_OTHER;
-    if (readback_stop) begin
-      if (buffer_send) return RX_READBACK_MOVING;
-      if (buffer_head_present && buffer_credits == 0 && !credit_in) return RX_READBACK_CREDIT;
-      return RX_READBACK_OTHER;
-    end
+    if (overwrite_stop || first_stop) return RX_READBACK_AHEAD;
     if (output_stop) begin
+      if (readback_busy) return RX_READBACK_QUEUE;
       if (buffer_head_present && !buffer_head_free) return RX_WORDS_HELD;
       if (buffer_credits == 0 && !credit_in) return RX_STAGING_CREDIT;
       return RX_COMPRESSOR_OTHER;
@@ -128,9 +123,8 @@ module cpe_tb_lost_cycles (
     end
     if (!reported && $realtime >= window_end && lane >= 0) begin
       reported = 1;
-      $display("LOST lane %0d cycles %0d rx moved %0d readback_moving %0d readback_credit %0d readback_other %0d staging_credit %0d words_held %0d grant %0d header_wait %0d buffer_empty %0d compressor_other %0d other %0d",
-               lane, cycles, rx_moved, rx_lost[RX_READBACK_MOVING], rx_lost[RX_READBACK_CREDIT], rx_lost[RX_READBACK_OTHER],
-               rx_lost[RX_STAGING_CREDIT], rx_lost[RX_WORDS_HELD], rx_lost[RX_GRANT], rx_lost[RX_HEADER_WAIT],
+      $display("LOST lane %0d cycles %0d rx moved %0d readback_ahead %0d readback_queue %0d staging_credit %0d words_held %0d grant %0d header_wait %0d buffer_empty %0d compressor_other %0d other %0d",
+               lane, cycles, rx_moved, rx_lost[RX_READBACK_AHEAD], rx_lost[RX_READBACK_QUEUE], rx_lost[RX_STAGING_CREDIT], rx_lost[RX_WORDS_HELD], rx_lost[RX_GRANT], rx_lost[RX_HEADER_WAIT],
                rx_lost[RX_BUFFER_EMPTY], rx_lost[RX_COMPRESSOR_OTHER], rx_lost[RX_OTHER]);
       $display("LOST lane %0d cycles %0d tx moved %0d far_credit %0d no_fault %0d fault_in_top %0d first_words %0d first_decode %0d segment_words %0d page_other %0d trailer %0d",
                lane, cycles, tx_moved, tx_lost[TX_FAR_CREDIT], tx_lost[TX_NO_FAULT], tx_lost[TX_FAULT_IN_TOP],
@@ -148,12 +142,11 @@ bind cpe_lane cpe_tb_lost_cycles u_lost_cycles (
   .flit_pop            (flit_pop),
   .parser_state        (u_cmd_parser.state),
   .skid_valid          (u_cmd_parser.skid_valid),
-  .readback_stop       (u_compressor.readback_stop),
+  .overwrite_stop      (u_compressor.overwrite_stop),
+  .first_stop          (u_compressor.first_stop),
   .output_stop         (u_compressor.output_stop),
   .packer_stop         (u_compressor.packer_stop),
-  .readback_busy       (u_compressor.readback_busy),
-  .buffer_send         (u_compressor.u_buffer.send),
-  .buffer_restart      (u_compressor.u_buffer.head_restart),
+  .readback_busy       (u_compressor.u_buffer.readback_busy),
   .buffer_head_present (u_compressor.u_buffer.head_present),
   .buffer_head_free    (u_compressor.u_buffer.head_free),
   .buffer_credits      (u_compressor.u_buffer.credits),
