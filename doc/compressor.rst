@@ -148,8 +148,8 @@ The last word is zero-padded and carries ``cz_last``.
 A word leaves only with a credit.
 The compressor holds 4 credits after reset, spends one per word and gets one back per ``cz_credit`` pulse.
 A word can leave in the cycle in which its credit comes in.
-An eight-word output buffer decouples the packer from the credits.
-The ``cz_`` outputs come straight from the head of the buffer, because the lane registers them on their way out.
+A 32-word output buffer decouples the packer from the credits and holds the next segment's words while a raw segment is read back (see `Raw switch`_).
+The ``cz_`` outputs come straight from the head of the buffer, or from the read-back's own 2-word queue, because the lane registers them on their way out.
 Words from an open run's header on stay in the buffer until the run closes, and so does a segment's newest word until the segment ends, so ``cz_last`` is always on the final word.
 
 Raw switch
@@ -157,18 +157,21 @@ Raw switch
 
 When the stored bytes of a segment pass 960, the segment is stored raw.
 The packer sends one allocation request with ``al_raw`` 1, ``al_class`` 15, ``al_len`` 1,024 and ``al_tokens`` 0, drops the segment's words still in its buffer, and sends ``cz_restart`` (with ``cz_valid`` at 0) once every word of the previous segment has left.
-It then reads the segment's 128 words back, one per cycle as soon as each is written and has room in the buffer, and sends them with ``cz_last`` on the 128th.
+It then reads the segment's 128 words back, one per cycle as soon as each is written and history copy B has a free read for it, into a queue of two words.
+The restart marker takes the dropped words' place in the buffer, and once it has left, the queue's words go out with credits ahead of every later entry, ``cz_last`` on the 128th.
 Words 3 to 127 come from history copy B.
 Words 0 to 2 come from a copy of the segment's first 12 flits, which the buffer takes from the packer as those pairs are packed.
 The words already sent before the restart are dropped by the top, which returns their credits.
 The segment's remaining pairs drain through the pipeline and are dropped at the packer, so they need no room in the buffer.
 
-The next segment follows without a gap, whatever the stored length of the one before it.
+The next segment follows without a gap, whatever the stored length of the one before it, and runs on while the read-back goes on: it is hashed, matched and packed, and its words wait in the buffer behind the marker.
+Two stops keep the read-back's data intact.
+A flit of the next segment may not write a history word from word 3 on that is still to be read back, and a pair of the next segment with one of the first 12 flits may not reach the packer before words 0 to 2 have been read from the copy, which it would overwrite.
 When the switch comes with one of the last pairs, the next segment is already in the pipeline with up to 11 pairs and has written history words 0 to 2, which is why the read-back takes those words from the copy.
-The read-back shares copy B with the history reads of the next segment, so while it runs a pair of the next segment in stage 8 holds the whole pipeline.
-Pairs follow each other without gaps inside a segment, so this also keeps the next segment away from the packer until the read-back words are in the buffer, and keeps its flits from writing history words past word 2.
-A pair of the next segment in stage 9 has read its history words already, and a read-back read changes the macro outputs under it.
-The matcher therefore keeps that pair's compare results from before the first read-back read, and stage 10 uses them in place of the ones registered when the pipeline moves on.
+A read-back read takes a copy B macro only in a cycle in which the matcher's stage 8 does not read that macro, so the next segment's compares never lose a read and its stored form does not change.
+While the pipeline stands, the matcher reads nothing, and a read-back read may change the macro outputs under the pair in stage 9.
+The matcher therefore keeps that pair's compare results from before the first such read, and they move with the pair into a register of stage 10, which uses them in place of the ones registered when the pipeline moves on.
+They have to move, because the pipeline can stand again with the next pair in stage 9 while stage 10 still holds them.
 
 Allocation requests
 ===================
@@ -214,7 +217,7 @@ Pipeline
 
 All pipeline registers move together on one gated clock (``advance``).
 Inside a segment the pipeline advances only when a flit arrives.
-It waits while the pair in stage 11 is to be packed and the output buffer has fewer than three free entries, and while a raw segment's read-back holds the next segment in stage 8 (see `Raw switch`_).
+It waits while the pair in stage 11 is to be packed and the output buffer has fewer than three free entries, and while a raw segment's read-back holds the next segment back (see `Raw switch`_).
 Between segments it advances with empty slots, so the tail of a segment drains while no flit is there.
 The macros run on the free clock, and their reads and writes are enabled only on an advance.
 
@@ -260,61 +263,38 @@ A pair produces at most 6 stored bytes, while a compressed segment averages at m
 The next segment's first flit follows the last flit of a segment directly, also when that segment ends near the raw limit.
 
 The output rate is set by the credit loop with the top's write staging.
-The top writes four words at a time into its ring and then returns their credits, one per cycle, the first one 4 cycles after the fourth word has left the compressor.
-Four credits therefore carry four words every 7 cycles, 4.6 bytes per cycle.
+The top writes each half row of two words into its ring once both are in, and then returns their credits, one per cycle, the first one 4 cycles after the half's second word has left the compressor.
+Four credits therefore carry four words every 5 cycles, 6.4 bytes per cycle.
 The words that an open literal run holds back leave in bursts of up to five, which the buffer absorbs at that rate.
 
-A segment that goes raw costs line rate.
-Its 128 words must leave after the switch and ahead of every word of the next segment, which takes about 224 cycles at four words per 7 cycles.
-The input goes on while the raw segment's remaining flits arrive and while the next segment fills stages 0 to 8, and then waits for the rest of the read-back.
-On random data the tokens pass 960 bytes at about pair 465, 47 flits before the segment's end, and the input waits about 165 cycles per segment.
-When the switch comes with the last pairs, it waits nearly the whole read-back.
-Taking the input without a wait would need the next segment's words to queue behind the read-back, about 50 words (400 bytes) for a next segment near the raw limit, against the 8 words of the buffer.
-A credit loop that carried more words at a time would shorten the read-back but not remove the wait.
+A segment that goes raw no longer costs line rate by itself.
+Its 128 words must leave after the switch and ahead of every word of the next segment, which takes about 160 cycles at four words per 5 cycles, and the next segment's words wait in the buffer meanwhile.
+The buffer's 29 usable words hold about 113 pairs of an incompressible next segment and about 230 of one that compresses 2:1, so only a next segment near the raw limit is held, for up to about 40 cycles.
+Words that the top cannot take because the lane's staging ring is full hold the buffer too, and that is where the lane still loses cycles (``runs/line_rate_2.rst``).
 
-The unit testbench measures this with ``+staging=4``, which returns credits as the top does.
-The table compares the RTL before this arrangement (commit ``af9e7ba``) with the present one, at ``CANDIDATES`` 2.
-A held flit is one that waits at ``s_valid`` with ``s_ready`` low, and the last columns count those whose segment and the segment before it are both stored compressed.
+The unit testbench measures this with ``+staging=4``, which returns credits as the top does, a half row at a time.
+A held flit is one that waits at ``s_valid`` with ``s_ready`` low, and the last column counts those whose segment and the segment before it are both stored compressed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 40 20 20 20
 
    * - Pages
-     - Cycles, before
-     - Held, before
-     - Held, compressed, before
      - Cycles
      - Held
      - Held, compressed
    * - the 14 pages of ``tests/cases``
-     - 32,095
-     - 3,394
-     - 58
-     - 30,964
-     - 2,264
+     - 29,167
+     - 467
      - 0
    * - 5 directed raw-switch pages
-     - 12,835
-     - 2,570
-     - 24
-     - 12,110
-     - 1,848
-     - 0
-   * - 8 random pages
-     - 24,890
-     - 8,493
-     - 0
-     - 21,845
-     - 5,263
+     - 10,548
+     - 289
      - 0
 
-On the random pages that is 164 held cycles per raw segment, and 1.50 bytes per cycle (75% of the line rate) against 1.32 before.
+Before the read-back ran beside the next segment and the top wrote half rows (commit ``6df7b3b``), the same runs, with credits returned four words at a time, took 30,964 and 12,110 cycles with 2,264 and 1,848 held cycles.
 The directed pages come from ``tb/unit/compressor2/raw_switch_cases.py`` (see `Verification`_).
-
-In the top testbench's workload run (``+test=workload``, sign-off bench runs before and after this arrangement) the least receive rate of a lane rose from 1,770 to 1,818 bytes per 1,000 cycles.
-All but a few of the cycles it still loses fall in read-backs or in the drain of their words.
-In the incompressible run (``+test=incompressible``) it rose from 1,078 to 1,191, and there the eight lanes' dropped and read-back words also fill the staging buffer's write bandwidth.
+The top testbench's figures before and after are in ``runs/line_rate_2.rst``.
 
 Results
 =======
@@ -410,6 +390,7 @@ A unit synthesis (Yosys with ``synth -flatten`` and ABC mapped to ASAP7 RVT TT, 
 Both figures exclude the eight (or six) macros.
 The largest parts are the head valid bits with their decode and read multiplexers, the four window compares and the output buffer.
 The copy of the first flits, the kept compare results and their selects add about 800 cells and 190 flops to the same synthesis of commit ``af9e7ba`` (11,602 and 13,238 cells).
+These figures predate the 32-word output buffer and the second register of kept results, which add 1,536 and 52 flops with their selects, and the unit has not been synthesized again since.
 The flow's synthesis of the whole lane, mapped for delay at the slow corner, counts 32,668 cells against 32,774 at that commit, within the spread of its mapping.
 
 The same logic mapped to ASAP7 RVT SS and sized by OpenROAD without placement or wires meets 1.25 ns on every path but the write masks of the link and history macros, whose wide fan-out needs buffers.
@@ -417,7 +398,7 @@ The link-to-history path has about 240 ps of slack there, the head-to-link path 
 These are estimates, because the macro timing is the abstract macro model and the layout's wires and clock tree are not in them.
 
 In the lane's placement stage, with ideal clocks, the compare path into stage 10 keeps its slack, because the choice between kept and registered results comes after the stage 10 registers.
-The selection behind them keeps about 180 ps, and the ``cz_`` outputs, which now leave the buffer's head through its 8-to-1 select into the lane's output registers, about 530 ps.
+The selection behind them keeps about 180 ps, and the ``cz_`` outputs, which then left the buffer's head through its 8-to-1 select into the lane's output registers, about 530 ps. The select is now 32-to-1 with the read-back queue after it, and that path has not been timed again.
 
 Verification
 ============
@@ -454,7 +435,8 @@ They put segments that go raw with their last pairs, or end past 896 bytes and s
    vvp -n tb_raw +cases=build/raw_switch +staging=4 +line_rate
    vvp -n tb_raw +cases=build/raw_switch +stall=30 +credit_delay=12 +seed=7
 
-These runs fail when the copy of the first flits, the kept compare results or the wait in stage 8 is taken out of the RTL, each tried once by hand.
+These runs failed when the copy of the first flits, the kept compare results or the wait in stage 8 of the earlier read-back was taken out of the RTL, each tried once by hand.
+With the read-back beside the next segment, ``+stall=30 +credit_delay=12 +seed=7`` failed on segment 18 while stage 10 shared the kept results with stage 9, before they moved into a register of their own.
 The bench checks ``busy`` only at the end of a run.
 
 Decoder

@@ -548,4 +548,30 @@ The transmit side still loses 502 to 1,161 cycles per lane at page starts, now t
 A FAULT is answered only after the lane's previous page has been fetched whole, the first segment's words wait for room in the lane's read-return ring, and the faulting line must then be decoded.
 In the incompressible run every segment is raw and fills the lane's staging ring and read-return ring alone, so both directions are bound by the rings and the figure moves only from 978 to 1,003.
 
-Not run here: mutants and coverage (recorded in the commit that lands the documents), synthesis and timing of the changed units.
+Sign-off's function checks at both levels ran on this RTL, with ``--only lock,design,bench,mutants,coverage -j 2``, and pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught, all / control
+     - Lines
+     - Branches
+   * - lane
+     - 27 of 30 (2 proved equivalent) / 18 of 20
+     - 98.9%
+     - 99.1%
+   * - top
+     - 27 of 30 (1 proved equivalent) / 14 of 20
+     - 99.5%
+     - 99.0%
+
+The survivors stand in ``tb/pending`` with their reasons.
+At the top, six of the nine survivors fall in the changed units, and of those, two change only the compressor's busy output, one changes nothing the bench can reach, and two (top 11 and 25) wait for better tests, while top 109 is the old rewind survivor under its new number.
+The top's control draw meets its bar of 14 with nothing to spare.
+
+The unit bench of the compressor with ``+staging=4 +line_rate``, its staging model now returning credits a half row at a time, takes 29,167 cycles for the 14 pages with 467 held input cycles (30,964 and 2,264 before), and 10,548 cycles with 289 held for the 5 raw-switch pages (12,110 and 1,848); no flit is held next to segments that are both stored compressed.
+
+Not run: synthesis, timing and the physical flow of the changed units.
+The lane gains a 32-word output buffer and a 52-bit register of kept results, about 1,600 flops with their selects, and the ``cz_`` outputs now leave through a 32-to-1 select and the read-back queue's select.
+The write staging gains a second write arbiter and a per-bank write address, and no flops.

@@ -3,8 +3,8 @@
 // input flit), +credit_delay=N (largest credit return delay in cycles), +page_gap=N
 // (idle cycles between pages), +gate (clock gated as in the lane), +reset_at=N (reset
 // after N flits, then all pages again), +grant_delay=N (largest gr_valid delay), +seed=S,
-// +staging=N (credits come back as the staging buffer returns them, a row of four words
-// at a time from N cycles after the row's last word), +line_rate (fail on a held flit
+// +staging=N (credits come back as the staging buffer returns them, a half row of two words
+// at a time from N cycles after the half's last word), +line_rate (fail on a held flit
 // unless its segment or the one before it is raw).
 `timescale 1ns / 1ps
 
@@ -156,7 +156,7 @@ module cpe_compressor_tb;
     endtask
 
     // Credits come back after a random delay, one per cycle at most. In the staging mode a
-    // row's credits leave once its fourth word, a segment's last word or a restart is in.
+    // half row's credits leave once its second word, a segment's last word or a restart is in.
     integer    credit_due [0:255];
     integer    credit_head;
     integer    credit_tail;
@@ -184,7 +184,7 @@ module cpe_compressor_tb;
             end
             if (staging != 0 && (cz_valid || cz_restart)) begin
                 row_words = row_words + cz_valid;
-                if (row_words == 4 || cz_last || cz_restart) begin
+                if (row_words == 2 || cz_last || cz_restart) begin
                     for (row_credit = 0; row_credit < row_words; row_credit = row_credit + 1) begin
                         credit_due[credit_tail % 256] = now + staging - 1;
                         credit_tail = credit_tail + 1;

@@ -25,8 +25,8 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | rx_fwd_clk insertion | 200 ps | 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels | `make clock-targets` on the data of `runs/top_signoff_2.rst` | met |
 | capture and transmit spreads per lane | 60 ps at SS and FF | capture 27.5 to 42.7 ps at SS and 18.1 to 23.7 ps at FF; transmit 85.3 to 96.8 ps at SS and 53.6 to 65.6 ps at FF, at the top's pins | `make clock-targets` on the data of `runs/top_signoff_2.rst` | capture met, transmit open |
 | transmit pins against tx_fwd_clk | ±450 ps | lane: setup +57.2 / hold +18.9 ps at SS, routed, one corner loaded; top's pins: setup +39.0 / hold -32.0 ps at SS (103 of 529 pins) | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst` | met in the lane, open at the top |
-| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,769 | bench `+test=workload` (dc0cb00) | open |
-| fully incompressible pages | reported | 978 bytes per 1,000 cycles | bench `+test=incompressible` (dc0cb00) | reported; each raw segment's read-back holds the input |
+| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,859 (receive 1,919, transmit 1,859) | bench `+test=workload`, `runs/line_rate_2.rst` | open |
+| fully incompressible pages | reported | 1,003 bytes per 1,000 cycles | bench `+test=incompressible`, `runs/line_rate_2.rst` | reported; a raw segment fills the lane's staging ring, whose drain then holds the input (`doc/plan.rst`) |
 | idle standard-cell power | 15% of full load | 21.32% on the final netlists with TT parasitics (28.737 of 134.819 mW); 14.91% on the placed netlists | `make idle-power` on the data of `runs/top_signoff_2.rst` | open, estimate |
 | SLVT cells | 25% | 6.4% of the design's cells (lane 5.2%, top 11.7%) on the final databases | `make vt-share` on the databases of `runs/lane_signoff_2.rst` and `runs/top_signoff_2.rst` | met |
 | static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD and 0.30% on VSS, top 0.93% and 1.19%, both levels together 1.24% and 1.49% | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `make ir-total` | met, estimate |
