@@ -6,6 +6,7 @@ The bench's ``+test=workload`` gives 1,769 bytes per 1,000 cycles, the least ove
 A flit moves in every cycle at line rate, so every cycle in which a lane's receive input or transmit output waits is lost for good.
 To see where those cycles go, ``tb/cpe_lost_cycles.sv`` is bound into every ``cpe_lane`` and counts, inside the bench's measurement window, each core_clk cycle in which the command parser pops no flit or the transmitter sends none, by the first cause that holds in that cycle.
 The monitor looks inside the lane, so it is not among the sign-off bench's files and is compiled in only for this study.
+This record's counts come from the monitor as first committed (``4862143``, then named ``tb/cpe_tb_lost_cycles.sv``), which reads signals of this RTL; its later form counts the compressor's later stops.
 
 Run
 ===
