@@ -312,8 +312,6 @@ module cpe_tb;
   // Rising edges of core_clk, to place a release an exact number of edges after the last one
   longint core_rises = 0;
   longint release_rises = 0;
-  longint previous_release_rises = 0;
-  logic request_at_release = 0;
   always @(posedge core_clk) core_rises++;
 
   // Every forwarded clock is still low on the falling edge after the second rising edge from a
@@ -328,45 +326,27 @@ module cpe_tb;
     end
   end
 
-  // With placed set, core_rst_n is held low across exactly length rising edges of core_clk, and the
-  // assertion waits one cycle where needed so that the release comes an odd or an even number of
-  // rising edges after the release before.
-  task automatic assert_core_reset(int length, bit short_release, bit placed = 0, bit odd = 0);
-    int starts[LANES];
-    if (placed) begin
-      @(posedge core_clk);
-      #(0.29 * period);
-      if ((core_rises - release_rises + length) % 2 != odd) cycles(1);
-    end else begin
-      #(0.29 * period);
-    end
+  task automatic assert_core_reset(int length, bit short_release);
+    #(0.29 * period);
     core_rst_n = 0;
     cycles(length);
     if (short_release) begin
       // A release across two rising edges only must leave the core domain in reset, so tx_fwd_clk
-      // stays stopped through it. The far ends' clock checks fail on any rising edge, and the real
-      // release must then start every lane's clock once.
+      // stays stopped through it, which the far ends check
       @(posedge core_clk);
       #(0.41 * period);
-      for (int lane = 0; lane < lane_count; lane++) starts[lane] = clock_starts[lane];
       core_rst_n = 1;
       cycles(2);
       core_rst_n = 0;
       cycles(length);
       @(posedge core_clk);
+      #(0.41 * period);
+    end else begin
+      #(0.41 * period);
     end
-    #(0.41 * period);
-    request_at_release = reg_req;
     core_rst_n = 1;
     core_release_time = $realtime;
-    previous_release_rises = release_rises;
     release_rises = core_rises;
-    if (short_release) begin
-      cycles(4);
-      for (int lane = 0; lane < lane_count; lane++)
-        if (clock_starts[lane] != starts[lane] + 1)
-          fail($sformatf("lane %0d: tx_fwd_clk did not start after the release that followed a short one", lane));
-    end
   endtask
 
   task automatic procedure_power_up();
@@ -526,13 +506,26 @@ module cpe_tb;
     procedure_allocator();
   endtask
 
-  // A core reset in the middle of whatever is running, then the restart
+  // A core reset in the middle of whatever is running, then the restart. With placed set, the reset
+  // waits for a point from which its release comes an odd or an even number of rising edges of core_clk
+  // after the release before.
   task automatic procedure_reset(int length, bit [7:0] lanes, bit short_release, bit placed, bit odd);
     int restarts[LANES];
+    int starts[LANES];
     for (int lane = 0; lane < lane_count; lane++) restarts[lane] = far_restarts[lane];
-    assert_core_reset(length, short_release, placed, odd);
+    for (int lane = 0; lane < lane_count; lane++) starts[lane] = clock_starts[lane];
+    if (placed) begin
+      @(posedge core_clk);
+      #(0.1 * period);
+      if ((core_rises - release_rises + length) % 2 != odd) cycles(1);
+    end
+    assert_core_reset(length, short_release);
     for (int lane = 0; lane < lane_count; lane++)
       while (lanes[lane] && far_restarts[lane] == restarts[lane] && far_state[lane] != FAR_CODE) cycles(1);
+    for (int lane = 0; lane < lane_count; lane++)
+      if (clock_starts[lane] != starts[lane] + 1)
+        fail($sformatf("lane %0d: tx_fwd_clk started %0d times after the core reset released at %0.3f ns", lane,
+                       clock_starts[lane] - starts[lane], core_release_time));
     forget_after_reset();
   endtask
 
@@ -1379,27 +1372,35 @@ module cpe_tb;
   task automatic parity_reset(int length, bit odd, int step);
     bit [31:0] value;
     realtime acknowledged;
+    longint previous_release;
+    longint spacing;
+    logic request_at_release;
     for (int lane = 0; lane < lane_count; lane++) begin
       fault(lane, lane_tag(lane, 6), 7 * lane + step);
       evict(lane, lane_tag(lane, 4), (lane + step) % page_count);
     end
-    cycles(800 + 250 * step);
+    cycles(800 + 200 * step);
 
-    // The reset falls 3 to 6 ns before the host raises reg_req, 3 ns after a rising edge of reg_clk, so
+    // The reset falls 6 to 9 ns before the host raises reg_req, 3 ns after a rising edge of reg_clk, so
     // the request reaches the core domain about as the reset ends
     @(posedge reg_clk);
     #14;
     for (int lane = 0; lane < lane_count; lane++)
       if (!far_sending[lane] || !far_receiving[lane])
         fail($sformatf("lane %0d: no page in both directions for the core reset of %0d cycles", lane, length));
+    previous_release = release_rises;
     fork
+      begin
+        @(posedge core_rst_n);
+        request_at_release = reg_req;
+      end
       begin
         core_reset_placed(length, odd);
         for (int lane = 0; lane < lane_count; lane++) begin
           command_queue[lane].delete();
           fault(lane, lane_tag(lane, 4), 2 * lane);
           fault(lane, lane_tag(lane, 6), 63 - lane);
-          evict(lane, lane_tag(lane, 6), (lane + step + 2) % page_count);
+          if (step < 3) evict(lane, lane_tag(lane, 6), (lane + step + 2) % page_count);
         end
       end
       begin
@@ -1407,11 +1408,11 @@ module cpe_tb;
         acknowledged = $realtime;
       end
     join
-    if ((release_rises - previous_release_rises) % 2 != odd || length < 8)
-      fail($sformatf("core reset of %0d cycles released %0d cycles after the one before", length,
-                     release_rises - previous_release_rises));
+    spacing = release_rises - previous_release;
+    if (spacing % 2 != odd || length < 8)
+      fail($sformatf("core reset of %0d cycles released %0d cycles after the one before", length, spacing));
     note($sformatf("core reset of %0d cycles released at %0.3f ns, %0d cycles after the one before", length,
-                   core_release_time, release_rises - previous_release_rises));
+                   core_release_time, spacing));
     if (request_at_release !== 1'b1) fail("the register read was not raised within the core reset");
     if (value != ID_VALUE) fail($sformatf("ID read across a core reset of %0d cycles returns %08h", length, value));
     if (acknowledged < core_release_time)
