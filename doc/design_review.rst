@@ -109,3 +109,55 @@ Whatever fails later stands in ``tb/pending``.
      - medium
      - 32-entry receive FIFO; the far end's credit-to-flit latency is bounded at 22 cycles in the specification
      - ``test=workload`` with the far end at its stated latency
+
+Review of the raw read-back and the staging half rows
+=====================================================
+
+The read-back of a raw segment now runs beside the next segment's compression, and the write staging takes each bank's half row on its own, so a staging credit returns after 2 words rather than 4 (``runs/line_rate_2.rst``).
+That changes how the staging ring is used, so the plan was reviewed again by a reviewer who had no part in the change and read only the requirements, ``doc/plan.rst`` and ``doc/interface.rst`` as changed.
+The cases below are the review's, and the right-hand columns say what was done with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Eight lanes of fully incompressible EVICTs: each segment takes about 122 half-row writes (tokens before the switch and the raw words) and 64 bank reads to drain, 1,488 bank operations per segment time on a pair that gives 2 a cycle, which bounds each lane at about 1.38 bytes per cycle whatever the ring's depth.
+     - high
+     - not fixed; the proposed fix sends the raw rows straight to the AXI write channel once class 16 is granted. The plan now states the bound, and the miss stands in ``tb/pending`` with the bench's figure
+     - ``test=incompressible`` (1,003 bytes per 1,000 cycles)
+   * - 20
+     - Raw, raw, then a page that compresses 3:1, with the write answers of the first segment late: the third segment's history writes could reach words of the second that are not yet read back.
+     - high
+     - the next segment stops where its history writes would reach a word not yet read back, and the receive input waits; the plan now says so
+     - compressor unit bench (``+stall=30 +credit_delay=12``); a bench case with write answers held for 500 cycles is not written
+   * - 21
+     - The plan gives all four history read ports to the matcher, so a read-back running beside compression has no port unless one side yields.
+     - medium
+     - the read-back reads a copy B macro only in cycles that the matcher leaves it free, so stored output is unchanged and the read-back, not the matcher, waits; when it falls behind, finding 20's stop holds the input
+     - ``test=workload``, ``test=incompressible``
+   * - 22
+     - Eight lanes whose raw read-backs fall in the same cycles ask 51 bytes per cycle of a 32-byte pair, and the 29 free words of the output buffer then cover too little, so a 2:1 mix can be held by up to about 13%.
+     - medium
+     - not fixed; the plan's claim is corrected. A run with eight lanes in phase is not written
+     - none yet
+   * - 23
+     - Segment 3 of a malformed EVICT goes raw at data flit 2,001 or later, so its class-16 request can leave before the parser finds the bad length at flit 2,047, where the interface has the abort sent before the fourth request.
+     - medium
+     - not checked against the RTL in this review; listed in ``tb/pending``
+     - ``test=errors`` covers malformed EVICTs without a raw last segment
+   * - 24
+     - Eight lanes of back-to-back FAULTs of incompressible pages use the read-return pair's whole bandwidth, so any cycle in which no lane takes a row is lost.
+     - low
+     - not fixed; the bench's incompressible run reports the figure
+     - ``test=incompressible``
+   * - 25
+     - The plan's figure of 11 to about 40 cycles from the switch to the next segment's first pair can reach about 58.
+     - low
+     - a later start only shortens the hold; the text is left as an estimate
+     - none
