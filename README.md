@@ -10,8 +10,8 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
 **The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by a whole `signoff` run in both modes and every corner (`runs/top_signoff_2.rst`), which ends with SIGNOFF FAIL: DRC, LVS, routing, parasitics, equivalence, gate-level simulation, crossings, power and IR pass, and the misses are setup on a root clock gate's enable (-69.2 ps), hold at TT and FF and in shift (to -41.8 ps), output hold at the transmit pins (-32.0 ps), 71 slew pins, clock slew and port skew at the AXI registers, the cell count, and the `rtl` check, which finds points of the netlist that it cannot match to the RTL. The project's own scripts all ran on that final data: scan shift, SLVT share, utilization and IR over both levels pass; flat timing, the clock targets over both levels, idle power and the four-state check miss.
+Those runs of record are of the RTL frozen at commit `dc0cb00`. A batch of RTL changes has landed since, each named in its commit with the report or test that called for it: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings (the `rtl` check then passes on the synthesized netlists, `runs/rtl_check_1.rst`), and a raw segment's read-back runs beside the next segment's compression (`runs/line_rate_2.rst`). Neither level has been routed or signed off on that RTL yet; the lane's new clock tree is judged at placement (`runs/lane_cts_3.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
-The RTL is frozen at commit `dc0cb00` (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -21,26 +21,26 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 |---|---|---|---|---|
 | core_clk, lane | 1.25 ns at SS | +11.3 ps at SS after routing, every corner and mode met; hold +0.7 ps at FF | `runs/lane_signoff_2.rst` (63a2fec) | met |
 | core_clk, top | 1.25 ns at SS | -69.2 ps at SS on 1 endpoint, the root gate's enable from the core reset synchronizer; hold -10.6 ps at TT, -26.9 ps at FF, and up to -41.8 ps in shift; flat over both levels, setup -69.2 ps and hold to -88.0 ps | `runs/top_signoff_2.rst` (04cabca), `make flat-timing` on its data | open |
-| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin | `make clock-targets` on the data of `runs/top_signoff_2.rst` | open |
+| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin. The lane's rebuilt tree reaches its registers and memory pins 284.8 to 365.7 ps after its pin at SS and 175.0 to 231.7 ps at FF at placement (estimate) | `make clock-targets` on the data of `runs/top_signoff_2.rst`; `runs/lane_cts_3.rst` (078d702) | open |
 | rx_fwd_clk insertion | 200 ps | 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels | `make clock-targets` on the data of `runs/top_signoff_2.rst` | met |
 | capture and transmit spreads per lane | 60 ps at SS and FF | capture 27.5 to 42.7 ps at SS and 18.1 to 23.7 ps at FF; transmit 85.3 to 96.8 ps at SS and 53.6 to 65.6 ps at FF, at the top's pins | `make clock-targets` on the data of `runs/top_signoff_2.rst` | capture met, transmit open |
-| transmit pins against tx_fwd_clk | ±450 ps | lane: setup +57.2 / hold +18.9 ps at SS, routed, one corner loaded; top's pins: setup +39.0 / hold -32.0 ps at SS (103 of 529 pins) | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst` | met in the lane, open at the top |
+| transmit pins against tx_fwd_clk | ±450 ps | lane: setup +57.2 / hold +18.9 ps at SS, routed, one corner loaded; top's pins: setup +39.0 / hold -32.0 ps at SS (103 of 529 pins); the lane with its rebuilt tree, at placement: setup +16.7 / hold +51.4 ps at SS and +72.4 / +107.0 ps at FF, data spread 22.1 and 11.0 ps | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `runs/lane_cts_3.rst` (078d702) | met in the lane, open at the top |
 | line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,859 (receive 1,919, transmit 1,859) | bench `+test=workload`, `runs/line_rate_2.rst` | open |
-| fully incompressible pages | reported | 1,003 bytes per 1,000 cycles | bench `+test=incompressible`, `runs/line_rate_2.rst` | reported; a raw segment fills the lane's staging ring, whose drain then holds the input (`doc/plan.rst`) |
+| fully incompressible pages | 2,000 bytes per 1,000 cycles, reported | 1,003 bytes per 1,000 cycles; the write staging pair bounds this traffic on all eight lanes at about 1,380 (`doc/design_review.rst`, finding 19) | bench `+test=incompressible`, `runs/line_rate_2.rst` | open |
 | idle standard-cell power | 15% of full load | 21.32% on the final netlists with TT parasitics (28.737 of 134.819 mW); 14.91% on the placed netlists | `make idle-power` on the data of `runs/top_signoff_2.rst` | open, estimate |
 | SLVT cells | 25% | 6.4% of the design's cells (lane 5.2%, top 11.7%) on the final databases | `make vt-share` on the databases of `runs/lane_signoff_2.rst` and `runs/top_signoff_2.rst` | met |
 | static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD and 0.30% on VSS, top 0.93% and 1.19%, both levels together 1.24% and 1.49% | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `make ir-total` | met, estimate |
-| starting utilization | 54% | lane 53.3% at placement; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing | `runs/lane_route_3.rst`, `make utilization` on the final databases | met |
+| starting utilization | 54% | lane 53.3% at placement; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing; with the read-back beside compression the lane's cells grow from 4,025 to 5,568 um2 at synthesis and its placement reaches 65.6% | `runs/lane_route_3.rst`, `make utilization` on the final databases; `make -f flow/flow.mk LEVEL=cpe_lane place` at b3ea12d | open |
 | channels between lanes | 12 um | about 8 um | `doc/plan_physical.rst` | met |
-| cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs | `runs/lane_route_3.rst` | met |
-| cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off, buffers and ties aside; 45,132 at synthesis of 51c610f | `runs/top_signoff_2.rst`, `runs/top_size_1.rst` | open |
+| cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs; 48,081 placed at b3ea12d | `runs/lane_route_3.rst`, `make -f flow/flow.mk LEVEL=cpe_lane place` | met |
+| cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off, buffers and ties aside; 45,132 at synthesis of 51c610f, and 46,994 at synthesis of 0a0d436 with the staging's half-row writes (target 45,600 for 5% margin) | `runs/top_signoff_2.rst`, `runs/top_size_1.rst`, `scripts/cell_table.py` | open |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes | `signoff run --only bench` (dc0cb00) | met |
 | mutants | 26 of 30 and 14 of 20 | lane 27 of 30 (3 proved equivalent) and 18 of 20; top 29 of 30 (1 proved equivalent) and 16 of 20; survivors that no test catches stand in `tb/pending` with their reasons | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst` | met |
 | coverage | 90% lines and branches | top 99.5% and 99.0%, lane 98.9% and 99.0% | `runs/top_signoff_2.rst`, `runs/lane_signoff_2.rst` | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, the lane's route to GDS with its timing views, which passes its whole sign-off run, and the top's route to GDS with no DRC, LVS, open or short failure in its whole sign-off run.
-What is open: the top's timing, slew, clock and cell-count misses and its `rtl` check, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figure, and the four-state and reset-release behaviour of the forwarded clock.
+What is open: the top's timing, slew, clock and cell-count misses and its `rtl` check on a rebuilt final netlist, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figures, the lane's starting utilization after the line-rate change, and the four-state check on rebuilt netlists. The forwarded clock's stop and start in reset pass the bench and the four-state check on the RTL.
 
 ## Building and testing
 
