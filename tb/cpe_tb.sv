@@ -1525,6 +1525,17 @@ module cpe_tb;
     wait_quiet();
     for (int n = 0; n < 4; n++) parity_reset(parity_lengths[n], parity_odd[n], n);
 
+    // The next core reset comes on a silent link. Every lane still holds credits from its far end, which
+    // drives no flit or credit from here until the lane's restart code. After the restart each far end
+    // grants one credit and returns the next only every 64th cycle, so a lane that kept a credit through
+    // the reset sends the second flit of its answer early, and the far end reports it.
+    for (int lane = 0; lane < lane_count; lane++) begin
+      far_buffer[lane] = 1;
+      far_consume_every[lane] = 64;
+      far_silent[lane] = 1;
+    end
+    cycles(4);
+
     // MAP_ENTRIES left at its reset value of 0: nothing to clear, and every tag is out of range.
     // The core reset before it is released once too briefly to count.
     core_reset_and_restart(10, 8'hFF, 1);

@@ -250,6 +250,9 @@ package cpe_tb_common;
   int far_code_late[LANES] = '{default: 0};
   bit clock_checks = 0;
 
+  // A silent far end drives neither flit nor credit until the lane's next restart code
+  bit far_silent[LANES] = '{default: 0};
+
   // tx_fwd_clk's stop and start at core resets, checked by the far ends once armed during a reset.
   // Phases may differ from half a cycle by this share of a cycle.
   bit reset_clock_checks = 0;

@@ -294,6 +294,7 @@ module cpe_tb_far_end (
     late_flits = 0;
     credit_answer_due = 0.0;
     starved_since = 0.0;
+    far_silent[lane] = 0;
   endfunction
 
   function automatic int find_outstanding(int tag);
@@ -487,6 +488,8 @@ module cpe_tb_far_end (
     end else if (link_state == FAR_CODE) begin
       rx_last <= 1'b1;
       code_driven++;
+    end else if (link_state == FAR_UP && far_silent[lane]) begin
+      // Credits owed stay with the far end, and the restart code drops them
     end else if (link_state == FAR_UP) begin
       if (credits_delivered > flits_received) starved_since = 0.0;
       else if (starved_since == 0.0) starved_since = $realtime;
