@@ -65,6 +65,9 @@ The spread that is left comes from single outliers: one decompressor register at
 
 The same script on the RTL of ``078d702`` (the forwarded clock's new stop and start, and the gates' enables from flops), through ``make -f flow/flow.mk LEVEL=cpe_lane cts transmit clock-groups`` from synthesis, gives 284.8 to 365.7 ps at SS (mean 317.8) and 175.0 to 231.7 ps at FF (mean 197.6).
 Its transmit pins have +51.4 ps of hold and +16.7 ps of setup at SS, +107.0 and +72.4 ps at FF, with a data spread of 22.1 ps at SS and 11.0 ps at FF.
+That lane then passed global routing with no overflow (core_clk setup +25.0 ps and hold +4.6 ps on the global route's estimate, both corners loaded) and detailed routing with no violation and no antenna miss, in 37 minutes on 4 threads.
+It was not taken through the ECO, extraction or sign-off, and the RTL has changed again since (the line-rate change of ``runs/line_rate_2.rst``).
+With that RTL the lane places at 65.6% and the same tree reaches 308.5 to 387.7 ps at SS and 183.1 to 231.2 ps at FF, with the transmit data spread at 26.2 ps at SS and 11.4 ps at FF.
 
 What is open
 ============
