@@ -222,7 +222,8 @@ The forwarded clock leaves through the same output stage as the data, so moving 
 In practice the deeper launch branch takes the derate on the clock's uncommon edges, so the forwarded clock's two flops hang on a lightly loaded buffer of their own beside the data's, from the same net, which centres the window.
 
 The lane's tree is built this way by ``flow/cts.tcl`` (``clock_gate_heads`` in ``flow/cpe_lane.tcl``), with one exception: the root gates still sit beside the mux.
-At placement it reaches its registers and memory pins 278 to 351 ps after the pin at SS and 172 to 222 ps at FF (``runs/lane_cts_3.rst``), against 260 ps and 60 ps of spread in the table above.
+A trial with the gates among their registers gave the same arrivals, because the builder starts each tree at its registers' centre either way.
+At placement it reaches the lane's registers and memory pins 285 to 366 ps after the pin at SS and 175 to 232 ps at FF on the RTL of ``078d702``, and 309 to 388 ps and 183 to 231 ps on the larger lane of the line-rate change (``runs/lane_cts_3.rst``), against 260 ps and 60 ps of spread in the table above.
 
 The top's own tree is balanced to the mean arrival of the lanes' registers at each corner (the lane's timing view at SS and at FF), not to the midpoint of the view's earliest and latest paths.
 Its gates enable from flops on the root's own branch (the enable flops hang near the gate at the root's arrival), so that no enable path starts at a leaf and ends at a gate clocked 400 ps earlier.
@@ -261,7 +262,7 @@ A unit that wakes from idle starts one cycle later than with a combinational ena
 The placement of the flops and gates is a clock-tree change that has not been built yet, so the timing of these enables is judged only on the next placed top.
 
 ``make clock-targets`` measures the result on final data.
-None of the table's figures has been built yet: they are the budget that the next tree must meet.
+The table is the budget that the trees must meet: the lane's tree comes within it at FF and above it at SS, and the top's trunk and tree have not been built to it yet.
 
 Modes
 =====
