@@ -262,7 +262,7 @@ A unit that wakes from idle starts one cycle later than with a combinational ena
 The placement of the flops and gates is a clock-tree change that has not been built yet, so the timing of these enables is judged only on the next placed top.
 
 ``make clock-targets`` measures the result on final data.
-The table is the budget that the trees must meet: the lane's tree comes within it at FF and above it at SS, and the top's trunk and tree have not been built to it yet.
+The table is the budget that the trees must meet: the lane's tree is still above its share at SS and FF, and the top's trunk and tree have not been built to it yet.
 
 Modes
 =====
