@@ -575,3 +575,11 @@ The unit bench of the compressor with ``+staging=4 +line_rate``, its staging mod
 Not run: synthesis, timing and the physical flow of the changed units.
 The lane gains a 32-word output buffer and a 52-bit register of kept results, about 1,600 flops with their selects, and the ``cz_`` outputs now leave through a 32-to-1 select and the read-back queue's select.
 The write staging gains a second write arbiter and a per-bank write address, and no flops.
+
+Physical cost
+=============
+
+The change grows the lane's cells at synthesis from 4,025 to 5,568 um2 (``make -f flow/flow.mk LEVEL=cpe_lane synth``, at ``078d702`` and at ``b3ea12d``), mostly in the 32-word output buffer and its select.
+In the unchanged 196 x 70 um outline the lane places at 65.6% (48,081 cells), 68.3% after the tree, against the specification's starting utilization of 54%.
+Its global route leaves 9,936 overflows (M2 3,945, M3 528, M4 5,037, M5 426), where the lane of ``078d702`` at 56.0% routed with none, so the change as built does not route in the lane's outline.
+A cheaper form of the same fix (a shallower output buffer, or raw rows sent straight to the AXI write channel as the design review's finding 19 proposes) is the next step.

@@ -30,7 +30,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | idle standard-cell power | 15% of full load | 21.32% on the final netlists with TT parasitics (28.737 of 134.819 mW); 14.91% on the placed netlists | `make idle-power` on the data of `runs/top_signoff_2.rst` | open, estimate |
 | SLVT cells | 25% | 6.4% of the design's cells (lane 5.2%, top 11.7%) on the final databases | `make vt-share` on the databases of `runs/lane_signoff_2.rst` and `runs/top_signoff_2.rst` | met |
 | static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD and 0.30% on VSS, top 0.93% and 1.19%, both levels together 1.24% and 1.49% | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `make ir-total` | met, estimate |
-| starting utilization | 54% | lane 53.3% at placement; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing; with the read-back beside compression the lane's cells grow from 4,025 to 5,568 um2 at synthesis and its placement reaches 65.6% | `runs/lane_route_3.rst`, `make utilization` on the final databases; `make -f flow/flow.mk LEVEL=cpe_lane place` at b3ea12d | open |
+| starting utilization | 54% | lane 53.3% at placement; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing; with the read-back beside compression the lane's cells grow from 4,025 to 5,568 um2 at synthesis, its placement reaches 65.6%, and its global route leaves 9,936 overflows | `runs/lane_route_3.rst`, `make utilization` on the final databases; `make -f flow/flow.mk LEVEL=cpe_lane place` at b3ea12d | open |
 | channels between lanes | 12 um | about 8 um | `doc/plan_physical.rst` | met |
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs; 48,081 placed at b3ea12d | `runs/lane_route_3.rst`, `make -f flow/flow.mk LEVEL=cpe_lane place` | met |
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off, buffers and ties aside; 45,132 at synthesis of 51c610f, and 46,994 at synthesis of 0a0d436 with the staging's half-row writes (target 45,600 for 5% margin) | `runs/top_signoff_2.rst`, `runs/top_size_1.rst`, `scripts/cell_table.py` | open |
