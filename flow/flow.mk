@@ -26,7 +26,7 @@ BLOCK_VIEWS := $(BUILD)/cpe_lane/cpe_lane.lef \
 	$(foreach corner,SS FF TT,$(BUILD)/cpe_lane/cpe_lane_$(corner).lib)
 endif
 
-.PHONY: synth floorplan scan place cts transmit clock-groups global_route route eco fill final gds views image layout-image route-image check-floorplan ci clean FORCE
+.PHONY: synth floorplan scan place cts transmit clock-groups cts-image global_route route eco fill final gds views image layout-image route-image check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -126,6 +126,11 @@ image: $(ROOT)/runs/$(LEVEL)_place.png
 $(ROOT)/runs/$(LEVEL)_place.png: $(OUT)/3_place.odb $(ROOT)/scripts/placement_image.tcl $(ROOT)/scripts/placement_image.py
 	$(OPENROAD) $(ROOT)/scripts/placement_image.tcl > $(LOGS)/image.log 2>&1
 	$${PYTHON_EXE:-python3} $(ROOT)/scripts/placement_image.py $(OUT)/3_place.boxes $@ 1600
+
+# the level after its clock trees, clock buffers and gates in green
+cts-image: $(OUT)/4_cts.odb $(ROOT)/scripts/placement_image.tcl $(ROOT)/scripts/placement_image.py
+	STAGE=4_cts $(OPENROAD) $(ROOT)/scripts/placement_image.tcl > $(LOGS)/cts_image.log 2>&1
+	$${PYTHON_EXE:-python3} $(ROOT)/scripts/placement_image.py $(OUT)/4_cts.boxes $(ROOT)/runs/$(LEVEL)_cts.png 1600
 
 # picture of the routed level from its GDS, for runs/
 layout-image: $(OUT)/6_final.gds $(ROOT)/scripts/layout_image.py

@@ -10,6 +10,7 @@ STYLE = {
     "tap": ("#b8b8b8", 0),
     "cell": ("#6f9fd8", 0),
     "macro": ("#e08a2c", 0),
+    "clock": ("#1a9a3a", 0),
     "pin": ("#c00000", 0),
     "overflow": ("#d01010", 0),
 }

@@ -10,10 +10,20 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macros { read_lef [macro_lef $macro] }
 foreach block $hard_blocks { read_lef [file dirname $out]/$block/$block.lef }
-read_db $out/3_place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+read_db $out/$stage.odb
 
 set block [ord::get_db_block]
-set handle [open $out/3_place.boxes w]
+
+# clock buffers, gates and muxes: cells that drive a clock net
+proc clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+set handle [open $out/$stage.boxes w]
 puts $handle "dbu [$block getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
@@ -23,6 +33,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[string match TAPCELL* [$master getName]]} {
         set kind tap
+    } elseif {[clock_cell $inst]} {
+        set kind clock
     } else {
         set kind cell
     }
