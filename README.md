@@ -10,7 +10,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
 **The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by a whole `signoff` run in both modes and every corner (`runs/top_signoff_2.rst`), which ends with SIGNOFF FAIL: DRC, LVS, routing, parasitics, equivalence, gate-level simulation, crossings, power and IR pass, and the misses are setup on a root clock gate's enable (-69.2 ps), hold at TT and FF and in shift (to -41.8 ps), output hold at the transmit pins (-32.0 ps), 71 slew pins, clock slew and port skew at the AXI registers, the cell count, and the `rtl` check, which finds points of the netlist that it cannot match to the RTL. The project's own scripts all ran on that final data: scan shift, SLVT share, utilization and IR over both levels pass; flat timing, the clock targets over both levels, idle power and the four-state check miss.
-Those runs of record are of the RTL frozen at commit `dc0cb00`. A batch of RTL changes has landed since, each named in its commit with the report or test that called for it: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings (the `rtl` check then passes on the synthesized netlists, `runs/rtl_check_1.rst`), and a raw segment's read-back runs beside the next segment's compression (`runs/line_rate_2.rst`). Neither level has been routed or signed off on that RTL yet; the lane's new clock tree is judged at placement (`runs/lane_cts_3.rst`).
+Those runs of record are of the RTL frozen at commit `dc0cb00`. A batch of RTL changes has landed since, each named in its commit with the report or test that called for it: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings (the `rtl` check then passes on the synthesized netlists, `runs/rtl_check_1.rst`), and a raw segment's read-back runs beside the next segment's compression (`runs/line_rate_2.rst`). Neither level has been routed or signed off on that RTL yet: with the line-rate change the lane places at 65.6% and its global route overflows (9,936), so a cheaper form of that change comes first. The lane's new clock tree is judged at placement, and on the RTL before the line-rate change it routed clean (`runs/lane_cts_3.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
