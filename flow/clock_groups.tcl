@@ -29,23 +29,6 @@ proc gate_above {inst pin} {
     return unknown
 }
 
-# latest arrival of a clock's rising edge at a pin, clock paths only
-proc clock_arrival {pin clock} {
-    set latest ""
-    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-    foreach transition {rise fall} {
-        set paths [$vertex path_iterator $transition max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock" [$path tag]]} continue
-            set value [expr {[$path arrival] * 1e12}]
-            if {$latest eq "" || $value > $latest} { set latest $value }
-        }
-        $paths finish
-    }
-    return $latest
-}
-
 report_checks -path_delay max -group_path_count 1 > /dev/null
 set report [open $::env(REPORT) w]
 puts $report "# instance pin group core_clk_ps rx_fwd_clk_ps ($corner)"

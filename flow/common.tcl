@@ -130,6 +130,24 @@ proc close_shift_paths {} {
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
+# Latest arrival at a pin from a clock's rising edge at its source, in ps,
+# clock paths only; empty where the clock does not reach the pin
+proc clock_arrival {pin clock} {
+    set latest ""
+    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock" [$path tag]]} continue
+            set value [expr {[$path arrival] * 1e12}]
+            if {$latest eq "" || $value > $latest} { set latest $value }
+        }
+        $paths finish
+    }
+    return $latest
+}
+
 proc set_parasitics_model {} {
     source $::kit_dir/setRC.tcl
     set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer

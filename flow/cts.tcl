@@ -16,6 +16,19 @@ proc driver_iterm {net} {
     return ""
 }
 
+# mean lower-left corner of the instances of a list of pins
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 # Each clock mux goes beside its functional clock pin, and every clock gate
 # beside the mux that feeds it, so that each unit's tree starts at the root
 # and no trunk runs ahead of a gate.
@@ -72,18 +85,12 @@ foreach inst [$block getInsts] {
     set clock_driver [[driver_iterm [[$inst findITerm CLK] getNet]] getInst]
     if {$gate_heads && [string match ICG* [[$clock_driver getMaster] getName]]} {
         lappend nested_gates $inst
-        set x 0
-        set y 0
-        set count 0
+        set sinks {}
         foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$sink getInst] eq $inst} continue
-            set box [[$sink getInst] getBBox]
-            incr x [$box xMin]
-            incr y [$box yMin]
-            incr count
+            if {[$sink getInst] ne $inst} { lappend sinks $sink }
         }
-        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-        puts "cts: [$inst getName] among its $count registers"
+        $inst setLocation {*}[centre_of $sinks]
+        puts "cts: [$inst getName] among its [llength $sinks] registers"
         continue
     }
     $inst setLocation {*}[$feeder getLocation]
@@ -148,16 +155,7 @@ proc take_off_tree {patterns what} {
 proc hang_on_buffer {root pins master name} {
     if {![llength $pins]} return
     set block [ord::get_db_block]
-    set x 0
-    set y 0
-    foreach iterm $pins {
-        set box [[$iterm getInst] getBBox]
-        incr x [$box xMin]
-        incr y [$box yMin]
-    }
-    set count [llength $pins]
-    set x [expr {$x / $count}]
-    set y [expr {$y / $count}]
+    lassign [centre_of $pins] x y
 
     # A clock mux is too weak for a long wire: on the transmit branch, 80 um
     # to the buffer took its edge from 30 to 111 ps, and every register of
@@ -193,15 +191,7 @@ proc hang_on_buffer {root pins master name} {
 proc hang_on_leaf {pins name {levels_up 0} {reference {}}} {
     set block [ord::get_db_block]
     if {![llength $reference]} { set reference $pins }
-    set x 0
-    set y 0
-    foreach iterm $reference {
-        set box [[$iterm getInst] getBBox]
-        incr x [$box xMin]
-        incr y [$box yMin]
-    }
-    set x [expr {$x / [llength $reference]}]
-    set y [expr {$y / [llength $reference]}]
+    lassign [centre_of $reference] x y
     set nearest ""
     set best Inf
     foreach inst [$block getInsts] {
@@ -224,14 +214,7 @@ proc hang_on_leaf {pins name {levels_up 0} {reference {}}} {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
-    set x 0
-    set y 0
-    foreach iterm $pins {
-        set box [[$iterm getInst] getBBox]
-        incr x [$box xMin]
-        incr y [$box yMin]
-    }
-    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setLocation {*}[centre_of $pins]
     $buffer setPlacementStatus PLACED
     puts "cts: $name fed $levels_up levels above [$nearest getName], [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um away"
 }
@@ -447,19 +430,6 @@ if {$gate_heads} {
         }
         return $pins
     }
-    proc clock_arrival {pin} {
-        set latest ""
-        set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-        set paths [$vertex path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ core_clk \^ \(clock} [$path tag]]} continue
-            set value [expr {[$path arrival] * 1e12}]
-            if {$latest eq "" || $value > $latest} { set latest $value }
-        }
-        $paths finish
-        return $latest
-    }
 
     report_checks -path_delay max -group_path_count 1 > /dev/null
     set gate_means {}
@@ -468,7 +438,7 @@ if {$gate_heads} {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set values {}
         foreach pin [gate_registers [[$inst findITerm GCLK] getNet]] {
-            set value [clock_arrival $pin]
+            set value [clock_arrival $pin core_clk]
             if {$value ne ""} { lappend values $value }
         }
         if {![llength $values]} continue
