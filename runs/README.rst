@@ -138,6 +138,24 @@ Area is the standard-cell area without the memories.
      - 
      - not run
      - 4,836
+   * - :doc:`lane_cts_3` (078d702)
+     - cpe_lane
+     - global route, detailed route
+     - +25.0 (core_clk, global route)
+     - 
+     - +4.6
+     - 0
+     - 0
+     - 4,916
+   * - :doc:`line_rate_2` (b3ea12d)
+     - cpe_lane
+     - global route, failed
+     - 
+     - 
+     - 
+     - 9,936
+     - not run
+     - 
    * - :doc:`lane_route_3`
      - cpe_lane
      - global route, frozen RTL
