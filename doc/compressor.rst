@@ -148,7 +148,7 @@ The last word is zero-padded and carries ``cz_last``.
 A word leaves only with a credit.
 The compressor holds 4 credits after reset, spends one per word and gets one back per ``cz_credit`` pulse.
 A word can leave in the cycle in which its credit comes in.
-A 32-word output buffer decouples the packer from the credits and holds the next segment's words while a raw segment is read back (see `Raw switch`_).
+An 8-word output buffer decouples the packer from the credits and holds the first words of the next segment while a raw segment is read back (see `Raw switch`_).
 The ``cz_`` outputs come straight from the head of the buffer, or from the read-back's own 2-word queue, because the lane registers them on their way out.
 Words from an open run's header on stay in the buffer until the run closes, and so does a segment's newest word until the segment ends, so ``cz_last`` is always on the final word.
 
@@ -164,7 +164,7 @@ Words 0 to 2 come from a copy of the segment's first 12 flits, which the buffer 
 The words already sent before the restart are dropped by the top, which returns their credits.
 The segment's remaining pairs drain through the pipeline and are dropped at the packer, so they need no room in the buffer.
 
-The next segment follows without a gap, whatever the stored length of the one before it, and runs on while the read-back goes on: it is hashed, matched and packed, and its words wait in the buffer behind the marker.
+The next segment follows without a gap, whatever the stored length of the one before it, and runs on while the read-back goes on: it is hashed, matched and packed, and its words wait in the buffer behind the marker until the buffer is full.
 Two stops keep the read-back's data intact.
 A flit of the next segment may not write a history word from word 3 on that is still to be read back, and a pair of the next segment with one of the first 12 flits may not reach the packer before words 0 to 2 have been read from the copy, which it would overwrite.
 When the switch comes with one of the last pairs, the next segment is already in the pipeline with up to 11 pairs and has written history words 0 to 2, which is why the read-back takes those words from the copy.
@@ -390,7 +390,7 @@ A unit synthesis (Yosys with ``synth -flatten`` and ABC mapped to ASAP7 RVT TT, 
 Both figures exclude the eight (or six) macros.
 The largest parts are the head valid bits with their decode and read multiplexers, the four window compares and the output buffer.
 The copy of the first flits, the kept compare results and their selects add about 800 cells and 190 flops to the same synthesis of commit ``af9e7ba`` (11,602 and 13,238 cells).
-These figures predate the 32-word output buffer and the second register of kept results, which add 1,536 and 52 flops with their selects, and the unit has not been synthesized again since.
+These figures predate the read-back beside the next segment, whose 2-word queue and second register of kept results add 128 and 52 flops with their selects (``runs/line_rate_3.rst`` gives the output buffer's cells after it).
 The flow's synthesis of the whole lane, mapped for delay at the slow corner, counts 32,668 cells against 32,774 at that commit, within the spread of its mapping.
 
 The same logic mapped to ASAP7 RVT SS and sized by OpenROAD without placement or wires meets 1.25 ns on every path but the write masks of the link and history macros, whose wide fan-out needs buffers.

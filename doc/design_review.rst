@@ -142,7 +142,7 @@ The cases below are the review's, and the right-hand columns say what was done w
      - the read-back reads a copy B macro only in cycles that the matcher leaves it free, so stored output is unchanged and the read-back, not the matcher, waits; when it falls behind, finding 20's stop holds the input
      - ``test=workload``, ``test=incompressible``
    * - 22
-     - Eight lanes whose raw read-backs fall in the same cycles ask 51 bytes per cycle of a 32-byte pair, and the 29 free words of the output buffer then cover too little, so a 2:1 mix can be held by up to about 13%.
+     - Eight lanes whose raw read-backs fall in the same cycles ask 51 bytes per cycle of a 32-byte pair, and the output buffer's free words then cover too little (29 of them at the review, 5 since ``runs/line_rate_3.rst``), so a 2:1 mix can be held by up to about 13%.
      - medium
      - not fixed; the plan's claim is corrected. A run with eight lanes in phase is not written
      - none yet

@@ -264,19 +264,19 @@ module cpe_compressor #(
     );
 
     // stage 11: packing and the output buffer
-    wire [5:0]  write_pointer;
+    wire [3:0]  write_pointer;
     wire        push;
     wire [63:0] push_data;
     wire        push_last;
     wire        patch;
-    wire [4:0]  patch_entry;
+    wire [2:0]  patch_entry;
     wire [2:0]  patch_lane;
     wire [7:0]  patch_value;
     wire        mark_last;
     wire        block;
-    wire [4:0]  block_entry;
+    wire [2:0]  block_entry;
     wire        switch_raw;
-    wire [5:0]  segment_start;
+    wire [3:0]  segment_start;
     wire        packer_busy;
     wire        buffer_busy;
 

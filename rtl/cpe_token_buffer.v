@@ -1,4 +1,4 @@
-// Output buffer of the packer: 32 stored words in order toward the staging ring.
+// Output buffer of the packer: 8 stored words in order toward the staging ring.
 // A word leaves on cz_data with a credit once no run header or unfinished segment end
 // holds it. On a raw switch the segment's unsent words are dropped and a restart marker takes
 // their place. When the marker has left, the segment's 128 words follow from the read-back
@@ -12,15 +12,15 @@ module cpe_token_buffer (
     input  wire [63:0]  push_data,
     input  wire         push_last,
     input  wire         patch,
-    input  wire [4:0]   patch_entry,
+    input  wire [2:0]   patch_entry,
     input  wire [2:0]   patch_lane,
     input  wire [7:0]   patch_value,
     input  wire         mark_last,
     input  wire         block,
-    input  wire [4:0]   block_entry,
+    input  wire [2:0]   block_entry,
     input  wire         switch_raw,
-    input  wire [5:0]   segment_start,
-    output reg  [5:0]   write_pointer,
+    input  wire [3:0]   segment_start,
+    output reg  [3:0]   write_pointer,
     output wire         full,
 
     // first flits of each packed segment
@@ -46,10 +46,10 @@ module cpe_token_buffer (
     output wire         busy
 );
 
-    reg [63:0] entry_data [0:31];
-    reg [31:0] entry_last;
-    reg [31:0] entry_restart;
-    reg [5:0]  read_pointer;
+    reg [63:0] entry_data [0:7];
+    reg [7:0]  entry_last;
+    reg [7:0]  entry_restart;
+    reg [3:0]  read_pointer;
     reg [7:0]  credits;
 
     reg        marker;
@@ -69,11 +69,11 @@ module cpe_token_buffer (
     reg [1:0]  return_count;
     reg        raw_sending;
 
-    wire [5:0] used = write_pointer - read_pointer;
-    wire [5:0] free = 6'd32 - used;
+    wire [3:0] used = write_pointer - read_pointer;
+    wire [3:0] free = 4'd8 - used;
 
     // the pipeline stops while fewer than three entries are free
-    assign full = free < 6'd3;
+    assign full = free < 4'd3;
 
     // The packer loads the first 12 flits of every segment here. The next segment may
     // already have written them over in the history when this one goes raw, and its own
@@ -94,7 +94,7 @@ module cpe_token_buffer (
     endgenerate
 
     // Head of the buffer. While the raw words are due, the entries behind the marker wait.
-    wire [4:0] head = read_pointer[4:0];
+    wire [2:0] head = read_pointer[2:0];
     wire       head_present = read_pointer != write_pointer;
     wire       head_restart = entry_restart[head];
     wire       head_free = ~(block & (block_entry == head));
@@ -124,10 +124,10 @@ module cpe_token_buffer (
     wire       write = push | marker;
 
     // drop the raw segment's words that have not left
-    wire [5:0] read_after = read_pointer + {5'd0, send};
-    wire [5:0] sent_of_segment = read_after - segment_start;
-    wire [5:0] kept_of_segment = write_pointer - segment_start;
-    wire [5:0] rewind = (sent_of_segment <= kept_of_segment) ? read_after : segment_start;
+    wire [3:0] read_after = read_pointer + {3'd0, send};
+    wire [3:0] sent_of_segment = read_after - segment_start;
+    wire [3:0] kept_of_segment = write_pointer - segment_start;
+    wire [3:0] rewind = (sent_of_segment <= kept_of_segment) ? read_after : segment_start;
 
     // The lane registers the cz_ outputs, so the head goes out as it is. A further register
     // here would add a cycle to the credit loop, which sets the read-back rate.
@@ -147,7 +147,7 @@ module cpe_token_buffer (
 
     always @(posedge clk) begin
         if (write) begin
-            entry_data[write_pointer[4:0]] <= push_data;
+            entry_data[write_pointer[2:0]] <= push_data;
         end
         for (b = 0; b < 8; b = b + 1) begin
             if (patch && patch_lane == b[2:0])
@@ -157,10 +157,10 @@ module cpe_token_buffer (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 6'd0;
-            read_pointer <= 6'd0;
-            entry_last <= 32'd0;
-            entry_restart <= 32'd0;
+            write_pointer <= 4'd0;
+            read_pointer <= 4'd0;
+            entry_last <= 8'd0;
+            entry_restart <= 8'd0;
             credits <= 8'd4;
             marker <= 1'b0;
             reading <= 1'b0;
@@ -175,12 +175,12 @@ module cpe_token_buffer (
             if (switch_raw) begin
                 write_pointer <= rewind;
             end else if (write) begin
-                write_pointer <= write_pointer + 6'd1;
-                entry_last[write_pointer[4:0]] <= push & push_last;
-                entry_restart[write_pointer[4:0]] <= marker;
+                write_pointer <= write_pointer + 4'd1;
+                entry_last[write_pointer[2:0]] <= push & push_last;
+                entry_restart[write_pointer[2:0]] <= marker;
             end
             if (mark_last) begin
-                entry_last[write_pointer[4:0] - 5'd1] <= 1'b1;
+                entry_last[write_pointer[2:0] - 3'd1] <= 1'b1;
             end
 
             // read-back sequence
@@ -220,7 +220,7 @@ module cpe_token_buffer (
 
             // head and credits
             if (send) begin
-                read_pointer <= read_pointer + 6'd1;
+                read_pointer <= read_pointer + 4'd1;
             end
             credits <= credits - {7'd0, raw_send | (send & ~head_restart)} + {7'd0, cz_credit};
         end

@@ -24,19 +24,19 @@ module cpe_token_packer (
     input  wire        gr_valid,
 
     // output buffer
-    input  wire [5:0]  write_pointer,
+    input  wire [3:0]  write_pointer,
     output wire        push,
     output wire [63:0] push_data,
     output wire        push_last,
     output wire        patch,
-    output wire [4:0]  patch_entry,
+    output wire [2:0]  patch_entry,
     output wire [2:0]  patch_lane,
     output wire [7:0]  patch_value,
     output wire        mark_last,
     output wire        block,
-    output wire [4:0]  block_entry,
+    output wire [2:0]  block_entry,
     output wire        switch_raw,
-    output reg  [5:0]  segment_start,
+    output reg  [3:0]  segment_start,
 
     output reg         al_valid,
     output reg  [1:0]  al_slot,
@@ -62,7 +62,7 @@ module cpe_token_packer (
     reg [63:0]  tail_data;
     reg         run_open;
     reg [6:0]   run_length;
-    reg [4:0]   header_entry;
+    reg [2:0]   header_entry;
     reg [2:0]   header_lane;
     reg [10:0]  stored;
     reg [10:0]  tokens;
@@ -84,7 +84,7 @@ module cpe_token_packer (
     wire       patching = run_before & (event_low_literal | event_high_literal);
     wire [7:0] patched_value = {1'b0, run_length} - 8'd1 + {7'd0, event_low_literal}
                              + {7'd0, event_high_literal & (low_open | ~event_low_literal)};
-    wire       header_held = header_entry == write_pointer[4:0];
+    wire       header_held = header_entry == write_pointer[2:0];
 
     // new bytes in order: closing token, literals with their headers, match token. Each lands
     // above the bytes already placed, so it is ORed in at its offset (a high literal's new
@@ -172,7 +172,7 @@ module cpe_token_packer (
             end
 
             if (pair_taken & event_first) begin
-                segment_start <= write_pointer + {5'd0, tail};
+                segment_start <= write_pointer + {3'd0, tail};
                 segment_active <= 1'b1;
             end
 
@@ -202,7 +202,7 @@ module cpe_token_packer (
                 run_open <= run_after & ~event_last;
                 run_length <= high_length;
                 if (low_header | high_header) begin
-                    header_entry <= write_pointer[4:0] + {4'd0, tail} + {4'd0, header_position[3]};
+                    header_entry <= write_pointer[2:0] + {2'd0, tail} + {2'd0, header_position[3]};
                     header_lane <= header_position[2:0];
                 end
 
@@ -268,7 +268,7 @@ module cpe_token_packer (
 
     // words from an open run's header on wait for its length; so does a segment's newest word
     assign block = segment_active & (segment_pushed | (run_open & ~header_held));
-    assign block_entry = (run_open & ~header_held) ? header_entry : write_pointer[4:0] - 5'd1;
+    assign block_entry = (run_open & ~header_held) ? header_entry : write_pointer[2:0] - 3'd1;
 
     assign discarding = raw;
 
