@@ -54,6 +54,7 @@ module cpe_allocator (
     output wire [20:0]    view_bump,
     output wire [20:0]    view_stack_depth,
     input  wire [319:0]   slot_count,
+    input  wire [15:0]    slot_count_written,
     input  wire [559:0]   stack_base
 );
 
@@ -380,9 +381,7 @@ module cpe_allocator (
     end
 
     // Bump refills: one class a cycle, the lowest that wants one, and none
-    // in a cycle that brings a head from the cache. Whether a class has a
-    // bump slot left is registered, which is exact by the time the class's
-    // head can be popped and wanted again.
+    // in a cycle that brings a head from the cache
     wire [15:0] bump_first  = bump_wanted & (~bump_wanted + 16'd1);
     wire        bump_go     = (|bump_wanted) && !read_for_refill;
     wire [15:0] bump_select = bump_first & {16{bump_go}};
@@ -394,9 +393,47 @@ module cpe_allocator (
             bump_value = bump_value | (bump_taken[class_number] & {20{bump_first[class_number]}});
     end
 
+    // Whether a class has a bump slot left comes from one compare for all
+    // classes, on the class picked in the cycle before: the class that took a
+    // bump slot, else the lowest whose SLOT_COUNT was written and is not yet
+    // compared. A bump is seen in its class's flag two cycles on, by the time
+    // the class's head can be popped and wanted again.
+    reg  [15:0] recheck_pending;
+    reg  [15:0] compare_select;
+    reg  [19:0] compare_taken;
+    reg  [19:0] compare_count;
+    wire [15:0] recheck_wanted = recheck_pending | slot_count_written;
+    wire [15:0] recheck_first  = recheck_wanted & (~recheck_wanted + 16'd1);
+
     always @(posedge clk) begin
-        for (class_number = 0; class_number < 16; class_number = class_number + 1)
-            bump_left[class_number] <= bump_taken[class_number] < slot_count[20*class_number +: 20];
+        if (clearing) begin
+            recheck_pending <= 16'd0;
+            compare_select <= 16'd0;
+        end else if (bump_go) begin
+            recheck_pending <= recheck_wanted;
+            compare_select <= bump_first;
+        end else begin
+            recheck_pending <= recheck_wanted & ~recheck_first;
+            compare_select <= recheck_first;
+        end
+    end
+
+    always @(*) begin
+        compare_taken = 20'd0;
+        compare_count = 20'd0;
+        for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
+            compare_taken = compare_taken | (bump_taken[class_number] & {20{compare_select[class_number]}});
+            compare_count = compare_count | (slot_count[20*class_number +: 20] & {20{compare_select[class_number]}});
+        end
+    end
+
+    wire compare_left = compare_taken < compare_count;
+
+    always @(posedge clk) begin
+        if (clearing)
+            bump_left <= 16'd0;
+        else
+            bump_left <= (bump_left & ~compare_select) | (compare_select & {16{compare_left}});
     end
 
     // Head registers and bump pointers

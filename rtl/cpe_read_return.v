@@ -294,6 +294,9 @@ module cpe_read_return (
         end
     end
 
+    // The ring holds every beat inverted, so the read data register's
+    // inverted flop outputs are written as they are and the word select
+    // below gives the true word back.
     wire [4:0]   write_row;
     wire [127:0] bank_0_data;
     wire [127:0] bank_1_data;
@@ -305,7 +308,7 @@ module cpe_read_return (
         .enable       (srd_valid || bank_0_read),
         .write_enable (srd_valid),
         .address      (srd_valid ? {srd_lane, write_row} : {bank_0_pick_lane, pair_row[bank_0_pick_lane][4:0]}),
-        .write_data   (read_data[127:0]),
+        .write_data   (~read_data[127:0]),
         .read_data    (bank_0_data)
     );
 
@@ -314,7 +317,7 @@ module cpe_read_return (
         .enable       (srd_valid || bank_1_read),
         .write_enable (srd_valid),
         .address      (srd_valid ? {srd_lane, write_row} : {bank_1_pick_lane, pair_row[bank_1_pick_lane][4:0]}),
-        .write_data   (read_data[255:128]),
+        .write_data   (~read_data[255:128]),
         .read_data    (bank_1_data)
     );
 
@@ -355,8 +358,8 @@ module cpe_read_return (
     wire        bank_0_sending;
     wire        bank_1_sending;
 
-    assign bank_0_word    = bank_0_second ? bank_0_data[127:64] : bank_0_data[63:0];
-    assign bank_1_word    = bank_1_second ? bank_1_data[127:64] : bank_1_data[63:0];
+    assign bank_0_word    = ~(bank_0_second ? bank_0_data[127:64] : bank_0_data[63:0]);
+    assign bank_1_word    = ~(bank_1_second ? bank_1_data[127:64] : bank_1_data[63:0]);
     assign bank_0_sending = bank_0_first || bank_0_second;
     assign bank_1_sending = bank_1_first || bank_1_second;
 

@@ -22,6 +22,7 @@ module cpe_registers (
     output wire [20:0]       map_entries,
     output wire [16*34-1:0]  slot_base,
     output wire [16*20-1:0]  slot_count,
+    output wire [15:0]       slot_count_written,
     output wire [16*35-1:0]  stack_base,
 
     // status
@@ -149,11 +150,13 @@ module cpe_registers (
                 .WIDTH (20)
             ) u_slot_count (
                 .clk         (clk),
-                .load        (!rst_n || (selected && (write_field == 3'd2))),
+                .load        (!rst_n || slot_count_written[g]),
                 .test_enable (test_enable),
                 .data_in     (write_value[19:0]),
                 .data_out    (slot_count_field[g])
             );
+
+            assign slot_count_written[g] = selected && (write_field == 3'd2);
 
             cpe_gated_register #(
                 .WIDTH (27)

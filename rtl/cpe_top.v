@@ -765,6 +765,7 @@ module cpe_top (
     wire [20:0]  view_bump;
     wire [20:0]  view_stack_depth;
     wire [319:0] slot_count;
+    wire [15:0]  slot_count_written;
     wire [559:0] stack_base;
     wire         ready;
     wire         clearing;
@@ -895,6 +896,7 @@ module cpe_top (
         .view_bump        (view_bump),
         .view_stack_depth (view_stack_depth),
         .slot_count    (slot_count),
+        .slot_count_written (slot_count_written),
         .stack_base    (stack_base)
     );
 
@@ -1132,6 +1134,7 @@ module cpe_top (
         .map_entries      (map_entries),
         .slot_base        (slot_base),
         .slot_count       (slot_count),
+        .slot_count_written (slot_count_written),
         .stack_base       (stack_base),
         .ready            (ready),
         .clearing         (clearing),

@@ -157,7 +157,7 @@ module cpe_write_staging (
     wire [1:0]   write_select;
     wire [5:0]   write_lane;
     wire [9:0]   write_row;
-    wire [255:0] write_data;
+    wire [255:0] write_data_n;
 
     genvar b;
 
@@ -174,7 +174,7 @@ module cpe_write_staging (
             reg  [1:0]   slot_q;
             reg  [1:0]   words_q;
             reg  [4:0]   row_q;
-            reg  [127:0] data;
+            reg  [127:0] data_n;
 
             for (g = 0; g < 8; g = g + 1) begin : lane_bank_bit
                 assign lane_bank[g] = fill_half[g][0] == b;
@@ -221,29 +221,29 @@ module cpe_write_staging (
                 end
             end
 
-            // half data: the lane's slots from the half's first word, zero
-            // for a word past the segment's end
+            // half data, inverted: the lane's slots from the half's first
+            // word, zero for a word past the segment's end
             always @* begin : half_data
                 integer k;
                 integer w;
-                reg [255:0] slots;
+                reg [255:0] slots_n;
 
-                slots = 256'd0;
+                slots_n = 256'd0;
                 for (k = 0; k < 8; k = k + 1) begin
-                    slots = slots | (slot_data[k] & {256{lanes_q[k]}});
+                    slots_n = slots_n | (~slot_data[k] & {256{lanes_q[k]}});
                 end
                 for (w = 0; w < 2; w = w + 1) begin
-                    data[64 * w +: 64] = 64'd0;
+                    data_n[64 * w +: 64] = {64{!(w < words_q)}};
                     for (k = 0; k < 4; k = k + 1) begin
-                        data[64 * w +: 64] = data[64 * w +: 64] |
-                                             (slots[64 * k +: 64] & {64{(slot_q + w[1:0] == k[1:0]) && (w < words_q)}});
+                        data_n[64 * w +: 64] = data_n[64 * w +: 64] |
+                                               (slots_n[64 * k +: 64] & {64{(slot_q + w[1:0] == k[1:0]) && (w < words_q)}});
                     end
                 end
             end
 
             assign write_lane[3 * b +: 3]   = lane_q;
             assign write_row[5 * b +: 5]    = row_q;
-            assign write_data[128 * b +: 128] = data;
+            assign write_data_n[128 * b +: 128] = data_n;
         end
     endgenerate
 
@@ -380,7 +380,11 @@ module cpe_write_staging (
         end
     end
 
-    // Macro pair: each bank's registered half write, else a beat read
+    // Macro pair: each bank's registered half write, else a beat read. The
+    // ring holds every word inverted. The slots keep the lanes' words as they
+    // come, and the flops' inverted outputs feed the half select, so no
+    // inverter stands on the 512 data inputs, and the AXI manager's inverted
+    // beat register takes the macro output as it is.
     wire [7:0]   read_address;
     wire [127:0] bank_0_read_data;
     wire [127:0] bank_1_read_data;
@@ -392,7 +396,7 @@ module cpe_write_staging (
         .enable       (write_go[0] || read_issue),
         .write_enable (write_go[0]),
         .address      (write_go[0] ? {write_lane[2:0], write_row[4:0]} : read_address),
-        .write_data   (write_data[127:0]),
+        .write_data   (write_data_n[127:0]),
         .read_data    (bank_0_read_data)
     );
 
@@ -401,7 +405,7 @@ module cpe_write_staging (
         .enable       (write_go[1] || read_issue),
         .write_enable (write_go[1]),
         .address      (write_go[1] ? {write_lane[5:3], write_row[9:5]} : read_address),
-        .write_data   (write_data[255:128]),
+        .write_data   (write_data_n[255:128]),
         .read_data    (bank_1_read_data)
     );
 
@@ -423,7 +427,7 @@ module cpe_write_staging (
     end
 
     assign wbeat_valid = a_valid;
-    assign wbeat_data  = {bank_1_read_data, bank_0_read_data};
+    assign wbeat_data  = ~{bank_1_read_data, bank_0_read_data};
     assign wbeat_last  = a_last;
 
     // Drain requests and done reports, lowest lane first
@@ -475,21 +479,30 @@ module cpe_write_staging (
     end
 
     // Lane updates
-    // Word slots and drain addresses, each on its own gated clock
+    // Word slots and drain addresses, each on its own gated clock. A slot
+    // keeps its word as it came, unlike cpe_gated_register, since its readers
+    // want the inverse.
     genvar s;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : lane_registers
             for (s = 0; s < 4; s = s + 1) begin : slot
-                cpe_gated_register #(
-                    .WIDTH (65)
-                ) u_word (
-                    .clk         (free_clk),
-                    .load        (cz_valid[g] && (load_slot[g] == s)),
+                wire       word_clk;
+                reg [64:0] word;
+
+                cpe_clock_gate u_word_gate (
+                    .clk_in      (free_clk),
+                    .enable      (cz_valid[g] && (load_slot[g] == s)),
                     .test_enable (test_enable),
-                    .data_in     ({cz_last[g], cz_data[64 * g +: 64]}),
-                    .data_out    ({slot_last[g][s], slot_data[g][64 * s +: 64]})
+                    .clk_out     (word_clk)
                 );
+
+                always @(posedge word_clk) begin
+                    word <= {cz_last[g], cz_data[64 * g +: 64]};
+                end
+
+                assign slot_last[g][s]            = word[64];
+                assign slot_data[g][64 * s +: 64] = word[63:0];
             end
 
             cpe_gated_register #(

@@ -48,6 +48,7 @@ module cpe_allocator_tb;
     wire [20:0]  view_stack_depth;
     reg  [319:0] slot_count = 320'd0;
     reg  [559:0] stack_base = 560'd0;
+    reg  [15:0]  slot_count_written = 16'd0;
 
     cpe_allocator dut (
         .clk (clk), .rst_n (rst_n),
@@ -63,7 +64,7 @@ module cpe_allocator_tb;
         .ss_valid (ss_valid), .ss_ready (ss_ready), .ss_address (ss_address), .ss_data (ss_data),
         .ss_resp_valid (ss_resp_valid), .ss_resp_error (ss_resp_error),
         .view_class (view_class), .view_free_count (view_free_count), .view_bump (view_bump), .view_stack_depth (view_stack_depth),
-        .slot_count (slot_count), .stack_base (stack_base)
+        .slot_count (slot_count), .slot_count_written (slot_count_written), .stack_base (stack_base)
     );
 
     integer errors = 0;
@@ -119,6 +120,17 @@ module cpe_allocator_tb;
         end
     endtask
 
+    task set_count(input [31:0] class_minus_one, input [19:0] count);
+        begin
+            @(negedge clk);
+            slot_count[20*class_minus_one +: 20] = count;
+            slot_count_written = 16'd1 << class_minus_one;
+            @(negedge clk);
+            slot_count_written = 16'd0;
+            repeat (3) @(posedge clk);
+        end
+    endtask
+
     task free_slot(input [31:0] class_minus_one, input [31:0] slot_index);
         begin
             @(negedge clk);
@@ -142,7 +154,17 @@ module cpe_allocator_tb;
         stack_base[35*5 +: 35] = 35'd32;
         repeat (4) @(posedge clk);
         rst_n = 1'b1;
-        repeat (4) @(posedge clk);
+
+        // the two counts reported written, as the register file does after a
+        // SLOT_COUNT write
+        @(posedge clk);
+        @(negedge clk);
+        slot_count_written = 16'h0008;
+        @(negedge clk);
+        slot_count_written = 16'h0020;
+        @(negedge clk);
+        slot_count_written = 16'h0000;
+        @(posedge clk);
 
         // Uncontended: the request enters at the top's input register (cycle 2) and the
         // grant register (cycle 5) answers three edges later
@@ -211,6 +233,20 @@ module cpe_allocator_tb;
         repeat (5) @(posedge clk);
         request(5, 5);
         expect_grant(5, 1, 77, 10);
+
+        // SLOT_COUNT written after traffic: class 6 grows by a slot, is
+        // exhausted again, stays so below its bump pointer, then grows again
+        set_count(5, 3);
+        request(5, 5);
+        expect_grant(5, 1, 2, 10);
+        request(5, 5);
+        expect_grant(5, 0, 0, 10);
+        set_count(5, 1);
+        request(5, 5);
+        expect_grant(5, 0, 0, 10);
+        set_count(5, 4);
+        request(5, 5);
+        expect_grant(5, 1, 3, 10);
 
         if (errors == 0)
             $display("PASS cpe_allocator_tb");

@@ -93,6 +93,7 @@ module cpe_registers_tb;
     wire [20:0]  map_entries;
     wire [543:0] slot_base;
     wire [319:0] slot_count;
+    wire [15:0]  slot_count_written;
     wire [559:0] stack_base;
 
     // Allocator model: figures of the viewed class, registered once
@@ -121,6 +122,7 @@ module cpe_registers_tb;
         .map_entries    (map_entries),
         .slot_base      (slot_base),
         .slot_count     (slot_count),
+        .slot_count_written (slot_count_written),
         .stack_base     (stack_base),
         .ready          (ready),
         .clearing       (clearing),
@@ -139,6 +141,30 @@ module cpe_registers_tb;
         .discard_ok     (discard_ok),
         .failure        (failure)
     );
+
+    // SLOT_COUNT write reports: a count changes only after its report or a
+    // reset, and no report comes while ENABLE is 1
+    reg  [15:0]  count_written_q = 16'd0;
+    reg  [319:0] slot_count_q = 320'd0;
+    reg          reset_q = 1'b1;
+    reg  [15:0]  counts_reported = 16'd0;
+
+    always @(posedge core_clk) begin : count_reports
+        integer k;
+
+        for (k = 0; k < 16; k = k + 1) begin
+            if ((slot_count[20 * k +: 20] !== slot_count_q[20 * k +: 20]) && !count_written_q[k] && !reset_q) begin
+                fail("count changed without its report");
+            end
+        end
+        if ((slot_count_written != 16'd0) && enable) begin
+            fail("count reported while enabled");
+        end
+        counts_reported <= counts_reported | slot_count_written;
+        count_written_q <= slot_count_written;
+        slot_count_q    <= slot_count;
+        reset_q         <= !rst_n;
+    end
 
     integer c;
 
@@ -410,6 +436,10 @@ module cpe_registers_tb;
         wait (!reg_ack);
         check_register(12'h024, 32'd0);
         check_register(12'h000, 32'h43504501);
+
+        if (counts_reported !== 16'hFFFF) begin
+            fail("a class's count write was not reported");
+        end
 
         if (errors == 0) begin
             $display("PASS");
