@@ -53,6 +53,7 @@ module cpe_allocator (
     output wire [20:0]    view_free_count,
     output wire [20:0]    view_bump,
     output wire [20:0]    view_stack_depth,
+    output wire [19:0]    view_slot_count,
     input  wire [319:0]   slot_count,
     input  wire [15:0]    slot_count_written,
     input  wire [559:0]   stack_base
@@ -195,7 +196,7 @@ module cpe_allocator (
     reg  [16:0] engine_beats;
     reg  [34:0] engine_base;
     reg  [19:0] view_taken;
-    reg  [19:0] view_slot_count;
+    reg  [19:0] view_count_field;
     reg  [5:0]  view_cache_count;
     reg  [16:0] view_beats;
     reg         view_head;
@@ -213,7 +214,7 @@ module cpe_allocator (
         engine_beats = 17'd0;
         engine_base = 35'd0;
         view_taken = 20'd0;
-        view_slot_count = 20'd0;
+        view_count_field = 20'd0;
         view_cache_count = 6'd0;
         view_beats = 17'd0;
         for (class_number = 0; class_number < 16; class_number = class_number + 1) begin
@@ -223,7 +224,7 @@ module cpe_allocator (
             engine_beats = engine_beats | (stack_beats[class_number] & {17{engine_select[class_number]}});
             engine_base = engine_base | (stack_base[35*class_number +: 35] & {35{engine_select[class_number]}});
             view_taken = view_taken | (bump_taken[class_number] & {20{view_select[class_number]}});
-            view_slot_count = view_slot_count | (slot_count[20*class_number +: 20] & {20{view_select[class_number]}});
+            view_count_field = view_count_field | (slot_count[20*class_number +: 20] & {20{view_select[class_number]}});
             view_cache_count = view_cache_count | (cache_count[class_number] & {6{view_select[class_number]}});
             view_beats = view_beats | (stack_beats[class_number] & {17{view_select[class_number]}});
         end
@@ -679,7 +680,7 @@ module cpe_allocator (
 
     always @(posedge clk) begin
         seen_taken          <= view_taken;
-        seen_slot_count     <= view_slot_count;
+        seen_slot_count     <= view_count_field;
         seen_cache_count    <= view_cache_count;
         seen_beats          <= view_beats;
         seen_left           <= |(bump_left & view_select);
@@ -694,5 +695,6 @@ module cpe_allocator (
                               + {20'd0, seen_head} + {17'd0, seen_in_transit};
     assign view_bump        = {1'b0, seen_taken} - {20'd0, seen_head_from_bump};
     assign view_stack_depth = {1'b0, seen_beats, 3'd0};
+    assign view_slot_count  = seen_slot_count;
 
 endmodule

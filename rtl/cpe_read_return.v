@@ -102,8 +102,6 @@ module cpe_read_return (
     reg  [10:0] head_len     [0:7];
     reg  [6:0]  head_pairs   [0:7];
     reg  [5:0]  head_rows    [0:7];
-    reg  [10:0] arrive_len   [0:7];
-    reg  [5:0]  arrive_rows  [0:7];
     reg  [7:0]  head_ready;
     reg  [7:0]  pair_final;
     reg  [7:0]  pair_single;
@@ -120,10 +118,8 @@ module cpe_read_return (
         for (l = 0; l < 8; l = l + 1) begin
             arrive_entry[l] = record_head[l] ^ record_complete[l][0];
             head_len[l]     = record_len[2 * l + record_head[l]];
-            arrive_len[l]   = record_len[2 * l + arrive_entry[l]];
             head_pairs[l]   = head_len[l][10:4] + {6'd0, head_len[l][3:0] != 4'd0};
             head_rows[l]    = {head_len[l][10:6] + {4'd0, head_len[l][5:0] != 6'd0}, 1'b0};
-            arrive_rows[l]  = {arrive_len[l][10:6] + {4'd0, arrive_len[l][5:0] != 6'd0}, 1'b0};
 
             // A pair is read once its row is in, with credits for its words.
             // Rows arrive in order, so the pair's row is in unless it is the
@@ -279,11 +275,31 @@ module cpe_read_return (
         .grant   (bank_1_pick)
     );
 
+    // The picked lane's figures, through an AND-OR of the one-hot picks
+    reg [4:0] bank_0_pick_row;
+    reg [4:0] bank_1_pick_row;
+    reg       bank_0_pick_single;
+    reg       bank_1_pick_single;
+    reg       bank_0_pick_start;
+    reg       bank_0_pick_final;
+    reg       bank_1_pick_final;
+    reg       bank_0_pick_failed;
+    reg       bank_1_pick_failed;
+
     always @* begin : bank_lane_pick
         integer l;
 
-        bank_0_pick_lane = 3'd0;
-        bank_1_pick_lane = 3'd0;
+        bank_0_pick_lane   = 3'd0;
+        bank_1_pick_lane   = 3'd0;
+        bank_0_pick_row    = 5'd0;
+        bank_1_pick_row    = 5'd0;
+        bank_0_pick_single = 1'b0;
+        bank_1_pick_single = 1'b0;
+        bank_0_pick_start  = 1'b0;
+        bank_0_pick_final  = 1'b0;
+        bank_1_pick_final  = 1'b0;
+        bank_0_pick_failed = 1'b0;
+        bank_1_pick_failed = 1'b0;
         for (l = 0; l < 8; l = l + 1) begin
             if (bank_0_pick[l]) begin
                 bank_0_pick_lane = l[2:0];
@@ -291,8 +307,52 @@ module cpe_read_return (
             if (bank_1_pick[l]) begin
                 bank_1_pick_lane = l[2:0];
             end
+            bank_0_pick_row    = bank_0_pick_row | (pair_row[l][4:0] & {5{bank_0_pick[l]}});
+            bank_1_pick_row    = bank_1_pick_row | (pair_row[l][4:0] & {5{bank_1_pick[l]}});
+            bank_0_pick_single = bank_0_pick_single | (pair_single[l] && bank_0_pick[l]);
+            bank_1_pick_single = bank_1_pick_single | (pair_single[l] && bank_1_pick[l]);
+            bank_0_pick_start  = bank_0_pick_start | ((next_pair[l] == 6'd0) && bank_0_pick[l]);
+            bank_0_pick_final  = bank_0_pick_final | (pair_final[l] && bank_0_pick[l]);
+            bank_1_pick_final  = bank_1_pick_final | (pair_final[l] && bank_1_pick[l]);
+            bank_0_pick_failed = bank_0_pick_failed | (pair_failed[l] && bank_0_pick[l]);
+            bank_1_pick_failed = bank_1_pick_failed | (pair_failed[l] && bank_1_pick[l]);
         end
     end
+
+    // Arrivals. The arriving lane's figures come through an AND-OR of its
+    // one-hot decode, and its record's through one of lane and record.
+    reg  [7:0]  lane_arrival;
+    reg  [4:0]  arrive_row_in;
+    reg  [4:0]  arrive_beats_in;
+    reg  [10:0] arrive_len_in;
+    reg         arrive_failed_in;
+
+    always @* begin : arrivals
+        integer l;
+        integer e;
+
+        arrive_row_in    = 5'd0;
+        arrive_beats_in  = 5'd0;
+        arrive_len_in    = 11'd0;
+        arrive_failed_in = 1'b0;
+        for (l = 0; l < 8; l = l + 1) begin
+            lane_arrival[l] = srd_valid && (srd_lane == l[2:0]);
+            arrive_row_in   = arrive_row_in | (arrive_row[l][4:0] & {5{lane_arrival[l]}});
+            arrive_beats_in = arrive_beats_in | (arrive_beats[l] & {5{lane_arrival[l]}});
+            for (e = 0; e < 2; e = e + 1) begin
+                arrive_len_in    = arrive_len_in | (record_len[2 * l + e] & {11{lane_arrival[l] && (arrive_entry[l] == e[0])}});
+                arrive_failed_in = arrive_failed_in | (record_failed[2 * l + e] && lane_arrival[l] && (arrive_entry[l] == e[0]));
+            end
+        end
+    end
+
+    wire [5:0] arrival_beats;
+    wire [5:0] arrival_rows;
+    wire       arrival_last;
+
+    assign arrival_beats = {1'b0, arrive_beats_in} + 6'd1;
+    assign arrival_rows  = {arrive_len_in[10:6] + {4'd0, arrive_len_in[5:0] != 6'd0}, 1'b0};
+    assign arrival_last  = arrival_beats == arrival_rows;
 
     // The ring holds every beat inverted, so the read data register's
     // inverted flop outputs are written as they are and the word select
@@ -301,13 +361,13 @@ module cpe_read_return (
     wire [127:0] bank_0_data;
     wire [127:0] bank_1_data;
 
-    assign write_row = arrive_row[srd_lane][4:0];
+    assign write_row = arrive_row_in;
 
     cpe_ram_256x128 u_bank_0 (
         .clk          (clk),
         .enable       (srd_valid || bank_0_read),
         .write_enable (srd_valid),
-        .address      (srd_valid ? {srd_lane, write_row} : {bank_0_pick_lane, pair_row[bank_0_pick_lane][4:0]}),
+        .address      (srd_valid ? {srd_lane, write_row} : {bank_0_pick_lane, bank_0_pick_row}),
         .write_data   (~read_data[127:0]),
         .read_data    (bank_0_data)
     );
@@ -316,7 +376,7 @@ module cpe_read_return (
         .clk          (clk),
         .enable       (srd_valid || bank_1_read),
         .write_enable (srd_valid),
-        .address      (srd_valid ? {srd_lane, write_row} : {bank_1_pick_lane, pair_row[bank_1_pick_lane][4:0]}),
+        .address      (srd_valid ? {srd_lane, write_row} : {bank_1_pick_lane, bank_1_pick_row}),
         .write_data   (~read_data[255:128]),
         .read_data    (bank_1_data)
     );
@@ -339,16 +399,16 @@ module cpe_read_return (
     always @(posedge clk) begin
         if (bank_0_read) begin
             bank_0_lane  <= bank_0_pick_lane;
-            pair_last_0  <= pair_single[bank_0_pick_lane];
-            pair_start_0 <= next_pair[bank_0_pick_lane] == 6'd0;
-            pair_final_0 <= pair_final[bank_0_pick_lane];
-            pair_error_0 <= pair_failed[bank_0_pick_lane];
+            pair_last_0  <= bank_0_pick_single;
+            pair_start_0 <= bank_0_pick_start;
+            pair_final_0 <= bank_0_pick_final;
+            pair_error_0 <= bank_0_pick_failed;
         end
         if (bank_1_read) begin
             bank_1_lane  <= bank_1_pick_lane;
-            pair_last_1  <= pair_single[bank_1_pick_lane];
-            pair_final_1 <= pair_final[bank_1_pick_lane];
-            pair_error_1 <= pair_failed[bank_1_pick_lane];
+            pair_last_1  <= bank_1_pick_single;
+            pair_final_1 <= bank_1_pick_final;
+            pair_error_1 <= bank_1_pick_failed;
         end
     end
 
@@ -395,15 +455,7 @@ module cpe_read_return (
         end
     endgenerate
 
-    // Arrivals: the done report for the segment whose last beat arrives
-    wire [5:0] arrival_beats;
-    wire       arrival_last;
-    wire       arrival_failed;
-
-    assign arrival_beats  = {1'b0, arrive_beats[srd_lane]} + 6'd1;
-    assign arrival_last   = arrival_beats == arrive_rows[srd_lane];
-    assign arrival_failed = record_failed[2 * srd_lane + arrive_entry[srd_lane]];
-
+    // The done report for the segment whose last beat arrives
     always @(posedge clk) begin
         if (!rst_n) begin
             fetch_done_valid <= 1'b0;
@@ -414,7 +466,7 @@ module cpe_read_return (
 
     always @(posedge clk) begin
         fetch_done_lane  <= srd_lane;
-        fetch_done_error <= arrival_failed || srd_error;
+        fetch_done_error <= arrive_failed_in || srd_error;
     end
 
     // Records
@@ -440,16 +492,6 @@ module cpe_read_return (
     end
 
     // Lane state
-    reg [7:0] lane_arrival;
-
-    always @* begin : arrivals
-        integer l;
-
-        for (l = 0; l < 8; l = l + 1) begin
-            lane_arrival[l] = srd_valid && (srd_lane == l[2:0]);
-        end
-    end
-
     always @(posedge clk) begin : lane_update
         integer l;
 

@@ -33,11 +33,12 @@ module cpe_registers (
     input  wire [7:0]        link_up,
     input  wire [7:0]        link_fault,
 
-    // allocator figures of one class
+    // allocator figures of one class, SLOT_COUNT among them
     output wire [3:0]        view_class,
     input  wire [20:0]       view_free_count,
     input  wire [20:0]       view_bump,
     input  wire [20:0]       view_stack_depth,
+    input  wire [19:0]       view_slot_count,
 
     // events
     input  wire              write_error,
@@ -268,7 +269,9 @@ module cpe_registers (
     assign view_class = {read_address[7], read_address[5:3]};
 
     // Class fields are read through an AND-OR of one-hot selects, which
-    // maps to fewer cells than a multiplexer tree over sixteen classes
+    // maps to fewer cells than a multiplexer tree over sixteen classes.
+    // SLOT_COUNT comes back from the allocator, which selects the addressed
+    // class's count for FREE_COUNT anyway.
     reg        read_class_space;
     reg [15:0] read_classes;
     reg [7:0]  read_fields;
@@ -287,25 +290,22 @@ module cpe_registers (
         integer c;
         reg [25:0] slot_base_low_value;
         reg [7:0]  slot_base_high_value;
-        reg [19:0] slot_count_value;
         reg [26:0] stack_base_low_value;
         reg [7:0]  stack_base_high_value;
 
         slot_base_low_value   = 26'd0;
         slot_base_high_value  = 8'd0;
-        slot_count_value      = 20'd0;
         stack_base_low_value  = 27'd0;
         stack_base_high_value = 8'd0;
         for (c = 0; c < 16; c = c + 1) begin
             slot_base_low_value   = slot_base_low_value | (slot_base_low[c] & {26{read_classes[c]}});
             slot_base_high_value  = slot_base_high_value | (slot_base_high[c] & {8{read_classes[c]}});
-            slot_count_value      = slot_count_value | (slot_count_field[c] & {20{read_classes[c]}});
             stack_base_low_value  = stack_base_low_value | (stack_base_low[c] & {27{read_classes[c]}});
             stack_base_high_value = stack_base_high_value | (stack_base_high[c] & {8{read_classes[c]}});
         end
         class_value = ({slot_base_low_value, 6'd0} & {32{read_fields[0]}}) |
                       ({24'd0, slot_base_high_value} & {32{read_fields[1]}}) |
-                      ({12'd0, slot_count_value} & {32{read_fields[2]}}) |
+                      ({12'd0, view_slot_count} & {32{read_fields[2]}}) |
                       ({stack_base_low_value, 5'd0} & {32{read_fields[3]}}) |
                       ({24'd0, stack_base_high_value} & {32{read_fields[4]}}) |
                       ({11'd0, view_free_count} & {32{read_fields[5]}}) |

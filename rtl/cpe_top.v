@@ -764,6 +764,7 @@ module cpe_top (
     wire [20:0]  view_free_count;
     wire [20:0]  view_bump;
     wire [20:0]  view_stack_depth;
+    wire [19:0]  view_slot_count;
     wire [319:0] slot_count;
     wire [15:0]  slot_count_written;
     wire [559:0] stack_base;
@@ -895,6 +896,7 @@ module cpe_top (
         .view_free_count  (view_free_count),
         .view_bump        (view_bump),
         .view_stack_depth (view_stack_depth),
+        .view_slot_count  (view_slot_count),
         .slot_count    (slot_count),
         .slot_count_written (slot_count_written),
         .stack_base    (stack_base)
@@ -1146,6 +1148,7 @@ module cpe_top (
         .view_free_count  (view_free_count),
         .view_bump        (view_bump),
         .view_stack_depth (view_stack_depth),
+        .view_slot_count  (view_slot_count),
         .write_error      (write_error),
         .read_error       (read_error),
         .evict_ok         (evict_ok),

@@ -46,6 +46,7 @@ module cpe_allocator_tb;
     wire [20:0]  view_free_count;
     wire [20:0]  view_bump;
     wire [20:0]  view_stack_depth;
+    wire [19:0]  view_slot_count;
     reg  [319:0] slot_count = 320'd0;
     reg  [559:0] stack_base = 560'd0;
     reg  [15:0]  slot_count_written = 16'd0;
@@ -63,7 +64,7 @@ module cpe_allocator_tb;
         .sf_resp_valid (sf_resp_valid), .sf_resp_data (sf_resp_data), .sf_resp_error (sf_resp_error),
         .ss_valid (ss_valid), .ss_ready (ss_ready), .ss_address (ss_address), .ss_data (ss_data),
         .ss_resp_valid (ss_resp_valid), .ss_resp_error (ss_resp_error),
-        .view_class (view_class), .view_free_count (view_free_count), .view_bump (view_bump), .view_stack_depth (view_stack_depth),
+        .view_class (view_class), .view_free_count (view_free_count), .view_bump (view_bump), .view_stack_depth (view_stack_depth), .view_slot_count (view_slot_count),
         .slot_count (slot_count), .slot_count_written (slot_count_written), .stack_base (stack_base)
     );
 

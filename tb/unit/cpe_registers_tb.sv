@@ -101,11 +101,13 @@ module cpe_registers_tb;
     reg  [20:0] view_free_count;
     reg  [20:0] view_bump;
     reg  [20:0] view_stack_depth;
+    reg  [19:0] view_slot_count;
 
     always @(posedge core_clk) begin
         view_free_count  <= free_count[21 * view_class +: 21];
         view_bump        <= bump[21 * view_class +: 21];
         view_stack_depth <= stack_depth[21 * view_class +: 21];
+        view_slot_count  <= slot_count[20 * view_class +: 20];
     end
 
     cpe_registers dut (
@@ -134,6 +136,7 @@ module cpe_registers_tb;
         .view_free_count  (view_free_count),
         .view_bump        (view_bump),
         .view_stack_depth (view_stack_depth),
+        .view_slot_count  (view_slot_count),
         .write_error    (write_error),
         .read_error     (read_error),
         .evict_ok       (evict_ok),
