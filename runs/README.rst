@@ -300,6 +300,15 @@ Area is the standard-cell area without the memories.
      -
      - not run
      - 6,757 (7,029 before)
+   * - :doc:`top_size_2`
+     - cpe_top
+     - synthesis
+     -
+     -
+     -
+     -
+     - not run
+     - 6,875 (6,985 before)
    * - :doc:`place_checks_1`
      - both
      - place checks
