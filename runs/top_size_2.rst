@@ -151,4 +151,6 @@ Not run
 
 Sign-off's own size check needs the lane's Liberty views, which were not built for this run, so the figures are the flow's synthesis as counted by the script.
 Placement, clock trees, routing and timing of the top were not run on the new RTL.
-The allocator's single compare sits behind a 16-way select of two 20-bit fields, and the register file's SLOT_COUNT read now passes through the allocator, and neither path has been timed.
+The allocator's single compare sits behind a 16-way select of two 20-bit fields.
+In a unit synthesis of the allocator timed alone in OpenSTA at SS, with ideal clocks and no wires, it reaches the flags 589.5 ps after the compare select's clock, 652.8 ps inside the period, and the worst path into the flags is the reset copy ``clearing`` at 817.1 ps, which now resets them.
+These are estimates for a unit alone, and the register file's SLOT_COUNT read, which now starts at the allocator's register and passes one field select in place of the 16-way class select, was not timed.
