@@ -119,24 +119,30 @@ set clock_root_master AO22*
 set synchronizer_first_stages {*_sync.stage_1*}
 
 # clock trees
-# SLVT clock buffers and gates, toward the 600 ps that lanes and top share
-# (runs/top_cts_2.rst)
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# LVT buffers and gates, the lane's family, so that both levels move alike
+# between SS and FF
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_clock_pins {clk}
 # the clock muxes and their functional input
 set clock_mux_instances *_clock_mux.u_mux
-set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_root_input A1
 set clock_scan_input B1
 set hold_margin_ps 5
 # the transmit output stages are inside the lanes
 set transmit_stage {}
-# The lanes' clock pins get a tree of their own, and the top's registers are
-# delayed to the lanes' registers.
+# a tree below each gate, as in the lane; the lanes' pins and the top's
+# registers then hang on one trunk from the mux
+set clock_gate_heads 1
+set gate_delay_step_ps 24
 set block_clock_pin core_clk
-set block_clock_buffer BUFx16f_ASAP7_75t_SL
+# The trunk's branches run up to 190 um on M5, where BUFx16f took 26 ps less
+# than BUFx12 to the lane pins at SS.
+set block_clock_buffer BUFx16f_ASAP7_75t_L
 set block_delay_buffer BUFx4_ASAP7_75t_L
+# the root gates' enable flops stay beside them, on the root's own buffer
+set root_gate_enables {staging_gate_enable_q* return_gate_enable_q* gate_reset_n_q*}
 
 # global routing: the platform's capacity margin on every layer
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

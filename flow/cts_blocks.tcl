@@ -1,44 +1,20 @@
-# Clock trees of a level with hardened blocks: the blocks' clock pins on a
-# tree of their own, balanced against the level's registers by the blocks'
-# own insertion
+# Clock trees of a level with hardened blocks: one trunk from the clock mux
+# to the blocks' clock pins, with the level's own registers on its branches
 
-# A clock gate that feeds only registers goes back among them, so that the
-# builder's trunk ends at the gate and its tree stays local; many gates at
-# the root would each start a trunk across the whole band. A gate that feeds
-# other gates stays at the root. The blocks' clock pins come off the
-# builder's tree, which delays them to the latency of a register tree.
+# Before the builder runs, the blocks' clock pins come off the clock, every
+# gate that feeds only registers goes among them, and the root gates' enable
+# flops come off the clock and go beside their gates. The builder then makes
+# one tree for the free-running registers and one below each gate, which
+# connect_block_clocks hangs on the trunk.
+# trunk wires are repeated every trunk_repeat_um, the free-running tree is cut
+# at the first level with trunk_free_heads buffers, and a lane's share of the
+# top has a buffer for every trunk_cluster sinks
+set trunk_repeat_um 170
+set trunk_free_heads 24
+set trunk_cluster 8
+
 proc prepare_block_clocks {} {
-    global block block_clock_pins root_gates
-    set gates {}
-    set root_gates {}
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set feeds_gates 0
-        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[string match ICG* [[[$sink getInst] getMaster] getName]] && [$sink isInputSignal]} { set feeds_gates 1 }
-        }
-        if {$feeds_gates} {
-            lappend root_gates $inst
-            continue
-        }
-        lappend gates $inst
-    }
-    foreach inst $gates {
-        set x 0
-        set y 0
-        set count 0
-        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$sink isOutputSignal]} continue
-            lassign [[$sink getInst] getLocation] sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
-            incr count
-        }
-        if {$count} { $inst setLocation [expr {$x / $count}] [expr {$y / $count}] }
-    }
-    detailed_placement
-    puts "cts: [llength $gates] clock gates among their registers, the others at the root"
-
+    global block block_clock_pins block_clock_port root_gates unit_gates core_mux root_gate_enable_pins
     set block_clock_pins {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $::hard_blocks} continue
@@ -48,44 +24,83 @@ proc prepare_block_clocks {} {
             fail "[$inst getName]/$::block_clock_pin is not on a clock port"
         }
         lappend block_clock_pins $iterm
-        set ::block_clock_port [lindex [$net getBTerms] 0]
+        set block_clock_port [lindex [$net getBTerms] 0]
         $iterm disconnect
     }
     if {![llength $block_clock_pins]} { fail "no instance of $::hard_blocks" }
-    puts "cts: [llength $block_clock_pins] block clock pins taken off the tree"
+    puts "cts: [llength $block_clock_pins] block clock pins taken off the clock"
+
+    set core_mux ""
+    foreach name $::clock_muxes {
+        set inst [$block findInst $name]
+        if {[[$inst findITerm $::clock_root_input] getNet] eq [$block_clock_port getNet]} { set core_mux $inst }
+    }
+    if {$core_mux eq ""} { fail "no clock mux takes [$block_clock_port getName]" }
+    set core_net [[$core_mux findITerm Y] getNet]
+
+    set root_gates {}
+    set unit_gates {}
+    foreach sink [$core_net getITerms] {
+        if {![$sink isInputSignal] || ![is_gate $sink]} continue
+        set inst [$sink getInst]
+        set feeds_gates 0
+        foreach below [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$below isInputSignal] && [is_gate $below]} { set feeds_gates 1 }
+        }
+        if {$feeds_gates} {
+            lappend root_gates $inst
+        } else {
+            lappend unit_gates $inst
+        }
+    }
+    foreach inst $unit_gates {
+        set sinks [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+        if {[llength $sinks]} { $inst setLocation {*}[centre_of $sinks] }
+    }
+
+    # The enable flops are clocked at the root, as their gates are, so that
+    # an enable path spans only the root's own branch. They stay on the clock
+    # until the builder is done, since the memories' buffers are hung by
+    # their registers' leaves.
+    set root_gate_enable_pins {}
+    foreach inst [$block getInsts] {
+        set match 0
+        foreach pattern $::root_gate_enables { if {[string match $pattern [$inst getName]]} { set match 1 } }
+        if {!$match || ![[$inst getMaster] isSequential]} continue
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne $core_net} { fail "enable flop [$inst getName] is not clocked from [$core_mux getName]" }
+        lappend root_gate_enable_pins $iterm
+        $inst setLocation {*}[[lindex $root_gates 0] getLocation]
+    }
+    if {[llength $root_gate_enable_pins] != [llength $::root_gate_enables]} {
+        fail "[llength $root_gate_enable_pins] root gate enable flops found for [llength $::root_gate_enables] names"
+    }
+    detailed_placement
+    puts "cts: [llength $root_gates] root gates, [llength $unit_gates] gates among their registers, [llength $root_gate_enable_pins] enable flops beside the root gates"
 }
 
-# A block's insertion from its clock pin to its registers at SS: the middle
-# of the rising clock tree paths of its slow view, or else the mean arrival on
-# its clock tree database, measured in a session of its own
-proc block_insertion {master} {
+# A block's insertion from its clock pin to its registers: the mean arrival
+# on its routed database, or else its clock tree database, measured in a
+# session of its own for each corner. The view gives only the earliest and
+# latest clock tree paths, whose middle lay 15 ps above the mean at SS and
+# 22 ps at FF on the lane of 078d702.
+proc block_insertion {master corner} {
     global build out
-    set view [hard_block_lib $master ss]
-    set handle [open $view]
-    set text [read $handle]
-    close $handle
-    set start [string first "pin(\"$::block_clock_pin\")" $text]
-    set end [string first "\n    pin(" $text [expr {$start + 1}]]
-    set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    if {$start >= 0
-        && [regexp {timing_type : min_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)[",]} $pin_text -> earliest]
-        && [regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)[",]} $pin_text -> latest]} {
-        return [list [expr {($earliest + $latest) / 2}] "clock tree paths of $view, $earliest to $latest ps"]
-    }
-    set database $build/$master/4_cts.odb
-    if {![file exists $database]} { fail "$master: no clock tree path in $view and no $database" }
-    set log $out/reports/cts_${master}_insertion.log
-    if {[catch {exec env LEVEL=$master OUT=$out/$master BUILD=$out CORNER=ss BLOCK_ODB=$database \
+    set database $build/$master/6_final.odb
+    if {![file exists $database]} { set database $build/$master/4_cts.odb }
+    if {![file exists $database]} { fail "$master: no database to measure its insertion" }
+    set log $out/reports/cts_${master}_insertion_$corner.log
+    if {[catch {exec env LEVEL=$master OUT=$out/$master BUILD=$out CORNER=$corner BLOCK_ODB=$database THREADS=1 \
             openroad -no_init -no_splash -exit $::flow_dir/block_insertion.tcl > $log 2>@1}]} {
         fail "$master: the insertion measurement stopped, see $log"
     }
     set handle [open $log]
     set text [read $handle]
     close $handle
-    if {![regexp {insertion \S+ ss: \d+ clock pins, mean ([0-9.]+)} $text -> insertion]} {
+    if {![regexp {insertion \S+ \S+: (\d+) clock pins, mean ([0-9.]+), earliest ([0-9.]+), latest ([0-9.]+)} $text -> count mean earliest latest]} {
         fail "$master: no insertion in $log"
     }
-    return [list $insertion "mean arrival at the registers of $database"]
+    return [list $mean $earliest $latest "$count clock pins of $database"]
 }
 
 proc mean_arrival {pins} {
@@ -146,48 +161,6 @@ proc delay_pin {iterm count} {
     }
 }
 
-# The builder's balancing overshoots: on the top it left the registers at
-# 720 to 940 ps at SS, where the slowest branch alone takes 750. It builds the
-# tree under a gate that feeds other gates behind that gate's leaf of the tree
-# above. Such gates go straight onto their mux's output, the builder's delay
-# buffers come out, and the branches are balanced again below.
-proc undo_builder_delays {mux_net} {
-    global block root_gates
-    foreach inst $root_gates {
-        set clock [$inst findITerm CLK]
-        $clock disconnect
-        $clock connect $mux_net
-    }
-    set bypassed 0
-    foreach inst [$block getInsts] {
-        if {![string match delaybuf_* [$inst getName]]} continue
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]] {
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr bypassed
-    }
-    set idle 0
-    set found 1
-    while {$found} {
-        set found 0
-        foreach inst [$block getInsts] {
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
-            set output [[$inst findITerm Y] getNet]
-            if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            incr idle
-            set found 1
-        }
-    }
-    puts "cts: [llength $root_gates] clock gates onto their mux, $bypassed delay buffers and $idle idle buffers taken out"
-}
-
 # The clock sinks below a net, through buffers: registers and memories, or
 # clock gates
 proc clock_sinks {net} {
@@ -208,135 +181,290 @@ proc clock_sinks {net} {
 
 proc is_gate {iterm} { return [string match ICG* [[[$iterm getInst] getMaster] getName]] }
 
-# A driver's branch: the pins ahead of which a delay moves only its own
-# registers, those registers, and the gates that it drives
-proc clock_branch {net} {
-    set register_roots {}
-    set registers {}
-    set gates {}
+# A clock buffer placed by the script, and the net that it drives
+proc place_clock_buffer {master name driver_net x y} {
+    global block
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $net]
+}
+
+proc distance_um {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$::block getDbUnitsPerMicron])}]
+}
+
+# A wire of the trunk longer than trunk_repeat_um gets repeaters at equal
+# steps, so that no trunk buffer drives more than that. Every branch of one
+# level has the same length and so the same repeaters.
+proc trunk_wire {driver_net from to} {
+    set length [distance_um $from $to]
+    set repeaters [expr {int(ceil($length / $::trunk_repeat_um)) - 1}]
+    lassign $from x0 y0
+    lassign $to x1 y1
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        lassign [place_clock_buffer $::block_clock_buffer clock_trunk_[incr ::trunk_buffers] $driver_net \
+            [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]] buffer driver_net
+    }
+    return $driver_net
+}
+
+# One node of the trunk at the middle of its blocks' pins, just east of them
+# and clear of the blocks' halo, then each half of the stack below it. A node
+# of two pins drives them and one tap buffer beside it for the top's
+# registers near those blocks, so that every node of a level carries the
+# same load. Returns each pin with its tap's net.
+proc trunk_branch {pins driver_net from} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [sink_location $pin] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set offset [expr {int(2 * $::macro_halo * [$::block getDbUnitsPerMicron])}]
+    set here [list [expr {$x / [llength $pins] + $offset}] [expr {$y / [llength $pins]}]]
+    set driver_net [trunk_wire $driver_net $from $here]
+    lassign [place_clock_buffer $::block_clock_buffer clock_trunk_[incr ::trunk_buffers] $driver_net {*}$here] buffer net
+    if {[llength $pins] <= 2} {
+        lassign [place_clock_buffer $::block_clock_buffer clock_tap_[incr ::trunk_buffers] $net {*}$here] tap tap_net
+        set leaves {}
+        foreach pin $pins {
+            $pin connect $net
+            lappend leaves $pin $tap_net
+        }
+        return $leaves
+    }
+    set pins [lsort -command {apply {{a b} {expr {[lindex [sink_location $a] 1] - [lindex [sink_location $b] 1]}}}} $pins]
+    set half [expr {[llength $pins] / 2}]
+    return [concat [trunk_branch [lrange $pins 0 [expr {$half - 1}]] $net $here] \
+        [trunk_branch [lrange $pins $half end] $net $here]]
+}
+
+# The builder's tree of the free-running registers is cut at the first level
+# that has at least trunk_free_heads buffers. The buffers above it come out,
+# and those at the cut, with any register or memory buffer hung above it,
+# become heads that join the trunk where they lie.
+proc free_tree_heads {root} {
+    set levels [list [list [[$root findITerm Y] getNet]]]
+    set upper [list $root]
+    set heads {}
+    while {1} {
+        set below {}
+        set candidates {}
+        foreach net [lindex $levels end] {
+            foreach iterm [input_iterms $net] {
+                set inst [$iterm getInst]
+                set buffer [string match BUF* [[$inst getMaster] getName]]
+                if {$buffer && [string match clkbuf_memory_* [$inst getName]]} {
+                    lappend heads $iterm
+                } elseif {$buffer && [[$inst findITerm Y] getNet] ne "NULL"} {
+                    lappend candidates $iterm
+                } elseif {$buffer} {
+                    # the builder's dummy loads drive nothing
+                    lappend upper $inst
+                } else {
+                    lappend heads $iterm
+                }
+            }
+        }
+        if {[llength $candidates] >= $::trunk_free_heads || ![llength $candidates]} {
+            return [list [concat $heads $candidates] $upper]
+        }
+        foreach iterm $candidates {
+            lappend upper [$iterm getInst]
+            lappend below [[[$iterm getInst] findITerm Y] getNet]
+        }
+        lappend levels $below
+    }
+}
+
+# The lane whose middle is nearest to a point
+proc nearest_lane {location lanes} {
+    lassign $location x y
+    set best ""
+    set nearest ""
+    foreach {lane centre} $lanes {
+        set distance [expr {abs($y - $centre)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $lane
+        }
+    }
+    return $nearest
+}
+
+# A lane's share of the top: a head buffer at the middle of its sinks, and
+# below it one buffer for every trunk_cluster sinks, taken in order of height
+proc slab_tree {lane sinks driver_net} {
+    lassign [centre_of $sinks] x y
+    lassign [place_clock_buffer $::block_clock_buffer clock_slab_$lane $driver_net $x $y] head net
+    set sinks [lsort -command {apply {{a b} {expr {[lindex [sink_location $a] 1] - [lindex [sink_location $b] 1]}}}} $sinks]
+    set clusters [expr {int(ceil(double([llength $sinks]) / $::trunk_cluster))}]
+    set size [expr {int(ceil(double([llength $sinks]) / $clusters))}]
+    for {set index 0} {$index < $clusters} {incr index} {
+        set members [lrange $sinks [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        if {![llength $members]} continue
+        foreach sink $members { $sink disconnect }
+        lassign [place_clock_buffer $::block_clock_buffer clock_slab_${lane}_$index $net {*}[centre_of $members]] buffer cluster_net
+        foreach sink $members { $sink connect $cluster_net }
+    }
+    return $head
+}
+
+# A delay chain of root buffers right behind a driver's output, at the
+# driver, where a gate's chain runs only while the gate is open
+proc delay_behind {output count name} {
+    global block
+    set subtree [$output getNet]
+    set source [odb::dbNet_create $block ${name}_balance]
+    $source setSigType CLOCK
+    $output disconnect
+    $output connect $source
+    lassign [[$output getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        if {$index == $count - 1} {
+            set next $subtree
+        } else {
+            set next [odb::dbNet_create $block ${name}_balance_$index]
+            $next setSigType CLOCK
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] ${name}_balance_buffer_$index]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set source $next
+    }
+    incr ::balance_buffers $count
+}
+
+# A delay chain of root buffers ahead of a pin, laid from a point toward it
+proc delay_ahead {iterm count from name} {
+    set dbu [$::block getDbUnitsPerMicron]
+    lassign $from x0 y0
+    lassign [sink_location $iterm] x1 y1
+    for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        insert_buffer -buffer_cell $::clock_root_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [sta_pin $iterm] \
+            -location [list [expr {($x0 + $fraction * ($x1 - $x0)) / $dbu}] [expr {($y0 + $fraction * ($y1 - $y0)) / $dbu}]] \
+            -buffer_name ${name}_$index -net_name ${name}_$index
+    }
+    incr ::balance_buffers $count
+}
+
+# registers below a net through buffers, not through gates or the memories'
+# own buffers, which are balanced apart
+proc register_pins {net} {
+    set pins {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[is_gate $iterm]} {
-            lappend gates [$iterm getInst]
-            continue
-        }
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend register_roots $iterm
-            lappend registers $iterm
-            continue
-        }
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        set sinks [clock_sinks $output]
-        set below_gates [lmap sink $sinks {if {[is_gate $sink]} {set sink} else continue}]
-        if {![llength $below_gates]} {
-            lappend register_roots $iterm
-            lappend registers {*}$sinks
+        set inst [$iterm getInst]
+        if {[is_gate $iterm] || [string match clkbuf_memory_* [$inst getName]]} continue
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend pins {*}[register_pins $output] }
         } else {
-            lassign [clock_branch $output] roots below gates_below
-            lappend register_roots {*}$roots
-            lappend registers {*}$below
-            lappend gates {*}$gates_below
+            lappend pins [sta_pin $iterm]
         }
     }
-    return [list $register_roots $registers $gates]
+    return $pins
 }
 
-# Each driver, the mux and every gate, gets delays ahead of its registers and
-# ahead of each gate it drives, so that the mean arrival of every register
-# group meets that of the latest group. The latest group takes none.
-proc balance_register_tree {mux_net} {
-    global out
-    set drivers [list mux $mux_net]
-    set order {mux}
-    set index 0
-    while {$index < [llength $order]} {
-        set name [lindex $order $index]
-        lassign [clock_branch [dict get $drivers $name]] roots registers gates
-        dict set branches $name [list $roots [lmap iterm $registers {sta_pin $iterm}] $gates]
-        foreach gate $gates {
-            dict set drivers [$gate getName] [[$gate findITerm GCLK] getNet]
-            lappend order [$gate getName]
+# The buffers at the first level below a net that has at least a number of
+# them, or at its last level
+proc tree_heads {net minimum} {
+    set level [list $net]
+    set heads {}
+    while {[llength $level]} {
+        set buffers {}
+        foreach net $level {
+            foreach iterm [input_iterms $net] {
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_memory_* [$inst getName]]} continue
+                if {[[$inst findITerm Y] getNet] eq "NULL"} continue
+                lappend buffers $inst
+            }
         }
-        incr index
+        if {![llength $buffers]} { return $heads }
+        set heads $buffers
+        if {[llength $buffers] >= $minimum} { return $heads }
+        set level [lmap inst $buffers {[$inst findITerm Y] getNet}]
     }
-
-    # each driver's own group and the latest group at or below it
-    set means {}
-    foreach name $order {
-        set pins [lindex [dict get $branches $name] 1]
-        dict set means $name [expr {[llength $pins] ? [mean_arrival $pins] : -Inf}]
-    }
-    set latest {}
-    foreach name [lreverse $order] {
-        set value [dict get $means $name]
-        foreach gate [lindex [dict get $branches $name] 2] {
-            set value [expr {max($value, [dict get $latest [$gate getName]])}]
-        }
-        dict set latest $name $value
-    }
-    set target [dict get $latest mux]
-
-    # one buffer on the group furthest from the target gives the step
-    set furthest ""
-    foreach name $order {
-        set roots [lindex [dict get $branches $name] 0]
-        if {![llength $roots]} continue
-        if {$furthest eq "" || [dict get $means $name] < [dict get $means $furthest]} { set furthest $name }
-    }
-    lassign [dict get $branches $furthest] roots pins
-    foreach root $roots { delay_pin $root 1 }
-    detailed_placement
-    update_parasitics
-    set step [expr {[mean_arrival $pins] - [dict get $means $furthest]}]
-    if {$step < 1.0} { fail "a delay buffer adds [format %.1f $step] ps" }
-    dict set placed $furthest 1
-
-    # top down, each gate's shift carried to the drivers below it
-    set shifts [dict create mux 0.0]
-    set buffers 0
-    foreach name $order {
-        lassign [dict get $branches $name] roots pins gates
-        set shift [dict get $shifts $name]
-        foreach gate $gates {
-            set count [expr {max(0, int(round(($target - [dict get $latest [$gate getName]] - $shift) / $step)))}]
-            delay_pin [$gate findITerm CLK] $count
-            incr buffers $count
-            dict set shifts [$gate getName] [expr {$shift + $count * $step}]
-        }
-        if {![llength $roots]} continue
-        set count [expr {max(0, int(round(($target - [dict get $means $name] - $shift) / $step)))}]
-        if {[dict exists $placed $name]} { incr count -1 }
-        foreach root $roots { delay_pin $root $count }
-        incr buffers [expr {$count * [llength $roots]}]
-    }
-    detailed_placement
-    update_parasitics
-
-    set worst 0.0
-    foreach name $order {
-        set pins [lindex [dict get $branches $name] 1]
-        if {![llength $pins]} continue
-        set worst [expr {max($worst, abs([mean_arrival $pins] - $target))}]
-    }
-    set report [open $out/reports/cts_register_tree.rpt w]
-    set line [format "register tree: %d groups under %d gates, target %.1f ps at SS, %d delay buffers of %.1f ps, groups within %.1f ps of the target" \
-        [llength [lsearch -all -not $order mux]] [expr {[llength $order] - 1}] $target $buffers $step $worst]
-    puts $report $line
-    foreach name $order {
-        set pins [lindex [dict get $branches $name] 1]
-        if {![llength $pins]} continue
-        puts $report [format "%-70s %5d registers, %.1f ps natural, %.1f ps now" $name [llength $pins] [dict get $means $name] [mean_arrival $pins]]
-    }
-    close $report
-    puts "cts: $line"
-    return $step
+    return $heads
 }
 
-# The blocks' clock pins get a binary tree of their own from the clock port.
-# Then the early side, the register tree's root or the blocks' tree, is
-# delayed until the mean register arrival meets the mean arrival at the
-# blocks' pins plus their insertion.
+# A group's registers to the target: an early group gets delays behind its
+# gate or buffer, or ahead of a lone register; a late one is fed from higher
+# up its path, no higher than its lane's tap, where that brings it closer.
+proc balance_group {input output pins target step} {
+    if {![llength $pins]} { return none }
+    set error [expr {$target - [mean_arrival $pins]}]
+    set count [expr {int(round($error / $step))}]
+    if {$count > 0} {
+        if {$output ne ""} {
+            delay_behind $output $count clock_balance_[incr ::balance_groups]
+        } else {
+            delay_ahead $input $count [[$input getInst] getLocation] clock_balance_[incr ::balance_groups]
+        }
+        return padded
+    }
+    if {$count == 0} { return none }
+    set arrival [pin_arrival $input]
+    set best ""
+    set best_error [expr {abs($error) - $step / 4}]
+    set net [$input getNet]
+    while {1} {
+        set driver [driver_iterm $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        if {[string match clock_tap_* [$inst getName]] || [string match clock_trunk_* [$inst getName]]} break
+        set above [$inst findITerm A]
+        set shift [expr {[pin_arrival $above] - $arrival}]
+        set net [$above getNet]
+        if {abs($error - $shift) < $best_error} {
+            set best $net
+            set best_error [expr {abs($error - $shift)}]
+        }
+    }
+    if {$best eq ""} { return late }
+    $input disconnect
+    $input connect $best
+    return moved
+}
+
+proc pin_arrival {iterm} { return [get_property [sta_pin $iterm] arrival_max_rise] }
+
+# Latest rising arrival of a clock at a pin at one corner, in ps; the paths'
+# tags name their corner
+proc corner_arrival {pin clock corner} {
+    set latest ""
+    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock" [$path tag]]} continue
+        set value [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $value > $latest} { set latest $value }
+    }
+    $paths finish
+    if {$latest eq ""} { fail "no $clock arrival at [get_full_name $pin] at $corner" }
+    return $latest
+}
+
+proc arrival_range {pins clock corner} {
+    set values [lsort -real [lmap pin $pins {corner_arrival $pin $clock $corner}]]
+    return [list [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
 # scan_clk reaches the clock muxes' scan inputs and the blocks' scan_clk pins
 # from one port buffer, across the whole stack of blocks: on the top's global
 # route that single net had a slew of 1,808 ps at the core_clk mux
@@ -391,33 +519,94 @@ proc scan_clock_tree {} {
     puts "cts: scan_clk: [format %.0f $length] um from the port buffer to the tree, $repeaters repeaters"
 }
 
+
+# The trunk: the root buffer beside the mux drives the root gates, their
+# enable flops' buffer and the trunk. The trunk runs west to the blocks' pins
+# and splits north and south, once per level, down to a node between each
+# pair of pins. Each node's tap feeds the two lanes' shares of
+# the top, the gates and the heads of the free-running tree that lie nearest
+# each lane, through a delay chain that brings their registers to the mean
+# arrival of the blocks' registers.
 proc connect_block_clocks {} {
-    global block block_clock_pins block_clock_port out
-    set port_net [$block_clock_port getNet]
-    set roots {}
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal]} { lappend roots $iterm }
+    global block block_clock_pins block_clock_port root_gates unit_gates core_mux root_gate_enable_pins out
+    set ::trunk_buffers 0
+    set ::balance_buffers 0
+    set ::balance_groups 0
+
+    set root_buffer ""
+    foreach iterm [input_iterms [[$core_mux findITerm Y] getNet]] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set root_buffer [$iterm getInst] }
     }
-    if {[llength $roots] != 1} { fail "[$block_clock_port getName] reaches [llength $roots] tree roots, not one" }
-    set register_root [lindex $roots 0]
-    set mux_net ""
-    foreach iterm [[$register_root getInst] getITerms] {
-        if {[$iterm isOutputSignal]} { set mux_net [$iterm getNet] }
+    if {$root_buffer eq ""} { fail "[$core_mux getName] has no root buffer" }
+    set core_net [[$root_buffer findITerm Y] getNet]
+    set root_location [$root_buffer getLocation]
+
+    # the root's own branch
+    lassign [place_clock_buffer $::clock_root_buffer clock_root_enables $core_net {*}[[lindex $root_gates 0] getLocation]] buffer net
+    foreach iterm $root_gate_enable_pins {
+        $iterm disconnect
+        $iterm connect $net
     }
 
-    # The root gates hang on the root buffer's output, not on the mux, whose
-    # AO22x2 took 120 to 135 ps at SS to drive their wires.
-    set trunk_net $mux_net
-    foreach iterm [$mux_net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set trunk_net [[[$iterm getInst] findITerm Y] getNet]
+    # the builder's free-running tree, cut into heads
+    set free_root [$block findInst clkbuf_free_[string map {\\ {} . _ [ _ ] _ / _} [$core_mux getName]]]
+    if {$free_root eq "NULL"} { fail "no free-running tree below [$core_mux getName]" }
+    lassign [free_tree_heads $free_root] heads upper
+    foreach iterm $heads { $iterm disconnect }
+    foreach inst $upper {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    }
+    puts "cts: the free-running tree cut into [llength $heads] heads, [llength $upper] buffers above them taken out"
+
+    # the trunk to the blocks' pins
+    # The root buffer drives both halves of the stack, with no node of its
+    # own between them, which took 23 ps off the lane pins at SS.
+    set pins [lsort -command {apply {{a b} {expr {[lindex [sink_location $a] 1] - [lindex [sink_location $b] 1]}}}} $block_clock_pins]
+    set half [expr {[llength $pins] / 2}]
+    set leaves [concat [trunk_branch [lrange $pins 0 [expr {$half - 1}]] $core_net $root_location] \
+        [trunk_branch [lrange $pins $half end] $core_net $root_location]]
+    set lanes {}
+    foreach {pin net} $leaves {
+        set box [[$pin getInst] getBBox]
+        lappend lanes [$pin getInst] [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict set lane_nets [$pin getInst] $net
+    }
+    puts "cts: [llength $block_clock_pins] block clock pins on a trunk of $::trunk_buffers buffers"
+
+    # each lane's share of the top
+    set gate_clocks [lmap inst $unit_gates {$inst findITerm CLK}]
+    foreach iterm $gate_clocks { $iterm disconnect }
+    foreach iterm [concat $gate_clocks $heads] {
+        dict lappend lane_sinks [nearest_lane [[$iterm getInst] getLocation] $lanes] $iterm
+    }
+    set slabs {}
+    foreach {lane centre} $lanes {
+        if {![dict exists $lane_sinks $lane]} continue
+        set head [slab_tree [$lane getName] [dict get $lane_sinks $lane] [dict get $lane_nets $lane]]
+        lappend slabs $lane $head
+    }
+
+    # The builder repeats the wire from the root to its trees, and those
+    # repeaters now drive nothing.
+    set idle 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr idle
+            set found 1
         }
     }
-    undo_builder_delays $trunk_net
+    puts "cts: $idle idle buffers taken out"
+
     set ::block_tree_buffers 0
-    set ::block_delay_buffers 0
-    set tree_root [block_tree_branch $block_clock_pins $port_net]
-    puts "cts: [llength $block_clock_pins] block clock pins on a tree of $::block_tree_buffers buffers"
     scan_clock_tree
     global_connect
     detailed_placement
@@ -425,54 +614,128 @@ proc connect_block_clocks {} {
     set ::clock_tree_built 1
     read_constraints func
     update_parasitics
-    set step [balance_register_tree $mux_net]
 
-    set clock ""
-    foreach candidate [all_clocks] {
-        foreach source [get_property $candidate sources] {
-            if {[get_full_name $source] eq [$block_clock_port getName]} { set clock $candidate }
-        }
-    }
+    # the target: the blocks' pins plus their registers' mean insertion
     set masters [lsort -unique [lmap iterm $block_clock_pins {[[$iterm getInst] getMaster] getName}]]
     if {[llength $masters] != 1} { fail "blocks of several masters ($masters) on one clock" }
-    lassign [block_insertion [lindex $masters 0]] insertion source
-    set block_pins [lmap iterm $block_clock_pins {sta_pin $iterm}]
-    set registers {}
-    foreach pin [all_registers -rise_clock $clock -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat $::hard_blocks $::macros]} {
-            lappend registers $pin
+    set report [open $out/reports/cts_blocks.rpt w]
+    foreach corner {ss ff} {
+        lassign [block_insertion [lindex $masters 0] $corner] mean earliest latest source
+        dict set insertion $corner $mean
+        set line [format "%s insertion at %s: mean %.1f ps, %.1f to %.1f, from the %s" [lindex $masters 0] \
+            [string toupper $corner] $mean $earliest $latest $source]
+        puts $report $line
+        puts "cts: $line"
+    }
+    set lane_pins [lmap iterm $block_clock_pins {sta_pin $iterm}]
+    set target [expr {[mean_arrival $lane_pins] + [dict get $insertion ss]}]
+
+    # the groups: each gate's registers, and each head's
+    set groups {}
+    foreach {lane head} $slabs {
+        foreach cluster [input_iterms [[$head findITerm Y] getNet]] {
+            foreach iterm [input_iterms [[[$cluster getInst] findITerm Y] getNet]] {
+                set inst [$iterm getInst]
+                if {[is_gate $iterm]} {
+                    lappend groups [list $lane $iterm [$inst findITerm GCLK] [register_pins [[$inst findITerm GCLK] getNet]]]
+                } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend groups [list $lane $iterm [$inst findITerm Y] [register_pins [[$inst findITerm Y] getNet]]]
+                } else {
+                    lappend groups [list $lane $iterm "" [list [sta_pin $iterm]]]
+                }
+            }
         }
     }
 
-    set report [open $out/reports/cts_blocks.rpt w]
-    set line [format "%s insertion %.1f ps at SS, from the %s" [lindex $masters 0] $insertion $source]
+    # each lane's share to the target by its delay chain
+    set line [format "target %.1f ps at SS: block pins %.1f ps plus the blocks' mean insertion" $target [mean_arrival $lane_pins]]
     puts $report $line
     puts "cts: $line"
-    set early ""
-    for {set round 0} {$round < 3} {incr round} {
-        set blocks_mean [mean_arrival $block_pins]
-        set registers_mean [mean_arrival $registers]
-        set offset [expr {$registers_mean - $blocks_mean - $insertion}]
-        set arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
-        set line [format "round %d: block pins %.1f ps, registers %.1f ps (%.1f to %.1f), registers %+.1f ps from the blocks' registers" \
-            $round $blocks_mean $registers_mean [lindex $arrivals 0] [lindex $arrivals end] $offset]
+    set chains {}
+    foreach {lane head} $slabs {
+        set pins {}
+        foreach group $groups {
+            if {[lindex $group 0] eq $lane} { lappend pins {*}[lindex $group 3] }
+        }
+        set mean [mean_arrival $pins]
+        set count [expr {max(0, int(round(($target - $mean) / $::gate_delay_step_ps)))}]
+        dict set chains $lane [list $mean $count $pins]
+        set leaf [driver_iterm [dict get $lane_nets $lane]]
+        delay_ahead [$head findITerm A] $count [[$leaf getInst] getLocation] clock_chain_[$lane getName]
+    }
+    detailed_placement
+    update_parasitics
+    set steps {}
+    dict for {lane chain} $chains {
+        lassign $chain before count pins
+        set after [mean_arrival $pins]
+        if {$count} { lappend steps [expr {($after - $before) / $count}] }
+        set line [format "%-10s %5d registers, %6.1f ps, %2d chain buffers, %6.1f ps" [$lane getName] [llength $pins] $before $count $after]
         puts $report $line
         puts "cts: $line"
-        if {$early eq ""} {
-            set late_registers [expr {$offset > 0}]
-            set early [expr {$late_registers ? [$tree_root findITerm A] : $register_root}]
-        } elseif {($offset > 0) != $late_registers} {
-            break
-        }
-        set count [expr {int(round(abs($offset) / $step))}]
-        if {$count == 0} break
-        delay_pin $early $count
-        detailed_placement
-        update_parasitics
     }
-    puts $report [format "delay buffers: %d of %s, %.1f ps each, ahead of %s" $::block_delay_buffers \
-        $::block_delay_buffer $step [expr {$late_registers ? "the blocks' tree" : "the register tree"}]]
-    balance_shift_trees [$register_root getInst] $registers $step $report
+    set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : $::gate_delay_step_ps}]
+
+    # Then each group to the target, lanes' shares first, then the root
+    # gates as a whole and by the branches of their trees, the gates behind
+    # them, and the memories.
+    set outcomes {}
+    foreach group $groups {
+        lassign $group lane input output pins
+        dict incr outcomes [balance_group $input $output $pins $target $step]
+    }
+    detailed_placement
+    update_parasitics
+    foreach inst $root_gates {
+        set pins [register_pins [[$inst findITerm GCLK] getNet]]
+        set count [expr {int(round(($target - [mean_arrival $pins]) / $step))}]
+        if {$count > 0} { delay_behind [$inst findITerm GCLK] $count clock_balance_[incr ::balance_groups] }
+    }
+    detailed_placement
+    update_parasitics
+    foreach inst $root_gates {
+        foreach head [tree_heads [[$inst findITerm GCLK] getNet] $::trunk_free_heads] {
+            set output [$head findITerm Y]
+            dict incr outcomes [balance_group [$head findITerm A] $output [register_pins [$output getNet]] $target $step]
+        }
+    }
+    detailed_placement
+    update_parasitics
+    foreach inst [nested_gates $root_gates] {
+        set output [$inst findITerm GCLK]
+        dict incr outcomes [balance_group [$inst findITerm CLK] $output [register_pins [$output getNet]] $target $step]
+    }
+    detailed_placement
+    update_parasitics
+    set heads [lmap group $groups {[lindex $group 1] getInst}]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_memory_* [$inst getName]] || $inst in $heads} continue
+        set output [$inst findITerm Y]
+        dict incr outcomes [balance_group [$inst findITerm A] $output [lmap iterm [clock_sinks [$output getNet]] {sta_pin $iterm}] $target $step]
+    }
+    detailed_placement
+    update_parasitics
+
+    set registers {}
+    foreach pin [all_registers -rise_clock [core_clock] -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::hard_blocks} { lappend registers $pin }
+    }
+    set clock [get_name [core_clock]]
+    report_checks -path_delay max -group_path_count 1 > /dev/null
+    set lines [list [format "trunk: %d buffers; groups: %s; %d delay buffers of %.1f ps" \
+        $::trunk_buffers [join [lmap {outcome count} $outcomes {set outcome "$count $outcome"}] {, }] $::balance_buffers $step]]
+    foreach corner {ss ff} {
+        lassign [arrival_range $lane_pins $clock $corner] pin_first pin_last pin_mean
+        lassign [arrival_range $registers $clock $corner] first last mean
+        set blocks_mean [expr {$pin_mean + [dict get $insertion $corner]}]
+        lappend lines [format "%s: block pins %.1f to %.1f ps, blocks' registers mean %.1f; %d registers and memories %.1f to %.1f ps, mean %.1f (%+.1f)" \
+            [string toupper $corner] $pin_first $pin_last $blocks_mean [llength $registers] $first $last $mean [expr {$mean - $blocks_mean}]]
+    }
+    foreach line $lines {
+        puts $report $line
+        puts "cts: $line"
+    }
+    balance_shift_trees $core_mux $registers $step $report
     close $report
 
     # The nets from the blocks' transmit pins to the port buffers stay out of
@@ -491,6 +754,25 @@ proc connect_block_clocks {} {
             }
         }
     }
+}
+
+proc nested_gates {gates} {
+    set nested {}
+    foreach inst $gates {
+        foreach iterm [clock_sinks [[$inst findITerm GCLK] getNet]] {
+            if {[is_gate $iterm]} { lappend nested [$iterm getInst] }
+        }
+    }
+    return $nested
+}
+
+proc core_clock {} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq [$::block_clock_port getName]} { return $clock }
+        }
+    }
+    fail "no clock on [$::block_clock_port getName]"
 }
 
 # In test mode scan_clk passes every clock mux, so the registers of the
