@@ -540,6 +540,8 @@ proc connect_block_clocks {} {
     if {$root_buffer eq ""} { fail "[$core_mux getName] has no root buffer" }
     set core_net [[$root_buffer findITerm Y] getNet]
     set root_location [$root_buffer getLocation]
+    # the root buffer drives the trunk's first branches too
+    $root_buffer swapMaster [[ord::get_db] findMaster $::block_clock_buffer]
 
     # the root's own branch
     lassign [place_clock_buffer $::clock_root_buffer clock_root_enables $core_net {*}[[lindex $root_gates 0] getLocation]] buffer net
