@@ -225,8 +225,28 @@ The lane's tree is built this way by ``flow/cts.tcl`` (``clock_gate_heads`` in `
 A trial with the gates among their registers gave the same arrivals, because the builder starts each tree at its registers' centre either way.
 At placement it reaches the lane's registers and memory pins 285 to 366 ps after the pin at SS and 175 to 232 ps at FF on the RTL of ``078d702``, and 309 to 388 ps and 183 to 231 ps on the larger lane of the line-rate change (``runs/lane_cts_3.rst``), against 260 ps and 60 ps of spread in the table above.
 
-The top's own tree is balanced to the mean arrival of the lanes' registers at each corner (the lane's timing view at SS and at FF), not to the midpoint of the view's earliest and latest paths.
+The top's own tree is balanced to the mean arrival of the lanes' registers, not to the midpoint of the view's earliest and latest paths.
 Its gates enable from flops on the root's own branch (the enable flops hang near the gate at the root's arrival), so that no enable path starts at a leaf and ends at a gate clocked 400 ps earlier.
+
+The top's trunk and tree are built by ``flow/cts_blocks.tcl`` and differ from the plan in a few places (``runs/top_cts_3.rst``).
+The root buffer beside the mux drives the two root gates, one buffer for their enable flops, and both halves of the trunk, with no node of its own between the halves.
+Each half runs west and then north or south to a node between two pairs of lanes, with one repeater on its 190 um, and from there to a node between the two lanes of a pair.
+That gives two levels of nodes rather than three, and every lane pin is four buffers from the mux: the root buffer, the repeater and two nodes.
+The trunk uses BUFx16f rather than BUFx12, still LVT, because its branches are 78 to 190 um of M5 and BUFx16f took 26 ps less to the lane pins at SS in a trial.
+A tap buffer beside each lower node feeds the top's share of its two lanes.
+A share holds the unit gates that lie nearest that lane and the heads of the free-running tree there, which the builder makes in one piece and the script cuts at the first level that has at least 24 buffers.
+Each share gets a delay chain of 4 to 7 BUFx12 ahead of its head buffer, and then every group (one gate's registers, one head's, or one memory) is padded behind its gate or buffer when early, or fed from higher up its own path when late.
+So a top register shares the root buffer, the repeater and both nodes with the lanes near it, and leaves the trunk at the tap.
+The target is the lanes' pins plus their registers' mean insertion, which is measured on the lane's database at each corner (316.0 ps at SS and 196.6 ps at FF for the lane of ``078d702``).
+The view gives only the earliest and latest clock tree paths, whose midpoint lies 14 to 22 ps above that mean.
+The delays are set at SS, and the top's registers then fall 5.9 ps after the lanes' mean at SS and 5.5 ps before it at FF.
+
+The trunk reaches the lane pins 255 to 260 ps after the ``core_clk`` pin at SS and 163 to 167 ps at FF, about 35 ps over the budget above.
+The mux and the root buffer take 90 ps at SS before the trunk begins, and each further level takes 45 to 55 ps over its wire.
+With the lane's own latest register 364 ps after its pin, the lanes' registers reach about 624 ps at SS (640 ps by its timing view), so the 600 ps limit needs a shorter lane tree as well as a shorter trunk.
+The three enable flops on the root's branch are clocked about 180 ps after the pin at SS, so the skew over every core_clk register, counted with them, is far above 100 ps.
+The rule for the root gates and the skew limit cannot both hold as written, and the figures are given with and without those three flops.
+Since the flops also drive unit logic and scan inputs, their paths into the units need hold buffers (to -317 ps at SS before repair).
 
 Every clock gate of both levels is handled in one of two ways.
 A unit gate, whose enable is a request that can be known a cycle ahead, takes it from one flop named ``*_gate_enable_q`` on the same clock wire as the gate, and takes the reset from a copy of the reset synchronizer's output (``gate_reset_n_q``), not from the reset net itself.
@@ -259,10 +279,10 @@ A gate whose enable is a load or stall of the same cycle cannot wait a cycle, so
      - The enable is the register's load in this cycle.
 
 A unit that wakes from idle starts one cycle later than with a combinational enable, for example a drain after an idle staging buffer.
-The placement of the flops and gates is a clock-tree change that has not been built yet, so the timing of these enables is judged only on the next placed top.
 
 ``make clock-targets`` measures the result on final data.
-The table is the budget that the trees must meet: the lane's tree is still above its share at SS and FF, and the top's trunk and tree have not been built to it yet.
+The table is the budget that the trees must meet.
+The lane's tree is still above its share at SS and FF, and the top's trunk is about 35 ps over its share at both corners.
 
 Modes
 =====

@@ -1,18 +1,18 @@
 # Clock trees of a level with hardened blocks: one trunk from the clock mux
 # to the blocks' clock pins, with the level's own registers on its branches
 
-# Before the builder runs, the blocks' clock pins come off the clock, every
-# gate that feeds only registers goes among them, and the root gates' enable
-# flops come off the clock and go beside their gates. The builder then makes
-# one tree for the free-running registers and one below each gate, which
-# connect_block_clocks hangs on the trunk.
-# trunk wires are repeated every trunk_repeat_um, the free-running tree is cut
-# at the first level with trunk_free_heads buffers, and a lane's share of the
-# top has a buffer for every trunk_cluster sinks
+# Trunk wires are repeated every trunk_repeat_um, the free-running tree is
+# cut at its first level with trunk_free_heads buffers, and a lane's share of
+# the top has a buffer for every trunk_cluster sinks.
 set trunk_repeat_um 170
 set trunk_free_heads 24
 set trunk_cluster 8
 
+# Before the builder runs, the blocks' clock pins come off the clock, every
+# gate that feeds only registers goes among them, and the root gates' enable
+# flops go beside their gates. The builder then makes one tree for the
+# free-running registers and one below each gate, which connect_block_clocks
+# hangs on the trunk.
 proc prepare_block_clocks {} {
     global block block_clock_pins block_clock_port root_gates unit_gates core_mux root_gate_enable_pins
     set block_clock_pins {}
@@ -468,8 +468,7 @@ proc arrival_range {pins clock corner} {
 # scan_clk reaches the clock muxes' scan inputs and the blocks' scan_clk pins
 # from one port buffer, across the whole stack of blocks: on the top's global
 # route that single net had a slew of 1,808 ps at the core_clk mux
-# (runs/top_cts_2.rst). Its pins get a tree of block clock buffers, built as
-# the blocks' core_clk tree is.
+# (runs/top_cts_2.rst). Its pins get a binary tree of block clock buffers.
 proc input_iterms {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -562,9 +561,8 @@ proc connect_block_clocks {} {
     }
     puts "cts: the free-running tree cut into [llength $heads] heads, [llength $upper] buffers above them taken out"
 
-    # the trunk to the blocks' pins
     # The root buffer drives both halves of the stack, with no node of its
-    # own between them, which took 23 ps off the lane pins at SS.
+    # own between them, which took about 20 ps off the lane pins at SS.
     set pins [lsort -command {apply {{a b} {expr {[lindex [sink_location $a] 1] - [lindex [sink_location $b] 1]}}}} $block_clock_pins]
     set half [expr {[llength $pins] / 2}]
     set leaves [concat [trunk_branch [lrange $pins 0 [expr {$half - 1}]] $core_net $root_location] \
@@ -709,9 +707,9 @@ proc connect_block_clocks {} {
     }
     detailed_placement
     update_parasitics
-    set heads [lmap group $groups {[lindex $group 1] getInst}]
+    set balanced [lmap group $groups {[lindex $group 1] getInst}]
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_memory_* [$inst getName]] || $inst in $heads} continue
+        if {![string match clkbuf_memory_* [$inst getName]] || $inst in $balanced} continue
         set output [$inst findITerm Y]
         dict incr outcomes [balance_group [$inst findITerm A] $output [lmap iterm [clock_sinks [$output getNet]] {sta_pin $iterm}] $target $step]
     }
