@@ -219,6 +219,15 @@ Area is the standard-cell area without the memories.
      -
      - not run
      - 10,048
+   * - :doc:`top_cts_3` (55bd41f)
+     - cpe_top
+     - clock tree
+     - -33.3 (core_clk)
+     - -193
+     - +3.5
+     -
+     - not run
+     - 9,763
    * - :doc:`top_route_2`
      - cpe_top
      - global route
@@ -343,3 +352,4 @@ Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and `
 
 Records of runs that have no flow stage: :doc:`line_rate_1` (lost cycles by cause in the bench's workload run) and :doc:`line_rate_2` (the read-back beside compression), and :doc:`handoff_1` (the hand-off scripts tried on placed data).
 The lane after its rebuilt clock tree, ``cpe_lane_cts.png`` (:doc:`lane_cts_3`, RTL of ``078d702``), shows the clock buffers, gates and muxes in green among the cells (``make -f flow/flow.mk LEVEL=cpe_lane cts-image``).
+The top after its rebuilt trunk and tree, ``cpe_top_cts.png`` (:doc:`top_cts_3`), is drawn the same way (``make -f flow/flow.mk LEVEL=cpe_top cts-image``).
