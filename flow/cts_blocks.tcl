@@ -562,9 +562,13 @@ proc connect_block_clocks {} {
     puts "cts: the free-running tree cut into [llength $heads] heads, [llength $upper] buffers above them taken out"
 
     # The root buffer drives both halves of the stack, with no node of its
-    # own between them, which took about 20 ps off the lane pins at SS.
+    # own between them, which took about 20 ps off the lane pins at SS. It
+    # moves to the stack's middle height, so that both halves are equal.
     set pins [lsort -command {apply {{a b} {expr {[lindex [sink_location $a] 1] - [lindex [sink_location $b] 1]}}}} $block_clock_pins]
     set half [expr {[llength $pins] / 2}]
+    set middle [expr {([lindex [sink_location [lindex $pins 0]] 1] + [lindex [sink_location [lindex $pins end]] 1]) / 2}]
+    set root_location [list [lindex $root_location 0] $middle]
+    $root_buffer setLocation {*}$root_location
     set leaves [concat [trunk_branch [lrange $pins 0 [expr {$half - 1}]] $core_net $root_location] \
         [trunk_branch [lrange $pins $half end] $core_net $root_location]]
     set lanes {}
