@@ -229,7 +229,7 @@ The top's own tree is balanced to the mean arrival of the lanes' registers, not 
 Its gates enable from flops on the root's own branch (the enable flops hang near the gate at the root's arrival), so that no enable path starts at a leaf and ends at a gate clocked 400 ps earlier.
 
 The top's trunk and tree are built by ``flow/cts_blocks.tcl`` and differ from the plan in a few places (``runs/top_cts_3.rst``).
-The root buffer beside the mux drives the two root gates, one buffer for their enable flops, and both halves of the trunk, with no node of its own between the halves.
+The root buffer, moved to the lane stack's middle height, drives the two root gates, one buffer for their enable flops, and both halves of the trunk, with no node of its own between the halves.
 Each half runs west and then north or south to a node between two pairs of lanes, with one repeater on its 190 um, and from there to a node between the two lanes of a pair.
 That gives two levels of nodes rather than three, and every lane pin is four buffers from the mux: the root buffer, the repeater and two nodes.
 The trunk uses BUFx16f rather than BUFx12, still LVT, because its branches are 78 to 190 um of M5 and BUFx16f took 26 ps less to the lane pins at SS in a trial.
@@ -239,9 +239,9 @@ Each share gets a delay chain of 4 to 7 BUFx12 ahead of its head buffer, and the
 So a top register shares the root buffer, the repeater and both nodes with the lanes near it, and leaves the trunk at the tap.
 The target is the lanes' pins plus their registers' mean insertion, which is measured on the lane's database at each corner (316.0 ps at SS and 196.6 ps at FF for the lane of ``078d702``).
 The view gives only the earliest and latest clock tree paths, whose midpoint lies 14 to 22 ps above that mean.
-The delays are set at SS, and the top's registers then fall 5.9 ps after the lanes' mean at SS and 5.5 ps before it at FF.
+The delays are set at SS, and the top's registers then fall 3.3 ps after the lanes' mean at SS and 7.0 ps before it at FF.
 
-The trunk reaches the lane pins 255 to 260 ps after the ``core_clk`` pin at SS and 163 to 167 ps at FF, about 35 ps over the budget above.
+The trunk reaches the lane pins 258 to 261 ps after the ``core_clk`` pin at SS and 165 to 167 ps at FF, about 35 ps over the budget above.
 The mux and the root buffer take 90 ps at SS before the trunk begins, and each further level takes 45 to 55 ps over its wire.
 With the lane's own latest register 364 ps after its pin, the lanes' registers reach about 624 ps at SS (640 ps by its timing view), so the 600 ps limit needs a shorter lane tree as well as a shorter trunk.
 The three enable flops on the root's branch are clocked about 180 ps after the pin at SS, so the skew over every core_clk register, counted with them, is far above 100 ps.

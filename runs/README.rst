@@ -219,15 +219,15 @@ Area is the standard-cell area without the memories.
      -
      - not run
      - 10,048
-   * - :doc:`top_cts_3` (55bd41f)
+   * - :doc:`top_cts_3` (e0675dd)
      - cpe_top
      - clock tree
-     - -33.3 (core_clk)
-     - -193
-     - +3.5
+     - -28.1 (core_clk)
+     - -146
+     - +3.4
      -
      - not run
-     - 9,763
+     - 9,811
    * - :doc:`top_route_2`
      - cpe_top
      - global route
