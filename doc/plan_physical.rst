@@ -229,6 +229,8 @@ The top's own tree is balanced to the mean arrival of the lanes' registers, not 
 Its gates enable from flops on the root's own branch (the enable flops hang near the gate at the root's arrival), so that no enable path starts at a leaf and ends at a gate clocked 400 ps earlier.
 
 The top's trunk and tree are built by ``flow/cts_blocks.tcl`` and differ from the plan in a few places (``runs/top_cts_3.rst``).
+The lanes' ``core_clk`` pins are wired to the output of the top's clock mux in the RTL, so that the trunk starts there for both levels.
+In test mode they then carry scan_clk, which the lanes' own muxes pass anyway.
 The root buffer, moved to the lane stack's middle height, drives the two root gates, one buffer for their enable flops, and both halves of the trunk, with no node of its own between the halves.
 Each half runs west and then north or south to a node between two pairs of lanes, with one repeater on its 190 um, and from there to a node between the two lanes of a pair.
 That gives two levels of nodes rather than three, and every lane pin is four buffers from the mux: the root buffer, the repeater and two nodes.

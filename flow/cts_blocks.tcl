@@ -15,27 +15,33 @@ set trunk_cluster 8
 # hangs on the trunk.
 proc prepare_block_clocks {} {
     global block block_clock_pins block_clock_port root_gates unit_gates core_mux root_gate_enable_pins
+    # The blocks' clock pins hang on the output of the clock mux
+    set core_mux ""
     set block_clock_pins {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $::hard_blocks} continue
         set iterm [$inst findITerm $::block_clock_pin]
         set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
-            fail "[$inst getName]/$::block_clock_pin is not on a clock port"
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach name $::clock_muxes {
+                set mux [$block findInst $name]
+                if {[[$mux findITerm Y] getNet] eq $net} { set driver $mux }
+            }
         }
+        if {$driver eq "" || ($core_mux ne "" && $driver ne $core_mux)} {
+            fail "[$inst getName]/$::block_clock_pin is not on the output of one clock mux"
+        }
+        set core_mux $driver
         lappend block_clock_pins $iterm
-        set block_clock_port [lindex [$net getBTerms] 0]
         $iterm disconnect
     }
     if {![llength $block_clock_pins]} { fail "no instance of $::hard_blocks" }
     puts "cts: [llength $block_clock_pins] block clock pins taken off the clock"
 
-    set core_mux ""
-    foreach name $::clock_muxes {
-        set inst [$block findInst $name]
-        if {[[$inst findITerm $::clock_root_input] getNet] eq [$block_clock_port getNet]} { set core_mux $inst }
-    }
-    if {$core_mux eq ""} { fail "no clock mux takes [$block_clock_port getName]" }
+    set root_net [[$core_mux findITerm $::clock_root_input] getNet]
+    if {[llength [$root_net getBTerms]] != 1} { fail "[$core_mux getName]/$::clock_root_input is not on a clock port" }
+    set block_clock_port [lindex [$root_net getBTerms] 0]
     set core_net [[$core_mux findITerm Y] getNet]
 
     set root_gates {}

@@ -72,8 +72,8 @@ module cpe_top (
     output wire [35:0]  scan_out
 );
 
-    // Clock roots and resets. The lanes take core_clk and scan_clk as they
-    // are and select their own roots.
+    // Clock roots and resets. The lanes take core_clk after the top's mux,
+    // so that one trunk serves both levels, and select their own roots.
     wire clk;
     wire register_clk;
     wire rst_n;
@@ -146,7 +146,7 @@ module cpe_top (
 
     // Lanes
     cpe_lane u_lane_0 (
-        .core_clk    (core_clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .rx_fwd_clk  (rx_fwd_clk[0]),
         .scan_clk    (scan_clk),
@@ -199,7 +199,7 @@ module cpe_top (
     );
 
     cpe_lane u_lane_1 (
-        .core_clk    (core_clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .rx_fwd_clk  (rx_fwd_clk[1]),
         .scan_clk    (scan_clk),
@@ -252,7 +252,7 @@ module cpe_top (
     );
 
     cpe_lane u_lane_2 (
-        .core_clk    (core_clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .rx_fwd_clk  (rx_fwd_clk[2]),
         .scan_clk    (scan_clk),
@@ -305,7 +305,7 @@ module cpe_top (
     );
 
     cpe_lane u_lane_3 (
-        .core_clk    (core_clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .rx_fwd_clk  (rx_fwd_clk[3]),
         .scan_clk    (scan_clk),
@@ -358,7 +358,7 @@ module cpe_top (
     );
 
     cpe_lane u_lane_4 (
-        .core_clk    (core_clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .rx_fwd_clk  (rx_fwd_clk[4]),
         .scan_clk    (scan_clk),
@@ -411,7 +411,7 @@ module cpe_top (
     );
 
     cpe_lane u_lane_5 (
-        .core_clk    (core_clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .rx_fwd_clk  (rx_fwd_clk[5]),
         .scan_clk    (scan_clk),
@@ -464,7 +464,7 @@ module cpe_top (
     );
 
     cpe_lane u_lane_6 (
-        .core_clk    (core_clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .rx_fwd_clk  (rx_fwd_clk[6]),
         .scan_clk    (scan_clk),
@@ -517,7 +517,7 @@ module cpe_top (
     );
 
     cpe_lane u_lane_7 (
-        .core_clk    (core_clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .rx_fwd_clk  (rx_fwd_clk[7]),
         .scan_clk    (scan_clk),
