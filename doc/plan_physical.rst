@@ -86,12 +86,12 @@ Nothing in the lane is above M5, as the specification requires.
 Top level
 =========
 
-The die is 310 x 500 um.
+The die is 248 x 607 um (``runs/top_place_6.rst``).
 The eight lanes are stacked on the west edge with lane 0 north, flush with the core's west edge, so that each lane's link pins face the die's west pins of the same lane at a distance of one core margin.
-Placing each lane on the row grid leaves channels of 7.9 to 8.2 um between them, within the 12 um allowed.
+Placing each lane on the row grid leaves channels of about 6 um between them, within the 12 um allowed.
 The channels carry the top's power straps and a few long nets, so they have soft placement blockages: the placer starts no logic there, while repair buffers may still land in them.
 
-East of the lanes is the top's logic band, 42 um wide, next to the lanes' east pins.
+East of the lanes is the top's logic band, about 30 um wide at 45% density, next to the lanes' east pins.
 The seven top memories form a column on the east edge of the core, R0, so that their pins face the band.
 North to south they are the two write staging banks, the two free-slot caches, the in-flight descriptors and the two read return banks, so that the write staging banks lie beside the AXI write channels and the read return banks beside the read channels.
 The column holds 462 um of memory in the 497.6 um core, about 5.8 um between macros.

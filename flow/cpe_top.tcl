@@ -11,8 +11,9 @@ set clock_gate_min_bits 0
 # floorplan (um)
 set core_margin 1.08
 set macro_halo 1.0
-# lanes on the west edge, lane 0 north, 8 um channels between them
-set block_channel 8
+# lanes on the west edge, lane 0 north, 6 um channels between them, which
+# carry no pins since every lane pin faces the band
+set block_channel 6
 set block_stack {u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7}
 # memories along the east edge, north to south, pins facing west
 set macro_column {
@@ -32,9 +33,10 @@ set pin_layers {west M4 east M6 south M5}
 # and the memory column. The band is sized for the cells after scan and
 # repair, which add about a fifth to synthesis, at 40% density. Its width is
 # set by the buses that run along it rather than by its cells: at 57% (24 um)
-# the global route overflowed on M3, M5 and M7 (runs/top_route_1.rst), and at
-# 40% (34 um) the placement routes with none (runs/top_place_5.rst).
-set band_density 0.40
+# the global route overflowed on M3, M5 and M7 (runs/top_route_1.rst), and
+# with the AXI pin spans 53% still left 74 overflows at the middle lanes'
+# pins, where 45% (30 um) left none (runs/top_place_6.rst).
+set band_density 0.45
 set band_growth 1.2
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : [file normalize [file dirname [info script]]/../build/flow]}]
 set lane_lef $build_dir/cpe_lane/cpe_lane.lef
