@@ -107,7 +107,8 @@
       "+test=resets",
       "+test=registers",
       "+test=link",
-      "+test=stress +seed=1"
+      "+test=stress +seed=1",
+      "+test=readback"
     ]
   },
   "flow": {

@@ -18,6 +18,7 @@ BENCH_RUNS = [
     "+test=registers",
     "+test=link",
     "+test=stress +seed=1",
+    "+test=readback",
 ]
 
 

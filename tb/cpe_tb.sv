@@ -1731,6 +1731,241 @@ module cpe_tb;
     finish_checks();
   endtask
 
+  // Reference pages of the read-back cases
+  localparam int PAGE_ZERO = 0;
+  localparam int PAGE_HALF = 3;
+  localparam int PAGE_THIRD = 7;
+  localparam int PAGE_RANDOM = 8;
+
+  function automatic void copy_segment(int page, int segment, int source, int source_segment);
+    for (int i = 0; i < SEGMENT_BYTES; i++)
+      page_data[page * PAGE_BYTES + segment * SEGMENT_BYTES + i] =
+          page_data[source * PAGE_BYTES + source_segment * SEGMENT_BYTES + i];
+  endfunction
+
+  // Eight lanes start the same incompressible EVICT in one cycle, so their raw read-backs fall in the
+  // same cycles, and then a page that compresses about 2:1. The rate is reported and not judged here.
+  task automatic in_phase_readbacks();
+    realtime first = 1.0e12;
+    realtime last = 0.0;
+    realtime second[LANES];
+    realtime ended[LANES];
+    int rate;
+    int least = 1 << 30;
+    int held;
+    int most_held = 0;
+    int waited = 0;
+    bit sending;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (far_sending[lane] || command_queue[lane].size() != 0)
+        fail($sformatf("lane %0d is not idle before the in-phase EVICTs", lane));
+      second[lane] = 0.0;
+      ended[lane] = 0.0;
+      evict(lane, lane_tag(lane, 0), PAGE_RANDOM);
+      evict(lane, lane_tag(lane, 1), PAGE_HALF);
+    end
+
+    // Ends of both EVICTs on every lane
+    do begin
+      cycles(1);
+      waited++;
+      if (waited > 40000) fail("the in-phase EVICTs did not arrive within 40,000 cycles");
+      sending = 0;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (second[lane] == 0.0 && command_queue[lane].size() == 0) second[lane] = $realtime;
+        if (ended[lane] == 0.0 && command_queue[lane].size() == 0 && !far_sending[lane]) ended[lane] = $realtime;
+        if (ended[lane] == 0.0) sending = 1;
+      end
+    end while (sending);
+
+    // The forwarded clocks of lanes 0 to 3 and 4 to 7 are half a cycle apart, and so are the first flits
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (far_first_flit[lane] < first) first = far_first_flit[lane];
+      if (far_first_flit[lane] > last) last = far_first_flit[lane];
+    end
+    if (last - first > period)
+      fail($sformatf("the in-phase EVICTs started %0.3f ns apart", last - first));
+    for (int lane = 0; lane < lane_count; lane++) begin
+      rate = int'(2.0 * 2 * 2050 * 1000.0 / ((ended[lane] - far_first_flit[lane]) / period) + 0.5);
+      held = int'((ended[lane] - second[lane]) / period + 0.5) - 2050;
+      if (rate < least) least = rate;
+      if (held > most_held) most_held = held;
+      note($sformatf("lane %0d: two in-phase EVICTs at %0d bytes per 1,000 cycles, the 2:1 page held %0d cycles",
+                     lane, rate, held));
+    end
+    $display("FIGURE in_phase_bytes_per_kcycle %0d", least);
+    $display("FIGURE in_phase_half_page_held_cycles %0d", most_held);
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      fault(lane, lane_tag(lane, 0), 9 * lane);
+      fault(lane, lane_tag(lane, 1), 63 - 5 * lane);
+    end
+    wait_quiet();
+  endtask
+
+  // Raw, raw, then segments that compress about 3:1 (or zeros), so that the third segment's history
+  // writes can reach words of the second that are not yet read back. Placement 0 has the three segments
+  // at the start of a page, 1 across a page boundary and 2 at the end of a page.
+  int first_raw_line[3] = '{0, 32, 6};
+  string placement_name[3] = '{"segments 0 to 2", "segments 2 and 3, then segment 0 of the next page",
+                               "segments 1 to 3"};
+
+  task automatic raw_pages(int lane, int placement, bit zeros);
+    case (placement)
+      0: evict(lane, lane_tag(lane, 2), synthetic(2 * zeros));
+      1: begin
+        evict(lane, lane_tag(lane, 2), PAGE_RANDOM);
+        evict(lane, lane_tag(lane, 3), zeros ? PAGE_ZERO : PAGE_THIRD);
+      end
+      default: evict(lane, lane_tag(lane, 2), synthetic(2 * zeros + 1));
+    endcase
+  endtask
+
+  task automatic raw_pages_back(int lane, int placement);
+    fault(lane, lane_tag(lane, 2), (11 * lane + 16 * placement) % 64);
+    if (placement == 1) fault(lane, lane_tag(lane, 3), (2 + 48 * lane) % 64);
+  endtask
+
+  task automatic watch_receive();
+    window_start = $realtime;
+    window_end = 1.0e12;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      window_evicts[lane] = 0;
+      for (int segment = 0; segment < 8; segment++) window_rx_no_credit_data[lane][segment] = 0;
+    end
+  endtask
+
+  // Cycles in which the far end held EVICT data for want of a credit, by segment
+  task automatic report_receive(int lane, int placement, bit zeros, string what);
+    string counts = "";
+    while (far_sending[lane] || command_queue[lane].size() != 0) cycles(16);
+    for (int segment = 0; segment < (placement == 1 ? 8 : 4); segment++) begin
+      counts = {counts, segment == 0 ? string'("") : string'(", "),
+                $sformatf("%0d", window_rx_no_credit_data[lane][segment])};
+      if (window_rx_no_credit_data[lane][segment] > 0)
+        counts = {counts, $sformatf(" from flit %0d", window_rx_first_held[lane][segment])};
+    end
+    note($sformatf("lane %0d, raw, raw and %s in %s, %s: EVICT data held for a credit by segment %s", lane,
+                   zeros ? string'("zeros") : string'("3:1"), placement_name[placement], what, counts));
+  endtask
+
+  task automatic late_write_answers();
+    longint writes;
+
+    // The write answers of the first raw segment held back 500 cycles, with lanes 3 to 5 as the control
+    watch_receive();
+    for (int placement = 0; placement < 3; placement++) begin
+      inject(1, ID_SEGMENT_WRITE + placement, ID_SEGMENT_WRITE + placement, 0, '1, first_raw_line[placement], 16,
+             500, 0);
+      raw_pages(placement, placement, 0);
+      raw_pages(placement + 3, placement, 0);
+    end
+    for (int placement = 0; placement < 3; placement++) begin
+      report_receive(placement, placement, 0, "write answers of the first raw segment 500 cycles late");
+      report_receive(placement + 3, placement, 0, "prompt write answers");
+    end
+    for (int placement = 0; placement < 3; placement++) begin
+      raw_pages_back(placement, placement);
+      raw_pages_back(placement + 3, placement);
+    end
+    wait_quiet();
+    foreach (injections[n])
+      if (injections[n].count != 0) fail("not every write answer due to be held back was given late");
+    injections.delete();
+
+    // The write channels take nothing for 1,000 cycles once all but the last line of the first raw
+    // segment have gone. The second raw segment's tokens then find room in the staging ring, but its
+    // read-back waits for that last line. A 3:1 third segment fills the output buffer first, and a
+    // segment of zeros, which leaves the buffer almost empty, runs into the words not yet read back.
+    for (int zeros = 0; zeros < 2; zeros++)
+      for (int placement = 0; placement < 3; placement++) begin
+        watch_receive();
+        writes = requests_by_id[ID_SEGMENT_WRITE + placement];
+        raw_pages(placement, placement, zeros);
+        while (requests_by_id[ID_SEGMENT_WRITE + placement] < writes + first_raw_line[placement] + 15) cycles(1);
+        memory_writes_held = 1;
+        cycles(1000);
+        memory_writes_held = 0;
+        report_receive(placement, placement, zeros, "write channels held");
+        raw_pages_back(placement, placement);
+      end
+    window_start = 1.0e12;
+    window_end = 1.0e12;
+    wait_quiet();
+  endtask
+
+  // Malformed EVICTs whose segment 3 goes raw between data flit 2,001 and 2,047, where the missing last
+  // is found, and one whose segment 3 stays compressed at 960 bytes. The abort must leave before the
+  // fourth allocation request, so each EVICT completes MALFORMED without touching the map table, its
+  // slots are all free again, and the FAULT behind it returns the page from before. The same page sent
+  // whole is then stored. Raw switches are the reference model's.
+  int last_raw_runs[LANES] = '{0, 60, 80, 88, 94, 98, 100, 102};
+  int last_raw_switch[LANES] = '{2001, 2028, 2037, 2041, 2044, 2046, 2047, -1};
+
+  task automatic malformed_last_raw();
+    longint map_requests;
+    longint writes[LANES];
+    for (int lane = 0; lane < lane_count; lane++)
+      evict(lane, lane_tag(lane, 4), lane % 2 ? PAGE_THIRD : PAGE_HALF);
+    wait_quiet();
+
+    map_requests = requests_by_id[ID_MAP_READ] + requests_by_id[ID_MAP_WRITE];
+    for (int lane = 0; lane < lane_count; lane++) begin
+      writes[lane] = requests_by_id[ID_SEGMENT_WRITE + lane];
+      malformed(lane, OP_EVICT, lane_tag(lane, 4), FORM_EVICT_LONG, 1 + lane % 3, synthetic(4 + lane));
+    end
+    wait_quiet();
+    if (requests_by_id[ID_MAP_READ] + requests_by_id[ID_MAP_WRITE] != map_requests)
+      fail($sformatf("malformed EVICTs with a late raw switch made %0d map table accesses",
+                     requests_by_id[ID_MAP_READ] + requests_by_id[ID_MAP_WRITE] - map_requests));
+    for (int lane = 0; lane < lane_count; lane++)
+      note($sformatf("lane %0d: malformed EVICT with segment 3 %s made %0d segment writes", lane,
+                     last_raw_switch[lane] < 0 ? string'("compressed") :
+                                                 $sformatf("raw from data flit %0d", last_raw_switch[lane]),
+                     requests_by_id[ID_SEGMENT_WRITE + lane] - writes[lane]));
+    check_allocator();
+
+    for (int lane = 0; lane < lane_count; lane++) begin
+      fault(lane, lane_tag(lane, 4), 7 * lane);
+      evict(lane, lane_tag(lane, 4), synthetic(4 + lane));
+      fault(lane, lane_tag(lane, 4), 63 - 7 * lane);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_readback();
+    set_layout(64, 64, 0);
+    PageSource::load_cases(12);
+    for (int segment = 0; segment < 4; segment++)
+      if (!case_raw[case_index(1, PAGE_RANDOM, segment)] || case_length[case_index(1, PAGE_THIRD, segment)] > 384 ||
+          case_length[case_index(1, PAGE_HALF, segment)] > 576 || case_raw[case_index(1, PAGE_THIRD, segment)] ||
+          case_raw[case_index(1, PAGE_HALF, segment)])
+        fail($sformatf("reference pages %0d, %0d and %0d are no longer random, 3:1 and 2:1", PAGE_RANDOM, PAGE_THIRD,
+                       PAGE_HALF));
+    for (int zeros = 0; zeros < 2; zeros++) begin
+      copy_segment(synthetic(2 * zeros), 0, PAGE_RANDOM, 0);
+      copy_segment(synthetic(2 * zeros), 1, PAGE_RANDOM, 1);
+      copy_segment(synthetic(2 * zeros), 2, zeros ? PAGE_ZERO : PAGE_THIRD, 2);
+      copy_segment(synthetic(2 * zeros), 3, zeros ? PAGE_ZERO : PAGE_THIRD, 3);
+      page_name[synthetic(2 * zeros)] = zeros ? string'("random, random, zeros, zeros") :
+                                                string'("random, random, records, records");
+      copy_segment(synthetic(2 * zeros + 1), 0, PAGE_THIRD, 0);
+      copy_segment(synthetic(2 * zeros + 1), 1, PAGE_RANDOM, 0);
+      copy_segment(synthetic(2 * zeros + 1), 2, PAGE_RANDOM, 1);
+      copy_segment(synthetic(2 * zeros + 1), 3, zeros ? PAGE_ZERO : PAGE_THIRD, 3);
+      page_name[synthetic(2 * zeros + 1)] = zeros ? string'("records, random, random, zeros") :
+                                                    string'("records, random, random, records");
+    end
+    for (int lane = 0; lane < lane_count; lane++)
+      PageSource::make_page(synthetic(4 + lane), KIND_LAST_RAW, last_raw_runs[lane]);
+    power_up();
+    start_engine();
+    in_phase_readbacks();
+    late_write_answers();
+    malformed_last_raw();
+    finish_checks();
+  endtask
+
   // Sequencer: each test runs in its own process
   initial begin
     int seed;
@@ -1741,7 +1976,7 @@ module cpe_tb;
     reset_far_settings();
     case (test_name)
       "workload", "incompressible": watchdog_ns = 120000;
-      "ordering", "registers", "errors", "resets", "link", "stress": watchdog_ns = 400000;
+      "ordering", "registers", "errors", "resets", "link", "stress", "readback": watchdog_ns = 400000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s, core_clk %0.3f ns", test_name, period));
@@ -1817,6 +2052,14 @@ module cpe_tb;
     #1;
     if (test_name == "stress") begin
       test_stress();
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "readback") begin
+      test_readback();
       pass();
     end
   end

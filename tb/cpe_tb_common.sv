@@ -293,12 +293,21 @@ package cpe_tb_common;
   longint window_tx_idle[LANES] = '{default: 0};
   longint window_tx_idle_page[LANES] = '{default: 0};
 
+  // Cycles without a credit inside EVICT data, and the data flit of the first, by segment of the first
+  // two EVICTs in the window
+  longint window_rx_no_credit_data[LANES][8] = '{default: '{default: 0}};
+  int window_rx_first_held[LANES][8] = '{default: '{default: 0}};
+  int window_evicts[LANES] = '{default: 0};
+
 
   // Memory model settings and observations
   int memory_latency_min = 12;
   int memory_latency_max = 40;
   int memory_ready_percent = 100;
   int memory_gap_percent = 0;
+
+  // The write address and data channels take nothing while this is set
+  bit memory_writes_held = 0;
   injection_t injections[$];
 
   // The next count transfers of an ID range and address range, after skip of them, are answered late by
@@ -486,7 +495,8 @@ package cpe_tb_common;
   localparam int KIND_LADDER = 10;
   localparam int KIND_RANDOM_TAIL = 11;
   localparam int KIND_LATE_RAW = 12;
-  localparam int KINDS = 13;
+  localparam int KIND_LAST_RAW = 13;
+  localparam int KINDS = 14;
 
   function automatic string kind_name(int kind);
     case (kind)
@@ -502,6 +512,7 @@ package cpe_tb_common;
       KIND_LADDER: return "ladder";
       KIND_RANDOM_TAIL: return "random-tail";
       KIND_LATE_RAW: return "late-raw";
+      KIND_LAST_RAW: return "last-raw";
       default: return "far-repeats";
     endcase
   endfunction
@@ -936,6 +947,15 @@ package cpe_tb_common;
             page_data[base + i] = (i % SEGMENT_BYTES < 9) ? pattern[8 * (i % SEGMENT_BYTES) +: 8] : 8'h00;
           fill_random(base, SEGMENT_BYTES, 2 * SEGMENT_BYTES, 64'h1A7E);
           for (int i = SEGMENT_BYTES + 500; i < SEGMENT_BYTES + 500 + length; i++) page_data[base + i] = 0;
+        end
+        KIND_LAST_RAW: begin
+          // Segments 0 to 2 hold zeros and segment 3 random bytes with a zero run at byte 500, as long as
+          // the seed (0 to 102). In the reference model the run moves segment 3's raw switch from pair 465
+          // (data flit 2,001) with no run to pair 511 (data flit 2,047) at 100 bytes, about one pair for
+          // every 2 bytes, and at 102 the segment stays compressed at exactly 960 bytes.
+          for (int i = 0; i < 3 * SEGMENT_BYTES; i++) page_data[base + i] = 0;
+          fill_random(base, 3 * SEGMENT_BYTES, PAGE_BYTES, 64'h3A7E);
+          for (int i = 3 * SEGMENT_BYTES + 500; i < 3 * SEGMENT_BYTES + 500 + int'(seed); i++) page_data[base + i] = 0;
         end
         KIND_TWO_SYMBOLS: begin
           for (int i = 0; i < PAGE_BYTES; i++) begin

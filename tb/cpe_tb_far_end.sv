@@ -468,6 +468,7 @@ module cpe_tb_far_end (
   always @(negedge rx_clock) begin
     realtime edge_time;
     bit [16:0] flit;
+    int data_segment;
     bit sent;
     edge_time = $realtime + rx_period[lane] / 2;
     sent = 0;
@@ -546,6 +547,13 @@ module cpe_tb_far_end (
         else window_rx_idle[lane]++;
         if (!sent && sending && credits_available == 0 && flit_index >= 0 && (current.opcode != OP_EVICT || flit_index < 2))
           window_rx_no_credit_header[lane]++;
+        if (!sent && sending && credits_available == 0 && current.opcode == OP_EVICT && flit_index >= 2 &&
+            flit_index < 2050 && window_evicts[lane] < 2) begin
+          data_segment = 4 * window_evicts[lane] + (flit_index - 2) / 512;
+          if (window_rx_no_credit_data[lane][data_segment] == 0) window_rx_first_held[lane][data_segment] = flit_index - 2;
+          window_rx_no_credit_data[lane][data_segment]++;
+        end
+        if (sent && current.opcode == OP_EVICT && !sending) window_evicts[lane]++;
       end
     end
   end

@@ -674,8 +674,8 @@ module cpe_tb_memory (
       previous_aw = {awid, awaddr, awlen, awsize, awburst, awlock, awcache, awprot, awqos};
       previous_w = {wdata, wstrb, wlast};
       previous_ar = {arid, araddr, arlen, arsize, arburst, arlock, arcache, arprot, arqos};
-      awready <= chance(memory_ready_percent);
-      wready <= chance(memory_ready_percent);
+      awready <= chance(memory_ready_percent) && !memory_writes_held;
+      wready <= chance(memory_ready_percent) && !memory_writes_held;
       arready <= chance(memory_ready_percent);
     end
   end
