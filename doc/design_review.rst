@@ -135,7 +135,7 @@ The cases below are the review's, and the right-hand columns say what was done w
      - Raw, raw, then a page that compresses 3:1, with the write answers of the first segment late: the third segment's history writes could reach words of the second that are not yet read back.
      - high
      - the next segment stops where its history writes would reach a word not yet read back, and the receive input waits; the plan now says so
-     - compressor unit bench (``+stall=30 +credit_delay=12``); a bench case with write answers held for 500 cycles is not written
+     - compressor unit bench (``+stall=30 +credit_delay=12``); ``test=readback``, where every page reads back exactly. Write answers 500 cycles late, as in the case, hold the input no longer than prompt ones on the control lanes, so the staging ring does not wait for them. With the write channels held for 1,000 cycles before the first raw segment's last line, a 3:1 third segment fills the output buffer first, and only a third segment of zeros reaches the words not yet read back (held 63 cycles from its flit 119 in all three placements, at ``15a96e9``); with that stop taken out of a scratch copy of the RTL the zeros pages fail
    * - 21
      - The plan gives all four history read ports to the matcher, so a read-back running beside compression has no port unless one side yields.
      - medium
@@ -144,13 +144,13 @@ The cases below are the review's, and the right-hand columns say what was done w
    * - 22
      - Eight lanes whose raw read-backs fall in the same cycles ask 51 bytes per cycle of a 32-byte pair, and the output buffer's free words then cover too little (29 of them at the review, 5 since ``runs/line_rate_3.rst``), so a 2:1 mix can be held by up to about 13%.
      - medium
-     - not fixed; the plan's claim is corrected. A run with eight lanes in phase is not written
-     - none yet
+     - not fixed; the plan's claim is corrected
+     - ``test=readback``, report only: a random page on all eight lanes in the same cycle, then a 2:1 page, reach 1,525 bytes per 1,000 cycles on the slowest lane, and the 2:1 page is held up to 250 cycles, 12% of its flits (``15a96e9``)
    * - 23
      - Segment 3 of a malformed EVICT goes raw at data flit 2,001 or later, so its class-16 request can leave before the parser finds the bad length at flit 2,047, where the interface has the abort sent before the fourth request.
      - medium
      - not checked against the RTL in this review; listed in ``tb/pending``
-     - ``test=errors`` covers malformed EVICTs without a raw last segment
+     - ``test=errors``; ``test=readback``, with segment 3 raw from data flit 2,001 to 2,047 and compressed at 960 bytes: MALFORMED, no map access, every slot free again and the old page returned. The order of the abort and the fourth request is not seen at the pins, and a probe build finds the request first up to flit 2,028 (``tb/pending`` abort_order)
    * - 24
      - Eight lanes of back-to-back FAULTs of incompressible pages use the read-return pair's whole bandwidth, so any cycle in which no lane takes a row is lost.
      - low
