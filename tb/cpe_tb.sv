@@ -1882,7 +1882,12 @@ module cpe_tb;
         watch_receive();
         writes = requests_by_id[ID_SEGMENT_WRITE + placement];
         raw_pages(placement, placement, zeros);
-        while (requests_by_id[ID_SEGMENT_WRITE + placement] < writes + first_raw_line[placement] + 15) cycles(1);
+        while (requests_by_id[ID_SEGMENT_WRITE + placement] < writes + first_raw_line[placement] + 15) begin
+          cycles(1);
+          if (!far_sending[placement] && command_queue[placement].size() == 0 && pending_operations() == 0)
+            fail($sformatf("lane %0d: the pages ended with %0d segment writes, before the write channels were held",
+                           placement, requests_by_id[ID_SEGMENT_WRITE + placement] - writes));
+        end
         memory_writes_held = 1;
         cycles(1000);
         memory_writes_held = 0;
