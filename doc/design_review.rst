@@ -135,7 +135,7 @@ The cases below are the review's, and the right-hand columns say what was done w
      - Raw, raw, then a page that compresses 3:1, with the write answers of the first segment late: the third segment's history writes could reach words of the second that are not yet read back.
      - high
      - the next segment stops where its history writes would reach a word not yet read back, and the receive input waits; the plan now says so
-     - compressor unit bench (``+stall=30 +credit_delay=12``); ``test=readback``, where every page reads back exactly. Write answers 500 cycles late, as in the case, hold the input no longer than prompt ones on the control lanes, so the staging ring does not wait for them. With the write channels held for 1,000 cycles before the first raw segment's last line, a 3:1 third segment fills the output buffer first, and only a third segment of zeros reaches the words not yet read back (held 63 cycles from its flit 119 in all three placements, at ``15a96e9``); with that stop taken out of a scratch copy of the RTL the zeros pages fail
+     - compressor unit bench (``+stall=30 +credit_delay=12``); ``test=readback``, where every page reads back exactly. With the first raw segment's write answers 500 cycles late, as in the case, the third segment's input is held about as long as on control lanes with prompt answers (34 to 56 cycles against 33 to 66). With the write channels held for 1,000 cycles before the first raw segment's last line, a 3:1 third segment fills the output buffer first, and only a third segment of zeros reaches the words not yet read back (held 63 cycles from its flit 119 in all three placements, at ``15a96e9``); with that stop taken out of a scratch copy of the RTL the zeros pages fail
    * - 21
      - The plan gives all four history read ports to the matcher, so a read-back running beside compression has no port unless one side yields.
      - medium
