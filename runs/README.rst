@@ -156,6 +156,24 @@ Area is the standard-cell area without the memories.
      - 9,936
      - not run
      - 
+   * - :doc:`line_rate_3` (6dde6d8)
+     - cpe_lane
+     - global route, 8-word output buffer
+     - +19.6 (core_clk)
+     - 
+     - +5.0
+     - 0 (224 with 16 words)
+     - not run
+     - 4,093 at synthesis
+   * - :doc:`top_place_6`
+     - cpe_top
+     - global route after the tree, 248 x 607 um
+     - 
+     - 
+     - 
+     - 1.09; 0 (74 at 243 x 621 um)
+     - not run
+     - 8,387
    * - :doc:`lane_route_3`
      - cpe_lane
      - global route, frozen RTL
