@@ -21,23 +21,24 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 |---|---|---|---|---|
 | core_clk, lane | 1.25 ns at SS | +11.3 ps at SS after routing, every corner and mode met; hold +0.7 ps at FF | `runs/lane_signoff_2.rst` (63a2fec) | met |
 | core_clk, top | 1.25 ns at SS | -69.2 ps at SS on 1 endpoint, the root gate's enable from the core reset synchronizer; hold -10.6 ps at TT, -26.9 ps at FF, and up to -41.8 ps in shift; flat over both levels, setup -69.2 ps and hold to -88.0 ps | `runs/top_signoff_2.rst` (04cabca), `make flat-timing` on its data | open |
-| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin. The lane's rebuilt tree reaches its registers and memory pins 284.8 to 365.7 ps after its pin at SS and 175.0 to 231.7 ps at FF at placement (estimate) | `make clock-targets` on the data of `runs/top_signoff_2.rst`; `runs/lane_cts_3.rst` (078d702) | open |
+| core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin. The lane's rebuilt tree reaches its registers and memory pins 284.8 to 365.7 ps after its pin at SS and 175.0 to 231.7 ps at FF at placement (estimate). The top's rebuilt trunk, which feeds the lanes' pins and the top's registers from the mux, reaches the top's registers 546.8 to 630.9 ps after the pin at SS and the lanes' registers 539.3 to 640.3 ps through trial views, a skew of 101.0 ps at SS and 105.3 ps at FF leaving out the three root-gate enable flops (457 and 315 ps with them), at the tree stage (estimate) | `make clock-targets` on the data of `runs/top_signoff_2.rst`; `runs/lane_cts_3.rst` (078d702); `runs/top_cts_3.rst` (e0675dd) | open |
 | rx_fwd_clk insertion | 200 ps | 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels | `make clock-targets` on the data of `runs/top_signoff_2.rst` | met |
 | capture and transmit spreads per lane | 60 ps at SS and FF | capture 27.5 to 42.7 ps at SS and 18.1 to 23.7 ps at FF; transmit 85.3 to 96.8 ps at SS and 53.6 to 65.6 ps at FF, at the top's pins | `make clock-targets` on the data of `runs/top_signoff_2.rst` | capture met, transmit open |
 | transmit pins against tx_fwd_clk | ±450 ps | lane: setup +57.2 / hold +18.9 ps at SS, routed, one corner loaded; top's pins: setup +39.0 / hold -32.0 ps at SS (103 of 529 pins); the lane with its rebuilt tree, at placement: setup +16.7 / hold +51.4 ps at SS and +72.4 / +107.0 ps at FF, data spread 22.1 and 11.0 ps | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `runs/lane_cts_3.rst` (078d702) | met in the lane, open at the top |
-| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,859 (receive 1,919, transmit 1,859) | bench `+test=workload`, `runs/line_rate_2.rst` | open |
-| fully incompressible pages | 2,000 bytes per 1,000 cycles, reported | 1,003 bytes per 1,000 cycles; the write staging pair bounds this traffic on all eight lanes at about 1,380 (`doc/design_review.rst`, finding 19) | bench `+test=incompressible`, `runs/line_rate_2.rst` | open |
+| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,819 (receive 1,862, transmit 1,819) with the 8-word output buffer; 1,852 with 32 words, which did not fit the lane | bench `+test=workload`, `runs/line_rate_3.rst` | open |
+| fully incompressible pages | 2,000 bytes per 1,000 cycles, reported | 955 bytes per 1,000 cycles; the write staging pair bounds this traffic on all eight lanes at about 1,380 (`doc/design_review.rst`, finding 19) | bench `+test=incompressible`, `runs/line_rate_3.rst` | open |
 | idle standard-cell power | 15% of full load | 21.32% on the final netlists with TT parasitics (28.737 of 134.819 mW); 14.91% on the placed netlists | `make idle-power` on the data of `runs/top_signoff_2.rst` | open, estimate |
 | SLVT cells | 25% | 6.4% of the design's cells (lane 5.2%, top 11.7%) on the final databases | `make vt-share` on the databases of `runs/lane_signoff_2.rst` and `runs/top_signoff_2.rst` | met |
 | static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD and 0.30% on VSS, top 0.93% and 1.19%, both levels together 1.24% and 1.49% | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `make ir-total` | met, estimate |
-| starting utilization | 54% | lane 53.3% at placement; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing; with the read-back beside compression the lane's cells grow from 4,025 to 5,568 um2 at synthesis, its placement reaches 65.6%, and its global route leaves 9,936 overflows | `runs/lane_route_3.rst`, `make utilization` on the final databases; `make -f flow/flow.mk LEVEL=cpe_lane place` at b3ea12d | open |
-| channels between lanes | 12 um | about 8 um | `doc/plan_physical.rst` | met |
+| starting utilization | 54% | lane 53.8% at placement with the 8-word output buffer, no overflow at global route and no violation after detailed route; 56.4% in the lane and 82.9% in the top (lanes as macros) after routing on the older RTL | `make signoff-cpe_lane` at 6dde6d8, `runs/line_rate_3.rst`; `make utilization` on the final databases of `runs/top_signoff_2.rst` | met in the lane at placement |
+| channels between lanes | 12 um | about 6 um | `runs/top_place_6.rst` | met |
+| die outline | top 151,000 um2, lane 13,720 um2 | top 248 x 607 um (150,536 um2), which routes globally with no overflow after its tree on trial lane views; lane 196 x 70 um (13,720 um2) | `runs/top_place_6.rst` | met at global route |
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs; 48,081 placed at b3ea12d | `runs/lane_route_3.rst`, `make -f flow/flow.mk LEVEL=cpe_lane place` | met |
-| cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off, buffers and ties aside; 45,132 at synthesis of 51c610f, and 46,994 at synthesis of 0a0d436 with the staging's half-row writes (target 45,600 for 5% margin) | `runs/top_signoff_2.rst`, `runs/top_size_1.rst`, `scripts/cell_table.py` | open |
+| cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off of dc0cb00, buffers and ties aside; `signoff run --only size` counts 47,134 in the synthesized netlist of 75f6937 (a trial placement), and `scripts/cell_table.py` 45,075 in the same netlist (46,994 before) | `runs/top_signoff_2.rst`, `runs/top_size_2.rst` | open (no sign-off run) |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
-| testbench at both levels | every run passes | passes | `signoff run --only bench` (dc0cb00) | met |
-| mutants | 26 of 30 and 14 of 20 | lane 27 of 30 (3 proved equivalent) and 18 of 20; top 29 of 30 (1 proved equivalent) and 16 of 20; survivors that no test catches stand in `tb/pending` with their reasons | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst` | met |
-| coverage | 90% lines and branches | top 99.5% and 99.0%, lane 98.9% and 99.0% | `runs/top_signoff_2.rst`, `runs/lane_signoff_2.rst` | met |
+| testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases | `make bench-lane bench-top` at b84420d and later | met |
+| mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 (1 proved equivalent) and 14 of 20; survivors that no test catches stand in `tb/pending` with their reasons | `make bench-lane bench-top` at 90c7e01 | met |
+| coverage | 90% lines and branches | top 99.5% and 99.0%, lane 99.0% and 99.2% | `make bench-lane bench-top` at 90c7e01 | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, the lane's route to GDS with its timing views, which passes its whole sign-off run, and the top's route to GDS with no DRC, LVS, open or short failure in its whole sign-off run.
 What is open: the top's timing, slew, clock and cell-count misses and its `rtl` check on a rebuilt final netlist, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figures, the lane's starting utilization after the line-rate change, and the four-state check on rebuilt netlists. The forwarded clock's stop and start in reset pass the bench and the four-state check on the RTL.
