@@ -155,15 +155,33 @@ proc sink_location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A buffer ahead of one load pin, made in the database. insert_buffer
+# -load_pins on a net with one load ignores -net, and the parasitics that it
+# left were refused by the next estimate (EST-0104).
+proc buffer_load {master iterm location name} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set number [incr ::buffer_load_count]
+    set output [odb::dbNet_create $block ${name}_$number]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer_$number]
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    lassign $location x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+}
+
 # A delay chain grows by clock buffers beside the pin, on its root side.
 proc delay_pin {iterm count} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [[$iterm getInst] getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
         set number [incr ::block_delay_buffers]
-        insert_buffer -buffer_cell $::block_delay_buffer -net [get_nets [[$iterm getNet] getName]] \
-            -load_pins [sta_pin $iterm] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name block_clock_delay_$number -net_name block_clock_delay_$number
+        buffer_load $::block_delay_buffer $iterm [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            block_clock_delay_$number
     }
 }
 
@@ -359,9 +377,8 @@ proc delay_ahead {iterm count from name} {
     lassign [sink_location $iterm] x1 y1
     for {set index 1} {$index <= $count} {incr index} {
         set fraction [expr {double($index) / ($count + 1)}]
-        insert_buffer -buffer_cell $::clock_root_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [sta_pin $iterm] \
-            -location [list [expr {($x0 + $fraction * ($x1 - $x0)) / $dbu}] [expr {($y0 + $fraction * ($y1 - $y0)) / $dbu}]] \
-            -buffer_name ${name}_$index -net_name ${name}_$index
+        buffer_load $::clock_root_buffer $iterm \
+            [list [expr {($x0 + $fraction * ($x1 - $x0)) / $dbu}] [expr {($y0 + $fraction * ($y1 - $y0)) / $dbu}]] ${name}_$index
     }
     incr ::balance_buffers $count
 }
@@ -516,9 +533,7 @@ proc scan_clock_tree {} {
         set fraction [expr {double($index) / ($repeaters + 1)}]
         set x [expr {($root_x + $fraction * ($port_x - $root_x)) / double($dbu)}]
         set y [expr {($root_y + $fraction * ($port_y - $root_y)) / double($dbu)}]
-        insert_buffer -buffer_cell $::block_clock_buffer -net [get_nets [[$load getNet] getName]] \
-            -load_pins [sta_pin $load] -location [list $x $y] \
-            -buffer_name scan_clock_repeater -net_name scan_clock_repeater
+        buffer_load $::block_clock_buffer $load [list $x $y] scan_clock_repeater
         set load [[[driver_iterm [$load getNet]] getInst] findITerm A]
     }
     puts "cts: scan_clk: [format %.0f $length] um from the port buffer to the tree, $repeaters repeaters"
