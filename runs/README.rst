@@ -174,6 +174,15 @@ Area is the standard-cell area without the memories.
      - 1.09; 0 (74 at 243 x 621 um)
      - not run
      - 8,387
+   * - :doc:`lane_route_6` (6dde6d8)
+     - cpe_lane
+     - global route, detailed route; ECO reroute not converged
+     - +19.6 (core_clk, global route)
+     - 
+     - +5.0
+     - 0
+     - 0 after detailed route; 112 in the ECO's reroute
+     - 5,047
    * - :doc:`lane_route_3`
      - cpe_lane
      - global route, frozen RTL
