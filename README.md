@@ -10,7 +10,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
 **The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by a whole `signoff` run in both modes and every corner (`runs/top_signoff_2.rst`), which ends with SIGNOFF FAIL: DRC, LVS, routing, parasitics, equivalence, gate-level simulation, crossings, power and IR pass, and the misses are setup on a root clock gate's enable (-69.2 ps), hold at TT and FF and in shift (to -41.8 ps), output hold at the transmit pins (-32.0 ps), 71 slew pins, clock slew and port skew at the AXI registers, the cell count, and the `rtl` check, which finds points of the netlist that it cannot match to the RTL. The project's own scripts all ran on that final data: scan shift, SLVT share, utilization and IR over both levels pass; flat timing, the clock targets over both levels, idle power and the four-state check miss.
-Those runs of record are of the RTL frozen at commit `dc0cb00`. A batch of RTL changes has landed since, each named in its commit with the report or test that called for it: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings (the `rtl` check then passes on the synthesized netlists, `runs/rtl_check_1.rst`), and a raw segment's read-back runs beside the next segment's compression (`runs/line_rate_2.rst`). Neither level has been routed or signed off on that RTL yet: with the line-rate change the lane places at 65.6% and its global route overflows (9,936), so a cheaper form of that change comes first. The lane's new clock tree is judged at placement, and on the RTL before the line-rate change it routed clean (`runs/lane_cts_3.rst`).
+Those runs of record are of the RTL frozen at commit `dc0cb00`. A batch of RTL changes has landed since, each named in its commit with the report or test that called for it: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The lane of that RTL is routed with no violation (`runs/lane_route_6.rst`), but the ECO's full reroute had not converged when this was written, so neither level has a final database or a sign-off verdict on it. The top's tree is rebuilt on one trunk for both levels (`runs/top_cts_3.rst`) and its outline brought to 248 x 607 um (`runs/top_place_6.rst`), both judged on trial views of an older routed lane. The `rtl` check passes on a trial placement of the top (`tb/pending`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
@@ -41,7 +41,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | coverage | 90% lines and branches | top 99.5% and 99.0%, lane 99.0% and 99.2% | `make bench-lane bench-top` at 90c7e01 | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, the lane's route to GDS with its timing views, which passes its whole sign-off run, and the top's route to GDS with no DRC, LVS, open or short failure in its whole sign-off run.
-What is open: the top's timing, slew, clock and cell-count misses and its `rtl` check on a rebuilt final netlist, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figures, the lane's starting utilization after the line-rate change, and the four-state check on rebuilt netlists. The forwarded clock's stop and start in reset pass the bench and the four-state check on the RTL.
+What is open: a sign-off run of both levels on the current RTL, the top's timing, slew, clock and cell-count misses and its `rtl` check on a rebuilt final netlist, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figures, the order of a malformed EVICT's abort and its fourth request, and the four-state check on final netlists. The forwarded clock's stop and start in reset pass the bench and the four-state check on the RTL.
 
 ## Building and testing
 
