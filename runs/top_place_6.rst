@@ -61,8 +61,17 @@ Timing at these stages is not judged here: it rests on the old top tree and on t
 
 The first column's placement is that of the tree trials of :doc:`top_cts_3`, routed globally here in the same way.
 
+With the new trunk
+==================
+
+The outline was then taken through the tree and the global route again with the top's trunk of :doc:`top_cts_3`, the top's RTL of ``e8ed2f3`` (lanes on the mux's output) and the same trial lane views, in a clone of its own on 6 threads.
+The tree stage first stopped with ``EST-0104`` (inconsistent parasitics state) after an ``insert_buffer`` on a net with one load, which the 34.1 um layout had not met, and ends since the tree script makes those buffers in the database (``e6a3210``).
+Its lane pins are 254.4 ps after the ``core_clk`` pin at SS, and the balance target is 570.4 ps.
+The first global route had no overflow (21.6% of the capacity used).
+Repair on it took 64 setup endpoints from -155.6 ps, the worst at ``u_write_staging.free_row[5]``, to the repair's margin, and then began on 2,852 hold endpoints, the worst -355.0 ps at ``u_lane_3/scan_in[1]``, which had not ended when this record was written.
+
 Not done
 ========
 
-No trial was routed in detail, and neither used the top's new trunk (:doc:`top_cts_3`) or views of a final lane.
+No trial was routed in detail, and none used views of a final lane.
 The narrower channels leave less room for the trunk's vertical wires between the lanes, which run in the band and did not need the channels in :doc:`top_cts_3`.
