@@ -50,6 +50,7 @@ Synthesis gave 4,102 um2 of cells.
 The tree reaches the core_clk pins 279.4 to 381.4 ps after the lane's pin at SS (mean 336.0) and 174.8 to 233.0 ps at FF (``make -f flow/flow.mk LEVEL=cpe_lane clock-groups``), a spread of 102.0 ps at SS against the plan's 60 ps.
 The transmit window after the tree has +34.1 ps of setup and +31.2 ps of hold at SS and +79.3 and +100.1 ps at FF, with a data spread of 20.9 ps at SS and 9.7 ps at FF.
 The detailed route used 13.5 GB at its peak on 5 threads.
+The placement after the tree is drawn in ``runs/cpe_lane_cts.png`` (``make -f flow/flow.mk LEVEL=cpe_lane cts-image``), clock cells in green.
 
 Not done
 ========
