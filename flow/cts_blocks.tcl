@@ -159,19 +159,11 @@ proc sink_location {iterm} {
 # -load_pins on a net with one load ignores -net, and the parasitics that it
 # left were refused by the next estimate (EST-0104).
 proc buffer_load {master iterm location name} {
-    global block
-    set dbu [$block getDbUnitsPerMicron]
-    set number [incr ::buffer_load_count]
-    set output [odb::dbNet_create $block ${name}_$number]
-    $output setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer_$number]
-    [$buffer findITerm A] connect [$iterm getNet]
-    [$buffer findITerm Y] connect $output
-    $iterm disconnect
-    $iterm connect $output
+    set dbu [$::block getDbUnitsPerMicron]
     lassign $location x y
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    lassign [place_clock_buffer $master ${name}_[incr ::buffer_load_count] [$iterm getNet] [expr {$x * $dbu}] [expr {$y * $dbu}]] buffer net
+    $iterm disconnect
+    $iterm connect $net
 }
 
 # A delay chain grows by clock buffers beside the pin, on its root side.
