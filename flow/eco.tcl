@@ -254,36 +254,109 @@ if {$hold_left} {
     repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
     close_shift_paths
 }
-detailed_placement
+
+# Only new and resized cells are legalised: every other cell is locked, so
+# that its pins stay under the wires that reach them.
+proc legalise_new_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [dict get $before $name] old_master old_location
+        set old [[ord::get_db] findMaster $old_master]
+        set master [$inst getMaster]
+        if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+legalise_new_cells $before
 include_transmit_ports
 foreach item $transmit_items { $item setDoNotTouch 0 }
 global_connect
 
 # cells that moved, changed size or are new; a threshold swap keeps its size
-set moved 0
+# and its pins
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {![dict exists $before $name]} { incr moved; continue }
+    if {![dict exists $before $name]} { lappend changed $inst; continue }
     lassign [dict get $before $name] old_master old_location
-    if {$old_location ne [$inst getLocation]} { incr moved; continue }
+    if {$old_location ne [$inst getLocation]} { lappend changed $inst; continue }
     set old [[ord::get_db] findMaster $old_master]
-    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} { incr moved }
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} { lappend changed $inst }
 }
-puts "eco: $moved cells moved, resized or added"
+puts "eco: [llength $changed] cells moved, resized or added"
 
-if {$moved > 0} {
-    # The detailed router takes every net from its guides again, and wires
-    # left on the others collided with the new ones (558,022 violations in
-    # its first pass when only the changed nets were cleared,
-    # runs/lane_route_4.rst). Every wire goes, the guides stay, and the
-    # whole level is routed again.
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+if {[llength $changed]} {
+    # The detailed router routes every net from its guides again, and wires
+    # kept on the unchanged nets collided with the new ones (over 1.5 million
+    # violations in its first pass, and 558,022 in runs/lane_route_4.rst), so
+    # every wire goes. By default the unchanged nets keep their guides,
+    # because a fresh global route detoured nets that repair at global route
+    # had buffered for their first route, and left 159 slew misses up to
+    # 884 ps where the first route had 140 up to 413 ps.
+    set eco_overflow_limit [expr {[info exists eco_overflow_limit] ? $eco_overflow_limit : 0}]
+    if {![info exists eco_fresh_route]} { set eco_fresh_route 0 }
+    if {$eco_fresh_route} {
+        # A fresh global route with the global route stage's settings and
+        # its slew repair on the routed estimate, for the nets that the new
+        # route detours; then the repair's buffers are routed incrementally.
+        global_route -end_incremental -allow_congestion
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        dict for {layer adjustment} $route_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        tee -variable route_log [list global_route -congestion_report_file $out/reports/eco_congestion.rpt \
+            -congestion_iterations 20 -allow_congestion -verbose]
+        if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+            fail "no congestion table in the ECO's global route"
+        }
+        puts "eco: every net rerouted, $overflow global route overflows"
+        if {$overflow > $eco_overflow_limit} {
+            write_db $out/5_3_eco.failed.odb
+            fail "the ECO's global route left $overflow overflows, more than $eco_overflow_limit"
+        }
+        estimate_parasitics -global_routing
+        foreach item $transmit_items { $item setDoNotTouch 1 }
+        exclude_transmit_ports
+        set routed [dict create]
+        foreach inst [$block getInsts] {
+            dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        repair_design
+        global_route -start_incremental
+        legalise_new_cells $routed
+        include_transmit_ports
+        foreach item $transmit_items { $item setDoNotTouch 0 }
+        global_connect
+        set report $out/reports/eco_repair_congestion.rpt
+    } else {
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        set report $out/reports/eco_congestion.rpt
     }
-    puts "eco: every net rerouted"
-    global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+    file delete -force $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    set overflow 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set overflow [llength [regexp -all -inline -line {^violation type:.*$} [read $handle]]]
+        close $handle
+    }
+    puts "eco: $overflow congested g-cells after the incremental route"
+    if {$overflow > $eco_overflow_limit} {
+        write_db $out/5_3_eco.failed.odb
+        fail "the ECO's global route left $overflow congested g-cells, more than $eco_overflow_limit"
+    }
     detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed 1 -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: $violations routing violations"
