@@ -372,8 +372,17 @@ Area is the standard-cell area without the memories.
      -
      -
      -
+   * - :doc:`lane_signoff_3`
+     - cpe_lane
+     - ECO, sign-off
+     - -36.6
+     - -104.6
+     - -72.0
+     - 11 (ECO's global route)
+     - passed
+     - 5,010
 
-The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_2``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
+The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_3``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_2``), drawn the same way at 800 pixels wide.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).
 
