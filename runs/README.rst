@@ -381,6 +381,15 @@ Area is the standard-cell area without the memories.
      - 11 (ECO's global route)
      - passed
      - 5,010
+   * - :doc:`top_route_5`
+     - cpe_top
+     - place, tree, global route (repair stopped)
+     - +7.7 (placement)
+     - 0
+     - -342.7 (global route)
+     - 0.10 / 1.09; global route 0
+     - not run
+     - 9,660 (tree)
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_3``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_2``), drawn the same way at 800 pixels wide.

@@ -76,6 +76,7 @@ DRC, LVS, equivalence, the ``rtl`` check, gate simulation, crossings, IR, power,
 The first sign-off run, without ``--record``, also failed ``record``, because the workload and area figures had moved since :doc:`lane_signoff_2`; the second run wrote them to ``runs/signoff.csv``.
 The mutant step passed in both runs while the top's global route ran beside them.
 The new layout picture is ``runs/cpe_lane_layout.png``.
+On the final netlist, ``scripts/scan_shift.py`` shifts the lane's 4 chains (5,249 flops) without a wrong bit, and ``make four-state-netlist STAGE=final``, with the top's placed netlist of :doc:`top_route_5` above it, finds every control output known 160 cycles after reset.
 
 A second round
 ==============

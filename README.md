@@ -9,8 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** The lane passes its full `signoff` run (`runs/lane_signoff_2.rst`, SIGNOFF PASS in both modes and every corner). The top is routed, streamed with the lanes merged, and judged by a whole `signoff` run in both modes and every corner (`runs/top_signoff_2.rst`), which ends with SIGNOFF FAIL: DRC, LVS, routing, parasitics, equivalence, gate-level simulation, crossings, power and IR pass, and the misses are setup on a root clock gate's enable (-69.2 ps), hold at TT and FF and in shift (to -41.8 ps), output hold at the transmit pins (-32.0 ps), 71 slew pins, clock slew and port skew at the AXI registers, the cell count, and the `rtl` check, which finds points of the netlist that it cannot match to the RTL. The project's own scripts all ran on that final data: scan shift, SLVT share, utilization and IR over both levels pass; flat timing, the clock targets over both levels, idle power and the four-state check miss.
-Those runs of record are of the RTL frozen at commit `dc0cb00`. A batch of RTL changes has landed since, each named in its commit with the report or test that called for it: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The lane of that RTL is routed with no violation (`runs/lane_route_6.rst`), but the ECO's full reroute had not converged when this was written, so neither level has a final database or a sign-off verdict on it. The top's tree is rebuilt on one trunk for both levels (`runs/top_cts_3.rst`) and its outline brought to 248 x 607 um (`runs/top_place_6.rst`), both judged on trial views of an older routed lane. The `rtl` check passes on a trial placement of the top (`tb/pending`).
+**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_3.rst`): 25 checks pass, among them DRC, LVS, equivalence, the `rtl` check, gate-level simulation, crossings, power and IR, while setup (-36.6 ps at SS on 4 endpoints), hold (-72.0 ps at FF), 31 slew pins at SS and one clock net's 266.9 ps slew stand in `tb/pending`. They come from the ECO's reroute, which routes the lane afresh after its repairs. The top has no run on the current RTL beyond its global route on near-final lane views (`runs/top_route_5.rst`); its last whole `signoff` run is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`, SIGNOFF FAIL), whose misses were setup on a root clock gate's enable, hold at TT and FF and in shift, output hold at the transmit pins, slew, clock slew and port skew, the cell count and the `rtl` check. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
@@ -19,7 +18,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
-| core_clk, lane | 1.25 ns at SS | +11.3 ps at SS after routing, every corner and mode met; hold +0.7 ps at FF | `runs/lane_signoff_2.rst` (63a2fec) | met |
+| core_clk, lane | 1.25 ns at SS | -36.6 ps at SS on 4 endpoints after the ECO's reroute; hold -45.8 ps at TT and -72.0 ps at FF; 31 slew pins over 320 ps at SS; +11.3 ps and every corner met on the RTL of dc0cb00 | `runs/lane_signoff_3.rst` (d03afd6), `runs/lane_signoff_2.rst` (63a2fec) | open |
 | core_clk, top | 1.25 ns at SS | -69.2 ps at SS on 1 endpoint, the root gate's enable from the core reset synchronizer; hold -10.6 ps at TT, -26.9 ps at FF, and up to -41.8 ps in shift; flat over both levels, setup -69.2 ps and hold to -88.0 ps | `runs/top_signoff_2.rst` (04cabca), `make flat-timing` on its data | open |
 | core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin. The lane's rebuilt tree reaches its registers and memory pins 284.8 to 365.7 ps after its pin at SS and 175.0 to 231.7 ps at FF at placement (estimate). The top's rebuilt trunk, which feeds the lanes' pins and the top's registers from the mux, reaches the top's registers 546.8 to 630.9 ps after the pin at SS and the lanes' registers 539.3 to 640.3 ps through trial views, a skew of 101.0 ps at SS and 105.3 ps at FF leaving out the three root-gate enable flops (457 and 315 ps with them), at the tree stage (estimate) | `make clock-targets` on the data of `runs/top_signoff_2.rst`; `runs/lane_cts_3.rst` (078d702); `runs/top_cts_3.rst` (e0675dd) | open |
 | rx_fwd_clk insertion | 200 ps | 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels | `make clock-targets` on the data of `runs/top_signoff_2.rst` | met |
@@ -37,11 +36,11 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off of dc0cb00, buffers and ties aside; `signoff run --only size` counts 47,134 in the synthesized netlist of 75f6937 (a trial placement), and `scripts/cell_table.py` 45,075 in the same netlist (46,994 before) | `runs/top_signoff_2.rst`, `runs/top_size_2.rst` | open (no sign-off run) |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases | `make bench-lane bench-top` at b84420d and later | met |
-| mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 (1 proved equivalent) and 14 of 20; survivors that no test catches stand in `tb/pending` with their reasons | `make bench-lane bench-top` at 90c7e01 | met |
+| mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 (1 proved equivalent) and 14 of 20; survivors that no test catches stand in `tb/pending` with their reasons. The lane's count rests on one equivalence proof that ran out of its CPU time once under load (`tb/pending`, lane_mutant_6), so CI runs the benches at 8 jobs | `make bench-lane bench-top` at 90c7e01, `runs/lane_signoff_3.rst` | met |
 | coverage | 90% lines and branches | top 99.5% and 99.0%, lane 99.0% and 99.2% | `make bench-lane bench-top` at 90c7e01 | met |
 
-What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, the lane's route to GDS with its timing views, which passes its whole sign-off run, and the top's route to GDS with no DRC, LVS, open or short failure in its whole sign-off run.
-What is open: a sign-off run of both levels on the current RTL, the top's timing, slew, clock and cell-count misses and its `rtl` check on a rebuilt final netlist, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figures, the order of a malformed EVICT's abort and its fourth request, and the four-state check on final netlists. The forwarded clock's stop and start in reset pass the bench and the four-state check on the RTL.
+What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, the lane's route to GDS with its timing views on the RTL of `dc0cb00`, which passed its whole sign-off run, and the top's route to GDS with no DRC, LVS, open or short failure in its whole sign-off run.
+What is open: the lane's ECO reroute (setup, hold and slew after it), a sign-off run of the top on the current RTL, the top's timing, slew, clock and cell-count misses and its `rtl` check on a rebuilt final netlist, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figures, the order of a malformed EVICT's abort and its fourth request, and the four-state check on final netlists. The forwarded clock's stop and start in reset pass the bench and the four-state check on the RTL.
 
 ## Building and testing
 
