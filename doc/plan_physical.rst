@@ -504,8 +504,8 @@ Global routing keeps the platform's 25% capacity margin on M2, 15% on M3 and 10%
 Repairs at global route run on the routed estimate, and with fewer than 100 overflows the router follows them incrementally, so that only the nets they change are routed again.
 After routing, ``flow/eco.tcl`` works on the extracted wires.
 It swaps thresholds for setup to a 20 ps margin, which keeps every wire, then splits the long nets and sizes the weak drivers that break the slew or capacitance limit, adds hold buffers and routes the whole level again.
-Only the new and resized cells are legalized, with every other cell locked in place, and the level is routed globally afresh before the detailed route.
-The detailed router cannot keep the wires of unchanged nets: it routes every net from its guides again, and the kept wires collided with the new ones (over 1.5 million violations in its first pass).
+Only the new and resized cells are legalized, with every other cell locked in place, and the lane is routed globally afresh before the detailed route.
+An incremental route of the changed nets alone needs the wires as the router left them, and the extraction at the ECO's start strips its patches: in that session the route met over 1.5 million violations in its first pass, while from a session without extraction a trial with 23 resized cells routed clean in 7 rounds (``runs/lane_signoff_3.rst``).
 The memories block M2 to M4, so nets that cross the memory row detour around them, and their slew on the routed wires can be several times the Steiner estimate; the ECO therefore judges slew only on extracted wires.
 After the reroute, a session of its own extracts the new wires and returns threshold swaps for anything left (``flow/eco_swaps.tcl``).
 The top's full reroute would take about as long as its detailed route (1 hour 45 minutes on 12 threads in ``runs/top_route_4.rst``), so the top keeps its wires (``eco_reroute 0`` in ``flow/cpe_top.eco.tcl``, which only the ECO stage reads): it takes the setup swaps, and hold gets threshold swaps too, one flavour slower where the cell's setup slack allows (``flow/hold_swap.tcl``). The swaps cross between sessions as a list (``flow/swaps.tcl``).

@@ -292,10 +292,11 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells moved, resized or added"
 
 if {[llength $changed]} {
-    # The detailed router routes every net from its guides again, and wires
-    # kept on the unchanged nets collided with the new ones (over 1.5 million
-    # violations in its first pass, and 558,022 in runs/lane_route_4.rst), so
-    # every wire goes. By default the unchanged nets keep their guides,
+    # Every wire goes and the level is routed again. An incremental route of
+    # the changed nets alone met 1,536,009 violations in its first pass on
+    # the wires of this session, which the extraction above has stripped of
+    # the router's patches (runs/lane_signoff_3.rst). By default the
+    # unchanged nets keep their guides,
     # because a fresh global route detoured nets that repair at global route
     # had buffered for their first route, and left 159 slew misses up to
     # 884 ps where the first route had 140 up to 413 ps.

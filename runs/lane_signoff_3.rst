@@ -2,7 +2,7 @@
 lane_signoff_3: the lane of 6dde6d8 with a locked ECO
 =====================================================
 
-This run takes the detailed route of :doc:`lane_route_6` (RTL of ``6dde6d8``) through the ECO of ``d03afd6``, fill, extraction, GDS, the six timing views and two sign-off runs.
+This run takes the detailed route of :doc:`lane_route_6` (RTL of ``6dde6d8``) through the ECO of ``d03afd6`` (later commits change only its comments), fill, extraction, GDS, the six timing views and two sign-off runs.
 The earlier ECO had not converged in its reroute, so the question was how to put its cells in and still route the lane in one stage.
 The lane now has a final database and views, and ``signoff run signoff/cpe_lane.toml -j 8 --record`` ends ``SIGNOFF OPEN cpe_lane``: 25 checks pass, and slack, clocks and electrical fail under rows of ``tb/pending``.
 
@@ -22,7 +22,7 @@ Four ways to route the changed lane were tried, all from that same set of 245 ce
    * - Reroute
      - Result
    * - changed nets only, other wires kept
-     - 1,536,009 violations after the first pass and the router's memory at 16 GB; the router routes every net from its guides again, so kept wires collide with new ones; stopped
+     - 1,536,009 violations after the first pass and the router's memory at 16 GB, in the session whose extraction had stripped the router's patches from the wires; stopped
    * - every wire removed, first route's guides kept
      - 16,912, 4,659, 1,026, 454 and 194 violations after rounds 0, 1, 3, 6 and 14, about 4 minutes a round on 12 threads; stopped
    * - fresh global route (11 overflows), no repair
@@ -78,6 +78,14 @@ The mutant step passed in both runs while the top's global route ran beside them
 The new layout picture is ``runs/cpe_lane_layout.png``.
 On the final netlist, ``scripts/scan_shift.py`` shifts the lane's 4 chains (5,249 flops) without a wrong bit, and ``make four-state-netlist STAGE=final``, with the top's placed netlist of :doc:`top_route_5` above it, finds every control output known 160 cycles after reset.
 
+An incremental route
+====================
+
+After the run, the changed nets alone were routed again from a session without extraction.
+On the routed database of this run, a trial that gave 23 inverters a larger size and rerouted their 37 nets reached no violation in 7 rounds (311 after the first), about 6 minutes on 10 threads.
+The lane's ECO with its extraction moved to a session of its own, so that its SPEF is read and the wires stay as routed, rerouted the 524 nets of its 245 cells and met 7,582, 1,707, 848, 494 and 423 violations after rounds 0, 1, 3, 5 and 8, about 2 minutes a round, and was stopped.
+The incremental route therefore works, but the ECO's new cells, many of them split buffers along the memory row's top edge, still crowd it.
+
 A second round
 ==============
 
@@ -89,5 +97,6 @@ What is open
 ============
 
 The lane needs an ECO whose reroute keeps the clock nets' routes and most signal routes, and still converges.
-Two causes are not yet separated: the kept-guide route may fail on pin access around the new cells, which stand without the placement padding of the place stage, or on the split buffers that gather along the memory row's top edge.
+The incremental route with the extraction in a session of its own does the first, and the small trial shows that it converges when the new cells have room.
+What crowds the 245-cell ECO is not yet separated: pin access around the new cells, which stand without the placement padding of the place stage, or the split buffers that gather along the memory row's top edge.
 The flow's own summary lines after the ECO include the transmit pins under mixed corners, so the figures above are sign-off's.
