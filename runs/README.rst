@@ -383,10 +383,10 @@ Area is the standard-cell area without the memories.
      - 5,010
    * - :doc:`top_route_5`
      - cpe_top
-     - place, tree, global route (repair stopped)
+     - place, tree, global route
      - +7.7 (placement)
      - 0
-     - -342.7 (global route)
+     - -299.3 (global route)
      - 0.10 / 1.09; global route 0
      - not run
      - 9,660 (tree)

@@ -83,7 +83,7 @@ An incremental route
 
 After the run, the changed nets alone were routed again from a session without extraction.
 On the routed database of this run, a trial that gave 23 inverters a larger size and rerouted their 37 nets reached no violation in 7 rounds (311 after the first), about 6 minutes on 10 threads.
-The lane's ECO with its extraction moved to a session of its own, so that its SPEF is read and the wires stay as routed, rerouted the 524 nets of its 245 cells and met 7,582, 1,707, 848, 494 and 423 violations after rounds 0, 1, 3, 5 and 8, about 2 minutes a round, and was stopped.
+The lane's ECO with its extraction moved to a session of its own, so that its SPEF is read and the wires stay as routed, rerouted the 524 nets of its 245 cells and met 7,582, 1,707, 848, 494 and 423 violations after rounds 0, 1, 3, 5 and 8, about 2 minutes a round, and was stopped. With the place stage's padding of one site on each side of the new cells it met 7,670, 1,754, 754, 546 and 457 after rounds 0, 1, 3, 5 and 9, and was stopped too.
 The incremental route therefore works, but the ECO's new cells, many of them split buffers along the memory row's top edge, still crowd it.
 
 A second round
@@ -98,5 +98,5 @@ What is open
 
 The lane needs an ECO whose reroute keeps the clock nets' routes and most signal routes, and still converges.
 The incremental route with the extraction in a session of its own does the first, and the small trial shows that it converges when the new cells have room.
-What crowds the 245-cell ECO is not yet separated: pin access around the new cells, which stand without the placement padding of the place stage, or the split buffers that gather along the memory row's top edge.
+Padding the new cells changed little, so the split buffers that gather along the memory row's top edge are the next suspect.
 The flow's own summary lines after the ECO include the transmit pins under mixed corners, so the figures above are sign-off's.

@@ -2,7 +2,7 @@
 top_route_5: the top of the current RTL to its global route
 =================================================================
 
-This run takes the top of commit ``51c4e0b`` from synthesis through placement, its one-trunk tree and into global routing, with ``make -f flow/flow.mk LEVEL=cpe_top THREADS=3 global_route`` in a clone of its own.
+This run takes the top of commit ``51c4e0b`` from synthesis through placement, its one-trunk tree and global routing, with ``make -f flow/flow.mk LEVEL=cpe_top THREADS=3 global_route`` in a clone of its own.
 The lane views come from a trial of the lane's ECO (fresh global route without its slew repair, the third row of the table in :doc:`lane_signoff_3`), taken through fill, extraction and ``flow/views.tcl`` by hand.
 The lane's run of record differs from it only in that ECO's later repair, and its LEF is identical, so the figures below stand for the final lane up to the clock and hold details of one compressor region; they are estimates, since every clock wire before routing is estimated and the memories have typical views only.
 
@@ -39,7 +39,10 @@ The top's 11,366 registers and memories came 191.5 to 635.2 ps after the pin at 
 Its hold repair found 4,332 endpoints, worst -861.4 ps at ``read_data[129]/SI``, and added 7,776 hold buffers.
 
 The first global route had no overflow on any layer, and setup repair on its estimate reached +0.2 ps with 25 buffers and 23 resized cells.
-Hold repair then found 3,440 endpoints, worst -342.7 ps at ``u_lane_2/scan_in[3]``, and had printed no round after 2 hours on 3 threads, so it was stopped and the top has no global-route database.
+Hold repair then found 3,440 endpoints, worst -342.7 ps at ``u_lane_2/scan_in[3]`` and -152,588.8 ps in all, and took 80 minutes on 3 threads to reach -299.3 ps at ``u_lane_2/scan_in[1]`` and -3,273.8 ps in all (``RSZ-0064``, not every hold check mended).
+The incremental route after repair left no congested g-cell, and the global-route database has 72,306 cells, 9,918 um2 of cell area and 85.7% utilization.
+The flow's summary after it, -290.9 ps of setup and -326.1 ps of hold, includes the transmit pins, whose generated clocks mix the corners in the flow's session.
+The global route is drawn in ``runs/cpe_top_route.png`` (``make -f flow/flow.mk LEVEL=cpe_top route-image``), with the lanes at the west, the logic band and the memory column at the east, and no congested g-cell.
 
 Causes found
 ============
@@ -57,5 +60,5 @@ With both corners loaded, the same path reads the same slack, so these are not t
 What is open
 ============
 
-The port reference in the flow's shift paths, the repair buffers on the root gates' clock net and the hold repair's run time at global route are to be fixed before the top is routed.
+The port reference in the flow's shift paths, the repair buffers on the root gates' clock net and the hold repair's run time at global route are to be fixed before the top is routed in detail.
 No detailed route, ECO or sign-off run of the top was made on this RTL.
