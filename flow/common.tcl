@@ -115,6 +115,22 @@ proc hold_test_ports {} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 # first sign-off run missed shift hold by 39.5 ps at a synchronizer. The two
 # ports are freed but their own paths are not timed, and scan_clk is apart
 # from the functional clocks, which never run with it.
+#
+# The SDC references the scan ports to scan_clk's mean arrival at the
+# registers, which in func is the ideal source, since scan_clk reaches no
+# register there. Once the two ports are freed, scan_clk reaches every
+# register, so the scan ports take the mean arrival again, as in the shift
+# SDC: left on the ideal source, scan_in met chain heads up to 861 ps early,
+# a hold miss that shift mode does not have (runs/top_route_5.rst).
+proc scan_port_delays {} {
+    set reference [at_mean_arrival scan_clk]
+    set inputs [get_ports {scan_in[*]}]
+    set outputs [get_ports {scan_out[*]}]
+    set_input_delay {*}$reference -max 3000 $inputs
+    set_input_delay {*}$reference -min 0 $inputs
+    set_output_delay {*}$reference -max 3000 $outputs
+    set_output_delay {*}$reference -min 0 $outputs
+}
 proc open_shift_paths {} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     set_false_path -from [get_ports {test_mode scan_en}]
@@ -123,11 +139,13 @@ proc open_shift_paths {} {
         if {[get_name $clock] ne "scan_clk"} { lappend functional $clock }
     }
     set_clock_groups -name shift_apart -logically_exclusive -group [get_clocks scan_clk] -group $functional
+    scan_port_delays
 }
 proc close_shift_paths {} {
     unset_clock_groups -logically_exclusive -name shift_apart
     unset_path_exceptions -from [get_ports {test_mode scan_en}]
     set_case_analysis 0 [get_ports {test_mode scan_en}]
+    scan_port_delays
 }
 
 # Latest arrival at a pin from a clock's rising edge at its source, in ps,
