@@ -57,7 +57,12 @@ set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
 exclude_transmit_ports
 release_test_ports
-repair_design
+# Slew and capacitance are repaired to margins under their limits, for what
+# the detailed route adds to the estimate: on the lane's route of 6dde6d8,
+# the 158 pins over the 320 ps limit after detailed routing read 224 to 449 ps
+# on the global route's estimate, 136 of them over 256 ps and all over
+# 224 ps (runs/lane_signoff_4.rst).
+repair_design -slew_margin 30 -cap_margin 20
 hold_test_ports
 if {$incremental} {
     global_route -start_incremental
