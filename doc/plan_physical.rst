@@ -502,10 +502,11 @@ The transmit pins meet their window at both corners, with 16.4 ps of hold margin
 
 Global routing keeps the platform's 25% capacity margin on M2, 15% on M3 and 10% on M4 and M5, and leaves up to 150 overflows to the detailed router.
 Repairs at global route run on the routed estimate, and with fewer than 100 overflows the router follows them incrementally, so that only the nets they change are routed again.
-After routing, ``flow/eco.tcl`` works on the extracted wires.
-It swaps thresholds for setup to a 20 ps margin, which keeps every wire, then splits the long nets and sizes the weak drivers that break the slew or capacitance limit, adds hold buffers and routes the whole level again.
-Only the new and resized cells are legalized, with every other cell locked in place, and the lane is routed globally afresh before the detailed route.
-An incremental route of the changed nets alone needs the wires as the router left them, and the extraction at the ECO's start strips its patches: in that session the route met over 1.5 million violations in its first pass, while from a session without extraction a trial with 23 resized cells routed clean in 7 rounds (``runs/lane_signoff_3.rst``).
+Slew and capacitance are repaired there 30% and 20% under their limits, because the detailed route adds to the estimate: on the lane's route of ``6dde6d8`` the 158 pins that ended over 320 ps read 224 to 449 ps on the estimate, while hold slack moved by at most 13.9 ps and by more than 5.6 ps at 1% of the endpoints (``runs/lane_signoff_4.rst``).
+After routing, ``flow/eco.tcl`` works on the extracted wires, which a session of its own extracts (``flow/eco_extract.tcl``), since extraction strips the router's patches from the wires of the session that it runs in.
+It swaps thresholds for setup to a 20 ps margin, which keeps every wire, then splits the long nets and sizes the weak drivers that break the slew or capacitance limit, swaps thresholds for hold where setup allows (``flow/hold_swap.tcl``) and adds hold buffers where swaps do not reach.
+Only the new and resized cells are legalized, with the place stage's padding and every other cell locked in place, and only the nets of those cells and of the cells within 2 um of them, clock nets aside, are routed again; every other net keeps its wires, so that the repairs made on them still hold. With the changed cells' nets alone, the router found no access point on an unchanged flop's pin beside a changed driver. On the lane of ``6dde6d8`` this route ended 2 markers short at a memory's top edge after 55 rounds (``runs/lane_signoff_4.rst``), so the ECO stage still fails there.
+A fresh route of the whole lane moved the nets that the repairs had been made for and left setup, hold and slew misses, one clock leaf among them (``runs/lane_signoff_3.rst``).
 The memories block M2 to M4, so nets that cross the memory row detour around them, and their slew on the routed wires can be several times the Steiner estimate; the ECO therefore judges slew only on extracted wires.
 After the reroute, a session of its own extracts the new wires and returns threshold swaps for anything left (``flow/eco_swaps.tcl``).
-The top's full reroute would take about as long as its detailed route (1 hour 45 minutes on 12 threads in ``runs/top_route_4.rst``), so the top keeps its wires (``eco_reroute 0`` in ``flow/cpe_top.eco.tcl``, which only the ECO stage reads): it takes the setup swaps, and hold gets threshold swaps too, one flavour slower where the cell's setup slack allows (``flow/hold_swap.tcl``). The swaps cross between sessions as a list (``flow/swaps.tcl``).
+The top's full reroute would take about as long as its detailed route (1 hour 45 minutes on 12 threads in ``runs/top_route_4.rst``), so the top keeps its wires (``eco_reroute 0`` in ``flow/cpe_top.eco.tcl``, which only the ECO stage reads): it takes the setup swaps, and hold gets threshold swaps too, one flavour slower where the cell's setup slack allows (``flow/hold_swap.tcl``).

@@ -10,7 +10,12 @@ read_constraints func
 set_parasitics_model
 apply_dont_use
 
-extract_wires $out/5_3_eco_before.spef
+# The routed wires are extracted in a session of their own, since
+# extraction drops the router's patches from the wires of its session.
+if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_extract.tcl >@ stdout 2>@ stderr} message]} {
+    fail "extraction of the routed wires: $message"
+}
+foreach corner {ss ff} { read_spef -corner $corner $out/5_3_eco_before.spef }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -36,13 +41,13 @@ set setup_margin_ps 20
 # 11 in grt::GlobalRouter::addDirtyNet).
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -sequence "vt_swap"
+source $flow_dir/hold_swap.tcl
 
 # A level whose full reroute takes longer than its ECO can afford keeps its
 # wires: hold gets threshold swaps as well, where setup allows, and what is
 # left is reported.
 if {![info exists eco_reroute]} { set eco_reroute 1 }
 if {!$eco_reroute} {
-    source $flow_dir/hold_swap.tcl
     open_shift_paths
     hold_swaps $hold_margin_ps 10
     report_worst_slack -min -digits 1
@@ -50,15 +55,9 @@ if {!$eco_reroute} {
     report_worst_slack -max -digits 1
     puts "eco: wires kept, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
 
-    # Extraction dropped the router's patches from this session's wires (the
-    # top's first sign-off run found 162 opens and thousands of corner
-    # spacing misses), so the swaps go onto the routed database as it was
-    # read, in a session of their own.
-    source $flow_dir/swaps.tcl
-    write_swaps $before $out/reports/eco_swaps.txt
-    if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr} message]} {
-        fail "threshold swaps onto the routed database: $message"
-    }
+    # The wires of this session are the routed ones as read, since the
+    # extraction ran in a session of its own, so the swaps are written here.
+    write_db $out/5_3_eco.odb
     exit 0
 }
 
@@ -249,8 +248,15 @@ allow_hold_cells
 open_shift_paths
 set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
 close_shift_paths
+# Hold takes threshold swaps first, which keep every cell's place and pins,
+# and buffers only where they do not reach. In the lane's trial of the
+# incremental route, with 148 hold buffers and 51 split buffers, 1,330 of
+# the first round's 1,707 routing violations lay in the band above the
+# history memories (x 130 to 170 um, y 25 to 40 um), where 28 of the split
+# buffers stand, 15 of them on the memories' top edge (runs/lane_signoff_4.rst).
 if {$hold_left} {
     open_shift_paths
+    hold_swaps $hold_margin_ps 10
     repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
     close_shift_paths
 }
@@ -269,7 +275,16 @@ proc legalise_new_cells {before} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    # The new cells keep the place stage's padding from their neighbours: one
+    # that abutted a scan flop left its SE pin without an access point, and
+    # the router stopped (DRT-1231, runs/lane_signoff_4.rst).
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} { lappend free $inst }
+    }
+    foreach inst $free { dpl::set_padding_inst $inst $::place_padding $::place_padding }
     detailed_placement
+    foreach inst $free { dpl::set_padding_inst $inst 0 0 }
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 legalise_new_cells $before
@@ -292,59 +307,53 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells moved, resized or added"
 
 if {[llength $changed]} {
-    # Every wire goes and the level is routed again. An incremental route of
-    # the changed nets alone met 1,536,009 violations in its first pass on
-    # the wires of this session, which the extraction above has stripped of
-    # the router's patches (runs/lane_signoff_3.rst). By default the
-    # unchanged nets keep their guides,
-    # because a fresh global route detoured nets that repair at global route
-    # had buffered for their first route, and left 159 slew misses up to
-    # 884 ps where the first route had 140 up to 413 ps.
-    set eco_overflow_limit [expr {[info exists eco_overflow_limit] ? $eco_overflow_limit : 0}]
-    if {![info exists eco_fresh_route]} { set eco_fresh_route 0 }
-    if {$eco_fresh_route} {
-        # A fresh global route with the global route stage's settings and
-        # its slew repair on the routed estimate, for the nets that the new
-        # route detours; then the repair's buffers are routed incrementally.
-        global_route -end_incremental -allow_congestion
-        foreach net [$block getNets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        dict for {layer adjustment} $route_adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
-        tee -variable route_log [list global_route -congestion_report_file $out/reports/eco_congestion.rpt \
-            -congestion_iterations 20 -allow_congestion -verbose]
-        if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-            fail "no congestion table in the ECO's global route"
-        }
-        puts "eco: every net rerouted, $overflow global route overflows"
-        if {$overflow > $eco_overflow_limit} {
-            write_db $out/5_3_eco.failed.odb
-            fail "the ECO's global route left $overflow overflows, more than $eco_overflow_limit"
-        }
-        estimate_parasitics -global_routing
-        foreach item $transmit_items { $item setDoNotTouch 1 }
-        exclude_transmit_ports
-        set routed [dict create]
-        foreach inst [$block getInsts] {
-            dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-        }
-        repair_design
-        global_route -start_incremental
-        legalise_new_cells $routed
-        include_transmit_ports
-        foreach item $transmit_items { $item setDoNotTouch 0 }
-        global_connect
-        set report $out/reports/eco_repair_congestion.rpt
-    } else {
-        foreach net [$block getNets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        set report $out/reports/eco_congestion.rpt
+    # Only the nets of changed cells are routed again; every other net keeps
+    # its wires, so that the repairs made on them still hold. A fresh route
+    # of the whole lane moved nets that the repairs were made for and left
+    # setup, hold and slew misses (runs/lane_signoff_3.rst).
+    # The nets of the cells beside a changed one, within 2 um in its row
+    # and the rows above and below, are routed again too, so that the
+    # router has room at the changed cells' pins: with only the changed
+    # cells' nets free, the router found no access point on a scan flop's
+    # SE pin beside a resized driver (DRT-1231, runs/lane_signoff_4.rst).
+    set reach [ord::microns_to_dbu 2]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set rerouted [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+            if {![dict exists $rows $y]} continue
+            foreach entry [dict get $rows $y] {
+                lassign $entry x_min x_max other
+                if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} { dict set rerouted $other 1 }
+            }
+        }
+    }
+    foreach inst $changed { dict set rerouted $inst changed }
+    set nets [dict create]
+    dict for {inst kind} $rerouted {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            # a neighbour's clock net keeps the tree stage's route
+            if {$kind ne "changed" && [$net getSigType] eq "CLOCK"} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $nets] nets of [dict size $rerouted] cells rerouted, the others keep their wires"
+    set eco_overflow_limit [expr {[info exists eco_overflow_limit] ? $eco_overflow_limit : 0}]
+    set report $out/reports/eco_congestion.rpt
     file delete -force $report
     global_route -end_incremental -allow_congestion -congestion_report_file $report
     set overflow 0
@@ -358,7 +367,11 @@ if {[llength $changed]} {
         write_db $out/5_3_eco.failed.odb
         fail "the ECO's global route left $overflow congested g-cells, more than $eco_overflow_limit"
     }
-    detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed 1 -verbose 1
+    # a marker report each round, to show where a route that stalls is stuck
+    if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1} message]} {
+        write_db $out/5_3_eco.failed.odb
+        fail "the ECO's detailed route: $message"
+    }
     set violations [detailed_route_num_drvs]
     puts "eco: $violations routing violations"
     if {$violations > 0} {

@@ -390,6 +390,24 @@ Area is the standard-cell area without the memories.
      - 0.10 / 1.09; global route 0
      - not run
      - 9,660 (tree)
+   * - :doc:`lane_signoff_4`
+     - cpe_lane
+     - route, ECO (failed)
+     - not timed
+     - not timed
+     - not timed
+     - global route 0; ECO 0 congested g-cells
+     - route 0; ECO 2
+     - not measured
+   * - :doc:`top_route_6`
+     - cpe_top
+     - place, tree, global route
+     - +2.1 (placement)
+     - 0
+     - +3.3 (global route repair)
+     - global route 0
+     - not run
+     - 9,824 (tree)
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_3``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_2``), drawn the same way at 800 pixels wide.

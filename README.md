@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_3.rst`): 25 checks pass, among them DRC, LVS, equivalence, the `rtl` check, gate-level simulation, crossings, power and IR, while setup (-36.6 ps at SS on 4 endpoints), hold (-72.0 ps at FF), 31 slew pins at SS and one clock net's 266.9 ps slew stand in `tb/pending`. They come from the ECO's reroute, which routes the lane afresh after its repairs. The top of the current RTL is placed, clocked and routed globally on near-final lane views with no overflow, where hold repair leaves -299.3 ps at lane scan inputs (`runs/top_route_5.rst`), but it has no detailed route; its last whole `signoff` run is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`, SIGNOFF FAIL), whose misses were setup on a root clock gate's enable, hold at TT and FF and in shift, output hold at the transmit pins, slew, clock slew and port skew, the cell count and the `rtl` check. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
+**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_3.rst`): 25 checks pass, among them DRC, LVS, equivalence, the `rtl` check, gate-level simulation, crossings, power and IR, while setup (-36.6 ps at SS on 4 endpoints), hold (-72.0 ps at FF), 31 slew pins at SS and one clock net's 266.9 ps slew stand in `tb/pending`. They come from that run's ECO, which routed the lane afresh after its repairs. The ECO now keeps the routed wires and routes again only the nets of its changed cells and their neighbours; on a rebuild of the lane that route ended 2 markers short at a memory's top edge after 55 rounds, so the flow's ECO stage fails on the lane at this commit and `make signoff` stops there (`runs/lane_signoff_4.rst`). The top of the current RTL is placed, clocked and routed globally on near-final lane views with no overflow, where hold repair at global route, with the flow's shift paths now referenced to scan_clk as in shift mode, ends at +3.3 ps with 7 buffers instead of -299.3 ps after 80 minutes (`runs/top_route_6.rst`, `runs/top_route_5.rst`), but it has no detailed route; its last whole `signoff` run is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`, SIGNOFF FAIL), whose misses were setup on a root clock gate's enable, hold at TT and FF and in shift, output hold at the transmit pins, slew, clock slew and port skew, the cell count and the `rtl` check. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
