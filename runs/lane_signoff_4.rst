@@ -64,4 +64,4 @@ The lane is not signed off; its open rows in ``tb/pending`` are those of :doc:`l
 The ECO needs a last step for a route that ends a few markers short: the nets named in the markers, and the neighbours of their pins, routed again, for example from their global guides, as a scripted part of the ECO stage.
 The stage has not been run with such a step.
 A hand trial on ``5_3_eco.failed.odb``, in a session of its own, removed the wires of ``net5974`` alone and ran the detailed router again; it stopped at once with DRT-1231 on the same SE pin of ``u_compressor.compare_bytes[130]``, which the ECO's third reroute had routed.
-So that pin fails the router's pin access whenever its net keeps its wires, and the last step must route that net and its neighbours' nets again too; why its access fails there, 4 sites from the BUFx24, was not found.
+In the hand trial the pin's net (``net4129``, driven by the BUFx24) kept its wires; which nets at that flop the three reroutes had freed was not recorded, and only the third, which freed the most, passed the pin. The last step should therefore free the nets of the cells beside the markers too. Why that pin has no access point, 4 sites from the BUFx24, was not found.
