@@ -2,5 +2,6 @@
 # here reruns the ECO and the stages after it, not synthesis.
 
 # Threshold swaps only. The top's detailed route took over two hours on
-# 8 threads, and the ECO's full reroute would take as long again.
+# 8 threads; the ECO's reroute of changed cells and their neighbours, which
+# keeps the other wires, has not been tried on the top.
 set eco_reroute 0

@@ -43,9 +43,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -sequence "vt_swap"
 source $flow_dir/hold_swap.tcl
 
-# A level whose full reroute takes longer than its ECO can afford keeps its
-# wires: hold gets threshold swaps as well, where setup allows, and what is
-# left is reported.
+# A level that keeps its wires (eco_reroute 0) takes threshold swaps for
+# hold as well, where setup allows, and what is left is reported.
 if {![info exists eco_reroute]} { set eco_reroute 1 }
 if {!$eco_reroute} {
     open_shift_paths
@@ -264,25 +263,30 @@ if {$hold_left} {
 # Only new and resized cells are legalised: every other cell is locked, so
 # that its pins stay under the wires that reach them.
 proc legalise_new_cells {before} {
+    # The new and resized cells keep the place stage's padding from their
+    # neighbours, as every other cell has it. It did not cure the router's
+    # stop on a pin without an access point in runs/lane_signoff_4.rst,
+    # which the neighbours' reroute below mends.
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [dict get $before $name] old_master old_location
-        set old [[ord::get_db] findMaster $old_master]
-        set master [$inst getMaster]
-        if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    # The new cells keep the place stage's padding from their neighbours: one
-    # that abutted a scan flop left its SE pin without an access point, and
-    # the router stopped (DRT-1231, runs/lane_signoff_4.rst).
     set free {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} { lappend free $inst }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        set legalise [expr {![[$inst getMaster] isBlock]}]
+        if {$legalise && [dict exists $before $name]} {
+            lassign [dict get $before $name] old_master old_location
+            set old [[ord::get_db] findMaster $old_master]
+            set master [$inst getMaster]
+            set legalise [expr {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]}]
+        }
+        if {$legalise} {
+            lappend free $inst
+            dpl::set_padding_inst $inst $::place_padding $::place_padding
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-    foreach inst $free { dpl::set_padding_inst $inst $::place_padding $::place_padding }
     detailed_placement
     foreach inst $free { dpl::set_padding_inst $inst 0 0 }
     foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -315,7 +319,8 @@ if {[llength $changed]} {
     # and the rows above and below, are routed again too, so that the
     # router has room at the changed cells' pins: with only the changed
     # cells' nets free, the router found no access point on a scan flop's
-    # SE pin beside a resized driver (DRT-1231, runs/lane_signoff_4.rst).
+    # SE pin 4 sites from a driver whose input net was split (DRT-1231,
+    # runs/lane_signoff_4.rst).
     set reach [ord::microns_to_dbu 2]
     set rows [dict create]
     foreach inst [$block getInsts] {
@@ -323,8 +328,7 @@ if {[llength $changed]} {
         set box [$inst getBBox]
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
-    set row_height [[lindex [$block getRows] 0] getSite]
-    set row_height [$row_height getHeight]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set rerouted [dict create]
     foreach inst $changed {
         set box [$inst getBBox]
