@@ -36,7 +36,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 48,379 at sign-off of dc0cb00, buffers and ties aside; `signoff run --only size` counts 47,134 in the synthesized netlist of 75f6937 (a trial placement), and `scripts/cell_table.py` 45,075 in the same netlist (46,994 before) | `runs/top_signoff_2.rst`, `runs/top_size_2.rst` | open (no sign-off run) |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
 | testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases | `make bench-lane bench-top` at b84420d and later | met |
-| mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 (1 proved equivalent) and 14 of 20; survivors that no test catches stand in `tb/pending` with their reasons. The lane's count rests on one equivalence proof that ran out of its CPU time once under load (`tb/pending`, lane_mutant_6), so CI runs the benches at 8 jobs | `make bench-lane bench-top` at 90c7e01, `runs/lane_signoff_3.rst` | met |
+| mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 (1 proved equivalent) and 14 of 20; survivors that no test catches stand in `tb/pending` with their reasons. The lane's count rests on one equivalence proof, which sign-off stops at 20 s of CPU time and which takes 16 to 21 s on this machine, more the more jobs run beside it (`tb/pending`, lane_mutant_6); it failed in the CI runs at 8 jobs of c7042cf and 189793b, so CI runs the lane's benches at 2 jobs | `make bench-lane bench-top` at 90c7e01, `runs/lane_signoff_3.rst` | met |
 | coverage | 90% lines and branches | top 99.5% and 99.0%, lane 99.0% and 99.2% | `make bench-lane bench-top` at 90c7e01 | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, the lane's route to GDS with its timing views on the RTL of `dc0cb00`, which passed its whole sign-off run, and the top's route to GDS with no DRC, LVS, open or short failure in its whole sign-off run.
