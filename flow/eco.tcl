@@ -371,31 +371,77 @@ if {[llength $changed]} {
         write_db $out/5_3_eco.failed.odb
         fail "the ECO's global route left $overflow congested g-cells, more than $eco_overflow_limit"
     }
-    # a marker report each round, to show where a route that stalls is stuck
-    if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1} message]} {
+    # A marker report each round, to show where a route that stalls is stuck.
+    # The rounds are capped: in runs/lane_signoff_4.rst the lane's route was
+    # at 8 markers after 10 rounds and 3 after 20, and took 35 more to reach
+    # 2, which no further round moved; the last step below takes them up.
+    if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1 -droute_end_iter 20} message]} {
         write_db $out/5_3_eco.failed.odb
         fail "the ECO's detailed route: $message"
     }
     set violations [detailed_route_num_drvs]
     puts "eco: $violations routing violations"
-    if {$violations > 0} {
+    set eco_fix_markers [expr {[info exists eco_fix_markers] ? $eco_fix_markers : 50}]
+    if {$violations > $eco_fix_markers} {
         write_db $out/5_3_eco.failed.odb
-        fail "the rerouted design has $violations violations"
+        fail "the rerouted design has $violations violations, more than the $eco_fix_markers that its last step takes up"
+    }
+    # From here on the level is worked on in sessions of their own, each
+    # reading and writing the rerouted database.
+    write_db $out/5_3_eco_routed.odb
+
+    # The last step: the wires around the markers are taken up and routed
+    # again (eco_route_fix.tcl), up to four times. An attempt that stops
+    # on a pin without an access point (DRT-1231) names the pin's cell,
+    # whose neighbours' nets the next attempt takes up as well.
+    set stops_file $out/reports/eco_access_stops.txt
+    file delete $stops_file
+    for {set attempt 1} {$violations > 0 && $attempt <= 4} {incr attempt} {
+        set log $out/reports/eco_route_fix_$attempt.log
+        file delete $out/reports/eco_fix_result.txt
+        set failed [catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_route_fix.tcl > $log 2>@1} message]
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        foreach line [split $text \n] {
+            if {[string match "eco route fix:*" $line]} { puts "eco: attempt $attempt, [string range $line 15 end]" }
+        }
+        if {$failed} {
+            if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> stop_cell]} {
+                fail "the ECO's route fix, attempt $attempt (see $log): $message"
+            }
+            puts "eco: attempt $attempt stopped on a pin of $stop_cell without an access point"
+            set handle [open $stops_file a]
+            puts $handle $stop_cell
+            close $handle
+            continue
+        }
+        if {![file exists $out/reports/eco_fix_result.txt]} { fail "the ECO's route fix, attempt $attempt: no result (see $log)" }
+        set handle [open $out/reports/eco_fix_result.txt]
+        if {![regexp {^violations (\d+)} [read $handle] -> violations]} { fail "the ECO's route fix, attempt $attempt: unread result" }
+        close $handle
+    }
+    if {$violations > 0} {
+        file copy -force $out/5_3_eco_routed.odb $out/5_3_eco.failed.odb
+        fail "the rerouted design has $violations violations after its last step"
     }
 
     # Threshold swaps on the new wires
     # Extraction drops the router's patches from the wires (final.tcl), so
     # the rerouted level is extracted and timed in a session of its own,
-    # and only the swaps it makes come back to this one.
-    write_db $out/5_3_eco_routed.odb
+    # and its swaps are applied to the rerouted database in another.
     set swaps_file $out/reports/eco_swaps.txt
     file delete $swaps_file
     if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_swaps.tcl >@ stdout 2>@ stderr} message]} {
         fail "threshold swaps on the rerouted wires: $message"
     }
     if {![file exists $swaps_file]} { fail "threshold swaps on the rerouted wires: no $swaps_file" }
-    source $flow_dir/swaps.tcl
-    puts "eco: [apply_swaps $swaps_file] threshold swaps on the rerouted wires"
+    file delete $out/5_3_eco.odb
+    if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr} message]} {
+        fail "threshold swaps on the rerouted database: $message"
+    }
+    if {![file exists $out/5_3_eco.odb]} { fail "threshold swaps on the rerouted database: no 5_3_eco.odb" }
     file delete $out/5_3_eco_routed.odb
+} else {
+    write_db $out/5_3_eco.odb
 }
-write_db $out/5_3_eco.odb

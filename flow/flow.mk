@@ -74,7 +74,7 @@ $(eval $(call stage,stitch,3_place,$(FLOW)/stitch.tcl $(COMMON),$(OUT)/3_1_place
 $(eval $(call stage,cts,4_cts,$(FLOW)/cts.tcl $(if $(BLOCK_VIEWS),$(FLOW)/cts_blocks.tcl $(FLOW)/block_insertion.tcl) $(FLOW)/checks.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/3_place.odb))
 $(eval $(call stage,global_route,5_1_global_route,$(FLOW)/global_route.tcl $(FLOW)/checks.tcl $(COMMON),$(OUT)/4_cts.odb))
 $(eval $(call stage,route,5_2_route,$(FLOW)/route.tcl $(COMMON),$(OUT)/5_1_global_route.odb))
-$(eval $(call stage,eco,5_3_eco,$(FLOW)/eco.tcl $(wildcard $(FLOW)/$(LEVEL).eco.tcl) $(FLOW)/eco_extract.tcl $(FLOW)/eco_swaps.tcl $(FLOW)/swaps.tcl $(FLOW)/hold_swap.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/5_2_route.odb))
+$(eval $(call stage,eco,5_3_eco,$(FLOW)/eco.tcl $(wildcard $(FLOW)/$(LEVEL).eco.tcl) $(FLOW)/eco_extract.tcl $(FLOW)/eco_route_fix.tcl $(FLOW)/eco_swaps.tcl $(FLOW)/eco_apply.tcl $(FLOW)/swaps.tcl $(FLOW)/hold_swap.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/5_2_route.odb))
 $(eval $(call stage,fill,6_1_fill,$(FLOW)/fill.tcl $(COMMON),$(OUT)/5_3_eco.odb))
 $(eval $(call stage,final,6_final,$(FLOW)/final.tcl $(CONSTRAINTS) $(BLOCK_VIEWS) $(COMMON),$(OUT)/6_1_fill.odb))
 
