@@ -408,8 +408,17 @@ Area is the standard-cell area without the memories.
      - global route 0
      - not run
      - 9,824 (tree)
+   * - :doc:`lane_signoff_5`
+     - cpe_lane
+     - ECO, sign-off
+     - +6.0
+     - 0
+     - -288.0 (func, scan chain heads)
+     - ECO 0 congested g-cells
+     - passed
+     - 5,070
 
-The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_3``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
+The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_5``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_2``), drawn the same way at 800 pixels wide.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).
 

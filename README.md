@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_3.rst`): 25 checks pass, among them DRC, LVS, equivalence, the `rtl` check, gate-level simulation, crossings, power and IR, while setup (-36.6 ps at SS on 4 endpoints), hold (-72.0 ps at FF), 31 slew pins at SS and one clock net's 266.9 ps slew stand in `tb/pending`. They come from that run's ECO, which routed the lane afresh after its repairs. The ECO now keeps the routed wires and routes again only the nets of its changed cells and their neighbours; on a rebuild of the lane that route ended 2 markers short at a memory's top edge after 55 rounds, so the flow's ECO stage fails on the lane at this commit and `make signoff` stops there (`runs/lane_signoff_4.rst`). The top of the current RTL is placed, clocked and routed globally on near-final lane views with no overflow, where hold repair at global route, with the flow's shift paths now referenced to scan_clk as in shift mode, ends at +3.3 ps with 7 buffers instead of -299.3 ps after 80 minutes (`runs/top_route_6.rst`, `runs/top_route_5.rst`), but it has no detailed route; its last whole `signoff` run is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`, SIGNOFF FAIL), whose misses were setup on a root clock gate's enable, hold at TT and FF and in shift, output hold at the transmit pins, slew, clock slew and port skew, the cell count and the `rtl` check. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
+**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_5.rst`): 26 checks pass, among them setup (+6.0 ps at SS), every slew and capacitance item, DRC, LVS, equivalence, the `rtl` check, gate-level simulation, mutants, crossings, power and IR, while hold on the scan chain heads fed from `scan_in` in func (-288.0 ps at SS on 4 endpoints), hold in shift (-1.1 ps at FF on 2 endpoints) and 7 clock pins over the 60 ps slew limit (86.8 ps) stand in `tb/pending`. The ECO keeps the routed wires, routes again only the nets of its changed cells and their neighbours, and ends with a scripted step that takes up the wires around the router's last markers; the whole flow ran by make. The top of the current RTL is placed, clocked and routed globally on near-final lane views with no overflow, where hold repair at global route, with the flow's shift paths now referenced to scan_clk as in shift mode, ends at +3.3 ps with 7 buffers instead of -299.3 ps after 80 minutes (`runs/top_route_6.rst`, `runs/top_route_5.rst`), but it has no detailed route; its last whole `signoff` run is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`, SIGNOFF FAIL), whose misses were setup on a root clock gate's enable, hold at TT and FF and in shift, output hold at the transmit pins, slew, clock slew and port skew, the cell count and the `rtl` check. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
@@ -18,7 +18,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
-| core_clk, lane | 1.25 ns at SS | -36.6 ps at SS on 4 endpoints after the ECO's reroute; hold -45.8 ps at TT and -72.0 ps at FF; 31 slew pins over 320 ps at SS; +11.3 ps and every corner met on the RTL of dc0cb00 | `runs/lane_signoff_3.rst` (d03afd6), `runs/lane_signoff_2.rst` (63a2fec) | open |
+| core_clk, lane | 1.25 ns at SS | setup +6.0 ps at SS; hold -288.0 ps at SS in func on 4 scan chain heads fed from `scan_in`, -1.1 ps at FF in shift on 2 endpoints; no slew or capacitance miss; +11.3 ps and every corner met on the RTL of dc0cb00 | `runs/lane_signoff_5.rst` (433da98), `runs/lane_signoff_2.rst` (63a2fec) | open |
 | core_clk, top | 1.25 ns at SS | -69.2 ps at SS on 1 endpoint, the root gate's enable from the core reset synchronizer; hold -10.6 ps at TT, -26.9 ps at FF, and up to -41.8 ps in shift; flat over both levels, setup -69.2 ps and hold to -88.0 ps | `runs/top_signoff_2.rst` (04cabca), `make flat-timing` on its data | open |
 | core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin. The lane's rebuilt tree reaches its registers and memory pins 284.8 to 365.7 ps after its pin at SS and 175.0 to 231.7 ps at FF at placement (estimate). The top's rebuilt trunk, which feeds the lanes' pins and the top's registers from the mux, reaches the top's registers 546.8 to 630.9 ps after the pin at SS and the lanes' registers 539.3 to 640.3 ps through trial views, a skew of 101.0 ps at SS and 105.3 ps at FF leaving out the three root-gate enable flops (457 and 315 ps with them), at the tree stage (estimate) | `make clock-targets` on the data of `runs/top_signoff_2.rst`; `runs/lane_cts_3.rst` (078d702); `runs/top_cts_3.rst` (e0675dd) | open |
 | rx_fwd_clk insertion | 200 ps | 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels | `make clock-targets` on the data of `runs/top_signoff_2.rst` | met |
