@@ -417,6 +417,15 @@ Area is the standard-cell area without the memories.
      - ECO 0 congested g-cells
      - passed
      - 5,070
+   * - :doc:`top_signoff_3`
+     - cpe_top
+     - route, ECO, sign-off (lane views of lane_signoff_3)
+     - -3.7
+     - -4.7
+     - -460.3 (func, scan chain heads)
+     - route 0 violations after 8 rounds
+     - passed; 442 opens
+     - 9,842
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_5``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_2``), drawn the same way at 800 pixels wide.
