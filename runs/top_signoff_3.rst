@@ -51,4 +51,4 @@ What is open
 
 The top must be rebuilt on the lane views of :doc:`lane_signoff_5` (every stage, since the top's stages read the lane's Liberty) and judged with ``--record``.
 The opens come first: their place (a band at x 215 to 221 um in the five named) points at one cause, to be found on this run's databases (``5_2_route.odb`` against ``6_final.odb``).
-The func hold of the chain heads needs the repair that the lane's ECO now tries first in the SDC's own state.
+The func hold of the chain heads needs a hold repair in the state that the SDC leaves, before the shift paths are opened; the flow does not have one yet.
