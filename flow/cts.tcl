@@ -495,6 +495,9 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 update_parasitics
 allow_hold_cells
+# func-state hold first, with the shift paths closed, as in eco.tcl: the
+# scan chain heads fed from scan_in are timed only here
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 open_shift_paths
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 close_shift_paths

@@ -190,7 +190,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         foreach load $loads { set worst [expr {max($worst, [lindex $load 1])}] }
         set wire_slew [expr {sqrt(max(0.0, $worst * $worst - $driver_slew * $driver_slew))}]
         set lib_cell [get_lib_cells -of_objects $cell]
-        set larger [expr {[$db_inst isBlock] ? "" : [larger_cell $lib_cell]}]
+        # A register keeps its size: a larger flop has its pins elsewhere, and
+        # the reroute of its clock net left 7 clock pins over the slew limit
+        # in the lane (runs/lane_signoff_5.rst, a leaf net behind two resized
+        # flops).
+        set larger [expr {[$db_inst isBlock] || [[$db_inst getMaster] isSequential] ? "" : [larger_cell $lib_cell]}]
         set fast [expr {[$db_inst isBlock] ? "" : [fastest_flavour $lib_cell]}]
         if {[llength $loads] && $wire_slew > 0.6 * $slew_target} {
             lassign [pin_place $driver] driver_x driver_y
@@ -242,8 +246,44 @@ puts "eco: $slews_left slew and $caps_left capacitance misses on the timed wires
 # rsz::Resizer::stitchTrees) and buffering found no global route to build
 # its tree from (RSZ-0074), runs/lane_route_4.rst, so setup gets sizing only.
 set setup_left [expr {[sta::worst_slack_cmd max] < $setup_margin_ps}]
-if {$setup_left} { repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -sequence "vt_swap,sizeup" }
+if {$setup_left} {
+    # registers keep their size here too, as in the slew passes
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { lappend registers $inst }
+    }
+    foreach inst $registers { $inst setDoNotTouch 1 }
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -sequence "vt_swap,sizeup"
+    foreach inst $registers { $inst setDoNotTouch 0 }
+}
 allow_hold_cells
+# Func-state hold first, with the shift paths closed: the scan chain heads
+# fed from scan_in are timed only here, since scan_clk is exclusive of the
+# functional clocks, and every later repair runs with the shift paths open
+# (runs/lane_signoff_5.rst: -288.0 ps at SS on four chain heads, never seen
+# by a repair).
+# Hold repair legalises the whole level after it inserts its buffers,
+# which moved about 900 placed cells in the lane for 2 hold buffers, whose
+# nets then went to the reroute (11,314 nets; the route stalled at 168
+# markers beside the history memories). Every placed cell is therefore
+# locked while hold is repaired, and only the new buffers are placed.
+proc lock_placed_cells {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    return $locked
+}
+proc unlock_cells {locked} {
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+if {[sta::worst_slack_cmd min] < 0} {
+    set locked [lock_placed_cells]
+    repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+    unlock_cells $locked
+}
 open_shift_paths
 set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
 close_shift_paths
@@ -256,7 +296,9 @@ close_shift_paths
 if {$hold_left} {
     open_shift_paths
     hold_swaps $hold_margin_ps 10
+    set locked [lock_placed_cells]
     repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+    unlock_cells $locked
     close_shift_paths
 }
 
@@ -372,10 +414,12 @@ if {[llength $changed]} {
         fail "the ECO's global route left $overflow congested g-cells, more than $eco_overflow_limit"
     }
     # A marker report each round, to show where a route that stalls is stuck.
-    # The rounds are capped: in runs/lane_signoff_4.rst the lane's route was
-    # at 8 markers after 10 rounds and 3 after 20, and took 35 more to reach
-    # 2, which no further round moved; the last step below takes them up.
-    if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1 -droute_end_iter 20} message]} {
+    # The rounds are capped (eco_route_rounds, 20 unless the level sets it):
+    # in runs/lane_signoff_4.rst the lane's route was at 8 markers after 10
+    # rounds and 3 after 20, and took 35 more to reach 2, which no further
+    # round moved; the last step below takes them up.
+    set eco_route_rounds [expr {[info exists eco_route_rounds] ? $eco_route_rounds : 20}]
+    if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1 -droute_end_iter $eco_route_rounds} message]} {
         write_db $out/5_3_eco.failed.odb
         fail "the ECO's detailed route: $message"
     }

@@ -72,6 +72,9 @@ if {$incremental} {
 }
 repair_timing -setup -setup_margin $margin -skip_last_gasp
 allow_hold_cells
+# func-state hold first, with the shift paths closed, as in eco.tcl: the
+# scan chain heads fed from scan_in are timed only here
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 open_shift_paths
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 close_shift_paths
