@@ -143,8 +143,14 @@ set block_clock_pin core_clk
 # than BUFx12 to the lane pins at SS.
 set block_clock_buffer BUFx16f_ASAP7_75t_L
 set block_delay_buffer BUFx4_ASAP7_75t_L
-# the root gates' enable flops stay beside them, on the root's own buffer
-set root_gate_enables {staging_gate_enable_q* return_gate_enable_q* gate_reset_n_q*}
+# The root gates' enable flops stay beside them, on the root's own buffer.
+# gate_reset_n_q, which feeds both, takes the synchronized reset, whose
+# clear arc puts it on a path from core_rst_n; at the root it was clocked
+# 374.4 ps ahead of the mean at SS, against sign-off's limit for registers
+# on port paths (runs/top_signoff_3.rst). It hangs on the tree as other
+# registers do, and its one-gate paths into the enable flops, clocked
+# about 374 ps earlier, have the period less that much.
+set root_gate_enables {staging_gate_enable_q* return_gate_enable_q*}
 
 # global routing: the platform's capacity margin on every layer
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

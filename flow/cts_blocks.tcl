@@ -145,8 +145,20 @@ proc block_tree_branch {sinks driver_net} {
     }
     set sinks [lsort -command {apply {{a b} {expr {[lindex [sink_location $a] 1] - [lindex [sink_location $b] 1]}}}} $sinks]
     set half [expr {[llength $sinks] / 2}]
-    block_tree_branch [lrange $sinks 0 [expr {$half - 1}]] $net
-    block_tree_branch [lrange $sinks $half end] $net
+    # A branch of the stack's first split runs about 150 um; with two on one
+    # driver, the routed wires gave the branch buffer's input 539.9 ps of
+    # slew at SS against the limit of 320 (runs/top_signoff_3.rst), so each
+    # branch gets repeaters every 80 um or less, as many on both halves, so
+    # that their pins stay level.
+    set children {}
+    set count 0
+    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+        set child [block_tree_branch $part $net]
+        lappend children $child
+        set length [distance_um [$buffer getLocation] [$child getLocation]]
+        set count [expr {max($count, int(ceil($length / 80.0)) - 1)}]
+    }
+    foreach child $children { repeat_input $child [$buffer getLocation] 80.0 $count }
     return $buffer
 }
 
@@ -514,21 +526,29 @@ proc scan_clock_tree {} {
     # wire of 320 um from the port buffer gave the root a slew of 483 ps at
     # SS. Repeaters every 80 um, placed from the root back toward the port,
     # split it.
-    set dbu [$block getDbUnitsPerMicron]
     set driver [driver_iterm $net]
-    lassign [[$driver getInst] getLocation] port_x port_y
-    lassign [$root getLocation] root_x root_y
-    set length [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / double($dbu)}]
-    set repeaters [expr {int(ceil($length / 80.0)) - 1}]
-    set load [$root findITerm A]
+    lassign [repeat_input $root [[$driver getInst] getLocation] 80.0] length repeaters
+    puts "cts: scan_clk: [format %.0f $length] um from the port buffer to the tree, $repeaters repeaters"
+}
+
+# Repeaters every step_um on the wire into a buffer's input, or the number
+# given, at equal steps from the buffer back toward the given location of
+# its driver; returns the length in um and the number of repeaters.
+proc repeat_input {buffer from step_um {repeaters ""}} {
+    set dbu [$::block getDbUnitsPerMicron]
+    lassign $from driver_x driver_y
+    lassign [$buffer getLocation] x0 y0
+    set length [expr {(abs($x0 - $driver_x) + abs($y0 - $driver_y)) / double($dbu)}]
+    if {$repeaters eq ""} { set repeaters [expr {int(ceil($length / $step_um)) - 1}] }
+    set load [$buffer findITerm A]
     for {set index 1} {$index <= $repeaters} {incr index} {
         set fraction [expr {double($index) / ($repeaters + 1)}]
-        set x [expr {($root_x + $fraction * ($port_x - $root_x)) / double($dbu)}]
-        set y [expr {($root_y + $fraction * ($port_y - $root_y)) / double($dbu)}]
+        set x [expr {($x0 + $fraction * ($driver_x - $x0)) / double($dbu)}]
+        set y [expr {($y0 + $fraction * ($driver_y - $y0)) / double($dbu)}]
         buffer_load $::block_clock_buffer $load [list $x $y] scan_clock_repeater
         set load [[[driver_iterm [$load getNet]] getInst] findITerm A]
     }
-    puts "cts: scan_clk: [format %.0f $length] um from the port buffer to the tree, $repeaters repeaters"
+    return [list $length $repeaters]
 }
 
 
