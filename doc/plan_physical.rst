@@ -495,7 +495,12 @@ The memories' clock pins are taken off before the tree and each gets a buffer of
 The 19 receive capture flops are taken off too and hang on one buffer at the receive clock mux's output, so that they see rx_fwd_clk about 59 ps after the pin, well inside the 200 ps budget, while the FIFO behind the write gate is balanced on its own.
 The 21 transmit output flops are taken off as well and hang on a buffer of their own, fed from a buffer beside the core clock mux, because tx_fwd_clk's rising edge comes from core_clk's falling edge, which through the whole tree arrived 88 ps later than the rising edge at SS (``lane_route_5``).
 The transmit output stage's gates and port buffers are kept out of repair, and the transmit pins are judged with one corner loaded (``flow/transmit.tcl``), because with two corners loaded a generated clock's latency mixes them.
-Hold repair frees ``test_mode`` and ``scan_en`` and holds scan_clk apart from the functional clocks, so that the shift paths are repaired too.
+Hold is repaired twice in the tree and global-route stages and in the ECO of a level that routes its changes again (the lane).
+The first pass runs in the state that the func SDC leaves, so that the paths from ``scan_in`` into the scan chain heads, which the func SDC keeps for hold against core_clk, are in front of it: every pass before ``runs/lane_signoff_6.rst`` ran with the shift paths open, where those paths do not exist, and the lane's sign-off found them 288.0 ps short at SS (``runs/lane_signoff_5.rst``).
+The second pass frees ``test_mode`` and ``scan_en`` and holds scan_clk apart from the functional clocks, so that the shift paths are repaired too.
+In that state every functional port also takes scan_clk's delays from scan_clk's mean arrival, as the shift SDC gives them, so that a register whose shift clock runs apart from the mean is repaired against its ports (the top's register port met ``reg_wdata`` 86.4 ps early in shift in ``runs/top_signoff_3.rst``).
+OpenSTA can neither replace nor unset a delay that has a reference pin, so those delays stay once set, and while the shift paths are closed the paths that they start or end are false (``flow/common.tcl``).
+The ECO repairs hold to 10 ps at the lane (``flow/cpe_lane.eco.tcl``), since its own extraction read two shift paths 5 ps better than sign-off did, and registers keep their size in the ECO, since a larger flop has its pins elsewhere and the reroute of its clock leaf broke the clock slew limit (``runs/lane_signoff_5.rst``).
 
 On the frozen RTL (``lane_route_3``) the lane's registers are clocked 400 to 434 ps after the clock edge at the input driver, about 360 ps after the pin, against the plan's 300 ps share; the compressor's pipeline gate on the free clock took about 80 ps off.
 The transmit pins meet their window at both corners, with 16.4 ps of hold margin at SS.

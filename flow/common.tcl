@@ -131,6 +131,73 @@ proc scan_port_delays {} {
     set_output_delay {*}$reference -max 3000 $outputs
     set_output_delay {*}$reference -min 0 $outputs
 }
+#
+# In shift the tester drives and samples every functional port on scan_clk
+# too, at scan_clk's mean arrival, as the shift SDC says. With the ports on
+# their functional references alone, a register on a clock whose tree runs
+# apart from the mean met its input early in shift, a hold miss that the
+# repair never saw (runs/top_signoff_3.rst: -86.4 ps at SS, reg_wdata into
+# the register port's flops). The first time the shift paths open, each
+# functional port also takes scan_clk's delays. OpenSTA can neither replace
+# nor unset a delay with a reference pin, so they stay, and while the shift
+# paths are closed, the paths from scan_clk through the pins behind each
+# input, and through the pins ahead of each output to scan_clk, are false
+# (a port itself is no point that -through matches). Resets keep the
+# SDC's own delays and bounds in both modes, so they are left out.
+proc shift_ports {direction} {
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+    }
+    set ports {}
+    set all [expr {$direction eq "input" ? [all_inputs] : [all_outputs]}]
+    foreach port $all {
+        set name [get_full_name $port]
+        if {$name in $sources || [regexp {^(scan_in|scan_out|scan_en|test_mode)(\[|$)|rst_n} $name]} continue
+        lappend ports $port
+    }
+    return $ports
+}
+# the pins behind input ports or ahead of output ports
+proc port_side_pins {ports direction} {
+    set pins {}
+    set block [ord::get_db_block]
+    foreach port $ports {
+        set db_net [[$block findBTerm [get_full_name $port]] getNet]
+        if {$db_net eq "NULL"} continue
+        set net [get_nets -quiet [$db_net getName]]
+        if {$net eq ""} continue
+        set filter [expr {$direction eq "input" ? "direction==input" : "direction==output"}]
+        lappend pins {*}[get_pins -quiet -of_objects $net -filter $filter]
+    }
+    return $pins
+}
+proc functional_port_shift_delays {} {
+    if {[info exists ::shift_port_pins]} {
+        lassign $::shift_port_pins inputs outputs
+        if {[llength $inputs]} { unset_path_exceptions -from [get_clocks scan_clk] -through $inputs }
+        if {[llength $outputs]} { unset_path_exceptions -through $outputs -to [get_clocks scan_clk] }
+        return
+    }
+    set reference [at_mean_arrival scan_clk]
+    set inputs [shift_ports input]
+    set outputs [shift_ports output]
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -max 3000 -add_delay $inputs
+        set_input_delay {*}$reference -min 0 -add_delay $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max 3000 -add_delay $outputs
+        set_output_delay {*}$reference -min 0 -add_delay $outputs
+    }
+    set ::shift_port_pins [list [port_side_pins $inputs input] [port_side_pins $outputs output]]
+}
+proc functional_port_shift_paths_off {} {
+    if {![info exists ::shift_port_pins]} return
+    lassign $::shift_port_pins inputs outputs
+    if {[llength $inputs]} { set_false_path -from [get_clocks scan_clk] -through $inputs }
+    if {[llength $outputs]} { set_false_path -through $outputs -to [get_clocks scan_clk] }
+}
 proc open_shift_paths {} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     set_false_path -from [get_ports {test_mode scan_en}]
@@ -140,8 +207,10 @@ proc open_shift_paths {} {
     }
     set_clock_groups -name shift_apart -logically_exclusive -group [get_clocks scan_clk] -group $functional
     scan_port_delays
+    functional_port_shift_delays
 }
 proc close_shift_paths {} {
+    functional_port_shift_paths_off
     unset_clock_groups -logically_exclusive -name shift_apart
     unset_path_exceptions -from [get_ports {test_mode scan_en}]
     set_case_analysis 0 [get_ports {test_mode scan_en}]
