@@ -510,7 +510,7 @@ Repairs at global route run on the routed estimate, and with fewer than 100 over
 Slew and capacitance are repaired there 30% and 20% under their limits, because the detailed route adds to the estimate: on the lane's route of ``6dde6d8`` the 158 pins that ended over 320 ps read 224 to 449 ps on the estimate, while hold slack moved by at most 13.9 ps and by more than 5.6 ps at 1% of the endpoints (``runs/lane_signoff_4.rst``).
 After routing, ``flow/eco.tcl`` works on the extracted wires, which a session of its own extracts (``flow/eco_extract.tcl``), since extraction strips the router's patches from the wires of the session that it runs in.
 It swaps thresholds for setup to a 20 ps margin, which keeps every wire, then splits the long nets and sizes the weak drivers that break the slew or capacitance limit, swaps thresholds for hold where setup allows (``flow/hold_swap.tcl``) and adds hold buffers where swaps do not reach.
-Only the new and resized cells are legalized, with the place stage's padding and every other cell locked in place, and only the nets of those cells and of the cells within 2 um of them, clock nets aside, are routed again; every other net keeps its wires, so that the repairs made on them still hold. With the changed cells' nets alone, the router found no access point on an unchanged flop's pin beside a changed driver. On the lane of ``6dde6d8`` this route ended 2 markers short on a memory's edge after 55 rounds (``runs/lane_signoff_4.rst``). The route is therefore capped at 20 rounds, and a last step (``flow/eco_route_fix.tcl``) takes up the wires of the nets named in the markers, of the cells within 2 um of them and of every net, clock nets aside, that passes within 2 um, and routes again, up to four times; an attempt that stops on a pin without an access point names the pin's cell, whose neighbours the next attempt takes up too. On the same lane the route ended 3 markers short, the first attempt stopped on such a pin and the second ended clean (``runs/lane_signoff_5.rst``).
+Only the new and resized cells are legalized, with the place stage's padding and every other cell locked in place, and only the nets of those cells and of the cells within 2 um of them, clock nets aside, are routed again; every other net keeps its wires, so that the repairs made on them still hold. With the changed cells' nets alone, the router found no access point on an unchanged flop's pin beside a changed driver. On the lane of ``6dde6d8`` this route ended 2 markers short on a memory's edge after 55 rounds (``runs/lane_signoff_4.rst``). The route is therefore capped at 20 rounds, and a last step (``flow/eco_route_fix.tcl``) takes up the wires of the nets named in the markers, of the cells within 2 um of them and of every net, clock nets aside, that passes within 2 um, and routes again, up to four times; an attempt that stops on a pin without an access point names the pin's cell, whose neighbours the next attempt takes up too. On the same lane the route ended 3 markers short, the first attempt stopped on such a pin and the second ended clean (``runs/lane_signoff_5.rst``). Hold repair legalises the whole level after it adds its buffers, so the ECO locks every placed cell while it repairs hold: without the lock an ECO of the lane changed 1,061 cells and its route stood at 168 markers above the history memories, with it 522 (``runs/lane_signoff_6.rst``). The lane's route is cut at 12 rounds and its last step takes up to 200 markers (``flow/cpe_lane.eco.tcl``); in that run it ended 8 markers short, and the second attempt ended clean.
 A fresh route of the whole lane moved the nets that the repairs had been made for and left setup, hold and slew misses, one clock leaf among them (``runs/lane_signoff_3.rst``).
 The memories block M2 to M4, so nets that cross the memory row detour around them, and their slew on the routed wires can be several times the Steiner estimate; the ECO therefore judges slew only on extracted wires.
 After the reroute, a session of its own extracts the new wires and returns threshold swaps for anything left (``flow/eco_swaps.tcl``).

@@ -426,8 +426,17 @@ Area is the standard-cell area without the memories.
      - route 0 violations after 8 rounds
      - passed; 442 opens
      - 9,842
+   * - :doc:`lane_signoff_6`
+     - cpe_lane
+     - every stage, sign-off
+     - +7.1
+     - 0
+     - -5.2 (shift, functional ports; func +2.3)
+     - ECO 0 congested g-cells
+     - passed
+     - 5,074
 
-The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_5``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
+The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_6``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_3``, on the lane GDS of ``lane_signoff_3``), drawn the same way at 800 pixels wide.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).
 

@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_5.rst`): 26 checks pass, among them setup (+6.0 ps at SS), every slew and capacitance item, DRC, LVS, equivalence, the `rtl` check, gate-level simulation, mutants, crossings, power and IR, while hold on the scan chain heads fed from `scan_in` in func (-288.0 ps at SS on 4 endpoints), hold in shift (-1.1 ps at FF on 2 endpoints) and 7 clock pins over the 60 ps slew limit (86.8 ps) stand in `tb/pending`. The ECO keeps the routed wires, routes again only the nets of its changed cells and their neighbours, and ends with a scripted step that takes up the wires around the router's last markers; the whole flow ran by make. The top of the current RTL is routed (30,323 to 0 violations in 8 rounds) and its whole `signoff` run, on the lane views of `runs/lane_signoff_3.rst` in a clone and so not of record, ends SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins, setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. Its last run of record is still of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
+**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_6.rst`): 26 checks pass, among them setup (+7.1 ps at SS), func hold at every corner (the scan chain heads fed from `scan_in`, 288.0 ps short in `runs/lane_signoff_5.rst`, now pass after a hold repair in the func SDC's own state), every slew and capacitance item, DRC, LVS, equivalence, the `rtl` check, gate-level simulation, mutants, crossings, power and IR, while hold in shift at functional ports (-5.2 ps at FF on 40 endpoints, which the flow repairs since `acbe474`, after this lane was built) and 7 clock pins over the 60 ps slew limit (81.7 ps, a flop on an upper level of the tree) stand in `tb/pending`. The lane's GDS in that run was written by the gds stage's command by hand, and the lane's early-stage databases were overwritten by an interrupted rebuild (see the run record). The ECO keeps the routed wires, routes again only the nets of its changed cells and their neighbours, and ends with a scripted step that takes up the wires around the router's last markers; the whole flow ran by make. The top of the current RTL is routed (30,323 to 0 violations in 8 rounds) and its whole `signoff` run, on the lane views of `runs/lane_signoff_3.rst` in a clone and so not of record, ends SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins, setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. Its last run of record is still of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
@@ -18,7 +18,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 
 | Target | Limit | Result | Run (commit) | State |
 |---|---|---|---|---|
-| core_clk, lane | 1.25 ns at SS | setup +6.0 ps at SS; hold -288.0 ps at SS in func on 4 scan chain heads fed from `scan_in`, -1.1 ps at FF in shift on 2 endpoints; no slew or capacitance miss; +11.3 ps and every corner met on the RTL of dc0cb00 | `runs/lane_signoff_5.rst` (433da98), `runs/lane_signoff_2.rst` (63a2fec) | open |
+| core_clk, lane | 1.25 ns at SS | setup +7.1 ps at SS; func hold met at every corner (+2.3 ps at FF); hold -5.2 ps at FF in shift on 40 endpoints at functional ports; no slew or capacitance miss; +11.3 ps and every corner met on the RTL of dc0cb00 | `runs/lane_signoff_6.rst` (f2a751a), `runs/lane_signoff_2.rst` (63a2fec) | open |
 | core_clk, top | 1.25 ns at SS | -3.7 ps at SS on 2 endpoints; hold -460.3 ps at SS on scan chain heads in func and -86.4 ps in shift, on the lane views of `runs/lane_signoff_3.rst`; on the RTL of dc0cb00 -69.2 ps, and flat over both levels setup -69.2 ps and hold to -88.0 ps | `runs/top_signoff_3.rst` (433da98, not of record), `runs/top_signoff_2.rst` (04cabca), `make flat-timing` on its data | open |
 | core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin. The lane's rebuilt tree reaches its registers and memory pins 284.8 to 365.7 ps after its pin at SS and 175.0 to 231.7 ps at FF at placement (estimate). The top's rebuilt trunk, which feeds the lanes' pins and the top's registers from the mux, reaches the top's registers 546.8 to 630.9 ps after the pin at SS and the lanes' registers 539.3 to 640.3 ps through trial views, a skew of 101.0 ps at SS and 105.3 ps at FF leaving out the three root-gate enable flops (457 and 315 ps with them), at the tree stage (estimate) | `make clock-targets` on the data of `runs/top_signoff_2.rst`; `runs/lane_cts_3.rst` (078d702); `runs/top_cts_3.rst` (e0675dd) | open |
 | rx_fwd_clk insertion | 200 ps | 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels | `make clock-targets` on the data of `runs/top_signoff_2.rst` | met |
