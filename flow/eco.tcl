@@ -54,9 +54,21 @@ if {!$eco_reroute} {
     report_worst_slack -max -digits 1
     puts "eco: wires kept, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
 
-    # The wires of this session are the routed ones as read, since the
-    # extraction ran in a session of its own, so the swaps are written here.
-    write_db $out/5_3_eco.odb
+    # The swaps are applied to the routed database in a session of its own
+    # (flow/eco_apply.tcl), as the lane's are. Written from this session, in
+    # the router's incremental mode, the top's database lost every wire of 93
+    # nets (a trial of this flow on the top; 442 open nets in
+    # runs/top_signoff_3.rst); with the same swaps applied in a session of
+    # their own, no net lost its wires. Which step took them up was not found.
+    source $flow_dir/swaps.tcl
+    puts "eco: [write_swaps $before $out/reports/eco_swaps.txt] threshold swaps written"
+    file copy -force $out/5_2_route.odb $out/5_3_eco_routed.odb
+    file delete $out/5_3_eco.odb
+    if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr} message]} {
+        fail "threshold swaps on the routed database: $message"
+    }
+    if {![file exists $out/5_3_eco.odb]} { fail "threshold swaps on the routed database: no 5_3_eco.odb" }
+    file delete $out/5_3_eco_routed.odb
     exit 0
 }
 
