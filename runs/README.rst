@@ -435,6 +435,15 @@ Area is the standard-cell area without the memories.
      - ECO 0 congested g-cells
      - passed
      - 5,074
+   * - :doc:`top_route_7`
+     - cpe_top
+     - every stage to GDS, no sign-off; trial of the ECO's lost wires
+     - not judged
+     - not judged
+     - -12.2 (ECO's own timing)
+     - route 0 violations after 6 rounds
+     - routing check passed on the trial
+     - 10,009 (global route)
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_6``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_3``, on the lane GDS of ``lane_signoff_3``), drawn the same way at 800 pixels wide.

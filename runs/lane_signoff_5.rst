@@ -2,7 +2,7 @@
 lane_signoff_5: the ECO's route ends clean by make
 =====================================================
 
-This run takes the detailed route of :doc:`lane_signoff_4` (RTL of ``6dde6d8``, flow of ``9d23e0b``; the route stage was up to date) through the ECO of ``433da98``, fill, extraction, GDS, the six timing views and sign-off, all by ``make -f flow/flow.mk LEVEL=cpe_lane THREADS=8 eco`` and ``... gds views`` on 8 threads, with the top's detailed route of :doc:`top_route_7` running beside it on 7 threads.
+This run takes the detailed route of :doc:`lane_signoff_4` (RTL of ``6dde6d8``, flow of ``9d23e0b``; the route stage was up to date) through the ECO of ``433da98``, fill, extraction, GDS, the six timing views and sign-off, all by ``make -f flow/flow.mk LEVEL=cpe_lane THREADS=8 eco`` and ``... gds views`` on 8 threads, with the top's detailed route of :doc:`top_signoff_3` running beside it on 7 threads.
 The question was whether a scripted last step can clear the few markers that the ECO's incremental route leaves.
 It can: the ECO stage passed, and ``signoff run signoff/cpe_lane.toml -j 8 --record`` ends ``SIGNOFF OPEN cpe_lane``: 26 checks pass, and slack and clocks fail only under rows of ``tb/pending``.
 

@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_6.rst`): 26 checks pass, among them setup (+7.1 ps at SS), func hold at every corner (the scan chain heads fed from `scan_in`, 288.0 ps short in `runs/lane_signoff_5.rst`, now pass after a hold repair in the func SDC's own state), every slew and capacitance item, DRC, LVS, equivalence, the `rtl` check, gate-level simulation, mutants, crossings, power and IR, while hold in shift at functional ports (-5.2 ps at FF on 40 endpoints, which the flow repairs since `acbe474`, after this lane was built) and 7 clock pins over the 60 ps slew limit (81.7 ps, a flop on an upper level of the tree) stand in `tb/pending`. The lane's GDS in that run was written by the gds stage's command by hand, and the lane's early-stage databases were overwritten by an interrupted rebuild (see the run record). The ECO keeps the routed wires, routes again only the nets of its changed cells and their neighbours, and ends with a scripted step that takes up the wires around the router's last markers; the whole flow ran by make. The top of the current RTL is routed (30,323 to 0 violations in 8 rounds) and its whole `signoff` run, on the lane views of `runs/lane_signoff_3.rst` in a clone and so not of record, ends SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins, setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. Its last run of record is still of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
+**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_6.rst`): 26 checks pass, among them setup (+7.1 ps at SS), func hold at every corner (the scan chain heads fed from `scan_in`, 288.0 ps short in `runs/lane_signoff_5.rst`, now pass after a hold repair in the func SDC's own state), every slew and capacitance item, DRC, LVS, equivalence, the `rtl` check, gate-level simulation, mutants, crossings, power and IR, while hold in shift at functional ports (-5.2 ps at FF on 40 endpoints, which the flow repairs since `acbe474`, after this lane was built) and 7 clock pins over the 60 ps slew limit (81.7 ps, a flop on an upper level of the tree) stand in `tb/pending`. The lane's GDS in that run was written by the gds stage's command by hand, and the lane's early-stage databases were overwritten by an interrupted rebuild (see the run record). The ECO keeps the routed wires, routes again only the nets of its changed cells and their neighbours, and ends with a scripted step that takes up the wires around the router's last markers; the whole flow ran by make. The top of the current RTL is routed (30,323 to 0 violations in 8 rounds) and its whole `signoff` run, on the lane views of `runs/lane_signoff_3.rst` in a clone and so not of record, ends SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins, setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. The open nets came from the ECO: its session left 93 nets of a trial top with no wire at all, and since `2ace38a` the top's swaps are applied in a session of their own, after which the trial passed sign-off's routing check; the top was rebuilt to GDS on the lane views of `runs/lane_signoff_6.rst` but not signed off this time (`runs/top_route_7.rst`). Its last run of record is still of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
