@@ -51,7 +51,7 @@ The rebuild
 * Global route: no overflow after repair; 73,172 cells.
 * Detailed route: 30,189, 6,472, 5,742, 245, 21 and 0 violations after rounds 0 to 5, on 14 threads, from 07:26 to about 08:03 UTC.
 * ECO (wires kept): 352 threshold swaps, written from the repair session and applied in a session of their own; its own timing read hold at -12.2 ps with the shift paths open and left 35 slew misses, which the top's ECO does not mend. A count over ``5_3_eco.odb`` found no signal net without its wires.
-* Fill, final and the GDS followed; make ended at 08:11 UTC without an error. No sign-off ran on the rebuild, since the clock check alone took 38 minutes on the trial and the time left was shorter.
+* Fill, final and the GDS followed; make ended at 08:11 UTC without an error. Sign-off's ``routing`` check alone (``--only routing -j 8``) then found no open net and failed only because the ``tb/pending`` row for the opens had nothing under it; that row is removed. The rows for LVS and parasitics, which named the same opens, stay until a whole run judges them. No sign-off ran on the rebuild, since the clock check alone took 38 minutes on the trial and the time left was shorter.
 
 What is open
 ============
