@@ -274,11 +274,12 @@ allow_hold_cells
 # functional clocks, and every later repair runs with the shift paths open
 # (runs/lane_signoff_5.rst: -288.0 ps at SS on four chain heads, never seen
 # by a repair).
-# Hold repair legalises the whole level after it inserts its buffers,
-# which moved about 900 placed cells in the lane for 2 hold buffers, whose
-# nets then went to the reroute (11,314 nets; the route stalled at 168
-# markers beside the history memories). Every placed cell is therefore
-# locked while hold is repaired, and only the new buffers are placed.
+# Hold repair legalises the whole level after it inserts its buffers. In
+# the lane, with 2 hold buffers, the ECO changed 1,061 cells without a lock
+# and 522 with it, for the same repairs, and the first reroute (the nets of
+# 8,047 cells) stalled at 168 markers beside the history memories
+# (runs/lane_signoff_6.rst). Every placed cell is therefore locked while
+# hold is repaired, and only the new buffers are placed.
 proc lock_placed_cells {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
