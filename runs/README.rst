@@ -446,7 +446,7 @@ Area is the standard-cell area without the memories.
      - 10,009 (global route)
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_6``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
-The routed top's picture is ``cpe_top_layout.png`` (``top_signoff_3``, on the lane GDS of ``lane_signoff_3``), drawn the same way at 800 pixels wide.
+The routed top's picture is ``cpe_top_layout.png`` (``top_route_7``, the rebuild on the lane GDS of ``lane_signoff_6``), drawn the same way at 800 pixels wide.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).
 
 Records of runs that have no flow stage: :doc:`line_rate_1` (lost cycles by cause in the bench's workload run) and :doc:`line_rate_2` (the read-back beside compression), and :doc:`handoff_1` (the hand-off scripts tried on placed data).
