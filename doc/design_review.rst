@@ -149,8 +149,8 @@ The cases below are the review's, and the right-hand columns say what was done w
    * - 23
      - Segment 3 of a malformed EVICT goes raw at data flit 2,001 or later, so its class-16 request can leave before the parser finds the bad length at flit 2,047, where the interface has the abort sent before the fourth request.
      - medium
-     - not checked against the RTL in this review; listed in ``tb/pending``
-     - ``test=errors``; ``test=readback``, with segment 3 raw from data flit 2,001 to 2,047 and compressed at 960 bytes: MALFORMED, no map access, every slot free again and the old page returned. The order of the abort and the fourth request is not seen at the pins, and a probe build finds the request first up to flit 2,028 (``tb/pending`` abort_order)
+     - fixed: the lane holds segment 3's request in its output registers until the parser has judged data flit 2,047, and a cycle longer after an abort
+     - ``test=errors``; ``test=readback``, with segment 3 raw from data flit 2,001 to 2,047 and compressed at 960 bytes: MALFORMED, no map access, every slot free again and the old page returned
    * - 24
      - Eight lanes of back-to-back FAULTs of incompressible pages use the read-return pair's whole bandwidth, so any cycle in which no lane takes a row is lost.
      - low

@@ -660,14 +660,14 @@ This section is the contract between the two levels.
      - one decompressor input word freed
    * - ``lane_enable``
      - in
-     - the top accepts commands (``CONTROL.ENABLE`` and ``STATUS.READY``)
+     - the top accepts commands (``CONTROL.ENABLE`` and ``STATUS.READY``). The lane takes a header flit only while ``lane_enable`` is 1, so no command leaves later than two cycles after the first ``core_clk`` edge that samples it at 0, apart from the abort of an EVICT already taken
    * - ``link_up``, ``link_fault``
      - out
      - for ``LINK_STATUS``
 
 Each lane owns four tracker slots and never has more than four operations open.
 A slot is open from its ``cmd_valid`` to its ``rsp_valid``, or for a FAULT answered OK, to the ``dz_last`` of the page's fourth segment.
-Every EVICT sends exactly four allocation requests, segment 0 first, each after the segment's last token or at the raw switch.
+Every EVICT sends exactly four allocation requests, segment 0 first, each after the segment's last token or at the raw switch, and the fourth only once data flit 2,047 has been taken.
 A lane has at most one unanswered request and sends the next only after ``gr_valid`` has answered it.
 The abort of a malformed EVICT (``cmd_op`` 0) is sent before that EVICT's fourth request, so an aborted page is never stored.
 A raw segment's request carries ``al_raw`` 1, class 16, length 1,024 and 0 tokens, and its words follow a ``cz_restart``.

@@ -38,7 +38,8 @@ module cpe_cmd_parser (
     input  wire [3:0]  answers_waiting,
     output wire [79:0] slot_tag,
     output wire [7:0]  slot_op,
-    output wire [23:0] slot_line
+    output wire [23:0] slot_line,
+    output reg  [3:0]  slot_framed
 );
 
     localparam [2:0] STATE_HEAD0 = 3'd0;
@@ -103,7 +104,7 @@ module cpe_cmd_parser (
     assign count_end     = (flit_count == 11'd2047);
 
     assign flit_pop = flit_valid && ((state == STATE_HEAD0 && head_start) ||
-                                     (state == STATE_HEAD1) ||
+                                     (state == STATE_HEAD1 && lane_enable) ||
                                      (state == STATE_DATA && stream_accept) ||
                                      (state == STATE_DROP));
 
@@ -294,6 +295,24 @@ module cpe_cmd_parser (
             tag_table[header_slot]  <= header_tag;
             op_table[header_slot]   <= header_op[1:0];
             line_table[header_slot] <= header_line;
+        end
+    end
+
+    // EVICT framing per slot. A slot is framed once its EVICT's last data flit
+    // has been judged, and a cycle after an abort has left, so that the lane
+    // can hold the EVICT's last allocation request behind its abort.
+    always @(posedge clk) begin
+        if (!rst_n)
+            slot_framed <= 4'hf;
+        else begin
+            for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+                if (issue_command && header_evict && header_slot == slot_index[1:0])
+                    slot_framed[slot_index] <= 1'b0;
+                else if (evict_slot == slot_index[1:0] &&
+                         ((state == STATE_DATA && flit_pop && count_end && flit_last) ||
+                          (cmd_valid && cmd_op == OP_ABORT)))
+                    slot_framed[slot_index] <= 1'b1;
+            end
         end
     end
 

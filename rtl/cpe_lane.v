@@ -219,6 +219,7 @@ module cpe_lane #(
     wire [79:0] slot_tag;
     wire [7:0]  slot_op;
     wire [23:0] slot_line;
+    wire [3:0]  slot_framed;
 
     cpe_cmd_parser u_cmd_parser (
         .clk             (clk),
@@ -247,7 +248,8 @@ module cpe_lane #(
         .answers_waiting (answers_waiting),
         .slot_tag        (slot_tag),
         .slot_op         (slot_op),
-        .slot_line       (slot_line)
+        .slot_line       (slot_line),
+        .slot_framed     (slot_framed)
     );
 
     // Compressor. Its clock also stays open while a one-cycle output is up,
@@ -408,6 +410,25 @@ module cpe_lane #(
         .tx_credit       (tx_credit)
     );
 
+    // An EVICT's last allocation request waits in the output registers until
+    // the parser has judged the EVICT's last data flit, because a raw switch
+    // can send it before that flit, and any abort must reach the top first.
+    // The packer sends no other request until this one is granted.
+    reg  held_valid;
+    wire request_held;
+    wire request_release;
+
+    assign request_held    = compressor_al_valid && (compressor_al_seg == 2'd3) &&
+                             !slot_framed[compressor_al_slot];
+    assign request_release = held_valid && slot_framed[al_slot];
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            held_valid <= 1'b0;
+        else
+            held_valid <= request_held || (held_valid && !request_release);
+    end
+
     // Output registers
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -420,7 +441,7 @@ module cpe_lane #(
             link_fault <= 1'b0;
         end else begin
             cmd_valid  <= parser_cmd_valid;
-            al_valid   <= compressor_al_valid;
+            al_valid   <= (compressor_al_valid && !request_held) || request_release;
             cz_valid   <= compressor_cz_valid;
             cz_restart <= compressor_cz_restart;
             dz_credit  <= decompressor_dz_credit;
@@ -434,12 +455,14 @@ module cpe_lane #(
         cmd_op    <= parser_cmd_op;
         cmd_tag   <= parser_cmd_tag;
         cmd_line  <= parser_cmd_line;
-        al_slot   <= compressor_al_slot;
-        al_seg    <= compressor_al_seg;
-        al_class  <= compressor_al_class;
-        al_raw    <= compressor_al_raw;
-        al_len    <= compressor_al_len;
-        al_tokens <= compressor_al_tokens;
+        if (!held_valid) begin
+            al_slot   <= compressor_al_slot;
+            al_seg    <= compressor_al_seg;
+            al_class  <= compressor_al_class;
+            al_raw    <= compressor_al_raw;
+            al_len    <= compressor_al_len;
+            al_tokens <= compressor_al_tokens;
+        end
         cz_data   <= compressor_cz_data;
         cz_last   <= compressor_cz_last;
     end

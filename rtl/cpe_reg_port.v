@@ -97,12 +97,18 @@ module cpe_reg_port (
     end
 
     // core_clk side. The acknowledge follows the request by three cycles,
-    // the time the register file takes to load its read data.
+    // the time the register file takes to load its read data. An access
+    // already acknowledged stays acknowledged through a core reset, so it is
+    // not made again and its read data holds while reg_clk may sample it;
+    // one not yet acknowledged is made again after the reset.
     wire request_seen;
     reg  request_taken;
     reg  request_served;
     reg  request_answered;
     reg  acknowledge;
+    wire answer_held;
+
+    assign answer_held = acknowledge && request_seen;
 
     cpe_sync u_request_sync (
         .clk      (clk),
@@ -112,10 +118,10 @@ module cpe_reg_port (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            request_taken    <= 1'b0;
-            request_served   <= 1'b0;
-            request_answered <= 1'b0;
-            acknowledge      <= 1'b0;
+            request_taken    <= answer_held;
+            request_served   <= answer_held;
+            request_answered <= answer_held;
+            acknowledge      <= answer_held;
         end else begin
             request_taken    <= request_seen;
             request_served   <= request_taken;

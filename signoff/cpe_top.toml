@@ -88,7 +88,7 @@ reason = "register access held in the reg_clk domain while the request is up, an
 scheme = "qualified"
 from = ["u_registers.u_read_data.stored_n"]
 to = ["u_reg_port.hold_rdata"]
-reason = "read data held in the core_clk domain while the acknowledge is up, and taken in reg_clk only once the synchronized acknowledge arrives"
+reason = "read data held in the core_clk domain while the acknowledge is up, and taken in reg_clk only once the synchronized acknowledge arrives; a core reset leaves an acknowledged access acknowledged and does not make it again"
 
 [[crossing]]
 scheme = "reset"
