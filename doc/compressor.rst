@@ -483,9 +483,11 @@ The decoder takes the next page as soon as the current one is decoded and has no
 The sender reads the next page's first pair as soon as every pair of the current page has been read, so it waits in the pair buffers when the current page's last flit leaves.
 Back-to-back page responses are then separated by the trailer and the next header alone.
 A fault on line 15 of a segment is the exception, because the new page's line 15 can only be written once the last line of the page before has been read.
+How much longer such a page waits depends on the tokens of both pages, because the decoder writes one to four bytes a cycle and a far match can lose a cycle to the sender's reads.
 In the unit testbench's back-to-back run of ``tests/cases`` at ``CANDIDATES`` 1 such a page takes 11 to 13 cycles more than the 2,048 of the others.
 
 A page whose decoding stops (READ_ERROR or CORRUPT) is sent up to its first line that is not full, and every flit after that is zero.
+A token that would pass byte 1,024 writes none of its bytes.
 Its stale lines are cleared when its last flit leaves, and the next page is not taken before then.
 
 Decoder verification

@@ -2,7 +2,7 @@
 quartzsite-cpe: integration
 ===========================
 
-The engine is delivered as one hard block, ``cpe_top``, a 310 x 500 um die that contains eight copies of the hardened lane ``cpe_lane`` stacked on its west edge and the top's own logic and memories to the east.
+The engine is delivered as one hard block, ``cpe_top``, a 248 x 607 um die (``runs/top_place_6.rst``) that contains eight copies of the hardened lane ``cpe_lane`` stacked on its west edge and the top's own logic and memories to the east.
 The chip sees only ``cpe_top``.
 The lane's views are handed over as well, because they are what the top's timing and power figures were made with, but the chip never places a lane itself.
 The hand-off files are listed in `Hand-off files`_, and ``make handoff`` collects them.
@@ -274,8 +274,8 @@ These items from ``tb/pending`` bear on the chip.
      - 21.32% of full load (limit 15%), estimate
      - ``make idle-power`` on the same data
    * - line rate per lane
-     - 1,769 bytes per 1,000 cycles (limit 2,000)
-     - bench ``+test=workload``
+     - 1,819 bytes per 1,000 cycles, receive 1,862 and transmit 1,819 (limit 2,000)
+     - bench ``+test=workload``, ``runs/line_rate_3.rst``
    * - ``tx_fwd_clk`` after reset
      - known and stopped low in reset on the RTL and the lane's synthesized netlist; the placed and final netlists have not been rebuilt since
      - ``scripts/four_state.py`` (``four_state`` in ``tb/pending``)

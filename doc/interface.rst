@@ -138,6 +138,7 @@ The lane sends a flit only when it holds a credit.
 To sustain one flit per cycle in the receive direction, a credit that leaves ``tx_credit`` must be answered by a flit at ``rx_data`` within 22 cycles when the far end has data to send.
 The lane's own share of the 32-cycle loop is at most 10 cycles (capture, buffer write, pointer synchronizer, read, credit launch).
 In the transmit direction the lane answers a credit at ``rx_credit`` with a flit within 8 cycles, and the far end sizes its buffer for its own share of the loop.
+Both are counted at the pins, from the ``rx_fwd_clk`` rising edge that samples the flit or credit to the ``tx_fwd_clk`` rising edge that carries the credit or flit.
 
 Restart
 -------
@@ -160,6 +161,12 @@ The far end never starts a restart on its own.
 A far-end reset must be answered by a core reset of the engine.
 If the lane sees the restart code while its link is up, it takes the link down, takes no further receive flit and counts a link fault in ``LINK_STATUS``.
 The link stays down until the next core reset.
+Flits that arrived before the code and still wait in the receive buffer may or may not be taken, and a command that is taken only in part is never answered.
+Every command taken whole completes as usual, and its response leaves while the far end's credits last.
+Once the link is down the lane counts no credit from the far end and never drives the restart code again, so a response can stop part way.
+
+A stop of ``rx_fwd_clk`` while the link is up is not detected, and the link stays up.
+The lane takes the flits already in its buffer and sends against the credits that it holds, and once the clock runs again it takes flits and credits as before.
 
 Commands
 --------
@@ -208,14 +215,14 @@ A lane checks each command's opcode and framing.
      - Result
    * - opcode 0 or 4 to 15
      - MALFORMED completion with opcode 0 and the tag as received; flits are dropped through the next ``last``
-   * - ``last`` on header flit 0
+   * - ``last`` on header flit 0, whatever its opcode
      - MALFORMED completion with opcode 0 and tag 0; that flit alone is dropped
    * - FAULT or DISCARD without ``last`` on flit 1
      - MALFORMED completion with the header's opcode and tag; flits are dropped through the next ``last``
    * - EVICT with ``last`` before data flit 2,047
-     - the page is completed with zero bytes, nothing is stored, and the EVICT completes MALFORMED
+     - the page is completed with zero bytes, nothing is stored, and the EVICT completes with its first failure (TAG_RANGE, or a segment refused or failed before the abort), or else MALFORMED
    * - EVICT without ``last`` on data flit 2,047
-     - the EVICT completes MALFORMED, nothing is stored, and flits are dropped through the next ``last``
+     - nothing is stored, flits are dropped through the next ``last``, and the EVICT completes with its first failure (TAG_RANGE, or a segment refused or failed before the abort), or else MALFORMED
 
 A MALFORMED completion never changes the map table.
 A malformed EVICT is found only at its last flit, so segments compressed before then may already have been written to slots, and those slots are freed again before the completion.
@@ -366,6 +373,7 @@ Bytes 8s to 8s+7 describe segment s:
 
 An entry of all zeros is empty: the page is not present.
 A page is present only when all four present bits are 1, and the engine writes all four together.
+Any other entry counts as empty, so FAULT and DISCARD complete NOT_PRESENT and no slot that it names is freed.
 
 Slots
 -----
@@ -459,6 +467,8 @@ After every core reset, once software sets ``CONTROL.ENABLE``, the engine writes
 Entries left from before the reset would otherwise name slots that the restarted allocator gives out again.
 ``STATUS.READY`` rises when the clear is done.
 An error response to a clear write is counted in ``AXI_ERRORS`` and the clear goes on, so software checks ``AXI_ERRORS`` before it relies on the map.
+The clear runs to its end whatever ENABLE does.
+Software must not write ``MAP_BASE`` or ``MAP_ENTRIES`` while ``STATUS.CLEARING`` is 1.
 
 Registers
 =========
@@ -510,7 +520,7 @@ Bits not listed read 0.
    * - 0x020
      - ``AXI_ERRORS``
      - RO
-     - AXI error responses, saturating at 0xFFFFFFFF
+     - one for each transaction with any response other than OKAY, saturating at 0xFFFFFFFF
    * - 0x024
      - ``EVICTS``
      - RO
@@ -518,7 +528,7 @@ Bits not listed read 0.
    * - 0x028
      - ``FAULTS``
      - RO
-     - FAULTs answered with a page, modulo 2^32
+     - FAULTs answered with a page, whatever the trailer's status, modulo 2^32
    * - 0x02C
      - ``DISCARDS``
      - RO
@@ -554,7 +564,7 @@ Bits not listed read 0.
    * - 0x118 + 0x20(c-1)
      - ``BUMP``
      - RO
-     - class c, bits 20:0
+     - class c, bits 20:0: slots granted from the bump range (the ready slot counts once it is granted)
    * - 0x11C + 0x20(c-1)
      - ``STACK_DEPTH``
      - RO
@@ -565,6 +575,7 @@ The map and class registers (0x010 to 0x018 and the RW class registers) take wri
 A write to them while ENABLE is 1 is ignored.
 Clearing ENABLE stops the acceptance of new headers (they wait in the receive buffers) and lets operations in flight complete, so ``STATUS.IDLE`` marks a clean stop.
 Setting ENABLE again does not clear the map again.
+Between ENABLE periods software may raise a class's ``SLOT_COUNT``, and any other change to the map and class registers needs a core reset first.
 Register reads and writes during traffic take effect between two operations' accesses, and the counters and ``FREE_COUNT`` read a value from some cycle during the access.
 
 Resets
