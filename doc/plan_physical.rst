@@ -493,6 +493,8 @@ Clock trees and routing of the lane
 Three things are done around the tree builder.
 The memories' clock pins are taken off before the tree and each gets a buffer of its own afterwards, driven from the input of the nearest leaf buffer among its own registers, so that it is clocked at the leaves' level and no leaf carries a 25 fF memory pin.
 The 19 receive capture flops are taken off too and hang on one buffer at the receive clock mux's output, so that they see rx_fwd_clk about 59 ps after the pin, well inside the 200 ps budget, while the FIFO behind the write gate is balanced on its own.
+The write gate's enable flop (``rx_write_gate_enable_q``) samples ``rx_valid`` and ``rx_credit`` on the same edge, but it stays on the free-running branch of the receive tree with the link-state flops and the receive reset synchronizers, and the receive pins' input delays hold it to the window, timed by sign-off against its own clock arrival at every corner.
+It is not clocked apart, so it is not listed under ``[[timing.offset]]``.
 The 21 transmit output flops are taken off as well and hang on a buffer of their own, fed from a buffer beside the core clock mux, because tx_fwd_clk's rising edge comes from core_clk's falling edge, which through the whole tree arrived 88 ps later than the rising edge at SS (``lane_route_5``).
 The transmit output stage's gates and port buffers are kept out of repair, and the transmit pins are judged with one corner loaded (``flow/transmit.tcl``), because with two corners loaded a generated clock's latency mixes them.
 Hold is repaired twice in the tree and global-route stages and in the ECO of a level that routes its changes again (the lane).

@@ -110,6 +110,27 @@ puts [format "core_clk %s: insertion %.1f to %.1f ps, skew %.1f ps over %d regis
 judge "core_clk insertion" $core_max [dict get $limits core_insertion]
 judge "core_clk skew" $core_skew [dict get $limits core_skew]
 
+# Receive capture flops by name, one for each of a lane's 19 receive pins.
+# Other flops sample those pins too (the write gate's enable flop), so the
+# pins alone do not lead to the capture flops.
+set capture_pattern u_link_rx.capture_*
+set captures [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[regexp {^u_lane_(\d+)/(.*)$} [get_full_name $pin] -> lane name] && [string match $capture_pattern $name]} {
+        dict lappend captures $lane $pin
+    }
+}
+set wrong {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set count [expr {[dict exists $captures $lane] ? [llength [dict get $captures $lane]] : 0}]
+    if {$count == 0} {
+        lappend wrong "u_lane_$lane has none"
+    } elseif {$count != 19} {
+        lappend wrong "u_lane_$lane has $count"
+    }
+}
+if {[llength $wrong]} { stop $check "capture flops $capture_pattern: [join $wrong {, }], not 19" }
+
 # Per lane: receive capture flops, transmit pins
 puts "| lane at $corner | core_clk insertion ps | core_clk skew ps | rx_fwd_clk insertion ps | capture spread ps | transmit spread ps |"
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -121,26 +142,31 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         lappend tx_ports "tx_data\[$bit\]"
     }
 
-    # data less clock at each capture flop, both from their ports
+    # data less clock at each capture flop, both from their pins
     set rx_port [port_arrival "rx_fwd_clk\[$lane\]" $rx_clock ^]
     set rx_insertions {}
     set skews {}
-    foreach port $rx_ports {
-        set ends [find_timing_paths -from [get_ports $port] -path_delay max -unique_paths_to_endpoint \
-            -group_path_count 10 -endpoint_path_count 1]
-        if {[llength $ends] != 1} { stop $check "$port reaches [llength $ends] endpoints, not one capture flop" }
+    set sources {}
+    foreach clock_pin [dict get $captures $lane] {
+        set flop [get_cells -of_objects $clock_pin]
+        set flop_name [get_full_name $flop]
+        set ends [find_timing_paths -from [get_ports $rx_ports] -to $flop -path_delay max -unique_paths_to_endpoint \
+            -group_path_count 10 -endpoint_path_count 2]
+        if {[llength $ends] != 1} { stop $check "$flop_name is reached by [llength $ends] paths from the receive pins, not one" }
         set end [lindex $ends 0]
         set end_clock [get_property $end endpoint_clock]
-        if {$end_clock eq "" || [get_name $end_clock] ne $rx_clock} {
-            stop $check "$port is not captured on $rx_clock at [get_full_name [get_property $end endpoint]]"
-        }
+        if {$end_clock eq "" || [get_name $end_clock] ne $rx_clock} { stop $check "$flop_name is not clocked on $rx_clock" }
+        lappend sources [string map {\\ {}} [get_full_name [get_property $end startpoint]]]
         set points [get_property $end points]
         set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-        set clock [latest_from_edge [get_property $end endpoint_clock_pin] $rx_clock ^ clock]
-        if {$clock eq ""} { stop $check "no $rx_clock arrival at the flop of $port" }
+        set clock [latest_from_edge $clock_pin $rx_clock ^ clock]
+        if {$clock eq ""} { stop $check "no $rx_clock arrival at $flop_name" }
         set clock [expr {$clock - $rx_port}]
         lappend rx_insertions $clock
         lappend skews [expr {$data - $clock}]
+    }
+    if {[lsort $sources] ne [lsort $rx_ports]} {
+        stop $check "the capture flops of u_lane_$lane take [join [lsort $sources] {, }], not each receive pin once"
     }
 
     # arrival at the transmit pins from the launching core_clk edge; the

@@ -60,6 +60,9 @@ clock-targets-fault:
 	$(call must_fail,cd $(SCRIPTS_ROOT) && $(FLAT_INPUTS) OUT=$(SCRIPTS_BUILD)/clock_targets_fault \
 		EXTRA_SDC=tests/faults/clock_targets_slow_lane.sdc \
 		$(SCRIPTS_STA) scripts/clock_targets.tcl,clock-targets-fault,lane 6 (rx_fwd_clk insertion|capture spread|transmit spread))
+	$(call must_fail,cd $(SCRIPTS_ROOT) && $(FLAT_INPUTS) OUT=$(SCRIPTS_BUILD)/clock_targets_fault_capture \
+		EXTRA_SDC=tests/faults/clock_targets_missing_capture.sdc \
+		$(SCRIPTS_STA) scripts/clock_targets.tcl,clock-targets-fault-capture,u_lane_2 has 18.*u_lane_5 has none)
 
 # Idle against full-load power
 idle-power: $(CELL_MODELS)
