@@ -665,7 +665,7 @@ This section is the contract between the two levels.
      - one staging word freed
    * - ``dz_valid``, ``dz_data[63:0]``, ``dz_first``, ``dz_last``, ``dz_raw``, ``dz_len[10:0]``, ``dz_error``
      - in
-     - stored segment words for the decompressor, in response order; ``dz_raw`` and ``dz_len`` are valid with ``dz_first``; ``dz_error`` marks a word of a failed read
+     - stored segment words for the decompressor, in response order; ``dz_raw`` and ``dz_len`` are valid with ``dz_first``; ``dz_error`` marks a word of a failed read and every later word of that page
    * - ``dz_credit``
      - out
      - one decompressor input word freed

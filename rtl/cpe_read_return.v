@@ -6,7 +6,10 @@
 // row and bank 1 words 2 and 3, and the macro's output register holds the pair
 // for two cycles, the first word in the cycle after the read and the second
 // in the next, so a lane takes a word every cycle against its credits and
-// each bank takes a new read every other cycle.
+// each bank takes a new read every other cycle. After a failed beat a lane
+// issues no more reads: once its reads in flight are back it fills the
+// segment's remaining rows without AXI, as it fills every row of a fetch
+// marked skip, and those words go out flagged as errors.
 module cpe_read_return (
     input  wire         clk,
     input  wire         rst_n,
@@ -20,6 +23,7 @@ module cpe_read_return (
     input  wire [4:0]   fetch_lines,
     input  wire         fetch_raw,
     input  wire [10:0]  fetch_len,
+    input  wire         fetch_skip,
     output reg          fetch_done_valid,
     output reg  [2:0]   fetch_done_lane,
     output reg          fetch_done_error,
@@ -54,6 +58,8 @@ module cpe_read_return (
     wire [33:0] issue_base   [0:7];
     reg  [3:0]  issue_index  [0:7];
     reg  [4:0]  issue_left   [0:7];
+    reg  [7:0]  skip;
+    reg  [7:0]  fill_waiting;
 
     // Ring rows, counted modulo 64 over a ring of 32; the head segment
     // starts at free_row
@@ -111,6 +117,12 @@ module cpe_read_return (
     reg  [7:0]  retire;
     reg  [7:0]  issue_wanted;
     reg  [5:0]  rows_held    [0:7];
+    reg  [7:0]  reads_out;
+    reg  [7:0]  last_out;
+    reg  [7:0]  fill_wanted;
+    reg  [5:0]  fill_rows    [0:7];
+    reg  [7:0]  fill_last;
+    reg  [7:0]  error_arrival;
 
     always @* begin : lane_views
         integer l;
@@ -136,7 +148,20 @@ module cpe_read_return (
             retire[l] = (record_complete[l] != 2'd0) && words_sent[l];
 
             rows_held[l]    = reserve_row[l] - free_row[l];
-            issue_wanted[l] = (issue_left[l] != 5'd0) && (rows_held[l] <= 6'd30);
+            issue_wanted[l] = !skip[l] && (issue_left[l] != 5'd0) && (rows_held[l] <= 6'd30);
+
+            // rows without a read, only once the lane's reads are all back
+            reads_out[l]   = reserve_row[l] != arrive_row[l];
+            last_out[l]    = reserve_row[l] == arrive_row[l] + 6'd1;
+            fill_wanted[l] = skip[l] && (issue_left[l] != 5'd0) && !reads_out[l] && (rows_held[l] <= 6'd30);
+            fill_rows[l]   = {record_len[2 * l + arrive_entry[l]][10:6] +
+                              {4'd0, record_len[2 * l + arrive_entry[l]][5:0] != 6'd0}, 1'b0};
+            fill_last[l]   = {1'b0, arrive_beats[l]} + 6'd2 == fill_rows[l];
+
+            // A failed beat stops the issue only when its record is the one
+            // being issued, which the tracker's one fetch per lane makes so.
+            error_arrival[l] = srd_valid && srd_error && (srd_lane == l[2:0]) &&
+                               ((record_count[l] != 2'd2) || (record_complete[l] != 2'd0));
         end
     end
 
@@ -158,10 +183,14 @@ module cpe_read_return (
     wire [7:0] offer_pick;
     wire       offer_select;
     wire       offer_taken;
+    wire [7:0] offer_start;
     reg  [2:0] offer_pick_lane;
 
+    // A lane whose failed beat arrives in the pick cycle loses the pick. An
+    // offer already made still goes out, since sr_valid is never withdrawn.
     assign offer_select = !offer_valid && (|issue_waiting);
     assign offer_taken  = offer_valid && sr_ready;
+    assign offer_start  = {8{offer_select}} & offer_pick & ~error_arrival;
 
     cpe_round_robin #(
         .WIDTH (8)
@@ -189,9 +218,9 @@ module cpe_read_return (
             offer_valid   <= 1'b0;
             issue_waiting <= 8'd0;
         end else begin
-            issue_waiting <= issue_wanted;
+            issue_waiting <= issue_wanted & ~error_arrival;
             if (offer_select) begin
-                offer_valid <= 1'b1;
+                offer_valid <= |offer_start;
             end else if (offer_taken) begin
                 offer_valid <= 1'b0;
             end
@@ -349,10 +378,14 @@ module cpe_read_return (
     wire [5:0] arrival_beats;
     wire [5:0] arrival_rows;
     wire       arrival_last;
+    wire       arrival_settled;
 
     assign arrival_beats = {1'b0, arrive_beats_in} + 6'd1;
     assign arrival_rows  = {arrive_len_in[10:6] + {4'd0, arrive_len_in[5:0] != 6'd0}, 1'b0};
     assign arrival_last  = arrival_beats == arrival_rows;
+
+    // the last read in flight of a failed segment
+    assign arrival_settled = (arrive_failed_in || srd_error) && (|(lane_arrival & last_out));
 
     // The ring holds every beat inverted, so the read data register's
     // inverted flop outputs are written as they are and the word select
@@ -455,12 +488,13 @@ module cpe_read_return (
         end
     endgenerate
 
-    // The done report for the segment whose last beat arrives
+    // The done report for the segment whose last beat arrives, or for a
+    // failed segment once its reads are back. Filled rows report nothing.
     always @(posedge clk) begin
         if (!rst_n) begin
             fetch_done_valid <= 1'b0;
         end else begin
-            fetch_done_valid <= srd_valid && arrival_last;
+            fetch_done_valid <= srd_valid && (arrival_last || arrival_settled);
         end
     end
 
@@ -476,14 +510,16 @@ module cpe_read_return (
 
         for (l = 0; l < 8; l = l + 1) begin
             for (e = 0; e < 2; e = e + 1) begin
-                if (srd_valid && (srd_lane == l[2:0]) && (arrive_entry[l] == e[0]) && srd_error &&
-                    !record_failed[2 * l + e]) begin
+                if (fetch_take && (fetch_lane == l[2:0]) && (fetch_entry == e[0])) begin
+                    record_fail_beat[2 * l + e] <= 5'd0;
+                end else if (srd_valid && (srd_lane == l[2:0]) && (arrive_entry[l] == e[0]) && srd_error &&
+                             !record_failed[2 * l + e]) begin
                     record_fail_beat[2 * l + e] <= arrive_beats[l];
                 end
                 if (!rst_n) begin
                     record_failed[2 * l + e] <= 1'b0;
                 end else if (fetch_take && (fetch_lane == l[2:0]) && (fetch_entry == e[0])) begin
-                    record_failed[2 * l + e] <= 1'b0;
+                    record_failed[2 * l + e] <= fetch_skip;
                 end else if (srd_valid && (srd_lane == l[2:0]) && (arrive_entry[l] == e[0]) && srd_error) begin
                     record_failed[2 * l + e] <= 1'b1;
                 end
@@ -498,6 +534,8 @@ module cpe_read_return (
         for (l = 0; l < 8; l = l + 1) begin
             if (!rst_n) begin
                 issue_left[l]      <= 5'd0;
+                skip[l]            <= 1'b0;
+                fill_waiting[l]    <= 1'b0;
                 reserve_row[l]     <= 6'd0;
                 arrive_row[l]      <= 6'd0;
                 free_row[l]        <= 6'd0;
@@ -514,22 +552,35 @@ module cpe_read_return (
                 // issue
                 if (fetch_take && (fetch_lane == l[2:0])) begin
                     issue_left[l] <= fetch_lines;
-                end else if (offer_select && offer_pick[l]) begin
+                end else if (offer_start[l] || fill_waiting[l]) begin
                     issue_left[l] <= issue_left[l] - 5'd1;
                 end
-                if (offer_select && offer_pick[l]) begin
+                if (offer_start[l] || fill_waiting[l]) begin
                     reserve_row[l] <= reserve_row[l] + 6'd2;
                 end
 
-                // arrivals
+                // skip and fill
+                if (fetch_take && (fetch_lane == l[2:0])) begin
+                    skip[l] <= fetch_skip;
+                end else if (error_arrival[l]) begin
+                    skip[l] <= 1'b1;
+                end
+                fill_waiting[l] <= fill_wanted[l] && !fill_waiting[l];
+
+                // arrivals, a line at a time when filled
                 if (lane_arrival[l]) begin
                     arrive_row[l]   <= arrive_row[l] + 6'd1;
                     arrive_beats[l] <= arrival_last ? 5'd0 : arrival_beats[4:0];
+                end else if (fill_waiting[l]) begin
+                    arrive_row[l]   <= arrive_row[l] + 6'd2;
+                    arrive_beats[l] <= fill_last[l] ? 5'd0 : arrive_beats[l] + 5'd2;
                 end
 
                 // records
                 record_count[l] <= record_count[l] + {1'b0, fetch_take && (fetch_lane == l[2:0])} - {1'b0, retire[l]};
-                record_complete[l] <= record_complete[l] + {1'b0, lane_arrival[l] && arrival_last} - {1'b0, retire[l]};
+                record_complete[l] <= record_complete[l]
+                                      + {1'b0, (lane_arrival[l] && arrival_last) || (fill_waiting[l] && fill_last[l])}
+                                      - {1'b0, retire[l]};
                 if (retire[l]) begin
                     record_head[l] <= !record_head[l];
                     free_row[l]    <= free_row[l] + head_rows[l];
@@ -594,7 +645,7 @@ module cpe_read_return (
         for (l = 0; l < 8; l = l + 1) begin
             if (fetch_take && (fetch_lane == l[2:0])) begin
                 issue_index[l] <= 4'd0;
-            end else if (offer_select && offer_pick[l]) begin
+            end else if (offer_start[l]) begin
                 issue_index[l] <= issue_index[l] + 4'd1;
             end
         end

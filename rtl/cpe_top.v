@@ -708,6 +708,7 @@ module cpe_top (
     wire [4:0]   fetch_lines;
     wire         fetch_raw;
     wire [10:0]  fetch_len;
+    wire         fetch_skip;
     wire         fetch_done_valid;
     wire [2:0]   fetch_done_lane;
     wire         fetch_done_error;
@@ -824,6 +825,7 @@ module cpe_top (
         .fetch_raw          (fetch_raw),
         .fetch_len          (fetch_len),
         .fetch_last_segment (),
+        .fetch_skip         (fetch_skip),
         .fetch_done_valid   (fetch_done_valid),
         .fetch_done_lane    (fetch_done_lane),
         .fetch_done_error   (fetch_done_error),
@@ -987,6 +989,7 @@ module cpe_top (
         .fetch_lines      (fetch_lines),
         .fetch_raw        (fetch_raw),
         .fetch_len        (fetch_len),
+        .fetch_skip       (fetch_skip),
         .fetch_done_valid (fetch_done_valid),
         .fetch_done_lane  (fetch_done_lane),
         .fetch_done_error (fetch_done_error),

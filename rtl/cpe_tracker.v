@@ -56,11 +56,10 @@ module cpe_tracker (
     output wire             fetch_raw,
     output wire [10:0]      fetch_len,
     output wire             fetch_last_segment,
+    output wire             fetch_skip,
     input  wire             fetch_done_valid,
     input  wire [2:0]       fetch_done_lane,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire             fetch_done_error,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // map read and write clients
     output wire             mr_valid,
@@ -128,6 +127,7 @@ module cpe_tracker (
     wire         notice_answer;
     wire         fetch_push;
     wire [4:0]   fetch_push_entry;
+    wire         fetch_busy;
 
     // descriptor port
     wire         map_descriptor_request;
@@ -321,8 +321,11 @@ module cpe_tracker (
         .fetch_raw              (fetch_raw),
         .fetch_len              (fetch_len),
         .fetch_last_segment     (fetch_last_segment),
+        .fetch_skip             (fetch_skip),
         .fetch_done_valid       (fetch_done_valid),
-        .fetch_done_lane        (fetch_done_lane)
+        .fetch_done_lane        (fetch_done_lane),
+        .fetch_done_error       (fetch_done_error),
+        .busy                   (fetch_busy)
     );
 
     cpe_tracker_drain u_drain (
@@ -388,7 +391,7 @@ module cpe_tracker (
             idle <= 1'b1;
             lane_enable <= 1'b0;
         end else begin
-            idle <= empty && !clearing;
+            idle <= empty && !clearing && !fetch_busy;
             lane_enable <= enable && ready;
         end
     end

@@ -5,7 +5,9 @@
 // and the others in ascending order. Each lane has one fetch out at a time and the next follows its
 // completion, so the read return can take every fetch at once and a slow lane holds up no other.
 // The fourth completion ends the FAULT for ordering: we close it at once, before the lane can
-// reuse the slot, and an answer waits a cycle for that close.
+// reuse the slot, and an answer waits a cycle for that close. A completion with an error closes the
+// FAULT at once too, since its reads are back by then, and the segments left go to the read return
+// marked skip, with no wait for a completion, so that the lane still gets every word.
 module cpe_tracker_fetch (
     input  wire        clk,
     input  wire        rst_n,
@@ -39,8 +41,13 @@ module cpe_tracker_fetch (
     output wire        fetch_raw,
     output wire [10:0] fetch_len,
     output wire        fetch_last_segment,
+    output wire        fetch_skip,
     input  wire        fetch_done_valid,
-    input  wire [2:0]  fetch_done_lane
+    input  wire [2:0]  fetch_done_lane,
+    input  wire        fetch_done_error,
+
+    // a FAULT's skipped segments can still be on their way after its close
+    output wire        busy
 );
 
     localparam [2:0] IDLE   = 3'd0;
@@ -61,6 +68,7 @@ module cpe_tracker_fetch (
     reg  [15:0] faulting;
     reg  [23:0] issued;
     reg  [7:0]  outstanding;
+    reg  [7:0]  failing;
     integer     i;
     integer     j;
     integer     k;
@@ -78,6 +86,7 @@ module cpe_tracker_fetch (
     reg  [1:0]  done_slot;
     reg  [1:0]  word;
     reg  [2:0]  entry_issued;
+    reg         entry_failing;
 
     always @(*) begin
         group = 4'd0;
@@ -102,9 +111,12 @@ module cpe_tracker_fetch (
         done_last = 1'b0;
         done_slot = 2'd0;
         entry_issued = 3'd0;
+        entry_failing = 1'b0;
         for (i = 0; i < 8; i = i + 1) begin
-            if (entry[4:2] == i[2:0])
+            if (entry[4:2] == i[2:0]) begin
                 entry_issued = issued[3 * i +: 3];
+                entry_failing = failing[i];
+            end
             if (scan == i[2:0]) begin
                 scan_slot = fetching_slot[2 * i +: 2];
                 scan_faulting = faulting[2 * i +: 2];
@@ -127,7 +139,7 @@ module cpe_tracker_fetch (
             word = scan_issued[1:0];
     end
 
-    wire closing = fetch_done_valid && done_last;
+    wire closing = fetch_done_valid && (done_last || fetch_done_error);
     wire next_fetch = scan_fetching && !scan_outstanding && !scan_issued[2];
     wire start = !scan_fetching && |group;
 
@@ -135,6 +147,8 @@ module cpe_tracker_fetch (
     assign descriptor_address = {entry, 1'b0, step};
     assign fetch_lane = entry[4:2];
     assign fetch_last_segment = entry_issued == 3'd3;
+    assign fetch_skip = entry_failing;
+    assign busy = |fetching;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -144,6 +158,7 @@ module cpe_tracker_fetch (
             fetching <= 8'd0;
             issued <= 24'd0;
             outstanding <= 8'd0;
+            failing <= 8'd0;
             notice_valid <= 1'b0;
             fetch_valid <= 1'b0;
         end else begin
@@ -197,11 +212,20 @@ module cpe_tracker_fetch (
                 if (state == IDLE && !next_fetch && start && scan == j[2:0]) begin
                     fetching[j] <= 1'b1;
                     issued[3 * j +: 3] <= 3'd0;
-                end else if (closing && fetch_done_lane == j[2:0])
+                end else if (fetch_done_valid && done_last && fetch_done_lane == j[2:0])
+                    fetching[j] <= 1'b0;
+                else if (state == FETCH && fetch_ready && entry[4:2] == j[2:0] && failing[j]
+                         && issued[3 * j +: 3] == 3'd3)
                     fetching[j] <= 1'b0;
 
+                if (state == IDLE && !next_fetch && start && scan == j[2:0])
+                    failing[j] <= 1'b0;
+                else if (fetch_done_valid && fetch_done_error && fetch_done_lane == j[2:0])
+                    failing[j] <= 1'b1;
+
+                // a skipped segment has no completion to wait for
                 if (state == FETCH && fetch_ready && entry[4:2] == j[2:0]) begin
-                    outstanding[j] <= 1'b1;
+                    outstanding[j] <= !failing[j];
                     issued[3 * j +: 3] <= issued[3 * j +: 3] + 3'd1;
                 end else if (fetch_done_valid && fetch_done_lane == j[2:0])
                     outstanding[j] <= 1'b0;

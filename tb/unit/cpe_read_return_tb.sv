@@ -1,7 +1,9 @@
 // Unit testbench: read-return buffer and AXI manager against tracker, lane
-// and memory models. Segments of every lane are fetched in order; the memory
-// answers out of order across IDs with interleaved beats and injected errors,
-// and every word reaching a lane is checked, with its flags.
+// and memory models. Segments of every lane are fetched in order, some marked
+// skip; the memory answers out of order across IDs with interleaved beats and
+// injected errors, and every word reaching a lane is checked, with its flags.
+// A segment's reads must stop at its first failed beat, and its done must
+// come only once the reads it issued are back.
 `timescale 1ns/1ps
 module cpe_read_return_tb;
 
@@ -39,6 +41,7 @@ module cpe_read_return_tb;
     reg  [4:0]   fetch_lines;
     reg          fetch_raw;
     reg  [10:0]  fetch_len;
+    reg          fetch_skip;
     wire         fetch_done_valid;
     wire [2:0]   fetch_done_lane;
     wire         fetch_done_error;
@@ -106,6 +109,7 @@ module cpe_read_return_tb;
         .fetch_lines      (fetch_lines),
         .fetch_raw        (fetch_raw),
         .fetch_len        (fetch_len),
+        .fetch_skip       (fetch_skip),
         .fetch_done_valid (fetch_done_valid),
         .fetch_done_lane  (fetch_done_lane),
         .fetch_done_error (fetch_done_error),
@@ -239,6 +243,8 @@ module cpe_read_return_tb;
     // Segment plan
     integer seg_len  [0:TOTAL-1];
     integer seg_raw  [0:TOTAL-1];
+    integer seg_skip [0:TOTAL-1];
+    integer skips;
     integer i;
     integer g;
     integer l;
@@ -248,7 +254,10 @@ module cpe_read_return_tb;
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
+        skips = 0;
         for (g = 0; g < TOTAL; g = g + 1) begin
+            seg_skip[g] = ($unsigned($random(seed)) % 10) == 0;
+            skips = skips + seg_skip[g];
             seg_raw[g] = ($unsigned($random(seed)) % 4) == 0;
             if (seg_raw[g]) begin
                 seg_len[g] = 1024;
@@ -270,6 +279,7 @@ module cpe_read_return_tb;
     reg [4:0]   request_lines;
     reg         request_raw;
     reg [10:0]  request_len;
+    reg         request_skip;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -294,6 +304,7 @@ module cpe_read_return_tb;
                         request_lines   = (seg_len[gi] + 63) / 64;
                         request_raw     = seg_raw[gi];
                         request_len     = seg_len[gi];
+                        request_skip    = seg_skip[gi];
                     end
                 end
             end
@@ -304,6 +315,7 @@ module cpe_read_return_tb;
         fetch_lines   <= request_lines;
         fetch_raw     <= request_raw;
         fetch_len     <= request_len;
+        fetch_skip    <= request_skip;
     end
 
     // Expected done error: any bad beat among the segment's lines
@@ -319,6 +331,46 @@ module cpe_read_return_tb;
         end
     endfunction
 
+    // Reads per segment: lines taken by the AXI manager, beats answered, and
+    // the cycle in which the memory sent its first failed beat
+    integer lines_asked [0:TOTAL-1];
+    integer beats_sent  [0:TOTAL-1];
+    integer failed_at   [0:TOTAL-1];
+    reg     offer_held;
+    integer sg;
+
+    initial begin
+        for (g = 0; g < TOTAL; g = g + 1) begin
+            lines_asked[g] = 0;
+            beats_sent[g]  = 0;
+            failed_at[g]   = -1;
+        end
+    end
+
+    // A new offer may start at the latest in the cycle in which the failed
+    // beat reaches the read return, two cycles after the memory sent it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            offer_held <= 1'b0;
+        end else begin
+            offer_held <= sr_valid && !sr_ready;
+            sg = sr_address / 16;
+            if (sr_valid && !offer_held && (sg < TOTAL)) begin
+                if (seg_skip[sg]) begin
+                    fail("read of a skipped segment");
+                end
+                if ((failed_at[sg] >= 0) && (cycle > failed_at[sg] + 2)) begin
+                    $display("  segment %0d line %0d offered at %0d, failed beat sent at %0d", sg, sr_address % 16,
+                             cycle, failed_at[sg]);
+                    fail("read after a failed beat");
+                end
+            end
+            if (sr_valid && sr_ready && (sg < TOTAL)) begin
+                lines_asked[sg] = lines_asked[sg] + 1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             done_count = 0;
@@ -327,12 +379,19 @@ module cpe_read_return_tb;
             end
         end else if (fetch_done_valid) begin
             l = fetch_done_lane;
+            while ((next_done[l] < SEGMENTS) && seg_skip[l * SEGMENTS + next_done[l]]) begin
+                next_done[l] = next_done[l] + 1;
+            end
             gi = l * SEGMENTS + next_done[l];
             if (next_done[l] >= next_fetch[l]) begin
                 fail("done without a fetch");
             end
             if (fetch_done_error !== segment_bad(gi)) begin
                 fail("done error flag");
+            end
+            if (beats_sent[gi] != 2 * lines_asked[gi]) begin
+                $display("  segment %0d done with %0d beats of %0d lines sent", gi, beats_sent[gi], lines_asked[gi]);
+                fail("done before the reads are back");
             end
             next_done[l] = next_done[l] + 1;
             done_count = done_count + 1;
@@ -383,7 +442,7 @@ module cpe_read_return_tb;
                     if (lane_seg[l] >= SEGMENTS) begin
                         fail("word after the last segment");
                     end
-                    if ((first_bad[l] < 0) && bad_beat(beat_index)) begin
+                    if ((first_bad[l] < 0) && (bad_beat(beat_index) || seg_skip[gi])) begin
                         first_bad[l] = word_index;
                     end
                     if (dz_error[l] !== ((first_bad[l] >= 0) && (word_index >= first_bad[l]))) begin
@@ -487,6 +546,13 @@ module cpe_read_return_tb;
                     rdata  <= beat_value(q_addr[id][q_head[id] % 64][20:5] + q_beat[id]);
                     rresp  <= bad_beat(q_addr[id][q_head[id] % 64][20:5] + q_beat[id]) ? 2'b10 : 2'b00;
                     rlast  <= q_beat[id] == q_len[id][q_head[id] % 64];
+                    if (id[5:3] == 3'b100) begin
+                        sg = (q_addr[id][q_head[id] % 64][20:5] + q_beat[id]) / 32;
+                        beats_sent[sg] = beats_sent[sg] + 1;
+                        if ((failed_at[sg] < 0) && bad_beat(q_addr[id][q_head[id] % 64][20:5] + q_beat[id])) begin
+                            failed_at[sg] = cycle;
+                        end
+                    end
                     if (q_beat[id] == q_len[id][q_head[id] % 64]) begin
                         q_beat[id] = 0;
                         q_head[id] = q_head[id] + 1;
@@ -545,6 +611,7 @@ module cpe_read_return_tb;
 
     // Errors counted once per failed burst
     integer error_bursts;
+    integer stopped_lines;
     integer reported_errors;
 
     always @(posedge clk) begin
@@ -558,15 +625,15 @@ module cpe_read_return_tb;
     initial begin
         repeat (4) @(posedge clk);
         rst_n = 1'b1;
-        while (((done_count < TOTAL) || (words_seen == 0) || (lane_seg[0] < SEGMENTS) || (lane_seg[1] < SEGMENTS) ||
+        while (((done_count < TOTAL - skips) || (words_seen == 0) || (lane_seg[0] < SEGMENTS) || (lane_seg[1] < SEGMENTS) ||
                 (lane_seg[2] < SEGMENTS) || (lane_seg[3] < SEGMENTS) || (lane_seg[4] < SEGMENTS) ||
                 (lane_seg[5] < SEGMENTS) || (lane_seg[6] < SEGMENTS) || (lane_seg[7] < SEGMENTS)) && (cycle < 400000)) begin
             @(posedge clk);
         end
         stop_clients = 1;
         repeat (300) @(posedge clk);
-        if (done_count != TOTAL) begin
-            $display("  fetched %0d of %0d", done_count, TOTAL);
+        if (done_count != TOTAL - skips) begin
+            $display("  fetched %0d of %0d", done_count, TOTAL - skips);
             fail("fetch dones missing");
         end
         for (l = 0; l < LANES; l = l + 1) begin
@@ -581,9 +648,14 @@ module cpe_read_return_tb;
         if ((map_answers != map_reads) || (fill_answers != fills)) begin
             fail("map read or fill answers missing");
         end
+        // Lines are read in order, so a segment's reads are its first lines
         error_bursts = 0;
         for (g = 0; g < TOTAL; g = g + 1) begin
-            for (i = 0; i < (seg_len[g] + 63) / 64; i = i + 1) begin
+            if (!seg_skip[g] && !segment_bad(g) && (lines_asked[g] != (seg_len[g] + 63) / 64)) begin
+                $display("  segment %0d read %0d lines of %0d", g, lines_asked[g], (seg_len[g] + 63) / 64);
+                fail("lines of a good segment missing");
+            end
+            for (i = 0; i < lines_asked[g]; i = i + 1) begin
                 if (bad_beat(g * 32 + 2 * i) || bad_beat(g * 32 + 2 * i + 1)) begin
                     error_bursts = error_bursts + 1;
                 end
@@ -599,8 +671,14 @@ module cpe_read_return_tb;
             $display("  error count %0d expected %0d", reported_errors, error_bursts);
             fail("AXI error count");
         end
-        $display("cycles %0d segments %0d words %0d map reads %0d fills %0d error bursts %0d", cycle, done_count, words_seen,
-                 map_reads, fills, error_bursts);
+        stopped_lines = 0;
+        for (g = 0; g < TOTAL; g = g + 1) begin
+            if (!seg_skip[g]) begin
+                stopped_lines = stopped_lines + (seg_len[g] + 63) / 64 - lines_asked[g];
+            end
+        end
+        $display("cycles %0d segments %0d skipped %0d words %0d map reads %0d fills %0d error bursts %0d lines not read %0d",
+                 cycle, done_count, skips, words_seen, map_reads, fills, error_bursts, stopped_lines);
         if (errors == 0) begin
             $display("PASS");
         end else begin

@@ -2,12 +2,12 @@
 //
 // Models stand in for the lanes, the allocator's grants, write staging, read return and the map
 // memory behind the AXI client ports. Every operation carries its own fault plan (failed grant,
-// segment write error, abort, map read or write error), so the models know which answer to give and
-// a scoreboard per tag predicts each completion from the operations before it. Directed phases cover
-// the map clear, same-tag chains, every failure, the bench cases B1, B2, B3 and B8 of the ordering
-// specification and two lanes with one tag in one cycle; random phases and a core reset in
-// mid-traffic follow (+directed skips them). The last line printed is TRACKER TB PASS or
-// TRACKER TB FAIL.
+// segment write error, abort, map read or write error, failed segment read), so the models know
+// which answer to give and a scoreboard per tag predicts each completion from the operations before
+// it. Directed phases cover the map clear, same-tag chains, every failure, the bench cases B1, B2,
+// B3 and B8 of the ordering specification, a FAULT whose segment read fails and two lanes with one
+// tag in one cycle; random phases and a core reset in mid-traffic follow (+directed skips them).
+// The last line printed is TRACKER TB PASS or TRACKER TB FAIL.
 `timescale 1ns / 1ps
 
 module cpe_tracker_tb;
@@ -81,6 +81,7 @@ module cpe_tracker_tb;
     wire             fetch_raw;
     wire [10:0]      fetch_len;
     wire             fetch_last_segment;
+    wire             fetch_skip;
     reg              fetch_done_valid;
     reg  [2:0]       fetch_done_lane;
     reg              fetch_done_error;
@@ -153,6 +154,7 @@ module cpe_tracker_tb;
         .fetch_raw          (fetch_raw),
         .fetch_len          (fetch_len),
         .fetch_last_segment (fetch_last_segment),
+        .fetch_skip         (fetch_skip),
         .fetch_done_valid   (fetch_done_valid),
         .fetch_done_lane    (fetch_done_lane),
         .fetch_done_error   (fetch_done_error),
@@ -192,6 +194,7 @@ module cpe_tracker_tb;
     integer checks = 0;
     integer pace = 0;          // 0 quick models, 1 slow and jittery models
     integer fetch_hold = 0;    // cycles added to every segment fetch
+    integer hold_skips = 0;    // skipped fetches are not taken while set
     integer map_latency = -1;  // fixed map read and write latency, or random when negative
 
     always @(posedge clk) cycle <= cycle + 1;
@@ -239,6 +242,9 @@ module cpe_tracker_tb;
     integer op_status  [0:MAX_OPS-1];
     integer op_granted [0:MAX_OPS-1];
     integer op_fetched [0:MAX_OPS-1];
+    integer op_taken   [0:MAX_OPS-1];
+    integer op_sread   [0:MAX_OPS-1];   // FAULT fetch whose done carries an error, or -1
+    reg [255:0] op_entry [0:MAX_OPS-1]; // map entry a FAULT answered OK fetches from
     integer g_class    [0:4*MAX_OPS-1];
     integer g_index    [0:4*MAX_OPS-1];
     integer g_raw      [0:4*MAX_OPS-1];
@@ -336,6 +342,8 @@ module cpe_tracker_tb;
             op_state[op_count] = 0;
             op_granted[op_count] = 0;
             op_fetched[op_count] = 0;
+            op_taken[op_count] = 0;
+            op_sread[op_count] = -1;
             script[lane][script_len[lane]] = op_count;
             script_len[lane] = script_len[lane] + 1;
             op_count = op_count + 1;
@@ -359,6 +367,8 @@ module cpe_tracker_tb;
             for (k = 0; k < op_count; k = k + 1)
                 if (op_state[k] != 3)
                     all_done = 0;
+                else if (op_kind[k] == FAULT && op_sread[k] >= 0 && op_status[k] == OK && op_taken[k] < 4)
+                    all_done = 0;   // finished for ordering, skipped fetches still to come
         end
     endfunction
 
@@ -533,6 +543,7 @@ module cpe_tracker_tb;
                                 expect_failure = expect_failure + 1;
                         end else if (want == OK) begin
                             expect_fault = expect_fault + 1;
+                            op_entry[rk] = expected_map[op_tag[rk]];
                             for (w = 0; w < 4; w = w + 1) begin
                                 seg = (w == 0) ? op_line[rk] / 16
                                       : ((w - 1 < op_line[rk] / 16) ? w - 1 : w);
@@ -699,7 +710,7 @@ module cpe_tracker_tb;
     reg [255:0] entry_now;
 
     always @(posedge clk) begin
-        fetch_ready <= rst_n && chance(pace ? 40 : 80);
+        fetch_ready <= rst_n && chance(pace ? 40 : 80) && !(hold_skips && fetch_skip);
         fetch_done_valid <= 1'b0;
         fetch_done_error <= 1'b0;
         if (rst_n) begin
@@ -715,7 +726,7 @@ module cpe_tracker_tb;
                     fetch_expect_head[fl] = fetch_expect_head[fl] + 1;
                     fk = fi / 4;
                     fw = fi % 4;
-                    entry_now = expected_map[op_tag[fk]];
+                    entry_now = op_entry[fk];
                     if (fetch_address != slot_address(entry_now[64 * fw + 2 +: 4], entry_now[64 * fw + 6 +: 20]))
                         fail("fetch address", fk, fw);
                     if (fetch_len != entry_now[64 * fw + 26 +: 11] || fetch_raw != entry_now[64 * fw + 1])
@@ -724,9 +735,22 @@ module cpe_tracker_tb;
                         fail("fetch lines", fetch_lines, fw);
                     if (fetch_last_segment != (fetch_expect_head[fl] % 4 == 0))
                         fail("fetch last segment flag", fk, fw);
-                    fetched_seg[fl][fetched_tail[fl] % 64] = fi;
-                    fetched_due[fl][fetched_tail[fl] % 64] = cycle + fetch_hold + pick(2, pace ? 90 : 12);
-                    fetched_tail[fl] = fetched_tail[fl] + 1;
+                    // after a failed read the FAULT's other segments are skipped and have no done
+                    if (fetch_skip != (op_sread[fk] >= 0 && op_taken[fk] > op_sread[fk]))
+                        fail("fetch skip flag", fk, op_taken[fk]);
+                    op_taken[fk] = op_taken[fk] + 1;
+                    if (fetch_skip) begin
+                        if (op_state[fk] != 3)
+                            fail("skipped fetch of a FAULT not finished for ordering", fk, op_state[fk]);
+                        if (op_taken[fk] == 4) begin
+                            slot_op[fl][op_slot[fk]] = -1;
+                            slot_free_at[fl][op_slot[fk]] = cycle + pick(3, 8);
+                        end
+                    end else begin
+                        fetched_seg[fl][fetched_tail[fl] % 64] = fi;
+                        fetched_due[fl][fetched_tail[fl] % 64] = cycle + fetch_hold + pick(2, pace ? 90 : 12);
+                        fetched_tail[fl] = fetched_tail[fl] + 1;
+                    end
                 end
             end
 
@@ -742,9 +766,13 @@ module cpe_tracker_tb;
                 fk = fi / 4;
                 fetch_done_valid <= 1'b1;
                 fetch_done_lane <= fl;
+                fetch_done_error <= op_fetched[fk] == op_sread[fk];
                 op_fetched[fk] = op_fetched[fk] + 1;
-                if (op_fetched[fk] == 4) begin
+                if (op_fetched[fk] == op_sread[fk] + 1)
                     retire(fk);
+                else if (op_fetched[fk] == 4)
+                    retire(fk);
+                if (op_fetched[fk] == 4) begin
                     slot_op[fl][op_slot[fk]] = -1;
                     slot_free_at[fl][op_slot[fk]] = cycle + pick(3, 8);
                 end
@@ -884,8 +912,10 @@ module cpe_tracker_tb;
     task automatic forget_all;
         integer n, m;
         begin
-            for (n = 0; n < op_count; n = n + 1)
+            for (n = 0; n < op_count; n = n + 1) begin
                 op_state[n] = 3;
+                op_taken[n] = 4;
+            end
             for (n = 0; n < 8; n = n + 1) begin
                 script_pos[n] = script_len[n];
                 evict_head[n] = evict_tail[n];
@@ -958,9 +988,12 @@ module cpe_tracker_tb;
                 else if (kind == EVICT)
                     add(lane, kind, tag, pick(0, 63), at, inject == 1, (inject == 2) ? (1 << pick(0, 3)) : 0,
                         (inject == 3) ? (1 << pick(0, 3)) : 0, inject == 4, inject == 5);
-                else
+                else begin
                     add(lane, kind, tag, pick(0, 63), at, 0, 0, 0, inject == 4,
                         kind == DISCARD && inject == 5);
+                    if (kind == FAULT && inject == 5)
+                        op_sread[op_count - 1] = pick(0, 3);
+                end
             end
         end
     endtask
@@ -1128,6 +1161,29 @@ module cpe_tracker_tb;
         end
         map_latency = -1;
         $display("bench case B8: %0d operations, cycle %0d", op_count, cycle);
+
+        // a FAULT whose segment read fails finishes for ordering at that done: the DISCARD behind
+        // it completes while the FAULT's skipped fetches are still refused. A FAULT of lane 5 then
+        // starts between two skipped fetches of lane 4, which must stay skipped.
+        plain(5, EVICT, 13);
+        for (i = 0; i < 4; i = i + 1) begin
+            plain(4, EVICT, 12);
+            wait_done(20000);
+            hold_skips = 1;
+            plain(4, FAULT, 12);
+            op_sread[op_count - 1] = i;
+            plain(4, DISCARD, 12);
+            t0 = cycle;
+            while (op_state[op_count - 1] != 3 && cycle - t0 < 20000)
+                @(posedge clk);
+            if (op_state[op_count - 1] != 3)
+                fail("DISCARD behind a failed FAULT read did not complete", i, op_state[op_count - 1]);
+            plain(5, FAULT, 13);
+            repeat (100) @(posedge clk);
+            hold_skips = 0;
+            wait_done(20000);
+        end
+        $display("failed segment read: %0d operations, cycle %0d", op_count, cycle);
 
         // two lanes, one tag, one cycle: lane 1 goes first
         plain(7, EVICT, 7);
