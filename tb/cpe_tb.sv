@@ -971,6 +971,7 @@ module cpe_tb;
   task automatic test_registers();
     bit [31:0] value;
     longint credits;
+    longint requests;
     bit [11:0] address;
     bit [11:0] rw_addresses[$];
     bit [31:0] rw_values[$];
@@ -1137,12 +1138,25 @@ module cpe_tb;
     end
     checkpoint();
 
-    // ENABLE low holds new headers in the receive buffers; setting it again does not clear the map
+    // ENABLE low holds new headers in the receive buffers; setting it again does not clear the map.
+    // Lane 3's far end sends the first flit of a FAULT while the engine is enabled and idle, and the
+    // second only after software has cleared ENABLE and seen STATUS.IDLE. That FAULT must wait too.
+    far_hold_flit[3] = 1;
+    fault(3, lane_tag(3, 1), 9);
+    while (outstanding[3].size() == 0) cycles(1);
+    cycles(40);
     write_register(REG_CONTROL, 0);
+    read_register(REG_STATUS, value);
+    if (!value[2]) fail($sformatf("STATUS reads %08h with ENABLE 0 and one header flit received", value));
+    requests = axi_requests;
+    far_hold_flit[3] = -1;
     credits = far_credits_received[2];
     fault(2, lane_tag(2, 1), 5);
     discard(5, lane_tag(5, 1));
     cycles(600);
+    if (axi_requests != requests)
+      fail($sformatf("%0d AXI requests while ENABLE was 0, after lane 3 completed a header begun before", axi_requests - requests));
+    if (outstanding[3].size() != 1) fail("lane 3: a FAULT whose second flit came after ENABLE was cleared was answered");
     if (outstanding[2].size() != 1 || outstanding[5].size() != 1) fail("a command was answered while ENABLE was 0");
     if (far_credits_received[2] != credits)
       fail($sformatf("lane 2 took %0d flits of a header from its receive buffer while ENABLE was 0",
@@ -1193,6 +1207,30 @@ module cpe_tb;
     end
     return 0;
   endfunction
+
+  // Lane 0's read channel at the AXI pins after its first failed segment read: the cycle of that
+  // read's last beat, the first map read of the watched tag since, and the segment reads accepted
+  // between the two later than the engine's response and request registers explain
+  bit watch_failed_read = 0;
+  int watched_tag = 0;
+  longint read_cycle = 0;
+  longint failed_read_end = -1;
+  int reads_after_failure = 0;
+  longint map_read_after_failure = -1;
+  localparam int READ_STOP_CYCLES = 4;
+
+  always @(posedge core_clk) begin
+    read_cycle++;
+    if (watch_failed_read && core_rst_n && failed_read_end >= 0 && m_axi_arvalid && m_axi_arready) begin
+      if (m_axi_arid == ID_SEGMENT_READ && read_cycle > failed_read_end + READ_STOP_CYCLES && map_read_after_failure < 0)
+        reads_after_failure++;
+      if (m_axi_arid == ID_MAP_READ && m_axi_araddr == 40'(map_base + 32 * watched_tag) && map_read_after_failure < 0)
+        map_read_after_failure = read_cycle;
+    end
+    if (watch_failed_read && core_rst_n && failed_read_end < 0 && m_axi_rvalid && m_axi_rready && m_axi_rlast &&
+        m_axi_rid == ID_SEGMENT_READ && m_axi_rresp != 2'b00)
+      failed_read_end = read_cycle;
+  end
 
   task automatic test_errors();
     longint map_requests;
@@ -1332,10 +1370,49 @@ module cpe_tb;
       fault(lane, stopped[lane], 8 * lane + 3);
     end
 
+    // A FAULT of a raw page whose first read (segment 0, line 0) fails, with every read answered after
+    // 8 cycles. Once the error is back the FAULT issues no more reads, and it finishes for ordering when
+    // the reads already issued have returned, so the FAULT of the same tag behind it reads the map entry
+    // within 64 cycles of the error, where those reads take about 10. The engine registers read data on
+    // input and holds a read offer and its address in registers, so a read accepted within
+    // READ_STOP_CYCLES of the error was already on its way.
+    wait_quiet();
+    injections.delete();
+    entry = u_memory.read_storage((map_base >> 5) + 17);
+    field = entry[63:0];
+    if (!field[1]) fail("segment 0 of tag 17 is not raw");
+    address = slot_base[int'(field[5:2]) + 1] + 64 * (longint'(field[5:2]) + 1) * field[25:6];
+    inject(0, ID_SEGMENT_READ, ID_SEGMENT_READ, address, address, 0, 1, 0, 1);
+    memory_ready_percent = 100;
+    memory_latency_min = 8;
+    memory_latency_max = 8;
+    watched_tag = 17;
+    failed_read_end = -1;
+    reads_after_failure = 0;
+    map_read_after_failure = -1;
+    reads = requests_by_id[ID_SEGMENT_READ];
+    watch_failed_read = 1;
+    fault(0, 17, 0, 1 << ST_READ_ERROR);
+    fault(0, 17, 9);
+    wait_quiet();
+    watch_failed_read = 0;
+    if (failed_read_end < 0) fail("the first read of tag 17 was not answered with an error");
+    note($sformatf("FAULT of tag 17 failed at its first read: %0d segment reads by both FAULTs, the map read behind it %0d cycles after the error",
+                   requests_by_id[ID_SEGMENT_READ] - reads, map_read_after_failure - failed_read_end));
+    if (reads_after_failure > 0)
+      fail($sformatf("FAULT of tag 17 went on reading after its first read failed: %0d segment reads accepted more than %0d cycles after the error",
+                     reads_after_failure, READ_STOP_CYCLES));
+    if (map_read_after_failure < 0 || map_read_after_failure > failed_read_end + 64)
+      fail($sformatf("the FAULT behind a failed one read the map entry %0d cycles after the error, not once the reads already issued had returned",
+                     map_read_after_failure - failed_read_end));
+    memory_ready_percent = 75;
+    memory_latency_min = 12;
+    memory_latency_max = 100;
+
     // Read errors that the decoder meets inside a segment: in the line that holds the rest of a token
     // whose header ends the line before, in the middle of a raw segment, and in a line that starts with a
-    // token header. Each page ends READ_ERROR as for any failed read. A FAULT reads the whole page
-    // whatever its status, so two errors in one page are made one after the other.
+    // token header. Each page ends READ_ERROR as for any failed read. A FAULT reads nothing after a failed
+    // read, so two errors in one page are made one after the other.
     wait_quiet();
     address = token_line(4, 0);
     if (address == 0) fail("no token of tag 4 runs across a line boundary");
@@ -1569,6 +1646,22 @@ module cpe_tb;
     wait_quiet();
     check_counters();
     if (axi_requests != requests) fail($sformatf("%0d AXI requests with MAP_ENTRIES 0", axi_requests - requests));
+
+    // A read of CONTROL (ENABLE 1) that the core side has answered when core_rst_n falls. The reset
+    // falls just after the first reg_clk edge that can catch the acknowledge, more than 10 ns after the
+    // core side answered, and ends some 29 ns before the port's reg_clk side takes the read data two
+    // reg_clk cycles later. The read must return ENABLE as it was at the access, and 0 shows a second
+    // read made after the reset. Two-state simulation sees only that second read. Whether the read data
+    // is still when reg_clk samples it, or a mix of two values, is not shown here.
+    fork
+      read_register(REG_CONTROL, value);
+      begin
+        @(posedge reg_req);
+        repeat (2) @(posedge reg_clk);
+        core_reset_and_restart(8, 8'hFF);
+      end
+    join
+    if (value != 1) fail($sformatf("CONTROL read answered before a core reset returns %08h, not the value at the access", value));
   endtask
 
   task automatic test_link();
@@ -1904,12 +1997,22 @@ module cpe_tb;
   // fourth allocation request, so each EVICT completes MALFORMED without touching the map table, its
   // slots are all free again, and the FAULT behind it returns the page from before. The same page sent
   // whole is then stored. Raw switches are the reference model's.
+  // Segments 0 to 2 are zeros and take class 1. The tracker refuses every request of an aborted EVICT
+  // without a slot, so a segment write into any other class is segment 3's and shows that its request
+  // reached the top ahead of the abort.
   int last_raw_runs[LANES] = '{0, 60, 80, 88, 94, 98, 100, 102};
   int last_raw_switch[LANES] = '{2001, 2028, 2037, 2041, 2044, 2046, 2047, -1};
+
+  function automatic longint writes_beyond_class_1(int lane);
+    longint total = 0;
+    for (int c = 2; c <= class_count; c++) total += segment_writes[lane][c];
+    return total;
+  endfunction
 
   task automatic malformed_last_raw();
     longint map_requests;
     longint writes[LANES];
+    longint segment_3_writes[LANES];
     for (int lane = 0; lane < lane_count; lane++)
       evict(lane, lane_tag(lane, 4), lane % 2 ? PAGE_THIRD : PAGE_HALF);
     wait_quiet();
@@ -1917,9 +2020,16 @@ module cpe_tb;
     map_requests = requests_by_id[ID_MAP_READ] + requests_by_id[ID_MAP_WRITE];
     for (int lane = 0; lane < lane_count; lane++) begin
       writes[lane] = requests_by_id[ID_SEGMENT_WRITE + lane];
+      segment_3_writes[lane] = writes_beyond_class_1(lane);
       malformed(lane, OP_EVICT, lane_tag(lane, 4), FORM_EVICT_LONG, 1 + lane % 3, synthetic(4 + lane));
     end
     wait_quiet();
+    for (int lane = 0; lane < lane_count; lane++)
+      if (writes_beyond_class_1(lane) != segment_3_writes[lane])
+        fail($sformatf("lane %0d: the malformed EVICT with segment 3 %s wrote %0d lines of segment 3, whose request came before the abort",
+                       lane, last_raw_switch[lane] < 0 ? string'("compressed") :
+                                                         $sformatf("raw from data flit %0d", last_raw_switch[lane]),
+                       writes_beyond_class_1(lane) - segment_3_writes[lane]));
     if (requests_by_id[ID_MAP_READ] + requests_by_id[ID_MAP_WRITE] != map_requests)
       fail($sformatf("malformed EVICTs with a late raw switch made %0d map table accesses",
                      requests_by_id[ID_MAP_READ] + requests_by_id[ID_MAP_WRITE] - map_requests));

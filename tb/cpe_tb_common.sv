@@ -253,6 +253,9 @@ package cpe_tb_common;
   // A silent far end drives neither flit nor credit until the lane's next restart code
   bit far_silent[LANES] = '{default: 0};
 
+  // A far end holds back flit n of its command while far_hold_flit is n (-1 holds nothing)
+  int far_hold_flit[LANES] = '{default: -1};
+
   // tx_fwd_clk's stop and start at core resets, checked by the far ends once armed during a reset.
   // Phases may differ from half a cycle by this share of a cycle.
   bit reset_clock_checks = 0;
@@ -333,6 +336,7 @@ package cpe_tb_common;
   longint lines_read[LANES] = '{default: 0};
   longint axi_requests = 0;
   longint requests_by_id[64] = '{default: 0};
+  longint segment_writes[LANES][1:CLASSES] = '{default: '{default: 0}};
   bit allocator_exact = 1;
   int slot_owner[longint];
   bit class_used[1:CLASSES] = '{default: 0};

@@ -520,7 +520,8 @@ module cpe_tb_far_end (
       if (sending) begin
         if (flit_index < 0) begin
           flit_index++;
-        end else if (credits_available > 0 && rx_cycle % far_send_every[lane] == 0) begin
+        end else if (credits_available > 0 && rx_cycle % far_send_every[lane] == 0 &&
+                     flit_index != far_hold_flit[lane]) begin
           flit = command_flit(current, flit_index);
           rx_valid <= 1'b1;
           rx_data <= flit[15:0];

@@ -504,7 +504,11 @@ module cpe_tb_memory (
 
   function automatic void accept_write_address();
     burst_t burst;
+    int class_number;
+    int slot;
+    int line;
     check_request(1, awid, awaddr, awlen, awsize, awburst, awlock, awcache, awprot, awqos);
+    if (awid < LANES && find_slot(awaddr, class_number, slot, line)) segment_writes[awid][class_number]++;
     burst.serial = serial_next++;
     burst.id = awid;
     burst.address = awaddr;
