@@ -1208,10 +1208,11 @@ module cpe_tb;
     return 0;
   endfunction
 
-  // Lane 0's read channel at the AXI pins after its first failed segment read: the cycle of that
+  // One lane's read channel at the AXI pins after its first failed segment read: the cycle of that
   // read's last beat, the first map read of the watched tag since, and the segment reads accepted
   // between the two later than the engine's response and request registers explain
   bit watch_failed_read = 0;
+  int watched_lane = 0;
   int watched_tag = 0;
   longint read_cycle = 0;
   longint failed_read_end = -1;
@@ -1222,13 +1223,14 @@ module cpe_tb;
   always @(posedge core_clk) begin
     read_cycle++;
     if (watch_failed_read && core_rst_n && failed_read_end >= 0 && m_axi_arvalid && m_axi_arready) begin
-      if (m_axi_arid == ID_SEGMENT_READ && read_cycle > failed_read_end + READ_STOP_CYCLES && map_read_after_failure < 0)
+      if (m_axi_arid == ID_SEGMENT_READ + watched_lane && read_cycle > failed_read_end + READ_STOP_CYCLES &&
+          map_read_after_failure < 0)
         reads_after_failure++;
       if (m_axi_arid == ID_MAP_READ && m_axi_araddr == 40'(map_base + 32 * watched_tag) && map_read_after_failure < 0)
         map_read_after_failure = read_cycle;
     end
     if (watch_failed_read && core_rst_n && failed_read_end < 0 && m_axi_rvalid && m_axi_rready && m_axi_rlast &&
-        m_axi_rid == ID_SEGMENT_READ && m_axi_rresp != 2'b00)
+        m_axi_rid == ID_SEGMENT_READ + watched_lane && m_axi_rresp != 2'b00)
       failed_read_end = read_cycle;
   end
 
@@ -1386,6 +1388,7 @@ module cpe_tb;
     memory_ready_percent = 100;
     memory_latency_min = 8;
     memory_latency_max = 8;
+    watched_lane = 0;
     watched_tag = 17;
     failed_read_end = -1;
     reads_after_failure = 0;
@@ -1405,6 +1408,28 @@ module cpe_tb;
     if (map_read_after_failure < 0 || map_read_after_failure > failed_read_end + 64)
       fail($sformatf("the FAULT behind a failed one read the map entry %0d cycles after the error, not once the reads already issued had returned",
                      map_read_after_failure - failed_read_end));
+
+    // The same failure on lane 1 while lane 0 starts a FAULT of another tag, which must leave lane 1's
+    // failure in place. Lane 0's FAULT is sent 64 cycles after the failed beat, so that it starts once
+    // lane 1's reads in flight are back and before the skip of lane 1's segment 3, which waits for
+    // room in the read return.
+    wait_quiet();
+    injections.delete();
+    inject(0, ID_SEGMENT_READ + 1, ID_SEGMENT_READ + 1, address, address, 0, 1, 0, 1);
+    watched_lane = 1;
+    failed_read_end = -1;
+    reads_after_failure = 0;
+    map_read_after_failure = -1;
+    watch_failed_read = 1;
+    fault(1, 17, 0, 1 << ST_READ_ERROR);
+    wait (failed_read_end >= 0);
+    cycles(64);
+    fault(0, 40, 5);
+    wait_quiet();
+    watch_failed_read = 0;
+    if (reads_after_failure > 0)
+      fail($sformatf("FAULT of tag 17 on lane 1 went on reading after its first read failed while lane 0 started a FAULT: %0d segment reads accepted more than %0d cycles after the error",
+                     reads_after_failure, READ_STOP_CYCLES));
     memory_ready_percent = 75;
     memory_latency_min = 12;
     memory_latency_max = 100;
