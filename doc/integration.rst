@@ -274,8 +274,8 @@ These items from ``tb/pending`` bear on the chip.
      - 21.32% of full load (limit 15%), estimate
      - ``make idle-power`` on the same data
    * - line rate per lane
-     - 1,819 bytes per 1,000 cycles, receive 1,862 and transmit 1,819 (limit 2,000)
-     - bench ``+test=workload``, ``runs/line_rate_3.rst``
+     - 1,821 bytes per 1,000 cycles on the RTL of ``700ef17``; 1,819 with receive 1,862 and transmit 1,819 in ``runs/line_rate_3.rst`` (limit 2,000)
+     - bench ``+test=workload``
    * - ``tx_fwd_clk`` after reset
      - known and stopped low in reset on the RTL and the lane's synthesized netlist; the placed and final netlists have not been rebuilt since
      - ``scripts/four_state.py`` (``four_state`` in ``tb/pending``)

@@ -444,6 +444,24 @@ Area is the standard-cell area without the memories.
      - route 0 violations after 6 rounds
      - routing check passed on the trial
      - 10,009 (global route)
+   * - :doc:`lane_route_7`
+     - cpe_lane
+     - every stage to the ECO's route, stalled; RTL of 2e0dd18
+     - not judged
+     - not judged
+     - -2.5 (ECO's own timing, before its hold repair)
+     - ECO route 93 markers, continued by hand
+     - not run
+     - not judged
+   * - :doc:`top_route_8`
+     - cpe_top
+     - to detailed route, stopped; tree-stage lane views
+     - not judged
+     - not judged
+     - -100.8 (global route, func state)
+     - global route 0; detailed route stopped at 14,932
+     - not run
+     - not judged
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_6``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_route_7``, the rebuild on the lane GDS of ``lane_signoff_6``), drawn the same way at 800 pixels wide.

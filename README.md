@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** On the current RTL the lane has a final database, GDS and timing views, and its whole `signoff` run ends SIGNOFF OPEN (`runs/lane_signoff_6.rst`): 26 checks pass, among them setup (+7.1 ps at SS), func hold at every corner (the scan chain heads fed from `scan_in`, 288.0 ps short in `runs/lane_signoff_5.rst`, now pass after a hold repair in the func SDC's own state), every slew and capacitance item, DRC, LVS, equivalence, the `rtl` check, gate-level simulation, mutants, crossings, power and IR, while hold in shift at functional ports (-5.2 ps at FF on 40 endpoints, which the flow repairs since `acbe474`, after this lane was built) and 7 clock pins over the 60 ps slew limit (81.7 ps, a flop on an upper level of the tree) stand in `tb/pending`. The lane's GDS in that run was written by the gds stage's command by hand, and the lane's early-stage databases were overwritten by an interrupted rebuild (see the run record). The ECO keeps the routed wires, routes again only the nets of its changed cells and their neighbours, and ends with a scripted step that takes up the wires around the router's last markers; the whole flow ran by make. The top of the current RTL is routed (30,323 to 0 violations in 8 rounds) and its whole `signoff` run, on the lane views of `runs/lane_signoff_3.rst` in a clone and so not of record, ends SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins, setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. The open nets came from the ECO: its session left 93 nets of a trial top with no wire at all, and since `2ace38a` the top's swaps are applied in a session of their own, after which the trial passed sign-off's routing check; the top was rebuilt to GDS on the lane views of `runs/lane_signoff_6.rst` but not signed off this time (`runs/top_route_7.rst`). Its last run of record is still of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
+**The design is not signed off.** The RTL changed at `2e0dd18` and `700ef17` to mend four defects: the abort of a malformed EVICT now leaves the lane before that EVICT's fourth allocation request, a FAULT issues no segment read after a failed one and finishes for ordering once the reads in flight are back, no header is taken after `lane_enable` falls, and a register read that was answered when a core reset came is not made again. Each has a check in the bench that fails on the RTL of `c783b82` and passes now. Neither level has a final database of this RTL yet. The lane was rebuilt by make to its ECO, whose route stopped on a pin without an access point; continued by hand with the ECO's own scripts, the route stood at about 90 markers in the band above the history memories when the session ended (`runs/lane_route_7.rst`). The top, started on the lane's tree-stage views, was stopped in its detailed route (`runs/top_route_8.rst`). The layout figures in the table are therefore of earlier RTL. The lane's last whole `signoff` run, on the RTL and flow of `f2a751a`, ended SIGNOFF OPEN with 26 checks passing (`runs/lane_signoff_6.rst`): setup +7.1 ps at SS, func hold met at every corner, hold in shift -5.2 ps at FF on 40 functional-port endpoints (which the flow repairs since `acbe474`) and 7 clock pins at 81.7 ps against the 60 ps slew limit. The lane's GDS in that run was written by the gds stage's command by hand. The top's last whole run, on older lane views and not of record, ended SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins (the ECO session's, mended at `2ace38a`, `runs/top_route_7.rst`), setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. Its last run of record is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The ECO is a stage of the flow (`flow/eco.tcl`); no earlier ECO script or metal patch stands outside it. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
@@ -21,11 +21,11 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | core_clk, lane | 1.25 ns at SS | setup +7.1 ps at SS; func hold met at every corner (+2.3 ps at FF); hold -5.2 ps at FF in shift on 40 endpoints at functional ports; no slew or capacitance miss; +11.3 ps and every corner met on the RTL of dc0cb00 | `runs/lane_signoff_6.rst` (f2a751a), `runs/lane_signoff_2.rst` (63a2fec) | open |
 | core_clk, top | 1.25 ns at SS | -3.7 ps at SS on 2 endpoints; hold -460.3 ps at SS on scan chain heads in func and -86.4 ps in shift, on the lane views of `runs/lane_signoff_3.rst`; on the RTL of dc0cb00 -69.2 ps, and flat over both levels setup -69.2 ps and hold to -88.0 ps | `runs/top_signoff_3.rst` (433da98, not of record), `runs/top_signoff_2.rst` (04cabca), `make flat-timing` on its data | open |
 | core_clk insertion and skew | 600 ps, 100 ps over lanes and top | 438.4 to 740.3 ps after the pin at SS over the 47,435 registers of both levels (the top's own 516.9 to 687.1 ps), skew 301.9 ps at SS and 191.1 ps at FF; the lane's own tree spreads its registers from 220.7 to 459.4 ps after its pin. The lane's rebuilt tree reaches its registers and memory pins 284.8 to 365.7 ps after its pin at SS and 175.0 to 231.7 ps at FF at placement (estimate). The top's rebuilt trunk, which feeds the lanes' pins and the top's registers from the mux, reaches the top's registers 546.8 to 630.9 ps after the pin at SS and the lanes' registers 539.3 to 640.3 ps through trial views, a skew of 101.0 ps at SS and 105.3 ps at FF leaving out the three root-gate enable flops (457 and 315 ps with them), at the tree stage (estimate) | `make clock-targets` on the data of `runs/top_signoff_2.rst`; `runs/lane_cts_3.rst` (078d702); `runs/top_cts_3.rst` (e0675dd) | open |
-| rx_fwd_clk insertion | 200 ps | 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels | `make clock-targets` on the data of `runs/top_signoff_2.rst` | met |
-| capture and transmit spreads per lane | 60 ps at SS and FF | capture 27.5 to 42.7 ps at SS and 18.1 to 23.7 ps at FF; transmit 85.3 to 96.8 ps at SS and 53.6 to 65.6 ps at FF, at the top's pins | `make clock-targets` on the data of `runs/top_signoff_2.rst` | capture met, transmit open |
+| rx_fwd_clk insertion | 200 ps | not measured on the current RTL (`tb/pending`, clock_targets); 89.0 ps at SS and 48.6 ps at FF at the capture flops, flat over both levels, on the RTL of dc0cb00 | `make clock-targets` on the data of `runs/top_signoff_2.rst` | open, not measured |
+| capture and transmit spreads per lane | 60 ps at SS and FF | not measured on the current RTL; on the RTL of dc0cb00 capture 27.5 to 42.7 ps at SS and 18.1 to 23.7 ps at FF, transmit 85.3 to 96.8 ps at SS and 53.6 to 65.6 ps at FF, at the top's pins | `make clock-targets` on the data of `runs/top_signoff_2.rst` | open |
 | transmit pins against tx_fwd_clk | ±450 ps | lane: setup +57.2 / hold +18.9 ps at SS, routed, one corner loaded; top's pins: setup +39.0 / hold -32.0 ps at SS (103 of 529 pins); the lane with its rebuilt tree, at placement: setup +16.7 / hold +51.4 ps at SS and +72.4 / +107.0 ps at FF, data spread 22.1 and 11.0 ps | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `runs/lane_cts_3.rst` (078d702) | met in the lane, open at the top |
-| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,819 (receive 1,862, transmit 1,819) with the 8-word output buffer; 1,852 with 32 words, which did not fit the lane | bench `+test=workload`, `runs/line_rate_3.rst` | open |
-| fully incompressible pages | 2,000 bytes per 1,000 cycles, reported | 955 bytes per 1,000 cycles; the write staging pair bounds this traffic on all eight lanes at about 1,380 (`doc/design_review.rst`, finding 19) | bench `+test=incompressible`, `runs/line_rate_3.rst` | open |
+| line rate per lane and direction | 2,000 bytes per 1,000 cycles | 1,821 on the RTL of 700ef17; 1,819 (receive 1,862, transmit 1,819) with the 8-word output buffer in `runs/line_rate_3.rst`; 1,852 with 32 words, which did not fit the lane | bench `+test=workload`, `runs/line_rate_3.rst` | open |
+| fully incompressible pages | 2,000 bytes per 1,000 cycles, reported | 953 bytes per 1,000 cycles on the RTL of 700ef17 (955 in `runs/line_rate_3.rst`); the write staging pair bounds this traffic on all eight lanes at about 1,380 (`doc/design_review.rst`, finding 19) | bench `+test=incompressible`, `runs/line_rate_3.rst` | open |
 | idle standard-cell power | 15% of full load | 21.32% on the final netlists with TT parasitics (28.737 of 134.819 mW); 14.91% on the placed netlists | `make idle-power` on the data of `runs/top_signoff_2.rst` | open, estimate |
 | SLVT cells | 25% | 6.4% of the design's cells (lane 5.2%, top 11.7%) on the final databases | `make vt-share` on the databases of `runs/lane_signoff_2.rst` and `runs/top_signoff_2.rst` | met |
 | static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.31% on VDD and 0.30% on VSS, top 0.93% and 1.19%, both levels together 1.24% and 1.49% | `runs/lane_signoff_2.rst`, `runs/top_signoff_2.rst`, `make ir-total` | met, estimate |
@@ -35,12 +35,12 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs; 48,081 placed at b3ea12d | `runs/lane_route_3.rst`, `make -f flow/flow.mk LEVEL=cpe_lane place` | met |
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 45,075 at sign-off on the current RTL, buffers and ties aside (6.1% margin), in a run on older lane views that is not of record; 48,379 at sign-off of dc0cb00 | `runs/top_signoff_3.rst`, `runs/top_signoff_2.rst`, `runs/top_size_2.rst` | met (not of record) |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
-| testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases | `make bench-lane bench-top` at b84420d and later | met |
-| mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 (1 proved equivalent) and 14 of 20; survivors that no test catches stand in `tb/pending` with their reasons. The lane's count rests on one equivalence proof, which sign-off stops at 20 s of CPU time and which takes 16 to 21 s on this machine, more the more jobs run beside it (`tb/pending`, lane_mutant_6); it failed in the CI runs at 8 jobs of c7042cf and 189793b, so CI runs the lane's benches at 2 jobs | `make bench-lane bench-top` at 90c7e01, `runs/lane_signoff_3.rst` | met |
-| coverage | 90% lines and branches | top 99.5% and 99.0%, lane 99.0% and 99.2% | `make bench-lane bench-top` at 90c7e01 | met |
+| testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases and a check for each defect mended at 2e0dd18 and 700ef17, each seen to fail on the RTL of c783b82 | `make bench-lane bench-top` at f4eca10 | met |
+| mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 and 15 of 20; survivors that no test catches stand in `tb/pending` with their reasons. The lane's count rests on one equivalence proof, which sign-off stops at 20 s of CPU time and which takes 16 to 21 s on this machine, more the more jobs run beside it (`tb/pending`, lane_mutant_6); it failed in the CI runs at 8 jobs of c7042cf and 189793b, so CI runs the lane's benches at 2 jobs | `make bench-lane bench-top` at f4eca10, `runs/lane_signoff_3.rst` | met |
+| coverage | 90% lines and branches | top 99.5% and 99.0%, lane 99.0% and 99.2% | `make bench-lane bench-top` at f4eca10 | met |
 
 What is closed: the specification, the reference model and its vectors, the Murphi models of the page ordering, the full RTL of both levels with all 87 memories, the testbench with coverage, constraints by mode, placement of both levels with the flow's checks, scan chains at both levels, the lane's route to GDS with its timing views on the RTL of `dc0cb00`, which passed its whole sign-off run, and the top's route to GDS with no DRC, LVS, open or short failure in its whole sign-off run.
-What is open: the lane's ECO reroute (setup, hold and slew after it), a sign-off run of the top on the current RTL, the top's timing, slew, clock and cell-count misses and its `rtl` check on a rebuilt final netlist, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figures, the order of a malformed EVICT's abort and its fourth request, and the four-state check on final netlists. The forwarded clock's stop and start in reset pass the bench and the four-state check on the RTL.
+What is open: the layout of both levels on the current RTL (the lane's ECO route, then a whole sign-off run of each level), the receive clock targets on that layout, the top's timing, slew, clock and cell-count misses and its `rtl` check on a rebuilt final netlist, flat timing, core_clk insertion and skew over both levels, the transmit spread and output hold at the top's pins, idle power, the line-rate figures and the four-state check on final netlists. The forwarded clock's stop and start in reset pass the bench and the four-state check on the RTL.
 
 ## Building and testing
 
