@@ -450,7 +450,7 @@ Area is the standard-cell area without the memories.
      - not judged
      - not judged
      - -2.5 (ECO's own timing, before its hold repair)
-     - ECO route 93 markers, continued by hand
+     - ECO route 7 markers, continued by hand, unfinished
      - not run
      - not judged
    * - :doc:`top_route_8`
