@@ -1234,6 +1234,16 @@ module cpe_tb;
       failed_read_end = read_cycle;
   end
 
+  // Arms the watcher for one lane's first failed segment read of a tag
+  task automatic watch_reads(int lane, int tag);
+    watched_lane = lane;
+    watched_tag = tag;
+    failed_read_end = -1;
+    reads_after_failure = 0;
+    map_read_after_failure = -1;
+    watch_failed_read = 1;
+  endtask
+
   task automatic test_errors();
     longint map_requests;
     longint lane_requests;
@@ -1388,13 +1398,8 @@ module cpe_tb;
     memory_ready_percent = 100;
     memory_latency_min = 8;
     memory_latency_max = 8;
-    watched_lane = 0;
-    watched_tag = 17;
-    failed_read_end = -1;
-    reads_after_failure = 0;
-    map_read_after_failure = -1;
     reads = requests_by_id[ID_SEGMENT_READ];
-    watch_failed_read = 1;
+    watch_reads(0, 17);
     fault(0, 17, 0, 1 << ST_READ_ERROR);
     fault(0, 17, 9);
     wait_quiet();
@@ -1416,11 +1421,7 @@ module cpe_tb;
     wait_quiet();
     injections.delete();
     inject(0, ID_SEGMENT_READ + 1, ID_SEGMENT_READ + 1, address, address, 0, 1, 0, 1);
-    watched_lane = 1;
-    failed_read_end = -1;
-    reads_after_failure = 0;
-    map_read_after_failure = -1;
-    watch_failed_read = 1;
+    watch_reads(1, 17);
     fault(1, 17, 0, 1 << ST_READ_ERROR);
     wait (failed_read_end >= 0);
     cycles(64);
