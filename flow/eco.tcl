@@ -292,10 +292,19 @@ proc lock_placed_cells {} {
 proc unlock_cells {locked} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
+# Here too threshold swaps come first, and buffers only where they do not
+# reach. In runs/lane_route_7.rst the func-state pass found 605 endpoints
+# under its 10 ps margin, two of them under 0 (worst -2.5 ps), and added
+# 552 buffers; the nets of the 7,797 cells around them were rerouted, and
+# the route stalled at 7 to 55 markers in the band above the history
+# memories after three attempts of its last step.
 if {[sta::worst_slack_cmd min] < 0} {
-    set locked [lock_placed_cells]
-    repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-    unlock_cells $locked
+    hold_swaps $hold_margin_ps 10
+    if {[sta::worst_slack_cmd min] < 0} {
+        set locked [lock_placed_cells]
+        repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+        unlock_cells $locked
+    }
 }
 open_shift_paths
 set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
@@ -432,11 +441,35 @@ if {[llength $changed]} {
     # rounds and 3 after 20, and took 35 more to reach 2, which no further
     # round moved; the last step below takes them up.
     set eco_route_rounds [expr {[info exists eco_route_rounds] ? $eco_route_rounds : 20}]
+    # A route that stops on a pin without an access point (DRT-1231) hands
+    # the pin's cell to the last step below, which takes up the nets of the
+    # cells around it and routes again. The lane's ECO route of
+    # runs/lane_route_7.rst stopped so in its second round, at a scan flop's
+    # SI pin that no changed cell touched. The stop is read from the stage's
+    # log (logs/5_3_eco.log, as the flow's make writes it), since the
+    # router's error carries only its number.
+    set stops_file $out/reports/eco_access_stops.txt
+    file delete $stops_file $out/reports/eco_drc.rpt
     if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1 -droute_end_iter $eco_route_rounds} message]} {
         write_db $out/5_3_eco.failed.odb
-        fail "the ECO's detailed route: $message"
+        set stage_log $out/logs/5_3_eco.log
+        set stop_cell ""
+        if {[string match *DRT-1231* $message] && [file exists $stage_log]} {
+            set handle [open $stage_log]
+            regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $handle] -> stop_cell
+            close $handle
+        }
+        if {$stop_cell eq ""} { fail "the ECO's detailed route: $message" }
+        puts "eco: the route stopped on a pin of $stop_cell without an access point"
+        set handle [open $stops_file w]
+        puts $handle $stop_cell
+        close $handle
+        file delete $out/reports/eco_drc.rpt
+        # the markers are not known; the last step starts from the stop
+        set violations 1
+    } else {
+        set violations [detailed_route_num_drvs]
     }
-    set violations [detailed_route_num_drvs]
     puts "eco: $violations routing violations"
     set eco_fix_markers [expr {[info exists eco_fix_markers] ? $eco_fix_markers : 50}]
     if {$violations > $eco_fix_markers} {
@@ -451,8 +484,6 @@ if {[llength $changed]} {
     # again (eco_route_fix.tcl), up to four times. An attempt that stops
     # on a pin without an access point (DRT-1231) names the pin's cell,
     # whose neighbours' nets the next attempt takes up as well.
-    set stops_file $out/reports/eco_access_stops.txt
-    file delete $stops_file
     for {set attempt 1} {$violations > 0 && $attempt <= 4} {incr attempt} {
         set log $out/reports/eco_route_fix_$attempt.log
         file delete $out/reports/eco_fix_result.txt

@@ -22,31 +22,39 @@ set reach [ord::microns_to_dbu 2]
 # the markers' boxes and the nets that they name
 set boxes {}
 set marked [dict create]
-set report [open $out/reports/eco_drc.rpt]
-foreach line [split [read $report] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source [split [string trim $sources]] {
-            if {[regexp {^net:(.+)$} $source -> name]} { dict set marked $name 1 }
+set markers 0
+if {[file exists $out/reports/eco_drc.rpt]} {
+    set report [open $out/reports/eco_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources]] {
+                if {[regexp {^net:(.+)$} $source -> name]} { dict set marked $name 1 }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+            incr markers
         }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
     }
+    close $report
 }
-close $report
-if {![llength $boxes]} { fail "eco route fix: no marker in $out/reports/eco_drc.rpt" }
+# A stop cell's box is widened by 2 um on each side, so that the nets of
+# the cells within 4 um of it are taken up: in runs/lane_route_7.rst that
+# reach let the lane's stopped route through its pin access.
 set stops 0
 if {[file exists $out/reports/eco_access_stops.txt]} {
+    set widen [ord::microns_to_dbu 2]
     set handle [open $out/reports/eco_access_stops.txt]
     foreach name [split [string trim [read $handle]] \n] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
         if {$inst eq "NULL"} { fail "eco route fix: no cell $name" }
         set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend boxes [list [expr {[$box xMin] - $widen}] [expr {[$box yMin] - $widen}] [expr {[$box xMax] + $widen}] [expr {[$box yMax] + $widen}]]
         incr stops
     }
     close $handle
 }
+if {!$markers && !$stops} { fail "eco route fix: no marker in $out/reports/eco_drc.rpt and no stop in $out/reports/eco_access_stops.txt" }
 
 proc near {x0 y0 x1 y1 box} {
     lassign $box bx0 by0 bx1 by1
