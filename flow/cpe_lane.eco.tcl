@@ -4,11 +4,16 @@
 # split buffers stand, are left to the detailed router.
 set eco_overflow_limit 20
 
-# Hold is repaired to 10 ps here rather than the 5 ps of the earlier stages:
-# the ECO's own extraction read two shift paths 5 ps better than sign-off,
-# which found them 1.1 ps short at FF (runs/lane_signoff_5.rst), and flat
-# timing reads hold inside a block a few ps worse than the block alone.
-set hold_margin_ps 10
+# Hold is repaired to 5 ps, as in the earlier stages. At 10 ps (the ECO's
+# own extraction had read two shift paths 5 ps better than sign-off, which
+# found them 1.1 ps short at FF, runs/lane_signoff_5.rst) the hold pass of
+# the RTL of 700ef17 found 550 to 605 endpoints under its margin, 2 to 5 of
+# them under 0, and added 518 to 552 buffers; the nets of the 7,363 to 7,797
+# cells around them were rerouted, and the route stalled in the band above
+# the history memories (runs/lane_route_7.rst). At 5 ps the same pass found
+# 106 endpoints and added 103 buffers, with the nets of 2,112 cells rerouted.
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+set hold_margin_ps 5
 
 # With the CTS stage's func-state hold buffers the ECO's route stood at 168
 # markers from its 8th round to its 11th, all in the band above the history
