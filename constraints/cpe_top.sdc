@@ -141,20 +141,9 @@ if {$mode eq "func"} {
     # The chains are read and written only in shift. In func, scan_in reaches
     # nothing but scan inputs, which scan_en deselects, in the top's chain
     # heads and in the lanes, so its path crosses from scan_clk and is bounded
-    # at one scan_clk period rather than timed as a core_clk path, with no
-    # hold check from scan_clk, as for the other crossings. In func scan_clk
-    # reaches no register, so its delays count from the ideal source, about
-    # 600 ps at SS ahead of the chain heads' core_clk (the lanes' insertion
-    # behind the top's trunk): a hold check from there asked for that much
-    # delay on every scan_in path, which the flow's hold repair did not reach
-    # (-460.3 ps in runs/top_signoff_3.rst, -100.8 ps after the global route
-    # in runs/top_route_8.rst). The port keeps its hold check against the
-    # clock of the registers that it reaches in func, core_clk, counted from
-    # its mean arrival at the registers as for the AXI ports.
+    # at one scan_clk period rather than timed as a core_clk path. The hold
+    # check from scan_in stays. Nothing samples scan_out in func.
     set_max_delay $scan_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
-    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
-    set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay [get_ports {scan_in[*]}]
-    # Nothing samples scan_out in func.
     set_false_path -to $scan_outputs
 }
 
