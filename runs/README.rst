@@ -462,6 +462,15 @@ Area is the standard-cell area without the memories.
      - global route 0; detailed route stopped at 14,932
      - not run
      - not judged
+   * - :doc:`lane_route_8`
+     - cpe_lane
+     - ECO again (hold swaps first, 5 ps margin, access stops handed on); failed
+     - not judged
+     - not judged
+     - -2.5 (ECO's own timing, before its hold repair)
+     - ECO route 34 markers after the last step's 4 attempts (5 after the third)
+     - not run
+     - not judged
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_6``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_route_7``, the rebuild on the lane GDS of ``lane_signoff_6``), drawn the same way at 800 pixels wide.
