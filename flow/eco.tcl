@@ -292,6 +292,16 @@ proc lock_placed_cells {} {
 proc unlock_cells {locked} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
+# The cell of a pin without an access point (DRT-1231) in a router's log,
+# added to the stops file that the route's last step reads; empty where
+# the log names no such pin
+proc record_access_stop {text stops_file} {
+    if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> cell]} { return "" }
+    set handle [open $stops_file a]
+    puts $handle $cell
+    close $handle
+    return $cell
+}
 # Here too threshold swaps come first, and buffers only where they do not
 # reach. In runs/lane_route_7.rst the func-state pass found 605 endpoints
 # under its 10 ps margin, two of them under 0 (worst -2.5 ps), and added
@@ -456,15 +466,11 @@ if {[llength $changed]} {
         set stop_cell ""
         if {[string match *DRT-1231* $message] && [file exists $stage_log]} {
             set handle [open $stage_log]
-            regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $handle] -> stop_cell
+            set stop_cell [record_access_stop [read $handle] $stops_file]
             close $handle
         }
         if {$stop_cell eq ""} { fail "the ECO's detailed route: $message" }
         puts "eco: the route stopped on a pin of $stop_cell without an access point"
-        set handle [open $stops_file w]
-        puts $handle $stop_cell
-        close $handle
-        file delete $out/reports/eco_drc.rpt
         # the markers are not known; the last step starts from the stop
         set violations 1
     } else {
@@ -495,13 +501,11 @@ if {[llength $changed]} {
             if {[string match "eco route fix:*" $line]} { puts "eco: attempt $attempt, [string range $line 15 end]" }
         }
         if {$failed} {
-            if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> stop_cell]} {
+            set stop_cell [record_access_stop $text $stops_file]
+            if {$stop_cell eq ""} {
                 fail "the ECO's route fix, attempt $attempt (see $log): $message"
             }
             puts "eco: attempt $attempt stopped on a pin of $stop_cell without an access point"
-            set handle [open $stops_file a]
-            puts $handle $stop_cell
-            close $handle
             continue
         }
         if {![file exists $out/reports/eco_fix_result.txt]} { fail "the ECO's route fix, attempt $attempt: no result (see $log)" }
