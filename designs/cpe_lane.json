@@ -97,7 +97,8 @@
       "+test=registers",
       "+test=link",
       "+test=stress +seed=1",
-      "+test=readback"
+      "+test=readback",
+      "+test=stop"
     ]
   },
   "flow": {

@@ -500,7 +500,7 @@ Bits not listed read 0.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 READY (map clear done), bit 1 CLEARING, bit 2 IDLE (no operation in flight and no AXI transaction outstanding)
+     - bit 0 READY (map clear done), bit 1 CLEARING, bit 2 IDLE (no operation in flight, no AXI transaction outstanding, and no fill or spill of a free-slot cache due or in progress)
    * - 0x00C
      - ``LINK_STATUS``
      - RO

@@ -56,7 +56,10 @@ module cpe_allocator (
     output wire [19:0]    view_slot_count,
     input  wire [319:0]   slot_count,
     input  wire [15:0]    slot_count_written,
-    input  wire [559:0]   stack_base
+    input  wire [559:0]   stack_base,
+
+    // no fill or spill in progress or due
+    output wire           engine_idle
 );
 
     localparam ENGINE_IDLE       = 3'd0;
@@ -543,6 +546,11 @@ module cpe_allocator (
             end
         end
     end
+
+    // A spill or fill that is due counts as begun, so that the cycles
+    // between one class's spill response and the next class's request are
+    // not idle.
+    assign engine_idle = engine_state == ENGINE_IDLE && !spill_found && !fill_found;
 
     wire [34:0] engine_address;
 

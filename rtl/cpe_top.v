@@ -781,6 +781,7 @@ module cpe_top (
     wire         staging_idle;
     wire         return_idle;
     wire         manager_idle;
+    wire         allocator_idle;
 
     cpe_tracker u_tracker (
         .clk                (clk),
@@ -901,7 +902,8 @@ module cpe_top (
         .view_slot_count  (view_slot_count),
         .slot_count    (slot_count),
         .slot_count_written (slot_count_written),
-        .stack_base    (stack_base)
+        .stack_base    (stack_base),
+        .engine_idle   (allocator_idle)
     );
 
     // Staging and read return run on gated clocks, open while busy and
@@ -1144,7 +1146,7 @@ module cpe_top (
         .ready            (ready),
         .clearing         (clearing),
         .tracker_idle     (tracker_idle),
-        .datapath_idle    (staging_idle && return_idle && manager_idle),
+        .datapath_idle    (staging_idle && return_idle && manager_idle && allocator_idle),
         .link_up          (link_up),
         .link_fault       (link_fault),
         .view_class       (view_class),

@@ -19,6 +19,7 @@ BENCH_RUNS = [
     "+test=link",
     "+test=stress +seed=1",
     "+test=readback",
+    "+test=stop",
 ]
 
 

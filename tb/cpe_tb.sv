@@ -2107,6 +2107,129 @@ module cpe_tb;
     finish_checks();
   endtask
 
+  // AXI requests and answers at the pins since the last core reset
+  longint pin_requests = 0;
+  longint pin_answers = 0;
+  longint pin_spill_answers = 0;
+  always @(posedge engine_clock) begin
+    if (!core_rst_n) begin
+      pin_requests = 0;
+      pin_answers = 0;
+      pin_spill_answers = 0;
+    end else begin
+      if (m_axi_awvalid && m_axi_awready) pin_requests++;
+      if (m_axi_arvalid && m_axi_arready) pin_requests++;
+      if (m_axi_bvalid && m_axi_bready) pin_answers++;
+      if (m_axi_rvalid && m_axi_rready && m_axi_rlast) pin_answers++;
+      if (m_axi_bvalid && m_axi_bready && m_axi_bid == 6'(ID_SPILL)) pin_spill_answers++;
+    end
+  end
+
+  // Clean stop while free-slot caches wait to spill
+  localparam int STOP_CLASSES = 8;
+  localparam int STOP_PAGES_PER_CLASS = 7;
+  localparam int STOP_STEP = 4;
+  localparam int STOP_WATCH_CYCLES = 3000;
+
+  // Each class gets seven pages made of one of its reference segments four times, and discarding them
+  // takes every cache past 24, so the engine owes one spill per class. Software then clears ENABLE and
+  // reads STATUS until IDLE is set. The spills still owed are answered one per read, STOP_STEP cycles
+  // later in the read each time, to move the few cycles between one spill's answer and the next spill's
+  // request across the point where the register port samples STATUS.
+  task automatic test_stop();
+    int classes[$];
+    int sources[$];
+    int tags;
+    int polls = 0;
+    int paced = 0;
+    int waited = 0;
+    bit found;
+    bit [31:0] status;
+    longint spills;
+    longint open_at_ack = 0;
+    longint requests_at_ack = 0;
+    realtime acknowledged = 0.0;
+
+    // Classes that a reference segment takes at both CANDIDATES settings
+    PageSource::load_cases(STOP_CLASSES);
+    for (int c = 1; c <= class_count && classes.size() < STOP_CLASSES; c++) begin
+      found = 0;
+      for (int index = 0; index < 4 * case_page_count && !found; index++)
+        if (case_class[case_index(0, index / 4, index % 4)] == c && case_class[case_index(1, index / 4, index % 4)] == c) begin
+          classes.push_back(c);
+          sources.push_back(index);
+          found = 1;
+        end
+    end
+    if (classes.size() < STOP_CLASSES)
+      fail($sformatf("reference segments fill only %0d size classes", classes.size()));
+    foreach (classes[k]) begin
+      for (int segment = 0; segment < 4; segment++) copy_segment(synthetic(k), segment, sources[k] / 4, sources[k] % 4);
+      page_name[synthetic(k)] = $sformatf("segment %0d of reference page %0d four times, class %0d", sources[k] % 4,
+                                          sources[k] / 4, classes[k]);
+    end
+    tags = STOP_CLASSES * STOP_PAGES_PER_CLASS;
+    set_layout(tags, 32, 0);
+    power_up();
+    start_engine();
+    for (int tag = 0; tag < tags; tag++) evict(tag % lane_count, tag, synthetic(tag % STOP_CLASSES));
+    wait_quiet();
+
+    // DISCARDs by rounds over the classes, with spills answered 400 cycles late
+    spills = requests_by_id[ID_SPILL];
+    inject(1, ID_SPILL, ID_SPILL, 0, '1, 0, 2 * STOP_CLASSES, 400, 0);
+    for (int tag = 0; tag < tags; tag++) discard(tag % lane_count, tag);
+    while (pending_operations() > 0) begin
+      cycles(16);
+      waited += 16;
+      if (waited > 100000) fail($sformatf("%0d DISCARDs still pending after %0d cycles", pending_operations(), waited));
+    end
+
+    // Stop and poll
+    spill_answers_held = 1;
+    spill_answers_released = 0;
+    write_register(REG_CONTROL, 0);
+    do begin
+      fork
+        read_register(REG_STATUS, status);
+        begin
+          @(posedge reg_req);
+          cycles(STOP_STEP * paced);
+          if (requests_by_id[ID_SPILL] > pin_spill_answers && spill_answers_released == 0) begin
+            spill_answers_released = 1;
+            paced++;
+          end
+        end
+        begin
+          @(posedge reg_ack);
+          open_at_ack = pin_requests - pin_answers;
+          requests_at_ack = pin_requests;
+          acknowledged = $realtime;
+        end
+      join
+      polls++;
+      if (polls > 200) fail($sformatf("STATUS reads %08h after %0d reads with ENABLE 0", status, polls));
+    end while (!status[2]);
+    note($sformatf("STATUS.IDLE read at %0.3f ns after %0d reads, %0d spills answered during them and %0d in all",
+                   acknowledged, polls, paced, requests_by_id[ID_SPILL] - spills));
+    if (open_at_ack != 0)
+      fail($sformatf("STATUS reads %08h with ENABLE 0 at %0.3f ns while %0d AXI transactions are open", status,
+                     acknowledged, open_at_ack));
+    cycles(STOP_WATCH_CYCLES);
+    if (pin_requests != requests_at_ack)
+      fail($sformatf("%0d AXI requests within %0d cycles after STATUS.IDLE read 1 with ENABLE 0 at %0.3f ns",
+                     pin_requests - requests_at_ack, STOP_WATCH_CYCLES, acknowledged));
+    if (requests_by_id[ID_SPILL] - spills != STOP_CLASSES)
+      fail($sformatf("%0d spills for %0d classes whose caches each passed 24", requests_by_id[ID_SPILL] - spills,
+                     STOP_CLASSES));
+    if (paced < 2) fail($sformatf("only %0d spills were left to answer after ENABLE was cleared", paced));
+
+    spill_answers_held = 0;
+    injections.delete();
+    write_register(REG_CONTROL, 1);
+    finish_checks();
+  endtask
+
   // Sequencer: each test runs in its own process
   initial begin
     int seed;
@@ -2117,7 +2240,7 @@ module cpe_tb;
     reset_far_settings();
     case (test_name)
       "workload", "incompressible": watchdog_ns = 120000;
-      "ordering", "registers", "errors", "resets", "link", "stress", "readback": watchdog_ns = 400000;
+      "ordering", "registers", "errors", "resets", "link", "stress", "readback", "stop": watchdog_ns = 400000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s, core_clk %0.3f ns", test_name, period));
@@ -2201,6 +2324,14 @@ module cpe_tb;
     #1;
     if (test_name == "readback") begin
       test_readback();
+      pass();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "stop") begin
+      test_stop();
       pass();
     end
   end

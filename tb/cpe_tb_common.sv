@@ -313,6 +313,11 @@ package cpe_tb_common;
   bit memory_writes_held = 0;
   injection_t injections[$];
 
+  // While spill_answers_held is set, a free stack spill is answered only against a count in
+  // spill_answers_released, whatever its latency
+  bit spill_answers_held = 0;
+  int spill_answers_released = 0;
+
   // The next count transfers of an ID range and address range, after skip of them, are answered late by
   // extra_latency cycles, and with SLVERR when error is set
   function automatic void inject(bit write, int id_low, int id_high, longint unsigned address_low,

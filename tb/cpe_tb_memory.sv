@@ -546,7 +546,8 @@ module cpe_tb_memory (
     foreach (list[i]) begin
       if (!taken.exists(list[i].id)) begin
         taken[list[i].id] = 1;
-        if (list[i].ready <= cycle) eligible.push_back(i);
+        if ((list[i].id == ID_SPILL && spill_answers_held) ? spill_answers_released > 0 : list[i].ready <= cycle)
+          eligible.push_back(i);
       end
     end
     if (eligible.size() == 0) return -1;
@@ -570,6 +571,7 @@ module cpe_tb_memory (
     end
     index = pick(write_done);
     if (index >= 0) begin
+      if (write_done[index].id == ID_SPILL && spill_answers_held) spill_answers_released--;
       response_serial = write_done[index].serial;
       bvalid <= 1'b1;
       bid <= 6'(write_done[index].id);

@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** The RTL changed at `2e0dd18` and `700ef17` to mend four defects: the abort of a malformed EVICT now leaves the lane before that EVICT's fourth allocation request, a FAULT issues no segment read after a failed one and finishes for ordering once the reads in flight are back, no header is taken after `lane_enable` falls, and a register read that was answered when a core reset came is not made again. Each has a check in the bench that fails on the RTL of `c783b82` and passes now. Neither level has a final database of this RTL yet. The lane was rebuilt by make to its ECO, whose route stopped on a pin without an access point and, continued by hand, stalled at 7 markers (`runs/lane_route_7.rst`). The ECO stage now hands such a stop to its last step and takes threshold swaps before hold buffers, and the lane's ECO repairs hold to 5 ps; run again by make, it added 103 hold buffers rather than 552, but its route still ended at 34 markers after the four attempts of its last step (5 after the third), all at the top corners of two history memories' pin edges, beside the ECO's slew split buffers (`runs/lane_route_8.rst`). The top, started on the lane's tree-stage views, was stopped in its detailed route (`runs/top_route_8.rst`). The layout figures in the table are therefore of earlier RTL. The lane's last whole `signoff` run, on the RTL and flow of `f2a751a`, ended SIGNOFF OPEN with 26 checks passing (`runs/lane_signoff_6.rst`): setup +7.1 ps at SS, func hold met at every corner, hold in shift -5.2 ps at FF on 40 functional-port endpoints (which the flow repairs since `acbe474`) and 7 clock pins at 81.7 ps against the 60 ps slew limit. The lane's GDS in that run was written by the gds stage's command by hand. The top's last whole run, on older lane views and not of record, ended SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins (the ECO session's, mended at `2ace38a`, `runs/top_route_7.rst`), setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. Its last run of record is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The ECO is a stage of the flow (`flow/eco.tcl`); no earlier ECO script or metal patch stands outside it. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
+**The design is not signed off.** The RTL changed at `2e0dd18` and `700ef17` to mend four defects: the abort of a malformed EVICT now leaves the lane before that EVICT's fourth allocation request, a FAULT issues no segment read after a failed one and finishes for ordering once the reads in flight are back, no header is taken after `lane_enable` falls, and a register read that was answered when a core reset came is not made again. Each has a check in the bench that fails on the RTL of `c783b82` and passes now. STATUS.IDLE now also stays 0 while a free-slot cache's fill or spill is due or in progress, so that no spill write follows a clean stop; `+test=stop` fails on the RTL of `8e97c5c` and passes now. Neither level has a final database of this RTL yet. The lane was rebuilt by make to its ECO, whose route stopped on a pin without an access point and, continued by hand, stalled at 7 markers (`runs/lane_route_7.rst`). The ECO stage now hands such a stop to its last step and takes threshold swaps before hold buffers, and the lane's ECO repairs hold to 5 ps; run again by make, it added 103 hold buffers rather than 552, but its route still ended at 34 markers after the four attempts of its last step (5 after the third), all at the top corners of two history memories' pin edges, beside the ECO's slew split buffers (`runs/lane_route_8.rst`). The top, started on the lane's tree-stage views, was stopped in its detailed route (`runs/top_route_8.rst`). The layout figures in the table are therefore of earlier RTL. The lane's last whole `signoff` run, on the RTL and flow of `f2a751a`, ended SIGNOFF OPEN with 26 checks passing (`runs/lane_signoff_6.rst`): setup +7.1 ps at SS, func hold met at every corner, hold in shift -5.2 ps at FF on 40 functional-port endpoints (which the flow repairs since `acbe474`) and 7 clock pins at 81.7 ps against the 60 ps slew limit. The lane's GDS in that run was written by the gds stage's command by hand. The top's last whole run, on older lane views and not of record, ended SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins (the ECO session's, mended at `2ace38a`, `runs/top_route_7.rst`), setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. Its last run of record is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The ECO is a stage of the flow (`flow/eco.tcl`); no earlier ECO script or metal patch stands outside it. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
@@ -35,7 +35,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs; 48,081 placed at b3ea12d | `runs/lane_route_3.rst`, `make -f flow/flow.mk LEVEL=cpe_lane place` | met |
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 45,075 at sign-off on the RTL of 433da98, buffers and ties aside (6.1% margin), in a run on older lane views that is not of record; 48,379 at sign-off of dc0cb00 | `runs/top_signoff_3.rst`, `runs/top_signoff_2.rst`, `runs/top_size_2.rst` | met (not of record) |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
-| testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases and a check for each defect mended at 2e0dd18 and 700ef17, each seen to fail on the RTL of c783b82 | `make bench-lane bench-top` at f4eca10 | met |
+| testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases, a check for each defect mended at 2e0dd18 and 700ef17, each seen to fail on the RTL of c783b82, and `+test=stop` for the clean stop with spills owed, seen to fail on the RTL of 8e97c5c | `make bench-lane bench-top` at f4eca10; `signoff run signoff/cpe_top.toml --only lock,design,bench,mutants,coverage` on the RTL and bench of this change | met |
 | mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 and 15 of 20; survivors that no test catches stand in `tb/pending` with their reasons. The lane's count rests on one equivalence proof, which sign-off stops at 20 s of CPU time and which takes 16 to 21 s on this machine, more the more jobs run beside it (`tb/pending`, lane_mutant_6); it failed in the CI runs at 8 jobs of c7042cf and 189793b, so CI runs the lane's benches at 2 jobs | `make bench-lane bench-top` at f4eca10, `runs/lane_signoff_3.rst` | met |
 | coverage | 90% lines and branches | top 99.5% and 99.0%, lane 99.0% and 99.2% | `make bench-lane bench-top` at f4eca10 | met |
 
