@@ -15,6 +15,16 @@ set eco_overflow_limit 20
 # Flat timing reads hold inside a block a few ps worse than the block alone.
 set hold_margin_ps 5
 
+# The size of the reroute decides whether the route closes. The route
+# stage's own last step took up 90 nets around 2 markers and met 0 in 20
+# rounds, while the ECO's 140 changed cells put the nets of 2,112 cells
+# back to the router and four attempts left 5 to 34 markers at the history
+# memories' pin edges (runs/lane_route_8.rst). So the ECO mends what misses
+# by more than a small margin only: hold to 1 ps and slew to 5% under the
+# limit.
+set hold_margin_ps 1
+set eco_slew_margin 0.05
+
 # With the CTS stage's func-state hold buffers the ECO's route stood at 168
 # markers from its 8th round to its 11th, all in the band above the history
 # memories (x 135 to 165 um, y 25 to 35 um), where eight of the slew split

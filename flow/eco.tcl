@@ -78,7 +78,7 @@ if {!$eco_reroute} {
 # route, read 71 ps), and stopped on the global routes (RSZ-0074). Drivers
 # are sized and long nets split here instead, with margins for the reroute,
 # which moved a pin's slew by up to 43 ps in the first sign-off run.
-set slew_margin 0.15
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0.15}]
 set capacitance_margin 0.10
 set slew_limit [sta::max_slew_check_limit]
 set slew_target [expr {$slew_limit * (1 - $slew_margin)}]
@@ -460,10 +460,10 @@ if {[llength $changed]} {
     # router's error carries only its number.
     set stops_file $out/reports/eco_access_stops.txt
     file delete $stops_file $out/reports/eco_drc.rpt
+    set stop_cell ""
     if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1 -droute_end_iter $eco_route_rounds} message]} {
         write_db $out/5_3_eco.failed.odb
         set stage_log $out/logs/5_3_eco.log
-        set stop_cell ""
         if {[string match *DRT-1231* $message] && [file exists $stage_log]} {
             set handle [open $stage_log]
             set stop_cell [record_access_stop [read $handle] $stops_file]
@@ -490,9 +490,22 @@ if {[llength $changed]} {
     # again (eco_route_fix.tcl), up to four times. An attempt that stops
     # on a pin without an access point (DRT-1231) names the pin's cell,
     # whose neighbours' nets the next attempt takes up as well.
+    # Each attempt starts from the best route so far, with its markers,
+    # and routes with a seed of its own: in runs/lane_route_8.rst the
+    # fourth attempt took the third's 5 markers to 34 and the stage ended
+    # there. A route stopped on a pin counts as no route.
+    set best_db $out/5_3_eco_best.odb
+    set best_report $out/reports/eco_best_drc.rpt
+    file delete $best_db $best_report
+    set best [expr {$stop_cell ne "" ? -1 : $violations}]
+    if {$best >= 0} {
+        file copy -force $out/5_3_eco_routed.odb $best_db
+        if {[file exists $out/reports/eco_drc.rpt]} { file copy -force $out/reports/eco_drc.rpt $best_report }
+    }
     for {set attempt 1} {$violations > 0 && $attempt <= 4} {incr attempt} {
         set log $out/reports/eco_route_fix_$attempt.log
         file delete $out/reports/eco_fix_result.txt
+        set ::env(ECO_FIX_SEED) $attempt
         set failed [catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_route_fix.tcl > $log 2>@1} message]
         set handle [open $log]
         set text [read $handle]
@@ -512,7 +525,19 @@ if {[llength $changed]} {
         set handle [open $out/reports/eco_fix_result.txt]
         if {![regexp {^violations (\d+)} [read $handle] -> violations]} { fail "the ECO's route fix, attempt $attempt: unread result" }
         close $handle
+        if {$best < 0 || $violations < $best} {
+            set best $violations
+            file copy -force $out/5_3_eco_routed.odb $best_db
+            file delete $best_report
+            if {[file exists $out/reports/eco_drc.rpt]} { file copy $out/reports/eco_drc.rpt $best_report }
+        } else {
+            puts "eco: attempt $attempt, $violations markers, no better than $best: the next attempt starts from the route of $best"
+            file copy -force $best_db $out/5_3_eco_routed.odb
+            file copy -force $best_report $out/reports/eco_drc.rpt
+            set violations $best
+        }
     }
+    file delete $best_db $best_report
     if {$violations > 0} {
         file copy -force $out/5_3_eco_routed.odb $out/5_3_eco.failed.odb
         fail "the rerouted design has $violations violations after its last step"
