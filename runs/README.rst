@@ -471,8 +471,17 @@ Area is the standard-cell area without the memories.
      - ECO route 34 markers after the last step's 4 attempts (5 after the third)
      - not run
      - not judged
+   * - :doc:`lane_signoff_7`
+     - cpe_lane
+     - ECO with 1 ps and 5% margins, final, views, sign-off
+     - +4.0
+     - 0
+     - -0.3 (FF, 1 endpoint, func and shift)
+     - ECO 0 congested g-cells; ECO route 0 markers after its last step's first attempt
+     - passed
+     - 5,109
 
-The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_6``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
+The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_7``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_route_7``, the rebuild on the lane GDS of ``lane_signoff_6``), drawn the same way at 800 pixels wide.
 Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and ``cpe_top_place.png``, drawn by ``make -f flow/flow.mk LEVEL=... image`` from the placed database (``scripts/placement_image.tcl`` and ``scripts/placement_image.py``).
 
