@@ -490,10 +490,11 @@ if {[llength $changed]} {
     # again (eco_route_fix.tcl), up to four times. An attempt that stops
     # on a pin without an access point (DRT-1231) names the pin's cell,
     # whose neighbours' nets the next attempt takes up as well.
-    # Each attempt starts from the best route so far, with its markers,
-    # and routes with a seed of its own: in runs/lane_route_8.rst the
-    # fourth attempt took the third's 5 markers to 34 and the stage ended
-    # there. A route stopped on a pin counts as no route.
+    # The best route so far is kept: in runs/lane_route_8.rst the fourth
+    # attempt took the third's 5 markers to 34 and the stage ended there.
+    # An attempt that ends no better ends the step, since the router
+    # repeats itself from the same wires (the same 34 with seeds 1 and 4,
+    # runs/lane_signoff_7.rst). A route stopped on a pin counts as none.
     set best_db $out/5_3_eco_best.odb
     set best_report $out/reports/eco_best_drc.rpt
     file delete $best_db $best_report
@@ -505,7 +506,6 @@ if {[llength $changed]} {
     for {set attempt 1} {$violations > 0 && $attempt <= 4} {incr attempt} {
         set log $out/reports/eco_route_fix_$attempt.log
         file delete $out/reports/eco_fix_result.txt
-        set ::env(ECO_FIX_SEED) $attempt
         set failed [catch {exec openroad -no_init -no_splash -exit $flow_dir/eco_route_fix.tcl > $log 2>@1} message]
         set handle [open $log]
         set text [read $handle]
@@ -531,10 +531,11 @@ if {[llength $changed]} {
             file delete $best_report
             if {[file exists $out/reports/eco_drc.rpt]} { file copy $out/reports/eco_drc.rpt $best_report }
         } else {
-            puts "eco: attempt $attempt, $violations markers, no better than $best: the next attempt starts from the route of $best"
+            puts "eco: attempt $attempt, $violations markers, no better than $best: the route of $best stands"
             file copy -force $best_db $out/5_3_eco_routed.odb
             file copy -force $best_report $out/reports/eco_drc.rpt
             set violations $best
+            break
         }
     }
     file delete $best_db $best_report

@@ -123,13 +123,8 @@ puts "eco route fix: [llength $boxes] markers and pin-access stops ($stops stops
 
 # Rounds are capped, since the markers that survive to the end are the
 # same from round 12 or so on (runs/lane_signoff_5.rst), and the next
-# attempt takes up the wires around them. The router's seed is the
-# attempt's (ECO_FIX_SEED, 1 if unset), so that an attempt that starts
-# again from the same wires and markers as an earlier one does not repeat
-# its route.
-set seed [expr {[info exists ::env(ECO_FIX_SEED)] ? $::env(ECO_FIX_SEED) : 1}]
-if {![string is integer -strict $seed] || $seed < 1} { fail "eco route fix: ECO_FIX_SEED is not a positive integer: $seed" }
-detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed $seed -verbose 1 -droute_end_iter 20
+# attempt takes up the wires around them.
+detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1 -droute_end_iter 20
 set violations [detailed_route_num_drvs]
 set result [open $out/reports/eco_fix_result.txt w]
 puts $result "violations $violations"
