@@ -35,7 +35,7 @@ Figures come from the runs named beside them. Placement figures are at the slow 
 | cells, lane | 66,000 (1.5 x 44,000) | 35,666 placed, 39,382 after the tree and repairs; 48,081 placed at b3ea12d | `runs/lane_route_3.rst`, `make -f flow/flow.mk LEVEL=cpe_lane place` | met |
 | cells, top's own logic | 48,000 (1.5 x 32,000) | 45,075 at sign-off on the RTL of 433da98, buffers and ties aside (6.1% margin), in a run on older lane views that is not of record; 48,379 at sign-off of dc0cb00 | `runs/top_signoff_3.rst`, `runs/top_signoff_2.rst`, `runs/top_size_2.rst` | met (not of record) |
 | allocation path | 7 core cycles | 7 cycles uncontended | `tb/unit/cpe_allocator_tb.v`, Murphi `model/murphi/pipeline.m` | met in RTL |
-| testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases, a check for each defect mended at 2e0dd18 and 700ef17, each seen to fail on the RTL of c783b82, and `+test=stop` for the clean stop with spills owed, seen to fail on the RTL of 8e97c5c | `make bench-lane bench-top` at f4eca10; `signoff run signoff/cpe_top.toml --only lock,design,bench,mutants,coverage` on the RTL and bench of this change | met |
+| testbench at both levels | every run passes | passes, with `+test=readback` for the review's raw read-back cases, a check for each defect mended at 2e0dd18 and 700ef17, each seen to fail on the RTL of c783b82, and `+test=stop` for the clean stop with spills owed, seen to fail on the RTL of 8e97c5c (it does not exercise a fill that is due or the same gap with ENABLE set, and it would miss the old fault if the register port sampled STATUS more than about 12 cycles later than it does now) | `make bench-lane bench-top` at f4eca10; `signoff run signoff/cpe_top.toml --only lock,design,bench,mutants,coverage` on the RTL and bench of this change | met |
 | mutants | 26 of 30 and 14 of 20 | lane 26 of 30 (1 proved equivalent) and 18 of 20; top 28 of 30 and 15 of 20; survivors that no test catches stand in `tb/pending` with their reasons. The lane's count rests on one equivalence proof, which sign-off stops at 20 s of CPU time and which takes 16 to 21 s on this machine, more the more jobs run beside it (`tb/pending`, lane_mutant_6); it failed in the CI runs at 8 jobs of c7042cf and 189793b, so CI runs the lane's benches at 2 jobs | `make bench-lane bench-top` at f4eca10, `runs/lane_signoff_3.rst` | met |
 | coverage | 90% lines and branches | top 99.5% and 99.0%, lane 99.0% and 99.2% | `make bench-lane bench-top` at f4eca10 | met |
 
