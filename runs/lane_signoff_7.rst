@@ -7,7 +7,8 @@ This record covers two runs of the lane's ECO stage on the routed database of :d
 * The first ran ``make -f flow/flow.mk LEVEL=cpe_lane THREADS=8 eco`` with the ECO of :doc:`lane_route_8` and a last step that starts each attempt from its best route so far and passes the attempt's number to the router as its seed.
 * The second ran the flow of ``1b8f780``, which adds to that the lane's smaller margins (hold to 1 ps rather than 5, slew to 5% under the limit rather than 15%), by ``make -f flow/flow.mk LEVEL=cpe_lane THREADS=6 eco``, then ``... gds views`` and ``signoff run signoff/cpe_lane.toml -j 6 --record``.
   It ran in a clone of the repository at that commit, with the lane's databases up to ``5_2_route.odb`` and their checksum lists copied in, so that make redid the ECO stage and nothing before it.
-  Its databases, GDS and views were then copied into the main build folder, where make at ``1b8f780`` finds every lane stage up to date.
+  Its databases, GDS and views were then copied into the main build folder, where make at ``1b8f780`` found every lane stage up to date.
+  After ``d74bc10`` changed the ECO's last step (no seed per attempt, and an end at an attempt no better than the best), make in the main checkout ran the ECO stage again on 6 threads: its ``5_3_eco.odb`` is byte for byte that of this run, so fill, final, GDS and views stood.
 
 The question was why the ECO's route did not close, and whether a smaller ECO closes it.
 It does: the lane of the current RTL ends ``SIGNOFF OPEN cpe_lane`` with 25 checks passing and two open, hold (-0.3 ps on one endpoint) and clock slew (3 pins).
