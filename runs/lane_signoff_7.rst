@@ -18,6 +18,7 @@ The ECO as before
 
 The first run repeated :doc:`lane_route_8` step for step: 140 cells changed, the nets of 2,112 cells rerouted, the route stopped on ``u_compressor.u_heads.table1_present[122]`` SI (DRT-1231), and the last step's attempts met 15 markers, a stop on ``u_compressor.u_buffer.entry_data[136]`` SE, 5, and 34 from the route of 5.
 The third and fourth attempts ran with seeds 3 and 4 and met exactly the counts that seed 1 met in :doc:`lane_route_8`, so the seed did not change these routes.
+Two hand trials of the last step on a copy of the first attempt's database (15 markers), with a scratch copy of ``flow/eco_route_fix.tcl`` that left out the nets passing by, did no better: the first stopped in round 0 on ``u_compressor.u_buffer.entry_data[136]`` SE (DRT-1231), and the second, with that cell's neighbours' nets too (831 nets), seed 4 and 30 rounds, stood at 86 markers after round 12 and was stopped.
 The stage's process was then killed by the kernel's out-of-memory handler (13.8 GB resident) while the second run's router ran beside it, so it ended without its failure message; its last route would have failed at 5 markers.
 
 Each of its attempts routed 450 to 1,700 nets for 20 rounds, from 13,000 to 19,000 violations after round 0, and the markers that lasted lay at the pin edges of history memories ``g_macro[1]`` (x 141.3 um) and ``g_macro[2]`` (x 160.6 um), next to their top corners at y 29.1 um.
