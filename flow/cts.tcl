@@ -347,6 +347,10 @@ foreach {iterm registers} $memory_clocks {
         set leaf [[$register findITerm CLK] getNet]
         set driver [driver_iterm $leaf]
         if {$driver eq ""} continue
+        # After the tree a clone of a clock gate can drive registers with no
+        # buffer between (u_staging_clock_gate in the top of ebe82e3); such
+        # a leaf has no buffer input to feed the memory's buffer from.
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         set leaf_box [[$driver getInst] getBBox]
         set distance [expr {abs([$leaf_box xMin] - $x) + abs([$leaf_box yMin] - $y)}]
         if {$distance < $best} { set best $distance; set nearest $leaf }
