@@ -286,6 +286,30 @@ if {$gate_heads} {
         -sink_clustering_enable -balance_levels -repair_clock_nets
 }
 
+# The builder can clone a clock gate, move part of its registers onto the
+# clone and leave the clone's net without a tree: in the top of ebe82e3,
+# clone_1_u_staging_clock_gate.u_icg drove 542 registers straight, with a
+# slew of 1.3 ns at SS, and put them 500 ps behind the others. A gate net
+# with more than 64 sinks gets a tree of its own.
+set bare_nets {}
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 65} continue
+    if {[regexp {[\\\[\]]} [$net getName]]} {
+        $net rename clknet_bare_$index
+        incr index
+    }
+    lappend bare_nets [$net getName]
+}
+if {[llength $bare_nets]} {
+    puts "cts: [llength $bare_nets] gate nets without a tree: [join $bare_nets {, }]"
+    estimate_parasitics -placement
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_enable -repair_clock_nets -clk_nets $bare_nets
+}
+
 # The builder moves each clock mux to the middle of its tree, so that the
 # port then drives a long wire into the mux's slow input (about 80 ps each
 # for the wire and the mux on core_clk). The mux goes back beside its port,
