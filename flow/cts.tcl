@@ -289,25 +289,63 @@ if {$gate_heads} {
 # The builder can clone a clock gate, move part of its registers onto the
 # clone and leave the clone's net without a tree: in the top of ebe82e3,
 # clone_1_u_staging_clock_gate.u_icg drove 542 registers straight, with a
-# slew of 1.3 ns at SS, and put them 500 ps behind the others. A gate net
-# with more than 64 sinks gets a tree of its own.
-set bare_nets {}
-set index 0
+# slew of 1.3 ns at SS, and put them 500 ps behind the others. A second
+# call of the builder on that net stopped (CTS-0065), so a gate net with
+# more than 64 sinks gets a two-level tree here: the sinks are cut in halves
+# along the longer side of their box until at most 24 are left, each group
+# gets a buffer at its centre, and those buffers are grouped by 8 the same
+# way under buffers of their own.
+proc bisect_pins {iterms limit} {
+    if {[llength $iterms] <= $limit} { return [list $iterms] }
+    set places {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend places [list [$box xMin] [$box yMin] $iterm]
+    }
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $places]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lmap place [lrange $sorted 0 [expr {$half - 1}]] {lindex $place 2}]
+    set second [lmap place [lrange $sorted $half end] {lindex $place 2}]
+    return [concat [bisect_pins $first $limit] [bisect_pins $second $limit]]
+}
+# one buffer ahead of each group of the net's pins; returns their inputs
+proc buffer_groups {net iterms limit master prefix} {
+    set inputs {}
+    set index 0
+    foreach group [bisect_pins $iterms $limit] {
+        set name ${prefix}_$index
+        incr index
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+        set output [odb::dbNet_create $::block ${name}_net]
+        $output setSigType CLOCK
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[centre_of $group]
+        $buffer setPlacementStatus PLACED
+        lappend inputs [$buffer findITerm A]
+    }
+    return $inputs
+}
+set bare_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] <= 65} continue
-    if {[regexp {[\\\[\]]} [$net getName]]} {
-        $net rename clknet_bare_$index
-        incr index
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend sinks $iterm }
     }
-    lappend bare_nets [$net getName]
-}
-if {[llength $bare_nets]} {
-    puts "cts: [llength $bare_nets] gate nets without a tree: [join $bare_nets {, }]"
-    estimate_parasitics -placement
-    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-        -sink_clustering_enable -repair_clock_nets -clk_nets $bare_nets
+    set tag bare_[incr bare_gates]
+    set leaves [buffer_groups $net $sinks 24 BUFx8_ASAP7_75t_L clkbuf_${tag}_leaf]
+    set branches [buffer_groups $net $leaves 8 $clock_root_buffer clkbuf_${tag}_branch]
+    puts "cts: [$inst getName] drove [llength $sinks] sinks with no tree; [llength $leaves] leaf and [llength $branches] branch buffers added"
 }
 
 # The builder moves each clock mux to the middle of its tree, so that the
