@@ -26,11 +26,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Edits by name that the level's ECO settings may define (eco_edits), for
-# misses that sign-off found and the stage's own timing does not see; they
-# come ahead of the repairs, which then time them.
-if {[llength [info procs eco_edits]]} { eco_edits }
-
 set transmit_items [transmit_stage_items]
 foreach item $transmit_items { $item setDoNotTouch 1 }
 exclude_transmit_ports
