@@ -480,6 +480,15 @@ Area is the standard-cell area without the memories.
      - ECO 0 congested g-cells; ECO route 0 markers after its last step's first attempt
      - passed
      - 5,109
+   * - :doc:`lane_signoff_8`
+     - cpe_lane
+     - ECO with two edits by name, final, views, sign-off; failed, taken back
+     - +7.1
+     - 0
+     - -10.5 (FF, 13 endpoints, func and shift)
+     - ECO 0 congested g-cells; ECO route 0 markers after its last step's third attempt; 1 net without a wire
+     - passed
+     - not read
 
 The routed lane's picture is ``cpe_lane_layout.png`` (``lane_signoff_7``), drawn from its GDS by ``make -f flow/flow.mk LEVEL=cpe_lane layout-image`` (``scripts/layout_image.py``); the memories have an abstract only and show empty.
 The routed top's picture is ``cpe_top_layout.png`` (``top_route_7``, the rebuild on the lane GDS of ``lane_signoff_6``), drawn the same way at 800 pixels wide.
