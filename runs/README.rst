@@ -480,6 +480,15 @@ Area is the standard-cell area without the memories.
      - ECO 0 congested g-cells; ECO route 0 markers after its last step's first attempt
      - passed
      - 5,109
+   * - :doc:`top_route_9`
+     - cpe_top
+     - tree stage mended twice, then to global route; lane views of lane_signoff_7
+     - -13.1 (tree stage, before global route)
+     - not judged
+     - +5.0 (tree stage, func state and shift)
+     - see the record
+     - not run
+     - 9,836 (tree stage)
    * - :doc:`lane_signoff_8`
      - cpe_lane
      - ECO with two edits by name, final, views, sign-off; failed, taken back
@@ -496,5 +505,5 @@ Placement pictures: ``cpe_lane_place.png`` (``lane_route_3``, 196 x 70 um) and `
 
 Records of runs that have no flow stage: :doc:`line_rate_1` (lost cycles by cause in the bench's workload run) and :doc:`line_rate_2` (the read-back beside compression), and :doc:`handoff_1` (the hand-off scripts tried on placed data).
 The lane after its clock tree, ``cpe_lane_cts.png`` (:doc:`lane_route_6`, RTL of ``6dde6d8``), shows the clock buffers, gates and muxes in green among the cells (``make -f flow/flow.mk LEVEL=cpe_lane cts-image``).
-The top after its rebuilt trunk and tree, ``cpe_top_cts.png`` (:doc:`top_cts_3`), is drawn the same way (``make -f flow/flow.mk LEVEL=cpe_top cts-image``).
+The top after its tree, ``cpe_top_cts.png`` (:doc:`top_route_9`, RTL of ``ebe82e3``), is drawn the same way (``make -f flow/flow.mk LEVEL=cpe_top cts-image``).
 The top's global route of :doc:`top_route_6` is ``cpe_top_route.png`` (``make -f flow/flow.mk LEVEL=cpe_top route-image``), congested g-cells in red, of which it has none.
