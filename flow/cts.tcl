@@ -286,10 +286,11 @@ if {$gate_heads} {
         -sink_clustering_enable -balance_levels -repair_clock_nets
 }
 
-# The builder can clone a clock gate, move part of its registers onto the
-# clone and leave the clone's net without a tree: in the top of ebe82e3,
-# clone_1_u_staging_clock_gate.u_icg drove 542 registers straight, with a
-# slew of 1.3 ns at SS, and put them 500 ps behind the others. A second
+# A copy of a clock gate can come out of the builder driving part of the
+# gate's registers on a net with no tree: in the top of ebe82e3,
+# clone_1_u_staging_clock_gate.u_icg, a cell of no placed database, drove
+# 542 registers straight, with a slew of 1.3 ns at SS, and put them 500 ps
+# behind the others. A second
 # call of the builder on that net stopped (CTS-0065), so a gate net with
 # more than 64 sinks gets a two-level tree here: the sinks are cut in halves
 # along the longer side of their box until at most 24 are left, each group
