@@ -483,12 +483,12 @@ Area is the standard-cell area without the memories.
    * - :doc:`top_route_9`
      - cpe_top
      - tree stage mended twice, then to global route; lane views of lane_signoff_7
-     - -13.1 (tree stage, before global route)
+     - +0.2 (global route, stage's estimate)
      - not judged
-     - +5.0 (tree stage, func state and shift)
-     - see the record
+     - -56.5 (global route, func state)
+     - global route 0
      - not run
-     - 9,836 (tree stage)
+     - 10,297 (global route)
    * - :doc:`lane_signoff_8`
      - cpe_lane
      - ECO with two edits by name, final, views, sign-off; failed, taken back

@@ -4,7 +4,7 @@ top_route_9: the top of the current RTL on the routed lane's views
 
 The top of the RTL of ``ebe82e3`` was run by make in the main build folder on the lane's final views of :doc:`lane_signoff_7` (``cpe_lane.lef`` and the six Liberty views, one corner and mode a session).
 Its tree stage stopped twice before it ran through, each time on a clock gate that the tree builder had cloned; ``flow/cts.tcl`` was mended twice (``e27ce6e`` and ``4c68092``).
-The run of this record is ``make -f flow/flow.mk LEVEL=cpe_top THREADS=12 global_route`` with the flow of ``4c68092``.
+The run of this record is ``make -f flow/flow.mk LEVEL=cpe_top THREADS=12 global_route`` with the flow of ``4c68092`` (``45ddac0`` changes a comment only).
 It is not a sign-off run, and nothing from it is in ``runs/signoff.csv``.
 
 The tree stage's two stops
@@ -35,4 +35,19 @@ The same stage ran in a scratch folder on 4 threads and in the run of record on 
 Global route
 ============
 
-Not finished when this record was written.
+The stage took about 1 hour 16 minutes on 12 threads.
+
+* Global route: no overflow (24.5% of the resources used), 3 minutes 24 seconds.
+* Setup repair took 176 endpoints from -237.4 ps (``u_write_staging.free_row[41]``) to +0.2 ps on the stage's own estimate.
+* The func-state hold pass found 1,516 endpoints, worst -137.1 ps at ``u_axi_manager.w_data_n[107]/SI``, and stopped at -56.5 ps at ``u_axi_manager.w_data_n[214]/SI`` after 20 buffers and about 50 minutes (RSZ-0064, unable to repair every check within its margin); the chain heads fed from ``scan_in`` are not its worst here, as they were at -100.8 ps in :doc:`top_route_8`.
+* The pass with the shift paths open found 1,679 endpoints, worst -105.6 ps in ``u_registers.class_fields[9]``, and stopped at -34.4 ps at ``u_lane_3/dz_data[21]``, a lane input, after 2 buffers (RSZ-0064).
+* After legalisation and the incremental route: no congested g-cell, 75,492 cells, 86.0% utilization; the stage's closing figures, read with both corners and the transmit pins loaded, are -318.8 ps of setup and -327.8 ps of hold, against -292.2 and -295.8 ps at the end of the tree stage.
+
+Why the two hold passes stopped after so few buffers was not traced; the paths were not read.
+
+What is left
+============
+
+Detailed route, the ECO, fill, final, GDS and a whole sign-off run.
+make continues from this global route while the lane's views and the flow files stay as they are.
+The func hold misses at the AXI write data chain links and the shift hold at the lane inputs go into detailed routing as they stand, and the top's ECO, which keeps its wires, adds no hold buffer.

@@ -9,7 +9,7 @@ The design has eight hardened lane partitions (`cpe_lane`, 10 SRAM macros each) 
 
 ![Top with its eight lanes (west), logic band and memory column (east), from its GDS](runs/cpe_top_layout.png)
 
-**The design is not signed off.** The RTL changed at `2e0dd18` and `700ef17` to mend four defects: the abort of a malformed EVICT now leaves the lane before that EVICT's fourth allocation request, a FAULT issues no segment read after a failed one and finishes for ordering once the reads in flight are back, no header is taken after `lane_enable` falls, and a register read that was answered when a core reset came is not made again. Each has a check in the bench that fails on the RTL of `c783b82` and passes now. STATUS.IDLE now also stays 0 while a free-slot cache's fill or spill is due or in progress, so that no spill write follows a clean stop; `+test=stop` fails on the RTL of `8e97c5c` and passes now. The lane of this RTL is routed and judged: its ECO now mends only what misses by more than 1 ps of hold or 5% of the slew limit, which changed 25 cells rather than 140, and its route closed in the first attempt of its last step, where the larger ECO had stalled at the pin edges of two history memories (`runs/lane_route_8.rst`). Its whole `signoff` run ended SIGNOFF OPEN with 25 checks passing (`runs/lane_signoff_7.rst`): setup +4.0 ps at SS, hold -0.3 ps at FF on one scan chain link in func and shift, and 3 clock pins at up to 102.9 ps against the 60 ps slew limit. The lane's route stage still ends at 2 markers: the `5_2_route.odb` that its ECO starts from is the output of the ECO's last step, run by hand on the route stage's database (`runs/lane_route_7.rst`). An ECO of the lane that added a hold cell and a clock buffer by name closed its route but failed sign-off, and was taken back (`runs/lane_signoff_8.rst`). The top has no final database of this RTL, so the top's figures in the table are of earlier RTL. On the lane's final views its tree stage stopped twice on a copy of the staging root gate that appears during the stage and that the tree builder left driving 542 registers with no tree; `flow/cts.tcl` now gives such a net a tree of its own, and the top's tree then put its registers and memories 179.9 to 640.5 ps after the clock edge at SS and met hold by 5 ps on its own timing (`runs/top_route_9.rst`). The top's last whole run, on older lane views and not of record, ended SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins (the ECO session's, mended at `2ace38a`, `runs/top_route_7.rst`), setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. Its last run of record is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The ECO is a stage of the flow (`flow/eco.tcl`); no earlier ECO script or metal patch stands outside it. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
+**The design is not signed off.** The RTL changed at `2e0dd18` and `700ef17` to mend four defects: the abort of a malformed EVICT now leaves the lane before that EVICT's fourth allocation request, a FAULT issues no segment read after a failed one and finishes for ordering once the reads in flight are back, no header is taken after `lane_enable` falls, and a register read that was answered when a core reset came is not made again. Each has a check in the bench that fails on the RTL of `c783b82` and passes now. STATUS.IDLE now also stays 0 while a free-slot cache's fill or spill is due or in progress, so that no spill write follows a clean stop; `+test=stop` fails on the RTL of `8e97c5c` and passes now. The lane of this RTL is routed and judged: its ECO now mends only what misses by more than 1 ps of hold or 5% of the slew limit, which changed 25 cells rather than 140, and its route closed in the first attempt of its last step, where the larger ECO had stalled at the pin edges of two history memories (`runs/lane_route_8.rst`). Its whole `signoff` run ended SIGNOFF OPEN with 25 checks passing (`runs/lane_signoff_7.rst`): setup +4.0 ps at SS, hold -0.3 ps at FF on one scan chain link in func and shift, and 3 clock pins at up to 102.9 ps against the 60 ps slew limit. The lane's route stage still ends at 2 markers: the `5_2_route.odb` that its ECO starts from is the output of the ECO's last step, run by hand on the route stage's database (`runs/lane_route_7.rst`). An ECO of the lane that added a hold cell and a clock buffer by name closed its route but failed sign-off, and was taken back (`runs/lane_signoff_8.rst`). The top has no final database of this RTL, so the top's figures in the table are of earlier RTL. On the lane's final views its tree stage stopped twice on a copy of the staging root gate that appears during the stage and that the tree builder left driving 542 registers with no tree; `flow/cts.tcl` now gives such a net a tree of its own, and the top's tree then put its registers and memories 179.9 to 640.5 ps after the clock edge at SS and met hold by 5 ps on its own timing; its global route has no overflow, and that stage's hold passes stopped at -56.5 ps in the func state and -34.4 ps with the shift paths open (`runs/top_route_9.rst`). The top's last whole run, on older lane views and not of record, ended SIGNOFF FAIL (`runs/top_signoff_3.rst`): DRC, power, gate-level simulation, equivalence, mutants, the cell count (45,075 against 48,000), the `rtl` check and the outline goal pass, while 442 nets are open at M1 pins (the ECO session's, mended at `2ace38a`, `runs/top_route_7.rst`), setup misses by 3.7 ps, func hold by 460.3 ps on scan chain heads, shift hold by 86.4 ps, output hold by 25.2 ps, 147 clock pins and 23 other pins exceed their slew limits, one port register is 374.4 ps early and the VSS drop is 3.15%. Its last run of record is of the RTL frozen at `dc0cb00` (`runs/top_signoff_2.rst`). The ECO is a stage of the flow (`flow/eco.tcl`); no earlier ECO script or metal patch stands outside it. The RTL changes since `dc0cb00` are each named in their commit with the report or test that called for them: the forwarded clock stops low in reset and starts with a whole phase, root clock gates take their enables from flops, the tracker's registers load on gated clocks, synthesis keeps register arrays and state encodings, a raw segment's read-back runs beside the next segment's compression with an 8-word output buffer (`runs/line_rate_3.rst`), the top's rings hold their words inverted and its allocator shares one compare (`runs/top_size_2.rst`), and the lanes take core_clk after the top's clock mux. The top's tree is built on one trunk for both levels (`runs/top_cts_3.rst`) and its outline is 248 x 607 um (`runs/top_place_6.rst`).
 Open items stand in `tb/pending` with their figures; `signoff` reads that one list.
 
 ## Targets and results
