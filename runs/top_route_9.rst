@@ -3,7 +3,7 @@ top_route_9: the top of the current RTL on the routed lane's views
 =====================================================================
 
 The top of the RTL of ``ebe82e3`` was run by make in the main build folder on the lane's final views of :doc:`lane_signoff_7` (``cpe_lane.lef`` and the six Liberty views, one corner and mode a session).
-Its tree stage stopped twice before it ran through, each time on a clock gate that the tree builder had cloned; ``flow/cts.tcl`` was mended twice (``e27ce6e`` and ``4c68092``).
+Its tree stage stopped twice before it ran through, each time on a copy of a clock gate that came out of the tree builder; ``flow/cts.tcl`` was mended twice (``e27ce6e`` and ``4c68092``).
 The run of this record is ``make -f flow/flow.mk LEVEL=cpe_top THREADS=12 global_route`` with the flow of ``4c68092`` (``45ddac0`` changes a comment only).
 It is not a sign-off run, and nothing from it is in ``runs/signoff.csv``.
 
